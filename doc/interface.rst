@@ -1,0 +1,207 @@
+bangkok-bss interface
+=====================
+
+This is what bangkok-bss shows at its ports and registers, with enough detail
+to verify it from outside. The function behind the ports is given in the
+specification (doc/spec.rst).
+
+Ports
+-----
+
+=====================  ===  =====  ============  ====  =========================================
+port                   dir  width  timed on      edge  meaning
+=====================  ===  =====  ============  ====  =========================================
+core_clk               in   1                    S     core clock, 115.2 MHz
+rst_n                  in   1      async         S     chip reset, active low
+src_clk0..3            in   1                    W     station clocks, 1 to 19.2 MHz, stop low
+src_soft0..3           in   4      src_clkN      W     soft bit: bit 3 hard decision, bits 2:0
+                                                       magnitude of the LLR
+src_valid0..3          in   1      src_clkN      W     a soft bit is present in this cycle
+src_lock0..3           in   1      async         W     the station's bit synchronizer is locked
+out_valid              out  1      core_clk      E     one-cycle strobe per combined bit
+out_soft               out  4      core_clk      E     combined soft bit, same format as inputs
+out_hard               out  1      core_clk      E     combined hard bit, equal to out_soft[3]
+out_src                out  3      core_clk      E     0 to 3: the one source used; 4: a weighted
+                                                       sum of two or more
+ring_clk               in   1                    S     ring clock, 25 MHz, runs during accesses
+ring_in_data           in   16     ring_clk      S     ring word from the previous stage
+ring_in_valid          in   1      ring_clk      S     ring word present
+ring_out_data          out  16     ring_clk      S     ring word to the next stage
+ring_out_valid         out  1      ring_clk      S     ring word present
+test_mode              in   1      static        S     every reset from test_rst_n, gates open
+test_rst_n             in   1      static        S     reset of every domain in test mode
+scan_en                in   1      static        S     scan shift enable
+scan_in, scan_out      in,  13     chain clock   S     scan chains; see Test
+                       out
+=====================  ===  =====  ============  ====  =========================================
+
+Inputs are sampled on the rising edge of their clock; outputs change after
+it. ``out_soft``, ``out_hard`` and ``out_src`` hold their value between
+strobes. The output has no back-pressure.
+
+Source ports
+------------
+
+A soft bit is accepted on a rising edge of ``src_clkN`` where
+``src_validN`` is high and the source's domain is out of reset. The first
+accepted bit after a reset has index 0, and each accepted bit increments
+the index. ``src_lockN`` low holds the source's domain in reset.
+
+The station is expected to drop ``src_lockN`` at least two source cycles
+before it stops ``src_clkN`` (low), and to raise it no sooner than 16 clean
+cycles after the clock restarts. The clock may restart at any rate from 1 to
+19.2 MHz.
+
+Output
+------
+
+``out_valid`` is high for one core cycle per combined bit, at most once every
+two cycles and once every 6 cycles on average at 19.2 Mb/s. The bits, their
+order and ``out_src`` follow the specification, sections Output and Combining.
+Leaving and joining sources never drop or repeat an output bit.
+
+Register ring
+-------------
+
+The block is one stage of a 16-bit daisy-chained ring. Each stage forwards
+every word it receives one ring cycle later, so ``ring_out`` repeats
+``ring_in`` with a latency of one cycle, except for the two changes below.
+
+Frames
+~~~~~~
+
+An access is a run of frames between idle cycles (``ring_in_valid`` low).
+The ring clock runs only during an access, and every access begins with at
+least two idle ring cycles and ends with at least two. A frame is four
+consecutive valid words; after any idle cycle the next valid word starts a
+new frame.
+
+====  =====================================================================
+word  contents
+====  =====================================================================
+0     command: bit 15 write (1) or read (0), bits 14:12 hop count, bits 11:8
+      zero, bits 7:0 register address
+1     write data; for a read, forwarded unchanged
+2     forwarded unchanged
+3     for a read handled here, replaced by the register's value; otherwise
+      forwarded unchanged
+====  =====================================================================
+
+A stage handles a frame whose hop count is 0 when it arrives, and forwards
+every frame with its hop count decreased by one (0 becomes 7). The
+controller addresses the block by the number of stages ahead of it, and sees
+the read data come back round the ring. A frame cut short by an idle cycle is
+forwarded but has no effect.
+
+Writes and reads
+~~~~~~~~~~~~~~~~
+
+A write takes effect in the core within three core cycles after the ring edge
+that captured word 1. A read returns the register's value as sampled in one
+core cycle between the ring edges that captured words 0 and 2; every field of
+it comes from that same cycle.
+
+Registers
+~~~~~~~~~
+
+Reads of unlisted addresses return 0, and writes to them or to read-only
+registers are ignored.
+
+=======  ===========  ===  ===========  =====================================
+address  name         acc  reset        fields
+=======  ===========  ===  ===========  =====================================
+0x00     ID           R    0xB550       block identifier
+0x01     PARAM        R    LAGS         lags per correlator pair
+0x02     CONTROL      RW   0x0001       bit 0 MODE: 1 combine, 0 select
+0x03     HYST         RW   16           bits 7:0 quality hysteresis
+0x04     THRESHOLD    RW   640          bits 10:0 peak threshold
+0x05     STATUS       R    0            bits 1:0 reference source, bit 2
+                                        reference valid, bits 7:4 combined
+                                        set (bit 4 + i for source i)
+0x06     WINDOWS      R    0            windows finished, wraps at 16 bits
+0x07     OUT_COUNT    R    0            output bits sent, low 16 bits
+0x08     CLEAR        W                 any write clears WINDOWS, OUT_COUNT
+                                        and every SRC_EVENTS; reads 0
+0x10+i   SRC_STATE    R    0            bits 2:0 state (0 STOPPED, 1 FILLING,
+                                        2 SEARCH, 3 ACQUIRE, 4 TRACKED), bit 3
+                                        combined, bit 4 synchronized lock
+0x14+i   SRC_QUALITY  R    0            bits 7:0 quality of the last block
+                                        received from source i
+0x18+i   SRC_OFFSET   R    0            bits 13:0 offset o(i)
+0x1C+i   SRC_EVENTS   R    0            bits 7:0 slips, bits 15:8 joins, each
+                                        wrapping
+=======  ===========  ===  ===========  =====================================
+
+Where requests meet
+-------------------
+
+==========================================  ====================================
+case                                        outcome
+==========================================  ====================================
+a ring write to CLEAR in the core cycle     the clear wins; that increment is
+in which a counter increments               lost
+a read of a counter while it counts         the value of one core cycle, every
+                                            field from that cycle
+a write to CONTROL or HYST while bits flow  applies from the next output bit not
+                                            yet sent
+a write to THRESHOLD during a window        applies from the next window
+output-path and correlator reads of one     the output path first; the
+buffer in one cycle                         correlator waits, with no effect
+                                            outside
+a slip and a change of reference in one     the slip applies at the window's
+window                                      effect index; the new reference
+                                            serves the next window
+two sources stopping together               each leaves within its own leave
+                                            window; their order is free
+a source stopping during its own search     the search is abandoned; the source
+                                            starts afresh when it restarts
+a reference stopping during a window        the window finishes on data already
+                                            written; the next window chooses a
+                                            new reference
+==========================================  ====================================
+
+Resets
+------
+
+Every reset asserts asynchronously and releases on two edges of its domain's
+clock.
+
+==============  ==========================  ==================================
+reset           clears                      minimum length
+==============  ==========================  ==================================
+rst_n low       every domain                4 core cycles (35 ns)
+src_lockN low   source N's domain, and its  2 cycles of src_clkN, and never
+                state in the core           under 104 ns (12 core cycles)
+==============  ==========================  ==================================
+
+``rst_n`` alone restarts the whole block: the output stops, every register
+returns to its reset value and every source starts afresh. A source domain is
+reset alone by its lock. Its buffer is flushed (the core marks it empty) and
+its write count restarts at zero; its offset history and quality history
+survive, and the other three sources keep combining bit for bit. The first
+accepted bit after the release is index 0.
+
+The ring domain has no reset of its own. After ``rst_n`` rises its
+synchronizer releases on the first two ring edges, which are the leading idle
+cycles of the next access. A word presented on those two edges is ignored,
+and a word on the third edge is taken as the first word of a frame.
+
+The core leaves reset two core edges after ``rst_n`` rises; the first source
+that dates a restart after that becomes the reference.
+
+Test
+----
+
+With ``test_mode`` high every reset comes from ``test_rst_n`` and every clock
+gate is open. In mode ``shift`` every clock runs at 25 MHz with ``scan_en``
+high. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``:
+
+========  ==============
+chains    clock
+========  ==============
+0 to 7    core_clk
+8 to 11   src_clk0 to 3
+12        ring_clk
+========  ==============
+
+Until the chains are stitched, ``scan_out`` is held low.

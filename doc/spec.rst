@@ -1,0 +1,433 @@
+bangkok-bss specification
+=========================
+
+bangkok-bss is the best-source selector of a four-station telemetry range
+processor. Four ground stations receive the same telemetry stream over
+different paths. Each station's bit synchronizer delivers soft bits on its own
+clock. We write each station's bits into a delay buffer, find the relative
+delays by correlating hard bits, read the buffers at matching positions and
+send one combined stream to the frame synchronizer, at up to 19.2 Mb/s.
+
+The block is implemented flat as the module ``bangkok_bss`` in IHP SG13G2. The
+ports, the register ring and the reset behaviour seen from outside are given
+in the interface specification (doc/interface.rst). This document gives the
+function bit for bit, the units, the clocking, the floorplan and the budgets.
+
+Parameters and constants
+------------------------
+
+======================  ==========  ===========================================
+name                    value       meaning
+======================  ==========  ===========================================
+``LAGS``                64          lags per correlator pair (32 to 96, even)
+W                       1024        bits in one correlation window
+P                       192         window spacing, in output bits
+M                       LAGS + 64   pacing margin, in bits (128 at 64 lags)
+E                       1216        window effect distance, W + 2 LAGS + 64
+B                       8192        buffer depth, in bits (1,024 words of 8)
+spread                  3968        largest supported delay between two sources
+T                       640         default peak threshold (register THRESHOLD)
+H                       16          default quality hysteresis (register HYST)
+======================  ==========  ===========================================
+
+Stream positions
+----------------
+
+Every soft bit is 4 bits wide: bit 3 is the hard decision and bits 2:0 are the
+magnitude of the LLR. We give each source ``i`` a write count ``w(i)``: the
+number of soft bits it has accepted since its domain last left reset. Its
+first accepted bit has index 0. Counts, offsets and output indices are kept
+modulo 2^14 (16,384), and every comparison below is made on the signed 14-bit
+difference.
+
+The combined stream has its own output index ``n``. Each source has an offset
+``o(i)``: output bit ``n`` uses bit ``n + o(i)`` of source ``i``. The offsets
+are the only link between the sources. A slip of a station's synchronizer
+(a lost or doubled bit) changes that source's offset by one.
+
+Only whole words of 8 bits reach the core. The core's view of ``w(i)`` is
+``8 * words(i)``, taken from the synchronized Gray word pointer, so it trails
+the true count by up to 7 bits plus the synchronizer delay.
+
+Source states
+-------------
+
+The core keeps one state per source.
+
+==========  =================================================================
+state       meaning
+==========  =================================================================
+STOPPED     synchronized lock is low; the source is not combined
+FILLING     lock is high; waiting for the first word to date the restart
+SEARCH      restarted after tracking; tried at its expected offset and both
+            neighbouring lag windows
+ACQUIRE     full search over the supported spread
+TRACKED     offset known; combined from its join index on
+==========  =================================================================
+
+A source leaves STOPPED when its synchronized lock rises, and enters STOPPED
+from any state when it falls. Its write count then restarts at zero.
+
+Dating a restart
+~~~~~~~~~~~~~~~~
+
+In FILLING, on the first core cycle at which ``words(i) >= 1``, the core
+computes an expected offset ``e(i)``:
+
+- With no TRACKED source, source ``i`` becomes the reference and is TRACKED at
+  once. Its offset is set so that the next output index ``n0`` uses its bit
+  1024: ``o(i) = 1024 - n0``. Its join index is ``n0``. At reset ``n0`` is 0.
+  Sources that date in the same core cycle are taken in index order.
+- Otherwise, with ``r`` the reference, ``e(i) = 8 - (w(r) - o(r)) - L(i)``.
+  ``L(i)`` is the lead that source ``i`` had over the reference when it last
+  stopped, ``w(i) - o(i) - (w(r) - o(r))`` in the last core cycle before its
+  synchronized lock fell; it is zero if the source was never TRACKED. The
+  source goes to SEARCH if it was TRACKED when it last stopped, else to
+  ACQUIRE.
+
+Because both pointers are dated to a word and pass different synchronizers,
+``e(i)`` lies within 16 bits of the true offset when the path delay is
+unchanged.
+
+Correlation windows
+-------------------
+
+Window ``k`` covers output indices ``N(k) .. N(k) + 1023`` with
+``N(k) = k * P``. Windows run in order of ``k``, one at a time, and none is
+skipped. Window numbers continue across restarts.
+
+The reference ``r(k)`` is fixed for the whole window. Each of the three lanes
+holds one other source ``s`` and a centre ``c``. Counter ``j`` of the lane
+(0 to ``LAGS - 1``) counts, over ``t = 0 .. 1023``, the places where the hard
+bit of reference bit ``N(k) + t + o(r)`` equals the hard bit of source bit
+``N(k) + t + c - LAGS/2 + j``. A source bit with a negative index (written
+before the source's last restart) reads as hard bit 0.
+
+The lane's peak is the largest count; of equal counts the smallest ``j``
+wins. The peak is found when its count is at least THRESHOLD. The offset that
+it gives is ``f = c - LAGS/2 + j``.
+
+Lanes are given, in source order, to the sources other than ``r(k)`` that are
+in SEARCH, ACQUIRE or TRACKED at the start of the window. A lane with no
+source is idle.
+
+Choice of reference
+~~~~~~~~~~~~~~~~~~~
+
+At the start of window ``k`` the reference is chosen among the TRACKED
+sources whose synchronized lock is high. Each has the quality ``q(i, N(k))``
+(see Quality). The best is the highest quality, lowest index first. The
+reference stays ``r(k-1)`` unless ``r(k-1)`` is not such a source, or the
+best has a quality of at least ``q(r(k-1), N(k)) + HYST``.
+
+A window needs a reference. With no TRACKED source, windows wait.
+
+When a window may start
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Window ``k`` starts once window ``k - 1`` has finished and:
+
+- the reference has written bit ``N(k) + 1023 + o(r)``, and
+- every lane in TRACKED or SEARCH has written the last bit it reads,
+  ``N(k) + 1023 + c + LAGS/2 - 1``.
+
+A lane in ACQUIRE is given its candidate only if that source has written
+the last bit it reads when the window starts; otherwise it sits out the
+window and keeps its candidate. A window with no lane still takes its turn,
+so the schedule and the effect indices below stay in step.
+
+Effect of a window
+~~~~~~~~~~~~~~~~~~
+
+Every change that a window makes to the output takes effect at output index
+``N(k) + E``. The output may not send index ``N(k) + E`` or later until window
+``k`` has finished (the window barrier). With the correlator reading one bit
+a core cycle, a window takes ``LAGS + 1024`` cycles and a few more for the
+peak tree. At 19.2 Mb/s that is about 183 bit times, and the output trails
+the data by ``M``, so the barrier holds no output in normal operation.
+
+Results of each lane, by the source's state at the start of the window:
+
+TRACKED
+  ``c = o(s)``. If the peak is found, ``d = j - LAGS/2``. ``d = 0`` changes
+  nothing. ``d = +1`` or ``-1`` is a slip of ``d`` (see below). Any larger
+  ``|d|`` means the source left its track: it leaves the combination at the
+  effect index and goes to SEARCH with ``e(s) = f``, with its tries restarted.
+  A window whose peak is not found changes nothing.
+
+SEARCH
+  Tries in order: ``c = e(s)``, then ``e(s) - LAGS``, then ``e(s) + LAGS``.
+  If the peak is found and ``N(k) + f >= 0`` (its window lies wholly in data
+  written since the restart), the source joins at the effect index with
+  ``o(s) = f`` and becomes TRACKED. Otherwise, if ``N(k) + c - LAGS/2 >= 0``
+  (every bit the lane read was valid), the next try is taken; after the third
+  the source goes to ACQUIRE. Otherwise the same try is repeated.
+
+ACQUIRE
+  Candidates in order, from ``e(s)`` outward: ``c = e(s) + m * LAGS`` for
+  ``m = 0, -1, +1, -2, +2, ...`` while ``|m * LAGS| <= spread``; then from
+  ``m = 0`` again. A found peak with ``N(k) + f >= 0`` joins as in SEARCH. A
+  window in which the lane took part moves to the next candidate; one it sat
+  out does not.
+
+Slips
+~~~~~
+
+In one window, take the TRACKED lanes whose peak was found. If there are at
+least two, and every one of them has the same ``d`` of ``+1`` or ``-1``, the
+reference slipped: ``o(r)`` changes by ``-d`` and the others keep their
+offsets. Otherwise each lane with ``d = +1`` or ``-1`` has ``o(s)`` changed
+by ``d``. In both cases the change applies from the effect index, so the
+output stream neither drops nor repeats a bit. With a single other tracked
+source a slip of the reference cannot be told from a slip of that source, and
+is taken as the latter.
+
+Output
+------
+
+The combined set ``C(n)`` holds each TRACKED source whose join index is at or
+before ``n`` and that has not left before ``n``.
+
+Pacing
+~~~~~~
+
+Output bit ``n`` is sent, at most one bit every two core cycles, once:
+
+- ``C(n)`` is not empty,
+- every source ``i`` in ``C(n)`` has ``w(i) >= n + o(i) + M``, as the core
+  sees ``w(i)``, and
+- the window barrier allows ``n``.
+
+Pacing is by every combined source, so the output trails the latest combined
+source by ``M`` bits, stalls in whole bits when a joining or drifting source
+lags, and catches up at one bit every two cycles when the latest source
+leaves. No output bit is dropped or repeated by pacing.
+
+Leaving
+~~~~~~~
+
+When the synchronized lock of a combined source falls, it leaves the
+combination before the next output bit that has not yet been sent. That index
+depends on clock phase. It lies in the leave window: from the last bit sent
+before the lock fell at the pin, to 16 bits after it. The model gives this
+window and accepts a leave at any index in it. A source stopping during a
+search simply abandons the search.
+
+If the reference stops, the window under way finishes on the data already
+written, and the next window chooses a new reference. If that happens while
+window ``k`` waits for data, window ``k`` runs with the new reference; a slip
+that window ``k`` finds may then be found one window later.
+
+Quality
+~~~~~~~
+
+Each source port sums ``|LLR|`` (the 3-bit magnitude) over each block of
+1024 accepted bits, block ``b`` being bits ``1024 b .. 1024 b + 1023``. The
+13-bit sum goes to the core, which maps it to the 8-bit quality
+
+  ``Q(sum) = min(255, round(16 * log2(1 + exp(x))))``, with
+  ``x = (min(sum >> 5, 223) + 0.5) / 32``,
+
+the estimate of ``-16 log2`` of the bit-error probability of an LLR whose
+mean magnitude is ``x``. Q runs from 16 (magnitudes all 0) to 162.
+
+The quality that applies to source ``i`` at output index ``n`` is that of
+block ``floor((n + o(i)) / 1024) - 1``, the last block completed before the
+bit in use. It is 0 where that block does not exist. The core keeps the last
+eight block qualities of each source.
+
+Combining
+~~~~~~~~~
+
+For each ``i`` in ``C(n)`` let ``h`` be the hard bit and ``m`` the magnitude
+of bit ``n + o(i)``, ``v(i) = 2m + 1`` if ``h`` is 1 and ``-(2m + 1)``
+otherwise, and ``g(i) = q(i, n) >> 4``.
+
+Combine mode (CONTROL.MODE = 1, the reset value)
+  With one source in ``C(n)``, its soft bit is sent unchanged and
+  ``out_src`` is its index. With two or more, ``S = sum of g(i) * v(i)``,
+  ``out_soft = {S >= 0, min(7, |S| >> 4)}`` and ``out_src = 4``.
+
+Select mode (CONTROL.MODE = 0)
+  The selected source ``sel(n)`` is kept from ``sel(n-1)`` while that
+  source is in ``C(n)`` and no source in ``C(n)`` has a quality of at least
+  ``q(sel(n-1), n) + HYST``. Otherwise it is the source of ``C(n)`` with the
+  highest quality, lowest index first. Its soft bit is sent unchanged and
+  ``out_src`` is its index.
+
+``out_hard`` is always ``out_soft[3]``. A write to CONTROL or HYST applies
+from the next output bit that has not been sent.
+
+Restart and rejoin
+~~~~~~~~~~~~~~~~~~
+
+A restarted source that had been tracked is searched around its old delay.
+Take equal delays at 19.2 Mb/s and LAGS = 64. Its first new bit has output
+index ``n1``. The first window that can hold it starts at ``N(k) >= n1``,
+at most ``P - 1 = 191`` bits later. The join index is ``N(k) + E``, at most
+``191 + 1216 = 1407`` bits after ``n1``, and that output bit is sent when the
+latest source is ``M = 128`` bits further on. With the two to three bit times
+from lock to the first bit, the rejoin is at most about 1,540 bits. A delay
+that moved beyond the centre try costs one or two more windows of ``P``: at
+most about 1,920 bits, inside the 2,048 allowed.
+
+A source that leads the latest combined source by ``L`` bits rejoins ``L``
+bits later, because every window waits for the latest source and the first
+combined bit is paced by it. So a source whose delay is unchanged rejoins
+within 2,048 bits while ``L`` is at most about 500 bits, and one whose delay
+moved within the neighbouring tries while ``L`` is at most about 120 bits.
+This is the rejoin limit for a leading source.
+
+Throughput
+~~~~~~~~~~
+
+The combined stream follows its sources: one bit per 6 core cycles at
+19.2 Mb/s. The output path can send one bit every 2 cycles, so it catches up
+after a stall. A full search of ``+-3968`` bits takes at most ``2 * 62 + 1``
+candidates at 64 lags, which is 125 windows, within the 128 allowed.
+
+Units
+-----
+
+==================  =============  ======================================================
+unit                clock          contents
+==================  =============  ======================================================
+bss_src_port (x4)   src_clkN       input register, packer, write address, Gray word
+                                   pointer, SRAM port A, block ``|LLR|`` sum
+bss_buffer (x4)     both           two bss_sram banks, port B address register, 2:1
+                                   bank mux, read register
+bss_src_sync (x4)   core_clk       lock synchronizer, 3-flop Gray pointer synchronizer,
+                                   Gray to binary, block sum capture
+bss_quality         core_clk       the table Q, shared by the four sources in turn,
+                                   and the block history
+bss_read_arb (x4)   core_clk       one read a cycle per buffer, output path first
+bss_correlator      core_clk       three lanes of ``LAGS`` 11-bit counters, reference
+                                   broadcast, peak trees
+bss_search          core_clk       window schedule, reference choice, lane set-up,
+                                   source states
+bss_tracker         core_clk       offsets, slips, joins and leaves, pacing
+bss_combiner        core_clk       combined set, weights, sum or selection, outputs
+bss_ring            ring_clk       ring stage, frame decoder, registers, crossings
+wrappers            all            bss_sram, bss_clock_gate, bss_sync, bss_reset_sync
+==================  =============  ======================================================
+
+Write path
+~~~~~~~~~~
+
+Each accepted soft bit (valid high while the source's domain is out of reset)
+goes into the packer. Bit ``w mod 8`` of a word sits in bits ``4(w mod 8) + 3
+.. 4(w mod 8)`` of the 32-bit word. When the eighth bit is packed, the word is
+written through port A on the next ``src_clkN`` edge, to word address
+``(w >> 3) mod 1024``: bank 0 holds words 0 to 511 and bank 1 words 512 to
+1023. After the write the 11-bit word count is Gray coded and registered.
+That register is the only write-side value that the core reads continuously.
+
+Read and output path
+~~~~~~~~~~~~~~~~~~~~
+
+Port B reads one word a core cycle per buffer. The SRAM output, the bank mux
+and the read register form one cycle. The output path needs the soft bit of
+each combined source for the next output index; it has priority over the
+correlator's stream at each buffer. From the read register the soft bit is
+selected, weighted, summed, saturated and registered at the outputs, at most
+6 core cycles from the SRAM read edge.
+
+Clocks and crossings
+--------------------
+
+==============  ============  ===========================================
+clock           period        reset
+==============  ============  ===========================================
+core_clk        8.68 ns       rst_n, synchronized to core_clk
+src_clkN        52.08 ns      rst_n and src_lockN, synchronized to src_clkN
+                (fastest)
+ring_clk        40 ns         rst_n, synchronized to ring_clk
+==============  ============  ===========================================
+
+Every reset asserts asynchronously and releases through two flops on its own
+clock. With ``test_mode`` high, both the synchronizer's clear and its output
+come from ``test_rst_n``. The core is reset only by ``rst_n``: a lock flag
+enters the core as data through a two-flop synchronizer, so no asynchronous
+edge reaches core logic that stays out of reset.
+
+==========================  ===================  ==============================
+crossing                    from, to             scheme
+==========================  ===================  ==============================
+Gray word pointer, 11 bits  src_clkN, core_clk   3-flop synchronizer; bus skew
+                                                 at most 4 ns
+block sum, 13 bits          src_clkN, core_clk   held for a block, qualified by
+                                                 a synchronized toggle
+src_lockN                   pin, core_clk        2-flop synchronizer, as data
+rst_n, src_lockN            pin, each domain     reset synchronizers
+register writes             ring_clk, core_clk   held, qualified by a toggle
+register reads              core_clk, ring_clk   held snapshot, request and
+                                                 acknowledge toggles
+==========================  ===================  ==============================
+
+The Gray pointer has three stages against the lock's two. When a source's
+domain enters reset its pointer returns to zero, but the core sees the lock
+fall first, so the jump is never counted. The pointer is used only while the
+synchronized lock is high.
+
+Clock gates (bss_clock_gate, open while ``test_mode`` or ``scan_en`` is high)
+stop each correlator lane while it has no source, and the read side of a
+stopped source once no read of it is pending.
+
+Floorplan
+---------
+
+The outline is 1.4:1. The core area is the standard-cell area after scan
+insertion plus the eight SRAMs (8 x 150,650 um2), divided by 0.52, plus the
+150 x 150 um keep-out at the north-east corner. The keep-out holds the die's
+process and temperature monitor and blocks placement, routing and the grid on
+every layer.
+
+Each source's two banks face each other across a channel of about 70 um, the
+upper bank unflipped with its pins down and the lower one mirrored with its
+pins up, so a bit of both banks sits at one x, with its bank mux and read
+register between them. Each pair is about 685 x 510 um. Source 0 sits
+north-west, source 2 south-west, source 1 north-east (below the keep-out) and
+source 3 south-east. The correlator, search and tracker fill the centre column
+between the pairs, the combiner and output registers the east band between
+the east pairs, and the ring stage the south of the centre column.
+
+Source pins are on the west edge, the output pins on the east edge below the
+keep-out, and the ring, ``core_clk``, ``rst_n`` and test pins on the south edge
+under the centre column. Signals use Metal1 to Metal5. The grid has Metal1
+rails, Metal5 horizontal straps across the SRAMs' Metal4 supply pins, and
+TopMetal1 vertical straps, which are the block's supply pins. TopMetal2
+belongs to the chip.
+
+Timing budgets
+--------------
+
+At the slow corner (1.08 V, 125 C) with 5% OCV:
+
+=======================  ====================================================
+path                     budget
+=======================  ====================================================
+core_clk                 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns
+src_clkN                 52.08 ns, setup uncertainty 1.57 ns
+ring_clk, shift clocks   40 ns, setup uncertainty 1.2 ns
+source inputs            input delay 23.44 ns (45% of 52.08 ns)
+combined outputs         output delay 3.47 ns (40% of 8.68 ns)
+ring inputs and outputs  20 ns each way
+SRAM read register       6.97 ns SRAM clock to output (derated), 0.22 ns mux,
+                         0.31 ns scan flop setup, 0.26 ns uncertainty: 0.92 ns
+                         left for skew and wire, so each SRAM's B_CLK shares a
+                         leaf with its read register row
+SRAM input hold          about 1.0 ns slow and 0.43 ns fast on address and
+                         data pins, met by delay cells in the channel
+core reset               recovery within 8.68 ns to every core flop
+clock trees              insertion at most 2.7 ns, skew at most 0.6 ns on
+                         core_clk and 0.8 ns on the others
+=======================  ====================================================
+
+Test
+----
+
+In mode ``shift`` every clock port runs at 25 MHz with ``test_mode`` and
+``scan_en`` high. Chains do not cross domains: eight on ``core_clk``, one in
+each source domain and one on ``ring_clk``, 13 in all. Scan flops are swapped
+in after the floorplan and stitched by location after global placement. No
+chain ends on a synchronizer's first stage.
