@@ -94,7 +94,14 @@ Correlation windows
 
 Window ``k`` covers output indices ``N(k) .. N(k) + 1023`` with
 ``N(k) = k * P``. Windows run in order of ``k``, one at a time, and none is
-skipped. Window numbers continue across restarts.
+skipped. Window numbers continue across restarts. When an origin is set
+(see Dating a restart) with ``n0`` above ``N(k)`` of the next window, the
+schedule resumes at the first ``k`` with ``N(k) >= n0``.
+
+The correlator works with what every earlier window found: a window sees the
+offsets, states and tries that all finished windows left, at once. The output
+sees the same changes only from each window's effect index, so the output
+path keeps the changes of up to seven windows pending (E / P is 6.3).
 
 The reference ``r(k)`` is fixed for the whole window. Each of the three lanes
 holds one other source ``s`` and a centre ``c``. Counter ``j`` of the lane
