@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second round of cases came later, from
+reading the plan and the requirements again. Each row gives the failing case,
+its severity, the fix, and the test or run that covers it. The coverage
+column names bench runs (see the test plan, tb/README.rst) and run records
+under runs/. A cover marked "open" has not run yet.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a fixed hold-back of 4,160 bits, a restarted source with equal
+       delay reached the output about 4,160 bits after its lock, against
+       2,048, and in a 50,000-cycle run the output began at cycle 24,960.
+     - serious
+     - Pacing by every combined source with a margin M of LAGS + 64 bits.
+       Rejoin counted from lock to the first combined bit that carries the
+       source; cycles per bit counted from the first combined bit.
+     - run ``workload`` (cycles per bit at most 6.00, rejoin at most 2,048
+       bits, all eight restarts checked); run ``lead`` (a source 1,000 bits
+       ahead shows the rejoin limit for a leading source)
+   * - R2
+     - Delays 0, +3,000 and -1,200 with the reference stopping: the output
+       point moved with the reference and a live source was overwritten or
+       not yet written, stalling the output for 18,000 cycles.
+     - serious
+     - The output index is tied to no source; windows sit on an output-index
+       grid and pacing follows the combined sources. Supported spread 3,968
+       bits.
+     - run ``spread`` (delays -1,900, 0 and +1,900, reference stopped
+       mid-run, bit-exact, no gap beyond one word)
+   * - R3
+     - A falling lock cleared source 0's core-side state asynchronously while
+       the pacing, tracker and combiner still read it, so one edge could send
+       a bit twice or skip one for the other sources.
+     - serious
+     - The lock reaches the core only as data through two flops; the core is
+       reset only by rst_n; Gray pointers pass three flops and are used only
+       while the synchronized lock is high.
+     - run ``lockstep`` (lock fall stepped across one core period in 0.2 ns
+       steps, every output inside the leave window); sign-off crossings check
+       lists the lock into core_clk as a synchronizer
+   * - R4
+     - After rst_n with the ring clock stopped, the first two ring edges only
+       released the ring's reset synchronizer, so the first two words were
+       lost.
+     - serious
+     - Every access begins and ends with at least two idle ring cycles, as
+       the interface specification states.
+     - run ``ring`` (a frame whose first word comes on the first ring edge
+       after release; a word in the leading idle cycles is ignored)
+   * - R5
+     - In shift with rst_n or a lock low, only the synchronizer outputs were
+       switched to test_rst_n, so the synchronizer flops read back zeros.
+     - minor
+     - In test mode both the clear and the output of every reset
+       synchronizer come from test_rst_n.
+     - scan shift simulation through every chain with rst_n and every lock
+       low (open until the chains are stitched)
+   * - R6
+     - Sources 3,800 bits each side of the reference: one reference stretch
+       cannot see the late source written and the early one still present.
+     - minor
+     - Supported spread of 3,968 bits between any two sources.
+     - run ``spread`` (a 3,900-bit spread tracked for 20 windows)
+   * - R7
+     - A reference fading to an error rate of 0.45 gives peaks near 562
+       against 512 +- 16, and good sources false-slip about once in 37
+       windows.
+     - minor
+     - The reference is the best tracked source, changed with hysteresis at
+       a window start; a peak below THRESHOLD changes nothing.
+     - run ``fade`` (reference fades; a change of reference and no slip)
+   * - R8
+     - SRAM clock to output is 6.63 ns (6.97 derated) and the read register
+       is a scan flop, leaving 0.92 ns rather than about 1.1.
+     - minor
+     - Each SRAM's B_CLK shares a leaf with its read register row.
+     - slow-corner setup report of every SRAM read path after the clock tree
+       (open)
+   * - R9
+     - SRAM address and data hold of about 1.0 ns slow and 0.43 ns fast needs
+       about two delay cells on each of 57 inputs per buffer, uncounted.
+     - minor
+     - Counted in bss_buffer and in the channel area.
+     - hold report into the SRAM pins at both corners after the clock tree
+       (open)
+   * - R10
+     - 8 + 4 + 1 chains are 13, not 14; unit estimates add to 28,800, not
+       31,000; scan flops take 381,000 um2 of the 600,000 assumed.
+     - minor
+     - 13 chains; 29,500 cells with the hold cells; about 680,000 um2.
+     - first synthesis records cells and area (runs/); the floorplan check
+       in CI counts 13 chains
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A station's path grows 150 bits longer in time with no bit lost.
+       Paced by the reference alone, the output reads a source's bit before
+       it is written and gets one from the previous lap.
+     - serious
+     - Pacing waits for every combined source (w(i) >= n + o(i) + M), so the
+       output stalls in whole bits instead.
+     - run ``fade`` (a source falls behind by more than M)
+   * - S2
+     - A one-bit slip of the reference moves the peaks of all other sources,
+       and moving their offsets drops an output bit.
+     - serious
+     - When at least two tracked sources all move by the same one lag, the
+       reference's offset moves instead.
+     - run ``slips`` (reference slips in both directions)
+   * - S3
+     - The reference stops mid-window; a scheduler that waits for its bits
+       never reaches the window boundary, and one that runs on a frozen read
+       register finds arbitrary peaks.
+     - serious
+     - A window starts only when all its data is written, so it finishes on
+       data the stopped reference wrote; its read side stays clocked until
+       no read is pending; the next window chooses a new reference. Pacing
+       never depended on the reference.
+     - run ``spread`` (reference stopped mid-window, others bit-exact)
+   * - S4
+     - A source leading the others by 500 bits restarts; the plan took the
+       larger of lead and search time, so promised 1,840 bits where 2,340
+       are needed.
+     - minor
+     - Windows every 192 output bits, each searching at the centre first; the
+       rejoin bound is lead plus search time, about 1,540 + L bits, and the
+       specification states the lead limit (about 500 bits).
+     - run ``lead`` (rejoin with a lead of 500 bits reported)
+   * - S5
+     - A late source joins, moving the output 3,000 bits back, and later
+       stops for good; a later restart of another source then waits the
+       old 3,000 bits.
+     - minor
+     - The output has no fixed point; pacing follows the remaining sources
+       and catches up at one bit every two cycles.
+     - run ``lead`` (restart after a late source leaves)
