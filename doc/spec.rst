@@ -236,7 +236,7 @@ Each source port sums ``|LLR|`` (the 3-bit magnitude) over each block of
   ``x = (min(sum >> 5, 223) + 0.5) / 32``,
 
 the estimate of ``-16 log2`` of the bit-error probability of an LLR whose
-mean magnitude is ``x``. Q runs from 16 (magnitudes all 0) to 162.
+mean magnitude is ``x``. Q runs from 16 (magnitudes all 0) to 161.
 
 The quality that applies to source ``i`` at output index ``n`` is that of
 block ``floor((n + o(i)) / 1024) - 1``, the last block completed before the
