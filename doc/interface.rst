@@ -91,15 +91,17 @@ A stage handles a frame whose hop count is 0 when it arrives, and forwards
 every frame with its hop count decreased by one (0 becomes 7). The
 controller addresses the block by the number of stages ahead of it, and sees
 the read data come back round the ring. A frame cut short by an idle cycle is
-forwarded but has no effect.
+forwarded as it is. A read cut short has no effect, and neither has a write
+cut short before word 1; a write whose word 1 arrived takes effect, because
+it is handed to the core on that word's edge.
 
 Writes and reads
 ~~~~~~~~~~~~~~~~
 
-A write takes effect in the core within three core cycles after the ring edge
-that captured word 1. A read returns the register's value as sampled in one
-core cycle between the ring edges that captured words 0 and 2; every field of
-it comes from that same cycle.
+A write takes effect in the core on the third core edge after the ring edge
+that captured word 1 (within about 30 ns). A read returns the register's
+value as sampled in one core cycle between the ring edges that captured
+words 0 and 2; every field of it comes from that same cycle.
 
 Registers
 ~~~~~~~~~
