@@ -108,7 +108,10 @@ holds one other source ``s`` and a centre ``c``. Counter ``j`` of the lane
 (0 to ``LAGS - 1``) counts, over ``t = 0 .. 1023``, the places where the hard
 bit of reference bit ``N(k) + t + o(r)`` equals the hard bit of source bit
 ``N(k) + t + c - LAGS/2 + j``. A source bit with a negative index (written
-before the source's last restart) reads as hard bit 0.
+before the source's last restart) reads as hard bit 0. An index counts as
+negative while the source has written fewer than 8,192 bits since its restart
+and bit 13 of the index is set; the same test decides ``N(k) + f >= 0`` and
+``N(k) + c - LAGS/2 >= 0`` below.
 
 The lane's peak is the largest count; of equal counts the smallest ``j``
 wins. The peak is found when its count is at least THRESHOLD. The offset that
@@ -135,13 +138,15 @@ When a window may start
 Window ``k`` starts once window ``k - 1`` has finished and:
 
 - the reference has written bit ``N(k) + 1023 + o(r)``, and
-- every lane in TRACKED or SEARCH has written the last bit it reads,
+- every lane has written the last bit it reads,
   ``N(k) + 1023 + c + LAGS/2 - 1``.
 
-A lane in ACQUIRE is given its candidate only if that source has written
-the last bit it reads when the window starts; otherwise it sits out the
-window and keeps its candidate. A window with no lane still takes its turn,
-so the schedule and the effect indices below stay in step.
+A window with no lane still takes its turn, so the schedule and the effect
+indices below stay in step. A lane in ACQUIRE whose candidate lies on the
+late side can hold the window up to the spread, and the output then stalls
+by as much. That is the stall the output takes anyway when a lagging source
+joins, and acquisition is rare (first lock, or a delay that moved beyond the
+neighbouring tries).
 
 Effect of a window
 ~~~~~~~~~~~~~~~~~~
@@ -173,9 +178,8 @@ SEARCH
 ACQUIRE
   Candidates in order, from ``e(s)`` outward: ``c = e(s) + m * LAGS`` for
   ``m = 0, -1, +1, -2, +2, ...`` while ``|m * LAGS| <= spread``; then from
-  ``m = 0`` again. A found peak with ``N(k) + f >= 0`` joins as in SEARCH. A
-  window in which the lane took part moves to the next candidate; one it sat
-  out does not.
+  ``m = 0`` again. A found peak with ``N(k) + f >= 0`` joins as in SEARCH.
+  Each window moves the lane to the next candidate.
 
 Slips
 ~~~~~
@@ -210,6 +214,10 @@ source by ``M`` bits, stalls in whole bits when a joining or drifting source
 lags, and catches up at one bit every two cycles when the latest source
 leaves. No output bit is dropped or repeated by pacing.
 
+An output index whose combined set is empty is skipped: no bit is sent for
+it. This happens only when every combined source has left while a join is
+pending, and the output then resumes at the join index.
+
 Leaving
 ~~~~~~~
 
@@ -221,7 +229,11 @@ window and accepts a leave at any index in it. A source stopping during a
 search simply abandons the search.
 
 If the reference stops, the window under way finishes on the data already
-written, and the next window chooses a new reference. If that happens while
+written, and the next window chooses a new reference. A reference that
+restarts and writes again within the same window can overwrite words that the
+window still reads; a station needs about 20 us from lock fall to the next
+lock rise at 19.2 MHz, against about 10 us for a window, so this needs an
+outage shorter than a window and is not supported. If that happens while
 window ``k`` waits for data, window ``k`` runs with the new reference; a slip
 that window ``k`` finds may then be found one window later.
 
