@@ -229,11 +229,13 @@ window and accepts a leave at any index in it. A source stopping during a
 search simply abandons the search.
 
 If the reference stops, the window under way finishes on the data already
-written, and the next window chooses a new reference. A reference that
-restarts and writes again within the same window can overwrite words that the
-window still reads; a station needs about 20 us from lock fall to the next
-lock rise at 19.2 MHz, against about 10 us for a window, so this needs an
-outage shorter than a window and is not supported. If that happens while
+written, and the next window chooses a new reference. A source domain
+writes nothing while its lock is low, so that data stays intact. If the
+reference's synchronized lock rises again before the window finishes, its
+restarted writes may overwrite words that the window still reads, so that
+window is discarded and changes nothing. This needs an outage shorter than a
+window (about 10 us) and is the one case where a window's result depends on
+clock phase. If that happens while
 window ``k`` waits for data, window ``k`` runs with the new reference; a slip
 that window ``k`` finds may then be found one window later.
 
