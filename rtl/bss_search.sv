@@ -1,0 +1,931 @@
+// We keep each source's state as the correlator sees it, date every restart,
+// and run the correlation windows strictly in order of k, one at a time. A
+// window is set up over a few cycles (reference choice by quality, lane
+// centres, the last bit each stream reads), starts once its data is written,
+// and streams one hard bit a cycle per source into the correlator through the
+// buffers' arbiters. Its results update our view at once and go to the
+// tracker as one entry of changes, which the output applies at N(k) + E.
+module bss_search #(
+  parameter int LAGS = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // sources
+  input  logic [3:0]       lock_sync,
+  input  logic [3:0][10:0] words,
+  output logic [3:0]       long_run,
+  output logic [3:0]       restart,
+
+  // registers
+  input  logic [7:0]       hyst,
+  input  logic [10:0]      threshold,
+  input  logic             clear,
+
+  // output side
+  input  logic [13:0]      out_index,
+  input  logic             queue_full,
+  output logic             origin_hold,
+  output logic             origin_valid,
+  output logic [1:0]       origin_source,
+  output logic [13:0]      origin_offset,
+  output logic             result_valid,
+  output logic [13:0]      result_effect,
+  output logic [3:0][1:0]  result_action,
+  output logic [3:0][13:0] result_offset,
+  output logic [13:0]      window_index,
+
+  // quality lookups
+  output logic [3:0]       lookup_valid,
+  output logic [3:0][3:0]  lookup_block,
+  input  logic             lookup_grant,
+  input  logic [3:0][7:0]  q,
+  input  logic [3:0]       q_present,
+
+  // buffer reads
+  output logic [3:0]       corr_req,
+  output logic [3:0][9:0]  corr_addr,
+  input  logic [3:0]       corr_grant,
+  input  logic [3:0]       corr_data_valid,
+  input  logic [3:0][31:0] corr_data,
+
+  // correlator
+  output logic [2:0]       lane_active,
+  output logic             corr_clear,
+  output logic             step,
+  output logic             compare,
+  output logic             ref_bit,
+  output logic [2:0]       lane_bit,
+  output logic             finish,
+  input  logic             done,
+  input  logic [2:0][10:0] peak_count,
+  input  logic [2:0][6:0]  peak_lag,
+
+  // status
+  output logic [3:0][2:0]  state,
+  output logic [1:0]       ref_source,
+  output logic             ref_valid,
+  output logic [15:0]      windows
+);
+
+  localparam int HALF       = LAGS / 2;
+  localparam int STEPS      = LAGS + 1023;
+  localparam int SPACING    = 192;
+  localparam int EFFECT     = 1024 + 2 * LAGS + 64;
+  localparam int SPREAD     = 3968;
+
+  localparam logic [2:0] STOPPED = 3'd0;
+  localparam logic [2:0] FILLING = 3'd1;
+  localparam logic [2:0] SEARCH  = 3'd2;
+  localparam logic [2:0] ACQUIRE = 3'd3;
+  localparam logic [2:0] TRACKED = 3'd4;
+
+  localparam logic [1:0] ACT_NONE  = 2'd0;
+  localparam logic [1:0] ACT_JOIN  = 2'd1;
+  localparam logic [1:0] ACT_SLIP  = 2'd2;
+  localparam logic [1:0] ACT_LEAVE = 2'd3;
+
+  localparam logic [13:0] LAG_STEP      = 14'(LAGS);
+  localparam logic [13:0] HALF_LAGS     = 14'(HALF);
+  localparam logic [13:0] LANE_SPAN     = 14'(LAGS + 1023);
+  localparam logic [13:0] REF_SPAN      = 14'd1024;
+  localparam logic [13:0] WINDOW_STEP   = 14'(SPACING);
+  localparam logic [13:0] EFFECT_OFFSET = 14'(EFFECT);
+  localparam logic [13:0] SPREAD_LIMIT  = 14'(SPREAD);
+  localparam logic [10:0] LAST_STEP     = 11'(STEPS);
+  localparam logic [10:0] PRELOAD       = 11'(LAGS - 1);
+
+  // A bit index is negative (written before the restart) only while the run
+  // is shorter than 8192 bits: every index read then lies within 8192 of the
+  // write count, so negative ones have bit 13 set and written ones do not.
+  // Once 8192 bits are written no index that we read can be negative.
+  function automatic logic negative(input logic [13:0] index, input logic long);
+    return !long && (index >= 14'h2000);
+  endfunction
+
+  // signed 14-bit a - b >= 0
+  function automatic logic at_least(input logic [13:0] a, input logic [13:0] b);
+    logic [13:0] difference;
+    difference = a - b;
+    return difference < 14'h2000;
+  endfunction
+
+  // Next candidate step of a search, m * LAGS for m = 0, -1, +1, -2, +2, ...
+  function automatic logic [13:0] next_delta(input logic [13:0] delta);
+    logic [13:0] wider;
+    wider = delta + LAG_STEP;
+    if (delta == 14'd0) begin
+      return -LAG_STEP;
+    end else if (delta[13]) begin
+      return -delta;
+    end else if (wider > SPREAD_LIMIT) begin
+      return 14'd0;
+    end else begin
+      return -wider;
+    end
+  endfunction
+
+  typedef enum logic [3:0] {
+    PREPARE,
+    FILL,
+    LOOKUP,
+    BEST,
+    CHOOSE,
+    WAIT,
+    RUN,
+    DRAIN,
+    RESULT,
+    APPLY
+  } phase_t;
+
+  phase_t      phase;
+  logic [13:0] window_start;
+  logic        resume_pending;
+  logic [13:0] resume_index;
+  logic        stale;
+  logic        change;
+  logic        primed;
+  logic        window_go;
+  logic        window_empty;
+
+  // ---------------------------------------------------------------------
+  // Source view
+  // ---------------------------------------------------------------------
+
+  logic [3:0][13:0] write_count;
+  logic [3:0]       tracked_live;
+  logic [3:0][13:0] offset;
+  logic [3:0][13:0] expected;
+  logic [3:0][13:0] delta;
+  logic [3:0][13:0] lead;
+  logic [3:0][13:0] head;
+  logic [3:0]       was_tracked;
+  logic [3:0]       lock_prev;
+  logic             ref_live;
+  logic [1:0]       date_ref;
+  logic [3:0]       lowest_tracked;
+  logic [13:0]      date_head;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      write_count[i]  = {words[i], 3'b000};
+      tracked_live[i] = (state[i] == TRACKED) && lock_sync[i];
+      restart[i]      = (state[i] == STOPPED) && lock_sync[i];
+    end
+  end
+
+  // Long runs: 8192 bits or more written since the restart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      long_run  <= '0;
+      lock_prev <= '0;
+    end else begin
+      lock_prev <= lock_sync;
+      for (int i = 0; i < 4; i++) begin
+        long_run[i] <= lock_sync[i] && (long_run[i] || words[i][10]);
+      end
+    end
+  end
+
+  // Head positions in output index space, w(i) - o(i), a cycle behind, and
+  // the head of the reference that datings and leads are measured against
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head      <= '0;
+      date_head <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        head[i] <= write_count[i] - offset[i];
+      end
+      date_head <= head[date_ref];
+    end
+  end
+
+  // reference for dating
+  assign ref_live = ref_valid && lock_sync[ref_source];
+
+  always_comb begin
+    lowest_tracked = tracked_live & (~tracked_live + 4'd1);
+    date_ref       = ref_source;
+    if (!ref_live || !tracked_live[ref_source]) begin
+      for (int i = 3; i >= 0; i--) begin
+        if (lowest_tracked[i]) begin
+          date_ref = 2'(i);
+        end
+      end
+    end
+  end
+
+  // Dating: in FILLING, the first cycle with a whole word written
+  logic [3:0]       dating;
+  logic [3:0]       dating_origin;
+  logic             origin_now;
+  logic [1:0]       origin_index;
+  logic [13:0]      origin_offset_now;
+  logic [3:0][13:0] expected_now;
+  logic [3:0][13:0] expected_tracked;
+  logic [3:0][13:0] expected_base;
+
+  // Both forms of e(i) are kept ready from registers, so a dating only
+  // subtracts n from the second one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected_tracked <= '0;
+      expected_base    <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        expected_tracked[i] <= 14'd8 - date_head - lead[i];
+        expected_base[i]    <= 14'd1024 - lead[i];
+      end
+    end
+  end
+
+  // The heads and both forms of e(i) take three cycles to follow a new
+  // offset or reference, so a dating waits until they have settled.
+  logic [1:0] settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (origin_now || window_go || phase == APPLY) begin
+      settle <= 2'd3;
+    end else if (settle != 2'd0) begin
+      settle <= settle - 2'd1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      dating[i] = (state[i] == FILLING) && lock_sync[i] && (words[i] != 11'd0) && (settle == 2'd0);
+    end
+    dating_origin = '0;
+    if (tracked_live == 4'd0) begin
+      dating_origin = dating & (~dating + 4'd1);
+    end
+    origin_now   = |dating_origin;
+    origin_index = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (dating_origin[i]) begin
+        origin_index = 2'(i);
+      end
+    end
+    origin_offset_now = 14'd1024 - out_index;
+    // A source dating with a new reference of the same cycle sees it at w = 8
+    for (int i = 0; i < 4; i++) begin
+      if (origin_now) begin
+        expected_now[i] = expected_base[i] - out_index;
+      end else begin
+        expected_now[i] = expected_tracked[i];
+      end
+    end
+  end
+
+  assign origin_hold = |dating;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      origin_valid  <= 1'b0;
+      origin_source <= '0;
+      origin_offset <= '0;
+    end else begin
+      origin_valid  <= origin_now;
+      origin_source <= origin_index;
+      origin_offset <= origin_offset_now;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Window schedule
+  // ---------------------------------------------------------------------
+
+  assign window_index = window_start;
+
+  // Any lock edge or dating changes what a set-up saw, so the set-up
+  // restarts. One in the start cycle itself is taken by the next window.
+  assign change = (lock_sync != lock_prev) || origin_hold;
+
+  // per-source set-up values
+  logic [3:0][13:0] ref_first;
+  logic [3:0][13:0] ref_need;
+  logic [3:0][13:0] lane_centre;
+  logic [3:0][13:0] lane_first;
+  logic [3:0][13:0] lane_need;
+  logic [3:0][8:0]  key;
+  logic [3:0]       lane_waited;
+  logic [3:0]       reached;
+  logic [1:0]       chosen;
+  logic [3:0]       chosen_one;
+  logic [10:0]      threshold_window;
+
+  // Set-up sums, kept apart from the phase logic so that each adder stands
+  // alone and no phase select sits in front of it
+  logic [3:0][13:0] ref_first_next;
+  logic [3:0][13:0] lane_centre_next;
+  logic [3:0][13:0] lane_first_next;
+  logic [3:0][13:0] ref_need_next;
+  logic [3:0][13:0] lane_need_next;
+  logic [3:0]       ref_reached;
+  logic [3:0]       role_reached;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [13:0] centre;
+      logic [13:0] ref_ahead;
+      logic [13:0] role_ahead;
+      centre              = (state[i] == TRACKED) ? offset[i] : expected[i] + delta[i];
+      ref_first_next[i]   = window_start + offset[i];
+      lane_centre_next[i] = centre - HALF_LAGS;
+      lane_first_next[i]  = window_start + lane_centre[i];
+      ref_need_next[i]    = ref_first[i] + REF_SPAN;
+      lane_need_next[i]   = lane_first[i] + LANE_SPAN;
+      ref_ahead           = write_count[i] - ref_first[i] - REF_SPAN;
+      role_ahead          = write_count[i] - (chosen_one[i] ? ref_need[i] : lane_need[i]);
+      ref_reached[i]      = ref_ahead < 14'h2000;
+      role_reached[i]     = role_ahead < 14'h2000;
+    end
+  end
+
+  // qualities of the reference candidates, the tracked sources with lock
+  logic [3:0] block_exists;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      block_exists[i] = long_run[i] || (!ref_first[i][13] && ref_first[i][12:10] != 3'd0);
+      lookup_valid[i] = (phase == LOOKUP) && tracked_live[i] && block_exists[i];
+      lookup_block[i] = ref_first[i][13:10] - 4'd1;
+    end
+  end
+
+  // choice: highest quality, lowest index first, then the hysteresis
+  logic [1:0] best_low;
+  logic [1:0] best_high;
+  logic [1:0] best_now;
+  logic [1:0] best;
+  logic [8:0] best_key;
+  logic [8:0] kept_bar;
+  logic       keep_ref;
+  logic [1:0] choice;
+
+  always_comb begin
+    best_low  = (key[0] >= key[1]) ? 2'd0 : 2'd1;
+    best_high = (key[2] >= key[3]) ? 2'd2 : 2'd3;
+    best_now  = (key[best_low] >= key[best_high]) ? best_low : best_high;
+    keep_ref  = ref_valid && key[ref_source][8] && ({1'b0, best_key[7:0]} < kept_bar);
+    choice    = keep_ref ? ref_source : best;
+  end
+
+  // window start
+  logic [3:0] waited_reached;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      waited_reached[i] = !lane_waited[i] || reached[i];
+    end
+    window_go    = (phase == WAIT) && primed && !stale && !queue_full
+                && reached[chosen] && (&waited_reached);
+    window_empty = (lane_waited == 4'd0);
+  end
+
+  // ---------------------------------------------------------------------
+  // Streams, one per source
+  // ---------------------------------------------------------------------
+
+  logic [3:0]       stream_active;
+  logic [3:0]       stream_is_ref;
+  logic [3:0][1:0]  stream_lane;
+  logic [3:0][13:0] stream_index;
+  logic [3:0][9:0]  stream_address;
+  logic [3:0][7:0]  stream_left;
+  logic [3:0][1:0]  stream_credit;
+  logic [3:0][1:0]  stream_held;
+  logic [3:0]       stream_read;
+  logic [3:0]       stream_write;
+  logic [3:0][7:0]  stream_word0;
+  logic [3:0][7:0]  stream_word1;
+  logic [3:0][2:0]  stream_nibble;
+  logic [3:0]       stream_long;
+  logic [3:0]       stream_aborted;
+  logic [3:0]       stream_bit;
+  logic [3:0]       stream_has;
+  logic [3:0]       stream_take;
+  logic [3:0]       stream_pop;
+  logic [3:0][7:0]  hard_bits;
+
+  logic [10:0]      step_count;
+  logic             step_now;
+  logic             compare_now;
+  logic [3:0]       lane_ready;
+  logic [3:0]       ref_ready;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      corr_req[i]    = stream_active[i] && (stream_left[i] != 8'd0) && (stream_credit[i] != 2'd2);
+      corr_addr[i]   = stream_address[i];
+      stream_has[i]  = stream_held[i] != 2'd0;
+      stream_bit[i]  = (stream_read[i] ? stream_word1[i][stream_nibble[i]] : stream_word0[i][stream_nibble[i]])
+                    && !negative(stream_index[i], stream_long[i]);
+      lane_ready[i]  = !(stream_active[i] && !stream_is_ref[i]) || stream_has[i];
+      ref_ready[i]   = !(stream_active[i] && stream_is_ref[i]) || stream_has[i];
+      for (int b = 0; b < 8; b++) begin
+        hard_bits[i][b] = corr_data[i][4 * b + 3];
+      end
+    end
+    compare_now = step_count >= PRELOAD;
+    step_now    = (phase == RUN) && (step_count != LAST_STEP) && (&lane_ready)
+               && (!compare_now || (&ref_ready));
+    for (int i = 0; i < 4; i++) begin
+      stream_take[i] = step_now && stream_active[i] && (!stream_is_ref[i] || compare_now);
+      stream_pop[i]  = stream_take[i] && (stream_nibble[i] == 3'd7);
+    end
+  end
+
+  // stream start values
+  logic [3:0][13:0] start_first;
+  logic [3:0][7:0]  start_words;
+  logic [3:0]       start_part;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [13:0] span_end;
+      start_first[i] = chosen_one[i] ? ref_first[i] : lane_first[i];
+      span_end       = {11'd0, start_first[i][2:0]} + (chosen_one[i] ? REF_SPAN : LANE_SPAN) + 14'd7;
+      start_words[i] = 8'(span_end >> 3);
+      start_part[i]  = chosen_one[i] || lane_waited[i];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_active  <= '0;
+      stream_is_ref  <= '0;
+      stream_lane    <= '0;
+      stream_index   <= '0;
+      stream_address <= '0;
+      stream_left    <= '0;
+      stream_credit  <= '0;
+      stream_held    <= '0;
+      stream_read    <= '0;
+      stream_write   <= '0;
+      stream_word0   <= '0;
+      stream_word1   <= '0;
+      stream_nibble  <= '0;
+      stream_long    <= '0;
+      stream_aborted <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (window_go && !window_empty) begin
+          stream_active[i]  <= start_part[i];
+          stream_is_ref[i]  <= chosen_one[i];
+          stream_lane[i]    <= chosen_one[i] ? 2'd0 : 2'(i) - ((2'(i) > chosen) ? 2'd1 : 2'd0);
+          stream_index[i]   <= start_first[i];
+          stream_address[i] <= start_first[i][12:3];
+          stream_left[i]    <= start_words[i];
+          stream_credit[i]  <= 2'd0;
+          stream_held[i]    <= 2'd0;
+          stream_read[i]    <= 1'b0;
+          stream_write[i]   <= 1'b0;
+          stream_nibble[i]  <= start_first[i][2:0];
+          stream_long[i]    <= long_run[i];
+          stream_aborted[i] <= 1'b0;
+        end else begin
+          if (phase == APPLY) begin
+            stream_active[i] <= 1'b0;
+          end
+          if (stream_active[i] && !lock_sync[i]) begin
+            stream_aborted[i] <= 1'b1;
+          end
+
+          // requests
+          if (corr_grant[i]) begin
+            stream_address[i] <= stream_address[i] + 10'd1;
+            stream_left[i]    <= stream_left[i] - 8'd1;
+          end
+          stream_credit[i] <= stream_credit[i] + {1'b0, corr_grant[i]} - {1'b0, stream_pop[i]};
+
+          // returned words
+          if (corr_data_valid[i] && stream_active[i]) begin
+            if (stream_write[i]) begin
+              stream_word1[i] <= hard_bits[i];
+            end else begin
+              stream_word0[i] <= hard_bits[i];
+            end
+            stream_write[i] <= !stream_write[i];
+          end
+          stream_held[i] <= stream_held[i] + {1'b0, corr_data_valid[i] && stream_active[i]}
+                          - {1'b0, stream_pop[i]};
+
+          // bits taken
+          if (stream_take[i]) begin
+            stream_index[i]  <= stream_index[i] + 14'd1;
+            stream_nibble[i] <= stream_nibble[i] + 3'd1;
+          end
+          if (stream_pop[i]) begin
+            stream_read[i] <= !stream_read[i];
+          end
+        end
+      end
+    end
+  end
+
+  // correlator inputs
+  logic       ref_bit_now;
+  logic [2:0] lane_bit_now;
+
+  always_comb begin
+    ref_bit_now  = 1'b0;
+    lane_bit_now = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (stream_active[i] && stream_is_ref[i]) begin
+        ref_bit_now = ref_bit_now | stream_bit[i];
+      end
+      for (int l = 0; l < 3; l++) begin
+        if (stream_active[i] && !stream_is_ref[i] && stream_lane[i] == 2'(l)) begin
+          lane_bit_now[l] = lane_bit_now[l] | stream_bit[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step       <= 1'b0;
+      compare    <= 1'b0;
+      ref_bit    <= 1'b0;
+      lane_bit   <= '0;
+      corr_clear <= 1'b0;
+      finish     <= 1'b0;
+      step_count <= '0;
+    end else begin
+      step       <= step_now;
+      compare    <= compare_now;
+      ref_bit    <= ref_bit_now;
+      lane_bit   <= lane_bit_now;
+      corr_clear <= window_go && !window_empty;
+      finish     <= (phase == RUN) && (step_count == LAST_STEP);
+      if (window_go) begin
+        step_count <= '0;
+      end else if (step_now) begin
+        step_count <= step_count + 11'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Lane results
+  // ---------------------------------------------------------------------
+
+  logic [3:0][13:0] found_offset;
+  logic [3:0][13:0] changed_offset;
+  logic [3:0]       lane_slips;
+  logic [3:0]       lane_leaves;
+  logic [3:0]       lane_joins;
+  logic [3:0]       lane_advances;
+  logic [3:0]       read_early;
+  logic [3:0]       ref_slips;
+
+  // Peaks of each source's lane, taken with done; the correlator holds them
+  logic [3:0][10:0] lane_count;
+  logic [3:0][6:0]  lane_lag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_count <= '0;
+      lane_lag   <= '0;
+    end else if (phase == DRAIN) begin
+      for (int i = 0; i < 4; i++) begin
+        lane_count[i] <= peak_count[0];
+        lane_lag[i]   <= peak_lag[0];
+        for (int l = 1; l < 3; l++) begin
+          if (stream_lane[i] == 2'(l)) begin
+            lane_count[i] <= peak_count[l];
+            lane_lag[i]   <= peak_lag[l];
+          end
+        end
+      end
+    end
+  end
+
+  // We decide every lane's outcome in one stage, so that the state update
+  // after it only loads registered values.
+  logic [3:0][13:0] found_offset_next;
+  logic [3:0][13:0] found_index;
+  logic [3:0]       lane_part;
+  logic [3:0]       found;
+  logic [3:0]       lag_zero;
+  logic [3:0]       lag_plus;
+  logic [3:0]       lag_minus;
+  logic [3:0]       tracked_found;
+  logic [3:0]       joins_now;
+  logic [2:0]       tracked_found_count;
+  logic             ref_slip;
+  logic             ref_slip_plus;
+
+  always_comb begin
+    tracked_found_count = '0;
+    for (int i = 0; i < 4; i++) begin
+      found_offset_next[i] = lane_centre[i] + {7'd0, lane_lag[i]};
+      found_index[i]       = lane_first[i] + {7'd0, lane_lag[i]};
+      lane_part[i]         = stream_active[i] && !stream_is_ref[i] && !stream_aborted[i] && lock_sync[i];
+      found[i]             = lane_part[i] && (lane_count[i] >= threshold_window);
+      lag_zero[i]          = lane_lag[i] == 7'(HALF);
+      lag_plus[i]          = lane_lag[i] == 7'(HALF + 1);
+      lag_minus[i]         = lane_lag[i] == 7'(HALF - 1);
+      tracked_found[i]     = found[i] && (state[i] == TRACKED);
+      joins_now[i]         = found[i] && !negative(found_index[i], stream_long[i])
+                          && (state[i] == SEARCH || state[i] == ACQUIRE);
+      tracked_found_count  = tracked_found_count + {2'd0, tracked_found[i]};
+    end
+    // Two or more tracked peaks, all one bit to the same side: the reference slipped
+    ref_slip_plus = (tracked_found & ~lag_plus) == 4'd0;
+    ref_slip      = (tracked_found_count >= 3'd2)
+                 && (ref_slip_plus || ((tracked_found & ~lag_minus) == 4'd0));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found_offset   <= '0;
+      changed_offset <= '0;
+      lane_slips     <= '0;
+      lane_leaves    <= '0;
+      lane_joins     <= '0;
+      lane_advances  <= '0;
+      read_early     <= '0;
+      ref_slips      <= '0;
+    end else if (phase == RESULT) begin
+      found_offset <= found_offset_next;
+      for (int i = 0; i < 4; i++) begin
+        lane_slips[i]    <= tracked_found[i] && (lag_plus[i] || lag_minus[i]) && !ref_slip;
+        lane_leaves[i]   <= tracked_found[i] && !lag_zero[i] && !lag_plus[i] && !lag_minus[i];
+        lane_joins[i]    <= joins_now[i];
+        lane_advances[i] <= lane_part[i] && !joins_now[i];
+        read_early[i]    <= negative(lane_first[i], stream_long[i]);
+        ref_slips[i]     <= ref_slip && chosen_one[i];
+        if (joins_now[i]) begin
+          changed_offset[i] <= found_offset_next[i];
+        end else if (ref_slip && chosen_one[i]) begin
+          changed_offset[i] <= ref_slip_plus ? offset[i] - 14'd1 : offset[i] + 14'd1;
+        end else begin
+          changed_offset[i] <= lag_plus[i] ? offset[i] + 14'd1 : offset[i] - 14'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Window sequence
+  // ---------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase            <= PREPARE;
+      window_start     <= '0;
+      resume_pending   <= 1'b0;
+      resume_index     <= '0;
+      stale            <= 1'b0;
+      primed           <= 1'b0;
+      ref_first        <= '0;
+      ref_need         <= '0;
+      lane_centre      <= '0;
+      lane_first       <= '0;
+      lane_need        <= '0;
+      key              <= '0;
+      lane_waited      <= '0;
+      reached          <= '0;
+      chosen           <= '0;
+      chosen_one       <= '0;
+      best             <= '0;
+      best_key         <= '0;
+      kept_bar         <= '0;
+      threshold_window <= '0;
+      lane_active      <= '0;
+      windows          <= '0;
+      result_valid     <= 1'b0;
+      result_effect    <= '0;
+      result_action    <= '0;
+      result_offset    <= '0;
+    end else begin
+      result_valid <= 1'b0;
+      stale        <= stale || change;
+
+      // A new origin moves the schedule to the first window at or after it
+      if (origin_now) begin
+        resume_pending <= 1'b1;
+        resume_index   <= out_index;
+      end
+
+      case (phase)
+        PREPARE: begin
+          stale  <= change;
+          primed <= 1'b0;
+          if (resume_pending && !at_least(window_start, resume_index)) begin
+            window_start <= window_start + WINDOW_STEP;
+          end else begin
+            if (!origin_now) begin
+              resume_pending <= 1'b0;
+            end
+            ref_first      <= ref_first_next;
+            lane_centre    <= lane_centre_next;
+            phase          <= FILL;
+          end
+        end
+
+        // We look qualities up only once every tracked source has written the
+        // bits it would read as the reference, which the window's start
+        // implies anyway. Before that their blocks need not be held yet.
+        FILL: begin
+          primed <= 1'b1;
+          reached    <= ref_reached;
+          ref_need   <= ref_need_next;
+          lane_first <= lane_first_next;
+          if (stale || change) begin
+            phase <= PREPARE;
+          end else if (primed && tracked_live != 4'd0 && (reached | ~tracked_live) == 4'hf) begin
+            phase <= LOOKUP;
+          end
+        end
+
+        LOOKUP: begin
+          if (stale || change) begin
+            phase <= PREPARE;
+          end else if (lookup_grant) begin
+            for (int i = 0; i < 4; i++) begin
+              key[i] <= {tracked_live[i], q[i]};
+            end
+            phase <= BEST;
+          end
+        end
+
+        BEST: begin
+          lane_need <= lane_need_next;
+          best     <= best_now;
+          best_key <= key[best_now];
+          kept_bar <= {1'b0, key[ref_source][7:0]} + {1'b0, hyst};
+          phase    <= (stale || change) ? PREPARE : CHOOSE;
+        end
+
+        CHOOSE: begin
+          if (stale || change || !best_key[8]) begin
+            phase <= PREPARE;
+          end else begin
+            primed <= 1'b0;
+            chosen <= choice;
+            for (int i = 0; i < 4; i++) begin
+              chosen_one[i]    <= choice == 2'(i);
+              lane_waited[i]   <= choice != 2'(i) && (state[i] == TRACKED || state[i] == SEARCH || state[i] == ACQUIRE);
+            end
+            phase <= WAIT;
+          end
+        end
+
+        WAIT: begin
+          primed  <= 1'b1;
+          reached <= role_reached;
+          if (stale || change) begin
+            phase <= PREPARE;
+          end else if (window_go) begin
+            threshold_window <= threshold;
+            for (int l = 0; l < 3; l++) begin
+              logic [1:0] source;
+              source         = 2'(l) + ((2'(l) >= chosen) ? 2'd1 : 2'd0);
+              lane_active[l] <= !window_empty && start_part[source];
+            end
+            phase <= window_empty ? RESULT : RUN;
+          end
+        end
+
+        RUN: begin
+          if (step_count == LAST_STEP) begin
+            phase <= DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          if (done) begin
+            phase <= RESULT;
+          end
+        end
+
+        RESULT: begin
+          phase <= APPLY;
+        end
+
+        APPLY: begin
+          result_offset <= changed_offset;
+          for (int i = 0; i < 4; i++) begin
+            if (lane_joins[i]) begin
+              result_action[i] <= ACT_JOIN;
+            end else if (lane_slips[i] || ref_slips[i]) begin
+              result_action[i] <= ACT_SLIP;
+            end else if (lane_leaves[i]) begin
+              result_action[i] <= ACT_LEAVE;
+            end else begin
+              result_action[i] <= ACT_NONE;
+            end
+          end
+          result_valid  <= 1'b1;
+          result_effect <= window_start + EFFECT_OFFSET;
+          window_start  <= window_start + WINDOW_STEP;
+          lane_active   <= '0;
+          if (!clear) begin
+            windows <= windows + 16'd1;
+          end
+          phase <= PREPARE;
+        end
+
+        default: begin
+          phase <= PREPARE;
+        end
+      endcase
+
+      if (clear) begin
+        windows <= '0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Source states
+  // ---------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= '0;
+      offset      <= '0;
+      expected    <= '0;
+      delta       <= '0;
+      lead        <= '0;
+      was_tracked <= '0;
+      ref_source  <= '0;
+      ref_valid   <= 1'b0;
+    end else begin
+      if (ref_valid && !lock_sync[ref_source]) begin
+        ref_valid <= 1'b0;
+      end
+      if (window_go) begin
+        ref_source <= chosen;
+        ref_valid  <= 1'b1;
+      end
+
+      for (int i = 0; i < 4; i++) begin
+        // We keep the lead of the last cycle that the source was tracked
+        // against a live reference, which is the lead when its lock falls.
+        if (tracked_live[i] && ref_live) begin
+          lead[i] <= head[i] - date_head;
+        end
+
+        if (!lock_sync[i]) begin
+          if (state[i] != STOPPED) begin
+            was_tracked[i] <= state[i] == TRACKED;
+          end
+          state[i] <= STOPPED;
+        end else if (state[i] == STOPPED) begin
+          state[i] <= FILLING;
+        end else if (dating[i]) begin
+          delta[i]    <= '0;
+          expected[i] <= expected_now[i];
+          if (dating_origin[i]) begin
+            state[i]   <= TRACKED;
+            offset[i]  <= origin_offset_now;
+            ref_source <= 2'(i);
+            ref_valid  <= 1'b1;
+          end else if (was_tracked[i]) begin
+            state[i] <= SEARCH;
+          end else begin
+            state[i] <= ACQUIRE;
+          end
+        end else if (phase == APPLY) begin
+          if (lane_slips[i] || ref_slips[i]) begin
+            offset[i] <= changed_offset[i];
+          end
+          if (lane_leaves[i]) begin
+            state[i]    <= SEARCH;
+            expected[i] <= found_offset[i];
+            delta[i]    <= '0;
+          end
+          if (lane_joins[i]) begin
+            state[i]  <= TRACKED;
+            offset[i] <= changed_offset[i];
+          end else if (lane_advances[i] && state[i] == SEARCH) begin
+            if (!read_early[i]) begin
+              if (delta[i] == LAG_STEP) begin
+                state[i] <= ACQUIRE;
+                delta[i] <= '0;
+              end else begin
+                delta[i] <= next_delta(delta[i]);
+              end
+            end
+          end else if (lane_advances[i] && state[i] == ACQUIRE) begin
+            delta[i] <= next_delta(delta[i]);
+          end
+        end
+      end
+    end
+  end
+
+  // every block that a choice looks up is still held
+  for (genvar i = 0; i < 4; i++) begin : checks
+    assert property (@(posedge clk)
+                     (lookup_valid[i] && lookup_grant) |-> q_present[i]);
+  end
+
+endmodule

@@ -1,0 +1,335 @@
+// We hold the output index n, the offsets and the combined set as the output
+// sees them. Each finished window leaves one entry of changes, which we apply
+// when n reaches its effect index, and a falling lock drops its source at
+// once. A bit is sent, at most every second cycle, when every combined source
+// has written far enough ahead and the window barrier allows it; we then issue
+// one buffer read per combined source and hand the bit to the combiner.
+module bss_tracker #(
+  parameter int LAGS = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // sources
+  input  logic [3:0]       lock_sync,
+  input  logic [3:0][10:0] words,
+  input  logic [3:0]       long_run,
+  input  logic             clear,
+
+  // window side
+  input  logic             origin_hold,
+  input  logic             origin_valid,
+  input  logic [1:0]       origin_source,
+  input  logic [13:0]      origin_offset,
+  input  logic             result_valid,
+  input  logic [13:0]      result_effect,
+  input  logic [3:0][1:0]  result_action,
+  input  logic [3:0][13:0] result_offset,
+  input  logic [13:0]      window_index,
+  output logic [13:0]      out_index,
+  output logic             queue_full,
+
+  // quality lookups, lent to the reference choice between bits
+  input  logic [3:0]       search_lookup_valid,
+  input  logic [3:0][3:0]  search_lookup_block,
+  output logic             lookup_grant,
+  output logic [3:0]       lookup_valid,
+  output logic [3:0][3:0]  lookup_block,
+  input  logic [3:0][7:0]  q,
+  input  logic [3:0]       q_present,
+
+  // output reads
+  output logic [3:0]       out_req,
+  output logic [3:0][9:0]  out_addr,
+
+  // bit to the combiner
+  output logic             bit_valid,
+  output logic [3:0]       bit_sources,
+  output logic [3:0][2:0]  bit_nibble,
+  output logic [3:0][7:0]  bit_quality,
+
+  // status
+  output logic [3:0]       combined,
+  output logic [3:0][13:0] offsets,
+  output logic [15:0]      out_count,
+  output logic [3:0][7:0]  slips,
+  output logic [3:0][7:0]  joins
+);
+
+  localparam int DEPTH  = 7;
+  localparam int MARGIN = LAGS + 64;
+  localparam int EFFECT = 1024 + 2 * LAGS + 64;
+
+  localparam logic [1:0] ACT_NONE  = 2'd0;
+  localparam logic [1:0] ACT_JOIN  = 2'd1;
+  localparam logic [1:0] ACT_SLIP  = 2'd2;
+  localparam logic [1:0] ACT_LEAVE = 2'd3;
+
+  localparam logic [13:0] PACE_MARGIN = 14'(MARGIN);
+  localparam logic [13:0] LAST_ALLOWED = 14'(EFFECT - 1);
+
+  logic [13:0]      n;
+  logic [3:0][13:0] position;
+  logic [3:0]       member;
+  logic [3:0]       live;
+  logic             ready;
+  logic [3:0]       paced;
+  logic             barrier_open;
+  logic             send;
+  logic             apply;
+
+  assign out_index = n;
+  assign live      = member & lock_sync;
+  assign combined  = live;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      offsets[i] = position[i] - n;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Pending changes, one entry per finished window
+  // ---------------------------------------------------------------------
+
+  // An entry is applied when n equals its effect index, so we store each
+  // changed position n + o(i) as effect + o(i) when the entry comes in.
+  logic [13:0]      entry_effect [DEPTH];
+  logic [3:0][1:0]  entry_action [DEPTH];
+  logic [3:0][13:0] entry_position [DEPTH];
+  logic [2:0]       head;
+  logic [2:0]       tail;
+  logic [2:0]       count;
+  logic [13:0]      head_effect;
+  logic [3:0][1:0]  head_stored;
+  logic [3:0][13:0] head_position;
+  logic [3:0][1:0]  head_action;
+
+  function automatic logic [2:0] after(input logic [2:0] index);
+    return (index == 3'(DEPTH - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  assign queue_full = count == 3'(DEPTH);
+
+  always_comb begin
+    head_effect   = entry_effect[0];
+    head_stored   = entry_action[0];
+    head_position = entry_position[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (head == 3'(e)) begin
+        head_effect   = entry_effect[e];
+        head_stored   = entry_action[e];
+        head_position = entry_position[e];
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      head_action[i] = lock_sync[i] ? head_stored[i] : ACT_NONE;
+    end
+  end
+
+  // A stopped source's pending changes are dropped, so that a join found
+  // before the stop cannot bring it back after a restart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        entry_effect[e]   <= '0;
+        entry_action[e]   <= '0;
+        entry_position[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (!lock_sync[i]) begin
+            entry_action[e][i] <= ACT_NONE;
+          end
+        end
+        if (result_valid && tail == 3'(e)) begin
+          entry_effect[e] <= result_effect;
+          entry_action[e] <= result_action;
+          for (int i = 0; i < 4; i++) begin
+            entry_position[e][i] <= result_effect + result_offset[i];
+          end
+        end
+      end
+      if (result_valid) begin
+        tail <= after(tail);
+      end
+      if (apply) begin
+        head <= after(head);
+      end
+      count <= count + {2'd0, result_valid} - {2'd0, apply};
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Send decision
+  // ---------------------------------------------------------------------
+
+  // Flags are taken from the registers of the cycle before, so after any
+  // change of n, an offset, the set or the queue we wait one cycle for them
+  // to settle. That also keeps bits at least two cycles apart, and lets the
+  // apply strobe come from a register: it is only computed in a cycle
+  // without a change, and a send waits for it.
+  logic quiet;
+
+  assign quiet = !(send || apply || origin_valid || result_valid);
+  assign send  = ready && (live != 4'd0) && ((paced | ~live) == 4'hf) && barrier_open
+              && !apply && !origin_hold && !origin_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready        <= 1'b0;
+      apply        <= 1'b0;
+      paced        <= '0;
+      barrier_open <= 1'b0;
+    end else begin
+      logic [13:0] room;
+      room  = window_index + LAST_ALLOWED - n;
+      ready <= quiet;
+      apply <= quiet && (count != 3'd0) && (head_effect == n);
+      for (int i = 0; i < 4; i++) begin
+        logic [13:0] lead;
+        lead     = {words[i], 3'b000} - position[i] - PACE_MARGIN;
+        paced[i] <= lead < 14'h2000;
+      end
+      barrier_open <= room < 14'h2000;
+    end
+  end
+
+  // output index, positions n + o(i), offsets and the combined set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      n        <= '0;
+      position <= '0;
+      member   <= '0;
+    end else begin
+      if (send) begin
+        n <= n + 14'd1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (send) begin
+          position[i] <= position[i] + 14'd1;
+        end
+        if (apply) begin
+          if (head_action[i] == ACT_JOIN || head_action[i] == ACT_SLIP) begin
+            position[i] <= head_position[i];
+          end
+          if (head_action[i] == ACT_JOIN) begin
+            member[i] <= 1'b1;
+          end
+          if (head_action[i] == ACT_LEAVE) begin
+            member[i] <= 1'b0;
+          end
+        end
+        if (origin_valid && origin_source == 2'(i)) begin
+          position[i] <= n + origin_offset;
+          member[i]    <= 1'b1;
+        end
+        if (!lock_sync[i]) begin
+          member[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Reads, quality lookups and the bit for the combiner
+  // ---------------------------------------------------------------------
+
+  // We look the qualities up in the cycle after the send, from registered
+  // block numbers, and lend the lookup ports to the reference choice in
+  // every other cycle.
+  logic             issued;
+  logic [3:0]       issued_sources;
+  logic [3:0][2:0]  issued_nibble;
+  logic [3:0]       issued_exists;
+  logic [3:0][3:0]  issued_block;
+  logic [3:0]       block_exists;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      block_exists[i] = long_run[i] || (!position[i][13] && position[i][12:10] != 3'd0);
+      out_req[i]      = send && live[i];
+      out_addr[i]     = position[i][12:3];
+      if (issued) begin
+        lookup_valid[i] = issued_exists[i];
+        lookup_block[i] = issued_block[i];
+      end else begin
+        lookup_valid[i] = search_lookup_valid[i];
+        lookup_block[i] = search_lookup_block[i];
+      end
+    end
+  end
+
+  assign lookup_grant = !issued;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued         <= 1'b0;
+      issued_sources <= '0;
+      issued_nibble  <= '0;
+      issued_exists  <= '0;
+      issued_block   <= '0;
+      bit_valid      <= 1'b0;
+      bit_sources    <= '0;
+      bit_nibble     <= '0;
+      bit_quality    <= '0;
+    end else begin
+      issued    <= send;
+      bit_valid <= issued;
+      if (send) begin
+        issued_sources <= live;
+        for (int i = 0; i < 4; i++) begin
+          issued_nibble[i] <= position[i][2:0];
+          issued_exists[i] <= live[i] && block_exists[i];
+          issued_block[i]  <= position[i][13:10] - 4'd1;
+        end
+      end
+      if (issued) begin
+        bit_sources <= issued_sources;
+        bit_nibble  <= issued_nibble;
+        bit_quality <= q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_count <= '0;
+      slips     <= '0;
+      joins     <= '0;
+    end else if (clear) begin
+      out_count <= '0;
+      slips     <= '0;
+      joins     <= '0;
+    end else begin
+      if (send) begin
+        out_count <= out_count + 16'd1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if ((apply && head_action[i] == ACT_JOIN) || (origin_valid && origin_source == 2'(i))) begin
+          joins[i] <= joins[i] + 8'd1;
+        end
+        if (apply && head_action[i] == ACT_SLIP) begin
+          slips[i] <= slips[i] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // a window starts only with room for its entry
+  assert property (@(posedge clk) result_valid |-> !queue_full);
+
+  // A block that exists is still held when its bit goes out
+  for (genvar i = 0; i < 4; i++) begin : checks
+    assert property (@(posedge clk) (issued && issued_exists[i]) |-> q_present[i]);
+  end
+
+endmodule
