@@ -1,0 +1,74 @@
+# Synthesis, layout and equivalence commands of the build
+
+GATESYN := timeout 1800 gatesyn
+LAYPNR := timeout 3600 laypnr -threads 8 -exit
+EQCHECK := timeout 1800 eqcheck
+STAGE_ENV := FLOW_OUT=$(FLOW) SYNTH_NETLIST=$(SYNTH)/$(TOP).v
+
+# A stage log that names a constraint without a match fails the stage
+define stage
+	@mkdir -p $(FLOW)/reports
+	$(STAGE_ENV) $(LAYPNR) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
+	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(FLOW)/$(1).log
+endef
+
+# Synthesis
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.stamp
+	python3 flow/design_sources.py design.json $(SYNTH)/sources.tcl
+	$(GATESYN) tools/synth.tcl $(SYNTH)/sources.tcl flow/constraints/func.sdc $@ $(SYNTH) > $(SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@! grep -E 'SDC-002|OUT-015' $(SYNTH)/synth.log
+
+# Floorplan
+$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.stamp $(SYNTH)/$(TOP).v
+	python3 flow/floorplan.py --netlist $(SYNTH)/$(TOP).v --lef $(LEFS) --tcl $(FLOW)/floorplan_generated.tcl \
+	  --pins $(FLOW)/pins_generated.tcl --json $(FLOW)/floorplan.json
+	$(call stage,floorplan)
+
+$(FLOW)/2_scan_swap.odb: $(FLOW)/scan_swap.stamp $(FLOW)/1_floorplan.odb
+	$(call stage,scan_swap)
+
+$(FLOW)/2_pdn.odb: $(FLOW)/pdn.stamp $(FLOW)/2_scan_swap.odb
+	$(call stage,pdn)
+
+$(FLOW)/3_global_place.odb: $(FLOW)/global_place.stamp $(FLOW)/2_pdn.odb
+	$(call stage,global_place)
+
+# The stitched design is the end of the CI flow, so its endpoints are checked
+$(FLOW)/3_scan_stitch.def: $(FLOW)/scan_stitch.stamp $(FLOW)/3_global_place.odb
+	$(call stage,scan_stitch)
+	@! grep -i -A3 'unconstrained endpoint' $(FLOW)/reports/3_check_setup.rpt
+
+$(FLOW)/4_detail_place.odb $(FLOW)/4_detail_place.def: $(FLOW)/detail_place.stamp $(FLOW)/3_scan_stitch.def
+	$(call stage,detail_place)
+
+$(FLOW)/congestion.log: $(FLOW)/congestion.stamp $(FLOW)/4_detail_place.odb
+	$(call stage,congestion)
+
+# Equivalence of the stitched netlist with the RTL
+# eqcheck refuses inputs behind a link and in its own folder, so it runs in the
+# real folder with its inputs one level down. Scan is held off and scan_out,
+# which the RTL ties low, is compared on neither side. With six clocks the
+# pulse and crossing guard is off: crossings are the sign-off's to judge.
+REAL_BUILD := $(shell readlink -f build)
+EQUIV := $(REAL_BUILD)/flow/equivalence
+.PHONY: equivalence
+equivalence: $(EQUIV)/pass
+$(EQUIV)/pass: $(FLOW)/3_scan_stitch.def
+	@rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
+	$(GATESYN) ref --top $(TOP) --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	  $(addprefix -I ,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')) \
+	  --remove-port scan_out --findings $(EQUIV)/in/ref.findings -o $(EQUIV)/in/ref.v $(RTL) > $(EQUIV)/ref.log 2>&1
+	python3 flow/remove_ports.py $(FLOW)/3_scan_stitch.v $(TOP) scan_out $(EQUIV)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
+	  "liberty_files: ['$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib']" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" \
+	  "clock: [$(shell python3 -c 'import json; print(", ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')]" \
+	  "control_rule: off" "constants: {scan_en: 0}" \
+	  "hints: ['$(REAL_BUILD)/synth/stages']" "threads: 8" "budget_wall_s: 1200" \
+	  "report_json: report.json" > $(EQUIV)/job.yaml
+	cd $(EQUIV) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	@touch $@
