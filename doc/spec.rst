@@ -19,11 +19,11 @@ Parameters and constants
 ======================  ==========  ===========================================
 name                    value       meaning
 ======================  ==========  ===========================================
-``LAGS``                64          lags per correlator pair (32 to 96, even)
+``LAGS``                38          lags per correlator pair (32 to 96, even)
 W                       1024        bits in one correlation window
 P                       192         window spacing, in output bits
-M                       LAGS + 64   pacing margin, in bits (128 at 64 lags)
-E                       1216        window effect distance, W + 2 LAGS + 64
+M                       102         pacing margin, LAGS + 64 bits
+E                       1164        window effect distance, W + 2 LAGS + 64
 B                       8192        buffer depth, in bits (1,024 words of 8)
 spread                  3968        largest supported delay between two sources
 T                       640         default peak threshold (register THRESHOLD)
@@ -283,29 +283,44 @@ Restart and rejoin
 ~~~~~~~~~~~~~~~~~~
 
 A restarted source that had been tracked is searched around its old delay.
-Take equal delays at 19.2 Mb/s and LAGS = 64. Its first new bit has output
+Take equal delays at 19.2 Mb/s and LAGS = 38. Its first new bit has output
 index ``n1``. The first window that can hold it starts at ``N(k) >= n1``,
 at most ``P - 1 = 191`` bits later. The join index is ``N(k) + E``, at most
-``191 + 1216 = 1407`` bits after ``n1``, and that output bit is sent when the
-latest source is ``M = 128`` bits further on. With the two to three bit times
-from lock to the first bit, the rejoin is at most about 1,540 bits. A delay
+``191 + 1164 = 1355`` bits after ``n1``, and that output bit is sent when the
+latest source is ``M = 102`` bits further on. With the two to three bit times
+from lock to the first bit, the rejoin is at most about 1,460 bits. A delay
 that moved beyond the centre try costs one or two more windows of ``P``: at
-most about 1,920 bits, inside the 2,048 allowed.
+most about 1,845 bits, inside the 2,048 allowed.
+
+The dating error of up to 16 bits stays inside the centre try's half width
+of ``LAGS / 2 = 19`` lags, so a restart with an unchanged delay always joins
+at the first window that can hold it, whatever the clock phases.
 
 A source that leads the latest combined source by ``L`` bits rejoins ``L``
 bits later, because every window waits for the latest source and the first
 combined bit is paced by it. So a source whose delay is unchanged rejoins
-within 2,048 bits while ``L`` is at most about 500 bits, and one whose delay
-moved within the neighbouring tries while ``L`` is at most about 120 bits.
+within 2,048 bits while ``L`` is at most about 580 bits, and one whose delay
+moved within the neighbouring tries while ``L`` is at most about 200 bits.
 This is the rejoin limit for a leading source.
 
-Throughput
-~~~~~~~~~~
+Throughput and search time
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The combined stream follows its sources: one bit per 6 core cycles at
 19.2 Mb/s. The output path can send one bit every 2 cycles, so it catches up
-after a stall. A full search of ``+-3968`` bits takes at most ``2 * 62 + 1``
-candidates at 64 lags, which is 125 windows, within the 128 allowed.
+after a stall. A full search of ``+-3968`` bits takes at most
+``2 * 104 + 1 = 209`` candidates at 38 lags, one window each. Windows start
+every 192 output bits, so the search spans about 40,100 bit times, against
+128 windows of 1,024 bits (131,072 bit times) allowed. Search time grows as
+``1 / LAGS``.
+
+Size
+~~~~
+
+``LAGS`` sets the size of the correlator, about 320 cells a lag. It was set
+at the first synthesis to the even value whose count of logic cells (buffers
+and ties aside) came nearest the planned 31,000: 30,735 cells at 38 lags,
+against 30,168 at 36 and 31,313 at 40 (run record Sizing by LAGS).
 
 Units
 -----

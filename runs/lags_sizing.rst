@@ -1,0 +1,33 @@
+Sizing by LAGS
+==============
+
+The first synthesis of the whole design, at the planned 64 lags, gave 40,084
+cells against the planned 31,000. The correlator grows by about 320 cells a
+lag, so we synthesized the even values around the estimate and took the one
+whose logic cells (buffers and ties aside, as sign-off counts them) came
+nearest 31,000.
+
+Each row is one synthesis of the tree at commit 5ec6dae with the parameter
+overridden on the command line (tools/synth.tcl with ``-parameter LAGS=N``),
+slow corner, registers kept, before scan.
+
+====  ======  ==================  ===========  ===========================
+LAGS  cells   buffers and ties    logic cells  distance from 31,000
+====  ======  ==================  ===========  ===========================
+32    29,999  1,251               28,748       -2,252
+34    30,712  1,256               29,456       -1,544
+36    31,386  1,218               30,168       -832
+38    32,174  1,439               30,735       -265
+40    32,676  1,363               31,313       +313
+64    40,084  1,769               38,315       +7,315
+====  ======  ==================  ===========  ===========================
+
+LAGS is 38 from here on. Counted with buffers, 34 would have been nearest
+(30,712); we keep to sign-off's logic count because the buffers change with
+every repair. The lag window shrinks to +-19 bits, which still holds the
+16-bit dating error of a restart, and a full search takes 209 windows
+(about 40,100 bit times, within the 131,072 allowed).
+
+The synthesis estimate of the worst path is about -1.0 ns in the correlator's
+peak tree at every size; at 64 lags the placed design met 8.68 ns with
+0.96 ns to spare (Placement, first pass), so the estimate is pessimistic.
