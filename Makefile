@@ -72,3 +72,11 @@ ci-flow: $(FLOW)/3_scan_stitch.def equivalence check-floorplan check-floorplan-b
 picture: $(FLOW)/placed.png
 $(FLOW)/placed.png: $(FLOW)/4_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 openroad -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
+
+# Continuous integration: the model and cases, the function checks of the
+# sign-off on the RTL, and the flow through global placement
+.PHONY: ci ci-function
+ci: ci-function ci-flow
+
+ci-function: model-test check-cases
+	timeout 3600 signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_function
