@@ -1,0 +1,1021 @@
+"""Reference model of bangkok-bss in stream positions.
+
+We run the specification's algorithm on the accepted bits of each source:
+windows, lanes, peaks, slips, joins, leaves, pacing and combining. The core
+is not modelled cycle by cycle. Each event that the specification lets depend
+on clock phase is given a time interval from the stimulus, and where two
+intervals overlap and the order matters, the model is run once per order
+(a variant). The expected output is the union of the variants, per index.
+"""
+
+import math
+from bisect import bisect_left, bisect_right
+
+LAGS = 38
+WINDOW = 1024
+SPACING = 192
+MARGIN = LAGS + 64
+EFFECT = WINDOW + 2 * LAGS + 64
+SPREAD = 3968
+THRESHOLD = 640
+HYST = 16
+MOD = 1 << 14
+
+STOPPED, FILLING, SEARCH, ACQUIRE, TRACKED = range(5)
+STATE_NAMES = ["STOPPED", "FILLING", "SEARCH", "ACQUIRE", "TRACKED"]
+
+# timing slack of the core, in core cycles
+VIEW_LO_CORE = 2
+VIEW_HI_CORE = 6
+LOCK_LO_CORE = 1
+LOCK_HI_CORE = 4
+WINDOW_MIN = LAGS + WINDOW
+WINDOW_MAX = LAGS + WINDOW + 64
+START_SLACK = 4
+OUT_LO_CORE = 1
+OUT_HI_CORE = 14
+LEAVE_AFTER = 16
+
+INF = float("inf")
+
+
+def quality(total):
+    x = (min(total >> 5, 223) + 0.5) / 32
+    return min(255, round(16 * math.log2(1 + math.exp(x))))
+
+
+QUALITY_TABLE = [quality(s) for s in range(8192)]
+
+
+def acquire_steps():
+    steps = [0]
+    m = 1
+    while m * LAGS <= SPREAD:
+        steps += [-m, m]
+        m += 1
+    return steps
+
+
+ACQUIRE_STEPS = acquire_steps()
+
+
+class Ambiguous(Exception):
+    """A result the model cannot bound; the scenario must avoid it."""
+
+
+class Episode:
+    """One run of a source's domain out of reset: the bits it accepted."""
+
+    def __init__(self, source, phase, index, rise_pin, fall_pin, period, times, softs, core):
+        self.source = source
+        self.phase = phase
+        self.index = index
+        self.rise_pin = rise_pin
+        self.fall_pin = fall_pin
+        self.period = period
+        self.times = times
+        self.softs = softs
+        self.hard = 0
+        for x, soft in enumerate(softs):
+            if soft & 8:
+                self.hard |= 1 << x
+        self.blocks = []
+        for b in range(len(softs) // WINDOW):
+            self.blocks.append(sum(s & 7 for s in softs[b * WINDOW:(b + 1) * WINDOW]))
+        self.block_done = [times[WINDOW * (b + 1) - 1] for b in range(len(self.blocks))]
+
+        # word view times, as the core's Gray pointer shows them
+        self.word_lo = [0]
+        self.word_hi = [0]
+        end = fall_pin if fall_pin is not None else INF
+        for k in range(1, len(softs) // 8 + 1):
+            t = times[8 * k - 1]
+            if t + period > end:
+                break
+            self.word_lo.append(t + period)
+            self.word_hi.append(min(t + 2 * period, end))
+        self.shown_lo = [t + VIEW_LO_CORE * core for t in self.word_lo]
+        self.shown_hi = [t + VIEW_HI_CORE * core for t in self.word_hi]
+
+    def words(self):
+        return len(self.word_lo) - 1
+
+    def view_time(self, count, core):
+        """Interval in which the core's view first reaches count bits."""
+        if count <= 0:
+            return (-INF, -INF)
+        k = -(-count // 8)
+        if k > self.words():
+            return (INF, INF)
+        return (self.word_lo[k] + VIEW_LO_CORE * core, self.word_hi[k] + VIEW_HI_CORE * core)
+
+    def view_range(self, t_lo, t_hi, core):
+        """Possible core views (in bits) at some time in [t_lo, t_hi]."""
+        k_min = max(0, bisect_right(self.shown_hi, t_lo) - 1)
+        k_max = max(0, bisect_right(self.shown_lo, t_hi) - 1)
+        return [8 * k for k in range(k_min, k_max + 1)]
+
+    def hard_bits(self, start, length):
+        if start >= 0:
+            return (self.hard >> start) & ((1 << length) - 1)
+        return (self.hard << -start) & ((1 << length) - 1)
+
+    def soft(self, x):
+        return self.softs[x]
+
+    def block_quality(self, b):
+        if b < 0 or b >= len(self.blocks):
+            return 0
+        return QUALITY_TABLE[self.blocks[b]]
+
+
+class Membership:
+    """One stretch of a source in the combined set."""
+
+    def __init__(self, source, episode, join, offset):
+        self.source = source
+        self.episode = episode
+        self.join = join
+        self.offsets = [(join, offset)]
+        self.leave_lo = None
+        self.leave_hi = None
+
+    def offset_at(self, n):
+        o = self.offsets[0][1]
+        for start, value in self.offsets:
+            if n >= start:
+                o = value
+        return o
+
+    def status(self, n):
+        """2 certain member, 1 possible, 0 not."""
+        if n < self.join:
+            return 0
+        if self.leave_lo is None or n < self.leave_lo:
+            return 2
+        if n < self.leave_hi:
+            return 1
+        return 0
+
+
+class SourceState:
+    def __init__(self):
+        self.state = STOPPED
+        self.lock = False
+        self.episode = None
+        self.episodes_seen = -1
+        self.offset = None
+        self.ever_tracked = False
+        self.tracked_at_stop = False
+        self.lead = 0
+        self.expected = 0
+        self.try_index = 0
+        self.acquire_index = 0
+        self.member = None
+        self.slips = 0
+        self.joins = 0
+        self.ref_joins = 0
+
+
+class Segment:
+    def __init__(self, label, base, origin_time):
+        self.label = label
+        self.base = base
+        self.origin_time = origin_time
+        self.members = []
+        self.send_lo = []
+        self.send_hi = []
+        self.end_lo = None
+        self.end_hi = None
+        self.joins = []
+        self.skipped = set()
+
+
+class Variant:
+    """One run of the algorithm with every phase-dependent choice fixed."""
+
+    def __init__(self, scenario, choices):
+        self.sc = scenario
+        self.core = scenario["core_period"]
+        self.choices = list(choices)
+        self.used = []
+        self.log = []
+
+    # decisions
+    def choose(self, options, what, group=None):
+        if len(options) == 1:
+            return options[0]
+        d = len(self.used)
+        pick = self.choices[d] if d < len(self.choices) else 0
+        self.used.append((pick, len(options), group if group is not None else d))
+        self.log.append((what, options[pick]))
+        return options[pick]
+
+    # output timing
+    def ensure_send(self, seg, n_max):
+        core = self.core
+        while seg.base + len(seg.send_lo) <= n_max:
+            n = seg.base + len(seg.send_lo)
+            r_lo = -INF
+            r_hi = -INF
+            any_member = False
+            any_certain = False
+            certain_inf = False
+            for mem in seg.members:
+                st = mem.status(n)
+                if st == 0:
+                    continue
+                any_member = True
+                o = mem.offset_at(n)
+                lo, hi = mem.episode.view_time(n + o + MARGIN, core)
+                if st == 2:
+                    any_certain = True
+                    r_lo = max(r_lo, lo)
+                    if hi == INF:
+                        certain_inf = True
+                    r_hi = max(r_hi, hi)
+                elif hi != INF:
+                    r_hi = max(r_hi, hi)
+            if not any_member and any(mem.join > n for mem in seg.members):
+                # an empty combined set with a join pending: the index is skipped
+                seg.send_lo.append(seg.send_lo[-1] if seg.send_lo else -INF)
+                seg.send_hi.append(seg.send_hi[-1] if seg.send_hi else -INF)
+                seg.skipped.add(n)
+                continue
+            if not any_member or certain_inf:
+                seg.send_lo.append(INF)
+                seg.send_hi.append(INF)
+                continue
+            b_lo, b_hi = self.barrier(n)
+            prev_lo = seg.send_lo[-1] if seg.send_lo else -INF
+            prev_hi = seg.send_hi[-1] if seg.send_hi else -INF
+            lo = max(r_lo + OUT_LO_CORE * core, prev_lo + 2 * core, b_lo + OUT_LO_CORE * core)
+            hi = max(r_hi + OUT_HI_CORE * core, prev_hi + 2 * core, b_hi + OUT_HI_CORE * core)
+            if not any_certain:
+                # only members that may have left: the index may never be sent
+                hi = INF
+            seg.send_lo.append(lo)
+            seg.send_hi.append(hi)
+
+    def barrier(self, n):
+        """Finish interval of the window that must end before index n."""
+        if n < EFFECT:
+            return (-INF, -INF)
+        needed = (n - EFFECT) // SPACING
+        if self.k_next <= needed:
+            return (INF, INF)
+        best = None
+        for w in self.windows:
+            if w["k"] <= needed:
+                best = w
+        if best is None:
+            return (-INF, -INF)
+        return best["finish"]
+
+    def trim(self, seg, n):
+        keep = max(0, n - seg.base)
+        del seg.send_lo[keep:]
+        del seg.send_hi[keep:]
+        seg.skipped = {x for x in seg.skipped if x < n}
+
+    def last_sent(self, seg, t):
+        """Range of the last index sent by time t (base - 1 if none)."""
+        n = seg.base
+        lo = seg.base - 1
+        hi = seg.base - 1
+        while True:
+            self.ensure_send(seg, n)
+            if n in seg.skipped:
+                n += 1
+                continue
+            s_lo = seg.send_lo[n - seg.base]
+            s_hi = seg.send_hi[n - seg.base]
+            if s_lo > t:
+                break
+            hi = n
+            if s_hi <= t:
+                lo = n
+            n += 1
+            if n - seg.base > 60000:
+                raise Ambiguous("runaway output")
+        return lo, hi
+
+    # helpers
+    def tracked(self):
+        return [i for i in range(4) if self.src[i].state == TRACKED]
+
+    def q_at(self, i, n):
+        s = self.src[i]
+        return s.episode.block_quality((n + s.offset) // WINDOW - 1)
+
+    def choose_reference(self, N):
+        cands = [i for i in range(4) if self.src[i].state == TRACKED and self.src[i].lock]
+        if not cands:
+            return None
+        best = max(cands, key=lambda i: (self.q_at(i, N), -i))
+        prev = self.ref
+        if prev in cands and self.q_at(best, N) < self.q_at(prev, N) + self.hyst:
+            return prev
+        return best
+
+    def lane_centre(self, i):
+        s = self.src[i]
+        if s.state == TRACKED:
+            return s.offset
+        if s.state == SEARCH:
+            return [s.expected, s.expected - LAGS, s.expected + LAGS][s.try_index]
+        return s.expected + ACQUIRE_STEPS[s.acquire_index] * LAGS
+
+    # the run
+    def run(self):
+        sc = self.sc
+        self.mode = sc.get("mode", 1)
+        self.hyst = sc.get("hyst", HYST)
+        self.threshold = sc.get("threshold", THRESHOLD)
+        self.segments = []
+        self.probes_left = [dict(p) for p in sc.get("probes", [])]
+        self.clears_left = [tuple(c) for c in sc.get("clears", [])]
+        self.probes_active = []
+        self.probes = self.probes_left[:]
+        self.all_windows = []
+        for phase, (rst_release, rst_end) in enumerate(sc["resets"]):
+            self.run_phase(phase, rst_release, rst_end)
+        return self
+
+    def run_phase(self, phase, t_release, t_end):
+        core = self.core
+        self.phase = phase
+        self.src = [SourceState() for _ in range(4)]
+        self.ref = None
+        self.k_next = 0
+        self.windows = []
+        self.window = None
+        seg = Segment(("reset", phase), 0, t_release)
+        self.segments.append(seg)
+        self.seg = seg
+        self.origin_pending = True
+
+        episodes = [[ep for ep in self.sc["episodes"][i] if ep.phase == phase] for i in range(4)]
+        cursor = [0, 0, 0, 0]
+        t_core = t_release + 2 * core
+
+        while True:
+            events = []
+            for i in range(4):
+                s = self.src[i]
+                eps = episodes[i]
+                if s.state == STOPPED and cursor[i] < len(eps):
+                    ep = eps[cursor[i]]
+                    lo = max(ep.rise_pin + LOCK_LO_CORE * core, t_core)
+                    hi = max(ep.rise_pin + LOCK_HI_CORE * core, t_core)
+                    events.append((lo, hi, "rise", i))
+                elif s.state != STOPPED:
+                    ep = s.episode
+                    if s.state == FILLING:
+                        lo, hi = ep.view_time(8, core)
+                        if lo != INF:
+                            events.append((lo, hi + 2 * core, "date", i))
+                    if ep.fall_pin is not None and ep.fall_pin < t_end:
+                        events.append((ep.fall_pin + LOCK_LO_CORE * core,
+                                       ep.fall_pin + LOCK_HI_CORE * core, "fall", i))
+            for clear in self.clears_left:
+                if t_release <= clear[0] < t_end:
+                    events.append((clear[0], clear[1], "clear", clear))
+            for probe in self.probes_left:
+                if t_release <= probe["t_lo"] < t_end:
+                    events.append((probe["t_lo"], probe["t_hi"], "probe", probe))
+            if self.window is not None:
+                lo, hi = self.window["finish"]
+                events.append((lo, hi, "finish", None))
+            else:
+                ready = self.window_ready()
+                if ready is not None:
+                    events.append((ready[0], ready[1], "start", None))
+            events = [e for e in events if e[0] < t_end]
+            if not events:
+                break
+            events.sort(key=lambda e: (e[0], e[1]))
+            first = events[0]
+            overlapping = [e for e in events if e[0] <= min(x[1] for x in events)]
+            if first[2] == "probe" and len(overlapping) > 1:
+                first[3]["unstable"] = True
+            for probe in list(self.probes_active):
+                if first[0] > probe["t_hi"]:
+                    self.probes_active.remove(probe)
+            if len(overlapping) > 1:
+                relevant = [e for e in overlapping if not self.commutes(e, overlapping)]
+                if len(relevant) > 1:
+                    relevant.sort(key=lambda e: (e[0], e[1]))
+                    first = self.choose(relevant, "order")
+            if first[2] != "probe":
+                # a read that may come before this event also sees the state before it
+                for probe in self.probes_left:
+                    if probe["t_lo"] <= first[1] and first[0] <= probe["t_hi"]:
+                        self.snapshot(probe)
+            self.dispatch(first, cursor, episodes)
+            for probe in self.probes_active:
+                if first[2] != "probe" or first[3] is not probe:
+                    self.snapshot(probe)
+
+        # close the phase
+        seg = self.seg
+        lo, hi = self.last_sent(seg, t_end)
+        seg.end_lo = lo + 1
+        seg.end_hi = hi + 1
+        self.trim(seg, hi + 1)
+        self.ensure_send(seg, hi)
+
+    def commutes(self, event, others):
+        """True when the event's order against the others cannot matter."""
+        kind = event[2]
+        if kind == "clear":
+            return not any(o[2] in ("finish", "date") for o in others if o is not event)
+        if kind == "rise" and self.window is not None and event[3] == self.window["ref_source"]:
+            return not any(o[2] == "finish" for o in others)
+        if kind in ("rise", "probe"):
+            return True
+        rest = [o for o in others if o is not event and o[2] not in ("rise", "probe")]
+        if kind == "finish" and any(o[2] == "rise" and o[3] == self.window["ref_source"] for o in others):
+            return False
+        if not rest:
+            return True
+        if kind == "date":
+            if not self.tracked():
+                return not any(o[2] == "date" for o in rest)
+            for o in rest:
+                if o[2] == "start":
+                    return False
+                if o[2] == "finish" and self.window["ref_moved"]:
+                    return False
+                if o[2] == "fall" and o[3] == self.ref:
+                    return False
+            return True
+        if kind == "fall":
+            i = event[3]
+            st = self.src[i].state
+            for o in rest:
+                if o[2] == "date" and (i == self.ref or len(self.tracked()) <= 1):
+                    return False
+                if o[2] == "start" and st in (SEARCH, ACQUIRE, TRACKED):
+                    return False
+                if o[2] == "finish":
+                    w = self.window
+                    if i in w["lane_sources"] or i in w["moved"] or (w["ref"] in w["moved"] and st != FILLING):
+                        return False
+                if o[2] == "fall" and st == TRACKED and self.src[o[3]].state == TRACKED:
+                    return False
+            return True
+        if kind == "finish":
+            if any(o[2] == "rise" and o[3] == self.window["ref_source"] for o in others):
+                return False
+            if any(o[2] == "clear" for o in others):
+                return False
+            return all(self.commutes(o, [o, event]) for o in rest)
+        if kind == "start":
+            return all(self.commutes(o, [o, event]) for o in rest)
+        return False
+
+    def dispatch(self, event, cursor, episodes):
+        lo, hi, kind, i = event
+        core = self.core
+        if kind == "rise":
+            s = self.src[i]
+            s.episode = episodes[i][cursor[i]]
+            cursor[i] += 1
+            s.lock = True
+            s.state = FILLING
+        elif kind == "date":
+            self.date(i, lo, hi)
+        elif kind == "fall":
+            self.fall(i, lo, hi)
+        elif kind == "start":
+            self.start_window(lo, hi)
+        elif kind == "finish":
+            self.finish_window(lo, hi)
+        elif kind == "probe":
+            self.probes_left.remove(i)
+            self.snapshot(i)
+            self.probes_active.append(i)
+        elif kind == "clear":
+            self.clears_left.remove(i)
+            for src in self.src:
+                src.slips = 0
+                src.joins = 0
+                src.ref_joins = 0
+
+    # register view
+    def snapshot(self, probe):
+        t_lo, t_hi = probe["t_lo"], probe["t_hi"]
+        seg = self.seg
+        lo, _ = self.last_sent(seg, t_lo)
+        _, hi = self.last_sent(seg, t_hi)
+        regs = {}
+        ref = self.ref
+        ref_valid = ref is not None and self.src[ref].state == TRACKED and self.src[ref].lock
+        combined = [set(), set()]
+        for n in range(lo + 1, hi + 2):
+            sets = [0, 0]
+            for mem in seg.members:
+                st = mem.status(n)
+                if st == 2:
+                    sets[0] |= 1 << mem.source
+                    sets[1] |= 1 << mem.source
+                elif st == 1:
+                    sets[1] |= 1 << mem.source
+            combined[0].add(sets[0])
+            combined[1].add(sets[1])
+        combined_options = sorted(combined[0] | combined[1])
+        regs["STATUS"] = sorted({((ref or 0) & 3) | (4 if ref_valid else 0) | (c << 4) for c in combined_options})
+        for i in range(4):
+            s = self.src[i]
+            bit = 1 << i
+            states = set()
+            for c in combined_options:
+                states.add(s.state | (8 if c & bit else 0) | (16 if s.lock else 0))
+            regs["SRC_STATE%d" % i] = sorted(states)
+            regs["SRC_OFFSET%d" % i] = [(s.offset or 0) % MOD]
+            regs["SRC_EVENTS%d" % i] = sorted({(s.slips & 255) | ((j & 255) << 8) for j in (s.joins, s.joins - s.ref_joins)})
+            regs["SRC_QUALITY%d" % i] = self.quality_register(i, t_lo, t_hi)
+        old = probe.get("registers", {})
+        for name, values in old.items():
+            regs[name] = sorted(set(regs[name]) | set(values))
+        probe["registers"] = regs
+
+    def quality_register(self, i, t_lo, t_hi):
+        """Last block quality received by the core, possibly two values."""
+        period_pairs = []
+        for ep in self.sc["episodes"][i]:
+            if ep.phase != self.phase:
+                continue
+            for b, done in enumerate(ep.block_done):
+                lo = done + ep.period + 2 * self.core
+                hi = done + 2 * ep.period + 16 * self.core
+                if ep.fall_pin is not None and done + ep.period > ep.fall_pin:
+                    continue
+                period_pairs.append((lo, hi, QUALITY_TABLE[ep.blocks[b]]))
+        certain = [q for lo, hi, q in period_pairs if hi <= t_lo]
+        values = {certain[-1] if certain else 0}
+        for lo, hi, q in period_pairs:
+            if hi > t_lo and lo <= t_hi:
+                values.add(q)
+        return sorted(values)
+
+    # dating a restart
+    def date(self, i, t_lo, t_hi):
+        s = self.src[i]
+        if not self.tracked():
+            seg = self.seg
+            if self.origin_pending:
+                n0 = seg.base
+            else:
+                lo, hi = self.last_sent(seg, t_lo)
+                lo2, hi2 = self.last_sent(seg, t_hi)
+                options = list(range(lo + 1, hi2 + 2))
+                n0 = self.choose(options, "origin")
+                seg.end_lo = lo + 1
+                seg.end_hi = hi2 + 1
+                self.trim(seg, hi2 + 1)
+                self.ensure_send(seg, hi2)
+                seg.last_out_hi = seg.send_hi[hi2 - seg.base] if hi2 >= seg.base else -INF
+                seg = Segment(("origin", i, s.episode.index), n0, t_lo)
+                self.segments.append(seg)
+                self.seg = seg
+            self.origin_pending = False
+            s.state = TRACKED
+            s.ever_tracked = True
+            s.offset = WINDOW - n0
+            s.joins += 1
+            s.ref_joins += 1
+            self.ref = i
+            mem = Membership(i, s.episode, n0, s.offset)
+            s.member = mem
+            seg.members.append(mem)
+            seg.joins.append((i, s.episode, n0))
+            if n0 > self.k_next * SPACING:
+                self.k_next = -(-n0 // SPACING)
+                self.trim(seg, n0)
+            self.log.append(("date-ref", i, n0))
+            return
+        r = self.ref
+        rs = self.src[r] if r is not None else None
+        if rs is None or not rs.lock or rs.state != TRACKED:
+            raise Ambiguous("source %d dates while the reference %s is not tracked" % (i, r))
+        views = rs.episode.view_range(t_lo, t_hi, self.core)
+        w_r = self.choose(views, "date-view")
+        s.expected = 8 - (w_r - rs.offset) - s.lead
+        if s.tracked_at_stop:
+            s.state = SEARCH
+            s.try_index = 0
+        else:
+            s.state = ACQUIRE
+            s.acquire_index = 0
+        self.log.append(("date", i, STATE_NAMES[s.state], s.expected))
+
+    def fall(self, i, t_lo, t_hi):
+        s = self.src[i]
+        core = self.core
+        if s.state != STOPPED:
+            if s.ever_tracked and s.offset is not None and self.ref is not None and s.state != FILLING:
+                if i == self.ref:
+                    s.lead = 0
+                else:
+                    rs = self.src[self.ref]
+                    if not rs.lock or rs.state != TRACKED:
+                        raise Ambiguous("source %d stops while the reference %d is not tracked" % (i, self.ref))
+                    views_i = s.episode.view_range(t_lo - core, t_hi - core, core)
+                    views_r = rs.episode.view_range(t_lo - core, t_hi - core, core)
+                    leads = sorted({vi - s.offset - (vr - rs.offset) for vi in views_i for vr in views_r})
+                    s.lead = self.choose(leads, "lead")
+            elif s.ever_tracked and s.state == FILLING and s.offset is not None and self.ref is not None and i != self.ref:
+                rs = self.src[self.ref]
+                if not rs.lock or rs.state != TRACKED:
+                    raise Ambiguous("source %d stops while the reference %d is not tracked" % (i, self.ref))
+                views_r = rs.episode.view_range(t_lo - core, t_hi - core, core)
+                leads = sorted({0 - s.offset - (vr - rs.offset) for vr in views_r})
+                s.lead = self.choose(leads, "lead")
+            elif not s.ever_tracked:
+                s.lead = 0
+            s.tracked_at_stop = s.state == TRACKED
+        if s.member is not None and s.member.leave_lo is None:
+            self.leave(s.member, s.episode.fall_pin)
+        s.member = None
+        s.state = STOPPED
+        s.lock = False
+        self.log.append(("stop", i))
+
+    def leave(self, mem, t_pin):
+        seg = self.seg
+        lo, _ = self.last_sent(seg, t_pin)
+        _, hi = self.last_sent(seg, t_pin)
+        leave_lo = lo + 1
+        leave_hi = hi + 1 + LEAVE_AFTER
+        o = mem.offset_at(leave_hi)
+        last_view = 8 * mem.episode.words()
+        cap = last_view - o - MARGIN + 1
+        leave_hi = max(leave_lo, min(leave_hi, cap))
+        leave_lo = min(leave_lo, leave_hi)
+        mem.leave_lo = max(leave_lo, mem.join)
+        mem.leave_hi = max(leave_hi, mem.join)
+        self.trim(seg, mem.leave_lo)
+
+    # windows
+    def window_ready(self):
+        if self.ref is None or not self.tracked():
+            return None
+        k = self.k_next
+        N = k * SPACING
+        ref = self.choose_reference(N)
+        if ref is None:
+            return None
+        core = self.core
+        rs = self.src[ref]
+        lo, hi = rs.episode.view_time(N + WINDOW + rs.offset, core)
+        for i in range(4):
+            s = self.src[i]
+            if i == ref or s.state not in (TRACKED, SEARCH, ACQUIRE):
+                continue
+            c = self.lane_centre(i)
+            a, b = s.episode.view_time(N + WINDOW + c + LAGS // 2, core)
+            lo = max(lo, a)
+            hi = max(hi, b)
+        if self.windows and self.windows[-1].get("finish"):
+            f_lo, f_hi = self.windows[-1]["finish"]
+            lo = max(lo, f_lo)
+            hi = max(hi, f_hi)
+        if lo == INF:
+            return None
+        return (lo, hi + START_SLACK * core)
+
+    def start_window(self, t_lo, t_hi):
+        core = self.core
+        k = self.k_next
+        N = k * SPACING
+        ref = self.choose_reference(N)
+        if ref != self.ref:
+            self.log.append(("reference", k, ref))
+        self.ref = ref
+        rs = self.src[ref]
+        lanes = []
+        for i in range(4):
+            s = self.src[i]
+            if i == ref or s.state not in (SEARCH, ACQUIRE, TRACKED):
+                continue
+            c = self.lane_centre(i)
+            lanes.append({"source": i, "state": s.state, "centre": c, "take": True,
+                          "episode": s.episode})
+        for lane in lanes:
+            if not lane["take"]:
+                continue
+            s = self.src[lane["source"]]
+            ref_bits = rs.episode.hard_bits(N + rs.offset, WINDOW)
+            first = N + lane["centre"] - LAGS // 2
+            src_bits = s.episode.hard_bits(first, WINDOW + LAGS - 1)
+            mask = (1 << WINDOW) - 1
+            counts = []
+            for j in range(LAGS):
+                diff = ref_bits ^ ((src_bits >> j) & mask)
+                counts.append(WINDOW - bin(diff).count("1"))
+            peak = max(counts)
+            j = counts.index(peak)
+            lane["peak"] = peak
+            lane["j"] = j
+            lane["found"] = peak >= self.threshold
+        # a window with no lane may end at once
+        shortest = WINDOW_MIN if lanes else 1
+        w = {"k": k, "N": N, "ref": ref, "lanes": lanes, "start": (t_lo, t_hi),
+             "finish": (t_lo + shortest * core, t_hi + WINDOW_MAX * core),
+             "ref_episode": rs.episode, "ref_source": ref}
+        w["lane_sources"] = [l["source"] for l in lanes]
+        self.trim(self.seg, N + EFFECT)
+        self.preview(w)
+        self.windows.append(w)
+        self.all_windows.append(w)
+        self.window = w
+        self.k_next = k + 1
+
+    def preview(self, w):
+        """Which offsets this window will move, for ordering decisions."""
+        moved = set()
+        ref_moved = False
+        tracked_found = [l for l in w["lanes"] if l["take"] and l["state"] == TRACKED and l["found"]]
+        ds = [l["j"] - LAGS // 2 for l in tracked_found]
+        if len(ds) >= 2 and all(d == ds[0] for d in ds) and ds[0] in (1, -1):
+            ref_moved = True
+            moved.add(w["ref"])
+        for l in w["lanes"]:
+            if l["take"] and l["found"]:
+                moved.add(l["source"])
+        w["moved"] = moved
+        w["ref_moved"] = ref_moved
+
+    def finish_window(self, t_lo, t_hi):
+        w = self.window
+        self.window = None
+        N = w["N"]
+        effect = N + EFFECT
+        seg = self.seg
+        rs = self.src[w["ref_source"]]
+        if rs.episode is not w["ref_episode"]:
+            w["finish"] = (t_lo, t_hi)
+            w["discarded"] = True
+            self.trim(seg, effect)
+            self.log.append(("discarded", w["k"]))
+            return
+        alive = []
+        for lane in w["lanes"]:
+            s = self.src[lane["source"]]
+            if s.state == STOPPED or s.episode is not lane["episode"]:
+                lane["discarded"] = True
+                continue
+            alive.append(lane)
+
+        tracked_found = [l for l in alive if l["take"] and l["state"] == TRACKED and l["found"]]
+        ds = [l["j"] - LAGS // 2 for l in tracked_found]
+        ref_slip = len(ds) >= 2 and all(d == ds[0] for d in ds) and ds[0] in (1, -1)
+        if ref_slip:
+            r = self.src[w["ref"]]
+            if r.state == TRACKED:
+                r.offset -= ds[0]
+                r.slips += 1
+                if r.member is not None and r.member.episode is r.episode:
+                    r.member.offsets.append((effect, r.offset))
+                    self.trim(seg, effect)
+            self.log.append(("ref-slip", w["k"], w["ref"], -ds[0]))
+
+        for lane in alive:
+            i = lane["source"]
+            s = self.src[i]
+            if not lane["take"]:
+                continue
+            c = lane["centre"]
+            f = c - LAGS // 2 + lane["j"]
+            if lane["state"] == TRACKED:
+                if not lane["found"]:
+                    continue
+                d = lane["j"] - LAGS // 2
+                if d == 0:
+                    continue
+                if d in (1, -1):
+                    if ref_slip:
+                        continue
+                    s.offset += d
+                    s.slips += 1
+                    if s.member is not None:
+                        s.member.offsets.append((effect, s.offset))
+                        self.trim(seg, effect)
+                    self.log.append(("slip", w["k"], i, d))
+                else:
+                    s.state = SEARCH
+                    s.expected = f
+                    s.try_index = 0
+                    if s.member is not None:
+                        s.member.leave_lo = max(effect, s.member.join)
+                        s.member.leave_hi = s.member.leave_lo
+                        s.member = None
+                        self.trim(seg, effect)
+                    self.log.append(("lost", w["k"], i, d))
+            elif lane["state"] in (SEARCH, ACQUIRE):
+                if lane["found"] and N + f >= 0:
+                    s.state = TRACKED
+                    s.ever_tracked = True
+                    s.offset = f
+                    s.joins += 1
+                    mem = Membership(i, s.episode, effect, f)
+                    s.member = mem
+                    seg.members.append(mem)
+                    seg.joins.append((i, s.episode, effect))
+                    self.trim(seg, effect)
+                    self.log.append(("join", w["k"], i, f, effect))
+                elif lane["state"] == SEARCH:
+                    if N + c - LAGS // 2 >= 0:
+                        s.try_index += 1
+                        if s.try_index == 3:
+                            s.state = ACQUIRE
+                            s.acquire_index = 0
+                else:
+                    s.acquire_index = (s.acquire_index + 1) % len(ACQUIRE_STEPS)
+        w["finish"] = (t_lo, t_hi)
+        self.trim(seg, effect)
+
+
+class Scenario(dict):
+    pass
+
+
+def combine_value(members, mode, sel_prev, hyst):
+    """Allowed outputs for one combined set; returns (code, sel)."""
+    if mode == 1:
+        if len(members) == 1:
+            src, soft, q = members[0]
+            return [(soft, src, src)]
+        total = 0
+        for src, soft, q in members:
+            m = soft & 7
+            v = 2 * m + 1 if soft & 8 else -(2 * m + 1)
+            total += (q >> 4) * v
+        soft = (8 if total >= 0 else 0) | min(7, abs(total) >> 4)
+        return [(soft, 4, None)]
+    results = []
+    for prev in sel_prev:
+        present = {src: (soft, q) for src, soft, q in members}
+        keep = prev in present
+        if keep:
+            q_prev = present[prev][1]
+            if any(q >= q_prev + hyst for _, _, q in members):
+                keep = False
+        if keep:
+            sel = prev
+        else:
+            sel = max(members, key=lambda m: (m[2], -m[0]))[0]
+        results.append((present[sel][0], sel, sel))
+    return results
+
+
+def segment_values(variant, seg, count):
+    """Per index of a segment: the set of allowed (soft, src) codes."""
+    mode = variant.mode
+    hyst = variant.hyst
+    values = []
+    sel_states = {None}
+    for n in range(seg.base, seg.base + count):
+        certain = []
+        maybe = []
+        for mem in seg.members:
+            st = mem.status(n)
+            if st == 0:
+                continue
+            o = mem.offset_at(n)
+            x = n + o
+            ep = mem.episode
+            if x < 0 or x >= len(ep.softs):
+                if st == 2:
+                    raise Ambiguous("index %d reads bit %d of source %d outside its episode" % (n, x, mem.source))
+                continue
+            q = ep.block_quality(x // WINDOW - 1)
+            entry = (mem.source, ep.soft(x), q)
+            (certain if st == 2 else maybe).append(entry)
+        allowed = set()
+        next_sel = set()
+        for mask in range(1 << len(maybe)):
+            members = certain + [maybe[b] for b in range(len(maybe)) if mask >> b & 1]
+            if not members:
+                continue
+            members.sort()
+            for soft, src, sel in combine_value(members, mode, sel_states, hyst):
+                allowed.add((soft, src))
+                next_sel.add(sel)
+        values.append(allowed)
+        sel_states = next_sel if next_sel else sel_states
+    return values
+
+
+def enumerate_variants(scenario, limit=64):
+    """Every combination of choices when there are few; else one choice at a time."""
+    done = []
+    stack = [[]]
+    while stack and len(done) <= limit:
+        prefix = stack.pop()
+        v = Variant(scenario, prefix)
+        try:
+            v.run()
+        except Ambiguous as error:
+            raise Ambiguous("%s, after %s" % (error, [x for x in v.log if x[0] != "date-view"][-12:]))
+        done.append(v)
+        for d in range(len(prefix), len(v.used)):
+            base = [u[0] for u in v.used[:d]]
+            for alt in range(1, v.used[d][1]):
+                stack.append(base + [alt])
+    if not stack:
+        return done, True
+
+    # too many: the base run, and every choice varied alone, except that
+    # choices made at one event (the lanes of one window) are varied together
+    base = done[0]
+    done = [base]
+    groups = []
+    for d, (pick, count, group) in enumerate(base.used):
+        if groups and groups[-1][0] == group:
+            groups[-1][1].append(d)
+        else:
+            groups.append((group, [d]))
+    for group, members in groups:
+        prefix = [u[0] for u in base.used[:members[0]]]
+        combos = [[]]
+        for d in members:
+            combos = [c + [alt] for c in combos for alt in range(base.used[d][1])]
+        for combo in combos:
+            if all(x == 0 for x in combo):
+                continue
+            v = Variant(scenario, prefix + combo)
+            v.run()
+            done.append(v)
+    return done, False
+
+
+def pieces(variant, seg):
+    """A segment cut at each skipped stretch: (start, count_lo, count_hi, first_lo, last_hi)."""
+    variant.ensure_send(seg, seg.end_hi)
+    out = []
+    start = seg.base
+    n = seg.base
+    while n < seg.end_hi:
+        if n in seg.skipped:
+            # the piece ends where the combined set may first be empty
+            first_empty = n
+            while first_empty > start and all(m.status(first_empty - 1) < 2 for m in seg.members):
+                first_empty -= 1
+            resume = n
+            while resume in seg.skipped:
+                resume += 1
+            out.append([start, first_empty - start, n - start])
+            start = resume
+            n = resume
+            continue
+        n += 1
+    out.append([start, seg.end_lo - start, seg.end_hi - start])
+    result = []
+    for start, lo, hi in out:
+        lo = max(0, lo)
+        sends_lo = [seg.send_lo[x - seg.base] for x in range(start, start + hi) if x not in seg.skipped]
+        sends_hi = [seg.send_hi[x - seg.base] for x in range(start, start + hi) if x not in seg.skipped]
+        first_lo = sends_lo[0] if sends_lo else INF
+        last_hi = max([x for x in sends_hi if x != INF], default=-INF)
+        result.append((start, lo, hi, first_lo, last_hi))
+    return result
+
+
+def expected(scenario, limit=64):
+    """Union of the variants: per piece of output, the allowed codes and counts."""
+    variants, complete = enumerate_variants(scenario, limit)
+    cut = [[(s, pieces(v, s)) for s in v.segments] for v in variants]
+    labels = [tuple((s.label, k) for s, ps in c for k in range(len(ps))) for c in cut]
+    if len(set(labels)) != 1:
+        raise Ambiguous("variants disagree on the segments: %s" % set(labels))
+    result = []
+    for index, label in enumerate(labels[0]):
+        entries = []
+        for v, c in zip(variants, cut):
+            flat = [(s, p) for s, ps in c for p in ps]
+            entries.append((v, flat[index][0], flat[index][1]))
+        count_min = min(p[1] for _, _, p in entries)
+        count_max = max(p[2] for _, _, p in entries)
+        allowed = [set() for _ in range(count_max)]
+        for v, s, (start, lo, hi, first_lo, last_hi) in entries:
+            vals = segment_values(v, s, start - s.base + hi)
+            for u in range(hi):
+                allowed[u] |= vals[start - s.base + u]
+        for u in range(count_min):
+            if not allowed[u]:
+                raise Ambiguous("no allowed value at index %d of segment %s" % (u, label))
+        joins = {}
+        for v, s, (start, lo, hi, first_lo, last_hi) in entries:
+            for src, ep, n in s.joins:
+                if n >= start:
+                    joins.setdefault((src, ep.index), set()).add(n - start)
+        result.append({"label": label, "count_min": count_min, "count_max": count_max,
+                       "allowed": allowed, "joins": joins,
+                       "origin_time": min(s.origin_time for _, s, _ in entries),
+                       "first_out_lo": min(p[3] for _, _, p in entries),
+                       "last_out_hi": max(p[4] for _, _, p in entries),
+                       "start": min(p[0] for _, _, p in entries)})
+    return result, variants, complete

@@ -1,0 +1,833 @@
+"""Writes the bench's stimulus and expected output into tests/cases/.
+
+Each run is a seeded scenario: one telemetry stream seen by four stations,
+each with its own delay, noise, clock phase, stops, restarts and slips. We
+replay the stations' clocks edge by edge, decide which bits each source
+domain accepts, run the reference model on those bits and write the events,
+the per-edge soft bits and the allowed outputs as hex files for $readmemh.
+"""
+
+import argparse
+import concurrent.futures
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bss_model as bm
+
+UNIT = 10
+CORE_PS = 8680
+RATE_19M = 52080
+RATE_1M = 1000000
+RING_PS = 40000
+COMMAND = "python3 model/gen_cases.py"
+
+OP_CLK_START, OP_CLK_STOP, OP_LOCK, OP_RST, OP_SEGMENT, OP_RING, OP_END = range(1, 8)
+RING_WRITE, RING_READ, RING_OUT_COUNT, RING_CUT, RING_STRAY, RING_WINDOWS, RING_CUT1, RING_CUT_READ = range(1, 9)
+RING_CHAIN = 0x80
+
+REGISTER = {"ID": 0x00, "PARAM": 0x01, "CONTROL": 0x02, "HYST": 0x03, "THRESHOLD": 0x04,
+            "STATUS": 0x05, "WINDOWS": 0x06, "OUT_COUNT": 0x07, "CLEAR": 0x08}
+for _i in range(4):
+    REGISTER["SRC_STATE%d" % _i] = 0x10 + _i
+    REGISTER["SRC_QUALITY%d" % _i] = 0x14 + _i
+    REGISTER["SRC_OFFSET%d" % _i] = 0x18 + _i
+    REGISTER["SRC_EVENTS%d" % _i] = 0x1C + _i
+
+
+class Station:
+    """One station: its clock runs, lock, delay, slips and noise."""
+
+    def __init__(self, run, index, sigma, delay):
+        self.run = run
+        self.index = index
+        self.rng = random.Random(run.seed * 31 + index)
+        self.sigma = sigma
+        self.delay = delay
+        self.clock_runs = []
+        self.locks = []
+        self.slips = {}
+        self.delay_changes = []
+        self.sigma_changes = []
+        self.idle_edges = set()
+
+    def start(self, t, period, delay=None):
+        t = self.run.snap(t)
+        if delay is not None:
+            self.delay_changes.append((t, delay))
+        self.clock_runs.append([t, period, None])
+        return t
+
+    def stop_after(self, t_fall, cycles=3):
+        """Stop the clock a few cycles after the lock fell."""
+        run = self.clock_runs[-1]
+        t0, p, _ = run
+        k = math.ceil((t_fall - t0) / p) + cycles
+        run[2] = k
+        return t0 + k * p
+
+    def edge_time(self, run, k):
+        return run[0] + k * run[1]
+
+    def mid_low(self, t):
+        """The middle of the low phase at or after t, on the running clock."""
+        for t0, p, n in self.clock_runs:
+            if t >= t0 and (n is None or t < t0 + n * p):
+                k = math.floor((t - t0) / p)
+                m = t0 + k * p + 3 * p // 4
+                return m if m >= t else m + p
+        raise ValueError("station %d has no clock at %d" % (self.index, t))
+
+    def edge_at(self, t):
+        """Index of the first rising edge at or after t, over every clock run."""
+        count = 0
+        for t0, p, n in self.clock_runs:
+            k = 0
+            while (n is None or k < n) and t0 + k * p < t:
+                k += 1
+            count += k
+            if n is None or t0 + n * p >= t:
+                return count
+        return count
+
+    def edge_after(self, t, k):
+        """Time of the k-th rising edge after t on the running clock."""
+        t0, p, _ = self.clock_runs[-1]
+        first = t0 + math.floor((t - t0) / p) * p + p
+        return first + (k - 1) * p
+
+    def clear_of_edges(self, t, margin):
+        """Move t off the rising edges by at least margin."""
+        t0, p, _ = self.clock_runs[-1]
+        phase = (t - t0) % p
+        if phase < margin:
+            t += margin - phase
+        elif p - phase < margin:
+            t += p - phase + margin
+        return self.run.snap(t)
+
+    def lock_fall_at(self, t):
+        self.locks[-1][1] = t
+        return t
+
+    def lock_rise(self, t):
+        t = self.mid_low(t)
+        self.locks.append([t, None])
+        return t
+
+    def lock_fall(self, t):
+        t = self.mid_low(t)
+        self.locks[-1][1] = t
+        return t
+
+    def edges(self, t_end):
+        out = []
+        for t0, p, n in self.clock_runs:
+            k = 0
+            while (n is None or k < n) and t0 + k * p < t_end:
+                out.append((t0 + k * p, p))
+                k += 1
+        return out
+
+
+class Run:
+    def __init__(self, name, seed, plusargs=None):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.core_phase = 1000 + self.rng.randrange(0, CORE_PS // UNIT) * UNIT
+        self.stream = {}
+        self.stations = []
+        self.resets = []
+        self.ring = []
+        self.mode = 1
+        self.hyst = bm.HYST
+        self.threshold = bm.THRESHOLD
+        self.end = None
+        self.flags = 0
+        self.gap = None
+        self.restarts = set()
+        self.checked_rejoins = set()
+        self.rejoin_limit = 2048
+        self.notes = []
+
+    def snap(self, t):
+        return int(round(t / UNIT)) * UNIT
+
+    def station(self, index, sigma, delay):
+        st = Station(self, index, sigma, delay)
+        self.stations.append(st)
+        return st
+
+    def bit(self, s):
+        if s not in self.stream:
+            r = random.Random((self.seed << 24) ^ (s & 0xFFFFFF) ^ (s >> 24 << 48))
+            self.stream[s] = r.getrandbits(1)
+        return self.stream[s]
+
+    # ring accesses
+    def ring_op(self, t, kind, addr=0, data=0, alts=None, mask=0xFFFF, hop=0, chain=False):
+        self.ring.append({"t": self.snap(t), "kind": kind | (RING_CHAIN if chain else 0), "addr": addr,
+                          "data": data, "alts": list(alts or []), "mask": mask, "hop": hop})
+
+    def read(self, t, name, alts, mask=0xFFFF):
+        self.ring_op(t, RING_READ, REGISTER[name], alts=alts, mask=mask)
+
+    def check(self, t, name):
+        """A read whose expected value the model gives."""
+        self.ring_op(t, RING_READ, REGISTER[name])
+        self.ring[-1]["model"] = name
+
+    def write(self, t, name, value, hop=0):
+        self.ring_op(t, RING_WRITE, REGISTER[name], data=value, hop=hop)
+
+
+# per-edge stimulus and accepted bits
+def station_edges(run, st):
+    """Soft bits per edge, and the bits each source domain accepts."""
+    edges = st.edges(run.end)
+    soft_stream = []
+    accepted = []
+    s = None
+    last_run_start = None
+    delay = st.delay
+    changes = sorted(st.delay_changes)
+    sigma_changes = sorted(st.sigma_changes)
+    slip_at = dict(st.slips)
+    for e, (t, p) in enumerate(edges):
+        while changes and changes[0][0] <= t:
+            delay = changes.pop(0)[1]
+            s = None
+        sigma = st.sigma
+        for tc, sg in sigma_changes:
+            if tc <= t:
+                sigma = sg
+        if s is None or t - last_t > 1.5 * p:
+            s = math.floor(t / run.bit_period) - delay
+        last_t = t
+        if e in st.idle_edges:
+            soft_stream.append((0, 0, None))
+            continue
+        kind = slip_at.get(e)
+        if kind == "lost":
+            s += 1
+        value = run.bit(s)
+        y = (1.0 if value else -1.0) + st.rng.gauss(0.0, sigma)
+        llr = 2.0 * y / (sigma * sigma)
+        hard = 1 if llr >= 0 else 0
+        mag = min(7, int(abs(llr)))
+        soft_stream.append((1, hard << 3 | mag, s))
+        if kind != "double":
+            s += 1
+    return edges, soft_stream
+
+
+def domain_episodes(run, st, edges, soft_stream, phases):
+    """Accepted bits per episode: reset released two edges after lock and rst_n."""
+    episodes = []
+    index = 0
+    for phase, (rst_rise, rst_fall) in enumerate(phases):
+        for lock_index, (rise, fall) in enumerate(st.locks):
+            start = max(rise, rst_rise)
+            stop = rst_fall if fall is None else min(fall, rst_fall)
+            if start >= stop:
+                continue
+            released = 0
+            times = []
+            softs = []
+            stream_index = []
+            period = None
+            for e, (t, p) in enumerate(edges):
+                if t <= start or t >= stop:
+                    continue
+                released += 1
+                if released <= 2:
+                    continue
+                valid, soft, s = soft_stream[e]
+                if valid:
+                    times.append(t)
+                    softs.append(soft)
+                    stream_index.append(s)
+                    period = p
+            fall_pin = fall if fall is not None and fall < rst_fall else None
+            if period is None:
+                period = edges[0][1] if edges else RATE_19M
+            ep = bm.Episode(st.index, phase, index, start, fall_pin, period, times, softs, CORE_PS)
+            ep.stream_index = stream_index
+            ep.restart = (st.index, lock_index) in run.restarts and start == rise
+            ep.lock_index = lock_index
+            episodes.append(ep)
+            index += 1
+    return episodes
+
+
+def header(run, what):
+    return "// %s of run %s, generated by model/gen_cases.py (%s), seed %d\n" % (what, run.name, COMMAND, run.seed)
+
+
+def build(run):
+    """Run the model on the run's stimulus and write its case files."""
+    phases = []
+    starts = [t for t, _ in run.resets]
+    for idx, (fall, rise) in enumerate(run.resets):
+        end = run.resets[idx + 1][0] if idx + 1 < len(run.resets) else run.end
+        phases.append((rise, end))
+
+    station_data = []
+    all_episodes = []
+    for st in run.stations:
+        edges, soft_stream = station_edges(run, st)
+        eps = domain_episodes(run, st, edges, soft_stream, phases)
+        station_data.append((edges, soft_stream))
+        all_episodes.append(eps)
+
+    probes = []
+    for idx, op in enumerate(run.ring):
+        if op["kind"] & 0x3F == RING_READ and op.get("model"):
+            t0 = op["t"] + 3 * RING_PS
+            probes.append({"t_lo": t0 - CORE_PS, "t_hi": t0 + 2 * RING_PS + 2 * CORE_PS, "id": idx})
+    clears = [(op["t"] + 4 * RING_PS, op["t"] + 4 * RING_PS + 4 * CORE_PS) for op in run.ring
+              if op["kind"] & 0x3F == RING_WRITE and op["addr"] == REGISTER["CLEAR"]]
+    scenario = bm.Scenario(core_period=CORE_PS, resets=phases, episodes=all_episodes, mode=run.mode,
+                           hyst=run.hyst, threshold=run.threshold, probes=probes, clears=clears)
+    segments, variants, complete = bm.expected(scenario, limit=run.variant_limit)
+    if not complete:
+        run.notes.append("the model varied one phase-dependent choice at a time (%d runs)" % len(variants))
+
+    # register reads that the model answers
+    for idx, op in enumerate(run.ring):
+        if not op.get("model"):
+            continue
+        values = set()
+        unstable = False
+        for v in variants:
+            for p in v.probes:
+                if p["id"] == idx:
+                    if "registers" not in p:
+                        raise bm.Ambiguous("probe %d of %s never ran" % (idx, run.name))
+                    values |= set(p["registers"][op["model"]])
+                    unstable |= p.get("unstable", False)
+        values = sorted(values)
+        if len(values) > 4 or unstable:
+            run.notes.append("read of %s at %d ns: %s%s" % (op["model"], op["t"] // 1000, values,
+                                                          " (near an event)" if unstable else ""))
+        if len(values) > 4:
+            values = values[:4]
+            op["mask"] = 0
+        op["alts"] = values
+
+    # windows finished since the last reset or CLEAR before the read
+    windows_by_variant = [v.all_windows for v in variants]
+    for idx, op in enumerate(run.ring):
+        if op["kind"] & 0x3F == RING_WINDOWS:
+            t_lo = op["t"] + 3 * RING_PS - CORE_PS
+            t_hi = op["t"] + 5 * RING_PS + 2 * CORE_PS
+            since = max([rise for fall, rise in run.resets if rise <= t_lo] +
+                        [c[0] for c in clears if c[1] <= t_lo])
+            since_hi = max([rise for fall, rise in run.resets if rise <= t_lo] +
+                           [c[1] for c in clears if c[1] <= t_lo])
+            lo = min(sum(1 for w in ws if since_hi <= w["finish"][0] and w["finish"][1] <= t_lo)
+                     for ws in windows_by_variant)
+            hi = max(sum(1 for w in ws if since <= w["finish"][1] and w["finish"][0] <= t_hi)
+                     for ws in windows_by_variant)
+            op["alts"] = [lo, hi]
+
+    return scenario, segments, variants, station_data, all_episodes
+
+
+def write(run, out_dir, segments, variants, station_data, all_episodes):
+    os.makedirs(out_dir, exist_ok=True)
+    events = []
+    for st in run.stations:
+        for t0, p, n in st.clock_runs:
+            events.append((t0, OP_CLK_START, st.index, p // UNIT))
+            if n is not None:
+                stop = t0 + (n - 1) * p + 3 * p // 4
+                events.append((stop, OP_CLK_STOP, st.index, 0))
+        for rise, fall in st.locks:
+            events.append((rise, OP_LOCK, st.index, 1))
+            if fall is not None:
+                events.append((fall, OP_LOCK, st.index, 0))
+    for fall, rise in run.resets:
+        events.append((fall, OP_RST, 0, 0))
+        events.append((rise, OP_RST, 0, 1))
+    for idx, op in enumerate(run.ring):
+        events.append((op["t"], OP_RING, 0, idx))
+
+    # segment switches
+    seg_base = 0
+    seg_rows = []
+    reset_falls = [f for f, _ in run.resets]
+    for idx, seg in enumerate(segments):
+        kind, piece = seg["label"]
+        if idx == 0:
+            t_switch = 0
+        elif kind[0] == "reset" and piece == 0:
+            t_switch = reset_falls[kind[1]]
+        else:
+            before = max(segments[idx - 1]["last_out_hi"], seg["origin_time"] - 2000000)
+            after = seg["first_out_lo"]
+            if not before < after:
+                raise bm.Ambiguous("segment %s starts before the last one drains (%d, %d ns)"
+                                   % (seg["label"], before // 1000, after // 1000))
+            t_switch = run.snap((before + min(after, before + 2000000)) / 2)
+        if idx > 0:
+            events.append((t_switch, OP_SEGMENT, 0, idx))
+        seg_rows.append((seg_base, seg["count_min"], seg["count_max"]))
+        seg_base += seg["count_max"]
+    events.append((run.end, OP_END, 0, 0))
+    order = {OP_RST: 0, OP_LOCK: 1, OP_CLK_STOP: 2, OP_CLK_START: 3, OP_SEGMENT: 4, OP_RING: 5, OP_END: 6}
+    events.sort(key=lambda e: (e[0], order[e[1]]))
+
+    with open(os.path.join(out_dir, "events.hex"), "w") as f:
+        f.write(header(run, "events"))
+        f.write("// time/10ps op src arg\n")
+        for t, op, src, arg in events:
+            if t % UNIT:
+                raise ValueError("event time off the 10 ps grid")
+            f.write("%08x%x%x%06x\n" % (t // UNIT, op, src, arg))
+
+    for st, (edges, soft_stream) in zip(run.stations, station_data):
+        with open(os.path.join(out_dir, "src%d.hex" % st.index), "w") as f:
+            f.write(header(run, "soft bits per rising edge of src_clk%d" % st.index))
+            words = []
+            for valid, soft, _ in soft_stream:
+                words.append(valid << 4 | soft)
+            words += [0] * (-len(words) % 8)
+            for i in range(0, len(words), 8):
+                f.write("".join("%02x" % w for w in reversed(words[i:i + 8])) + "\n")
+
+    with open(os.path.join(out_dir, "expect.hex"), "w") as f:
+        f.write(header(run, "allowed outputs per index, up to eight codes {1, src, soft}"))
+        for idx, seg in enumerate(segments):
+            f.write("// segment %d %s: %d to %d outputs\n" % (idx, seg["label"], seg["count_min"], seg["count_max"]))
+            for codes in seg["allowed"]:
+                codes = sorted(codes)
+                if len(codes) > 8:
+                    raise bm.Ambiguous("more than eight outputs allowed at one index")
+                word = 0
+                for b, (soft, src) in enumerate(codes):
+                    word |= (0x80 | src << 4 | soft) << (8 * b)
+                f.write("%016x\n" % word)
+
+    joins = []
+    joined = set()
+    for idx, seg in enumerate(segments):
+        for (src, ep_index), candidates in sorted(seg["joins"].items()):
+            candidates = [c for c in candidates if c < seg["count_max"]]
+            if not candidates:
+                continue
+            ep = all_episodes[src][ep_index]
+            flag = (3 if (src, ep.lock_index) in run.checked_rejoins else 1) if ep.restart else 0
+            joins.append((src, idx, flag, max(candidates), min(candidates)))
+            joined.add((src, ep_index))
+    for src in range(4):
+        for ep in all_episodes[src]:
+            if ep.restart and (src, ep.index) not in joined:
+                flag = 3 if (src, ep.lock_index) in run.checked_rejoins else 1
+                if ep.fall_pin is None:
+                    joins.append((src, len(segments) - 1, flag, 0xFFFFFF, 0xFFFFFF))
+                else:
+                    joins.append((src, len(segments) - 1, flag, 0xFFFFFE, len(ep.softs)))
+    with open(os.path.join(out_dir, "joins.hex"), "w") as f:
+        f.write(header(run, "joins: source, segment, restart, last and first candidate index"))
+        for src, idx, restart, last, first in joins:
+            f.write("%x%x%02x%06x%06x\n" % (src, restart, idx, last, first))
+
+    with open(os.path.join(out_dir, "ring.hex"), "w") as f:
+        f.write(header(run, "ring accesses: time kind hop count data / alternatives / mask address"))
+        for op in run.ring:
+            alts = (op["alts"] + [0, 0, 0, 0])[:4]
+            f.write("%08x%02x%x%x%04x\n" % (op["t"] // UNIT, op["kind"], op["hop"], len(op["alts"]), op["data"]))
+            f.write("%04x%04x%04x%04x\n" % tuple(alts))
+            f.write("%04x%02x0000000000\n" % (op["mask"], op["addr"]))
+
+    gap = run.gap or (0, 0, 0)
+    params = [0xB5500001, run.end // UNIT, run.core_phase // UNIT, len(events), len(segments), len(run.ring),
+              run.flags, len(joins), gap[0] // UNIT, gap[1] // UNIT, gap[2],
+              sum(len(s["allowed"]) for s in segments)] + [len(d[1]) for d in station_data] + \
+             [run.rejoin_limit, 0, 0, 0]
+    with open(os.path.join(out_dir, "params.hex"), "w") as f:
+        f.write(header(run, "parameters: magic, end, core phase, events, segments, ring ops, flags, joins, "
+                            "gap from, gap to, gap limit, expected words, edges per source, rejoin limit; "
+                            "then per segment base, min, max"))
+        for value in params:
+            f.write("%016x\n" % value)
+        for base, lo, hi in seg_rows:
+            f.write("%016x\n" % (base << 40 | lo << 20 | hi))
+
+    with open(os.path.join(out_dir, "README.txt"), "w") as f:
+        f.write("Run %s, generated by model/gen_cases.py (%s), seed %d.\n" % (run.name, COMMAND, run.seed))
+        f.write("Variants of the model: %d.\n" % len(variants))
+        for idx, seg in enumerate(segments):
+            f.write("Segment %d %s: %d to %d outputs.\n" % (idx, seg["label"], seg["count_min"], seg["count_max"]))
+        for src, idx, restart, last, first in joins:
+            if last == 0xFFFFFF:
+                f.write("Source %d restarts and does not join before the run ends.\n" % src)
+            elif last == 0xFFFFFE:
+                f.write("Source %d restarts and stops again after %d bits without joining.\n" % (src, first))
+            else:
+                f.write("Join of source %d in segment %d at index %d to %d%s.\n"
+                        % (src, idx, first, last, " (restart)" if restart else ""))
+        for note in run.notes:
+            f.write("Note: %s.\n" % note)
+
+
+# scenarios
+def base_run(name, seed, bit_period=RATE_19M, sigmas=(0.6, 0.45, 0.55, 0.65), delays=(5, 0, -4, 3)):
+    run = Run(name, seed)
+    run.bit_period = bit_period
+    run.variant_limit = 64
+    for i in range(4):
+        run.station(i, sigmas[i], delays[i])
+    return run
+
+
+def power_up(run, t_rst=60000, rst_len=40000):
+    run.resets.append((0, t_rst))
+    return t_rst
+
+
+def start_all(run, t, period, order=(0, 1, 2, 3), stagger=24):
+    """Clocks start at random phases; locks rise in the given order, a few words apart."""
+    rises = []
+    for st in run.stations:
+        phase = run.rng.randrange(0, period // UNIT) * UNIT
+        t0 = st.start(t + phase, period)
+        rank = order.index(st.index)
+        rises.append(st.lock_rise(t0 + (20 + stagger * rank) * period))
+    return rises
+
+
+def restart(run, st, t_fall, gap_bits, period, delay=None, checked=True):
+    """Lock falls, the clock stops, and both come back after a gap."""
+    fall = st.lock_fall(t_fall)
+    stop = st.stop_after(fall, 3)
+    phase = run.rng.randrange(0, period // UNIT) * UNIT
+    t0 = st.start(stop + gap_bits * period + phase, period, delay)
+    rise = st.lock_rise(t0 + (16 + run.rng.randrange(0, 4)) * period)
+    run.restarts.add((st.index, len(st.locks) - 1))
+    if checked:
+        run.checked_rejoins.add((st.index, len(st.locks) - 1))
+    return fall, rise
+
+
+def pulse(run, st, t, low=None, exact=False):
+    """Lock low for its minimum length while the clock keeps running."""
+    p = st.clock_runs[-1][1]
+    fall = st.lock_fall_at(t) if exact else st.lock_fall(t)
+    low = max(2 * p, 104000) if low is None else low
+    rise = st.lock_rise(fall + low)
+    run.restarts.add((st.index, len(st.locks) - 1))
+    run.checked_rejoins.add((st.index, len(st.locks) - 1))
+    return fall, rise
+
+
+def final_reads(run, t):
+    """Status registers against the model, one access each."""
+    names = ["STATUS"] + ["SRC_%s%d" % (kind, i) for i in range(4) for kind in ("STATE", "OFFSET", "QUALITY", "EVENTS")]
+    for k, name in enumerate(names):
+        run.check(t + k * 12 * RING_PS, name)
+    run.ring_op(t + len(names) * 12 * RING_PS, RING_OUT_COUNT, REGISTER["OUT_COUNT"])
+    run.ring_op(t + (len(names) + 1) * 12 * RING_PS, RING_WINDOWS, REGISTER["WINDOWS"])
+    return t + (len(names) + 2) * 12 * RING_PS
+
+
+def scenario_workload(seed):
+    run = base_run("workload", seed, delays=(-3, 4, -6, 1))
+    run.flags = 3
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+    plan = [(2600, 0, 40), (2610, 2, 40), (2620, 3, 40), (4300, 1, 180), (4520, 2, 40), (4530, 3, 40),
+            (6150, 1, 180), (6160, 0, 180)]
+    delays = list(run.stations[i].delay for i in range(4))
+    for at, i, gap in plan:
+        st = run.stations[i]
+        jitter = run.rng.randrange(0, 20)
+        delays[i] += run.rng.choice([0, 1] if i == 1 else [0, -1])
+        restart(run, st, t + (at + jitter) * bit, gap + run.rng.randrange(0, 20), RATE_19M, delays[i])
+    run.end = 50000 * CORE_PS - 2000
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+def scenario_rate1m(seed):
+    run = base_run("rate1m", seed, bit_period=RATE_1M)
+    t = power_up(run)
+    start_all(run, t + 200000, RATE_1M, stagger=2)
+    run.end = t + 2600 * RATE_1M
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+def scenario_fade(seed):
+    """Select mode; the reference fades, and a slow station falls behind by more than M."""
+    run = base_run("fade", seed)
+    t = power_up(run)
+    run.mode = 0
+    run.write(t + 40000, "CONTROL", 0)
+    start_all(run, t + 400000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+    ref = run.stations[1]
+    for step, sigma in enumerate((0.7, 1.0, 1.6, 3.0, 8.0)):
+        ref.sigma_changes.append((t + (2900 + 250 * step) * bit, sigma))
+    slow = run.stations[3]
+    restart(run, slow, t + 2700 * bit, 40, RATE_19M, checked=False)
+    slow.clock_runs[-1][1] = 56000
+    run.end = t + 7400 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+def scenario_lead(seed):
+    """Sources 1,000 and 500 bits ahead of the latest one restart: the rejoin limit for a leader."""
+    run = base_run("lead", seed, sigmas=(0.6, 0.45, 0.75, 0.65), delays=(0, 0, -500, -1000))
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(3, 2, 1, 0), stagger=4)
+    bit = RATE_19M
+    restart(run, run.stations[2], t + 12500 * bit, 40, RATE_19M)
+    restart(run, run.stations[3], t + 14800 * bit, 40, RATE_19M, checked=False)
+    run.end = t + 18600 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+def scenario_late(seed):
+    """A source 3,000 bits behind joins and stops for good; then another restarts."""
+    run = base_run("late", seed, delays=(3000, 0, -4, 3))
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+    late = run.stations[0]
+    late.lock_fall(t + 37500 * bit)
+    late.stop_after(late.locks[-1][1], 3)
+    restart(run, run.stations[2], t + 38200 * bit, 40, RATE_19M)
+    run.end = t + 41000 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+def scenario_spread(seed):
+    """Delays -1,900, 0, +1,900 and +2,000: full searches, a 3,900-bit spread, the reference lost."""
+    run = base_run("spread", seed, delays=(1900, 0, -1900, 2000))
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+    ref = run.stations[1]
+    fall = ref.lock_fall(t + 25500 * bit)
+    ref.stop_after(fall, 3)
+    run.gap = (fall - 40 * bit, fall + 2000 * bit, 8 * 6 + 6)
+    run.end = t + 28000 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+def core_edge_clear_of(run, st, t, offset, margin=3000):
+    """A time offset ps after a core edge at or after t, at least margin from st's rising edges."""
+    base = run.core_phase + math.ceil((t - run.core_phase) / CORE_PS) * CORE_PS
+    t0, p, _ = st.clock_runs[-1]
+    for k in range(12):
+        at = base + k * CORE_PS + offset
+        phase = (at - t0) % p
+        if margin <= phase <= p - margin:
+            return at
+    raise ValueError("no core edge clear of the source edges")
+
+
+def scenario_lockstep(seed):
+    """Lock falls stepped by 0.2 ns across one core period, each on a combined source."""
+    run = base_run("lockstep", seed)
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+    at = t + 2600 * bit
+    steps = CORE_PS // 200 + 1
+    for step in range(steps):
+        st = run.stations[(0, 2, 3)[step % 3]]
+        fall = core_edge_clear_of(run, st, at, 200 * step)
+        pulse(run, st, fall, exact=True)
+        at += 25 * bit
+        if step % 3 == 2:
+            at += 1500 * bit
+    run.end = at + 100 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+def scenario_slips(seed):
+    """Lost and doubled bits on single stations and on the reference."""
+    run = base_run("slips", seed)
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+    plan = [(3000, 2, "lost"), (3500, 3, "double"), (4200, 1, "lost"), (5000, 1, "double"), (5800, 0, "lost"),
+            (6300, 0, "double")]
+    for at, i, kind in plan:
+        st = run.stations[i]
+        st.slips[st.edge_at(t + at * bit)] = kind
+    run.end = t + 7400 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+def scenario_ring(seed):
+    """Register ring: first access after reset, reset values, writes, hops, cut frames, counters."""
+    run = base_run("ring", seed)
+    t = power_up(run)
+    step = 12 * RING_PS
+    a = t + 100000
+    run.ring_op(a, RING_STRAY, REGISTER["HYST"], data=0x21)
+    a += step
+    run.read(a, "HYST", [0x21])
+    a += step
+    for name, value in (("ID", 0xB550), ("PARAM", bm.LAGS), ("CONTROL", 1), ("THRESHOLD", 640), ("STATUS", 0),
+                        ("WINDOWS", 0), ("OUT_COUNT", 0), ("CLEAR", 0)):
+        run.read(a, name, [value])
+        a += step
+    for i in range(4):
+        for kind in ("STATE", "QUALITY", "OFFSET", "EVENTS"):
+            run.read(a, "SRC_%s%d" % (kind, i), [0])
+            a += step
+    for addr in (0x09, 0x0F, 0x20, 0x7F, 0xFF):
+        run.ring_op(a, RING_READ, addr, alts=[0])
+        a += step
+    for name, value, back in (("CONTROL", 0, 0), ("CONTROL", 1, 1), ("THRESHOLD", 0xFFFF, 0x7FF),
+                              ("THRESHOLD", 640, 640), ("HYST", 0x1234, 0x34), ("HYST", 16, 16), ("ID", 0x1111, 0xB550),
+                              ("STATUS", 0xFFFF, 0)):
+        run.write(a, name, value)
+        a += step
+        run.read(a, name, [back])
+        a += step
+    for hop in (1, 3, 7):
+        run.write(a, "CONTROL", 0, hop=hop)
+        a += step
+        run.ring_op(a, RING_READ, REGISTER["ID"], alts=[0xB550], hop=hop)
+        a += step
+    run.read(a, "CONTROL", [1])
+    a += step
+    run.ring_op(a, RING_CUT1, REGISTER["CONTROL"], data=0)
+    a += step
+    run.read(a, "CONTROL", [1])
+    a += step
+    run.ring_op(a, RING_CUT_READ, REGISTER["ID"])
+    a += step
+    run.ring_op(a, RING_CUT, REGISTER["CONTROL"], data=0)
+    a += step
+    run.read(a, "CONTROL", [0])
+    a += step
+    run.write(a, "CONTROL", 1)
+    a += step
+    run.write(a, "HYST", 0x22)
+    run.ring[-1]["kind"] |= RING_CHAIN
+    run.read(a, "HYST", [0x22])
+    a += step + 8 * RING_PS
+    run.write(a, "HYST", 16)
+    a += step
+
+    start_all(run, a + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+    busy = t + 2900 * bit
+    run.ring_op(busy, RING_OUT_COUNT, REGISTER["OUT_COUNT"])
+    run.ring_op(busy + step, RING_WINDOWS, REGISTER["WINDOWS"])
+    run.write(busy + 2 * step, "CLEAR", 0)
+    run.ring_op(busy + 3 * step, RING_OUT_COUNT, REGISTER["OUT_COUNT"])
+    run.ring_op(busy + 4 * step, RING_OUT_COUNT, REGISTER["OUT_COUNT"])
+    run.end = t + 3400 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+def scenario_resets(seed):
+    """Every reset alone and together at its minimum length, in traffic and across crossings."""
+    run = base_run("resets", seed)
+    run.resets.append((0, 35000))
+    t = 35000
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+
+    # each lock alone at its minimum, in traffic (not the reference's, see the test plan)
+    for k, i in enumerate((0, 2, 3)):
+        pulse(run, run.stations[i], t + (2800 + 200 * k) * bit)
+
+    # lock pulses at each core-cycle offset of a Gray pointer update of source 3
+    st = run.stations[3]
+    at = t + 4900 * bit
+    for d in range(48):
+        rise = st.locks[-1][0]
+        update = st.edge_after(rise, 3 + 8)
+        fall = st.clear_of_edges(max(update, at) + d * CORE_PS + 4000, 3000)
+        pulse(run, st, fall, exact=True)
+        at = st.locks[-1][0] + 2 * bit
+
+    # rst_n at each phase of a ring write's handshake, then a read of the reset value
+    a = at + 40 * bit
+    for d in range(8):
+        run.write(a, "CONTROL", 0)
+        run.ring[-1]["kind"] |= 0x40
+        edge_word1 = a + 3 * RING_PS + RING_PS // 2
+        fall = run.snap(edge_word1 + d * CORE_PS + 1000)
+        run.resets.append((fall, fall + 35000))
+        a += 12 * RING_PS
+        run.read(a, "CONTROL", [1])
+        a += 12 * RING_PS
+        run.write(a, "HYST", 0x30 + d)
+        a += 12 * RING_PS
+        run.read(a, "HYST", [0x30 + d])
+        a += 12 * RING_PS
+
+    # rst_n and every lock together, at their minimum lengths
+    together = a + 20 * bit
+    run.resets.append((run.snap(together), run.snap(together) + 35000))
+    for st in run.stations:
+        pulse(run, st, together - 2000, exact=True)
+    a = together + 400000
+    run.read(a, "HYST", [16])
+
+    # rst_n alone once the output flows again
+    again = together + 1700 * bit
+    run.resets.append((run.snap(again), run.snap(again) + 35000))
+    run.end = again + 1450 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+SCENARIOS = {
+    "workload": (scenario_workload, 11),
+    "rate1m": (scenario_rate1m, 12),
+    "fade": (scenario_fade, 13),
+    "lead": (scenario_lead, 14),
+    "late": (scenario_late, 20),
+    "spread": (scenario_spread, 15),
+    "lockstep": (scenario_lockstep, 16),
+    "slips": (scenario_slips, 17),
+    "ring": (scenario_ring, 18),
+    "resets": (scenario_resets, 19),
+}
+
+
+def make_run(name, out):
+    make, seed = SCENARIOS[name]
+    run = make(seed)
+    scenario, segments, variants, station_data, episodes = build(run)
+    write(run, os.path.join(out, name), segments, variants, station_data, episodes)
+    return "%s: %d variants, %s" % (name, len(variants),
+                                   ", ".join("%d-%d" % (s["count_min"], s["count_max"]) for s in segments))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("runs", nargs="*")
+    args = parser.parse_args()
+    names = args.runs or list(SCENARIOS)
+    with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
+        for line in pool.map(make_run, names, [args.out] * len(names)):
+            print(line)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,769 @@
+// Self-checking top-level testbench of bangkok_bss
+`timescale 1ps / 1ps
+
+module bangkok_bss_tb;
+
+  localparam int MAX_EVENTS  = 8192;
+  localparam int MAX_LINES   = 32768;
+  localparam int MAX_EXPECT  = 131072;
+  localparam int MAX_RING    = 3 * 512;
+  localparam int MAX_JOINS   = 256;
+  localparam int MAX_SEGS    = 64;
+  localparam int PARAM_WORDS = 20;
+  localparam logic [63:0] EMPTY = 64'hFFFF_FFFF_FFFF_FFFF;
+  localparam logic [63:0] MAGIC = 64'h0000_0000_B550_0001;
+
+  localparam int OP_CLK_START = 1;
+  localparam int OP_CLK_STOP  = 2;
+  localparam int OP_LOCK      = 3;
+  localparam int OP_RST       = 4;
+  localparam int OP_SEGMENT   = 5;
+  localparam int OP_RING      = 6;
+  localparam int OP_END       = 7;
+
+  localparam int RING_WRITE     = 1;
+  localparam int RING_READ      = 2;
+  localparam int RING_OUT_COUNT = 3;
+  localparam int RING_CUT       = 4;
+  localparam int RING_STRAY     = 5;
+  localparam int RING_WINDOWS   = 6;
+  localparam int RING_CUT1      = 7;
+  localparam int RING_CUT_READ  = 8;
+
+  // ports of the design
+  logic        core_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [3:0]  src_clk = '0;
+  logic [3:0]  src_soft [4];
+  logic [3:0]  src_valid = '0;
+  logic [3:0]  src_lock = '0;
+  logic        out_valid;
+  logic [3:0]  out_soft;
+  logic        out_hard;
+  logic [2:0]  out_src;
+  logic        ring_clk = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [15:0] ring_out_data;
+  logic        ring_out_valid;
+  logic [12:0] scan_out;
+
+  bangkok_bss dut (
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .src_clk0       (src_clk[0]),
+    .src_soft0      (src_soft[0]),
+    .src_valid0     (src_valid[0]),
+    .src_lock0      (src_lock[0]),
+    .src_clk1       (src_clk[1]),
+    .src_soft1      (src_soft[1]),
+    .src_valid1     (src_valid[1]),
+    .src_lock1      (src_lock[1]),
+    .src_clk2       (src_clk[2]),
+    .src_soft2      (src_soft[2]),
+    .src_valid2     (src_valid[2]),
+    .src_lock2      (src_lock[2]),
+    .src_clk3       (src_clk[3]),
+    .src_soft3      (src_soft[3]),
+    .src_valid3     (src_valid[3]),
+    .src_lock3      (src_lock[3]),
+    .out_valid      (out_valid),
+    .out_soft       (out_soft),
+    .out_hard       (out_hard),
+    .out_src        (out_src),
+    .ring_clk       (ring_clk),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .test_mode      (1'b0),
+    .test_rst_n     (1'b1),
+    .scan_en        (1'b0),
+    .scan_in        (13'd0),
+    .scan_out       (scan_out)
+  );
+
+  // case data
+  logic [63:0] params [PARAM_WORDS + MAX_SEGS];
+  logic [63:0] events [MAX_EVENTS];
+  logic [63:0] stream0 [MAX_LINES];
+  logic [63:0] stream1 [MAX_LINES];
+  logic [63:0] stream2 [MAX_LINES];
+  logic [63:0] stream3 [MAX_LINES];
+  logic [63:0] expect_codes [MAX_EXPECT];
+  logic [63:0] ring_ops [MAX_RING];
+  logic [63:0] joins [MAX_JOINS];
+
+  string test_name;
+  string case_dir;
+  real   period_ns;
+  longint core_period_ps;
+
+  int errors = 0;
+  int shown = 0;
+  bit loaded = 1'b0;
+  bit finished = 1'b0;
+
+  longint end_ps;
+  longint core_phase_ps;
+  int event_count;
+  int segment_count;
+  int ring_count;
+  int flags;
+  int join_count;
+  longint gap_from_ps;
+  longint gap_to_ps;
+  int gap_limit;
+  int expect_words;
+  int edge_count [4];
+  int rejoin_limit;
+
+  // reporting
+  task automatic fail(input string text);
+    errors++;
+    if (shown < 30) begin
+      $display("MISMATCH at %0t ps: %s", $time, text);
+      shown++;
+    end
+  endtask
+
+  // file loading
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_file(input string name, output bit ok);
+    ok = file_exists({case_dir, "/", name});
+    if (!ok) fail($sformatf("case file %s/%s is missing", case_dir, name));
+  endtask
+
+  function automatic int count_loaded(input int which, input int limit);
+    int n;
+    n = 0;
+    for (int i = 0; i < limit; i++) begin
+      logic [63:0] word;
+      case (which)
+        0: word = events[i];
+        1: word = expect_codes[i];
+        2: word = ring_ops[i];
+        3: word = joins[i];
+        4: word = stream0[i];
+        5: word = stream1[i];
+        6: word = stream2[i];
+        default: word = stream3[i];
+      endcase
+      if (word === EMPTY) break;
+      n++;
+    end
+    return n;
+  endfunction
+
+  task automatic load_case();
+    bit ok;
+    bit all_ok;
+    all_ok = 1'b1;
+    for (int i = 0; i < PARAM_WORDS + MAX_SEGS; i++) params[i] = EMPTY;
+    for (int i = 0; i < MAX_EVENTS; i++) events[i] = EMPTY;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      stream0[i] = EMPTY;
+      stream1[i] = EMPTY;
+      stream2[i] = EMPTY;
+      stream3[i] = EMPTY;
+    end
+    for (int i = 0; i < MAX_EXPECT; i++) expect_codes[i] = EMPTY;
+    for (int i = 0; i < MAX_RING; i++) ring_ops[i] = EMPTY;
+    for (int i = 0; i < MAX_JOINS; i++) joins[i] = EMPTY;
+
+    load_file("params.hex", ok);
+    all_ok &= ok;
+    if (ok) $readmemh({case_dir, "/params.hex"}, params);
+    load_file("events.hex", ok);
+    all_ok &= ok;
+    if (ok) $readmemh({case_dir, "/events.hex"}, events);
+    load_file("src0.hex", ok);
+    all_ok &= ok;
+    if (ok) $readmemh({case_dir, "/src0.hex"}, stream0);
+    load_file("src1.hex", ok);
+    all_ok &= ok;
+    if (ok) $readmemh({case_dir, "/src1.hex"}, stream1);
+    load_file("src2.hex", ok);
+    all_ok &= ok;
+    if (ok) $readmemh({case_dir, "/src2.hex"}, stream2);
+    load_file("src3.hex", ok);
+    all_ok &= ok;
+    if (ok) $readmemh({case_dir, "/src3.hex"}, stream3);
+    load_file("expect.hex", ok);
+    all_ok &= ok;
+    if (ok) $readmemh({case_dir, "/expect.hex"}, expect_codes);
+    load_file("ring.hex", ok);
+    all_ok &= ok;
+    if (ok) $readmemh({case_dir, "/ring.hex"}, ring_ops);
+    load_file("joins.hex", ok);
+    all_ok &= ok;
+    if (ok) $readmemh({case_dir, "/joins.hex"}, joins);
+    if (!all_ok) return;
+
+    // header and sizes
+    if (params[0] !== MAGIC) begin
+      fail("params.hex does not start with the case magic word");
+      return;
+    end
+    end_ps = longint'(params[1][31:0]) * 10;
+    core_phase_ps = longint'(params[2][31:0]) * 10;
+    event_count = int'(params[3]);
+    segment_count = int'(params[4]);
+    ring_count = int'(params[5]);
+    flags = int'(params[6]);
+    join_count = int'(params[7]);
+    gap_from_ps = longint'(params[8]) * 10;
+    gap_to_ps = longint'(params[9]) * 10;
+    gap_limit = int'(params[10]);
+    expect_words = int'(params[11]);
+    for (int i = 0; i < 4; i++) edge_count[i] = int'(params[12 + i]);
+    rejoin_limit = int'(params[16]);
+    if (segment_count < 1 || segment_count > MAX_SEGS) begin
+      fail($sformatf("params.hex gives %0d segments", segment_count));
+      return;
+    end
+    for (int s = 0; s < segment_count; s++)
+      if (params[PARAM_WORDS + s] === EMPTY) fail("params.hex is cut short");
+    if (count_loaded(0, MAX_EVENTS) != event_count)
+      fail($sformatf("events.hex holds %0d events, params.hex says %0d", count_loaded(0, MAX_EVENTS), event_count));
+    if (count_loaded(1, MAX_EXPECT) != expect_words)
+      fail($sformatf("expect.hex holds %0d words, params.hex says %0d", count_loaded(1, MAX_EXPECT), expect_words));
+    if (count_loaded(2, MAX_RING) != 3 * ring_count)
+      fail($sformatf("ring.hex holds %0d words, params.hex says %0d", count_loaded(2, MAX_RING), 3 * ring_count));
+    if (count_loaded(3, MAX_JOINS) != join_count)
+      fail($sformatf("joins.hex holds %0d entries, params.hex says %0d", count_loaded(3, MAX_JOINS), join_count));
+    for (int i = 0; i < 4; i++)
+      if (count_loaded(4 + i, MAX_LINES) != (edge_count[i] + 7) / 8)
+        fail($sformatf("src%0d.hex holds %0d lines, params.hex says %0d edges", i, count_loaded(4 + i, MAX_LINES), edge_count[i]));
+    if (events[event_count - 1][31:28] != OP_END) fail("events.hex does not end with the end event");
+    loaded = (errors == 0);
+  endtask
+
+  // core clock
+  initial begin
+    wait (loaded);
+    #(core_phase_ps);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period_ps / 2);
+      core_clk = 1'b0;
+      #(core_period_ps - core_period_ps / 2);
+    end
+  end
+
+  longint core_cycle = 0;
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // source clocks and soft bits
+  bit     clock_run [4];
+  longint half_ps [4];
+  int     edge_index [4];
+  int     released [4];
+  int     accepted [4];
+
+  function automatic logic [7:0] stream_entry(input int i, input int e);
+    logic [63:0] line;
+    case (i)
+      0: line = stream0[e / 8];
+      1: line = stream1[e / 8];
+      2: line = stream2[e / 8];
+      default: line = stream3[e / 8];
+    endcase
+    return line[8 * (e % 8) +: 8];
+  endfunction
+
+  task automatic drive_entry(input int i);
+    logic [7:0] entry;
+    if (edge_index[i] >= edge_count[i]) begin
+      src_valid[i] = 1'b0;
+      src_soft[i] = 4'd0;
+      return;
+    end
+    entry = stream_entry(i, edge_index[i]);
+    src_valid[i] = entry[4];
+    src_soft[i] = entry[3:0];
+  endtask
+
+  task automatic source_clock(input int i);
+    forever begin
+      wait (clock_run[i]);
+      while (clock_run[i]) begin
+        src_clk[i] = 1'b1;
+        if (!(src_lock[i] && rst_n)) begin
+          released[i] = 0;
+          accepted[i] = 0;
+        end else begin
+          if (released[i] >= 2 && src_valid[i]) accepted[i]++;
+          if (released[i] < 2) released[i]++;
+        end
+        edge_index[i]++;
+        #(half_ps[i]);
+        src_clk[i] = 1'b0;
+        drive_entry(i);
+        #(half_ps[i]);
+      end
+    end
+  endtask
+
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      src_soft[i] = 4'd0;
+      edge_index[i] = 0;
+      released[i] = 0;
+      accepted[i] = 0;
+      clock_run[i] = 1'b0;
+    end
+    wait (loaded);
+    for (int i = 0; i < 4; i++) drive_entry(i);
+  end
+
+  initial begin
+    wait (loaded);
+    fork
+      source_clock(0);
+      source_clock(1);
+      source_clock(2);
+      source_clock(3);
+    join_none
+  end
+
+  // output checking
+  int     segment = 0;
+  int     seg_base = 0;
+  int     seg_count = 0;
+  int     seg_min = 0;
+  int     seg_max = 0;
+  longint out_total = 0;
+  longint out_since_reset = 0;
+  longint first_cycle = -1;
+  longint last_cycle = -1;
+  longint last_strobe_ps = -1;
+  longint max_gap_cycles = 0;
+  longint last_strobe_cycle = -1;
+  bit     prev_valid = 1'b0;
+  logic [3:0] prev_soft;
+  logic       prev_hard;
+  logic [2:0] prev_src;
+  int     quiet_cycles = 0;
+  int     rejoin_seen [MAX_JOINS];
+  int     rejoin_max = 0;
+  bit     rejoin_any = 1'b0;
+
+  task automatic open_segment(input int s);
+    segment = s;
+    seg_base = int'(params[PARAM_WORDS + s][63:40]);
+    seg_min = int'(params[PARAM_WORDS + s][39:20]);
+    seg_max = int'(params[PARAM_WORDS + s][19:0]);
+    seg_count = 0;
+  endtask
+
+  task automatic close_segment();
+    if (seg_count < seg_min)
+      fail($sformatf("segment %0d ended after %0d outputs, the model wants at least %0d", segment, seg_count, seg_min));
+  endtask
+
+  function automatic bit code_allowed(input logic [63:0] word, input logic [6:0] code);
+    for (int b = 0; b < 8; b++)
+      if (word[8 * b + 7] && word[8 * b +: 7] == code) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string codes_text(input logic [63:0] word);
+    string text;
+    text = "";
+    for (int b = 0; b < 8; b++)
+      if (word[8 * b + 7]) text = {text, $sformatf(" %0d/%h", word[8 * b + 4 +: 3], word[8 * b +: 4])};
+    return text;
+  endfunction
+
+  task automatic check_strobe();
+    logic [63:0] word;
+    logic [6:0] code;
+    code = {out_src, out_soft};
+    if (out_hard !== out_soft[3]) fail($sformatf("out_hard %b differs from out_soft[3] %b", out_hard, out_soft[3]));
+    if (seg_count >= seg_max) begin
+      fail($sformatf("segment %0d: output %0d beyond the %0d expected (%0d/%h)", segment, seg_count, seg_max, out_src, out_soft));
+    end else begin
+      word = expect_codes[seg_base + seg_count];
+      if (!code_allowed(word, code))
+        fail($sformatf("segment %0d index %0d: seen %0d/%h, allowed%s", segment, seg_count, out_src, out_soft, codes_text(word)));
+    end
+
+    // joins at this index
+    for (int j = 0; j < join_count; j++) begin
+      if (joins[j][55:48] == segment && joins[j][47:24] == seg_count && rejoin_seen[j] < 0) begin
+        rejoin_seen[j] = accepted[joins[j][63:60]];
+        $display("JOIN source %0d segment %0d index %0d (model %0d to %0d): %0d bits after lock, restart %0d",
+                 joins[j][63:60], segment, seg_count, joins[j][23:0], joins[j][47:24], rejoin_seen[j],
+                 joins[j][59:56]);
+        if (joins[j][59:56] != 0) begin
+          rejoin_any = 1'b1;
+          if (rejoin_seen[j] > rejoin_max) rejoin_max = rejoin_seen[j];
+        end
+        if (joins[j][57] && rejoin_seen[j] > rejoin_limit)
+          fail($sformatf("source %0d rejoined %0d bits after its lock, over the %0d allowed", joins[j][63:60],
+                         rejoin_seen[j], rejoin_limit));
+      end
+    end
+
+    // pacing figures
+    if (first_cycle < 0) first_cycle = core_cycle;
+    last_cycle = core_cycle;
+    if (last_strobe_ps >= gap_from_ps && $time <= gap_to_ps && gap_limit > 0 && last_strobe_cycle >= 0)
+      if (core_cycle - last_strobe_cycle > max_gap_cycles) max_gap_cycles = core_cycle - last_strobe_cycle;
+    last_strobe_ps = $time;
+    last_strobe_cycle = core_cycle;
+    seg_count++;
+    out_total++;
+    out_since_reset++;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (loaded && !finished) begin
+      if (!rst_n) begin
+        quiet_cycles = 0;
+        if (out_valid === 1'b1) fail("out_valid high while rst_n is low");
+      end
+      else if (quiet_cycles < 8) quiet_cycles++;
+      if (quiet_cycles >= 4) begin
+        if ($isunknown(out_valid)) fail("out_valid is unknown after reset");
+        else if (out_valid) begin
+          if (prev_valid) fail("out_valid high in two cycles in a row");
+          check_strobe();
+        end else if (quiet_cycles >= 6 && (out_soft !== prev_soft || out_hard !== prev_hard || out_src !== prev_src)) begin
+          fail("an output changed while out_valid was low");
+        end
+      end
+      prev_valid = (out_valid === 1'b1);
+      prev_soft = out_soft;
+      prev_hard = out_hard;
+      prev_src = out_src;
+    end
+  end
+
+  // ring controller
+  int          ring_pending = 0;
+  int          ring_done = 0;
+  event        ring_kick;
+  longint      clear_lo = 0;
+  longint      clear_hi = 0;
+  bit          ring_fresh = 1'b1;
+  logic [15:0] ring_words [64];
+  logic        ring_valids [64];
+  int          ring_frame_op [64];
+
+  task automatic ring_cycle(input logic valid, input logic [15:0] data, output logic seen_valid, output logic [15:0] seen_data);
+    ring_in_valid = valid;
+    ring_in_data = valid ? data : 16'h0000;
+    #20000;
+    ring_clk = 1'b1;
+    #20000;
+    ring_clk = 1'b0;
+    seen_valid = ring_out_valid;
+    seen_data = ring_out_data;
+  endtask
+
+  task automatic ring_access(input int first_op, output int last_op);
+    int n;
+    int op;
+    int kind;
+    logic [15:0] command;
+    logic seen_valid;
+    logic [15:0] seen_data;
+    longint count_w0;
+    longint count_w1;
+    longint count_w2;
+    logic [15:0] read_value [64];
+    int position;
+    logic [15:0] frame_command;
+    bit read_here;
+
+    // words of this access
+    n = 0;
+    op = first_op;
+    forever begin
+      kind = int'(ring_ops[3 * op][31:24]) & 8'h3F;
+      command = {kind == RING_WRITE || kind == RING_CUT || kind == RING_CUT1 || kind == RING_STRAY,
+                 ring_ops[3 * op][22:20], 4'h0, ring_ops[3 * op + 2][47:40]};
+      if (kind == RING_STRAY) begin
+        ring_valids[n] = 1'b1;
+        ring_words[n] = command;
+        ring_frame_op[n] = op;
+        n++;
+        ring_valids[n] = 1'b0;
+        ring_words[n] = '0;
+        ring_frame_op[n] = -1;
+        n++;
+      end else begin
+        for (int i = 0; i < 2; i++) begin
+          ring_valids[n] = 1'b0;
+          ring_words[n] = '0;
+          ring_frame_op[n] = -1;
+          n++;
+        end
+      end
+      ring_valids[n] = 1'b1;
+      ring_words[n] = command;
+      ring_frame_op[n] = op;
+      n++;
+      if (kind != RING_CUT1) begin
+        ring_valids[n] = 1'b1;
+        ring_words[n] = ring_ops[3 * op][15:0];
+        ring_frame_op[n] = op;
+        n++;
+      end
+      if (kind != RING_CUT && kind != RING_CUT1) begin
+        ring_valids[n] = 1'b1;
+        ring_words[n] = 16'h5A00 | op[7:0];
+        ring_frame_op[n] = op;
+        n++;
+      end
+      if (kind != RING_CUT && kind != RING_CUT1 && kind != RING_CUT_READ) begin
+        ring_valids[n] = 1'b1;
+        ring_words[n] = 16'hC300 | op[7:0];
+        ring_frame_op[n] = op;
+        n++;
+      end
+      if (!ring_ops[3 * op][31] || op + 1 >= ring_count) break;
+      op++;
+    end
+    last_op = op;
+    for (int i = 0; i < 2; i++) begin
+      ring_valids[n] = 1'b0;
+      ring_words[n] = '0;
+      ring_frame_op[n] = -1;
+      n++;
+    end
+
+    // drive the access and compare ring_out one cycle later
+    position = 0;
+    for (int i = 0; i < n; i++) begin
+      logic [15:0] expected_word;
+      int this_op;
+      if (ring_valids[i] && (i == 0 || !ring_valids[i - 1])) position = 0;
+      this_op = ring_frame_op[i];
+      if (this_op >= 0 && position == 0) begin
+        count_w0 = out_since_reset;
+        frame_command = ring_words[i];
+      end
+      ring_cycle(ring_valids[i], ring_words[i], seen_valid, seen_data);
+      if (this_op >= 0 && position == 1) begin
+        count_w1 = out_since_reset;
+        if (int'(ring_ops[3 * this_op][31:24] & 8'h3F) == RING_WRITE && ring_ops[3 * this_op + 2][47:40] == 8'h08 &&
+            ring_ops[3 * this_op][23:20] == 0) begin
+          clear_lo = count_w1;
+          fork
+            begin
+              #(4 * core_period_ps);
+              clear_hi = out_since_reset;
+            end
+          join_none
+        end
+      end
+      if (this_op >= 0 && position == 2) count_w2 = out_since_reset;
+
+      // forwarded word of edge i appears before edge i + 1
+      if (i + 1 < n) begin
+        logic [15:0] want;
+        bit want_valid;
+        want_valid = ring_valids[i];
+        if (this_op >= 0 && int'(ring_ops[3 * this_op][31:24] & 8'h3F) == RING_STRAY && position == 0 && i == 0)
+          want_valid = 1'b0;
+        want = ring_words[i];
+        if (want_valid && position == 0) want = {want[15], want[14:12] - 3'd1, want[11:0]};
+        if (ring_ops[3 * first_op][30]) ;
+        else if (seen_valid !== want_valid)
+          fail($sformatf("ring op %0d: ring_out_valid %b after edge %0d, expected %b", this_op, seen_valid, i, want_valid));
+        else if (want_valid) begin
+          read_here = this_op >= 0 && !frame_command[15] && frame_command[14:12] == 0;
+          if (position == 3 && read_here)
+            check_read(this_op, seen_data, count_w0, count_w2);
+          else if (seen_data !== want)
+            fail($sformatf("ring op %0d: ring_out word %h after edge %0d, expected %h", this_op, seen_data, i, want));
+        end
+      end
+      if (ring_valids[i] && !(this_op >= 0 && int'(ring_ops[3 * this_op][31:24] & 8'h3F) == RING_STRAY && i == 0)) position++;
+      if (position == 4) position = 0;
+    end
+  endtask
+
+  task automatic check_read(input int op, input logic [15:0] value, input longint count_lo, input longint count_hi);
+    int kind;
+    int alts;
+    logic [15:0] mask;
+    bit ok;
+    longint lo;
+    longint hi;
+    kind = int'(ring_ops[3 * op][31:24] & 8'h3F);
+    alts = int'(ring_ops[3 * op][19:16]);
+    mask = ring_ops[3 * op + 2][63:48];
+    ok = 1'b0;
+    case (kind)
+      RING_OUT_COUNT: begin
+        lo = count_lo - clear_hi;
+        hi = count_hi - clear_lo;
+        for (longint v = lo; v <= hi; v++) if (value == v[15:0]) ok = 1'b1;
+        if (!ok) fail($sformatf("ring read of OUT_COUNT gave %0d, the outputs seen allow %0d to %0d", value, lo, hi));
+      end
+      RING_WINDOWS: begin
+        lo = longint'(ring_ops[3 * op + 1][63:48]);
+        hi = longint'(ring_ops[3 * op + 1][47:32]);
+        for (longint v = lo; v <= hi; v++) if (value == v[15:0]) ok = 1'b1;
+        if (!ok) fail($sformatf("ring read of WINDOWS gave %0d, the model allows %0d to %0d", value, lo, hi));
+      end
+      default: begin
+        for (int a = 0; a < alts; a++)
+          if ((value & mask) == (ring_ops[3 * op + 1][63 - 16 * a -: 16] & mask)) ok = 1'b1;
+        if (alts == 0) ok = 1'b1;
+        if (!ok)
+          fail($sformatf("ring read of address %h gave %h, allowed %h %h %h %h (of %0d) under mask %h",
+                         ring_ops[3 * op + 2][47:40], value, ring_ops[3 * op + 1][63:48], ring_ops[3 * op + 1][47:32],
+                         ring_ops[3 * op + 1][31:16], ring_ops[3 * op + 1][15:0], alts, mask));
+      end
+    endcase
+  endtask
+
+  initial begin
+    int last;
+    wait (loaded);
+    forever begin
+      wait (ring_pending > ring_done);
+      ring_access(ring_done, last);
+      ring_done = last + 1;
+    end
+  end
+
+  // event replay
+  task automatic apply_event(input logic [63:0] ev);
+    int op;
+    int source;
+    int arg;
+    op = int'(ev[31:28]);
+    source = int'(ev[27:24]);
+    arg = int'(ev[23:0]);
+    case (op)
+      OP_CLK_START: begin
+        half_ps[source] = longint'(arg) * 5;
+        clock_run[source] = 1'b1;
+      end
+      OP_CLK_STOP: clock_run[source] = 1'b0;
+      OP_LOCK: src_lock[source] = arg[0];
+      OP_RST: begin
+        rst_n = arg[0];
+        if (!arg[0]) begin
+          out_since_reset = 0;
+          clear_lo = 0;
+          clear_hi = 0;
+        end
+      end
+      OP_SEGMENT: begin
+        close_segment();
+        open_segment(arg);
+      end
+      OP_RING: begin
+        if (arg != ring_pending) fail($sformatf("ring op %0d out of order", arg));
+        ring_pending = arg + 1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic finish_run();
+    real cycles_per_bit;
+    if (finished) return;
+    close_segment();
+    if (segment != segment_count - 1)
+      fail($sformatf("the run ended in segment %0d of %0d", segment, segment_count));
+    if (ring_done < ring_count) fail($sformatf("only %0d of %0d ring accesses ran", ring_done, ring_count));
+
+    // joins that never came
+    for (int j = 0; j < join_count; j++) begin
+      if (rejoin_seen[j] < 0 && joins[j][47:24] == 24'hFFFFFE) begin
+        $display("JOIN source %0d stopped again before joining, after %0d bits", joins[j][63:60], joins[j][23:0]);
+        if (joins[j][57] && int'(joins[j][23:0]) > rejoin_limit)
+          fail($sformatf("source %0d restarted and did not rejoin within %0d bits", joins[j][63:60], rejoin_limit));
+        rejoin_any = 1'b1;
+        if (int'(joins[j][23:0]) > rejoin_max) rejoin_max = int'(joins[j][23:0]);
+      end else if (rejoin_seen[j] < 0 && joins[j][59:56] != 0) begin
+        $display("JOIN source %0d never came (model index %0d to %0d); %0d bits since its lock",
+                 joins[j][63:60], joins[j][23:0], joins[j][47:24], accepted[joins[j][63:60]]);
+        if (joins[j][57] && accepted[joins[j][63:60]] > rejoin_limit)
+          fail($sformatf("source %0d restarted and did not rejoin within %0d bits", joins[j][63:60], rejoin_limit));
+        rejoin_any = 1'b1;
+        if (accepted[joins[j][63:60]] > rejoin_max) rejoin_max = accepted[joins[j][63:60]];
+      end
+    end
+
+    // summary and figures
+    $display("SUMMARY test %s: %0d outputs in %0d segments, the last at %0d ps, %0d ring accesses, %0d mismatches",
+             test_name, out_total, segment_count, last_strobe_ps, ring_done, errors);
+    if (gap_limit > 0) begin
+      $display("GAP longest between outputs %0d core cycles, limit %0d", max_gap_cycles, gap_limit);
+      if (max_gap_cycles > gap_limit) fail($sformatf("out_valid gap of %0d cycles", max_gap_cycles));
+    end
+    if ((flags & 2) != 0) begin
+      if (out_total > 1) begin
+        cycles_per_bit = real'(last_cycle - first_cycle) / real'(out_total - 1);
+        $display("FIGURE cycles_per_bit %0.2f", cycles_per_bit);
+      end else fail("too few outputs to measure cycles per bit");
+    end
+    if (rejoin_any) begin
+      if ((flags & 1) != 0) $display("FIGURE rejoin_bits %0d", rejoin_max);
+      else $display("REJOIN longest %0d bits", rejoin_max);
+    end
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+    end
+    $finish(0);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.68;
+    core_period_ps = longint'(period_ns * 1000.0);
+    case_dir = {"tests/cases/", test_name};
+    for (int j = 0; j < MAX_JOINS; j++) rejoin_seen[j] = -1;
+    load_case();
+    if (!loaded) begin
+      $display("BENCH FAIL");
+      $error("case %s could not be loaded", case_dir);
+      $finish(0);
+    end
+    if (core_period_ps != 8680)
+      $display("NOTE core period %0d ps; the cases were made for 8680 ps", core_period_ps);
+    open_segment(0);
+    for (int e = 0; e < event_count; e++) begin
+      longint at;
+      at = longint'(events[e][63:32]) * 10;
+      if (at > $time) #(at - $time);
+      if (int'(events[e][31:28]) == OP_END) break;
+      apply_event(events[e]);
+    end
+    if (int'(events[event_count - 1][31:28]) != OP_END) fail("the event list ran out");
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    wait (loaded);
+    #(end_ps + 2_000_000);
+    if (!finished) begin
+      fail("watchdog: the run did not reach its end");
+      finished = 1'b1;
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish(0);
+    end
+  end
+
+endmodule
