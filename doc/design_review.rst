@@ -6,7 +6,8 @@ working concrete cases through it. A second round of cases came later, from
 reading the plan and the requirements again. Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. The coverage
 column names bench runs (see the test plan, tb/README.rst) and run records
-under runs/. A cover marked "open" has not run yet.
+under runs/; bench figures are from the bench at commit 3b0876c. A cover
+marked "open" has not run yet.
 
 First round
 -----------
@@ -28,9 +29,9 @@ First round
      - Pacing by every combined source with a margin M of LAGS + 64 bits.
        Rejoin counted from lock to the first combined bit that carries the
        source; cycles per bit counted from the first combined bit.
-     - run ``workload`` (cycles per bit at most 6.00, rejoin at most 2,048
-       bits, all eight restarts checked); run ``lead`` (a source 1,000 bits
-       ahead shows the rejoin limit for a leading source)
+     - run ``workload``: 6.00 cycles per bit, longest rejoin 1,436 bits, all
+       eight restarts checked; run ``lead``: a source 1,000 bits ahead
+       rejoins in 2,285 bits, beyond the stated lead limit, as specified
    * - R2
      - Delays 0, +3,000 and -1,200 with the reference stopping: the output
        point moved with the reference and a live source was overwritten or
@@ -39,8 +40,8 @@ First round
      - The output index is tied to no source; windows sit on an output-index
        grid and pacing follows the combined sources. Supported spread 3,968
        bits.
-     - run ``spread`` (delays -1,900, 0 and +1,900, reference stopped
-       mid-run, bit-exact, no gap beyond one word)
+     - run ``spread``: delays -1,900, 0 and +1,900, reference stopped
+       mid-run, bit-exact, longest output gap 34 cycles against 54
    * - R3
      - A falling lock cleared source 0's core-side state asynchronously while
        the pacing, tracker and combiner still read it, so one edge could send
@@ -49,9 +50,9 @@ First round
      - The lock reaches the core only as data through two flops; the core is
        reset only by rst_n; Gray pointers pass three flops and are used only
        while the synchronized lock is high.
-     - run ``lockstep`` (lock fall stepped across one core period in 0.2 ns
-       steps, every output inside the leave window); sign-off crossings check
-       lists the lock into core_clk as a synchronizer
+     - run ``lockstep``: 44 lock falls stepped by 0.2 ns across one core
+       period, every output inside the leave window; the sign-off crossings
+       check lists the lock into core_clk as a synchronizer
    * - R4
      - After rst_n with the ring clock stopped, the first two ring edges only
        released the ring's reset synchronizer, so the first two words were
@@ -59,22 +60,23 @@ First round
      - serious
      - Every access begins and ends with at least two idle ring cycles, as
        the interface specification states.
-     - run ``ring`` (a frame whose first word comes on the first ring edge
-       after release; a word in the leading idle cycles is ignored)
+     - run ``ring``: a frame whose first word comes on the first ring edge
+       after release is decoded; a word in the leading idle cycles is
+       ignored
    * - R5
      - In shift with rst_n or a lock low, only the synchronizer outputs were
        switched to test_rst_n, so the synchronizer flops read back zeros.
      - minor
      - In test mode both the clear and the output of every reset
        synchronizer come from test_rst_n.
-     - scan shift simulation through every chain with rst_n and every lock
-       low (open until the chains are stitched)
+     - the scan shift simulation through every chain with rst_n and every
+       lock low (``make scan-sim``)
    * - R6
      - Sources 3,800 bits each side of the reference: one reference stretch
        cannot see the late source written and the early one still present.
      - minor
      - Supported spread of 3,968 bits between any two sources.
-     - run ``spread`` (a 3,900-bit spread tracked for 20 windows)
+     - run ``spread``: a 3,900-bit spread tracked for over 20 windows
    * - R7
      - A reference fading to an error rate of 0.45 gives peaks near 562
        against 512 +- 16, and good sources false-slip about once in 37
@@ -82,7 +84,8 @@ First round
      - minor
      - The reference is the best tracked source, changed with hysteresis at
        a window start; a peak below THRESHOLD changes nothing.
-     - run ``fade`` (reference fades; a change of reference and no slip)
+     - run ``fade``: the reference fades, the reference changes and no
+       slip is taken
    * - R8
      - SRAM clock to output is 6.63 ns (6.97 derated) and the read register
        is a scan flop, leaving 0.92 ns rather than about 1.1.
@@ -124,14 +127,16 @@ Second round
      - serious
      - Pacing waits for every combined source (w(i) >= n + o(i) + M), so the
        output stalls in whole bits instead.
-     - run ``fade`` (a source falls behind by more than M)
+     - run ``fade``: a station on a slower clock falls behind by more than
+       M and the output stalls
    * - S2
      - A one-bit slip of the reference moves the peaks of all other sources,
        and moving their offsets drops an output bit.
      - serious
      - When at least two tracked sources all move by the same one lag, the
        reference's offset moves instead.
-     - run ``slips`` (reference slips in both directions)
+     - run ``slips``: lost and doubled bits on single stations and on the
+       reference
    * - S3
      - The reference stops mid-window; a scheduler that waits for its bits
        never reaches the window boundary, and one that runs on a frozen read
@@ -141,7 +146,7 @@ Second round
        data the stopped reference wrote; its read side stays clocked until
        no read is pending; the next window chooses a new reference. Pacing
        never depended on the reference.
-     - run ``spread`` (reference stopped mid-window, others bit-exact)
+     - run ``spread``: the reference stops, the others stay bit-exact
    * - S4
      - A source leading the others by 500 bits restarts; the plan took the
        larger of lead and search time, so promised 1,840 bits where 2,340
@@ -150,12 +155,15 @@ Second round
      - Windows every 192 output bits, each searching at the centre first; the
        rejoin bound is lead plus search time, about 1,540 + L bits, and the
        specification states the lead limit (about 500 bits).
-     - run ``lead`` (rejoin with a lead of 500 bits reported)
+     - run ``lead``: a source 500 bits ahead rejoins in 1,898 bits
    * - S5
      - A late source joins, moving the output 3,000 bits back, and later
        stops for good; a later restart of another source then waits the
        old 3,000 bits.
      - minor
      - The output has no fixed point; pacing follows the remaining sources
-       and catches up at one bit every two cycles.
-     - run ``lead`` (restart after a late source leaves)
+       and catches up at one bit every two cycles. Still open: the window
+       schedule, which waited for the late source, catches up only about
+       10 bits a window, so the restart waits for it.
+     - run ``late`` fails (listed miss): the restarted source has not
+       rejoined after 2,736 bits
