@@ -79,22 +79,36 @@ computes an expected offset ``e(i)``:
   1024: ``o(i) = 1024 - n0``. Its join index is ``n0``. At reset ``n0`` is 0.
   Sources that date in the same core cycle are taken in index order.
 - Otherwise, with ``r`` the reference, ``e(i) = 8 - (w(r) - o(r)) - L(i)``.
-  ``L(i)`` is the lead that source ``i`` had over the reference when it last
-  stopped, ``w(i) - o(i) - (w(r) - o(r))`` in the last core cycle before its
-  synchronized lock fell; it is zero if the source was never TRACKED. The
-  source goes to SEARCH if it was TRACKED when it last stopped, else to
-  ACQUIRE.
+  ``L(i)`` is the lead that source ``i`` had, when it last stopped, over the
+  reference, ``w(i) - o(i) - (w(r) - o(r))`` in the last core cycle before
+  its synchronized lock fell. When ``i`` was itself the reference, the lead is
+  taken over the other TRACKED source with live lock that the next window
+  would choose (highest quality, lowest index first), which is the source
+  that becomes the reference. It is zero if the source was never TRACKED or
+  no other source was tracked. The source goes to SEARCH if it was TRACKED
+  when it last stopped, else to ACQUIRE.
 
 Because both pointers are dated to a word and pass different synchronizers,
 ``e(i)`` lies within 16 bits of the true offset when the path delay is
 unchanged.
+
+The window schedule can lag far behind the data after it has waited for a
+late source, and it catches up only about 10 bits a window. So a dating that
+finds the next window not yet started with ``N(k) < n1 - 1408``, where
+``n1 = -e(i)`` is the output index of the new first bit, moves the schedule
+on: the windows up to the first ``k`` with ``N(k) >= n1 - 1216`` (that is
+``n1 - W - P``) take their turn with no lane and change nothing. In normal
+operation the next window lies 1,040 to 1,240 bits behind the newest data, so
+the test never fires there; it fires after a late source has held the
+schedule back by more than about 170 bits.
 
 Correlation windows
 -------------------
 
 Window ``k`` covers output indices ``N(k) .. N(k) + 1023`` with
 ``N(k) = k * P``. Windows run in order of ``k``, one at a time, and none is
-skipped. Window numbers continue across restarts. When an origin is set
+skipped (a window moved on by a dating, see Dating a restart, takes its turn
+with no lane). Window numbers continue across restarts. When an origin is set
 (see Dating a restart) with ``n0`` above ``N(k)`` of the next window, the
 schedule resumes at the first ``k`` with ``N(k) >= n0``.
 
