@@ -65,3 +65,80 @@ bench-4state:
 	  else verdict=FAIL; status=1; fi; \
 	  printf '%-24s %s %6.2f s\n' "$$run" $$verdict $$seconds; \
 	done; exit $$status
+
+# Scan shift and reset checks of the sign-off
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
+
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_FILES  := $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SCAN_DIR    := build/scan_sim
+RESET_DIR   := build/reset_sim
+
+# The routed netlist once it exists, the stitched one before
+SCAN_NETLIST      := $(if $(wildcard $(FLOW)/6_final.v),$(FLOW)/6_final.v,$(FLOW)/3_scan_stitch.v)
+SCAN_NETLIST_RULE := $(if $(wildcard $(FLOW)/6_final.v),$(FLOW)/6_final.v,$(FLOW)/3_scan_stitch.def)
+
+# Shift through every chain of netlist $(2) in folder $(1)
+# Timing checks are off: the cells' limits are zero and the delay file gives
+# the flops a clock to Q delay only.
+define scan_shift
+	@rm -rf $(1) && mkdir -p $(1)
+	python3 scripts/scan_chains.py --report $(FLOW)/scan_chains.txt --netlist $(2) \
+	  --plusargs $(1)/lengths.args --sdf $(1)/flops.sdf
+	@printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_FILES) $(2) tb/scan_shift_tb.sv > $(1)/files.f
+	@start=$$(date +%s); \
+	timeout 1200 poppy sim -notimingchecks -f $(1)/files.f -f $(1)/lengths.args +sdf=$(1)/flops.sdf \
+	  --top scan_shift_tb > $(1)/sim.log 2>&1; echo $$? > $(1)/exit; \
+	echo "scan shift: exit $$(cat $(1)/exit) after $$(( $$(date +%s) - start )) s, log $(1)/sim.log"
+	@grep -E '^(chain|no clock|SCAN)' $(1)/sim.log || tail -5 $(1)/sim.log
+endef
+
+scan-sim: $(SCAN_NETLIST_RULE) tb/scan_shift_tb.sv scripts/scan_chains.py
+	$(call scan_shift,$(SCAN_DIR)/run,$(SCAN_NETLIST))
+	@if [ "$$(cat $(SCAN_DIR)/run/exit)" = 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/run/sim.log \
+	  && [ "$$(grep -c '^chain .*, pass$$' $(SCAN_DIR)/run/sim.log)" = 13 ]; then \
+	  echo "scan-sim passed: 13 chains of $(SCAN_NETLIST)"; \
+	else echo "FAIL scan-sim: $(SCAN_NETLIST)"; exit 1; fi
+
+# Chains 8 and 9 trade their first scan inputs and chain 12 loses its last flop
+scan-sim-bad: $(SCAN_NETLIST_RULE) tb/scan_shift_tb.sv scripts/scan_chains.py tests/cases/break_scan.py
+	@mkdir -p $(SCAN_DIR)
+	python3 tests/cases/break_scan.py --report $(FLOW)/scan_chains.txt --swap 8 9 --bypass 12 \
+	  $(SCAN_NETLIST) $(SCAN_DIR)/broken.v
+	$(call scan_shift,$(SCAN_DIR)/bad,$(SCAN_DIR)/broken.v)
+	@if [ "$$(cat $(SCAN_DIR)/bad/exit)" = 0 ] || grep -q '^SCAN PASS' $(SCAN_DIR)/bad/sim.log; then \
+	  echo "scan-sim passed a netlist with broken chains"; exit 1; fi
+	@for chain in 8 9 12; do grep -q "^chain $$chain: .*, FAIL$$" $(SCAN_DIR)/bad/sim.log || exit 1; done; \
+	[ "$$(grep -c '^chain .*, pass$$' $(SCAN_DIR)/bad/sim.log)" = 10 ] \
+	  && echo "scan-sim fails on chains 8, 9 and 12 of the broken netlist and on no other, as it must"
+
+# Reset of the RTL from an unknown state, with the file list $(2) in folder $(1)
+# No start state is given, so every register starts at X.
+define reset_run
+	@mkdir -p $(1)
+	@printf '%s\n' -DFUNCTIONAL $(2) $(KIT_FILES) tb/reset_tb.sv > $(1)/files.f
+	@start=$$(date +%s); \
+	timeout 600 poppy sim --timescale 1ps/1ps -f $(1)/files.f --top reset_tb > $(1)/sim.log 2>&1; \
+	echo $$? > $(1)/exit; \
+	echo "reset: exit $$(cat $(1)/exit) after $$(( $$(date +%s) - start )) s, log $(1)/sim.log"
+	@grep -E '^(at |RESET)' $(1)/sim.log || tail -5 $(1)/sim.log
+endef
+
+reset-sim: $(RTL_FILES) $(KIT_FILES) tb/reset_tb.sv
+	@rm -rf $(RESET_DIR)/run
+	$(call reset_run,$(RESET_DIR)/run,-Irtl $(RTL_FILES))
+	@if [ "$$(cat $(RESET_DIR)/run/exit)" = 0 ] && grep -q '^RESET PASS' $(RESET_DIR)/run/sim.log \
+	  && ! grep -q '^RESET FAIL' $(RESET_DIR)/run/sim.log; then echo "reset-sim passed"; \
+	else echo "FAIL reset-sim"; exit 1; fi
+
+# The combiner's third stage keeps its valid bit through the reset
+reset-sim-bad: $(RTL_FILES) $(KIT_FILES) tb/reset_tb.sv tests/cases/drop_reset.py
+	@rm -rf $(RESET_DIR)/bad
+	python3 tests/cases/drop_reset.py --file rtl/bss_combiner.sv --line "valid3 <= 1'b0;" $(RESET_DIR)/bad/rtl
+	$(call reset_run,$(RESET_DIR)/bad,$$(cat $(RESET_DIR)/bad/rtl/files.f))
+	@if [ "$$(cat $(RESET_DIR)/bad/exit)" = 0 ] || grep -q '^RESET PASS' $(RESET_DIR)/bad/sim.log; then \
+	  echo "reset-sim passed an RTL without the reset of valid3"; exit 1; fi
+	@grep -q '^at .*out_valid=x' $(RESET_DIR)/bad/sim.log \
+	  && echo "reset-sim fails on an unknown out_valid without the reset of valid3, as it must"
