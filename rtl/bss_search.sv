@@ -92,6 +92,8 @@ module bss_search #(
   localparam logic [13:0] WINDOW_STEP   = 14'(SPACING);
   localparam logic [13:0] EFFECT_OFFSET = 14'(EFFECT);
   localparam logic [13:0] SPREAD_LIMIT  = 14'(SPREAD);
+  localparam logic [13:0] MOVE_TEST     = 14'(1024 + 2 * SPACING);
+  localparam logic [13:0] MOVE_TO       = 14'(1024 + SPACING);
   localparam logic [10:0] LAST_STEP     = 11'(STEPS);
   localparam logic [10:0] PRELOAD       = 11'(LAGS - 1);
 
@@ -147,6 +149,10 @@ module bss_search #(
   logic        primed;
   logic        window_go;
   logic        window_empty;
+  logic        move_pending;
+  logic        moving;
+  logic [13:0] move_expected;
+  logic        move_behind;
 
   // ---------------------------------------------------------------------
   // Source view
@@ -294,6 +300,25 @@ module bss_search #(
     end
   end
 
+  // A dating against a tracked reference may find the schedule far behind
+  // its first bit n1 = -e(i). We keep the latest n1 of the datings, as its
+  // e(i), and test it at the next set-up, where window_start is the next
+  // window not yet started.
+  logic        move_now;
+  logic [13:0] dating_expected;
+  logic        move_later;
+
+  always_comb begin
+    move_now        = (dating != 4'd0) && !origin_now;
+    dating_expected = expected_tracked[0];
+    for (int i = 1; i < 4; i++) begin
+      if (dating[i]) begin
+        dating_expected = expected_tracked[i];
+      end
+    end
+    move_later = !move_pending || at_least(move_expected, dating_expected);
+  end
+
   // ---------------------------------------------------------------------
   // Window schedule
   // ---------------------------------------------------------------------
@@ -372,6 +397,14 @@ module bss_search #(
     best_now  = (key[best_low] >= key[best_high]) ? best_low : best_high;
     keep_ref  = ref_valid && key[ref_source][8] && ({1'b0, best_key[7:0]} < kept_bar);
     choice    = keep_ref ? ref_source : best;
+  end
+
+  // The first step needs the window below n1 - 1408, the ones after it
+  // below n1 - 1216.
+  always_comb begin
+    logic [13:0] gap;
+    gap         = window_start + move_expected + (moving ? MOVE_TO : MOVE_TEST);
+    move_behind = gap >= 14'h2000;
   end
 
   // window start
@@ -681,6 +714,9 @@ module bss_search #(
       window_start     <= '0;
       resume_pending   <= 1'b0;
       resume_index     <= '0;
+      move_pending     <= 1'b0;
+      moving           <= 1'b0;
+      move_expected    <= '0;
       stale            <= 1'b0;
       primed           <= 1'b0;
       ref_first        <= '0;
@@ -719,10 +755,18 @@ module bss_search #(
           primed <= 1'b0;
           if (resume_pending && !at_least(window_start, resume_index)) begin
             window_start <= window_start + WINDOW_STEP;
+          end else if (move_pending && move_behind) begin
+            // A window moved on has no lane and pushes no entry.
+            window_start <= window_start + WINDOW_STEP;
+            moving       <= 1'b1;
+            if (!clear) begin
+              windows <= windows + 16'd1;
+            end
           end else begin
             if (!origin_now) begin
               resume_pending <= 1'b0;
             end
+            move_pending   <= 1'b0;
             ref_first      <= ref_first_next;
             lane_centre    <= lane_centre_next;
             phase          <= FILL;
@@ -837,6 +881,14 @@ module bss_search #(
         end
       endcase
 
+      // latest n1 of the datings
+      // A dating in this cycle wins over a step or clear in PREPARE.
+      if (move_now && move_later) begin
+        move_pending  <= 1'b1;
+        moving        <= 1'b0;
+        move_expected <= dating_expected;
+      end
+
       if (clear) begin
         windows <= '0;
       end
@@ -871,6 +923,12 @@ module bss_search #(
         // against a live reference, which is the lead when its lock falls.
         if (tracked_live[i] && ref_live) begin
           lead[i] <= head[i] - date_head;
+        end
+
+        // A stopped reference takes its lead over the next reference from
+        // that source's lead over it, frozen since the lock fell.
+        if (window_go && !ref_live && ref_source == 2'(i) && chosen != 2'(i)) begin
+          lead[i] <= 14'd0 - lead[chosen];
         end
 
         if (!lock_sync[i]) begin
