@@ -104,7 +104,9 @@
       "+test=lockstep",
       "+test=slips",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=search",
+      "+test=select"
     ]
   },
   "spec": "doc/spec.rst",

@@ -31,6 +31,8 @@ LOCK_LO_CORE = 1
 LOCK_HI_CORE = 4
 WINDOW_MIN = LAGS + WINDOW
 WINDOW_MAX = LAGS + WINDOW + 64
+MOVE_TEST = 1408
+MOVE_TO = WINDOW + SPACING
 START_SLACK = 4
 OUT_LO_CORE = 1
 OUT_HI_CORE = 14
@@ -348,6 +350,7 @@ class Variant:
         self.src = [SourceState() for _ in range(4)]
         self.ref = None
         self.k_next = 0
+        self.moved_until = 0
         self.windows = []
         self.window = None
         seg = Segment(("reset", phase), 0, t_release)
@@ -461,6 +464,8 @@ class Variant:
                 if o[2] == "finish":
                     w = self.window
                     if i in w["lane_sources"] or i in w["moved"] or (w["ref"] in w["moved"] and st != FILLING):
+                        return False
+                    if i == self.ref and w["moved"]:
                         return False
                 if o[2] == "fall" and st == TRACKED and self.src[o[3]].state == TRACKED:
                     return False
@@ -603,6 +608,14 @@ class Variant:
         views = rs.episode.view_range(t_lo, t_hi, self.core)
         w_r = self.choose(views, "date-view")
         s.expected = 8 - (w_r - rs.offset) - s.lead
+
+        # a lagging schedule is moved on
+        n1 = -s.expected
+        if self.k_next * SPACING < n1 - MOVE_TEST:
+            target = -(-(n1 - MOVE_TO) // SPACING)
+            self.moved_until = max(self.moved_until, target)
+            self.log.append(("moved", self.k_next, target))
+
         if s.tracked_at_stop:
             s.state = SEARCH
             s.try_index = 0
@@ -617,11 +630,16 @@ class Variant:
         if s.state != STOPPED:
             if s.ever_tracked and s.offset is not None and self.ref is not None and s.state != FILLING:
                 if i == self.ref:
-                    s.lead = 0
+                    over = self.successor(i)
                 else:
-                    rs = self.src[self.ref]
+                    over = self.ref
+                    rs = self.src[over]
                     if not rs.lock or rs.state != TRACKED:
                         raise Ambiguous("source %d stops while the reference %d is not tracked" % (i, self.ref))
+                if over is None:
+                    s.lead = 0
+                else:
+                    rs = self.src[over]
                     views_i = s.episode.view_range(t_lo - core, t_hi - core, core)
                     views_r = rs.episode.view_range(t_lo - core, t_hi - core, core)
                     leads = sorted({vi - s.offset - (vr - rs.offset) for vi in views_i for vr in views_r})
@@ -642,6 +660,14 @@ class Variant:
         s.state = STOPPED
         s.lock = False
         self.log.append(("stop", i))
+
+    def successor(self, i):
+        """The source that the next window would choose when reference i stops."""
+        N = self.k_next * SPACING
+        cands = [j for j in range(4) if j != i and self.src[j].state == TRACKED and self.src[j].lock]
+        if not cands:
+            return None
+        return max(cands, key=lambda j: (self.q_at(j, N), -j))
 
     def leave(self, mem, t_pin):
         seg = self.seg
@@ -672,7 +698,7 @@ class Variant:
         lo, hi = rs.episode.view_time(N + WINDOW + rs.offset, core)
         for i in range(4):
             s = self.src[i]
-            if i == ref or s.state not in (TRACKED, SEARCH, ACQUIRE):
+            if i == ref or s.state not in (TRACKED, SEARCH, ACQUIRE) or k < self.moved_until:
                 continue
             c = self.lane_centre(i)
             a, b = s.episode.view_time(N + WINDOW + c + LAGS // 2, core)
@@ -698,7 +724,7 @@ class Variant:
         lanes = []
         for i in range(4):
             s = self.src[i]
-            if i == ref or s.state not in (SEARCH, ACQUIRE, TRACKED):
+            if i == ref or s.state not in (SEARCH, ACQUIRE, TRACKED) or k < self.moved_until:
                 continue
             c = self.lane_centre(i)
             lanes.append({"source": i, "state": s.state, "centre": c, "take": True,
@@ -722,7 +748,7 @@ class Variant:
             lane["found"] = peak >= self.threshold
         # a window with no lane may end at once
         shortest = WINDOW_MIN if lanes else 1
-        w = {"k": k, "N": N, "ref": ref, "lanes": lanes, "start": (t_lo, t_hi),
+        w = {"k": k, "N": N, "ref": ref, "lanes": lanes, "start": (t_lo, t_hi), "moved_on": k < self.moved_until,
              "finish": (t_lo + shortest * core, t_hi + WINDOW_MAX * core),
              "ref_episode": rs.episode, "ref_source": ref}
         w["lane_sources"] = [l["source"] for l in lanes]

@@ -490,12 +490,25 @@ def power_up(run, t_rst=60000, rst_len=40000):
     return t_rst
 
 
-def start_all(run, t, period, order=(0, 1, 2, 3), stagger=24):
-    """Clocks start at random phases; locks rise in the given order, a few words apart."""
+def start_all(run, t, period, order=(0, 1, 2, 3), stagger=24, twins=()):
+    """Clocks start at random phases; locks rise in the given order, a few words apart.
+
+    Each (first, second) pair in twins gives the second station the first's clock
+    phase and lock rise, so that their words and blocks arrive in the same core cycle.
+    """
     rises = []
+    starts = {}
     for st in run.stations:
         phase = run.rng.randrange(0, period // UNIT) * UNIT
+        twin = dict((b, a) for a, b in twins).get(st.index)
+        if twin is not None:
+            t0 = st.start(starts[twin], period)
+            st.locks.append([run.stations[twin].locks[-1][0], None])
+            starts[st.index] = t0
+            rises.append(st.locks[-1][0])
+            continue
         t0 = st.start(t + phase, period)
+        starts[st.index] = t0
         rank = order.index(st.index)
         rises.append(st.lock_rise(t0 + (20 + stagger * rank) * period))
     return rises
@@ -794,6 +807,70 @@ def scenario_resets(seed):
     return run
 
 
+def status_reads(run, t_from, t_to, every, names):
+    """The same status registers read against the model at regular moments."""
+    t = t_from
+    while t < t_to:
+        for k, name in enumerate(names):
+            run.check(t + k * 12 * RING_PS, name)
+        t += every
+    return t
+
+
+def scenario_search(seed):
+    """Restarts beyond the centre try, a full search, a search abandoned, the best source restarting."""
+    run = base_run("search", seed, sigmas=(0.6, 0.35, 0.55, 0.65), delays=(5, 0, -4, 3))
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+    restart(run, run.stations[2], t + 2600 * bit, 40, RATE_19M, delay=-4 - 40)
+    restart(run, run.stations[3], t + 3500 * bit, 40, RATE_19M, delay=3 + 40)
+    restart(run, run.stations[0], t + 4400 * bit, 40, RATE_19M, delay=5 + 150, checked=False)
+
+    # source 3 stops for good during a full search
+    restart(run, run.stations[3], t + 6400 * bit, 40, RATE_19M, delay=3 + 40 + 400, checked=False)
+    st = run.stations[3]
+    st.lock_fall(t + 7200 * bit)
+    st.stop_after(st.locks[-1][1], 3)
+
+    # the best source, the reference, restarts with its delay unchanged
+    restart(run, run.stations[1], t + 7800 * bit, 40, RATE_19M)
+    names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)]
+    status_reads(run, t + 2500 * bit, t + 10400 * bit, 150 * bit, names)
+    run.end = t + 10800 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
+def scenario_select(seed):
+    """Select mode with a small hysteresis and a high threshold: qualities cross, peaks fall below it."""
+    run = base_run("select", seed, sigmas=(0.5, 0.6, 0.55, 0.7), delays=(2, 0, -3, 6))
+    t = power_up(run)
+    run.mode = 0
+    run.hyst = 4
+    run.threshold = 760
+    run.write(t + 40000, "CONTROL", 0)
+    run.write(t + 40000 + 12 * RING_PS, "HYST", 4)
+    run.write(t + 40000 + 24 * RING_PS, "THRESHOLD", 760)
+    start_all(run, t + 400000, RATE_19M, order=(1, 0, 2, 3), stagger=4, twins=((0, 2), (2, 3)))
+    bit = RATE_19M
+
+    # the best source moves from 0 to 3, to 2 and back to 0
+    for at, i, sigma in ((2600, 0, 0.75), (2600, 3, 0.42), (3600, 3, 0.8), (3600, 2, 0.4),
+                         (4600, 2, 0.7), (4600, 0, 0.45), (5600, 1, 0.38)):
+        run.stations[i].sigma_changes.append((t + at * bit, sigma))
+
+    # source 3 fades below the threshold and slips there, unseen
+    run.stations[3].sigma_changes.append((t + 5000 * bit, 3.5))
+    st = run.stations[3]
+    st.slips[st.edge_at(t + 5600 * bit)] = "lost"
+    names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)] + ["SRC_QUALITY%d" % i for i in range(4)]
+    status_reads(run, t + 2400 * bit, t + 6800 * bit, 200 * bit, names)
+    run.end = t + 7200 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
 SCENARIOS = {
     "workload": (scenario_workload, 11),
     "rate1m": (scenario_rate1m, 12),
@@ -805,6 +882,8 @@ SCENARIOS = {
     "slips": (scenario_slips, 17),
     "ring": (scenario_ring, 18),
     "resets": (scenario_resets, 19),
+    "search": (scenario_search, 21),
+    "select": (scenario_select, 22),
 }
 
 

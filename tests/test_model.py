@@ -56,7 +56,7 @@ def tracked_variant(offsets, episodes):
     v.seg = bm.Segment(("reset", 0), 0, 0)
     v.segments = [v.seg]
     v.windows, v.all_windows, v.window_log = [], [], []
-    v.k_next, v.ref, v.window = 2, 0, None
+    v.k_next, v.ref, v.window, v.moved_until = 2, 0, None, 0
     for i, (o, ep) in enumerate(zip(offsets, episodes)):
         s = v.src[i]
         s.state, s.lock, s.episode, s.offset, s.ever_tracked = bm.TRACKED, True, ep, o, True
@@ -101,6 +101,49 @@ def test_reference_slip_moves_only_the_reference():
         step = 1 if kind == "lost" else -1
         assert v.src[0].offset == offsets[0] - step
         assert [s.offset for s in v.src[1:]] == offsets[1:]
+
+
+def quiet_time(ep, words):
+    """A time at which the core's view of ep is exactly `words` words."""
+    return ep.times[8 * words - 1] + 4 * BIT
+
+
+def test_lagging_schedule_moves_on():
+    bits = stream(9, 8000)
+    eps = [episode(i, bits, 10 * i, seed=i + 1, errors=0.02) for i in range(4)]
+    offsets = [1024 - 10 * i for i in range(3)]
+    t = quiet_time(eps[0], 600)
+    n1 = 8 * 600 - offsets[0] - 8
+    moved_to = -(-(n1 - bm.WINDOW - bm.SPACING) // bm.SPACING)
+    for k_next, fires in ((2, True), (-(-(n1 - 1408) // bm.SPACING), False)):
+        v = tracked_variant(offsets, eps[:3])
+        v.k_next = k_next
+        s = v.src[3]
+        s.state, s.lock, s.episode, s.tracked_at_stop, s.lead = bm.FILLING, True, eps[3], True, 0
+        v.date(3, t, t)
+        assert -s.expected == n1
+        assert v.moved_until == (moved_to if fires else 0)
+        v.start_window(0, 0)
+        assert (v.window["lanes"] == []) == fires
+        assert v.window["moved_on"] == fires
+
+
+def test_stopping_reference_lead_over_successor():
+    bits = stream(11, 8000)
+    eps = [episode(i, bits, 0, seed=i + 1, errors=0.02) for i in range(4)]
+    offsets = [1024, 1014, 1004, 994]
+    eps[2].blocks = [8000] * len(eps[2].blocks)
+    v = tracked_variant(offsets, eps)
+    v.src[0].member = None
+    t = quiet_time(eps[0], 500)
+    v.fall(0, t + CORE, t + CORE)
+    assert v.src[0].lead == offsets[2] - offsets[0]
+
+    # with no other tracked source the lead is zero
+    v = tracked_variant(offsets[:1], eps[:1])
+    v.src[0].member = None
+    v.fall(0, t + CORE, t + CORE)
+    assert v.src[0].lead == 0
 
 
 if __name__ == "__main__":
