@@ -129,7 +129,10 @@ address  name         acc  reset        fields
                                         combined, bit 4 synchronized lock
 0x14+i   SRC_QUALITY  R    0            bits 7:0 quality of the last block
                                         received from source i
-0x18+i   SRC_OFFSET   R    0            bits 13:0 offset o(i)
+0x18+i   SRC_OFFSET   R    0            bits 13:0 offset o(i) as the
+                                        output path uses it: a change found
+                                        by a window shows from its effect
+                                        index on
 0x1C+i   SRC_EVENTS   R    0            bits 7:0 slips, bits 15:8 joins, each
                                         wrapping
 =======  ===========  ===  ===========  =====================================
