@@ -177,6 +177,8 @@ class SourceState:
         self.slips = 0
         self.joins = 0
         self.ref_joins = 0
+        # offset changes as the output path takes them: (segment, index, offset)
+        self.shown = []
 
 
 class Segment:
@@ -538,13 +540,27 @@ class Variant:
             for c in combined_options:
                 states.add(s.state | (8 if c & bit else 0) | (16 if s.lock else 0))
             regs["SRC_STATE%d" % i] = sorted(states)
-            regs["SRC_OFFSET%d" % i] = [(s.offset or 0) % MOD]
+            regs["SRC_OFFSET%d" % i] = self.offset_register(i, lo, hi)
             regs["SRC_EVENTS%d" % i] = sorted({(s.slips & 255) | ((j & 255) << 8) for j in (s.joins, s.joins - s.ref_joins)})
             regs["SRC_QUALITY%d" % i] = self.quality_register(i, t_lo, t_hi)
         old = probe.get("registers", {})
         for name, values in old.items():
             regs[name] = sorted(set(regs[name]) | set(values))
         probe["registers"] = regs
+
+    def offset_register(self, i, lo, hi):
+        """o(i) as the output path holds it while the last index sent lies in lo .. hi."""
+        values = set()
+        for n in range(lo + 1, hi + 2):
+            o = 0
+            for seg, start, value in self.src[i].shown:
+                if seg is not self.seg or start <= n:
+                    o = value
+            values.add(o % MOD)
+        return sorted(values)
+
+    def show_offset(self, s, n):
+        s.shown.append((self.seg, n, s.offset))
 
     def quality_register(self, i, t_lo, t_hi):
         """Last block quality received by the core, possibly two values."""
@@ -589,6 +605,7 @@ class Variant:
             s.state = TRACKED
             s.ever_tracked = True
             s.offset = WINDOW - n0
+            self.show_offset(s, n0)
             s.joins += 1
             s.ref_joins += 1
             self.ref = i
@@ -803,6 +820,7 @@ class Variant:
             if r.state == TRACKED:
                 r.offset -= ds[0]
                 r.slips += 1
+                self.show_offset(r, effect)
                 if r.member is not None and r.member.episode is r.episode:
                     r.member.offsets.append((effect, r.offset))
                     self.trim(seg, effect)
@@ -826,6 +844,7 @@ class Variant:
                         continue
                     s.offset += d
                     s.slips += 1
+                    self.show_offset(s, effect)
                     if s.member is not None:
                         s.member.offsets.append((effect, s.offset))
                         self.trim(seg, effect)
@@ -846,6 +865,7 @@ class Variant:
                     s.ever_tracked = True
                     s.offset = f
                     s.joins += 1
+                    self.show_offset(s, effect)
                     mem = Membership(i, s.episode, effect, f)
                     s.member = mem
                     seg.members.append(mem)

@@ -677,18 +677,24 @@ def scenario_slips(seed):
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
     bit = RATE_19M
     plan = [(3000, 2, "lost"), (3500, 3, "double"), (4200, 1, "lost"), (5000, 1, "double"), (5800, 0, "lost"),
-            (6300, 0, "double")]
+            (6800, 2, "double"), (7200, 3, "lost"), (8400, 0, "double"), (9800, 1, "lost"), (10800, 1, "double")]
     for at, i, kind in plan:
         st = run.stations[i]
         st.slips[st.edge_at(t + at * bit)] = kind
-    run.end = t + 7400 * bit
+
+    # source 1 fades so that source 2 takes over as the reference before source 1 slips again
+    run.stations[1].sigma_changes.append((t + 7400 * bit, 0.8))
+    run.stations[2].sigma_changes.append((t + 7400 * bit, 0.35))
+    names = ["STATUS"] + ["SRC_OFFSET%d" % i for i in range(4)] + ["SRC_STATE%d" % i for i in range(4)]
+    status_reads(run, t + 2800 * bit, t + 12200 * bit, 400 * bit, names)
+    run.end = t + 12400 * bit
     final_reads(run, run.end - 250 * RING_PS)
     return run
 
 
 def scenario_ring(seed):
     """Register ring: first access after reset, reset values, writes, hops, cut frames, counters."""
-    run = base_run("ring", seed)
+    run = base_run("ring", seed, sigmas=(0.25, 0.22, 0.26, 0.24))
     t = power_up(run)
     step = 12 * RING_PS
     a = t + 100000
@@ -738,6 +744,12 @@ def scenario_ring(seed):
     run.read(a, "HYST", [0x22])
     a += step + 8 * RING_PS
     run.write(a, "HYST", 16)
+    a += step
+
+    # With clean stations every peak lies within a few counts of 1,024, so a
+    # threshold of 1,000 leaves no room for a lost match in a lane.
+    run.threshold = 1000
+    run.write(a, "THRESHOLD", 1000)
     a += step
 
     start_all(run, a + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
@@ -835,9 +847,12 @@ def scenario_search(seed):
 
     # the best source, the reference, restarts with its delay unchanged
     restart(run, run.stations[1], t + 7800 * bit, 40, RATE_19M)
+
+    # source 1 restarts again with its delay moved 40 bits, so that it needs a second try
+    restart(run, run.stations[1], t + 10200 * bit, 300, RATE_19M, delay=40)
     names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)]
-    status_reads(run, t + 2500 * bit, t + 10400 * bit, 150 * bit, names)
-    run.end = t + 10800 * bit
+    status_reads(run, t + 2500 * bit, t + 12600 * bit, 150 * bit, names)
+    run.end = t + 13000 * bit
     final_reads(run, run.end - 250 * RING_PS)
     return run
 

@@ -61,6 +61,7 @@ def tracked_variant(offsets, episodes):
         s = v.src[i]
         s.state, s.lock, s.episode, s.offset, s.ever_tracked = bm.TRACKED, True, ep, o, True
         s.member = bm.Membership(i, ep, 0, o)
+        s.shown = [(v.seg, 0, o)]
         v.seg.members.append(s.member)
     return v
 
@@ -87,6 +88,22 @@ def test_planted_slip_moves_one_offset():
     assert moved == [2]
     assert v.src[2].offset == offsets[2] - 1
     assert v.src[2].member.offsets[-1] == (2 * bm.SPACING + bm.EFFECT, offsets[2] - 1)
+
+
+def test_offset_register_follows_the_output():
+    bits = stream(5, 6000)
+    eps = [episode(i, bits, 10 * i, seed=i + 1, errors=0.02) for i in range(4)]
+    offsets = [1024 - 10 * i for i in range(4)]
+    eps[2] = episode(2, bits[:1000] + bits[1001:], 20, seed=3, errors=0.02)
+    v = tracked_variant(offsets, eps)
+    run_window(v)
+    effect = 2 * bm.SPACING + bm.EFFECT
+
+    # the last index sent against the effect index
+    assert v.offset_register(2, effect - 2, effect - 2) == [offsets[2]]
+    assert v.offset_register(2, effect - 2, effect - 1) == [offsets[2] - 1, offsets[2]]
+    assert v.offset_register(2, effect - 1, effect + 5) == [offsets[2] - 1]
+    assert v.offset_register(1, effect - 2, effect + 5) == [offsets[1]]
 
 
 def test_reference_slip_moves_only_the_reference():
