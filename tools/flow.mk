@@ -45,6 +45,21 @@ $(FLOW)/4_detail_place.odb $(FLOW)/4_detail_place.def: $(FLOW)/detail_place.stam
 $(FLOW)/congestion.log: $(FLOW)/congestion.stamp $(FLOW)/4_detail_place.odb
 	$(call stage,congestion)
 
+# Clock trees and repair
+$(FLOW)/5_cts.odb: $(FLOW)/cts.stamp $(FLOW)/4_detail_place.odb
+	$(call stage,cts)
+
+# Routing
+$(FLOW)/5_global_route.odb: $(FLOW)/global_route.stamp $(FLOW)/5_cts.odb
+	$(call stage,global_route)
+
+$(FLOW)/6_detail_route.odb: $(FLOW)/detail_route.stamp $(FLOW)/5_global_route.odb
+	$(call stage,detail_route)
+
+# ECO on the routed database
+$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef &: $(FLOW)/final.stamp $(FLOW)/6_detail_route.odb
+	$(call stage,eco)
+
 # Equivalence of the stitched netlist with the RTL
 # eqcheck refuses inputs behind a link and in its own folder, so it runs in the
 # real folder with its inputs one level down. Scan is held off and scan_out,
@@ -72,3 +87,12 @@ $(EQUIV)/pass: $(FLOW)/3_scan_stitch.def
 	  "report_json: report.json" > $(EQUIV)/job.yaml
 	cd $(EQUIV) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 	@touch $@
+
+# Hand-off views, each corner's model in a session of its own
+$(HANDOFF)/bangkok_bss.lef: $(HANDOFF)/views.stamp $(FLOW)/6_final.odb $(FLOW)/6_final.spef
+	FLOW_OUT=$(FLOW) VIEW_OUT=$(HANDOFF) $(LAYPNR) flow/handoff_abstract.tcl > $(HANDOFF)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
+
+$(HANDOFF)/bangkok_bss_%.lib: $(HANDOFF)/views.stamp $(HANDOFF)/model.sdc $(FLOW)/6_final.odb $(FLOW)/6_final.spef
+	FLOW_OUT=$(FLOW) VIEW_OUT=$(HANDOFF) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF)/model.sdc $(LAYPNR) flow/handoff_liberty.tcl \
+	  > $(HANDOFF)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF)/liberty_$*.log; exit 1; }
