@@ -3,6 +3,7 @@
 TOP := bangkok_bss
 SYNTH := build/synth
 FLOW := build/flow
+HANDOFF := build/views
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -13,12 +14,17 @@ RTL_INCLUDES := $(foreach folder,$(shell python3 -c 'import json; print(" ".join
 CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 VIEWS := flow/views_lef.tcl flow/views_liberty.tcl
 
-.PHONY: synth floorplan place congestion ci-flow check-floorplan check-floorplan-bad picture FORCE
+.PHONY: synth floorplan place congestion cts global_route detail_route final gds views ci-flow check-floorplan check-floorplan-bad picture FORCE
 
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/4_detail_place.odb
 congestion: $(FLOW)/congestion.log
+cts: $(FLOW)/5_cts.odb
+global_route: $(FLOW)/5_global_route.odb
+detail_route: $(FLOW)/6_detail_route.odb
+final: $(FLOW)/6_final.def
+gds: $(FLOW)/6_final.gds
 
 # Content stamps
 # A stamp holds the hash of its inputs and is rewritten only when that hash
@@ -45,6 +51,18 @@ $(FLOW)/detail_place.stamp: $(FLOW)/scan_stitch.stamp flow/detail_place.tcl flow
 	$(stamp)
 $(FLOW)/congestion.stamp: $(FLOW)/detail_place.stamp flow/congestion.tcl FORCE
 	$(stamp)
+$(FLOW)/cts.stamp: $(FLOW)/detail_place.stamp flow/cts.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(FLOW)/global_route.stamp: $(FLOW)/cts.stamp flow/global_route.tcl FORCE
+	$(stamp)
+$(FLOW)/detail_route.stamp: $(FLOW)/global_route.stamp flow/detail_route.tcl FORCE
+	$(stamp)
+$(FLOW)/final.stamp: $(FLOW)/detail_route.stamp flow/eco.tcl FORCE
+	$(stamp)
+$(FLOW)/gds.stamp: $(FLOW)/final.stamp flow/gds.py FORCE
+	$(stamp)
+$(HANDOFF)/views.stamp: $(FLOW)/final.stamp flow/handoff_abstract.tcl flow/handoff_liberty.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
 
 # Stages: synthesis, floorplan, scan swap, grid, global placement, scan
 # stitch, detailed placement. The commands stand in tools/flow.mk.
@@ -68,10 +86,111 @@ check-floorplan-bad: $(FLOW)/3_scan_stitch.def
 ci-flow: $(FLOW)/3_scan_stitch.def equivalence check-floorplan check-floorplan-bad
 	timeout 1800 signoff run signoff/$(TOP).toml --early $(FLOW)/3_scan_stitch.def --out build/signoff_early
 
-# Picture of the placed layout
-picture: $(FLOW)/placed.png
+# GDS merged from the routed database by KLayout
+$(FLOW)/6_final.gds: $(FLOW)/gds.stamp $(FLOW)/6_final.def
+	timeout 900 python3 flow/gds.py --def $(FLOW)/6_final.def --gds $@ > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+
+# Hand-off views
+# GDS, abstract, netlist, parasitics, constraints and a timing model for each
+# corner. The models' SDC is the functional one without its driving cells.
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+views: $(HANDOFF)/bangkok_bss.gds $(HANDOFF)/bangkok_bss.spef $(HANDOFF)/bangkok_bss.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bangkok_bss_$(corner).lib)
+$(HANDOFF)/bangkok_bss.gds: $(FLOW)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/bangkok_bss.spef: $(FLOW)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/model.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' flow/constraints/common.sdc > $(HANDOFF)/model_common.sdc
+	sed 's|flow/constraints/common.sdc|$(HANDOFF)/model_common.sdc|' flow/constraints/func.sdc > $@
+
+# Own checks of the routed layout
+# Each is a miss when it can't run, and each has a negative test on a spoilt
+# copy of its input (the targets ending in -bad).
+.PHONY: check-clocks check-clocks-bad check-layout check-layout-bad check-feed-points check-feed-points-bad \
+  own-checks own-checks-bad signoff
+CHECK_CLOCKS = python3 scripts/check_clocks.py --def $(FLOW)/6_final.def
+CHECK_LAYOUT = python3 scripts/check_layout.py --floorplan $(FLOW)/floorplan.json
+CHECK_FEED_POINTS = python3 scripts/feed_points.py --def $(FLOW)/6_final.def
+
+check-clocks: $(FLOW)/6_final.def $(FLOW)/6_final.spef
+	$(CHECK_CLOCKS) --spef $(FLOW)/6_final.spef --out build/check_clocks
+
+# The first channel branch's trunk net gets 200 times its capacitance
+check-clocks-bad: $(FLOW)/6_final.def $(FLOW)/6_final.spef
+	@mkdir -p build/check_bad
+	python3 scripts/bad_inputs.py spef --net core_clk_channel0_1 $(FLOW)/6_final.spef build/check_bad/slow_branch.spef
+	@if $(CHECK_CLOCKS) --spef build/check_bad/slow_branch.spef --out build/check_bad/clocks > build/check_bad/clocks.log; then \
+	  echo "check-clocks passed a tree with a slowed branch"; exit 1; fi
+	@grep -q 'FAIL clocks: func/slow_1p08V_125C: core_clk skew' build/check_bad/clocks.log \
+	  && echo "check-clocks fails on a slowed core_clk branch, as it must"
+
+check-layout: $(FLOW)/6_final.gds
+	$(CHECK_LAYOUT) --gds $<
+
+# A Metal2 square in the keep-out and one TopMetal2 square
+check-layout-bad: $(FLOW)/6_final.gds
+	@mkdir -p build/check_bad
+	python3 scripts/bad_inputs.py gds --floorplan $(FLOW)/floorplan.json $< build/check_bad/intruders.gds
+	@if $(CHECK_LAYOUT) --gds build/check_bad/intruders.gds > build/check_bad/layout.log; then \
+	  echo "check-layout passed a GDS with shapes in the keep-out and on TopMetal2"; exit 1; fi
+	@grep -q 'FAIL layout: 1 shapes on 134/0' build/check_bad/layout.log && grep -q 'FAIL layout: layer 10/0 enters the keep-out' build/check_bad/layout.log \
+	  && echo "check-layout fails on a keep-out wire and a TopMetal2 shape, as it must"
+
+check-feed-points: $(FLOW)/6_final.def
+	$(CHECK_FEED_POINTS) --config signoff/$(TOP).toml
+
+# The feed points follow the grid: write them again after the outline moves
+.PHONY: feed-points
+feed-points: $(FLOW)/6_final.def
+	$(CHECK_FEED_POINTS) --config signoff/$(TOP).toml --write
+
+# A configuration with one feed point dropped
+check-feed-points-bad: $(FLOW)/6_final.def
+	@mkdir -p build/check_bad
+	awk '/^sources.VDD/ { print; getline; next } { print }' signoff/$(TOP).toml > build/check_bad/feed_points.toml
+	@if $(CHECK_FEED_POINTS) --config build/check_bad/feed_points.toml > build/check_bad/feed_points.log; then \
+	  echo "check-feed-points passed a configuration without one crossing"; exit 1; fi
+	@grep -q 'FAIL feed points' build/check_bad/feed_points.log && echo "check-feed-points fails on a dropped feed point, as it must"
+
+# Simulations that the testbench's owners add as scan-sim and reset-sim run
+# here once they exist. Until then each is a miss.
+SIM_HOOKS := scan-sim reset-sim
+
+own-checks:
+	@failed=""; \
+	for check in check-floorplan check-clocks check-layout check-feed-points $(SIM_HOOKS); do \
+	  if ! $(MAKE) -n $$check > /dev/null 2>&1; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
+	  elif ! $(MAKE) $$check; then failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed or missing:$$failed"; exit 1; fi; echo "own checks passed"
+
+own-checks-bad: check-floorplan-bad check-clocks-bad check-layout-bad check-feed-points-bad
+
+# Sign-off: every level to GDS, the views, the whole sign-off run and the own
+# checks. The own checks run even when the sign-off fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS :=
+signoff: $(FLOW)/6_final.gds views
+	@status=0; \
+	timeout 7200 signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Pictures of the placed and routed layouts
+# doc/layout.png, at 3 um a pixel, is the README's picture of the routed block.
+picture: $(FLOW)/placed.png $(FLOW)/final.png doc/layout.png
 $(FLOW)/placed.png: $(FLOW)/4_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 openroad -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
+$(FLOW)/final.png: $(FLOW)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 openroad -no_splash -exit flow/picture.tcl > $(FLOW)/picture_final.log 2>&1
+doc/layout.png: $(FLOW)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=3.0 timeout 600 openroad -no_splash -exit flow/picture.tcl \
+	  > $(FLOW)/picture_small.log 2>&1
 
 # Continuous integration: the model and cases, the function checks of the
 # sign-off on the RTL, and the flow through global placement

@@ -9,7 +9,7 @@ import sys
 SRAM_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CHAIN_CLOCKS = ["core_clk"] * 8 + ["src_clk0", "src_clk1", "src_clk2", "src_clk3", "ring_clk"]
-FIRST_STAGE = re.compile(r"\.(stage\\?\[0\\?\]|meta)")
+SYNC_STAGE = re.compile(r"\.(stage\\?\[\d+\\?\]|meta)")
 
 
 class Unreadable(Exception):
@@ -344,7 +344,7 @@ def main():
         domains = {clock_of(f) for f in order}
         if domains != {clock}:
             chain_faults.append(f"chain {chain} runs on {sorted(map(str, domains))}, not {clock}")
-        if order and FIRST_STAGE.search(order[-1]):
+        if order and SYNC_STAGE.search(order[-1]):
             chain_faults.append(f"chain {chain} ends on {order[-1]}")
         lengths.append(len(order))
     unchained = len(flops - seen)

@@ -8,6 +8,11 @@ file mkdir $reports
 
 estimate_parasitics -placement
 
+# Port buffers
+# Every port that switches gets a buffer of its own at its pin, so that the
+# outside load and drive meet one known cell.
+buffer_ports -inputs -outputs
+
 # Slew, load and fanout
 # scan_en is under case analysis, but its thousands of scan enables still need
 # a buffer tree, so the repair takes the ports under case analysis too.

@@ -1,4 +1,5 @@
-# Picture of the placed layout
+# Picture of a layout
 source flow/views_lef.tcl
 read_def $env(PICTURE_DEF)
-save_image -resolution 1.0 $env(PICTURE_PNG)
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 1.0}]
+save_image -resolution $resolution $env(PICTURE_PNG)

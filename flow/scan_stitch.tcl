@@ -64,16 +64,16 @@ dict for {clock members} $flops {
   }
 }
 
-# A chain may not end on a synchronizer's first stage, whose output would then
-# leave the block through scan_out. The last other flop of the chain moves to
-# its end instead.
+# A chain may not end on a synchronizer stage, whose output would then also
+# leave the block through scan_out, and a stage ahead of the last must feed
+# the next alone. The last other flop of the chain moves to its end instead.
 foreach chain [dict keys $chains] {
   set order [dict get $chains $chain]
   set index [expr {[llength $order] - 1}]
-  while {$index >= 0 && [regexp {\.(stage\\?\[0\\?\]|meta)} [[lindex $order $index] getName]]} {
+  while {$index >= 0 && [regexp {\.(stage\\?\[\d+\\?\]|meta)} [[lindex $order $index] getName]]} {
     incr index -1
   }
-  if {$index < 0} { error "scan stitch: chain $chain holds only first stages" }
+  if {$index < 0} { error "scan stitch: chain $chain holds only synchronizer stages" }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   dict set chains $chain $order
 }

@@ -304,7 +304,7 @@ class Variant:
                 raise Ambiguous("runaway output")
         return lo, hi
 
-    # helpers
+    # small utilities
     def tracked(self):
         return [i for i in range(4) if self.src[i].state == TRACKED]
 

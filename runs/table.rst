@@ -1,15 +1,28 @@
 Runs
 ====
 
-=================================  ==================  ========  ======  ========  ========  =========  ==============
-run                                stage reached       WNS (ns)  TNS     hold      overflow  DRC count  area (um2)
-=================================  ==================  ========  ======  ========  ========  =========  ==============
-placement_first                    detailed placement  +0.96     0       -0.64     0         not run    1,984,001
-channel_regions, registers only    detailed placement  -0.40     -5.03   not read  20,043    not run    not read
-channel_regions, gates by nets     detailed placement  +0.89     0       not read  13,041    not run    not read
-=================================  ==================  ========  ======  ========  ========  =========  ==============
+================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
+run                               stage reached       WNS (ns)     TNS          hold         overflow  DRC count    area (um2)
+================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
+placement_first                   detailed placement  +0.96        0            -0.64        0         not run      1,984,001
+channel_regions, registers only   detailed placement  -0.40        -5.03        not read     20,043    not run      not read
+channel_regions, gates by nets    detailed placement  +0.89        0            not read     13,041    not run      not read
+clock_tree, gates on centre tree  clock trees         not read     not read     not read     not run   not run      not read
+clock_tree, padded branches       clock trees         +1.09        0            +0.10        not run   not run      1,875,190
+clock_tree, shared SRAM leaf      ECO                 +0.66        0            +0.12        0         not run      not read
+route_first, no port buffers      sign-off            +0.903       0            +0.124       0         0            1,885,369
+route_first, port buffers         sign-off            +1.097       0            +0.128       0         0            1,885,806
+route_first, new RTL              sign-off            not read     not read     not read     0         not run      1,890,115
+route_first, final                sign-off            +1.096       0            +0.115       0         0            1,891,928
+================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
-WNS and TNS are setup on core_clk at the slow corner with ideal clocks, hold
-is the worst hold slack at the same corner, overflow is in global-route edges
-and area is the design area with the SRAMs. Each row's record names its
-command and tree.
+Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
+with ideal clocks, and hold is the worst hold slack at the same corner. From
+the clock trees on, they are the worst over every clock, with hold over the
+slow and fast corners, on placement estimates at the clock trees, on
+extracted wires after the ECO and as the sign-off reads them at sign-off.
+Overflow is in global-route edges after the last round, the DRC count is the
+sign-off's markers, and area is the design area with the SRAMs (at sign-off,
+its cell and macro area). Each row's record names its command and tree; the
+clock tree rows are in the record "Clock trees", the routed ones in "First
+routed layout".

@@ -2,14 +2,16 @@
 include = "signoff/bangkok_bss.limits.toml"
 design = "design.json"
 
-# Layout stage that the checks read; -D layout=NAME picks an earlier one
+# Layout that the checks read; -D layout=NAME picks an earlier stage and
+# -D flow=FOLDER another build of the flow
 [vars]
+flow = "build/flow"
 layout = "6_final"
 
 [files]
 synth = "build/synth/bangkok_bss.v"
-def = "build/flow/$layout.def"
-gds = "build/flow/$layout.gds"
+def = "$flow/$layout.def"
+gds = "$flow/$layout.gds"
 
 [[mode]]
 name = "func"
@@ -107,3 +109,719 @@ input_pct = [0.0, 50.0]
 [[timing.port]]
 name = ["scan_out*"]
 output_pct = [0.0, 50.0]
+
+# Feed points, written by scripts/feed_points.py (TopMetal1 under a TopMetal2 grid of 200 um pitch a net)
+[power]
+sources.VDD = [
+  ["TopMetal1", 10.760, 50.000],
+  ["TopMetal1", 10.760, 250.000],
+  ["TopMetal1", 10.760, 450.000],
+  ["TopMetal1", 10.760, 1250.000],
+  ["TopMetal1", 10.760, 1450.000],
+  ["TopMetal1", 44.880, 50.000],
+  ["TopMetal1", 44.880, 250.000],
+  ["TopMetal1", 44.880, 450.000],
+  ["TopMetal1", 44.880, 650.000],
+  ["TopMetal1", 44.880, 850.000],
+  ["TopMetal1", 44.880, 1050.000],
+  ["TopMetal1", 44.880, 1250.000],
+  ["TopMetal1", 44.880, 1450.000],
+  ["TopMetal1", 95.280, 50.000],
+  ["TopMetal1", 95.280, 250.000],
+  ["TopMetal1", 95.280, 450.000],
+  ["TopMetal1", 95.280, 650.000],
+  ["TopMetal1", 95.280, 850.000],
+  ["TopMetal1", 95.280, 1050.000],
+  ["TopMetal1", 95.280, 1250.000],
+  ["TopMetal1", 95.280, 1450.000],
+  ["TopMetal1", 145.680, 50.000],
+  ["TopMetal1", 145.680, 250.000],
+  ["TopMetal1", 145.680, 450.000],
+  ["TopMetal1", 145.680, 650.000],
+  ["TopMetal1", 145.680, 850.000],
+  ["TopMetal1", 145.680, 1050.000],
+  ["TopMetal1", 145.680, 1250.000],
+  ["TopMetal1", 145.680, 1450.000],
+  ["TopMetal1", 196.080, 50.000],
+  ["TopMetal1", 196.080, 250.000],
+  ["TopMetal1", 196.080, 450.000],
+  ["TopMetal1", 196.080, 650.000],
+  ["TopMetal1", 196.080, 850.000],
+  ["TopMetal1", 196.080, 1050.000],
+  ["TopMetal1", 196.080, 1250.000],
+  ["TopMetal1", 196.080, 1450.000],
+  ["TopMetal1", 246.480, 50.000],
+  ["TopMetal1", 246.480, 250.000],
+  ["TopMetal1", 246.480, 450.000],
+  ["TopMetal1", 246.480, 650.000],
+  ["TopMetal1", 246.480, 850.000],
+  ["TopMetal1", 246.480, 1050.000],
+  ["TopMetal1", 246.480, 1250.000],
+  ["TopMetal1", 246.480, 1450.000],
+  ["TopMetal1", 296.880, 50.000],
+  ["TopMetal1", 296.880, 250.000],
+  ["TopMetal1", 296.880, 450.000],
+  ["TopMetal1", 296.880, 650.000],
+  ["TopMetal1", 296.880, 850.000],
+  ["TopMetal1", 296.880, 1050.000],
+  ["TopMetal1", 296.880, 1250.000],
+  ["TopMetal1", 296.880, 1450.000],
+  ["TopMetal1", 347.280, 50.000],
+  ["TopMetal1", 347.280, 250.000],
+  ["TopMetal1", 347.280, 450.000],
+  ["TopMetal1", 347.280, 650.000],
+  ["TopMetal1", 347.280, 850.000],
+  ["TopMetal1", 347.280, 1050.000],
+  ["TopMetal1", 347.280, 1250.000],
+  ["TopMetal1", 347.280, 1450.000],
+  ["TopMetal1", 397.680, 50.000],
+  ["TopMetal1", 397.680, 250.000],
+  ["TopMetal1", 397.680, 450.000],
+  ["TopMetal1", 397.680, 650.000],
+  ["TopMetal1", 397.680, 850.000],
+  ["TopMetal1", 397.680, 1050.000],
+  ["TopMetal1", 397.680, 1250.000],
+  ["TopMetal1", 397.680, 1450.000],
+  ["TopMetal1", 448.080, 50.000],
+  ["TopMetal1", 448.080, 250.000],
+  ["TopMetal1", 448.080, 450.000],
+  ["TopMetal1", 448.080, 650.000],
+  ["TopMetal1", 448.080, 850.000],
+  ["TopMetal1", 448.080, 1050.000],
+  ["TopMetal1", 448.080, 1250.000],
+  ["TopMetal1", 448.080, 1450.000],
+  ["TopMetal1", 498.480, 50.000],
+  ["TopMetal1", 498.480, 250.000],
+  ["TopMetal1", 498.480, 450.000],
+  ["TopMetal1", 498.480, 650.000],
+  ["TopMetal1", 498.480, 850.000],
+  ["TopMetal1", 498.480, 1050.000],
+  ["TopMetal1", 498.480, 1250.000],
+  ["TopMetal1", 498.480, 1450.000],
+  ["TopMetal1", 548.880, 50.000],
+  ["TopMetal1", 548.880, 250.000],
+  ["TopMetal1", 548.880, 450.000],
+  ["TopMetal1", 548.880, 650.000],
+  ["TopMetal1", 548.880, 850.000],
+  ["TopMetal1", 548.880, 1050.000],
+  ["TopMetal1", 548.880, 1250.000],
+  ["TopMetal1", 548.880, 1450.000],
+  ["TopMetal1", 599.280, 50.000],
+  ["TopMetal1", 599.280, 250.000],
+  ["TopMetal1", 599.280, 450.000],
+  ["TopMetal1", 599.280, 650.000],
+  ["TopMetal1", 599.280, 850.000],
+  ["TopMetal1", 599.280, 1050.000],
+  ["TopMetal1", 599.280, 1250.000],
+  ["TopMetal1", 599.280, 1450.000],
+  ["TopMetal1", 649.680, 50.000],
+  ["TopMetal1", 649.680, 250.000],
+  ["TopMetal1", 649.680, 450.000],
+  ["TopMetal1", 649.680, 650.000],
+  ["TopMetal1", 649.680, 850.000],
+  ["TopMetal1", 649.680, 1050.000],
+  ["TopMetal1", 649.680, 1250.000],
+  ["TopMetal1", 649.680, 1450.000],
+  ["TopMetal1", 700.080, 50.000],
+  ["TopMetal1", 700.080, 250.000],
+  ["TopMetal1", 700.080, 450.000],
+  ["TopMetal1", 700.080, 650.000],
+  ["TopMetal1", 700.080, 850.000],
+  ["TopMetal1", 700.080, 1050.000],
+  ["TopMetal1", 700.080, 1250.000],
+  ["TopMetal1", 700.080, 1450.000],
+  ["TopMetal1", 750.480, 50.000],
+  ["TopMetal1", 750.480, 250.000],
+  ["TopMetal1", 750.480, 450.000],
+  ["TopMetal1", 750.480, 650.000],
+  ["TopMetal1", 750.480, 850.000],
+  ["TopMetal1", 750.480, 1050.000],
+  ["TopMetal1", 750.480, 1250.000],
+  ["TopMetal1", 750.480, 1450.000],
+  ["TopMetal1", 800.880, 50.000],
+  ["TopMetal1", 800.880, 250.000],
+  ["TopMetal1", 800.880, 450.000],
+  ["TopMetal1", 800.880, 650.000],
+  ["TopMetal1", 800.880, 850.000],
+  ["TopMetal1", 800.880, 1050.000],
+  ["TopMetal1", 800.880, 1250.000],
+  ["TopMetal1", 800.880, 1450.000],
+  ["TopMetal1", 851.280, 50.000],
+  ["TopMetal1", 851.280, 250.000],
+  ["TopMetal1", 851.280, 450.000],
+  ["TopMetal1", 851.280, 650.000],
+  ["TopMetal1", 851.280, 850.000],
+  ["TopMetal1", 851.280, 1050.000],
+  ["TopMetal1", 851.280, 1250.000],
+  ["TopMetal1", 851.280, 1450.000],
+  ["TopMetal1", 901.680, 50.000],
+  ["TopMetal1", 901.680, 250.000],
+  ["TopMetal1", 901.680, 450.000],
+  ["TopMetal1", 901.680, 650.000],
+  ["TopMetal1", 901.680, 850.000],
+  ["TopMetal1", 901.680, 1050.000],
+  ["TopMetal1", 901.680, 1250.000],
+  ["TopMetal1", 901.680, 1450.000],
+  ["TopMetal1", 952.080, 50.000],
+  ["TopMetal1", 952.080, 250.000],
+  ["TopMetal1", 952.080, 450.000],
+  ["TopMetal1", 952.080, 650.000],
+  ["TopMetal1", 952.080, 850.000],
+  ["TopMetal1", 952.080, 1050.000],
+  ["TopMetal1", 952.080, 1250.000],
+  ["TopMetal1", 952.080, 1450.000],
+  ["TopMetal1", 1002.480, 50.000],
+  ["TopMetal1", 1002.480, 250.000],
+  ["TopMetal1", 1002.480, 450.000],
+  ["TopMetal1", 1002.480, 650.000],
+  ["TopMetal1", 1002.480, 850.000],
+  ["TopMetal1", 1002.480, 1050.000],
+  ["TopMetal1", 1002.480, 1250.000],
+  ["TopMetal1", 1002.480, 1450.000],
+  ["TopMetal1", 1052.880, 50.000],
+  ["TopMetal1", 1052.880, 250.000],
+  ["TopMetal1", 1052.880, 450.000],
+  ["TopMetal1", 1052.880, 650.000],
+  ["TopMetal1", 1052.880, 850.000],
+  ["TopMetal1", 1052.880, 1050.000],
+  ["TopMetal1", 1052.880, 1250.000],
+  ["TopMetal1", 1052.880, 1450.000],
+  ["TopMetal1", 1103.280, 50.000],
+  ["TopMetal1", 1103.280, 250.000],
+  ["TopMetal1", 1103.280, 450.000],
+  ["TopMetal1", 1103.280, 650.000],
+  ["TopMetal1", 1103.280, 850.000],
+  ["TopMetal1", 1103.280, 1050.000],
+  ["TopMetal1", 1103.280, 1250.000],
+  ["TopMetal1", 1103.280, 1450.000],
+  ["TopMetal1", 1153.680, 50.000],
+  ["TopMetal1", 1153.680, 250.000],
+  ["TopMetal1", 1153.680, 450.000],
+  ["TopMetal1", 1153.680, 650.000],
+  ["TopMetal1", 1153.680, 850.000],
+  ["TopMetal1", 1153.680, 1050.000],
+  ["TopMetal1", 1153.680, 1250.000],
+  ["TopMetal1", 1153.680, 1450.000],
+  ["TopMetal1", 1204.080, 50.000],
+  ["TopMetal1", 1204.080, 250.000],
+  ["TopMetal1", 1204.080, 450.000],
+  ["TopMetal1", 1204.080, 650.000],
+  ["TopMetal1", 1204.080, 850.000],
+  ["TopMetal1", 1204.080, 1050.000],
+  ["TopMetal1", 1204.080, 1250.000],
+  ["TopMetal1", 1204.080, 1450.000],
+  ["TopMetal1", 1254.480, 50.000],
+  ["TopMetal1", 1254.480, 250.000],
+  ["TopMetal1", 1254.480, 450.000],
+  ["TopMetal1", 1254.480, 650.000],
+  ["TopMetal1", 1254.480, 850.000],
+  ["TopMetal1", 1254.480, 1050.000],
+  ["TopMetal1", 1254.480, 1250.000],
+  ["TopMetal1", 1254.480, 1450.000],
+  ["TopMetal1", 1304.880, 50.000],
+  ["TopMetal1", 1304.880, 250.000],
+  ["TopMetal1", 1304.880, 450.000],
+  ["TopMetal1", 1304.880, 650.000],
+  ["TopMetal1", 1304.880, 850.000],
+  ["TopMetal1", 1304.880, 1050.000],
+  ["TopMetal1", 1304.880, 1250.000],
+  ["TopMetal1", 1304.880, 1450.000],
+  ["TopMetal1", 1355.280, 50.000],
+  ["TopMetal1", 1355.280, 250.000],
+  ["TopMetal1", 1355.280, 450.000],
+  ["TopMetal1", 1355.280, 650.000],
+  ["TopMetal1", 1355.280, 850.000],
+  ["TopMetal1", 1355.280, 1050.000],
+  ["TopMetal1", 1355.280, 1250.000],
+  ["TopMetal1", 1355.280, 1450.000],
+  ["TopMetal1", 1405.680, 50.000],
+  ["TopMetal1", 1405.680, 250.000],
+  ["TopMetal1", 1405.680, 450.000],
+  ["TopMetal1", 1405.680, 650.000],
+  ["TopMetal1", 1405.680, 850.000],
+  ["TopMetal1", 1405.680, 1050.000],
+  ["TopMetal1", 1405.680, 1250.000],
+  ["TopMetal1", 1405.680, 1450.000],
+  ["TopMetal1", 1456.080, 50.000],
+  ["TopMetal1", 1456.080, 250.000],
+  ["TopMetal1", 1456.080, 450.000],
+  ["TopMetal1", 1456.080, 650.000],
+  ["TopMetal1", 1456.080, 850.000],
+  ["TopMetal1", 1456.080, 1050.000],
+  ["TopMetal1", 1456.080, 1250.000],
+  ["TopMetal1", 1456.080, 1450.000],
+  ["TopMetal1", 1506.480, 50.000],
+  ["TopMetal1", 1506.480, 250.000],
+  ["TopMetal1", 1506.480, 450.000],
+  ["TopMetal1", 1506.480, 650.000],
+  ["TopMetal1", 1506.480, 850.000],
+  ["TopMetal1", 1506.480, 1050.000],
+  ["TopMetal1", 1506.480, 1250.000],
+  ["TopMetal1", 1506.480, 1450.000],
+  ["TopMetal1", 1556.880, 50.000],
+  ["TopMetal1", 1556.880, 250.000],
+  ["TopMetal1", 1556.880, 450.000],
+  ["TopMetal1", 1556.880, 650.000],
+  ["TopMetal1", 1556.880, 850.000],
+  ["TopMetal1", 1556.880, 1050.000],
+  ["TopMetal1", 1556.880, 1250.000],
+  ["TopMetal1", 1556.880, 1450.000],
+  ["TopMetal1", 1607.280, 50.000],
+  ["TopMetal1", 1607.280, 250.000],
+  ["TopMetal1", 1607.280, 450.000],
+  ["TopMetal1", 1607.280, 650.000],
+  ["TopMetal1", 1607.280, 850.000],
+  ["TopMetal1", 1607.280, 1050.000],
+  ["TopMetal1", 1607.280, 1250.000],
+  ["TopMetal1", 1607.280, 1450.000],
+  ["TopMetal1", 1657.680, 50.000],
+  ["TopMetal1", 1657.680, 250.000],
+  ["TopMetal1", 1657.680, 450.000],
+  ["TopMetal1", 1657.680, 650.000],
+  ["TopMetal1", 1657.680, 850.000],
+  ["TopMetal1", 1657.680, 1050.000],
+  ["TopMetal1", 1657.680, 1250.000],
+  ["TopMetal1", 1657.680, 1450.000],
+  ["TopMetal1", 1708.080, 50.000],
+  ["TopMetal1", 1708.080, 250.000],
+  ["TopMetal1", 1708.080, 450.000],
+  ["TopMetal1", 1708.080, 650.000],
+  ["TopMetal1", 1708.080, 850.000],
+  ["TopMetal1", 1708.080, 1050.000],
+  ["TopMetal1", 1708.080, 1250.000],
+  ["TopMetal1", 1708.080, 1450.000],
+  ["TopMetal1", 1758.480, 50.000],
+  ["TopMetal1", 1758.480, 250.000],
+  ["TopMetal1", 1758.480, 450.000],
+  ["TopMetal1", 1758.480, 650.000],
+  ["TopMetal1", 1758.480, 850.000],
+  ["TopMetal1", 1758.480, 1050.000],
+  ["TopMetal1", 1758.480, 1250.000],
+  ["TopMetal1", 1758.480, 1450.000],
+  ["TopMetal1", 1808.880, 50.000],
+  ["TopMetal1", 1808.880, 250.000],
+  ["TopMetal1", 1808.880, 450.000],
+  ["TopMetal1", 1808.880, 650.000],
+  ["TopMetal1", 1808.880, 850.000],
+  ["TopMetal1", 1808.880, 1050.000],
+  ["TopMetal1", 1808.880, 1250.000],
+  ["TopMetal1", 1808.880, 1450.000],
+  ["TopMetal1", 1859.280, 50.000],
+  ["TopMetal1", 1859.280, 250.000],
+  ["TopMetal1", 1859.280, 450.000],
+  ["TopMetal1", 1859.280, 650.000],
+  ["TopMetal1", 1859.280, 850.000],
+  ["TopMetal1", 1859.280, 1050.000],
+  ["TopMetal1", 1859.280, 1250.000],
+  ["TopMetal1", 1859.280, 1450.000],
+  ["TopMetal1", 1909.680, 50.000],
+  ["TopMetal1", 1909.680, 250.000],
+  ["TopMetal1", 1909.680, 450.000],
+  ["TopMetal1", 1909.680, 650.000],
+  ["TopMetal1", 1909.680, 850.000],
+  ["TopMetal1", 1909.680, 1050.000],
+  ["TopMetal1", 1909.680, 1250.000],
+  ["TopMetal1", 1909.680, 1450.000],
+  ["TopMetal1", 1960.080, 50.000],
+  ["TopMetal1", 1960.080, 250.000],
+  ["TopMetal1", 1960.080, 450.000],
+  ["TopMetal1", 1960.080, 650.000],
+  ["TopMetal1", 1960.080, 850.000],
+  ["TopMetal1", 1960.080, 1050.000],
+  ["TopMetal1", 1960.080, 1250.000],
+  ["TopMetal1", 1960.080, 1450.000],
+  ["TopMetal1", 2010.480, 50.000],
+  ["TopMetal1", 2010.480, 250.000],
+  ["TopMetal1", 2010.480, 450.000],
+  ["TopMetal1", 2010.480, 650.000],
+  ["TopMetal1", 2010.480, 850.000],
+  ["TopMetal1", 2010.480, 1050.000],
+  ["TopMetal1", 2010.480, 1250.000],
+  ["TopMetal1", 2010.480, 1450.000],
+  ["TopMetal1", 2060.880, 50.000],
+  ["TopMetal1", 2060.880, 250.000],
+  ["TopMetal1", 2060.880, 450.000],
+  ["TopMetal1", 2060.880, 650.000],
+  ["TopMetal1", 2060.880, 850.000],
+  ["TopMetal1", 2060.880, 1050.000],
+  ["TopMetal1", 2060.880, 1250.000],
+  ["TopMetal1", 2060.880, 1450.000],
+  ["TopMetal1", 2111.280, 50.000],
+  ["TopMetal1", 2111.280, 250.000],
+  ["TopMetal1", 2111.280, 450.000],
+  ["TopMetal1", 2111.280, 650.000],
+  ["TopMetal1", 2111.280, 850.000],
+  ["TopMetal1", 2111.280, 1050.000],
+  ["TopMetal1", 2111.280, 1250.000],
+  ["TopMetal1", 2161.680, 50.000],
+  ["TopMetal1", 2161.680, 250.000],
+  ["TopMetal1", 2161.680, 450.000],
+  ["TopMetal1", 2161.680, 650.000],
+  ["TopMetal1", 2161.680, 850.000],
+  ["TopMetal1", 2161.680, 1050.000],
+  ["TopMetal1", 2161.680, 1250.000],
+  ["TopMetal1", 2212.080, 50.000],
+  ["TopMetal1", 2212.080, 250.000],
+  ["TopMetal1", 2212.080, 450.000],
+  ["TopMetal1", 2212.080, 650.000],
+  ["TopMetal1", 2212.080, 850.000],
+  ["TopMetal1", 2212.080, 1050.000],
+  ["TopMetal1", 2212.080, 1250.000],
+]
+sources.VSS = [
+  ["TopMetal1", 19.680, 150.000],
+  ["TopMetal1", 19.680, 350.000],
+  ["TopMetal1", 19.680, 550.000],
+  ["TopMetal1", 19.680, 750.000],
+  ["TopMetal1", 19.680, 950.000],
+  ["TopMetal1", 19.680, 1150.000],
+  ["TopMetal1", 19.680, 1350.000],
+  ["TopMetal1", 19.680, 1550.000],
+  ["TopMetal1", 70.080, 150.000],
+  ["TopMetal1", 70.080, 350.000],
+  ["TopMetal1", 70.080, 550.000],
+  ["TopMetal1", 70.080, 750.000],
+  ["TopMetal1", 70.080, 950.000],
+  ["TopMetal1", 70.080, 1150.000],
+  ["TopMetal1", 70.080, 1350.000],
+  ["TopMetal1", 70.080, 1550.000],
+  ["TopMetal1", 120.480, 150.000],
+  ["TopMetal1", 120.480, 350.000],
+  ["TopMetal1", 120.480, 550.000],
+  ["TopMetal1", 120.480, 750.000],
+  ["TopMetal1", 120.480, 950.000],
+  ["TopMetal1", 120.480, 1150.000],
+  ["TopMetal1", 120.480, 1350.000],
+  ["TopMetal1", 120.480, 1550.000],
+  ["TopMetal1", 170.880, 150.000],
+  ["TopMetal1", 170.880, 350.000],
+  ["TopMetal1", 170.880, 550.000],
+  ["TopMetal1", 170.880, 750.000],
+  ["TopMetal1", 170.880, 950.000],
+  ["TopMetal1", 170.880, 1150.000],
+  ["TopMetal1", 170.880, 1350.000],
+  ["TopMetal1", 170.880, 1550.000],
+  ["TopMetal1", 221.280, 150.000],
+  ["TopMetal1", 221.280, 350.000],
+  ["TopMetal1", 221.280, 550.000],
+  ["TopMetal1", 221.280, 750.000],
+  ["TopMetal1", 221.280, 950.000],
+  ["TopMetal1", 221.280, 1150.000],
+  ["TopMetal1", 221.280, 1350.000],
+  ["TopMetal1", 221.280, 1550.000],
+  ["TopMetal1", 271.680, 150.000],
+  ["TopMetal1", 271.680, 350.000],
+  ["TopMetal1", 271.680, 550.000],
+  ["TopMetal1", 271.680, 750.000],
+  ["TopMetal1", 271.680, 950.000],
+  ["TopMetal1", 271.680, 1150.000],
+  ["TopMetal1", 271.680, 1350.000],
+  ["TopMetal1", 271.680, 1550.000],
+  ["TopMetal1", 322.080, 150.000],
+  ["TopMetal1", 322.080, 350.000],
+  ["TopMetal1", 322.080, 550.000],
+  ["TopMetal1", 322.080, 750.000],
+  ["TopMetal1", 322.080, 950.000],
+  ["TopMetal1", 322.080, 1150.000],
+  ["TopMetal1", 322.080, 1350.000],
+  ["TopMetal1", 322.080, 1550.000],
+  ["TopMetal1", 372.480, 150.000],
+  ["TopMetal1", 372.480, 350.000],
+  ["TopMetal1", 372.480, 550.000],
+  ["TopMetal1", 372.480, 750.000],
+  ["TopMetal1", 372.480, 950.000],
+  ["TopMetal1", 372.480, 1150.000],
+  ["TopMetal1", 372.480, 1350.000],
+  ["TopMetal1", 372.480, 1550.000],
+  ["TopMetal1", 422.880, 150.000],
+  ["TopMetal1", 422.880, 350.000],
+  ["TopMetal1", 422.880, 550.000],
+  ["TopMetal1", 422.880, 750.000],
+  ["TopMetal1", 422.880, 950.000],
+  ["TopMetal1", 422.880, 1150.000],
+  ["TopMetal1", 422.880, 1350.000],
+  ["TopMetal1", 422.880, 1550.000],
+  ["TopMetal1", 473.280, 150.000],
+  ["TopMetal1", 473.280, 350.000],
+  ["TopMetal1", 473.280, 550.000],
+  ["TopMetal1", 473.280, 750.000],
+  ["TopMetal1", 473.280, 950.000],
+  ["TopMetal1", 473.280, 1150.000],
+  ["TopMetal1", 473.280, 1350.000],
+  ["TopMetal1", 473.280, 1550.000],
+  ["TopMetal1", 523.680, 150.000],
+  ["TopMetal1", 523.680, 350.000],
+  ["TopMetal1", 523.680, 550.000],
+  ["TopMetal1", 523.680, 750.000],
+  ["TopMetal1", 523.680, 950.000],
+  ["TopMetal1", 523.680, 1150.000],
+  ["TopMetal1", 523.680, 1350.000],
+  ["TopMetal1", 523.680, 1550.000],
+  ["TopMetal1", 574.080, 150.000],
+  ["TopMetal1", 574.080, 350.000],
+  ["TopMetal1", 574.080, 550.000],
+  ["TopMetal1", 574.080, 750.000],
+  ["TopMetal1", 574.080, 950.000],
+  ["TopMetal1", 574.080, 1150.000],
+  ["TopMetal1", 574.080, 1350.000],
+  ["TopMetal1", 574.080, 1550.000],
+  ["TopMetal1", 624.480, 150.000],
+  ["TopMetal1", 624.480, 350.000],
+  ["TopMetal1", 624.480, 550.000],
+  ["TopMetal1", 624.480, 750.000],
+  ["TopMetal1", 624.480, 950.000],
+  ["TopMetal1", 624.480, 1150.000],
+  ["TopMetal1", 624.480, 1350.000],
+  ["TopMetal1", 624.480, 1550.000],
+  ["TopMetal1", 674.880, 150.000],
+  ["TopMetal1", 674.880, 350.000],
+  ["TopMetal1", 674.880, 550.000],
+  ["TopMetal1", 674.880, 750.000],
+  ["TopMetal1", 674.880, 950.000],
+  ["TopMetal1", 674.880, 1150.000],
+  ["TopMetal1", 674.880, 1350.000],
+  ["TopMetal1", 674.880, 1550.000],
+  ["TopMetal1", 725.280, 150.000],
+  ["TopMetal1", 725.280, 350.000],
+  ["TopMetal1", 725.280, 550.000],
+  ["TopMetal1", 725.280, 750.000],
+  ["TopMetal1", 725.280, 950.000],
+  ["TopMetal1", 725.280, 1150.000],
+  ["TopMetal1", 725.280, 1350.000],
+  ["TopMetal1", 725.280, 1550.000],
+  ["TopMetal1", 775.680, 150.000],
+  ["TopMetal1", 775.680, 350.000],
+  ["TopMetal1", 775.680, 550.000],
+  ["TopMetal1", 775.680, 750.000],
+  ["TopMetal1", 775.680, 950.000],
+  ["TopMetal1", 775.680, 1150.000],
+  ["TopMetal1", 775.680, 1350.000],
+  ["TopMetal1", 775.680, 1550.000],
+  ["TopMetal1", 826.080, 150.000],
+  ["TopMetal1", 826.080, 350.000],
+  ["TopMetal1", 826.080, 550.000],
+  ["TopMetal1", 826.080, 750.000],
+  ["TopMetal1", 826.080, 950.000],
+  ["TopMetal1", 826.080, 1150.000],
+  ["TopMetal1", 826.080, 1350.000],
+  ["TopMetal1", 826.080, 1550.000],
+  ["TopMetal1", 876.480, 150.000],
+  ["TopMetal1", 876.480, 350.000],
+  ["TopMetal1", 876.480, 550.000],
+  ["TopMetal1", 876.480, 750.000],
+  ["TopMetal1", 876.480, 950.000],
+  ["TopMetal1", 876.480, 1150.000],
+  ["TopMetal1", 876.480, 1350.000],
+  ["TopMetal1", 876.480, 1550.000],
+  ["TopMetal1", 926.880, 150.000],
+  ["TopMetal1", 926.880, 350.000],
+  ["TopMetal1", 926.880, 550.000],
+  ["TopMetal1", 926.880, 750.000],
+  ["TopMetal1", 926.880, 950.000],
+  ["TopMetal1", 926.880, 1150.000],
+  ["TopMetal1", 926.880, 1350.000],
+  ["TopMetal1", 926.880, 1550.000],
+  ["TopMetal1", 977.280, 150.000],
+  ["TopMetal1", 977.280, 350.000],
+  ["TopMetal1", 977.280, 550.000],
+  ["TopMetal1", 977.280, 750.000],
+  ["TopMetal1", 977.280, 950.000],
+  ["TopMetal1", 977.280, 1150.000],
+  ["TopMetal1", 977.280, 1350.000],
+  ["TopMetal1", 977.280, 1550.000],
+  ["TopMetal1", 1027.680, 150.000],
+  ["TopMetal1", 1027.680, 350.000],
+  ["TopMetal1", 1027.680, 550.000],
+  ["TopMetal1", 1027.680, 750.000],
+  ["TopMetal1", 1027.680, 950.000],
+  ["TopMetal1", 1027.680, 1150.000],
+  ["TopMetal1", 1027.680, 1350.000],
+  ["TopMetal1", 1027.680, 1550.000],
+  ["TopMetal1", 1078.080, 150.000],
+  ["TopMetal1", 1078.080, 350.000],
+  ["TopMetal1", 1078.080, 550.000],
+  ["TopMetal1", 1078.080, 750.000],
+  ["TopMetal1", 1078.080, 950.000],
+  ["TopMetal1", 1078.080, 1150.000],
+  ["TopMetal1", 1078.080, 1350.000],
+  ["TopMetal1", 1078.080, 1550.000],
+  ["TopMetal1", 1128.480, 150.000],
+  ["TopMetal1", 1128.480, 350.000],
+  ["TopMetal1", 1128.480, 550.000],
+  ["TopMetal1", 1128.480, 750.000],
+  ["TopMetal1", 1128.480, 950.000],
+  ["TopMetal1", 1128.480, 1150.000],
+  ["TopMetal1", 1128.480, 1350.000],
+  ["TopMetal1", 1128.480, 1550.000],
+  ["TopMetal1", 1178.880, 150.000],
+  ["TopMetal1", 1178.880, 350.000],
+  ["TopMetal1", 1178.880, 550.000],
+  ["TopMetal1", 1178.880, 750.000],
+  ["TopMetal1", 1178.880, 950.000],
+  ["TopMetal1", 1178.880, 1150.000],
+  ["TopMetal1", 1178.880, 1350.000],
+  ["TopMetal1", 1178.880, 1550.000],
+  ["TopMetal1", 1229.280, 150.000],
+  ["TopMetal1", 1229.280, 350.000],
+  ["TopMetal1", 1229.280, 550.000],
+  ["TopMetal1", 1229.280, 750.000],
+  ["TopMetal1", 1229.280, 950.000],
+  ["TopMetal1", 1229.280, 1150.000],
+  ["TopMetal1", 1229.280, 1350.000],
+  ["TopMetal1", 1229.280, 1550.000],
+  ["TopMetal1", 1279.680, 150.000],
+  ["TopMetal1", 1279.680, 350.000],
+  ["TopMetal1", 1279.680, 550.000],
+  ["TopMetal1", 1279.680, 750.000],
+  ["TopMetal1", 1279.680, 950.000],
+  ["TopMetal1", 1279.680, 1150.000],
+  ["TopMetal1", 1279.680, 1350.000],
+  ["TopMetal1", 1279.680, 1550.000],
+  ["TopMetal1", 1330.080, 150.000],
+  ["TopMetal1", 1330.080, 350.000],
+  ["TopMetal1", 1330.080, 550.000],
+  ["TopMetal1", 1330.080, 750.000],
+  ["TopMetal1", 1330.080, 950.000],
+  ["TopMetal1", 1330.080, 1150.000],
+  ["TopMetal1", 1330.080, 1350.000],
+  ["TopMetal1", 1330.080, 1550.000],
+  ["TopMetal1", 1380.480, 150.000],
+  ["TopMetal1", 1380.480, 350.000],
+  ["TopMetal1", 1380.480, 550.000],
+  ["TopMetal1", 1380.480, 750.000],
+  ["TopMetal1", 1380.480, 950.000],
+  ["TopMetal1", 1380.480, 1150.000],
+  ["TopMetal1", 1380.480, 1350.000],
+  ["TopMetal1", 1380.480, 1550.000],
+  ["TopMetal1", 1430.880, 150.000],
+  ["TopMetal1", 1430.880, 350.000],
+  ["TopMetal1", 1430.880, 550.000],
+  ["TopMetal1", 1430.880, 750.000],
+  ["TopMetal1", 1430.880, 950.000],
+  ["TopMetal1", 1430.880, 1150.000],
+  ["TopMetal1", 1430.880, 1350.000],
+  ["TopMetal1", 1430.880, 1550.000],
+  ["TopMetal1", 1481.280, 150.000],
+  ["TopMetal1", 1481.280, 350.000],
+  ["TopMetal1", 1481.280, 550.000],
+  ["TopMetal1", 1481.280, 750.000],
+  ["TopMetal1", 1481.280, 950.000],
+  ["TopMetal1", 1481.280, 1150.000],
+  ["TopMetal1", 1481.280, 1350.000],
+  ["TopMetal1", 1481.280, 1550.000],
+  ["TopMetal1", 1531.680, 150.000],
+  ["TopMetal1", 1531.680, 350.000],
+  ["TopMetal1", 1531.680, 550.000],
+  ["TopMetal1", 1531.680, 750.000],
+  ["TopMetal1", 1531.680, 950.000],
+  ["TopMetal1", 1531.680, 1150.000],
+  ["TopMetal1", 1531.680, 1350.000],
+  ["TopMetal1", 1531.680, 1550.000],
+  ["TopMetal1", 1582.080, 150.000],
+  ["TopMetal1", 1582.080, 350.000],
+  ["TopMetal1", 1582.080, 550.000],
+  ["TopMetal1", 1582.080, 750.000],
+  ["TopMetal1", 1582.080, 950.000],
+  ["TopMetal1", 1582.080, 1150.000],
+  ["TopMetal1", 1582.080, 1350.000],
+  ["TopMetal1", 1582.080, 1550.000],
+  ["TopMetal1", 1632.480, 150.000],
+  ["TopMetal1", 1632.480, 350.000],
+  ["TopMetal1", 1632.480, 550.000],
+  ["TopMetal1", 1632.480, 750.000],
+  ["TopMetal1", 1632.480, 950.000],
+  ["TopMetal1", 1632.480, 1150.000],
+  ["TopMetal1", 1632.480, 1350.000],
+  ["TopMetal1", 1632.480, 1550.000],
+  ["TopMetal1", 1682.880, 150.000],
+  ["TopMetal1", 1682.880, 350.000],
+  ["TopMetal1", 1682.880, 550.000],
+  ["TopMetal1", 1682.880, 750.000],
+  ["TopMetal1", 1682.880, 950.000],
+  ["TopMetal1", 1682.880, 1150.000],
+  ["TopMetal1", 1682.880, 1350.000],
+  ["TopMetal1", 1682.880, 1550.000],
+  ["TopMetal1", 1733.280, 150.000],
+  ["TopMetal1", 1733.280, 350.000],
+  ["TopMetal1", 1733.280, 550.000],
+  ["TopMetal1", 1733.280, 750.000],
+  ["TopMetal1", 1733.280, 950.000],
+  ["TopMetal1", 1733.280, 1150.000],
+  ["TopMetal1", 1733.280, 1350.000],
+  ["TopMetal1", 1733.280, 1550.000],
+  ["TopMetal1", 1783.680, 150.000],
+  ["TopMetal1", 1783.680, 350.000],
+  ["TopMetal1", 1783.680, 550.000],
+  ["TopMetal1", 1783.680, 750.000],
+  ["TopMetal1", 1783.680, 950.000],
+  ["TopMetal1", 1783.680, 1150.000],
+  ["TopMetal1", 1783.680, 1350.000],
+  ["TopMetal1", 1783.680, 1550.000],
+  ["TopMetal1", 1834.080, 150.000],
+  ["TopMetal1", 1834.080, 350.000],
+  ["TopMetal1", 1834.080, 550.000],
+  ["TopMetal1", 1834.080, 750.000],
+  ["TopMetal1", 1834.080, 950.000],
+  ["TopMetal1", 1834.080, 1150.000],
+  ["TopMetal1", 1834.080, 1350.000],
+  ["TopMetal1", 1834.080, 1550.000],
+  ["TopMetal1", 1884.480, 150.000],
+  ["TopMetal1", 1884.480, 350.000],
+  ["TopMetal1", 1884.480, 550.000],
+  ["TopMetal1", 1884.480, 750.000],
+  ["TopMetal1", 1884.480, 950.000],
+  ["TopMetal1", 1884.480, 1150.000],
+  ["TopMetal1", 1884.480, 1350.000],
+  ["TopMetal1", 1884.480, 1550.000],
+  ["TopMetal1", 1934.880, 150.000],
+  ["TopMetal1", 1934.880, 350.000],
+  ["TopMetal1", 1934.880, 550.000],
+  ["TopMetal1", 1934.880, 750.000],
+  ["TopMetal1", 1934.880, 950.000],
+  ["TopMetal1", 1934.880, 1150.000],
+  ["TopMetal1", 1934.880, 1350.000],
+  ["TopMetal1", 1934.880, 1550.000],
+  ["TopMetal1", 1985.280, 150.000],
+  ["TopMetal1", 1985.280, 350.000],
+  ["TopMetal1", 1985.280, 550.000],
+  ["TopMetal1", 1985.280, 750.000],
+  ["TopMetal1", 1985.280, 950.000],
+  ["TopMetal1", 1985.280, 1150.000],
+  ["TopMetal1", 1985.280, 1350.000],
+  ["TopMetal1", 1985.280, 1550.000],
+  ["TopMetal1", 2035.680, 150.000],
+  ["TopMetal1", 2035.680, 350.000],
+  ["TopMetal1", 2035.680, 550.000],
+  ["TopMetal1", 2035.680, 750.000],
+  ["TopMetal1", 2035.680, 950.000],
+  ["TopMetal1", 2035.680, 1150.000],
+  ["TopMetal1", 2035.680, 1350.000],
+  ["TopMetal1", 2035.680, 1550.000],
+  ["TopMetal1", 2086.080, 150.000],
+  ["TopMetal1", 2086.080, 350.000],
+  ["TopMetal1", 2086.080, 550.000],
+  ["TopMetal1", 2086.080, 750.000],
+  ["TopMetal1", 2086.080, 950.000],
+  ["TopMetal1", 2086.080, 1150.000],
+  ["TopMetal1", 2086.080, 1350.000],
+  ["TopMetal1", 2136.480, 150.000],
+  ["TopMetal1", 2136.480, 350.000],
+  ["TopMetal1", 2136.480, 550.000],
+  ["TopMetal1", 2136.480, 750.000],
+  ["TopMetal1", 2136.480, 950.000],
+  ["TopMetal1", 2136.480, 1150.000],
+  ["TopMetal1", 2136.480, 1350.000],
+  ["TopMetal1", 2186.880, 150.000],
+  ["TopMetal1", 2186.880, 350.000],
+  ["TopMetal1", 2186.880, 550.000],
+  ["TopMetal1", 2186.880, 750.000],
+  ["TopMetal1", 2186.880, 950.000],
+  ["TopMetal1", 2186.880, 1150.000],
+  ["TopMetal1", 2186.880, 1350.000],
+  ["TopMetal1", 2217.800, 150.000],
+  ["TopMetal1", 2217.800, 350.000],
+  ["TopMetal1", 2217.800, 550.000],
+  ["TopMetal1", 2217.800, 950.000],
+  ["TopMetal1", 2217.800, 1350.000],
+]
+# End of feed points

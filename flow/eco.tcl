@@ -1,0 +1,62 @@
+# ECO on the routed database: extraction, the last repairs, final views
+read_db $env(FLOW_OUT)/6_detail_route.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+source flow/layers.tcl
+set reports $env(FLOW_OUT)/reports
+set rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set out $env(FLOW_OUT)
+
+# Routed design as it stands
+# Extraction drops the router's patches, so the routed design is written
+# first and only written again after a new detailed route.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+
+# Misses on extracted wires
+extract_parasitics -ext_model_file $rules
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+report_worst_slack -max > $reports/6_eco_before.rpt
+report_tns >> $reports/6_eco_before.rpt
+report_worst_slack -min >> $reports/6_eco_before.rpt
+report_tns -min >> $reports/6_eco_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_eco_before.rpt
+set limits [sta::max_slew_violation_count]
+incr limits [sta::max_capacitance_violation_count]
+incr limits [sta::max_fanout_violation_count]
+
+# Repair
+# Hold keeps the 0.1 ns margin of the earlier stages, and each round routes
+# the touched nets again, with antenna repair, and extracts anew.
+if {$setup_before < 0 || $hold_before < 0.05 || $limits > 0} {
+  repair_routed_timing -rounds 3 -hold_margin 0.1 -extract_args [list -ext_model_file $rules]
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  write_db $out/6_final.odb
+  write_def $out/6_final.def
+  extract_parasitics -ext_model_file $rules
+}
+
+check_placement -verbose -report_file_name $reports/6_final_placement.rpt
+check_antennas -report_file $reports/6_final_antennas.rpt
+
+# Reports
+report_worst_slack -max > $reports/6_final_wns.rpt
+report_tns >> $reports/6_final_wns.rpt
+report_worst_slack -min >> $reports/6_final_wns.rpt
+report_tns -min >> $reports/6_final_wns.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_clock_skew -digits 3 > $reports/6_final_clocks.rpt
+report_design_area > $reports/6_final_area.rpt
+
+global_connect
+source flow/supply_check.tcl
+check_supplies
+
+write_spef $out/6_final.spef
+write_verilog $out/6_final.v
