@@ -198,4 +198,4 @@ doc/layout.png: $(FLOW)/6_final.def flow/picture.tcl
 ci: ci-function ci-flow
 
 ci-function: model-test check-cases
-	timeout 3600 signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_function
+	timeout 3600 signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
