@@ -6,7 +6,7 @@ working concrete cases through it. A second round of cases came later, from
 reading the plan and the requirements again. Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. The coverage
 column names bench runs (see the test plan, tb/README.rst) and run records
-under runs/; bench figures are from the bench at commit 3b0876c. A cover
+under runs/; bench figures are from the bench at the commit of the last sign-off run. A cover
 marked "open" has not run yet.
 
 First round
@@ -90,16 +90,19 @@ First round
      - SRAM clock to output is 6.63 ns (6.97 derated) and the read register
        is a scan flop, leaving 0.92 ns rather than about 1.1.
      - minor
-     - Each SRAM's B_CLK shares a leaf with its read register row.
-     - slow-corner setup report of every SRAM read path after the clock tree
-       (open)
+     - Each SRAM's B_CLK and its read register row hang under one
+       read-side clock gate, the SRAM clocked slightly early; one shared leaf
+       was tried and left less slack.
+     - run records Clock trees and Routing, first pass: worst SRAM read path
+       +1.08 ns after routing at the slow corner
    * - R9
      - SRAM address and data hold of about 1.0 ns slow and 0.43 ns fast needs
        about two delay cells on each of 57 inputs per buffer, uncounted.
      - minor
      - Counted in bss_buffer and in the channel area.
-     - hold report into the SRAM pins at both corners after the clock tree
-       (open)
+     - run record Routing, first pass: hold into the SRAM pins showed only
+       after extraction; the ECO stage adds 1,533 hold buffers and sign-off
+       reads +0.131 ns hold at the fast corner
    * - R10
      - 8 + 4 + 1 chains are 13, not 14; unit estimates add to 28,800, not
        31,000; scan flops take 381,000 um2 of the 600,000 assumed.
@@ -162,8 +165,8 @@ Second round
        old 3,000 bits.
      - minor
      - The output has no fixed point; pacing follows the remaining sources
-       and catches up at one bit every two cycles. Still open: the window
-       schedule, which waited for the late source, catches up only about
-       10 bits a window, so the restart waits for it.
-     - run ``late`` fails (listed miss): the restarted source has not
-       rejoined after 2,736 bits
+       and catches up at one bit every two cycles. The window schedule,
+       which waited for the late source, catches up only about 10 bits a
+       window, so a dating that finds it far behind moves it on.
+     - run ``late``: the restarted source rejoins in 1,519 bits (2,736 and
+       failing before the schedule moved on)

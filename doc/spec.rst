@@ -464,8 +464,11 @@ combined outputs         output delay 3.47 ns (40% of 8.68 ns)
 ring inputs and outputs  20 ns each way
 SRAM read register       6.97 ns SRAM clock to output (derated), 0.22 ns mux,
                          0.31 ns scan flop setup, 0.26 ns uncertainty: 0.92 ns
-                         left for skew and wire, so each SRAM's B_CLK shares a
-                         leaf with its read register row
+                         left for skew and wire, so each SRAM's B_CLK and its
+                         read register row hang under one read-side clock
+                         gate, the SRAM clocked 0.2 to 0.4 ns early (run
+                         record Clock trees: one shared leaf left +0.66 ns,
+                         separate leaves +1.08 ns)
 SRAM input hold          about 1.0 ns slow and 0.43 ns fast on address and
                          data pins, met by delay cells in the channel
 core reset               recovery within 8.68 ns to every core flop
