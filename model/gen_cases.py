@@ -568,10 +568,16 @@ def scenario_workload(seed):
 
 
 def scenario_rate1m(seed):
+    """All stations at 1 Mb/s; then source 3 restarts with its delay moved 120 bits."""
     run = base_run("rate1m", seed, bit_period=RATE_1M)
     t = power_up(run)
     start_all(run, t + 200000, RATE_1M, stagger=2)
-    run.end = t + 2600 * RATE_1M
+    bit = RATE_1M
+
+    # beyond both neighbouring tries: three tries, then a full search
+    restart(run, run.stations[3], t + 2800 * bit, 40, RATE_1M, delay=3 + 120, checked=False)
+    status_reads(run, t + 2900 * bit, t + 6200 * bit, 100 * bit, ["SRC_STATE3"])
+    run.end = t + 6600 * RATE_1M
     final_reads(run, run.end - 250 * RING_PS)
     return run
 
