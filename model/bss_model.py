@@ -37,6 +37,8 @@ START_SLACK = 4
 OUT_LO_CORE = 1
 OUT_HI_CORE = 14
 LEAVE_AFTER = 16
+# a Gray edge this close to a lock fall (ps) may or may not count its word
+GRAY_RACE = 2000
 
 INF = float("inf")
 
@@ -86,16 +88,23 @@ class Episode:
             self.blocks.append(sum(s & 7 for s in softs[b * WINDOW:(b + 1) * WINDOW]))
         self.block_done = [times[WINDOW * (b + 1) - 1] for b in range(len(self.blocks))]
 
-        # word view times, as the core's Gray pointer shows them
+        # Word view times, as the core's Gray pointer shows them. The eighth
+        # bit of word k enters the input register on the edge at t; it is
+        # packed on the next edge, the word is written and counted on the
+        # edge after, and the Gray register takes the count on the third
+        # edge, t + 3 periods. A lock fall resets the domain at once, so a
+        # word whose Gray edge comes at or after the fall is never shown.
         self.word_lo = [0]
         self.word_hi = [0]
         end = fall_pin if fall_pin is not None else INF
         for k in range(1, len(softs) // 8 + 1):
-            t = times[8 * k - 1]
-            if t + period > end:
+            t = times[8 * k - 1] + 3 * period
+            if abs(t - end) < GRAY_RACE:
+                raise Ambiguous("source %d: word %d is counted as its lock falls" % (source, k))
+            if t > end:
                 break
-            self.word_lo.append(t + period)
-            self.word_hi.append(min(t + 2 * period, end))
+            self.word_lo.append(t)
+            self.word_hi.append(t)
         self.shown_lo = [t + VIEW_LO_CORE * core for t in self.word_lo]
         self.shown_hi = [t + VIEW_HI_CORE * core for t in self.word_hi]
 

@@ -490,20 +490,29 @@ def power_up(run, t_rst=60000, rst_len=40000):
     return t_rst
 
 
-def start_all(run, t, period, order=(0, 1, 2, 3), stagger=24, twins=()):
+def start_all(run, t, period, order=(0, 1, 2, 3), stagger=24, twins=(), followers=()):
     """Clocks start at random phases; locks rise in the given order, a few words apart.
 
     Each (first, second) pair in twins gives the second station the first's clock
     phase and lock rise, so that their words and blocks arrive in the same core cycle.
+    Each (first, second, edges) entry in followers gives the second station the
+    first's clock phase and a lock rise that many edges later, so that its block b
+    arrives in the same core cycle as block b + edges / 1024 of the first.
     """
     rises = []
     starts = {}
     for st in run.stations:
         phase = run.rng.randrange(0, period // UNIT) * UNIT
         twin = dict((b, a) for a, b in twins).get(st.index)
+        lead = dict((b, (a, e)) for a, b, e in followers).get(st.index)
+        if twin is None and lead is not None:
+            twin = lead[0]
         if twin is not None:
             t0 = st.start(starts[twin], period)
-            st.locks.append([run.stations[twin].locks[-1][0], None])
+            rise = run.stations[twin].locks[-1][0]
+            if lead is not None:
+                rise += lead[1] * period
+            st.locks.append([rise, None])
             starts[st.index] = t0
             rises.append(st.locks[-1][0])
             continue
@@ -865,7 +874,7 @@ def scenario_search(seed):
 
 def scenario_select(seed):
     """Select mode with a small hysteresis and a high threshold: qualities cross, peaks fall below it."""
-    run = base_run("select", seed, sigmas=(0.5, 0.6, 0.55, 0.7), delays=(2, 0, -3, 6))
+    run = base_run("select", seed, sigmas=(0.5, 0.6, 0.55, 0.7), delays=(2, 4, 9, 6))
     t = power_up(run)
     run.mode = 0
     run.hyst = 4
@@ -873,7 +882,11 @@ def scenario_select(seed):
     run.write(t + 40000, "CONTROL", 0)
     run.write(t + 40000 + 12 * RING_PS, "HYST", 4)
     run.write(t + 40000 + 24 * RING_PS, "THRESHOLD", 760)
-    start_all(run, t + 400000, RATE_19M, order=(1, 0, 2, 3), stagger=4, twins=((0, 2), (2, 3)))
+    # Station 0 locks first and stations 1 to 3 follow on its clock one block
+    # later, so that from the second block on all four block sums arrive in one
+    # core cycle, right after a lone one of source 0.
+    start_all(run, t + 400000, RATE_19M, order=(0, 1, 2, 3), stagger=4,
+              followers=((0, 1, 1024), (0, 2, 1024), (0, 3, 1024)))
     bit = RATE_19M
 
     # the best source moves from 0 to 3, to 2 and back to 0

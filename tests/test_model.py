@@ -34,6 +34,22 @@ def test_quality_end_points():
     assert bm.QUALITY_TABLE[8191] == 161
 
 
+def test_word_counted_on_third_edge():
+    # The eighth bit enters the input register at times[7]; the Gray register
+    # counts its word three source edges later, and the core sees it 2 to 6
+    # core cycles after that.
+    bits = stream(5, 200)
+    ep = episode(0, bits, 0)
+    edge = ep.times[7] + 3 * BIT
+    assert ep.view_time(8, CORE) == (edge + 2 * CORE, edge + 6 * CORE)
+    assert ep.view_time(1, CORE) == ep.view_time(8, CORE)
+    assert ep.view_time(9, CORE)[0] == ep.times[15] + 3 * BIT + 2 * CORE
+    # a lock fall before the Gray edge of word 2 leaves one word shown
+    cut = episode(0, bits, 0, fall=ep.times[15] + 3 * BIT - 10000)
+    assert cut.words() == 1
+    assert cut.view_time(9, CORE) == (bm.INF, bm.INF)
+
+
 def test_single_source_passes_unchanged():
     bits = stream(3, 3000)
     ep = episode(0, bits, 0)
