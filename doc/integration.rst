@@ -107,9 +107,19 @@ negative tests run with ``make own-checks-bad``.
 Known limits
 ------------
 
-The block carries no metal fill, so the kit's density rules were not run on
-it; the chip's fill is expected to cover it. Each SRAM pair's ``B_CLK`` pins
-hang on a leaf of their own below the read gate rather than on the read
-register row's leaf, which clocks them 0.2 to 0.4 ns earlier and gives the
-read path that much more margin (record "Clock trees"). The kit's stricter
-antenna deck was not run on the GDS.
+The block carries no metal fill. The kit's density rules, run once on the
+GDS of the freeze run (record "Extra rule decks"), fail as expected without
+fill: global density Activ 33.7%, Metal1 25.5%, Metal2 16.7%, Metal3 19.5%,
+Metal4 18.5%, Metal5 9.2%, TopMetal1 12.6% and TopMetal2 0% against minima of
+35% (25% on the top metals), and the 800 um window rules on Metal1 to
+Metal5. The chip's fill must cover the block on Activ, GatPoly, Metal1 to
+Metal5 and TopMetal1, and its TopMetal2 grid and fill stand over the block.
+
+A stricter copy of the kit's antenna deck (its diode handling changed, so
+that a driver joined only on a higher metal does not count) found no
+violation on the same GDS.
+
+Each SRAM pair's ``B_CLK`` pins hang on a leaf of their own below the read
+gate rather than on the read register row's leaf, which clocks them 0.2 to
+0.4 ns earlier and gives the read path that much more margin (record "Clock
+trees").

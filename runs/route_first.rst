@@ -192,7 +192,8 @@ Not checked
 -----------
 
 The DRC ran without the density rules, since no metal fill is drawn. The
-kit's stricter antenna deck was not run on the GDS. Only the SPEF of the
+kit's stricter antenna deck was not run on the GDS here (both were run later
+on the freeze run's GDS: record "Extra rule decks"). Only the SPEF of the
 flow's own extraction feeds the own clock check, with one set of rules for
 every corner. The SDC sets no clock-path transition limit, so the slew at
 every pin of the trees is not measured (the own clock check fails if one is
