@@ -71,3 +71,8 @@ max = 6.0
 [[goal]]
 figure = "bench_max_rejoin_bits"
 max = 2048
+
+# Outline at the starting utilization of 52%, on the netlist of RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3574000
