@@ -617,7 +617,7 @@ def scenario_lead(seed):
     start_all(run, t + 100000, RATE_19M, order=(3, 2, 1, 0), stagger=4)
     bit = RATE_19M
     restart(run, run.stations[2], t + 12500 * bit, 40, RATE_19M)
-    restart(run, run.stations[3], t + 14800 * bit, 40, RATE_19M, checked=False)
+    restart(run, run.stations[3], t + 14800 * bit, 40, RATE_19M)
     run.end = t + 18600 * bit
     final_reads(run, run.end - 250 * RING_PS)
     return run

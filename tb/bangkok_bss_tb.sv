@@ -355,6 +355,8 @@ module bangkok_bss_tb;
   int     rejoin_seen [MAX_JOINS];
   int     rejoin_max = 0;
   bit     rejoin_any = 1'b0;
+  int     held_max = 0;
+  bit     held_any = 1'b0;
 
   task automatic open_segment(input int s);
     segment = s;
@@ -406,6 +408,10 @@ module bangkok_bss_tb;
         if (joins[j][59:56] != 0) begin
           rejoin_any = 1'b1;
           if (rejoin_seen[j] > rejoin_max) rejoin_max = rejoin_seen[j];
+        end
+        if (joins[j][57]) begin
+          held_any = 1'b1;
+          if (rejoin_seen[j] > held_max) held_max = rejoin_seen[j];
         end
         if (joins[j][57] && rejoin_seen[j] > rejoin_limit)
           fail($sformatf("source %0d rejoined %0d bits after its lock, over the %0d allowed", joins[j][63:60],
@@ -691,6 +697,10 @@ module bangkok_bss_tb;
           fail($sformatf("source %0d restarted and did not rejoin within %0d bits", joins[j][63:60], rejoin_limit));
         rejoin_any = 1'b1;
         if (int'(joins[j][23:0]) > rejoin_max) rejoin_max = int'(joins[j][23:0]);
+        if (joins[j][57]) begin
+          held_any = 1'b1;
+          if (int'(joins[j][23:0]) > held_max) held_max = int'(joins[j][23:0]);
+        end
       end else if (rejoin_seen[j] < 0 && joins[j][59:56] != 0) begin
         $display("JOIN source %0d never came (model index %0d to %0d); %0d bits since its lock",
                  joins[j][63:60], joins[j][23:0], joins[j][47:24], accepted[joins[j][63:60]]);
@@ -698,6 +708,10 @@ module bangkok_bss_tb;
           fail($sformatf("source %0d restarted and did not rejoin within %0d bits", joins[j][63:60], rejoin_limit));
         rejoin_any = 1'b1;
         if (accepted[joins[j][63:60]] > rejoin_max) rejoin_max = accepted[joins[j][63:60]];
+        if (joins[j][57]) begin
+          held_any = 1'b1;
+          if (accepted[joins[j][63:60]] > held_max) held_max = accepted[joins[j][63:60]];
+        end
       end
     end
 
@@ -714,10 +728,9 @@ module bangkok_bss_tb;
         $display("FIGURE cycles_per_bit %0.2f", cycles_per_bit);
       end else fail("too few outputs to measure cycles per bit");
     end
-    if (rejoin_any) begin
-      if ((flags & 1) != 0) $display("FIGURE rejoin_bits %0d", rejoin_max);
-      else $display("REJOIN longest %0d bits", rejoin_max);
-    end
+    // Restarts held to the limit give the figure; the others only a line
+    if (held_any) $display("FIGURE rejoin_bits %0d", held_max);
+    if (rejoin_any) $display("REJOIN longest %0d bits", rejoin_max);
     finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else begin
