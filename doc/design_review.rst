@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second round of cases came later, from
-reading the plan and the requirements again. Each row gives the failing case,
+reading the plan and the requirements again. A third round reviewed the
+short count for a restarted source (specification, section Restart and
+rejoin), working from the requirements and the changed specification only. Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. The coverage
 column names bench runs (see the test plan, tb/README.rst) and run records
 under runs/; bench figures are from the bench at the commit of the last sign-off run. A cover
@@ -29,9 +31,10 @@ First round
      - Pacing by every combined source with a margin M of LAGS + 64 bits.
        Rejoin counted from lock to the first combined bit that carries the
        source; cycles per bit counted from the first combined bit.
-     - run ``workload``: 6.00 cycles per bit, longest rejoin 1,436 bits, all
-       eight restarts checked; run ``lead``: a source 1,000 bits ahead
-       rejoins in 2,285 bits, beyond the stated lead limit, as specified
+     - run ``workload``: 6.00 cycles per bit, longest rejoin 668 bits, all
+       eight restarts held to the limit; run ``lead``: sources 1,000 and
+       1,300 bits ahead rejoin in 1,690 and 1,877 bits (2,285 for 1,000
+       before the short count)
    * - R2
      - Delays 0, +3,000 and -1,200 with the reference stopping: the output
        point moved with the reference and a live source was overwritten or
@@ -158,7 +161,8 @@ Second round
      - Windows every 192 output bits, each searching at the centre first; the
        rejoin bound is lead plus search time, about 1,540 + L bits, and the
        specification states the lead limit (about 500 bits).
-     - run ``lead``: a source 500 bits ahead rejoins in 1,898 bits
+     - run ``lead``: a source 500 bits ahead rejoined in 1,898 bits. Later
+       replaced by the short count (third round)
    * - S5
      - A late source joins, moving the output 3,000 bits back, and later
        stops for good; a later restart of another source then waits the
@@ -170,3 +174,133 @@ Second round
        window, so a dating that finds it far behind moves it on.
      - run ``late``: the restarted source rejoins in 1,519 bits (2,736 and
        failing before the schedule moved on)
+
+Third round: short count
+------------------------
+
+The short count was added after RTL freeze, because run ``lead`` showed a
+source 1,000 bits ahead rejoining in 2,285 bits and case S4's limit of about
+580 bits left most leads outside the requirement. Rows marked "open" are
+faults that this change does not fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A source stops while its short-count window runs; applying the lane's
+       result by the state at the window's start would join a stopped
+       source and stall the output.
+     - serious
+     - A lane whose source's lock fell during the window changes nothing
+       (the design already discarded it; the specification now says so).
+     - none: no run stops a source during its own short count; the runs
+       ``lockstep`` and ``spread`` stop sources during other windows
+   * - T2
+     - A stopped source's lead is kept against the reference of its stop.
+       If the reference changes to a source 200 bits away before the
+       restart, the dating is 200 bits off, every try misses and the search
+       runs to ACQUIRE (about 3,800 bits).
+     - serious
+     - open: rebase the stored leads on every change of reference. The
+       error is below the neighbouring tries while the candidates' delays
+       differ by less than about 40 bits, as in the exit run.
+     - open
+   * - T3
+     - The schedule's move-on test compared the window with a leader's first
+       bit, so it fired at every restart leading by more than about 400
+       bits, and a second leader's dating could take away the first one's
+       short counts (rejoin 2,150 bits or more).
+     - serious
+     - A leading source's lead is left out of the test, which then follows
+       the reference's data.
+     - run ``lead``: leaders 1,000, 1,300 and 1,960 bits ahead
+   * - T4
+     - Two sources that joined on short counts are alone in the combined
+       set; both have quality 0, so the weighted sum is 0 and the output
+       sends hard 1 for about 330 bits.
+     - serious
+     - Every weight is at least 1.
+     - run ``lead`` (weights of provisional sources in the sums)
+   * - T5
+     - A provisional source reaches its full weight at its bit 1024, up to
+       about 370 bits before its confirming window. If its offset is one
+       bit off (a reference slip before its short count) or false, select
+       mode can pick it for that stretch.
+     - minor
+     - open: no fix. A false short peak has a chance of 3.6e-8 a try; the
+       one-bit case needs a reference slip within about 1,000 bits of the
+       restart and is the same as for a full-window join.
+     - open
+   * - T6
+     - The last tracked source stops while a restarted source is in
+       SEARCH. With no tracked source the windows wait, and nothing moves
+       the searching source on, so the output stops until another source
+       restarts.
+     - serious
+     - open: a rule that makes a searching source with lock the reference
+       when no tracked source is left. The fault predates the short count.
+     - open
+   * - T7
+     - The centre try covers 19 lags each way and the dating error is up to
+       16 bits, so a delay moved by 3 bits or more can miss the short count.
+       A moved delay then rejoins only after the full tries, about
+       ``L + 1,863`` bits, so the requirement is missed for a moved delay
+       leading by more than about 185 bits.
+     - serious
+     - open: short counts at the neighbouring tries as well (centre,
+       ``-LAGS``, ``+LAGS``) would bring the moved case to about
+       ``L + 1,095``. Listed as a miss with the lead limits.
+     - run ``lead`` (a 30-bit move, 30 bits ahead); open for larger leads
+   * - T8
+     - Which window first gives a short count depends on the dating error,
+       which depends on clock phase, so the join index can move by one
+       window.
+     - minor
+     - The specification states it; the model takes the dating as a choice
+       that depends on phase and accepts both join indices.
+     - every run with a restart
+   * - T9
+     - A provisional source chosen as the reference reads negative indices
+       as the reference.
+     - minor
+     - Such bits read as hard 0, as for a lane. A provisional source is
+       chosen only when no confirmed source is left.
+     - none (no run stops every confirmed source during a short count)
+   * - T10
+     - When THRESHOLD and HYST take effect in the correlator was not stated.
+     - minor
+     - HYST is taken when a window chooses its reference, THRESHOLD when it
+       starts.
+     - run ``ring`` (THRESHOLD and HYST writes)
+   * - T11
+     - A held provisional lane takes no part in the slip decision, so beside
+       one other tracked source a reference slip is taken as that source's.
+     - minor
+     - Stated in the specification, as for a single other source.
+     - run ``slips``
+   * - T12
+     - The bound for any design used 25 and 212 bits of least evidence;
+       the exact binomial gives 26 and 207.
+     - minor
+     - Corrected: 1,943 bits for clean sources and 1,838 at quality 48.
+     - none (a calculation)
+   * - T13
+     - Several figures were off: E / P, the window's run time, the
+       reference bit's time, and the last index at which a false peak is
+       undone (1,393, not 1,374).
+     - minor
+     - Corrected in the specification.
+     - none
+   * - T14
+     - A false provisional source that becomes the reference is never
+       undone.
+     - minor
+     - Stated as the one exception; it needs every confirmed source to stop
+       while the source is provisional.
+     - none

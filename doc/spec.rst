@@ -24,6 +24,8 @@ W                       1024        bits in one correlation window
 P                       192         window spacing, in output bits
 M                       102         pacing margin, LAGS + 64 bits
 E                       1164        window effect distance, W + 2 LAGS + 64
+S                       256         bits of a short count, W / 4
+U                       176         short count threshold (11/16 of S)
 B                       8192        buffer depth, in bits (1,024 words of 8)
 spread                  3968        largest supported delay between two sources
 T                       640         default peak threshold (register THRESHOLD)
@@ -62,7 +64,9 @@ FILLING     lock is high; waiting for the first word to date the restart
 SEARCH      restarted after tracking; tried at its expected offset and both
             neighbouring lag windows
 ACQUIRE     full search over the supported spread
-TRACKED     offset known; combined from its join index on
+TRACKED     offset known; combined from its join index on. A source that
+            joined on a short count is provisional until its confirming
+            window
 ==========  =================================================================
 
 A source leaves STOPPED when its synchronized lock rises, and enters STOPPED
@@ -95,12 +99,14 @@ unchanged.
 The window schedule can lag far behind the data after it has waited for a
 late source, and it catches up only about 10 bits a window. So a dating that
 finds the next window not yet started with ``N(k) < n1 - 1408``, where
-``n1 = -e(i)`` is the output index of the new first bit, moves the schedule
-on: the windows up to the first ``k`` with ``N(k) >= n1 - 1216`` (that is
+``n1 = -e(i)`` is the output index of the new first bit, less the source's
+lead ``L(i)`` where that is positive, moves the schedule on: the windows up to the first ``k`` with ``N(k) >= n1 - 1216`` (that is
 ``n1 - W - P``) take their turn with no lane and change nothing. In normal
 operation the next window lies 1,040 to 1,240 bits behind the newest data, so
 the test never fires there; it fires after a late source has held the
-schedule back by more than about 170 bits.
+schedule back by more than about 170 bits. A leading source's first bit lies
+ahead of the reference's data by its lead, which says nothing about the
+schedule, so its lead is left out of the test.
 
 Correlation windows
 -------------------
@@ -115,14 +121,15 @@ schedule resumes at the first ``k`` with ``N(k) >= n0``.
 The correlator works with what every earlier window found: a window sees the
 offsets, states and tries that all finished windows left, at once. The output
 sees the same changes only from each window's effect index, so the output
-path keeps the changes of up to seven windows pending (E / P is 6.3).
+path keeps the changes of up to seven windows pending (E / P is 6.06).
 
 The reference ``r(k)`` is fixed for the whole window. Each of the three lanes
 holds one other source ``s`` and a centre ``c``. Counter ``j`` of the lane
 (0 to ``LAGS - 1``) counts, over ``t = 0 .. 1023``, the places where the hard
 bit of reference bit ``N(k) + t + o(r)`` equals the hard bit of source bit
 ``N(k) + t + c - LAGS/2 + j``. A source bit with a negative index (written
-before the source's last restart) reads as hard bit 0. An index counts as
+before the source's last restart) reads as hard bit 0, and so does a
+reference bit with a negative index. An index counts as
 negative while the source has written fewer than 8,192 bits since its restart
 and bit 13 of the index is set; the same test decides ``N(k) + f >= 0`` and
 ``N(k) + c - LAGS/2 >= 0`` below.
@@ -140,9 +147,11 @@ Choice of reference
 
 At the start of window ``k`` the reference is chosen among the TRACKED
 sources whose synchronized lock is high. Each has the quality ``q(i, N(k))``
-(see Quality). The best is the highest quality, lowest index first. The
-reference stays ``r(k-1)`` unless ``r(k-1)`` is not such a source, or the
-best has a quality of at least ``q(r(k-1), N(k)) + HYST``.
+(see Quality). The best is a source that is not provisional ahead of one that
+is, then the highest quality, lowest index first. The reference stays
+``r(k-1)`` unless ``r(k-1)`` is not such a source, or the best has a quality
+of at least ``q(r(k-1), N(k)) + HYST``. A provisional source chosen as the
+reference is no longer provisional, since no window can then check it.
 
 A window needs a reference. With no TRACKED source, windows wait.
 
@@ -172,7 +181,10 @@ a core cycle, a window takes ``LAGS + 1024`` cycles and a few more for the
 peak tree. At 19.2 Mb/s that is about 183 bit times, and the output trails
 the data by ``M``, so the barrier holds no output in normal operation.
 
-Results of each lane, by the source's state at the start of the window:
+Results of each lane, by the source's state at the start of the window. A
+lane whose source's lock fell while the window ran changes nothing, since
+the source is STOPPED by then. A window takes HYST when it chooses its
+reference and THRESHOLD when it starts.
 
 TRACKED
   ``c = o(s)``. If the peak is found, ``d = j - LAGS/2``. ``d = 0`` changes
@@ -181,6 +193,17 @@ TRACKED
   effect index and goes to SEARCH with ``e(s) = f``, with its tries restarted.
   A window whose peak is not found changes nothing.
 
+TRACKED and provisional
+  A window whose lane is not wholly written since the restart
+  (``N(k) + o(s) - LAGS/2 < 0``) changes nothing for the source, and its lane
+  takes no part in the slip decision below. The first window whose lane is
+  wholly written confirms it: a peak found with ``|d| <= 1`` acts as for a
+  tracked source and ends the provisional state. A peak found further off
+  makes the source leave, as above. A peak not found makes it leave too, and
+  it goes to SEARCH with ``e(s) = o(s)``. A confirmed short count therefore
+  leaves a source exactly where the first full window would have joined it,
+  and a false one is undone at that window's effect index.
+
 SEARCH
   Tries in order: ``c = e(s)``, then ``e(s) - LAGS``, then ``e(s) + LAGS``.
   If the peak is found and ``N(k) + f >= 0`` (its window lies wholly in data
@@ -188,6 +211,13 @@ SEARCH
   ``o(s) = f`` and becomes TRACKED. Otherwise, if ``N(k) + c - LAGS/2 >= 0``
   (every bit the lane read was valid), the next try is taken; after the third
   the source goes to ACQUIRE. Otherwise the same try is repeated.
+
+  Short count. At the centre try (``c = e(s)``), a lane whose window is not
+  wholly written since the restart (``N(k) + c - LAGS/2 < 0``) but whose last
+  S bits are (``N(k) + W - S + c - LAGS/2 >= 0``) counts only the last S
+  bits, ``t = 768 .. 1023``. Its peak is found when its count is at least U.
+  A found peak joins the source at the effect index with ``o(s) = f``, as
+  TRACKED and provisional. A short count without a peak repeats the try.
 
 ACQUIRE
   Candidates in order, from ``e(s)`` outward: ``c = e(s) + m * LAGS`` for
@@ -205,7 +235,9 @@ offsets. Otherwise each lane with ``d = +1`` or ``-1`` has ``o(s)`` changed
 by ``d``. In both cases the change applies from the effect index, so the
 output stream neither drops nor repeats a bit. With a single other tracked
 source a slip of the reference cannot be told from a slip of that source, and
-is taken as the latter.
+is taken as the latter. A provisional source that is held (its lane not yet
+wholly written) takes no part, so with one other tracked source beside it a
+slip of the reference is also taken as a slip of that source.
 
 Output
 ------
@@ -276,7 +308,9 @@ Combining
 
 For each ``i`` in ``C(n)`` let ``h`` be the hard bit and ``m`` the magnitude
 of bit ``n + o(i)``, ``v(i) = 2m + 1`` if ``h`` is 1 and ``-(2m + 1)``
-otherwise, and ``g(i) = q(i, n) >> 4``.
+otherwise, and ``g(i) = max(1, q(i, n) >> 4)``. A quality that exists is at
+least 16, so the floor of 1 applies only to a source without a complete
+block since its restart.
 
 Combine mode (CONTROL.MODE = 1, the reset value)
   With one source in ``C(n)``, its soft bit is sent unchanged and
@@ -297,25 +331,88 @@ Restart and rejoin
 ~~~~~~~~~~~~~~~~~~
 
 A restarted source that had been tracked is searched around its old delay.
-Take equal delays at 19.2 Mb/s and LAGS = 38. Its first new bit has output
-index ``n1``. The first window that can hold it starts at ``N(k) >= n1``,
-at most ``P - 1 = 191`` bits later. The join index is ``N(k) + E``, at most
-``191 + 1164 = 1355`` bits after ``n1``, and that output bit is sent when the
-latest source is ``M = 102`` bits further on. With the two to three bit times
-from lock to the first bit, the rejoin is at most about 1,460 bits. A delay
-that moved beyond the centre try costs one or two more windows of ``P``: at
-most about 1,845 bits, inside the 2,048 allowed.
+Take equal delays at 19.2 Mb/s and LAGS = 38, with the restarted source
+leading the latest combined source by ``L`` bits. Its first new bit has
+output index ``n1`` and is written about 3 bit times after its lock rises.
 
-The dating error of up to 16 bits stays inside the centre try's half width
-of ``LAGS / 2 = 19`` lags, so a restart with an unchanged delay always joins
-at the first window that can hold it, whatever the clock phases.
+The first window that can give it a short count has ``N(k) >= n1 + LAGS/2 +
+S - W``, so ``N(k) - n1`` lies between -749 and -558 (the window spacing P
+sets the range). Its join index ``N(k) + E`` lies 415 to 606 bits after
+``n1``. That output bit is sent when the latest source has written it plus
+``M``, which is ``L`` bits after the restarted source did. So the rejoin is
 
-A source that leads the latest combined source by ``L`` bits rejoins ``L``
-bits later, because every window waits for the latest source and the first
-combined bit is paced by it. So a source whose delay is unchanged rejoins
-within 2,048 bits while ``L`` is at most about 580 bits, and one whose delay
-moved within the neighbouring tries while ``L`` is at most about 200 bits.
-This is the rejoin limit for a leading source.
+  ``L + 415 .. 606 + M + 3``, about ``L + 520 .. 711`` bits.
+
+Window ``k`` itself waits for the reference's bit ``N(k) + 1023``, which is
+written ``L + 277 .. 468`` bit times after the lock, and takes about 180 bit
+times to run, so it finishes before its join index is due and the window
+barrier holds no output. With ``L = 0`` a restart rejoins within about 711
+bits (1,460 without the short count). The dating error of up to 16 bits
+stays inside the centre try's half width of ``LAGS / 2 = 19`` lags, so an
+unchanged delay is found at the first short count unless its peak is missed
+(see the threshold below). The dating error also decides, by clock phase,
+whether a window at the edge of the range is the first with a short count,
+so the join index can fall one window (192 bits) later. The model takes the
+dating as a choice that depends on phase and accepts both.
+
+A delay that moved beyond the centre try but within the neighbouring tries
+gets no short peak. The full windows then try the centre, ``-LAGS`` and
+``+LAGS``, and the join index is at most ``n1 + 19 + 191 + 2P + E = n1 +
+1758``, so the rejoin is at most about ``L + 1,863`` bits.
+
+The design therefore rejoins within 2,048 bits while ``L`` is at most about
+1,330 bits for an unchanged delay, and about 185 bits for a delay moved
+within the neighbouring tries.
+
+Bound for any design
+  No design can rejoin a source that leads by much more. The reference's
+  bits that match the restarted source's bit ``n1`` are written ``L`` bits
+  after it. A join needs some least evidence of ``V`` reference bits from
+  ``n1`` on, and the output sends index ``n1`` only ``M`` bits after the
+  reference wrote it. So the rejoin is at least ``L + 3 + max(M, V)``, and a
+  source leading by more than ``2048 - 3 - max(M, V)`` bits can never rejoin
+  in time. ``V`` is the shortest count that tells the peak from 38 candidate
+  lags (the dating error alone needs 33) with a false peak in at most one
+  try in a million and a missed peak in at most one in a thousand: 26 bits
+  for sources without errors and 207 bits at quality 48 on both sources. The
+  bound is therefore 1,943 bits of lead for clean sources (``M`` binds) and
+  1,838 bits at quality 48. It takes the output's margin ``M`` behind the
+  latest source as given, since every output bit needs every combined
+  source's bit.
+
+  Between the design's 1,330 bits and the bound the requirement is missed:
+  the rejoin takes ``L + 520 .. 711`` bits, depending on where the window
+  grid falls, and from about 1,530 bits of lead on it always misses. Beyond
+  the bound it is unreachable by any design.
+
+Short count threshold
+  The design supports sources of quality 48 or more (bit error probability
+  at most 1/8); two such sources disagree on at most 21.9% of hard bits. On
+  uncorrelated bits a count of S = 256 reaches U = 176 with a probability of
+  9.4e-10 a lag, so a short count gives a false peak in about 3.6e-8 of tries
+  over its 38 lags, against 2.2e-14 for a full window at T = 640. A true
+  peak is missed in 1.9e-4 of short counts at quality 48 on both sources,
+  6e-10 at 56, and less than 1e-15 from 64 on. A missed short peak only
+  costs time: the try is repeated on the next window, and the first full
+  window joins as without the short count. The short count ignores
+  THRESHOLD, so lowering THRESHOLD for poor sources leaves it as safe.
+
+  A false short peak is undone by the confirming window, the first whose
+  lane is wholly written since the restart, at most ``n1 + 1393``. The
+  source is then combined with a wrong offset for at most about 980 output
+  bits. The one exception is a provisional source chosen as the reference,
+  which no window checks; that needs every confirmed source to stop while it
+  is provisional. A stream that repeats within the lag range (an idle pattern) can
+  give a short count its peak at the wrong lag, as it can a full window; the
+  confirming window, over 1,024 bits, finds the true peak and the source
+  leaves and searches again from there.
+
+Quality after a rejoin
+  A source that joined on a short count has no complete block since its
+  restart until its bit 1024, so its quality is 0 there (see Quality). In a
+  weighted sum it then has the least weight, 1, and it is not selected over
+  a source with a quality. From its bit 1024 it has its full weight, which
+  can come up to about 370 bits before its confirming window takes effect.
 
 Throughput and search time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,10 +420,12 @@ Throughput and search time
 The combined stream follows its sources: one bit per 6 core cycles at
 19.2 Mb/s. The output path can send one bit every 2 cycles, so it catches up
 after a stall. A full search of ``+-3968`` bits takes at most
-``2 * 104 + 1 = 209`` candidates at 38 lags, one window each. Windows start
-every 192 output bits, so the search spans about 40,100 bit times, against
-128 windows of 1,024 bits (131,072 bit times) allowed. Search time grows as
-``1 / LAGS``.
+``2 * 104 + 1 = 209`` candidates at 38 lags, one window each. The
+requirement allows 128 windows of 1,024 bits at its planned 64 lags and lets
+search time grow as ``1 / LAGS``, so at 38 lags it allows ``128 * 64 / 38``,
+about 215 windows. The 209 candidates are inside that. Windows start every
+192 output bits, so the search spans about 40,100 bit times, against the
+215 x 1,024 = 220,000 bit times allowed.
 
 Size
 ~~~~
