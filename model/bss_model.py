@@ -18,6 +18,8 @@ MARGIN = LAGS + 64
 EFFECT = WINDOW + 2 * LAGS + 64
 SPREAD = 3968
 THRESHOLD = 640
+SHORT = WINDOW // 4
+SHORT_THRESHOLD = 176
 HYST = 16
 MOD = 1 << 14
 
@@ -178,6 +180,7 @@ class SourceState:
         self.offset = None
         self.ever_tracked = False
         self.tracked_at_stop = False
+        self.provisional = False
         self.lead = 0
         self.expected = 0
         self.try_index = 0
@@ -186,6 +189,9 @@ class SourceState:
         self.slips = 0
         self.joins = 0
         self.ref_joins = 0
+        # joins and slips of windows, counted when the output path applies
+        # them: (segment, index, kind)
+        self.events = []
         # offset changes as the output path takes them: (segment, index, offset)
         self.shown = []
 
@@ -325,7 +331,7 @@ class Variant:
         cands = [i for i in range(4) if self.src[i].state == TRACKED and self.src[i].lock]
         if not cands:
             return None
-        best = max(cands, key=lambda i: (self.q_at(i, N), -i))
+        best = max(cands, key=lambda i: (not self.src[i].provisional, self.q_at(i, N), -i))
         prev = self.ref
         if prev in cands and self.q_at(best, N) < self.q_at(prev, N) + self.hyst:
             return prev
@@ -514,10 +520,21 @@ class Variant:
             self.probes_active.append(i)
         elif kind == "clear":
             self.clears_left.remove(i)
+            seg = self.seg
+            lo_sent, _ = self.last_sent(seg, lo)
+            _, hi_sent = self.last_sent(seg, hi)
             for src in self.src:
                 src.slips = 0
                 src.joins = 0
                 src.ref_joins = 0
+                kept = []
+                for event in src.events:
+                    if event[0] is not seg or event[1] <= lo_sent:
+                        continue
+                    if event[1] <= hi_sent + 1:
+                        raise Ambiguous("a window's event is applied as CLEAR arrives")
+                    kept.append(event)
+                src.events = kept
 
     # register view
     def snapshot(self, probe):
@@ -550,7 +567,7 @@ class Variant:
                 states.add(s.state | (8 if c & bit else 0) | (16 if s.lock else 0))
             regs["SRC_STATE%d" % i] = sorted(states)
             regs["SRC_OFFSET%d" % i] = self.offset_register(i, lo, hi)
-            regs["SRC_EVENTS%d" % i] = sorted({(s.slips & 255) | ((j & 255) << 8) for j in (s.joins, s.joins - s.ref_joins)})
+            regs["SRC_EVENTS%d" % i] = self.events_register(i, lo, hi)
             regs["SRC_QUALITY%d" % i] = self.quality_register(i, t_lo, t_hi)
         old = probe.get("registers", {})
         for name, values in old.items():
@@ -566,6 +583,18 @@ class Variant:
                 if seg is not self.seg or start <= n:
                     o = value
             values.add(o % MOD)
+        return sorted(values)
+
+    def events_register(self, i, lo, hi):
+        """Slips and joins as the output path has counted them while the last index sent lies in lo .. hi."""
+        s = self.src[i]
+        values = set()
+        for n in range(lo + 1, hi + 2):
+            applied = [kind for seg, start, kind in s.events if seg is not self.seg or start <= n]
+            slips = s.slips + applied.count("slip")
+            for joins in (s.joins, s.joins - s.ref_joins):
+                joins += applied.count("join")
+                values.add((slips & 255) | ((joins & 255) << 8))
         return sorted(values)
 
     def show_offset(self, s, n):
@@ -635,8 +664,9 @@ class Variant:
         w_r = self.choose(views, "date-view")
         s.expected = 8 - (w_r - rs.offset) - s.lead
 
-        # a lagging schedule is moved on
-        n1 = -s.expected
+        # A lagging schedule is moved on. A leading source's lead is left out,
+        # since the schedule follows the reference's data.
+        n1 = -s.expected - max(s.lead, 0)
         if self.k_next * SPACING < n1 - MOVE_TEST:
             target = -(-(n1 - MOVE_TO) // SPACING)
             self.moved_until = max(self.moved_until, target)
@@ -684,6 +714,7 @@ class Variant:
             self.leave(s.member, s.episode.fall_pin)
         s.member = None
         s.state = STOPPED
+        s.provisional = False
         s.lock = False
         self.log.append(("stop", i))
 
@@ -693,7 +724,7 @@ class Variant:
         cands = [j for j in range(4) if j != i and self.src[j].state == TRACKED and self.src[j].lock]
         if not cands:
             return None
-        return max(cands, key=lambda j: (self.q_at(j, N), -j))
+        return max(cands, key=lambda j: (not self.src[j].provisional, self.q_at(j, N), -j))
 
     def leave(self, mem, t_pin):
         seg = self.seg
@@ -747,14 +778,19 @@ class Variant:
             self.log.append(("reference", k, ref))
         self.ref = ref
         rs = self.src[ref]
+        rs.provisional = False
         lanes = []
         for i in range(4):
             s = self.src[i]
             if i == ref or s.state not in (SEARCH, ACQUIRE, TRACKED) or k < self.moved_until:
                 continue
             c = self.lane_centre(i)
+            first = N + c - LAGS // 2
+            written = first >= 0
+            short = s.state == SEARCH and s.try_index == 0 and not written and first + WINDOW - SHORT >= 0
             lanes.append({"source": i, "state": s.state, "centre": c, "take": True,
-                          "episode": s.episode})
+                          "episode": s.episode, "short": short, "written": written,
+                          "provisional": s.state == TRACKED and s.provisional})
         for lane in lanes:
             if not lane["take"]:
                 continue
@@ -763,15 +799,18 @@ class Variant:
             first = N + lane["centre"] - LAGS // 2
             src_bits = s.episode.hard_bits(first, WINDOW + LAGS - 1)
             mask = (1 << WINDOW) - 1
+            # a short count takes only the last SHORT bits of the window
+            counted = mask ^ ((1 << (WINDOW - SHORT)) - 1) if lane["short"] else mask
+            length = SHORT if lane["short"] else WINDOW
             counts = []
             for j in range(LAGS):
-                diff = ref_bits ^ ((src_bits >> j) & mask)
-                counts.append(WINDOW - bin(diff).count("1"))
+                diff = (ref_bits ^ ((src_bits >> j) & mask)) & counted
+                counts.append(length - bin(diff).count("1"))
             peak = max(counts)
             j = counts.index(peak)
             lane["peak"] = peak
             lane["j"] = j
-            lane["found"] = peak >= self.threshold
+            lane["found"] = peak >= (SHORT_THRESHOLD if lane["short"] else self.threshold)
         # a window with no lane may end at once
         shortest = WINDOW_MIN if lanes else 1
         w = {"k": k, "N": N, "ref": ref, "lanes": lanes, "start": (t_lo, t_hi), "moved_on": k < self.moved_until,
@@ -789,13 +828,16 @@ class Variant:
         """Which offsets this window will move, for ordering decisions."""
         moved = set()
         ref_moved = False
-        tracked_found = [l for l in w["lanes"] if l["take"] and l["state"] == TRACKED and l["found"]]
+        tracked_found = [l for l in w["lanes"] if l["take"] and l["state"] == TRACKED and l["found"]
+                         and not (l["provisional"] and not l["written"])]
         ds = [l["j"] - LAGS // 2 for l in tracked_found]
         if len(ds) >= 2 and all(d == ds[0] for d in ds) and ds[0] in (1, -1):
             ref_moved = True
             moved.add(w["ref"])
         for l in w["lanes"]:
-            if l["take"] and l["found"]:
+            if l["provisional"] and not l["written"]:
+                continue
+            if l["take"] and (l["found"] or l["provisional"]):
                 moved.add(l["source"])
         w["moved"] = moved
         w["ref_moved"] = ref_moved
@@ -821,14 +863,15 @@ class Variant:
                 continue
             alive.append(lane)
 
-        tracked_found = [l for l in alive if l["take"] and l["state"] == TRACKED and l["found"]]
+        tracked_found = [l for l in alive if l["take"] and l["state"] == TRACKED and l["found"]
+                         and not (l["provisional"] and not l["written"])]
         ds = [l["j"] - LAGS // 2 for l in tracked_found]
         ref_slip = len(ds) >= 2 and all(d == ds[0] for d in ds) and ds[0] in (1, -1)
         if ref_slip:
             r = self.src[w["ref"]]
             if r.state == TRACKED:
                 r.offset -= ds[0]
-                r.slips += 1
+                r.events.append((seg, effect, "slip"))
                 self.show_offset(r, effect)
                 if r.member is not None and r.member.episode is r.episode:
                     r.member.offsets.append((effect, r.offset))
@@ -843,6 +886,22 @@ class Variant:
             c = lane["centre"]
             f = c - LAGS // 2 + lane["j"]
             if lane["state"] == TRACKED:
+                if lane["provisional"]:
+                    if not lane["written"]:
+                        continue
+                    s.provisional = False
+                    if not lane["found"]:
+                        # no peak where the short count joined it
+                        s.state = SEARCH
+                        s.expected = s.offset
+                        s.try_index = 0
+                        if s.member is not None:
+                            s.member.leave_lo = max(effect, s.member.join)
+                            s.member.leave_hi = s.member.leave_lo
+                            s.member = None
+                            self.trim(seg, effect)
+                        self.log.append(("unconfirmed", w["k"], i))
+                        continue
                 if not lane["found"]:
                     continue
                 d = lane["j"] - LAGS // 2
@@ -852,7 +911,7 @@ class Variant:
                     if ref_slip:
                         continue
                     s.offset += d
-                    s.slips += 1
+                    s.events.append((seg, effect, "slip"))
                     self.show_offset(s, effect)
                     if s.member is not None:
                         s.member.offsets.append((effect, s.offset))
@@ -869,18 +928,19 @@ class Variant:
                         self.trim(seg, effect)
                     self.log.append(("lost", w["k"], i, d))
             elif lane["state"] in (SEARCH, ACQUIRE):
-                if lane["found"] and N + f >= 0:
+                if lane["found"] and (lane["short"] or N + f >= 0):
                     s.state = TRACKED
                     s.ever_tracked = True
+                    s.provisional = lane["short"]
                     s.offset = f
-                    s.joins += 1
+                    s.events.append((seg, effect, "join"))
                     self.show_offset(s, effect)
                     mem = Membership(i, s.episode, effect, f)
                     s.member = mem
                     seg.members.append(mem)
                     seg.joins.append((i, s.episode, effect))
                     self.trim(seg, effect)
-                    self.log.append(("join", w["k"], i, f, effect))
+                    self.log.append(("join", w["k"], i, f, effect, "short" if lane["short"] else "full"))
                 elif lane["state"] == SEARCH:
                     if N + c - LAGS // 2 >= 0:
                         s.try_index += 1
@@ -907,7 +967,7 @@ def combine_value(members, mode, sel_prev, hyst):
         for src, soft, q in members:
             m = soft & 7
             v = 2 * m + 1 if soft & 8 else -(2 * m + 1)
-            total += (q >> 4) * v
+            total += max(1, q >> 4) * v
         soft = (8 if total >= 0 else 0) | min(7, abs(total) >> 4)
         return [(soft, 4, None)]
     results = []

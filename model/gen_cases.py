@@ -51,6 +51,7 @@ class Station:
         self.slips = {}
         self.delay_changes = []
         self.sigma_changes = []
+        self.inversions = []
         self.idle_edges = set()
 
     def start(self, t, period, delay=None):
@@ -152,6 +153,7 @@ class Run:
         self.checked_rejoins = set()
         self.rejoin_limit = 2048
         self.notes = []
+        self.patterns = []
 
     def snap(self, t):
         return int(round(t / UNIT)) * UNIT
@@ -162,6 +164,10 @@ class Run:
         return st
 
     def bit(self, s):
+        for first, last, period in self.patterns:
+            if first <= s < last:
+                s = first + (s - first) % period
+                break
         if s not in self.stream:
             r = random.Random((self.seed << 24) ^ (s & 0xFFFFFF) ^ (s >> 24 << 48))
             self.stream[s] = r.getrandbits(1)
@@ -214,6 +220,8 @@ def station_edges(run, st):
         if kind == "lost":
             s += 1
         value = run.bit(s)
+        if any(a <= t < b for a, b in st.inversions):
+            value ^= 1
         y = (1.0 if value else -1.0) + st.rng.gauss(0.0, sigma)
         llr = 2.0 * y / (sigma * sigma)
         hard = 1 if llr >= 0 else 0
@@ -611,14 +619,39 @@ def scenario_fade(seed):
 
 
 def scenario_lead(seed):
-    """Sources 1,000 and 500 bits ahead of the latest one restart: the rejoin limit for a leader."""
-    run = base_run("lead", seed, sigmas=(0.6, 0.45, 0.75, 0.65), delays=(0, 0, -500, -1000))
+    """Leading sources restart: 1,000 and 1,300 bits ahead, a delay moved 30 bits,
+    a short count misled by a repeating stream, and one lead beyond any design's reach."""
+    run = base_run("lead", seed, sigmas=(0.3, 0.45, 0.75, 0.65), delays=(0, 0, -1000, -1300))
     t = power_up(run)
     start_all(run, t + 100000, RATE_19M, order=(3, 2, 1, 0), stagger=4)
     bit = RATE_19M
-    restart(run, run.stations[2], t + 12500 * bit, 40, RATE_19M)
-    restart(run, run.stations[3], t + 14800 * bit, 40, RATE_19M)
-    run.end = t + 18600 * bit
+
+    # unchanged delays, held to the limit
+    restart(run, run.stations[2], t + 18000 * bit, 40, RATE_19M)
+    restart(run, run.stations[3], t + 20500 * bit, 40, RATE_19M)
+
+    # moved beyond the centre try, found by a neighbouring try
+    restart(run, run.stations[1], t + 23000 * bit, 40, RATE_19M, delay=-30)
+    status_reads(run, t + 23100 * bit, t + 25300 * bit, 150 * bit, ["SRC_STATE1", "SRC_OFFSET1"])
+
+    # The stream repeats every 4 bits over source 0's first short counts, so the
+    # short peak falls on a wrong lag and the confirming window must undo it.
+    _, rise = restart(run, run.stations[0], t + 25500 * bit, 400, RATE_19M)
+    first = rise // bit
+    run.patterns.append((first - 50, first + 500, 4))
+    status_reads(run, t + 25600 * bit, t + 27800 * bit, 150 * bit, ["SRC_STATE0", "SRC_OFFSET0", "SRC_EVENTS0"])
+
+    # Source 1's bits 480 to 1079 after a restart come inverted, as after a
+    # demodulator's phase flip. Its short count sees clean bits and joins, and
+    # the confirming window finds no peak, so it must leave.
+    _, rise = restart(run, run.stations[1], t + 31500 * bit, 40, RATE_19M, checked=False)
+    run.stations[1].inversions.append((rise + 482 * bit, rise + 1082 * bit))
+    status_reads(run, t + 31600 * bit, t + 34500 * bit, 150 * bit, ["SRC_STATE1", "SRC_OFFSET1", "SRC_EVENTS1"])
+
+    # beyond the bound: moved to a 1,960-bit lead, searched, then restarted unchanged
+    restart(run, run.stations[2], t + 28000 * bit, 40, RATE_19M, delay=-1960, checked=False)
+    restart(run, run.stations[2], t + 41500 * bit, 40, RATE_19M, checked=False)
+    run.end = t + 45000 * bit
     final_reads(run, run.end - 250 * RING_PS)
     return run
 

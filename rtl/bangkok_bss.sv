@@ -429,7 +429,7 @@ module bangkok_bss #(
   logic [2:0]       lane_active;
   logic             corr_clear;
   logic             corr_step;
-  logic             corr_compare;
+  logic [2:0]       corr_compare;
   logic             corr_ref_bit;
   logic [2:0]       corr_lane_bit;
   logic             corr_finish;

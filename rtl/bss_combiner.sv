@@ -115,8 +115,12 @@ module bss_combiner (
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [7:0] product;
+      logic [3:0] weight;
+      // A source without a complete block still weighs 1, so a sum of such
+      // sources alone is not forced to zero.
+      weight       = quality1[i][7:4] | {3'b000, quality1[i][7:4] == 4'd0};
       soft_bits[i] = data[i][4 * nibble1[i] +: 4];
-      product      = quality1[i][7:4] * {soft_bits[i][2:0], 1'b1};
+      product      = weight * {soft_bits[i][2:0], 1'b1};
       if (!sources1[i]) begin
         term[i] = '0;
       end else if (soft_bits[i][3]) begin

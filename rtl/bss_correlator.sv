@@ -13,7 +13,7 @@ module bss_correlator #(
   input  logic [2:0]  lane_active,
   input  logic        clear,
   input  logic        step,
-  input  logic        compare,
+  input  logic [2:0]  compare,
   input  logic        ref_bit,
   input  logic [2:0]  lane_bit,
   input  logic        finish,
@@ -43,7 +43,7 @@ module bss_correlator #(
 
   // Broadcast input stage
   logic       issue_step;
-  logic       issue_count;
+  logic [2:0] issue_count;
   logic       issue_ref;
   logic [2:0] issue_bit;
   logic       issue_clear;
@@ -54,7 +54,7 @@ module bss_correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_step   <= 1'b0;
-      issue_count  <= 1'b0;
+      issue_count  <= '0;
       issue_ref    <= 1'b0;
       issue_bit    <= '0;
       issue_clear  <= 1'b0;
@@ -63,7 +63,7 @@ module bss_correlator #(
       late_active  <= '0;
     end else begin
       issue_step   <= step;
-      issue_count  <= step & compare;
+      issue_count  <= {3{step}} & compare;
       issue_ref    <= ref_bit;
       issue_bit    <= lane_bit;
       issue_clear  <= clear;
@@ -139,7 +139,7 @@ module bss_correlator #(
         entry_bit   <= 1'b0;
       end else begin
         group_shift <= {GROUPS{issue_step}};
-        group_count <= {GROUPS{issue_count}};
+        group_count <= {GROUPS{issue_count[lane]}};
         group_ref   <= {GROUPS{issue_ref}};
         group_clear <= {GROUPS{issue_clear}};
         entry_bit   <= issue_bit[lane];

@@ -53,7 +53,7 @@ module bss_search #(
   output logic [2:0]       lane_active,
   output logic             corr_clear,
   output logic             step,
-  output logic             compare,
+  output logic [2:0]       compare,
   output logic             ref_bit,
   output logic [2:0]       lane_bit,
   output logic             finish,
@@ -73,6 +73,7 @@ module bss_search #(
   localparam int SPACING    = 192;
   localparam int EFFECT     = 1024 + 2 * LAGS + 64;
   localparam int SPREAD     = 3968;
+  localparam int SHORT      = 256;
 
   localparam logic [2:0] STOPPED = 3'd0;
   localparam logic [2:0] FILLING = 3'd1;
@@ -96,6 +97,9 @@ module bss_search #(
   localparam logic [13:0] MOVE_TO       = 14'(1024 + SPACING);
   localparam logic [10:0] LAST_STEP     = 11'(STEPS);
   localparam logic [10:0] PRELOAD       = 11'(LAGS - 1);
+  localparam logic [10:0] SHORT_FROM    = 11'(LAGS - 1 + 1024 - SHORT);
+  localparam logic [13:0] SHORT_SKIP    = 14'(1024 - SHORT);
+  localparam logic [10:0] SHORT_LEVEL   = 11'd176;
 
   // A bit index is negative (written before the restart) only while the run
   // is shorter than 8192 bits: every index read then lies within 8192 of the
@@ -166,6 +170,7 @@ module bss_search #(
   logic [3:0][13:0] lead;
   logic [3:0][13:0] head;
   logic [3:0]       was_tracked;
+  logic [3:0]       provisional;
   logic [3:0]       lock_prev;
   logic             ref_live;
   logic [1:0]       date_ref;
@@ -231,6 +236,7 @@ module bss_search #(
   logic [3:0][13:0] expected_now;
   logic [3:0][13:0] expected_tracked;
   logic [3:0][13:0] expected_base;
+  logic [13:0]      expected_head;
 
   // Both forms of e(i) are kept ready from registers, so a dating only
   // subtracts n from the second one.
@@ -238,7 +244,9 @@ module bss_search #(
     if (!rst_n) begin
       expected_tracked <= '0;
       expected_base    <= '0;
+      expected_head    <= '0;
     end else begin
+      expected_head <= 14'd8 - date_head;
       for (int i = 0; i < 4; i++) begin
         expected_tracked[i] <= 14'd8 - date_head - lead[i];
         expected_base[i]    <= 14'd1024 - lead[i];
@@ -303,17 +311,18 @@ module bss_search #(
   // A dating against a tracked reference may find the schedule far behind
   // its first bit n1 = -e(i). We keep the latest n1 of the datings, as its
   // e(i), and test it at the next set-up, where window_start is the next
-  // window not yet started.
+  // window not yet started. A leading source is tested at the reference's
+  // head instead, since the schedule follows the reference's data.
   logic        move_now;
   logic [13:0] dating_expected;
   logic        move_later;
 
   always_comb begin
     move_now        = (dating != 4'd0) && !origin_now;
-    dating_expected = expected_tracked[0];
+    dating_expected = lead[0][13] ? expected_tracked[0] : expected_head;
     for (int i = 1; i < 4; i++) begin
       if (dating[i]) begin
-        dating_expected = expected_tracked[i];
+        dating_expected = lead[i][13] ? expected_tracked[i] : expected_head;
       end
     end
     move_later = !move_pending || at_least(move_expected, dating_expected);
@@ -335,7 +344,7 @@ module bss_search #(
   logic [3:0][13:0] lane_centre;
   logic [3:0][13:0] lane_first;
   logic [3:0][13:0] lane_need;
-  logic [3:0][8:0]  key;
+  logic [3:0][9:0]  key;
   logic [3:0]       lane_waited;
   logic [3:0]       reached;
   logic [1:0]       chosen;
@@ -386,7 +395,7 @@ module bss_search #(
   logic [1:0] best_high;
   logic [1:0] best_now;
   logic [1:0] best;
-  logic [8:0] best_key;
+  logic [9:0] best_key;
   logic [8:0] kept_bar;
   logic       keep_ref;
   logic [1:0] choice;
@@ -395,7 +404,7 @@ module bss_search #(
     best_low  = (key[0] >= key[1]) ? 2'd0 : 2'd1;
     best_high = (key[2] >= key[3]) ? 2'd2 : 2'd3;
     best_now  = (key[best_low] >= key[best_high]) ? best_low : best_high;
-    keep_ref  = ref_valid && key[ref_source][8] && ({1'b0, best_key[7:0]} < kept_bar);
+    keep_ref  = ref_valid && key[ref_source][9] && ({1'b0, best_key[7:0]} < kept_bar);
     choice    = keep_ref ? ref_source : best;
   end
 
@@ -447,6 +456,12 @@ module bss_search #(
   logic [10:0]      step_count;
   logic             step_now;
   logic             compare_now;
+  logic [3:0]       lane_short;
+  logic [3:0]       lane_written;
+  logic [3:0]       short_start;
+  logic [3:0]       written_start;
+  logic [2:0]       short_lanes;
+  logic [2:0]       compare_lanes;
   logic [3:0]       lane_ready;
   logic [3:0]       ref_ready;
 
@@ -464,6 +479,17 @@ module bss_search #(
       end
     end
     compare_now = step_count >= PRELOAD;
+
+    // A short count compares only the last SHORT reference bits
+    short_lanes = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int l = 0; l < 3; l++) begin
+        if (stream_active[i] && !stream_is_ref[i] && lane_short[i] && stream_lane[i] == 2'(l)) begin
+          short_lanes[l] = 1'b1;
+        end
+      end
+    end
+    compare_lanes = {3{compare_now}} & ~(short_lanes & {3{step_count < SHORT_FROM}});
     step_now    = (phase == RUN) && (step_count != LAST_STEP) && (&lane_ready)
                && (!compare_now || (&ref_ready));
     for (int i = 0; i < 4; i++) begin
@@ -476,6 +502,18 @@ module bss_search #(
   logic [3:0][13:0] start_first;
   logic [3:0][7:0]  start_words;
   logic [3:0]       start_part;
+
+  // A lane is written when its first bit is, and takes a short count at the
+  // centre try when only its last SHORT bits are.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [13:0] short_first;
+      short_first      = lane_first[i] + SHORT_SKIP;
+      written_start[i] = !negative(lane_first[i], long_run[i]);
+      short_start[i]   = (state[i] == SEARCH) && (delta[i] == 14'd0) && !written_start[i]
+                      && !negative(short_first, long_run[i]);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -504,6 +542,8 @@ module bss_search #(
       stream_nibble  <= '0;
       stream_long    <= '0;
       stream_aborted <= '0;
+      lane_short     <= '0;
+      lane_written   <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (window_go && !window_empty) begin
@@ -520,6 +560,8 @@ module bss_search #(
           stream_nibble[i]  <= start_first[i][2:0];
           stream_long[i]    <= long_run[i];
           stream_aborted[i] <= 1'b0;
+          lane_short[i]     <= short_start[i] && !chosen_one[i];
+          lane_written[i]   <= written_start[i];
         end else begin
           if (phase == APPLY) begin
             stream_active[i] <= 1'b0;
@@ -590,7 +632,7 @@ module bss_search #(
       step_count <= '0;
     end else begin
       step       <= step_now;
-      compare    <= compare_now;
+      compare    <= compare_lanes;
       ref_bit    <= ref_bit_now;
       lane_bit   <= lane_bit_now;
       corr_clear <= window_go && !window_empty;
@@ -615,6 +657,8 @@ module bss_search #(
   logic [3:0]       lane_advances;
   logic [3:0]       read_early;
   logic [3:0]       ref_slips;
+  logic [3:0]       lane_checked;
+  logic [3:0]       lane_unconfirmed;
 
   // Peaks of each source's lane, taken with done; the correlator holds them
   logic [3:0][10:0] lane_count;
@@ -649,6 +693,8 @@ module bss_search #(
   logic [3:0]       lag_minus;
   logic [3:0]       tracked_found;
   logic [3:0]       joins_now;
+  logic [3:0]       held;
+  logic [3:0]       checked;
   logic [2:0]       tracked_found_count;
   logic             ref_slip;
   logic             ref_slip_plus;
@@ -659,12 +705,15 @@ module bss_search #(
       found_offset_next[i] = lane_centre[i] + {7'd0, lane_lag[i]};
       found_index[i]       = lane_first[i] + {7'd0, lane_lag[i]};
       lane_part[i]         = stream_active[i] && !stream_is_ref[i] && !stream_aborted[i] && lock_sync[i];
-      found[i]             = lane_part[i] && (lane_count[i] >= threshold_window);
+      found[i]             = lane_part[i] && (lane_count[i] >= (lane_short[i] ? SHORT_LEVEL : threshold_window));
+      // a provisional source is held until its lane is written, then checked
+      held[i]              = provisional[i] && (state[i] == TRACKED) && !lane_written[i];
+      checked[i]           = lane_part[i] && provisional[i] && (state[i] == TRACKED) && lane_written[i];
       lag_zero[i]          = lane_lag[i] == 7'(HALF);
       lag_plus[i]          = lane_lag[i] == 7'(HALF + 1);
       lag_minus[i]         = lane_lag[i] == 7'(HALF - 1);
-      tracked_found[i]     = found[i] && (state[i] == TRACKED);
-      joins_now[i]         = found[i] && !negative(found_index[i], stream_long[i])
+      tracked_found[i]     = found[i] && (state[i] == TRACKED) && !held[i];
+      joins_now[i]         = found[i] && (lane_short[i] || !negative(found_index[i], stream_long[i]))
                           && (state[i] == SEARCH || state[i] == ACQUIRE);
       tracked_found_count  = tracked_found_count + {2'd0, tracked_found[i]};
     end
@@ -684,11 +733,16 @@ module bss_search #(
       lane_advances  <= '0;
       read_early     <= '0;
       ref_slips      <= '0;
+      lane_checked   <= '0;
+      lane_unconfirmed <= '0;
     end else if (phase == RESULT) begin
       found_offset <= found_offset_next;
       for (int i = 0; i < 4; i++) begin
         lane_slips[i]    <= tracked_found[i] && (lag_plus[i] || lag_minus[i]) && !ref_slip;
-        lane_leaves[i]   <= tracked_found[i] && !lag_zero[i] && !lag_plus[i] && !lag_minus[i];
+        lane_leaves[i]   <= (tracked_found[i] && !lag_zero[i] && !lag_plus[i] && !lag_minus[i])
+                         || (checked[i] && !found[i]);
+        lane_checked[i]  <= checked[i];
+        lane_unconfirmed[i] <= checked[i] && !found[i];
         lane_joins[i]    <= joins_now[i];
         lane_advances[i] <= lane_part[i] && !joins_now[i];
         read_early[i]    <= negative(lane_first[i], stream_long[i]);
@@ -793,7 +847,7 @@ module bss_search #(
             phase <= PREPARE;
           end else if (lookup_grant) begin
             for (int i = 0; i < 4; i++) begin
-              key[i] <= {tracked_live[i], q[i]};
+              key[i] <= {tracked_live[i], !provisional[i], q[i]};
             end
             phase <= BEST;
           end
@@ -808,7 +862,7 @@ module bss_search #(
         end
 
         CHOOSE: begin
-          if (stale || change || !best_key[8]) begin
+          if (stale || change || !best_key[9]) begin
             phase <= PREPARE;
           end else begin
             primed <= 1'b0;
@@ -907,6 +961,7 @@ module bss_search #(
       delta       <= '0;
       lead        <= '0;
       was_tracked <= '0;
+      provisional <= '0;
       ref_source  <= '0;
       ref_valid   <= 1'b0;
     end else begin
@@ -916,6 +971,11 @@ module bss_search #(
       if (window_go) begin
         ref_source <= chosen;
         ref_valid  <= 1'b1;
+      end
+
+      // A provisional reference can no longer be checked, so it is confirmed
+      if (window_go) begin
+        provisional[chosen] <= 1'b0;
       end
 
       for (int i = 0; i < 4; i++) begin
@@ -935,7 +995,8 @@ module bss_search #(
           if (state[i] != STOPPED) begin
             was_tracked[i] <= state[i] == TRACKED;
           end
-          state[i] <= STOPPED;
+          state[i]       <= STOPPED;
+          provisional[i] <= 1'b0;
         end else if (state[i] == STOPPED) begin
           state[i] <= FILLING;
         end else if (dating[i]) begin
@@ -955,14 +1016,18 @@ module bss_search #(
           if (lane_slips[i] || ref_slips[i]) begin
             offset[i] <= changed_offset[i];
           end
+          if (lane_checked[i]) begin
+            provisional[i] <= 1'b0;
+          end
           if (lane_leaves[i]) begin
             state[i]    <= SEARCH;
-            expected[i] <= found_offset[i];
+            expected[i] <= lane_unconfirmed[i] ? offset[i] : found_offset[i];
             delta[i]    <= '0;
           end
           if (lane_joins[i]) begin
-            state[i]  <= TRACKED;
-            offset[i] <= changed_offset[i];
+            state[i]       <= TRACKED;
+            offset[i]      <= changed_offset[i];
+            provisional[i] <= lane_short[i];
           end else if (lane_advances[i] && state[i] == SEARCH) begin
             if (!read_early[i]) begin
               if (delta[i] == LAG_STEP) begin
