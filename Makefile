@@ -181,6 +181,11 @@ signoff: $(FLOW)/6_final.gds views
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Hold buffers of the routed layout by the SRAM pin class they serve
+.PHONY: hold-buffers
+hold-buffers: $(FLOW)/6_final.def
+	python3 scripts/hold_buffers.py --def $< --json $(FLOW)/hold_buffers.json
+
 # Pictures of the placed and routed layouts
 # doc/layout.png, at 3 um a pixel, is the README's picture of the routed block.
 picture: $(FLOW)/placed.png $(FLOW)/final.png doc/layout.png
