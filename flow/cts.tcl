@@ -269,6 +269,190 @@ foreach round {1 2 3 4} {
 }
 close $padding
 
+# SRAM write clocks
+# Each SRAM's port A takes about 0.85 ns of hold at the slow corner, and its
+# address and data come straight from registers on the same source clock.
+# The builder hangs both banks' A_CLK on a leaf only one level above the
+# registers, so hold repair paid for almost all of it with delay cells. Here
+# the A_CLK pins get a leaf of their own on the root net, right behind the
+# pin's buffer, and the rest of the source tree is made later by buffers
+# ahead of it (next to the root buffer), until port A's hold is met or the
+# tree's skew reaches its cap. Skew is taken as the own clock check
+# (scripts/check_clocks.py) takes it: at the slow corner, from the earliest
+# early arrival to the latest late one over every register and SRAM clock pin
+# of the clock. Only port A moves: B_CLK stays under its read gate (record
+# Clock trees, section SRAM clocks). Record: runs/sram_hold.rst.
+# The cap leaves 0.15 ns to the limit of 0.8 ns; the routed skew came within
+# 0.04 ns of these estimates. The goal is the repair's margin and 0.1 ns for
+# what routing takes.
+set sram_skew_cap 0.65
+set sram_hold_goal 0.20
+set sram_pad_master sg13g2_buf_16
+
+proc slow_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { error "clock tree: no arrival at [get_full_name $pin]" }
+  list $early $late
+}
+
+# Skew of a clock's sinks and the earliest and latest A_CLK, at the slow corner
+proc source_skew {clock} {
+  set lowest 1e9
+  set highest -1e9
+  set sram {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -rise_clock [get_clocks $clock]] {
+    if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} continue
+    lassign [slow_arrival $pin] early late
+    set lowest [expr {min($lowest, $early)}]
+    set highest [expr {max($highest, $late)}]
+    if {[string match */A_CLK [get_full_name $pin]]} { lappend sram $early $late }
+  }
+  list [expr {$highest - $lowest}] $highest [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram]
+}
+
+# Worst hold slack on the data, address and control pins of port A
+proc port_a_hold {macros} {
+  set worst 1e9
+  foreach macro $macros {
+    foreach pin [get_pins [$macro getName]/A_*] {
+      set name [lindex [split [get_full_name $pin] /] end]
+      if {$name eq "A_CLK" || [string match A_BIST* $name] || [string match A_DOUT* $name]} continue
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+# Clock whose root net lies above a sink pin, up through buffers
+proc root_above {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+    if {$driver eq ""} { return "" }
+    foreach {clock net_of_root} [array get ::root_net] {
+      if {[$net getName] eq [$net_of_root getName]} { return $clock }
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set iterm $input
+  }
+}
+
+set sram_report [open $reports/5_sram_clocks.rpt w]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match RM_* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm A_CLK]
+  set clock [root_above $pin]
+  if {$clock eq ""} { error "clock tree: [$inst getName]/A_CLK hangs on no clock root" }
+  lappend sram_pins($clock) $pin
+  lappend sram_macros($clock) $inst
+  if {$clock ni $sram_clocks} { lappend sram_clocks $clock }
+}
+estimate_parasitics -placement
+foreach clock $sram_clocks {
+  lassign [source_skew $clock] skew latest early late
+  puts $sram_report [format "%-9s builder   skew %.3f ns  insertion %.3f ns  A_CLK %.3f-%.3f ns  port A hold %+.3f ns" \
+    $clock $skew $latest $early $late [port_a_hold $sram_macros($clock)]]
+}
+
+# A leaf of their own on the root net, at the centre of the A_CLK pins
+foreach clock $sram_clocks {
+  set old_leaves {}
+  foreach pin $sram_pins($clock) {
+    set old [[$pin getNet] getName]
+    if {$old ni $old_leaves} { lappend old_leaves $old }
+    $pin disconnect
+  }
+  lassign [centre_of $sram_pins($clock)] x y
+  set leaf [odb::dbNet_create $block "${clock}_sram_leaf"]
+  $leaf setSigType CLOCK
+  add_buffer "${clock}_sram_leaf_buffer" sg13g2_buf_16 $x $y $root_net($clock) $leaf
+  foreach pin $sram_pins($clock) { $pin connect $leaf }
+  # A builder's leaf left with no load goes
+  foreach name $old_leaves {
+    set net [$block findNet $name]
+    set leaf_loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $leaf_loads]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Buffers ahead of the rest of the tree, one a round, while hold wants them
+# and the skew stays under the cap. A buffer that takes the skew over the cap
+# is taken out again, and that clock gets no more.
+proc unpad {clock} {
+  set pad [$::block findInst "${clock}_late_$::pads($clock)"]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  set tree_loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  foreach iterm $tree_loads { $iterm disconnect }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  foreach iterm $tree_loads { $iterm connect $input }
+  incr ::pads($clock) -1
+}
+
+foreach clock $sram_clocks {
+  set pads($clock) 0
+  set full($clock) 0
+}
+foreach round {1 2 3 4 5 6} {
+  set padded {}
+  foreach clock $sram_clocks {
+    lassign [source_skew $clock] skew latest early late
+    set hold [port_a_hold $sram_macros($clock)]
+    puts $sram_report [format "%-9s round %d   skew %.3f ns  insertion %.3f ns  A_CLK %.3f-%.3f ns  port A hold %+.3f ns  pads %d" \
+      $clock $round $skew $latest $early $late $hold $pads($clock)]
+    if {$hold >= $sram_hold_goal || $full($clock) || $skew + 0.05 > $sram_skew_cap} continue
+    set root $root_net($clock)
+    set leaf_buffer "${clock}_sram_leaf_buffer"
+    set tree_loads [lmap iterm [$root getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $leaf_buffer} { set iterm } else continue
+    }]
+    set root_buffer [$block findInst "${clock}_root_buffer"]
+    lassign [$root_buffer getLocation] x y
+    foreach iterm $tree_loads { $iterm disconnect }
+    set name "${clock}_late_[incr pads($clock)]"
+    set output [odb::dbNet_create $block "${name}_clock"]
+    $output setSigType CLOCK
+    add_buffer $name $sram_pad_master [expr {$x / double($dbu) + 8.0 * $pads($clock)}] [expr {$y / double($dbu)}] $root $output
+    foreach iterm $tree_loads { $iterm connect $output }
+    lappend padded $clock
+  }
+  if {![llength $padded]} break
+  detailed_placement
+  estimate_parasitics -placement
+  set undone 0
+  foreach clock $padded {
+    set skew [lindex [source_skew $clock] 0]
+    if {$skew > $sram_skew_cap} {
+      puts $sram_report [format "%-9s round %d   skew %.3f ns over the cap: the last buffer is taken out" $clock $round $skew]
+      unpad $clock
+      set full($clock) 1
+      incr undone
+    }
+  }
+  if {$undone} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+foreach clock $sram_clocks {
+  lassign [source_skew $clock] skew latest early late
+  puts $sram_report [format "%-9s final     skew %.3f ns  insertion %.3f ns  A_CLK %.3f-%.3f ns  port A hold %+.3f ns  pads %d" \
+    $clock $skew $latest $early $late [port_a_hold $sram_macros($clock)] $pads($clock)]
+}
+close $sram_report
+
 # Port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
