@@ -15,6 +15,7 @@ route_first, port buffers         sign-off            +1.097       0            
 route_first, new RTL              sign-off            not read     not read     not read     0         not run      1,890,115
 route_first, final                sign-off            +1.096       0            +0.115       0         0            1,891,928
 freeze_signoff, clean clone       sign-off            +1.096       0            +0.115       0         0            1,891,928
+sram_hold, A_CLK leaf and pads    sign-off, 3 checks  +1.096       0            +0.126       0         not run      1,890,885
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -26,4 +27,6 @@ Overflow is in global-route edges after the last round, the DRC count is the
 sign-off's markers, and area is the design area with the SRAMs (at sign-off,
 its cell and macro area). Each row's record names its command and tree; the
 clock tree rows are in the record "Clock trees", the routed ones in "First
-routed layout", and the last in "Whole sign-off at RTL freeze".
+routed layout", the freeze row in "Whole sign-off at RTL freeze", and the
+last in "SRAM write-port hold" (sign-off of slack, electrical and clocks
+only; area is the design area of the ECO's report).
