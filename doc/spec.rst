@@ -568,11 +568,17 @@ SRAM read register       6.97 ns SRAM clock to output (derated), 0.22 ns mux,
                          gate, the SRAM clocked 0.2 to 0.4 ns early (run
                          record Clock trees: one shared leaf left +0.66 ns,
                          separate leaves +1.08 ns)
-SRAM input hold          about 1.0 ns slow and 0.43 ns fast on address and
-                         data pins, met by delay cells in the channel
+SRAM input hold          about 0.85 to 1.0 ns slow and 0.43 ns fast on
+                         address and data pins. Each source clock drives
+                         both banks' A_CLK from a leaf of its own on the
+                         root net, and the rest of its tree up to two buffers
+                         later, within 0.65 ns of skew at the clock trees;
+                         delay cells in the channel meet the rest, and port
+                         B (run record SRAM write-port hold)
 core reset               recovery within 8.68 ns to every core flop
 clock trees              insertion at most 2.7 ns, skew at most 0.6 ns on
-                         core_clk and 0.8 ns on the others
+                         core_clk and 0.8 ns on the others, SRAM clock pins
+                         included
 =======================  ====================================================
 
 Test

@@ -18,7 +18,10 @@ SRAM channel to that buffer's read-side clock gate, and one ``sg13g2_buf_16``
 drives the centre column. The gates are moved to the centre of their loads
 first. The tree builder then builds the leaf trees below the centre buffer,
 below every clock gate and below the roots of the source and ring clocks, in
-clusters of eight (the kit's fanout limit).
+clusters of eight (the kit's fanout limit). After the builder, each source
+clock's two ``A_CLK`` pins move to a leaf of their own on the root net, and
+the rest of that tree hangs one or two buffers later (section SRAM write
+clocks).
 
 First try: gates as leaves of the centre tree
 ---------------------------------------------
@@ -85,6 +88,33 @@ from +1.08 to +0.66 ns after routing:
 We kept the builder's leaf, which clocks the SRAMs 0.2 to 0.4 ns before their
 read row and so gives the read path that much more than the plan's 0.92 ns.
 The price is hold on port B's address, which the ECO stage pays for.
+
+SRAM write clocks
+-----------------
+
+The builder put both banks' ``A_CLK`` on a leaf one level above the source
+registers, 0.13 to 0.2 ns before them, and port A's hold (about 0.85 ns at the
+slow corner, from ``pack`` registers straight into ``A_DIN``) was left to the
+repairs. The stage now gives the two ``A_CLK`` pins of each source clock a
+``sg13g2_buf_16`` leaf of their own on the root net, right behind the pin's
+buffer, and then puts ``sg13g2_buf_16`` pads between the root net and the rest
+of the tree, one a round, while port A still misses 0.2 ns of hold and the
+clock's skew (``A_CLK`` included, as the own clock check takes it) stays at
+most 0.65 ns. It writes ``reports/5_sram_clocks.rpt``:
+
+=========  ============  ==================  ====  ==============
+clock      builder skew  skew, leaf and pad  pads  A_CLK, late
+=========  ============  ==================  ====  ==============
+src_clk0   0.282 ns      0.570 ns            1     0.481 to 0.289
+src_clk1   0.298 ns      0.632 ns            2     0.675 to 0.599
+src_clk2   0.251 ns      0.623 ns            1     0.566 to 0.289
+src_clk3   0.302 ns      0.550 ns            1     0.671 to 0.566
+=========  ============  ==================  ====  ==============
+
+Routed, the own clock check reads 0.54 to 0.66 ns of source skew (limit 0.8)
+and 0.79 to 1.05 ns of insertion. Port A's hold cells fell from 384 to 276
+(4,291 to 3,079 um2); the skew cap leaves about one on each data pin. Port B
+is clocked as before. The record "SRAM write-port hold" has the figures.
 
 Not checked here
 ----------------
