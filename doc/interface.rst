@@ -35,6 +35,17 @@ scan_in, scan_out      in,  13     chain clock   S     scan chains; see Test
                        out
 =====================  ===  =====  ============  ====  =========================================
 
+Each signal pin sits on the edge that the table gives, on the layer below.
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps.
+
+====  =====  ======
+edge  side   layer
+====  =====  ======
+S     south  Metal2
+W     west   Metal3
+E     east   Metal3
+====  =====  ======
+
 Inputs are sampled on the rising edge of their clock; outputs change after
 it. ``out_soft``, ``out_hard`` and ``out_src`` hold their value between
 strobes. The output has no back-pressure.
