@@ -107,6 +107,33 @@ $(HANDOFF)/model.sdc: $(CONSTRAINTS)
 	sed '/set_driving_cell/d' flow/constraints/common.sdc > $(HANDOFF)/model_common.sdc
 	sed 's|flow/constraints/common.sdc|$(HANDOFF)/model_common.sdc|' flow/constraints/func.sdc > $@
 
+# Hand-off copies
+# make views also writes each committed view in the form that handoff/ holds,
+# with our own first line and, in the SDC, each exception's reason from the
+# integration notes. make handoff copies them into handoff/, and the sign-off
+# compares the two.
+HANDOFF_FILES := bangkok_bss.lef $(foreach corner,$(VIEW_CORNERS),bangkok_bss_$(corner).lib) \
+  bangkok_bss_func.sdc bangkok_bss_shift.sdc
+HANDOFF_FORMS := $(addprefix $(HANDOFF)/handoff/,$(HANDOFF_FILES))
+views: $(HANDOFF_FORMS)
+
+$(HANDOFF)/handoff/%.lef: $(HANDOFF)/%.lef scripts/handoff_views.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_views.py $< $@
+
+$(HANDOFF)/handoff/%.lib: $(HANDOFF)/%.lib scripts/handoff_views.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_views.py $< $@
+
+$(HANDOFF)/handoff/bangkok_bss_%.sdc: $(HANDOFF)/bangkok_bss.lef scripts/handoff_views.py scripts/sdc_exceptions.py doc/integration.rst
+	@mkdir -p $(@D)
+	python3 scripts/handoff_views.py --mode $* $(HANDOFF)/bangkok_bss_$*.sdc $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_FORMS)
+	@mkdir -p handoff
+	cp $(HANDOFF_FORMS) handoff/
+
 # Own checks of the routed layout
 # Each is a miss when it can't run, and each has a negative test on a spoilt
 # copy of its input (the targets ending in -bad).

@@ -123,3 +123,80 @@ Each SRAM pair's ``B_CLK`` pins hang on a leaf of their own below the read
 gate rather than on the read register row's leaf, which clocks them 0.2 to
 0.4 ns earlier and gives the read path that much more margin (record "Clock
 trees").
+Timing exceptions
+-----------------
+
+The hand-off SDC of each mode is the flow's constraints as written out on the
+built tree, so it names the routed netlist's cells and reads with the netlist
+and SPEF alone. Every exception in it carries its reason in a comment right
+above it, taken from the tables below by ``make views``, which stops when an
+exception has no row here. In the tables, P is the core period of the mode
+(8.68 ns in ``func``, 40 ns in ``shift``), and a pattern ending in ``*``
+stands for every bit.
+
+=========================  ===============================  ========  ==========================================  ==============================
+command                    from                             to        reason                                      proof
+=========================  ===============================  ========  ==========================================  ==============================
+``set_max_delay`` P        ``rst_n``,                       any       These inputs reach only the clear pins of   Inside ``core_clk`` and each
+                           ``test_rst_n``,                            the reset synchronizers, the reset          ``src_clkN`` as well as across
+                           ``src_lock*``                              multiplexers behind them and the first      clocks: the sign-off's
+                                                                      stage of the core's lock synchronizers.     crossings check finds the
+                                                                      One core period lands an edge within one    reset and synchronizer schemes
+                                                                      cycle everywhere.                           in the final netlist, and the
+                                                                                                                  bench run ``resets`` applies
+                                                                                                                  each reset at its minimum at
+                                                                                                                  every phase.
+``set_false_path -hold``   ``rst_n``,                       any       The synchronizers take any arrival time,    as above
+                           ``test_rst_n``,                            so hold is not checked on the asynchronous
+                           ``src_lock*``                              inputs.
+``set_max_delay`` 3.2      ``u_src_port*.gray_word*``       core_clk  Only one Gray pointer bit moves per word,   between clocks
+                                                                      so the core needs the bits within a known
+                                                                      spread. 3.2 ns from each source flop to
+                                                                      the synchronizer's first stage, with the
+                                                                      0.8 ns skew of a source tree, keeps the
+                                                                      bus skew under 4 ns.
+``set_false_path -hold``   ``u_src_port*.gray_word*``       core_clk  The synchronizer's first stage takes any    between clocks
+                                                                      arrival time, so hold is not checked into
+                                                                      it.
+``set_max_delay`` P        ``u_src_port*.block_sum*``,      core_clk  A block sum is held for 1,024 source bits   between clocks
+                           ``u_src_port*.block_toggle*``              and read only after its toggle has passed
+                                                                      a two-flop synchronizer. One core period
+                                                                      keeps the sum settled two core cycles
+                                                                      before it is read.
+``set_false_path -hold``   ``u_src_port*.block_sum*``,      core_clk  The sum is held for a whole block and read  between clocks
+                           ``u_src_port*.block_toggle*``              only after its synchronized toggle, so
+                                                                      hold is not checked.
+``set_max_delay`` P        ``u_ring.write_hold_*``,         core_clk  The ring holds a write's address and data   between clocks
+                           ``u_ring.write_toggle*``,                  from its toggle to the next frame, four
+                           ``u_ring.request_toggle*``                 ring cycles at least, and the core takes
+                                                                      them after synchronizing the toggle. One
+                                                                      core period lets the core act within three
+                                                                      core cycles of the ring edge.
+``set_false_path -hold``   ``u_ring.write_hold_*``,         core_clk  The write is held until the next frame and  between clocks
+                           ``u_ring.write_toggle*``,                  taken only after its synchronized toggle,
+                           ``u_ring.request_toggle*``                 so hold is not checked.
+``set_max_delay`` P        ``u_ring.snapshot*``,            ring_clk  The core's snapshot is held from its        between clocks
+                           ``u_ring.ack_toggle*``                     acknowledge toggle until the next request,
+                                                                      and the ring reads it after synchronizing
+                                                                      the toggle. One core period leaves the
+                                                                      handshake well inside the frame's four
+                                                                      ring cycles.
+``set_false_path -hold``   ``u_ring.snapshot*``,            ring_clk  The snapshot is held until the next         between clocks
+                           ``u_ring.ack_toggle*``                     request and read only after its
+                                                                      synchronized toggle, so hold is not
+                                                                      checked.
+=========================  ===============================  ========  ==========================================  ==============================
+
+The test pins are held by case analysis, with these values:
+
+==============  ====  =====  =======================================================================
+port            func  shift  reason
+==============  ====  =====  =======================================================================
+``test_mode``   0     1      In function the chip ties ``test_mode`` low, so every reset comes from
+                             its synchronizer and the clock gates follow their enables. Shift runs
+                             with it high, so the gates are open and every reset comes from
+                             ``test_rst_n``.
+``scan_en``     0     1      Scan shift is off in function, so each scan flop loads its functional
+                             input. In shift ``scan_en`` stays high, so each flop loads its scan
+                             input.
+==============  ====  =====  =======================================================================

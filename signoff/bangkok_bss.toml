@@ -85,6 +85,19 @@ scheme = "qualified"
 from = ["u_ring.snapshot"]
 reason = "the core's snapshot is held from the acknowledge toggle until the next request and read by the ring after the toggle's synchronizer"
 
+# Hand-off views, committed by make handoff from the forms that make views writes
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/views/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/views/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/views/handoff/*.sdc"
+
 # Port budgets in shift, and of the scan ports
 [[timing.port]]
 name = ["src_soft*", "src_valid*"]
