@@ -183,19 +183,92 @@ check-feed-points-bad: $(FLOW)/6_final.def
 	  echo "check-feed-points passed a configuration without one crossing"; exit 1; fi
 	@grep -q 'FAIL feed points' build/check_bad/feed_points.log && echo "check-feed-points fails on a dropped feed point, as it must"
 
+# Own checks of the hand-off views
+# Each reads the form that handoff/ holds. The Liberty and SDC checks time the
+# routed netlist and SPEF in OpenSTA.
+.PHONY: check-views check-lef check-liberty check-handoff-sdc check-ring-reads \
+  check-views-bad check-lef-bad check-liberty-bad check-handoff-sdc-bad check-ring-reads-bad
+CHECK_LEF = python3 scripts/check_lef.py --def $(FLOW)/6_final.def --floorplan $(FLOW)/floorplan.json
+CHECK_LIBERTY = timeout 1800 python3 scripts/check_liberty.py --netlist $(HANDOFF)/bangkok_bss.v --spef $(HANDOFF)/bangkok_bss.spef
+CHECK_SDC = timeout 1800 python3 scripts/check_sdc.py --netlist $(HANDOFF)/bangkok_bss.v --spef $(HANDOFF)/bangkok_bss.spef
+MODELS := $(filter %.lib,$(HANDOFF_FORMS))
+
+check-views: check-lef check-liberty check-handoff-sdc
+
+check-lef: views
+	$(CHECK_LEF) --lef $(HANDOFF)/handoff/bangkok_bss.lef
+
+check-liberty: views
+	$(CHECK_LIBERTY) --models $(MODELS) --out build/check_views/liberty
+
+check-handoff-sdc: views
+	$(CHECK_SDC) --sdc $(filter %.sdc,$(HANDOFF_FORMS)) --out build/check_views/sdc
+
+# Every register of the interface's map is read by some run of the bench
+check-ring-reads:
+	python3 scripts/ring_reads.py
+
+# Each must fail on a spoilt copy and on a missing input: out_valid moved to
+# the north edge, the slow model's setup on src_clk0 made 0.5 ns shorter, a
+# register renamed and the sign-off's helper sourced in the SDC, every read
+# of PARAM sent one stage further round the ring
+check-views-bad: check-lef-bad check-liberty-bad check-handoff-sdc-bad
+
+check-lef-bad: views
+	@mkdir -p build/check_bad
+	python3 scripts/bad_inputs.py lef --pin out_valid $(HANDOFF)/handoff/bangkok_bss.lef build/check_bad/moved_pin.lef
+	@if $(CHECK_LEF) --lef build/check_bad/moved_pin.lef > build/check_bad/lef.log; then \
+	  echo "check-lef passed an abstract with out_valid on the north edge"; exit 1; fi
+	@grep -q 'FAIL lef signal pins: .*out_valid on Metal2 .*north' build/check_bad/lef.log
+	@if $(CHECK_LEF) --lef build/check_bad/none.lef > build/check_bad/lef_missing.log; then \
+	  echo "check-lef passed without an abstract"; exit 1; fi
+	@echo "check-lef fails on out_valid moved to the north edge and on a missing abstract, as it must"
+
+check-liberty-bad: views
+	@mkdir -p build/check_bad/models
+	python3 scripts/bad_inputs.py liberty --clock src_clk0 $(firstword $(filter %slow_1p08V_125C.lib,$(MODELS))) \
+	  build/check_bad/models/bangkok_bss_slow_1p08V_125C.lib
+	@if $(CHECK_LIBERTY) --models build/check_bad/models/bangkok_bss_slow_1p08V_125C.lib --out build/check_bad/liberty \
+	  > build/check_bad/liberty.log; then echo "check-liberty passed a model with short setup times"; exit 1; fi
+	@grep -q 'slow_1p08V_125C *src_soft0_setup .*FAIL' build/check_bad/liberty.log
+	@if $(CHECK_LIBERTY) --models build/check_bad/models/bangkok_bss_typ_1p20V_25C.lib --out build/check_bad/liberty \
+	  > build/check_bad/liberty_missing.log; then echo "check-liberty passed without a model"; exit 1; fi
+	@echo "check-liberty fails on a model with short setup on src_clk0 and on a missing model, as it must"
+
+check-handoff-sdc-bad: views
+	@mkdir -p build/check_bad
+	python3 scripts/bad_inputs.py sdc --cell 'u_ring.snapshot[0]' $(HANDOFF)/handoff/bangkok_bss_func.sdc build/check_bad/bangkok_bss_func.sdc
+	@if $(CHECK_SDC) --sdc build/check_bad/bangkok_bss_func.sdc --out build/check_bad/sdc > build/check_bad/sdc.log; then \
+	  echo "check-handoff-sdc passed an SDC with a missing register that sources the sign-off's helper"; exit 1; fi
+	@grep -q 'FAIL sdc bangkok_bss_func.sdc stands alone' build/check_bad/sdc.log && grep -q 'FAIL sdc bangkok_bss_func.sdc read' build/check_bad/sdc.log
+	@if $(CHECK_SDC) --sdc build/check_bad/none.sdc --out build/check_bad/sdc > build/check_bad/sdc_missing.log; then \
+	  echo "check-handoff-sdc passed without an SDC"; exit 1; fi
+	@echo "check-handoff-sdc fails on a renamed register, on a sourced helper and on a missing SDC, as it must"
+
+check-ring-reads-bad:
+	@mkdir -p build/check_bad
+	python3 scripts/bad_inputs.py cases --address 0x01 tests/cases build/check_bad/cases
+	@if python3 scripts/ring_reads.py --cases build/check_bad/cases > build/check_bad/ring_reads.log; then \
+	  echo "check-ring-reads passed cases that never read PARAM"; exit 1; fi
+	@grep -q 'FAIL never read: PARAM' build/check_bad/ring_reads.log
+	@if python3 scripts/ring_reads.py --cases build/check_bad/no_cases > build/check_bad/ring_reads_missing.log; then \
+	  echo "check-ring-reads passed without cases"; exit 1; fi
+	@echo "check-ring-reads fails on cases that never read PARAM and on missing cases, as it must"
+
 # Simulations that the testbench's owners add as scan-sim and reset-sim run
 # here once they exist. Until then each is a miss.
 SIM_HOOKS := scan-sim reset-sim
 
 own-checks:
 	@failed=""; \
-	for check in check-floorplan check-clocks check-layout check-feed-points $(SIM_HOOKS); do \
+	for check in check-floorplan check-clocks check-layout check-feed-points check-views check-ring-reads $(SIM_HOOKS); do \
 	  if ! $(MAKE) -n $$check > /dev/null 2>&1; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
 	  elif ! $(MAKE) $$check; then failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed or missing:$$failed"; exit 1; fi; echo "own checks passed"
 
-own-checks-bad: check-floorplan-bad check-clocks-bad check-layout-bad check-feed-points-bad
+own-checks-bad: check-floorplan-bad check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
+  check-ring-reads-bad
 
 # Sign-off: every level to GDS, the views, the whole sign-off run and the own
 # checks. The own checks run even when the sign-off fails.

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Spoilt copies of the final layout, on which the project's own checks must fail."""
+"""Spoilt copies of the final layout and views, on which the project's own checks must fail."""
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -44,6 +45,76 @@ def spoil_spef(args):
     open(args.output, "w").write(text[:start] + section + text[end:])
 
 
+def spoil_lef(args):
+    # One pin's shapes moved from its edge to the north edge, on Metal2
+    text = open(args.input).read()
+    height = float(re.search(r"SIZE\s+\S+\s+BY\s+(\S+)\s*;", text).group(1))
+    match = re.search(r"(\n\s*PIN " + re.escape(args.pin) + r"\n)(.*?)(\n\s*END " + re.escape(args.pin) + r"\n)", text, re.S)
+    if not match:
+        sys.exit(f"bad inputs: no pin {args.pin} in {args.input}")
+
+    def move(rect):
+        x0, y0, x1, y1 = map(float, rect.groups())
+        return f"RECT  {x0} {height - (y1 - y0):.3f} {x1} {height} ;"
+
+    body = re.sub(r"LAYER \S+ ;", "LAYER Metal2 ;", match.group(2))
+    body = re.sub(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", move, body)
+    open(args.output, "w").write(text[:match.start(2)] + body + text[match.end(2):])
+
+
+def spoil_liberty(args):
+    # Every setup constraint of one clock's inputs made 0.5 ns shorter
+    text = open(args.input).read()
+    count = 0
+
+    def shorten(group):
+        nonlocal count
+        body = group.group(0)
+        if f'related_pin : "{args.clock}"' not in body or "setup_rising" not in body:
+            return body
+        count += 1
+        return re.sub(r'values\(([^)]*)\)', lambda values: "values(" + re.sub(
+            r"-?\d+\.\d+(?:e-?\d+)?", lambda number: f"{float(number.group(0)) - 0.5:.5f}", values.group(1)) + ")", body)
+
+    text = re.sub(r"timing\(\) \{.*?\n      \}", shorten, text, flags=re.S)
+    if not count:
+        sys.exit(f"bad inputs: no setup arc of {args.clock} in {args.input}")
+    open(args.output, "w").write(text)
+
+
+def spoil_sdc(args):
+    # One register renamed, and the sign-off's helper sourced
+    text = open(args.input).read()
+    if args.cell not in text:
+        sys.exit(f"bad inputs: no {args.cell} in {args.input}")
+    text = text.replace(args.cell, args.cell.replace(".", ".missing_", 1), 1)
+    lines = text.split("\n")
+    open(args.output, "w").write("\n".join(lines[:1] + ["source /opt/signoff/sdc.tcl"] + lines[1:]))
+
+
+def spoil_cases(args):
+    # Every read of one register sent one stage further round the ring
+    import shutil
+
+    shutil.rmtree(args.output, ignore_errors=True)
+    shutil.copytree(args.input, args.output)
+    moved = 0
+    for name in sorted(os.listdir(args.output)):
+        path = os.path.join(args.output, name, "ring.hex")
+        if not os.path.exists(path):
+            continue
+        lines = open(path).read().split("\n")
+        words = [i for i, line in enumerate(lines) if line.strip() and not line.startswith("//")]
+        for first in range(0, len(words) - 2, 3):
+            head, tail = words[first], words[first + 2]
+            if int(lines[tail][4:6], 16) == args.address and lines[head][10] == "0":
+                lines[head] = lines[head][:10] + "1" + lines[head][11:]
+                moved += 1
+        open(path, "w").write("\n".join(lines))
+    if not moved:
+        sys.exit(f"bad inputs: no access to address {args.address:#x} under {args.input}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     kinds = parser.add_subparsers(dest="kind", required=True)
@@ -53,11 +124,20 @@ def main():
     spef = kinds.add_parser("spef")
     spef.add_argument("--net", required=True)
     spef.add_argument("--factor", type=float, default=200.0)
-    for kind in (gds, spef):
+    lef = kinds.add_parser("lef")
+    lef.add_argument("--pin", required=True)
+    liberty = kinds.add_parser("liberty")
+    liberty.add_argument("--clock", required=True)
+    sdc = kinds.add_parser("sdc")
+    sdc.add_argument("--cell", required=True)
+    cases = kinds.add_parser("cases")
+    cases.add_argument("--address", type=lambda value: int(value, 0), required=True)
+    for kind in (gds, spef, lef, liberty, sdc, cases):
         kind.add_argument("input")
         kind.add_argument("output")
     args = parser.parse_args()
-    {"gds": spoil_gds, "spef": spoil_spef}[args.kind](args)
+    {"gds": spoil_gds, "spef": spoil_spef, "lef": spoil_lef, "liberty": spoil_liberty, "sdc": spoil_sdc,
+     "cases": spoil_cases}[args.kind](args)
 
 
 if __name__ == "__main__":

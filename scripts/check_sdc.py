@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Hand-off SDC read in OpenSTA with the routed netlist and SPEF alone."""
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+
+import sdc_exceptions
+
+SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "sdc_read.tcl")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--kit", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref"))
+    parser.add_argument("--corner", default="slow_1p08V_125C")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--timeout", type=int, default=1200)
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    libraries = [os.path.join(args.kit, f"sg13g2_stdcell/lib/sg13g2_stdcell_{args.corner}.lib")]
+    libraries += glob.glob(os.path.join(args.kit, f"sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_{args.corner.split('_')[0]}_*.lib"))
+    failures = []
+
+    def check(name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} sdc {name}: {detail}")
+        if not passed:
+            failures.append(name)
+
+    for path in args.sdc:
+        name = os.path.basename(path)
+        missing = [file for file in [path, args.netlist, args.spef] + libraries if not os.path.exists(file)]
+        if missing or len(libraries) != 2:
+            check(name, False, f"missing {missing or 'the SRAM view'}")
+            continue
+
+        # Self-contained, and a reason above every exception
+        text = open(path).read()
+        outside = re.findall(r"^\s*source\b.*$|/opt/signoff|flow/constraints", text, re.M)
+        lines, found = sdc_exceptions.commands(text)
+        bare = [command.split()[0] for first, _, command in found
+                if sdc_exceptions.exception(command) and not (first > 0 and lines[first - 1].startswith("#"))]
+        check(f"{name} stands alone", not outside, f"{len(outside)} references to other files {outside[:2]}")
+        check(f"{name} reasons", not bare and any(sdc_exceptions.exception(c) for _, _, c in found),
+              f"{len(bare)} exceptions without a comment above them")
+
+        # Read by OpenSTA
+        log = os.path.join(args.out, name.replace(".sdc", ".log"))
+        environment = dict(os.environ, SDC_LIBRARIES=" ".join(libraries), SDC_NETLIST=args.netlist,
+                           SDC_SPEF=args.spef, SDC_FILE=path)
+        try:
+            code = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", SCRIPT], env=environment,
+                                  stdout=open(log, "w"), stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            check(f"{name} read", False, f"sta ran past {args.timeout} s")
+            continue
+        output = open(log).read()
+        problems = [line for line in output.splitlines() if re.match(r"(Error|Warning)\b", line)]
+        setup = re.search(r"CHECK_SETUP begin\n(.*?)CHECK_SETUP end", output, re.S)
+        slack = dict(re.findall(r"^SLACK (\w+) (-?[\d.]+)$", output, re.M))
+        check(f"{name} read", code == 0 and not problems and setup is not None and len(slack) == 2,
+              f"exit {code}, {len(problems)} errors and warnings {problems[:3]}")
+        check(f"{name} check_setup", setup is not None and not setup.group(1).strip(),
+              (setup.group(1).strip().splitlines() or ["clean"])[0] if setup else "no report")
+        if len(slack) == 2:
+            print(f"sdc {name}: worst setup slack {slack['setup']} ns, hold {slack['hold']} ns at {args.corner}")
+
+    print(f"sdc: {'FAIL ' + ', '.join(failures) if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
