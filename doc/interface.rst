@@ -118,13 +118,14 @@ Registers
 ~~~~~~~~~
 
 Reads of unlisted addresses return 0, and writes to them or to read-only
-registers are ignored.
+registers are ignored. Bits that a register does not list read 0, and a
+write takes only the listed bits (a write of 0x1234 to HYST leaves 0x34).
 
 =======  ===========  ===  ===========  =====================================
 address  name         acc  reset        fields
 =======  ===========  ===  ===========  =====================================
 0x00     ID           R    0xB550       block identifier
-0x01     PARAM        R    LAGS         lags per correlator pair
+0x01     PARAM        R    38 (LAGS)    lags per correlator pair
 0x02     CONTROL      RW   0x0001       bit 0 MODE: 1 combine, 0 select
 0x03     HYST         RW   16           bits 7:0 quality hysteresis
 0x04     THRESHOLD    RW   640          bits 10:0 peak threshold
@@ -133,7 +134,7 @@ address  name         acc  reset        fields
                                         set (bit 4 + i for source i)
 0x06     WINDOWS      R    0            windows finished, wraps at 16 bits
 0x07     OUT_COUNT    R    0            output bits sent, low 16 bits
-0x08     CLEAR        W                 any write clears WINDOWS, OUT_COUNT
+0x08     CLEAR        W    none         any write clears WINDOWS, OUT_COUNT
                                         and every SRC_EVENTS; reads 0
 0x10+i   SRC_STATE    R    0            bits 2:0 state (0 STOPPED, 1 FILLING,
                                         2 SEARCH, 3 ACQUIRE, 4 TRACKED), bit 3
@@ -174,6 +175,18 @@ a source stopping during its own search     the search is abandoned; the source
 a reference stopping during a window        the window finishes on data already
                                             written; the next window chooses a
                                             new reference
+a write and a read of one register in       the read returns the written value:
+successive frames                           the write takes effect within three
+                                            core cycles of word 1, and the read's
+                                            snapshot is taken after word 0 of the
+                                            next frame, at least three ring
+                                            cycles (120 ns) later
+two writes to one register in successive    both take effect in order, so the
+frames                                      second stays
+a read of a counter in the frame after a    the counts since the clear
+write to CLEAR
+a write to a read-only register or an       ignored; the core sees no write
+unlisted address
 ==========================================  ====================================
 
 Resets
