@@ -210,7 +210,7 @@ check-ring-reads:
 
 # Each must fail on a spoilt copy and on a missing input: out_valid moved to
 # the north edge, the slow model's setup on src_clk0 made 0.5 ns shorter, a
-# register renamed and the sign-off's helper sourced in the SDC, every read
+# register renamed and the sign-off's sdc.tcl sourced in the SDC, every read
 # of PARAM sent one stage further round the ring
 check-views-bad: check-lef-bad check-liberty-bad check-handoff-sdc-bad
 
@@ -239,11 +239,11 @@ check-handoff-sdc-bad: views
 	@mkdir -p build/check_bad
 	python3 scripts/bad_inputs.py sdc --cell 'u_ring.snapshot[0]' $(HANDOFF)/handoff/bangkok_bss_func.sdc build/check_bad/bangkok_bss_func.sdc
 	@if $(CHECK_SDC) --sdc build/check_bad/bangkok_bss_func.sdc --out build/check_bad/sdc > build/check_bad/sdc.log; then \
-	  echo "check-handoff-sdc passed an SDC with a missing register that sources the sign-off's helper"; exit 1; fi
+	  echo "check-handoff-sdc passed an SDC with a missing register that sources the sign-off's sdc.tcl"; exit 1; fi
 	@grep -q 'FAIL sdc bangkok_bss_func.sdc stands alone' build/check_bad/sdc.log && grep -q 'FAIL sdc bangkok_bss_func.sdc read' build/check_bad/sdc.log
 	@if $(CHECK_SDC) --sdc build/check_bad/none.sdc --out build/check_bad/sdc > build/check_bad/sdc_missing.log; then \
 	  echo "check-handoff-sdc passed without an SDC"; exit 1; fi
-	@echo "check-handoff-sdc fails on a renamed register, on a sourced helper and on a missing SDC, as it must"
+	@echo "check-handoff-sdc fails on a renamed register, on a sourced sdc.tcl and on a missing SDC, as it must"
 
 check-ring-reads-bad:
 	@mkdir -p build/check_bad

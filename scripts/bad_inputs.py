@@ -83,7 +83,7 @@ def spoil_liberty(args):
 
 
 def spoil_sdc(args):
-    # One register renamed, and the sign-off's helper sourced
+    # One register renamed, and the sign-off's sdc.tcl sourced
     text = open(args.input).read()
     if args.cell not in text:
         sys.exit(f"bad inputs: no {args.cell} in {args.input}")
