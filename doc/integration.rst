@@ -2,8 +2,10 @@ Integration notes
 =================
 
 bangkok-bss is delivered as one hardened block for the range processor's top
-level. This note gives what the chip needs to place, supply, clock and time
-it. Every figure names the run that made it (see the records in ``runs/``).
+level. This note gives what the chip needs to place, supply, clock, test and
+time it. Every figure names the run that made it (see the records in
+``runs/``), and the figures of the views' own checks come from ``make
+check-views`` on the routed layout built from commit 4a8247e.
 
 Outline and pins
 ----------------
@@ -14,39 +16,187 @@ item                   value
 die                    2,229.60 x 1,602.72 um, origin at the lower left
 core                   2,214.24 x 1,587.60 um, 7.68 um and 7.56 um in
 keep-out               150 x 150 um at the core's north-east corner,
-                       empty on every layer
-signal layers          Metal2 to Metal5, pins on Metal2 and Metal3
-supply pins            VDD and VSS on TopMetal1
+                       kept clear up to the die's corner
+signal layers          Metal1 to Metal5, pins on Metal2 and Metal3
+supply pins            VDD and VSS, the TopMetal1 straps
 chip layers            TopVia2 and TopMetal2, nothing drawn
 =====================  ===============================================
 
-Source ports sit on the west edge beside their buffers' channels, the combined
-output on the east edge below the keep-out, and the ring, clock, reset and
-test pins on the south edge under the centre column. The LEF abstract
-(``bangkok_bss.lef``) blocks every layer that the block uses over the whole
-die, so the chip routes over it on TopMetal2 only.
+The LEF abstract (``bangkok_bss.lef``) obstructs Metal1 to TopMetal1 over
+the whole die except the keep-out, and nothing on TopVia2 or TopMetal2, so
+the chip routes over the block on TopMetal2 only and can place its monitor
+in the keep-out.
+
+Every port has one pin on the die edge. Input budgets are the latest
+arrival that the block accepts after the clock edge, output budgets the time
+that the block leaves to the chip before the next edge, both counted from
+the mean clock arrival at the block's registers in ``func``. The budgets
+assume a ``sg13g2_buf_4`` driving each input and 20 fF on each output.
+
+===================================  ===  =====  ======  ===========  ======================================
+port                                 dir  side   layer   clock        budget in ``func``
+===================================  ===  =====  ======  ===========  ======================================
+``src_clk0..3``                      in   west   Metal3               1 to 19.2 MHz, stops low
+``src_soft0..3``, ``src_valid0..3``  in   west   Metal3  src_clkN     arrive by 23.44 ns (45% of 52.08 ns),
+                                                                      hold 0
+``src_lock0..3``                     in   west   Metal3  async        none; bounded at 8.68 ns inside
+``out_valid``, ``out_soft``,         out  east   Metal3  core_clk     3.47 ns left to the chip (40% of 8.68
+``out_hard``, ``out_src``                                             ns), hold 0
+``core_clk``                         in   south  Metal2               115.2 MHz
+``rst_n``                            in   south  Metal2  async        none; bounded at 8.68 ns inside
+``ring_clk``                         in   south  Metal2               25 MHz during accesses
+``ring_in_data``, ``ring_in_valid``  in   south  Metal2  ring_clk     arrive by 20 ns (50% of 40 ns), hold 0
+``ring_out_data``,                   out  south  Metal2  ring_clk     20 ns left to the chip (50%), hold 0
+``ring_out_valid``
+``test_mode``, ``scan_en``           in   south  Metal2  static       held by case analysis
+``test_rst_n``                       in   south  Metal2  async        none; bounded at one core period
+                                                                      inside
+``scan_in``, ``scan_out``            in,  south  Metal2  chain clock  half the chain clock's period each way
+(13 each)                            out
+===================================  ===  =====  ======  ===========  ======================================
+
+The sides and layers are those of the interface specification, section
+Ports, and ``make check-lef`` holds the abstract to them. The source pins
+sit beside their buffers' channels, the combined output below the keep-out,
+and the ring, clock, reset and test pins under the centre column. In
+``shift`` every port's budget is taken at the shift period of 40 ns with
+the same shares.
+
+Clocks, resets and test pins
+----------------------------
+
+The chip must supply these clocks. Each stops low, and none is related to
+another.
+
+==============  =============  ==================================================
+clock           frequency      when it may stop
+==============  =============  ==================================================
+``core_clk``    115.2 MHz      never while ``rst_n`` is high
+``src_clkN``    1 to 19.2 MHz  at loss of lock, after ``src_lockN`` has fallen
+``ring_clk``    25 MHz         between accesses, each access led and followed by
+                               at least two idle ring cycles
+==============  =============  ==================================================
+
+A station's lock flag frames each stop of its clock. ``src_lockN`` must
+fall at least two source cycles before ``src_clkN`` stops, and may rise no
+sooner than 16 clean cycles after the clock restarts, at any rate from 1 to
+19.2 MHz. A source domain is held in reset while its lock is low, so the
+block sees a stop and a restart as the source leaving and joining.
+
+==============  ============  ==============================================
+reset           active        minimum length
+==============  ============  ==============================================
+``rst_n``       low           4 core cycles (35 ns)
+``src_lockN``   low           2 cycles of ``src_clkN``, and never under
+                              104 ns (12 core cycles)
+``test_rst_n``  low, in test  released at least 40 ns (one shift period)
+                              before the first shift edge
+==============  ============  ==============================================
+
+Every reset asserts asynchronously and, in function, releases through two
+flops of its domain's clock. The ring domain releases on the first two ring
+edges after ``rst_n`` rises, which are the leading idle cycles of the next
+access. With ``test_mode`` high, ``test_rst_n`` clears every domain
+directly.
+
+===============  ==============  ========================================
+pin              ``func``        ``shift``
+===============  ==============  ========================================
+``test_mode``    0               1
+``scan_en``      0               1, for the whole shift
+``test_rst_n``   1               1 while shifting
+``rst_n``        chip reset      no effect
+``scan_in``      any             the chain's data, on its clock's edge
+clocks           as above        every clock at 25 MHz
+===============  ==============  ========================================
+
+Scan chains
+-----------
+
+There are 13 chains, each within one clock domain and stitched by location
+after global placement. Chain ``c`` runs from ``scan_in[c]`` to
+``scan_out[c]``, and no chain ends on a synchronizer's first stage. The
+lengths are those of ``build/flow/scan_chains.txt`` from the scan stitch of
+the current layout, 5,907 flops in all:
+
+=========  ============  ======
+chains     clock         length
+=========  ============  ======
+0 to 6     ``core_clk``  689
+7          ``core_clk``  688
+8          ``src_clk0``  87
+9          ``src_clk1``  87
+10         ``src_clk2``  87
+11         ``src_clk3``  87
+12         ``ring_clk``  48
+=========  ============  ======
+
+A full load therefore takes 689 shift cycles, 27.6 us at 25 MHz. The
+sign-off does not trace the chains. ``make scan-sim`` shifts a pattern
+through every chain of the final netlist in the simulator, and on the
+current layout all 13 returned their bits in order.
 
 Supplies and feed points
 ------------------------
 
 VDD and VSS come in on upright TopMetal1 straps, 3.2 um wide, one of each net
-every 50.4 um. We assume that the chip's TopMetal2 grid runs across them in
-horizontal straps with a pitch of 200 um for each net, VDD at 50 um plus a
-multiple of 200 um above the block's origin and VSS 100 um above each VDD
-strap. The block's static drop is judged with the supplies fed only at the
-crossings of that grid with its own straps, 354 points for each net, which
+every 50.4 um. The block's static drop was judged against an assumed chip
+grid on TopMetal2: horizontal straps with a pitch of 200 um for each net,
+VDD at 50 um plus a multiple of 200 um above the block's origin and VSS
+100 um above each VDD strap. The supplies were fed only at the crossings of
+that grid with the block's straps, 354 points for each net, which
 ``scripts/feed_points.py`` writes into the sign-off configuration from the
 routed DEF (``make feed-points``; ``make check-feed-points`` fails when they
-no longer match). A chip grid with a larger pitch, or one offset so that it
-misses the straps over the SRAMs, needs the drop judged again.
+no longer match).
 
-At the sign-off's workload (30.9 mW) the static drop fed so is 0.38 mV, or
-0.03% of the supply, in the final run of the record "First routed layout".
-The limit of 3% is the block's own share. The chip's drop down to the
-TopMetal2 grid adds to it.
+At the sign-off's workload (30.88 mW, typical corner) the drop fed so was
+0.031% on VDD and 0.027% on VSS, against the block's limit of 3% on each
+rail (record "Freeze sign-off"). The two drops add: the chip's own drop,
+from its pads to the TopMetal2 straps over the block, must fit within the
+chip's supply budget less the block's share, which is 3% of each rail at
+the limit or 0.03% as measured. The figure holds only for a chip grid at
+least as dense as the assumed one and strapped to the block at each
+crossing. A larger pitch, or an offset that misses the straps over the
+SRAMs, needs the drop judged again.
 
-Clocks
-------
+Keep-out
+--------
+
+The keep-out holds the chip's process and temperature monitor. It is
+150 x 150 um at the core's north-east corner, from (2,071.92, 1,445.16) um
+to the die's corner, and nothing of the block is drawn there on any layer:
+no cell, no grid and no wire (``make check-floorplan`` and ``make
+check-layout``). The abstract leaves it unobstructed, and the block's
+TopMetal1 straps stop below it. Its pins reach it from the chip across the
+north and east edges of the die.
+
+Fill and density
+----------------
+
+The block carries no metal fill, and fill is left to the chip. The kit's
+density rules, run once on the GDS of the freeze run (record "Extra rule
+decks"), fail as expected without it:
+
+=========  ========  ============
+layer      density   rule
+=========  ========  ============
+Activ      33.73%    35% to 55%
+GatPoly    24.39%    at least 15%
+Metal1     25.53%    35% to 60%
+Metal2     16.69%    35% to 60%
+Metal3     19.51%    35% to 60%
+Metal4     18.48%    35% to 60%
+Metal5     9.15%     35% to 60%
+TopMetal1  12.57%    25% to 70%
+TopMetal2  0.00%     25% to 70%
+=========  ========  ============
+
+The 800 um window rules on Metal1 to Metal5 fail too. The chip's fill must
+cover the block on Activ, GatPoly, Metal1 to Metal5 and TopMetal1, outside
+the keep-out, and its TopMetal2 grid and fill stand over the block.
+
+Clock trees
+-----------
 
 Every clock enters at its pin through a ``sg13g2_buf_16`` next to the pin.
 ``core_clk`` runs on a placed trunk to a hub at the centre of the core and from
@@ -69,60 +219,123 @@ ring_clk   48     0.41            0.05  0.8    0.18
 
 The last column is the insertion delay at the fast corner. Port budgets in
 the SDC count from the mean arrival at the registers, so the chip sees the
-ports as if the clock arrived there with no latency.
+ports as if the clock arrived there with no latency. The timing models carry
+each tree as the clock pin's clock tree path, which counts only when the
+chip propagates its clocks.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed block into
-``build/views``:
+``build/views``, and ``make handoff`` copies the committed ones into
+``handoff/``, each with a first line that names the two targets. The
+sign-off's ``rebuilt`` check compares each committed view with the one just
+built, so a changed layout fails it until ``make handoff`` has run again.
 
-===============================  ============================================
-file                             content
-===============================  ============================================
-bangkok_bss.gds                  layout, cells merged, pins on datatype 2
-bangkok_bss.lef                  abstract
-bangkok_bss.v                    routed netlist
-bangkok_bss.spef                 extracted parasitics
-bangkok_bss_func.sdc             function mode constraints on the built tree
-bangkok_bss_shift.sdc            scan shift constraints on the built tree
-bangkok_bss_slow_1p08V_125C.lib  timing model at the slow corner
-bangkok_bss_typ_1p20V_25C.lib    timing model at the typical corner
-bangkok_bss_fast_1p32V_m40C.lib  timing model at the fast corner
-===============================  ============================================
+===============================  ==========  ======================================
+file                             committed   content
+===============================  ==========  ======================================
+bangkok_bss.gds                  no          layout, cells merged, pins on
+                                             datatype 2
+bangkok_bss.lef                  yes         abstract
+bangkok_bss.v                    no          routed netlist
+bangkok_bss.spef                 no          extracted parasitics
+bangkok_bss_func.sdc             yes         function mode constraints on the
+                                             built tree
+bangkok_bss_shift.sdc            yes         scan shift constraints on the built
+                                             tree
+bangkok_bss_slow_1p08V_125C.lib  yes         timing model at the slow corner
+bangkok_bss_typ_1p20V_25C.lib    yes         timing model at the typical corner
+bangkok_bss_fast_1p32V_m40C.lib  yes         timing model at the fast corner
+===============================  ==========  ======================================
 
 Each timing model is written in a session with only its own corner loaded,
 from the function mode SDC without its ``set_driving_cell`` lines. The models
 therefore hold no driving cell at the clock or data inputs, and the chip adds
-its own.
+its own. They hold no derate either: the chip applies its own on-chip
+variation to them, 5% in the block's own sign-off.
+
+Checks of the views
+-------------------
+
+Each check reads the form that ``handoff/`` holds, fails when an input is
+missing or a tool does not finish, and is seen to fail on a spoilt copy with
+``make check-views-bad``.
+
+==========================  ==================================================  ======
+check                       what it holds the view to                           result
+==========================  ==================================================  ======
+``make check-lef``          size equal to the die; each of the 103 signal pins  pass
+                            on the side and layer of the interface
+                            specification; VDD and VSS equal to the 48
+                            TopMetal1 straps of each net in the routed DEF;
+                            nothing on TopVia2 or TopMetal2; Metal1 to
+                            TopMetal1 obstructed, the keep-out not
+``make check-liberty``      each model read and linked in OpenSTA, and eight    pass
+                            figures timed through it against the flat
+                            netlist with SPEF at its corner
+``make check-handoff-sdc``  each mode's SDC read in OpenSTA with the routed     pass
+                            netlist and SPEF alone, no warning, a clean
+                            ``check_setup``, no file sourced, a reason above
+                            every exception
+==========================  ==================================================  ======
+
+The Liberty comparison times both sides with propagated clocks, no derate,
+each port against its clock at the pin (input delays and output delays of
+0) and 20 fF on the outputs. Setup and hold are the worst over
+``src_soft0[3:0]`` against ``src_clk0`` and over ``ring_in_data`` and
+``ring_in_valid`` against ``ring_clk``, and the outputs are timed from
+``core_clk`` to ``out_valid`` and from ``ring_clk`` to ``ring_out_data`` and
+``ring_out_valid``. Figures in ns, model against flat:
+
+==================  ===============  ===============  ===============
+figure              slow             typical          fast
+==================  ===============  ===============  ===============
+src_soft0 setup     0.116 / 0.073    0.070 / 0.042    0.034 / 0.015
+src_soft0 hold      0.119 / 0.078    0.082 / 0.056    0.057 / 0.038
+out_valid, latest   3.071 / 3.070    1.942 / 1.941    1.306 / 1.306
+out_valid, first    2.942 / 2.942    1.846 / 1.846    1.247 / 1.247
+ring_in setup       1.803 / 1.703    1.130 / 1.067    0.742 / 0.699
+ring_in hold        -0.096 / -0.122  -0.053 / -0.070  -0.022 / -0.034
+ring_out, latest    1.037 / 1.036    0.655 / 0.655    0.440 / 0.439
+ring_out, first     0.849 / 0.849    0.536 / 0.536    0.363 / 0.363
+==================  ===============  ===============  ===============
+
+The outputs agree to the picosecond. The input constraints are pessimistic
+by 0.012 to 0.100 ns, the most on the ring inputs at the slow corner, which
+costs the chip that much of the budget and hides no violation. The check
+fails when a model is optimistic by more than 5 ps or pessimistic by more
+than 0.2 ns.
+
+The hand-off SDC read clean in both modes. With the slow corner's cells, the
+worst setup slack was +1.085 ns in ``func`` and +2.118 ns in ``shift``, and
+the worst hold slack +0.286 ns in both, on the flow's own SPEF rather than the
+sign-off's extraction.
 
 Rebuilding
 ----------
 
 ``make gds`` takes a clean checkout from synthesis to the merged GDS, with
 the ECO stage included, and ``make signoff`` adds the views, the whole
-sign-off run and the project's own checks (``make own-checks``). Their
-negative tests run with ``make own-checks-bad``.
+sign-off run and the project's own checks (``make own-checks``, which
+include ``check-views`` and ``check-ring-reads``). Their negative tests run
+with ``make own-checks-bad``. After a change of the layout, ``make views
+handoff`` writes the committed views again, and ``make check-views`` checks
+them.
 
 Known limits
 ------------
 
-The block carries no metal fill. The kit's density rules, run once on the
-GDS of the freeze run (record "Extra rule decks"), fail as expected without
-fill: global density Activ 33.7%, Metal1 25.5%, Metal2 16.7%, Metal3 19.5%,
-Metal4 18.5%, Metal5 9.2%, TopMetal1 12.6% and TopMetal2 0% against minima of
-35% (25% on the top metals), and the 800 um window rules on Metal1 to
-Metal5. The chip's fill must cover the block on Activ, GatPoly, Metal1 to
-Metal5 and TopMetal1, and its TopMetal2 grid and fill stand over the block.
-
 A stricter copy of the kit's antenna deck (its diode handling changed, so
 that a driver joined only on a higher metal does not count) found no
-violation on the same GDS.
+violation on the freeze GDS (record "Extra rule decks"). The abstract has
+antenna figures for every signal pin.
 
 Each SRAM pair's ``B_CLK`` pins hang on a leaf of their own below the read
 gate rather than on the read register row's leaf, which clocks them 0.2 to
 0.4 ns earlier and gives the read path that much more margin (record "Clock
 trees").
+
 Timing exceptions
 -----------------
 
