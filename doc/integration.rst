@@ -33,27 +33,29 @@ that the block leaves to the chip before the next edge, both counted from
 the mean clock arrival at the block's registers in ``func``. The budgets
 assume a ``sg13g2_buf_4`` driving each input and 20 fF on each output.
 
-===================================  ===  =====  ======  ===========  ======================================
-port                                 dir  side   layer   clock        budget in ``func``
-===================================  ===  =====  ======  ===========  ======================================
-``src_clk0..3``                      in   west   Metal3               1 to 19.2 MHz, stops low
-``src_soft0..3``, ``src_valid0..3``  in   west   Metal3  src_clkN     arrive by 23.44 ns (45% of 52.08 ns),
-                                                                      hold 0
-``src_lock0..3``                     in   west   Metal3  async        none; bounded at 8.68 ns inside
-``out_valid``, ``out_soft``,         out  east   Metal3  core_clk     3.47 ns left to the chip (40% of 8.68
-``out_hard``, ``out_src``                                             ns), hold 0
-``core_clk``                         in   south  Metal2               115.2 MHz
-``rst_n``                            in   south  Metal2  async        none; bounded at 8.68 ns inside
-``ring_clk``                         in   south  Metal2               25 MHz during accesses
-``ring_in_data``, ``ring_in_valid``  in   south  Metal2  ring_clk     arrive by 20 ns (50% of 40 ns), hold 0
-``ring_out_data``,                   out  south  Metal2  ring_clk     20 ns left to the chip (50%), hold 0
-``ring_out_valid``
-``test_mode``, ``scan_en``           in   south  Metal2  static       held by case analysis
-``test_rst_n``                       in   south  Metal2  async        none; bounded at one core period
-                                                                      inside
-``scan_in``, ``scan_out``            in,  south  Metal2  chain clock  half the chain clock's period each way
-(13 each)                            out
-===================================  ===  =====  ======  ===========  ======================================
+======================================  ===  =====  ======  ===========  ======================================
+port                                    dir  side   layer   clock        budget in ``func``
+======================================  ===  =====  ======  ===========  ======================================
+``src_clk0..3``                         in   west   Metal3               1 to 19.2 MHz, stops low
+``src_soft0..3``, ``src_valid0..3``     in   west   Metal3  src_clkN     arrive by 23.44 ns (45% of 52.08 ns),
+                                                                         hold 0
+``src_lock0..3``                        in   west   Metal3  async        none; bounded at 8.68 ns inside
+``out_valid``, ``out_soft``             out  east   Metal3  core_clk     3.47 ns left to the chip (40% of 8.68
+                                                                         ns), hold 0
+``out_hard``, ``out_src``               out  east   Metal3  core_clk     as ``out_valid``
+``core_clk``                            in   south  Metal2               115.2 MHz
+``rst_n``                               in   south  Metal2  async        none; bounded at 8.68 ns inside
+``ring_clk``                            in   south  Metal2               25 MHz during accesses
+``ring_in_data``, ``ring_in_valid``     in   south  Metal2  ring_clk     arrive by 20 ns (50% of 40 ns), hold 0
+``ring_out_data``, ``ring_out_valid``   out  south  Metal2  ring_clk     20 ns left to the chip (50%), hold 0
+``test_mode``, ``scan_en``              in   south  Metal2  static       held by case analysis
+``test_rst_n``                          in   south  Metal2  async        none; bounded at one core period
+                                                                         inside
+``scan_in[12:0]``                       in   south  Metal2  chain clock  arrive by half the chain clock's
+                                                                         period, hold 0
+``scan_out[12:0]``                      out  south  Metal2  chain clock  half the chain clock's period left to
+                                                                         the chip, hold 0
+======================================  ===  =====  ======  ===========  ======================================
 
 The sides and layers are those of the interface specification, section
 Ports, and ``make check-lef`` holds the abstract to them. The source pins
