@@ -17,7 +17,7 @@ die                    2,229.60 x 1,602.72 um, origin at the lower left
 core                   2,214.24 x 1,587.60 um, 7.68 um and 7.56 um in
 keep-out               150 x 150 um at the core's north-east corner,
                        kept clear up to the die's corner
-signal layers          Metal1 to Metal5, pins on Metal2 and Metal3
+signal layers          Metal2 to Metal5 for routing, pins on Metal2 and Metal3
 supply pins            VDD and VSS, the TopMetal1 straps
 chip layers            TopVia2 and TopMetal2, nothing drawn
 =====================  ===============================================
