@@ -641,12 +641,12 @@ def scenario_lead(seed):
     run.patterns.append((first - 50, first + 500, 4))
     status_reads(run, t + 25600 * bit, t + 27800 * bit, 150 * bit, ["SRC_STATE0", "SRC_OFFSET0", "SRC_EVENTS0"])
 
-    # Source 1's bits 480 to 1079 after a restart come inverted, as after a
+    # Source 3's bits 480 to 1079 after a restart come inverted, as after a
     # demodulator's phase flip. Its short count sees clean bits and joins, and
     # the confirming window finds no peak, so it must leave.
-    _, rise = restart(run, run.stations[1], t + 31500 * bit, 40, RATE_19M, checked=False)
-    run.stations[1].inversions.append((rise + 482 * bit, rise + 1082 * bit))
-    status_reads(run, t + 31600 * bit, t + 34500 * bit, 150 * bit, ["SRC_STATE1", "SRC_OFFSET1", "SRC_EVENTS1"])
+    _, rise = restart(run, run.stations[3], t + 31500 * bit, 40, RATE_19M, checked=False)
+    run.stations[3].inversions.append((rise + 482 * bit, rise + 1082 * bit))
+    status_reads(run, t + 31600 * bit, t + 34500 * bit, 150 * bit, ["SRC_STATE3", "SRC_OFFSET3", "SRC_EVENTS3"])
 
     # beyond the bound: moved to a 1,960-bit lead, searched, then restarted unchanged
     restart(run, run.stations[2], t + 28000 * bit, 40, RATE_19M, delay=-1960, checked=False)
@@ -933,7 +933,12 @@ def scenario_select(seed):
     st.slips[st.edge_at(t + 5600 * bit)] = "lost"
     names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)] + ["SRC_QUALITY%d" % i for i in range(4)]
     status_reads(run, t + 2400 * bit, t + 6800 * bit, 200 * bit, names)
-    run.end = t + 7200 * bit
+
+    # All four at one noise, with qualities of 104 to 110, so that the choice
+    # turns on a few counts of quality (bit 3 of each stored block included)
+    for st in run.stations:
+        st.sigma_changes.append((t + 7200 * bit, 0.6))
+    run.end = t + 16500 * bit
     final_reads(run, run.end - 250 * RING_PS)
     return run
 
