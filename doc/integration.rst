@@ -5,7 +5,8 @@ bangkok-bss is delivered as one hardened block for the range processor's top
 level. This note gives what the chip needs to place, supply, clock, test and
 time it. Every figure names the run that made it (see the records in
 ``runs/``), and the figures of the views' own checks come from ``make
-check-views`` on the routed layout built from commit 4a8247e.
+check-views`` on the routed layout of the short-count RTL (commit f5ed947),
+the layout of the record "Release sign-off".
 
 Outline and pins
 ----------------
@@ -151,12 +152,12 @@ that grid with the block's straps, 354 points for each net, which
 routed DEF (``make feed-points``; ``make check-feed-points`` fails when they
 no longer match).
 
-At the sign-off's workload (30.88 mW, typical corner) the drop fed so was
-0.031% on VDD and 0.027% on VSS, against the block's limit of 3% on each
-rail (record "Freeze sign-off"). The two drops add: the chip's own drop,
+At the sign-off's workload (30.44 mW, typical corner) the drop fed so was
+0.026% on VDD and 0.027% on VSS, against the block's limit of 3% on each
+rail (record "Release sign-off"). The two drops add: the chip's own drop,
 from its pads to the TopMetal2 straps over the block, must fit within the
 chip's supply budget less the block's share, which is 3% of each rail at
-the limit or 0.03% as measured. The figure holds only for a chip grid at
+the limit or 0.027% as measured. The figure holds only for a chip grid at
 least as dense as the assumed one and strapped to the block at each
 crossing. A larger pitch, or an offset that misses the straps over the
 SRAMs, needs the drop judged again.
@@ -203,20 +204,22 @@ Clock trees
 Every clock enters at its pin through a ``sg13g2_buf_16`` next to the pin.
 ``core_clk`` runs on a placed trunk to a hub at the centre of the core and from
 there to the four SRAM channels, the centre column and the six centre clock
-gates. The source and ring clocks each have a tree of their own. Insertion
+gates. The source and ring clocks each have a tree of their own. Each source
+tree clocks its two SRAMs' ``A_CLK`` from a leaf of its own at the root,
+about 0.5 ns ahead of the registers (record "SRAM write-port hold"). Insertion
 delay and skew from ``make check-clocks`` on the final layout of the run
-record "First routed layout", at the slow corner in function mode, from the
+record "Release sign-off", at the slow corner in function mode, from the
 clock pin to the register and SRAM clock pins, with the 5% derates:
 
 =========  =====  ==============  ====  =====  =====
 clock      sinks  insertion (ns)  skew  limit  fast
 =========  =====  ==============  ====  =====  =====
-core_clk   5,519  2.22            0.54  0.6    0.96
-src_clk0   89     0.66            0.26  0.8    0.29
-src_clk1   89     0.80            0.28  0.8    0.38
-src_clk2   89     0.77            0.27  0.8    0.33
-src_clk3   89     0.81            0.30  0.8    0.38
-ring_clk   48     0.41            0.05  0.8    0.18
+core_clk   5,561  2.26            0.42  0.6    0.98
+src_clk0   89     0.94            0.69  0.8    0.41
+src_clk1   89     1.13            0.72  0.8    0.55
+src_clk2   89     0.89            0.65  0.8    0.39
+src_clk3   89     1.06            0.68  0.8    0.48
+ring_clk   48     0.53            0.07  0.8    0.23
 =========  =====  ==============  ====  =====  =====
 
 The last column is the insertion delay at the fast corner. Port budgets in
@@ -293,25 +296,25 @@ each port against its clock at the pin (input delays and output delays of
 ==================  ===============  ===============  ===============
 figure              slow             typical          fast
 ==================  ===============  ===============  ===============
-src_soft0 setup     0.116 / 0.073    0.070 / 0.042    0.034 / 0.015
-src_soft0 hold      0.119 / 0.078    0.082 / 0.056    0.057 / 0.038
-out_valid, latest   3.071 / 3.070    1.942 / 1.941    1.306 / 1.306
-out_valid, first    2.942 / 2.942    1.846 / 1.846    1.247 / 1.247
-ring_in setup       1.803 / 1.703    1.130 / 1.067    0.742 / 0.699
-ring_in hold        -0.096 / -0.122  -0.053 / -0.070  -0.022 / -0.034
-ring_out, latest    1.037 / 1.036    0.655 / 0.655    0.440 / 0.439
-ring_out, first     0.849 / 0.849    0.536 / 0.536    0.363 / 0.363
+src_soft0 setup     -0.110 / -0.165  -0.073 / -0.107  -0.064 / -0.088
+src_soft0 hold      0.379 / 0.326    0.239 / 0.205    0.170 / 0.146
+out_valid, latest   2.936 / 2.935    1.864 / 1.863    1.266 / 1.265
+out_valid, first    2.839 / 2.839    1.794 / 1.794    1.219 / 1.219
+ring_in setup       1.981 / 1.863    1.249 / 1.174    0.807 / 0.757
+ring_in hold        -0.047 / -0.083  -0.025 / -0.048  -0.001 / -0.017
+ring_out, latest    1.139 / 1.139    0.720 / 0.720    0.485 / 0.485
+ring_out, first     0.997 / 0.997    0.628 / 0.628    0.425 / 0.425
 ==================  ===============  ===============  ===============
 
 The outputs agree to the picosecond. The input constraints are pessimistic
-by 0.012 to 0.100 ns, the most on the ring inputs at the slow corner, which
+by 0.016 to 0.118 ns, the most on the ring inputs at the slow corner, which
 costs the chip that much of the budget and hides no violation. The check
 fails when a model is optimistic by more than 5 ps or pessimistic by more
 than 0.2 ns.
 
 The hand-off SDC read clean in both modes. With the slow corner's cells, the
-worst setup slack was +1.085 ns in ``func`` and +2.118 ns in ``shift``, and
-the worst hold slack +0.286 ns in both, on the flow's own SPEF rather than the
+worst setup slack was +0.960 ns in ``func`` and +1.715 ns in ``shift``, and
+the worst hold slack +0.333 ns in both, on the flow's own SPEF rather than the
 sign-off's extraction.
 
 Rebuilding

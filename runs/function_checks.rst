@@ -17,6 +17,9 @@ stronger slips, ring and search        12     pass      passes    23/30    17/20
 whole run, ``make signoff`` (final3)   12     pass      96.7%     23/30    17/20
 ``rate1m`` restart, model word timing  12     pass      96.7%     24/30    17/20
 ``select`` blocks in one core cycle    12     pass      96.7%     25/30    17/20
+short count, new draw (whole run)      12     pass      97.8%     23/30    16/20
+inverted restart on source 3, select   12     pass      97.8%     24/30    17/20
+tail at qualities 104 to 110
 =====================================  =====  ========  ========  =======  =======
 
 The ``late`` run failed because the window schedule, held back by a late
@@ -61,3 +64,35 @@ The five survivors over all modules change nothing that the ports or
 registers show by our analysis (tb/README.rst, section Mutants), and the
 sign-off's proof left each undecided. Three rounds of better tests have
 missed the bar of 26; the miss stands in ``signoff/pending`` with 25 of 30.
+
+Short count
+-----------
+
+The short count changed ``bss_search``, ``bss_correlator`` and
+``bss_combiner`` after RTL freeze, and the mutant draw moved with the changed
+expressions. The whole ``make signoff`` on the new RTL (folder build/signoff)
+caught 23 of 30 over all modules and 16 of 20 in control logic, with lines at
+99.5% (1,086 of 1,092) and branches at 97.8% (400 of 409). Seven survivors
+over all modules: 0, 11, 16, 17, 18, 19 and 24.
+
+Survivor 19 keeps source 3 from ever being provisional, so its confirming
+window could not make it leave. The inverted restart in ``lead`` moved from
+source 1 to source 3: its short count joins on clean bits and its confirming
+window sees 600 inverted ones, finds no peak, and the source must leave,
+which the mutant misses (SRC_STATE3 reads 0x1c where the model allows 0x1a).
+Control survivor 109 (bit 3 of one history slot's quality never written)
+moved a quality by 8 that no run compared closely. ``select`` now ends with
+all four stations at qualities of 104 to 110 and a hysteresis of 4, so the
+choice turns on a few counts; the mutant selects source 0 where the model
+selects source 1. Both were first caught by a copy of the RTL with the
+change made by hand, then by the sign-off: ``signoff run
+signoff/bangkok_bss.toml --only lock,design,bench,coverage,mutants --out
+build/so_mut`` gives 24 of 30 and 17 of 20.
+
+The six survivors left change nothing that the ports or registers show by
+our analysis (tb/README.rst, section Mutants). Three are the freeze draw's
+survivors again (0, 11 and the history lookup of a missing block, now 16),
+two are registers loaded before they are read (17 and 24), and 18 loads the
+short-count flag on a window with no lane, where nothing reads it before the
+next window loads it again. The bar of 26 is missed by two, and the row in
+``signoff/pending`` gives 24 of 30.
