@@ -74,9 +74,14 @@ Model match
 netlist                run                                     result
 =====================  ======================================  =======
 RTL                    ``make bench`` (Verilator)              pass
-RTL, four states       ``make bench-4state``, seed 1           GATESIM_RTL4
-synthesized netlist    sign-off gatesim, three random starts   GATESIM_SYN
+RTL, four states       ``make bench-4state``, seed 1           pass
+synthesized netlist    sign-off gatesim, three random starts   pass
                        and all ones
-final netlist          sign-off gatesim, three random starts   GATESIM_FIN
+final netlist          sign-off gatesim, three random starts   pass
                        and all ones
 =====================  ======================================  =======
+
+The gate-level rows come from the whole ``make signoff`` on the short-count
+RTL (folder build/signoff, 24 of 24 gate-level items pass, ``workload`` on
+each netlist from seeds 1, 2 and 3 and from all ones); the record "Release
+sign-off" repeats them from a fresh clone.
