@@ -433,7 +433,8 @@ Size
 ``LAGS`` sets the size of the correlator, about 320 cells a lag. It was set
 at the first synthesis to the even value whose count of logic cells (buffers
 and ties aside) came nearest the planned 31,000: 30,735 cells at 38 lags,
-against 30,168 at 36 and 31,313 at 40 (run record Sizing by LAGS).
+against 30,168 at 36 and 31,313 at 40 (run record Sizing by LAGS). The short
+count brought it to 31,295 at 38 lags, still the nearest.
 
 Units
 -----
