@@ -146,8 +146,13 @@ address  name         acc  reset        fields
                                         by a window shows from its effect
                                         index on
 0x1C+i   SRC_EVENTS   R    0            bits 7:0 slips, bits 15:8 joins, each
-                                        wrapping
+                                        wrapping; a window's slip or join
+                                        counts from its effect index on
 =======  ===========  ===  ===========  =====================================
+
+A source that joined on a short count and is not yet confirmed (provisional,
+see the specification, section Effect of a window) reads as TRACKED in
+SRC_STATE.
 
 Where requests meet
 -------------------
