@@ -842,6 +842,17 @@ class Variant:
         w["moved"] = moved
         w["ref_moved"] = ref_moved
 
+    def lose_track(self, s, expected, effect):
+        """A tracked source leaves at the effect index and searches from expected."""
+        s.state = SEARCH
+        s.expected = expected
+        s.try_index = 0
+        if s.member is not None:
+            s.member.leave_lo = max(effect, s.member.join)
+            s.member.leave_hi = s.member.leave_lo
+            s.member = None
+            self.trim(self.seg, effect)
+
     def finish_window(self, t_lo, t_hi):
         w = self.window
         self.window = None
@@ -892,14 +903,7 @@ class Variant:
                     s.provisional = False
                     if not lane["found"]:
                         # no peak where the short count joined it
-                        s.state = SEARCH
-                        s.expected = s.offset
-                        s.try_index = 0
-                        if s.member is not None:
-                            s.member.leave_lo = max(effect, s.member.join)
-                            s.member.leave_hi = s.member.leave_lo
-                            s.member = None
-                            self.trim(seg, effect)
+                        self.lose_track(s, s.offset, effect)
                         self.log.append(("unconfirmed", w["k"], i))
                         continue
                 if not lane["found"]:
@@ -918,14 +922,7 @@ class Variant:
                         self.trim(seg, effect)
                     self.log.append(("slip", w["k"], i, d))
                 else:
-                    s.state = SEARCH
-                    s.expected = f
-                    s.try_index = 0
-                    if s.member is not None:
-                        s.member.leave_lo = max(effect, s.member.join)
-                        s.member.leave_hi = s.member.leave_lo
-                        s.member = None
-                        self.trim(seg, effect)
+                    self.lose_track(s, f, effect)
                     self.log.append(("lost", w["k"], i, d))
             elif lane["state"] in (SEARCH, ACQUIRE):
                 if lane["found"] and (lane["short"] or N + f >= 0):
