@@ -2,10 +2,11 @@ Release 1.0
 ===========
 
 Release 1.0 of bangkok-bss is the flat block ``bangkok_bss`` in IHP SG13G2,
-built from the commit named in the README's section Release 1.0. It is **not signed off**: the sign-off
+built from commit 64e083d. It is **not signed off**: the sign-off
 ends OPEN on the mutant score alone (24 of 30 over all modules against a bar
 of 26). Every other check passes, and so do the project's own checks (run
-record "Release sign-off").
+record "Release sign-off"). ``signoff run --release`` fails on that one item,
+since nothing may stay open at a release; its 30 other checks pass.
 
 Contents
 --------

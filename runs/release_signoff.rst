@@ -85,4 +85,20 @@ Release bars
 ------------
 
 ``signoff run signoff/bangkok_bss.toml --release --out
-build/signoff_release`` in the same clone, once: RELEASE_BARS
+build/signoff_release`` in the same clone, once (8 min 34 s). At the release
+bars nothing may stay open, so the pending mutant row no longer holds, and
+the run ends ``SIGNOFF FAIL bangkok_bss (not signed off): 30 passed; failed:
+mutants; not applicable: frozen, levels, faults``. Every other check passes,
+``record`` too (17 of 17 figures equal those just recorded). The DRC ran the
+kit's deck without its extra rules, as the sign-off does for a release of
+over 10,000 cells (``note: the kit's extra rules were not run: this is a
+release of over 10,000 cells``); the whole run above ran them, clean.
+
+::
+
+  FAIL  mutants      1 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  goals        3 of 3 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF FAIL bangkok_bss (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
