@@ -32,9 +32,9 @@ First round
        Rejoin counted from lock to the first combined bit that carries the
        source; cycles per bit counted from the first combined bit.
      - run ``workload``: 6.00 cycles per bit, longest rejoin 668 bits, all
-       eight restarts held to the limit; run ``lead``: sources 1,000 and
-       1,300 bits ahead rejoin in 1,690 and 1,877 bits (2,285 for 1,000
-       before the short count)
+       eight restarts held to the limit; run ``lead``: sources 800 and
+       1,300 bits ahead rejoin in 1,498 and 1,877 bits (a source 1,000
+       bits ahead took 2,285 before the short count)
    * - R2
      - Delays 0, +3,000 and -1,200 with the reference stopping: the output
        point moved with the reference and a live source was overwritten or
@@ -181,7 +181,9 @@ Third round: short count
 The short count was added after RTL freeze, because run ``lead`` showed a
 source 1,000 bits ahead rejoining in 2,285 bits and case S4's limit of about
 580 bits left most leads outside the requirement. Rows marked "open" are
-faults that this change does not fix.
+faults that this change does not fix. Case T7 was fixed after the first
+release sign-off of the short count, with short counts at the neighbouring
+tries.
 
 .. list-table::
    :header-rows: 1
@@ -253,10 +255,12 @@ faults that this change does not fix.
        ``L + 1,863`` bits, so the requirement is missed for a moved delay
        leading by more than about 185 bits.
      - serious
-     - open: short counts at the neighbouring tries as well (centre,
-       ``-LAGS``, ``+LAGS``) would bring the moved case to about
-       ``L + 1,095``. Listed as a miss with the lead limits.
-     - run ``lead`` (a 30-bit move, 30 bits ahead); open for larger leads
+     - Short counts at the neighbouring tries as well, in turn (centre,
+       ``-LAGS``, ``+LAGS``), which brings the moved case to about
+       ``L + 1,095`` bits, so within 2,048 up to about 950 bits ahead. Leads
+       beyond that and below the bound stay a listed miss.
+     - run ``lead``: a source 830 bits ahead with its delay moved 30 bits
+       rejoins in 1,680 bits; run ``search``: moves of 40 bits either way
    * - T8
      - Which window first gives a short count depends on the dating error,
        which depends on clock phase, so the join index can move by one

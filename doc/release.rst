@@ -49,10 +49,10 @@ Known limits
   analysis are in the test plan (tb/README.rst, section Mutants).
 - A restarted source that leads the latest combined source rejoins within
   2,048 bits up to about 1,330 bits of lead with an unchanged delay and about
-  185 bits with a delay moved past the centre try. Beyond about 1,840 to
+  950 bits with a delay moved by less than the lag window. Beyond about 1,840 to
   1,940 bits no design can (the specification, section Restart and rejoin);
   leads between are missed.
-- Review cases T2, T5, T6 and T7 of the short count are open
+- Review cases T2, T5 and T6 of the short count are open
   (doc/design_review.rst).
 - No metal fill; the kit's density rules fail without it, and fill is left
   to the chip (doc/integration.rst, section Fill and density).

@@ -212,12 +212,17 @@ SEARCH
   (every bit the lane read was valid), the next try is taken; after the third
   the source goes to ACQUIRE. Otherwise the same try is repeated.
 
-  Short count. At the centre try (``c = e(s)``), a lane whose window is not
-  wholly written since the restart (``N(k) + c - LAGS/2 < 0``) but whose last
-  S bits are (``N(k) + W - S + c - LAGS/2 >= 0``) counts only the last S
-  bits, ``t = 768 .. 1023``. Its peak is found when its count is at least U.
-  A found peak joins the source at the effect index with ``o(s) = f``, as
-  TRACKED and provisional. A short count without a peak repeats the try.
+  Short counts. While the centre try's window is not wholly written since
+  the restart (``N(k) + e(s) - LAGS/2 < 0``, the short phase), the lane
+  takes the short counts' own try instead, which starts at the centre and
+  goes on to ``e(s) - LAGS``, ``e(s) + LAGS`` and the centre again. A lane
+  whose last S bits are written (``N(k) + W - S + c - LAGS/2 >= 0``) counts
+  only those bits, ``t = 768 .. 1023``. Its peak is found when its count is
+  at least U. A found peak joins the source at the effect index with
+  ``o(s) = f``, as TRACKED and provisional, and a short count without a peak
+  moves the short counts on to their next try. A lane whose last S bits are
+  not yet written changes nothing. The first window after the short phase
+  takes the centre try of the full search above.
 
 ACQUIRE
   Candidates in order, from ``e(s)`` outward: ``c = e(s) + m * LAGS`` for
@@ -356,13 +361,19 @@ so the join index can fall one window (192 bits) later. The model takes the
 dating as a choice that depends on phase and accepts both.
 
 A delay that moved beyond the centre try but within the neighbouring tries
-gets no short peak. The full windows then try the centre, ``-LAGS`` and
-``+LAGS``, and the join index is at most ``n1 + 19 + 191 + 2P + E = n1 +
-1758``, so the rejoin is at most about ``L + 1,863`` bits.
+is found by the second or third short count, ``e(s) - LAGS`` one window
+after the first and ``e(s) + LAGS`` two windows after it. The ``-LAGS`` try
+needs 38 bits more than the centre's, and the window after the first has
+them. The join index is then at most ``n1 + 606 + 2P = n1 + 990``, so the
+rejoin is at most about ``L + 1,095`` bits. A delay moved by less than the
+lag window (38 bits) stays within the neighbouring tries whatever the dating
+error, since ``38 + 16 < 57``.
 
 The design therefore rejoins within 2,048 bits while ``L`` is at most about
-1,330 bits for an unchanged delay, and about 185 bits for a delay moved
-within the neighbouring tries.
+1,330 bits for an unchanged delay, and about 950 bits for a delay moved by
+less than the lag window. Without the short counts at the neighbouring tries
+the second figure was about 185 bits (the full windows' three tries, up to
+``L + 1,863``).
 
 Bound for any design
   No design can rejoin a source that leads by much more. The reference's
@@ -380,10 +391,11 @@ Bound for any design
   latest source as given, since every output bit needs every combined
   source's bit.
 
-  Between the design's 1,330 bits and the bound the requirement is missed:
-  the rejoin takes ``L + 520 .. 711`` bits, depending on where the window
-  grid falls, and from about 1,530 bits of lead on it always misses. Beyond
-  the bound it is unreachable by any design.
+  Between the design's limits (1,330 bits, or 950 for a moved delay) and
+  the bound the requirement is missed: for an unchanged delay the rejoin
+  takes ``L + 520 .. 711`` bits, depending on where the window grid falls,
+  and from about 1,530 bits of lead on it always misses. Beyond the bound
+  it is unreachable by any design.
 
 Short count threshold
   The design supports sources of quality 48 or more (bit error probability

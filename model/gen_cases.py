@@ -619,9 +619,9 @@ def scenario_fade(seed):
 
 
 def scenario_lead(seed):
-    """Leading sources restart: 1,000 and 1,300 bits ahead, a delay moved 30 bits,
+    """Leading sources restart: 800 and 1,300 bits ahead, 830 with a delay moved 30 bits,
     a short count misled by a repeating stream, and one lead beyond any design's reach."""
-    run = base_run("lead", seed, sigmas=(0.3, 0.45, 0.75, 0.65), delays=(0, 0, -1000, -1300))
+    run = base_run("lead", seed, sigmas=(0.3, 0.45, 0.75, 0.65), delays=(0, 0, -800, -1300))
     t = power_up(run)
     start_all(run, t + 100000, RATE_19M, order=(3, 2, 1, 0), stagger=4)
     bit = RATE_19M
@@ -630,9 +630,9 @@ def scenario_lead(seed):
     restart(run, run.stations[2], t + 18000 * bit, 40, RATE_19M)
     restart(run, run.stations[3], t + 20500 * bit, 40, RATE_19M)
 
-    # moved beyond the centre try, found by a neighbouring try
-    restart(run, run.stations[1], t + 23000 * bit, 40, RATE_19M, delay=-30)
-    status_reads(run, t + 23100 * bit, t + 25300 * bit, 150 * bit, ["SRC_STATE1", "SRC_OFFSET1"])
+    # moved beyond the centre try, found by a neighbouring short count
+    restart(run, run.stations[2], t + 23000 * bit, 40, RATE_19M, delay=-830)
+    status_reads(run, t + 23100 * bit, t + 25300 * bit, 150 * bit, ["SRC_STATE2", "SRC_OFFSET2"])
 
     # The stream repeats every 4 bits over source 0's first short counts, so the
     # short peak falls on a wrong lag and the confirming window must undo it.
@@ -650,8 +650,8 @@ def scenario_lead(seed):
 
     # beyond the bound: moved to a 1,960-bit lead, searched, then restarted unchanged
     restart(run, run.stations[2], t + 28000 * bit, 40, RATE_19M, delay=-1960, checked=False)
-    restart(run, run.stations[2], t + 41500 * bit, 40, RATE_19M, checked=False)
-    run.end = t + 45000 * bit
+    restart(run, run.stations[2], t + 45000 * bit, 40, RATE_19M, checked=False)
+    run.end = t + 48500 * bit
     final_reads(run, run.end - 250 * RING_PS)
     return run
 

@@ -131,6 +131,17 @@ module bss_search #(
     end
   endfunction
 
+  // Next try of the short counts: centre, -LAGS, +LAGS, centre again
+  function automatic logic [13:0] next_short(input logic [13:0] delta);
+    if (delta == 14'd0) begin
+      return -LAG_STEP;
+    end else if (delta[13]) begin
+      return LAG_STEP;
+    end else begin
+      return 14'd0;
+    end
+  endfunction
+
   typedef enum logic [3:0] {
     PREPARE,
     FILL,
@@ -167,6 +178,9 @@ module bss_search #(
   logic [3:0][13:0] offset;
   logic [3:0][13:0] expected;
   logic [3:0][13:0] delta;
+  logic [3:0][13:0] short_delta;
+  logic [3:0]       in_short;
+  logic [3:0]       in_short_next;
   logic [3:0][13:0] lead;
   logic [3:0][13:0] head;
   logic [3:0]       was_tracked;
@@ -366,7 +380,18 @@ module bss_search #(
       logic [13:0] centre;
       logic [13:0] ref_ahead;
       logic [13:0] role_ahead;
-      centre              = (state[i] == TRACKED) ? offset[i] : expected[i] + delta[i];
+      logic [13:0] centre_first;
+      // Until the centre try's window is wholly written since the restart,
+      // the lane takes the short counts' own try.
+      centre_first        = window_start + expected[i] - HALF_LAGS;
+      in_short_next[i]    = (state[i] == SEARCH) && (delta[i] == 14'd0) && negative(centre_first, long_run[i]);
+      if (state[i] == TRACKED) begin
+        centre = offset[i];
+      end else if (in_short_next[i]) begin
+        centre = expected[i] + short_delta[i];
+      end else begin
+        centre = expected[i] + delta[i];
+      end
       ref_first_next[i]   = window_start + offset[i];
       lane_centre_next[i] = centre - HALF_LAGS;
       lane_first_next[i]  = window_start + lane_centre[i];
@@ -457,6 +482,7 @@ module bss_search #(
   logic             step_now;
   logic             compare_now;
   logic [3:0]       lane_short;
+  logic [3:0]       lane_in_short;
   logic [3:0]       lane_written;
   logic [3:0]       short_start;
   logic [3:0]       written_start;
@@ -503,15 +529,14 @@ module bss_search #(
   logic [3:0][7:0]  start_words;
   logic [3:0]       start_part;
 
-  // A lane is written when its first bit is, and takes a short count at the
-  // centre try when only its last SHORT bits are.
+  // A lane is written when its first bit is. In the short phase it takes a
+  // short count once its last SHORT bits are written.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [13:0] short_first;
       short_first      = lane_first[i] + SHORT_SKIP;
       written_start[i] = !negative(lane_first[i], long_run[i]);
-      short_start[i]   = (state[i] == SEARCH) && (delta[i] == 14'd0) && !written_start[i]
-                      && !negative(short_first, long_run[i]);
+      short_start[i]   = in_short[i] && !negative(short_first, long_run[i]);
     end
   end
 
@@ -543,6 +568,7 @@ module bss_search #(
       stream_long    <= '0;
       stream_aborted <= '0;
       lane_short     <= '0;
+      lane_in_short  <= '0;
       lane_written   <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
@@ -561,6 +587,7 @@ module bss_search #(
           stream_long[i]    <= long_run[i];
           stream_aborted[i] <= 1'b0;
           lane_short[i]     <= short_start[i] && !chosen_one[i];
+          lane_in_short[i]  <= in_short[i] && !chosen_one[i];
           lane_written[i]   <= written_start[i];
         end else begin
           if (phase == APPLY) begin
@@ -659,6 +686,7 @@ module bss_search #(
   logic [3:0]       ref_slips;
   logic [3:0]       lane_checked;
   logic [3:0]       lane_unconfirmed;
+  logic [3:0]       short_missed;
 
   // Peaks of each source's lane, taken with done; the correlator holds them
   logic [3:0][10:0] lane_count;
@@ -713,8 +741,8 @@ module bss_search #(
       lag_plus[i]          = lane_lag[i] == 7'(HALF + 1);
       lag_minus[i]         = lane_lag[i] == 7'(HALF - 1);
       tracked_found[i]     = found[i] && (state[i] == TRACKED) && !held[i];
-      joins_now[i]         = found[i] && (lane_short[i] || !negative(found_index[i], stream_long[i]))
-                          && (state[i] == SEARCH || state[i] == ACQUIRE);
+      joins_now[i]         = found[i] && (state[i] == SEARCH || state[i] == ACQUIRE)
+                          && (lane_short[i] || (!lane_in_short[i] && !negative(found_index[i], stream_long[i])));
       tracked_found_count  = tracked_found_count + {2'd0, tracked_found[i]};
     end
     // Two or more tracked peaks, all one bit to the same side: the reference slipped
@@ -735,6 +763,7 @@ module bss_search #(
       ref_slips      <= '0;
       lane_checked   <= '0;
       lane_unconfirmed <= '0;
+      short_missed   <= '0;
     end else if (phase == RESULT) begin
       found_offset <= found_offset_next;
       for (int i = 0; i < 4; i++) begin
@@ -742,6 +771,7 @@ module bss_search #(
         lane_leaves[i]   <= (tracked_found[i] && !lag_zero[i] && !lag_plus[i] && !lag_minus[i])
                          || (checked[i] && !found[i]);
         lane_checked[i]  <= checked[i];
+        short_missed[i]  <= lane_part[i] && lane_short[i] && !found[i];
         lane_unconfirmed[i] <= checked[i] && !found[i];
         lane_joins[i]    <= joins_now[i];
         lane_advances[i] <= lane_part[i] && !joins_now[i];
@@ -776,6 +806,7 @@ module bss_search #(
       ref_first        <= '0;
       ref_need         <= '0;
       lane_centre      <= '0;
+      in_short         <= '0;
       lane_first       <= '0;
       lane_need        <= '0;
       key              <= '0;
@@ -823,6 +854,7 @@ module bss_search #(
             move_pending   <= 1'b0;
             ref_first      <= ref_first_next;
             lane_centre    <= lane_centre_next;
+            in_short       <= in_short_next;
             phase          <= FILL;
           end
         end
@@ -959,6 +991,7 @@ module bss_search #(
       offset      <= '0;
       expected    <= '0;
       delta       <= '0;
+      short_delta <= '0;
       lead        <= '0;
       was_tracked <= '0;
       provisional <= '0;
@@ -1000,7 +1033,8 @@ module bss_search #(
         end else if (state[i] == STOPPED) begin
           state[i] <= FILLING;
         end else if (dating[i]) begin
-          delta[i]    <= '0;
+          delta[i]       <= '0;
+          short_delta[i] <= '0;
           expected[i] <= expected_now[i];
           if (dating_origin[i]) begin
             state[i]   <= TRACKED;
@@ -1021,14 +1055,17 @@ module bss_search #(
           end
           if (lane_leaves[i]) begin
             state[i]    <= SEARCH;
-            expected[i] <= lane_unconfirmed[i] ? offset[i] : found_offset[i];
-            delta[i]    <= '0;
+            expected[i]    <= lane_unconfirmed[i] ? offset[i] : found_offset[i];
+            delta[i]       <= '0;
+            short_delta[i] <= '0;
           end
           if (lane_joins[i]) begin
             state[i]       <= TRACKED;
             offset[i]      <= changed_offset[i];
             provisional[i] <= lane_short[i];
-          end else if (lane_advances[i] && state[i] == SEARCH) begin
+          end else if (short_missed[i]) begin
+            short_delta[i] <= next_short(short_delta[i]);
+          end else if (lane_advances[i] && state[i] == SEARCH && !lane_in_short[i]) begin
             if (!read_early[i]) begin
               if (delta[i] == LAG_STEP) begin
                 state[i] <= ACQUIRE;
