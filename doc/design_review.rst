@@ -209,9 +209,11 @@ tries.
        restart, the dating is 200 bits off, every try misses and the search
        runs to ACQUIRE (about 3,800 bits).
      - serious
-     - open: rebase the stored leads on every change of reference. The
-       error is below the neighbouring tries while the candidates' delays
-       differ by less than about 40 bits, as in the exit run.
+     - open: rebase the stored leads on every change of reference. While
+       the candidates' delays differ by less than the lag window, as in the
+       exit run, the error stays within the neighbouring tries, which the
+       short counts now take too (T7), so the rejoin stays within about
+       ``L + 1,095`` bits.
      - open
    * - T3
      - The schedule's move-on test compared the window with a leader's first

@@ -205,24 +205,21 @@ TRACKED and provisional
   and a false one is undone at that window's effect index.
 
 SEARCH
-  Tries in order: ``c = e(s)``, then ``e(s) - LAGS``, then ``e(s) + LAGS``.
-  If the peak is found and ``N(k) + f >= 0`` (its window lies wholly in data
-  written since the restart), the source joins at the effect index with
-  ``o(s) = f`` and becomes TRACKED. Otherwise, if ``N(k) + c - LAGS/2 >= 0``
-  (every bit the lane read was valid), the next try is taken; after the third
-  the source goes to ACQUIRE. Otherwise the same try is repeated.
+  The tries go round: ``c = e(s)``, then ``e(s) - LAGS``, then
+  ``e(s) + LAGS``, then the centre again. If the lane's window is wholly
+  written since the restart (``N(k) + c - LAGS/2 >= 0``) and the peak is
+  found, the source joins at the effect index with ``o(s) = f`` and becomes
+  TRACKED. If it is wholly written and no peak is found, the try is marked
+  as missed and the next one is taken; once all three are marked the source
+  goes to ACQUIRE.
 
-  Short counts. While the centre try's window is not wholly written since
-  the restart (``N(k) + e(s) - LAGS/2 < 0``, the short phase), the lane
-  takes the short counts' own try instead, which starts at the centre and
-  goes on to ``e(s) - LAGS``, ``e(s) + LAGS`` and the centre again. A lane
-  whose last S bits are written (``N(k) + W - S + c - LAGS/2 >= 0``) counts
-  only those bits, ``t = 768 .. 1023``. Its peak is found when its count is
-  at least U. A found peak joins the source at the effect index with
-  ``o(s) = f``, as TRACKED and provisional, and a short count without a peak
-  moves the short counts on to their next try. A lane whose last S bits are
-  not yet written changes nothing. The first window after the short phase
-  takes the centre try of the full search above.
+  Short count. A lane whose window is not wholly written but whose last S
+  bits are (``N(k) + W - S + c - LAGS/2 >= 0``) counts only those bits,
+  ``t = 768 .. 1023``. Its peak is found when its count is at least U. A
+  found peak joins the source at the effect index with ``o(s) = f``, as
+  TRACKED and provisional; without a peak the next try is taken, and the
+  try is not marked. A lane whose last S bits are not yet written repeats
+  its try.
 
 ACQUIRE
   Candidates in order, from ``e(s)`` outward: ``c = e(s) + m * LAGS`` for
@@ -446,7 +443,10 @@ Size
 at the first synthesis to the even value whose count of logic cells (buffers
 and ties aside) came nearest the planned 31,000: 30,735 cells at 38 lags,
 against 30,168 at 36 and 31,313 at 40 (run record Sizing by LAGS). The short
-count brought it to 31,295 at 38 lags, still the nearest.
+counts brought it to 31,482 at 38 lags (run record Release sign-off). At
+about 320 cells a lag, 36 lags would now come some 160 cells from the plan,
+nearer than 38. We keep 38, which the outline, the margins and every figure
+derived here rest on, and which was set once, at the first synthesis.
 
 Units
 -----

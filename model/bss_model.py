@@ -184,7 +184,7 @@ class SourceState:
         self.lead = 0
         self.expected = 0
         self.try_index = 0
-        self.short_try = 0
+        self.tried = set()
         self.acquire_index = 0
         self.member = None
         self.slips = 0
@@ -338,17 +338,10 @@ class Variant:
             return prev
         return best
 
-    def short_phase(self, i, N):
-        """A search whose centre try's window is not yet wholly written since the restart."""
-        s = self.src[i]
-        return s.state == SEARCH and s.try_index == 0 and N + s.expected - LAGS // 2 < 0
-
-    def lane_centre(self, i, N):
+    def lane_centre(self, i):
         s = self.src[i]
         if s.state == TRACKED:
             return s.offset
-        if self.short_phase(i, N):
-            return [s.expected, s.expected - LAGS, s.expected + LAGS][s.short_try]
         if s.state == SEARCH:
             return [s.expected, s.expected - LAGS, s.expected + LAGS][s.try_index]
         return s.expected + ACQUIRE_STEPS[s.acquire_index] * LAGS
@@ -683,7 +676,7 @@ class Variant:
         if s.tracked_at_stop:
             s.state = SEARCH
             s.try_index = 0
-            s.short_try = 0
+            s.tried = set()
         else:
             s.state = ACQUIRE
             s.acquire_index = 0
@@ -766,7 +759,7 @@ class Variant:
             s = self.src[i]
             if i == ref or s.state not in (TRACKED, SEARCH, ACQUIRE) or k < self.moved_until:
                 continue
-            c = self.lane_centre(i, N)
+            c = self.lane_centre(i)
             a, b = s.episode.view_time(N + WINDOW + c + LAGS // 2, core)
             lo = max(lo, a)
             hi = max(hi, b)
@@ -793,13 +786,12 @@ class Variant:
             s = self.src[i]
             if i == ref or s.state not in (SEARCH, ACQUIRE, TRACKED) or k < self.moved_until:
                 continue
-            c = self.lane_centre(i, N)
+            c = self.lane_centre(i)
             first = N + c - LAGS // 2
             written = first >= 0
-            in_short = self.short_phase(i, N)
-            short = in_short and first + WINDOW - SHORT >= 0
+            short = s.state == SEARCH and not written and first + WINDOW - SHORT >= 0
             lanes.append({"source": i, "state": s.state, "centre": c, "take": True,
-                          "episode": s.episode, "short": short, "written": written, "in_short": in_short,
+                          "episode": s.episode, "short": short, "written": written,
                           "provisional": s.state == TRACKED and s.provisional})
         for lane in lanes:
             if not lane["take"]:
@@ -845,7 +837,7 @@ class Variant:
             ref_moved = True
             moved.add(w["ref"])
         for l in w["lanes"]:
-            if (l["provisional"] and not l["written"]) or (l["in_short"] and not l["short"]):
+            if l["provisional"] and not l["written"]:
                 continue
             if l["take"] and (l["found"] or l["provisional"]):
                 moved.add(l["source"])
@@ -857,7 +849,7 @@ class Variant:
         s.state = SEARCH
         s.expected = expected
         s.try_index = 0
-        s.short_try = 0
+        s.tried = set()
         if s.member is not None:
             s.member.leave_lo = max(effect, s.member.join)
             s.member.leave_hi = s.member.leave_lo
@@ -936,41 +928,36 @@ class Variant:
                     self.lose_track(s, f, effect)
                     self.log.append(("lost", w["k"], i, d))
             elif lane["state"] in (SEARCH, ACQUIRE):
-                if lane["in_short"]:
-                    # Short counts try the centre and both neighbours in turn;
-                    # a lane whose last SHORT bits are not yet written repeats.
-                    if lane["short"] and lane["found"]:
-                        self.join_source(s, w, i, f, effect, True)
-                    elif lane["short"]:
-                        s.short_try = (s.short_try + 1) % 3
-                elif lane["found"] and N + f >= 0:
-                    self.join_source(s, w, i, f, effect, False)
+                if lane["found"] and (lane["short"] or N + f >= 0):
+                    s.state = TRACKED
+                    s.ever_tracked = True
+                    s.provisional = lane["short"]
+                    s.offset = f
+                    s.events.append((seg, effect, "join"))
+                    self.show_offset(s, effect)
+                    mem = Membership(i, s.episode, effect, f)
+                    s.member = mem
+                    seg.members.append(mem)
+                    seg.joins.append((i, s.episode, effect))
+                    self.trim(seg, effect)
+                    self.log.append(("join", w["k"], i, f, effect, "short" if lane["short"] else "full"))
                 elif lane["state"] == SEARCH:
+                    # The tries go round, centre, -LAGS, +LAGS. A short count
+                    # that misses moves on; once each try has missed on a
+                    # whole window, the source goes to a full search.
                     if N + c - LAGS // 2 >= 0:
-                        s.try_index += 1
-                        if s.try_index == 3:
+                        s.tried.add(s.try_index)
+                        if len(s.tried) == 3:
                             s.state = ACQUIRE
                             s.acquire_index = 0
+                        else:
+                            s.try_index = (s.try_index + 1) % 3
+                    elif lane["short"]:
+                        s.try_index = (s.try_index + 1) % 3
                 else:
                     s.acquire_index = (s.acquire_index + 1) % len(ACQUIRE_STEPS)
         w["finish"] = (t_lo, t_hi)
         self.trim(seg, effect)
-
-    def join_source(self, s, w, i, f, effect, short):
-        """A searching source joins at the effect index, provisionally after a short count."""
-        seg = self.seg
-        s.state = TRACKED
-        s.ever_tracked = True
-        s.provisional = short
-        s.offset = f
-        s.events.append((seg, effect, "join"))
-        self.show_offset(s, effect)
-        mem = Membership(i, s.episode, effect, f)
-        s.member = mem
-        seg.members.append(mem)
-        seg.joins.append((i, s.episode, effect))
-        self.trim(seg, effect)
-        self.log.append(("join", w["k"], i, f, effect, "short" if short else "full"))
 
 
 class Scenario(dict):

@@ -894,7 +894,7 @@ def scenario_search(seed):
     st.stop_after(st.locks[-1][1], 3)
 
     # the best source, the reference, restarts with its delay unchanged
-    restart(run, run.stations[1], t + 7800 * bit, 40, RATE_19M)
+    restart(run, run.stations[1], t + 7800 * bit, 400, RATE_19M)
 
     # source 1 restarts again with its delay moved 40 bits, so that it needs a second try
     restart(run, run.stations[1], t + 10200 * bit, 300, RATE_19M, delay=40)

@@ -131,14 +131,24 @@ module bss_search #(
     end
   endfunction
 
-  // Next try of the short counts: centre, -LAGS, +LAGS, centre again
-  function automatic logic [13:0] next_short(input logic [13:0] delta);
+  // The search's tries go round: centre, -LAGS, +LAGS, centre again
+  function automatic logic [13:0] next_try(input logic [13:0] delta);
     if (delta == 14'd0) begin
       return -LAG_STEP;
     end else if (delta[13]) begin
       return LAG_STEP;
     end else begin
       return 14'd0;
+    end
+  endfunction
+
+  function automatic logic [2:0] try_bit(input logic [13:0] delta);
+    if (delta == 14'd0) begin
+      return 3'b001;
+    end else if (delta[13]) begin
+      return 3'b010;
+    end else begin
+      return 3'b100;
     end
   endfunction
 
@@ -178,9 +188,7 @@ module bss_search #(
   logic [3:0][13:0] offset;
   logic [3:0][13:0] expected;
   logic [3:0][13:0] delta;
-  logic [3:0][13:0] short_delta;
-  logic [3:0]       in_short;
-  logic [3:0]       in_short_next;
+  logic [3:0][2:0]  tried;
   logic [3:0][13:0] lead;
   logic [3:0][13:0] head;
   logic [3:0]       was_tracked;
@@ -380,18 +388,7 @@ module bss_search #(
       logic [13:0] centre;
       logic [13:0] ref_ahead;
       logic [13:0] role_ahead;
-      logic [13:0] centre_first;
-      // Until the centre try's window is wholly written since the restart,
-      // the lane takes the short counts' own try.
-      centre_first        = window_start + expected[i] - HALF_LAGS;
-      in_short_next[i]    = (state[i] == SEARCH) && (delta[i] == 14'd0) && negative(centre_first, long_run[i]);
-      if (state[i] == TRACKED) begin
-        centre = offset[i];
-      end else if (in_short_next[i]) begin
-        centre = expected[i] + short_delta[i];
-      end else begin
-        centre = expected[i] + delta[i];
-      end
+      centre              = (state[i] == TRACKED) ? offset[i] : expected[i] + delta[i];
       ref_first_next[i]   = window_start + offset[i];
       lane_centre_next[i] = centre - HALF_LAGS;
       lane_first_next[i]  = window_start + lane_centre[i];
@@ -482,7 +479,6 @@ module bss_search #(
   logic             step_now;
   logic             compare_now;
   logic [3:0]       lane_short;
-  logic [3:0]       lane_in_short;
   logic [3:0]       lane_written;
   logic [3:0]       short_start;
   logic [3:0]       written_start;
@@ -529,14 +525,14 @@ module bss_search #(
   logic [3:0][7:0]  start_words;
   logic [3:0]       start_part;
 
-  // A lane is written when its first bit is. In the short phase it takes a
-  // short count once its last SHORT bits are written.
+  // A lane is written when its first bit is, and a searching lane takes a
+  // short count when only its last SHORT bits are.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [13:0] short_first;
       short_first      = lane_first[i] + SHORT_SKIP;
       written_start[i] = !negative(lane_first[i], long_run[i]);
-      short_start[i]   = in_short[i] && !negative(short_first, long_run[i]);
+      short_start[i]   = (state[i] == SEARCH) && !written_start[i] && !negative(short_first, long_run[i]);
     end
   end
 
@@ -568,7 +564,6 @@ module bss_search #(
       stream_long    <= '0;
       stream_aborted <= '0;
       lane_short     <= '0;
-      lane_in_short  <= '0;
       lane_written   <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
@@ -587,7 +582,6 @@ module bss_search #(
           stream_long[i]    <= long_run[i];
           stream_aborted[i] <= 1'b0;
           lane_short[i]     <= short_start[i] && !chosen_one[i];
-          lane_in_short[i]  <= in_short[i] && !chosen_one[i];
           lane_written[i]   <= written_start[i];
         end else begin
           if (phase == APPLY) begin
@@ -686,7 +680,6 @@ module bss_search #(
   logic [3:0]       ref_slips;
   logic [3:0]       lane_checked;
   logic [3:0]       lane_unconfirmed;
-  logic [3:0]       short_missed;
 
   // Peaks of each source's lane, taken with done; the correlator holds them
   logic [3:0][10:0] lane_count;
@@ -741,8 +734,8 @@ module bss_search #(
       lag_plus[i]          = lane_lag[i] == 7'(HALF + 1);
       lag_minus[i]         = lane_lag[i] == 7'(HALF - 1);
       tracked_found[i]     = found[i] && (state[i] == TRACKED) && !held[i];
-      joins_now[i]         = found[i] && (state[i] == SEARCH || state[i] == ACQUIRE)
-                          && (lane_short[i] || (!lane_in_short[i] && !negative(found_index[i], stream_long[i])));
+      joins_now[i]         = found[i] && (lane_short[i] || !negative(found_index[i], stream_long[i]))
+                          && (state[i] == SEARCH || state[i] == ACQUIRE);
       tracked_found_count  = tracked_found_count + {2'd0, tracked_found[i]};
     end
     // Two or more tracked peaks, all one bit to the same side: the reference slipped
@@ -763,7 +756,6 @@ module bss_search #(
       ref_slips      <= '0;
       lane_checked   <= '0;
       lane_unconfirmed <= '0;
-      short_missed   <= '0;
     end else if (phase == RESULT) begin
       found_offset <= found_offset_next;
       for (int i = 0; i < 4; i++) begin
@@ -771,7 +763,6 @@ module bss_search #(
         lane_leaves[i]   <= (tracked_found[i] && !lag_zero[i] && !lag_plus[i] && !lag_minus[i])
                          || (checked[i] && !found[i]);
         lane_checked[i]  <= checked[i];
-        short_missed[i]  <= lane_part[i] && lane_short[i] && !found[i];
         lane_unconfirmed[i] <= checked[i] && !found[i];
         lane_joins[i]    <= joins_now[i];
         lane_advances[i] <= lane_part[i] && !joins_now[i];
@@ -806,7 +797,6 @@ module bss_search #(
       ref_first        <= '0;
       ref_need         <= '0;
       lane_centre      <= '0;
-      in_short         <= '0;
       lane_first       <= '0;
       lane_need        <= '0;
       key              <= '0;
@@ -854,7 +844,6 @@ module bss_search #(
             move_pending   <= 1'b0;
             ref_first      <= ref_first_next;
             lane_centre    <= lane_centre_next;
-            in_short       <= in_short_next;
             phase          <= FILL;
           end
         end
@@ -991,7 +980,7 @@ module bss_search #(
       offset      <= '0;
       expected    <= '0;
       delta       <= '0;
-      short_delta <= '0;
+      tried       <= '0;
       lead        <= '0;
       was_tracked <= '0;
       provisional <= '0;
@@ -1033,8 +1022,8 @@ module bss_search #(
         end else if (state[i] == STOPPED) begin
           state[i] <= FILLING;
         end else if (dating[i]) begin
-          delta[i]       <= '0;
-          short_delta[i] <= '0;
+          delta[i]    <= '0;
+          tried[i]    <= '0;
           expected[i] <= expected_now[i];
           if (dating_origin[i]) begin
             state[i]   <= TRACKED;
@@ -1055,24 +1044,28 @@ module bss_search #(
           end
           if (lane_leaves[i]) begin
             state[i]    <= SEARCH;
-            expected[i]    <= lane_unconfirmed[i] ? offset[i] : found_offset[i];
-            delta[i]       <= '0;
-            short_delta[i] <= '0;
+            expected[i] <= lane_unconfirmed[i] ? offset[i] : found_offset[i];
+            delta[i]    <= '0;
+            tried[i]    <= '0;
           end
           if (lane_joins[i]) begin
             state[i]       <= TRACKED;
             offset[i]      <= changed_offset[i];
             provisional[i] <= lane_short[i];
-          end else if (short_missed[i]) begin
-            short_delta[i] <= next_short(short_delta[i]);
-          end else if (lane_advances[i] && state[i] == SEARCH && !lane_in_short[i]) begin
+          end else if (lane_advances[i] && state[i] == SEARCH) begin
+            // A miss on a whole window marks its try; with all three marked
+            // the full search starts. A short count's miss only moves on.
             if (!read_early[i]) begin
-              if (delta[i] == LAG_STEP) begin
+              if ((tried[i] | try_bit(delta[i])) == 3'b111) begin
                 state[i] <= ACQUIRE;
                 delta[i] <= '0;
+                tried[i] <= '0;
               end else begin
-                delta[i] <= next_delta(delta[i]);
+                tried[i] <= tried[i] | try_bit(delta[i]);
+                delta[i] <= next_try(delta[i]);
               end
+            end else if (lane_short[i]) begin
+              delta[i] <= next_try(delta[i]);
             end
           end else if (lane_advances[i] && state[i] == ACQUIRE) begin
             delta[i] <= next_delta(delta[i]);
