@@ -443,10 +443,12 @@ Size
 at the first synthesis to the even value whose count of logic cells (buffers
 and ties aside) came nearest the planned 31,000: 30,735 cells at 38 lags,
 against 30,168 at 36 and 31,313 at 40 (run record Sizing by LAGS). The short
-counts brought it to 31,482 at 38 lags (run record Release sign-off). At
-about 320 cells a lag, 36 lags would now come some 160 cells from the plan,
-nearer than 38. We keep 38, which the outline, the margins and every figure
-derived here rest on, and which was set once, at the first synthesis.
+counts brought it to 31,482 at 38 lags (run record Release sign-off). With
+the 567 cells that lay between 36 and 38 lags in the sizing runs, 36 lags
+would now come about 90 cells from the plan, nearer than 38. We keep 38: the
+plan sets LAGS once, at the first synthesis, and the outline, the margins
+and every figure derived here rest on it. The count at 36 lags was not
+synthesized.
 
 Units
 -----
