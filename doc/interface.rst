@@ -125,7 +125,7 @@ write takes only the listed bits (a write of 0x1234 to HYST leaves 0x34).
 address  name         acc  reset        fields
 =======  ===========  ===  ===========  =====================================
 0x00     ID           R    0xB550       block identifier
-0x01     PARAM        R    38 (LAGS)    lags per correlator pair
+0x01     PARAM        R    36 (LAGS)    lags per correlator pair
 0x02     CONTROL      RW   0x0001       bit 0 MODE: 1 combine, 0 select
 0x03     HYST         RW   16           bits 7:0 quality hysteresis
 0x04     THRESHOLD    RW   640          bits 10:0 peak threshold

@@ -19,11 +19,11 @@ Parameters and constants
 ======================  ==========  ===========================================
 name                    value       meaning
 ======================  ==========  ===========================================
-``LAGS``                38          lags per correlator pair (32 to 96, even)
+``LAGS``                36          lags per correlator pair (32 to 96, even)
 W                       1024        bits in one correlation window
 P                       192         window spacing, in output bits
-M                       102         pacing margin, LAGS + 64 bits
-E                       1164        window effect distance, W + 2 LAGS + 64
+M                       100         pacing margin, LAGS + 64 bits
+E                       1160        window effect distance, W + 2 LAGS + 64
 S                       256         bits of a short count, W / 4
 U                       176         short count threshold (11/16 of S)
 B                       8192        buffer depth, in bits (1,024 words of 8)
@@ -121,7 +121,7 @@ schedule resumes at the first ``k`` with ``N(k) >= n0``.
 The correlator works with what every earlier window found: a window sees the
 offsets, states and tries that all finished windows left, at once. The output
 sees the same changes only from each window's effect index, so the output
-path keeps the changes of up to seven windows pending (E / P is 6.06).
+path keeps the changes of up to seven windows pending (E / P is 6.04).
 
 The reference ``r(k)`` is fixed for the whole window. Each of the three lanes
 holds one other source ``s`` and a centre ``c``. Counter ``j`` of the lane
@@ -178,7 +178,7 @@ Every change that a window makes to the output takes effect at output index
 ``N(k) + E``. The output may not send index ``N(k) + E`` or later until window
 ``k`` has finished (the window barrier). With the correlator reading one bit
 a core cycle, a window takes ``LAGS + 1024`` cycles and a few more for the
-peak tree. At 19.2 Mb/s that is about 183 bit times, and the output trails
+peak tree. At 19.2 Mb/s that is about 180 bit times, and the output trails
 the data by ``M``, so the barrier holds no output in normal operation.
 
 Results of each lane, by the source's state at the start of the window. A
@@ -333,24 +333,24 @@ Restart and rejoin
 ~~~~~~~~~~~~~~~~~~
 
 A restarted source that had been tracked is searched around its old delay.
-Take equal delays at 19.2 Mb/s and LAGS = 38, with the restarted source
+Take equal delays at 19.2 Mb/s and LAGS = 36, with the restarted source
 leading the latest combined source by ``L`` bits. Its first new bit has
 output index ``n1`` and is written about 3 bit times after its lock rises.
 
 The first window that can give it a short count has ``N(k) >= n1 + LAGS/2 +
-S - W``, so ``N(k) - n1`` lies between -749 and -558 (the window spacing P
-sets the range). Its join index ``N(k) + E`` lies 415 to 606 bits after
+S - W``, so ``N(k) - n1`` lies between -750 and -559 (the window spacing P
+sets the range). Its join index ``N(k) + E`` lies 410 to 601 bits after
 ``n1``. That output bit is sent when the latest source has written it plus
 ``M``, which is ``L`` bits after the restarted source did. So the rejoin is
 
-  ``L + 415 .. 606 + M + 3``, about ``L + 520 .. 711`` bits.
+  ``L + 410 .. 601 + M + 3``, about ``L + 513 .. 704`` bits.
 
 Window ``k`` itself waits for the reference's bit ``N(k) + 1023``, which is
-written ``L + 277 .. 468`` bit times after the lock, and takes about 180 bit
+written ``L + 276 .. 467`` bit times after the lock, and takes about 180 bit
 times to run, so it finishes before its join index is due and the window
-barrier holds no output. With ``L = 0`` a restart rejoins within about 711
-bits (1,460 without the short count). The dating error of up to 16 bits
-stays inside the centre try's half width of ``LAGS / 2 = 19`` lags, so an
+barrier holds no output. With ``L = 0`` a restart rejoins within about 704
+bits (1,455 without the short count). The dating error of up to 16 bits
+stays inside the centre try's half width of ``LAGS / 2 = 18`` lags, so an
 unchanged delay is found at the first short count unless its peak is missed
 (see the threshold below). The dating error also decides, by clock phase,
 whether a window at the edge of the range is the first with a short count,
@@ -360,17 +360,18 @@ dating as a choice that depends on phase and accepts both.
 A delay that moved beyond the centre try but within the neighbouring tries
 is found by the second or third short count, ``e(s) - LAGS`` one window
 after the first and ``e(s) + LAGS`` two windows after it. The ``-LAGS`` try
-needs 38 bits more than the centre's, and the window after the first has
-them. The join index is then at most ``n1 + 606 + 2P = n1 + 990``, so the
-rejoin is at most about ``L + 1,095`` bits. A delay moved by less than the
-lag window (38 bits) stays within the neighbouring tries whatever the dating
-error, since ``38 + 16 < 57``.
+needs 36 bits more than the centre's, and the window after the first has
+them. The join index is then at most ``n1 + 601 + 2P = n1 + 985``, so the
+rejoin is at most about ``L + 1,088`` bits. A delay moved by less than the
+lag window (at most 35 bits) stays within the neighbouring tries whatever
+the dating error, since ``35 + 16 = 51`` lies inside the 53 lags that they
+reach on either side.
 
 The design therefore rejoins within 2,048 bits while ``L`` is at most about
-1,330 bits for an unchanged delay, and about 950 bits for a delay moved by
+1,340 bits for an unchanged delay, and about 960 bits for a delay moved by
 less than the lag window. Without the short counts at the neighbouring tries
-the second figure was about 185 bits (the full windows' three tries, up to
-``L + 1,863``).
+the second figure was about 190 bits (the full windows' three tries, up to
+``L + 1,856``).
 
 Bound for any design
   No design can rejoin a source that leads by much more. The reference's
@@ -379,27 +380,27 @@ Bound for any design
   ``n1`` on, and the output sends index ``n1`` only ``M`` bits after the
   reference wrote it. So the rejoin is at least ``L + 3 + max(M, V)``, and a
   source leading by more than ``2048 - 3 - max(M, V)`` bits can never rejoin
-  in time. ``V`` is the shortest count that tells the peak from 38 candidate
+  in time. ``V`` is the shortest count that tells the peak from 36 candidate
   lags (the dating error alone needs 33) with a false peak in at most one
   try in a million and a missed peak in at most one in a thousand: 26 bits
   for sources without errors and 207 bits at quality 48 on both sources. The
-  bound is therefore 1,943 bits of lead for clean sources (``M`` binds) and
+  bound is therefore 1,945 bits of lead for clean sources (``M`` binds) and
   1,838 bits at quality 48. It takes the output's margin ``M`` behind the
   latest source as given, since every output bit needs every combined
   source's bit.
 
-  Between the design's limits (1,330 bits, or 950 for a moved delay) and
+  Between the design's limits (1,340 bits, or 960 for a moved delay) and
   the bound the requirement is missed: for an unchanged delay the rejoin
-  takes ``L + 520 .. 711`` bits, depending on where the window grid falls,
-  and from about 1,530 bits of lead on it always misses. Beyond the bound
+  takes ``L + 513 .. 704`` bits, depending on where the window grid falls,
+  and from about 1,535 bits of lead on it always misses. Beyond the bound
   it is unreachable by any design.
 
 Short count threshold
   The design supports sources of quality 48 or more (bit error probability
   at most 1/8); two such sources disagree on at most 21.9% of hard bits. On
   uncorrelated bits a count of S = 256 reaches U = 176 with a probability of
-  9.4e-10 a lag, so a short count gives a false peak in about 3.6e-8 of tries
-  over its 38 lags, against 2.2e-14 for a full window at T = 640. A true
+  9.4e-10 a lag, so a short count gives a false peak in about 3.4e-8 of tries
+  over its 36 lags, against 2.1e-14 for a full window at T = 640. A true
   peak is missed in 1.9e-4 of short counts at quality 48 on both sources,
   6e-10 at 56, and less than 1e-15 from 64 on. A missed short peak only
   costs time: the try is repeated on the next window, and the first full
@@ -407,7 +408,7 @@ Short count threshold
   THRESHOLD, so lowering THRESHOLD for poor sources leaves it as safe.
 
   A false short peak is undone by the confirming window, the first whose
-  lane is wholly written since the restart, at most ``n1 + 1393``. The
+  lane is wholly written since the restart, at most ``n1 + 1387``. The
   source is then combined with a wrong offset for at most about 980 output
   bits. The one exception is a provisional source chosen as the reference,
   which no window checks; that needs every confirmed source to stop while it
@@ -429,26 +430,24 @@ Throughput and search time
 The combined stream follows its sources: one bit per 6 core cycles at
 19.2 Mb/s. The output path can send one bit every 2 cycles, so it catches up
 after a stall. A full search of ``+-3968`` bits takes at most
-``2 * 104 + 1 = 209`` candidates at 38 lags, one window each. The
+``2 * 110 + 1 = 221`` candidates at 36 lags, one window each. The
 requirement allows 128 windows of 1,024 bits at its planned 64 lags and lets
-search time grow as ``1 / LAGS``, so at 38 lags it allows ``128 * 64 / 38``,
-about 215 windows. The 209 candidates are inside that. Windows start every
-192 output bits, so the search spans about 40,100 bit times, against the
-215 x 1,024 = 220,000 bit times allowed.
+search time grow as ``1 / LAGS``, so at 36 lags it allows ``128 * 64 / 36``,
+about 227 windows. The 221 candidates are inside that. Windows start every
+192 output bits, so the search spans about 42,400 bit times, against the
+227 x 1,024 = 232,448 bit times allowed.
 
 Size
 ~~~~
 
-``LAGS`` sets the size of the correlator, about 320 cells a lag. It was set
+``LAGS`` sets the size of the correlator, about 290 cells a lag. It was set
 at the first synthesis to the even value whose count of logic cells (buffers
 and ties aside) came nearest the planned 31,000: 30,735 cells at 38 lags,
 against 30,168 at 36 and 31,313 at 40 (run record Sizing by LAGS). The short
-counts brought it to 31,482 at 38 lags (run record Release sign-off). With
-the 567 cells that lay between 36 and 38 lags in the sizing runs, 36 lags
-would now come about 90 cells from the plan, nearer than 38. We keep 38: the
-plan sets LAGS once, at the first synthesis, and the outline, the margins
-and every figure derived here rest on it. The count at 36 lags was not
-synthesized.
+counts, added after RTL freeze, brought 38 lags to 31,482 cells, and 36 lags
+then came nearer: 30,802 cells. ``LAGS`` is 36 from there on, so the lag
+window is 36 lags (+-18 bits around a try), which still holds the 16-bit
+dating error of a restart.
 
 Units
 -----

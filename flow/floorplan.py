@@ -14,11 +14,6 @@ KEEPOUT = 150.0
 SRAM_EDGE = 20.0
 HALO = 4.0
 
-# Core outline frozen at RTL freeze (commit 3acde03), where 52% of that
-# netlist gave it. Later netlists keep it, so the die stays as the limits
-# hold it, and only their utilization is reported.
-FROZEN_CORE = (2214.24, 1587.60)
-
 # Nineteen rows make a channel of 71.82 um, the whole number of rows nearest 70 um
 CHANNEL_ROWS = 19
 
@@ -127,8 +122,6 @@ def main():
     core_area = (cell_area + macro_area) / UTILIZATION + KEEPOUT * KEEPOUT
     core_height = snap_up(math.sqrt(core_area / ASPECT), row_height)
     core_width = snap_up(core_area / core_height, site_width)
-    print("floorplan: 52%% of this netlist would give a core of %.2f x %.2f um" % (core_width, core_height))
-    core_width, core_height = FROZEN_CORE
     margin_x = DIE_MARGIN_SITES * site_width
     margin_y = DIE_MARGIN_ROWS * row_height
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)

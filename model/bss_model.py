@@ -11,7 +11,7 @@ intervals overlap and the order matters, the model is run once per order
 import math
 from bisect import bisect_left, bisect_right
 
-LAGS = 38
+LAGS = 36
 WINDOW = 1024
 SPACING = 192
 MARGIN = LAGS + 64

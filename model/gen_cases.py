@@ -883,8 +883,8 @@ def scenario_search(seed):
     t = power_up(run)
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
     bit = RATE_19M
-    restart(run, run.stations[2], t + 2600 * bit, 40, RATE_19M, delay=-4 - 40)
-    restart(run, run.stations[3], t + 3500 * bit, 40, RATE_19M, delay=3 + 40)
+    restart(run, run.stations[2], t + 2600 * bit, 40, RATE_19M, delay=-4 - 30)
+    restart(run, run.stations[3], t + 3500 * bit, 40, RATE_19M, delay=3 + 30)
     restart(run, run.stations[0], t + 4400 * bit, 40, RATE_19M, delay=5 + 150, checked=False)
 
     # source 3 stops for good during a full search
@@ -896,8 +896,8 @@ def scenario_search(seed):
     # the best source, the reference, restarts with its delay unchanged
     restart(run, run.stations[1], t + 7800 * bit, 400, RATE_19M)
 
-    # source 1 restarts again with its delay moved 40 bits, so that it needs a second try
-    restart(run, run.stations[1], t + 10200 * bit, 300, RATE_19M, delay=40)
+    # source 1 restarts again with its delay moved 30 bits, so that it needs a second try
+    restart(run, run.stations[1], t + 10200 * bit, 300, RATE_19M, delay=30)
     names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)]
     status_reads(run, t + 2500 * bit, t + 12600 * bit, 150 * bit, names)
     run.end = t + 13000 * bit

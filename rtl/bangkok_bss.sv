@@ -1,6 +1,6 @@
 // Correlating best-source selector: four stations in, one combined stream out
 module bangkok_bss #(
-  parameter int LAGS = 38
+  parameter int LAGS = 36
 ) (
   // core clock and chip reset
   input  logic        core_clk,

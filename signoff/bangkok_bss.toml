@@ -129,6 +129,7 @@ sources.VDD = [
   ["TopMetal1", 10.760, 50.000],
   ["TopMetal1", 10.760, 250.000],
   ["TopMetal1", 10.760, 450.000],
+  ["TopMetal1", 10.760, 1050.000],
   ["TopMetal1", 10.760, 1250.000],
   ["TopMetal1", 10.760, 1450.000],
   ["TopMetal1", 44.880, 50.000],
@@ -831,10 +832,10 @@ sources.VSS = [
   ["TopMetal1", 2186.880, 950.000],
   ["TopMetal1", 2186.880, 1150.000],
   ["TopMetal1", 2186.880, 1350.000],
-  ["TopMetal1", 2217.800, 150.000],
-  ["TopMetal1", 2217.800, 350.000],
-  ["TopMetal1", 2217.800, 550.000],
-  ["TopMetal1", 2217.800, 950.000],
-  ["TopMetal1", 2217.800, 1350.000],
+  ["TopMetal1", 2220.080, 150.000],
+  ["TopMetal1", 2220.080, 350.000],
+  ["TopMetal1", 2220.080, 550.000],
+  ["TopMetal1", 2220.080, 950.000],
+  ["TopMetal1", 2220.080, 1350.000],
 ]
 # End of feed points
