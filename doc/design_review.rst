@@ -31,9 +31,9 @@ First round
      - Pacing by every combined source with a margin M of LAGS + 64 bits.
        Rejoin counted from lock to the first combined bit that carries the
        source; cycles per bit counted from the first combined bit.
-     - run ``workload``: 6.00 cycles per bit, longest rejoin 668 bits, all
+     - run ``workload``: 6.00 cycles per bit, longest rejoin 661 bits, all
        eight restarts held to the limit; run ``lead``: sources 800 and
-       1,300 bits ahead rejoin in 1,498 and 1,877 bits (a source 1,000
+       1,300 bits ahead rejoin in 1,491 and 1,870 bits (a source 1,000
        bits ahead took 2,285 before the short count)
    * - R2
      - Delays 0, +3,000 and -1,200 with the reference stopping: the output
@@ -183,7 +183,8 @@ source 1,000 bits ahead rejoining in 2,285 bits and case S4's limit of about
 580 bits left most leads outside the requirement. Rows marked "open" are
 faults that this change does not fix. Case T7 was fixed after the first
 release sign-off of the short count, with short counts at the neighbouring
-tries.
+tries; the cells they added made 36 lags the size nearest the plan, and the
+figures in the rows are at 36 lags where they say so.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +214,7 @@ tries.
        the candidates' delays differ by less than the lag window, as in the
        exit run, the error stays within the neighbouring tries, which the
        short counts now take too (T7), so the rejoin stays within about
-       ``L + 1,095`` bits.
+       ``L + 1,088`` bits.
      - open
    * - T3
      - The schedule's move-on test compared the window with a leader's first
@@ -257,12 +258,12 @@ tries.
        ``L + 1,863`` bits, so the requirement is missed for a moved delay
        leading by more than about 185 bits.
      - serious
-     - Short counts at the neighbouring tries as well, in turn (centre,
-       ``-LAGS``, ``+LAGS``), which brings the moved case to about
-       ``L + 1,095`` bits, so within 2,048 up to about 950 bits ahead. Leads
-       beyond that and below the bound stay a listed miss.
+     - Short counts at the neighbouring tries as well, the tries going
+       round (centre, ``-LAGS``, ``+LAGS``), which brings the moved case to
+       about ``L + 1,088`` bits, so within 2,048 up to about 960 bits ahead.
+       Leads beyond that and below the bound stay a listed miss.
      - run ``lead``: a source 830 bits ahead with its delay moved 30 bits
-       rejoins in 1,680 bits; run ``search``: moves of 40 bits either way
+       rejoins in 1,673 bits; run ``search``: moves of 30 bits either way
    * - T8
      - Which window first gives a short count depends on the dating error,
        which depends on clock phase, so the join index can move by one
@@ -294,7 +295,8 @@ tries.
      - The bound for any design used 25 and 212 bits of least evidence;
        the exact binomial gives 26 and 207.
      - minor
-     - Corrected: 1,943 bits for clean sources and 1,838 at quality 48.
+     - Corrected: 1,943 bits for clean sources and 1,838 at quality 48
+       (1,945 and 1,838 at 36 lags).
      - none (a calculation)
    * - T13
      - Several figures were off: E / P, the window's run time, the

@@ -14,8 +14,8 @@ Outline and pins
 =====================  ===============================================
 item                   value
 =====================  ===============================================
-die                    2,229.60 x 1,602.72 um, origin at the lower left
-core                   2,214.24 x 1,587.60 um, 7.68 um and 7.56 um in
+die                    2,229.12 x 1,598.94 um, origin at the lower left
+core                   2,213.76 x 1,583.82 um, 7.68 um and 7.56 um in
 keep-out               150 x 150 um at the core's north-east corner,
                        kept clear up to the die's corner
 signal layers          Metal2 to Metal5 for routing, pins on Metal2 and Metal3

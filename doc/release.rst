@@ -14,7 +14,7 @@ Contents
 ============================  =====================================================
 item                          where
 ============================  =====================================================
-RTL                           rtl/, one module per file, ``LAGS`` = 38
+RTL                           rtl/, one module per file, ``LAGS`` = 36
 testbench and model           tb/, model/, tests/cases/ (twelve runs)
 constraints by mode           flow/constraints/ (func, shift)
 flow scripts                  flow/, tools/ (synthesis, floorplan, grid, scan,
@@ -31,7 +31,7 @@ Views
 Committed under ``handoff/`` by ``make handoff`` and compared with the ones
 just built by the sign-off's ``rebuilt`` check:
 
-- ``bangkok_bss.lef``: the abstract, die 2,229.60 x 1,602.72 um, pins on
+- ``bangkok_bss.lef``: the abstract, die 2,229.12 x 1,598.94 um, pins on
   Metal2 (south) and Metal3 (west and east), supplies on the TopMetal1 straps,
   nothing on TopVia2 or TopMetal2, the keep-out left open;
 - ``bangkok_bss_slow_1p08V_125C.lib``, ``bangkok_bss_typ_1p20V_25C.lib`` and
@@ -48,8 +48,8 @@ Known limits
 - Mutant score over all modules 24 of 30 (bar 26); the survivors and the
   analysis are in the test plan (tb/README.rst, section Mutants).
 - A restarted source that leads the latest combined source rejoins within
-  2,048 bits up to about 1,330 bits of lead with an unchanged delay and about
-  950 bits with a delay moved by less than the lag window. Beyond about 1,840 to
+  2,048 bits up to about 1,340 bits of lead with an unchanged delay and about
+  960 bits with a delay moved by less than the lag window. Beyond about 1,840 to
   1,940 bits no design can (the specification, section Restart and rejoin);
   leads between are missed.
 - Review cases T2, T5 and T6 of the short count are open

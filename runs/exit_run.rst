@@ -6,8 +6,8 @@ which every source clock stops and restarts twice, at random phases, with
 delays inside the lag window, matched against the reference model, with the
 rejoin times reported. That run is the bench's ``workload``.
 
-Command: ``make bench`` (Verilator) at the commit that added the short count
-(53e97a7, RTL and cases unchanged since), and the sign-off's gate-level runs
+Command: ``make bench`` (Verilator) at commit 0d57c14 (the short count at
+36 lags), and the sign-off's gate-level runs
 of the same case on the synthesized and final netlists (runs/table.rst,
 row of the whole sign-off). The stimulus is ``tests/cases/workload``, written
 by ``python3 model/gen_cases.py`` (seed 11).
@@ -17,10 +17,10 @@ Run
 
 The run lasts 433.998 us, 49,999 core cycles of 8.68 ns. All four stations
 run at 19.2 Mb/s with delays of -3, +4, -6 and +1 bits, a spread of 10 bits
-against the 38 lags of the lag window. The output sends 7,172 combined bits
+against the 36 lags of the lag window. The output sends 7,174 combined bits
 at 6.00 core cycles a bit, and every output bit and the status registers
 read at the end match the model. The model ran 13 variants (one
-phase-dependent choice at a time) and allows 7,167 to 7,174 outputs.
+phase-dependent choice at a time) and allows 7,169 to 7,176 outputs.
 
 Stops and restarts
 ------------------
@@ -35,37 +35,37 @@ in the source's accepted bits from its lock to the strobe of its join index.
 source  lock fell  clock back  phase (ns)    delay  lock rose   join index  rejoin
                                                                             (bits)
 ======  =========  ==========  ============  =====  ==========  ==========  ======
-0       136.434    138.989     7.79          -3     140.017     2,124       597
-0       321.725    331.778     5.33          -3     332.650     5,772       543
-1       225.014    235.338     8.57          +5     236.262     4,044       668
-1       321.100    331.422     4.90          +6     332.346     5,772       548
-2       136.998    139.443     2.28          -6     140.420     2,124       589
-2       236.455    239.546     7.45          -6     240.419     4,044       589
-3       136.742    139.932     4.90          +1     140.804     2,124       582
-3       236.059    238.725     1.94          +1     239.597     4,044       604
+0       136.434    138.989     7.79          -3     140.017     2,120       590
+0       321.725    331.778     5.33          -3     332.650     5,768       543
+1       225.014    235.338     8.57          +5     236.262     4,040       661
+1       321.100    331.422     4.90          +6     332.346     5,768       548
+2       136.998    139.443     2.28          -6     140.420     2,120       582
+2       236.455    239.546     7.45          -6     240.419     4,040       581
+3       136.742    139.932     4.90          +1     140.804     2,120       575
+3       236.059    238.725     1.94          +1     239.597     4,040       596
 ======  =========  ==========  ============  =====  ==========  ==========  ======
 
 (times in us)
 
 Every restart joined on its first short count (specification, section
-Restart and rejoin): the longest rejoin is 668 bits, against the 2,048
+Restart and rejoin): the longest rejoin is 661 bits, against the 2,048
 allowed. Before the short count the same run gave 1,436 bits.
 
 The bench's join lines for the restarts:
 
 ::
 
-  JOIN source 0 segment 0 index 2124 (model 2124 to 2124): 597 bits after lock, restart 3
-  JOIN source 2 segment 0 index 2124 (model 2124 to 2124): 589 bits after lock, restart 3
-  JOIN source 3 segment 0 index 2124 (model 2124 to 2124): 582 bits after lock, restart 3
-  JOIN source 1 segment 0 index 4044 (model 4044 to 4044): 668 bits after lock, restart 3
-  JOIN source 2 segment 0 index 4044 (model 4044 to 4044): 589 bits after lock, restart 3
-  JOIN source 3 segment 0 index 4044 (model 4044 to 4044): 604 bits after lock, restart 3
-  JOIN source 0 segment 0 index 5772 (model 5772 to 5772): 543 bits after lock, restart 3
-  JOIN source 1 segment 0 index 5772 (model 5772 to 5772): 548 bits after lock, restart 3
-  SUMMARY test workload: 7172 outputs in 1 segments, the last at 433996950 ps, 19 ring accesses, 0 mismatches
+  JOIN source 0 segment 0 index 2120 (model 2120 to 2120): 590 bits after lock, restart 3
+  JOIN source 2 segment 0 index 2120 (model 2120 to 2120): 582 bits after lock, restart 3
+  JOIN source 3 segment 0 index 2120 (model 2120 to 2120): 575 bits after lock, restart 3
+  JOIN source 1 segment 0 index 4040 (model 4040 to 4040): 661 bits after lock, restart 3
+  JOIN source 2 segment 0 index 4040 (model 4040 to 4040): 581 bits after lock, restart 3
+  JOIN source 3 segment 0 index 4040 (model 4040 to 4040): 596 bits after lock, restart 3
+  JOIN source 0 segment 0 index 5768 (model 5768 to 5768): 543 bits after lock, restart 3
+  JOIN source 1 segment 0 index 5768 (model 5768 to 5768): 548 bits after lock, restart 3
+  SUMMARY test workload: 7174 outputs in 1 segments, the last at 433996950 ps, 19 ring accesses, 0 mismatches
   FIGURE cycles_per_bit 6.00
-  FIGURE rejoin_bits 668
+  FIGURE rejoin_bits 661
 
 Model match
 -----------
@@ -81,7 +81,6 @@ final netlist          sign-off gatesim, three random starts   pass
                        and all ones
 =====================  ======================================  =======
 
-The gate-level rows come from the whole ``make signoff`` on the short-count
-RTL (folder build/signoff, 24 of 24 gate-level items pass, ``workload`` on
-each netlist from seeds 1, 2 and 3 and from all ones); the record "Release
-sign-off" repeats them from a fresh clone.
+The gate-level rows come from the whole sign-off of the record "Release
+sign-off" (24 of 24 gate-level items pass, ``workload`` on each netlist from
+seeds 1, 2 and 3 and from all ones).

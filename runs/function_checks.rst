@@ -20,6 +20,7 @@ whole run, ``make signoff`` (final3)   12     pass      96.7%     23/30    17/20
 short count, new draw (whole run)      12     pass      97.8%     23/30    16/20
 inverted restart on source 3, select   12     pass      97.8%     24/30    17/20
 tail at qualities 104 to 110
+36 lags, tries going round             12     pass      97.6%     23/30    16/20
 =====================================  =====  ========  ========  =======  =======
 
 The ``late`` run failed because the window schedule, held back by a late
@@ -96,3 +97,20 @@ two are registers loaded before they are read (17 and 24), and 18 loads the
 short-count flag on a window with no lane, where nothing reads it before the
 next window loads it again. The bar of 26 is missed by two, and the row in
 ``signoff/pending`` gives 24 of 30.
+
+At 36 lags
+----------
+
+The short counts at the neighbouring tries and the change to 36 lags moved
+the draw again (``signoff run signoff/bangkok_bss.toml --only
+lock,design,bench,coverage,mutants --out build/so_mut36`` at commit
+0d57c14): 23 of 30 over all modules and 16 of 20 in control logic. The
+survivors over all modules are 0, 11, 16, 17, 18 and 24 of the earlier
+draw's kinds, and 21, which inverts bit 1 of the search's try marks when a
+source joins. The marks are read only in SEARCH, and a source leaves
+TRACKED only by a leave, which clears them, or by a stop, after which its
+dating clears them, so the inverted bit is never read. The control draw's
+survivors are 93, 96, 100 and 108. Survivor 100 clears lane 1's counters to
+8; at 38 lags the ``ring`` run caught that kind (mutant 98 above) and at 36
+lags no peak of lane 1 in ``ring`` lies within 8 counts of its threshold. The
+control bar is met, and no run was added for it.

@@ -31,3 +31,24 @@ every repair. The lag window shrinks to +-19 bits, which still holds the
 The synthesis estimate of the worst path is about -1.0 ns in the correlator's
 peak tree at every size; at 64 lags the placed design met 8.68 ns with
 0.96 ns to spare (Placement, first pass), so the estimate is pessimistic.
+
+After the short count
+---------------------
+
+The short count and its tries at the neighbouring lags, added after RTL
+freeze, grew the search unit. At commit e48366d (38 lags) synthesis gave
+32,864 cells, 1,374 of them buffers and ties and 8 SRAMs: 31,482 logic
+cells, 482 over the plan. The same tree with ``LAGS`` = 36 (parameter
+changed in a copy, ``tools/synth.tcl`` as above) gave 32,085 cells, 1,275
+buffers and ties: 30,802 logic cells, 198 under. LAGS is 36 from commit
+0d57c14 on. The lag window shrinks to +-18 bits, which still holds the
+16-bit dating error, and a full search takes 221 windows (about 42,400 bit
+times, within the 227 windows of 1,024 bits that the requirement allows at
+36 lags).
+
+====  ======  ==================  ===========  ===========================
+LAGS  cells   buffers and ties    logic cells  distance from 31,000
+====  ======  ==================  ===========  ===========================
+36    32,085  1,275               30,802       -198
+38    32,864  1,374               31,482       +482
+====  ======  ==================  ===========  ===========================
