@@ -5,8 +5,8 @@ bangkok-bss is delivered as one hardened block for the range processor's top
 level. This note gives what the chip needs to place, supply, clock, test and
 time it. Every figure names the run that made it (see the records in
 ``runs/``), and the figures of the views' own checks come from ``make
-check-views`` on the routed layout of the short-count RTL (commit f5ed947),
-the layout of the record "Release sign-off".
+check-views`` on the routed layout at 36 lags (commit f1b52b2), the layout
+of the record "Release sign-off".
 
 Outline and pins
 ----------------
@@ -147,17 +147,17 @@ every 50.4 um. The block's static drop was judged against an assumed chip
 grid on TopMetal2: horizontal straps with a pitch of 200 um for each net,
 VDD at 50 um plus a multiple of 200 um above the block's origin and VSS
 100 um above each VDD strap. The supplies were fed only at the crossings of
-that grid with the block's straps, 354 points for each net, which
+that grid with the block's straps, 355 points for VDD and 354 for VSS, which
 ``scripts/feed_points.py`` writes into the sign-off configuration from the
 routed DEF (``make feed-points``; ``make check-feed-points`` fails when they
 no longer match).
 
-At the sign-off's workload (30.44 mW, typical corner) the drop fed so was
-0.026% on VDD and 0.027% on VSS, against the block's limit of 3% on each
+At the sign-off's workload (29.92 mW, typical corner) the drop fed so was
+0.032% on VDD and 0.029% on VSS, against the block's limit of 3% on each
 rail (record "Release sign-off"). The two drops add: the chip's own drop,
 from its pads to the TopMetal2 straps over the block, must fit within the
 chip's supply budget less the block's share, which is 3% of each rail at
-the limit or 0.027% as measured. The figure holds only for a chip grid at
+the limit or 0.032% as measured. The figure holds only for a chip grid at
 least as dense as the assumed one and strapped to the block at each
 crossing. A larger pitch, or an offset that misses the straps over the
 SRAMs, needs the drop judged again.
@@ -214,12 +214,12 @@ clock pin to the register and SRAM clock pins, with the 5% derates:
 =========  =====  ==============  ====  =====  =====
 clock      sinks  insertion (ns)  skew  limit  fast
 =========  =====  ==============  ====  =====  =====
-core_clk   5,561  2.26            0.42  0.6    0.98
-src_clk0   89     0.94            0.69  0.8    0.41
-src_clk1   89     1.13            0.72  0.8    0.55
-src_clk2   89     0.89            0.65  0.8    0.39
-src_clk3   89     1.06            0.68  0.8    0.48
-ring_clk   48     0.53            0.07  0.8    0.23
+core_clk   5,462  2.32            0.44  0.6    1.01
+src_clk0   89     0.74            0.47  0.8    0.33
+src_clk1   89     1.14            0.74  0.8    0.55
+src_clk2   89     0.93            0.66  0.8    0.41
+src_clk3   89     0.96            0.57  0.8    0.44
+ring_clk   48     0.42            0.05  0.8    0.18
 =========  =====  ==============  ====  =====  =====
 
 The last column is the insertion delay at the fast corner. Port budgets in
@@ -296,25 +296,25 @@ each port against its clock at the pin (input delays and output delays of
 ==================  ===============  ===============  ===============
 figure              slow             typical          fast
 ==================  ===============  ===============  ===============
-src_soft0 setup     -0.110 / -0.165  -0.073 / -0.107  -0.064 / -0.088
-src_soft0 hold      0.379 / 0.326    0.239 / 0.205    0.170 / 0.146
-out_valid, latest   2.936 / 2.935    1.864 / 1.863    1.266 / 1.265
-out_valid, first    2.839 / 2.839    1.794 / 1.794    1.219 / 1.219
-ring_in setup       1.981 / 1.863    1.249 / 1.174    0.807 / 0.757
-ring_in hold        -0.047 / -0.083  -0.025 / -0.048  -0.001 / -0.017
-ring_out, latest    1.139 / 1.139    0.720 / 0.720    0.485 / 0.485
-ring_out, first     0.997 / 0.997    0.628 / 0.628    0.425 / 0.425
+src_soft0 setup     0.344 / 0.284    0.197 / 0.158    0.111 / 0.085
+src_soft0 hold      0.145 / 0.099    0.113 / 0.083    0.088 / 0.067
+out_valid, latest   2.936 / 2.935    1.859 / 1.859    1.258 / 1.258
+out_valid, first    2.839 / 2.839    1.790 / 1.790    1.213 / 1.213
+ring_in setup       2.343 / 2.216    1.478 / 1.396    0.966 / 0.911
+ring_in hold        -0.145 / -0.176  -0.087 / -0.107  -0.046 / -0.060
+ring_out, latest    0.963 / 0.963    0.610 / 0.610    0.410 / 0.410
+ring_out, first     0.838 / 0.838    0.530 / 0.530    0.359 / 0.359
 ==================  ===============  ===============  ===============
 
 The outputs agree to the picosecond. The input constraints are pessimistic
-by 0.016 to 0.118 ns, the most on the ring inputs at the slow corner, which
+by 0.013 to 0.127 ns, the most on the ring inputs at the slow corner, which
 costs the chip that much of the budget and hides no violation. The check
 fails when a model is optimistic by more than 5 ps or pessimistic by more
 than 0.2 ns.
 
 The hand-off SDC read clean in both modes. With the slow corner's cells, the
-worst setup slack was +0.960 ns in ``func`` and +1.715 ns in ``shift``, and
-the worst hold slack +0.333 ns in both, on the flow's own SPEF rather than the
+worst setup slack was +0.937 ns in ``func`` and +2.024 ns in ``shift``, and
+the worst hold slack +0.291 ns in both, on the flow's own SPEF rather than the
 sign-off's extraction.
 
 Rebuilding

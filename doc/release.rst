@@ -2,8 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 of bangkok-bss is the flat block ``bangkok_bss`` in IHP SG13G2,
-built from commit 64e083d. It is **not signed off**: the sign-off
-ends OPEN on the mutant score alone (24 of 30 over all modules against a bar
+built from commit f1b52b2. It is **not signed off**: the sign-off
+ends OPEN on the mutant score alone (23 of 30 over all modules against a bar
 of 26). Every other check passes, and so do the project's own checks (run
 record "Release sign-off"). ``signoff run --release`` fails on that one item,
 since nothing may stay open at a release; its 30 other checks pass.
@@ -45,7 +45,7 @@ just built by the sign-off's ``rebuilt`` check:
 Known limits
 ------------
 
-- Mutant score over all modules 24 of 30 (bar 26); the survivors and the
+- Mutant score over all modules 23 of 30 (bar 26); the survivors and the
   analysis are in the test plan (tb/README.rst, section Mutants).
 - A restarted source that leads the latest combined source rejoins within
   2,048 bits up to about 1,340 bits of lead with an unchanged delay and about

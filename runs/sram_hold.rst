@@ -180,13 +180,12 @@ mode was timed by the sign-off's slack and clocks checks only.
 After the short count
 ---------------------
 
-The RTL changed after these runs (the short count in the search unit), and
-the layout was built again with the same clock tree script. On the release
-layout (record "Release sign-off", ``python3 scripts/hold_buffers.py --def
-build/flow/6_final.def`` in its clone) there are 2,170 hold cells
-(17,306 um2): 296 on port A (3,045 um2; 16 on ``A_ADDR`` and 280 on
-``A_DIN``), 59 on ``B_ADDR`` and 1,815 on other pins, again mostly scan
-inputs. Port A keeps the saving measured above against the freeze layout's
-384 cells; port B and the scan inputs moved with the new placement. The
-source clocks' skew at sign-off's own check is 0.65 to 0.72 ns, within
-0.8 ns.
+The RTL changed after these runs (the short count in the search unit, then
+36 lags), and the layout was built again with the same clock tree script. On
+the release layout at 36 lags (record "Release sign-off", ``python3
+scripts/hold_buffers.py --def build/flow/6_final.def``) there are 2,142 hold
+cells (16,732 um2): 276 on port A (2,928 um2; 22 on ``A_ADDR`` and 254 on
+``A_DIN``), 73 on port B and 1,793 on other pins, again mostly scan inputs.
+Port A keeps the saving measured above against the freeze layout's 384
+cells; port B and the scan inputs moved with the new placement. The source
+clocks' skew by our own check is 0.47 to 0.74 ns, within 0.8 ns.

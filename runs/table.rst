@@ -17,7 +17,8 @@ route_first, final                sign-off            +1.096       0            
 freeze_signoff, clean clone       sign-off            +1.096       0            +0.115       0         0            1,891,928
 sram_hold, A_CLK leaf and pads    sign-off, 3 checks  +1.096       0            +0.126       0         not run      1,890,885
 short count, working tree         sign-off            +0.967       0            +0.127       0         0            1,895,896
-release_signoff, clean clone      sign-off            +0.967       0            +0.127       0         0            1,895,896
+short count, clean clone 64e083d  sign-off            +0.967       0            +0.127       0         0            1,895,896
+release_signoff, 36 lags          sign-off            +0.941       0            +0.125       0         0            1,883,925
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -32,5 +33,6 @@ clock tree rows are in the record "Clock trees", the routed ones in "First
 routed layout", the freeze row in "Whole sign-off at RTL freeze", and the
 "SRAM write-port hold" row has the sign-off of slack, electrical and clocks
 only (area is the design area of the ECO's report). The last two rows are in
-"Release sign-off": the whole run on the working tree at f5ed947 and the one
-from a fresh clone of 64e083d.
+"Release sign-off": the whole run on the working tree at f5ed947, the one
+from a fresh clone of 64e083d, and the release run at 36 lags from a fresh
+clone of f1b52b2.
