@@ -96,7 +96,7 @@ survivors again (0, 11 and the history lookup of a missing block, now 16),
 two are registers loaded before they are read (17 and 24), and 18 loads the
 short-count flag on a window with no lane, where nothing reads it before the
 next window loads it again. The bar of 26 is missed by two, and the row in
-``signoff/pending`` gives 24 of 30.
+``signoff/pending`` gave 24 of 30 at that point.
 
 At 36 lags
 ----------
