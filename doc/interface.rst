@@ -69,7 +69,12 @@ Output
 ``out_valid`` is high for one core cycle per combined bit, at most once every
 two cycles and once every 6 cycles on average at 19.2 Mb/s. The bits, their
 order and ``out_src`` follow the specification, sections Output and Combining.
-Leaving and joining sources never drop or repeat an output bit.
+Leaving and joining sources never drop or repeat an output bit. When the
+last tracked source stops while another source with lock is still searching,
+that source is made the reference and the output resumes within the gap
+that the specification gives (section No tracked source left). ``out_valid``
+stays low in the gap, and where the output resumes up to the new reference's
+dating error (16 bits for an unchanged delay) may be repeated or left out.
 
 Register ring
 -------------
@@ -153,6 +158,9 @@ address  name         acc  reset        fields
 A source that joined on a short count and is not yet confirmed (provisional,
 see the specification, section Effect of a window) reads as TRACKED in
 SRC_STATE.
+A source made the reference with no tracked source left reads as TRACKED
+from that cycle, and its join counts in SRC_EVENTS from its join index, as
+for any other join.
 
 Where requests meet
 -------------------

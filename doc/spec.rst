@@ -78,23 +78,55 @@ Dating a restart
 In FILLING, on the first core cycle at which ``words(i) >= 1``, the core
 computes an expected offset ``e(i)``:
 
-- With no TRACKED source, source ``i`` becomes the reference and is TRACKED at
-  once. Its offset is set so that the next output index ``n0`` uses its bit
-  1024: ``o(i) = 1024 - n0``. Its join index is ``n0``. At reset ``n0`` is 0.
-  Sources that date in the same core cycle are taken in index order.
-- Otherwise, with ``r`` the reference, ``e(i) = 8 - (w(r) - o(r)) - L(i)``.
-  ``L(i)`` is the lead that source ``i`` had, when it last stopped, over the
-  reference, ``w(i) - o(i) - (w(r) - o(r))`` in the last core cycle before
-  its synchronized lock fell. When ``i`` was itself the reference, the lead is
-  taken over the other TRACKED source with live lock that the next window
-  would choose (highest quality, lowest index first), which is the source
-  that becomes the reference. It is zero if the source was never TRACKED or
-  no other source was tracked. The source goes to SEARCH if it was TRACKED
-  when it last stopped, else to ACQUIRE.
+- With no source that has lock in TRACKED, SEARCH or ACQUIRE, source ``i``
+  becomes the reference and is TRACKED at once. Its offset is set so that the
+  next output index ``n0`` uses its bit 1024: ``o(i) = 1024 - n0``. Its join
+  index is ``n0``. At reset ``n0`` is 0. Sources that date in the same core
+  cycle are taken in index order. The new reference starts a new frame, so
+  the leads of stopped sources no longer describe it (see Leads).
+- With no TRACKED source with lock but one in SEARCH or ACQUIRE, the dating
+  waits until that source has been made the reference (see No tracked source
+  left).
+- Otherwise ``e(i) = 8 - B - L(i)``, with ``B`` the base of the leads and
+  ``L(i)`` the lead of source ``i`` (see Leads). The source goes to SEARCH if
+  it was TRACKED when it last stopped, else to ACQUIRE.
+
+Leads
+~~~~~
+
+The head of source ``i``, ``h(i) = w(i) - o(i)``, is the output index of its
+newest bit. The leads are kept against the base ``B``, the head of the
+reference: ``B = h(d) - L(d)`` with ``d`` the reference if it is TRACKED
+with lock, else the TRACKED source with lock of lowest index. The reference's
+own lead is 0, so while it has lock ``B`` is its head, and after it stops the
+base follows another tracked source through that source's lead, frozen since
+the stop, as if the reference were still writing.
+
+In every core cycle the lead of each TRACKED source with lock is
+``L(i) = h(i) - B``. When the source stops, its lead keeps the value of the
+last cycle before its synchronized lock fell. A source that was never
+TRACKED has lead 0.
+
+Whenever the reference changes, at the start of a window that chooses a new
+one or when a source is made the reference with no tracked source left,
+every lead is taken over the new reference ``r'``: ``L(i) := L(i) - L(r')``
+for every source, ``r'`` included. A stopped source's lead therefore stays
+the lead over whichever source is the reference when it restarts. For
+example, source 2 stops with a lead of 40 bits over reference 0; source 1,
+200 bits ahead of source 0, then becomes the reference, and source 2's lead
+becomes -160 bits, its lead over source 1. Without this a restarted source
+would be dated 200 bits off, beyond its neighbouring tries, and fall to the
+full search.
+
+Heads change with slips and with new offsets, and the leads take up to four
+core cycles to follow a change of offset or reference, so a source that
+stops within four cycles of a window's effect on the search side has its
+lead from before it. The error is at most one bit, well inside the dating
+tolerance below.
 
 Because both pointers are dated to a word and pass different synchronizers,
 ``e(i)`` lies within 16 bits of the true offset when the path delay is
-unchanged.
+unchanged, whichever sources served as reference in between.
 
 The window schedule can lag far behind the data after it has waited for a
 late source, and it catches up only about 10 bits a window. So a dating that
@@ -153,7 +185,59 @@ is, then the highest quality, lowest index first. The reference stays
 of at least ``q(r(k-1), N(k)) + HYST``. A provisional source chosen as the
 reference is no longer provisional, since no window can then check it.
 
-A window needs a reference. With no TRACKED source, windows wait.
+A window needs a reference. With no TRACKED source with lock, windows
+wait until a source is made the reference, by a dating or as the next
+section says.
+
+No tracked source left
+~~~~~~~~~~~~~~~~~~~~~~
+
+When the last TRACKED source stops, a source that has lock may still be in
+SEARCH or ACQUIRE. It would never be found, since windows need a reference,
+so it is made the reference instead. The window under way, if any, first
+finishes and takes effect as usual, and may join the source in the normal
+way. Then, at the first core cycle between windows (before the next window
+chooses its reference) with no TRACKED source with lock, the source chosen
+is the lowest-index source with lock in SEARCH, or else the lowest-index one
+in ACQUIRE:
+
+- It becomes TRACKED (not provisional) and the reference, with its expected
+  offset, ``o(i) = e(i)``, the centre of its tries whichever try is under
+  way. The leads are taken over it (see Leads).
+- Its join index is ``nj = max(n, -e(i))``, with ``n`` the next output
+  index not yet sent. The indices from ``n`` to ``nj - 1``, which fall before
+  its first bit, are skipped. Any change still pending for the source in the
+  output path (a leave found by an earlier window, for example) is dropped,
+  and from ``nj`` on the output reads it with offset ``e(i)``.
+- The window schedule resumes at the first window ``k`` with
+  ``N(k) >= nj``, as after a first dating.
+- The join counts in SRC_EVENTS at index ``nj``, and SRC_STATE reads
+  TRACKED from that cycle.
+
+The output index keeps its frame: bit ``n`` of the output still stands for
+the same transmitted bit as before the stop, to within the dating error of
+the new reference (16 bits for an unchanged delay). Up to that many bits may
+therefore be repeated or left out where the output resumes. ``out_valid``
+stays low in between, and ``out_src`` gives the new reference from the first
+bit after the gap.
+
+The gap, from the stop of the last tracked source at its pin to the first
+output bit after it, is at most
+
+  ``G = (LAGS + 1,124) / c + 24 + T`` bits,
+
+with ``c`` the core cycles per bit (6 at 19.2 Mb/s). The first term is the
+rest of the window under way and the hand-over, 24 bits cover the dating
+error and a word, and ``T`` is the number of bits by which the new
+reference's data trail the position that ``e(i)`` gives them: its lag behind
+the stopped source at its dating if it was never tracked, else the increase
+of its delay since its lead was taken. At 19.2 Mb/s with ``T = 0``,
+``G = 217`` bits.
+
+A source in FILLING is not made the reference while another is in SEARCH or
+ACQUIRE: it waits for that hand-over and is then dated against the new
+reference. With no source in SEARCH or ACQUIRE, the first source to date
+becomes the reference of a new frame as before.
 
 When a window may start
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,8 +347,10 @@ lags, and catches up at one bit every two cycles when the latest source
 leaves. No output bit is dropped or repeated by pacing.
 
 An output index whose combined set is empty is skipped: no bit is sent for
-it. This happens only when every combined source has left while a join is
-pending, and the output then resumes at the join index.
+it. This happens when every combined source has left while a join is
+pending, and the output then resumes at the join index without waiting for
+the indices in between, and when a source is made the reference with its
+first bit after ``n`` (see No tracked source left).
 
 Leaving
 ~~~~~~~
@@ -286,6 +372,31 @@ window (about 10 us) and is the one case where a window's result depends on
 clock phase. If that happens while
 window ``k`` waits for data, window ``k`` runs with the new reference; a slip
 that window ``k`` finds may then be found one window later.
+
+Events in one core cycle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core takes each synchronized lock once a cycle, and a stop in a cycle
+wins over everything else that the cycle does for that source:
+
+- A lock that falls in the cycle in which a window takes effect on the
+  search side drops that window's result for the source, and the output
+  path drops every change pending for it.
+- A lock that falls in the cycle in which the source would be made the
+  reference keeps it out. The next candidate, if any, is taken in the next
+  cycle.
+- The reference's lock that falls in the cycle in which another source
+  dates leaves the dating unchanged, since the base of the leads does not
+  move when the reference stops. The order is free.
+- The last tracked source's lock that falls in the cycle in which another
+  source dates is seen by the dating. The dating waits if a source with lock
+  is in SEARCH or ACQUIRE, and otherwise makes the source the reference of a
+  new frame.
+
+A dating or a hand-over never falls in the cycle in which a window starts or
+takes effect: each waits until the offsets and heads have settled, up to
+four cycles, and the window schedule takes a dating or hand-over of its own
+set-up cycle at the next window.
 
 Quality
 ~~~~~~~
