@@ -73,8 +73,14 @@ Leaving and joining sources never drop or repeat an output bit. When the
 last tracked source stops while another source with lock is still searching,
 that source is made the reference and the output resumes within the gap
 that the specification gives (section No tracked source left). ``out_valid``
-stays low in the gap, and where the output resumes up to the new reference's
-dating error (16 bits for an unchanged delay) may be repeated or left out.
+stays low in the gap. Where the output resumes, bits may be repeated or left
+out: up to the new reference's dating error (16 bits for an unchanged
+delay), up to its delay change for a searching source whose delay moved
+(at most 51 bits within its tries), and up to its unknown delay for an
+acquiring one (at most the spread, 3,968 bits). Indices before its first
+bit are skipped, at most ``M`` plus its lead plus 16 bits. Sources restarted
+later are dated against the new reference, so a frame moved by a delay
+change can cost them one or two further tries.
 
 Register ring
 -------------
@@ -175,6 +181,10 @@ a read of a counter while it counts         the value of one core cycle, every
 a write to CONTROL or HYST while bits flow  applies from the next output bit not
                                             yet sent
 a write to THRESHOLD during a window        applies from the next window
+a write to HYST before a window chooses     applies to the first window that
+its reference                               chooses after it; a write in the
+                                            cycle of the choice applies to it
+                                            or to the next, either order
 output-path and correlator reads of one     the output path first; the
 buffer in one cycle                         correlator waits, with no effect
                                             outside

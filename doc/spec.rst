@@ -75,19 +75,22 @@ from any state when it falls. Its write count then restarts at zero.
 Dating a restart
 ~~~~~~~~~~~~~~~~
 
-In FILLING, on the first core cycle at which ``words(i) >= 1``, the core
-computes an expected offset ``e(i)``:
+In FILLING, from the first core cycle at which ``words(i) >= 1``, the core
+dates the restart, computing an expected offset ``e(i)``:
 
 - With no source that has lock in TRACKED, SEARCH or ACQUIRE, source ``i``
   becomes the reference and is TRACKED at once. Its offset is set so that the
   next output index ``n0`` uses its bit 1024: ``o(i) = 1024 - n0``. Its join
-  index is ``n0``. At reset ``n0`` is 0. Sources that date in the same core
-  cycle are taken in index order. The new reference starts a new frame, so
-  the leads of stopped sources no longer describe it (see Leads).
+  index is ``n0``. At reset ``n0`` is 0. The output index starts a new
+  frame, but a lead is a difference of path delays and holds in any frame,
+  so every lead is taken over the new reference (see Leads). Of sources that
+  could date so in one core cycle, the lowest index becomes the reference,
+  and the others date against it once it has settled, four cycles later.
 - With no TRACKED source with lock but one in SEARCH or ACQUIRE, the dating
   waits until that source has been made the reference (see No tracked source
   left).
-- Otherwise ``e(i) = 8 - B - L(i)``, with ``B`` the base of the leads and
+- Otherwise ``e(i) = w(i) - B - L(i)``, with ``w(i) = 8 * words(i)`` as the
+  core sees it in the cycle of the dating, ``B`` the base of the leads and
   ``L(i)`` the lead of source ``i`` (see Leads). The source goes to SEARCH if
   it was TRACKED when it last stopped, else to ACQUIRE.
 
@@ -95,22 +98,24 @@ Leads
 ~~~~~
 
 The head of source ``i``, ``h(i) = w(i) - o(i)``, is the output index of its
-newest bit. The leads are kept against the base ``B``, the head of the
-reference: ``B = h(d) - L(d)`` with ``d`` the reference if it is TRACKED
-with lock, else the TRACKED source with lock of lowest index. The reference's
-own lead is 0, so while it has lock ``B`` is its head, and after it stops the
-base follows another tracked source through that source's lead, frozen since
-the stop, as if the reference were still writing.
+newest bit. For a source in SEARCH or ACQUIRE the head is taken at its
+expected offset, ``w(i) - e(i)``. The leads are kept against the base ``B``,
+the head of the reference: ``B = h(d) - L(d)`` with ``d`` the reference if it
+is TRACKED with lock, else the TRACKED source with lock of lowest index. The
+reference's own lead is 0, so while it has lock ``B`` is its head, and after
+it stops the base follows another tracked source through that source's lead,
+frozen since the stop, as if the reference were still writing.
 
-In every core cycle the lead of each TRACKED source with lock is
-``L(i) = h(i) - B``. When the source stops, its lead keeps the value of the
-last cycle before its synchronized lock fell. A source that was never
-TRACKED has lead 0.
+The lead of each source with lock in TRACKED, SEARCH or ACQUIRE, other than
+``d``, is ``L(i) = h(i) - B``, taken in each core cycle in which ``B`` shows
+a new word of ``d``. When the source stops, its lead keeps the last value
+taken. A source that was never TRACKED, SEARCH or ACQUIRE has lead 0.
 
 Whenever the reference changes, at the start of a window that chooses a new
-one or when a source is made the reference with no tracked source left,
-every lead is taken over the new reference ``r'``: ``L(i) := L(i) - L(r')``
-for every source, ``r'`` included. A stopped source's lead therefore stays
+one, when a source is made the reference with no tracked source left, or
+when a dating makes a source the reference of a new frame, every lead is
+taken over the new reference ``r'``: ``L(i) := L(i) - L(r')`` for every
+source, ``r'`` included. A stopped source's lead therefore stays
 the lead over whichever source is the reference when it restarts. For
 example, source 2 stops with a lead of 40 bits over reference 0; source 1,
 200 bits ahead of source 0, then becomes the reference, and source 2's lead
@@ -119,14 +124,22 @@ would be dated 200 bits off, beyond its neighbouring tries, and fall to the
 full search.
 
 Heads change with slips and with new offsets, and the leads take up to four
-core cycles to follow a change of offset or reference, so a source that
-stops within four cycles of a window's effect on the search side has its
-lead from before it. The error is at most one bit, well inside the dating
-tolerance below.
+core cycles to follow a change of offset or reference. A lead is taken only
+when ``d`` shows a new word (every 8 bits), so a source that stops keeps a
+lead up to one word old, and one that stops within four cycles of a window's
+effect on the search side has its lead from before it. Neither moves the
+lead by more than the slips and joins of those few cycles.
 
-Because both pointers are dated to a word and pass different synchronizers,
-``e(i)`` lies within 16 bits of the true offset when the path delay is
-unchanged, whichever sources served as reference in between.
+Every head that the core sees trails the true one by a part of a word. A
+lead taken when the base shows a new word carries the part-word of the
+source alone, since the base's cancels, and so does the lead of the new
+reference in a change of reference. Because both pointers are dated to a
+word and pass different synchronizers, ``e(i)`` then lies within 16 bits of
+the true offset when the path delay is unchanged, whichever sources served
+as reference in between. The exception is a lead taken while the reference
+is stopped and no window has chosen another: the base then follows ``d``
+through a lead of its own, which adds up to 8 bits for the sources that
+stop in that stretch (about one window).
 
 The window schedule can lag far behind the data after it has waited for a
 late source, and it catches up only about 10 bits a window. So a dating that
@@ -189,6 +202,12 @@ A window needs a reference. With no TRACKED source with lock, windows
 wait until a source is made the reference, by a dating or as the next
 section says.
 
+A window's reference, lanes and THRESHOLD are fixed in the cycle in which it
+starts. Until then every change of lock, dating or hand-over sets the window
+up again from its choice of reference, so a source that stops while the
+window waits for its data drops out of it. A window that waits for data
+counts as between windows.
+
 No tracked source left
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -221,18 +240,19 @@ therefore be repeated or left out where the output resumes. ``out_valid``
 stays low in between, and ``out_src`` gives the new reference from the first
 bit after the gap.
 
-The gap, from the stop of the last tracked source at its pin to the first
-output bit after it, is at most
+The gap, from the stop of the last tracked source ``x`` at its pin to the
+first output bit after it, is at most
 
-  ``G = (LAGS + 1,124) / c + 24 + T`` bits,
+  ``G = (LAGS + 1,124) / c + 24 + D + T`` bits,
 
 with ``c`` the core cycles per bit (6 at 19.2 Mb/s). The first term is the
-rest of the window under way and the hand-over, 24 bits cover the dating
-error and a word, and ``T`` is the number of bits by which the new
-reference's data trail the position that ``e(i)`` gives them: its lag behind
-the stopped source at its dating if it was never tracked, else the increase
-of its delay since its lead was taken. At 19.2 Mb/s with ``T = 0``,
-``G = 217`` bits.
+rest of the window under way and the hand-over, and 24 bits cover the dating
+error and a word. ``D = max(0, L(x) - L(i))`` is the number of bits by which
+the new reference ``i`` trails ``x`` by their leads, and ``T`` the number of
+bits by which its data trail the position that its leads give them: its lag
+behind the reference at its dating if it was never tracked, else the
+increase of its delay since its lead was taken. At 19.2 Mb/s with
+``D = T = 0``, ``G = 217`` bits.
 
 A source in FILLING is not made the reference while another is in SEARCH or
 ACQUIRE: it waits for that hand-over and is then dated against the new
@@ -346,11 +366,18 @@ source by ``M`` bits, stalls in whole bits when a joining or drifting source
 lags, and catches up at one bit every two cycles when the latest source
 leaves. No output bit is dropped or repeated by pacing.
 
+When every combined source has left while a join is pending in the output
+path (its window finished, its effect index not reached), the output does
+not wait for the join index. The pending changes are applied at once, in
+order, at the next index ``n``, each with the offset that its window found,
+so the joining source is read from ``n`` on and no bit that it holds is
+lost. Its join counts in SRC_EVENTS at ``n``.
+
 An output index whose combined set is empty is skipped: no bit is sent for
-it. This happens when every combined source has left while a join is
-pending, and the output then resumes at the join index without waiting for
-the indices in between, and when a source is made the reference with its
-first bit after ``n`` (see No tracked source left).
+it. This happens when such a joining source's first bit lies after ``n``
+(the output then skips to that join's effect index), and when a source is
+made the reference with its first bit after ``n`` (see No tracked source
+left).
 
 Leaving
 ~~~~~~~
@@ -391,7 +418,11 @@ wins over everything else that the cycle does for that source:
 - The last tracked source's lock that falls in the cycle in which another
   source dates is seen by the dating. The dating waits if a source with lock
   is in SEARCH or ACQUIRE, and otherwise makes the source the reference of a
-  new frame.
+  new frame. Where the reference is that last tracked source, this rule
+  comes before the one above.
+- A lock that falls in the cycle in which a window takes effect leaves the
+  window's slip decision as the window made it: a slip of the reference
+  found with the stopped source's lane still moves the other sources.
 
 A dating or a hand-over never falls in the cycle in which a window starts or
 takes effect: each waits until the offsets and heads have settled, up to
