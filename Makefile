@@ -255,6 +255,40 @@ check-ring-reads-bad:
 	  echo "check-ring-reads passed without cases"; exit 1; fi
 	@echo "check-ring-reads fails on cases that never read PARAM and on missing cases, as it must"
 
+# Extra rule decks
+# The kit's density rules and a stricter copy of its antenna deck on the
+# layout of record, which is the flow's GDS unless LAYOUT_GDS names another
+# (with its floorplan.json in LAYOUT_FLOORPLAN). The script ends with status
+# 2 when the antenna deck is clean and only density minimums are unmet. The
+# block leaves fill to the chip, so the target accepts that status and the
+# summary lists every unmet layer.
+.PHONY: extra-decks extra-decks-bad
+LAYOUT_GDS := $(FLOW)/6_final.gds
+LAYOUT_FLOORPLAN := $(FLOW)/floorplan.json
+EXTRA_DECKS = python3 scripts/extra_decks.py --top $(TOP) --threads 8 --timeout 3600
+
+extra-decks: $(LAYOUT_GDS)
+	@status=0; $(EXTRA_DECKS) --gds $(LAYOUT_GDS) --out build/extra_decks || status=$$?; \
+	if [ $$status -eq 2 ]; then echo "extra-decks: antenna clean, density left to the chip (build/extra_decks/summary.txt)"; \
+	else exit $$status; fi
+
+# An inverter in the keep-out whose input has 130 um of 1 um Metal2 and no
+# diode, through both decks; then that run read again without its antenna
+# report and density log
+extra-decks-bad: $(LAYOUT_GDS) $(LAYOUT_FLOORPLAN)
+	@mkdir -p build/check_bad
+	python3 scripts/bad_inputs.py antenna --floorplan $(LAYOUT_FLOORPLAN) $(LAYOUT_GDS) build/check_bad/antenna.gds
+	@status=0; $(EXTRA_DECKS) --gds build/check_bad/antenna.gds --out build/check_bad/extra_decks \
+	  > build/check_bad/extra_decks.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "extra-decks ended with $$status on a gate without diode under a long Metal2 wire"; exit 1; fi
+	@grep -q 'FAIL antenna: .*Ant.b_Metal2' build/check_bad/extra_decks.log && grep -q 'UNMET density' build/check_bad/extra_decks.log
+	@rm -rf build/check_bad/extra_decks_missing && cp -r build/check_bad/extra_decks build/check_bad/extra_decks_missing
+	@rm build/check_bad/extra_decks_missing/antenna/antenna.lyrdb build/check_bad/extra_decks_missing/density/antenna_$(TOP)_density.log
+	@if $(EXTRA_DECKS) --parse-only --out build/check_bad/extra_decks_missing > build/check_bad/extra_decks_missing.log; then \
+	  echo "extra-decks passed without an antenna report and a density log"; exit 1; fi
+	@grep -q 'FAIL antenna: no report' build/check_bad/extra_decks_missing.log && grep -q 'FAIL density: no log' build/check_bad/extra_decks_missing.log
+	@echo "extra-decks fails on a gate without diode under a long Metal2 wire and on a missing report and log, as it must"
+
 # Simulations that the testbench's owners add as scan-sim and reset-sim run
 # here once they exist. Until then each is a miss.
 SIM_HOOKS := scan-sim reset-sim

@@ -24,6 +24,52 @@ def spoil_gds(args):
     layout.write(args.output)
 
 
+def spoil_antenna(args):
+    # An inverter placed in the keep-out, its input A carried by a long Metal2
+    # wire and joined to no diffusion, so the gate has no diode on any metal
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(args.input)
+    top = layout.cell(args.top)
+    inverter = layout.cell(args.cell)
+    if top is None or inverter is None:
+        sys.exit(f"bad inputs: no cell {args.top} or {args.cell} in {args.input}")
+    pin = None
+    labels = inverter.shapes(layout.layer(8, 25))
+    metal1 = inverter.shapes(layout.layer(8, 0))
+    for label in labels.each():
+        if label.is_text() and label.text_string == "A":
+            point = label.text_pos
+            pin = next((shape.bbox() for shape in metal1.each() if shape.bbox().contains(point)), None)
+    if pin is None:
+        sys.exit(f"bad inputs: no Metal1 shape under the label A of {args.cell}")
+
+    x0, y0, x1, y1 = (round(value / layout.dbu) for value in json.load(open(args.floorplan))["keepout"])
+    origin = db.Point(x0 + 5000, y0 + 5000)
+    top.insert(db.CellInstArray(inverter.cell_index(), db.Trans(origin)))
+    centre = pin.center() + db.Vector(origin)
+    length = round(args.length / layout.dbu)
+    if centre.x + length > x1 - 5000:
+        sys.exit(f"bad inputs: a {args.length} um wire does not fit in the keep-out")
+    via = db.Box(centre.x - 95, centre.y - 95, centre.x + 95, centre.y + 95)
+    wire = db.Box(centre.x - 500, centre.y - 500, centre.x + length, centre.y + 500)
+
+    # Nothing of the block may touch the planted shapes
+    for layer in ((1, 0), (5, 0), (6, 0), (8, 0), (19, 0), (10, 0), (29, 0)):
+        index = layout.find_layer(*layer)
+        if index is None:
+            continue
+        found = top.begin_shapes_rec_touching(index, wire.enlarged(1000, 1000))
+        while not found.at_end():
+            if found.cell_index() != inverter.cell_index() or found.trans().disp != db.Vector(origin):
+                sys.exit(f"bad inputs: layer {layer[0]}/{layer[1]} of the block lies next to the planted wire")
+            found.next()
+    top.shapes(layout.layer(19, 0)).insert(via)
+    top.shapes(layout.layer(10, 0)).insert(wire)
+    layout.write(args.output)
+
+
 def spoil_spef(args):
     # Every capacitance of one net grows by a factor, which slows its branch
     text = open(args.input).read()
@@ -121,6 +167,11 @@ def main():
     gds = kinds.add_parser("gds")
     gds.add_argument("--floorplan", required=True)
     gds.add_argument("--top", default="bangkok_bss")
+    antenna = kinds.add_parser("antenna")
+    antenna.add_argument("--floorplan", required=True)
+    antenna.add_argument("--top", default="bangkok_bss")
+    antenna.add_argument("--cell", default="sg13g2_inv_1")
+    antenna.add_argument("--length", type=float, default=130.0, help="um of Metal2, 1 um wide")
     spef = kinds.add_parser("spef")
     spef.add_argument("--net", required=True)
     spef.add_argument("--factor", type=float, default=200.0)
@@ -132,12 +183,12 @@ def main():
     sdc.add_argument("--cell", required=True)
     cases = kinds.add_parser("cases")
     cases.add_argument("--address", type=lambda value: int(value, 0), required=True)
-    for kind in (gds, spef, lef, liberty, sdc, cases):
+    for kind in (gds, antenna, spef, lef, liberty, sdc, cases):
         kind.add_argument("input")
         kind.add_argument("output")
     args = parser.parse_args()
-    {"gds": spoil_gds, "spef": spoil_spef, "lef": spoil_lef, "liberty": spoil_liberty, "sdc": spoil_sdc,
-     "cases": spoil_cases}[args.kind](args)
+    {"gds": spoil_gds, "antenna": spoil_antenna, "spef": spoil_spef, "lef": spoil_lef, "liberty": spoil_liberty,
+     "sdc": spoil_sdc, "cases": spoil_cases}[args.kind](args)
 
 
 if __name__ == "__main__":
