@@ -6,9 +6,10 @@ module bangkok_bss_tb;
   localparam int MAX_EVENTS  = 8192;
   localparam int MAX_LINES   = 32768;
   localparam int MAX_EXPECT  = 131072;
-  localparam int MAX_RING    = 3 * 512;
+  localparam int MAX_RING    = 3 * 1024;
   localparam int MAX_JOINS   = 256;
   localparam int MAX_SEGS    = 64;
+  localparam int MAX_OUTAGES = 16;
   localparam int PARAM_WORDS = 20;
   localparam logic [63:0] EMPTY = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam logic [63:0] MAGIC = 64'h0000_0000_B550_0001;
@@ -93,6 +94,7 @@ module bangkok_bss_tb;
   logic [63:0] expect_codes [MAX_EXPECT];
   logic [63:0] ring_ops [MAX_RING];
   logic [63:0] joins [MAX_JOINS];
+  logic [63:0] outages [2 * MAX_OUTAGES];
 
   string test_name;
   string case_dir;
@@ -117,6 +119,7 @@ module bangkok_bss_tb;
   int expect_words;
   int edge_count [4];
   int rejoin_limit;
+  int outage_count;
 
   // reporting
   task automatic fail(input string text);
@@ -154,7 +157,8 @@ module bangkok_bss_tb;
         4: word = stream0[i];
         5: word = stream1[i];
         6: word = stream2[i];
-        default: word = stream3[i];
+        7: word = stream3[i];
+        default: word = outages[i];
       endcase
       if (word === EMPTY) break;
       n++;
@@ -177,6 +181,7 @@ module bangkok_bss_tb;
     for (int i = 0; i < MAX_EXPECT; i++) expect_codes[i] = EMPTY;
     for (int i = 0; i < MAX_RING; i++) ring_ops[i] = EMPTY;
     for (int i = 0; i < MAX_JOINS; i++) joins[i] = EMPTY;
+    for (int i = 0; i < 2 * MAX_OUTAGES; i++) outages[i] = EMPTY;
 
     load_file("params.hex", ok);
     all_ok &= ok;
@@ -205,6 +210,9 @@ module bangkok_bss_tb;
     load_file("joins.hex", ok);
     all_ok &= ok;
     if (ok) $readmemh({case_dir, "/joins.hex"}, joins);
+    load_file("outages.hex", ok);
+    all_ok &= ok;
+    if (ok) $readmemh({case_dir, "/outages.hex"}, outages);
     if (!all_ok) return;
 
     // header and sizes
@@ -225,10 +233,15 @@ module bangkok_bss_tb;
     expect_words = int'(params[11]);
     for (int i = 0; i < 4; i++) edge_count[i] = int'(params[12 + i]);
     rejoin_limit = int'(params[16]);
+    outage_count = int'(params[17]);
     if (segment_count < 1 || segment_count > MAX_SEGS) begin
       fail($sformatf("params.hex gives %0d segments", segment_count));
       return;
     end
+    if (outage_count < 0 || outage_count > MAX_OUTAGES)
+      fail($sformatf("params.hex gives %0d outages", outage_count));
+    else if (count_loaded(8, 2 * MAX_OUTAGES) != 2 * outage_count)
+      fail($sformatf("outages.hex holds %0d words, params.hex says %0d outages", count_loaded(8, 2 * MAX_OUTAGES), outage_count));
     for (int s = 0; s < segment_count; s++)
       if (params[PARAM_WORDS + s] === EMPTY) fail("params.hex is cut short");
     if (count_loaded(0, MAX_EVENTS) != event_count)
@@ -357,6 +370,7 @@ module bangkok_bss_tb;
   bit     rejoin_any = 1'b0;
   int     held_max = 0;
   bit     held_any = 1'b0;
+  longint outage_gap_ps [MAX_OUTAGES];
 
   task automatic open_segment(input int s);
     segment = s;
@@ -416,6 +430,17 @@ module bangkok_bss_tb;
         if (joins[j][57] && rejoin_seen[j] > rejoin_limit)
           fail($sformatf("source %0d rejoined %0d bits after its lock, over the %0d allowed", joins[j][63:60],
                          rejoin_seen[j], rejoin_limit));
+      end
+    end
+
+    // quiet stretches that begin after a listed stop and before its watch ends
+    for (int g = 0; g < outage_count; g++) begin
+      longint stop_ps;
+      longint from_ps;
+      stop_ps = longint'(outages[2 * g][63:32]) * 10;
+      if ($time > stop_ps && last_strobe_ps < longint'(outages[2 * g][31:0]) * 10) begin
+        from_ps = last_strobe_ps > stop_ps ? last_strobe_ps : stop_ps;
+        if ($time - from_ps > outage_gap_ps[g]) outage_gap_ps[g] = $time - from_ps;
       end
     end
 
@@ -728,6 +753,38 @@ module bangkok_bss_tb;
         $display("FIGURE cycles_per_bit %0.2f", cycles_per_bit);
       end else fail("too few outputs to measure cycles per bit");
     end
+    // Output gaps after the listed stops, in bits of the stopped source
+    if (outage_count > 0) begin
+      int gap_max;
+      bit gap_open;
+      gap_max = 0;
+      gap_open = 1'b0;
+      for (int g = 0; g < outage_count; g++) begin
+        longint stop_ps;
+        longint watch_ps;
+        int limit;
+        longint bit_ps;
+        int bits;
+        stop_ps = longint'(outages[2 * g][63:32]) * 10;
+        watch_ps = longint'(outages[2 * g][31:0]) * 10;
+        limit = int'(outages[2 * g + 1][63:32]);
+        bit_ps = longint'(outages[2 * g + 1][31:0]);
+        if (last_strobe_ps < watch_ps) begin
+          gap_open = 1'b1;
+          $display("GAP after the stop at %0d ps: the output did not resume by the end of the run, limit %0d bits",
+                   stop_ps, limit);
+          fail($sformatf("no output after the stop at %0d ps", stop_ps));
+        end else begin
+          bits = int'((outage_gap_ps[g] + bit_ps - 1) / bit_ps);
+          $display("GAP after the stop at %0d ps: %0d bits, limit %0d bits", stop_ps, bits, limit);
+          if (bits > gap_max) gap_max = bits;
+          if (bits > limit) fail($sformatf("output gap of %0d bits after the stop at %0d ps, over %0d", bits, stop_ps, limit));
+        end
+      end
+      if (gap_open) $display("FIGURE output_gap_bits none (output did not resume by the end of the run)");
+      else $display("FIGURE output_gap_bits %0d", gap_max);
+    end
+
     // Restarts held to the limit give the figure; the others only a line
     if (held_any) $display("FIGURE rejoin_bits %0d", held_max);
     if (rejoin_any) $display("REJOIN longest %0d bits", rejoin_max);
@@ -746,6 +803,7 @@ module bangkok_bss_tb;
     core_period_ps = longint'(period_ns * 1000.0);
     case_dir = {"tests/cases/", test_name};
     for (int j = 0; j < MAX_JOINS; j++) rejoin_seen[j] = -1;
+    for (int g = 0; g < MAX_OUTAGES; g++) outage_gap_ps[g] = 0;
     load_case();
     if (!loaded) begin
       $display("BENCH FAIL");
