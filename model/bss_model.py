@@ -31,6 +31,10 @@ VIEW_LO_CORE = 2
 VIEW_HI_CORE = 6
 LOCK_LO_CORE = 1
 LOCK_HI_CORE = 4
+# a hand-over waits for the set-up to return and the offsets to settle
+HANDOVER_CORE = 6
+# a dating after a new reference or hand-over waits for the heads to settle
+SETTLE_CORE = 4
 WINDOW_MIN = LAGS + WINDOW
 WINDOW_MAX = LAGS + WINDOW + 64
 MOVE_TEST = 1408
@@ -145,13 +149,16 @@ class Episode:
 class Membership:
     """One stretch of a source in the combined set."""
 
-    def __init__(self, source, episode, join, offset):
+    def __init__(self, source, episode, join, offset, join_hi=None, follows=()):
         self.source = source
         self.episode = episode
         self.join = join
+        self.join_hi = join if join_hi is None else join_hi
         self.offsets = [(join, offset)]
         self.leave_lo = None
         self.leave_hi = None
+        # memberships that end where this one starts, never both at one index
+        self.follows = list(follows)
 
     def offset_at(self, n):
         o = self.offsets[0][1]
@@ -164,11 +171,13 @@ class Membership:
         """2 certain member, 1 possible, 0 not."""
         if n < self.join:
             return 0
+        if self.leave_lo is not None and n >= self.leave_hi:
+            return 0
+        if n < self.join_hi:
+            return 1
         if self.leave_lo is None or n < self.leave_lo:
             return 2
-        if n < self.leave_hi:
-            return 1
-        return 0
+        return 1
 
 
 class SourceState:
@@ -256,6 +265,9 @@ class Variant:
                     r_hi = max(r_hi, hi)
                 elif hi != INF:
                     r_hi = max(r_hi, hi)
+                    # a member that takes over from others is there if they are not
+                    if mem.follows:
+                        any_certain = True
             if not any_member and any(mem.join > n for mem in seg.members):
                 # an empty combined set with a join pending: the index is skipped
                 seg.send_lo.append(seg.send_lo[-1] if seg.send_lo else -INF)
@@ -378,6 +390,11 @@ class Variant:
 
         episodes = [[ep for ep in self.sc["episodes"][i] if ep.phase == phase] for i in range(4)]
         cursor = [0, 0, 0, 0]
+        self.episodes = episodes
+        self.cursor = cursor
+        self.date_after = (-INF, -INF)
+        self.last_change = (t_release, t_release)
+        self.rebased = False
         t_core = t_release + 2 * core
 
         while True:
@@ -392,10 +409,12 @@ class Variant:
                     events.append((lo, hi, "rise", i))
                 elif s.state != STOPPED:
                     ep = s.episode
-                    if s.state == FILLING:
+                    if s.state == FILLING and not self.handover_due():
                         lo, hi = ep.view_time(8, core)
                         if lo != INF:
-                            events.append((lo, hi + 2 * core, "date", i))
+                            lo = max(lo, self.date_after[0])
+                            hi = max(hi + 2 * core, self.date_after[1])
+                            events.append((lo, hi, "date", i))
                     if ep.fall_pin is not None and ep.fall_pin < t_end:
                         events.append((ep.fall_pin + LOCK_LO_CORE * core,
                                        ep.fall_pin + LOCK_HI_CORE * core, "fall", i))
@@ -408,6 +427,9 @@ class Variant:
             if self.window is not None:
                 lo, hi = self.window["finish"]
                 events.append((lo, hi, "finish", None))
+            elif self.handover_due():
+                lo, hi = self.last_change
+                events.append((lo, hi + HANDOVER_CORE * core, "handover", None))
             else:
                 ready = self.window_ready()
                 if ready is not None:
@@ -433,7 +455,11 @@ class Variant:
                 for probe in self.probes_left:
                     if probe["t_lo"] <= first[1] and first[0] <= probe["t_hi"]:
                         self.snapshot(probe)
+            before = self.base_view()
             self.dispatch(first, cursor, episodes)
+            if first[2] in ("rise", "fall", "date", "start", "finish", "handover"):
+                self.last_change = (first[0], first[1])
+            self.follow_base(before, first[0], first[1])
             for probe in self.probes_active:
                 if first[2] != "probe" or first[3] is not probe:
                     self.snapshot(probe)
@@ -449,8 +475,10 @@ class Variant:
     def commutes(self, event, others):
         """True when the event's order against the others cannot matter."""
         kind = event[2]
+        if kind == "handover":
+            return not [o for o in others if o is not event and o[2] not in ("rise", "probe")]
         if kind == "clear":
-            return not any(o[2] in ("finish", "date") for o in others if o is not event)
+            return not any(o[2] in ("finish", "date", "handover") for o in others if o is not event)
         if kind == "rise" and self.window is not None and event[3] == self.window["ref_source"]:
             return not any(o[2] == "finish" for o in others)
         if kind in ("rise", "probe"):
@@ -468,14 +496,16 @@ class Variant:
                     return False
                 if o[2] == "finish" and self.window["ref_moved"]:
                     return False
-                if o[2] == "fall" and o[3] == self.ref:
+                if o[2] == "fall" and (o[3] == self.ref or o[3] == self.base_source() or len(self.tracked()) <= 1):
                     return False
             return True
         if kind == "fall":
             i = event[3]
             st = self.src[i].state
             for o in rest:
-                if o[2] == "date" and (i == self.ref or len(self.tracked()) <= 1):
+                if o[2] == "handover":
+                    return False
+                if o[2] == "date" and (i == self.ref or i == self.base_source() or len(self.tracked()) <= 1):
                     return False
                 if o[2] == "start" and st in (SEARCH, ACQUIRE, TRACKED):
                     return False
@@ -515,6 +545,8 @@ class Variant:
             self.start_window(lo, hi)
         elif kind == "finish":
             self.finish_window(lo, hi)
+        elif kind == "handover":
+            self.handover(lo, hi)
         elif kind == "probe":
             self.probes_left.remove(i)
             self.snapshot(i)
@@ -620,10 +652,90 @@ class Variant:
                 values.add(q)
         return sorted(values)
 
+    # leads
+    def live(self, i):
+        s = self.src[i]
+        return s.lock and s.state in (TRACKED, SEARCH, ACQUIRE)
+
+    def base_source(self):
+        """The source whose new words time the leads: the reference, else the lowest tracked one."""
+        r = self.ref
+        if r is not None and self.src[r].state == TRACKED and self.src[r].lock:
+            return r
+        tracked = self.tracked()
+        return tracked[0] if tracked else None
+
+    def head_offset(self, i):
+        s = self.src[i]
+        return s.offset if s.state == TRACKED else s.expected
+
+    def base_view(self):
+        d = self.base_source()
+        heads = {i: (self.src[i].episode, self.head_offset(i)) for i in range(4) if self.live(i)}
+        return {"d": d, "lead": self.src[d].lead if d is not None else 0, "heads": heads}
+
+    def lead_options(self, view, i, t_lo, t_hi):
+        """Leads that the last new word of the base before [t_lo, t_hi] may have given source i.
+
+        The base's view is a whole word at its tick, so only the source's own
+        view is open: one core cycle later, as the head registers have it.
+        """
+        core = self.core
+        ep_d, o_d = view["heads"][view["d"]]
+        ep_i, o_i = view["heads"][i]
+        values = set()
+        for w_d in ep_d.view_range(t_lo, t_hi, core):
+            k = w_d // 8
+            if k == 0:
+                continue
+            base = w_d - o_d - view["lead"]
+            for w_i in ep_i.view_range(ep_d.shown_lo[k] + core, ep_d.shown_hi[k] + core, core):
+                values.add(w_i - o_i - base)
+        return sorted(values)
+
+    def leads_needed(self, sources=range(4)):
+        """True while one of the sources may still date in this phase."""
+        for i in sources:
+            if self.src[i].state == FILLING or self.cursor[i] < len(self.episodes[i]):
+                return True
+        return False
+
+    def take_lead(self, view, i, t_lo, t_hi, sources=range(4)):
+        """The lead of source i as the base last gave it, where a later dating of the sources may use it."""
+        if not self.leads_needed(sources) or view["d"] is None or i == view["d"] or i not in view["heads"]:
+            return
+        options = self.lead_options(view, i, t_lo, t_hi)
+        if options:
+            self.src[i].lead = self.choose(options, "lead")
+
+    def follow_base(self, before, t_lo, t_hi):
+        """Freeze the leads that stop following the base when it moves to another source or to none."""
+        if self.rebased:
+            self.rebased = False
+            return
+        old = before["d"]
+        d = self.base_source()
+        if old is None or d == old:
+            return
+        if d is None:
+            frozen = [i for i in before["heads"] if i != old and self.live(i)]
+        else:
+            frozen = [d]
+        for i in frozen:
+            self.take_lead(before, i, t_lo, t_hi)
+
+    def rebase(self, r, lead):
+        """Every lead over the new reference r, whose own lead was `lead`."""
+        for s in self.src:
+            s.lead -= lead
+        self.src[r].lead = 0
+        self.rebased = True
+        self.log.append(("rebase", r, lead))
+
     # dating a restart
     def date(self, i, t_lo, t_hi):
         s = self.src[i]
-        if not self.tracked():
+        if not any(self.live(j) for j in range(4)):
             seg = self.seg
             if self.origin_pending:
                 n0 = seg.base
@@ -648,6 +760,7 @@ class Variant:
             s.joins += 1
             s.ref_joins += 1
             self.ref = i
+            self.rebase(i, s.lead)
             mem = Membership(i, s.episode, n0, s.offset)
             s.member = mem
             seg.members.append(mem)
@@ -655,15 +768,17 @@ class Variant:
             if n0 > self.k_next * SPACING:
                 self.k_next = -(-n0 // SPACING)
                 self.trim(seg, n0)
+            self.date_after = (t_lo + SETTLE_CORE * self.core, t_hi + SETTLE_CORE * self.core)
             self.log.append(("date-ref", i, n0))
             return
-        r = self.ref
-        rs = self.src[r] if r is not None else None
-        if rs is None or not rs.lock or rs.state != TRACKED:
-            raise Ambiguous("source %d dates while the reference %s is not tracked" % (i, r))
-        views = rs.episode.view_range(t_lo, t_hi, self.core)
-        w_r = self.choose(views, "date-view")
-        s.expected = 8 - (w_r - rs.offset) - s.lead
+        d = self.base_source()
+        if d is None:
+            raise Ambiguous("source %d dates with no tracked source and no hand-over" % i)
+        ds = self.src[d]
+        base = [w - ds.offset - ds.lead for w in ds.episode.view_range(t_lo, t_hi, self.core)]
+        counts = [w for w in s.episode.view_range(t_lo, t_hi, self.core) if w >= 8]
+        options = sorted({w - b - s.lead for w in counts for b in base})
+        s.expected = self.choose(options, "date-view")
 
         # A lagging schedule is moved on. A leading source's lead is left out,
         # since the schedule follows the reference's data.
@@ -684,49 +799,109 @@ class Variant:
 
     def fall(self, i, t_lo, t_hi):
         s = self.src[i]
-        core = self.core
         if s.state != STOPPED:
-            if s.ever_tracked and s.offset is not None and self.ref is not None and s.state != FILLING:
-                if i == self.ref:
-                    over = self.successor(i)
-                else:
-                    over = self.ref
-                    rs = self.src[over]
-                    if not rs.lock or rs.state != TRACKED:
-                        raise Ambiguous("source %d stops while the reference %d is not tracked" % (i, self.ref))
-                if over is None:
-                    s.lead = 0
-                else:
-                    rs = self.src[over]
-                    views_i = s.episode.view_range(t_lo - core, t_hi - core, core)
-                    views_r = rs.episode.view_range(t_lo - core, t_hi - core, core)
-                    leads = sorted({vi - s.offset - (vr - rs.offset) for vi in views_i for vr in views_r})
-                    s.lead = self.choose(leads, "lead")
-            elif s.ever_tracked and s.state == FILLING and s.offset is not None and self.ref is not None and i != self.ref:
-                rs = self.src[self.ref]
-                if not rs.lock or rs.state != TRACKED:
-                    raise Ambiguous("source %d stops while the reference %d is not tracked" % (i, self.ref))
-                views_r = rs.episode.view_range(t_lo - core, t_hi - core, core)
-                leads = sorted({0 - s.offset - (vr - rs.offset) for vr in views_r})
-                s.lead = self.choose(leads, "lead")
-            elif not s.ever_tracked:
-                s.lead = 0
+            # a stopped source's lead is used only by its own next dating
+            if s.state in (TRACKED, SEARCH, ACQUIRE):
+                self.take_lead(self.base_view(), i, t_lo, t_hi, [i])
             s.tracked_at_stop = s.state == TRACKED
-        if s.member is not None and s.member.leave_lo is None:
+        left = s.member is not None and s.member.leave_lo is None
+        if left:
             self.leave(s.member, s.episode.fall_pin)
         s.member = None
         s.state = STOPPED
         s.provisional = False
         s.lock = False
         self.log.append(("stop", i))
+        if left:
+            self.early_joins()
 
-    def successor(self, i):
-        """The source that the next window would choose when reference i stops."""
-        N = self.k_next * SPACING
-        cands = [j for j in range(4) if j != i and self.src[j].state == TRACKED and self.src[j].lock]
-        if not cands:
-            return None
-        return max(cands, key=lambda j: (not self.src[j].provisional, self.q_at(j, N), -j))
+    # no tracked source left
+    def handover_due(self):
+        return not self.tracked() and any(self.src[j].lock and self.src[j].state in (SEARCH, ACQUIRE)
+                                          for j in range(4))
+
+    def output_next(self, t_lo, t_hi):
+        """Range of the next index not yet sent, somewhere in [t_lo, t_hi]."""
+        lo, _ = self.last_sent(self.seg, t_lo)
+        _, hi = self.last_sent(self.seg, t_hi)
+        return lo + 1, hi + 1
+
+    def handover(self, t_lo, t_hi):
+        live = [j for j in range(4) if self.src[j].lock]
+        candidates = [j for j in live if self.src[j].state == SEARCH] or \
+                     [j for j in live if self.src[j].state == ACQUIRE]
+        i = candidates[0]
+        s = self.src[i]
+        seg = self.seg
+        n_lo, n_hi = self.output_next(t_lo, t_hi)
+        first = -s.expected
+        join_lo, join_hi = max(n_lo, first), max(n_hi, first)
+
+        # pending changes of the source are dropped, and its old membership ends at n
+        for m in seg.members:
+            if m.source == i and m.episode is s.episode and (m.leave_lo is None or m.leave_lo > n_lo):
+                m.leave_lo = max(m.join, n_lo)
+                m.leave_hi = max(m.join, min(m.leave_hi if m.leave_hi is not None else INF, n_hi))
+        s.events = [e for e in s.events if e[0] is not seg or e[1] <= n_lo]
+        s.shown = [e for e in s.shown if e[0] is not seg or e[1] <= n_lo]
+
+        s.state = TRACKED
+        s.ever_tracked = True
+        s.provisional = False
+        s.offset = s.expected
+        follows = [m for m in seg.members if m.leave_lo is not None and m.leave_hi > join_lo and m.join < join_hi]
+        mem = Membership(i, s.episode, join_lo, s.offset, join_hi=join_hi, follows=follows)
+        s.member = mem
+        seg.members.append(mem)
+        seg.joins.append((i, s.episode, join_lo))
+        if join_hi != join_lo:
+            seg.joins.append((i, s.episode, join_hi))
+        s.events.append((seg, join_lo, "join"))
+        self.show_offset(s, join_lo)
+        self.trim(seg, n_lo)
+
+        self.ref = i
+        self.rebase(i, s.lead)
+        resume = sorted({-(-n // SPACING) for n in (join_lo, join_hi)})
+        self.k_next = max(self.k_next, self.choose(resume, "resume"))
+        self.date_after = (t_lo + SETTLE_CORE * self.core, t_hi + SETTLE_CORE * self.core)
+        self.log.append(("handover", i, s.offset, join_lo, join_hi))
+
+    def early_joins(self):
+        """Where the combined set runs empty before a pending join, the join applies there."""
+        seg = self.seg
+        pending = sorted((m for m in seg.members if m.leave_lo is None and self.src[m.source].lock
+                          and self.src[m.source].episode is m.episode), key=lambda m: m.join)
+        if not pending:
+            return
+        m = pending[0]
+        covering = [x for x in seg.members if x is not m and x.join < m.join]
+        if not covering or any(x.leave_lo is None for x in covering):
+            return
+        end_lo = max(x.leave_lo for x in covering)
+        end_hi = max(x.leave_hi for x in covering)
+        if end_lo >= m.join:
+            return
+        if end_hi > m.join:
+            raise Ambiguous("source %d's join falls where the output runs empty" % m.source)
+        first = -m.offsets[0][1]
+        if first >= end_hi:
+            # its first bit lies ahead: the output skips to the join's effect index
+            return
+        if first > end_lo:
+            raise Ambiguous("source %d's first bit falls where the output runs empty" % m.source)
+        s = self.src[m.source]
+        old = m.join
+        m.join = end_lo
+        m.join_hi = end_hi
+        m.follows = [x for x in covering if x.leave_hi > end_lo]
+        m.offsets = [(end_lo, m.offsets[0][1])] + m.offsets[1:]
+        seg.joins = [(j, ep, end_lo if (j, ep, n) == (m.source, m.episode, old) else n) for j, ep, n in seg.joins]
+        s.events = [(e[0], end_lo, e[2]) if e[0] is seg and e[1] == old and e[2] == "join" else e
+                    for e in s.events]
+        s.shown = [(e[0], end_lo, e[2]) if e[0] is seg and e[1] == old else e for e in s.shown]
+        self.trim(seg, end_lo)
+        self.log.append(("early-join", m.source, old, end_lo, end_hi))
 
     def leave(self, mem, t_pin):
         seg = self.seg
@@ -778,6 +953,14 @@ class Variant:
         ref = self.choose_reference(N)
         if ref != self.ref:
             self.log.append(("reference", k, ref))
+        view = self.base_view()
+        if ref != self.ref or ref != view["d"]:
+            lead = self.src[ref].lead
+            if ref != view["d"] and view["d"] is not None and self.leads_needed():
+                options = self.lead_options(view, ref, t_lo, t_hi)
+                if options:
+                    lead = self.choose(options, "lead")
+            self.rebase(ref, lead)
         self.ref = ref
         rs = self.src[ref]
         rs.provisional = False
@@ -958,6 +1141,7 @@ class Variant:
                     s.acquire_index = (s.acquire_index + 1) % len(ACQUIRE_STEPS)
         w["finish"] = (t_lo, t_hi)
         self.trim(seg, effect)
+        self.early_joins()
 
 
 class Scenario(dict):
@@ -1002,6 +1186,8 @@ def segment_values(variant, seg, count):
     for n in range(seg.base, seg.base + count):
         certain = []
         maybe = []
+        certain_mems = []
+        maybe_mems = []
         for mem in seg.members:
             st = mem.status(n)
             if st == 0:
@@ -1016,11 +1202,15 @@ def segment_values(variant, seg, count):
             q = ep.block_quality(x // WINDOW - 1)
             entry = (mem.source, ep.soft(x), q)
             (certain if st == 2 else maybe).append(entry)
+            (certain_mems if st == 2 else maybe_mems).append(mem)
         allowed = set()
         next_sel = set()
         for mask in range(1 << len(maybe)):
             members = certain + [maybe[b] for b in range(len(maybe)) if mask >> b & 1]
             if not members:
+                continue
+            chosen = certain_mems + [maybe_mems[b] for b in range(len(maybe)) if mask >> b & 1]
+            if any(f in chosen for mem in chosen for f in mem.follows):
                 continue
             members.sort()
             for soft, src, sel in combine_value(members, mode, sel_states, hyst):

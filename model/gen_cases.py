@@ -697,6 +697,73 @@ def reset_with(run, t, plan, order):
     return release
 
 
+def stop_between(run, st, t_lo, t_hi, others, odd):
+    """A stop between t_lo and t_hi, off the source's edges, with an odd or even count of Gray words."""
+    episodes = trial_episodes(run, t_hi + 60 * st.clock_runs[-1][1])
+    episode = [e for e in episodes[st.index] if e.rise_pin <= t_lo][-1]
+    t = t_lo
+    while t < t_hi:
+        fall = st.clear_of_edges(t, 3000)
+        words = sum(1 for w in episode.word_lo[1:] if w < fall)
+        if fall < t_hi and words % 2 == (1 if odd else 0) and \
+                views_steady(episodes, [st.index] + list(others), fall - 3 * CORE_PS, fall + 6 * CORE_PS):
+            st.lock_fall_at(fall)
+            st.stop_after(fall, 3)
+            run.notes.append("source %d stops at %d ns with %d words" % (st.index, fall // 1000, words))
+            return fall
+        t += CORE_PS
+    raise bm.Ambiguous("no stop for source %d from %d to %d ns" % (st.index, t_lo // 1000, t_hi // 1000))
+
+
+def window_after(run, t_after, t_end):
+    """Start and finish bounds of the first window that starts after t_after, in the base variant."""
+    variant = preview(run, t_end)[0]
+    for w in variant.all_windows:
+        if w["start"][0] > t_after:
+            return w
+    raise bm.Ambiguous("no window after %d ns" % (t_after // 1000))
+
+
+def handover_in_window(run, t, returns):
+    """The last tracked source stops early in a window under way, with another source searching.
+
+    After a reset, sources 0 and 3 stop and source 2 restarts, so that source 1
+    is the last tracked source. It stops just after the next window starts
+    (at an odd word count) and the hand-over to source 2 waits for that
+    window. With returns, source 1's lock comes back 30 bits later, while the
+    hand-over still waits; otherwise it restarts later. The others then
+    restart with their delays unchanged.
+    """
+    bit = RATE_19M
+    release = reset_with(run, t, ((5, 0.6), (0, 0.45), (-4, 0.55), (3, 0.65)), (1, 0, 2, 3))
+    quiet_stop(run, run.stations[0], release + 3000 * bit, (1, 2, 3))
+    quiet_stop(run, run.stations[3], release + 3100 * bit, (1, 2))
+    _, rise = quiet_restart(run, run.stations[2], release + 3200 * bit, 40, RATE_19M, (1,))
+    window = window_after(run, rise + 120 * bit, rise + 800 * bit)
+    st = run.stations[1]
+    fall = stop_between(run, st, window["start"][1] + 20 * CORE_PS, window["start"][1] + 300 * CORE_PS, (2,),
+                        not returns)
+    run.notes.append("window %d starts %d to %d ns and finishes %d to %d ns"
+                     % (window["k"], window["start"][0] // 1000, window["start"][1] // 1000,
+                        window["finish"][0] // 1000, window["finish"][1] // 1000))
+    if returns:
+        st.clock_runs[-1][2] = None
+        st.lock_rise(fall + 30 * bit)
+        run.restarts.add((1, len(st.locks) - 1))
+        run.checked_rejoins.add((1, len(st.locks) - 1))
+        outage(run, 1, fall, what="source 2 in SEARCH, source 1 back before the hand-over")
+        quiet_return(run, run.stations[0], 800, RATE_19M, (1, 2))
+        last = quiet_return(run, run.stations[3], 1000, RATE_19M, (0, 1, 2))
+    else:
+        outage(run, 1, fall, what="source 2 in SEARCH, window under way")
+        quiet_return(run, run.stations[0], 800, RATE_19M, (2,))
+        quiet_return(run, run.stations[3], 1000, RATE_19M, (0, 2))
+        last = quiet_return(run, st, 900, RATE_19M, (0, 2, 3))
+    names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)] + ["SRC_OFFSET%d" % i for i in range(4)]
+    status_reads(run, fall + 400 * bit, last + 2400 * bit, 300 * bit, names)
+    return last + 2600 * bit
+
+
 def preview(run, t_end):
     """The model's base variant on the stimulus up to t_end, to place a later event against its windows."""
     trial = copy.deepcopy(run)
@@ -919,7 +986,11 @@ def scenario_spread(seed):
     rise = quiet_return(run, y, 2600, RATE_19M, (0, 2, 3))
     names = ["STATUS", "SRC_STATE1", "SRC_OFFSET1"]
     status_reads(run, release + 3800 * bit, rise + 4400 * bit, 300 * bit, names)
-    run.end = rise + 4500 * bit
+    final_reads(run, rise + 4500 * bit - 250 * RING_PS)
+
+    # The hand-over waits for a window under way, and every stopped source's
+    # lead must come through it unchanged.
+    run.end = handover_in_window(run, rise + 4600 * bit, returns=False)
     final_reads(run, run.end - 250 * RING_PS)
     return run
 
@@ -983,7 +1054,11 @@ def scenario_slips(seed):
     _, rise = quiet_restart(run, run.stations[1], t + 12800 * bit, 40, RATE_19M, (2,))
     fall = quiet_stop(run, run.stations[2], rise + 120 * bit, (1,))
     outage(run, 2, fall, what="source 1 in SEARCH")
-    run.end = fall + 1500 * bit
+    final_reads(run, fall + 1500 * bit - 250 * RING_PS)
+
+    # As above with the stop early in a window under way, so the hand-over
+    # waits for it, and the reference's lock back before it comes
+    run.end = handover_in_window(run, fall + 1600 * bit, returns=True)
     final_reads(run, run.end - 250 * RING_PS)
     return run
 

@@ -475,6 +475,9 @@ module bangkok_bss #(
   logic             origin_valid;
   logic [1:0]       origin_source;
   logic [13:0]      origin_offset;
+  logic             handover_valid;
+  logic [1:0]       handover_source;
+  logic [13:0]      handover_offset;
   logic             result_valid;
   logic [13:0]      result_effect;
   logic [3:0][1:0]  result_action;
@@ -516,6 +519,9 @@ module bangkok_bss #(
     .origin_valid    (origin_valid),
     .origin_source   (origin_source),
     .origin_offset   (origin_offset),
+    .handover_valid  (handover_valid),
+    .handover_source (handover_source),
+    .handover_offset (handover_offset),
     .result_valid    (result_valid),
     .result_effect   (result_effect),
     .result_action   (result_action),
@@ -560,6 +566,9 @@ module bangkok_bss #(
     .origin_valid        (origin_valid),
     .origin_source       (origin_source),
     .origin_offset       (origin_offset),
+    .handover_valid      (handover_valid),
+    .handover_source     (handover_source),
+    .handover_offset     (handover_offset),
     .result_valid        (result_valid),
     .result_effect       (result_effect),
     .result_action       (result_action),

@@ -29,6 +29,9 @@ module bss_search #(
   output logic             origin_valid,
   output logic [1:0]       origin_source,
   output logic [13:0]      origin_offset,
+  output logic             handover_valid,
+  output logic [1:0]       handover_source,
+  output logic [13:0]      handover_offset,
   output logic             result_valid,
   output logic [13:0]      result_effect,
   output logic [3:0][1:0]  result_action,
@@ -221,18 +224,30 @@ module bss_search #(
   end
 
   // Head positions in output index space, w(i) - o(i), a cycle behind, and
-  // the head of the reference that datings and leads are measured against
+  // the base that datings and leads are measured against. A searching source
+  // counts at its expected offset. Once the reference stops, the base follows
+  // another tracked source through its frozen lead.
+  logic [2:0] base_word;
+  logic       base_tick;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head      <= '0;
       date_head <= '0;
+      base_word <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        head[i] <= write_count[i] - offset[i];
+        head[i] <= write_count[i] - ((state[i] == TRACKED) ? offset[i] : expected[i]);
       end
-      date_head <= head[date_ref];
+      date_head <= head[date_ref] - lead[date_ref];
+      base_word <= {base_word[1:0], words[date_ref][0]};
     end
   end
+
+  // Leads are taken in the cycle in which the base shows a new word, so the
+  // base's part-word cancels between leads and a change of reference adds no
+  // error to a dating.
+  assign base_tick = base_word[1] != base_word[2];
 
   // reference for dating
   assign ref_live = ref_valid && lock_sync[ref_source];
@@ -255,35 +270,75 @@ module bss_search #(
   logic             origin_now;
   logic [1:0]       origin_index;
   logic [13:0]      origin_offset_now;
+  logic [3:0]       dated;
   logic [3:0][13:0] expected_now;
-  logic [3:0][13:0] expected_tracked;
-  logic [3:0][13:0] expected_base;
-  logic [13:0]      expected_head;
+  logic [3:0][13:0] lead_base;
 
-  // Both forms of e(i) are kept ready from registers, so a dating only
-  // subtracts n from the second one.
+  // e(i) = w(i) - B - L(i), with B + L(i) kept ready in a register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expected_tracked <= '0;
-      expected_base    <= '0;
-      expected_head    <= '0;
+      lead_base <= '0;
     end else begin
-      expected_head <= 14'd8 - date_head;
       for (int i = 0; i < 4; i++) begin
-        expected_tracked[i] <= 14'd8 - date_head - lead[i];
-        expected_base[i]    <= 14'd1024 - lead[i];
+        lead_base[i] <= date_head + lead[i];
       end
+    end
+  end
+
+  logic [1:0] settle;
+
+  // Hand-over: with no tracked source left, a searching source, else an
+  // acquiring one, becomes the reference between windows.
+  logic [3:0]  searching;
+  logic [3:0]  acquiring;
+  logic        handover_due;
+  logic        handover_now;
+  logic [1:0]  handover_index;
+  logic [13:0] handover_first;
+  logic [13:0] handover_join;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      searching[i] = lock_sync[i] && (state[i] == SEARCH);
+      acquiring[i] = lock_sync[i] && (state[i] == ACQUIRE);
+    end
+    handover_due   = (tracked_live == 4'd0) && ((searching | acquiring) != 4'd0);
+    handover_now   = handover_due && (phase == FILL) && (settle == 2'd0);
+    handover_index = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (acquiring[i]) begin
+        handover_index = 2'(i);
+      end
+    end
+    if (searching != 4'd0) begin
+      for (int i = 3; i >= 0; i--) begin
+        if (searching[i]) begin
+          handover_index = 2'(i);
+        end
+      end
+    end
+    handover_first = 14'd0 - expected[handover_index];
+    handover_join  = at_least(out_index, handover_first) ? out_index : handover_first;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handover_valid  <= 1'b0;
+      handover_source <= '0;
+      handover_offset <= '0;
+    end else begin
+      handover_valid  <= handover_now;
+      handover_source <= handover_index;
+      handover_offset <= expected[handover_index];
     end
   end
 
   // The heads and both forms of e(i) take three cycles to follow a new
   // offset or reference, so a dating waits until they have settled.
-  logic [1:0] settle;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= '0;
-    end else if (origin_now || window_go || phase == APPLY) begin
+    end else if (origin_now || handover_now || window_go || phase == APPLY) begin
       settle <= 2'd3;
     end else if (settle != 2'd0) begin
       settle <= settle - 2'd1;
@@ -292,7 +347,8 @@ module bss_search #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      dating[i] = (state[i] == FILLING) && lock_sync[i] && (words[i] != 11'd0) && (settle == 2'd0);
+      dating[i] = (state[i] == FILLING) && lock_sync[i] && (words[i] != 11'd0) && (settle == 2'd0)
+               && !handover_due;
     end
     dating_origin = '0;
     if (tracked_live == 4'd0) begin
@@ -306,17 +362,14 @@ module bss_search #(
       end
     end
     origin_offset_now = 14'd1024 - out_index;
-    // A source dating with a new reference of the same cycle sees it at w = 8
+    // Others that could date with a new reference date once it has settled
+    dated = origin_now ? dating_origin : dating;
     for (int i = 0; i < 4; i++) begin
-      if (origin_now) begin
-        expected_now[i] = expected_base[i] - out_index;
-      end else begin
-        expected_now[i] = expected_tracked[i];
-      end
+      expected_now[i] = write_count[i] - lead_base[i];
     end
   end
 
-  assign origin_hold = |dating;
+  assign origin_hold = (|dating) || handover_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,18 +389,23 @@ module bss_search #(
   // window not yet started. A leading source is tested at the reference's
   // head instead, since the schedule follows the reference's data.
   logic        move_now;
+  logic [13:0] dating_count;
+  logic [13:0] dating_base;
   logic [13:0] dating_expected;
   logic        move_later;
 
   always_comb begin
-    move_now        = (dating != 4'd0) && !origin_now;
-    dating_expected = lead[0][13] ? expected_tracked[0] : expected_head;
+    move_now     = (dating != 4'd0) && !origin_now;
+    dating_count = write_count[0];
+    dating_base  = lead[0][13] ? lead_base[0] : date_head;
     for (int i = 1; i < 4; i++) begin
       if (dating[i]) begin
-        dating_expected = lead[i][13] ? expected_tracked[i] : expected_head;
+        dating_count = write_count[i];
+        dating_base  = lead[i][13] ? lead_base[i] : date_head;
       end
     end
-    move_later = !move_pending || at_least(move_expected, dating_expected);
+    dating_expected = dating_count - dating_base;
+    move_later      = !move_pending || at_least(move_expected, dating_expected);
   end
 
   // ---------------------------------------------------------------------
@@ -818,10 +876,15 @@ module bss_search #(
       result_valid <= 1'b0;
       stale        <= stale || change;
 
-      // A new origin moves the schedule to the first window at or after it
+      // A new origin or hand-over moves the schedule to the first window at
+      // or after its join index
       if (origin_now) begin
         resume_pending <= 1'b1;
         resume_index   <= out_index;
+      end
+      if (handover_now) begin
+        resume_pending <= 1'b1;
+        resume_index   <= handover_join;
       end
 
       case (phase)
@@ -838,7 +901,7 @@ module bss_search #(
               windows <= windows + 16'd1;
             end
           end else begin
-            if (!origin_now) begin
+            if (!origin_now && !handover_now) begin
               resume_pending <= 1'b0;
             end
             move_pending   <= 1'b0;
@@ -994,6 +1057,10 @@ module bss_search #(
         ref_source <= chosen;
         ref_valid  <= 1'b1;
       end
+      if (handover_now) begin
+        ref_source <= handover_index;
+        ref_valid  <= 1'b1;
+      end
 
       // A provisional reference can no longer be checked, so it is confirmed
       if (window_go) begin
@@ -1001,16 +1068,17 @@ module bss_search #(
       end
 
       for (int i = 0; i < 4; i++) begin
-        // We keep the lead of the last cycle that the source was tracked
-        // against a live reference, which is the lead when its lock falls.
-        if (tracked_live[i] && ref_live) begin
+        // The lead of a source with lock and an offset or expected offset
+        // follows its head while the base has settled, so a stopped source
+        // keeps the lead of its last cycle. The source that the base is taken
+        // from keeps its own.
+        if (lock_sync[i] && state[i] >= SEARCH && date_ref != 2'(i) && tracked_live[date_ref] && settle == 2'd0 && base_tick) begin
           lead[i] <= head[i] - date_head;
         end
 
-        // A stopped reference takes its lead over the next reference from
-        // that source's lead over it, frozen since the lock fell.
-        if (window_go && !ref_live && ref_source == 2'(i) && chosen != 2'(i)) begin
-          lead[i] <= 14'd0 - lead[chosen];
+        // Every lead is taken over a new reference, its own included
+        if (window_go || handover_now || origin_now) begin
+          lead[i] <= lead[i] - lead[origin_now ? origin_index : handover_now ? handover_index : chosen];
         end
 
         if (!lock_sync[i]) begin
@@ -1021,7 +1089,7 @@ module bss_search #(
           provisional[i] <= 1'b0;
         end else if (state[i] == STOPPED) begin
           state[i] <= FILLING;
-        end else if (dating[i]) begin
+        end else if (dated[i]) begin
           delta[i]    <= '0;
           tried[i]    <= '0;
           expected[i] <= expected_now[i];
@@ -1035,6 +1103,10 @@ module bss_search #(
           end else begin
             state[i] <= ACQUIRE;
           end
+        end else if (handover_now && handover_index == 2'(i)) begin
+          state[i]       <= TRACKED;
+          offset[i]      <= expected[i];
+          provisional[i] <= 1'b0;
         end else if (phase == APPLY) begin
           if (lane_slips[i] || ref_slips[i]) begin
             offset[i] <= changed_offset[i];

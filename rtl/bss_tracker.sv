@@ -21,6 +21,9 @@ module bss_tracker #(
   input  logic             origin_valid,
   input  logic [1:0]       origin_source,
   input  logic [13:0]      origin_offset,
+  input  logic             handover_valid,
+  input  logic [1:0]       handover_source,
+  input  logic [13:0]      handover_offset,
   input  logic             result_valid,
   input  logic [13:0]      result_effect,
   input  logic [3:0][1:0]  result_action,
@@ -77,6 +80,8 @@ module bss_tracker #(
   logic             barrier_open;
   logic             send;
   logic             apply;
+  logic             skip;
+  logic             early;
 
   assign out_index = n;
   assign live      = member & lock_sync;
@@ -127,8 +132,25 @@ module bss_tracker #(
     end
   end
 
+  // a join pending for a source with lock
+  logic       join_pending;
+
+  always_comb begin
+    join_pending = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      logic [3:0] place;
+      place = (3'(e) >= head) ? 4'(e) - {1'b0, head} : 4'(e) + 4'(DEPTH) - {1'b0, head};
+      for (int i = 0; i < 4; i++) begin
+        if (place < {1'b0, count} && entry_action[e][i] == ACT_JOIN && lock_sync[i]) begin
+          join_pending = 1'b1;
+        end
+      end
+    end
+  end
+
   // A stopped source's pending changes are dropped, so that a join found
-  // before the stop cannot bring it back after a restart.
+  // before the stop cannot bring it back after a restart. So are those of a
+  // source that the hand-over makes the reference.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head  <= '0;
@@ -142,7 +164,7 @@ module bss_tracker #(
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
         for (int i = 0; i < 4; i++) begin
-          if (!lock_sync[i]) begin
+          if (!lock_sync[i] || (handover_valid && handover_source == 2'(i))) begin
             entry_action[e][i] <= ACT_NONE;
           end
         end
@@ -157,10 +179,10 @@ module bss_tracker #(
       if (result_valid) begin
         tail <= after(tail);
       end
-      if (apply) begin
+      if (apply || early) begin
         head <= after(head);
       end
-      count <= count + {2'd0, result_valid} - {2'd0, apply};
+      count <= count + {2'd0, result_valid} - {2'd0, apply || early};
     end
   end
 
@@ -175,14 +197,35 @@ module bss_tracker #(
   // without a change, and a send waits for it.
   logic quiet;
 
-  assign quiet = !(send || apply || origin_valid || result_valid);
+  assign quiet = !(send || apply || skip || early || origin_valid || handover_valid || result_valid);
   assign send  = ready && (live != 4'd0) && ((paced | ~live) == 4'hf) && barrier_open
-              && !apply && !origin_hold && !origin_valid;
+              && !apply && !skip && !early && !origin_hold && !origin_valid && !handover_valid;
+
+  // With no combined source left and a join pending, entries are applied at
+  // n at once, each offset taken from its window, so the joining source is
+  // read from n on. A join whose first bit lies after n skips to the entry's
+  // effect index instead.
+  logic [13:0]      shift;
+  logic [3:0][13:0] early_position;
+  logic             early_fits;
+
+  always_comb begin
+    shift      = head_effect - n;
+    early_fits = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      early_position[i] = head_position[i] - shift;
+      if (head_action[i] == ACT_JOIN && early_position[i][13]) begin
+        early_fits = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready        <= 1'b0;
       apply        <= 1'b0;
+      skip         <= 1'b0;
+      early        <= 1'b0;
       paced        <= '0;
       barrier_open <= 1'b0;
     end else begin
@@ -190,12 +233,30 @@ module bss_tracker #(
       room  = window_index + LAST_ALLOWED - n;
       ready <= quiet;
       apply <= quiet && (count != 3'd0) && (head_effect == n);
+      skip  <= quiet && !origin_hold && (live == 4'd0) && join_pending && (head_effect != n) && !early_fits;
+      early <= quiet && !origin_hold && (live == 4'd0) && join_pending && (head_effect != n) && early_fits;
       for (int i = 0; i < 4; i++) begin
         logic [13:0] lead;
         lead     = {words[i], 3'b000} - position[i] - PACE_MARGIN;
         paced[i] <= lead < 14'h2000;
       end
       barrier_open <= room < 14'h2000;
+    end
+  end
+
+  // Jumps over skipped indices: to a pending join's entry with no combined
+  // source left, or to a new reference's first bit. Positions move along,
+  // so every offset is kept.
+  logic [13:0] handover_position;
+  logic [13:0] jump;
+
+  always_comb begin
+    handover_position = n + handover_offset;
+    jump              = '0;
+    if (skip) begin
+      jump = shift;
+    end else if (handover_valid && handover_position[13]) begin
+      jump = 14'd0 - handover_position;
     end
   end
 
@@ -209,13 +270,19 @@ module bss_tracker #(
       if (send) begin
         n <= n + 14'd1;
       end
+      if (skip || handover_valid) begin
+        n <= n + jump;
+      end
       for (int i = 0; i < 4; i++) begin
         if (send) begin
           position[i] <= position[i] + 14'd1;
         end
-        if (apply) begin
+        if (skip || handover_valid) begin
+          position[i] <= position[i] + jump;
+        end
+        if (apply || early) begin
           if (head_action[i] == ACT_JOIN || head_action[i] == ACT_SLIP) begin
-            position[i] <= head_position[i];
+            position[i] <= early ? early_position[i] : head_position[i];
           end
           if (head_action[i] == ACT_JOIN) begin
             member[i] <= 1'b1;
@@ -226,6 +293,10 @@ module bss_tracker #(
         end
         if (origin_valid && origin_source == 2'(i)) begin
           position[i] <= n + origin_offset;
+          member[i]    <= 1'b1;
+        end
+        if (handover_valid && handover_source == 2'(i)) begin
+          position[i] <= handover_position + jump;
           member[i]    <= 1'b1;
         end
         if (!lock_sync[i]) begin
@@ -314,10 +385,11 @@ module bss_tracker #(
         out_count <= out_count + 16'd1;
       end
       for (int i = 0; i < 4; i++) begin
-        if ((apply && head_action[i] == ACT_JOIN) || (origin_valid && origin_source == 2'(i))) begin
+        if (((apply || early) && head_action[i] == ACT_JOIN) || (origin_valid && origin_source == 2'(i))
+            || (handover_valid && handover_source == 2'(i))) begin
           joins[i] <= joins[i] + 8'd1;
         end
-        if (apply && head_action[i] == ACT_SLIP) begin
+        if ((apply || early) && head_action[i] == ACT_SLIP) begin
           slips[i] <= slips[i] + 8'd1;
         end
       end

@@ -73,6 +73,8 @@ def tracked_variant(offsets, episodes):
     v.segments = [v.seg]
     v.windows, v.all_windows, v.window_log = [], [], []
     v.k_next, v.ref, v.window, v.moved_until = 2, 0, None, 0
+    v.episodes, v.cursor = [[ep] for ep in episodes] + [[]] * (4 - len(episodes)), [1, 1, 1, 1]
+    v.date_after, v.rebased, v.origin_pending = (-bm.INF, -bm.INF), False, False
     for i, (o, ep) in enumerate(zip(offsets, episodes)):
         s = v.src[i]
         s.state, s.lock, s.episode, s.offset, s.ever_tracked = bm.TRACKED, True, ep, o, True
@@ -152,7 +154,8 @@ def test_lagging_schedule_moves_on():
         v = tracked_variant(offsets, eps[:3])
         v.k_next = k_next
         s = v.src[3]
-        s.state, s.lock, s.episode, s.tracked_at_stop, s.lead = bm.FILLING, True, eps[3], True, 0
+        late = episode(3, bits, 30, rise=t - 13 * BIT - 6 * CORE, seed=4, errors=0.02)
+        s.state, s.lock, s.episode, s.tracked_at_stop, s.lead = bm.FILLING, True, late, True, 0
         v.date(3, t, t)
         assert -s.expected == n1
         assert v.moved_until == (moved_to if fires else 0)
@@ -161,22 +164,219 @@ def test_lagging_schedule_moves_on():
         assert v.window["moved_on"] == fires
 
 
+def restarting(v, i, ep):
+    """Source i is STOPPED and has one more episode in the phase, so its lead is kept."""
+    v.episodes[i] = [v.src[i].episode or ep, ep]
+    v.cursor[i] = 1
+    s = v.src[i]
+    s.state, s.lock, s.member = bm.STOPPED, False, None
+
+
 def test_stopping_reference_lead_over_successor():
+    # Source 1's words are shown 4 bits ahead of source 0's and source 2's 2 bits
+    # ahead of source 1's, so that no part-word is left open in the leads.
     bits = stream(11, 8000)
-    eps = [episode(i, bits, 0, seed=i + 1, errors=0.02) for i in range(4)]
+    rises = [0, -4 * BIT, -6 * BIT, -8 * BIT]
+    eps = [episode(i, bits, 0, seed=i + 1, errors=0.02, rise=rises[i]) for i in range(4)]
     offsets = [1024, 1014, 1004, 994]
     eps[2].blocks = [8000] * len(eps[2].blocks)
     v = tracked_variant(offsets, eps)
-    v.src[0].member = None
+    restarting(v, 0, eps[0])
+    v.src[0].state, v.src[0].lock = bm.TRACKED, True
     t = quiet_time(eps[0], 500)
+    before = v.base_view()
     v.fall(0, t + CORE, t + CORE)
-    assert v.src[0].lead == offsets[2] - offsets[0]
+    v.follow_base(before, t + CORE, t + CORE)
 
-    # with no other tracked source the lead is zero
-    v = tracked_variant(offsets[:1], eps[:1])
-    v.src[0].member = None
-    v.fall(0, t + CORE, t + CORE)
+    # the stopped reference keeps lead 0, the base moves to source 1 with its frozen lead
     assert v.src[0].lead == 0
+    assert v.base_source() == 1
+    assert v.src[1].lead == offsets[0] - offsets[1]
+
+    # the next window chooses source 2 by quality, and every lead is taken over it
+    v.start_window(t + 2 * CORE, t + 2 * CORE)
+    assert v.ref == 2
+    assert v.src[0].lead == offsets[2] - offsets[0]
+    assert v.src[2].lead == 0
+
+
+def test_lead_rebased_at_a_change_of_reference():
+    # Source 2 stops 40 bits ahead of reference 0. Source 1, 200 bits ahead of
+    # source 0, becomes the reference by quality, so source 2 leads it by -160.
+    bits = stream(12, 8000)
+    eps = [episode(0, bits, 0, seed=1, errors=0.02),
+           episode(1, bits, 0, seed=2, errors=0.02, rise=-4 * BIT),
+           episode(2, bits, 0, seed=3, errors=0.02)]
+    eps[1].blocks = [8000] * len(eps[1].blocks)
+    offsets = [1024, 824, 984]
+    v = tracked_variant(offsets, eps)
+    restarting(v, 2, eps[2])
+    v.src[2].lead = 40
+    t = quiet_time(eps[0], 500)
+    v.start_window(t, t)
+    assert v.ref == 1
+    assert [s.lead for s in v.src[:3]] == [-200, 0, -160]
+
+
+def test_lead_rebased_at_a_new_frame_dating():
+    # Every source stopped: source 1 restarts first and starts a new frame.
+    bits = stream(13, 8000)
+    eps = [episode(i, bits, 0, seed=i + 1, errors=0.02) for i in range(3)]
+    v = tracked_variant([1024, 824, 984], eps)
+    for i in range(3):
+        restarting(v, i, eps[i])
+    v.src[1].lead, v.src[2].lead = 200, 40
+    fresh = episode(1, bits, 0, seed=5, rise=10 ** 9)
+    s = v.src[1]
+    s.state, s.lock, s.episode = bm.FILLING, True, fresh
+    t = fresh.view_time(8, CORE)[1]
+    v.date(1, t, t)
+    assert v.ref == 1 and s.state == bm.TRACKED
+    assert [x.lead for x in v.src[:3]] == [-200, 0, -160]
+    assert v.date_after == (t + bm.SETTLE_CORE * CORE, t + bm.SETTLE_CORE * CORE)
+
+
+def handover_variant(first_bits):
+    """Reference 0 left the output at index 2000; sources 1 to 3 have lock and are not tracked."""
+    bits = stream(14, 9000)
+    eps = [episode(i, bits, 0, seed=i + 1, errors=0.02) for i in range(4)]
+    v = tracked_variant([1024, 1024, 1024, 1024], eps)
+    v.k_next = 12
+    v.src[0].member.leave_lo = v.src[0].member.leave_hi = 2000
+    for i in range(1, 4):
+        v.seg.members.remove(v.src[i].member)
+        v.src[i].member, v.src[i].shown = None, []
+    restarting(v, 0, eps[0])
+    for i, (state, first) in enumerate(first_bits, start=1):
+        v.src[i].state, v.src[i].expected = state, -first
+    return v, eps
+
+
+def test_handover_prefers_search_then_acquire():
+    v, eps = handover_variant([(bm.ACQUIRE, 2100), (bm.SEARCH, 2100), (bm.SEARCH, 2100)])
+    assert v.handover_due()
+    t = quiet_time(eps[0], 1000)
+    v.handover(t, t)
+    assert v.ref == 2 and v.src[2].state == bm.TRACKED and not v.src[2].provisional
+    assert v.src[2].offset == -2100
+    assert [v.src[i].state for i in (1, 3)] == [bm.ACQUIRE, bm.SEARCH]
+    assert not v.handover_due()
+
+    v, eps = handover_variant([(bm.ACQUIRE, 2100), (bm.STOPPED, 0), (bm.ACQUIRE, 2100)])
+    v.src[2].lock = False
+    v.handover(t, t)
+    assert v.ref == 1 and v.src[1].state == bm.TRACKED
+
+
+def test_handover_join_index_skips_to_the_first_bit():
+    v, eps = handover_variant([(bm.SEARCH, 2500), (bm.STOPPED, 0), (bm.STOPPED, 0)])
+    t = quiet_time(eps[0], 1000)
+    v.src[1].events = []
+    v.handover(t, t)
+    mem = v.src[1].member
+    assert (mem.join, mem.join_hi) == (2500, 2500)
+    assert v.k_next == 14
+    assert v.src[1].events == [(v.seg, 2500, "join")]
+    v.ensure_send(v.seg, 2600)
+    assert set(range(2000, 2500)) <= v.seg.skipped
+    assert 2500 not in v.seg.skipped
+    values = bm.segment_values(v, v.seg, 2501)
+    assert values[2500] == {(eps[1].softs[0], 1)}
+
+    # with its first bit before n, it joins at n and nothing is skipped
+    v, eps = handover_variant([(bm.SEARCH, 1500), (bm.STOPPED, 0), (bm.STOPPED, 0)])
+    v.handover(t, t)
+    assert v.src[1].member.join == 2000
+    v.ensure_send(v.seg, 2200)
+    assert not v.seg.skipped
+    assert bm.segment_values(v, v.seg, 2001)[2000] == {(eps[1].softs[500], 1)}
+
+
+def test_handover_drops_pending_changes():
+    # Source 1 was lost by a window whose leave takes effect at 2500, with a
+    # slip at 2300 still pending; the hand-over at n, before both, drops them.
+    v, eps = handover_variant([(bm.SEARCH, 1500), (bm.STOPPED, 0), (bm.STOPPED, 0)])
+    old = bm.Membership(1, eps[1], 0, 1024)
+    old.leave_lo = old.leave_hi = 2500
+    v.seg.members.append(old)
+    v.src[1].events = [(v.seg, 2300, "slip")]
+    t = quiet_time(eps[0], 415)
+    n_lo, n_hi = v.output_next(t, t)
+    assert 2000 < n_lo <= n_hi < 2300
+    v.handover(t, t)
+    assert (old.leave_lo, old.leave_hi) == (n_lo, n_hi)
+    assert v.src[1].events == [(v.seg, n_lo, "join")]
+    assert v.src[1].member.offset_at(n_lo) == -1500
+    values = bm.segment_values(v, v.seg, n_hi + 1)
+    assert values[n_lo] == {(eps[1].softs[n_lo - 1500], 1), (eps[1].softs[n_lo + 1024], 1)}
+    assert values[n_hi] == {(eps[1].softs[n_hi - 1500], 1)}
+
+
+def test_pending_join_applied_early():
+    # Source 0 has left at 2000; source 1's join waits in the output path for 2900.
+    for first, join in ((1800, 2000), (2400, 2900)):
+        v, eps = handover_variant([(bm.TRACKED, 0), (bm.STOPPED, 0), (bm.STOPPED, 0)])
+        v.src[1].offset = -first
+        mem = bm.Membership(1, eps[1], 2900, -first)
+        v.src[1].member = mem
+        v.seg.members.append(mem)
+        v.seg.joins.append((1, eps[1], 2900))
+        v.src[1].events = [(v.seg, 2900, "join")]
+        v.early_joins()
+        assert mem.join == join
+        assert v.src[1].events == [(v.seg, join, "join")]
+        v.ensure_send(v.seg, 3000)
+        assert v.seg.skipped == set(range(2000, join))
+        assert bm.segment_values(v, v.seg, join + 1)[join] == {(eps[1].softs[join - first], 1)}
+
+
+def test_dating_waits_for_a_handover():
+    # Source 1 searches when reference 0 stops; source 2 restarts in between
+    # and is dated against source 1 once it has been made the reference.
+    v, eps = handover_variant([(bm.SEARCH, 1500), (bm.STOPPED, 0), (bm.STOPPED, 0)])
+    fresh = episode(2, stream(14, 9000), 0, seed=9, rise=10 ** 9)
+    s = v.src[2]
+    s.state, s.lock, s.episode, s.tracked_at_stop, s.lead = bm.FILLING, True, fresh, True, 24
+    v.episodes[2], v.cursor[2] = [eps[2], fresh], 2
+    assert v.handover_due()
+    t = fresh.view_time(8, CORE)[1] + 100 * CORE
+    v.handover(t, t)
+    assert v.date_after == (t + bm.SETTLE_CORE * CORE, t + bm.SETTLE_CORE * CORE)
+    t_date = t + bm.SETTLE_CORE * CORE
+    v.date(2, t_date, t_date)
+    w_2 = fresh.view_range(t_date, t_date, CORE)[0]
+    w_1 = eps[1].view_range(t_date, t_date, CORE)[0]
+    assert s.state == bm.SEARCH
+    assert s.expected == w_2 - (w_1 + 1500) - 24
+
+
+def test_handover_in_a_run():
+    # Sources 1 and 2 stop; source 1 restarts and searches. Reference 0 stops
+    # while a window runs, so source 1 is made the reference as that window
+    # ends. Source 2 restarts in between and is dated only after the hand-over.
+    bits = stream(21, 6000)
+    eps = [[episode(0, bits, 0, seed=1, errors=0.02, fall=3250 * BIT)],
+           [episode(1, bits, 40, rise=40 * BIT, fall=3000 * BIT, seed=2, errors=0.02),
+            episode(1, bits, 3100, rise=3100 * BIT, index=1, seed=3, errors=0.02)],
+           [episode(2, bits, 80, rise=80 * BIT, fall=3050 * BIT, seed=4, errors=0.02),
+            episode(2, bits, 3260, rise=3260 * BIT, index=1, seed=5, errors=0.02)],
+           []]
+    scenario = bm.Scenario(core_period=CORE, resets=[(0, 5200 * BIT)], episodes=eps, mode=1, hyst=bm.HYST,
+                           threshold=bm.THRESHOLD, probes=[], clears=[])
+    v = bm.Variant(scenario, []).run()
+    steps = [x for x in v.log if x[0] in ("stop", "handover", "date", "join")]
+    stop = steps.index(("stop", 0))
+    handover = steps[stop + 1]
+    assert handover[:2] == ("handover", 1)
+    assert steps[stop + 2][:3] == ("date", 2, "SEARCH")
+
+    # read at its expected offset from nj = max(n, -e) on, and source 2 joins after
+    expected = next(x for x in steps if x[:3] == ("date", 1, "SEARCH"))[3]
+    _, _, offset, join_lo, join_hi = handover
+    assert offset == expected
+    assert -expected <= join_lo <= join_hi
+    assert any(x[0] == "join" and x[2] == 2 for x in steps[stop:])
+    assert v.ref == 1
 
 
 if __name__ == "__main__":
