@@ -20,9 +20,15 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.stamp
 	@! grep -E 'SDC-002|OUT-015' $(SYNTH)/synth.log
 
 # Floorplan
+# With FLOORPLAN_FROM set, the outline, macros and pins of that build are
+# taken as they are.
 $(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.stamp $(SYNTH)/$(TOP).v
+ifdef FLOORPLAN_FROM
+	cp $(addprefix $(FLOORPLAN_FROM)/,$(FLOORPLAN_FILES)) $(FLOW)/
+else
 	python3 flow/floorplan.py --netlist $(SYNTH)/$(TOP).v --lef $(LEFS) --tcl $(FLOW)/floorplan_generated.tcl \
 	  --pins $(FLOW)/pins_generated.tcl --json $(FLOW)/floorplan.json
+endif
 	$(call stage,floorplan)
 
 $(FLOW)/2_scan_swap.odb: $(FLOW)/scan_swap.stamp $(FLOW)/1_floorplan.odb
@@ -89,10 +95,59 @@ $(EQUIV)/pass: $(FLOW)/3_scan_stitch.def
 	@touch $@
 
 # Hand-off views, each corner's model in a session of its own
-$(HANDOFF)/bangkok_bss.lef: $(HANDOFF)/views.stamp $(FLOW)/6_final.odb $(FLOW)/6_final.spef
-	FLOW_OUT=$(FLOW) VIEW_OUT=$(HANDOFF) $(LAYPNR) flow/handoff_abstract.tcl > $(HANDOFF)/abstract.log 2>&1 \
+$(HANDOFF)/bangkok_bss.lef: $(HANDOFF)/views.stamp $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.spef
+	FLOW_OUT=$(LAYOUT) VIEW_OUT=$(HANDOFF) $(LAYPNR) flow/handoff_abstract.tcl > $(HANDOFF)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
 
-$(HANDOFF)/bangkok_bss_%.lib: $(HANDOFF)/views.stamp $(HANDOFF)/model.sdc $(FLOW)/6_final.odb $(FLOW)/6_final.spef
-	FLOW_OUT=$(FLOW) VIEW_OUT=$(HANDOFF) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF)/model.sdc $(LAYPNR) flow/handoff_liberty.tcl \
+$(HANDOFF)/bangkok_bss_%.lib: $(HANDOFF)/views.stamp $(HANDOFF)/model.sdc $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.spef
+	FLOW_OUT=$(LAYOUT) VIEW_OUT=$(HANDOFF) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF)/model.sdc $(LAYPNR) flow/handoff_liberty.tcl \
 	  > $(HANDOFF)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF)/liberty_$*.log; exit 1; }
+
+# ECO from release 1.0 to the current RTL
+# The cut netlists of the release and of the new synthesis are compared with
+# every register, clock gate and macro cut out, so that each register input,
+# macro input and output port is one compare point, and so is each net of
+# the new netlist that may reuse a gate of the release. Points that differ
+# are listed and the comparison runs again without them, until what is left
+# passes: only proved points are kept.
+ECO_COMPARE := $(REAL_BUILD)/$(patsubst build/%,%,$(ECO))/compare
+ECO_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO)/open.txt: $(ECO)/compare.stamp $(BASE)/6_final.def $(BASE_SYNTH)/$(TOP).v $(SYNTH)/$(TOP).v
+	@rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)/in
+	python3 scripts/eco_patch.py compare --old $(BASE_SYNTH)/$(TOP).v --new $(SYNTH)/$(TOP).v --def $(BASE)/6_final.def \
+	  --lib $(ECO_LIB) --out $(ECO_COMPARE)
+	printf '%s\n' "input_paths: [in/old.v, in/new.v]" "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
+	  "liberty_files: ['$(ECO_LIB)']" "registers: paired" "mode: strict" "control_rule: off" \
+	  "max_reported_differences: 100000" "threads: 8" "budget_wall_s: 1200" "report_json: report.json" > $(ECO_COMPARE)/job.yaml
+	@: > $(ECO_COMPARE)/open.txt; \
+	for round in 1 2 3 4 5 6; do \
+	  (cd $(ECO_COMPARE) && $(EQCHECK) --config job.yaml > eqcheck_$$round.log 2>&1); status=$$?; \
+	  echo "eco compare round $$round: exit $$status"; \
+	  if [ $$status = 0 ]; then cp $(ECO_COMPARE)/open.txt $@; exit 0; fi; \
+	  if [ $$status != 1 ]; then tail -5 $(ECO_COMPARE)/eqcheck_$$round.log; exit 1; fi; \
+	  before=$$(wc -l < $(ECO_COMPARE)/open.txt); \
+	  grep -o 'Found difference for PO: [A-Za-z0-9_]*' $(ECO_COMPARE)/eqcheck_$$round.log | awk '{print $$5}' \
+	    | sort -u - $(ECO_COMPARE)/open.txt > $(ECO_COMPARE)/open.next; \
+	  mv $(ECO_COMPARE)/open.next $(ECO_COMPARE)/open.txt; \
+	  if [ $$(wc -l < $(ECO_COMPARE)/open.txt) = $$before ]; then echo "eco compare: no new difference named"; exit 1; fi; \
+	  python3 scripts/eco_patch.py compare --old $(BASE_SYNTH)/$(TOP).v --new $(SYNTH)/$(TOP).v --def $(BASE)/6_final.def \
+	    --lib $(ECO_LIB) --out $(ECO_COMPARE) --exclude $(ECO_COMPARE)/open.txt || exit 1; \
+	done; echo "eco compare: differences left after 6 rounds"; exit 1
+
+$(ECO)/edits.tcl: $(ECO)/open.txt
+	python3 scripts/eco_patch.py patch --old $(BASE_SYNTH)/$(TOP).v --new $(SYNTH)/$(TOP).v --def $(BASE)/6_final.def \
+	  --points $(ECO_COMPARE)/points.json --open $< --max-cells $(ECO_MAX_CELLS) --tcl $@ --json $(ECO)/patch.json
+
+# Edits, placement and routing of the touched nets, then the ECO stage of
+# the flow on the result: extraction, repair, final views
+$(ECO)/6_detail_route.odb: $(ECO)/patch.stamp $(ECO)/edits.tcl $(BASE)/6_final.odb
+	@mkdir -p $(ECO)/reports
+	ECO_START=$(BASE) ECO_EDITS=$(ECO)/edits.tcl FLOW_OUT=$(ECO) $(LAYPNR) flow/eco_patch.tcl > $(ECO)/eco_patch.log 2>&1 \
+	  || { tail -20 $(ECO)/eco_patch.log; exit 1; }
+	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(ECO)/eco_patch.log
+
+$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(ECO)/final.stamp $(ECO)/6_detail_route.odb
+	FLOW_OUT=$(ECO) SYNTH_NETLIST=$(SYNTH)/$(TOP).v KEEP_PLACEMENT=1 $(LAYPNR) flow/eco.tcl > $(ECO)/eco.log 2>&1 \
+	  || { tail -20 $(ECO)/eco.log; exit 1; }
+	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(ECO)/eco.log

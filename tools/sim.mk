@@ -76,16 +76,18 @@ SRAM_FILES  := $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 SCAN_DIR    := build/scan_sim
 RESET_DIR   := build/reset_sim
 
-# The routed netlist once it exists, the stitched one before
-SCAN_NETLIST      := $(if $(wildcard $(FLOW)/6_final.v),$(FLOW)/6_final.v,$(FLOW)/3_scan_stitch.v)
-SCAN_NETLIST_RULE := $(if $(wildcard $(FLOW)/6_final.v),$(FLOW)/6_final.v,$(FLOW)/3_scan_stitch.def)
+# The netlist of the layout of record once it exists, the stitched one
+# before, each with the chain report of its own stage
+SCAN_NETLIST      := $(if $(wildcard $(LAYOUT)/6_final.v),$(LAYOUT)/6_final.v,$(FLOW)/3_scan_stitch.v)
+SCAN_NETLIST_RULE := $(if $(wildcard $(LAYOUT)/6_final.v),$(LAYOUT)/6_final.v,$(FLOW)/3_scan_stitch.def)
+SCAN_REPORT       := $(if $(wildcard $(LAYOUT)/6_final.v),$(LAYOUT)/scan_chains.txt,$(FLOW)/scan_chains.txt)
 
 # Shift through every chain of netlist $(2) in folder $(1)
 # Timing checks are off: the cells' limits are zero and the delay file gives
 # the flops a clock to Q delay only.
 define scan_shift
 	@rm -rf $(1) && mkdir -p $(1)
-	python3 scripts/scan_chains.py --report $(FLOW)/scan_chains.txt --netlist $(2) \
+	python3 scripts/scan_chains.py --report $(SCAN_REPORT) --netlist $(2) \
 	  --plusargs $(1)/lengths.args --sdf $(1)/flops.sdf
 	@printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_FILES) $(2) tb/scan_shift_tb.sv > $(1)/files.f
 	@start=$$(date +%s); \
@@ -105,7 +107,7 @@ scan-sim: $(SCAN_NETLIST_RULE) tb/scan_shift_tb.sv scripts/scan_chains.py
 # Chains 8 and 9 trade their first scan inputs and chain 12 loses its last flop
 scan-sim-bad: $(SCAN_NETLIST_RULE) tb/scan_shift_tb.sv scripts/scan_chains.py tests/cases/break_scan.py
 	@mkdir -p $(SCAN_DIR)
-	python3 tests/cases/break_scan.py --report $(FLOW)/scan_chains.txt --swap 8 9 --bypass 12 \
+	python3 tests/cases/break_scan.py --report $(SCAN_REPORT) --swap 8 9 --bypass 12 \
 	  $(SCAN_NETLIST) $(SCAN_DIR)/broken.v
 	$(call scan_shift,$(SCAN_DIR)/bad,$(SCAN_DIR)/broken.v)
 	@if [ "$$(cat $(SCAN_DIR)/bad/exit)" = 0 ] || grep -q '^SCAN PASS' $(SCAN_DIR)/bad/sim.log; then \
