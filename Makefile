@@ -4,6 +4,21 @@ TOP := bangkok_bss
 SYNTH := build/synth
 FLOW := build/flow
 HANDOFF := build/views
+RELEASE_1_0 := f1b52b2
+RELEASE := build/release_1.0
+BASE := $(RELEASE)/src/build/flow
+BASE_SYNTH := $(RELEASE)/src/build/synth
+ECO := build/eco
+ECO_MAX_CELLS := 3000
+FROZEN := build/flow_frozen
+
+# Layout of record
+# Release 1.1's change came to 5,789 gates and 78 registers in the ECO, over
+# its limit of 3,000 cells, so 1.1 is built again from synthesis inside the
+# outline, macros and pins of 1.0 (FROZEN). For a change within the limit,
+# LAYOUT is the ECO's folder.
+LAYOUT := $(FROZEN)
+LAYOUT_FLOORPLAN := $(BASE)/floorplan.json
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -24,7 +39,7 @@ cts: $(FLOW)/5_cts.odb
 global_route: $(FLOW)/5_global_route.odb
 detail_route: $(FLOW)/6_detail_route.odb
 final: $(FLOW)/6_final.def
-gds: $(FLOW)/6_final.gds
+gds: $(LAYOUT)/6_final.gds
 
 # Content stamps
 # A stamp holds the hash of its inputs and is rewritten only when that hash
@@ -37,7 +52,9 @@ endef
 
 $(SYNTH)/inputs.stamp: design.json $(RTL) $(RTL_INCLUDES) $(CONSTRAINTS) flow/design_sources.py tools/synth.tcl FORCE
 	$(stamp)
-$(FLOW)/floorplan.stamp: $(SYNTH)/inputs.stamp flow/floorplan.py flow/floorplan.tcl $(VIEWS) FORCE
+FLOORPLAN_FILES := floorplan_generated.tcl pins_generated.tcl floorplan.json
+$(FLOW)/floorplan.stamp: $(SYNTH)/inputs.stamp flow/floorplan.py flow/floorplan.tcl $(VIEWS) \
+  $(if $(FLOORPLAN_FROM),$(addprefix $(FLOORPLAN_FROM)/,$(FLOORPLAN_FILES))) FORCE
 	$(stamp)
 $(FLOW)/scan_swap.stamp: $(FLOW)/floorplan.stamp flow/scan_swap.tcl FORCE
 	$(stamp)
@@ -61,13 +78,92 @@ $(FLOW)/final.stamp: $(FLOW)/detail_route.stamp flow/eco.tcl FORCE
 	$(stamp)
 $(FLOW)/gds.stamp: $(FLOW)/final.stamp flow/gds.py FORCE
 	$(stamp)
-$(HANDOFF)/views.stamp: $(FLOW)/final.stamp flow/handoff_abstract.tcl flow/handoff_liberty.tcl $(CONSTRAINTS) FORCE
+$(ECO)/gds.stamp: $(ECO)/final.stamp flow/gds.py FORCE
+	$(stamp)
+$(HANDOFF)/views.stamp: $(LAYOUT)/final.stamp flow/handoff_abstract.tcl flow/handoff_liberty.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 
 # Stages: synthesis, floorplan, scan swap, grid, global placement, scan
 # stitch, detailed placement. The commands stand in tools/flow.mk.
 include tools/flow.mk
 -include tools/sim.mk
+
+# Release 1.0, rebuilt from its own commit
+# Later releases are judged against the routed layout of release 1.0. That
+# commit's files are unpacked into a plain folder with a build folder of its
+# own and built there by its own Makefile. The unpack is keyed on the
+# commit's tree and the build on 1.0's own content stamps, so neither runs
+# again for a new date.
+$(RELEASE)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse $(RELEASE_1_0)^{tree} > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(RELEASE)/src/Makefile: $(RELEASE)/tree.stamp
+	rm -rf $(RELEASE)/src
+	mkdir -p $(RELEASE)/src/build
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE)/src
+	touch $@
+
+$(BASE)/6_final.odb $(BASE)/6_final.def $(BASE_SYNTH)/$(TOP).v &: $(RELEASE)/src/Makefile
+	$(MAKE) -C $(RELEASE)/src final
+
+.PHONY: release-1.0 eco
+release-1.0: $(BASE)/6_final.def
+
+# ECO to the current RTL on the routed release
+# Only the register cones that changed are rebuilt from the new synthesis, in
+# free rows beside their logic, and only touched nets are routed again. The
+# stages of build/flow stay for CI and for a layout from scratch.
+$(ECO)/compare.stamp: $(RELEASE)/tree.stamp $(SYNTH)/inputs.stamp scripts/eco_patch.py FORCE
+	$(stamp)
+$(ECO)/patch.stamp: $(ECO)/compare.stamp flow/eco_patch.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl FORCE
+	$(stamp)
+$(ECO)/final.stamp: $(ECO)/patch.stamp flow/eco.tcl FORCE
+	$(stamp)
+eco: $(ECO)/6_final.def
+
+# The current RTL built from synthesis in the floorplan of release 1.0, by
+# this Makefile's own stages in a folder of their own, for a change too large
+# for the ECO
+ifneq ($(FLOW),$(FROZEN))
+$(FROZEN)/6_final.odb $(FROZEN)/6_final.def $(FROZEN)/6_final.v $(FROZEN)/6_final.spef $(FROZEN)/final.stamp &: \
+  $(BASE)/6_final.def FORCE
+	$(MAKE) FLOW=$(FROZEN) FLOORPLAN_FROM=$(BASE) $(FROZEN)/6_final.def
+$(FROZEN)/gds.stamp: $(FROZEN)/final.stamp flow/gds.py FORCE
+	$(stamp)
+$(FROZEN)/6_final.gds: $(FROZEN)/gds.stamp $(FROZEN)/6_final.def
+	timeout 900 python3 flow/gds.py --def $(FROZEN)/6_final.def --gds $@ > $(FROZEN)/gds.log 2>&1 || { tail -20 $(FROZEN)/gds.log; exit 1; }
+endif
+.PHONY: frozen check-floorplan-frozen
+frozen: $(FROZEN)/6_final.def
+
+# The floorplan and scan check on that build's own stitched design
+check-floorplan-frozen: $(BASE)/6_final.def
+	$(MAKE) FLOW=$(FROZEN) FLOORPLAN_FROM=$(BASE) check-floorplan
+
+# Figures of the ECO against the release, and the frozen check's exceptions
+# in the sign-off configuration: make eco-frozen writes them after a change
+# of the RTL, and check-frozen fails while they are not this ECO's.
+.PHONY: eco-frozen check-frozen check-frozen-bad
+ECO_COUNTS = python3 scripts/eco_counts.py --start $(BASE)/6_final.def --final $(ECO)/6_final.def
+eco-frozen: $(ECO)/6_final.def $(BASE)/6_final.def
+	$(ECO_COUNTS) --json $(ECO)/counts.json --config signoff/$(TOP).toml --write
+
+check-frozen: $(ECO)/6_final.def $(BASE)/6_final.def
+	$(ECO_COUNTS) --json $(ECO)/counts.json --config signoff/$(TOP).toml
+
+# A configuration with its first exception dropped
+check-frozen-bad: $(ECO)/6_final.def $(BASE)/6_final.def
+	@mkdir -p build/check_bad
+	awk '/^except = \[/ { print; block = 1; next } block && /^  "/ { block = 0; next } { print }' signoff/$(TOP).toml \
+	  > build/check_bad/frozen.toml
+	@if $(ECO_COUNTS) --config build/check_bad/frozen.toml > build/check_bad/frozen.log; then \
+	  echo "check-frozen passed a configuration without one exception"; exit 1; fi
+	@grep -q 'FAIL eco counts: the frozen exceptions' build/check_bad/frozen.log
+	@if python3 scripts/eco_counts.py --start $(BASE)/6_final.def --final build/check_bad/none.def > build/check_bad/frozen_missing.log; then \
+	  echo "check-frozen passed without a final DEF"; exit 1; fi
+	@echo "check-frozen fails on a configuration without one exception and on a missing DEF, as it must"
 
 # Floorplan and scan check
 CHECK_FLOORPLAN := python3 flow/check_floorplan.py --entry-def $(FLOW)/2_pdn.def --floorplan $(FLOW)/floorplan.json --lef $(LEFS)
@@ -86,9 +182,10 @@ check-floorplan-bad: $(FLOW)/3_scan_stitch.def
 ci-flow: $(FLOW)/3_scan_stitch.def equivalence check-floorplan check-floorplan-bad
 	timeout 1800 signoff run signoff/$(TOP).toml --early $(FLOW)/3_scan_stitch.def --out build/signoff_early
 
-# GDS merged from the routed database by KLayout
-$(FLOW)/6_final.gds: $(FLOW)/gds.stamp $(FLOW)/6_final.def
-	timeout 900 python3 flow/gds.py --def $(FLOW)/6_final.def --gds $@ > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+# GDS merged from the routed database by KLayout, for the layout from
+# scratch and for the ECO's
+$(FLOW)/6_final.gds $(ECO)/6_final.gds: %/6_final.gds: %/gds.stamp %/6_final.def
+	timeout 900 python3 flow/gds.py --def $*/6_final.def --gds $@ > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
 
 # Hand-off views
 # GDS, abstract, netlist, parasitics, constraints and a timing model for each
@@ -96,10 +193,10 @@ $(FLOW)/6_final.gds: $(FLOW)/gds.stamp $(FLOW)/6_final.def
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 views: $(HANDOFF)/bangkok_bss.gds $(HANDOFF)/bangkok_bss.spef $(HANDOFF)/bangkok_bss.lef \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bangkok_bss_$(corner).lib)
-$(HANDOFF)/bangkok_bss.gds: $(FLOW)/6_final.gds
+$(HANDOFF)/bangkok_bss.gds: $(LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/bangkok_bss.spef: $(FLOW)/6_final.spef
+$(HANDOFF)/bangkok_bss.spef: $(LAYOUT)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/model.sdc: $(CONSTRAINTS)
@@ -139,44 +236,44 @@ handoff: $(HANDOFF_FORMS)
 # copy of its input (the targets ending in -bad).
 .PHONY: check-clocks check-clocks-bad check-layout check-layout-bad check-feed-points check-feed-points-bad \
   own-checks own-checks-bad signoff
-CHECK_CLOCKS = python3 scripts/check_clocks.py --def $(FLOW)/6_final.def
-CHECK_LAYOUT = python3 scripts/check_layout.py --floorplan $(FLOW)/floorplan.json
-CHECK_FEED_POINTS = python3 scripts/feed_points.py --def $(FLOW)/6_final.def
+CHECK_CLOCKS = python3 scripts/check_clocks.py --def $(LAYOUT)/6_final.def
+CHECK_LAYOUT = python3 scripts/check_layout.py --floorplan $(LAYOUT_FLOORPLAN)
+CHECK_FEED_POINTS = python3 scripts/feed_points.py --def $(LAYOUT)/6_final.def
 
-check-clocks: $(FLOW)/6_final.def $(FLOW)/6_final.spef
-	$(CHECK_CLOCKS) --spef $(FLOW)/6_final.spef --out build/check_clocks
+check-clocks: $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef
+	$(CHECK_CLOCKS) --spef $(LAYOUT)/6_final.spef --out build/check_clocks
 
 # The first channel branch's trunk net gets 200 times its capacitance
-check-clocks-bad: $(FLOW)/6_final.def $(FLOW)/6_final.spef
+check-clocks-bad: $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef
 	@mkdir -p build/check_bad
-	python3 scripts/bad_inputs.py spef --net core_clk_channel0_1 $(FLOW)/6_final.spef build/check_bad/slow_branch.spef
+	python3 scripts/bad_inputs.py spef --net core_clk_channel0_1 $(LAYOUT)/6_final.spef build/check_bad/slow_branch.spef
 	@if $(CHECK_CLOCKS) --spef build/check_bad/slow_branch.spef --out build/check_bad/clocks > build/check_bad/clocks.log; then \
 	  echo "check-clocks passed a tree with a slowed branch"; exit 1; fi
 	@grep -q 'FAIL clocks: func/slow_1p08V_125C: core_clk skew' build/check_bad/clocks.log \
 	  && echo "check-clocks fails on a slowed core_clk branch, as it must"
 
-check-layout: $(FLOW)/6_final.gds
+check-layout: $(LAYOUT)/6_final.gds
 	$(CHECK_LAYOUT) --gds $<
 
 # A Metal2 square in the keep-out and one TopMetal2 square
-check-layout-bad: $(FLOW)/6_final.gds
+check-layout-bad: $(LAYOUT)/6_final.gds
 	@mkdir -p build/check_bad
-	python3 scripts/bad_inputs.py gds --floorplan $(FLOW)/floorplan.json $< build/check_bad/intruders.gds
+	python3 scripts/bad_inputs.py gds --floorplan $(LAYOUT_FLOORPLAN) $< build/check_bad/intruders.gds
 	@if $(CHECK_LAYOUT) --gds build/check_bad/intruders.gds > build/check_bad/layout.log; then \
 	  echo "check-layout passed a GDS with shapes in the keep-out and on TopMetal2"; exit 1; fi
 	@grep -q 'FAIL layout: 1 shapes on 134/0' build/check_bad/layout.log && grep -q 'FAIL layout: layer 10/0 enters the keep-out' build/check_bad/layout.log \
 	  && echo "check-layout fails on a keep-out wire and a TopMetal2 shape, as it must"
 
-check-feed-points: $(FLOW)/6_final.def
+check-feed-points: $(LAYOUT)/6_final.def
 	$(CHECK_FEED_POINTS) --config signoff/$(TOP).toml
 
 # The feed points follow the grid: write them again after the outline moves
 .PHONY: feed-points
-feed-points: $(FLOW)/6_final.def
+feed-points: $(LAYOUT)/6_final.def
 	$(CHECK_FEED_POINTS) --config signoff/$(TOP).toml --write
 
 # A configuration with one feed point dropped
-check-feed-points-bad: $(FLOW)/6_final.def
+check-feed-points-bad: $(LAYOUT)/6_final.def
 	@mkdir -p build/check_bad
 	awk '/^sources.VDD/ { print; getline; next } { print }' signoff/$(TOP).toml > build/check_bad/feed_points.toml
 	@if $(CHECK_FEED_POINTS) --config build/check_bad/feed_points.toml > build/check_bad/feed_points.log; then \
@@ -188,7 +285,7 @@ check-feed-points-bad: $(FLOW)/6_final.def
 # routed netlist and SPEF in OpenSTA.
 .PHONY: check-views check-lef check-liberty check-handoff-sdc check-ring-reads \
   check-views-bad check-lef-bad check-liberty-bad check-handoff-sdc-bad check-ring-reads-bad
-CHECK_LEF = python3 scripts/check_lef.py --def $(FLOW)/6_final.def --floorplan $(FLOW)/floorplan.json
+CHECK_LEF = python3 scripts/check_lef.py --def $(LAYOUT)/6_final.def --floorplan $(LAYOUT_FLOORPLAN)
 CHECK_LIBERTY = timeout 1800 python3 scripts/check_liberty.py --netlist $(HANDOFF)/bangkok_bss.v --spef $(HANDOFF)/bangkok_bss.spef
 CHECK_SDC = timeout 1800 python3 scripts/check_sdc.py --netlist $(HANDOFF)/bangkok_bss.v --spef $(HANDOFF)/bangkok_bss.spef
 MODELS := $(filter %.lib,$(HANDOFF_FORMS))
@@ -257,14 +354,13 @@ check-ring-reads-bad:
 
 # Extra rule decks
 # The kit's density rules and a stricter copy of its antenna deck on the
-# layout of record, which is the flow's GDS unless LAYOUT_GDS names another
-# (with its floorplan.json in LAYOUT_FLOORPLAN). The script ends with status
+# layout of record, unless LAYOUT_GDS names another GDS (with its
+# floorplan.json in LAYOUT_FLOORPLAN). The script ends with status
 # 2 when the antenna deck is clean and only density minimums are unmet. The
 # block leaves fill to the chip, so the target accepts that status and the
 # summary lists every unmet layer.
 .PHONY: extra-decks extra-decks-bad
-LAYOUT_GDS := $(FLOW)/6_final.gds
-LAYOUT_FLOORPLAN := $(FLOW)/floorplan.json
+LAYOUT_GDS := $(LAYOUT)/6_final.gds
 EXTRA_DECKS = python3 scripts/extra_decks.py --top $(TOP) --threads 8 --timeout 3600
 
 extra-decks: $(LAYOUT_GDS)
@@ -295,13 +391,14 @@ SIM_HOOKS := scan-sim reset-sim
 
 own-checks:
 	@failed=""; \
-	for check in check-floorplan check-clocks check-layout check-feed-points check-views check-ring-reads $(SIM_HOOKS); do \
+	for check in check-floorplan $(if $(filter $(ECO),$(LAYOUT)),check-frozen) \
+	  $(if $(filter $(FROZEN),$(LAYOUT)),check-floorplan-frozen) check-clocks check-layout check-feed-points check-views check-ring-reads $(SIM_HOOKS); do \
 	  if ! $(MAKE) -n $$check > /dev/null 2>&1; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
 	  elif ! $(MAKE) $$check; then failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed or missing:$$failed"; exit 1; fi; echo "own checks passed"
 
-own-checks-bad: check-floorplan-bad check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
+own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
   check-ring-reads-bad
 
 # Sign-off: every level to GDS, the views, the whole sign-off run and the own
@@ -309,7 +406,7 @@ own-checks-bad: check-floorplan-bad check-clocks-bad check-layout-bad check-feed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS :=
-signoff: $(FLOW)/6_final.gds views
+signoff: $(LAYOUT)/6_final.gds views
 	@status=0; \
 	timeout 7200 signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -317,17 +414,17 @@ signoff: $(FLOW)/6_final.gds views
 
 # Hold buffers of the routed layout by the SRAM pin class they serve
 .PHONY: hold-buffers
-hold-buffers: $(FLOW)/6_final.def
-	python3 scripts/hold_buffers.py --def $< --json $(FLOW)/hold_buffers.json
+hold-buffers: $(LAYOUT)/6_final.def
+	python3 scripts/hold_buffers.py --def $< --json $(LAYOUT)/hold_buffers.json
 
 # Pictures of the placed and routed layouts
 # doc/layout.png, at 3 um a pixel, is the README's picture of the routed block.
 picture: $(FLOW)/placed.png $(FLOW)/final.png doc/layout.png
 $(FLOW)/placed.png: $(FLOW)/4_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 openroad -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
-$(FLOW)/final.png: $(FLOW)/6_final.def flow/picture.tcl
+$(FLOW)/final.png: $(LAYOUT)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 openroad -no_splash -exit flow/picture.tcl > $(FLOW)/picture_final.log 2>&1
-doc/layout.png: $(FLOW)/6_final.def flow/picture.tcl
+doc/layout.png: $(LAYOUT)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=3.0 timeout 600 openroad -no_splash -exit flow/picture.tcl \
 	  > $(FLOW)/picture_small.log 2>&1
 

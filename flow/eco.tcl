@@ -27,11 +27,28 @@ set limits [sta::max_slew_violation_count]
 incr limits [sta::max_capacitance_violation_count]
 incr limits [sta::max_fanout_violation_count]
 
+# Cells held in place
+# An ECO on a routed release sets KEEP_PLACEMENT, so that the repair places
+# its buffers around the release's cells and moves none of them.
+set kept {}
+if {[info exists env(KEEP_PLACEMENT)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept [$inst getName]
+    }
+  }
+}
+
 # Repair
 # Hold keeps the 0.1 ns margin of the earlier stages, and each round routes
 # the touched nets again, with antenna repair, and extracts anew.
 if {$setup_before < 0 || $hold_before < 0.05 || $limits > 0} {
   repair_routed_timing -rounds 3 -hold_margin 0.1 -extract_args [list -ext_model_file $rules]
+  foreach name $kept {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1

@@ -19,6 +19,8 @@ sram_hold, A_CLK leaf and pads    sign-off, 3 checks  +1.096       0            
 short count, working tree         sign-off            +0.967       0            +0.127       0         0            1,895,896
 short count, clean clone 64e083d  sign-off            +0.967       0            +0.127       0         0            1,895,896
 release_signoff, 36 lags          sign-off            +0.941       0            +0.125       0         0            1,883,925
+eco_1_1, ECO over its limit       2 checks            -5.206       -936.7       +0.125       not read  not run      1,899,775
+eco_1_1, 1.0 floorplan            11 checks           +1.089       0            +0.132       0         not run      1,888,878
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -35,4 +37,8 @@ routed layout", the freeze row in "Whole sign-off at RTL freeze", and the
 only (area is the design area of the ECO's report). The last two rows are in
 "Release sign-off": the whole run on the working tree at f5ed947, the one
 from a fresh clone of 64e083d, and the release run at 36 lags from a fresh
-clone of f1b52b2.
+clone of f1b52b2. The two rows of release 1.1 are in "Release 1.1 on the
+layout of release 1.0": the functional ECO run past its limit, with the
+sign-off's slack and electrical checks only, and the layout of record, built again in the floorplan of
+release 1.0, with the frozen, equivalence, RTL, structure, slack, electrical,
+clocks, placement, routing, antenna and power checks (area is the design area of the ECO stage's report).

@@ -2,16 +2,31 @@
 include = "signoff/bangkok_bss.limits.toml"
 design = "design.json"
 
-# Layout that the checks read; -D layout=NAME picks an earlier stage and
-# -D flow=FOLDER another build of the flow
+# Layout that the checks read: release 1.1, built again from synthesis in
+# the floorplan of release 1.0. -D flow=build/eco reads the ECO's layout and
+# -D flow=build/flow the layout from scratch; -D layout=NAME picks an earlier
+# stage.
 [vars]
-flow = "build/flow"
+flow = "build/flow_frozen"
 layout = "6_final"
 
 [files]
 synth = "build/synth/bangkok_bss.v"
 def = "$flow/$layout.def"
 gds = "$flow/$layout.gds"
+
+# Release 1.1 against the routed layout of release 1.0
+# The ECO's patch was too large (5,789 gates), so 1.1 was placed and routed
+# again: the clock trees are built anew and every cell is placed anew, which
+# leaves clock_tree and placement out. An ECO within its limit keeps both,
+# with its added registers and removed cells as exceptions (make eco-frozen).
+[frozen]
+start = "build/release_1.0/src/build/flow/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+# Frozen exceptions, written by scripts/eco_counts.py (make eco-frozen)
+except = []
+# End of frozen exceptions
+reason = "release 1.1 changes only the search and tracker logic, so the ports, their order on each edge and the outline of release 1.0 stay for the chip"
 
 [[mode]]
 name = "func"
