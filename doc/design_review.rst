@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second round of cases came later, from
 reading the plan and the requirements again. A third round reviewed the
 short count for a restarted source (specification, section Restart and
-rejoin), working from the requirements and the changed specification only. Each row gives the failing case,
+rejoin), working from the requirements and the changed specification only,
+and a fourth round the hand-over and leads of release 1.1 in the same way. Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. The coverage
 column names bench runs (see the test plan, tb/README.rst) and run records
 under runs/; bench figures are from the bench at the commit of the last sign-off run. A cover
@@ -202,20 +203,19 @@ figures in the rows are at 36 lags where they say so.
      - serious
      - A lane whose source's lock fell during the window changes nothing
        (the design already discarded it; the specification now says so).
-     - none: no run stops a source during its own short count; the runs
-       ``lockstep`` and ``spread`` stop sources during other windows
+     - run ``rate1m``: source 2 stops inside its own short count and never
+       joins (added for release 1.1; passes on 1.0 and 1.1)
    * - T2
      - A stopped source's lead is kept against the reference of its stop.
        If the reference changes to a source 200 bits away before the
        restart, the dating is 200 bits off, every try misses and the search
        runs to ACQUIRE (about 3,800 bits).
      - serious
-     - open: rebase the stored leads on every change of reference. While
-       the candidates' delays differ by less than the lag window, as in the
-       exit run, the error stays within the neighbouring tries, which the
-       short counts now take too (T7), so the rejoin stays within about
-       ``L + 1,088`` bits.
-     - open
+     - Release 1.1: leads are kept against a base and taken over every new
+       reference (specification, section Leads).
+     - runs ``spread`` and ``rate1m``: references 200 and 80 bits away by
+       quality and 200 bits away by a stop; rejoins 684, 540 and 707 bits
+       (4,140, 2,524 and 4,547 on the 1.0 RTL)
    * - T3
      - The schedule's move-on test compared the window with a leader's first
        bit, so it fired at every restart leading by more than about 400
@@ -248,9 +248,11 @@ figures in the rows are at 36 lags where they say so.
        the searching source on, so the output stops until another source
        restarts.
      - serious
-     - open: a rule that makes a searching source with lock the reference
-       when no tracked source is left. The fault predates the short count.
-     - open
+     - Release 1.1: between windows, a searching or else acquiring source
+       with lock is made the reference (specification, section No tracked
+       source left).
+     - runs ``slips`` (SEARCH) and ``resets`` (ACQUIRE): gaps 13 and 7
+       bits against 217 and 222 (the output never resumed on the 1.0 RTL)
    * - T7
      - The centre try covers 19 lags each way and the dating error is up to
        16 bits, so a delay moved by 3 bits or more can miss the short count.
@@ -312,3 +314,119 @@ figures in the rows are at 36 lags where they say so.
      - Stated as the one exception; it needs every confirmed source to stop
        while the source is provisional.
      - none
+
+Fourth round: hand-over and leads
+---------------------------------
+
+Release 1.1 answers cases T2 and T6 with the specification's sections
+Leads and No tracked source left. A fresh reviewer, given only the
+requirements and the changed specification, worked cases at stops,
+restarts, changes of reference, resets of one domain and mode changes, and
+stopped at five serious ones. The specification and the RTL were changed
+for every serious case before the RTL was committed. Case U11 came from
+comparing the model with the first form of the 1.1 RTL on scratch
+scenarios, not from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The last combined source stops while another source's join is
+       pending in the output path. Skipping to the join index drops about
+       236 bits that the joining source already holds, and the 1.0 output
+       path never skipped at all: it waited for the join index forever.
+     - serious
+     - The pending entries are applied at once at the next index, each with
+       its window's offset. Only a joining source whose first bit lies after
+       that index makes the output skip to its join index.
+     - run ``ring``: gap 6 bits against 217, the join applied at once (no
+       output to the end of the run on the 1.0 RTL)
+   * - U2
+     - A dating that waits for a hand-over used the constant 8 of ``e(i)``
+       although the source has written more words by then. The dating is
+       off by the words written while it waited, about 128 bits.
+     - serious
+     - ``e(i) = w(i) - B - L(i)`` with the count of the dating's own cycle.
+     - run ``slips``: the reference's lock comes back while the hand-over
+       waits, and it dates afterwards (rejoin within 1,536 bits)
+   * - U3
+     - Each change of reference adds the part-word of one more head to a
+       stored lead, so after one change the dating error is up to 24 bits,
+       outside the centre try, and a delay moved by 33 bits falls outside the
+       neighbouring tries.
+     - serious
+     - Leads are taken only when the base shows a new word, so the base's
+       part-word cancels and the error stays within 16 bits. A lead taken
+       while the reference is stopped and no window has chosen another can
+       still be 8 bits further off (stated).
+     - the T2 parts of ``spread`` and ``rate1m`` rejoin on their first short
+       count (540 to 707 bits); the bound itself is by analysis
+   * - U4
+     - A dating that starts a new frame left the stopped sources' leads
+       against the old reference, although a lead is a difference of path
+       delays and holds in any frame. A source 200 bits from the new
+       reference is then dated 200 bits off and falls to ACQUIRE.
+     - serious
+     - Every lead is taken over the new reference at a new-frame dating as
+       well.
+     - open: no run restarts a tracked source after a new-frame dating with
+       leads still held
+   * - U5
+     - When a waiting window fixes its reference and lanes was not stated.
+       A window fixed before its data arrive could wait for a source that
+       has stopped, and the barrier would then hold the output.
+     - serious
+     - The window's reference, lanes and THRESHOLD are fixed when it
+       starts; every change of lock, dating or hand-over sets a waiting
+       window up again, and a waiting window counts as between windows. The
+       RTL already did so.
+     - open: no run stops a lane's source while its window waits for data
+   * - U6
+     - The gap bound left out the lag of a searching source behind the
+       stopped one (a source 300 bits behind gives a gap of about 324 bits
+       against 217).
+     - minor
+     - ``G`` gains ``D = max(0, L(x) - L(i))``.
+     - run ``resets``: limit 222 bits with a source 5 bits behind
+   * - U7
+     - The interface promised at most 16 bits lost where the output resumes;
+       skipped indices, a moved delay and an acquiring source can lose more.
+     - minor
+     - The interface gives each bound.
+     - none (a statement)
+   * - U8
+     - A source that left its track kept its old lead, off by up to 18 bits,
+       and a hand-over took every other lead over that stale value.
+     - minor
+     - The lead of a searching or acquiring source follows its expected
+       offset.
+     - run ``spread``, last part: the hand-over to a searching source and
+       three restarts after it (rejoins 636 to 998 bits)
+   * - U9
+     - Two of the rules for events in one cycle overlapped, and whether a
+       dropped lane's slip decision stands was not said.
+     - minor
+     - The rule for the last tracked source comes first; the slip decision
+       stands as the window made it.
+     - none (a statement)
+   * - U10
+     - When a HYST write takes effect at the reference choice was not given.
+     - minor
+     - A row in the interface's table of requests that meet.
+     - run ``ring`` writes HYST; the order within one cycle is not run
+   * - U11
+     - With no tracked source left, the base of the leads stayed on the
+       stopped reference. If its domain restarted while the hand-over
+       waited, its count began again at zero, a lead was taken against that
+       base, and every stopped source was dated thousands of bits off.
+     - serious
+     - Leads are taken only while the base's source is tracked with lock.
+     - runs ``spread`` and ``slips``, last parts: the hand-over waits behind
+       a window under way; both fail on the first form of the RTL (rejoins
+       3,152 and 3,242 bits) and pass on the fixed one
