@@ -323,9 +323,9 @@ Leads and No tracked source left. A fresh reviewer, given only the
 requirements and the changed specification, worked cases at stops,
 restarts, changes of reference, resets of one domain and mode changes, and
 stopped at five serious ones. The specification and the RTL were changed
-for every serious case before the RTL was committed. Case U11 came from
-comparing the model with the first form of the 1.1 RTL on scratch
-scenarios, not from the review.
+for every serious case before the RTL was committed. Cases U11 to U13 came
+from comparing the model with the RTL on scratch placements of the bench's
+parts, not from the review.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +430,25 @@ scenarios, not from the review.
      - runs ``spread`` and ``slips``, last parts: the hand-over waits behind
        a window under way; both fail on the first form of the RTL (rejoins
        3,152 and 3,242 bits) and pass on the fixed one
+   * - U12
+     - A hand-over to a source that has written 8,192 bits or more took
+       ``max(n, -e(i))`` on the signed 14-bit difference, which can put the
+       source's first bit thousands of indices ahead of ``n``: the output
+       skipped to it and sent nothing for 2.9 ms at 1 Mb/s.
+     - serious
+     - The join index follows the test for a negative index, as every other
+       read does; a source with 8,192 bits written always joins at ``n``.
+       The same for a pending join applied at once.
+     - open: no committed run hands over to such a source; the probe's
+       placement passed on the fixed RTL (tb/README.rst, Known weaknesses)
+   * - U13
+     - A source's lead followed a window's change of its offset (a leave, a
+       slip or a join) only at the base's next word, up to about 900 core
+       cycles later at 1 Mb/s. A hand-over soon after a leave then took
+       every lead over a stale one, and a source restarted after it was
+       dated off by the leave's move.
+     - serious
+     - The leads follow a window's changes of offset in the cycle in which
+       the window takes effect.
+     - run ``rate1m``, last part: the hand-over after a 15-bit leave, with
+       source 2 back after it; fails on the RTL before the fix

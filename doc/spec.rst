@@ -223,9 +223,12 @@ in ACQUIRE:
 - It becomes TRACKED (not provisional) and the reference, with its expected
   offset, ``o(i) = e(i)``, the centre of its tries whichever try is under
   way. The leads are taken over it (see Leads).
-- Its join index is ``nj = max(n, -e(i))``, with ``n`` the next output
-  index not yet sent. The indices from ``n`` to ``nj - 1``, which fall before
-  its first bit, are skipped. Any change still pending for the source in the
+- Its join index is ``nj = n``, the next output index not yet sent, unless
+  its bit ``n + e(i)`` is negative (written before its restart, as section
+  Correlation windows defines it), in which case ``nj = -e(i)``, its first
+  bit, and the indices from ``n`` to ``nj - 1`` are skipped. A source that
+  has written 8,192 bits or more has no negative index, so it always joins
+  at ``n``. Any change still pending for the source in the
   output path (a leave found by an earlier window, for example) is dropped,
   and from ``nj`` on the output reads it with offset ``e(i)``.
 - The window schedule resumes at the first window ``k`` with
@@ -375,8 +378,9 @@ lost. Its join counts in SRC_EVENTS at ``n``.
 
 An output index whose combined set is empty is skipped: no bit is sent for
 it. This happens when such a joining source's first bit lies after ``n``
-(the output then skips to that join's effect index), and when a source is
-made the reference with its first bit after ``n`` (see No tracked source
+(its bit ``n + o(i)`` is negative, and the output then skips to that
+join's effect index), and when a source is made the reference with its
+first bit after ``n`` (see No tracked source
 left).
 
 Leaving

@@ -807,6 +807,9 @@ class Variant:
         left = s.member is not None and s.member.leave_lo is None
         if left:
             self.leave(s.member, s.episode.fall_pin)
+        _, n_hi = self.output_next(t_lo, t_hi)
+        s.events = [e for e in s.events if e[0] is not self.seg or e[1] <= n_hi]
+        s.shown = [e for e in s.shown if e[0] is not self.seg or e[1] <= n_hi]
         s.member = None
         s.state = STOPPED
         s.provisional = False

@@ -876,9 +876,149 @@ def scenario_rate1m(seed):
     quiet_stop(run, run.stations[1], release + 5400 * bit, (2, 3))
     rise = quiet_return(run, run.stations[0], 1000, RATE_1M, (2, 3))
     status_reads(run, rise - 200 * bit, rise + 6400 * bit, 200 * bit, ["SRC_STATE0", "SRC_OFFSET0"])
-    run.end = rise + 6500 * bit
+    final_reads(run, rise + 6500 * bit - 250 * RING_PS)
+
+    # After another reset, with source 3 the reference: a lock pulse with a
+    # join pending, then a hand-over with a leave pending.
+    release = reset_with(run, rise + 6600 * bit, ((0, 0.6), (3, 0.65), (0, 0.55), (-2, 0.4)), (3, 1, 0, 2))
+    t = pulse_before_join(run, release, release + 2600 * bit)
+    end = handover_with_leave(run, release, t)
+    final_reads(run, end - 250 * RING_PS)
+
+    # The hand-over part again, with a move of 15 bits: source 2 stops before
+    # the hand-over to source 1, whose offset the leave has just moved, and
+    # comes back after it, so its lead must have come through that move for it
+    # to be found by its centre try.
+    release = reset_with(run, end + 100 * bit, ((0, 0.6), (3, 0.65), (0, 0.55), (-2, 0.4)), (3, 1, 0, 2))
+    t = handover_with_leave(run, release, release + 2600 * bit, move=15)
+    gap = (t - run.stations[2].locks[-1][1]) // bit
+    back = quiet_return(run, run.stations[2], gap, RATE_1M, (1,))
+    status_reads(run, back, back + 1500 * bit, 100 * bit, ["STATUS", "SRC_STATE2", "SRC_OFFSET2"])
+    run.end = back + 1600 * bit
     final_reads(run, run.end - 250 * RING_PS)
     return run
+
+
+def queue_slot(variant, release, window):
+    """Entry of the output path's queue that a window's changes take: one per window finished since the reset."""
+    since = [w for w in variant.all_windows if w["start"][0] > release]
+    return [id(w) for w in since].index(id(window)) % 7
+
+
+def leave_window(run, moved, release):
+    """The first window after a delay move that finds source 1 off by more than a bit, and the one after it."""
+    variant = preview(run, moved + 1500 * run.bit_period)[0]
+    windows = [w for w in variant.all_windows if w["start"][0] > moved]
+    found = [k for k, w in enumerate(windows)
+             if any(lane["source"] == 1 and lane["state"] == bm.TRACKED and lane["found"]
+                    and abs(lane["j"] - bm.LAGS // 2) > 1 for lane in w["lanes"])]
+    if not found or found[0] + 1 >= len(windows):
+        raise bm.Ambiguous("no window finds source 1 off by more than a bit")
+    window = windows[found[0]]
+    return variant, window, windows[found[0] + 1], queue_slot(variant, release, window)
+
+
+def handover_with_leave(run, release, t, move=5):
+    """The hand-over goes to a source whose leave is pending in the output path.
+
+    With source 3 the reference, sources 0 and 2 stop, and source 1's delay
+    moves 5 bits while it runs, so that a window finds it off by 5 and it
+    leaves at that window's effect index. Source 3 stops between that window
+    and the next, and the hand-over makes source 1 the reference before the
+    effect index. Its pending leave is dropped there, so it stays combined.
+    Returns the end of the run.
+    """
+    bit = run.bit_period
+    quiet_stop(run, run.stations[0], t, (1, 2, 3))
+    stop = quiet_stop(run, run.stations[2], t + 100 * bit, (1, 3))
+
+    # The window's changes go to entry 5 of the output path's queue, the one
+    # that the sign-off's mutant 4 changes.
+    st = run.stations[1]
+    for shift in range(14):
+        moved = st.clear_of_edges(stop + (200 + bm.SPACING * shift) * bit, 3000)
+        st.delay_changes.append((moved, 3 + move))
+        variant, window, following, slot = leave_window(run, moved, release)
+        if slot == 5:
+            break
+        st.delay_changes.pop()
+    else:
+        raise bm.Ambiguous("the leave of source 1 does not reach entry 5")
+
+    effect = window["N"] + bm.EFFECT
+    seg = variant.seg
+    variant.ensure_send(seg, effect)
+    latest = min(following["start"][0], seg.send_lo[effect - 60 - seg.base])
+    fall = quiet_stop_between(run, run.stations[3], window["finish"][1] + 8 * CORE_PS, latest - 8 * CORE_PS, (1,))
+
+    # The hand-over must come before the effect index, or nothing is dropped.
+    handovers = [e for e in preview(run, fall + 400 * bit)[0].log if e[0] == "handover"]
+    if not handovers or handovers[-1][1] != 1 or handovers[-1][4] >= effect:
+        raise bm.Ambiguous("the hand-over to source 1 does not come before index %d" % effect)
+    run.notes.append("source 1's delay moves at %d ns; window %d (finishing from %d to %d ns) finds it off by "
+                     "%d and its leave takes effect at index %d; source 3 stops at %d ns and the hand-over "
+                     "makes source 1 the reference at index %d to %d"
+                     % (moved // 1000, window["k"], window["finish"][0] // 1000, window["finish"][1] // 1000,
+                        [lane["j"] - bm.LAGS // 2 for lane in window["lanes"] if lane["source"] == 1][0],
+                        effect, fall // 1000, handovers[-1][3], handovers[-1][4]))
+    names = ["STATUS", "SRC_STATE1", "SRC_OFFSET1", "SRC_EVENTS1"]
+    status_reads(run, moved, fall + 600 * bit, 100 * bit, names)
+    return fall + 1500 * bit
+
+
+def join_window(run, release, t):
+    """Source 2 restarts at t: its first join by a window, and that window's queue entry."""
+    _, rise = quiet_restart(run, run.stations[2], t, 40, RATE_1M, (0, 1, 3))
+    found = first_join(preview(run, rise + 1500 * run.bit_period), (2,), rise)
+    if found is None:
+        raise bm.Ambiguous("source 2 does not join after its restart")
+    return found, queue_slot(found[2], release, found[0])
+
+
+def pulse_before_join(run, release, t):
+    """A lock pulse of source 2 between the window that finds it and its join index.
+
+    Source 2 restarts, with source 3 the reference. After the window that
+    finds it, and before its join index, its lock falls and rises again with
+    the clock running. The join is dropped with the fall and must not bring
+    it back; it rejoins from the new lock. Returns a time after the rejoin.
+    """
+    bit = run.bit_period
+    st = run.stations[2]
+
+    # The join goes to entry 0 of the output path's queue, the one that the
+    # sign-off's mutant 29 changes.
+    for shift in range(14):
+        _, slot = join_window(copy.deepcopy(run), release, t + bm.SPACING * shift * bit)
+        if slot == 0:
+            break
+    else:
+        raise bm.Ambiguous("the join of source 2 does not reach entry 0")
+    found, slot = join_window(run, release, t + bm.SPACING * shift * bit)
+
+    window, effect, variant, seg, _ = found
+    variant.ensure_send(seg, effect - 1)
+    latest = seg.send_lo[effect - 40 - seg.base]
+    episodes = trial_episodes(run, latest + 40 * bit)
+    for k in range(32):
+        fall = st.mid_low(window["finish"][1] + 8 * CORE_PS + k * bit)
+        if views_steady(episodes, (0, 1, 2, 3), fall - 3 * CORE_PS, fall + 6 * CORE_PS):
+            break
+    else:
+        raise bm.Ambiguous("no quiet lock fall for source 2 after %d ns" % (window["finish"][1] // 1000))
+    st.lock_fall_at(fall)
+    back = quiet_rise(run, st, fall + 3 * bit, (0, 1, 3))
+    if back > latest - 10 * bit:
+        raise bm.Ambiguous("source 2's lock comes back at %d ns, after its join index may be reached" % (back // 1000))
+    run.restarts.add((2, len(st.locks) - 1))
+    run.checked_rejoins.add((2, len(st.locks) - 1))
+    run.notes.append("source 2's lock falls at %d ns and rises at %d ns, after window %d (finishing from %d to "
+                     "%d ns) found it and before its join index %d, which the output may reach from %d ns"
+                     % (fall // 1000, back // 1000, window["k"], window["finish"][0] // 1000,
+                        window["finish"][1] // 1000, effect, latest // 1000))
+    names = ["STATUS", "SRC_STATE2", "SRC_EVENTS2"]
+    status_reads(run, fall - 100 * bit, fall + 1200 * bit, 100 * bit, names)
+    return back + 1300 * bit
 
 
 def scenario_fade(seed):

@@ -318,7 +318,7 @@ module bss_search #(
       end
     end
     handover_first = 14'd0 - expected[handover_index];
-    handover_join  = at_least(out_index, handover_first) ? out_index : handover_first;
+    handover_join  = negative(out_index + expected[handover_index], long_run[handover_index]) ? handover_first : out_index;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1033,6 +1033,28 @@ module bss_search #(
     end
   end
 
+  // A window's results move heads at once, while leads are taken only on
+  // the base's next word, which at low rates comes hundreds of cycles later.
+  // The leads of live sources therefore follow these moves directly.
+  logic [3:0][13:0] head_move;
+  logic [13:0]      base_move;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      head_move[i] = '0;
+      if (phase == APPLY && lock_sync[i]) begin
+        if (lane_joins[i]) begin
+          head_move[i] = changed_offset[i] - expected[i];
+        end else if (lane_leaves[i]) begin
+          head_move[i] = (lane_unconfirmed[i] ? offset[i] : found_offset[i]) - offset[i];
+        end else if (lane_slips[i] || ref_slips[i]) begin
+          head_move[i] = changed_offset[i] - offset[i];
+        end
+      end
+    end
+    base_move = head_move[date_ref];
+  end
+
   // ---------------------------------------------------------------------
   // Source states
   // ---------------------------------------------------------------------
@@ -1073,7 +1095,9 @@ module bss_search #(
         // keeps the lead of its last cycle. The source that the base is taken
         // from keeps its own.
         if (lock_sync[i] && state[i] >= SEARCH && date_ref != 2'(i) && tracked_live[date_ref] && settle == 2'd0 && base_tick) begin
-          lead[i] <= head[i] - date_head;
+          lead[i] <= head[i] - date_head - head_move[i] + base_move;
+        end else if (lock_sync[i] && state[i] >= SEARCH) begin
+          lead[i] <= lead[i] - head_move[i] + base_move;
         end
 
         // Every lead is taken over a new reference, its own included

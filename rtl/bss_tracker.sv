@@ -214,7 +214,7 @@ module bss_tracker #(
     early_fits = 1'b1;
     for (int i = 0; i < 4; i++) begin
       early_position[i] = head_position[i] - shift;
-      if (head_action[i] == ACT_JOIN && early_position[i][13]) begin
+      if (head_action[i] == ACT_JOIN && early_position[i][13] && !long_run[i]) begin
         early_fits = 1'b0;
       end
     end
@@ -255,7 +255,7 @@ module bss_tracker #(
     jump              = '0;
     if (skip) begin
       jump = shift;
-    end else if (handover_valid && handover_position[13]) begin
+    end else if (handover_valid && handover_position[13] && !long_run[handover_source]) begin
       jump = 14'd0 - handover_position;
     end
   end
