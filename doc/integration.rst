@@ -177,19 +177,19 @@ Fill and density
 ----------------
 
 The block carries no metal fill, and fill is left to the chip. The kit's
-density rules, run once on the GDS of the freeze run (record "Extra rule
-decks"), fail as expected without it:
+density rules, run by ``make extra-decks`` on the GDS of release 1.1 (record
+"Extra rule decks", section Release 1.1 layout), fail as expected without it:
 
 =========  ========  ============
 layer      density   rule
 =========  ========  ============
-Activ      33.73%    35% to 55%
-GatPoly    24.39%    at least 15%
-Metal1     25.53%    35% to 60%
-Metal2     16.69%    35% to 60%
-Metal3     19.51%    35% to 60%
-Metal4     18.48%    35% to 60%
-Metal5     9.15%     35% to 60%
+Activ      33.75%    35% to 55%
+GatPoly    24.34%    at least 15%
+Metal1     25.57%    35% to 60%
+Metal2     16.79%    35% to 60%
+Metal3     19.61%    35% to 60%
+Metal4     18.74%    35% to 60%
+Metal5     9.18%     35% to 60%
 TopMetal1  12.57%    25% to 70%
 TopMetal2  0.00%     25% to 70%
 =========  ========  ============
@@ -333,7 +333,8 @@ Known limits
 
 A stricter copy of the kit's antenna deck (its diode handling changed, so
 that a driver joined only on a higher metal does not count) found no
-violation on the freeze GDS (record "Extra rule decks"). The abstract has
+violation on the GDS of release 1.1, as on those of release 1.0 and the
+freeze (record "Extra rule decks"). The abstract has
 antenna figures for every signal pin.
 
 Each SRAM pair's ``B_CLK`` pins hang on a leaf of their own below the read

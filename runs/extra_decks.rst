@@ -153,10 +153,40 @@ and report disagree), a marker moved to a maximum rule, and a time-out of
 Open
 ~~~~
 
-- The 1.1 layout has not been run.
+- The 1.1 layout: see the next section.
 - The sign-off command's notes on this kit let an antenna ratio of up to 220
   stand against the limit of 200. The script fails on any marker, so such a case would need a
   written waiver, and none exists.
 - The script reads ``run_drc.py``'s log and the reports' layout as the kit
   writes them now. A kit that changes either makes the script fail, not
   pass.
+
+Release 1.1 layout
+------------------
+
+The layout of record of release 1.1 (``build/flow_frozen``, built in the
+floorplan of release 1.0 from commit f96eeb8), run by ``make extra-decks``
+with 8 threads. The GDS's sha256 begins ``3beaa23199e8``. Wall time 22 min
+26 s. The script ended with exit status 2: the antenna deck is clean and
+only density minimums are unmet.
+
+=========  ===========  ===========  ============  =======================
+layer      release 1.0  release 1.1  rule          release 1.1
+=========  ===========  ===========  ============  =======================
+Activ      33.71%       33.75%       35% to 55%    unmet, left to the chip
+GatPoly    24.40%       24.34%       at least 15%  met
+Metal1     25.50%       25.57%       35% to 60%    unmet, left to the chip
+Metal2     16.75%       16.79%       35% to 60%    unmet, left to the chip
+Metal3     19.53%       19.61%       35% to 60%    unmet, left to the chip
+Metal4     18.62%       18.74%       35% to 60%    unmet, left to the chip
+Metal5     9.13%        9.18%        35% to 60%    unmet, left to the chip
+TopMetal1  12.57%       12.57%       25% to 70%    unmet, left to the chip
+TopMetal2  0.00%        0.00%        25% to 70%    unmet, left to the chip
+LBE        0.00%        0.00%        at most 20%   met
+=========  ===========  ===========  ============  =======================
+
+Markers: one global marker each for AFil.g, M1.j to M5.j, TM1.c and TM2.c,
+and 4 windows for M1Fil.h and 15 each for M2Fil.h to M5Fil.h. No maximum and
+no slit rule has a marker. The stricter antenna deck's report holds all 31
+categories and no marker (density 538 s, antenna 806 s). The negative test
+(``make extra-decks-bad``) was not run again on this layout.

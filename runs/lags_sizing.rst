@@ -52,3 +52,28 @@ LAGS  cells   buffers and ties    logic cells  distance from 31,000
 36    32,085  1,275               30,802       -198
 38    32,864  1,374               31,482       +482
 ====  ======  ==================  ===========  ===========================
+
+Release 1.1
+-----------
+
+The hand-over and the leads of release 1.1 grew the search and the tracker
+again. Synthesis of commit 1142f0e with ``LAGS`` = 36 gave 33,520 cells,
+1,382 of them buffers and ties: 32,138 logic cells, 1,138 over the plan. A
+copy with ``LAGS`` = 34 (the parameter changed in ``rtl/bangkok_bss.sv``,
+``tools/synth.tcl`` as above, draft RTL of release 1.1 without the one-line
+change to the lead update that 1142f0e adds) gave 32,796 cells, 1,186 of
+them buffers and ties: 31,610 logic cells, 610 over.
+
+====  ======  ==================  ===========  ===========================
+LAGS  cells   buffers and ties    logic cells  distance from 31,000
+====  ======  ==================  ===========  ===========================
+34    32,796  1,186               31,610       +610
+36    33,520  1,382               32,138       +1,138
+====  ======  ==================  ===========  ===========================
+
+So 34 lags would now come nearer the plan. Release 1.1 keeps 36: it is a
+change to a released block whose correlator, lag window (+-18 bits around a
+try, the dating error being 16) and every figure of the specification that
+follows from ``E`` are those of release 1.0, and changing ``LAGS`` would
+change all of them. The choice of ``LAGS`` stands open for the next full
+implementation.
