@@ -166,7 +166,8 @@ check-frozen-bad: $(ECO)/6_final.def $(BASE)/6_final.def
 	@echo "check-frozen fails on a configuration without one exception and on a missing DEF, as it must"
 
 # Floorplan and scan check
-CHECK_FLOORPLAN := python3 flow/check_floorplan.py --entry-def $(FLOW)/2_pdn.def --floorplan $(FLOW)/floorplan.json --lef $(LEFS)
+CHECK_FLOORPLAN := python3 flow/check_floorplan.py --entry-def $(FLOW)/2_pdn.def --floorplan $(FLOW)/floorplan.json --lef $(LEFS) \
+  $(if $(FLOORPLAN_FROM),--frozen-outline)
 check-floorplan: $(FLOW)/3_scan_stitch.def
 	$(CHECK_FLOORPLAN) --def $<
 

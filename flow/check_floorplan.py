@@ -120,6 +120,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True, help="placed and stitched DEF")
     parser.add_argument("--entry-def", help="DEF of the netlist that enters placement, for utilization")
+    parser.add_argument("--frozen-outline", action="store_true",
+                        help="the outline is an earlier release's, so its utilization target is not checked")
     parser.add_argument("--floorplan", required=True, help="floorplan.json of flow/floorplan.py")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--layers", default="flow/layers.tcl")
@@ -168,10 +170,16 @@ def main():
                    if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
         return area / ((core[2] - core[0]) * (core[3] - core[1]) - 150.0 * 150.0)
 
+    # A frozen outline was sized for an earlier netlist, so the new netlist's
+    # utilization in it is a result, and routing and placement judge it.
     entry_util = utilization(entry)
-    check("utilization", abs(entry_util - plan["utilization_target"]) <= 0.005,
-          "%.2f%% on %s, target %.0f%%" % (100 * entry_util, args.entry_def or args.layout,
-                                         100 * plan["utilization_target"]))
+    if args.frozen_outline:
+        print("SKIP utilization target: outline frozen from an earlier release; %.2f%% on %s against its %.0f%%"
+              % (100 * entry_util, args.entry_def or args.layout, 100 * plan["utilization_target"]))
+    else:
+        check("utilization", abs(entry_util - plan["utilization_target"]) <= 0.005,
+              "%.2f%% on %s, target %.0f%%" % (100 * entry_util, args.entry_def or args.layout,
+                                             100 * plan["utilization_target"]))
     print("INFO utilization of the checked layout: %.2f%%" % (100 * utilization(design)))
 
     # Keep-out
