@@ -5,8 +5,9 @@ bangkok-bss is delivered as one hardened block for the range processor's top
 level. This note gives what the chip needs to place, supply, clock, test and
 time it. Every figure names the run that made it (see the records in
 ``runs/``), and the figures of the views' own checks come from ``make
-check-views`` on the routed layout at 36 lags (commit f1b52b2), the layout
-of the record "Release sign-off".
+check-views`` on the release 1.1 layout at 36 lags, built again in the
+floorplan of release 1.0 (commit aa29255), the layout of the record
+"Release 1.1 sign-off".
 
 Outline and pins
 ----------------
@@ -119,14 +120,14 @@ Scan chains
 There are 13 chains, each within one clock domain and stitched by location
 after global placement. Chain ``c`` runs from ``scan_in[c]`` to
 ``scan_out[c]``, and no chain ends on a synchronizer's first stage. The
-lengths are those of ``build/flow/scan_chains.txt`` from the scan stitch of
-the current layout, 5,907 flops in all:
+lengths are those of ``build/flow_frozen/scan_chains.txt`` from the scan
+stitch of the release 1.1 layout, 5,802 flops in all:
 
 =========  ============  ======
 chains     clock         length
 =========  ============  ======
-0 to 6     ``core_clk``  689
-7          ``core_clk``  688
+0 to 6     ``core_clk``  676
+7          ``core_clk``  674
 8          ``src_clk0``  87
 9          ``src_clk1``  87
 10         ``src_clk2``  87
@@ -134,10 +135,11 @@ chains     clock         length
 12         ``ring_clk``  48
 =========  ============  ======
 
-A full load therefore takes 689 shift cycles, 27.6 us at 25 MHz. The
+A full load therefore takes 676 shift cycles, 27.0 us at 25 MHz. The
 sign-off does not trace the chains. ``make scan-sim`` shifts a pattern
 through every chain of the final netlist in the simulator, and on the
-current layout all 13 returned their bits in order.
+release 1.1 layout all 13 returned their bits in order (record "Release 1.1
+sign-off").
 
 Supplies and feed points
 ------------------------
@@ -152,12 +154,12 @@ that grid with the block's straps, 355 points for VDD and 354 for VSS, which
 routed DEF (``make feed-points``; ``make check-feed-points`` fails when they
 no longer match).
 
-At the sign-off's workload (29.92 mW, typical corner) the drop fed so was
-0.032% on VDD and 0.029% on VSS, against the block's limit of 3% on each
-rail (record "Release sign-off"). The two drops add: the chip's own drop,
+At the sign-off's workload (29.81 mW, typical corner) the drop fed so was
+0.030% on VDD and 0.033% on VSS, against the block's limit of 3% on each
+rail (record "Release 1.1 sign-off"). The two drops add: the chip's own drop,
 from its pads to the TopMetal2 straps over the block, must fit within the
 chip's supply budget less the block's share, which is 3% of each rail at
-the limit or 0.032% as measured. The figure holds only for a chip grid at
+the limit or 0.033% as measured. The figure holds only for a chip grid at
 least as dense as the assumed one and strapped to the block at each
 crossing. A larger pitch, or an offset that misses the straps over the
 SRAMs, needs the drop judged again.
@@ -183,13 +185,13 @@ density rules, run by ``make extra-decks`` on the GDS of release 1.1 (record
 =========  ========  ============
 layer      density   rule
 =========  ========  ============
-Activ      33.75%    35% to 55%
-GatPoly    24.34%    at least 15%
-Metal1     25.57%    35% to 60%
-Metal2     16.79%    35% to 60%
-Metal3     19.61%    35% to 60%
-Metal4     18.74%    35% to 60%
-Metal5     9.18%     35% to 60%
+Activ      33.82%    35% to 55%
+GatPoly    24.23%    at least 15%
+Metal1     25.70%    35% to 60%
+Metal2     16.91%    35% to 60%
+Metal3     19.73%    35% to 60%
+Metal4     18.94%    35% to 60%
+Metal5     9.31%     35% to 60%
 TopMetal1  12.57%    25% to 70%
 TopMetal2  0.00%     25% to 70%
 =========  ========  ============
@@ -208,18 +210,18 @@ gates. The source and ring clocks each have a tree of their own. Each source
 tree clocks its two SRAMs' ``A_CLK`` from a leaf of its own at the root,
 about 0.5 ns ahead of the registers (record "SRAM write-port hold"). Insertion
 delay and skew from ``make check-clocks`` on the final layout of the run
-record "Release sign-off", at the slow corner in function mode, from the
+record "Release 1.1 sign-off", at the slow corner in function mode, from the
 clock pin to the register and SRAM clock pins, with the 5% derates:
 
 =========  =====  ==============  ====  =====  =====
 clock      sinks  insertion (ns)  skew  limit  fast
 =========  =====  ==============  ====  =====  =====
-core_clk   5,462  2.32            0.44  0.6    1.01
-src_clk0   89     0.74            0.47  0.8    0.33
-src_clk1   89     1.14            0.74  0.8    0.55
-src_clk2   89     0.93            0.66  0.8    0.41
-src_clk3   89     0.96            0.57  0.8    0.44
-ring_clk   48     0.42            0.05  0.8    0.18
+core_clk   5,414  2.24            0.50  0.6    0.97
+src_clk0   89     0.84            0.56  0.8    0.40
+src_clk1   89     0.97            0.57  0.8    0.44
+src_clk2   89     0.86            0.62  0.8    0.38
+src_clk3   89     0.94            0.56  0.8    0.46
+ring_clk   48     0.40            0.05  0.8    0.17
 =========  =====  ==============  ====  =====  =====
 
 The last column is the insertion delay at the fast corner. Port budgets in
@@ -296,25 +298,25 @@ each port against its clock at the pin (input delays and output delays of
 ==================  ===============  ===============  ===============
 figure              slow             typical          fast
 ==================  ===============  ===============  ===============
-src_soft0 setup     0.344 / 0.284    0.197 / 0.158    0.111 / 0.085
-src_soft0 hold      0.145 / 0.099    0.113 / 0.083    0.088 / 0.067
-out_valid, latest   2.936 / 2.935    1.859 / 1.859    1.258 / 1.258
-out_valid, first    2.839 / 2.839    1.790 / 1.790    1.213 / 1.213
-ring_in setup       2.343 / 2.216    1.478 / 1.396    0.966 / 0.911
-ring_in hold        -0.145 / -0.176  -0.087 / -0.107  -0.046 / -0.060
-ring_out, latest    0.963 / 0.963    0.610 / 0.610    0.410 / 0.410
-ring_out, first     0.838 / 0.838    0.530 / 0.530    0.359 / 0.359
+src_soft0 setup     0.274 / 0.209    0.140 / 0.098    0.064 / 0.034
+src_soft0 hold      0.017 / -0.047   0.045 / 0.003    0.049 / 0.019
+out_valid, latest   2.902 / 2.901    1.837 / 1.836    1.241 / 1.241
+out_valid, first    2.804 / 2.804    1.765 / 1.764    1.193 / 1.193
+ring_in setup       1.652 / 1.561    1.033 / 0.976    0.674 / 0.635
+ring_in hold        -0.178 / -0.209  -0.101 / -0.119  -0.061 / -0.075
+ring_out, latest    1.005 / 1.005    0.635 / 0.634    0.426 / 0.425
+ring_out, first     0.836 / 0.836    0.527 / 0.527    0.357 / 0.357
 ==================  ===============  ===============  ===============
 
-The outputs agree to the picosecond. The input constraints are pessimistic
-by 0.013 to 0.127 ns, the most on the ring inputs at the slow corner, which
-costs the chip that much of the budget and hides no violation. The check
-fails when a model is optimistic by more than 5 ps or pessimistic by more
-than 0.2 ns.
+The outputs agree to within a picosecond. The input constraints are
+pessimistic by 0.013 to 0.091 ns, the most on the ring inputs at the slow
+corner, which costs the chip that much of the budget and hides no violation.
+The check fails when a model is optimistic by more than 5 ps or pessimistic
+by more than 0.2 ns.
 
 The hand-off SDC read clean in both modes. With the slow corner's cells, the
-worst setup slack was +0.937 ns in ``func`` and +2.024 ns in ``shift``, and
-the worst hold slack +0.291 ns in both, on the flow's own SPEF rather than the
+worst setup slack was +0.861 ns in ``func`` and +2.050 ns in ``shift``, and
+the worst hold slack +0.299 ns in both, on the flow's own SPEF rather than the
 sign-off's extraction.
 
 Rebuilding

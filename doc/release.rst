@@ -1,5 +1,62 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of bangkok-bss is a functional change of release 1.0 for review
+cases T6 and T2 (doc/design_review.rst, third and fourth rounds), built from
+commit aa29255. Its ports, their order on each edge, the outline, the SRAM
+places and the keep-out are those of release 1.0, and the sign-off's frozen
+check holds the pins, pin order and outline against the routed layout of
+1.0. It is **not signed off**: the sign-off
+ends OPEN on the mutant score alone (22 of 30 over all modules against a bar
+of 26, on the draw of the 1.1 RTL). Every other check passes, and so do the
+project's own checks (run record "Release 1.1 sign-off").
+``signoff run --release`` fails on that one item, since nothing may stay
+open at a release; its 31 other checks pass.
+
+What changed since 1.0:
+
+- With no tracked source left, a searching or else acquiring source with
+  lock becomes the reference between windows, so the output resumes within
+  the specification's bound (specification, section No tracked source left).
+  On 1.0 the output stopped until another source restarted.
+- With no combined source left, pending joins are applied at once.
+- Stored leads are kept against a base and taken over each new reference,
+  so a restart after a change of reference is dated correctly (section
+  Leads). On 1.0 it could fall to the full search, about 3,800 bits.
+- Datings take the word count of their own cycle, and wait for a hand-over.
+- The layout is built again from synthesis in the floorplan of 1.0: a
+  functional ECO on the routed 1.0 database needed 5,789 gates and 78
+  registers, over its limit (run record "Release 1.1 on the layout of
+  release 1.0").
+- The density deck and a stricter antenna deck run by ``make extra-decks``
+  (antenna clean; density left to the chip).
+- The hand-off views under ``handoff/`` are those of the 1.1 layout.
+
+Main figures (fresh clone of aa29255): setup +0.868 ns, hold +0.123 ns,
+output gaps 6 to 175 bits against the bound of 217 to 222, rejoins after a
+change of reference 540 to 707 bits, longest held rejoin 1,870 bits, IR drop
+0.033%, power 29.81 mW, 33,660 logic cells, DRC and LVS clean.
+
+Known limits added or changed in 1.1:
+
+- Mutant score over all modules 22 of 30 (bar 26); the survivors and the
+  analysis are in the test plan (tb/README.rst, section Mutants).
+- Size 33,660 logic cells at 36 lags, 2,660 over the plan; ``LAGS`` was kept
+  for this change to a released block (run record "Sizing by LAGS").
+- Review cases T5, U4, U5 and U12 have no run (doc/design_review.rst); a
+  hand-over to a source with 8,192 bits or more written is not run.
+- Where the output resumes after a hand-over, up to the new reference's
+  dating error (16 bits for an unchanged delay) may be repeated or left out
+  (interface specification, section Output).
+- The layout was built again, so the chip must take the new views: pins,
+  pin order, outline, SRAM places and keep-out are unchanged, the timing
+  models, antenna figures and netlist are not.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of bangkok-bss is the flat block ``bangkok_bss`` in IHP SG13G2,
 built from commit f1b52b2. It is **not signed off**: the sign-off
@@ -9,7 +66,7 @@ record "Release sign-off"). ``signoff run --release`` fails on that one item,
 since nothing may stay open at a release; its 30 other checks pass.
 
 Contents
---------
+~~~~~~~~
 
 ============================  =====================================================
 item                          where
@@ -26,10 +83,11 @@ run records                   runs/
 ============================  =====================================================
 
 Views
------
+~~~~~
 
-Committed under ``handoff/`` by ``make handoff`` and compared with the ones
-just built by the sign-off's ``rebuilt`` check:
+Committed under ``handoff/`` at commit f1b52b2 by ``make handoff`` and
+compared with the ones just built by the sign-off's ``rebuilt`` check
+(``handoff/`` now holds release 1.1's):
 
 - ``bangkok_bss.lef``: the abstract, die 2,229.12 x 1,598.94 um, pins on
   Metal2 (south) and Metal3 (west and east), supplies on the TopMetal1 straps,
@@ -43,7 +101,7 @@ just built by the sign-off's ``rebuilt`` check:
 ``build/views``. They are not committed.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - Mutant score over all modules 23 of 30 (bar 26); the survivors and the
   analysis are in the test plan (tb/README.rst, section Mutants).

@@ -83,7 +83,7 @@ drivers of the release reused         2,165 (445 of them by proof)
 The registers that differ are those the RTL patch names: the search's
 ``offset``, ``expected``, ``delta``, ``head``, ``lead``, ``date_head``,
 ``state`` and the stream and move registers, and the tracker's ``position``,
-``n``, ``entry_action``, counters and issue registers. The buffers' read
+``n``, ``entry_action``, counters and ``issued`` registers. The buffers' read
 addresses differ because the tracker's send condition takes ``skip``,
 ``early`` and the hand-over.
 
@@ -236,6 +236,42 @@ The frozen check's own figures against release 1.0: 8,812 cells added,
 Our own count from the two DEFs (``scripts/eco_counts.py``, fill aside)
 gives 8,814, 7,957, 20,463, 32,463 and 41,592; the two differ in how they
 count a net and two cells at the die's edge, which we did not trace.
+
+Run of record
+-------------
+
+The figures above are development runs on the first form of the 1.1 RTL.
+The RTL then changed twice (commits 1142f0e and de701ec). ``make eco`` on
+the final RTL (commit aa29255, in the working tree's build) stopped at the
+same point with the same figure: ``FAIL eco patch: 5789 gates and 78
+registers to add, more than 3000``, after four compare rounds on 13,987
+points. The layout of record is therefore again the build in 1.0's floorplan,
+and its whole sign-off from a fresh clone of aa29255 is the record "Release
+1.1 sign-off". Its before-and-after figures:
+
+=====================================  ============  ============
+item (worst, ns unless named)          release 1.0   release 1.1
+=====================================  ============  ============
+setup, func, slow                      +0.941        +0.868
+setup, func, typical                   +2.488        +2.514
+setup, func, fast                      +2.761        +2.780
+setup, shift, slow                     +1.971        +2.007
+hold, func, slow                       +0.336        +0.353
+hold, func, typical                    +0.212        +0.237
+hold, func, fast                       +0.125        +0.123
+hold cells (scripts/hold_buffers.py)   2,142         2,002
+hold cell area                         16,732 um2    15,823 um2
+hold cells on SRAM port A              276           292
+power (workload, typical)              29.92 mW      29.81 mW
+logic cells of synthesis               30,802        33,660
+cell area (placement check)            678,720 um2   704,709 um2
+wire length                            1,855,100 um  2,004,328 um
+=====================================  ============  ============
+
+The sign-off's frozen check passed on pins, pin order and outline, and gave
+13,079 cells added, 9,993 removed, 19,381 resized and 30,425 moved, and
+47,287 nets routed again against the routed layout of 1.0: every cell is
+placed anew, as expected of a layout built again from synthesis.
 
 The ECO path on a small change
 ------------------------------

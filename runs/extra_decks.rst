@@ -165,28 +165,31 @@ Release 1.1 layout
 ------------------
 
 The layout of record of release 1.1 (``build/flow_frozen``, built in the
-floorplan of release 1.0 from commit f96eeb8), run by ``make extra-decks``
-with 8 threads. The GDS's sha256 begins ``3beaa23199e8``. Wall time 22 min
-26 s. The script ended with exit status 2: the antenna deck is clean and
+floorplan of release 1.0 from commit 591a39f; its routed DEF and netlist
+are byte for byte those of the fresh clone in the record "Release 1.1
+sign-off"), run by ``make extra-decks`` with 8 threads. Wall time 20 min
+50 s. The script ended with exit status 2: the antenna deck is clean and
 only density minimums are unmet.
 
 =========  ===========  ===========  ============  =======================
 layer      release 1.0  release 1.1  rule          release 1.1
 =========  ===========  ===========  ============  =======================
-Activ      33.71%       33.75%       35% to 55%    unmet, left to the chip
-GatPoly    24.40%       24.34%       at least 15%  met
-Metal1     25.50%       25.57%       35% to 60%    unmet, left to the chip
-Metal2     16.75%       16.79%       35% to 60%    unmet, left to the chip
-Metal3     19.53%       19.61%       35% to 60%    unmet, left to the chip
-Metal4     18.62%       18.74%       35% to 60%    unmet, left to the chip
-Metal5     9.13%        9.18%        35% to 60%    unmet, left to the chip
+Activ      33.71%       33.82%       35% to 55%    unmet, left to the chip
+GatPoly    24.40%       24.23%       at least 15%  met
+Metal1     25.50%       25.70%       35% to 60%    unmet, left to the chip
+Metal2     16.75%       16.91%       35% to 60%    unmet, left to the chip
+Metal3     19.53%       19.73%       35% to 60%    unmet, left to the chip
+Metal4     18.62%       18.94%       35% to 60%    unmet, left to the chip
+Metal5     9.13%        9.31%        35% to 60%    unmet, left to the chip
 TopMetal1  12.57%       12.57%       25% to 70%    unmet, left to the chip
 TopMetal2  0.00%        0.00%        25% to 70%    unmet, left to the chip
 LBE        0.00%        0.00%        at most 20%   met
 =========  ===========  ===========  ============  =======================
 
 Markers: one global marker each for AFil.g, M1.j to M5.j, TM1.c and TM2.c,
-and 4 windows for M1Fil.h and 15 each for M2Fil.h to M5Fil.h. No maximum and
+and 5 windows for M1Fil.h and 15 each for M2Fil.h to M5Fil.h. No maximum and
 no slit rule has a marker. The stricter antenna deck's report holds all 31
-categories and no marker (density 538 s, antenna 806 s). The negative test
-(``make extra-decks-bad``) was not run again on this layout.
+categories and no marker (density 526 s, antenna 715 s). An earlier run on
+the layout of commit f96eeb8, before the last RTL change, gave the same
+result within 0.2 points. The negative test (``make extra-decks-bad``) was
+not run again on this layout.

@@ -71,7 +71,16 @@ LAGS  cells   buffers and ties    logic cells  distance from 31,000
 36    33,520  1,382               32,138       +1,138
 ====  ======  ==================  ===========  ===========================
 
-So 34 lags would now come nearer the plan. Release 1.1 keeps 36: it is a
+The fixes that followed the comparison with the model (commit de701ec: the
+leads follow a window's changes of offset in its effect cycle, with a
+subtraction per source, and the test for a negative index at the hand-over)
+added more: synthesis of that commit gave 34,984 cells, 1,324 of them
+buffers and ties, so 33,660 logic cells, 2,660 over the plan (whole sign-off
+of release 1.1, size check). 34 lags were not synthesized again on that
+commit; at about 290 cells a lag they would give about 33,100, and 26 lags
+about 31,000.
+
+So fewer lags would now come nearer the plan. Release 1.1 keeps 36: it is a
 change to a released block whose correlator, lag window (+-18 bits around a
 try, the dating error being 16) and every figure of the specification that
 follows from ``E`` are those of release 1.0, and changing ``LAGS`` would
