@@ -139,22 +139,29 @@ foreach source {0 1 2 3} {
   lappend tree_nets [$gated_net getName]
 }
 
-# The hub drives the centre column's tree and, through a second buffer, one
-# branch to each of the centre column's clock gates, each of which moves to
+# The hub drives the centre column's tree and, through buffers of their own,
+# one branch to each of the centre column's clock gates, each of which moves to
 # the centre of its loads too. Gated registers then get no more stages than
 # ungated ones, and the padding below evens out the rest.
 set centre_net [odb::dbNet_create $block core_clk_centre]
 $centre_net setSigType CLOCK
 add_buffer core_clk_centre_buffer sg13g2_buf_16 [expr {[lindex $hub 0] + 8.0}] [lindex $hub 1] $hub_net $centre_net
-set gates_net [odb::dbNet_create $block core_clk_gates]
-$gates_net setSigType CLOCK
-add_buffer core_clk_gates_buffer sg13g2_buf_16 [expr {[lindex $hub 0] + 16.0}] [lindex $hub 1] $hub_net $gates_net
+
+# The gates' branches start in groups of eight, the kit's fanout limit, each
+# group behind its own buffer next to the hub.
 set gate_index 0
 foreach iterm $centre_loads {
   set gate [$iterm getInst]
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
     $iterm connect $centre_net
     continue
+  }
+  if {$gate_index % 8 == 0} {
+    set group [expr {$gate_index / 8}]
+    set suffix [expr {$group == 0 ? "" : "_$group"}]
+    set gates_net [odb::dbNet_create $block core_clk_gates$suffix]
+    $gates_net setSigType CLOCK
+    add_buffer core_clk_gates_buffer$suffix sg13g2_buf_16 [expr {[lindex $hub 0] + 16.0 + 8.0 * $group}] [lindex $hub 1] $hub_net $gates_net
   }
   set gated_net [[$gate findITerm GCLK] getNet]
   set gated_loads [lmap load [$gated_net getITerms] { if {[$load isInputSignal]} { set load } else continue }]

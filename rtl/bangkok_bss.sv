@@ -400,6 +400,7 @@ module bangkok_bss #(
   bss_quality u_quality (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .test_enable   (gate_test),
     .restart       (restart),
     .sum_valid     (sum_valid),
     .sum0          (sum[0]),
@@ -558,6 +559,7 @@ module bangkok_bss #(
   ) u_tracker (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .test_enable         (gate_test),
     .lock_sync           (lock_sync),
     .words               (words),
     .long_run            (long_run),

@@ -7,6 +7,7 @@
 module bss_quality (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [3:0]  restart,
   input  logic [3:0]  sum_valid,
   input  logic [12:0] sum0,
@@ -146,20 +147,9 @@ module bss_quality (
     if (!rst_n) begin
       for (int source = 0; source < 4; source++) begin
         history_valid[source] <= '0;
-        latest[source]        <= '0;
-        for (int slot = 0; slot < 8; slot++) begin
-          history_quality[source][slot] <= '0;
-          history_tag[source][slot]     <= 1'b0;
-        end
       end
     end else begin
       for (int source = 0; source < 4; source++) begin
-        if (table_write[source]) begin
-          latest[source]                                <= table_quality;
-          history_quality[source][table_block[2:0]]     <= table_quality;
-          history_tag[source][table_block[2:0]]         <= table_block[3];
-        end
-
         if (restart[source]) begin
           history_valid[source] <= '0;
         end else if (table_write[source]) begin
@@ -167,6 +157,43 @@ module bss_quality (
         end
       end
     end
+  end
+
+  // A source's history and latest quality change once a block, so their
+  // clock runs only in the cycle of the source's table write.
+  for (genvar source = 0; source < 4; source++) begin : histories
+
+    logic history_clk;
+
+    bss_clock_gate u_history_gate (
+      .clk         (clk),
+      .enable      (table_write[source]),
+      .test_enable (test_enable),
+      .gated_clk   (history_clk)
+    );
+
+    logic [7:0] slot_quality [8];
+    logic       slot_tag [8];
+    logic [7:0] last;
+
+    always_ff @(posedge history_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last <= '0;
+        for (int slot = 0; slot < 8; slot++) begin
+          slot_quality[slot] <= '0;
+          slot_tag[slot]     <= 1'b0;
+        end
+      end else begin
+        last                           <= table_quality;
+        slot_quality[table_block[2:0]] <= table_quality;
+        slot_tag[table_block[2:0]]     <= table_block[3];
+      end
+    end
+
+    assign latest[source]          = last;
+    assign history_quality[source] = slot_quality;
+    assign history_tag[source]     = slot_tag;
+
   end
 
   // Lookups

@@ -9,6 +9,7 @@ module bss_tracker #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   // sources
   input  logic [3:0]       lock_sync,
@@ -148,6 +149,43 @@ module bss_tracker #(
     end
   end
 
+  // An entry's effect index and positions are written once, when its window
+  // result comes in, so their clock runs only in that cycle.
+  logic [DEPTH-1:0] entry_write;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : entries
+
+    logic entry_clk;
+
+    assign entry_write[e] = result_valid && tail == 3'(e);
+
+    bss_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[e]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [13:0]      effect;
+    logic [3:0][13:0] positions;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        effect    <= '0;
+        positions <= '0;
+      end else begin
+        effect <= result_effect;
+        for (int i = 0; i < 4; i++) begin
+          positions[i] <= result_effect + result_offset[i];
+        end
+      end
+    end
+
+    assign entry_effect[e]   = effect;
+    assign entry_position[e] = positions;
+
+  end
+
   // A stopped source's pending changes are dropped, so that a join found
   // before the stop cannot bring it back after a restart. So are those of a
   // source that the hand-over makes the reference.
@@ -157,9 +195,7 @@ module bss_tracker #(
       tail  <= '0;
       count <= '0;
       for (int e = 0; e < DEPTH; e++) begin
-        entry_effect[e]   <= '0;
-        entry_action[e]   <= '0;
-        entry_position[e] <= '0;
+        entry_action[e] <= '0;
       end
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
@@ -168,12 +204,8 @@ module bss_tracker #(
             entry_action[e][i] <= ACT_NONE;
           end
         end
-        if (result_valid && tail == 3'(e)) begin
-          entry_effect[e] <= result_effect;
+        if (entry_write[e]) begin
           entry_action[e] <= result_action;
-          for (int i = 0; i < 4; i++) begin
-            entry_position[e][i] <= result_effect + result_offset[i];
-          end
         end
       end
       if (result_valid) begin
