@@ -4,19 +4,20 @@ TOP := bangkok_bss
 SYNTH := build/synth
 FLOW := build/flow
 HANDOFF := build/views
-RELEASE_1_0 := f1b52b2
-RELEASE := build/release_1.0
-BASE := $(RELEASE)/src/build/flow
+RELEASE_1_1 := aa29255
+RELEASE := build/release_1.1
+BASE := $(RELEASE)/src/build/flow_frozen
 BASE_SYNTH := $(RELEASE)/src/build/synth
 ECO := build/eco
 ECO_MAX_CELLS := 3000
 FROZEN := build/flow_frozen
 
 # Layout of record
-# Release 1.1's change came to 5,789 gates and 78 registers in the ECO, over
-# its limit of 3,000 cells, so 1.1 is built again from synthesis inside the
-# outline, macros and pins of 1.0 (FROZEN). For a change within the limit,
-# LAYOUT is the ECO's folder.
+# Each release after 1.0 is built again from synthesis inside the outline,
+# macros and pins of the release before it (FROZEN): release 1.1's change
+# came to 5,789 gates and 78 registers in the ECO, over its limit of 3,000
+# cells, and release 1.2 adds clock gates, which the ECO does not place. For
+# a change within the limit, LAYOUT is the ECO's folder.
 LAYOUT := $(FROZEN)
 LAYOUT_FLOORPLAN := $(BASE)/floorplan.json
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -88,28 +89,28 @@ $(HANDOFF)/views.stamp: $(LAYOUT)/final.stamp flow/handoff_abstract.tcl flow/han
 include tools/flow.mk
 -include tools/sim.mk
 
-# Release 1.0, rebuilt from its own commit
-# Later releases are judged against the routed layout of release 1.0. That
-# commit's files are unpacked into a plain folder with a build folder of its
-# own and built there by its own Makefile. The unpack is keyed on the
-# commit's tree and the build on 1.0's own content stamps, so neither runs
-# again for a new date.
+# Release 1.1, rebuilt from its own commit
+# The current release is judged against the routed layout of release 1.1.
+# That commit's files are unpacked into a plain folder with a build folder of
+# its own and built there by its own Makefile, which in turn builds release
+# 1.0 from its commit, out of this repository (GIT_DIR). The unpack is keyed on the commit's tree and the build
+# on 1.1's own content stamps, so neither runs again for a new date.
 $(RELEASE)/tree.stamp: FORCE
 	@mkdir -p $(@D)
-	@git rev-parse $(RELEASE_1_0)^{tree} > $@.next
+	@git rev-parse $(RELEASE_1_1)^{tree} > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 $(RELEASE)/src/Makefile: $(RELEASE)/tree.stamp
 	rm -rf $(RELEASE)/src
 	mkdir -p $(RELEASE)/src/build
-	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE)/src
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE)/src
 	touch $@
 
 $(BASE)/6_final.odb $(BASE)/6_final.def $(BASE_SYNTH)/$(TOP).v &: $(RELEASE)/src/Makefile
-	$(MAKE) -C $(RELEASE)/src final
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE)/src frozen
 
-.PHONY: release-1.0 eco
-release-1.0: $(BASE)/6_final.def
+.PHONY: release-1.1 eco
+release-1.1: $(BASE)/6_final.def
 
 # ECO to the current RTL on the routed release
 # Only the register cones that changed are rebuilt from the new synthesis, in
@@ -123,7 +124,7 @@ $(ECO)/final.stamp: $(ECO)/patch.stamp flow/eco.tcl FORCE
 	$(stamp)
 eco: $(ECO)/6_final.def
 
-# The current RTL built from synthesis in the floorplan of release 1.0, by
+# The current RTL built from synthesis in the floorplan of release 1.1, by
 # this Makefile's own stages in a folder of their own, for a change too large
 # for the ECO
 ifneq ($(FLOW),$(FROZEN))

@@ -2,10 +2,10 @@
 include = "signoff/bangkok_bss.limits.toml"
 design = "design.json"
 
-# Layout that the checks read: release 1.1, built again from synthesis in
-# the floorplan of release 1.0. -D flow=build/eco reads the ECO's layout and
-# -D flow=build/flow the layout from scratch; -D layout=NAME picks an earlier
-# stage.
+# Layout that the checks read: release 1.2, built again from synthesis in
+# the floorplan of release 1.1 (itself that of release 1.0). -D flow=build/eco
+# reads the ECO's layout and -D flow=build/flow the layout from scratch;
+# -D layout=NAME picks an earlier stage.
 [vars]
 flow = "build/flow_frozen"
 layout = "6_final"
@@ -15,18 +15,32 @@ synth = "build/synth/bangkok_bss.v"
 def = "$flow/$layout.def"
 gds = "$flow/$layout.gds"
 
-# Release 1.1 against the routed layout of release 1.0
-# The ECO's patch was too large (5,789 gates), so 1.1 was placed and routed
-# again: the clock trees are built anew and every cell is placed anew, which
-# leaves clock_tree and placement out. An ECO within its limit keeps both,
-# with its added registers and removed cells as exceptions (make eco-frozen).
+# Release 1.2 against the routed layout of release 1.1
+# Release 1.2 puts clock gates on the quality history and on the tracker's
+# pending entries, which takes the enable multiplexers of those registers out
+# of the netlist, so its logic is not 1.1's apart from sizes and buffers and
+# logic stays out. The gated registers hang on new branches of the core
+# clock's tree, and the block is placed again from synthesis, which leaves
+# clock_tree and placement out too. An ECO within its limit keeps them, with
+# its added registers and removed cells as exceptions (make eco-frozen).
 [frozen]
-start = "build/release_1.0/src/build/flow/6_final.def"
+start = "build/release_1.1/src/build/flow_frozen/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 # Frozen exceptions, written by scripts/eco_counts.py (make eco-frozen)
 except = []
 # End of frozen exceptions
-reason = "release 1.1 changes only the search and tracker logic, so the ports, their order on each edge and the outline of release 1.0 stay for the chip"
+reason = "release 1.2 recovers power and area inside the block (clock gates on idle registers, hold cells at their cause), so the ports, their order on each edge and the outline of release 1.1 stay for the chip"
+
+# Goals of release 1.2, against release 1.1's whole sign-off (29.81 mW at the
+# workload, typical corner; 704,709 um2 of cells). The hold cells' goal, half
+# of 1.1's 15,823 um2, is the hold-cell script's (make hold-buffers).
+[[goal]]
+figure = "power_mw"
+max = 28.3
+
+[[goal]]
+figure = "cell_area_um2"
+max = 704709
 
 [[mode]]
 name = "func"
