@@ -69,7 +69,7 @@ $(FLOW)/detail_place.stamp: $(FLOW)/scan_stitch.stamp flow/detail_place.tcl flow
 	$(stamp)
 $(FLOW)/congestion.stamp: $(FLOW)/detail_place.stamp flow/congestion.tcl FORCE
 	$(stamp)
-$(FLOW)/cts.stamp: $(FLOW)/detail_place.stamp flow/cts.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl $(CONSTRAINTS) FORCE
+$(FLOW)/cts.stamp: $(FLOW)/detail_place.stamp flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW)/global_route.stamp: $(FLOW)/cts.stamp flow/global_route.tcl FORCE
 	$(stamp)

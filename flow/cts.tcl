@@ -468,6 +468,9 @@ report_clock_latency -digits 3 > $reports/5_tree.rpt
 report_clock_skew -digits 3 >> $reports/5_tree.rpt
 report_clock_skew -hold -digits 3 >> $reports/5_tree.rpt
 
+# Scan chains in clock-leaf order, so that shift paths need no delay cells
+source flow/scan_reorder.tcl
+
 # Setup, then hold at both corners
 # Hold is repaired to 0.1 ns beyond zero, since the SRAMs' port A hold of
 # about 1 ns at the slow corner leaves narrow margins after extraction.

@@ -41,10 +41,16 @@ if {[info exists env(KEEP_PLACEMENT)]} {
 }
 
 # Repair
-# Hold keeps the 0.1 ns margin of the earlier stages, and each round routes
-# the touched nets again, with antenna repair, and extracts anew.
-if {$setup_before < 0 || $hold_before < 0.05 || $limits > 0} {
-  repair_routed_timing -rounds 3 -hold_margin 0.1 -extract_args [list -ext_model_file $rules]
+# On routed wires hold is repaired to 0.03 ns beyond zero, not to the 0.1 ns
+# of the stages before, which guards against the change from estimated to
+# routed wires. Release 1.1 measured the flow's final hold slack at the fast
+# corner 0.010 ns above the sign-off's (+0.133 against +0.123 ns), so 0.03 ns
+# leaves about 0.02 ns at sign-off, where 0.1 ns had put 1,443 delay cells on
+# paths that already met hold. Each round routes the touched nets again, with
+# antenna repair, and extracts anew.
+set hold_margin 0.03
+if {$setup_before < 0 || $hold_before < $hold_margin || $limits > 0} {
+  repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
   foreach name $kept {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
