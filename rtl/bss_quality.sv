@@ -172,17 +172,15 @@ module bss_quality (
       .gated_clk   (history_clk)
     );
 
-    logic [7:0] slot_quality [8];
-    logic       slot_tag [8];
-    logic [7:0] last;
+    logic [7:0][7:0] slot_quality;
+    logic [7:0]      slot_tag;
+    logic [7:0]      last;
 
     always_ff @(posedge history_clk or negedge rst_n) begin
       if (!rst_n) begin
-        last <= '0;
-        for (int slot = 0; slot < 8; slot++) begin
-          slot_quality[slot] <= '0;
-          slot_tag[slot]     <= 1'b0;
-        end
+        last         <= '0;
+        slot_quality <= '0;
+        slot_tag     <= '0;
       end else begin
         last                           <= table_quality;
         slot_quality[table_block[2:0]] <= table_quality;
@@ -190,9 +188,12 @@ module bss_quality (
       end
     end
 
-    assign latest[source]          = last;
-    assign history_quality[source] = slot_quality;
-    assign history_tag[source]     = slot_tag;
+    assign latest[source] = last;
+
+    for (genvar slot = 0; slot < 8; slot++) begin : slots
+      assign history_quality[source][slot] = slot_quality[slot];
+      assign history_tag[source][slot]     = slot_tag[slot];
+    end
 
   end
 
