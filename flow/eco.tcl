@@ -14,10 +14,22 @@ set out $env(FLOW_OUT)
 write_db $out/6_final.odb
 write_def $out/6_final.def
 
+# Extraction that the timer reads
+# The extracted parasitics reach the timer only once they are read back from
+# a SPEF; without that, the first figures below came from unwired nets
+# (release 1.1: hold -0.49 ns at the fast corner, where the extracted wires
+# give +0.051 ns).
+proc extract_for_timing {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Misses on extracted wires
-extract_parasitics -ext_model_file $rules
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
+extract_for_timing $rules $out/6_final.spef
+# The timer gives slacks in seconds: the figures below are in ns.
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e9}]
 report_worst_slack -max > $reports/6_eco_before.rpt
 report_tns >> $reports/6_eco_before.rpt
 report_worst_slack -min >> $reports/6_eco_before.rpt
@@ -43,11 +55,14 @@ if {[info exists env(KEEP_PLACEMENT)]} {
 # Repair
 # On routed wires hold is repaired to 0.03 ns beyond zero, not to the 0.1 ns
 # of the stages before, which guards against the change from estimated to
-# routed wires. Release 1.1 measured the flow's final hold slack at the fast
-# corner 0.010 ns above the sign-off's (+0.133 against +0.123 ns), so 0.03 ns
-# leaves about 0.02 ns at sign-off, where 0.1 ns had put 1,443 delay cells on
-# paths that already met hold. Each round routes the touched nets again, with
-# antenna repair, and extracts anew.
+# routed wires. The flow's routed hold slack at the fast corner has read
+# 0.010 to 0.022 ns above the sign-off's (release 1.1: +0.133 against
+# +0.123 ns; two trial layouts of release 1.2: +0.052 against +0.030 and
+# +0.059 against +0.037 ns), so 0.03 ns keeps sign-off's hold above zero,
+# where 0.1 ns had put 1,443 delay cells on paths that already met hold. The
+# repair runs only for a miss, a limit or a hold slack under that margin;
+# each round routes the touched nets again, with antenna repair, and
+# extracts anew.
 set hold_margin 0.03
 if {$setup_before < 0 || $hold_before < $hold_margin || $limits > 0} {
   repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
@@ -60,7 +75,7 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $limits > 0} {
   detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
   write_db $out/6_final.odb
   write_def $out/6_final.def
-  extract_parasitics -ext_model_file $rules
+  extract_for_timing $rules $out/6_final.spef
 }
 
 check_placement -verbose -report_file_name $reports/6_final_placement.rpt
