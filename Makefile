@@ -11,6 +11,7 @@ BASE_SYNTH := $(RELEASE)/src/build/synth
 ECO := build/eco
 ECO_MAX_CELLS := 3000
 FROZEN := build/flow_frozen
+HOLD := build/hold_stages
 
 # Layout of record
 # Each release after 1.0 is built again from synthesis inside the outline,
@@ -394,14 +395,14 @@ SIM_HOOKS := scan-sim reset-sim
 own-checks:
 	@failed=""; \
 	for check in check-floorplan $(if $(filter $(ECO),$(LAYOUT)),check-frozen) \
-	  $(if $(filter $(FROZEN),$(LAYOUT)),check-floorplan-frozen) check-clocks check-layout check-feed-points check-views check-ring-reads $(SIM_HOOKS); do \
+	  $(if $(filter $(FROZEN),$(LAYOUT)),check-floorplan-frozen) check-clocks check-layout check-feed-points check-views check-ring-reads check-hold-cells power-groups $(SIM_HOOKS); do \
 	  if ! $(MAKE) -n $$check > /dev/null 2>&1; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
 	  elif ! $(MAKE) $$check; then failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed or missing:$$failed"; exit 1; fi; echo "own checks passed"
 
 own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
-  check-ring-reads-bad
+  check-ring-reads-bad check-hold-cells-bad power-groups-bad
 
 # Sign-off: every level to GDS, the views, the whole sign-off run and the own
 # checks. The own checks run even when the sign-off fails.
@@ -415,9 +416,91 @@ signoff: $(LAYOUT)/6_final.gds views
 	exit $$status
 
 # Hold buffers of the routed layout by the SRAM pin class they serve
+# Power by group and unit of the layout of record under the workload's
+# activity, with the typical parasitics and the activity of a sign-off run of
+# that layout (POWER_RUN, by default that of make signoff). The stage runs in
+# OpenROAD, whose power totals match the sign-off's (tools/README.rst).
+.PHONY: power-groups power-groups-bad
+POWER := build/power_groups
+POWER_RUN := $(SIGNOFF_OUT)
+POWER_GROUPS = python3 scripts/power_groups.py --def $(LAYOUT)/6_final.def
+
+$(POWER)/instances.tsv: flow/power_groups.tcl flow/views_lef.tcl $(CONSTRAINTS) $(LAYOUT)/6_final.def \
+  $(POWER_RUN)/parasitics/typ_1p20V_25C.spef $(POWER_RUN)/activity/activity.tcl
+	@mkdir -p $(POWER)
+	POWER_DEF=$(LAYOUT)/6_final.def POWER_SPEF=$(POWER_RUN)/parasitics/typ_1p20V_25C.spef \
+	  POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_OUT=$(POWER) \
+	  timeout 900 openroad -no_splash -threads 8 -exit flow/power_groups.tcl > $(POWER)/power_groups.log 2>&1 \
+	  || { tail -20 $(POWER)/power_groups.log; exit 1; }
+
+power-groups: $(POWER)/instances.tsv
+	@status=0; $(POWER_GROUPS) --tsv $< --report $(POWER_RUN)/report.json --json $(POWER)/power_groups.json \
+	  > $(POWER)/power_groups.txt || status=$$?; cat $(POWER)/power_groups.txt; exit $$status
+
+# A table cut after 100,000 lines, and a report without power_mw
+power-groups-bad: $(POWER)/instances.tsv
+	@mkdir -p build/check_bad
+	head -n 100000 $< > build/check_bad/power_cut.tsv
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["power_mw"]; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(POWER_RUN)/report.json build/check_bad/report_no_power.json
+	@if $(POWER_GROUPS) --tsv build/check_bad/power_cut.tsv --report $(POWER_RUN)/report.json > build/check_bad/power_cut.log; then \
+	  echo "power-groups passed a cut table"; exit 1; fi
+	@grep -q 'FAIL power groups: the table and the DEF differ' build/check_bad/power_cut.log
+	@if $(POWER_GROUPS) --tsv $< --report build/check_bad/report_no_power.json > build/check_bad/power_no_report.log; then \
+	  echo "power-groups passed a report without power_mw"; exit 1; fi
+	@grep -q 'FAIL power groups: .* has no power_mw' build/check_bad/power_no_report.log
+	@echo "power-groups fails on a cut table and on a report without power_mw, as it must"
+
 .PHONY: hold-buffers
 hold-buffers: $(LAYOUT)/6_final.def
 	python3 scripts/hold_buffers.py --def $< --json $(LAYOUT)/hold_buffers.json
+
+# Goal of release 1.2: the hold cells' area at most half of release 1.1's
+# 15,823 um2. The release 1.1 layout must fail it, and a cut DEF must fail.
+HOLD_AREA_GOAL := 7900
+.PHONY: check-hold-cells check-hold-cells-bad
+check-hold-cells: $(LAYOUT)/6_final.def
+	python3 scripts/hold_buffers.py --def $< --json $(LAYOUT)/hold_buffers.json --max-area $(HOLD_AREA_GOAL)
+
+check-hold-cells-bad: $(LAYOUT)/6_final.def $(BASE)/6_final.def
+	@mkdir -p build/check_bad
+	@if python3 scripts/hold_buffers.py --def $(BASE)/6_final.def --max-area $(HOLD_AREA_GOAL) > build/check_bad/hold_release.log; then \
+	  echo "check-hold-cells passed release 1.1's layout"; exit 1; fi
+	@grep -q 'FAIL hold buffers: .* over the goal' build/check_bad/hold_release.log
+	head -c 30000000 $(LAYOUT)/6_final.def > build/check_bad/hold_cut.def
+	@if python3 scripts/hold_buffers.py --def build/check_bad/hold_cut.def > build/check_bad/hold_cut.log; then \
+	  echo "check-hold-cells passed a cut DEF"; exit 1; fi
+	@grep -q 'FAIL hold buffers: .* read, .* declared' build/check_bad/hold_cut.log
+	@echo "check-hold-cells fails on release 1.1's layout and on a cut DEF, as it must"
+
+# Hold cells by stage, with their slack before repair
+# The stage layouts are written as DEFs for the stage of each hold cell. Each
+# stage's cells are then timed, one corner a session, on the layout before
+# its repair: the clock trees' on 5_tree_built with placement estimates (the
+# trees before their padding and SRAM leaves), the global route's on 5_cts
+# with global routes, and the routed ECO's on 6_detail_route, extracted.
+.PHONY: hold-stages
+HOLD_TABLES := $(foreach stage,cts global_route eco,$(foreach mode,func shift,$(foreach corner,fast slow,\
+  $(HOLD)/$(stage).$(mode).$(corner).tsv)))
+HOLD_BY_STAGE = python3 scripts/hold_buffers.py --def $(LAYOUT)/6_final.def \
+  --stage place=$(LAYOUT)/4_detail_place.def --stage cts=$(HOLD)/5_cts.def \
+  --stage global_route=$(HOLD)/5_global_route.def --stage routed=$(HOLD)/6_detail_route.def --final-stage eco
+hold_layout.cts := 5_tree_built
+hold_layout.global_route := 5_cts
+hold_layout.eco := 6_detail_route
+hold_wires.cts := placement
+hold_wires.global_route := global_route
+hold_wires.eco := extraction
+hold_part = $(word $(1),$(subst ., ,$*))
+# The stage DEFs and the timing of each table: rules in tools/flow.mk
+
+$(HOLD)/ends.tsv: $(LAYOUT)/6_final.def $(addprefix $(HOLD)/,5_cts.def 5_global_route.def 6_detail_route.def) \
+  scripts/hold_buffers.py
+	$(HOLD_BY_STAGE) --ends $@ > $(HOLD)/ends.log || { cat $(HOLD)/ends.log; exit 1; }
+
+hold-stages: $(HOLD_TABLES)
+	@status=0; $(HOLD_BY_STAGE) $(addprefix --slack ,$^) --json $(HOLD)/hold_stages.json \
+	  > $(HOLD)/hold_stages.txt || status=$$?; cat $(HOLD)/hold_stages.txt; exit $$status
 
 # Pictures of the placed and routed layouts
 # doc/layout.png, at 3 um a pixel, is the README's picture of the routed block.
