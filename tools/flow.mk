@@ -151,3 +151,16 @@ $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(
 	FLOW_OUT=$(ECO) SYNTH_NETLIST=$(SYNTH)/$(TOP).v KEEP_PLACEMENT=1 $(LAYPNR) flow/eco.tcl > $(ECO)/eco.log 2>&1 \
 	  || { tail -20 $(ECO)/eco.log; exit 1; }
 	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(ECO)/eco.log
+
+# Hold cells by stage (make hold-stages): each stage's layout as a DEF, and
+# the slack before repair of each stage's hold cells, one corner and mode a
+# session
+$(HOLD)/%.def: $(LAYOUT)/%.odb
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(HOLD)/$*.tcl
+	$(LAYPNR) $(HOLD)/$*.tcl > $(HOLD)/$*.log 2>&1 || { tail -20 $(HOLD)/$*.log; exit 1; }
+
+$(HOLD)/%.tsv: $(HOLD)/ends.tsv flow/hold_slack.tcl $(CONSTRAINTS)
+	HOLD_LAYOUT=$(LAYOUT)/$(hold_layout.$(call hold_part,1)).odb HOLD_STAGE=$(call hold_part,1) \
+	  HOLD_PARASITICS=$(hold_wires.$(call hold_part,1)) HOLD_MODE=$(call hold_part,2) HOLD_CORNER=$(call hold_part,3) \
+	  HOLD_ENDS=$< HOLD_OUT=$@ $(LAYPNR) flow/hold_slack.tcl > $(HOLD)/$*.log 2>&1 || { tail -20 $(HOLD)/$*.log; exit 1; }
