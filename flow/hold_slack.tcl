@@ -56,16 +56,20 @@ read_sdc flow/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # End pins of the stage's hold cells
+# A stage that added no hold cell gets a table without rows; a list without
+# any row at all is an error.
 set ends {}
+set rows 0
 set table [open $env(HOLD_ENDS)]
 while {[gets $table line] >= 0} {
   if {[string match #* $line] || [string match stage\t* $line]} continue
   set fields [split $line \t]
   if {[llength $fields] != 5} { error "hold slack: can't read '$line' in $env(HOLD_ENDS)" }
+  incr rows
   if {[lindex $fields 0] eq $stage && [lindex $fields 4] ni $ends} { lappend ends [lindex $fields 4] }
 }
 close $table
-if {![llength $ends]} { error "hold slack: no end pin of stage $stage in $env(HOLD_ENDS)" }
+if {!$rows} { error "hold slack: no end pin of any stage in $env(HOLD_ENDS)" }
 
 # Register clock pin of the instance of a data pin
 # An SRAM has one on each port, and the data pin's port letter picks it.
