@@ -586,7 +586,8 @@ about 227 windows. The 221 candidates are inside that. Windows start every
 Size
 ~~~~
 
-``LAGS`` sets the size of the correlator, about 290 cells a lag. It was set
+``LAGS`` sets the size of the correlator, about 290 cells a lag at first and
+about 380 on the RTL of release 1.1. It was set
 at the first synthesis to the even value whose count of logic cells (buffers
 and ties aside) came nearest the planned 31,000: 30,735 cells at 38 lags,
 against 30,168 at 36 and 31,313 at 40 (run record Sizing by LAGS). The short
@@ -594,6 +595,14 @@ counts, added after RTL freeze, brought 38 lags to 31,482 cells, and 36 lags
 then came nearer: 30,802 cells. ``LAGS`` is 36 from there on, so the lag
 window is 36 lags (+-18 bits around a try), which still holds the 16-bit
 dating error of a restart.
+
+The planned size is now 33,660 logic cells, the count at 36 lags in the
+whole sign-off of release 1.1. The hand-over when no tracked source is left
+and the leads kept against a base, both added in release 1.1, grew the
+search unit and the tracker by about 2,860 cells. Fewer lags would not reach
+31,000 either: 34 lags give 32,985 logic cells and 32 lags 32,129 (run
+record Sizing by LAGS, section Release 1.2). ``LAGS`` stays 36 because the
+bench cases follow from it.
 
 Units
 -----
@@ -680,7 +689,14 @@ synchronized lock is high.
 
 Clock gates (bss_clock_gate, open while ``test_mode`` or ``scan_en`` is high)
 stop each correlator lane while it has no source, and the read side of a
-stopped source once no read of it is pending.
+stopped source once no read of it is pending. From release 1.2 two more
+groups of the core clock are gated, since the power report of release 1.1
+showed the registers' clock pins taking 18.9 of its 29.81 mW while 3,752 of
+5,802 registers changed in under 1% of clocks: each source's quality history
+and latest quality (80 bits) runs only in the cycle of that source's table
+write, and each of the tracker's seven pending entries (effect index and
+positions, 70 bits) only in the cycle its window result is written. The
+gates take the place of those registers' load enables.
 
 Floorplan
 ---------

@@ -86,3 +86,35 @@ try, the dating error being 16) and every figure of the specification that
 follows from ``E`` are those of release 1.0, and changing ``LAGS`` would
 change all of them. The choice of ``LAGS`` stands open for the next full
 implementation.
+
+Release 1.2
+-----------
+
+For release 1.2 we measured how far fewer lags would bring the release 1.1
+design. Commit aa29255 (the release 1.1 RTL, the same as de701ec) was
+synthesized at 32, 34 and 36 lags. ``LAGS`` was changed in
+``rtl/bangkok_bss.sv`` of a scratch copy and not committed, and each run
+took the sources from ``design.json`` and ran ``tools/synth.tcl`` with
+``flow/constraints/func.sdc`` as the build does. Cells are counted as
+the sign-off's size check counts them, without the 8 SRAMs, so each count is
+8 below the total of the cells report (34,992 at 36 lags). At 36 lags the
+figures are those of the sign-off of release 1.1.
+
+====  ======  ==================  ===========  ===========================
+LAGS  cells   buffers and ties    logic cells  distance from 31,000
+====  ======  ==================  ===========  ===========================
+32    33,436  1,307               32,129       +1,129
+34    34,328  1,343               32,985       +1,985
+36    34,984  1,324               33,660       +2,660
+====  ======  ==================  ===========  ===========================
+
+The logic count falls by about 380 cells a lag between 36 and 32, more than
+the 290 taken above, so the estimate of 26 lags for 31,000 does not hold.
+Even 32 lags stay 1,129 cells over the plan. Fewer than 32 lags were not
+synthesized, and none of these sizes was taken through layout. The synthesis
+estimate meets the 8.68 ns clock at all three, with 0.04 to 0.09 ns to spare.
+
+``LAGS`` stays 36 in release 1.2 because the bench cases follow from it,
+as do the lag window (+-18 bits around a try) and the search of 221
+windows. The planned size in the specification is corrected to the measured
+33,660 logic cells at 36 lags (Specification, section Size).
