@@ -5,9 +5,9 @@ bangkok-bss is delivered as one hardened block for the range processor's top
 level. This note gives what the chip needs to place, supply, clock, test and
 time it. Every figure names the run that made it (see the records in
 ``runs/``), and the figures of the views' own checks come from ``make
-check-views`` on the release 1.1 layout at 36 lags, built again in the
-floorplan of release 1.0 (commit aa29255), the layout of the record
-"Release 1.1 sign-off".
+check-views`` on the release 1.2 layout at 36 lags, built again in the
+floorplan of release 1.1 (commit b12f6a1), the layout of the record
+"Release 1.2: power, area and hold cells".
 
 Outline and pins
 ----------------
@@ -117,11 +117,13 @@ clocks           as above        every clock at 25 MHz
 Scan chains
 -----------
 
-There are 13 chains, each within one clock domain and stitched by location
-after global placement. Chain ``c`` runs from ``scan_in[c]`` to
-``scan_out[c]``, and no chain ends on a synchronizer's first stage. The
-lengths are those of ``build/flow_frozen/scan_chains.txt`` from the scan
-stitch of the release 1.1 layout, 5,802 flops in all:
+There are 13 chains, each within one clock domain, stitched by location
+after global placement and, from release 1.2, ordered again within each
+chain after the clock trees so that neighbours share a clock leaf. Chain
+``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain ends on a
+synchronizer's first stage. The lengths are those of
+``build/flow_frozen/scan_chains.txt`` of the release 1.2 layout, 5,802 flops
+in all:
 
 =========  ============  ======
 chains     clock         length
@@ -138,8 +140,8 @@ chains     clock         length
 A full load therefore takes 676 shift cycles, 27.0 us at 25 MHz. The
 sign-off does not trace the chains. ``make scan-sim`` shifts a pattern
 through every chain of the final netlist in the simulator, and on the
-release 1.1 layout all 13 returned their bits in order (record "Release 1.1
-sign-off").
+release 1.2 layout all 13 returned their bits in order (record "Release 1.2:
+power, area and hold cells").
 
 Supplies and feed points
 ------------------------
@@ -154,12 +156,12 @@ that grid with the block's straps, 355 points for VDD and 354 for VSS, which
 routed DEF (``make feed-points``; ``make check-feed-points`` fails when they
 no longer match).
 
-At the sign-off's workload (29.81 mW, typical corner) the drop fed so was
-0.030% on VDD and 0.033% on VSS, against the block's limit of 3% on each
-rail (record "Release 1.1 sign-off"). The two drops add: the chip's own drop,
-from its pads to the TopMetal2 straps over the block, must fit within the
-chip's supply budget less the block's share, which is 3% of each rail at
-the limit or 0.033% as measured. The figure holds only for a chip grid at
+At the sign-off's workload (25.50 mW, typical corner) the drop fed so was
+0.040% on VDD and 0.032% on VSS, against the block's limit of 3% on each
+rail (record "Release 1.2: power, area and hold cells"). The two drops add:
+the chip's own drop, from its pads to the TopMetal2 straps over the block,
+must fit within the chip's supply budget less the block's share, which is
+3% of each rail at the limit or 0.040% as measured. The figure holds only for a chip grid at
 least as dense as the assumed one and strapped to the block at each
 crossing. A larger pitch, or an offset that misses the straps over the
 SRAMs, needs the drop judged again.
@@ -179,19 +181,19 @@ Fill and density
 ----------------
 
 The block carries no metal fill, and fill is left to the chip. The kit's
-density rules, run by ``make extra-decks`` on the GDS of release 1.1 (record
-"Extra rule decks", section Release 1.1 layout), fail as expected without it:
+density rules, run by ``make extra-decks`` on the GDS of release 1.2 (record
+"Extra rule decks", section Release 1.2 layout), fail as expected without it:
 
 =========  ========  ============
 layer      density   rule
 =========  ========  ============
-Activ      33.82%    35% to 55%
-GatPoly    24.23%    at least 15%
-Metal1     25.70%    35% to 60%
-Metal2     16.91%    35% to 60%
-Metal3     19.73%    35% to 60%
-Metal4     18.94%    35% to 60%
-Metal5     9.31%     35% to 60%
+Activ      33.77%    35% to 55%
+GatPoly    24.38%    at least 15%
+Metal1     25.56%    35% to 60%
+Metal2     16.92%    35% to 60%
+Metal3     19.39%    35% to 60%
+Metal4     18.93%    35% to 60%
+Metal5     9.21%     35% to 60%
 TopMetal1  12.57%    25% to 70%
 TopMetal2  0.00%     25% to 70%
 =========  ========  ============
@@ -205,23 +207,25 @@ Clock trees
 
 Every clock enters at its pin through a ``sg13g2_buf_16`` next to the pin.
 ``core_clk`` runs on a placed trunk to a hub at the centre of the core and from
-there to the four SRAM channels, the centre column and the six centre clock
-gates. The source and ring clocks each have a tree of their own. Each source
+there to the four SRAM channels, the centre column and the 17 centre clock
+gates (from release 1.2 also on the quality history and the tracker's
+pending entries), whose branches start in groups of eight. The source and ring clocks each have a tree of their own. Each source
 tree clocks its two SRAMs' ``A_CLK`` from a leaf of its own at the root,
 about 0.5 ns ahead of the registers (record "SRAM write-port hold"). Insertion
 delay and skew from ``make check-clocks`` on the final layout of the run
-record "Release 1.1 sign-off", at the slow corner in function mode, from the
-clock pin to the register and SRAM clock pins, with the 5% derates:
+record "Release 1.2: power, area and hold cells", at the slow corner in
+function mode, from the clock pin to the register and SRAM clock pins, with
+the 5% derates:
 
 =========  =====  ==============  ====  =====  =====
 clock      sinks  insertion (ns)  skew  limit  fast
 =========  =====  ==============  ====  =====  =====
-core_clk   5,414  2.24            0.50  0.6    0.97
-src_clk0   89     0.84            0.56  0.8    0.40
-src_clk1   89     0.97            0.57  0.8    0.44
+core_clk   5,414  2.27            0.46  0.6    0.99
+src_clk0   89     0.86            0.59  0.8    0.38
+src_clk1   89     0.99            0.59  0.8    0.49
 src_clk2   89     0.86            0.62  0.8    0.38
-src_clk3   89     0.94            0.56  0.8    0.46
-ring_clk   48     0.40            0.05  0.8    0.17
+src_clk3   89     0.98            0.58  0.8    0.48
+ring_clk   48     0.41            0.05  0.8    0.18
 =========  =====  ==============  ====  =====  =====
 
 The last column is the insertion delay at the fast corner. Port budgets in
@@ -298,25 +302,25 @@ each port against its clock at the pin (input delays and output delays of
 ==================  ===============  ===============  ===============
 figure              slow             typical          fast
 ==================  ===============  ===============  ===============
-src_soft0 setup     0.274 / 0.209    0.140 / 0.098    0.064 / 0.034
-src_soft0 hold      0.017 / -0.047   0.045 / 0.003    0.049 / 0.019
-out_valid, latest   2.902 / 2.901    1.837 / 1.836    1.241 / 1.241
-out_valid, first    2.804 / 2.804    1.765 / 1.764    1.193 / 1.193
-ring_in setup       1.652 / 1.561    1.033 / 0.976    0.674 / 0.635
-ring_in hold        -0.178 / -0.209  -0.101 / -0.119  -0.061 / -0.075
-ring_out, latest    1.005 / 1.005    0.635 / 0.634    0.426 / 0.425
-ring_out, first     0.836 / 0.836    0.527 / 0.527    0.357 / 0.357
+src_soft0 setup     -0.044 / -0.096  -0.042 / -0.075  -0.046 / -0.070
+src_soft0 hold      0.310 / 0.260    0.215 / 0.182    0.152 / 0.129
+out_valid, latest   2.890 / 2.890    1.831 / 1.831    1.235 / 1.235
+out_valid, first    2.800 / 2.800    1.765 / 1.765    1.192 / 1.192
+ring_in setup       2.047 / 1.935    1.281 / 1.208    0.847 / 0.797
+ring_in hold        -0.090 / -0.115  -0.050 / -0.066  -0.019 / -0.031
+ring_out, latest    1.276 / 1.276    0.804 / 0.803    0.533 / 0.533
+ring_out, first     0.898 / 0.898    0.566 / 0.566    0.383 / 0.383
 ==================  ===============  ===============  ===============
 
 The outputs agree to within a picosecond. The input constraints are
-pessimistic by 0.013 to 0.091 ns, the most on the ring inputs at the slow
+pessimistic by 0.011 to 0.112 ns, the most on the ring inputs at the slow
 corner, which costs the chip that much of the budget and hides no violation.
 The check fails when a model is optimistic by more than 5 ps or pessimistic
 by more than 0.2 ns.
 
 The hand-off SDC read clean in both modes. With the slow corner's cells, the
-worst setup slack was +0.861 ns in ``func`` and +2.050 ns in ``shift``, and
-the worst hold slack +0.299 ns in both, on the flow's own SPEF rather than the
+worst setup slack was +0.909 ns in ``func`` and +1.917 ns in ``shift``, and
+the worst hold slack +0.189 ns in both, on the flow's own SPEF rather than the
 sign-off's extraction.
 
 Rebuilding
@@ -335,8 +339,8 @@ Known limits
 
 A stricter copy of the kit's antenna deck (its diode handling changed, so
 that a driver joined only on a higher metal does not count) found no
-violation on the GDS of release 1.1, as on those of release 1.0 and the
-freeze (record "Extra rule decks"). The abstract has
+violation on the GDS of release 1.2, as on those of releases 1.0 and 1.1
+and the freeze (record "Extra rule decks"). The abstract has
 antenna figures for every signal pin.
 
 Each SRAM pair's ``B_CLK`` pins hang on a leaf of their own below the read

@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of bangkok-bss recovers power and area on release 1.1 without a
+change of function, built from commit b12f6a1. Its ports, their order on
+each edge, the outline, the SRAM places and the keep-out are those of
+release 1.1, and the sign-off's frozen check holds the pins, pin order and
+outline against the routed layout of 1.1. It is **not signed off**: the
+sign-off ends OPEN on the mutant score alone (23 of 30 over all modules
+against a bar of 26, on the draw of the 1.2 RTL). Every other check passes,
+and so do the project's own checks (run record "Release 1.2: power, area
+and hold cells"). ``signoff run --release`` fails on that one item, since
+nothing may stay open at a release.
+
+What changed since 1.1:
+
+- Clock gates stop each source's quality history and latest quality, and
+  each of the tracker's seven pending entries, outside their write cycle
+  (specification, section Clocks and crossings). They are open while
+  ``test_mode`` or ``scan_en`` is high, as the gates of 1.0 are, so in a
+  capture with ``test_mode`` high these registers load every cycle.
+- The scan chains keep their ports, clocks and lengths, but their order
+  within each chain now follows the clock leaves; the flops of a chain are
+  those of 1.1's stitch.
+- The layout is built again from synthesis in the floorplan of 1.1, with
+  far fewer hold cells (296 against 2,002).
+- The specification's planned size is the measured 33,660 logic cells of
+  release 1.1; release 1.2 has 32,609.
+- The hand-off views under ``handoff/`` are those of the 1.2 layout.
+
+Main figures (fresh clone of b12f6a1): setup +0.919 ns, hold +0.055 ns,
+recovery +2.43 ns, power 25.50 mW at the workload (1.1: 29.81), cell area
+686,152 um2 (1.1: 704,709), hold cells 296 with 3,143 um2 (1.1: 2,002 with
+15,823), IR drop 0.040%, 32,609 logic cells, DRC and LVS clean.
+
+Known limits added or changed in 1.2:
+
+- Mutant score over all modules 23 of 30 (bar 26); the bench was held to
+  its locked copy, and the survivors and the analysis are in the test plan
+  (tb/README.rst, section Mutants).
+- Hold at the fast corner is +0.055 ns, against +0.123 ns in 1.1: the
+  routed repair now pads only to 0.03 ns beyond the 50 ps hold uncertainty.
+- The layout was built again, so the chip must take the new views: pins,
+  pin order, outline, SRAM places and keep-out are unchanged, the timing
+  models, antenna figures and netlist are not.
+
 Release 1.1
 -----------
 
@@ -87,7 +133,7 @@ Views
 
 Committed under ``handoff/`` at commit f1b52b2 by ``make handoff`` and
 compared with the ones just built by the sign-off's ``rebuilt`` check
-(``handoff/`` now holds release 1.1's):
+(``handoff/`` now holds release 1.2's):
 
 - ``bangkok_bss.lef``: the abstract, die 2,229.12 x 1,598.94 um, pins on
   Metal2 (south) and Metal3 (west and east), supplies on the TopMetal1 straps,

@@ -193,3 +193,34 @@ categories and no marker (density 526 s, antenna 715 s). An earlier run on
 the layout of commit f96eeb8, before the last RTL change, gave the same
 result within 0.2 points. The negative test (``make extra-decks-bad``) was
 not run again on this layout.
+
+Release 1.2 layout
+------------------
+
+The layout of record of release 1.2 (``build/flow_frozen``, built in the
+floorplan of release 1.1 from the tree of commit b12f6a1; its routed DEF is
+the one the whole sign-off in the record "Release 1.2: power, area and hold
+cells" read), run by ``make extra-decks`` with 8 threads beside that
+sign-off. Wall time 18 min 32 s. The script ended with exit status 2: the
+antenna deck is clean and only density minimums are unmet.
+
+=========  ===========  ===========  ============  =======================
+layer      release 1.1  release 1.2  rule          release 1.2
+=========  ===========  ===========  ============  =======================
+Activ      33.82%       33.77%       35% to 55%    unmet, left to the chip
+GatPoly    24.23%       24.38%       at least 15%  met
+Metal1     25.70%       25.56%       35% to 60%    unmet, left to the chip
+Metal2     16.91%       16.92%       35% to 60%    unmet, left to the chip
+Metal3     19.73%       19.39%       35% to 60%    unmet, left to the chip
+Metal4     18.94%       18.93%       35% to 60%    unmet, left to the chip
+Metal5     9.31%        9.21%        35% to 60%    unmet, left to the chip
+TopMetal1  12.57%       12.57%       25% to 70%    unmet, left to the chip
+TopMetal2  0.00%        0.00%        25% to 70%    unmet, left to the chip
+LBE        0.00%        0.00%        at most 20%   met
+=========  ===========  ===========  ============  =======================
+
+Markers: one global marker each for AFil.g, M1.j to M5.j, TM1.c and TM2.c,
+4 windows for M1Fil.h and 15 each for M2Fil.h to M5Fil.h. The stricter
+antenna deck's report holds all 31 categories and no marker (density 411 s,
+antenna 698 s). The negative test (``make extra-decks-bad``) was not run
+again on this layout.

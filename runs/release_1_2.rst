@@ -128,10 +128,46 @@ is bounded by the source trees' skew (runs/sram_hold.rst).
 After: release 1.2
 ------------------
 
-Figures of ``make signoff SIGNOFF_FLAGS=--record`` on the release 1.2
-tree (27 min 26 s, exit 0; SIGNOFF OPEN with 30 passed and only mutants
-open, own checks all passed), with ``make hold-stages`` and the power stage
-on the same layout:
+Command: a fresh clone of commit b12f6a1, its build folder empty, then
+``make signoff SIGNOFF_FLAGS=--record`` in an environment holding only
+``PATH``, an empty ``HOME``, ``PDK_ROOT`` and ``FLOW_HOME``. That builds
+release 1.1 from its own commit (``make release-1.1``, which builds 1.0 from
+its commit inside it), synthesizes the current RTL, places and routes it in
+1.1's floorplan (``make frozen``), merges the GDS, writes the views, runs the
+whole ``signoff run signoff/bangkok_bss.toml`` with the frozen check against
+1.1's routed DEF, and the project's own checks, the power stage and the
+hold-cell goal among them. Router and placer at 8 threads. Wall time 32 min
+49 s, 23 min 38 s of it in the DRC deck. Exit 0.
+
+Verdict: ``SIGNOFF OPEN bangkok_bss (not signed off): 30 passed; open:
+mutants; not applicable: levels, faults, record``. Own checks: all passed.
+``--record`` wrote runs/signoff.csv equal to the committed one. The same
+command on the working tree of b12f6a1 before the clone (27 min 26 s) gave
+the same routed DEF, byte for byte, and the same 126 sign-off figures but
+the RTL simulation's run time.
+
+Excerpt of the sign-off's summary lines:
+
+::
+
+  PASS  rebuilt      6 of 6 items passed
+  PASS  bench        20 of 20 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  frozen       3 of 3 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        8 of 8 items passed
+  PASS  rtl          6 of 6 items passed
+  OPEN  mutants      1 of 2 items passed
+        fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        5 of 5 items passed
+  SIGNOFF OPEN bangkok_bss (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+
+Figures of this run, with ``make hold-stages`` and the power stage on the
+same layout, against release 1.1's whole sign-off:
 
 =====================================  ====================  ====================
 item                                   release 1.1           release 1.2
@@ -210,3 +246,32 @@ signoff``; it fails on release 1.1's layout. The mutant row stays open as in
 release 1.1: the bench is held to its locked
 copy, and the new draw catches 23 of 30 over all modules and 15 of 20 in
 control logic (tb/README.rst, section Mutants).
+
+Release bars
+------------
+
+``signoff run signoff/bangkok_bss.toml --release --out
+build/signoff_release`` in the same clone, once (9 min 3 s). At the release
+bars nothing may stay open, so the pending mutant row no longer holds, and
+the run ends ``SIGNOFF FAIL bangkok_bss (not signed off): 31 passed;
+failed: mutants; not applicable: levels, faults``. Every other check passes,
+the frozen check, the goals and ``record`` (18 of 18 figures equal those
+just recorded) too. The DRC ran the kit's deck without its extra rules, as
+the sign-off does for a release of over 10,000 cells; the whole run above
+ran them, clean.
+
+::
+
+  FAIL  mutants      1 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  goals        5 of 5 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF FAIL bangkok_bss (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+Extra decks
+-----------
+
+``make extra-decks`` on the same layout: the stricter antenna deck is clean
+and the density minimums are unmet, left to the chip (record "Extra rule
+decks", section Release 1.2 layout).

@@ -22,6 +22,8 @@ release_signoff, 36 lags          sign-off            +0.941       0            
 eco_1_1, ECO over its limit       2 checks            -5.206       -936.7       +0.125       not read  not run      1,899,775
 eco_1_1, 1.0 floorplan            11 checks           +1.089       0            +0.132       0         not run      1,888,878
 release_1_1, clean clone aa29255  sign-off            +0.868       0            +0.123       0         0            1,909,910
+release_1_2, working tree         sign-off            +0.919       0            +0.055       0         0            1,891,353
+release_1_2, clean clone b12f6a1  sign-off            +0.919       0            +0.055       0         0            1,891,353
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -43,6 +45,8 @@ layout of release 1.0": the functional ECO run past its limit, with the
 sign-off's slack and electrical checks only, and the layout of record, built again in the floorplan of
 release 1.0, with the frozen, equivalence, RTL, structure, slack, electrical,
 clocks, placement, routing, antenna and power checks (area is the design area of the ECO stage's report),
-both on the first form of the 1.1 RTL. The last row is the record "Release
+both on the first form of the 1.1 RTL. The row "release_1_1" is the record "Release
 1.1 sign-off", the whole run from a fresh clone of aa29255 (area is cell
-and macro area).
+and macro area). The last two rows are in the record "Release 1.2: power,
+area and hold cells": the whole run on the working tree of b12f6a1 and the
+one from a fresh clone of that commit (area is cell and macro area).
