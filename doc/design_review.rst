@@ -452,3 +452,19 @@ parts, not from the review.
        the window takes effect.
      - run ``rate1m``, last part: the hand-over after a 15-bit leave, with
        source 2 back after it; fails on the RTL before the fix
+
+Release 1.2: clock gates
+------------------------
+
+Release 1.2 changes no function, so no review round was held for it. Its one
+RTL change puts clock gates on the quality history and on the tracker's
+pending entries in place of their load enables (specification, section
+Clocks and crossings). What was run against it, with the bench held equal to
+its locked copy: all twelve runs in Verilator and in the four-state
+simulator, equivalence of the stitched netlist with the RTL, and in the
+whole sign-off of release 1.2 the sign-off's RTL comparison, equivalence,
+gate-level runs, crossings, clocks and the scan shift through all 13 chains.
+One point was worked through by reading the RTL: with ``test_mode`` high
+the gates are open, so in a capture these registers load every cycle where
+release 1.1 loaded them under their enables; the chip's tests see the gated
+registers as the netlist makes them. No case is open from this change.

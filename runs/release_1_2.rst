@@ -275,3 +275,14 @@ Extra decks
 ``make extra-decks`` on the same layout: the stricter antenna deck is clean
 and the density minimums are unmet, left to the chip (record "Extra rule
 decks", section Release 1.2 layout).
+
+CI
+--
+
+A clone of commit b3e0868 (b12f6a1 with the tools notes and these records)
+run by ``.ci/run`` with an environment of ``PATH`` and an empty ``HOME``
+alone: 7 min 41 s, exit 0. The function checks end PARTIAL with the mutant
+row open (lock, design, bench 20 of 20 and coverage pass), the cases
+regenerate equal, and the flow through global placement and scan stitch,
+its equivalence with the RTL, the floorplan check and its negative test and
+the early sign-off pass.
