@@ -104,7 +104,7 @@
       "+test=lockstep",
       "+test=slips",
       "+test=ring",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=search",
       "+test=select"
     ]

@@ -1304,6 +1304,12 @@ def scenario_resets(seed):
     run = base_run("resets", seed)
     run.resets.append((0, 35000))
     t = 35000
+
+    # quality right after power-up, before any block sum (a run from a random
+    # start shows a register that a shut clock gate kept out of the reset)
+    for i in range(4):
+        run.read(t + 5000 + i * 12 * RING_PS, "SRC_QUALITY%d" % i, [0])
+
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
     bit = RATE_19M
 

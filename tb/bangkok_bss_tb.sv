@@ -365,6 +365,8 @@ module bangkok_bss_tb;
   logic       prev_hard;
   logic [2:0] prev_src;
   int     quiet_cycles = 0;
+  bit     random_start = 1'b0;
+  int     core_edges = 0;
   int     rejoin_seen [MAX_JOINS];
   int     rejoin_max = 0;
   bit     rejoin_any = 1'b0;
@@ -458,9 +460,12 @@ module bangkok_bss_tb;
 
   always @(posedge core_clk) begin
     if (loaded && !finished) begin
+      // From a random start a two-state simulator applies the reset of
+      // out_valid's register only at the first core edge, so that edge's
+      // value is not judged.
       if (!rst_n) begin
         quiet_cycles = 0;
-        if (out_valid === 1'b1) fail("out_valid high while rst_n is low");
+        if (out_valid === 1'b1 && !(random_start && core_edges == 0)) fail("out_valid high while rst_n is low");
       end
       else if (quiet_cycles < 8) quiet_cycles++;
       if (quiet_cycles >= 4) begin
@@ -472,6 +477,7 @@ module bangkok_bss_tb;
           fail("an output changed while out_valid was low");
         end
       end
+      core_edges++;
       prev_valid = (out_valid === 1'b1);
       prev_soft = out_soft;
       prev_hard = out_hard;
@@ -822,6 +828,21 @@ module bangkok_bss_tb;
     end
     if (int'(events[event_count - 1][31:28]) != OP_END) fail("the event list ran out");
     finish_run();
+  end
+
+  // design assertions from the first reset
+  // A run from a random start state (+verilator+rand+reset+2) holds the
+  // design's assertions off until the first rst_n pulse has ended, since
+  // they read registers that only the reset defines.
+  initial begin
+    random_start = $test$plusargs("verilator+rand+reset+2");
+    if (random_start) begin
+      $assertoff;
+      wait (rst_n === 1'b1);
+      repeat (4) @(posedge core_clk);
+      $asserton;
+      $display("NOTE random start state: design assertions on from %0t", $time);
+    end
   end
 
   // watchdog
