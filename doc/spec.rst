@@ -698,6 +698,15 @@ write, and each of the tracker's seven pending entries (effect index and
 positions, 70 bits) only in the cycle its window result is written. The
 gates take the place of those registers' load enables.
 
+The gates of the read side, of the ring's registers and of release 1.2's two
+groups are also open while their reset is asserted. Behind a shut gate a
+two-state simulation applies an asynchronous reset only on an edge, so from
+a random start in which the core reset never falls, a register there would
+keep its start value. Release 1.2's gates lacked this until release 1.3, and
+SRC_QUALITY could then read non-zero after a reset in such a simulation
+(design review, Release 1.3 round, V1). The flops reset in silicon either
+way.
+
 Floorplan
 ---------
 

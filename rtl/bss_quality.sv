@@ -165,9 +165,12 @@ module bss_quality (
 
     logic history_clk;
 
+    // The gate is also open during reset. A two-state simulator applies an
+    // asynchronous reset only on an edge, so a register behind a shut gate
+    // would keep its start value through reset.
     bss_clock_gate u_history_gate (
       .clk         (clk),
-      .enable      (table_write[source]),
+      .enable      (table_write[source] || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (history_clk)
     );

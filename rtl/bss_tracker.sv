@@ -159,9 +159,10 @@ module bss_tracker #(
 
     assign entry_write[e] = result_valid && tail == 3'(e);
 
+    // open during reset as well, as the quality history's gates are
     bss_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_write[e]),
+      .enable      (entry_write[e] || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
