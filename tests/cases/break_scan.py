@@ -1,19 +1,18 @@
-"""A copy of a stitched netlist with two scan inputs swapped and one flop bypassed"""
+"""A copy of a scan netlist with two scan inputs swapped and one flop bypassed
+
+The flops are named by the chain report, which must describe this netlist:
+each of its chains is traced there first (scripts/scan_chains.py), and a
+report that names other ends, such as the tree stage's report beside the
+stitched netlist, fails before any edit.
+"""
 
 import argparse
 import re
 import sys
+from pathlib import Path
 
-
-def flop_names(report):
-    first, last = {}, {}
-    with open(report) as lines:
-        for line in lines:
-            fields = line.split()
-            if len(fields) == 6 and fields[0] == "chain":
-                first[int(fields[1])] = fields[4].replace("\\", "")
-                last[int(fields[1])] = fields[5].replace("\\", "")
-    return first, last
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from scan_chains import check_pairing  # noqa: E402
 
 
 def find_pin(text, instance, pin):
@@ -38,7 +37,9 @@ def main():
     parser.add_argument("out")
     arguments = parser.parse_args()
 
-    first, last = flop_names(arguments.report)
+    chains = check_pairing(arguments.report, arguments.netlist)
+    first = {chain: name for chain, (_, name, _) in enumerate(chains)}
+    last = {chain: name for chain, (_, _, name) in enumerate(chains)}
     with open(arguments.netlist) as netlist:
         text = netlist.read()
 
