@@ -77,17 +77,21 @@ SCAN_DIR    := build/scan_sim
 RESET_DIR   := build/reset_sim
 
 # The netlist of the layout of record once it exists, the stitched one
-# before, each with the chain report of its own stage
+# before, each with the chain report of its folder. The tree stage rewrites
+# that report for the reordered chains, so in a folder where it has run the
+# stitched netlist no longer matches it, and the checks fail on the trace.
 SCAN_NETLIST      := $(if $(wildcard $(LAYOUT)/6_final.v),$(LAYOUT)/6_final.v,$(FLOW)/3_scan_stitch.v)
 SCAN_NETLIST_RULE := $(if $(wildcard $(LAYOUT)/6_final.v),$(LAYOUT)/6_final.v,$(FLOW)/3_scan_stitch.def)
 SCAN_REPORT       := $(if $(wildcard $(LAYOUT)/6_final.v),$(LAYOUT)/scan_chains.txt,$(FLOW)/scan_chains.txt)
 
 # Shift through every chain of netlist $(2) in folder $(1)
+# The chain report's chains are first traced in SCAN_NETLIST, which it must
+# describe (the netlist itself, or the one that the broken copy comes from).
 # Timing checks are off: the cells' limits are zero and the delay file gives
 # the flops a clock to Q delay only.
 define scan_shift
 	@rm -rf $(1) && mkdir -p $(1)
-	python3 scripts/scan_chains.py --report $(SCAN_REPORT) --netlist $(2) \
+	python3 scripts/scan_chains.py --report $(SCAN_REPORT) --report-netlist $(SCAN_NETLIST) --netlist $(2) \
 	  --plusargs $(1)/lengths.args --sdf $(1)/flops.sdf
 	@printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_FILES) $(2) tb/scan_shift_tb.sv > $(1)/files.f
 	@start=$$(date +%s); \
