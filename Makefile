@@ -5,7 +5,13 @@ SYNTH := build/synth
 FLOW := build/flow
 HANDOFF := build/views
 RELEASE_1_1 := aa29255
+RELEASE_1_2 := b12f6a1
 RELEASE := build/release_1.1
+PREVIOUS := build/release_1.2
+PREVIOUS_LAYOUT := $(PREVIOUS)/src/build/flow_frozen
+PREVIOUS_SYNTH := $(PREVIOUS)/src/build/synth
+ECO_BASE := $(PREVIOUS_LAYOUT)
+ECO_BASE_SYNTH := $(PREVIOUS_SYNTH)
 BASE := $(RELEASE)/src/build/flow_frozen
 BASE_SYNTH := $(RELEASE)/src/build/synth
 ECO := build/eco
@@ -14,12 +20,13 @@ FROZEN := build/flow_frozen
 HOLD := build/hold_stages
 
 # Layout of record
-# Each release after 1.0 is built again from synthesis inside the outline,
-# macros and pins of the release before it (FROZEN): release 1.1's change
+# Releases 1.1 and 1.2 were built again from synthesis inside the outline,
+# macros and pins of the release before them (FROZEN): release 1.1's change
 # came to 5,789 gates and 78 registers in the ECO, over its limit of 3,000
-# cells, and release 1.2 adds clock gates, which the ECO does not place. For
-# a change within the limit, LAYOUT is the ECO's folder.
-LAYOUT := $(FROZEN)
+# cells, and release 1.2 added clock gates, which the ECO does not place.
+# Release 1.3's change, the reset term of eleven clock gates' enables, is 15
+# gates, so its layout is the ECO's on the routed layout of release 1.2.
+LAYOUT := $(ECO)
 LAYOUT_FLOORPLAN := $(BASE)/floorplan.json
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -110,14 +117,33 @@ $(RELEASE)/src/Makefile: $(RELEASE)/tree.stamp
 $(BASE)/6_final.odb $(BASE)/6_final.def $(BASE_SYNTH)/$(TOP).v &: $(RELEASE)/src/Makefile
 	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE)/src frozen
 
-.PHONY: release-1.1 eco
+.PHONY: release-1.1 release-1.2 eco
 release-1.1: $(BASE)/6_final.def
 
-# ECO to the current RTL on the routed release
+# Release 1.2, rebuilt from its own commit in the same way
+# Its routed layout is the start of the current release's ECO and of its
+# frozen check.
+$(PREVIOUS)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse $(RELEASE_1_2)^{tree} > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(PREVIOUS)/src/Makefile: $(PREVIOUS)/tree.stamp
+	rm -rf $(PREVIOUS)/src
+	mkdir -p $(PREVIOUS)/src/build
+	git archive $(RELEASE_1_2) | tar -x -C $(PREVIOUS)/src
+	touch $@
+
+$(PREVIOUS_LAYOUT)/6_final.odb $(PREVIOUS_LAYOUT)/6_final.def $(PREVIOUS_SYNTH)/$(TOP).v &: $(PREVIOUS)/src/Makefile
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(PREVIOUS)/src frozen
+
+release-1.2: $(PREVIOUS_LAYOUT)/6_final.def
+
+# ECO to the current RTL on the routed release 1.2
 # Only the register cones that changed are rebuilt from the new synthesis, in
 # free rows beside their logic, and only touched nets are routed again. The
 # stages of build/flow stay for CI and for a layout from scratch.
-$(ECO)/compare.stamp: $(RELEASE)/tree.stamp $(SYNTH)/inputs.stamp scripts/eco_patch.py FORCE
+$(ECO)/compare.stamp: $(PREVIOUS)/tree.stamp $(SYNTH)/inputs.stamp scripts/eco_patch.py FORCE
 	$(stamp)
 $(ECO)/patch.stamp: $(ECO)/compare.stamp flow/eco_patch.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl FORCE
 	$(stamp)
@@ -148,22 +174,22 @@ check-floorplan-frozen: $(BASE)/6_final.def
 # in the sign-off configuration: make eco-frozen writes them after a change
 # of the RTL, and check-frozen fails while they are not this ECO's.
 .PHONY: eco-frozen check-frozen check-frozen-bad
-ECO_COUNTS = python3 scripts/eco_counts.py --start $(BASE)/6_final.def --final $(ECO)/6_final.def
-eco-frozen: $(ECO)/6_final.def $(BASE)/6_final.def
+ECO_COUNTS = python3 scripts/eco_counts.py --start $(ECO_BASE)/6_final.def --final $(ECO)/6_final.def
+eco-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	$(ECO_COUNTS) --json $(ECO)/counts.json --config signoff/$(TOP).toml --write
 
-check-frozen: $(ECO)/6_final.def $(BASE)/6_final.def
+check-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	$(ECO_COUNTS) --json $(ECO)/counts.json --config signoff/$(TOP).toml
 
 # A configuration with its first exception dropped
-check-frozen-bad: $(ECO)/6_final.def $(BASE)/6_final.def
+check-frozen-bad: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	@mkdir -p build/check_bad
 	awk '/^except = \[/ { print; block = 1; next } block && /^  "/ { block = 0; next } { print }' signoff/$(TOP).toml \
 	  > build/check_bad/frozen.toml
 	@if $(ECO_COUNTS) --config build/check_bad/frozen.toml > build/check_bad/frozen.log; then \
 	  echo "check-frozen passed a configuration without one exception"; exit 1; fi
 	@grep -q 'FAIL eco counts: the frozen exceptions' build/check_bad/frozen.log
-	@if python3 scripts/eco_counts.py --start $(BASE)/6_final.def --final build/check_bad/none.def > build/check_bad/frozen_missing.log; then \
+	@if python3 scripts/eco_counts.py --start $(ECO_BASE)/6_final.def --final build/check_bad/none.def > build/check_bad/frozen_missing.log; then \
 	  echo "check-frozen passed without a final DEF"; exit 1; fi
 	@echo "check-frozen fails on a configuration without one exception and on a missing DEF, as it must"
 
@@ -409,7 +435,7 @@ own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS :=
-signoff: $(LAYOUT)/6_final.gds views
+signoff: $(LAYOUT)/6_final.gds views $(PREVIOUS_LAYOUT)/6_final.def
 	@status=0; \
 	timeout 7200 signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \

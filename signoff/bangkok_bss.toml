@@ -2,12 +2,12 @@
 include = "signoff/bangkok_bss.limits.toml"
 design = "design.json"
 
-# Layout that the checks read: release 1.2, built again from synthesis in
-# the floorplan of release 1.1 (itself that of release 1.0). -D flow=build/eco
-# reads the ECO's layout and -D flow=build/flow the layout from scratch;
-# -D layout=NAME picks an earlier stage.
+# Layout that the checks read: release 1.3, the ECO on the routed layout of
+# release 1.2. -D flow=build/flow_frozen reads the current RTL built again
+# from synthesis in the floorplan of release 1.1, and -D flow=build/flow the
+# layout from scratch; -D layout=NAME picks an earlier stage.
 [vars]
-flow = "build/flow_frozen"
+flow = "build/eco"
 layout = "6_final"
 
 [files]
@@ -15,21 +15,20 @@ synth = "build/synth/bangkok_bss.v"
 def = "$flow/$layout.def"
 gds = "$flow/$layout.gds"
 
-# Release 1.2 against the routed layout of release 1.1
-# Release 1.2 puts clock gates on the quality history and on the tracker's
-# pending entries, which takes the enable multiplexers of those registers out
-# of the netlist, so its logic is not 1.1's apart from sizes and buffers and
-# logic stays out. The gated registers hang on new branches of the core
-# clock's tree, and the block is placed again from synthesis, which leaves
-# clock_tree and placement out too. An ECO within its limit keeps them, with
-# its added registers and removed cells as exceptions (make eco-frozen).
+# Release 1.3 against the routed layout of release 1.2
+# Release 1.3 adds the reset to the enables of eleven clock gates, which the
+# ECO places as 15 gates beside them and routes with the nets it touched
+# (make eco). The ports, pins, outline and the clock tree's cells stay; the
+# cells that the ECO moved are exceptions (make eco-frozen), and logic stays
+# out, since the new gates are logic that release 1.2 lacks.
 [frozen]
-start = "build/release_1.1/src/build/flow_frozen/6_final.def"
-keep = ["pins", "pin_order", "outline"]
+start = "build/release_1.2/src/build/flow_frozen/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Frozen exceptions, written by scripts/eco_counts.py (make eco-frozen)
-except = []
+except = [
+]
 # End of frozen exceptions
-reason = "release 1.2 recovers power and area inside the block (clock gates on idle registers, hold cells at their cause), so the ports, their order on each edge and the outline of release 1.1 stay for the chip"
+reason = "release 1.3 corrects the reset of eleven clock gates by an ECO on the routed layout of release 1.2, so the chip keeps that layout's ports, pins, outline, clock tree and placement"
 
 # Goals of release 1.2, against release 1.1's whole sign-off (29.81 mW at the
 # workload, typical corner; 704,709 um2 of cells). The hold cells' goal, half
