@@ -845,6 +845,22 @@ module bangkok_bss_tb;
     end
   end
 
+  // A run from a random start state also gives the ring domain one idle
+  // ring edge while rst_n is low. A two-state simulator applies an
+  // asynchronous reset only on an edge of the reset or the clock, and
+  // ring_clk is otherwise stopped through the first reset.
+  initial begin
+    if ($test$plusargs("verilator+rand+reset+2")) begin
+      wait (loaded);
+      #(core_phase_ps);
+      if (rst_n === 1'b0 && ring_pending == 0) begin
+        ring_clk = 1'b1;
+        #1000;
+        ring_clk = 1'b0;
+      end
+    end
+  end
+
   // watchdog
   initial begin
     wait (loaded);
