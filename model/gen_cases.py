@@ -1204,7 +1204,8 @@ def scenario_slips(seed):
 
 
 def scenario_ring(seed):
-    """Register ring: first access after reset, reset values, writes, hops, cut frames, counters."""
+    """Register ring: first access after reset, reset values, writes, hops, cut frames, counters; then stops
+    and returns placed against the hand-over, the try marks, the output path's queue and the short level."""
     run = base_run("ring", seed, sigmas=(0.25, 0.22, 0.26, 0.24))
     t = power_up(run)
     step = 12 * RING_PS
@@ -1294,9 +1295,215 @@ def scenario_ring(seed):
                      "whose join index %d the output may reach from %d ns"
                      % (fall // 1000, window["k"], window["finish"][0] // 1000, window["finish"][1] // 1000,
                         effect, latest // 1000))
-    run.end = fall + 1500 * bit
+    end = fall + 1500 * bit
+    final_reads(run, end - 250 * RING_PS)
+
+    # Parts for the survivors of release 1.2's mutant draw: the hand-over
+    # falling due while a window that finds its source runs (mutant 105), a
+    # search on whole windows from its centre after a new origin (23), a
+    # leave pending in entry 2 of the output path's queue while its source is
+    # the lowest searching one (101), and a short count of lane 1 whose peak
+    # on lag 16 lies just under the level (100)
+    t = stop_in_finding_window(run, end + 100 * bit)
+    t = origin_then_search(run, t)
+    t = leave_in_entry(run, t)
+    run.end = short_count_below_level(run, t)
     final_reads(run, run.end - 250 * RING_PS)
     return run
+
+
+def lane_of(window, source):
+    """A window's lane of one source, or None."""
+    lanes = [lane for lane in window["lanes"] if lane["source"] == source]
+    return lanes[0] if lanes else None
+
+
+def stop_in_finding_window(run, t):
+    """The last tracked source stops while the window that finds a searching source runs.
+
+    Source 2 is the reference and the one tracked source; source 1, stopped
+    before, comes back with its delay unchanged and is dated a few bits off.
+    Source 2 stops while the window that finds source 1 runs, so that the
+    hand-over to source 1 falls due while that window is under way. It must
+    wait for the window, whose join then gives source 1 its offset as found,
+    and applies at once. The return is placed where the window's lane finds
+    source 1 at least two bits from its centre, so that a hand-over taken in
+    the window would give an offset that differs from the one found.
+    Returns a time after the rejoin.
+    """
+    bit = run.bit_period
+    st = run.stations[1]
+    stop = st.clock_runs[-1][0] + st.clock_runs[-1][2] * st.clock_runs[-1][1]
+    base = (t - stop) // bit
+    for extra in range(0, 400, 20):
+        trial = copy.deepcopy(run)
+        rise = quiet_return(trial, trial.stations[1], base + extra, RATE_19M, (2,))
+        found = first_join(preview(trial, rise + 2500 * bit), (1,), rise)
+        if found is not None and abs(lane_of(found[0], 1)["j"] - bm.LAGS // 2) >= 2:
+            break
+    else:
+        raise bm.Ambiguous("source 1 is found at its centre after every return tried")
+    rise = quiet_return(run, st, base + extra, RATE_19M, (2,))
+    window, effect, _, _, _ = first_join(preview(run, rise + 2500 * bit), (1,), rise)
+    lane = lane_of(window, 1)
+    middle = (window["start"][1] + window["finish"][0]) // 2
+    fall = quiet_stop_between(run, run.stations[2], middle, window["finish"][0] - 200 * CORE_PS, (1,))
+    outage(run, 2, fall, what="source 1 found by the window under way")
+    run.notes.append("source 2 stops at %d ns, while window %d (from %d to %d ns) finds source 1 %d bits from "
+                     "its centre on a %s count, with join index %d"
+                     % (fall // 1000, window["k"], window["start"][1] // 1000, window["finish"][0] // 1000,
+                        lane["j"] - bm.LAGS // 2, "short" if lane["short"] else "whole", effect))
+    names = ["STATUS", "SRC_STATE1", "SRC_OFFSET1", "SRC_EVENTS1"]
+    status_reads(run, fall + 20 * bit, fall + 1200 * bit, 100 * bit, names)
+    return fall + 1500 * bit
+
+
+def origin_then_search(run, t, move=72):
+    """A new origin, then a tracked source restarts with its delay moved and searches on whole windows.
+
+    Source 1, the last source with lock, stops, and the output ends. Source 0
+    restarts first and dates as the new origin; source 3, stopped while
+    tracked, restarts 200 bits later with its delay moved by `move` bits. Its
+    lead is taken over source 0's at the origin, and the schedule moves to
+    the origin's index, so its first window finds its lane written: no short
+    count comes before its tries at the centre, -LAGS and +LAGS, which all
+    miss. The full search that follows finds it two steps out. Returns a
+    time after that join.
+    """
+    bit = run.bit_period
+    quiet_stop(run, run.stations[1], t, ())
+    st = run.stations[0]
+    stop = st.clock_runs[-1][0] + st.clock_runs[-1][2] * st.clock_runs[-1][1]
+    rise = quiet_return(run, st, (t - stop) // bit + 300, RATE_19M, ())
+    st = run.stations[3]
+    stop = st.clock_runs[-1][0] + st.clock_runs[-1][2] * st.clock_runs[-1][1]
+    rise3 = quiet_return(run, st, (rise - stop) // bit + 200, RATE_19M, (0,), delay=st.delay + move, checked=False)
+    # The tries must run on whole windows from the centre, and the full
+    # search must find the source after its first step.
+    lanes = [(w, lane_of(w, 3)) for w in preview(run, rise3 + 4500 * bit)[0].all_windows
+             if w["start"][0] > rise3 and lane_of(w, 3)]
+    states = [lane["state"] for _, lane in lanes]
+    if bm.ACQUIRE not in states:
+        raise bm.Ambiguous("source 3 does not reach its full search after its return")
+    tries = [lane for _, lane in lanes[:states.index(bm.ACQUIRE)]]
+    centre = tries[0]["centre"] if tries else None
+    if [(lane["state"], lane["centre"] - centre, lane["short"], lane["written"], lane["found"]) for lane in tries] != \
+            [(bm.SEARCH, d, False, True, False) for d in (0, -bm.LAGS, bm.LAGS)]:
+        raise bm.Ambiguous("source 3's tries are not three whole windows from its centre")
+    joined = [k for k, (_, lane) in enumerate(lanes) if lane["found"]]
+    if not joined or joined[0] <= states.index(bm.ACQUIRE):
+        raise bm.Ambiguous("source 3's full search does not find it after its first step")
+    window = lanes[joined[0]][0]
+    step = bm.ACQUIRE_STEPS[joined[0] - states.index(bm.ACQUIRE)]
+    run.notes.append("source 0 dates as the new origin at %d ns; source 3 returns at %d ns with its delay moved %d "
+                     "bits, misses its tries at its centre, -%d and +%d on whole windows %d to %d, and window %d "
+                     "finds it with the full search's lane at %+d bits"
+                     % (rise // 1000, rise3 // 1000, move, bm.LAGS, bm.LAGS, lanes[0][0]["k"], lanes[2][0]["k"],
+                        window["k"], step * bm.LAGS))
+    names = ["STATUS", "SRC_STATE3", "SRC_OFFSET3"]
+    status_reads(run, rise3 + 100 * bit, rise3 + 4000 * bit, 100 * bit, names)
+    return rise3 + 4500 * bit
+
+
+def applied_slot(variant, release, window):
+    """Entry of the output path's queue that a window's changes take.
+
+    Every window started since the reset takes the next entry, apart from the
+    windows that a dating moved on, which push none.
+    """
+    since = [w for w in variant.all_windows if w["start"][0] > release and not w["moved_on"]]
+    return [id(w) for w in since].index(id(window)) % 7
+
+
+def leave_in_entry(run, t, source=2, move=5, slot=2):
+    """A tracked source leaves on a delay move, with no lower source searching.
+
+    Source 2, stopped while tracked, comes back with its delay unchanged and
+    joins. Once it is confirmed, its delay moves `move` bits while it runs, so
+    that a window finds it off by that much and it leaves at the window's
+    effect index and searches. Sources 0 and 3 stay tracked and source 1
+    stopped, so source 2 is the lowest searching source while its leave is
+    pending. The move is placed so that the window's changes go to entry
+    `slot` of the output path's queue, counted from the last reset. Returns
+    a time after the source has joined again.
+    """
+    bit = run.bit_period
+    st = run.stations[source]
+    stop = st.clock_runs[-1][0] + st.clock_runs[-1][2] * st.clock_runs[-1][1]
+    rise = quiet_return(run, st, (t - stop) // bit + 40, RATE_19M, (0, 3), checked=False)
+    release = max(r for f, r in run.resets if r < rise)
+    delay = sorted(st.delay_changes)[-1][1] if st.delay_changes else st.delay
+    for shift in range(14):
+        moved = st.clear_of_edges(rise + (2400 + bm.SPACING * shift) * bit, 3000)
+        st.delay_changes.append((moved, delay + move))
+        variant = preview(run, moved + 1500 * bit)[0]
+        windows = [w for w in variant.all_windows if w["start"][0] > moved]
+        found = [w for w in windows if any(lane["source"] == source and lane["state"] == bm.TRACKED and lane["found"]
+                                           and abs(lane["j"] - bm.LAGS // 2) > 1 for lane in w["lanes"])]
+        if found and applied_slot(variant, release, found[0]) == slot:
+            break
+        st.delay_changes.pop()
+    else:
+        raise bm.Ambiguous("the leave of source %d does not reach entry %d" % (source, slot))
+    window = found[0]
+    effect = window["N"] + bm.EFFECT
+    run.notes.append("source %d's delay moves %d bits at %d ns; window %d (finishing from %d to %d ns) finds it "
+                     "off by %d, and its leave takes effect at index %d from entry %d"
+                     % (source, move, moved // 1000, window["k"], window["finish"][0] // 1000,
+                        window["finish"][1] // 1000, lane_of(window, source)["j"] - bm.LAGS // 2, effect, slot))
+    names = ["STATUS", "SRC_STATE%d" % source, "SRC_OFFSET%d" % source, "SRC_EVENTS%d" % source]
+    status_reads(run, window["finish"][0], window["finish"][1] + 700 * bit, 60 * bit, names)
+    return window["finish"][1] + 1000 * bit
+
+
+def short_count_below_level(run, t, source=2, lag=bm.LAGS // 2 - 2, below=4):
+    """A searching source's first short count peaks a few counts under the short level.
+
+    With source 0 the reference, source 2 has lane 1. It stops and comes back
+    with its delay moved so that its first short count, at its centre, finds
+    it at lag `lag`. Of the source bits that this lag compares, the first
+    SHORT - SHORT_THRESHOLD + `below` come inverted, so its peak falls
+    `below` counts under the level and the count misses. Its next short
+    counts try -LAGS and +LAGS, and the one after, at its centre again past
+    the inverted bits, joins it. With THRESHOLD 1,000 the whole window that
+    confirms it still holds the inverted bits and finds no peak, so it
+    leaves and joins again on the next. Returns a time after that join.
+    """
+    bit = run.bit_period
+    st = run.stations[source]
+    quiet_stop(run, st, t, (0, 3))
+    delay = sorted(st.delay_changes)[-1][1] if st.delay_changes else st.delay
+
+    def first_short(trial, rise):
+        for w in preview(trial, rise + 2500 * bit)[0].all_windows:
+            lane = lane_of(w, source)
+            if w["start"][0] > rise and lane is not None and lane["short"]:
+                return w, lane
+        raise bm.Ambiguous("source %d gets no short count after its return" % source)
+
+    for move in sorted(range(-12, 13), key=abs):
+        trial = copy.deepcopy(run)
+        rise = quiet_return(trial, trial.stations[source], 300, RATE_19M, (0, 3), delay=delay + move, checked=False)
+        window, lane = first_short(trial, rise)
+        if lane["found"] and lane["j"] == lag:
+            break
+    else:
+        raise bm.Ambiguous("no delay move puts source %d's first short count at lag %d" % (source, lag))
+    rise = quiet_return(run, st, 300, RATE_19M, (0, 3), delay=delay + move, checked=False)
+    window, lane = first_short(run, rise)
+    episode = lane["episode"]
+    first = window["N"] + lane["centre"] - bm.LAGS // 2 + bm.WINDOW - bm.SHORT + lag
+    count = bm.SHORT - bm.SHORT_THRESHOLD + below
+    st.inversions.append((episode.times[first] - 1000, episode.times[first + count - 1] + 1000))
+    window, lane = first_short(run, rise)
+    if lane["peak"] != bm.SHORT_THRESHOLD - below or lane["j"] != lag or lane["found"]:
+        raise bm.Ambiguous("source %d's first short count peaks at %d on lag %d" % (source, lane["peak"], lane["j"]))
+    run.notes.append("source %d returns at %d ns with its delay moved %d bits; its first short count, window %d, "
+                     "peaks at %d on lag %d, with its bits %d to %d inverted"
+                     % (source, rise // 1000, move, window["k"], lane["peak"], lane["j"], first, first + count - 1))
+    names = ["STATUS", "SRC_STATE%d" % source]
+    status_reads(run, window["finish"][0], window["finish"][1] + 1400 * bit, 60 * bit, names)
+    return window["finish"][1] + 1600 * bit
 
 
 def scenario_resets(seed):
