@@ -1512,10 +1512,13 @@ def scenario_resets(seed):
     run.resets.append((0, 35000))
     t = 35000
 
-    # quality right after power-up, before any block sum (a run from a random
-    # start shows a register that a shut clock gate kept out of the reset)
-    for i in range(4):
-        run.read(t + 5000 + i * 12 * RING_PS, "SRC_QUALITY%d" % i, [0])
+    # Reset values right after power-up, before any block sum. A run from a
+    # random start shows a register that the reset missed: the quality
+    # history behind a shut clock gate, or the settings after a stray write
+    # from a ring domain that was never cleared.
+    first = [("SRC_QUALITY%d" % i, 0) for i in range(4)] + [("CONTROL", 1), ("HYST", 16), ("THRESHOLD", 640)]
+    for k, (name, value) in enumerate(first):
+        run.read(t + 5000 + k * 12 * RING_PS, name, [value])
 
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
     bit = RATE_19M

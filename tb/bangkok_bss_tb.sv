@@ -832,14 +832,14 @@ module bangkok_bss_tb;
 
   // design assertions from the first reset
   // A run from a random start state (+verilator+rand+reset+2) holds the
-  // design's assertions off until the first rst_n pulse has ended, since
-  // they read registers that only the reset defines.
+  // design's assertions off until its second core edge, since they read
+  // registers that only the reset defines, and a two-state simulator applies
+  // the core's reset at the first edge.
   initial begin
     random_start = $test$plusargs("verilator+rand+reset+2");
     if (random_start) begin
       $assertoff;
-      wait (rst_n === 1'b1);
-      repeat (4) @(posedge core_clk);
+      repeat (2) @(posedge core_clk);
       $asserton;
       $display("NOTE random start state: design assertions on from %0t", $time);
     end
