@@ -241,7 +241,15 @@ figures in the rows are at 36 lags where they say so.
      - open: no fix. A false short peak has a chance of 3.6e-8 a try; the
        one-bit case needs a reference slip within about 1,000 bits of the
        restart and is the same as for a full-window join.
-     - open
+     - open (the specification's behaviour); run ``select``, last part,
+       shows the one-bit case: the reference loses a bit inside the window
+       of source 2's short count, source 2 joins one bit off, and select
+       mode sends it, one transmitted bit ahead, from its bit 1024 to its
+       confirming window's effect index (234 outputs), as the
+       specification gives it (sections Combining and Restart and rejoin)
+       and as the design does. A scratch RTL that keeps provisional
+       sources out of the choice fails 197 of them (``make bench`` at the
+       commit that added the part)
    * - T6
      - The last tracked source stops while a restarted source is in
        SEARCH. With no tracked source the windows wait, and nothing moves
@@ -386,7 +394,14 @@ parts, not from the review.
        starts; every change of lock, dating or hand-over sets a waiting
        window up again, and a waiting window counts as between windows. The
        RTL already did so.
-     - open: no run stops a lane's source while its window waits for data
+     - run ``late``, last part: source 0, 300 bits behind the others in its
+       full search, stops while the window that tries it 72 bits late waits
+       for its data; the window starts without it and the output goes on
+       (gap 17 bits against 217, ``make bench`` at the commit that added
+       the part). On a scratch RTL whose set-up ignores lock changes the
+       window waits for good: no output after the stop, 1,928 outputs in
+       the segment against at least 3,260, WINDOWS stuck at 4. ``search``
+       and ``ring`` fail on it too, at stops not placed for it
    * - U6
      - The gap bound left out the lag of a searching source behind the
        stopped one (a source 300 bits behind gives a gap of about 324 bits

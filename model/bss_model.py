@@ -40,6 +40,9 @@ WINDOW_MAX = LAGS + WINDOW + 64
 MOVE_TEST = 1408
 MOVE_TO = WINDOW + SPACING
 START_SLACK = 4
+# a lock that falls sets a waiting window up again, which takes up to this
+# many core cycles before the window can start
+SETUP_CORE = 12
 OUT_LO_CORE = 1
 OUT_HI_CORE = 14
 LEAVE_AFTER = 16
@@ -229,6 +232,7 @@ class Variant:
         self.choices = list(choices)
         self.used = []
         self.log = []
+        self.last_stop = (-INF, -INF)
 
     # decisions
     def choose(self, options, what, group=None):
@@ -394,6 +398,7 @@ class Variant:
         self.cursor = cursor
         self.date_after = (-INF, -INF)
         self.last_change = (t_release, t_release)
+        self.last_stop = (-INF, -INF)
         self.rebased = False
         t_core = t_release + 2 * core
 
@@ -799,6 +804,7 @@ class Variant:
 
     def fall(self, i, t_lo, t_hi):
         s = self.src[i]
+        self.last_stop = (t_lo, t_hi)
         if s.state != STOPPED:
             # a stopped source's lead is used only by its own next dating
             if s.state in (TRACKED, SEARCH, ACQUIRE):
@@ -947,7 +953,12 @@ class Variant:
             hi = max(hi, f_hi)
         if lo == INF:
             return None
-        return (lo, hi + START_SLACK * core)
+        # A window that waits for its data is set up again when a lock falls
+        # (specification, section Choice of reference). A stop of a source
+        # whose data it waited for can make it ready at once, but it starts
+        # only after the stop is seen and the set-up has run again.
+        lo = max(lo, self.last_stop[0])
+        return (lo, max(hi + START_SLACK * core, self.last_stop[1] + SETUP_CORE * core))
 
     def start_window(self, t_lo, t_hi):
         core = self.core
@@ -1003,7 +1014,7 @@ class Variant:
         shortest = WINDOW_MIN if lanes else 1
         w = {"k": k, "N": N, "ref": ref, "lanes": lanes, "start": (t_lo, t_hi), "moved_on": k < self.moved_until,
              "finish": (t_lo + shortest * core, t_hi + WINDOW_MAX * core),
-             "ref_episode": rs.episode, "ref_source": ref}
+             "ref_episode": rs.episode, "ref_source": ref, "ref_offset": rs.offset}
         w["lane_sources"] = [l["source"] for l in lanes]
         self.trim(self.seg, N + EFFECT)
         self.preview(w)

@@ -1092,9 +1092,72 @@ def scenario_late(seed):
     late.lock_fall(t + 37500 * bit)
     late.stop_after(late.locks[-1][1], 3)
     restart(run, run.stations[2], t + 38200 * bit, 40, RATE_19M)
-    run.end = t + 41000 * bit
+    final_reads(run, t + 41000 * bit - 250 * RING_PS)
+
+    # A reset, then a source 300 bits behind the others stops while the
+    # window that tries it on the late side waits for its data
+    run.end = stop_while_waiting(run, t + 41000 * bit)
     final_reads(run, run.end - 250 * RING_PS)
     return run
+
+
+def stop_while_waiting(run, t):
+    """A lane's source stops while its window waits for its data; the output must go on.
+
+    After a reset, source 1 is the reference and sources 2 and 3 are found at
+    once. Source 0 locks last, 300 bits behind them, so its full search tries
+    lag after lag without a peak, and each try on the late side (``+m * LAGS``)
+    makes its window wait for source 0's data after the others' are written
+    and the window before has finished. Source 0 stops for good in the middle
+    of the first such wait that leaves room for it. The window must be set up
+    again without it and start at once; kept as it was set up, it waits for
+    data that never come, and the window barrier holds the output for good.
+    Returns the end of the run.
+    """
+    bit = run.bit_period
+    release = reset_with(run, t, ((300, 0.6), (0, 0.45), (-4, 0.55), (3, 0.65)), (1, 2, 3, 0))
+    st = run.stations[0]
+    lock_index = len(st.locks) - 1
+    variant = preview(run, release + 4000 * bit)[0]
+    windows = [w for w in variant.all_windows if w["start"][0] > release]
+    tries = [(k, lane) for k, w in enumerate(windows) for lane in w["lanes"]
+             if lane["source"] == 0 and lane["episode"].lock_index == lock_index]
+    if not tries or tries[0][1]["state"] != bm.ACQUIRE:
+        raise bm.Ambiguous("source 0 does not acquire after the reset")
+    centre = tries[0][1]["centre"]
+    for k, lane in tries:
+        if lane["found"]:
+            raise bm.Ambiguous("source 0 is found before a wait leaves room for its stop")
+        if lane["centre"] <= centre or k == 0:
+            continue
+        window, before = windows[k], windows[k - 1]
+        # From the later of the previous finish and the others' data, the
+        # set-up waits for source 0 alone, until its data are written.
+        ready = max(before["finish"][1], window["ref_episode"].view_time(
+            window["N"] + bm.WINDOW + window["ref_offset"], CORE_PS)[1])
+        for other in window["lanes"]:
+            if other["source"] != 0:
+                ready = max(ready, other["episode"].view_time(
+                    window["N"] + bm.WINDOW + other["centre"] + bm.LAGS // 2, CORE_PS)[1])
+        wait_from = ready + bm.SETUP_CORE * CORE_PS + bit
+        wait_to = window["start"][0] - 3 * bit
+        if wait_to - wait_from >= 30 * bit:
+            break
+    else:
+        raise bm.Ambiguous("no window waits long enough for source 0")
+    fall = quiet_stop_between(run, st, (wait_from + wait_to) // 2, wait_to, (1, 2, 3))
+    outage(run, 0, fall, what="source 0 stops while window %d waits for its data" % window["k"])
+    run.notes.append("source 0 stops at %d ns while window %d (N = %d) waits for its data at its try %d bits late: "
+                     "the others' data are written and window %d has finished by %d ns, and source 0's would be "
+                     "written from %d ns"
+                     % (fall // 1000, window["k"], window["N"], lane["centre"] - centre, before["k"],
+                        ready // 1000, window["start"][0] // 1000))
+    # Source 0 is a lane in ACQUIRE as it stops, and the window count moves on
+    run.check(fall - 40 * bit, "SRC_STATE0")
+    run.ring_op(fall - 40 * bit + 12 * RING_PS, RING_WINDOWS, REGISTER["WINDOWS"])
+    run.check(fall + 200 * bit, "STATUS")
+    run.ring_op(fall + 200 * bit + 12 * RING_PS, RING_WINDOWS, REGISTER["WINDOWS"])
+    return fall + 1500 * bit
 
 
 def scenario_spread(seed):
@@ -1441,9 +1504,101 @@ def scenario_select(seed):
     # turns on a few counts of quality (bit 3 of each stored block included)
     for st in run.stations:
         st.sigma_changes.append((t + 7200 * bit, 0.6))
-    run.end = t + 16500 * bit
+    final_reads(run, t + 16500 * bit - 250 * RING_PS)
+
+    # A provisional source one bit off, selected for its quality before its
+    # confirming window
+    run.end = provisional_selected(run, t + 16500 * bit)
     final_reads(run, run.end - 250 * RING_PS)
     return run
+
+
+def log_after(variant, kind, source, k_from):
+    """Entries of one kind for one source in the model's log since its last new frame, from window k_from on."""
+    start = max(i for i, e in enumerate(variant.log) if e[0] == "date-ref")
+    return [e for e in variant.log[start:] if e[0] == kind and e[1] >= k_from and e[2] == source]
+
+
+def provisional_selected(run, t):
+    """A source joins on a short count one bit off and is selected before its confirming window.
+
+    After a reset source 0 is the reference and the best source, and source 2
+    restarts much cleaner than all of them. Source 0 loses a bit about 500 output bits
+    into the window that gives source 2 its short count, so that window
+    counts source 2 against the reference's bits after the slip, while the
+    reference's offset moves only at the first window that finds the slip
+    (that window or the next). Source 2 then joins one bit off and is
+    provisional. From its bit 1024 its quality exists and is the highest, so
+    select mode picks it up to its confirming window, which finds it one bit
+    off and moves its offset at that window's effect index. The model's
+    outputs follow the specification there: source 2's bits at its offset as
+    joined. Returns the end of the run.
+    """
+    bit = run.bit_period
+    # A reset of its own, so that no dating in this part gives the earlier
+    # changes of reference a choice of leads. The reset takes CONTROL, HYST
+    # and THRESHOLD back to their reset values, so they are written again
+    # before any source locks.
+    release = reset_with(run, t, ((2, 0.45), (4, 0.6), (9, 0.6), (6, 0.6)), (0, 1, 2, 3))
+    run.write(release + 100000, "CONTROL", 0)
+    run.write(release + 100000 + 12 * RING_PS, "HYST", 4)
+    run.write(release + 100000 + 24 * RING_PS, "THRESHOLD", 760)
+    ref, y = run.stations[0], run.stations[2]
+    _, rise = quiet_restart(run, y, release + 3000 * bit, 40, RATE_19M, (0, 1, 3))
+    y.sigma_changes.append((y.clock_runs[-1][0], 0.3))
+    k_from = max(w["k"] for w in preview(run, rise)[0].all_windows if w["start"][0] > release) + 1
+
+    def stretch(variant):
+        """Join, reference slip and confirmation of source 2 after its restart, or None."""
+        joins = [e for e in log_after(variant, "join", 2, k_from) if e[5] == "short"]
+        if not joins:
+            return None
+        join = joins[0]
+        ref_slips = log_after(variant, "ref-slip", 0, k_from)
+        slips = log_after(variant, "slip", 2, join[1] + 1)
+        if not ref_slips or not slips or not join[1] <= ref_slips[0][1] <= join[1] + 1 \
+                or slips[0][1] <= ref_slips[0][1]:
+            return None
+        return join, ref_slips[0], slips[0]
+
+    variant = preview(run, rise + 2500 * bit)[0]
+    joins = [e for e in log_after(variant, "join", 2, k_from) if e[5] == "short"]
+    if not joins:
+        raise bm.Ambiguous("source 2 does not join on a short count")
+    window = [w for w in variant.all_windows if w["k"] == joins[0][1]][0]
+    member = [m for m in variant.segments[-1].members if m.source == 0][-1]
+    episode = member.episode
+    for into in (500, 450, 550, 600, 400):
+        x = window["N"] + into + member.offset_at(window["N"] + into)
+        edge = ref.edge_at(episode.times[x])
+        ref.slips[edge] = "lost"
+        variant = preview(run, rise + 2500 * bit)[0]
+        found = stretch(variant)
+        if found:
+            break
+        del ref.slips[edge]
+    else:
+        raise bm.Ambiguous("no reference slip puts source 2 one bit off")
+    join, ref_slip, confirm = found
+    seg = variant.segments[-1]
+    mem = [m for m in seg.members if m.source == 2][-1]
+    full = 1024 - mem.offset_at(join[4])
+    effect = confirm[1] * bm.SPACING + bm.EFFECT
+    variant.ensure_send(seg, effect + 300)
+    values = bm.segment_values(variant, seg, effect - seg.base)
+    picked = [n for n in range(full, effect) if {src for _, src in values[n - seg.base]} == {2}]
+    if len(picked) < (effect - full) // 2:
+        raise bm.Ambiguous("select mode picks source 2 at only %d of indices %d to %d" % (len(picked), full, effect))
+    run.notes.append("source 0, the reference, loses a bit at %d ns (its bit %d, output index %d); window %d "
+                     "gives source 2 its short count at offset %d and joins it at index %d; window %d finds the "
+                     "reference's slip; source 2's bit 1024 is index %d; window %d finds source 2 off by %d and "
+                     "moves it at index %d; select mode picks source 2 alone at %d of indices %d to %d"
+                     % (episode.times[x] // 1000, x, window["N"] + into, join[1], join[3], join[4], ref_slip[1],
+                        full, confirm[1], confirm[3], effect, len(picked), full, effect - 1))
+    names = ["STATUS", "SRC_STATE2", "SRC_OFFSET2", "SRC_QUALITY2", "SRC_EVENTS2", "SRC_OFFSET0", "SRC_EVENTS0"]
+    end = seg.send_hi[effect + 300 - seg.base]
+    status_reads(run, rise, end, 100 * bit, names)
+    return end + 200 * bit
 
 
 SCENARIOS = {

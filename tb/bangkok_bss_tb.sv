@@ -371,6 +371,9 @@ module bangkok_bss_tb;
   int     held_max = 0;
   bit     held_any = 1'b0;
   longint outage_gap_ps [MAX_OUTAGES];
+  logic [2:0] note_src;
+  bit     note_src_valid = 1'b0;
+  int     src_changes = 0;
 
   task automatic open_segment(input int s);
     segment = s;
@@ -378,6 +381,7 @@ module bangkok_bss_tb;
     seg_min = int'(params[PARAM_WORDS + s][39:20]);
     seg_max = int'(params[PARAM_WORDS + s][19:0]);
     seg_count = 0;
+    note_src_valid = 1'b0;
   endtask
 
   task automatic close_segment();
@@ -443,6 +447,16 @@ module bangkok_bss_tb;
         if ($time - from_ps > outage_gap_ps[g]) outage_gap_ps[g] = $time - from_ps;
       end
     end
+
+    // The output's source where it changes from one source to another (in
+    // select mode, or with one source alone), for the run's record
+    if (note_src_valid && out_src != note_src && out_src < 3'd4 && note_src < 3'd4) begin
+      if (src_changes < 40)
+        $display("NOTE segment %0d index %0d: out_src %0d to %0d", segment, seg_count, note_src, out_src);
+      src_changes++;
+    end
+    note_src = out_src;
+    note_src_valid = 1'b1;
 
     // pacing figures
     if (first_cycle < 0) first_cycle = core_cycle;
@@ -741,6 +755,7 @@ module bangkok_bss_tb;
     end
 
     // summary and figures
+    if (src_changes > 40) $display("NOTE %0d changes of out_src from one source to another, the first 40 shown", src_changes);
     $display("SUMMARY test %s: %0d outputs in %0d segments, the last at %0d ps, %0d ring accesses, %0d mismatches",
              test_name, out_total, segment_count, last_strobe_ps, ring_done, errors);
     if (gap_limit > 0) begin

@@ -138,6 +138,27 @@ def test_reference_slip_moves_only_the_reference():
         assert [s.offset for s in v.src[1:]] == offsets[1:]
 
 
+def test_stop_sets_a_waiting_window_up_again():
+    # Window 2 waits for source 3's data at a try 300 bits late, with the
+    # others' data written. Source 3 stops: the window is set up again without
+    # it, and starts only once the stop is seen and the set-up has run.
+    bits = stream(15, 6000)
+    eps = [episode(i, bits, 0, seed=i + 1, errors=0.02) for i in range(4)]
+    v = tracked_variant([1024, 1024, 1024], eps[:3])
+    s = v.src[3]
+    s.state, s.lock, s.episode, s.expected, s.acquire_index = bm.ACQUIRE, True, eps[3], 1324, 0
+    v.episodes[3], v.cursor[3] = [eps[3]], 1
+    n = 2 * bm.SPACING
+    waiting = v.window_ready()
+    assert waiting[0] == eps[3].view_time(n + bm.WINDOW + 1324 + bm.LAGS // 2, CORE)[0]
+    t = eps[0].view_time(n + bm.WINDOW + 1024 + 100, CORE)[1]
+    assert t < waiting[0]
+    v.fall(3, t, t + 3 * CORE)
+    assert v.window_ready() == (t, t + 3 * CORE + bm.SETUP_CORE * CORE)
+    v.start_window(*v.window_ready())
+    assert [lane["source"] for lane in v.window["lanes"]] == [1, 2]
+
+
 def quiet_time(ep, words):
     """A time at which the core's view of ep is exactly `words` words."""
     return ep.times[8 * words - 1] + 4 * BIT
