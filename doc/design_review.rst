@@ -375,8 +375,14 @@ parts, not from the review.
      - serious
      - Every lead is taken over the new reference at a new-frame dating as
        well.
-     - open: no run restarts a tracked source after a new-frame dating with
-       leads still held
+     - run ``search``, last part: with every source stopped, source 2 dates
+       as the reference of a new frame with a lead of 193 bits held over
+       source 1; sources 0, 1 and 3 restart with leads of -197, -193 and
+       -395 bits over it and rejoin at the new frame's first window (1,638,
+       1,338 and 1,036 bits). On a scratch RTL that clears the new
+       reference's own lead and leaves the others over source 1, the three
+       stay in SEARCH, miss that join (first failing index 1,325 of the new
+       segment) and are in ACQUIRE by the run's end
    * - U5
      - When a waiting window fixes its reference and lanes was not stated.
        A window fixed before its data arrive could wait for a source that
@@ -439,8 +445,15 @@ parts, not from the review.
      - The join index follows the test for a negative index, as every other
        read does; a source with 8,192 bits written always joins at ``n``.
        The same for a pending join applied at once.
-     - open: no committed run hands over to such a source; the probe's
-       placement passed on the fixed RTL (tb/README.rst, Known weaknesses)
+     - run ``spread``, two parts after ``rst_n``: the hand-over to source
+       0 with 8,988 bits written at its join index 7,847, which reads its
+       bit 8,884 (bit 13 set), joins at ``n`` (gap 12 bits against 217); a
+       pending join of source 0 with 9,176 bits written is applied at once
+       at index 7,901 (gap 155 bits). With the hand-over's two lines as
+       before the fix, the output stops at index 7,847 and does not resume
+       before the next ``rst_n`` (gap 2,977 bits); with the pending join's
+       line as before, it skips to the join's effect index 8,072 and fails
+       from index 7,901
    * - U13
      - A source's lead followed a window's change of its offset (a leave, a
        slip or a join) only at the base's next word, up to about 900 core

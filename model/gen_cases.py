@@ -1098,7 +1098,7 @@ def scenario_late(seed):
 
 
 def scenario_spread(seed):
-    """Delays -1,900, 0, +1,900 and +2,000: full searches, a 3,900-bit spread, the reference lost."""
+    """Delays -1,900, 0, +1,900 and +2,000: full searches, a 3,900-bit spread, the reference lost; hand-overs, long runs."""
     run = base_run("spread", seed, delays=(1900, 0, -1900, 2000))
     t = power_up(run)
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
@@ -1130,9 +1130,215 @@ def scenario_spread(seed):
 
     # The hand-over waits for a window under way, and every stopped source's
     # lead must come through it unchanged.
-    run.end = handover_in_window(run, rise + 4600 * bit, returns=False)
+    end = handover_in_window(run, rise + 4600 * bit, returns=False)
+    final_reads(run, end - 250 * RING_PS)
+
+    # A source that has written over 8,192 bits leaves on a delay move; the
+    # hand-over makes it the reference, and after a reset the same move ends
+    # in its join pending while the combined set is empty. Either must join
+    # it at the next output index.
+    end = long_run_handover(run, end + 100 * bit)
+    final_reads(run, end - 250 * RING_PS)
+    run.end = long_run_early_join(run, end + 100 * bit)
     final_reads(run, run.end - 250 * RING_PS)
     return run
+
+
+def preview_phase(run, t_end):
+    """As preview, on the phase of the last reset alone; the phases before it do not reach it."""
+    trial = copy.deepcopy(run)
+    trial.end = t_end
+    phases = [(trial.resets[-1][1], t_end)]
+    episodes = []
+    for st in trial.stations:
+        edges, soft_stream = station_edges(trial, st)
+        episodes.append(domain_episodes(trial, st, edges, soft_stream, phases))
+    scenario = bm.Scenario(core_period=CORE_PS, resets=phases, episodes=episodes, mode=trial.mode,
+                           hyst=trial.hyst, threshold=trial.threshold, probes=[], clears=[])
+    return bm.Variant(scenario, []).run()
+
+
+def move_windows(run, source, moved):
+    """The first window after a delay move of a tracked source that finds it off by more than a bit, and the next."""
+    variant = preview_phase(run, moved + 1800 * run.bit_period)
+    windows = [w for w in variant.all_windows if w["start"][0] > moved]
+    found = [k for k, w in enumerate(windows)
+             if any(lane["source"] == source and lane["state"] == bm.TRACKED and lane["found"]
+                    and abs(lane["j"] - bm.LAGS // 2) > 1 for lane in w["lanes"])]
+    if not found or found[0] + 1 >= len(windows):
+        raise bm.Ambiguous("no window finds source %d off by more than a bit" % source)
+    return variant, windows[found[0]], windows[found[0] + 1]
+
+
+def written_by(run, source, t):
+    """Bits that the core sees written by a source's running episode at t."""
+    episodes = trial_episodes(run, t + 40 * run.bit_period)
+    episode = [e for e in episodes[source] if e.rise_pin <= t and (e.fall_pin is None or t < e.fall_pin)][-1]
+    return episode.view_range(t, t, CORE_PS)[0]
+
+
+def long_run_move(run, t, what):
+    """After rst_n at t, source 1 is the reference and source 0 the other one; 8,200 bits later source 0's delay moves 15 bits.
+
+    Source 0 trails source 1 by 10 bits, so that it alone paces the output
+    while both are combined. Sources 2 and 3 stay unlocked. Returns the time
+    of the move, the window that finds it and the one after it.
+    """
+    bit = run.bit_period
+    release = reset_with(run, t, ((10, 0.45), (0, 0.35), (0, 0.55), (0, 0.65)), (1, 0))
+    st = run.stations[0]
+    moved = st.clear_of_edges(release + 8200 * bit, 3000)
+    st.delay_changes.append((moved, 25))
+    variant, window, following = move_windows(run, 0, moved)
+    run.notes.append("%s: source 0's delay moves 15 bits at %d ns; window %d (%d to %d ns) finds it off by %d, "
+                     "its leave takes effect at index %d" % (what, moved // 1000, window["k"], window["start"][0] // 1000,
+                                                            window["finish"][1] // 1000,
+                                                            [l["j"] - bm.LAGS // 2 for l in window["lanes"]
+                                                             if l["source"] == 0][0], window["N"] + bm.EFFECT))
+    return moved, window, following
+
+
+def long_run_position(run, what, source, index, offset, t):
+    """A join at index with the offset of a source that has written 8,192 bits or more: bit 13 of index + offset set."""
+    written = written_by(run, source, t)
+    position = (index + offset) % bm.MOD
+    if written < 8192 or position < 8192:
+        raise bm.Ambiguous("%s: source %d has written %d bits and is read from bit %d, not a long run with bit 13 set"
+                           % (what, source, written, position))
+    run.notes.append("%s: source %d joins at index %d with offset %d, at its bit %d (bit 13 set), with %d bits "
+                     "written by %d ns" % (what, source, index, offset, position, written, t // 1000))
+
+
+def output_idle(variant, t_lo, t_hi):
+    """True when, by the model's bounds, no output index may be sent between t_lo and t_hi."""
+    seg = variant.seg
+    for lo, hi in zip(seg.send_lo, seg.send_hi):
+        if lo <= t_hi and hi > t_lo and lo != bm.INF:
+            return False
+    return True
+
+
+def settled_stop(run, st, t_lo, t_hi, others, idle, fits, tries=8):
+    """A stop of st between t_lo and t_hi, off its edges and quiet, whose outcome the model fixes.
+
+    Candidates are taken where no output may be sent in the stretch that
+    idle(fall) gives, by the sends of a preview without the stop (st must
+    not pace the output there, or pace it alone); each is then tried in a
+    preview of its own until fits(variant) holds.
+    """
+    bit = run.bit_period
+    sends = preview_phase(run, t_hi + 400 * bit)
+    episodes = trial_episodes(run, t_hi + 40 * bit)
+    t = t_lo
+    while t < t_hi and tries > 0:
+        fall = st.clear_of_edges(t, 3000)
+        t = fall + CORE_PS
+        a, b = idle(fall)
+        if fall >= t_hi or not output_idle(sends, a, b) or \
+                not views_steady(episodes, [st.index] + list(others), fall - 3 * CORE_PS, fall + 6 * CORE_PS):
+            continue
+        tries -= 1
+        trial = copy.deepcopy(run)
+        trial.stations[st.index].lock_fall_at(fall)
+        trial.stations[st.index].stop_after(fall, 3)
+        variant = preview_phase(trial, fall + 400 * bit)
+        if fits(variant):
+            st.lock_fall_at(fall)
+            st.stop_after(fall, 3)
+            return fall, variant.log
+    raise bm.Ambiguous("no stop of source %d from %d to %d ns with one outcome" % (st.index, t_lo // 1000, t_hi // 1000))
+
+
+def stop_in_window(run, st, t, others):
+    """A quiet stop of st while the first window that starts after t runs, clear of its start and finish.
+
+    A stop whose view the model cannot place before or after a window's
+    start or finish doubles its variants. Returns the window and the stop.
+    """
+    bit = run.bit_period
+    variant = preview_phase(run, t + 1800 * bit)
+    windows = [w for w in variant.all_windows if w["start"][0] > t]
+    if not windows:
+        raise bm.Ambiguous("no window after %d ns" % (t // 1000))
+    window = windows[0]
+    fall = quiet_stop_between(run, st, window["start"][1] + 20 * CORE_PS, window["start"][1] + 200 * CORE_PS, others)
+    return window, fall
+
+
+def long_run_handover(run, t):
+    """The hand-over goes to a source that has written 8,192 bits or more.
+
+    Source 1, the reference, stops after the window that finds source 0's
+    delay move and before the next one starts, so that source 0, searching,
+    is made the reference. With over 8,192 bits written no bit it reads is
+    negative, so it joins at the next output index, although bit 13 of its
+    position is set. The stop is placed where no output may be sent until
+    the hand-over, so that the model has one join index. Source 1 then
+    restarts with its delay unchanged. Returns a time after its rejoin.
+    """
+    bit = run.bit_period
+    what = "long-run hand-over"
+    moved, window, following = long_run_move(run, t, what)
+
+    def single(variant):
+        handovers = [e for e in variant.log if e[0] == "handover"]
+        return handovers and handovers[-1][1] == 0 and handovers[-1][3] == handovers[-1][4]
+
+    fall, log = settled_stop(run, run.stations[1], window["finish"][1] + 8 * CORE_PS,
+                             following["start"][0] - (bm.LOCK_HI_CORE + bm.HANDOVER_CORE + 4) * CORE_PS, (0,),
+                             lambda f: (f + bm.LOCK_LO_CORE * CORE_PS - CORE_PS,
+                                        f + (bm.LOCK_HI_CORE + bm.HANDOVER_CORE + 1) * CORE_PS), single)
+    outage(run, 1, fall, what="source 0 searching after its leave, made the reference")
+    _, _, offset, join, _ = [e for e in log if e[0] == "handover"][-1]
+    long_run_position(run, what, 0, join, offset, fall)
+    run.notes.append("%s: source 1 stops at %d ns, after window %d finishes (by %d ns) and before window %d "
+                     "starts (from %d ns)" % (what, fall // 1000, window["k"], window["finish"][1] // 1000,
+                                              following["k"], following["start"][0] // 1000))
+    rise = quiet_return(run, run.stations[1], 300, RATE_19M, (0,))
+    names = ["STATUS", "SRC_STATE0", "SRC_OFFSET0", "SRC_EVENTS0", "SRC_STATE1"]
+    status_reads(run, moved, rise + 1200 * bit, 150 * bit, names)
+    return rise + 1400 * bit
+
+
+def long_run_early_join(run, t):
+    """A pending join of a source that has written 8,192 bits or more, applied at once.
+
+    As in long_run_handover, source 0 leaves on a delay move. Source 1, the
+    last combined source, stops after the output has passed that leave's
+    effect index and while the next window runs, which finds source 0 again.
+    Its join is then pending with the combined set empty, and applies at the
+    next output index, since no bit of a long run is negative. The stop is
+    placed after the output has sent every index that source 1's last word
+    allows, so that the model has one join index. Source 1 then restarts.
+    Returns a time after its rejoin.
+    """
+    bit = run.bit_period
+    what = "long-run join applied at once"
+    moved, window, following = long_run_move(run, t, what)
+    variant = preview_phase(run, following["finish"][1] + 600 * bit)
+    effect = window["N"] + bm.EFFECT
+    seg = variant.seg
+    variant.ensure_send(seg, effect + 8)
+    t_lo = max(following["start"][1], seg.send_hi[effect + 8 - seg.base]) + 20 * CORE_PS
+
+    def single(variant):
+        early = [e for e in variant.log if e[0] == "early-join"]
+        return early and early[-1][1] == 0 and early[-1][2] == following["N"] + bm.EFFECT and early[-1][3] == early[-1][4]
+
+    fall, log = settled_stop(run, run.stations[1], t_lo, following["finish"][0] - 20 * CORE_PS, (0,),
+                             lambda f: (f - 2 * CORE_PS, f + bm.LOCK_HI_CORE * CORE_PS), single)
+    outage(run, 1, fall, what="source 0 searching, its join found by the window under way")
+    early = [e for e in log if e[0] == "early-join"][-1]
+    joined = [l for l in following["lanes"] if l["source"] == 0][0]
+    offset = joined["centre"] - bm.LAGS // 2 + joined["j"]
+    long_run_position(run, what, 0, early[3], offset, following["finish"][1])
+    run.notes.append("%s: source 1 stops at %d ns, while window %d runs (from %d to %d ns)"
+                     % (what, fall // 1000, following["k"], following["start"][1] // 1000,
+                        following["finish"][0] // 1000))
+    rise = quiet_return(run, run.stations[1], 300, RATE_19M, (0,))
+    names = ["STATUS", "SRC_STATE0", "SRC_OFFSET0", "SRC_EVENTS0", "SRC_STATE1"]
+    status_reads(run, moved, rise + 1200 * bit, 150 * bit, names)
+    return rise + 1400 * bit
 
 
 def core_edge_clear_of(run, st, t, offset, margin=3000):
@@ -1381,7 +1587,7 @@ def status_reads(run, t_from, t_to, every, names):
 
 
 def scenario_search(seed):
-    """Restarts beyond the centre try, a full search, a search abandoned, the best source restarting."""
+    """Restarts beyond the centre try, a full search, a search abandoned, the best source restarting, a new frame."""
     run = base_run("search", seed, sigmas=(0.6, 0.35, 0.55, 0.65), delays=(5, 0, -4, 3))
     t = power_up(run)
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
@@ -1403,9 +1609,88 @@ def scenario_search(seed):
     restart(run, run.stations[1], t + 10200 * bit, 300, RATE_19M, delay=30)
     names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)]
     status_reads(run, t + 2500 * bit, t + 12600 * bit, 150 * bit, names)
-    run.end = t + 13000 * bit
+    final_reads(run, t + 13000 * bit - 250 * RING_PS)
+
+    # Every source stops, and the one with the largest lead dates first as the
+    # reference of a new frame; the others restart after it and are dated by
+    # their leads over it.
+    run.end = new_frame_restarts(run, t + 13100 * bit)
     final_reads(run, run.end - 250 * RING_PS)
     return run
+
+
+def new_frame_restarts(run, t):
+    """Tracked sources restart after a new-frame dating, with their leads held.
+
+    After rst_n at t, source 1 is the reference at delay 0 with source 0,
+    source 2 is acquired 200 bits ahead of them and source 3 200 bits
+    behind. Sources 2 and 0 stop, then sources 1 and 3 while one window
+    runs, so that no source is left and the leads stay as they were taken
+    over source 1: about 200 bits for source 2 and -200 for source 3.
+    Source 2 restarts first and dates as the reference of a new frame.
+    Every lead is taken over it, so that source 0's and source 1's become
+    about -200 bits and source 3's about -400. Sources 0, 1 and 3 then
+    restart with their delays unchanged, 1,200 to 1,800 bits later, and must be
+    dated within their tries and rejoin within 2,048 bits. Had the leads
+    stayed over source 1 while the base moved to source 2, each would be
+    dated off by source 2's lead, about 200 bits, beyond its neighbouring
+    tries. Returns the end of the part.
+    """
+    bit = RATE_19M
+    what = "new frame"
+    # Source 3, behind the others, holds every window once it is tracked and
+    # stops last, so the model's bounds for the windows' starts stay narrow
+    # where the last stops are placed (a stop of the source that holds the
+    # windows lets them run back to back, and each widens the bounds).
+    release = reset_with(run, t, ((0, 0.6), (0, 0.35), (-200, 0.55), (200, 0.65)), (1, 0, 2, 3))
+    st = run.stations
+    joined = [e for e in preview_phase(run, release + 5400 * bit).log if e[0] == "join"]
+    if {e[2] for e in joined} != {0, 2, 3}:
+        raise bm.Ambiguous("%s: sources 0, 2 and 3 are not all tracked after the reset" % what)
+    stop_in_window(run, st[2], release + 5400 * bit, (1,))
+    stop_in_window(run, st[0], release + 6000 * bit, (1,))
+
+    # Sources 1 and then 3 stop while one window runs. Source 3's stop comes
+    # where the output has sent all that its last word allows, so that the
+    # old frame ends at one index.
+    window, fall = stop_in_window(run, st[1], release + 6600 * bit, (3,))
+
+    def ends(variant):
+        member = [m for m in variant.seg.members if m.source == 3][-1]
+        return member.leave_lo is not None and member.leave_lo == member.leave_hi
+
+    last, _ = settled_stop(run, st[3], fall + 40 * bit, window["finish"][0] - 20 * CORE_PS, (),
+                           lambda f: (f - 2 * CORE_PS, f + bm.LOCK_HI_CORE * CORE_PS), ends)
+
+    def back(i, at, others):
+        clock = st[i].clock_runs[-1]
+        stop = clock[0] + clock[2] * clock[1]
+        return quiet_return(run, st[i], max(40, (at - stop) // bit), RATE_19M, others)
+
+    # The others come back 1,200 to 1,800 bits after it, before the new
+    # frame's first window (which needs its bit 2,047 and more), so that they
+    # are dated before any window could take the leads over the new reference.
+    first = back(2, last + 200 * bit, ())
+    rises = [first]
+    for i, at, others in ((0, 1200, (2,)), (1, 1500, (0, 2)), (3, 1800, (0, 1, 2))):
+        rises.append(back(i, first + at * bit, others))
+    log = preview_phase(run, rises[-1] + 2000 * bit).log
+    origin = [k for k, e in enumerate(log) if e[0] == "date-ref" and e[1] == 2]
+    if not origin or log[origin[-1] - 1][:2] != ("rebase", 2):
+        raise bm.Ambiguous("%s: source 2 does not date as the reference of a new frame" % what)
+    lead = log[origin[-1] - 1][2]
+    if abs(lead) < 150:
+        raise bm.Ambiguous("%s: source 2's held lead is only %d bits" % (what, lead))
+    datings = [e for e in log[origin[-1]:] if e[0] == "date"]
+    if [e[1:3] for e in datings] != [(0, "SEARCH"), (1, "SEARCH"), (3, "SEARCH")]:
+        raise bm.Ambiguous("%s: the restarts do not date in SEARCH after the new frame: %s" % (what, datings))
+    run.notes.append("%s: source 2 dates as the reference of a new frame at index %d with a lead of %d bits held "
+                     "over source 1, and every lead is taken over it; sources 0, 1 and 3 date in SEARCH at "
+                     "expected offsets %s" % (what, log[origin[-1]][2], lead,
+                                              ", ".join("%d" % e[3] for e in datings)))
+    names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)] + ["SRC_OFFSET%d" % i for i in (0, 1, 3)]
+    status_reads(run, first, rises[-1] + 1500 * bit, 150 * bit, names)
+    return rises[-1] + 2000 * bit
 
 
 def scenario_select(seed):
