@@ -484,15 +484,107 @@ parts, not from the review.
 Release 1.2: clock gates
 ------------------------
 
-Release 1.2 changes no function, so no review round was held for it. Its one
-RTL change puts clock gates on the quality history and on the tracker's
-pending entries in place of their load enables (specification, section
-Clocks and crossings). What was run against it, with the bench held equal to
-its locked copy: all twelve runs in Verilator and in the four-state
-simulator, equivalence of the stitched netlist with the RTL, and in the
-whole sign-off of release 1.2 the sign-off's RTL comparison, equivalence,
-gate-level runs, crossings, clocks and the scan shift through all 13 chains.
-One point was worked through by reading the RTL: with ``test_mode`` high
-the gates are open, so in a capture these registers load every cycle where
-release 1.1 loaded them under their enables; the chip's tests see the gated
-registers as the netlist makes them. No case is open from this change.
+Release 1.2 changed no function, so no review round was held for it when it
+was released. Its one RTL change put clock gates on the quality history and
+on the tracker's pending entries in place of their load enables
+(specification, section Clocks and crossings). What was run against it then,
+with the bench held equal to its locked copy: all twelve runs in Verilator
+and in the four-state simulator, equivalence of the stitched netlist with the
+RTL, and in the whole sign-off of release 1.2 the sign-off's RTL comparison,
+equivalence, gate-level runs, crossings, clocks and the scan shift through
+all 13 chains. The round below reviewed it for release 1.3.
+
+Fifth round: release 1.2's clock gates (release 1.3)
+----------------------------------------------------
+
+A fresh reviewer, given the requirements, the specification and the RTL
+change of release 1.2, worked cases at the new gates: a restart, a lock fall
+or ``rst_n`` in the cycle of a table write or a window result, scan shift and
+capture with the test enable, the first write after a reset, a gated
+register read in the cycle of its write, and the gate cell itself. A
+lock-step comparison of release 1.1's and 1.2's quality and tracker units on
+random inputs with random resets (three Verilator runs of 400,000 cycles,
+two four-state runs of 200,000 with the kit's gate cell) showed no mismatch
+from a zero start. The fix of V1 then had a review of its own (the W rows),
+a reader hunting failures across that change alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - In a two-state simulation from a random start in which the core
+       reset synchronizer's output starts low, the core reset never falls.
+       The quality history's gate is shut through the reset (its enable
+       comes from reset registers), so its registers keep their start
+       values: SRC_QUALITY0 to 3 read 0070, 00ed, 00ee and 0071 after a
+       full reset (seed 7), where the interface gives 0. Release 1.1 loaded
+       them on the free-running core clock, whose edges apply the reset.
+       The tracker's entries keep theirs the same way, unseen at the ports.
+       Silicon and the netlists reset the flops on the level.
+     - serious
+     - Release 1.3: both groups of gates are also open while the core reset
+       is asserted, as the read side's and the ring's gates already were
+       (15 gates by ECO on the layout of release 1.2)
+     - run ``resets``, from a random start (seed 7), reads SRC_QUALITY0 to
+       3, CONTROL, HYST and THRESHOLD right after the power-up reset; it
+       fails on release 1.2's RTL (8 of seeds 1 to 20) and passes on release
+       1.3's (seeds 1 to 40)
+   * - V2
+     - With ``test_mode`` high every gate is open, so in capture the gated
+       registers load every cycle and the gates' enable pins are not
+       observed. A stuck-at-0 on one of the eleven new enables would freeze
+       a source's SRC_QUALITY or a pending entry in the chip, and scan
+       cannot see it (a probe with one enable stuck: 111,668 cycles differ
+       in function, none with the test enable high). The gates of the read
+       side, the lanes, the tree and the ring have had the same property
+       since release 1.0.
+     - minor
+     - open: feeding the gates' test enable from ``scan_en`` alone would
+       test the enables in capture, but changes the interface
+       specification's test mode; listed for the chip's test plan
+       (integration notes, Clock gates and test)
+     - none
+   * - W1
+     - From a random start the ring domain can start out of reset: its
+       synchronizer is cleared only on an edge, ``rst_n`` is low from time
+       zero, and ``ring_clk`` is idle through the first reset. A random
+       pending write then loads CONTROL, HYST or THRESHOLD once the core
+       leaves reset (23 of 200 seeds; MODE 0 at seed 14, THRESHOLD 956 at
+       seed 8). Release 1.1 has it too; silicon clears the ring domain on
+       the level.
+     - serious (simulation only)
+     - In the bench, not the RTL: a run from a random start gives the ring
+       one idle edge during the first reset, as the interface allows
+     - run ``resets`` passes seeds 1 to 40 from a random start; it failed 5
+       of 20 without the idle edge
+   * - W2
+     - After the power-up reset the run read only SRC_QUALITY, so a stray
+       HYST or THRESHOLD went unseen in ten seeds.
+     - minor
+     - CONTROL, HYST and THRESHOLD are read there too
+     - run ``resets``
+   * - W3
+     - The design's assertions were held off until four core edges after
+       ``rst_n`` rose, longer than the reset needs.
+     - minor
+     - Held off only until the second core edge of the run
+     - run ``resets``
+   * - W4
+     - The specification's paragraph on the gates left out the correlator's
+       gates, which stay shut during reset, and the ring domain's idle clock.
+     - minor
+     - Stated in the specification, section Clocks and crossings
+     - none (a statement)
+
+No fault was found in the RTL change itself: the gated clocks cannot glitch
+when the reset asserts in either phase, a reset shorter than a core cycle
+still resets the groups, the edge at the reset's release loads only reset
+values, and the new reset-to-enable path is timed like the read side's. A
+lock-step comparison with release 1.1 from random starts with resets of any
+length and phase showed no mismatch, and caught release 1.2.

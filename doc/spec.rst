@@ -704,8 +704,12 @@ two-state simulation applies an asynchronous reset only on an edge, so from
 a random start in which the core reset never falls, a register there would
 keep its start value. Release 1.2's gates lacked this until release 1.3, and
 SRC_QUALITY could then read non-zero after a reset in such a simulation
-(design review, Release 1.3 round, V1). The flops reset in silicon either
-way.
+(design review, fifth round, V1). The correlator's lane and tree gates stay
+shut during reset: their registers are cleared or loaded at each window's
+start and finish before anything reads them. The ring domain is cleared by
+``rst_n`` alone, with ``ring_clk`` stopped, so a two-state simulation from a
+random start needs one ring edge during that reset. The flops reset on the
+level in silicon and in the netlists either way.
 
 Floorplan
 ---------
