@@ -122,8 +122,8 @@ after global placement and, from release 1.2, ordered again within each
 chain after the clock trees so that neighbours share a clock leaf. Chain
 ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain ends on a
 synchronizer's first stage. The lengths are those of
-``build/flow_frozen/scan_chains.txt`` of the release 1.2 layout, 5,802 flops
-in all:
+``build/eco/scan_chains.txt`` of the release 1.3 layout, whose ECO keeps
+release 1.2's chains, 5,802 flops in all:
 
 =========  ============  ======
 chains     clock         length
@@ -138,10 +138,9 @@ chains     clock         length
 =========  ============  ======
 
 A full load therefore takes 676 shift cycles, 27.0 us at 25 MHz. The
-sign-off does not trace the chains. ``make scan-sim`` shifts a pattern
-through every chain of the final netlist in the simulator, and on the
-release 1.2 layout all 13 returned their bits in order (record "Release 1.2:
-power, area and hold cells").
+sign-off does not trace the chains. ``make scan-sim`` traces every chain of
+the report in the final netlist and shifts a pattern through each in the
+simulator (test plan, Scan shift and reset checks).
 
 Supplies and feed points
 ------------------------
@@ -342,6 +341,14 @@ that a driver joined only on a higher metal does not count) found no
 violation on the GDS of release 1.2, as on those of releases 1.0 and 1.1
 and the freeze (record "Extra rule decks"). The abstract has
 antenna figures for every signal pin.
+
+With ``test_mode`` high every clock gate is open, so in a capture the gated
+registers load every cycle and the gates' enable pins are not observed. A
+stuck-at fault on one of them (eleven of them gate the quality history and
+the pending entries from release 1.2) is therefore not covered by scan. A
+chip whose test plan needs them covered can take the gates' test enable from
+``scan_en`` alone, which changes the interface specification's test mode
+(design review, fifth round, V2).
 
 Each SRAM pair's ``B_CLK`` pins hang on a leaf of their own below the read
 gate rather than on the read register row's leaf, which clocks them 0.2 to
