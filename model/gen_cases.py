@@ -772,13 +772,18 @@ def preview(run, t_end):
     for idx, (fall, rise) in enumerate(trial.resets):
         end = trial.resets[idx + 1][0] if idx + 1 < len(trial.resets) else trial.end
         phases.append((rise, end))
+    return [model_run(trial, phases)]
+
+
+def model_run(trial, phases):
+    """One run of the model on a trial copy's stations over the given phases."""
     episodes = []
     for st in trial.stations:
         edges, soft_stream = station_edges(trial, st)
         episodes.append(domain_episodes(trial, st, edges, soft_stream, phases))
     scenario = bm.Scenario(core_period=CORE_PS, resets=phases, episodes=episodes, mode=trial.mode,
                            hyst=trial.hyst, threshold=trial.threshold, probes=[], clears=[])
-    return [bm.Variant(scenario, []).run()]
+    return bm.Variant(scenario, []).run()
 
 
 def restart_windows(variants, source, lock_index):
@@ -1211,14 +1216,7 @@ def preview_phase(run, t_end):
     """As preview, on the phase of the last reset alone; the phases before it do not reach it."""
     trial = copy.deepcopy(run)
     trial.end = t_end
-    phases = [(trial.resets[-1][1], t_end)]
-    episodes = []
-    for st in trial.stations:
-        edges, soft_stream = station_edges(trial, st)
-        episodes.append(domain_episodes(trial, st, edges, soft_stream, phases))
-    scenario = bm.Scenario(core_period=CORE_PS, resets=phases, episodes=episodes, mode=trial.mode,
-                           hyst=trial.hyst, threshold=trial.threshold, probes=[], clears=[])
-    return bm.Variant(scenario, []).run()
+    return model_run(trial, [(trial.resets[-1][1], t_end)])
 
 
 def move_windows(run, source, moved):
