@@ -181,17 +181,17 @@ eco-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 check-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	$(ECO_COUNTS) --json $(ECO)/counts.json --config signoff/$(TOP).toml
 
-# A configuration with its first exception dropped
+# A configuration with one exception that the ECO did not make (the ECO of
+# release 1.3 has none of its own to drop)
 check-frozen-bad: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	@mkdir -p build/check_bad
-	awk '/^except = \[/ { print; block = 1; next } block && /^  "/ { block = 0; next } { print }' signoff/$(TOP).toml \
-	  > build/check_bad/frozen.toml
+	awk '{ print } /^except = \[/ { print "  \"u_spare_cell\"," }' signoff/$(TOP).toml > build/check_bad/frozen.toml
 	@if $(ECO_COUNTS) --config build/check_bad/frozen.toml > build/check_bad/frozen.log; then \
-	  echo "check-frozen passed a configuration without one exception"; exit 1; fi
+	  echo "check-frozen passed a configuration with an exception the ECO did not make"; exit 1; fi
 	@grep -q 'FAIL eco counts: the frozen exceptions' build/check_bad/frozen.log
 	@if python3 scripts/eco_counts.py --start $(ECO_BASE)/6_final.def --final build/check_bad/none.def > build/check_bad/frozen_missing.log; then \
 	  echo "check-frozen passed without a final DEF"; exit 1; fi
-	@echo "check-frozen fails on a configuration without one exception and on a missing DEF, as it must"
+	@echo "check-frozen fails on a configuration with a foreign exception and on a missing DEF, as it must"
 
 # Floorplan and scan check
 CHECK_FLOORPLAN := python3 flow/check_floorplan.py --entry-def $(FLOW)/2_pdn.def --floorplan $(FLOW)/floorplan.json --lef $(LEFS) \
