@@ -5,9 +5,9 @@ bangkok-bss is delivered as one hardened block for the range processor's top
 level. This note gives what the chip needs to place, supply, clock, test and
 time it. Every figure names the run that made it (see the records in
 ``runs/``), and the figures of the views' own checks come from ``make
-check-views`` on the release 1.2 layout at 36 lags, built again in the
-floorplan of release 1.1 (commit b12f6a1), the layout of the record
-"Release 1.2: power, area and hold cells".
+check-views`` on the release 1.3 layout at 36 lags, the ECO on release 1.2's
+routed layout (commit 4935191, record "Release 1.3: verification closure").
+They equal those of release 1.2 to the last digit shown.
 
 Outline and pins
 ----------------
@@ -212,7 +212,7 @@ pending entries), whose branches start in groups of eight. The source and ring c
 tree clocks its two SRAMs' ``A_CLK`` from a leaf of its own at the root,
 about 0.5 ns ahead of the registers (record "SRAM write-port hold"). Insertion
 delay and skew from ``make check-clocks`` on the final layout of the run
-record "Release 1.2: power, area and hold cells", at the slow corner in
+record "Release 1.3: verification closure" (as on release 1.2), at the slow corner in
 function mode, from the clock pin to the register and SRAM clock pins, with
 the 5% derates:
 

@@ -1,6 +1,48 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of bangkok-bss corrects the reset of release 1.2's newest clock
+gates, built from commit 4935191 as an ECO on the routed layout of release
+1.2. Its ports, pins, pin order, outline, clock tree and placement are
+release 1.2's, and the sign-off's frozen check holds them against 1.2's
+routed layout. It is **not signed off**: the sign-off ends OPEN on the
+mutant score alone (24 of 30 over all modules against a bar of 26), whose
+six survivors change no output by our analysis and which the sign-off's
+proof does not decide on this design (run record "Release 1.3: verification
+closure"). ``signoff run --release`` fails on that one item.
+
+What changed since 1.2:
+
+- The clock gates of the quality history and of the tracker's pending
+  entries are also open while the core reset is asserted, as the read
+  side's and the ring's gates are. In a two-state simulation from a random
+  start SRC_QUALITY could read non-zero after a reset without it (design
+  review, fifth round, V1). Silicon and the 1.2 netlist reset those flops on
+  the level, so a chip that took release 1.2 is not affected; its RTL
+  simulations are.
+- 61 cells added by the ECO (15 gates, 2 buffers, 9 hold buffers, 35 tie
+  cells); no cell moved.
+- The testbench has runs for review cases U4, U5, U12 and T5, four more
+  mutant answers, and a reset run from a random start state.
+- The hand-off views under ``handoff/`` are those of the 1.3 layout; the
+  LEF and the constraints are unchanged, and the timing models move in the
+  last digits.
+
+Main figures (fresh clone of 4935191): setup +0.919 ns, hold +0.070 ns,
+power 25.50 mW at the workload, cell area 686,607 um2, hold cells 305 with
+3,208 um2, 32,663 logic cells, DRC and LVS clean.
+
+Known limits added or changed in 1.3:
+
+- A source that restarts within about 1,000 bits of a new-frame dating
+  (after every source stopped) can rejoin later than 2,048 bits (2,542 in a
+  probe); README, section Targets and results.
+- Scan capture does not observe the clock gates' enables, since
+  ``test_mode`` holds every gate open (integration notes, Known limits).
+
 Release 1.2
 -----------
 

@@ -519,6 +519,14 @@ less than the lag window. Without the short counts at the neighbouring tries
 the second figure was about 190 bits (the full windows' three tries, up to
 ``L + 1,856``).
 
+These figures take the windows as already running. After every source has
+stopped, the first to restart dates as the reference of a new frame, whose
+first window needs that reference's bit 2,047. A source that restarts within
+about 1,000 bits of that dating waits for it, and can rejoin later than
+2,048 bits: restarted 300 and 600 bits after the dating, two sources
+rejoined in 2,542 and 2,240 bits in a probe of run ``search`` (test plan,
+Known weaknesses). This case is open.
+
 Bound for any design
   No design can rejoin a source that leads by much more. The reference's
   bits that match the restarted source's bit ``n1`` are written ``L`` bits
