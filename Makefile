@@ -27,7 +27,7 @@ HOLD := build/hold_stages
 # Release 1.3's change, the reset term of eleven clock gates' enables, is 15
 # gates, so its layout is the ECO's on the routed layout of release 1.2.
 LAYOUT := $(ECO)
-LAYOUT_FLOORPLAN := $(BASE)/floorplan.json
+LAYOUT_FLOORPLAN := $(ECO_BASE)/floorplan.json
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
