@@ -6,7 +6,7 @@ level. This note gives what the chip needs to place, supply, clock, test and
 time it. Every figure names the run that made it (see the records in
 ``runs/``), and the figures of the views' own checks come from ``make
 check-views`` on the release 1.3 layout at 36 lags, the ECO on release 1.2's
-routed layout (commit 4935191, record "Release 1.3: verification closure").
+routed layout (commit 0d06f93, record "Release 1.3: verification closure").
 They equal those of release 1.2 to the last digit shown.
 
 Outline and pins

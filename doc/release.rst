@@ -5,7 +5,7 @@ Release 1.3
 -----------
 
 Release 1.3 of bangkok-bss corrects the reset of release 1.2's newest clock
-gates, built from commit 4935191 as an ECO on the routed layout of release
+gates, built from commit 0d06f93 as an ECO on the routed layout of release
 1.2. Its ports, pins, pin order, outline, clock tree and placement are
 release 1.2's, and the sign-off's frozen check holds them against 1.2's
 routed layout. It is **not signed off**: the sign-off ends OPEN on the
@@ -31,7 +31,7 @@ What changed since 1.2:
   LEF and the constraints are unchanged, and the timing models move in the
   last digits.
 
-Main figures (fresh clone of 4935191): setup +0.919 ns, hold +0.070 ns,
+Main figures (fresh clone of 0d06f93): setup +0.919 ns, hold +0.070 ns,
 power 25.50 mW at the workload, cell area 686,607 um2, hold cells 305 with
 3,208 um2, 32,663 logic cells, DRC and LVS clean.
 

@@ -224,3 +224,16 @@ Markers: one global marker each for AFil.g, M1.j to M5.j, TM1.c and TM2.c,
 antenna deck's report holds all 31 categories and no marker (density 411 s,
 antenna 698 s). The negative test (``make extra-decks-bad``) was not run
 again on this layout.
+
+Release 1.3 layout
+------------------
+
+The layout of record of release 1.3 (``build/eco``, the ECO on release
+1.2's routed layout, the same routed DEF as the whole sign-off in the record
+"Release 1.3: verification closure" read), run by ``make extra-decks`` with
+8 threads beside other runs. Wall time 22 min 6 s; exit status 2, the
+antenna deck clean and only density minimums unmet. Against release 1.2 the
+densities move by at most 0.01 points (GatPoly 24.37%, Metal2 16.93%,
+Metal5 9.22%, the others as above), with the same markers. The stricter
+antenna deck's report holds all 31 categories and no marker (density 542 s,
+antenna 782 s). The negative test was not run again on this layout.

@@ -219,7 +219,38 @@ release 1.2. They now read the floorplan of release 1.2's build, which is
 1.1's copied, and the release commit has that fix. The sign-off's 126
 figures of that run equal those of the run recorded below.
 
-The run of the release commit follows.
+The run of the release commit, 0d06f93, took 35 min 40 s (25 min 33 s of it
+in the DRC deck) and ended with exit 0. Verdict: ``SIGNOFF OPEN bangkok_bss
+(not signed off): 30 passed; open: mutants; not applicable: levels, faults,
+record``. Own checks: all passed. ``--record`` wrote runs/signoff.csv equal
+to the committed one, the routed DEF equals the working tree's byte for
+byte, and the 126 sign-off figures equal those of the run of 4935191 but the
+RTL simulation's run time. Excerpt of the summary lines:
+
+::
+
+  PASS  rebuilt      6 of 6 items passed
+  PASS  bench        20 of 20 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  frozen       6 of 6 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        8 of 8 items passed
+  PASS  rtl          6 of 6 items passed
+  OPEN  mutants      1 of 2 items passed
+        fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        5 of 5 items passed
+  SIGNOFF OPEN bangkok_bss (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+
+``signoff run signoff/bangkok_bss.toml --release`` then ran once in that
+clone (8 min 52 s, exit 1): ``SIGNOFF FAIL bangkok_bss (not signed off): 31
+passed; failed: mutants; not applicable: levels, faults``, with the record
+18 of 18 and the goals 5 of 5. At a release nothing may stay open, so the
+mutant score (24 of 30) fails there.
 
 Figures of this run against release 1.2's whole sign-off (fresh clone of
 b12f6a1):

@@ -24,6 +24,9 @@ eco_1_1, 1.0 floorplan            11 checks           +1.089       0            
 release_1_1, clean clone aa29255  sign-off            +0.868       0            +0.123       0         0            1,909,910
 release_1_2, working tree         sign-off            +0.919       0            +0.055       0         0            1,891,353
 release_1_2, clean clone b12f6a1  sign-off            +0.919       0            +0.055       0         0            1,891,353
+release_1_3, ECO, working tree    sign-off            +0.919       0            +0.070       0         0            1,891,808
+release_1_3, clean clone 4935191  sign-off            +0.919       0            +0.070       0         0            1,891,808
+release_1_3, clean clone 0d06f93  sign-off            +0.919       0            +0.070       0         0            1,891,808
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -47,6 +50,10 @@ release 1.0, with the frozen, equivalence, RTL, structure, slack, electrical,
 clocks, placement, routing, antenna and power checks (area is the design area of the ECO stage's report),
 both on the first form of the 1.1 RTL. The row "release_1_1" is the record "Release
 1.1 sign-off", the whole run from a fresh clone of aa29255 (area is cell
-and macro area). The last two rows are in the record "Release 1.2: power,
+and macro area). The two rows "release_1_2" are in the record "Release 1.2: power,
 area and hold cells": the whole run on the working tree of b12f6a1 and the
 one from a fresh clone of that commit (area is cell and macro area).
+The three rows "release_1_3" are in the record "Release 1.3: verification
+closure": the whole run on the working tree's ECO layout (with the bench as
+it stood before the last parts were merged), and the runs from fresh clones
+of 4935191 and of the release commit 0d06f93 (area is cell and macro area).
