@@ -252,6 +252,12 @@ passed; failed: mutants; not applicable: levels, faults``, with the record
 18 of 18 and the goals 5 of 5. At a release nothing may stay open, so the
 mutant score (24 of 30) fails there.
 
+The CI script (``.ci/run``) on a fresh clone of bd76d55, the records'
+commit after the release, in an environment holding only ``PATH`` and an
+empty ``HOME``: 7 min 39 s, exit 0 (function checks PARTIAL with the mutant
+row open, the flow to global placement, equivalence, the floorplan check and
+the early sign-off).
+
 Figures of this run against release 1.2's whole sign-off (fresh clone of
 b12f6a1):
 
