@@ -497,8 +497,8 @@ all 13 chains. The round below reviewed it for release 1.3.
 Fifth round: release 1.2's clock gates (release 1.3)
 ----------------------------------------------------
 
-A fresh reviewer, given the requirements, the specification and the RTL
-change of release 1.2, worked cases at the new gates: a restart, a lock fall
+The round took the requirements, the specification and the RTL change of
+release 1.2 alone, and worked cases at the new gates: a restart, a lock fall
 or ``rst_n`` in the cycle of a table write or a window result, scan shift and
 capture with the test enable, the first write after a reset, a gated
 register read in the cycle of its write, and the gate cell itself. A
@@ -506,7 +506,7 @@ lock-step comparison of release 1.1's and 1.2's quality and tracker units on
 random inputs with random resets (three Verilator runs of 400,000 cycles,
 two four-state runs of 200,000 with the kit's gate cell) showed no mismatch
 from a zero start. The fix of V1 then had a review of its own (the W rows),
-a reader hunting failures across that change alone.
+which hunted failures across that change alone.
 
 .. list-table::
    :header-rows: 1
