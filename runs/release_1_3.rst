@@ -292,8 +292,10 @@ rerouted nets come from its own comparison of the routes, which we did not
 break down. No start cell other than fillers moved or was removed, and the
 frozen items all pass.
 
-Not run for this release: the four-state simulator on all twelve runs with
-the final cases (``late``, ``select``, ``spread``, ``search``, ``ring`` and
-``resets`` were run there when their parts were added), a whole sign-off of
-the full resynthesis (``make frozen``) of the 1.3 RTL, and a review round of
-the new bench parts themselves.
+``make bench-4state`` on the release RTL and cases, after the release
+commit: all twelve runs pass in the four-state simulator from a random start
+state (seed 1), 9.6 s in all.
+
+Not run for this release: a whole sign-off of the full resynthesis (``make
+frozen``) of the 1.3 RTL, and a review round of the new bench parts
+themselves.
