@@ -332,7 +332,7 @@ class Variant:
             if s_hi <= t:
                 lo = n
             n += 1
-            if n - seg.base > 60000:
+            if n - seg.base > 150000:
                 raise Ambiguous("runaway output")
         return lo, hi
 

@@ -1082,9 +1082,30 @@ def scenario_lead(seed):
     # beyond the bound: moved to a 1,960-bit lead, searched, then restarted unchanged
     restart(run, run.stations[2], t + 28000 * bit, 40, RATE_19M, delay=-1960, checked=False)
     restart(run, run.stations[2], t + 45000 * bit, 40, RATE_19M, checked=False)
-    run.end = t + 48500 * bit
+    final_reads(run, t + 48500 * bit - 250 * RING_PS)
+
+    # The leader band: restarts leading the latest sources, 0 and 1, by 1,450
+    # (source 3) and 1,650 bits (source 2) with their delays unchanged, and by
+    # 1,400 and 1,100 bits (source 3) with its delay moved 25 bits. Each lead
+    # is first set by a move that the full search finds, unheld.
+    run.end = leader_band(run, t + 48500 * bit)
     final_reads(run, run.end - 250 * RING_PS)
     return run
+
+
+def leader_band(run, t):
+    """Held restarts of leading sources between the rejoin limits of release 1.3 and the bound.
+
+    Returns the end of the part.
+    """
+    bit = RATE_19M
+    steps = ((3, -1450, -1450), (3, -1375, -1400), (3, -1075, -1100), (2, -1650, -1650))
+    for i, lead_to, held in steps:
+        restart(run, run.stations[i], t, 40, RATE_19M, delay=lead_to, checked=False)
+        t += 8000 * bit
+        restart(run, run.stations[i], t, 40, RATE_19M, delay=held)
+        t += 3000 * bit
+    return t
 
 
 def scenario_late(seed):
@@ -1893,28 +1914,26 @@ def scenario_search(seed):
     # their leads over it.
     run.end = new_frame_restarts(run, t + 13100 * bit)
     final_reads(run, run.end - 250 * RING_PS)
+
+    # Outages of every station, the four coming back 100 to 300 and 100 to
+    # 1,000 bits apart
+    run.end = outage_restarts(run, run.end + 200 * bit, 300, "outage, close")
+    final_reads(run, run.end - 250 * RING_PS)
+    run.end = outage_restarts(run, run.end + 200 * bit, 1000, "outage, spread")
+    final_reads(run, run.end - 250 * RING_PS)
     return run
 
 
-def new_frame_restarts(run, t):
-    """Tracked sources restart after a new-frame dating, with their leads held.
+def all_stop(run, t, what):
+    """After rst_n at t, every source is tracked and then stops, the old frame ending at one index.
 
-    After rst_n at t, source 1 is the reference at delay 0 with source 0,
-    source 2 is acquired 200 bits ahead of them and source 3 200 bits
-    behind. Sources 2 and 0 stop, then sources 1 and 3 while one window
-    runs, so that no source is left and the leads stay as they were taken
-    over source 1: about 200 bits for source 2 and -200 for source 3.
-    Source 2 restarts first and dates as the reference of a new frame.
-    Every lead is taken over it, so that source 0's and source 1's become
-    about -200 bits and source 3's about -400. Sources 0, 1 and 3 then
-    restart with their delays unchanged, 1,200 to 1,800 bits later, and must be
-    dated within their tries and rejoin within 2,048 bits. Had the leads
-    stayed over source 1 while the base moved to source 2, each would be
-    dated off by source 2's lead, about 200 bits, beyond its neighbouring
-    tries. Returns the end of the part.
+    Source 1 is the reference at delay 0 with source 0, source 2 is acquired
+    200 bits ahead of them and source 3 200 bits behind. Sources 2 and 0
+    stop, then sources 1 and 3 while one window runs, so that no source is
+    left and the leads stay as they were taken over source 1: about 200 bits
+    for source 2 and -200 for source 3. Returns the last stop.
     """
     bit = RATE_19M
-    what = "new frame"
     # Source 3, behind the others, holds every window once it is tracked and
     # stops last, so the model's bounds for the windows' starts stay narrow
     # where the last stops are placed (a stop of the source that holds the
@@ -1938,19 +1957,30 @@ def new_frame_restarts(run, t):
 
     last, _ = settled_stop(run, st[3], fall + 40 * bit, window["finish"][0] - 20 * CORE_PS, (),
                            lambda f: (f - 2 * CORE_PS, f + bm.LOCK_HI_CORE * CORE_PS), ends)
+    return last
 
-    def back(i, at, others):
+
+def frame_restarts(run, last, plan, what):
+    """Source 2 restarts first as the reference of a new frame; the others follow as the plan says.
+
+    plan holds (source, bits after source 2's lock, delay or None). Checks
+    that source 2 dates as the reference with its held lead and that every
+    other source dates in SEARCH. Returns the lock rises and the model's log.
+    """
+    bit = RATE_19M
+    st = run.stations
+
+    def back(i, at, others, delay):
         clock = st[i].clock_runs[-1]
         stop = clock[0] + clock[2] * clock[1]
-        return quiet_return(run, st[i], max(40, (at - stop) // bit), RATE_19M, others)
+        return quiet_return(run, st[i], max(40, (at - stop) // bit), RATE_19M, others, delay=delay)
 
-    # The others come back 1,200 to 1,800 bits after it, before the new
-    # frame's first window (which needs its bit 2,047 and more), so that they
-    # are dated before any window could take the leads over the new reference.
-    first = back(2, last + 200 * bit, ())
+    first = back(2, last + 200 * bit, (), None)
     rises = [first]
-    for i, at, others in ((0, 1200, (2,)), (1, 1500, (0, 2)), (3, 1800, (0, 1, 2))):
-        rises.append(back(i, first + at * bit, others))
+    others = [2]
+    for i, at, delay in plan:
+        rises.append(back(i, first + at * bit, tuple(others), delay))
+        others.append(i)
     log = preview_phase(run, rises[-1] + 2000 * bit).log
     origin = [k for k, e in enumerate(log) if e[0] == "date-ref" and e[1] == 2]
     if not origin or log[origin[-1] - 1][:2] != ("rebase", 2):
@@ -1959,15 +1989,58 @@ def new_frame_restarts(run, t):
     if abs(lead) < 150:
         raise bm.Ambiguous("%s: source 2's held lead is only %d bits" % (what, lead))
     datings = [e for e in log[origin[-1]:] if e[0] == "date"]
-    if [e[1:3] for e in datings] != [(0, "SEARCH"), (1, "SEARCH"), (3, "SEARCH")]:
+    if [e[1:3] for e in datings] != [(i, "SEARCH") for i, _, _ in plan]:
         raise bm.Ambiguous("%s: the restarts do not date in SEARCH after the new frame: %s" % (what, datings))
     run.notes.append("%s: source 2 dates as the reference of a new frame at index %d with a lead of %d bits held "
-                     "over source 1, and every lead is taken over it; sources 0, 1 and 3 date in SEARCH at "
+                     "over source 1, and every lead is taken over it; sources %s date in SEARCH at "
                      "expected offsets %s" % (what, log[origin[-1]][2], lead,
+                                              ", ".join("%d" % i for i, _, _ in plan),
                                               ", ".join("%d" % e[3] for e in datings)))
+    return rises, log
+
+
+def new_frame_restarts(run, t):
+    """Tracked sources restart after a new-frame dating, with their leads held.
+
+    Every source stops (all_stop). Source 2 restarts first and dates as the
+    reference of a new frame. Every lead is taken over it, so that source
+    0's and source 1's become about -200 bits and source 3's about -400.
+    Sources 0, 1 and 3 then restart with their delays unchanged, 1,200 to
+    1,800 bits later, and must be dated within their tries and rejoin within
+    2,048 bits. Had the leads stayed over source 1 while the base moved to
+    source 2, each would be dated off by source 2's lead, about 200 bits,
+    beyond its neighbouring tries. Returns the end of the part.
+    """
+    bit = RATE_19M
+    what = "new frame"
+    last = all_stop(run, t, what)
+    rises, _ = frame_restarts(run, last, ((0, 1200, None), (1, 1500, None), (3, 1800, None)), what)
     names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)] + ["SRC_OFFSET%d" % i for i in (0, 1, 3)]
-    status_reads(run, first, rises[-1] + 1500 * bit, 150 * bit, names)
+    status_reads(run, rises[0], rises[-1] + 1500 * bit, 150 * bit, names)
     return rises[-1] + 2000 * bit
+
+
+def outage_restarts(run, t, widest, what):
+    """An outage of every station: the four come back 100 to `widest` bits apart.
+
+    Every source stops (all_stop), and source 2, 200 bits ahead of sources 0
+    and 1 and 400 ahead of source 3, restarts first as the reference of a new
+    frame. The others follow at random gaps: source 0 with its delay
+    unchanged, source 3 with its delay 25 bits longer and source 1 with its
+    delay 25 bits shorter, so that they need the -LAGS and +LAGS tries. Each
+    restart lies before or near the new frame's first windows and is held to
+    2,048 bits. Returns the end of the part.
+    """
+    bit = RATE_19M
+    last = all_stop(run, t, what)
+    gaps = [run.rng.randrange(100, widest + 1) for _ in range(3)]
+    at = [sum(gaps[:k + 1]) for k in range(3)]
+    plan = ((0, at[0], None), (3, at[1], 200 + 25), (1, at[2], -25))
+    rises, _ = frame_restarts(run, last, plan, what)
+    run.notes.append("%s: sources 0, 3 and 1 restart %s bits after source 2" % (what, ", ".join("%d" % a for a in at)))
+    names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)] + ["SRC_OFFSET%d" % i for i in (0, 1, 3)]
+    status_reads(run, rises[0], rises[-1] + 1500 * bit, 150 * bit, names)
+    return rises[-1] + 2600 * bit
 
 
 def scenario_select(seed):
