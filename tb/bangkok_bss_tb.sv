@@ -499,6 +499,23 @@ module bangkok_bss_tb;
     end
   end
 
+  // Output trace (+trace), one line per core edge and per ring read. It is
+  // printed rather than written to a file, since the bench writes no files.
+  bit trace_on = 1'b0;
+
+  initial begin
+    trace_on = $test$plusargs("trace");
+    if (trace_on) begin
+      $display("TRACE H C cycle out_valid out_soft out_hard out_src ring_out_valid ring_out_data scan_out");
+      $display("TRACE H R op address valid data");
+      while (!finished) begin
+        @(posedge core_clk);
+        $display("TRACE C %0d %h %h %h %h %h %h %h", core_cycle, out_valid, out_soft, out_hard, out_src,
+                 ring_out_valid, ring_out_data, scan_out);
+      end
+    end
+  end
+
   // ring controller
   int          ring_pending = 0;
   int          ring_done = 0;
@@ -619,6 +636,8 @@ module bangkok_bss_tb;
         end
       end
       if (this_op >= 0 && position == 2) count_w2 = out_since_reset;
+      if (trace_on && this_op >= 0 && position == 3 && !frame_command[15] && frame_command[14:12] == 0)
+        $display("TRACE R %0d %h %b %h", this_op, frame_command[7:0], seen_valid, seen_data);
 
       // forwarded word of edge i appears before edge i + 1
       if (i + 1 < n) begin
