@@ -12,6 +12,7 @@ BENCH_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open(
 BENCH_RUNS    ?= $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 KIT_FILES      = $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/kit_cells.sv
+BENCH_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
 .PHONY: cases check-cases model-test bench bench-4state
 
@@ -31,7 +32,7 @@ model-test:
 # every run in Verilator, as the sign-off builds and runs it
 $(BENCH_DIR)/verilator/tb: $(RTL_FILES) $(BENCH_FILES) $(KIT_FILES) design.json
 	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -Irtl \
+	verilator $(BENCH_FLAGS) -j $(BENCH_JOBS) -Irtl \
 	  --top-module $(BENCH_TOP) $(BENCH_FILES) $(RTL_FILES) $(KIT_FILES) \
 	  --Mdir $(BENCH_DIR)/verilator -o tb > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/verilator/build.log; exit 1; }
@@ -48,6 +49,22 @@ bench: $(BENCH_DIR)/verilator/tb
 	  else verdict=FAIL; status=1; fi; \
 	  printf '%-24s %s %6.2f s  %s\n' "$$run" $$verdict $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; exit $$status
+
+# The bench on a copy of the RTL in $(MUTANT_DIR)/rtl, for the mutant
+# equivalence check, which runs the executable itself
+MUTANT_DIR  ?= build/mutants/base
+MUTANT_JOBS ?= 1
+
+# A failed assertion of the design stops no run of the mutant check, so that
+# the trace still shows whether an output differs
+MUTANT_RUN_ARGS := +verilator+error+limit+1000000
+
+.PHONY: mutant-bench
+mutant-bench:
+	verilator $(BENCH_FLAGS) -j $(MUTANT_JOBS) -I$(MUTANT_DIR)/rtl \
+	  --top-module $(BENCH_TOP) $(BENCH_FILES) $(patsubst rtl/%,$(MUTANT_DIR)/rtl/%,$(RTL_FILES)) $(KIT_FILES) \
+	  --Mdir $(MUTANT_DIR)/obj -o tb > $(MUTANT_DIR)/build.log 2>&1 \
+	  || { tail -20 $(MUTANT_DIR)/build.log; exit 1; }
 
 # every run in Poppy, four-state, from a random start state
 bench-4state:
