@@ -381,6 +381,29 @@ check-ring-reads-bad:
 	  echo "check-ring-reads passed without cases"; exit 1; fi
 	@echo "check-ring-reads fails on cases that never read PARAM and on missing cases, as it must"
 
+# Survivors of the sign-off's mutant draw, each as a patch of the RTL
+# (tests/mutants), against the RTL itself: every output port in every core
+# cycle and every ring read, in all twelve runs of the bench
+.PHONY: mutant-patches mutant-equivalence mutant-equivalence-bad
+MUTANT_CSV := tests/mutants/mutants.csv
+
+mutant-patches:
+	python3 scripts/mutant_patches.py $(MUTANT_CSV) --out tests/mutants
+	python3 scripts/mutant_patches.py $(MUTANT_CSV) --out tests/mutants/caught --number 1
+
+mutant-equivalence:
+	python3 scripts/mutant_equivalence.py --out build/mutants --run-args "$(MUTANT_RUN_ARGS)" $(wildcard tests/mutants/*.patch)
+
+# Mutant 1 of the same draw, which the bench catches, must differ
+mutant-equivalence-bad:
+	@mkdir -p build/mutants_bad
+	@status=0; python3 scripts/mutant_equivalence.py --out build/mutants_bad --run-args "$(MUTANT_RUN_ARGS)" \
+	  tests/mutants/caught/1.patch > build/mutants_bad/check.log || status=$$?; \
+	cat build/mutants_bad/check.log; \
+	if [ $$status -eq 0 ]; then echo "mutant-equivalence passed mutant 1, which the bench catches"; exit 1; fi
+	@grep -q '^MUTANT 1 DIFFERS run ' build/mutants_bad/check.log \
+	  && echo "mutant-equivalence fails on mutant 1, which the bench catches, as it must"
+
 # Extra rule decks
 # The kit's density rules and a stricter copy of its antenna deck on the
 # layout of record, unless LAYOUT_GDS names another GDS (with its
