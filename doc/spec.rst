@@ -29,6 +29,8 @@ U                       176         short count threshold (11/16 of S)
 B                       8192        buffer depth, in bits (1,024 words of 8)
 spread                  3968        largest supported delay between two sources
 T                       640         default peak threshold (register THRESHOLD)
+X                       392         new reference's bit at its first output,
+                                    E - (W - S)
 H                       16          default quality hysteresis (register HYST)
 ======================  ==========  ===========================================
 
@@ -80,12 +82,16 @@ dates the restart, computing an expected offset ``e(i)``:
 
 - With no source that has lock in TRACKED, SEARCH or ACQUIRE, source ``i``
   becomes the reference and is TRACKED at once. Its offset is set so that the
-  next output index ``n0`` uses its bit 1024: ``o(i) = 1024 - n0``. Its join
-  index is ``n0``. At reset ``n0`` is 0. The output index starts a new
+  next output index ``n0`` uses its bit ``X = 392``: ``o(i) = X - n0``. Its
+  join index is ``n0``. At reset ``n0`` is 0. The output index starts a new
   frame, but a lead is a difference of path delays and holds in any frame,
   so every lead is taken over the new reference (see Leads). Of sources that
   could date so in one core cycle, the lowest index becomes the reference,
   and the others date against it once it has settled, four cycles later.
+  ``X`` is the effect index of the window whose last ``S`` bits are the
+  reference's first ones (``E - (W - S)``), so the new frame's windows can
+  count the reference's first bits against the sources that restart after
+  it (see Correlation windows and Restart and rejoin).
 - With no TRACKED source with lock but one in SEARCH or ACQUIRE, the dating
   waits until that source has been made the reference (see No tracked source
   left).
@@ -160,8 +166,10 @@ Window ``k`` covers output indices ``N(k) .. N(k) + 1023`` with
 ``N(k) = k * P``. Windows run in order of ``k``, one at a time, and none is
 skipped (a window moved on by a dating, see Dating a restart, takes its turn
 with no lane). Window numbers continue across restarts. When an origin is set
-(see Dating a restart) with ``n0`` above ``N(k)`` of the next window, the
-schedule resumes at the first ``k`` with ``N(k) >= n0``.
+(see Dating a restart), the schedule resumes at the first ``k`` with
+``N(k) + E >= n0``, if the next window lies before it. The new frame's first
+windows therefore read the reference's first bits, and up to four of them
+begin before its bit 0.
 
 The correlator works with what every earlier window found: a window sees the
 offsets, states and tries that all finished windows left, at once. The output
@@ -186,6 +194,16 @@ it gives is ``f = c - LAGS/2 + j``.
 Lanes are given, in source order, to the sources other than ``r(k)`` that are
 in SEARCH, ACQUIRE or TRACKED at the start of the window. A lane with no
 source is idle.
+
+A window is wholly written when neither its reference's first bit
+``N(k) + o(r)`` nor its lane's ``N(k) + c - LAGS/2`` is negative. A window
+whose reference is not wholly written (one of the first windows of a new
+frame) takes part only through short counts: a lane in SEARCH whose last
+``S`` bits are written on both sides (``N(k) + W - S + o(r) >= 0`` and
+``N(k) + W - S + c - LAGS/2 >= 0``) takes a short count (see Effect of a
+window), and every other lane changes nothing. A lane in SEARCH then repeats
+its try, one in ACQUIRE keeps its candidate, and one in TRACKED takes no part
+in the slip decision.
 
 Choice of reference
 ~~~~~~~~~~~~~~~~~~~
@@ -301,10 +319,9 @@ TRACKED
   A window whose peak is not found changes nothing.
 
 TRACKED and provisional
-  A window whose lane is not wholly written since the restart
-  (``N(k) + o(s) - LAGS/2 < 0``) changes nothing for the source, and its lane
-  takes no part in the slip decision below. The first window whose lane is
-  wholly written confirms it: a peak found with ``|d| <= 1`` acts as for a
+  A window that is not wholly written (see Correlation windows) changes
+  nothing for the source, and its lane takes no part in the slip decision
+  below. The first wholly written window confirms it: a peak found with ``|d| <= 1`` acts as for a
   tracked source and ends the provisional state. A peak found further off
   makes the source leave, as above. A peak not found makes it leave too, and
   it goes to SEARCH with ``e(s) = o(s)``. A confirmed short count therefore
@@ -313,15 +330,15 @@ TRACKED and provisional
 
 SEARCH
   The tries go round: ``c = e(s)``, then ``e(s) - LAGS``, then
-  ``e(s) + LAGS``, then the centre again. If the lane's window is wholly
-  written since the restart (``N(k) + c - LAGS/2 >= 0``) and the peak is
-  found, the source joins at the effect index with ``o(s) = f`` and becomes
-  TRACKED. If it is wholly written and no peak is found, the try is marked
-  as missed and the next one is taken; once all three are marked the source
-  goes to ACQUIRE.
+  ``e(s) + LAGS``, then the centre again. If the window is wholly written
+  and the peak is found, the source joins at the effect index with
+  ``o(s) = f`` and becomes TRACKED. If it is wholly written and no peak is
+  found, the try is marked as missed and the next one is taken; once all
+  three are marked the source goes to ACQUIRE.
 
   Short count. A lane whose window is not wholly written but whose last S
-  bits are (``N(k) + W - S + c - LAGS/2 >= 0``) counts only those bits,
+  bits are, on the lane's side (``N(k) + W - S + c - LAGS/2 >= 0``) and on
+  the reference's (``N(k) + W - S + o(r) >= 0``), counts only those bits,
   ``t = 768 .. 1023``. Its peak is found when its count is at least U. A
   found peak joins the source at the effect index with ``o(s) = f``, as
   TRACKED and provisional; without a peak the next try is taken, and the
@@ -331,8 +348,9 @@ SEARCH
 ACQUIRE
   Candidates in order, from ``e(s)`` outward: ``c = e(s) + m * LAGS`` for
   ``m = 0, -1, +1, -2, +2, ...`` while ``|m * LAGS| <= spread``; then from
-  ``m = 0`` again. A found peak with ``N(k) + f >= 0`` joins as in SEARCH.
-  Each window moves the lane to the next candidate.
+  ``m = 0`` again. A found peak with ``N(k) + f >= 0`` in a wholly written
+  window joins as in SEARCH. Each window moves the lane to the next
+  candidate, bar one whose reference is not wholly written.
 
 Slips
 ~~~~~
@@ -344,8 +362,8 @@ offsets. Otherwise each lane with ``d = +1`` or ``-1`` has ``o(s)`` changed
 by ``d``. In both cases the change applies from the effect index, so the
 output stream neither drops nor repeats a bit. With a single other tracked
 source a slip of the reference cannot be told from a slip of that source, and
-is taken as the latter. A provisional source that is held (its lane not yet
-wholly written) takes no part, so with one other tracked source beside it a
+is taken as the latter. A provisional source that is held (its window not
+yet wholly written) takes no part, so with one other tracked source beside it a
 slip of the reference is also taken as a slip of that source.
 
 Output
@@ -519,13 +537,38 @@ less than the lag window. Without the short counts at the neighbouring tries
 the second figure was about 190 bits (the full windows' three tries, up to
 ``L + 1,856``).
 
-These figures take the windows as already running. After every source has
-stopped, the first to restart dates as the reference of a new frame, whose
-first window needs that reference's bit 2,047. A source that restarts within
-about 1,000 bits of that dating waits for it, and can rejoin later than
-2,048 bits: restarted 300 and 600 bits after the dating, two sources
-rejoined in 2,542 and 2,240 bits in a probe of run ``search`` (test plan,
-Known weaknesses). This case is open.
+These figures take the windows as already running. After an outage of
+every source, the first source to restart, ``R``, dates as the reference of
+a new frame, and ``n0`` uses its bit ``X = 392``. The frame's first window
+``k0`` is the first whose effect index ``n0 + phi`` is ``n0`` or later.
+``phi`` is 0 to 191 when the old schedule lies behind, and up to about 430
+when its next window already lies past ``n0 - E`` (365 in run ``search``,
+part *outage, close*). The last ``S`` bits of window ``k0 + m`` are R's bits
+``phi + 192 m`` to ``phi + 192 m + 255``.
+
+Take a source that restarts ``t`` bits after R and trails it by ``D`` bits
+(``D`` is negative for a source ahead of R). Its first bit carries R's bit
+``t - D``, and it is dated about 11 bits after its lock. The first window
+that starts after its dating and holds the source's first bits in its last
+``S`` bits (``phi + 192 m >= t - D + LAGS/2``) gives it a short count at its
+centre try, and a found peak joins it at ``J = n0 + phi + 192 m``, R's bit
+``X + phi + 192 m``. The output sends ``J`` once the latest source has
+written it plus ``M`` and the window has finished, and the window waits for
+the data of every lane. So the rejoin is at most
+
+  ``X + M + 3 + phi + 192 m + max(0, D) - t = 495 + phi + 192 m + max(0, D) - t`` bits,
+
+with ``D`` the largest lag behind R among the sources that the window
+counts. A source whose first bits fall into a later window's last ``S`` bits
+rejoins as in the running schedule, and a delay moved within the lag window
+takes up to two windows more (384 bits), as above. In run ``search``, part
+*outage, close*, sources trailing R by 197, 420 and 168 bits (the last two
+moved 25 bits either way) restarted 257, 470 and 578 bits after it and
+rejoined in 953, 1,180 and 1,075 bits, against 2,545, 2,772 and 2,403 with
+the frame origin at R's bit 1,024 and no short count on R's first bits. With
+``phi`` at most 430 the rejoin stays within 2,048 bits while a source trails
+the new reference by at most ``t + 739`` bits with a moved delay, or
+``t + 1,123`` with an unchanged one.
 
 Bound for any design
   No design can rejoin a source that leads by much more. The reference's
@@ -547,7 +590,19 @@ Bound for any design
   the bound the requirement is missed: for an unchanged delay the rejoin
   takes ``L + 513 .. 704`` bits, depending on where the window grid falls,
   and from about 1,535 bits of lead on it always misses. Beyond the bound
-  it is unreachable by any design.
+  it is unreachable by any design. The window schedule sets these figures.
+  A short count's last bit is at least ``LAGS/2 + S - 1 = 273`` bits past
+  ``n1``, its join comes ``E - W + 1 = 137`` bits after that, and the grid
+  adds up to ``P - 1`` bits. Reaching the bound would need a count outside
+  the schedule that starts as soon as the reference has written its bits
+  from ``n1`` on and joins at the next output index, which release 1.4 does
+  not have.
+
+  After an outage of every source, a source that trails the new reference
+  by ``D`` bits and restarts ``t`` bits after it has no reference bits for
+  its first ``D - t`` bits, so no design rejoins it within fewer than
+  ``max(0, D - t) + 3 + max(M, V)`` bits. The design takes ``392 + phi``
+  bits more at its first window (see above).
 
 Short count threshold
   The design supports sources of quality 48 or more (bit error probability
@@ -584,10 +639,12 @@ Throughput and search time
 The combined stream follows its sources: one bit per 6 core cycles at
 19.2 Mb/s. The output path can send one bit every 2 cycles, so it catches up
 after a stall. A full search of ``+-3968`` bits takes at most
-``2 * 110 + 1 = 221`` candidates at 36 lags, one window each. The
-requirement allows 128 windows of 1,024 bits at its planned 64 lags and lets
+``2 * 110 + 1 = 221`` candidates at 36 lags, one window each. After a new
+frame, up to four windows whose reference is not wholly written keep an
+acquiring source's candidate, so a search that starts there takes at most
+225 windows. The requirement allows 128 windows of 1,024 bits at its planned 64 lags and lets
 search time grow as ``1 / LAGS``, so at 36 lags it allows ``128 * 64 / 36``,
-about 227 windows. The 221 candidates are inside that. Windows start every
+about 227 windows. The 225 windows are inside that. Windows start every
 192 output bits, so the search spans about 42,400 bit times, against the
 227 x 1,024 = 232,448 bit times allowed.
 

@@ -20,6 +20,9 @@ SPREAD = 3968
 THRESHOLD = 640
 SHORT = WINDOW // 4
 SHORT_THRESHOLD = 176
+# bit of a new reference at the first output index of its frame: the effect
+# index of the first window whose last SHORT bits are the reference's first
+ORIGIN_BIT = EFFECT - (WINDOW - SHORT)
 HYST = 16
 MOD = 1 << 14
 
@@ -760,7 +763,7 @@ class Variant:
             self.origin_pending = False
             s.state = TRACKED
             s.ever_tracked = True
-            s.offset = WINDOW - n0
+            s.offset = ORIGIN_BIT - n0
             self.show_offset(s, n0)
             s.joins += 1
             s.ref_joins += 1
@@ -770,9 +773,10 @@ class Variant:
             s.member = mem
             seg.members.append(mem)
             seg.joins.append((i, s.episode, n0))
-            if n0 > self.k_next * SPACING:
-                self.k_next = -(-n0 // SPACING)
-                self.trim(seg, n0)
+            # the schedule resumes at the first window whose effect index is n0 or later
+            if n0 - EFFECT > self.k_next * SPACING:
+                self.k_next = -(-(n0 - EFFECT) // SPACING)
+            self.trim(seg, n0)
             self.date_after = (t_lo + SETTLE_CORE * self.core, t_hi + SETTLE_CORE * self.core)
             self.log.append(("date-ref", i, n0))
             return
@@ -978,6 +982,11 @@ class Variant:
         self.ref = ref
         rs = self.src[ref]
         rs.provisional = False
+        # A reference not wholly written since its restart (the first windows
+        # of a new frame) gives short counts to searching lanes and changes
+        # nothing for the others.
+        ref_written = N + rs.offset >= 0
+        ref_tail = N + WINDOW - SHORT + rs.offset >= 0
         lanes = []
         for i in range(4):
             s = self.src[i]
@@ -985,9 +994,9 @@ class Variant:
                 continue
             c = self.lane_centre(i)
             first = N + c - LAGS // 2
-            written = first >= 0
-            short = s.state == SEARCH and not written and first + WINDOW - SHORT >= 0
-            lanes.append({"source": i, "state": s.state, "centre": c, "take": True,
+            written = first >= 0 and ref_written
+            short = s.state == SEARCH and not written and first + WINDOW - SHORT >= 0 and ref_tail
+            lanes.append({"source": i, "state": s.state, "centre": c, "take": ref_written or short,
                           "episode": s.episode, "short": short, "written": written,
                           "provisional": s.state == TRACKED and s.provisional})
         for lane in lanes:
@@ -1142,7 +1151,7 @@ class Variant:
                     # The tries go round, centre, -LAGS, +LAGS. A short count
                     # that misses moves on; once each try has missed on a
                     # whole window, the source goes to a full search.
-                    if N + c - LAGS // 2 >= 0:
+                    if lane["written"]:
                         s.tried.add(s.try_index)
                         if len(s.tried) == 3:
                             s.state = ACQUIRE

@@ -293,6 +293,13 @@ def build(run):
         station_data.append((edges, soft_stream))
         all_episodes.append(eps)
 
+    # The bench runs ring accesses in the order listed; one placed before an
+    # earlier one would be taken out of order.
+    for idx in range(1, len(run.ring)):
+        if run.ring[idx]["t"] < run.ring[idx - 1]["t"]:
+            raise bm.Ambiguous("ring access %d at %d ns comes before access %d"
+                               % (idx, run.ring[idx]["t"] // 1000, idx - 1))
+
     probes = []
     for idx, op in enumerate(run.ring):
         if op["kind"] & 0x3F == RING_READ and op.get("model"):
@@ -761,7 +768,7 @@ def handover_in_window(run, t, returns):
         last = quiet_return(run, st, 900, RATE_19M, (0, 2, 3))
     names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)] + ["SRC_OFFSET%d" % i for i in range(4)]
     status_reads(run, fall + 400 * bit, last + 2400 * bit, 300 * bit, names)
-    return last + 2600 * bit
+    return last + 2700 * bit
 
 
 def preview(run, t_end):
@@ -1086,7 +1093,8 @@ def scenario_lead(seed):
 
     # The leader band: restarts leading the latest sources, 0 and 1, by 1,450
     # (source 3) and 1,650 bits (source 2) with their delays unchanged, and by
-    # 1,400 and 1,100 bits (source 3) with its delay moved 25 bits. Each lead
+    # 1,400 and 1,100 bits (source 3) with its delay moved 25 bits; then at
+    # the design's limits, 1,340 bits unchanged and 960 bits moved. Each lead
     # is first set by a move that the full search finds, unheld.
     run.end = leader_band(run, t + 48500 * bit)
     final_reads(run, run.end - 250 * RING_PS)
@@ -1099,7 +1107,8 @@ def leader_band(run, t):
     Returns the end of the part.
     """
     bit = RATE_19M
-    steps = ((3, -1450, -1450), (3, -1375, -1400), (3, -1075, -1100), (2, -1650, -1650))
+    steps = ((3, -1450, -1450), (3, -1375, -1400), (3, -1075, -1100), (2, -1650, -1650),
+             (3, -1340, -1340), (3, -935, -960))
     for i, lead_to, held in steps:
         restart(run, run.stations[i], t, 40, RATE_19M, delay=lead_to, checked=False)
         t += 8000 * bit
@@ -1379,7 +1388,7 @@ def long_run_handover(run, t):
     rise = quiet_return(run, run.stations[1], 300, RATE_19M, (0,))
     names = ["STATUS", "SRC_STATE0", "SRC_OFFSET0", "SRC_EVENTS0", "SRC_STATE1"]
     status_reads(run, moved, rise + 1200 * bit, 150 * bit, names)
-    return rise + 1400 * bit
+    return rise + 1500 * bit
 
 
 def long_run_early_join(run, t):
@@ -1420,7 +1429,7 @@ def long_run_early_join(run, t):
     rise = quiet_return(run, run.stations[1], 300, RATE_19M, (0,))
     names = ["STATUS", "SRC_STATE0", "SRC_OFFSET0", "SRC_EVENTS0", "SRC_STATE1"]
     status_reads(run, moved, rise + 1200 * bit, 150 * bit, names)
-    return rise + 1400 * bit
+    return rise + 1500 * bit
 
 
 def core_edge_clear_of(run, st, t, offset, margin=3000):
@@ -1673,10 +1682,16 @@ def origin_then_search(run, t, move=72):
     states = [lane["state"] for _, lane in lanes]
     if bm.ACQUIRE not in states:
         raise bm.Ambiguous("source 3 does not reach its full search after its return")
+    # The new frame's first windows, whose reference is not wholly written,
+    # may give it short counts first; they mark no try.
     tries = [lane for _, lane in lanes[:states.index(bm.ACQUIRE)]]
+    shorts = [lane for lane in tries if not lane["written"]]
+    whole = [(w, lane) for w, lane in lanes[:states.index(bm.ACQUIRE)] if lane["written"]]
     centre = tries[0]["centre"] if tries else None
-    if [(lane["state"], lane["centre"] - centre, lane["short"], lane["written"], lane["found"]) for lane in tries] != \
-            [(bm.SEARCH, d, False, True, False) for d in (0, -bm.LAGS, bm.LAGS)]:
+    if any(lane["state"] != bm.SEARCH or not lane["short"] or lane["found"] for lane in shorts) or \
+            tries[:len(shorts)] != shorts or \
+            sorted((lane["state"], lane["centre"] - centre, lane["short"], lane["found"]) for _, lane in whole) != \
+            sorted((bm.SEARCH, d, False, False) for d in (0, -bm.LAGS, bm.LAGS)):
         raise bm.Ambiguous("source 3's tries are not three whole windows from its centre")
     joined = [k for k, (_, lane) in enumerate(lanes) if lane["found"]]
     if not joined or joined[0] <= states.index(bm.ACQUIRE):
@@ -1684,10 +1699,10 @@ def origin_then_search(run, t, move=72):
     window = lanes[joined[0]][0]
     step = bm.ACQUIRE_STEPS[joined[0] - states.index(bm.ACQUIRE)]
     run.notes.append("source 0 dates as the new origin at %d ns; source 3 returns at %d ns with its delay moved %d "
-                     "bits, misses its tries at its centre, -%d and +%d on whole windows %d to %d, and window %d "
-                     "finds it with the full search's lane at %+d bits"
-                     % (rise // 1000, rise3 // 1000, move, bm.LAGS, bm.LAGS, lanes[0][0]["k"], lanes[2][0]["k"],
-                        window["k"], step * bm.LAGS))
+                     "bits, misses %d short counts, then its tries at its centre, -%d and +%d on whole windows %d "
+                     "to %d, and window %d finds it with the full search's lane at %+d bits"
+                     % (rise // 1000, rise3 // 1000, move, len(shorts), bm.LAGS, bm.LAGS, whole[0][0]["k"],
+                        whole[2][0]["k"], window["k"], step * bm.LAGS))
     names = ["STATUS", "SRC_STATE3", "SRC_OFFSET3"]
     status_reads(run, rise3 + 100 * bit, rise3 + 4000 * bit, 100 * bit, names)
     return rise3 + 4500 * bit
@@ -2170,7 +2185,7 @@ def provisional_selected(run, t):
     names = ["STATUS", "SRC_STATE2", "SRC_OFFSET2", "SRC_QUALITY2", "SRC_EVENTS2", "SRC_OFFSET0", "SRC_EVENTS0"]
     end = seg.send_hi[effect + 300 - seg.base]
     status_reads(run, rise, end, 100 * bit, names)
-    return end + 200 * bit
+    return end + 300 * bit
 
 
 SCENARIOS = {

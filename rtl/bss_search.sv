@@ -104,6 +104,10 @@ module bss_search #(
   localparam logic [13:0] SHORT_SKIP    = 14'(1024 - SHORT);
   localparam logic [10:0] SHORT_LEVEL   = 11'd176;
 
+  // A new reference's bit at the first output index of its frame: the effect
+  // index of the first window whose last SHORT bits are its first ones
+  localparam logic [13:0] ORIGIN_BIT    = 14'(EFFECT - 1024 + SHORT);
+
   // A bit index is negative (written before the restart) only while the run
   // is shorter than 8192 bits: every index read then lies within 8192 of the
   // write count, so negative ones have bit 13 set and written ones do not.
@@ -361,7 +365,7 @@ module bss_search #(
         origin_index = 2'(i);
       end
     end
-    origin_offset_now = 14'd1024 - out_index;
+    origin_offset_now = ORIGIN_BIT - out_index;
     // Others that could date with a new reference date once it has settled
     dated = origin_now ? dating_origin : dating;
     for (int i = 0; i < 4; i++) begin
@@ -540,6 +544,9 @@ module bss_search #(
   logic [3:0]       lane_written;
   logic [3:0]       short_start;
   logic [3:0]       written_start;
+  logic             ref_partial;
+  logic             ref_tail;
+  logic             window_partial;
   logic [2:0]       short_lanes;
   logic [2:0]       compare_lanes;
   logic [3:0]       lane_ready;
@@ -584,13 +591,28 @@ module bss_search #(
   logic [3:0]       start_part;
 
   // A lane is written when its first bit is, and a searching lane takes a
-  // short count when only its last SHORT bits are.
+  // short count when only its last SHORT bits are. While the reference
+  // itself is not wholly written (the first windows of a new frame), only
+  // such short counts take part.
   always_comb begin
+    logic [13:0] ref_short_first;
+    ref_short_first = ref_first[chosen] + SHORT_SKIP;
+    ref_partial     = negative(ref_first[chosen], long_run[chosen]);
+    ref_tail        = !negative(ref_short_first, long_run[chosen]);
     for (int i = 0; i < 4; i++) begin
       logic [13:0] short_first;
       short_first      = lane_first[i] + SHORT_SKIP;
       written_start[i] = !negative(lane_first[i], long_run[i]);
-      short_start[i]   = (state[i] == SEARCH) && !written_start[i] && !negative(short_first, long_run[i]);
+      short_start[i]   = (state[i] == SEARCH) && (!written_start[i] || ref_partial)
+                      && !negative(short_first, long_run[i]) && ref_tail;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_partial <= 1'b0;
+    end else if (window_go && !window_empty) begin
+      window_partial <= ref_partial;
     end
   end
 
@@ -640,7 +662,7 @@ module bss_search #(
           stream_long[i]    <= long_run[i];
           stream_aborted[i] <= 1'b0;
           lane_short[i]     <= short_start[i] && !chosen_one[i];
-          lane_written[i]   <= written_start[i];
+          lane_written[i]   <= written_start[i] && !ref_partial;
         end else begin
           if (phase == APPLY) begin
             stream_active[i] <= 1'b0;
@@ -783,7 +805,8 @@ module bss_search #(
     for (int i = 0; i < 4; i++) begin
       found_offset_next[i] = lane_centre[i] + {7'd0, lane_lag[i]};
       found_index[i]       = lane_first[i] + {7'd0, lane_lag[i]};
-      lane_part[i]         = stream_active[i] && !stream_is_ref[i] && !stream_aborted[i] && lock_sync[i];
+      lane_part[i]         = stream_active[i] && !stream_is_ref[i] && !stream_aborted[i] && lock_sync[i]
+                          && (!window_partial || lane_short[i]);
       found[i]             = lane_part[i] && (lane_count[i] >= (lane_short[i] ? SHORT_LEVEL : threshold_window));
       // a provisional source is held until its lane is written, then checked
       held[i]              = provisional[i] && (state[i] == TRACKED) && !lane_written[i];
@@ -824,7 +847,7 @@ module bss_search #(
         lane_unconfirmed[i] <= checked[i] && !found[i];
         lane_joins[i]    <= joins_now[i];
         lane_advances[i] <= lane_part[i] && !joins_now[i];
-        read_early[i]    <= negative(lane_first[i], stream_long[i]);
+        read_early[i]    <= negative(lane_first[i], stream_long[i]) || window_partial;
         ref_slips[i]     <= ref_slip && chosen_one[i];
         if (joins_now[i]) begin
           changed_offset[i] <= found_offset_next[i];
@@ -876,11 +899,12 @@ module bss_search #(
       result_valid <= 1'b0;
       stale        <= stale || change;
 
-      // A new origin or hand-over moves the schedule to the first window at
-      // or after its join index
+      // A new origin moves the schedule to the first window whose effect
+      // index is n0 or later, a hand-over to the first window at or after
+      // its join index
       if (origin_now) begin
         resume_pending <= 1'b1;
-        resume_index   <= out_index;
+        resume_index   <= out_index - EFFECT_OFFSET;
       end
       if (handover_now) begin
         resume_pending <= 1'b1;

@@ -19,15 +19,35 @@ the runs stay twelve. What was added and changed, by file:
 =========================  ====================================================
 file                       change
 =========================  ====================================================
+tb/bangkok_bss_tb.sv       added: an optional output trace (``+trace``), one
+                           line with every output port at each core edge and
+                           one for each ring read, for the mutant equivalence
+                           check; without the plusarg nothing runs
 model/gen_cases.py         ``search``: the stops of its new-frame part moved
-                           into a function that two new parts share;
-                           parts *outage, close* and *outage, spread* added.
-                           ``lead``: part *leader band* added
+                           into a function that two new parts share; parts
+                           *outage, close* and *outage, spread* added.
+                           ``lead``: part *leader band* added. A case whose
+                           ring accesses are not in time order now stops the
+                           generator (the bench would take them out of
+                           order). After the design change: the ``ring``
+                           part whose tries must run on whole windows allows
+                           short counts before them, since the new frame's
+                           first windows give them; three parts end 100 bits
+                           later (``slips``' and ``spread``'s hand-over and
+                           long-run parts, ``select``'s last part), since
+                           their last reads reached into the run's final
+                           reads once the windows moved
 model/bss_model.py         the guard against a runaway output count in one
                            segment raised from 60,000 to 150,000 indices, since
-                           ``lead`` now runs 90,000 outputs without a reset
-tests/cases/*              ``search`` and ``lead`` made again; the other ten
-                           runs' cases are byte for byte as before
+                           ``lead`` now runs over 90,000 outputs without a
+                           reset. After the design change: the new frame's
+                           origin bit, its first window and the windows whose
+                           reference is not wholly written (The change)
+tests/test_model.py        the single-source test reads from the origin bit;
+                           a test of a window whose reference is not wholly
+                           written (it fails on the model without the rule)
+tests/cases/*              ``search`` and ``lead`` made again for the new
+                           parts; after the design change all twelve
 =========================  ====================================================
 
 Parts added, each after the run's earlier parts, which stand as they were.
@@ -54,31 +74,71 @@ leader band     at the end of ``lead``, source 3 restarts 1,450 bits
                 1,400 and 1,100 bits ahead with its delay moved 25 bits,
                 and source 2 restarts 1,650 bits ahead with its delay
                 unchanged. Each lead is first set by a restart with a
-                larger move that the full search finds, which is not held
+                larger move that the full search finds, which is not held.
+                After the design change two restarts were added at the
+                design's limits: 1,340 bits ahead unchanged and 960 ahead
+                moved 25 bits
 ==============  ========================================================
 
 On release 1.3's RTL (``make bench`` on the cases above, before any change
-of the specification, the model or the RTL):
+of the specification, the model or the RTL), and on release 1.4's (``make
+bench`` on its cases, after the change; each part's stimulus is the same,
+and the times of its restarts against the window grid differ, since the
+whole run's windows moved):
 
-==============  ======  =================  ==========================
-part            source  restart            rejoin on release 1.3
-==============  ======  =================  ==========================
-outage, close   0       257 bits after 2   2,545 bits, missed
-outage, close   3       470 bits, +25      2,772 bits, missed
-outage, close   1       578 bits, -25      2,403 bits, missed
-outage, spread  0       764 bits after 2   2,036 bits
-outage, spread  3       1,241 bits, +25    2,012 bits
-outage, spread  1       1,364 bits, -25    1,615 bits
-leader band     3       1,450 ahead        1,966 bits
-leader band     3       1,400 ahead, +25   2,105 bits, missed
-leader band     3       1,100 ahead, +25   1,857 bits
-leader band     2       1,650 ahead        2,182 bits, missed
-==============  ======  =================  ==========================
+==============  ======  ==================  ===============  ===============
+part            source  restart             release 1.3      release 1.4
+==============  ======  ==================  ===============  ===============
+outage, close   0       257 bits after 2    2,545, missed    953
+outage, close   3       470 bits, +25       2,772, missed    1,180
+outage, close   1       578 bits, -25       2,403, missed    1,075
+outage, spread  0       764 bits after 2    2,036            668
+outage, spread  3       1,241 bits, +25     2,012            996
+outage, spread  1       1,364 bits, -25     1,615            1,063
+leader band     3       1,450 ahead         1,966            2,102, missed
+leader band     3       1,400 ahead, +25    2,105, missed    2,241, missed
+leader band     3       1,100 ahead, +25    1,857            1,801
+leader band     2       1,650 ahead         2,182, missed    2,318, missed
+leader band     3       1,340 ahead         (not run)        1,880
+leader band     3       960 ahead, +25      (not run)        1,825
+==============  ======  ==================  ===============  ===============
 
-``search`` and ``lead`` fail there, each on its own rows, and both are
-listed in the sign-off's pending rows until the design meets them. In
+``search`` and ``lead`` fail on release 1.3, each on its own rows, and both
+were listed in the sign-off's pending rows; ``search`` passes on release
+1.4 and its row is gone, while ``lead`` stays listed with the leader band. In
 *outage, close* all three join at windows 0, 1 and 2 of the new frame
 (indices 1,325, 1,517 and 1,709 of the segment), which need the new
 reference's bits 2,047 and later. The leader band's rejoins follow ``L +
 513`` to ``704`` bits and one or two windows more for a moved delay, so two
 of its four restarts pass where the window grid happens to fall.
+
+The change
+----------
+
+The specification and the model changed first, and were judged on the
+parts above before any RTL. Both cases come from one cause: a restarted
+source's count waits for the window grid that the reference sets. For the
+outage the new frame's first window needed the reference's bit 2,047, which
+the sources that restart after it do not need. Release 1.4 places the new
+frame where the restarting sources' data and the reference's meet:
+
+- A new reference's first output index uses its bit ``X = 392`` (1024
+  before), the effect index of the window whose last 256 bits are its first
+  bits.
+- After a new-frame dating the schedule resumes at the first window whose
+  effect index is ``n0`` or later (at ``n0`` before), so up to four windows
+  begin before the reference's bit 0.
+- A window whose reference is not wholly written takes part only through
+  short counts: a searching lane whose last 256 bits are written on both
+  sides takes one, and every other lane changes nothing.
+
+The leader band keeps its figures. Its rejoin of ``L + 513`` to ``704``
+bits comes from the short count's place in the window (its last bit at
+least 273 bits past the source's first, its join 137 bits after that) and
+from the grid, and meeting the bound would need a count outside the window
+schedule. The specification gives both cases with their derivation in
+section Restart and rejoin.
+
+The change also takes ``test_mode`` out of the clock gates' test enable
+(review case V2): the gates now open for scan shift alone, so capture in
+test mode observes their enables.

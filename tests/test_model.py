@@ -59,7 +59,7 @@ def test_single_source_passes_unchanged():
     allowed = segments[0]["allowed"]
     assert segments[0]["count_min"] > 1000
     for n, codes in enumerate(allowed[:segments[0]["count_min"]]):
-        assert codes == {(ep.softs[n + 1024], 0)}
+        assert codes == {(ep.softs[n + bm.ORIGIN_BIT], 0)}
 
 
 def tracked_variant(offsets, episodes):
@@ -106,6 +106,28 @@ def test_planted_slip_moves_one_offset():
     assert moved == [2]
     assert v.src[2].offset == offsets[2] - 1
     assert v.src[2].member.offsets[-1] == (2 * bm.SPACING + bm.EFFECT, offsets[2] - 1)
+
+
+def test_partial_reference_counts_only_short_counts():
+    # Window 2 reads reference bits -116 .. 907 of source 0 (a new frame's
+    # first windows): searching source 1, wholly written itself, takes a short
+    # count and joins provisional; source 2 keeps its candidate and source 3
+    # its offset, one bit off.
+    bits = stream(17, 8000)
+    eps = [episode(0, bits, 1000, seed=1, errors=0.02)] + \
+          [episode(i, bits, 0, seed=i + 1, errors=0.02) for i in range(1, 4)]
+    v = tracked_variant([-500, 500, 500, 501], eps)
+    for i, state in ((1, bm.SEARCH), (2, bm.ACQUIRE)):
+        s = v.src[i]
+        s.state, s.expected, s.try_index, s.acquire_index, s.tried = state, 500, 0, 0, set()
+        v.seg.members.remove(s.member)
+        s.member = None
+    run_window(v)
+    lanes = {lane["source"]: lane for lane in v.windows[-1]["lanes"]}
+    assert lanes[1]["short"] and not lanes[1]["written"]
+    assert (v.src[1].state, v.src[1].provisional, v.src[1].offset) == (bm.TRACKED, True, 500)
+    assert (v.src[2].state, v.src[2].acquire_index) == (bm.ACQUIRE, 0)
+    assert v.src[3].offset == 501 and v.src[0].offset == -500
 
 
 def test_offset_register_follows_the_output():
