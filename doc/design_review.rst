@@ -545,11 +545,14 @@ which hunted failures across that change alone.
        side, the lanes, the tree and the ring have had the same property
        since release 1.0.
      - minor
-     - open: feeding the gates' test enable from ``scan_en`` alone would
-       test the enables in capture, but changes the interface
-       specification's test mode; listed for the chip's test plan
-       (integration notes, Clock gates and test)
-     - none
+     - Release 1.4: the gates' test enable is ``scan_en`` alone, so they
+       are open for scan shift and follow their enables in a capture, and
+       scan observes the enable pins. ``test_mode`` keeps its other use, the
+       resets from ``test_rst_n``, which the chip needs in every test mode.
+       The interface specification's test mode says so (section Test)
+     - the scan shift simulation through all 13 chains and the sign-off's
+       scan and crossing checks on the layout of release 1.4 (run record of
+       release 1.4)
    * - W1
      - From a random start the ring domain can start out of reset: its
        synchronizer is cleared only on an edge, ``rst_n`` is low from time

@@ -342,13 +342,11 @@ violation on the GDS of release 1.2, as on those of releases 1.0 and 1.1
 and the freeze (record "Extra rule decks"). The abstract has
 antenna figures for every signal pin.
 
-With ``test_mode`` high every clock gate is open, so in a capture the gated
-registers load every cycle and the gates' enable pins are not observed. A
-stuck-at fault on one of them (eleven of them gate the quality history and
-the pending entries from release 1.2) is therefore not covered by scan. A
-chip whose test plan needs them covered can take the gates' test enable from
-``scan_en`` alone, which changes the interface specification's test mode
-(design review, fifth round, V2).
+From release 1.4 the clock gates' test enable is ``scan_en`` alone. The
+gates are open for scan shift and follow their enables in a capture, so
+scan observes the enable pins and covers their stuck-at faults. Up to
+release 1.3 ``test_mode`` opened them as well, and a capture loaded every
+gated register (design review, fifth round, V2).
 
 Each SRAM pair's ``B_CLK`` pins hang on a leaf of their own below the read
 gate rather than on the read register row's leaf, which clocks them 0.2 to
@@ -425,10 +423,9 @@ The test pins are held by case analysis, with these values:
 port            func  shift  reason
 ==============  ====  =====  =======================================================================
 ``test_mode``   0     1      In function the chip ties ``test_mode`` low, so every reset comes from
-                             its synchronizer and the clock gates follow their enables. Shift runs
-                             with it high, so the gates are open and every reset comes from
+                             its synchronizer. Shift runs with it high, so every reset comes from
                              ``test_rst_n``.
 ``scan_en``     0     1      Scan shift is off in function, so each scan flop loads its functional
-                             input. In shift ``scan_en`` stays high, so each flop loads its scan
-                             input.
+                             input and the clock gates follow their enables. In shift ``scan_en``
+                             stays high, so each flop loads its scan input and the gates are open.
 ==============  ====  =====  =======================================================================

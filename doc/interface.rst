@@ -28,7 +28,7 @@ ring_in_data           in   16     ring_clk      S     ring word from the previo
 ring_in_valid          in   1      ring_clk      S     ring word present
 ring_out_data          out  16     ring_clk      S     ring word to the next stage
 ring_out_valid         out  1      ring_clk      S     ring word present
-test_mode              in   1      static        S     every reset from test_rst_n, gates open
+test_mode              in   1      static        S     every reset from test_rst_n
 test_rst_n             in   1      static        S     reset of every domain in test mode
 scan_en                in   1      static        S     scan shift enable
 scan_in, scan_out      in,  13     chain clock   S     scan chains; see Test
@@ -244,9 +244,11 @@ that dates a restart after that becomes the reference.
 Test
 ----
 
-With ``test_mode`` high every reset comes from ``test_rst_n`` and every clock
-gate is open. In mode ``shift`` every clock runs at 25 MHz with ``scan_en``
-high. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``:
+With ``test_mode`` high every reset comes from ``test_rst_n``. Every clock
+gate is open while ``scan_en`` is high, and follows its enable otherwise, so
+that a capture observes the gates' enables (from release 1.4; before it
+``test_mode`` opened the gates too). In mode ``shift`` every clock runs at
+25 MHz with ``scan_en`` high. Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``:
 
 ========  ==============
 chains    clock

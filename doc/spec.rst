@@ -752,7 +752,7 @@ domain enters reset its pointer returns to zero, but the core sees the lock
 fall first, so the jump is never counted. The pointer is used only while the
 synchronized lock is high.
 
-Clock gates (bss_clock_gate, open while ``test_mode`` or ``scan_en`` is high)
+Clock gates (bss_clock_gate, open while ``scan_en`` is high)
 stop each correlator lane while it has no source, and the read side of a
 stopped source once no read of it is pending. From release 1.2 two more
 groups of the core clock are gated, since the power report of release 1.1

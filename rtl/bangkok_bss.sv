@@ -51,9 +51,11 @@ module bangkok_bss #(
   output logic [12:0] scan_out
 );
 
+  // Clock gates open only while scan shifts, so that capture in test mode
+  // observes their enables
   logic gate_test;
 
-  assign gate_test = test_mode | scan_en;
+  assign gate_test = scan_en;
 
   // ---------------------------------------------------------------------
   // Resets

@@ -19,9 +19,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test pins
 # In function test_mode is tied low by the chip, so every reset comes from its
-# synchronizer and the clock gates follow their enables.
+# synchronizer.
 set_case_analysis 0 [get_ports test_mode]
-# Scan shift is off in function, so each scan flop loads its functional input.
+# Scan shift is off in function, so each scan flop loads its functional input
+# and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
 source flow/constraints/common.sdc

@@ -12,10 +12,10 @@ set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test pins
-# Shift runs with test_mode high, so the clock gates are open and every reset
-# comes from test_rst_n.
+# Shift runs with test_mode high, so every reset comes from test_rst_n.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en stays high for the whole shift, so each flop loads its scan input.
+# scan_en stays high for the whole shift, so each flop loads its scan input
+# and the clock gates are open.
 set_case_analysis 1 [get_ports scan_en]
 
 source flow/constraints/common.sdc
