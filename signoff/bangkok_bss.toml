@@ -2,14 +2,6 @@
 include = "signoff/bangkok_bss.limits.toml"
 design = "design.json"
 
-# The mutant check's proofs that a survivor changes no output run under
-# time limits that patience multiplies. At the default none was decided on
-# this design (0 proved), and the test plan's analysis finds no stimulus by
-# which survivors 0, 2, 18, 19, 20 and 27, and 93 and 96 in control logic,
-# reach a port or a register that the ring reads. 30 gives each proof about
-# ten minutes of CPU in place of 20 seconds.
-patience = 30
-
 # Layout that the checks read: release 1.3, the ECO on the routed layout of
 # release 1.2. -D flow=build/flow_frozen reads the current RTL built again
 # from synthesis in the floorplan of release 1.1, and -D flow=build/flow the
