@@ -152,6 +152,9 @@ class Run:
         self.gap = None
         self.restarts = set()
         self.checked_rejoins = set()
+        # held restarts whose miss of the limit is listed: they enter the
+        # rejoin figure but do not fail the run
+        self.listed_rejoins = set()
         self.rejoin_limit = 2048
         self.outages = []
         self.notes = []
@@ -271,6 +274,13 @@ def domain_episodes(run, st, edges, soft_stream, phases):
             episodes.append(ep)
             index += 1
     return episodes
+
+
+def rejoin_flag(run, src, ep):
+    """Restart flags of a join: 1 reported, 3 held to the limit, 7 held with its miss listed."""
+    if (src, ep.lock_index) not in run.checked_rejoins:
+        return 1
+    return 7 if (src, ep.lock_index) in run.listed_rejoins else 3
 
 
 def header(run, what):
@@ -440,13 +450,13 @@ def write(run, out_dir, segments, variants, station_data, all_episodes):
             if not candidates:
                 continue
             ep = all_episodes[src][ep_index]
-            flag = (3 if (src, ep.lock_index) in run.checked_rejoins else 1) if ep.restart else 0
+            flag = rejoin_flag(run, src, ep) if ep.restart else 0
             joins.append((src, idx, flag, max(candidates), min(candidates)))
             joined.add((src, ep_index))
     for src in range(4):
         for ep in all_episodes[src]:
             if ep.restart and (src, ep.index) not in joined:
-                flag = 3 if (src, ep.lock_index) in run.checked_rejoins else 1
+                flag = rejoin_flag(run, src, ep)
                 if ep.fall_pin is None:
                     joins.append((src, len(segments) - 1, flag, 0xFFFFFF, 0xFFFFFF))
                 else:
@@ -1107,12 +1117,17 @@ def leader_band(run, t):
     Returns the end of the part.
     """
     bit = RATE_19M
-    steps = ((3, -1450, -1450), (3, -1375, -1400), (3, -1075, -1100), (2, -1650, -1650),
-             (3, -1340, -1340), (3, -935, -960))
-    for i, lead_to, held in steps:
+    # The first four lie beyond the design's limits, and their misses are
+    # listed (signoff/pending): each is held to 2,048 bits and enters the
+    # rejoin figure, which the sign-off's goal judges, but fails no run.
+    steps = ((3, -1450, -1450, True), (3, -1375, -1400, True), (3, -1075, -1100, True),
+             (2, -1650, -1650, True), (3, -1340, -1340, False), (3, -935, -960, False))
+    for i, lead_to, held, listed in steps:
         restart(run, run.stations[i], t, 40, RATE_19M, delay=lead_to, checked=False)
         t += 8000 * bit
         restart(run, run.stations[i], t, 40, RATE_19M, delay=held)
+        if listed:
+            run.listed_rejoins.add((i, len(run.stations[i].locks) - 1))
         t += 3000 * bit
     return t
 
