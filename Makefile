@@ -6,10 +6,18 @@ FLOW := build/flow
 HANDOFF := build/views
 RELEASE_1_1 := aa29255
 RELEASE_1_2 := b12f6a1
+RELEASE_1_3 := 0d06f93
 RELEASE := build/release_1.1
-PREVIOUS := build/release_1.2
-PREVIOUS_LAYOUT := $(PREVIOUS)/src/build/flow_frozen
-PREVIOUS_SYNTH := $(PREVIOUS)/src/build/synth
+RELEASE_1_2_FOLDER := build/release_1.2
+RELEASE_1_2_LAYOUT := $(RELEASE_1_2_FOLDER)/src/build/flow_frozen
+RELEASE_1_2_SYNTH := $(RELEASE_1_2_FOLDER)/src/build/synth
+RELEASE_1_3_FOLDER := build/release_1.3
+RELEASE_1_3_LAYOUT := $(RELEASE_1_3_FOLDER)/src/build/eco
+RELEASE_1_3_SYNTH := $(RELEASE_1_3_FOLDER)/src/build/synth
+RELEASE_1_3_FLOORPLAN := $(RELEASE_1_3_FOLDER)/src/build/release_1.2/src/build/flow_frozen/floorplan.json
+PREVIOUS := $(RELEASE_1_2_FOLDER)
+PREVIOUS_LAYOUT := $(RELEASE_1_2_LAYOUT)
+PREVIOUS_SYNTH := $(RELEASE_1_2_SYNTH)
 ECO_BASE := $(PREVIOUS_LAYOUT)
 ECO_BASE_SYNTH := $(PREVIOUS_SYNTH)
 BASE := $(RELEASE)/src/build/flow_frozen
@@ -117,27 +125,46 @@ $(RELEASE)/src/Makefile: $(RELEASE)/tree.stamp
 $(BASE)/6_final.odb $(BASE)/6_final.def $(BASE_SYNTH)/$(TOP).v &: $(RELEASE)/src/Makefile
 	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE)/src frozen
 
-.PHONY: release-1.1 release-1.2 eco
+.PHONY: release-1.1 release-1.2 release-1.3 eco
 release-1.1: $(BASE)/6_final.def
 
 # Release 1.2, rebuilt from its own commit in the same way
 # Its routed layout is the start of the current release's ECO and of its
 # frozen check.
-$(PREVIOUS)/tree.stamp: FORCE
+$(RELEASE_1_2_FOLDER)/tree.stamp: FORCE
 	@mkdir -p $(@D)
 	@git rev-parse $(RELEASE_1_2)^{tree} > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-$(PREVIOUS)/src/Makefile: $(PREVIOUS)/tree.stamp
-	rm -rf $(PREVIOUS)/src
-	mkdir -p $(PREVIOUS)/src/build
-	git archive $(RELEASE_1_2) | tar -x -C $(PREVIOUS)/src
+$(RELEASE_1_2_FOLDER)/src/Makefile: $(RELEASE_1_2_FOLDER)/tree.stamp
+	rm -rf $(RELEASE_1_2_FOLDER)/src
+	mkdir -p $(RELEASE_1_2_FOLDER)/src/build
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_FOLDER)/src
 	touch $@
 
-$(PREVIOUS_LAYOUT)/6_final.odb $(PREVIOUS_LAYOUT)/6_final.def $(PREVIOUS_SYNTH)/$(TOP).v &: $(PREVIOUS)/src/Makefile
-	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(PREVIOUS)/src frozen
+$(RELEASE_1_2_LAYOUT)/6_final.odb $(RELEASE_1_2_LAYOUT)/6_final.def $(RELEASE_1_2_SYNTH)/$(TOP).v &: $(RELEASE_1_2_FOLDER)/src/Makefile
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_2_FOLDER)/src frozen
 
-release-1.2: $(PREVIOUS_LAYOUT)/6_final.def
+release-1.2: $(RELEASE_1_2_LAYOUT)/6_final.def
+
+# Release 1.3, rebuilt from its own commit
+# Its layout is its own ECO on release 1.2, which its Makefile rebuilds
+# inside its own build folder.
+$(RELEASE_1_3_FOLDER)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse $(RELEASE_1_3)^{tree} > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(RELEASE_1_3_FOLDER)/src/Makefile: $(RELEASE_1_3_FOLDER)/tree.stamp
+	rm -rf $(RELEASE_1_3_FOLDER)/src
+	mkdir -p $(RELEASE_1_3_FOLDER)/src/build
+	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_FOLDER)/src
+	touch $@
+
+$(RELEASE_1_3_LAYOUT)/6_final.odb $(RELEASE_1_3_LAYOUT)/6_final.def $(RELEASE_1_3_SYNTH)/$(TOP).v $(RELEASE_1_3_FLOORPLAN) &: $(RELEASE_1_3_FOLDER)/src/Makefile
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_3_FOLDER)/src eco
+
+release-1.3: $(RELEASE_1_3_LAYOUT)/6_final.def
 
 # ECO to the current RTL on the routed release 1.2
 # Only the register cones that changed are rebuilt from the new synthesis, in
