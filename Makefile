@@ -15,9 +15,9 @@ RELEASE_1_3_FOLDER := build/release_1.3
 RELEASE_1_3_LAYOUT := $(RELEASE_1_3_FOLDER)/src/build/eco
 RELEASE_1_3_SYNTH := $(RELEASE_1_3_FOLDER)/src/build/synth
 RELEASE_1_3_FLOORPLAN := $(RELEASE_1_3_FOLDER)/src/build/release_1.2/src/build/flow_frozen/floorplan.json
-PREVIOUS := $(RELEASE_1_2_FOLDER)
-PREVIOUS_LAYOUT := $(RELEASE_1_2_LAYOUT)
-PREVIOUS_SYNTH := $(RELEASE_1_2_SYNTH)
+PREVIOUS := $(RELEASE_1_3_FOLDER)
+PREVIOUS_LAYOUT := $(RELEASE_1_3_LAYOUT)
+PREVIOUS_SYNTH := $(RELEASE_1_3_SYNTH)
 ECO_BASE := $(PREVIOUS_LAYOUT)
 ECO_BASE_SYNTH := $(PREVIOUS_SYNTH)
 BASE := $(RELEASE)/src/build/flow_frozen
@@ -33,9 +33,11 @@ HOLD := build/hold_stages
 # came to 5,789 gates and 78 registers in the ECO, over its limit of 3,000
 # cells, and release 1.2 added clock gates, which the ECO does not place.
 # Release 1.3's change, the reset term of eleven clock gates' enables, is 15
-# gates, so its layout is the ECO's on the routed layout of release 1.2.
+# gates, so its layout is the ECO's on the routed layout of release 1.2. The
+# next release is an ECO on the routed layout of release 1.3, which keeps
+# release 1.2's floorplan.
 LAYOUT := $(ECO)
-LAYOUT_FLOORPLAN := $(ECO_BASE)/floorplan.json
+LAYOUT_FLOORPLAN := $(RELEASE_1_3_FLOORPLAN)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -129,8 +131,7 @@ $(BASE)/6_final.odb $(BASE)/6_final.def $(BASE_SYNTH)/$(TOP).v &: $(RELEASE)/src
 release-1.1: $(BASE)/6_final.def
 
 # Release 1.2, rebuilt from its own commit in the same way
-# Its routed layout is the start of the current release's ECO and of its
-# frozen check.
+# Its routed layout was the start of release 1.3's ECO.
 $(RELEASE_1_2_FOLDER)/tree.stamp: FORCE
 	@mkdir -p $(@D)
 	@git rev-parse $(RELEASE_1_2)^{tree} > $@.next
@@ -149,7 +150,8 @@ release-1.2: $(RELEASE_1_2_LAYOUT)/6_final.def
 
 # Release 1.3, rebuilt from its own commit
 # Its layout is its own ECO on release 1.2, which its Makefile rebuilds
-# inside its own build folder.
+# inside its own build folder. That routed layout is the start of the
+# current release's ECO and of its frozen check.
 $(RELEASE_1_3_FOLDER)/tree.stamp: FORCE
 	@mkdir -p $(@D)
 	@git rev-parse $(RELEASE_1_3)^{tree} > $@.next
@@ -166,10 +168,15 @@ $(RELEASE_1_3_LAYOUT)/6_final.odb $(RELEASE_1_3_LAYOUT)/6_final.def $(RELEASE_1_
 
 release-1.3: $(RELEASE_1_3_LAYOUT)/6_final.def
 
-# ECO to the current RTL on the routed release 1.2
+# ECO to the current RTL on the routed release 1.3
 # Only the register cones that changed are rebuilt from the new synthesis, in
 # free rows beside their logic, and only touched nets are routed again. The
 # stages of build/flow stay for CI and for a layout from scratch.
+# Note that release 1.3's layout holds the gates of release 1.2's synthesis
+# and of its own ECO, not those of the synthesis in ECO_BASE_SYNTH. Most
+# gates that the patch would reuse by name compute another function there,
+# and its new cells' names (eco_N) are taken, so only an empty patch is
+# sound on this base until the base netlist matches the layout.
 $(ECO)/compare.stamp: $(PREVIOUS)/tree.stamp $(SYNTH)/inputs.stamp scripts/eco_patch.py FORCE
 	$(stamp)
 $(ECO)/patch.stamp: $(ECO)/compare.stamp flow/eco_patch.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl FORCE
@@ -208,8 +215,8 @@ eco-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 check-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	$(ECO_COUNTS) --json $(ECO)/counts.json --config signoff/$(TOP).toml
 
-# A configuration with one exception that the ECO did not make (the ECO of
-# release 1.3 has none of its own to drop)
+# A configuration with one exception that the ECO did not make, since an ECO
+# that moved no cell has none of its own to drop
 check-frozen-bad: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	@mkdir -p build/check_bad
 	awk '{ print } /^except = \[/ { print "  \"u_spare_cell\"," }' signoff/$(TOP).toml > build/check_bad/frozen.toml

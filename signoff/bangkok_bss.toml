@@ -10,10 +10,11 @@ design = "design.json"
 # ten minutes of CPU in place of 20 seconds.
 patience = 30
 
-# Layout that the checks read: release 1.3, the ECO on the routed layout of
-# release 1.2. -D flow=build/flow_frozen reads the current RTL built again
-# from synthesis in the floorplan of release 1.1, and -D flow=build/flow the
-# layout from scratch; -D layout=NAME picks an earlier stage.
+# Layout that the checks read: the ECO of the current RTL on the routed
+# layout of release 1.3. -D flow=build/flow_frozen reads the current RTL
+# built again from synthesis in the floorplan of release 1.1, and
+# -D flow=build/flow the layout from scratch; -D layout=NAME picks an
+# earlier stage.
 [vars]
 flow = "build/eco"
 layout = "6_final"
@@ -23,20 +24,19 @@ synth = "build/synth/bangkok_bss.v"
 def = "$flow/$layout.def"
 gds = "$flow/$layout.gds"
 
-# Release 1.3 against the routed layout of release 1.2
-# Release 1.3 adds the reset to the enables of eleven clock gates, which the
-# ECO places as 15 gates beside them and routes with the nets it touched
-# (make eco). The ports, pins, outline and the clock tree's cells stay; the
-# cells that the ECO moved are exceptions (make eco-frozen), and logic stays
-# out, since the new gates are logic that release 1.2 lacks.
+# Release 1.4 against the routed layout of release 1.3
+# Release 1.4 changes the rejoin logic by an ECO on the routed layout of
+# release 1.3 (make eco). The ports, pins, outline and the clock tree's cells
+# stay; the cells that the ECO moved are exceptions (make eco-frozen), and
+# logic stays out, since the ECO's new gates are logic that release 1.3 lacks.
 [frozen]
-start = "build/release_1.2/src/build/flow_frozen/6_final.def"
+start = "build/release_1.3/src/build/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Frozen exceptions, written by scripts/eco_counts.py (make eco-frozen)
 except = [
 ]
 # End of frozen exceptions
-reason = "release 1.3 corrects the reset of eleven clock gates by an ECO on the routed layout of release 1.2, so the chip keeps that layout's ports, pins, outline, clock tree and placement"
+reason = "release 1.4 changes the rejoin logic by an ECO on the routed layout of release 1.3, so the chip keeps that layout's ports, pins, outline, clock tree and placement"
 
 # Goals of release 1.2, against release 1.1's whole sign-off (29.81 mW at the
 # workload, typical corner; 704,709 um2 of cells). The hold cells' goal, half
