@@ -17,9 +17,9 @@ RELEASE_1_3_SYNTH := $(RELEASE_1_3_FOLDER)/src/build/synth
 RELEASE_1_3_FLOORPLAN := $(RELEASE_1_3_FOLDER)/src/build/release_1.2/src/build/flow_frozen/floorplan.json
 PREVIOUS := $(RELEASE_1_3_FOLDER)
 PREVIOUS_LAYOUT := $(RELEASE_1_3_LAYOUT)
-PREVIOUS_SYNTH := $(RELEASE_1_3_SYNTH)
 ECO_BASE := $(PREVIOUS_LAYOUT)
-ECO_BASE_SYNTH := $(PREVIOUS_SYNTH)
+ECO_BASE_FOLDER := build/eco_base
+ECO_BASE_NETLIST := $(ECO_BASE_FOLDER)/$(TOP).v
 BASE := $(RELEASE)/src/build/flow_frozen
 BASE_SYNTH := $(RELEASE)/src/build/synth
 ECO := build/eco
@@ -163,7 +163,8 @@ $(RELEASE_1_3_FOLDER)/src/Makefile: $(RELEASE_1_3_FOLDER)/tree.stamp
 	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_FOLDER)/src
 	touch $@
 
-$(RELEASE_1_3_LAYOUT)/6_final.odb $(RELEASE_1_3_LAYOUT)/6_final.def $(RELEASE_1_3_SYNTH)/$(TOP).v $(RELEASE_1_3_FLOORPLAN) &: $(RELEASE_1_3_FOLDER)/src/Makefile
+$(RELEASE_1_3_LAYOUT)/6_final.odb $(RELEASE_1_3_LAYOUT)/6_final.def $(RELEASE_1_3_LAYOUT)/6_final.v $(RELEASE_1_3_SYNTH)/$(TOP).v \
+  $(RELEASE_1_3_FLOORPLAN) &: $(RELEASE_1_3_FOLDER)/src/Makefile
 	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_3_FOLDER)/src eco
 
 release-1.3: $(RELEASE_1_3_LAYOUT)/6_final.def
@@ -172,18 +173,54 @@ release-1.3: $(RELEASE_1_3_LAYOUT)/6_final.def
 # Only the register cones that changed are rebuilt from the new synthesis, in
 # free rows beside their logic, and only touched nets are routed again. The
 # stages of build/flow stay for CI and for a layout from scratch.
-# Note that release 1.3's layout holds the gates of release 1.2's synthesis
-# and of its own ECO, not those of the synthesis in ECO_BASE_SYNTH. Most
-# gates that the patch would reuse by name compute another function there,
-# and its new cells' names (eco_N) are taken, so only an empty patch is
-# sound on this base until the base netlist matches the layout.
-$(ECO)/compare.stamp: $(PREVIOUS)/tree.stamp $(SYNTH)/inputs.stamp scripts/eco_patch.py FORCE
+$(ECO)/compare.stamp: $(PREVIOUS)/tree.stamp $(ECO_BASE_FOLDER)/inputs.stamp $(SYNTH)/inputs.stamp scripts/eco_patch.py FORCE
 	$(stamp)
 $(ECO)/patch.stamp: $(ECO)/compare.stamp flow/eco_patch.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl FORCE
 	$(stamp)
 $(ECO)/final.stamp: $(ECO)/patch.stamp flow/eco.tcl FORCE
 	$(stamp)
 eco: $(ECO)/6_final.def
+
+# Base netlist of the ECO
+# The compare and the patch read release 1.3's layout as a netlist of its
+# logic under its own names, written from its routed netlist: fillers,
+# diodes, buffers and delay cells are taken out, tie cells become constants,
+# the scan flops go back to their plain twins and the scan outputs are tied
+# low, as synthesis writes them. Release 1.3's synthesis does not fit, since
+# the layout holds release 1.2's synthesis and 1.3's ECO gates: 3,806 of its
+# gates match the layout by name and type, and 3,763 of these compute
+# something else there. Nor does release 1.2's synthesis with 1.3's ECO
+# edits replayed on it, because the layout's repair put inverters ahead of
+# 151 of its inverters, which compute the complement in the layout. The
+# check simulates the base and the routed netlist under the same random
+# values and fails unless every gate that both hold by name, and every
+# register input and output port, computes the same function. The compare
+# waits for it.
+$(ECO_BASE_FOLDER)/inputs.stamp: $(ECO_BASE)/6_final.v scripts/eco_base.py scripts/eco_patch.py FORCE
+	$(stamp)
+$(ECO_BASE_NETLIST): $(ECO_BASE_FOLDER)/inputs.stamp
+	python3 scripts/eco_base.py --layout $(ECO_BASE)/6_final.v --scan-out scan_out --out $@
+
+.PHONY: check-eco-base check-eco-base-bad
+CHECK_ECO_BASE = python3 scripts/check_eco_base.py --layout $(ECO_BASE)/6_final.v --lib $(ECO_LIB) --scan-out scan_out
+check-eco-base: $(ECO_BASE_NETLIST) $(ECO_BASE)/6_final.v
+	$(CHECK_ECO_BASE) --base $<
+
+$(ECO)/base.pass: $(ECO_BASE_NETLIST) $(ECO_BASE)/6_final.v scripts/check_eco_base.py
+	@mkdir -p $(@D)
+	$(CHECK_ECO_BASE) --base $< > $(ECO)/base_check.log || { cat $(ECO)/base_check.log; exit 1; }
+	@touch $@
+$(ECO)/open.txt: $(ECO)/base.pass
+
+# Release 1.3's own synthesis as the base, and no base
+check-eco-base-bad: $(RELEASE_1_3_SYNTH)/$(TOP).v $(ECO_BASE)/6_final.v
+	@mkdir -p build/check_bad
+	@if $(CHECK_ECO_BASE) --base $< > build/check_bad/eco_base.log; then \
+	  echo "check-eco-base passed release 1.3's synthesis as the base"; exit 1; fi
+	@grep -q 'FAIL eco base: .* gates compute another function' build/check_bad/eco_base.log
+	@if $(CHECK_ECO_BASE) --base build/check_bad/none.v > build/check_bad/eco_base_missing.log; then \
+	  echo "check-eco-base passed without a base"; exit 1; fi
+	@echo "check-eco-base fails on release 1.3's synthesis as the base and on a missing base, as it must"
 
 # The current RTL built from synthesis in the floorplan of release 1.1, by
 # this Makefile's own stages in a folder of their own, for a change too large
@@ -454,14 +491,14 @@ SIM_HOOKS := scan-sim reset-sim
 
 own-checks:
 	@failed=""; \
-	for check in check-floorplan $(if $(filter $(ECO),$(LAYOUT)),check-frozen) \
+	for check in check-floorplan $(if $(filter $(ECO),$(LAYOUT)),check-frozen check-eco-base) \
 	  $(if $(filter $(FROZEN),$(LAYOUT)),check-floorplan-frozen) check-clocks check-layout check-feed-points check-views check-ring-reads check-hold-cells power-groups $(SIM_HOOKS); do \
 	  if ! $(MAKE) -n $$check > /dev/null 2>&1; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
 	  elif ! $(MAKE) $$check; then failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed or missing:$$failed"; exit 1; fi; echo "own checks passed"
 
-own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
+own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen-bad check-eco-base-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
   check-ring-reads-bad check-hold-cells-bad power-groups-bad
 
 # Sign-off: every level to GDS, the views, the whole sign-off run and the own
