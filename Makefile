@@ -175,11 +175,23 @@ release-1.3: $(RELEASE_1_3_LAYOUT)/6_final.def
 # stages of build/flow stay for CI and for a layout from scratch.
 $(ECO)/compare.stamp: $(PREVIOUS)/tree.stamp $(ECO_BASE_FOLDER)/inputs.stamp $(SYNTH)/inputs.stamp scripts/eco_patch.py FORCE
 	$(stamp)
-$(ECO)/patch.stamp: $(ECO)/compare.stamp flow/eco_patch.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl FORCE
+$(ECO)/patch.stamp: $(ECO)/compare.stamp $(ECO)/prefix.stamp flow/eco_patch.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl FORCE
 	$(stamp)
 $(ECO)/final.stamp: $(ECO)/patch.stamp flow/eco.tcl FORCE
 	$(stamp)
 eco: $(ECO)/6_final.def
+
+# Names of this ECO's cells and nets
+# Release 1.3's ECO named its gates eco_0 to eco_14 and its nets eco_net_N,
+# so each ECO names its own under a prefix of its own (eco14_N, eco14_net_N
+# and eco14_tie_N for release 1.4), and only cells under that prefix are
+# taken as new and routed again. The next ECO takes the next prefix.
+ECO_PREFIX := eco14
+$(ECO)/prefix.stamp: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_PREFIX) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+$(ECO)/edits.tcl: $(ECO)/prefix.stamp
 
 # Base netlist of the ECO
 # The compare and the patch read release 1.3's layout as a netlist of its

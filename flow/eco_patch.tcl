@@ -8,6 +8,17 @@ file mkdir $reports
 
 set block [ord::get_db_block]
 set database [ord::get_db]
+
+# Names of this ECO
+# Each ECO names its cells and nets under a prefix of its own, so that the
+# cells of an earlier ECO are neither taken for new ones nor clashed with.
+set prefix $env(ECO_PREFIX)
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[string match ${prefix}_* [$object getName]]} {
+    error "eco: [$object getName] of the release is already under the prefix $prefix"
+  }
+}
+
 set touched {}
 set swept {}
 set added_cells 0
@@ -20,7 +31,7 @@ proc location {inst} {
 }
 
 proc new_net {} {
-  set net [odb::dbNet_create $::block "eco_net_$::net_count"]
+  set net [odb::dbNet_create $::block "${::prefix}_net_$::net_count"]
   incr ::net_count
   return $net
 }
@@ -105,7 +116,7 @@ proc source_net {word x y} {
     }
     tie {
       set master [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-      set tie [odb::dbInst_create $::block [$::database findMaster $master] "eco_tie_$::tie_count"]
+      set tie [odb::dbInst_create $::block [$::database findMaster $master] "${::prefix}_tie_$::tie_count"]
       incr ::tie_count
       incr ::added_cells
       $tie setLocation $x $y
@@ -248,7 +259,7 @@ proc eco_remove_register {name} {
   # it. Its net is tied low so that no input floats.
   if {[loads $output] > 0} {
     lassign [location [[lindex [lmap pin [$output getITerms] { if {[$pin isInputSignal]} { set pin } else continue }] 0] getInst]] x y
-    set tie [odb::dbInst_create $::block [$::database findMaster sg13g2_tielo] "eco_tie_$::tie_count"]
+    set tie [odb::dbInst_create $::block [$::database findMaster sg13g2_tielo] "${::prefix}_tie_$::tie_count"]
     incr ::tie_count
     incr ::added_cells
     $tie setLocation $x $y
@@ -287,8 +298,14 @@ proc sweep {name} {
 
 # Edits
 # Fillers go, and every cell of the release is locked, so that the detailed
-# placer moves only the new cells into free sites beside their logic.
-remove_fillers
+# placer moves only the new cells into free sites beside their logic. Edits
+# without a command keep the release's fillers, since fillers placed again in
+# one pass split the rows differently and the layout would no longer be the
+# release's.
+set edits_file [open $env(ECO_EDITS)]
+set editing [regexp -line {^eco_} [read $edits_file]]
+close $edits_file
+if {$editing} { remove_fillers }
 set released {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -367,7 +384,7 @@ close $report
 # it again from new guides.
 set touched [lsort -unique $touched]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [string match eco_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [string match ${prefix}_* [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
     }

@@ -544,6 +544,10 @@ def patch(arguments):
     proved_pairs = {point["new"]: (point["inst"], point["pin"]) for port, point in points.items()
                     if point["kind"] == "pair" and port not in unproved}
     added = design.added
+    taken = sorted(name for name in design.places if name.startswith(f"{arguments.prefix}_"))
+    if taken:
+        fail(f"{len(taken)} cells of the release are named {arguments.prefix}_*, such as {taken[:3]}: "
+             "give this ECO a prefix of its own")
 
     # Cones to build
     cells = {}
@@ -580,7 +584,7 @@ def patch(arguments):
         if BUFFER.match(master):
             sources[net] = source(pins["A"])
             return sources[net]
-        cell = f"eco_{len(cells)}"
+        cell = f"{arguments.prefix}_{len(cells)}"
         result = ["new", cell, pin]
         sources[net] = result
         cells[cell] = {"master": master, "inputs": {}}
@@ -702,7 +706,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     for name in ("compare", "patch"):
         command = commands.add_parser(name)
-        command.add_argument("--old", required=True, help="synthesized netlist of the routed release")
+        command.add_argument("--old", required=True, help="netlist of the routed release's logic")
         command.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
         command.add_argument("--def", dest="def_path", required=True, help="routed DEF of the release")
     commands.choices["compare"].add_argument("--lib", required=True)
@@ -713,6 +717,7 @@ def main():
     commands.choices["patch"].add_argument("--tcl", required=True)
     commands.choices["patch"].add_argument("--json", required=True)
     commands.choices["patch"].add_argument("--max-cells", type=int, default=3000)
+    commands.choices["patch"].add_argument("--prefix", required=True, help="name prefix of this ECO's cells")
     arguments = parser.parse_args()
     {"compare": compare, "patch": patch}[arguments.command](arguments)
 
