@@ -104,7 +104,8 @@ $(HANDOFF)/bangkok_bss_%.lib: $(HANDOFF)/views.stamp $(HANDOFF)/model.sdc $(LAYO
 	  > $(HANDOFF)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF)/liberty_$*.log; exit 1; }
 
 # ECO from the release before to the current RTL
-# The cut netlists of the release and of the new synthesis are compared with
+# The cut netlists of the release's logic (ECO_BASE_NETLIST, written from its
+# routed netlist) and of the new synthesis are compared with
 # every register, clock gate and macro cut out, so that each register input,
 # macro input and output port is one compare point, and so is each net of
 # the new netlist that may reuse a gate of the release. Points that differ
@@ -113,9 +114,9 @@ $(HANDOFF)/bangkok_bss_%.lib: $(HANDOFF)/views.stamp $(HANDOFF)/model.sdc $(LAYO
 ECO_COMPARE := $(REAL_BUILD)/$(patsubst build/%,%,$(ECO))/compare
 ECO_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(ECO)/open.txt: $(ECO)/compare.stamp $(ECO_BASE)/6_final.def $(ECO_BASE_SYNTH)/$(TOP).v $(SYNTH)/$(TOP).v
+$(ECO)/open.txt: $(ECO)/compare.stamp $(ECO_BASE)/6_final.def $(ECO_BASE_NETLIST) $(SYNTH)/$(TOP).v
 	@rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)/in
-	python3 scripts/eco_patch.py compare --old $(ECO_BASE_SYNTH)/$(TOP).v --new $(SYNTH)/$(TOP).v --def $(ECO_BASE)/6_final.def \
+	python3 scripts/eco_patch.py compare --old $(ECO_BASE_NETLIST) --new $(SYNTH)/$(TOP).v --def $(ECO_BASE)/6_final.def \
 	  --lib $(ECO_LIB) --out $(ECO_COMPARE)
 	printf '%s\n' "input_paths: [in/old.v, in/new.v]" "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
 	  "liberty_files: ['$(ECO_LIB)']" "registers: paired" "mode: strict" "control_rule: off" \
@@ -131,19 +132,19 @@ $(ECO)/open.txt: $(ECO)/compare.stamp $(ECO_BASE)/6_final.def $(ECO_BASE_SYNTH)/
 	    | sort -u - $(ECO_COMPARE)/open.txt > $(ECO_COMPARE)/open.next; \
 	  mv $(ECO_COMPARE)/open.next $(ECO_COMPARE)/open.txt; \
 	  if [ $$(wc -l < $(ECO_COMPARE)/open.txt) = $$before ]; then echo "eco compare: no new difference named"; exit 1; fi; \
-	  python3 scripts/eco_patch.py compare --old $(ECO_BASE_SYNTH)/$(TOP).v --new $(SYNTH)/$(TOP).v --def $(ECO_BASE)/6_final.def \
+	  python3 scripts/eco_patch.py compare --old $(ECO_BASE_NETLIST) --new $(SYNTH)/$(TOP).v --def $(ECO_BASE)/6_final.def \
 	    --lib $(ECO_LIB) --out $(ECO_COMPARE) --exclude $(ECO_COMPARE)/open.txt || exit 1; \
 	done; echo "eco compare: differences left after 6 rounds"; exit 1
 
 $(ECO)/edits.tcl: $(ECO)/open.txt
-	python3 scripts/eco_patch.py patch --old $(ECO_BASE_SYNTH)/$(TOP).v --new $(SYNTH)/$(TOP).v --def $(ECO_BASE)/6_final.def \
-	  --points $(ECO_COMPARE)/points.json --open $< --max-cells $(ECO_MAX_CELLS) --tcl $@ --json $(ECO)/patch.json
+	python3 scripts/eco_patch.py patch --old $(ECO_BASE_NETLIST) --new $(SYNTH)/$(TOP).v --def $(ECO_BASE)/6_final.def \
+	  --points $(ECO_COMPARE)/points.json --open $< --max-cells $(ECO_MAX_CELLS) --prefix $(ECO_PREFIX) --tcl $@ --json $(ECO)/patch.json
 
 # Edits, placement and routing of the touched nets, then the ECO stage of
 # the flow on the result: extraction, repair, final views
 $(ECO)/6_detail_route.odb: $(ECO)/patch.stamp $(ECO)/edits.tcl $(ECO_BASE)/6_final.odb
 	@mkdir -p $(ECO)/reports
-	ECO_START=$(ECO_BASE) ECO_EDITS=$(ECO)/edits.tcl FLOW_OUT=$(ECO) $(LAYPNR) flow/eco_patch.tcl > $(ECO)/eco_patch.log 2>&1 \
+	ECO_START=$(ECO_BASE) ECO_EDITS=$(ECO)/edits.tcl ECO_PREFIX=$(ECO_PREFIX) FLOW_OUT=$(ECO) $(LAYPNR) flow/eco_patch.tcl > $(ECO)/eco_patch.log 2>&1 \
 	  || { tail -20 $(ECO)/eco_patch.log; exit 1; }
 	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(ECO)/eco_patch.log
 
