@@ -6,12 +6,20 @@ FLOW := build/flow
 HANDOFF := build/views
 RELEASE_1_1 := aa29255
 RELEASE_1_2 := b12f6a1
+RELEASE_1_3 := 0d06f93
 RELEASE := build/release_1.1
-PREVIOUS := build/release_1.2
-PREVIOUS_LAYOUT := $(PREVIOUS)/src/build/flow_frozen
-PREVIOUS_SYNTH := $(PREVIOUS)/src/build/synth
+RELEASE_1_2_FOLDER := build/release_1.2
+RELEASE_1_2_LAYOUT := $(RELEASE_1_2_FOLDER)/src/build/flow_frozen
+RELEASE_1_2_SYNTH := $(RELEASE_1_2_FOLDER)/src/build/synth
+RELEASE_1_3_FOLDER := build/release_1.3
+RELEASE_1_3_LAYOUT := $(RELEASE_1_3_FOLDER)/src/build/eco
+RELEASE_1_3_SYNTH := $(RELEASE_1_3_FOLDER)/src/build/synth
+RELEASE_1_3_FLOORPLAN := $(RELEASE_1_3_FOLDER)/src/build/release_1.2/src/build/flow_frozen/floorplan.json
+PREVIOUS := $(RELEASE_1_3_FOLDER)
+PREVIOUS_LAYOUT := $(RELEASE_1_3_LAYOUT)
 ECO_BASE := $(PREVIOUS_LAYOUT)
-ECO_BASE_SYNTH := $(PREVIOUS_SYNTH)
+ECO_BASE_FOLDER := build/eco_base
+ECO_BASE_NETLIST := $(ECO_BASE_FOLDER)/$(TOP).v
 BASE := $(RELEASE)/src/build/flow_frozen
 BASE_SYNTH := $(RELEASE)/src/build/synth
 ECO := build/eco
@@ -25,9 +33,11 @@ HOLD := build/hold_stages
 # came to 5,789 gates and 78 registers in the ECO, over its limit of 3,000
 # cells, and release 1.2 added clock gates, which the ECO does not place.
 # Release 1.3's change, the reset term of eleven clock gates' enables, is 15
-# gates, so its layout is the ECO's on the routed layout of release 1.2.
+# gates, so its layout is the ECO's on the routed layout of release 1.2. The
+# next release is an ECO on the routed layout of release 1.3, which keeps
+# release 1.2's floorplan.
 LAYOUT := $(ECO)
-LAYOUT_FLOORPLAN := $(ECO_BASE)/floorplan.json
+LAYOUT_FLOORPLAN := $(RELEASE_1_3_FLOORPLAN)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -117,39 +127,112 @@ $(RELEASE)/src/Makefile: $(RELEASE)/tree.stamp
 $(BASE)/6_final.odb $(BASE)/6_final.def $(BASE_SYNTH)/$(TOP).v &: $(RELEASE)/src/Makefile
 	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE)/src frozen
 
-.PHONY: release-1.1 release-1.2 eco
+.PHONY: release-1.1 release-1.2 release-1.3 eco
 release-1.1: $(BASE)/6_final.def
 
 # Release 1.2, rebuilt from its own commit in the same way
-# Its routed layout is the start of the current release's ECO and of its
-# frozen check.
-$(PREVIOUS)/tree.stamp: FORCE
+# Its routed layout was the start of release 1.3's ECO.
+$(RELEASE_1_2_FOLDER)/tree.stamp: FORCE
 	@mkdir -p $(@D)
 	@git rev-parse $(RELEASE_1_2)^{tree} > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-$(PREVIOUS)/src/Makefile: $(PREVIOUS)/tree.stamp
-	rm -rf $(PREVIOUS)/src
-	mkdir -p $(PREVIOUS)/src/build
-	git archive $(RELEASE_1_2) | tar -x -C $(PREVIOUS)/src
+$(RELEASE_1_2_FOLDER)/src/Makefile: $(RELEASE_1_2_FOLDER)/tree.stamp
+	rm -rf $(RELEASE_1_2_FOLDER)/src
+	mkdir -p $(RELEASE_1_2_FOLDER)/src/build
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_FOLDER)/src
 	touch $@
 
-$(PREVIOUS_LAYOUT)/6_final.odb $(PREVIOUS_LAYOUT)/6_final.def $(PREVIOUS_SYNTH)/$(TOP).v &: $(PREVIOUS)/src/Makefile
-	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(PREVIOUS)/src frozen
+$(RELEASE_1_2_LAYOUT)/6_final.odb $(RELEASE_1_2_LAYOUT)/6_final.def $(RELEASE_1_2_SYNTH)/$(TOP).v &: $(RELEASE_1_2_FOLDER)/src/Makefile
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_2_FOLDER)/src frozen
 
-release-1.2: $(PREVIOUS_LAYOUT)/6_final.def
+release-1.2: $(RELEASE_1_2_LAYOUT)/6_final.def
 
-# ECO to the current RTL on the routed release 1.2
+# Release 1.3, rebuilt from its own commit
+# Its layout is its own ECO on release 1.2, which its Makefile rebuilds
+# inside its own build folder. That routed layout is the start of the
+# current release's ECO and of its frozen check.
+$(RELEASE_1_3_FOLDER)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse $(RELEASE_1_3)^{tree} > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(RELEASE_1_3_FOLDER)/src/Makefile: $(RELEASE_1_3_FOLDER)/tree.stamp
+	rm -rf $(RELEASE_1_3_FOLDER)/src
+	mkdir -p $(RELEASE_1_3_FOLDER)/src/build
+	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_FOLDER)/src
+	touch $@
+
+$(RELEASE_1_3_LAYOUT)/6_final.odb $(RELEASE_1_3_LAYOUT)/6_final.def $(RELEASE_1_3_LAYOUT)/6_final.v $(RELEASE_1_3_SYNTH)/$(TOP).v \
+  $(RELEASE_1_3_FLOORPLAN) &: $(RELEASE_1_3_FOLDER)/src/Makefile
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_3_FOLDER)/src eco
+
+release-1.3: $(RELEASE_1_3_LAYOUT)/6_final.def
+
+# ECO to the current RTL on the routed release 1.3
 # Only the register cones that changed are rebuilt from the new synthesis, in
 # free rows beside their logic, and only touched nets are routed again. The
 # stages of build/flow stay for CI and for a layout from scratch.
-$(ECO)/compare.stamp: $(PREVIOUS)/tree.stamp $(SYNTH)/inputs.stamp scripts/eco_patch.py FORCE
+$(ECO)/compare.stamp: $(PREVIOUS)/tree.stamp $(ECO_BASE_FOLDER)/inputs.stamp $(SYNTH)/inputs.stamp scripts/eco_patch.py FORCE
 	$(stamp)
-$(ECO)/patch.stamp: $(ECO)/compare.stamp flow/eco_patch.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl FORCE
+$(ECO)/patch.stamp: $(ECO)/compare.stamp $(ECO)/prefix.stamp flow/eco_patch.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl FORCE
 	$(stamp)
 $(ECO)/final.stamp: $(ECO)/patch.stamp flow/eco.tcl FORCE
 	$(stamp)
 eco: $(ECO)/6_final.def
+
+# Names of this ECO's cells and nets
+# Release 1.3's ECO named its gates eco_0 to eco_14 and its nets eco_net_N,
+# so each ECO names its own under a prefix of its own (eco14_N, eco14_net_N
+# and eco14_tie_N for release 1.4), and only cells under that prefix are
+# taken as new and routed again. The next ECO takes the next prefix.
+ECO_PREFIX := eco14
+$(ECO)/prefix.stamp: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_PREFIX) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+$(ECO)/edits.tcl: $(ECO)/prefix.stamp
+
+# Base netlist of the ECO
+# The compare and the patch read release 1.3's layout as a netlist of its
+# logic under its own names, written from its routed netlist: fillers,
+# diodes, buffers and delay cells are taken out, tie cells become constants,
+# the scan flops go back to their plain twins and the scan outputs are tied
+# low, as synthesis writes them. Release 1.3's synthesis does not fit, since
+# the layout holds release 1.2's synthesis and 1.3's ECO gates: 3,806 of its
+# gates match the layout by name and type, and 3,763 of these compute
+# something else there. Nor does release 1.2's synthesis with 1.3's ECO
+# edits replayed on it, because the layout's repair put inverters ahead of
+# 151 of its inverters, which compute the complement in the layout. The
+# check simulates the base and the routed netlist under the same random
+# values and fails unless every gate that both hold by name, and every
+# register input and output port, computes the same function. The compare
+# waits for it.
+$(ECO_BASE_FOLDER)/inputs.stamp: $(ECO_BASE)/6_final.v scripts/eco_base.py scripts/eco_patch.py FORCE
+	$(stamp)
+$(ECO_BASE_NETLIST): $(ECO_BASE_FOLDER)/inputs.stamp
+	python3 scripts/eco_base.py --layout $(ECO_BASE)/6_final.v --scan-out scan_out --out $@
+
+.PHONY: check-eco-base check-eco-base-bad
+CHECK_ECO_BASE = python3 scripts/check_eco_base.py --layout $(ECO_BASE)/6_final.v --lib $(ECO_LIB) --scan-out scan_out
+check-eco-base: $(ECO_BASE_NETLIST) $(ECO_BASE)/6_final.v
+	$(CHECK_ECO_BASE) --base $<
+
+$(ECO)/base.pass: $(ECO_BASE_NETLIST) $(ECO_BASE)/6_final.v scripts/check_eco_base.py
+	@mkdir -p $(@D)
+	$(CHECK_ECO_BASE) --base $< > $(ECO)/base_check.log || { cat $(ECO)/base_check.log; exit 1; }
+	@touch $@
+$(ECO)/open.txt: $(ECO)/base.pass
+
+# Release 1.3's own synthesis as the base, and no base
+check-eco-base-bad: $(RELEASE_1_3_SYNTH)/$(TOP).v $(ECO_BASE)/6_final.v
+	@mkdir -p build/check_bad
+	@if $(CHECK_ECO_BASE) --base $< > build/check_bad/eco_base.log; then \
+	  echo "check-eco-base passed release 1.3's synthesis as the base"; exit 1; fi
+	@grep -q 'FAIL eco base: .* gates compute another function' build/check_bad/eco_base.log
+	@if $(CHECK_ECO_BASE) --base build/check_bad/none.v > build/check_bad/eco_base_missing.log; then \
+	  echo "check-eco-base passed without a base"; exit 1; fi
+	@echo "check-eco-base fails on release 1.3's synthesis as the base and on a missing base, as it must"
 
 # The current RTL built from synthesis in the floorplan of release 1.1, by
 # this Makefile's own stages in a folder of their own, for a change too large
@@ -181,8 +264,8 @@ eco-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 check-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	$(ECO_COUNTS) --json $(ECO)/counts.json --config signoff/$(TOP).toml
 
-# A configuration with one exception that the ECO did not make (the ECO of
-# release 1.3 has none of its own to drop)
+# A configuration with one exception that the ECO did not make, since an ECO
+# that moved no cell has none of its own to drop
 check-frozen-bad: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	@mkdir -p build/check_bad
 	awk '{ print } /^except = \[/ { print "  \"u_spare_cell\"," }' signoff/$(TOP).toml > build/check_bad/frozen.toml
@@ -443,14 +526,14 @@ SIM_HOOKS := scan-sim reset-sim
 
 own-checks:
 	@failed=""; \
-	for check in check-floorplan $(if $(filter $(ECO),$(LAYOUT)),check-frozen) \
+	for check in check-floorplan $(if $(filter $(ECO),$(LAYOUT)),check-frozen check-eco-base) \
 	  $(if $(filter $(FROZEN),$(LAYOUT)),check-floorplan-frozen) check-clocks check-layout check-feed-points check-views check-ring-reads check-hold-cells power-groups $(SIM_HOOKS); do \
 	  if ! $(MAKE) -n $$check > /dev/null 2>&1; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
 	  elif ! $(MAKE) $$check; then failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed or missing:$$failed"; exit 1; fi; echo "own checks passed"
 
-own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
+own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen-bad check-eco-base-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
   check-ring-reads-bad check-hold-cells-bad power-groups-bad
 
 # Sign-off: every level to GDS, the views, the whole sign-off run and the own
