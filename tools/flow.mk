@@ -149,7 +149,7 @@ $(ECO)/6_detail_route.odb: $(ECO)/patch.stamp $(ECO)/edits.tcl $(ECO_BASE)/6_fin
 	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(ECO)/eco_patch.log
 
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(ECO)/final.stamp $(ECO)/6_detail_route.odb
-	FLOW_OUT=$(ECO) SYNTH_NETLIST=$(SYNTH)/$(TOP).v KEEP_PLACEMENT=1 $(LAYPNR) flow/eco.tcl > $(ECO)/eco.log 2>&1 \
+	FLOW_OUT=$(ECO) SYNTH_NETLIST=$(SYNTH)/$(TOP).v KEEP_PLACEMENT=1 ECO_PREFIX=$(ECO_PREFIX) $(LAYPNR) flow/eco.tcl > $(ECO)/eco.log 2>&1 \
 	  || { tail -20 $(ECO)/eco.log; exit 1; }
 	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(ECO)/eco.log
 
