@@ -41,10 +41,19 @@ incr limits [sta::max_fanout_violation_count]
 
 # Cells held in place
 # An ECO on a routed release sets KEEP_PLACEMENT, so that the repair places
-# its buffers around the release's cells and moves none of them.
+# its buffers around the release's cells and moves none of them. The ECO's
+# own new cells (ECO_PREFIX) stay free, so that the repair can size them:
+# the patch maps their logic at the smallest drive.
 set kept {}
+set new_cells ""
+if {[info exists env(ECO_PREFIX)]} {
+  set new_cells "$env(ECO_PREFIX)_*"
+}
 if {[info exists env(KEEP_PLACEMENT)]} {
   foreach inst [[ord::get_db_block] getInsts] {
+    if {$new_cells ne "" && [string match $new_cells [$inst getName]]} {
+      continue
+    }
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend kept [$inst getName]
