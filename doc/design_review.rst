@@ -591,3 +591,123 @@ still resets the groups, the edge at the reset's release loads only reset
 values, and the new reset-to-enable path is timed like the read side's. A
 lock-step comparison with release 1.1 from random starts with resets of any
 length and phase showed no mismatch, and caught release 1.2.
+
+Sixth round: the rejoin after an outage (release 1.4)
+-----------------------------------------------------
+
+The round took the change of release 1.4 alone (a new frame's origin at the
+reference's bit 392, its first windows before the reference's bit 0, and
+windows whose reference is not wholly written counting only short counts)
+with the specification and the RTL, and hunted failures across it: a stop
+of the new reference or of another source, a second restart, a reference
+slip, a hand-over, a chip reset and a minimum lock pulse during the new
+frame's first windows, a provisional source made the reference there,
+acquisition at power-up, a dating that moves the schedule on, the 14-bit
+comparisons of negative indices, the reference's quality before its bit
+1024, and the clock gates' new test enable. Eight probe runs in Verilator
+against the model, not committed, showed no output or register mismatch;
+the findings are figures that the specification promised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - An outage soon after a dating moved the schedule on (a late source
+       had held it back): the next window lies far past ``n0 - E``, so
+       ``phi`` is far above the 430 bits the specification stated. In a
+       probe on ``late``'s first part (source 0 3,000 bits behind) the new
+       frame started at ``n0`` = 35,020 with the next window at 36,864
+       (``phi`` = 3,004), and a source restarting 60 bits after the new
+       reference with its delay unchanged rejoined in 3,430 bits. Release
+       1.3 placed the first window later still.
+     - serious
+     - open: the specification states ``phi`` for this case and the
+       rejoin grows by it; placing the first window from the new reference
+       instead of the old grid needs the output to skip to it
+       (``signoff/pending``)
+     - none: the probe, which needs the acquisition of a source 3,000 bits
+       behind (about 37,000 bits), is not committed
+   * - X2
+     - With the origin at bit 392 at power-up too, a station that locks
+       more than about 374 bits after the first meets an unwritten lane at
+       its centre candidate in window 0 and is acquired only after the
+       whole candidate cycle (a probe: 700 bits late, joined at window 221,
+       47,304 bits after its lock, where bit 1024 joins it at window 0).
+     - serious
+     - The first dating after a reset keeps bit 1024 (specification,
+       section Dating a restart); only a new frame after an outage uses
+       bit 392
+     - every run's power-up matches release 1.3's cases again; run
+       ``lockstep``, last part: stations locking 300 and 700 bits after the
+       first, joined at the first windows (the generator stops if not)
+   * - X3
+     - The new reference stops before its frame's output has begun while
+       another source searches: the hand-over joins at ``n0``, which needs
+       the new reference's bit ``X + D - t + M``, so the first output comes
+       later than ``G`` after the stop (probes: 544 bits against 417, and
+       384 against 217). Release 1.3 took 632 bits more.
+     - serious
+     - The specification's bound ``G`` counts from a stop while the output
+       runs; for a reference that stops before its frame's first output it
+       now adds the rest of that output's start, ``X + M`` less the bits
+       the reference wrote (section No tracked source left)
+     - run ``search``, last part: the new reference stops about 110 bits
+       after its lock with a source of equal delay searching, the gap held
+       to that bound
+   * - X4
+     - The clock gates' new test enable disagreed with the interface
+       specification and the integration notes, which still opened the
+       gates with ``test_mode``.
+     - serious (documents)
+     - Both documents, the constraints' comments and review case V2 now
+       say that ``scan_en`` alone opens the gates
+     - the scan shift simulation and the sign-off's scan checks (run
+       record of release 1.4); no capture simulation
+   * - X5
+     - The new rejoin figure after an outage left out the word and the
+       synchronizers: a probe exceeded it by 8 bits.
+     - minor
+     - The figure adds 16 bits for them
+     - none (a statement)
+   * - X6
+     - "A false short peak is undone at most ``n1 + 1387``" does not hold
+       for a source whose first bit comes before the new reference's, since
+       its confirming window waits for the reference's first bit (a probe:
+       ``n1 + 1,701``); the time combined with a wrong offset stays under
+       980 bits.
+     - minor
+     - The specification says so
+     - none (a statement)
+   * - X7
+     - A new reference has no quality before its bit 1024, so for its
+       first 632 output bits it weighs 1 in a sum, and the first confirmed
+       source with a complete block takes the reference from it whatever
+       its own quality.
+     - minor
+     - The specification says so (section Restart and rejoin, Quality
+       after a rejoin)
+     - none (a statement)
+   * - X8
+     - No committed run gives a short count to a wholly written lane
+       because the reference alone is not wholly written; only the model
+       test does.
+     - minor
+     - open: listed in the test plan's known weaknesses
+     - model test only
+
+The round found no disagreement of design and model. By reading and by the
+probes, these were harmless: a minimum lock pulse on the new reference in
+its first windows, a provisional source made the reference there, trailing
+sources with moved delays meeting the partial windows, a reference slip
+there (only the reference is a confirmed tracked source then), a chip reset,
+the comparisons of negative indices (the reference's first bit never lies
+below -768 after a resume), a dating that moves the schedule right after an
+origin (it does not fire), the short count's error rates (unchanged, at
+most four short counts a restart), and the window barrier at a new frame's
+start.

@@ -83,13 +83,16 @@ dates the restart, computing an expected offset ``e(i)``:
 - With no source that has lock in TRACKED, SEARCH or ACQUIRE, source ``i``
   becomes the reference and is TRACKED at once. Its offset is set so that the
   next output index ``n0`` uses its bit ``X = 392``: ``o(i) = X - n0``. Its
-  join index is ``n0``. At reset ``n0`` is 0. The output index starts a new
+  join index is ``n0``. The first such dating after a reset uses bit 1024
+  instead (``o(i) = 1024 - n0``, with ``n0`` 0), since the stations lock
+  together there and one that locks up to about 1,000 bits after the first
+  still finds its lane written in the first windows. The output index starts a new
   frame, but a lead is a difference of path delays and holds in any frame,
   so every lead is taken over the new reference (see Leads). Of sources that
   could date so in one core cycle, the lowest index becomes the reference,
   and the others date against it once it has settled, four cycles later.
   ``X`` is the effect index of the window whose last ``S`` bits are the
-  reference's first ones (``E - (W - S)``), so the new frame's windows can
+  reference's first ones (``E - (W - S)``), so a new frame's windows can
   count the reference's first bits against the sources that restart after
   it (see Correlation windows and Restart and rejoin).
 - With no TRACKED source with lock but one in SEARCH or ACQUIRE, the dating
@@ -274,6 +277,12 @@ bits by which its data trail the position that its leads give them: its lag
 behind the reference at its dating if it was never tracked, else the
 increase of its delay since its lead was taken. At 19.2 Mb/s with
 ``D = T = 0``, ``G = 217`` bits.
+
+The bound takes the output as running when ``x`` stops. A new frame's
+reference that stops before its frame's first output index has been sent
+(within about ``X + M`` bits of its lock) leaves the output waiting for that
+index, so the first output after its stop comes within ``G + X + M - w``
+bits, ``w`` being the bits it had accepted when its lock fell.
 
 A source in FILLING is not made the reference while another is in SEARCH or
 ACQUIRE: it waits for that hand-over and is then dated against the new
@@ -556,10 +565,10 @@ centre try, and a found peak joins it at ``J = n0 + phi + 192 m``, R's bit
 written it plus ``M`` and the window has finished, and the window waits for
 the data of every lane. So the rejoin is at most
 
-  ``X + M + 3 + phi + 192 m + max(0, D) - t = 495 + phi + 192 m + max(0, D) - t`` bits,
+  ``X + M + 19 + phi + 192 m + max(0, D) - t = 511 + phi + 192 m + max(0, D) - t`` bits,
 
 with ``D`` the largest lag behind R among the sources that the window
-counts. A source whose first bits fall into a later window's last ``S`` bits
+counts, and 16 bits for the word and the synchronizers. A source whose first bits fall into a later window's last ``S`` bits
 rejoins as in the running schedule, and a delay moved within the lag window
 takes up to two windows more (384 bits), as above. In run ``search``, part
 *outage, close*, sources trailing R by 197, 420 and 168 bits (the last two
@@ -567,8 +576,11 @@ moved 25 bits either way) restarted 257, 470 and 578 bits after it and
 rejoined in 953, 1,180 and 1,075 bits, against 2,545, 2,772 and 2,403 with
 the frame origin at R's bit 1,024 and no short count on R's first bits. With
 ``phi`` at most 430 the rejoin stays within 2,048 bits while a source trails
-the new reference by at most ``t + 739`` bits with a moved delay, or
-``t + 1,123`` with an unchanged one.
+the new reference by at most ``t + 723`` bits with a moved delay, or
+``t + 1,107`` with an unchanged one. ``phi`` is larger when the old frame's
+schedule had been moved on ahead of its output by a dating (a late source
+held it back) shortly before the outage: the rejoin then grows by as much,
+and can exceed 2,048 bits (design review, X1; open).
 
 Bound for any design
   No design can rejoin a source that leads by much more. The reference's
@@ -616,10 +628,11 @@ Short count threshold
   window joins as without the short count. The short count ignores
   THRESHOLD, so lowering THRESHOLD for poor sources leaves it as safe.
 
-  A false short peak is undone by the confirming window, the first whose
-  lane is wholly written since the restart, at most ``n1 + 1387``. The
-  source is then combined with a wrong offset for at most about 980 output
-  bits. The one exception is a provisional source chosen as the reference,
+  A false short peak is undone by the confirming window, the first that is
+  wholly written, at most ``n1 + 1387`` (later after an outage, for a source
+  whose first bit comes before the new reference's, since the confirming
+  window then also needs the reference's first bit). The source is then
+  combined with a wrong offset for at most about 980 output bits. The one exception is a provisional source chosen as the reference,
   which no window checks; that needs every confirmed source to stop while it
   is provisional. A stream that repeats within the lag range (an idle pattern) can
   give a short count its peak at the wrong lag, as it can a full window; the
@@ -632,6 +645,10 @@ Quality after a rejoin
   weighted sum it then has the least weight, 1, and it is not selected over
   a source with a quality. From its bit 1024 it has its full weight, which
   can come up to about 370 bits before its confirming window takes effect.
+  A new frame's reference likewise has no quality until its own bit 1024,
+  632 output bits after ``n0``: it weighs 1 in a sum there, and the first
+  confirmed source with a complete block is chosen as the reference over it
+  whatever its own quality.
 
 Throughput and search time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

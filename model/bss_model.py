@@ -760,10 +760,13 @@ class Variant:
                 seg = Segment(("origin", i, s.episode.index), n0, t_lo)
                 self.segments.append(seg)
                 self.seg = seg
+            # The first reference after a reset keeps bit 1024 at n0, so that
+            # stations locking up to about 1,000 bits after it still meet
+            # written lanes in the first windows.
+            s.offset = (WINDOW if self.origin_pending else ORIGIN_BIT) - n0
             self.origin_pending = False
             s.state = TRACKED
             s.ever_tracked = True
-            s.offset = ORIGIN_BIT - n0
             self.show_offset(s, n0)
             s.joins += 1
             s.ref_joins += 1

@@ -1062,6 +1062,31 @@ def scenario_fade(seed):
     return run
 
 
+def late_locks(run, t):
+    """After rst_n, sources 2 and 3 lock 300 and 700 bits after source 0, the first.
+
+    The first reference after a reset keeps its bit 1024 at n0, so both meet
+    written lanes at their centre candidates in the first windows and are
+    acquired there; with the origin at bit 392, source 3 would find its lane
+    unwritten in window 0 and wait for the whole candidate cycle (design
+    review, X2). Returns the end of the part.
+    """
+    bit = RATE_19M
+    release = reset_with(run, t, ((5, 0.6), (0, 0.45), (-4, 0.55), (3, 0.65)), (0, 1, 2, 3))
+    for i, extra in ((2, 300), (3, 700)):
+        run.stations[i].locks[-1][0] += extra * bit
+    variant = preview_phase(run, release + 4000 * bit)
+    first = min(w["k"] for w in variant.all_windows if w["start"][0] > release)
+    joins = {e[2]: e[1] for e in variant.log if e[0] == "join" and e[1] >= first}
+    if any(joins.get(i, first + 99) > first + 2 for i in (1, 2, 3)):
+        raise bm.Ambiguous("late locks: sources 1 to 3 are not all acquired in the first three windows: %s" % joins)
+    run.notes.append("late locks: sources 1, 2 and 3 join at windows %s after the reset's first window %d"
+                     % (", ".join("%d" % joins[i] for i in (1, 2, 3)), first))
+    names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)]
+    status_reads(run, release + 500 * bit, release + 3000 * bit, 250 * bit, names)
+    return release + 3400 * bit
+
+
 def scenario_lead(seed):
     """Leading sources restart: 800 and 1,300 bits ahead, 830 with a delay moved 30 bits,
     a short count misled by a repeating stream, and one lead beyond any design's reach."""
@@ -1474,7 +1499,11 @@ def scenario_lockstep(seed):
         at += 25 * bit
         if step % 3 == 2:
             at += 1500 * bit
-    run.end = at + 100 * bit
+    # the last pulses rejoin before the reset
+    final_reads(run, at + 2400 * bit - 250 * RING_PS)
+
+    # After rst_n two stations lock 300 and 700 bits after the first
+    run.end = late_locks(run, at + 2500 * bit)
     final_reads(run, run.end - 250 * RING_PS)
     return run
 
@@ -1951,6 +1980,10 @@ def scenario_search(seed):
     final_reads(run, run.end - 250 * RING_PS)
     run.end = outage_restarts(run, run.end + 200 * bit, 1000, "outage, spread")
     final_reads(run, run.end - 250 * RING_PS)
+
+    # The new reference stops before its frame's output has begun
+    run.end = reference_stops_early(run, run.end + 200 * bit)
+    final_reads(run, run.end - 250 * RING_PS)
     return run
 
 
@@ -2071,6 +2104,41 @@ def outage_restarts(run, t, widest, what):
     names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)] + ["SRC_OFFSET%d" % i for i in (0, 1, 3)]
     status_reads(run, rises[0], rises[-1] + 1500 * bit, 150 * bit, names)
     return rises[-1] + 2600 * bit
+
+
+def reference_stops_early(run, t):
+    """The new reference of a frame stops before the frame's output has begun, while a source searches.
+
+    Every source stops (all_stop); source 0 restarts first as the reference of
+    a new frame and source 1, at its delay, 30 bits later; source 0 stops
+    about 110 bits after its lock. The hand-over to source 1 joins it at the
+    frame's first index, which needs its bit X + M, so the output's first bit
+    after the stop is held to G plus X + M less the bits source 0 accepted
+    (specification, section No tracked source left; design review, X3).
+    Returns the end of the part.
+    """
+    bit = RATE_19M
+    what = "reference stops early"
+    last = all_stop(run, t, what)
+    st = run.stations
+
+    def back(i, at, others, checked):
+        clock = st[i].clock_runs[-1]
+        stop = clock[0] + clock[2] * clock[1]
+        return quiet_return(run, st[i], max(40, (at - stop) // bit), RATE_19M, others, checked=checked)
+
+    first = back(0, last + 200 * bit, (), False)
+    back(1, first + 30 * bit, (0,), True)
+    fall = quiet_stop(run, st[0], first + 110 * bit, (1,))
+    accepted = len(trial_episodes(run, fall + 200 * bit)[0][-1].softs)
+    outage(run, 0, fall, trail=bm.ORIGIN_BIT + bm.MARGIN - accepted,
+           what="the new reference stops %d bits after its lock, source 1 searching" % accepted)
+    log = preview_phase(run, fall + 2000 * bit).log
+    if not [e for e in log if e[0] == "handover" and e[1] == 1]:
+        raise bm.Ambiguous("%s: no hand-over to source 1" % what)
+    names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(2)] + ["SRC_OFFSET1"]
+    status_reads(run, first, fall + 1500 * bit, 150 * bit, names)
+    return fall + 2000 * bit
 
 
 def scenario_select(seed):

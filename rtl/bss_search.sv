@@ -274,6 +274,7 @@ module bss_search #(
   logic             origin_now;
   logic [1:0]       origin_index;
   logic [13:0]      origin_offset_now;
+  logic             framed;
   logic [3:0]       dated;
   logic [3:0][13:0] expected_now;
   logic [3:0][13:0] lead_base;
@@ -365,7 +366,7 @@ module bss_search #(
         origin_index = 2'(i);
       end
     end
-    origin_offset_now = ORIGIN_BIT - out_index;
+    origin_offset_now = (framed ? ORIGIN_BIT : 14'd1024) - out_index;
     // Others that could date with a new reference date once it has settled
     dated = origin_now ? dating_origin : dating;
     for (int i = 0; i < 4; i++) begin
@@ -374,6 +375,17 @@ module bss_search #(
   end
 
   assign origin_hold = (|dating) || handover_now;
+
+  // The first reference after a reset keeps bit 1024 at n0, so that stations
+  // locking up to about 1,000 bits after it still meet written lanes in the
+  // first windows; a new frame after an outage uses ORIGIN_BIT.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      framed <= 1'b0;
+    end else if (origin_now) begin
+      framed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -660,7 +672,9 @@ module bss_search #(
           stream_write[i]   <= 1'b0;
           stream_nibble[i]  <= start_first[i][2:0];
           stream_long[i]    <= long_run[i];
-          stream_aborted[i] <= 1'b0;
+          // A lane that takes no part (its reference is not wholly written
+          // and it has no short count) counts as aborted from the start.
+          stream_aborted[i] <= ref_partial && !short_start[i];
           lane_short[i]     <= short_start[i] && !chosen_one[i];
           lane_written[i]   <= written_start[i] && !ref_partial;
         end else begin
@@ -805,8 +819,7 @@ module bss_search #(
     for (int i = 0; i < 4; i++) begin
       found_offset_next[i] = lane_centre[i] + {7'd0, lane_lag[i]};
       found_index[i]       = lane_first[i] + {7'd0, lane_lag[i]};
-      lane_part[i]         = stream_active[i] && !stream_is_ref[i] && !stream_aborted[i] && lock_sync[i]
-                          && (!window_partial || lane_short[i]);
+      lane_part[i]         = stream_active[i] && !stream_is_ref[i] && !stream_aborted[i] && lock_sync[i];
       found[i]             = lane_part[i] && (lane_count[i] >= (lane_short[i] ? SHORT_LEVEL : threshold_window));
       // a provisional source is held until its lane is written, then checked
       held[i]              = provisional[i] && (state[i] == TRACKED) && !lane_written[i];

@@ -52,7 +52,13 @@ tests/test_model.py        the single-source test reads from the origin bit;
                            a test of a window whose reference is not wholly
                            written (it fails on the model without the rule)
 tests/cases/*              ``search`` and ``lead`` made again for the new
-                           parts; after the design change all twelve
+                           parts; after the design change all twelve. After
+                           the review of the change (design review, sixth
+                           round): ``lockstep`` gains a part with stations
+                           locking 300 and 700 bits after the first after a
+                           reset (X2), and ``search`` one in which the new
+                           reference stops before its frame's output begins
+                           (X3)
 =========================  ====================================================
 
 Parts added, each after the run's earlier parts, which stand as they were.

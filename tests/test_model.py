@@ -59,7 +59,7 @@ def test_single_source_passes_unchanged():
     allowed = segments[0]["allowed"]
     assert segments[0]["count_min"] > 1000
     for n, codes in enumerate(allowed[:segments[0]["count_min"]]):
-        assert codes == {(ep.softs[n + bm.ORIGIN_BIT], 0)}
+        assert codes == {(ep.softs[n + 1024], 0)}
 
 
 def tracked_variant(offsets, episodes):
