@@ -328,8 +328,10 @@ Rebuilding
 ``make gds`` takes a clean checkout from synthesis to the merged GDS, with
 the ECO stage included, and ``make signoff`` adds the views, the whole
 sign-off run and the project's own checks (``make own-checks``, which
-include ``check-views`` and ``check-ring-reads``). Their negative tests run
-with ``make own-checks-bad``. After a change of the layout, ``make views
+include ``check-views``, ``check-ring-reads`` and, for an ECO,
+``check-frozen`` and ``check-eco-base``, the latter showing that the ECO's
+base netlist computes what the release's layout holds). Their negative tests
+run with ``make own-checks-bad``. After a change of the layout, ``make views
 handoff`` writes the committed views again, and ``make check-views`` checks
 them.
 
