@@ -698,8 +698,10 @@ the findings are figures that the specification promised.
        because the reference alone is not wholly written; only the model
        test does.
      - minor
-     - open: listed in the test plan's known weaknesses
-     - model test only
+     - A part of run ``search`` in which a source's tries miss as short
+       counts on wholly written lanes while the reference is not (it also
+       answers mutant 26 of release 1.4's draw)
+     - run ``search``, last part, and the model test
 
 The round found no disagreement of design and model. By reading and by the
 probes, these were harmless: a minimum lock pulse on the new reference in

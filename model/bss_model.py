@@ -1000,7 +1000,7 @@ class Variant:
             written = first >= 0 and ref_written
             short = s.state == SEARCH and not written and first + WINDOW - SHORT >= 0 and ref_tail
             lanes.append({"source": i, "state": s.state, "centre": c, "take": ref_written or short,
-                          "episode": s.episode, "short": short, "written": written,
+                          "episode": s.episode, "short": short, "written": written, "lane_written": first >= 0,
                           "provisional": s.state == TRACKED and s.provisional})
         for lane in lanes:
             if not lane["take"]:

@@ -1984,10 +1984,14 @@ def scenario_search(seed):
     # The new reference stops before its frame's output has begun
     run.end = reference_stops_early(run, run.end + 200 * bit)
     final_reads(run, run.end - 250 * RING_PS)
+
+    # Short counts that miss on wholly written lanes in a new frame's first windows
+    run.end = partial_window_tries(run, run.end + 200 * bit)
+    final_reads(run, run.end - 250 * RING_PS)
     return run
 
 
-def all_stop(run, t, what):
+def all_stop(run, t, what, ahead=200):
     """After rst_n at t, every source is tracked and then stops, the old frame ending at one index.
 
     Source 1 is the reference at delay 0 with source 0, source 2 is acquired
@@ -2001,18 +2005,20 @@ def all_stop(run, t, what):
     # stops last, so the model's bounds for the windows' starts stay narrow
     # where the last stops are placed (a stop of the source that holds the
     # windows lets them run back to back, and each widens the bounds).
-    release = reset_with(run, t, ((0, 0.6), (0, 0.35), (-200, 0.55), (200, 0.65)), (1, 0, 2, 3))
+    release = reset_with(run, t, ((0, 0.6), (0, 0.35), (-ahead, 0.55), (ahead, 0.65)), (1, 0, 2, 3))
     st = run.stations
-    joined = [e for e in preview_phase(run, release + 5400 * bit).log if e[0] == "join"]
+    # the full searches take about 20 windows more for every 200 bits ahead
+    found = release + (5400 + 20 * (ahead - 200)) * bit
+    joined = [e for e in preview_phase(run, found).log if e[0] == "join"]
     if {e[2] for e in joined} != {0, 2, 3}:
         raise bm.Ambiguous("%s: sources 0, 2 and 3 are not all tracked after the reset" % what)
-    stop_in_window(run, st[2], release + 5400 * bit, (1,))
-    stop_in_window(run, st[0], release + 6000 * bit, (1,))
+    stop_in_window(run, st[2], found, (1,))
+    stop_in_window(run, st[0], found + 600 * bit, (1,))
 
     # Sources 1 and then 3 stop while one window runs. Source 3's stop comes
     # where the output has sent all that its last word allows, so that the
     # old frame ends at one index.
-    window, fall = stop_in_window(run, st[1], release + 6600 * bit, (3,))
+    window, fall = stop_in_window(run, st[1], found + 1200 * bit, (3,))
 
     def ends(variant):
         member = [m for m in variant.seg.members if m.source == 3][-1]
@@ -2139,6 +2145,47 @@ def reference_stops_early(run, t):
     names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(2)] + ["SRC_OFFSET1"]
     status_reads(run, first, fall + 1500 * bit, 150 * bit, names)
     return fall + 2000 * bit
+
+
+def partial_window_tries(run, t):
+    """A source's tries miss in windows whose reference alone is not wholly written.
+
+    Every source stops (all_stop, with sources 2 and 3 400 bits ahead of and
+    behind sources 0 and 1); source 2 restarts first as the new reference and
+    source 3 60 bits later with its delay 150 bits longer, so that its lead,
+    as dated, puts its first bits about 740 bits before the reference's. The new frame's first windows then find source 3's lane
+    wholly written and the reference's not: each try is a short count that
+    misses and marks nothing (the move lies beyond the tries), and only the
+    tries on wholly written windows lead to the full search, which finds it.
+    Not held to 2,048 bits: the delay moved beyond the lag window. Returns
+    the end of the part.
+    """
+    bit = RATE_19M
+    what = "partial-window tries"
+    last = all_stop(run, t, what, ahead=400)
+    st = run.stations
+
+    def back(i, at, others, delay):
+        clock = st[i].clock_runs[-1]
+        stop = clock[0] + clock[2] * clock[1]
+        return quiet_return(run, st[i], max(40, (at - stop) // bit), RATE_19M, others, delay=delay, checked=False)
+
+    first = back(2, last + 200 * bit, (), None)
+    back(3, first + 60 * bit, (2,), 400 + 150)
+    variant = preview_phase(run, first + 9000 * bit)
+    lanes = [(w["k"], lane_of(w, 3)) for w in variant.all_windows if w["start"][0] > first and lane_of(w, 3)]
+    partial = [(k, lane) for k, lane in lanes if lane["short"] and lane["lane_written"]]
+    if len(partial) < 3 or any(lane["found"] for _, lane in partial[:3]):
+        raise bm.Ambiguous("%s: source 3 misses no three short counts on written lanes: %s"
+                           % (what, [(k, lane["state"], lane["short"], lane.get("found")) for k, lane in lanes[:8]]))
+    joined = [e for e in variant.log if e[0] == "join" and e[2] == 3]
+    if not joined:
+        raise bm.Ambiguous("%s: source 3 is not found" % what)
+    run.notes.append("%s: source 3 misses short counts on written lanes at windows %s, and joins at window %d"
+                     % (what, ", ".join("%d" % k for k, _ in partial), joined[-1][1]))
+    names = ["STATUS", "SRC_STATE3", "SRC_OFFSET3"]
+    status_reads(run, first + 100 * bit, first + 8500 * bit, 100 * bit, names)
+    return first + 9000 * bit
 
 
 def scenario_select(seed):

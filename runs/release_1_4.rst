@@ -27,7 +27,9 @@ tb/bangkok_bss_tb.sv       added: an optional output trace (``+trace``), one
                            (restart flag 7) prints ``LISTED MISS`` when it
                            rejoins later than the limit and still enters
                            ``FIGURE rejoin_bits``, but fails no run (reason
-                           below)
+                           below). The ring accesses a case may hold rise
+                           from 3,072 to 4,096 lines (``search`` now has
+                           3,619)
 model/gen_cases.py         ``search``: the stops of its new-frame part moved
                            into a function that two new parts share; parts
                            *outage, close* and *outage, spread* added.
@@ -56,9 +58,13 @@ tests/cases/*              ``search`` and ``lead`` made again for the new
                            the review of the change (design review, sixth
                            round): ``lockstep`` gains a part with stations
                            locking 300 and 700 bits after the first after a
-                           reset (X2), and ``search`` one in which the new
-                           reference stops before its frame's output begins
-                           (X3)
+                           reset (X2), and ``search`` two: the new reference
+                           stops before its frame's output begins (X3), and
+                           a source's tries miss as short counts on wholly
+                           written lanes in a new frame's first windows (X8,
+                           mutant 26 of the release 1.4 draw). ``all_stop``
+                           takes the two outer sources' distance (200 bits
+                           as before, 400 for the last part)
 =========================  ====================================================
 
 Parts added, each after the run's earlier parts, which stand as they were.

@@ -6,7 +6,7 @@ module bangkok_bss_tb;
   localparam int MAX_EVENTS  = 8192;
   localparam int MAX_LINES   = 32768;
   localparam int MAX_EXPECT  = 131072;
-  localparam int MAX_RING    = 3 * 1024;
+  localparam int MAX_RING    = 4 * 1024;
   localparam int MAX_JOINS   = 256;
   localparam int MAX_SEGS    = 64;
   localparam int MAX_OUTAGES = 16;
