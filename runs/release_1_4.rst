@@ -100,8 +100,8 @@ leader band     at the end of ``lead``, source 3 restarts 1,450 bits
 On release 1.3's RTL (``make bench`` on the cases above, before any change
 of the specification, the model or the RTL), and on release 1.4's (``make
 bench`` on its cases, after the change; each part's stimulus is the same,
-and the times of its restarts against the window grid differ, since the
-whole run's windows moved):
+and since the first origin after a reset keeps its bit 1024, ``lead``'s
+window grid falls as on release 1.3):
 
 ==============  ======  ==================  ===============  ===============
 part            source  restart             release 1.3      release 1.4
@@ -112,12 +112,12 @@ outage, close   1       578 bits, -25       2,403, missed    1,075
 outage, spread  0       764 bits after 2    2,036            668
 outage, spread  3       1,241 bits, +25     2,012            996
 outage, spread  1       1,364 bits, -25     1,615            1,063
-leader band     3       1,450 ahead         1,966            2,102, missed
-leader band     3       1,400 ahead, +25    2,105, missed    2,241, missed
-leader band     3       1,100 ahead, +25    1,857            1,801
-leader band     2       1,650 ahead         2,182, missed    2,318, missed
-leader band     3       1,340 ahead         (not run)        1,880
-leader band     3       960 ahead, +25      (not run)        1,825
+leader band     3       1,450 ahead         1,966            1,966
+leader band     3       1,400 ahead, +25    2,105, missed    2,105, missed
+leader band     3       1,100 ahead, +25    1,857            1,857
+leader band     2       1,650 ahead         2,182, missed    2,182, missed
+leader band     3       1,340 ahead         (not run)        1,936
+leader band     3       960 ahead, +25      (not run)        1,689
 ==============  ======  ==================  ===============  ===============
 
 ``search`` and ``lead`` fail on release 1.3, each on its own rows, and both
