@@ -106,6 +106,16 @@ class Module:
                 return index
         raise Untranslatable(f"{self.path}:{header + 1}: no end to the block")
 
+    def closing(self, header):
+        """Line of the end that closes the block opened on line header, which may itself begin with an end."""
+        depth = 1
+        for index in range(header + 1, self.last + 1):
+            for word in BLOCK_WORDS.findall(self.text(index)):
+                depth += 1 if word == "begin" else -1
+            if depth <= 0:
+                return index
+        raise Untranslatable(f"{self.path}:{header + 1}: no end to the block")
+
     def loops(self, index):
         """Loop variables around a line, with whether each is a genvar."""
         found = {}
@@ -363,6 +373,7 @@ class Mutation:
             (r"^([\w.\[\]]+) (stuck at [01]|inverted) in '(.+)'$", self.operand),
             (r"^'(.+)' (stuck at [01]|inverted)(?: in '(.+)')?$", self.expression),
             (r"^the case match for '(.+)' (inverted|stuck at [01])$", self.case_match),
+            (r"^(?:bit (\d+) of )?the value after '(if \(.+\) begin)' (inverted|stuck at [01])$", self.value_after),
         ]
         for pattern, method in forms:
             match = re.match(pattern, text)
@@ -584,6 +595,122 @@ class Mutation:
             self.replace(index, [])
         self.replace(finish, [module.lines[finish]] + copy)
 
+    def value_after(self, bit, statement, change, target, pin):
+        """The target's value once the if statement has run, as the mux at its output gives it on."""
+        module = self.module
+        if " ".join(module.text(self.line).split()) != " ".join(statement.split()):
+            raise Untranslatable(f"{self.path}:{self.line + 1} is not '{statement}'")
+        if pin and pin.group(1) != "Y":
+            raise Untranslatable(f"pin {pin.group(1)} of the if's mux is not the value after the if")
+        parts, conditions = self.scope(target)
+        if parts is None or len(parts) != 1:
+            raise Untranslatable("the change names no register whose logic it is in")
+        signal, element = split_index(parts[0])
+        last = module.block_end(self.line)
+        after = next((module.text(k).strip() for k in range(last + 1, module.last) if module.text(k).strip()), "")
+        if after.startswith("else"):
+            raise Untranslatable(f"cannot read the if statement at {self.path}:{self.line + 1}")
+
+        # the element that the if sets, and its width
+        mine = [s for s in module.statements(self.line + 1, last - 1)
+                if ASSIGN.match(s[2]) and ASSIGN.match(s[2]).group(2) == signal]
+        if not mine:
+            raise Untranslatable(f"{signal} is not set under the if at {self.path}:{self.line + 1}")
+        indexes = {re.sub(r"\s", "", ASSIGN.match(s[2]).group(3)) for s in mine}
+        if len(indexes) != 1:
+            raise Untranslatable(f"{signal} is set under the if with the indexes {', '.join(sorted(indexes))}")
+        index = indexes.pop()
+        selects = re.findall(r"\[([^\]]*)\]", index)
+        if any(":" in select for select in selects):
+            raise Untranslatable(f"cannot single out {signal}{index}")
+        packed, unpacked, _ = module.declaration(signal)
+        rest = (unpacked + packed)[len(selects):]
+        if len(rest) > 1:
+            raise Untranslatable(f"{signal}{index} is not a plain vector")
+        msb, lsb = 0, 0
+        if rest:
+            bounds = re.fullmatch(r"\s*(\d+)\s*:\s*(\d+)\s*", rest[0])
+            if not bounds:
+                raise Untranslatable(f"{signal}{index} has the range [{rest[0]}], not a number")
+            msb, lsb = int(bounds.group(1)), int(bounds.group(2))
+        width = msb - lsb + 1
+        if bit is None and width != 1:
+            raise Untranslatable(f"the change names no bit of {signal}{index}, {width} bits wide")
+        offset = 0 if bit is None else int(bit)
+        if offset >= width or (pin and (int(pin.group(3)) != width or int(pin.group(2)) != offset)):
+            raise Untranslatable(f"bit {offset} of the value is not a bit of {signal}{index}, {width} bits wide")
+
+        # which element, when the target names one
+        local = []
+        if element is not None:
+            if len(selects) != 1:
+                raise Untranslatable(f"cannot match {parts[0]} with {signal}{index}")
+            if re.fullmatch(r"\d+", selects[0].strip()):
+                if int(selects[0]) != element:
+                    raise Untranslatable(f"{parts[0]} is not {signal}{index}")
+            else:
+                local = [f"{selects[0].strip()} == {element}"]
+
+        # Nonblocking assignments cannot be read back, so in an always_ff the
+        # target's assignments outside the reset branch go to a copy of it,
+        # which the change then reads and the branch's end hands on.
+        blocks = [k for k in module.scopes[self.line] if re.match(r"\s*always_(ff|comb)\b", module.text(k))]
+        if not blocks:
+            raise Untranslatable(f"{self.path}:{self.line + 1} is in no always_ff or always_comb block")
+        block = blocks[-1]
+        name = signal
+        if re.match(r"\s*always_ff\b", module.text(block)):
+            name = self.shadow(block, signal, packed, unpacked)
+        elif any(ASSIGN.match(s[2]).group(5) != "=" for s in mine):
+            raise Untranslatable(f"{signal} is set with <= in an always_comb block")
+
+        target_text = f"{name}{index}" + (f"[{lsb + offset}]" if width > 1 else "")
+        if change == "inverted":
+            value = f"~{target_text}" if width > 1 else f"!{target_text}"
+        else:
+            value = f"1'b{change[-1]}"
+        tests = self.conditions + conditions + local
+        space = indent(module.lines[self.line])
+        lines = [f"{space}{target_text} = {value};\n"]
+        if tests:
+            lines = [f"{space}if ({' && '.join(tests)}) begin\n", f"  {lines[0]}", f"{space}end\n"]
+        self.replace(last, [module.lines[last]] + lines)
+
+    def shadow(self, block, signal, packed, unpacked):
+        """Send the register's assignments after the reset branch to a blocking copy; the copy's name."""
+        module = self.module
+        branch = next((k for k in range(block + 1, module.block_end(block))
+                       if re.match(r"\s*if\s*\(\s*!?\s*\w+\s*\)\s*begin$", module.text(k))
+                       and module.scopes[k][-1] == block), None)
+        if branch is None:
+            raise Untranslatable(f"no reset branch in the always_ff block at {self.path}:{block + 1}")
+        start = module.branch_end(branch)
+        if not re.fullmatch(r"\s*end\s+else\s+begin", module.text(start)):
+            raise Untranslatable(f"the reset branch at {self.path}:{branch + 1} is not followed by a plain else")
+        if not start < self.line:
+            raise Untranslatable(f"{self.path}:{self.line + 1} is in the reset branch")
+        finish = module.closing(start)
+        copy = f"{signal}_mutant"
+        if copy in identifiers("".join(module.lines[module.first:module.last + 1])):
+            raise Untranslatable(f"{copy} is already a name in {module.name}")
+        found = [s for s in module.statements(start + 1, finish - 1)
+                 if ASSIGN.match(s[2]) and ASSIGN.match(s[2]).group(2) == signal]
+        every = sum(len(re.findall(rf"(?<![\w.]){signal}\s*(?:\[[^\]]*\]\s*)*(?:<=|=)(?!=)", module.text(k)))
+                    for k in range(start + 1, finish))
+        if every != len(found) or any(ASSIGN.match(s[2]).group(5) != "<=" for s in found):
+            raise Untranslatable(f"{signal} is set after the reset branch in a way that cannot be read")
+        for first, _, _ in found:
+            line = module.lines[first]
+            match = ASSIGN.match(line)
+            head = f"{match.group(1)}{copy}{match.group(3)}{match.group(4).replace('<=', '=', 1)}"
+            self.replace(first, [head + line[match.end():]])
+        space = indent(module.lines[start]) + "  "
+        dimensions = "".join(f"[{d.strip()}] " for d in packed)
+        arrays = "".join(f"[{d.strip()}]" for d in unpacked)
+        self.replace(start, [module.lines[start], f"{space}logic {dimensions}{copy}{arrays};\n", f"{space}{copy} = {signal};\n"])
+        self.replace(finish, [f"{space}{signal} <= {copy};\n", module.lines[finish]])
+        return copy
+
     def scope(self, target):
         if target is None:
             if self.design.count(self.module.name) != 1:
@@ -602,6 +729,11 @@ class Mutation:
                 self.replace(self.line, [text.replace(old, new, 1)])
             else:
                 self.project(parts, old, new)
+            return
+        if re.match(r"\s*end\s+else\s+if\s*\(.*\)\s*begin$", module.text(self.line)):
+            if parts is not None:
+                self.alone_under(parts)
+            self.replace(self.line, [text.replace(old, new, 1)])
             return
         if port:
             instance = self.instance_at(self.line)
@@ -630,6 +762,19 @@ class Mutation:
             if line <= index <= end:
                 return name
         raise Untranslatable(f"{self.path}:{index + 1} is in no instance")
+
+    def alone_under(self, parts):
+        """The condition of an else if governs its own branch and the ones after it: only the target may be set there."""
+        module = self.module
+        if len(parts) != 1 or split_index(parts[0])[1] is not None:
+            raise Untranslatable(f"cannot single out {'.'.join(parts)} under the else if")
+        signal = parts[0]
+        last = module.closing(self.line)
+        for first, _, text in module.statements(self.line + 1, last - 1):
+            match = ASSIGN.match(text)
+            if not match or match.group(2) != signal:
+                raise Untranslatable(f"{self.path}:{first + 1} is governed by the else if at {self.path}:{self.line + 1} "
+                                     f"and does not set {signal}")
 
     def project(self, parts, old, new):
         """The if statement's own copy for the target's assignments, with the changed condition."""
