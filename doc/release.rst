@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of bangkok-bss closes the rejoin after an outage of every
+source, built as an ECO on the routed layout of release 1.3 (the run
+record names the commit). Its ports, pins, pin order, outline, clock tree and placement
+are release 1.3's, and the sign-off's frozen check holds them against 1.3's
+routed layout, with the ECO's removed gates and two new registers listed. It
+is **not signed off**: the sign-off ends OPEN on the mutant score (22 of 30
+over all modules against a bar of 26) and on the rejoin goal, which the
+leader band misses (2,182 bits at 1,650 bits ahead), both in
+``signoff/pending`` with their causes (run record "Release 1.4: rejoin
+closure"). ``signoff run --release`` fails on those items.
+
+What changed since 1.3:
+
+- After an outage of every source, a new frame's reference has its bit 392
+  at the frame's first output index (1024 before), the frame's first windows
+  begin before its bit 0, and a window whose reference is not wholly
+  written takes part only through short counts. Sources that restart a few
+  hundred bits after the new reference rejoin within about 1,200 bits, where
+  release 1.3 took up to 2,772. The first reference after a chip reset keeps
+  bit 1024. A new frame's output therefore starts 632 bits sooner after its
+  reference's lock, and its first 632 outputs carry no quality for the
+  reference (weight 1 in a sum).
+- The clock gates' test enable is ``scan_en`` alone: capture in test mode
+  now observes the gates' enables, and ``test_mode`` selects only the
+  resets from ``test_rst_n``. A chip's test program that relied on
+  ``test_mode`` holding the gates open in capture must raise ``scan_en``
+  for that.
+- The ECO rebuilt 103 registers' cones in the search unit (435 gates and 2
+  registers in place of 236 gates); 496 cells added and 265 removed in all,
+  no cell of release 1.3 moved.
+- The testbench has outage parts, the leader band with its listed misses,
+  parts for the sixth review's cases, and an output trace for the mutant
+  check's stand-in.
+- The hand-off views under ``handoff/`` are those of the 1.4 layout.
+
+Main figures (whole sign-off, run ``so14a``): setup +0.543 ns, hold +0.071 ns,
+power 25.53 mW at the workload, cell area 688,851 um2, 32,795 logic cells,
+DRC and LVS clean.
+
+Known limits added or changed in 1.4:
+
+- An outage soon after the window schedule was moved on ahead of the output
+  (a late source held it back) can rejoin later than 2,048 bits (design
+  review, X1; 3,430 bits in a probe).
+- A new frame's reference that stops before its frame's first output leaves
+  a longer gap than ``G``, bounded in the specification (section No tracked
+  source left).
+- The restart after a new-frame dating within about 1,000 bits, listed in
+  1.3, is closed.
+
 Release 1.3
 -----------
 

@@ -168,3 +168,60 @@ section Restart and rejoin.
 The change also takes ``test_mode`` out of the clock gates' test enable
 (review case V2): the gates now open for scan shift alone, so capture in
 test mode observes their enables.
+
+Re-implementation
+-----------------
+
+Release 1.3's layout is rebuilt from its own commit inside the build (``make
+release-1.3``, which builds release 1.2, 1.1 and 1.0 inside it); its routed
+DEF equals release 1.3's layout of record byte for byte. It is the start of
+the ECO and of the sign-off's frozen check.
+
+The ECO's base netlist is written from that routed layout (``make
+check-eco-base`` shows every gate that the layout holds by name, and every
+register, clock gate and macro input and output port, computing the same
+function in 2,048 random patterns). Release 1.3's own synthesis does not
+serve: 3,763 of its gates matched by name and type compute something else
+in the layout, since 1.3's layout is 1.2's synthesis with 1.3's ECO. The
+ECO names its cells under a prefix of its own (``eco14``), since release
+1.3's layout already holds ``eco_0`` to ``eco_14``. With the RTL of release
+1.3 the ECO adds and removes nothing and gives 1.3's routed DEF byte for
+byte.
+
+On the release 1.4 RTL the compare finds 103 changed registers of the
+search unit and 2 new ones (``framed``, ``window_partial``); the patch
+rebuilds their cones with 435 gates in place of 236, within the limit of
+3,000 cells. The first trial of the change left setup at -1.01 ns: the
+patch maps at the smallest drive, and the repair could not size the new
+cells, which the stage held in place with release 1.3's. The new cells are
+now free (release 1.3's stay locked), and a lane that takes no part in a
+partial window is marked aborted at the window's start, which keeps the new
+term off the result logic. The routed ECO then met setup at +0.65 ns after
+its repair (flow report).
+
+Figures of the whole sign-off on the working tree (run ``so14a``, 33 min 26
+s with release 1.3 already built), against release 1.3's fresh clone:
+
+=========================  ===============  ===============
+figure                     release 1.3      release 1.4
+=========================  ===============  ===============
+setup slack                +0.919 ns        +0.543 ns
+hold slack                 +0.070 ns        +0.071 ns
+power at the workload      25.50 mW         25.53 mW
+cell area                  686,607 um2      688,851 um2
+hold cells                 305, 3,208 um2   307, 3,222 um2
+logic cells                32,663           32,795
+core_clk insertion, skew   2.27, 0.46 ns    2.30, 0.47 ns
+coverage, lines/branches   99.2 / 97.8%     99.2 / 97.8%
+mutants, all / control     24 / 30, 18/20   22 / 30, 18/20
+=========================  ===============  ===============
+
+The worst setup path is now the new reference's offset, ``X`` or 1024
+less the output index, from the output index register into the search
+unit's offsets (+0.543 ns); release 1.3's worst path kept its slack. Hold
+gains 2 hold buffers from the ECO's repair. The cells that the change adds
+all belong to the search unit's cones; the logic count grows by 132, and the
+planned 33,660 cells stand. The run failed on the committed hand-off views
+(the release commit renews them) and on the recorded figures (the release
+sign-off renews them with ``--record``); every other check passed or stands
+in ``signoff/pending``, and the own checks passed.
