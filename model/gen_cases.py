@@ -2029,6 +2029,14 @@ def all_stop(run, t, what, ahead=200):
     return last
 
 
+def return_at(run, i, at, others, delay=None, checked=True):
+    """Station i, stopped, comes back so that its lock rises near time at, where the dating is quiet."""
+    clock = run.stations[i].clock_runs[-1]
+    stop = clock[0] + clock[2] * clock[1]
+    return quiet_return(run, run.stations[i], max(40, (at - stop) // RATE_19M), RATE_19M, others,
+                        delay=delay, checked=checked)
+
+
 def frame_restarts(run, last, plan, what):
     """Source 2 restarts first as the reference of a new frame; the others follow as the plan says.
 
@@ -2037,18 +2045,11 @@ def frame_restarts(run, last, plan, what):
     other source dates in SEARCH. Returns the lock rises and the model's log.
     """
     bit = RATE_19M
-    st = run.stations
-
-    def back(i, at, others, delay):
-        clock = st[i].clock_runs[-1]
-        stop = clock[0] + clock[2] * clock[1]
-        return quiet_return(run, st[i], max(40, (at - stop) // bit), RATE_19M, others, delay=delay)
-
-    first = back(2, last + 200 * bit, (), None)
+    first = return_at(run, 2, last + 200 * bit, ())
     rises = [first]
     others = [2]
     for i, at, delay in plan:
-        rises.append(back(i, first + at * bit, tuple(others), delay))
+        rises.append(return_at(run, i, first + at * bit, tuple(others), delay))
         others.append(i)
     log = preview_phase(run, rises[-1] + 2000 * bit).log
     origin = [k for k, e in enumerate(log) if e[0] == "date-ref" and e[1] == 2]
@@ -2126,16 +2127,9 @@ def reference_stops_early(run, t):
     bit = RATE_19M
     what = "reference stops early"
     last = all_stop(run, t, what)
-    st = run.stations
-
-    def back(i, at, others, checked):
-        clock = st[i].clock_runs[-1]
-        stop = clock[0] + clock[2] * clock[1]
-        return quiet_return(run, st[i], max(40, (at - stop) // bit), RATE_19M, others, checked=checked)
-
-    first = back(0, last + 200 * bit, (), False)
-    back(1, first + 30 * bit, (0,), True)
-    fall = quiet_stop(run, st[0], first + 110 * bit, (1,))
+    first = return_at(run, 0, last + 200 * bit, (), checked=False)
+    return_at(run, 1, first + 30 * bit, (0,))
+    fall = quiet_stop(run, run.stations[0], first + 110 * bit, (1,))
     accepted = len(trial_episodes(run, fall + 200 * bit)[0][-1].softs)
     outage(run, 0, fall, trail=bm.ORIGIN_BIT + bm.MARGIN - accepted,
            what="the new reference stops %d bits after its lock, source 1 searching" % accepted)
@@ -2163,15 +2157,8 @@ def partial_window_tries(run, t):
     bit = RATE_19M
     what = "partial-window tries"
     last = all_stop(run, t, what, ahead=400)
-    st = run.stations
-
-    def back(i, at, others, delay):
-        clock = st[i].clock_runs[-1]
-        stop = clock[0] + clock[2] * clock[1]
-        return quiet_return(run, st[i], max(40, (at - stop) // bit), RATE_19M, others, delay=delay, checked=False)
-
-    first = back(2, last + 200 * bit, (), None)
-    back(3, first + 60 * bit, (2,), 400 + 150)
+    first = return_at(run, 2, last + 200 * bit, (), checked=False)
+    return_at(run, 3, first + 60 * bit, (2,), 400 + 150, checked=False)
     variant = preview_phase(run, first + 9000 * bit)
     lanes = [(w["k"], lane_of(w, 3)) for w in variant.all_windows if w["start"][0] > first and lane_of(w, 3)]
     partial = [(k, lane) for k, lane in lanes if lane["short"] and lane["lane_written"]]

@@ -88,23 +88,23 @@ class Module:
 
     def branch_end(self, header):
         """Line of the end that closes the branch opened on line header."""
-        depth = 0
-        for index in range(header, self.last + 1):
-            for word in BLOCK_WORDS.findall(self.text(index)):
-                depth += 1 if word == "begin" else -1
-                if depth == 0:
-                    return index
-        raise Untranslatable(f"{self.path}:{header + 1}: no end to the branch")
+        return self.end_of(header, "branch")
 
     def block_end(self, header):
         """Line of the end that closes the block opened on line header, with its else branches."""
+        return self.end_of(header, "block")
+
+    def end_of(self, header, what):
+        """A branch ends at the first word that closes it; a block only where a line leaves it closed."""
         depth = 0
         for index in range(header, self.last + 1):
             for word in BLOCK_WORDS.findall(self.text(index)):
                 depth += 1 if word == "begin" else -1
-            if depth == 0:
+                if depth == 0 and what == "branch":
+                    return index
+            if depth == 0 and what == "block":
                 return index
-        raise Untranslatable(f"{self.path}:{header + 1}: no end to the block")
+        raise Untranslatable(f"{self.path}:{header + 1}: no end to the {what}")
 
     def closing(self, header):
         """Line of the end that closes the block opened on line header, which may itself begin with an end."""
