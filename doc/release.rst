@@ -5,11 +5,11 @@ Release 1.4
 -----------
 
 Release 1.4 of bangkok-bss closes the rejoin after an outage of every
-source, built as an ECO on the routed layout of release 1.3 (the run
-record names the commit). Its ports, pins, pin order, outline, clock tree and placement
+source, built from commit 40b9f54 as an ECO on the routed layout of release
+1.3. Its ports, pins, pin order, outline, clock tree and placement
 are release 1.3's, and the sign-off's frozen check holds them against 1.3's
 routed layout, with the ECO's removed gates and two new registers listed. It
-is **not signed off**: the sign-off ends OPEN on the mutant score (22 of 30
+is **not signed off**: the sign-off ends OPEN on the mutant score (24 of 30
 over all modules against a bar of 26) and on the rejoin goal, which the
 leader band misses (2,182 bits at 1,650 bits ahead), both in
 ``signoff/pending`` with their causes (run record "Release 1.4: rejoin
@@ -39,7 +39,7 @@ What changed since 1.3:
   check's stand-in.
 - The hand-off views under ``handoff/`` are those of the 1.4 layout.
 
-Main figures (whole sign-off, run ``so14a``): setup +0.543 ns, hold +0.071 ns,
+Main figures (fresh clone of 40b9f54): setup +0.543 ns, hold +0.071 ns,
 power 25.53 mW at the workload, cell area 688,851 um2, 32,795 logic cells,
 DRC and LVS clean.
 

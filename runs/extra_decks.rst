@@ -237,3 +237,16 @@ densities move by at most 0.01 points (GatPoly 24.37%, Metal2 16.93%,
 Metal5 9.22%, the others as above), with the same markers. The stricter
 antenna deck's report holds all 31 categories and no marker (density 542 s,
 antenna 782 s). The negative test was not run again on this layout.
+
+Release 1.4 layout
+------------------
+
+The layout of record of release 1.4 (``build/eco``, the ECO on release
+1.3's routed layout; its routed DEF equals the one that the fresh-clone
+sign-off of 40b9f54 read), run by ``make extra-decks`` with 8 threads beside
+other runs. Wall time 19 min 23 s; exit status 2, the antenna deck clean and
+only density minimums unmet: Activ 33.78%, GatPoly 24.36%, Metal1 25.58%,
+Metal2 16.97%, Metal3 19.45%, Metal4 19.00%, Metal5 9.29%, TopMetal1 12.57%,
+TopMetal2 0.00%, with the same markers as release 1.3. The stricter antenna
+deck's report holds all 31 categories and no marker (density 467 s,
+antenna 694 s). The negative test was not run again on this layout.

@@ -225,3 +225,46 @@ planned 33,660 cells stand. The run failed on the committed hand-off views
 (the release commit renews them) and on the recorded figures (the release
 sign-off renews them with ``--record``); every other check passed or stands
 in ``signoff/pending``, and the own checks passed.
+
+Release sign-off
+----------------
+
+Release 1.4 is commit 40b9f54. ``make signoff SIGNOFF_FLAGS=--record`` ran
+once in a fresh clone of it with an empty ``build/`` and an empty ``HOME``:
+40 min 48 s, exit status 0, SIGNOFF OPEN with 29 checks passed, open only on
+the mutant score and the rejoin goal (both in ``signoff/pending``), and the
+project's own checks passed. ``--record`` renewed ``runs/signoff.csv`` with
+the figures in the table above, which the fresh clone reproduced exactly:
+its routed DEF and the release 1.3 DEF inside it equal the working tree's
+byte for byte, and so do its six hand-off views and the committed ones.
+
+The chain of rebuilt releases in that run, each link from the end of the
+one before:
+
+=====================================  ==========  ==========
+link                                   ends at     takes
+=====================================  ==========  ==========
+release 1.0, layout from synthesis     16:03:03    1 min 25 s
+release 1.1, layout in 1.0's plan      16:04:27    1 min 24 s
+release 1.2, layout in 1.1's plan      16:05:50    1 min 23 s
+release 1.3, ECO on 1.2                16:06:38    48 s
+release 1.4, synthesis and ECO on 1.3  16:08:03    1 min 25 s
+GDS and hand-off views                 16:08:46    43 s
+sign-off run and own checks            16:42:26    33 min 40 s
+=====================================  ==========  ==========
+
+The run started at 16:01:38. The sign-off drew 30 mutants over all modules
+and caught 24 (survivors 0, 2, 18, 19, 20, 29), and 18 of 20 in control
+logic (survivors 93, 97). The goal on the longest held rejoin read 2,182
+bits against 2,048, from ``lead``'s leader band.
+
+``signoff run --release`` ran once in the same clone: 10 min 5 s, SIGNOFF
+FAIL on the mutant score and the rejoin goal alone (nothing may stay open at
+a release), 30 checks passed, among them the record (the figures equal the
+renewed ``runs/signoff.csv``) and the kit's DRC deck.
+
+A CI dry run of 40b9f54 (``.ci/run`` in a fresh clone with an empty
+``HOME``) took 12 min 25 s and exited 0. ``make extra-decks`` on the
+layout ran clean for antennas and left density to the chip (record "Extra
+rule decks"). The mutant check's stand-in on the release draw is in
+tests/mutants/README.rst.
