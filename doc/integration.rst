@@ -5,9 +5,9 @@ bangkok-bss is delivered as one hardened block for the range processor's top
 level. This note gives what the chip needs to place, supply, clock, test and
 time it. Every figure names the run that made it (see the records in
 ``runs/``), and the figures of the views' own checks come from ``make
-check-views`` on the release 1.3 layout at 36 lags, the ECO on release 1.2's
-routed layout (commit 0d06f93, record "Release 1.3: verification closure").
-They equal those of release 1.2 to the last digit shown.
+check-views`` on the release 1.4 layout at 36 lags, the ECO on release 1.3's
+routed layout (commit 40b9f54, record "Release 1.4: rejoin closure"), in
+the fresh-clone sign-off of that commit.
 
 Outline and pins
 ----------------
@@ -122,13 +122,16 @@ after global placement and, from release 1.2, ordered again within each
 chain after the clock trees so that neighbours share a clock leaf. Chain
 ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain ends on a
 synchronizer's first stage. The lengths are those of
-``build/eco/scan_chains.txt`` of the release 1.3 layout, whose ECO keeps
-release 1.2's chains, 5,802 flops in all:
+``build/eco/scan_chains.txt`` of the release 1.4 layout, whose ECO keeps
+release 1.3's chains and puts its two new flops into chains 2 and 5, 5,804
+flops in all:
 
 =========  ============  ======
 chains     clock         length
 =========  ============  ======
-0 to 6     ``core_clk``  676
+0, 1, 3,   ``core_clk``  676
+4, 6
+2, 5       ``core_clk``  677
 7          ``core_clk``  674
 8          ``src_clk0``  87
 9          ``src_clk1``  87
@@ -137,7 +140,7 @@ chains     clock         length
 12         ``ring_clk``  48
 =========  ============  ======
 
-A full load therefore takes 676 shift cycles, 27.0 us at 25 MHz. The
+A full load therefore takes 677 shift cycles, 27.1 us at 25 MHz. The
 sign-off does not trace the chains. ``make scan-sim`` traces every chain of
 the report in the final netlist and shifts a pattern through each in the
 simulator (test plan, Scan shift and reset checks).
@@ -212,14 +215,14 @@ pending entries), whose branches start in groups of eight. The source and ring c
 tree clocks its two SRAMs' ``A_CLK`` from a leaf of its own at the root,
 about 0.5 ns ahead of the registers (record "SRAM write-port hold"). Insertion
 delay and skew from ``make check-clocks`` on the final layout of the run
-record "Release 1.3: verification closure" (as on release 1.2), at the slow corner in
+record "Release 1.4: rejoin closure", at the slow corner in
 function mode, from the clock pin to the register and SRAM clock pins, with
 the 5% derates:
 
 =========  =====  ==============  ====  =====  =====
 clock      sinks  insertion (ns)  skew  limit  fast
 =========  =====  ==============  ====  =====  =====
-core_clk   5,414  2.27            0.46  0.6    0.99
+core_clk   5,416  2.30            0.47  0.6    1.00
 src_clk0   89     0.86            0.59  0.8    0.38
 src_clk1   89     0.99            0.59  0.8    0.49
 src_clk2   89     0.86            0.62  0.8    0.38
