@@ -659,11 +659,17 @@ after a stall. A full search of ``+-3968`` bits takes at most
 ``2 * 110 + 1 = 221`` candidates at 36 lags, one window each. After a new
 frame, up to four windows whose reference is not wholly written keep an
 acquiring source's candidate, so a search that starts there takes at most
-225 windows. The requirement allows 128 windows of 1,024 bits at its planned 64 lags and lets
-search time grow as ``1 / LAGS``, so at 36 lags it allows ``128 * 64 / 36``,
-about 227 windows. The 225 windows are inside that. Windows start every
-192 output bits, so the search spans about 42,400 bit times, against the
-227 x 1,024 = 232,448 bit times allowed.
+225 windows. A candidate tried while the lane is not yet written is used up
+without a join, so a source whose first bits come after its first
+candidates' windows (one that locks more than about 1,000 bits after the
+first after a reset) meets its own delay only on the next pass: by the
+reading of the design review's sixth round (X2) at most 227 windows when the
+true candidate is among the first six. The requirement allows 128 windows
+of 1,024 bits at its planned 64 lags and lets search time grow as
+``1 / LAGS``, so at 36 lags it allows ``128 * 64 / 36``, about 227 windows.
+The 221 to 227 windows are inside that, the last with no margin. Windows
+start every 192 output bits, so the search spans about 42,400 bit times,
+against the 227 x 1,024 = 232,448 bit times allowed.
 
 Size
 ~~~~
