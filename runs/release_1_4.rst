@@ -268,3 +268,11 @@ A CI dry run of 40b9f54 (``.ci/run`` in a fresh clone with an empty
 layout ran clean for antennas and left density to the chip (record "Extra
 rule decks"). The mutant check's stand-in on the release draw is in
 tests/mutants/README.rst.
+
+After the release commit, on the same RTL and cases: ``make bench-4state``
+passes all twelve runs in the four-state simulator from a random start;
+``make own-checks-bad`` sees every project check fail on its bad input (12
+of 12, 2 min 51 s, ``check-eco-base-bad`` among them); and a CI dry run of
+6e1a454, whose commits after the release change documents and the two
+generators' helpers (the cases and patches they write are byte for byte the
+same), took 10 min 51 s and exited 0.
