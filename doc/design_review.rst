@@ -327,10 +327,10 @@ Fourth round: hand-over and leads
 ---------------------------------
 
 Release 1.1 answers cases T2 and T6 with the specification's sections
-Leads and No tracked source left. A fresh reviewer, given only the
-requirements and the changed specification, worked cases at stops,
-restarts, changes of reference, resets of one domain and mode changes, and
-stopped at five serious ones. The specification and the RTL were changed
+Leads and No tracked source left. The round took only the requirements
+and the changed specification, worked cases at stops, restarts, changes of
+reference, resets of one domain and mode changes, and stopped at five
+serious ones. The specification and the RTL were changed
 for every serious case before the RTL was committed. Cases U11 to U13 came
 from comparing the model with the RTL on scratch placements of the bench's
 parts, not from the review.

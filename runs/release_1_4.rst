@@ -253,6 +253,11 @@ GDS and hand-off views                 16:08:46    43 s
 sign-off run and own checks            16:42:26    33 min 40 s
 =====================================  ==========  ==========
 
+With the clock gates' test enable on ``scan_en`` alone (review case V2),
+the sign-off's structure and crossing checks pass and the scan shift
+simulation passes through all 13 chains (5,804 flops, lengths 674 to 677 on
+``core_clk`` and 87 and 48 on the others) in the same run.
+
 The run started at 16:01:38. The sign-off drew 30 mutants over all modules
 and caught 24 (survivors 0, 2, 18, 19, 20, 29), and 18 of 20 in control
 logic (survivors 93, 97). The goal on the longest held rejoin read 2,182
