@@ -15,6 +15,23 @@ leader band misses (2,182 bits at 1,650 bits ahead), both in
 ``signoff/pending`` with their causes (run record "Release 1.4: rejoin
 closure"). ``signoff run --release`` fails on those items.
 
+Its figures (README, section Targets and results) come from the whole
+sign-off of a fresh clone of that commit and the one ``signoff run
+--release`` that followed. There ``make signoff`` rebuilds release 1.3 from
+its own commit, with 1.2, 1.1 and 1.0 inside it, and applies release 1.4's
+ECO to 1.3's routed layout. The patches of the survivors of the 1.4 RTL's
+mutant draw, run on all twelve runs, leave every output and ring read as
+the RTL's, one of them failing a design
+assertion (``make mutant-equivalence``, a simulation, not a proof), and the
+sign-off's own proof decides none on this design (row "tool:" of
+``signoff/pending``). The rejoin goal fails on the leader band, a source
+leading the latest combined source by more than about 1,340 bits (960 with a
+moved delay), which the bench holds to 2,048 bits as listed misses. DRC
+(with the extra rules), LVS, timing in both modes at every corner, the
+frozen ports, pins, outline, clock tree and placement of release 1.3,
+gate-level runs, coverage, the rebuilt hand-off views and every project
+check under ``make signoff`` pass.
+
 What changed since 1.3:
 
 - After an outage of every source, a new frame's reference has its bit 392
@@ -22,18 +39,24 @@ What changed since 1.3:
   begin before its bit 0, and a window whose reference is not wholly
   written takes part only through short counts. Sources that restart a few
   hundred bits after the new reference rejoin within about 1,200 bits, where
-  release 1.3 took up to 2,772. The first reference after a chip reset keeps
-  bit 1024. A new frame's output therefore starts 632 bits sooner after its
-  reference's lock, and its first 632 outputs carry no quality for the
-  reference (weight 1 in a sum).
+  release 1.3 took up to 2,772. In ``search``, restarts 257 to 1,364 bits
+  after the new reference rejoin in 668 to 1,180 bits. The leader band keeps
+  its figures. The first reference after a chip reset keeps bit 1024. A new
+  frame's output therefore starts 632 bits sooner after its reference's
+  lock, and its first 632 outputs carry no quality for the reference (weight
+  1 in a sum).
 - The clock gates' test enable is ``scan_en`` alone: capture in test mode
   now observes the gates' enables, and ``test_mode`` selects only the
   resets from ``test_rst_n``. A chip's test program that relied on
   ``test_mode`` holding the gates open in capture must raise ``scan_en``
   for that.
-- The ECO rebuilt 103 registers' cones in the search unit (435 gates and 2
-  registers in place of 236 gates); 496 cells added and 265 removed in all,
-  no cell of release 1.3 moved.
+- The layout is release 1.3's, rebuilt from commit 0d06f93, with a
+  functional ECO (``make eco``) on a base netlist written from 1.3's routed
+  layout and checked against it (``make check-eco-base``). The ECO rebuilt
+  103 registers' cones in the search unit (435 gates and 2 registers in
+  place of 236 gates, within the ECO's limit of 3,000 cells), and the routed
+  repair sized the new cells and added buffers and tie cells. 496 cells were
+  added and 265 removed in all, and no cell of release 1.3 moved.
 - The testbench has outage parts, the leader band with its listed misses,
   parts for the sixth review's cases, and an output trace for the mutant
   check's stand-in.
@@ -41,7 +64,55 @@ What changed since 1.3:
 
 Main figures (fresh clone of 40b9f54): setup +0.543 ns, hold +0.071 ns,
 power 25.53 mW at the workload, cell area 688,851 um2, 32,795 logic cells,
-DRC and LVS clean.
+DRC and LVS clean. Against 1.3, setup slack falls from +0.919 ns, its worst
+path now the new reference's offset (``X`` or 1024 less the output index),
+power rises from 25.50 mW, cell area grows by 2,244 um2 and the logic by 132
+cells.
+
+Closed in this release: the rejoin after an outage of every source (parts
+*outage, close* and *outage, spread* of ``search``, which fail on release
+1.3 with up to 2,772 bits and pass with 668 to 1,180); the sixth review
+round, on this change, with runs for its cases X2, X3 and X8; review case
+V2 (the clock gates' test enable is ``scan_en`` alone); the mutant check's
+stand-in (``make mutant-equivalence``); and the restarts at the design's
+own lead limits, held and met.
+
+Open, with figure and cause: the mutant bar (24 of 30 against 26, undecided
+by the sign-off's proof, every survivor's outputs equal to the RTL's in the
+twelve runs); the leader's rejoin between the design's limits and the bound
+(2,182 bits at 1,650 bits ahead), which the window schedule sets; the rejoin
+after an outage that follows a move of the schedule (X1, probe only); review
+case T5, minor; the port A hold cells; no metal fill.
+
+The open items in full, most of them rows of ``signoff/pending``:
+
+- Mutants over all modules: 24 of 30 caught against 26 on the draw of the
+  1.4 RTL. The sign-off's proof, which would replace a survivor that changes
+  no output, decides none in its fixed 20-second CPU limit (a limit of the
+  sign-off command, row "tool:"). In its place ``make mutant-equivalence``
+  runs the twelve runs on each survivor's patch and compares every output
+  port in every core cycle and every ring read with the RTL's. The
+  survivors leave them unchanged, and mutant 18 also fails one of the
+  design's assertions (Mutant patches, and the test plan, section
+  Mutants). That is a simulation, not a proof.
+- Rejoin of a leader between the design's lead limits and the bound for any
+  design (Notes on the targets, below), and the rejoin after an outage that
+  follows a move of the window schedule (design review, X1).
+- Review case T5 (minor): the specification lets select mode send a
+  provisional source that joined one bit off, and run ``select`` shows it.
+- Known weaknesses of the bench and model are listed in the test plan. The
+  model accepts the union of phase-dependent variants per output index, the
+  bench cannot see which sources make up a weighted sum, and only ``resets``
+  starts from a random state in Verilator.
+- The chip's TopMetal2 grid pitch is assumed (integration notes, section
+  Supplies and feed points). The drop must be judged again with the real
+  one.
+- The block carries no metal fill. The kit's density rules fail without it,
+  and fill is left to the chip (run record "Extra rule decks").
+- The hold cells that remain on the SRAMs' port A serve the SRAM's hold
+  time on paths from registers of the same source clock. Their cause is in
+  the SRAM, and clocking ``A_CLK`` earlier is bounded by the source trees'
+  skew (run record "SRAM write-port hold").
 
 Known limits added or changed in 1.4:
 
@@ -54,18 +125,76 @@ Known limits added or changed in 1.4:
 - The restart after a new-frame dating within about 1,000 bits, listed in
   1.3, is closed.
 
+Notes on the targets
+~~~~~~~~~~~~~~~~~~~~
+
+These notes explain rows of the targets table in the README (section
+Targets and results), whose figures are release 1.4's.
+
+Release 1.3 keeps 1.0's outline, in which release 1.2's netlist takes
+52.43% as the plan defines utilization (53.94% as the sign-off counts after
+repair). The plan's 52% target sizes only a new outline. The planned size
+was corrected from 31,000 to 33,660 logic cells, the count of release 1.1 at
+36 lags, whose hand-over and leads added about 2,860 cells. 32 and 34 lags
+would not reach 31,000 either (the specification, section Size, and run
+record "Sizing by LAGS", section Release 1.2). Release 1.2's clock gates
+replace the load enables of 810 register bits, which brings the count to
+32,609, release 1.3's ECO adds 54 (32,663), and release 1.4's adds 132
+(32,795). The planned size stands.
+
+The rejoin rows follow from the requirement, which holds a restarted source
+to 2,048 bits whenever its delay moved less than the lag window, and sets
+no limit on how far it leads. No design can rejoin a source that leads by
+more than about 2,048 bits less the larger of ``M`` and the least evidence
+for a peak, which is 1,945 bits for clean sources and 1,838 at quality 48
+(the specification derives it in Restart and rejoin). This design meets the
+limit up to about 1,340 bits of lead for an unchanged delay (``lead``: 800,
+1,300 and 1,340 bits ahead rejoin in 1,491, 1,870 and 1,936 bits) and up to
+about 960 bits for a delay moved by less than the lag window (``lead``: 830
+and 960 bits ahead, moved 30 and 25 bits, 1,673 and 1,689 bits). Leads
+between those figures and the bound are missed. ``lead``'s leader band
+holds four of them to the limit as listed misses (1,450 and 1,100 bits
+ahead pass where the window grid falls, 1,650 and 1,400 miss with 2,182 and
+2,105 bits), which fail the sign-off's rejoin goal. The short count's place
+in its window and the window grid set these figures, and meeting the bound
+would need a count outside the window schedule. A source 1,960 bits ahead,
+beyond the bound, rejoins in 2,523 bits (``lead``, printed as a ``REJOIN``
+line, not held to the limit).
+
+After an outage of every source the first to restart becomes the reference
+of a new frame. Up to release 1.3 its first window needed that reference's
+bit 2,047, and sources that restarted a few hundred bits after it rejoined
+in up to 2,772 bits. From release 1.4 the frame's first windows count the
+reference's first bits, and in ``search`` restarts 257 to 1,364 bits after
+the new reference rejoin in 668 to 1,180 bits. The specification gives the
+figure. It holds while a source trails the new reference by at most its
+restart time plus about 720 bits (moved delay) or 1,100 (unchanged). The
+outage after a move of the window schedule (X1) stays open, as listed
+above.
+
+The full-search row: the requirement's 128 windows of 1,024 bits are stated
+at 64 lags and scale as ``1 / LAGS``, so at 36 lags they allow about 227
+windows. A full search of +-3,968 bits takes 221, up to 225 when it starts
+in a new frame's first windows, and up to 227 when its true candidate was
+tried before the source's lane was written (the specification, section
+Throughput and search time; design review, sixth round, X2). These are
+figures of the analysis, and no run holds a full search to its bound.
+
 Release 1.3
 -----------
 
-Release 1.3 of bangkok-bss corrects the reset of release 1.2's newest clock
-gates, built from commit 0d06f93 as an ECO on the routed layout of release
-1.2. Its ports, pins, pin order, outline, clock tree and placement are
-release 1.2's, and the sign-off's frozen check holds them against 1.2's
-routed layout. It is **not signed off**: the sign-off ends OPEN on the
-mutant score alone (24 of 30 over all modules against a bar of 26), whose
-six survivors change no output by our analysis and which the sign-off's
-proof does not decide on this design (run record "Release 1.3: verification
-closure"). ``signoff run --release`` fails on that one item.
+Release 1.3 of bangkok-bss is the verification closure after release 1.2
+and corrects the reset of release 1.2's newest clock gates, built from
+commit 0d06f93 as an ECO on the routed layout of release 1.2. Its ports,
+pins, pin order, outline, clock tree and placement are release 1.2's, and
+the sign-off's frozen check holds them against 1.2's routed layout. It is
+**not signed off**: the sign-off ends OPEN on the mutant score alone (24 of
+30 over all modules against a bar of 26), whose six survivors change no
+output by our analysis and which the sign-off's proof does not decide on
+this design (run record "Release 1.3: verification closure").
+``signoff run --release`` fails on that one item. Its figures come from the
+whole sign-off of a fresh clone of that commit and the one ``signoff run
+--release`` that followed.
 
 What changed since 1.2:
 
@@ -73,26 +202,50 @@ What changed since 1.2:
   entries are also open while the core reset is asserted, as the read
   side's and the ring's gates are. In a two-state simulation from a random
   start SRC_QUALITY could read non-zero after a reset without it (design
-  review, fifth round, V1). Silicon and the 1.2 netlist reset those flops on
-  the level, so a chip that took release 1.2 is not affected; its RTL
-  simulations are.
-- 61 cells added by the ECO (15 gates, 2 buffers, 9 hold buffers, 35 tie
-  cells); no cell moved.
-- The testbench has runs for review cases U4, U5, U12 and T5, four more
-  mutant answers, and a reset run from a random start state.
-- The hand-off views under ``handoff/`` are those of the 1.3 layout; the
+  review, fifth round, V1). The reset run from a random start state found
+  the fault: behind a gate shut through the reset, the quality history kept
+  its start value in a two-state simulation. Silicon and the 1.2 netlist
+  reset those flops on the level, so a chip that took release 1.2 is not
+  affected. Its RTL simulations are.
+- The layout is release 1.2's, rebuilt from commit b12f6a1, with a
+  functional ECO (``make eco``). The reset term of eleven clock gates'
+  enables came to 15 gates, within the ECO's limit of 3,000 cells, and the
+  routed repair added 2 buffers, 9 hold buffers and 35 tie cells. That is
+  61 cells added by the ECO, and no cell moved.
+- The testbench has runs for review cases U4, U5 and U12 (and T5, whose
+  behaviour the specification gives), four parts that catch survivors of
+  the mutant draw (four more mutant answers), and a reset run from a random
+  start state.
+- The hand-off views under ``handoff/`` are those of the 1.3 layout. The
   LEF and the constraints are unchanged, and the timing models move in the
   last digits.
 
 Main figures (fresh clone of 0d06f93): setup +0.919 ns, hold +0.070 ns,
 power 25.50 mW at the workload, cell area 686,607 um2, hold cells 305 with
-3,208 um2, 32,663 logic cells, DRC and LVS clean.
+3,208 um2, 32,663 logic cells, DRC and LVS clean. Against 1.2, setup slack
+and power stay, hold rises from +0.055 ns, cell area grows by 455 um2 and
+the hold cells by 9 (65 um2).
+
+Closed in this release: review cases U4, U5 and U12, each with a run that
+fails on the RTL with its fault put back; the fifth review round, on
+release 1.2's clock gates, and its serious case V1 (run ``resets`` from a
+random start, fixed in the RTL); four survivors of release 1.2's mutant draw
+(105, 23, 101 and 100, run ``ring``) and a written answer for every other;
+the scan check's negative test in a folder whose chains were reordered
+without a routed netlist, which now fails as it should.
+
+Open, with figure and cause: the mutant bar (24 of 30 against 26, six
+survivors with no effect at the ports by our analysis, undecided by the
+sign-off's proof); the leader's rejoin between the design's limits and the
+bound; the rejoin after a restart soon after a new-frame dating (2,542 bits
+in a probe); review cases T5 and V2, both minor; the port A hold cells; no
+metal fill.
 
 Known limits added or changed in 1.3:
 
 - A source that restarts within about 1,000 bits of a new-frame dating
   (after every source stopped) can rejoin later than 2,048 bits (2,542 in a
-  probe); README, section Targets and results.
+  probe). Release 1.4 closes it (Release 1.4, Notes on the targets).
 - Scan capture does not observe the clock gates' enables, since
   ``test_mode`` holds every gate open (integration notes, Known limits).
 
@@ -103,12 +256,16 @@ Release 1.2 of bangkok-bss recovers power and area on release 1.1 without a
 change of function, built from commit b12f6a1. Its ports, their order on
 each edge, the outline, the SRAM places and the keep-out are those of
 release 1.1, and the sign-off's frozen check holds the pins, pin order and
-outline against the routed layout of 1.1. It is **not signed off**: the
-sign-off ends OPEN on the mutant score alone (23 of 30 over all modules
-against a bar of 26, on the draw of the 1.2 RTL). Every other check passes,
-and so do the project's own checks (run record "Release 1.2: power, area
-and hold cells"). ``signoff run --release`` fails on that one item, since
-nothing may stay open at a release.
+outline against the routed layout of 1.1, which ``make release-1.1`` builds
+again from commit aa29255. It is **not signed off**: the sign-off ends OPEN
+on the mutant score alone (23 of 30 over all modules against a bar of 26, on
+the draw of the 1.2 RTL). Every other check passes, and so do the project's
+own checks (run record "Release 1.2: power, area and hold cells").
+``signoff run --release`` fails on that one item, since nothing may stay
+open at a release. Its figures come from the whole sign-off of a fresh clone
+of that commit and the one ``signoff run --release`` that followed. It
+changes no function, and the bench and its cases are held equal to their
+locked copies.
 
 What changed since 1.1:
 
@@ -118,27 +275,59 @@ What changed since 1.1:
   ``test_mode`` or ``scan_en`` is high, as the gates of 1.0 are, so in a
   capture with ``test_mode`` high these registers load every cycle.
 - The scan chains keep their ports, clocks and lengths, but their order
-  within each chain now follows the clock leaves; the flops of a chain are
+  within each chain now follows the clock leaves. The flops of a chain are
   those of 1.1's stitch.
 - The layout is built again from synthesis in the floorplan of 1.1, with
   far fewer hold cells (296 against 2,002).
 - The specification's planned size is the measured 33,660 logic cells of
-  release 1.1; release 1.2 has 32,609.
+  release 1.1, and release 1.2 has 32,609.
 - The hand-off views under ``handoff/`` are those of the 1.2 layout.
+
+Each change answers a cause measured on the release 1.1 layout (the run
+record has the tables):
+
+- Power: the registers' clock pins took 19.1 of 29.9 mW while the logic took
+  1.0, and 3,752 of 5,802 registers changed on fewer than 1% of the core
+  clock's edges. Clock gates now stop each source's quality history and each
+  of the tracker's seven pending entries outside their write cycle (810
+  bits). u_tracker fell from 3.46 to 1.42 mW and u_quality from 2.05 to
+  0.55 mW, and the whole block to 25.50 mW.
+- Hold cells on scan inputs (1,423): the chains, stitched by place, crossed
+  clock leaves and trees at most links. They are now ordered by clock leaf
+  after the trees are built (leaf changes 3,962 to 965), which leaves 40.
+- Hold cells of the routed repair (1,443): the stage timed the extraction
+  before reading it and compared slacks in different units, so it always
+  ran, and it padded every end to 0.1 ns. It now reads the extraction back
+  and runs only for a miss, a limit or a hold slack under 0.03 ns (the
+  flow's routed hold reads 0.010 to 0.022 ns above the sign-off's). It
+  added none.
+
+Synthesis was built the same way, and the layout again from synthesis in
+1.1's floorplan, since the clock gates change the netlist. The frozen check
+holds the pins, pin order and outline, and leaves logic, clock tree and
+placement out with that reason.
 
 Main figures (fresh clone of b12f6a1): setup +0.919 ns, hold +0.055 ns,
 recovery +2.43 ns, power 25.50 mW at the workload (1.1: 29.81), cell area
 686,152 um2 (1.1: 704,709), hold cells 296 with 3,143 um2 (1.1: 2,002 with
 15,823), IR drop 0.040%, 32,609 logic cells, DRC and LVS clean.
 
+Closed in this release: the power, cell area and hold-cell goals, the
+specification's planned size corrected to the measured figure, and the hold
+cells of the routed repair. Open, with figure and cause: the mutant bar (23
+of 30 against 26, bench locked); the leader's rejoin between the design's
+limits and the bound; review cases T5, U4, U5 and U12 without a run; the
+port A hold cells, whose cause is the SRAM's hold time; no metal fill.
+
 Known limits added or changed in 1.2:
 
-- Mutant score over all modules 23 of 30 (bar 26); the bench was held to
+- Mutant score over all modules 23 of 30 (bar 26). The bench was held to
   its locked copy, and the survivors and the analysis are in the test plan
-  (tb/README.rst, section Mutants).
-- Hold at the fast corner is +0.055 ns, against +0.123 ns in 1.1: the
-  routed repair now pads only to 0.03 ns beyond the 50 ps hold uncertainty.
-- The layout was built again, so the chip must take the new views: pins,
+  (section Mutants).
+- Hold at the fast corner is +0.055 ns, against +0.123 ns in 1.1, because
+  the routed repair now pads only to 0.03 ns beyond the 50 ps hold
+  uncertainty.
+- The layout was built again, so the chip must take the new views. Pins,
   pin order, outline, SRAM places and keep-out are unchanged, the timing
   models, antenna figures and netlist are not.
 
@@ -146,53 +335,77 @@ Release 1.1
 -----------
 
 Release 1.1 of bangkok-bss is a functional change of release 1.0 for review
-cases T6 and T2 (doc/design_review.rst, third and fourth rounds), built from
-commit aa29255. Its ports, their order on each edge, the outline, the SRAM
-places and the keep-out are those of release 1.0, and the sign-off's frozen
-check holds the pins, pin order and outline against the routed layout of
-1.0. It is **not signed off**: the sign-off
-ends OPEN on the mutant score alone (22 of 30 over all modules against a bar
-of 26, on the draw of the 1.1 RTL). Every other check passes, and so do the
-project's own checks (run record "Release 1.1 sign-off").
-``signoff run --release`` fails on that one item, since nothing may stay
-open at a release; its 31 other checks pass.
+cases T6 and T2 (design review, third and fourth rounds), built from commit
+aa29255. It changes the search and the tracker. Its ports, their order on
+each edge, the outline, the SRAM places and the keep-out are those of
+release 1.0, and the sign-off's frozen check holds the pins, pin order and
+outline against the routed layout of 1.0, which release 1.1's own Makefile
+builds again from commit f1b52b2 (``make release-1.0`` at aa29255). It is
+**not signed off**: the sign-off ends OPEN on the mutant score alone (22 of
+30 over all modules against a bar of 26, on the draw of the 1.1 RTL). Every
+other check passes, and so do the project's own checks (run record "Release
+1.1 sign-off"). ``signoff run --release`` fails on that one item, since
+nothing may stay open at a release, and its 31 other checks pass. Its
+figures come from the whole sign-off of a fresh clone of that commit and the
+one ``signoff run --release`` that followed.
 
 What changed since 1.0:
 
 - With no tracked source left, a searching or else acquiring source with
-  lock becomes the reference between windows, so the output resumes within
-  the specification's bound (specification, section No tracked source left).
-  On 1.0 the output stopped until another source restarted.
+  lock becomes the reference between windows (the hand-over), so the output
+  resumes within the specification's bound (specification, section No
+  tracked source left). On 1.0 the output stopped until another source
+  restarted.
 - With no combined source left, pending joins are applied at once.
 - Stored leads are kept against a base and taken over each new reference,
   so a restart after a change of reference is dated correctly (section
   Leads). On 1.0 it could fall to the full search, about 3,800 bits.
 - Datings take the word count of their own cycle, and wait for a hand-over.
-- The layout is built again from synthesis in the floorplan of 1.0: a
-  functional ECO on the routed 1.0 database needed 5,789 gates and 78
-  registers, over its limit (run record "Release 1.1 on the layout of
-  release 1.0").
+- The layout is built again from synthesis in the floorplan of 1.0 (see
+  below).
 - The density deck and a stricter antenna deck run by ``make extra-decks``
-  (antenna clean; density left to the chip).
+  (antenna clean, density left to the chip).
 - The hand-off views under ``handoff/`` are those of the 1.1 layout.
+
+We first tried a functional ECO on the routed release (``make eco``). It
+rebuilds only the register cones that a proof shows to have changed. For
+this change the patch came to 5,789 gates and 78 registers, about a fifth of
+the logic, which is over the ECO's limit of 3,000 cells. Run past the limit
+it ended 5.2 ns short of setup. Release 1.1 is therefore placed and routed
+again from synthesis inside the outline, macros and pins of 1.0 (``make
+frozen``), and that is the layout of record (``LAYOUT`` in the Makefile).
+The run record "Release 1.1 on the layout of release 1.0" has the method
+and the figures.
 
 Main figures (fresh clone of aa29255): setup +0.868 ns, hold +0.123 ns,
 output gaps 6 to 175 bits against the bound of 217 to 222, rejoins after a
 change of reference 540 to 707 bits, longest held rejoin 1,870 bits, IR drop
 0.033%, power 29.81 mW, 33,660 logic cells, DRC and LVS clean.
 
+Closed in this release: review cases T6 (gaps 6 to 175 bits against the
+bound of 217 to 222, where 1.0 never resumed) and T2 (rejoins 540 to 707
+bits after a change of reference, where 1.0 took 2,524 to 4,547), the
+fourth round's serious cases U1 to U3, U11 and U13, the stop inside a short
+count (T1, run ``rate1m``), and the density and stricter antenna decks on
+the release layout.
+
+Open, with figure and cause: the mutant bar (22 of 30 against 26,
+survivors with no effect at the ports by our analysis); the leader's rejoin
+between the design's limits and the bound; size 2,660 cells over the plan
+at 36 lags; review cases T5, U4, U5 and U12 without a run; no metal fill.
+
 Known limits added or changed in 1.1:
 
-- Mutant score over all modules 22 of 30 (bar 26); the survivors and the
-  analysis are in the test plan (tb/README.rst, section Mutants).
-- Size 33,660 logic cells at 36 lags, 2,660 over the plan; ``LAGS`` was kept
+- Mutant score over all modules 22 of 30 (bar 26). The survivors and the
+  analysis are in the test plan (section Mutants).
+- Size 33,660 logic cells at 36 lags, 2,660 over the plan. ``LAGS`` was kept
   for this change to a released block (run record "Sizing by LAGS").
-- Review cases T5, U4, U5 and U12 have no run (doc/design_review.rst); a
+- Review cases T5, U4, U5 and U12 have no run (design review), and a
   hand-over to a source with 8,192 bits or more written is not run.
 - Where the output resumes after a hand-over, up to the new reference's
   dating error (16 bits for an unchanged delay) may be repeated or left out
   (interface specification, section Output).
-- The layout was built again, so the chip must take the new views: pins,
+- The layout was built again, so the chip must take the new views. Pins,
   pin order, outline, SRAM places and keep-out are unchanged, the timing
   models, antenna figures and netlist are not.
 
@@ -200,11 +413,29 @@ Release 1.0
 -----------
 
 Release 1.0 of bangkok-bss is the flat block ``bangkok_bss`` in IHP SG13G2,
-built from commit f1b52b2. It is **not signed off**: the sign-off
-ends OPEN on the mutant score alone (23 of 30 over all modules against a bar
-of 26). Every other check passes, and so do the project's own checks (run
-record "Release sign-off"). ``signoff run --release`` fails on that one item,
-since nothing may stay open at a release; its 30 other checks pass.
+built from commit f1b52b2. Commits after it up to 88959a8 change documents
+and run records only. It is **not signed off**: the sign-off ends OPEN on
+the mutant score alone (23 of 30 over all modules against a bar of 26).
+Every other check passes, and so do the project's own checks. Its figures
+come from the whole sign-off of a fresh clone of that commit and the one
+``signoff run --release`` that followed (run record "Release sign-off").
+That run fails on the same item, since nothing may stay open at a release.
+Its 30 other checks pass there, with the kit's DRC deck run without its
+extra rules as the sign-off does above 10,000 cells (the whole run ran them,
+clean).
+
+Closed in this release: the rejoin of a leader up to about 1,340 bits ahead
+with an unchanged delay and 960 with a moved one (short counts, run
+``lead``), the outline goal, the hand-off views with their own checks and
+the constraints with the reasons of every exception, the exit run record
+("Exit run"), and port A's hold cells on the SRAMs (384 to 276, run record
+"SRAM write-port hold").
+
+Open at 1.0, with figure and cause: the mutant bar (23 of 30, seven
+survivors with no effect at the ports by our analysis); the leader's rejoin
+between the design's limits (about 1,340 bits unchanged, 960 moved) and the
+bound for any design (1,838 to 1,945 bits); review cases T2, T5 and T6; no
+metal fill (density left to the chip).
 
 Contents
 ~~~~~~~~
@@ -245,17 +476,65 @@ Known limits
 ~~~~~~~~~~~~
 
 - Mutant score over all modules 23 of 30 (bar 26); the survivors and the
-  analysis are in the test plan (tb/README.rst, section Mutants).
+  analysis are in the test plan (section Mutants).
 - A restarted source that leads the latest combined source rejoins within
   2,048 bits up to about 1,340 bits of lead with an unchanged delay and about
   960 bits with a delay moved by less than the lag window. Beyond about 1,840 to
   1,940 bits no design can (the specification, section Restart and rejoin);
   leads between are missed.
-- Review cases T2, T5 and T6 of the short count are open
-  (doc/design_review.rst).
+- Review cases T2, T5 and T6 of the short count are open (design
+  review).
 - No metal fill; the kit's density rules fail without it, and fill is left
-  to the chip (doc/integration.rst, section Fill and density).
+  to the chip (integration notes, section Fill and density).
 - The static drop was judged against an assumed TopMetal2 grid of 200 um a
-  net (doc/integration.rst, section Supplies and feed points).
+  net (integration notes, section Supplies and feed points).
 - The SRAMs have no view of their inside for LVS (black boxes), as the
   sign-off treats them.
+
+Rebuilding a release
+--------------------
+
+Each release rebuilds from its own commit with one command, in a fresh
+clone with an empty ``build/``:
+
+==========  ==========  =======================================================
+release     commit      command
+==========  ==========  =======================================================
+1.0         f1b52b2     ``git checkout f1b52b2``, then ``make signoff``
+1.1         aa29255     ``git checkout aa29255``, then ``make signoff``; or,
+                        from any later commit, ``make release-1.1``, which
+                        builds its layout under build/release_1.1/ (and 1.0's
+                        inside it)
+1.2         b12f6a1     ``git checkout b12f6a1``, then ``make signoff``; or,
+                        from any later commit, ``make release-1.2``, which
+                        builds its layout under build/release_1.2/ (and 1.1's
+                        and 1.0's inside it)
+1.3         0d06f93     ``git checkout 0d06f93``, then ``make signoff``; or,
+                        from any later commit, ``make release-1.3``, which
+                        builds its layout under build/release_1.3/ (and
+                        1.2's, 1.1's and 1.0's inside it)
+1.4         40b9f54     ``make signoff``: release 1.3's layout from its own
+                        commit, the ECO of the 1.4 RTL on it, the views, the
+                        whole sign-off with the frozen check against 1.3,
+                        and the project's own checks
+==========  ==========  =======================================================
+
+RTL changes after freeze
+------------------------
+
+The RTL was frozen at commit 3acde03 and changed after it for the short
+count (53e97a7), for its tries at the neighbouring lags (e48366d) and for
+36 lags (0d57c14), the reasons being the failing ``lead`` run, the second
+review's case 4 and the third review's case T7. Release 1.1 changed it for
+the hand-over and the leads (1142f0e, de701ec), the reasons being the third
+review's cases T6 and T2, the failing runs ``slips``, ``resets``, ``ring``,
+``spread`` and ``rate1m``, and the fourth review round. Release 1.2 changed
+it for clock gates on the quality history and the tracker's pending entries
+(a888385, af8b12f), the reason being the power report of release 1.1.
+Release 1.3 opened those gates during reset (382a091), the reason being the
+failing ``resets`` run from a random start and the fifth review's case V1.
+Release 1.4 changed it for the rejoin after an outage of every source
+(62f3572, 759869f), the reasons being the failing parts *outage, close* of
+``search`` and the sixth review's case X2, and took ``test_mode`` out of the
+clock gates' test enable (32c50e6), the reason being the fifth review's case
+V2. Every review of a change is entered in the design review.
