@@ -459,7 +459,7 @@ Views
 
 Committed under ``handoff/`` at commit f1b52b2 by ``make handoff`` and
 compared with the ones just built by the sign-off's ``rebuilt`` check
-(``handoff/`` now holds release 1.2's):
+(``handoff/`` now holds release 1.4's):
 
 - ``bangkok_bss.lef``: the abstract, die 2,229.12 x 1,598.94 um, pins on
   Metal2 (south) and Metal3 (west and east), supplies on the TopMetal1 straps,
