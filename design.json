@@ -11,6 +11,7 @@
     "rtl/bss_read_arb.sv",
     "rtl/bss_quality.sv",
     "rtl/bss_correlator.sv",
+    "rtl/bss_rejoin.sv",
     "rtl/bss_search.sv",
     "rtl/bss_tracker.sv",
     "rtl/bss_combiner.sv",
