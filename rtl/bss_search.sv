@@ -38,6 +38,21 @@ module bss_search #(
   output logic [3:0][13:0] result_offset,
   output logic [13:0]      window_index,
 
+  // rejoin count
+  output logic [3:0]       due,
+  output logic             ref_ok,
+  output logic [3:0][13:0] expected,
+  output logic [3:0][13:0] offset,
+  input  logic             join_req,
+  input  logic [1:0]       join_source,
+  input  logic [13:0]      join_offset,
+  input  logic [3:0]       count_end,
+  output logic             join_take,
+  output logic             join_skip,
+  output logic             rejoin_valid,
+  output logic [1:0]       rejoin_source,
+  output logic [13:0]      rejoin_offset,
+
   // quality lookups
   output logic [3:0]       lookup_valid,
   output logic [3:0][3:0]  lookup_block,
@@ -192,8 +207,6 @@ module bss_search #(
 
   logic [3:0][13:0] write_count;
   logic [3:0]       tracked_live;
-  logic [3:0][13:0] offset;
-  logic [3:0][13:0] expected;
   logic [3:0][13:0] delta;
   logic [3:0][2:0]  tried;
   logic [3:0][13:0] lead;
@@ -255,6 +268,7 @@ module bss_search #(
 
   // reference for dating
   assign ref_live = ref_valid && lock_sync[ref_source];
+  assign ref_ok   = ref_valid && tracked_live[ref_source];
 
   always_comb begin
     lowest_tracked = tracked_live & (~tracked_live + 4'd1);
@@ -343,7 +357,7 @@ module bss_search #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= '0;
-    end else if (origin_now || handover_now || window_go || phase == APPLY) begin
+    end else if (origin_now || handover_now || join_take || window_go || phase == APPLY) begin
       settle <= 2'd3;
     end else if (settle != 2'd0) begin
       settle <= settle - 2'd1;
@@ -374,7 +388,9 @@ module bss_search #(
     end
   end
 
-  assign origin_hold = (|dating) || handover_now;
+  // A join of the rejoin count holds the output as a dating does, so that no
+  // bit is sent between the test of the source's bit and the join.
+  assign origin_hold = (|dating) || handover_now || join_take;
 
   // The first reference after a reset keeps bit 1024 at n0, so that stations
   // locking up to about 1,000 bits after it still meet written lanes in the
@@ -522,6 +538,39 @@ module bss_search #(
     window_go    = (phase == WAIT) && primed && !stale && !queue_full
                 && reached[chosen] && (&waited_reached);
     window_empty = (lane_waited == 4'd0);
+  end
+
+  // ---------------------------------------------------------------------
+  // Joins of the rejoin count
+  // ---------------------------------------------------------------------
+
+  // A join waits for a cycle in which no window starts or takes effect and
+  // no dating, hand-over or settling is under way. It is taken if the
+  // source's bit at the next output index is written since its restart, and
+  // skipped otherwise.
+  logic join_slot;
+  logic join_written;
+  logic join_ready;
+
+  always_comb begin
+    join_slot    = (phase != RESULT) && (phase != APPLY) && !window_go && !origin_now && !handover_now
+                && (dating == 4'd0) && (settle == 2'd0);
+    join_written = !negative(out_index + join_offset, long_run[join_source]);
+    join_ready   = join_req && due[join_source] && lock_sync[join_source] && join_slot;
+    join_take    = join_ready && join_written;
+    join_skip    = join_ready && !join_written;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rejoin_valid  <= 1'b0;
+      rejoin_source <= '0;
+      rejoin_offset <= '0;
+    end else begin
+      rejoin_valid  <= join_take;
+      rejoin_source <= join_source;
+      rejoin_offset <= join_offset;
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -681,7 +730,8 @@ module bss_search #(
           if (phase == APPLY) begin
             stream_active[i] <= 1'b0;
           end
-          if (stream_active[i] && !lock_sync[i]) begin
+          // A lane of a source that the rejoin count joins changes nothing
+          if (stream_active[i] && (!lock_sync[i] || (join_take && join_source == 2'(i)))) begin
             stream_aborted[i] <= 1'b1;
           end
 
@@ -1075,10 +1125,16 @@ module bss_search #(
   // The leads of live sources therefore follow these moves directly.
   logic [3:0][13:0] head_move;
   logic [13:0]      base_move;
+  logic [13:0]      join_move;
+
+  assign join_move = join_offset - expected[join_source];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       head_move[i] = '0;
+      if (join_take && join_source == 2'(i)) begin
+        head_move[i] = join_move;
+      end
       if (phase == APPLY && lock_sync[i]) begin
         if (lane_joins[i]) begin
           head_move[i] = changed_offset[i] - expected[i];
@@ -1108,6 +1164,7 @@ module bss_search #(
       provisional <= '0;
       ref_source  <= '0;
       ref_valid   <= 1'b0;
+      due         <= '0;
     end else begin
       if (ref_valid && !lock_sync[ref_source]) begin
         ref_valid <= 1'b0;
@@ -1127,6 +1184,10 @@ module bss_search #(
       end
 
       for (int i = 0; i < 4; i++) begin
+        if (count_end[i]) begin
+          due[i] <= 1'b0;
+        end
+
         // The lead of a source with lock and an offset or expected offset
         // follows its head while the base has settled, so a stopped source
         // keeps the lead of its last cycle. The source that the base is taken
@@ -1148,12 +1209,14 @@ module bss_search #(
           end
           state[i]       <= STOPPED;
           provisional[i] <= 1'b0;
+          due[i]         <= 1'b0;
         end else if (state[i] == STOPPED) begin
           state[i] <= FILLING;
         end else if (dated[i]) begin
           delta[i]    <= '0;
           tried[i]    <= '0;
           expected[i] <= expected_now[i];
+          due[i]      <= was_tracked[i] && !dating_origin[i];
           if (dating_origin[i]) begin
             state[i]   <= TRACKED;
             offset[i]  <= origin_offset_now;
@@ -1168,6 +1231,12 @@ module bss_search #(
           state[i]       <= TRACKED;
           offset[i]      <= expected[i];
           provisional[i] <= 1'b0;
+          due[i]         <= 1'b0;
+        end else if (join_take && join_source == 2'(i)) begin
+          state[i]       <= TRACKED;
+          offset[i]      <= join_offset;
+          provisional[i] <= 1'b1;
+          due[i]         <= 1'b0;
         end else if (phase == APPLY) begin
           if (lane_slips[i] || ref_slips[i]) begin
             offset[i] <= changed_offset[i];
@@ -1185,6 +1254,7 @@ module bss_search #(
             state[i]       <= TRACKED;
             offset[i]      <= changed_offset[i];
             provisional[i] <= lane_short[i];
+            due[i]         <= 1'b0;
           end else if (lane_advances[i] && state[i] == SEARCH) begin
             // A miss on a whole window marks its try; with all three marked
             // the full search starts. A short count's miss only moves on.
@@ -1193,6 +1263,7 @@ module bss_search #(
                 state[i] <= ACQUIRE;
                 delta[i] <= '0;
                 tried[i] <= '0;
+                due[i]   <= 1'b0;
               end else begin
                 tried[i] <= tried[i] | try_bit(delta[i]);
                 delta[i] <= next_try(delta[i]);
