@@ -25,6 +25,9 @@ module bss_tracker #(
   input  logic             handover_valid,
   input  logic [1:0]       handover_source,
   input  logic [13:0]      handover_offset,
+  input  logic             rejoin_valid,
+  input  logic [1:0]       rejoin_source,
+  input  logic [13:0]      rejoin_offset,
   input  logic             result_valid,
   input  logic [13:0]      result_effect,
   input  logic [3:0][1:0]  result_action,
@@ -189,7 +192,7 @@ module bss_tracker #(
 
   // A stopped source's pending changes are dropped, so that a join found
   // before the stop cannot bring it back after a restart. So are those of a
-  // source that the hand-over makes the reference.
+  // source that the hand-over makes the reference or the rejoin count joins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head  <= '0;
@@ -201,7 +204,8 @@ module bss_tracker #(
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
         for (int i = 0; i < 4; i++) begin
-          if (!lock_sync[i] || (handover_valid && handover_source == 2'(i))) begin
+          if (!lock_sync[i] || (handover_valid && handover_source == 2'(i))
+              || (rejoin_valid && rejoin_source == 2'(i))) begin
             entry_action[e][i] <= ACT_NONE;
           end
         end
@@ -230,9 +234,9 @@ module bss_tracker #(
   // without a change, and a send waits for it.
   logic quiet;
 
-  assign quiet = !(send || apply || skip || early || origin_valid || handover_valid || result_valid);
+  assign quiet = !(send || apply || skip || early || origin_valid || handover_valid || rejoin_valid || result_valid);
   assign send  = ready && (live != 4'd0) && ((paced | ~live) == 4'hf) && barrier_open
-              && !apply && !skip && !early && !origin_hold && !origin_valid && !handover_valid;
+              && !apply && !skip && !early && !origin_hold && !origin_valid && !handover_valid && !rejoin_valid;
 
   // With no combined source left and a join pending, entries are applied at
   // n at once, each offset taken from its window, so the joining source is
@@ -332,6 +336,11 @@ module bss_tracker #(
           position[i] <= handover_position + jump;
           member[i]    <= 1'b1;
         end
+        // a join of the rejoin count, read from n on
+        if (rejoin_valid && rejoin_source == 2'(i)) begin
+          position[i] <= n + rejoin_offset;
+          member[i]    <= 1'b1;
+        end
         if (!lock_sync[i]) begin
           member[i] <= 1'b0;
         end
@@ -419,7 +428,7 @@ module bss_tracker #(
       end
       for (int i = 0; i < 4; i++) begin
         if (((apply || early) && head_action[i] == ACT_JOIN) || (origin_valid && origin_source == 2'(i))
-            || (handover_valid && handover_source == 2'(i))) begin
+            || (handover_valid && handover_source == 2'(i)) || (rejoin_valid && rejoin_source == 2'(i))) begin
           joins[i] <= joins[i] + 8'd1;
         end
         if ((apply || early) && head_action[i] == ACT_SLIP) begin
