@@ -143,6 +143,10 @@ module bangkok_bss #(
   logic [3:0]       corr_grant;
   logic [3:0]       out_data_valid;
   logic [3:0]       corr_data_valid;
+  logic [3:0]       rejoin_req;
+  logic [3:0][9:0]  rejoin_addr;
+  logic [3:0]       rejoin_grant;
+  logic [3:0]       rejoin_data_valid;
   logic [3:0][31:0] word_data;
 
   // A stopped source's read side keeps its clock until its last read is in
@@ -191,21 +195,25 @@ module bangkok_bss #(
   );
 
   bss_read_arb u_read_arb0 (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .out_req         (out_req[0]),
-    .out_addr        (out_addr[0]),
-    .corr_req        (corr_req[0]),
-    .corr_addr       (corr_addr[0]),
-    .corr_grant      (corr_grant[0]),
-    .read_en         (read_en[0]),
-    .read_addr       (read_addr[0]),
-    .read_data       (read_data[0]),
-    .read_valid      (read_valid[0]),
-    .out_data_valid  (out_data_valid[0]),
-    .corr_data_valid (corr_data_valid[0]),
-    .data            (word_data[0]),
-    .busy            (read_busy[0])
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .out_req           (out_req[0]),
+    .out_addr          (out_addr[0]),
+    .corr_req          (corr_req[0]),
+    .corr_addr         (corr_addr[0]),
+    .corr_grant        (corr_grant[0]),
+    .rejoin_req        (rejoin_req[0]),
+    .rejoin_addr       (rejoin_addr[0]),
+    .rejoin_grant      (rejoin_grant[0]),
+    .read_en           (read_en[0]),
+    .read_addr         (read_addr[0]),
+    .read_data         (read_data[0]),
+    .read_valid        (read_valid[0]),
+    .out_data_valid    (out_data_valid[0]),
+    .corr_data_valid   (corr_data_valid[0]),
+    .rejoin_data_valid (rejoin_data_valid[0]),
+    .data              (word_data[0]),
+    .busy              (read_busy[0])
   );
 
   // source 1
@@ -251,21 +259,25 @@ module bangkok_bss #(
   );
 
   bss_read_arb u_read_arb1 (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .out_req         (out_req[1]),
-    .out_addr        (out_addr[1]),
-    .corr_req        (corr_req[1]),
-    .corr_addr       (corr_addr[1]),
-    .corr_grant      (corr_grant[1]),
-    .read_en         (read_en[1]),
-    .read_addr       (read_addr[1]),
-    .read_data       (read_data[1]),
-    .read_valid      (read_valid[1]),
-    .out_data_valid  (out_data_valid[1]),
-    .corr_data_valid (corr_data_valid[1]),
-    .data            (word_data[1]),
-    .busy            (read_busy[1])
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .out_req           (out_req[1]),
+    .out_addr          (out_addr[1]),
+    .corr_req          (corr_req[1]),
+    .corr_addr         (corr_addr[1]),
+    .corr_grant        (corr_grant[1]),
+    .rejoin_req        (rejoin_req[1]),
+    .rejoin_addr       (rejoin_addr[1]),
+    .rejoin_grant      (rejoin_grant[1]),
+    .read_en           (read_en[1]),
+    .read_addr         (read_addr[1]),
+    .read_data         (read_data[1]),
+    .read_valid        (read_valid[1]),
+    .out_data_valid    (out_data_valid[1]),
+    .corr_data_valid   (corr_data_valid[1]),
+    .rejoin_data_valid (rejoin_data_valid[1]),
+    .data              (word_data[1]),
+    .busy              (read_busy[1])
   );
 
   // source 2
@@ -311,21 +323,25 @@ module bangkok_bss #(
   );
 
   bss_read_arb u_read_arb2 (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .out_req         (out_req[2]),
-    .out_addr        (out_addr[2]),
-    .corr_req        (corr_req[2]),
-    .corr_addr       (corr_addr[2]),
-    .corr_grant      (corr_grant[2]),
-    .read_en         (read_en[2]),
-    .read_addr       (read_addr[2]),
-    .read_data       (read_data[2]),
-    .read_valid      (read_valid[2]),
-    .out_data_valid  (out_data_valid[2]),
-    .corr_data_valid (corr_data_valid[2]),
-    .data            (word_data[2]),
-    .busy            (read_busy[2])
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .out_req           (out_req[2]),
+    .out_addr          (out_addr[2]),
+    .corr_req          (corr_req[2]),
+    .corr_addr         (corr_addr[2]),
+    .corr_grant        (corr_grant[2]),
+    .rejoin_req        (rejoin_req[2]),
+    .rejoin_addr       (rejoin_addr[2]),
+    .rejoin_grant      (rejoin_grant[2]),
+    .read_en           (read_en[2]),
+    .read_addr         (read_addr[2]),
+    .read_data         (read_data[2]),
+    .read_valid        (read_valid[2]),
+    .out_data_valid    (out_data_valid[2]),
+    .corr_data_valid   (corr_data_valid[2]),
+    .rejoin_data_valid (rejoin_data_valid[2]),
+    .data              (word_data[2]),
+    .busy              (read_busy[2])
   );
 
   // source 3
@@ -371,21 +387,25 @@ module bangkok_bss #(
   );
 
   bss_read_arb u_read_arb3 (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .out_req         (out_req[3]),
-    .out_addr        (out_addr[3]),
-    .corr_req        (corr_req[3]),
-    .corr_addr       (corr_addr[3]),
-    .corr_grant      (corr_grant[3]),
-    .read_en         (read_en[3]),
-    .read_addr       (read_addr[3]),
-    .read_data       (read_data[3]),
-    .read_valid      (read_valid[3]),
-    .out_data_valid  (out_data_valid[3]),
-    .corr_data_valid (corr_data_valid[3]),
-    .data            (word_data[3]),
-    .busy            (read_busy[3])
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .out_req           (out_req[3]),
+    .out_addr          (out_addr[3]),
+    .corr_req          (corr_req[3]),
+    .corr_addr         (corr_addr[3]),
+    .corr_grant        (corr_grant[3]),
+    .rejoin_req        (rejoin_req[3]),
+    .rejoin_addr       (rejoin_addr[3]),
+    .rejoin_grant      (rejoin_grant[3]),
+    .read_en           (read_en[3]),
+    .read_addr         (read_addr[3]),
+    .read_data         (read_data[3]),
+    .read_valid        (read_valid[3]),
+    .out_data_valid    (out_data_valid[3]),
+    .corr_data_valid   (corr_data_valid[3]),
+    .rejoin_data_valid (rejoin_data_valid[3]),
+    .data              (word_data[3]),
+    .busy              (read_busy[3])
   );
 
   // ---------------------------------------------------------------------
@@ -463,7 +483,7 @@ module bangkok_bss #(
   );
 
   // ---------------------------------------------------------------------
-  // Search, tracker and combiner
+  // Search, rejoin count, tracker and combiner
   // ---------------------------------------------------------------------
 
   logic             mode;
@@ -481,6 +501,9 @@ module bangkok_bss #(
   logic             handover_valid;
   logic [1:0]       handover_source;
   logic [13:0]      handover_offset;
+  logic             rejoin_valid;
+  logic [1:0]       rejoin_source;
+  logic [13:0]      rejoin_offset;
   logic             result_valid;
   logic [13:0]      result_effect;
   logic [3:0][1:0]  result_action;
@@ -493,6 +516,17 @@ module bangkok_bss #(
   logic [1:0]       ref_source;
   logic             ref_valid;
   logic [15:0]      windows;
+
+  logic [3:0]       due;
+  logic             ref_ok;
+  logic [3:0][13:0] expected;
+  logic [3:0][13:0] search_offset;
+  logic             join_req;
+  logic [1:0]       join_source;
+  logic [13:0]      join_offset;
+  logic             join_take;
+  logic             join_skip;
+  logic [3:0]       count_end;
 
   logic             bit_valid;
   logic [3:0]       bit_sources;
@@ -530,6 +564,19 @@ module bangkok_bss #(
     .result_action   (result_action),
     .result_offset   (result_offset),
     .window_index    (window_index),
+    .due             (due),
+    .ref_ok          (ref_ok),
+    .expected        (expected),
+    .offset          (search_offset),
+    .join_req        (join_req),
+    .join_source     (join_source),
+    .join_offset     (join_offset),
+    .count_end       (count_end),
+    .join_take       (join_take),
+    .join_skip       (join_skip),
+    .rejoin_valid    (rejoin_valid),
+    .rejoin_source   (rejoin_source),
+    .rejoin_offset   (rejoin_offset),
     .lookup_valid    (search_lookup_valid),
     .lookup_block    (search_lookup_block),
     .lookup_grant    (lookup_grant),
@@ -556,6 +603,33 @@ module bangkok_bss #(
     .windows         (windows)
   );
 
+  bss_rejoin #(
+    .LAGS (LAGS)
+  ) u_rejoin (
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .test_enable       (gate_test),
+    .lock_sync         (lock_sync),
+    .words             (words),
+    .long_run          (long_run),
+    .due               (due),
+    .ref_ok            (ref_ok),
+    .ref_source        (ref_source),
+    .expected          (expected),
+    .offset            (search_offset),
+    .rejoin_req        (rejoin_req),
+    .rejoin_addr       (rejoin_addr),
+    .rejoin_grant      (rejoin_grant),
+    .rejoin_data_valid (rejoin_data_valid),
+    .data              (word_data),
+    .join_req          (join_req),
+    .join_source       (join_source),
+    .join_offset       (join_offset),
+    .join_take         (join_take),
+    .join_skip         (join_skip),
+    .count_end         (count_end)
+  );
+
   bss_tracker #(
     .LAGS (LAGS)
   ) u_tracker (
@@ -573,6 +647,9 @@ module bangkok_bss #(
     .handover_valid      (handover_valid),
     .handover_source     (handover_source),
     .handover_offset     (handover_offset),
+    .rejoin_valid        (rejoin_valid),
+    .rejoin_source       (rejoin_source),
+    .rejoin_offset       (rejoin_offset),
     .result_valid        (result_valid),
     .result_effect       (result_effect),
     .result_action       (result_action),
