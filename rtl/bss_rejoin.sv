@@ -308,7 +308,14 @@ module bss_rejoin #(
     end
   end
 
-  assign scan_count = count[scan_lag];
+  always_comb begin
+    scan_count = '0;
+    for (int j = 0; j < LAGS; j++) begin
+      if (scan_lag == LAG_BITS'(j)) begin
+        scan_count = count[j];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Sequence of tries
