@@ -15,8 +15,14 @@ RELEASE_1_3_FOLDER := build/release_1.3
 RELEASE_1_3_LAYOUT := $(RELEASE_1_3_FOLDER)/src/build/eco
 RELEASE_1_3_SYNTH := $(RELEASE_1_3_FOLDER)/src/build/synth
 RELEASE_1_3_FLOORPLAN := $(RELEASE_1_3_FOLDER)/src/build/release_1.2/src/build/flow_frozen/floorplan.json
-PREVIOUS := $(RELEASE_1_3_FOLDER)
-PREVIOUS_LAYOUT := $(RELEASE_1_3_LAYOUT)
+RELEASE_1_4 := 40b9f54
+RELEASE_1_4_FOLDER := build/release_1.4
+RELEASE_1_4_LAYOUT := $(RELEASE_1_4_FOLDER)/src/build/eco
+RELEASE_1_4_SYNTH := $(RELEASE_1_4_FOLDER)/src/build/synth
+RELEASE_1_4_FLOORPLAN_FOLDER := $(RELEASE_1_4_FOLDER)/src/build/release_1.3/src/build/release_1.2/src/build/flow_frozen
+PREVIOUS := $(RELEASE_1_4_FOLDER)
+PREVIOUS_LAYOUT := $(RELEASE_1_4_LAYOUT)
+PREVIOUS_SYNTH := $(RELEASE_1_4_SYNTH)
 ECO_BASE := $(PREVIOUS_LAYOUT)
 ECO_BASE_FOLDER := build/eco_base
 ECO_BASE_NETLIST := $(ECO_BASE_FOLDER)/$(TOP).v
@@ -32,12 +38,13 @@ HOLD := build/hold_stages
 # macros and pins of the release before them (FROZEN): release 1.1's change
 # came to 5,789 gates and 78 registers in the ECO, over its limit of 3,000
 # cells, and release 1.2 added clock gates, which the ECO does not place.
-# Release 1.3's change, the reset term of eleven clock gates' enables, is 15
-# gates, so its layout is the ECO's on the routed layout of release 1.2. The
-# next release is an ECO on the routed layout of release 1.3, which keeps
-# release 1.2's floorplan.
-LAYOUT := $(ECO)
-LAYOUT_FLOORPLAN := $(RELEASE_1_3_FLOORPLAN)
+# Releases 1.3 and 1.4 were ECOs on the routed layout of the release before
+# them. Release 1.5 adds the rejoin count, about 4,000 cells, over the ECO's
+# limit, so it is built again from synthesis in the floorplan of release 1.4
+# (that of release 1.2, which the two ECOs kept).
+LAYOUT := $(FROZEN)
+LAYOUT_FLOORPLAN := $(RELEASE_1_4_FLOORPLAN_FOLDER)/floorplan.json
+FROZEN_FLOORPLAN := $(RELEASE_1_4_FLOORPLAN_FOLDER)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -169,7 +176,30 @@ $(RELEASE_1_3_LAYOUT)/6_final.odb $(RELEASE_1_3_LAYOUT)/6_final.def $(RELEASE_1_
 
 release-1.3: $(RELEASE_1_3_LAYOUT)/6_final.def
 
-# ECO to the current RTL on the routed release 1.3
+# Release 1.4, rebuilt from its own commit
+# Its layout is its own ECO on release 1.3, which its Makefile rebuilds inside
+# its own build folder, down to releases 1.2 and 1.1. That routed layout is
+# the start of the current release's frozen check, and the floorplan it keeps
+# is the current release's.
+$(RELEASE_1_4_FOLDER)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse $(RELEASE_1_4)^{tree} > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(RELEASE_1_4_FOLDER)/src/Makefile: $(RELEASE_1_4_FOLDER)/tree.stamp
+	rm -rf $(RELEASE_1_4_FOLDER)/src
+	mkdir -p $(RELEASE_1_4_FOLDER)/src/build
+	git archive $(RELEASE_1_4) | tar -x -C $(RELEASE_1_4_FOLDER)/src
+	touch $@
+
+$(RELEASE_1_4_LAYOUT)/6_final.odb $(RELEASE_1_4_LAYOUT)/6_final.def $(RELEASE_1_4_LAYOUT)/6_final.v $(RELEASE_1_4_SYNTH)/$(TOP).v \
+  $(addprefix $(RELEASE_1_4_FLOORPLAN_FOLDER)/,$(FLOORPLAN_FILES)) &: $(RELEASE_1_4_FOLDER)/src/Makefile
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_4_FOLDER)/src eco
+
+.PHONY: release-1.4
+release-1.4: $(RELEASE_1_4_LAYOUT)/6_final.def
+
+# ECO to the current RTL on the routed layout of the release before
 # Only the register cones that changed are rebuilt from the new synthesis, in
 # free rows beside their logic, and only touched nets are routed again. The
 # stages of build/flow stay for CI and for a layout from scratch.
@@ -224,23 +254,23 @@ $(ECO)/base.pass: $(ECO_BASE_NETLIST) $(ECO_BASE)/6_final.v scripts/check_eco_ba
 	@touch $@
 $(ECO)/open.txt: $(ECO)/base.pass
 
-# Release 1.3's own synthesis as the base, and no base
-check-eco-base-bad: $(RELEASE_1_3_SYNTH)/$(TOP).v $(ECO_BASE)/6_final.v
+# The previous release's own synthesis as the base, and no base
+check-eco-base-bad: $(PREVIOUS_SYNTH)/$(TOP).v $(ECO_BASE)/6_final.v
 	@mkdir -p build/check_bad
 	@if $(CHECK_ECO_BASE) --base $< > build/check_bad/eco_base.log; then \
-	  echo "check-eco-base passed release 1.3's synthesis as the base"; exit 1; fi
+	  echo "check-eco-base passed the previous release's synthesis as the base"; exit 1; fi
 	@grep -q 'FAIL eco base: .* gates compute another function' build/check_bad/eco_base.log
 	@if $(CHECK_ECO_BASE) --base build/check_bad/none.v > build/check_bad/eco_base_missing.log; then \
 	  echo "check-eco-base passed without a base"; exit 1; fi
-	@echo "check-eco-base fails on release 1.3's synthesis as the base and on a missing base, as it must"
+	@echo "check-eco-base fails on the previous release's synthesis as the base and on a missing base, as it must"
 
-# The current RTL built from synthesis in the floorplan of release 1.1, by
+# The current RTL built from synthesis in the floorplan of release 1.4, by
 # this Makefile's own stages in a folder of their own, for a change too large
 # for the ECO
 ifneq ($(FLOW),$(FROZEN))
 $(FROZEN)/6_final.odb $(FROZEN)/6_final.def $(FROZEN)/6_final.v $(FROZEN)/6_final.spef $(FROZEN)/final.stamp &: \
-  $(BASE)/6_final.def FORCE
-	$(MAKE) FLOW=$(FROZEN) FLOORPLAN_FROM=$(BASE) $(FROZEN)/6_final.def
+  $(addprefix $(FROZEN_FLOORPLAN)/,$(FLOORPLAN_FILES)) FORCE
+	$(MAKE) FLOW=$(FROZEN) FLOORPLAN_FROM=$(FROZEN_FLOORPLAN) $(FROZEN)/6_final.def
 $(FROZEN)/gds.stamp: $(FROZEN)/final.stamp flow/gds.py FORCE
 	$(stamp)
 $(FROZEN)/6_final.gds: $(FROZEN)/gds.stamp $(FROZEN)/6_final.def
@@ -250,8 +280,8 @@ endif
 frozen: $(FROZEN)/6_final.def
 
 # The floorplan and scan check on that build's own stitched design
-check-floorplan-frozen: $(BASE)/6_final.def
-	$(MAKE) FLOW=$(FROZEN) FLOORPLAN_FROM=$(BASE) check-floorplan
+check-floorplan-frozen: $(addprefix $(FROZEN_FLOORPLAN)/,$(FLOORPLAN_FILES))
+	$(MAKE) FLOW=$(FROZEN) FLOORPLAN_FROM=$(FROZEN_FLOORPLAN) check-floorplan
 
 # Figures of the ECO against the release, and the frozen check's exceptions
 # in the sign-off configuration: make eco-frozen writes them after a change

@@ -48,6 +48,13 @@ START_SLACK = 4
 SETUP_CORE = 12
 OUT_LO_CORE = 1
 OUT_HI_CORE = 14
+# the rejoin count: from a try's data written to its join or its end, in
+# core cycles (S + LAGS - 1 steps, the peak search, the wait for a free cycle)
+COUNT_LO_CORE = SHORT + LAGS - 1 + LAGS
+COUNT_HI_CORE = SHORT + LAGS - 1 + LAGS + 80
+# from the event that lets the count take a source to its first try
+COUNT_TAKE_LO_CORE = 1
+COUNT_TAKE_HI_CORE = 4
 LEAVE_AFTER = 16
 # a Gray edge this close to a lock fall (ps) may or may not count its word
 GRAY_RACE = 2000
@@ -202,6 +209,10 @@ class SourceState:
         self.tried = set()
         self.acquire_index = 0
         self.member = None
+        # due for the rejoin count, and its joins so far (windows started
+        # before a count's join change nothing for the source)
+        self.count_due = False
+        self.count_joins = 0
         self.slips = 0
         self.joins = 0
         self.ref_joins = 0
@@ -403,6 +414,7 @@ class Variant:
         self.last_change = (t_release, t_release)
         self.last_stop = (-INF, -INF)
         self.rebased = False
+        self.rc = None
         t_core = t_release + 2 * core
 
         while True:
@@ -432,6 +444,10 @@ class Variant:
             for probe in self.probes_left:
                 if t_release <= probe["t_lo"] < t_end:
                     events.append((probe["t_lo"], probe["t_hi"], "probe", probe))
+            if self.rc is not None:
+                lo, hi = self.rc["finish"]
+                if lo != INF:
+                    events.append((lo, hi, "count", None))
             if self.window is not None:
                 lo, hi = self.window["finish"]
                 events.append((lo, hi, "finish", None))
@@ -465,9 +481,11 @@ class Variant:
                         self.snapshot(probe)
             before = self.base_view()
             self.dispatch(first, cursor, episodes)
-            if first[2] in ("rise", "fall", "date", "start", "finish", "handover"):
+            if first[2] in ("rise", "fall", "date", "start", "finish", "handover", "count"):
                 self.last_change = (first[0], first[1])
             self.follow_base(before, first[0], first[1])
+            if first[2] != "probe":
+                self.count_poll(first[0], first[1])
             for probe in self.probes_active:
                 if first[2] != "probe" or first[3] is not probe:
                     self.snapshot(probe)
@@ -486,11 +504,16 @@ class Variant:
         if kind == "handover":
             return not [o for o in others if o is not event and o[2] not in ("rise", "probe")]
         if kind == "clear":
-            return not any(o[2] in ("finish", "date", "handover") for o in others if o is not event)
+            return not any(o[2] in ("finish", "date", "handover", "count") for o in others if o is not event)
+        if kind == "count":
+            return not any(o[2] in ("start", "finish", "fall", "handover", "clear", "count") for o in others
+                           if o is not event)
         if kind == "rise" and self.window is not None and event[3] == self.window["ref_source"]:
             return not any(o[2] == "finish" for o in others)
         if kind in ("rise", "probe"):
             return True
+        if kind in ("start", "finish", "fall", "handover") and any(o[2] == "count" for o in others):
+            return False
         rest = [o for o in others if o is not event and o[2] not in ("rise", "probe")]
         if kind == "finish" and any(o[2] == "rise" and o[3] == self.window["ref_source"] for o in others):
             return False
@@ -555,6 +578,8 @@ class Variant:
             self.finish_window(lo, hi)
         elif kind == "handover":
             self.handover(lo, hi)
+        elif kind == "count":
+            self.count_done(lo, hi)
         elif kind == "probe":
             self.probes_left.remove(i)
             self.snapshot(i)
@@ -804,6 +829,7 @@ class Variant:
             s.state = SEARCH
             s.try_index = 0
             s.tried = set()
+            s.count_due = True
         else:
             s.state = ACQUIRE
             s.acquire_index = 0
@@ -826,6 +852,7 @@ class Variant:
         s.member = None
         s.state = STOPPED
         s.provisional = False
+        s.count_due = False
         s.lock = False
         self.log.append(("stop", i))
         if left:
@@ -934,6 +961,122 @@ class Variant:
         mem.leave_hi = max(leave_hi, mem.join)
         self.trim(seg, mem.leave_lo)
 
+    # the rejoin count
+    def count_poll(self, t_lo, t_hi):
+        """Give up a count whose source or reference no longer serves, and take the next due source."""
+        for s in self.src:
+            if s.count_due and not (s.lock and s.state == SEARCH):
+                s.count_due = False
+        rc = self.rc
+        if rc is not None:
+            s = self.src[rc["source"]]
+            r = self.src[rc["ref"]]
+            if not (s.count_due and s.episode is rc["episode"]) or not (r.lock and r.episode is rc["ref_episode"]):
+                self.rc = None
+                self.log.append(("count-abandoned", rc["source"], rc["try"]))
+        if self.rc is not None:
+            return
+        ref = self.ref
+        if ref is None or not (self.src[ref].lock and self.src[ref].state == TRACKED):
+            return
+        due = [i for i in range(4) if self.src[i].count_due]
+        if not due:
+            return
+        i = due[0]
+        rs = self.src[ref]
+        self.rc = {"source": i, "episode": self.src[i].episode, "ref": ref, "ref_episode": rs.episode,
+                   "ref_offset": rs.offset, "try": 0}
+        self.count_try(t_lo + COUNT_TAKE_LO_CORE * self.core, t_hi + COUNT_TAKE_HI_CORE * self.core)
+
+    def count_try(self, t_lo, t_hi):
+        """Set up the count's current try, which starts at [t_lo, t_hi] at the earliest."""
+        rc = self.rc
+        core = self.core
+        i = rc["source"]
+        s = self.src[i]
+        rs = self.src[rc["ref"]]
+        c = s.expected + (0, -LAGS, LAGS)[rc["try"]]
+        o_r = rc["ref_offset"]
+        # the reference's bit 0 counts only while it has written fewer than 8,192 bits
+        ref_view = rs.episode.view_range(t_lo, t_lo, core)
+        a = LAGS // 2 - c
+        if not ref_view or ref_view[-1] < 8192:
+            a = max(a, -o_r)
+        src_view = s.episode.view_range(t_lo, t_hi, core)
+        if src_view and src_view[-1] >= 8192:
+            if src_view[0] >= 8192:
+                self.count_end("long")
+                return
+            raise Ambiguous("source %d reaches 8,192 bits as its count's try starts" % i)
+        r_lo, r_hi = rs.episode.view_time(a + SHORT + o_r, core)
+        s_lo, s_hi = s.episode.view_time(a + SHORT + c + LAGS // 2 - 1, core)
+        ready_lo = max(t_lo, r_lo, s_lo)
+        ready_hi = max(t_hi, r_hi, s_hi)
+        rc["centre"] = c
+        rc["first"] = a
+        rc["finish"] = (ready_lo + COUNT_LO_CORE * core, ready_hi + COUNT_HI_CORE * core)
+
+    def count_end(self, why):
+        rc = self.rc
+        self.src[rc["source"]].count_due = False
+        self.rc = None
+        self.log.append(("count-end", rc["source"], why))
+
+    def count_next(self, t_lo, t_hi, why):
+        rc = self.rc
+        self.log.append(("count-miss", rc["source"], rc["try"], why))
+        if rc["try"] == 2:
+            self.count_end(why)
+            return
+        rc["try"] += 1
+        self.count_try(t_lo, t_hi)
+
+    def count_done(self, t_lo, t_hi):
+        rc = self.rc
+        i = rc["source"]
+        s = self.src[i]
+        rs = self.src[rc["ref"]]
+        c = rc["centre"]
+        a = rc["first"]
+        ref_bits = rs.episode.hard_bits(a + rc["ref_offset"], SHORT)
+        src_bits = s.episode.hard_bits(a + c - LAGS // 2, SHORT + LAGS - 1)
+        mask = (1 << SHORT) - 1
+        counts = [SHORT - bin((ref_bits ^ (src_bits >> j)) & mask).count("1") for j in range(LAGS)]
+        peak = max(counts)
+        j = counts.index(peak)
+        if peak < SHORT_THRESHOLD:
+            self.count_next(t_lo, t_hi, "no peak")
+            return
+        f = c - LAGS // 2 + j
+        seg = self.seg
+        n_lo, n_hi = self.output_next(t_lo, t_hi)
+        first = -f
+        if first > n_hi or (first > n_lo and self.choose(["skip", "join"], "count-first") == "skip"):
+            self.count_next(t_lo, t_hi, "first bit after n")
+            return
+        join_lo, join_hi = max(n_lo, first), n_hi
+        s.state = TRACKED
+        s.ever_tracked = True
+        s.provisional = True
+        s.offset = f
+        s.count_due = False
+        s.count_joins += 1
+        follows = [m for m in seg.members if m.leave_lo is not None and m.leave_hi > join_lo and m.join < join_hi]
+        mem = Membership(i, s.episode, join_lo, f, join_hi=join_hi, follows=follows)
+        s.member = mem
+        seg.members.append(mem)
+        seg.joins.append((i, s.episode, join_lo))
+        if join_hi != join_lo:
+            seg.joins.append((i, s.episode, join_hi))
+        s.events.append((seg, join_lo, "join"))
+        self.show_offset(s, join_lo)
+        self.trim(seg, n_lo)
+        self.rc = None
+        # a dating waits for the heads to settle, as after a hand-over
+        self.date_after = (max(self.date_after[0], t_lo + SETTLE_CORE * self.core),
+                           max(self.date_after[1], t_hi + SETTLE_CORE * self.core))
+        self.log.append(("count-join", i, rc["try"], f, peak, join_lo, join_hi))
+
     # windows
     def window_ready(self):
         if self.ref is None or not self.tracked():
@@ -951,7 +1094,8 @@ class Variant:
             if i == ref or s.state not in (TRACKED, SEARCH, ACQUIRE) or k < self.moved_until:
                 continue
             c = self.lane_centre(i)
-            a, b = s.episode.view_time(N + WINDOW + c + LAGS // 2, core)
+            # the lane's last bit is N + 1023 + c + LAGS/2 - 1
+            a, b = s.episode.view_time(N + WINDOW + c + LAGS // 2 - 1, core)
             lo = max(lo, a)
             hi = max(hi, b)
         if self.windows and self.windows[-1].get("finish"):
@@ -1000,6 +1144,7 @@ class Variant:
             written = first >= 0 and ref_written
             short = s.state == SEARCH and not written and first + WINDOW - SHORT >= 0 and ref_tail
             lanes.append({"source": i, "state": s.state, "centre": c, "take": ref_written or short,
+                          "count_joins": s.count_joins,
                           "episode": s.episode, "short": short, "written": written, "lane_written": first >= 0,
                           "provisional": s.state == TRACKED and s.provisional})
         for lane in lanes:
@@ -1081,7 +1226,7 @@ class Variant:
         alive = []
         for lane in w["lanes"]:
             s = self.src[lane["source"]]
-            if s.state == STOPPED or s.episode is not lane["episode"]:
+            if s.state == STOPPED or s.episode is not lane["episode"] or s.count_joins != lane["count_joins"]:
                 lane["discarded"] = True
                 continue
             alive.append(lane)

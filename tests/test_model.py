@@ -172,7 +172,8 @@ def test_stop_sets_a_waiting_window_up_again():
     v.episodes[3], v.cursor[3] = [eps[3]], 1
     n = 2 * bm.SPACING
     waiting = v.window_ready()
-    assert waiting[0] == eps[3].view_time(n + bm.WINDOW + 1324 + bm.LAGS // 2, CORE)[0]
+    # the window waits for the lane's last bit, N + 1023 + c + LAGS/2 - 1
+    assert waiting[0] == eps[3].view_time(n + 1023 + 1324 + bm.LAGS // 2 - 1 + 1, CORE)[0]
     t = eps[0].view_time(n + bm.WINDOW + 1024 + 100, CORE)[1]
     assert t < waiting[0]
     v.fall(3, t, t + 3 * CORE)
@@ -418,8 +419,58 @@ def test_handover_in_a_run():
     _, _, offset, join_lo, join_hi = handover
     assert offset == expected
     assert -expected <= join_lo <= join_hi
-    assert any(x[0] == "join" and x[2] == 2 for x in steps[stop:])
+    assert any(x[0] == "join" and x[2] == 2 for x in steps[stop:]) or ("count-join", 2) in [x[:2] for x in v.log]
     assert v.ref == 1
+
+
+def restart_scenario(lead_bits, moved=0, seed=23):
+    """Source 0 is the reference from the start; source 1 leads it by lead_bits,
+    is tracked, stops at 4,000 bits and restarts 200 bits later, its delay moved
+    by `moved` bits."""
+    bits = stream(seed, 12000)
+    eps = [[episode(0, bits, 0, seed=1, errors=0.02)],
+           [episode(1, bits, lead_bits, fall=4000 * BIT, seed=2, errors=0.02),
+            episode(1, bits, 4200 + lead_bits + moved, rise=4200 * BIT, index=1, seed=3, errors=0.02)],
+           [], []]
+    return bm.Scenario(core_period=CORE, resets=[(0, 8000 * BIT)], episodes=eps, mode=1, hyst=bm.HYST,
+                       threshold=bm.THRESHOLD, probes=[], clears=[])
+
+
+def test_rejoin_count_joins_before_the_windows():
+    # A restart of a source 100 bits ahead: the count's first try finds it at
+    # its old offset and joins it provisional at the next output index, before
+    # any window could.
+    v = bm.Variant(restart_scenario(100), []).run()
+    restart = [x for x in v.log if x[0] == "count-join"]
+    assert restart, v.log
+    _, source, attempt, offset, peak, join_lo, join_hi = restart[0]
+    # output index n reads the reference's stream bit n + 1024
+    assert (source, attempt, offset) == (1, 0, 1024 - 4300) and peak >= bm.SHORT_THRESHOLD
+    # n1 = 3,276: the reference writes the count's last bit, n1 + 273, about
+    # 373 bits after the restart, and the output trails it by M
+    assert 3276 + 273 - bm.MARGIN <= join_lo <= join_hi <= 3276 + 273 - bm.MARGIN + 100
+    windows = [x for x in v.log if x[0] == "join" and x[2] == 1]
+    assert all(x[4] < join_lo for x in windows)
+
+
+def test_rejoin_count_finds_a_moved_delay_at_its_second_try():
+    # The delay moved 25 bits further ahead than the lead says: the centre try
+    # misses and the -LAGS try finds it.
+    v = bm.Variant(restart_scenario(100, moved=25), []).run()
+    steps = [x for x in v.log if x[0].startswith("count") and x[1] == 1]
+    assert steps[0][:4] == ("count-miss", 1, 0, "no peak"), steps
+    assert steps[1][:4] == ("count-join", 1, 1, 1024 - 4325), steps
+
+
+def test_window_started_before_a_count_join_changes_nothing():
+    # A window that started with the source in a lane as SEARCH leaves it as
+    # the count joined it.
+    v = bm.Variant(restart_scenario(100), []).run()
+    assert any(x[0] == "count-join" for x in v.log)
+    for w in v.all_windows:
+        for lane in w["lanes"]:
+            if lane["source"] == 1 and lane["state"] == bm.SEARCH and lane.get("found") and not lane.get("discarded"):
+                assert False, "a searching lane of source 1 took effect: %r" % (lane,)
 
 
 if __name__ == "__main__":
