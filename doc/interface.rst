@@ -158,12 +158,15 @@ address  name         acc  reset        fields
                                         index on
 0x1C+i   SRC_EVENTS   R    0            bits 7:0 slips, bits 15:8 joins, each
                                         wrapping; a window's slip or join
-                                        counts from its effect index on
+                                        counts from its effect index on, a
+                                        join of the rejoin count from its
+                                        join index
 =======  ===========  ===  ===========  =====================================
 
-A source that joined on a short count and is not yet confirmed (provisional,
-see the specification, section Effect of a window) reads as TRACKED in
-SRC_STATE.
+A source that joined on a short count or on the rejoin count and is not yet
+confirmed (provisional, see the specification, sections Effect of a window
+and Rejoin count) reads as TRACKED in SRC_STATE, and SRC_OFFSET shows a join
+of the rejoin count from its join index.
 A source made the reference with no tracked source left reads as TRACKED
 from that cycle, and its join counts in SRC_EVENTS from its join index, as
 for any other join.

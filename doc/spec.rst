@@ -64,11 +64,11 @@ state       meaning
 STOPPED     synchronized lock is low; the source is not combined
 FILLING     lock is high; waiting for the first word to date the restart
 SEARCH      restarted after tracking; tried at its expected offset and both
-            neighbouring lag windows
+            neighbouring lag windows, by the windows and by the rejoin count
 ACQUIRE     full search over the supported spread
 TRACKED     offset known; combined from its join index on. A source that
-            joined on a short count is provisional until its confirming
-            window
+            joined on a short count or the rejoin count is provisional until
+            its confirming window
 ==========  =================================================================
 
 A source leaves STOPPED when its synchronized lock rises, and enters STOPPED
@@ -375,6 +375,83 @@ is taken as the latter. A provisional source that is held (its window not
 yet wholly written) takes no part, so with one other tracked source beside it a
 slip of the reference is also taken as a slip of that source.
 
+Rejoin count
+~~~~~~~~~~~~
+
+A restarted source's windows come only every ``P`` bits and join at their
+effect index, ``E`` bits after the window's first bit. The rejoin count
+tries such a source outside the schedule: it counts ``S`` bits against the
+reference as soon as both have written them, and joins the source at the
+next output index not yet sent. There is one count, which serves one source
+at a time.
+
+A source is due for the count from its dating into SEARCH (a restart of a
+source that was tracked when it stopped) until it leaves SEARCH or stops,
+or its count ends. Of the due sources the count takes the lowest index, in
+a core cycle in which it is idle and the reference ``r`` is TRACKED with
+lock. It keeps ``r``, and ``o(r)`` as the correlator sees it then, for all
+its tries of that source, whatever reference later windows choose.
+
+The count makes up to three tries, in the order of the windows' tries:
+``c = e(s)``, ``e(s) - LAGS``, ``e(s) + LAGS``. A try counts from the first
+index ``a`` at which both sides are written since their restarts: ``a`` is
+the later of ``LAGS/2 - c`` (the lane's first bit is the source's bit 0)
+and ``-o(r)`` (the reference's bit 0); the second is left out while the
+reference has written 8,192 bits or more. Counter ``j`` (0 to
+``LAGS - 1``) counts, over ``t = 0 .. S - 1``, the places where the hard bit
+of reference bit ``a + t + o(r)`` equals the hard bit of source bit
+``a + t + c - LAGS/2 + j``. A try starts once the reference has written bit
+``a + S - 1 + o(r)`` and the source bit ``a + S + c + LAGS/2 - 2``, and reads
+one bit of each a core cycle, after the output path and the windows at each
+buffer. The peak is the largest count, the smallest ``j`` of equal counts,
+and it is found when its count is at least ``U``: the short count's test, so
+a try has the short count's false and missed peak rates.
+
+A found peak at ``f = c - LAGS/2 + j`` joins the source, if its bit
+``n + f`` is written since its restart, ``n`` being the next output index not
+yet sent. It becomes TRACKED and provisional with ``o(s) = f``, its join
+index is ``n``, and the join counts in SRC_EVENTS there. As after a short
+count, the first wholly written window confirms it or undoes the join at
+its effect index. A try without a peak, or with a peak but the source's
+bit ``n + f`` not yet written, takes the next try; after the third, the
+count ends for the source, which goes on with the windows' tries. A source
+that has written 8,192 bits or more when a try would start ends its count.
+
+The count is given up when its source stops or leaves SEARCH (a window
+joined it first, or a hand-over made it the reference), and when its
+reference stops. A source given up that way stays due while it is in
+SEARCH, and its count starts again from the first try once a reference is
+TRACKED with lock.
+
+The count and the windows:
+
+- A join takes effect in the search unit and in the output path in one
+  step, not at an effect index: the windows see the source TRACKED and
+  provisional with ``o(s) = f`` from the join on, and the output reads it
+  from ``n``.
+- A window that had started with the source in a lane changes nothing for
+  it. A window being set up, or waiting for data, is set up again.
+- A join waits for a core cycle in which no window starts or takes effect
+  on the search side, and no dating, hand-over or new frame is under way,
+  as a dating does. That wait, the reads' priority and the peak search put
+  the join up to about 120 core cycles after the try's data are written
+  plus ``S + LAGS - 1`` cycles of counting.
+- The count takes ``o(r)`` as the correlator sees it, which may include a
+  slip of the reference that the output applies only at a later effect
+  index; the join offset is then one bit off until that index, and the
+  confirming window's peak at ``d = +-1`` corrects it as a slip.
+
+Reads. At 19.2 Mb/s a bit takes 6 core cycles. Each buffer's read port
+serves, per bit of its source, one read for the output (at most one every
+two cycles while the output catches up), one read per 8 bits for a window's
+stream (reference or lane), and one read per 8 bits for the count's stream
+(reference or source); the count's reference and source lie in different
+buffers. That is at most 1/2 + 1/8 + 1/8 of the port's cycles, so the count
+never holds the output or a window: it reads only in cycles that they leave
+free, and a word that it waits for delays its step by a cycle. With three
+sources restarting at once the count serves them one after another, lowest
+index first; each still has the windows' short counts and tries as before.
+
 Output
 ------
 
@@ -505,82 +582,79 @@ from the next output bit that has not been sent.
 Restart and rejoin
 ~~~~~~~~~~~~~~~~~~
 
-A restarted source that had been tracked is searched around its old delay.
-Take equal delays at 19.2 Mb/s and LAGS = 36, with the restarted source
-leading the latest combined source by ``L`` bits. Its first new bit has
-output index ``n1`` and is written about 3 bit times after its lock rises.
+A restarted source that had been tracked is searched around its old delay,
+by the rejoin count and by the windows' tries, and joins on whichever finds
+it first. Take equal delays at 19.2 Mb/s and LAGS = 36, with the restarted
+source leading the latest combined source by ``L`` bits. Its first new bit
+has output index ``n1`` and is written about 3 bit times after its lock
+rises.
 
-The first window that can give it a short count has ``N(k) >= n1 + LAGS/2 +
-S - W``, so ``N(k) - n1`` lies between -750 and -559 (the window spacing P
-sets the range). Its join index ``N(k) + E`` lies 410 to 601 bits after
-``n1``. That output bit is sent when the latest source has written it plus
-``M``, which is ``L`` bits after the restarted source did. So the rejoin is
+The count's centre try counts from ``a = n1 + LAGS/2``, so it needs the
+reference's bits up to ``n1 + 273``, which the reference writes ``L + 276``
+bit times after the lock, and the source's bits up to its own bit 290. The
+core sees them up to a word and the synchronizer later, about 10 bits, and
+the try then counts for ``S + LAGS - 1 = 291`` core cycles and finds its peak
+and its join slot in up to about 160 more: 49 to 75 bit times at 6 cycles a
+bit. The join index is the next output index not yet sent, and that index
+goes out at once, since the latest source has written it plus ``M`` and the
+restarted source has long written it. So the rejoin is
 
-  ``L + 410 .. 601 + M + 3``, about ``L + 513 .. 704`` bits.
+  ``L + 286 + 49 .. 75``, about ``L + 335 .. 361`` bits,
 
-Window ``k`` itself waits for the reference's bit ``N(k) + 1023``, which is
+whatever the window grid, and about 350 bits with ``L = 0``. The dating
+error of up to 16 bits stays inside the centre try's half width of
+``LAGS / 2 = 18`` lags, so an unchanged delay is found by the centre try
+unless its peak is missed (see the threshold below). A delay moved within
+the lag window beyond the centre try is found by the second try
+(``e(s) - LAGS``, whose data come 36 bits later and which runs after the
+centre try, about ``L + 420``) or the third (``e(s) + LAGS``, run after the
+second, about ``L + 475``). A delay moved by less than the lag window (at
+most 35 bits) stays within the three tries whatever the dating error, since
+``35 + 16 = 51`` lies inside the 53 lags that the neighbouring tries reach
+on either side. The design therefore rejoins within 2,048 bits while ``L``
+is at most about 1,690 bits for an unchanged delay and about 1,570 bits for
+a delay moved by less than the lag window (release 1.4, with the windows
+alone: 1,340 and 960 bits).
+
+Where the count misses the peak, the windows find the source as in release
+1.4. The first window that can give it a short count has ``N(k) >= n1 +
+LAGS/2 + S - W``, so ``N(k) - n1`` lies between -750 and -559 (the window
+spacing P sets the range). Its join index ``N(k) + E`` lies 410 to 601 bits
+after ``n1``, so the rejoin is ``L + 410 .. 601 + M + 3``, about ``L + 513 ..
+704`` bits; window ``k`` waits for the reference's bit ``N(k) + 1023``,
 written ``L + 276 .. 467`` bit times after the lock, and takes about 180 bit
-times to run, so it finishes before its join index is due and the window
-barrier holds no output. With ``L = 0`` a restart rejoins within about 704
-bits (1,455 without the short count). The dating error of up to 16 bits
-stays inside the centre try's half width of ``LAGS / 2 = 18`` lags, so an
-unchanged delay is found at the first short count unless its peak is missed
-(see the threshold below). The dating error also decides, by clock phase,
-whether a window at the edge of the range is the first with a short count,
-so the join index can fall one window (192 bits) later. The model takes the
-dating as a choice that depends on phase and accepts both.
+times, so the window barrier holds no output. A delay moved beyond the
+centre try is found by the second or third short count, one and two windows
+later, so the join index is then at most ``n1 + 985`` and the rejoin at most
+about ``L + 1,088`` bits. The dating error decides, by clock phase, whether a
+window at the edge of the range is the first with a short count, so the
+join index can fall one window (192 bits) later. The model takes the dating
+as a choice that depends on phase and accepts both.
 
-A delay that moved beyond the centre try but within the neighbouring tries
-is found by the second or third short count, ``e(s) - LAGS`` one window
-after the first and ``e(s) + LAGS`` two windows after it. The ``-LAGS`` try
-needs 36 bits more than the centre's, and the window after the first has
-them. The join index is then at most ``n1 + 601 + 2P = n1 + 985``, so the
-rejoin is at most about ``L + 1,088`` bits. A delay moved by less than the
-lag window (at most 35 bits) stays within the neighbouring tries whatever
-the dating error, since ``35 + 16 = 51`` lies inside the 53 lags that they
-reach on either side.
+After an outage of every source, the first source to restart, ``R``, dates
+as the reference of a new frame, and ``n0`` uses its bit ``X = 392``. Take a
+source that restarts ``t`` bits after R and trails it by ``D`` bits (``D`` is
+negative for a source ahead of R). Its first bit carries R's bit ``t - D``.
+The count's centre try starts at the later of its own bit 18 and R's bit 0,
+and it needs R's bits and its own as above. The output sends ``n0`` once R
+has written ``X + M`` bits and every combined source its bit at ``n0`` plus
+``M``, so a source joined before the frame's first output joins at ``n0``.
+For a source with ``t - D >= -LAGS/2`` the rejoin is therefore about
 
-The design therefore rejoins within 2,048 bits while ``L`` is at most about
-1,340 bits for an unchanged delay, and about 960 bits for a delay moved by
-less than the lag window. Without the short counts at the neighbouring tries
-the second figure was about 190 bits (the full windows' three tries, up to
-``L + 1,856``).
+  ``max(X + M + 3 - t, 286 + max(0, -D) + 49 .. 75) + max(0, D)`` bits,
 
-These figures take the windows as already running. After an outage of
-every source, the first source to restart, ``R``, dates as the reference of
-a new frame, and ``n0`` uses its bit ``X = 392``. The frame's first window
-``k0`` is the first whose effect index ``n0 + phi`` is ``n0`` or later.
-``phi`` is 0 to 191 when the old schedule lies behind, and up to about 430
-when its next window already lies past ``n0 - E`` (365 in run ``search``,
-part *outage, close*). The last ``S`` bits of window ``k0 + m`` are R's bits
-``phi + 192 m`` to ``phi + 192 m + 255``.
-
-Take a source that restarts ``t`` bits after R and trails it by ``D`` bits
-(``D`` is negative for a source ahead of R). Its first bit carries R's bit
-``t - D``, and it is dated about 11 bits after its lock. The first window
-that starts after its dating and holds the source's first bits in its last
-``S`` bits (``phi + 192 m >= t - D + LAGS/2``) gives it a short count at its
-centre try, and a found peak joins it at ``J = n0 + phi + 192 m``, R's bit
-``X + phi + 192 m``. The output sends ``J`` once the latest source has
-written it plus ``M`` and the window has finished, and the window waits for
-the data of every lane. So the rejoin is at most
-
-  ``X + M + 19 + phi + 192 m + max(0, D) - t = 511 + phi + 192 m + max(0, D) - t`` bits,
-
-with ``D`` the largest lag behind R among the sources that the window
-counts, and 16 bits for the word and the synchronizers. A source whose first bits fall into a later window's last ``S`` bits
-rejoins as in the running schedule, and a delay moved within the lag window
-takes up to two windows more (384 bits), as above. In run ``search``, part
-*outage, close*, sources trailing R by 197, 420 and 168 bits (the last two
-moved 25 bits either way) restarted 257, 470 and 578 bits after it and
-rejoined in 953, 1,180 and 1,075 bits, against 2,545, 2,772 and 2,403 with
-the frame origin at R's bit 1,024 and no short count on R's first bits. With
-``phi`` at most 430 the rejoin stays within 2,048 bits while a source trails
-the new reference by at most ``t + 723`` bits with a moved delay, or
-``t + 1,107`` with an unchanged one. ``phi`` is larger when the old frame's
-schedule had been moved on ahead of its output by a dating (a late source
-held it back) shortly before the outage: the rejoin then grows by as much,
-and can exceed 2,048 bits (design review, X1; open).
+and for a source whose first bit comes more than 18 bits before R's (that
+is, ``D > t + 18``), about ``max(X + M + 3 - t, 275 + D - t + 59 .. 85)``. It
+does not depend on the window schedule: the count needs no window, so the
+new frame's first window, ``k0``, the first whose effect index ``n0 + phi``
+is ``n0`` or later, does not set it. With the windows alone (release 1.4),
+the rejoin was at most ``511 + phi + 192 m + max(0, D) - t`` bits, ``m``
+counting the windows before the first whose last ``S`` bits hold the
+source's first bits; ``phi`` is 0 to 191 when the old schedule lies behind,
+about 430 when its next window already lies past ``n0 - E``, and far more
+after a dating had moved the schedule on shortly before the outage (design
+review, X1: ``phi`` = 3,004 bits and a rejoin of 3,430 in a probe). That
+figure still holds where the count misses the peak.
 
 Bound for any design
   No design can rejoin a source that leads by much more. The reference's
@@ -594,27 +668,27 @@ Bound for any design
   try in a million and a missed peak in at most one in a thousand: 26 bits
   for sources without errors and 207 bits at quality 48 on both sources. The
   bound is therefore 1,945 bits of lead for clean sources (``M`` binds) and
-  1,838 bits at quality 48. It takes the output's margin ``M`` behind the
-  latest source as given, since every output bit needs every combined
-  source's bit.
+  1,838 bits at quality 48. A delay moved within the lag window widens the
+  candidates to the 103 lags of the three tries, and its lead is the new
+  one: the bound then needs ``V`` of 27 bits clean and 217 bits at quality
+  48, so it stays 1,945 bits clean and becomes 1,828 at quality 48. It takes
+  the output's margin ``M`` behind the latest source as given, since every
+  output bit needs every combined source's bit.
 
-  Between the design's limits (1,340 bits, or 960 for a moved delay) and
-  the bound the requirement is missed: for an unchanged delay the rejoin
-  takes ``L + 513 .. 704`` bits, depending on where the window grid falls,
-  and from about 1,535 bits of lead on it always misses. Beyond the bound
-  it is unreachable by any design. The window schedule sets these figures.
-  A short count's last bit is at least ``LAGS/2 + S - 1 = 273`` bits past
-  ``n1``, its join comes ``E - W + 1 = 137`` bits after that, and the grid
-  adds up to ``P - 1`` bits. Reaching the bound would need a count outside
-  the schedule that starts as soon as the reference has written its bits
-  from ``n1`` on and joins at the next output index, which release 1.4 does
-  not have.
+  Between the design's limits (about 1,690 bits, or 1,570 for a moved delay)
+  and the bound the requirement is missed. The count sets these figures: it
+  counts ``S`` bits from ``LAGS/2`` past ``n1``, where the bound needs
+  ``max(M, V)`` bits, and takes about 60 bit times to run and join, and a
+  moved delay waits for the tries before it. A count of fewer bits would
+  give a false or missed peak more often than the short count, whose rates
+  the count keeps (see the threshold below); the bound's ``V`` allows a
+  false peak about 30 times and a missed peak about 5 times as often. Beyond the bound it is unreachable by any
+  design.
 
   After an outage of every source, a source that trails the new reference
   by ``D`` bits and restarts ``t`` bits after it has no reference bits for
   its first ``D - t`` bits, so no design rejoins it within fewer than
-  ``max(0, D - t) + 3 + max(M, V)`` bits. The design takes ``392 + phi``
-  bits more at its first window (see above).
+  ``max(0, D - t) + 3 + max(M, V)`` bits.
 
 Short count threshold
   The design supports sources of quality 48 or more (bit error probability
@@ -627,12 +701,21 @@ Short count threshold
   costs time: the try is repeated on the next window, and the first full
   window joins as without the short count. The short count ignores
   THRESHOLD, so lowering THRESHOLD for poor sources leaves it as safe.
+  Each try of the rejoin count applies the same test to the same number of
+  bits, so it has the same rates; a restart meets at most three tries of
+  the count besides at most four short counts, so a false peak comes in
+  under 2.4e-7 of restarts at quality 48.
 
   A false short peak is undone by the confirming window, the first that is
   wholly written, at most ``n1 + 1387`` (later after an outage, for a source
   whose first bit comes before the new reference's, since the confirming
   window then also needs the reference's first bit). The source is then
-  combined with a wrong offset for at most about 980 output bits. The one exception is a provisional source chosen as the reference,
+  combined with a wrong offset for at most about 980 output bits, or about
+  1,200 after a false peak of the rejoin count, which joins it at about
+  ``n1 + 180``. After an outage the confirming window is the new frame's
+  first wholly written window that holds the source, so a false peak of the
+  count can stay combined for ``phi`` bits more (design review, X1: up to
+  about 3,000). The one exception is a provisional source chosen as the reference,
   which no window checks; that needs every confirmed source to stop while it
   is provisional. A stream that repeats within the lag range (an idle pattern) can
   give a short count its peak at the wrong lag, as it can a full window; the
@@ -640,8 +723,8 @@ Short count threshold
   leaves and searches again from there.
 
 Quality after a rejoin
-  A source that joined on a short count has no complete block since its
-  restart until its bit 1024, so its quality is 0 there (see Quality). In a
+  A source that joined on a short count or the rejoin count has no complete
+  block since its restart until its bit 1024, so its quality is 0 there (see Quality). In a
   weighted sum it then has the least weight, 1, and it is not selected over
   a source with a quality. From its bit 1024 it has its full weight, which
   can come up to about 370 bits before its confirming window takes effect.
@@ -706,11 +789,14 @@ bss_src_sync (x4)   core_clk       lock synchronizer, 3-flop Gray pointer synchr
                                    Gray to binary, block sum capture
 bss_quality         core_clk       the table Q, shared by the four sources in turn,
                                    and the block history
-bss_read_arb (x4)   core_clk       one read a cycle per buffer, output path first
+bss_read_arb (x4)   core_clk       one read a cycle per buffer: output path, windows,
+                                   rejoin count
 bss_correlator      core_clk       three lanes of ``LAGS`` 11-bit counters, reference
                                    broadcast, peak trees
 bss_search          core_clk       window schedule, reference choice, lane set-up,
                                    source states
+bss_rejoin          core_clk       the rejoin count: two read streams, ``LAGS``
+                                   9-bit counters, a sequential peak search
 bss_tracker         core_clk       offsets, slips, joins and leaves, pacing
 bss_combiner        core_clk       combined set, weights, sum or selection, outputs
 bss_ring            ring_clk       ring stage, frame decoder, registers, crossings
