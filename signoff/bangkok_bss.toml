@@ -2,13 +2,12 @@
 include = "signoff/bangkok_bss.limits.toml"
 design = "design.json"
 
-# Layout that the checks read: the ECO of the current RTL on the routed
-# layout of release 1.3. -D flow=build/flow_frozen reads the current RTL
-# built again from synthesis in the floorplan of release 1.1, and
-# -D flow=build/flow the layout from scratch; -D layout=NAME picks an
-# earlier stage.
+# Layout that the checks read: the current RTL built again from synthesis
+# in the floorplan of release 1.4. -D flow=build/eco reads an ECO of the
+# current RTL on the routed layout of release 1.4, and -D flow=build/flow
+# the layout from scratch; -D layout=NAME picks an earlier stage.
 [vars]
-flow = "build/eco"
+flow = "build/flow_frozen"
 layout = "6_final"
 
 [files]
@@ -16,259 +15,19 @@ synth = "build/synth/bangkok_bss.v"
 def = "$flow/$layout.def"
 gds = "$flow/$layout.gds"
 
-# Release 1.4 against the routed layout of release 1.3
-# Release 1.4 changes the rejoin logic by an ECO on the routed layout of
-# release 1.3 (make eco). The ports, pins, outline and the clock tree's cells
-# stay; the cells that the ECO moved are exceptions (make eco-frozen), and
-# logic stays out, since the ECO's new gates are logic that release 1.3 lacks.
+# Release 1.5 against the routed layout of release 1.4
+# Release 1.5 adds the rejoin count, about 4,000 cells, over the ECO's limit,
+# so the block is placed and routed again from synthesis in the floorplan of
+# release 1.4 (make frozen). Its registers hang on a new clock tree and every
+# cell is placed again, which leaves clock_tree and placement out, and its
+# logic is not 1.4's apart from sizes and buffers, which leaves logic out.
 [frozen]
-start = "build/release_1.3/src/build/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+start = "build/release_1.4/src/build/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 # Frozen exceptions, written by scripts/eco_counts.py (make eco-frozen)
-except = [
-  # added registers: new logic, hung on a leaf of their clock's tree
-  "u_search.framed$_DFFE_PP0P_",
-  "u_search.window_partial$_DFFE_PP0P_",
-  # removed gates: the old cones of changed registers, left without loads
-  "_28448_",
-  "_28871_",
-  "_33375_",
-  "_33377_",
-  "_33378_",
-  "_33379_",
-  "_33380_",
-  "_33381_",
-  "_33382_",
-  "_33383_",
-  "_33384_",
-  "_33385_",
-  "_33386_",
-  "_33387_",
-  "_33388_",
-  "_33389_",
-  "_33390_",
-  "_33391_",
-  "_33392_",
-  "_33393_",
-  "_33394_",
-  "_33395_",
-  "_33396_",
-  "_33397_",
-  "_33398_",
-  "_33399_",
-  "_35521_",
-  "_35525_",
-  "_35527_",
-  "_35528_",
-  "_35530_",
-  "_35531_",
-  "_35532_",
-  "_35533_",
-  "_35534_",
-  "_35535_",
-  "_35536_",
-  "_35537_",
-  "_35538_",
-  "_35539_",
-  "_35540_",
-  "_35541_",
-  "_35542_",
-  "_35543_",
-  "_35545_",
-  "_35546_",
-  "_35548_",
-  "_35549_",
-  "_35550_",
-  "_35551_",
-  "_35552_",
-  "_35554_",
-  "_35555_",
-  "_35557_",
-  "_35558_",
-  "_35559_",
-  "_35561_",
-  "_35562_",
-  "_35563_",
-  "_35564_",
-  "_35645_",
-  "_35891_",
-  "_35892_",
-  "_35893_",
-  "_35895_",
-  "_35897_",
-  "_35898_",
-  "_35899_",
-  "_35900_",
-  "_35901_",
-  "_35904_",
-  "_35905_",
-  "_35906_",
-  "_35908_",
-  "_35909_",
-  "_35910_",
-  "_35911_",
-  "_35912_",
-  "_35913_",
-  "_35914_",
-  "_35915_",
-  "_35916_",
-  "_35918_",
-  "_35919_",
-  "_35921_",
-  "_35922_",
-  "_35923_",
-  "_35924_",
-  "_35925_",
-  "_35926_",
-  "_35927_",
-  "_35928_",
-  "_35985_",
-  "_35986_",
-  "_35987_",
-  "_35990_",
-  "_35991_",
-  "_35992_",
-  "_35994_",
-  "_35995_",
-  "_35996_",
-  "_35997_",
-  "_35998_",
-  "_35999_",
-  "_36001_",
-  "_36002_",
-  "_36003_",
-  "_36004_",
-  "_36005_",
-  "_36006_",
-  "_36008_",
-  "_36009_",
-  "_36010_",
-  "_36011_",
-  "_36012_",
-  "_36013_",
-  "_36015_",
-  "_36016_",
-  "_36017_",
-  "_36021_",
-  "_36023_",
-  "_36024_",
-  "_36043_",
-  "_36051_",
-  "_36052_",
-  "_36053_",
-  "_36054_",
-  "_36055_",
-  "_36056_",
-  "_36057_",
-  "_36058_",
-  "_36059_",
-  "_36060_",
-  "_36061_",
-  "_36062_",
-  "_36064_",
-  "_36065_",
-  "_36066_",
-  "_36067_",
-  "_36068_",
-  "_36069_",
-  "_36070_",
-  "_36071_",
-  "_36072_",
-  "_36073_",
-  "_36074_",
-  "_36075_",
-  "_36076_",
-  "_36078_",
-  "_36080_",
-  "_36081_",
-  "_36433_",
-  "_38922_",
-  "_40952_",
-  "_40953_",
-  "_40954_",
-  "_40955_",
-  "_40956_",
-  "_40957_",
-  "_40958_",
-  "_40959_",
-  "_40960_",
-  "_40962_",
-  "_40963_",
-  "_40965_",
-  "_40967_",
-  "_40968_",
-  "_40969_",
-  "_40970_",
-  "_40971_",
-  "_40973_",
-  "_40974_",
-  "_40976_",
-  "_40977_",
-  "_40978_",
-  "_40979_",
-  "_40980_",
-  "_40981_",
-  "_40982_",
-  "_40983_",
-  "_40984_",
-  "_40986_",
-  "_40988_",
-  "_55128_",
-  "_55129_",
-  "_55130_",
-  "_55131_",
-  "_55374_",
-  "_55381_",
-  "_55393_",
-  "_55394_",
-  "_55395_",
-  "_55396_",
-  "_55397_",
-  "_55398_",
-  "_55400_",
-  "_55401_",
-  "_55402_",
-  "_55407_",
-  "_55408_",
-  "_55409_",
-  "_55410_",
-  "_55412_",
-  "_55413_",
-  "_55416_",
-  "_55417_",
-  "_55418_",
-  "_55419_",
-  "_55420_",
-  "_55421_",
-  "_55423_",
-  "_55424_",
-  "_55425_",
-  "_55427_",
-  "_55428_",
-  "_55429_",
-  "_55430_",
-  "_55432_",
-  "_55433_",
-  "_55434_",
-  "_55986_",
-  "_55995_",
-  "_56003_",
-  "_56004_",
-  "_56010_",
-  "fanout9824",
-  "rebuffer1",
-  "rebuffer2",
-  "rebuffer3",
-  "rebuffer3784",
-  "rebuffer4",
-  "rebuffer5",
-  "rebuffer6",
-  "remap8696",
-  "remap8705",
-  "remap8722",
-]
+except = []
 # End of frozen exceptions
-reason = "release 1.4 changes the rejoin logic by an ECO on the routed layout of release 1.3, so the chip keeps that layout's ports, pins, outline, clock tree and placement"
+reason = "release 1.5 adds the rejoin count inside the block, too large for an ECO, so the ports, their pins and order on each edge and the outline of release 1.4 stay for the chip"
 
 # Goals of release 1.2, against release 1.1's whole sign-off (29.81 mW at the
 # workload, typical corner; 704,709 um2 of cells). The hold cells' goal, half
