@@ -487,6 +487,7 @@ module bangkok_bss #(
   // ---------------------------------------------------------------------
 
   logic             mode;
+  logic             count_on;
   logic [7:0]       hyst;
   logic [10:0]      threshold;
   logic             counter_clear;
@@ -612,6 +613,7 @@ module bangkok_bss #(
     .lock_sync         (lock_sync),
     .words             (words),
     .long_run          (long_run),
+    .enable            (count_on),
     .due               (due),
     .ref_ok            (ref_ok),
     .ref_source        (ref_source),
@@ -711,6 +713,7 @@ module bangkok_bss #(
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .mode           (mode),
+    .count_on       (count_on),
     .hyst           (hyst),
     .threshold      (threshold),
     .clear          (counter_clear),

@@ -16,7 +16,8 @@ module bss_rejoin #(
   input  logic [3:0][10:0] words,
   input  logic [3:0]       long_run,
 
-  // search view
+  // CONTROL.COUNT, and the search view
+  input  logic             enable,
   input  logic [3:0]       due,
   input  logic             ref_ok,
   input  logic [1:0]       ref_source,
@@ -330,7 +331,7 @@ module bss_rejoin #(
         lowest = 2'(i);
       end
     end
-    abort = (phase != IDLE) && (!due[source] || !lock_sync[reference]);
+    abort = (phase != IDLE) && (!due[source] || !lock_sync[reference] || !enable);
   end
 
   assign join_req    = (phase == OFFER) && lock_sync[reference];
@@ -357,7 +358,7 @@ module bss_rejoin #(
 
       case (phase)
         IDLE: begin
-          if (ref_ok && waiting != 4'd0) begin
+          if (enable && ref_ok && waiting != 4'd0) begin
             source           <= lowest;
             reference        <= ref_source;
             reference_offset <= offset[ref_source];
@@ -449,8 +450,8 @@ module bss_rejoin #(
         end
       end
 
-      // Its source leaving SEARCH or stopping, or its reference stopping,
-      // gives the count up without an end.
+      // Its source leaving SEARCH or stopping, its reference stopping, or
+      // CONTROL.COUNT cleared gives the count up without an end.
       if (abort) begin
         count_end <= '0;
         phase     <= IDLE;

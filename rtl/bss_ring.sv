@@ -20,6 +20,7 @@ module bss_ring #(
 
   // control registers
   output logic        mode,
+  output logic        count_on,
   output logic [7:0]  hyst,
   output logic [10:0] threshold,
   output logic        clear,
@@ -62,6 +63,7 @@ module bss_ring #(
 
   typedef struct packed {
     logic             mode;
+    logic             count_on;
     logic [7:0]       hyst;
     logic [10:0]      threshold;
     logic [1:0]       ref_source;
@@ -199,7 +201,7 @@ module bss_ring #(
     case (frame_address)
       8'h00: read_value = BLOCK_ID;
       8'h01: read_value = 16'(LAGS);
-      8'h02: read_value = {15'd0, snapshot.mode};
+      8'h02: read_value = {14'd0, snapshot.count_on, snapshot.mode};
       8'h03: read_value = {8'd0, snapshot.hyst};
       8'h04: read_value = {5'd0, snapshot.threshold};
       8'h05: read_value = {8'd0, snapshot.combined, 1'b0, snapshot.ref_valid, snapshot.ref_source};
@@ -270,11 +272,15 @@ module bss_ring #(
   always_ff @(posedge register_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mode      <= 1'b1;
+      count_on  <= 1'b1;
       hyst      <= 8'd16;
       threshold <= 11'd640;
     end else if (write_pending) begin
       case (write_hold_addr)
-        WRITE_CONTROL:   mode      <= write_hold_data[0];
+        WRITE_CONTROL: begin
+          mode     <= write_hold_data[0];
+          count_on <= write_hold_data[1];
+        end
         WRITE_HYST:      hyst      <= write_hold_data[7:0];
         WRITE_THRESHOLD: threshold <= write_hold_data;
         default:         ;
@@ -294,6 +300,7 @@ module bss_ring #(
   );
 
   assign live.mode       = mode;
+  assign live.count_on   = count_on;
   assign live.hyst       = hyst;
   assign live.threshold  = threshold;
   assign live.ref_source = ref_source;
