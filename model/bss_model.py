@@ -385,6 +385,8 @@ class Variant:
         self.segments = []
         self.probes_left = [dict(p) for p in sc.get("probes", [])]
         self.clears_left = [tuple(c) for c in sc.get("clears", [])]
+        # writes of CONTROL.COUNT: (t_lo, t_hi, value)
+        self.counts_left = [tuple(c) for c in sc.get("count_writes", [])]
         self.probes_active = []
         self.probes = self.probes_left[:]
         self.all_windows = []
@@ -415,6 +417,8 @@ class Variant:
         self.last_stop = (-INF, -INF)
         self.rebased = False
         self.rc = None
+        # CONTROL.COUNT, 1 from reset
+        self.count_on = True
         t_core = t_release + 2 * core
 
         while True:
@@ -441,6 +445,9 @@ class Variant:
             for clear in self.clears_left:
                 if t_release <= clear[0] < t_end:
                     events.append((clear[0], clear[1], "clear", clear))
+            for write in self.counts_left:
+                if t_release <= write[0] < t_end:
+                    events.append((write[0], write[1], "control", write))
             for probe in self.probes_left:
                 if t_release <= probe["t_lo"] < t_end:
                     events.append((probe["t_lo"], probe["t_hi"], "probe", probe))
@@ -481,7 +488,7 @@ class Variant:
                         self.snapshot(probe)
             before = self.base_view()
             self.dispatch(first, cursor, episodes)
-            if first[2] in ("rise", "fall", "date", "start", "finish", "handover", "count"):
+            if first[2] in ("rise", "fall", "date", "start", "finish", "handover", "count", "control"):
                 self.last_change = (first[0], first[1])
             self.follow_base(before, first[0], first[1])
             if first[2] != "probe":
@@ -506,13 +513,18 @@ class Variant:
         if kind == "clear":
             return not any(o[2] in ("finish", "date", "handover", "count") for o in others if o is not event)
         if kind == "count":
-            return not any(o[2] in ("start", "finish", "fall", "handover", "clear", "count") for o in others
+            return not any(o[2] in ("start", "finish", "fall", "handover", "clear", "count", "control")
+                           for o in others if o is not event)
+        if kind == "control":
+            return not any(o[2] in ("start", "finish", "fall", "date", "handover", "count") for o in others
                            if o is not event)
         if kind == "rise" and self.window is not None and event[3] == self.window["ref_source"]:
             return not any(o[2] == "finish" for o in others)
         if kind in ("rise", "probe"):
             return True
-        if kind in ("start", "finish", "fall", "handover") and any(o[2] == "count" for o in others):
+        if kind in ("start", "finish", "fall", "handover") and any(o[2] in ("count", "control") for o in others):
+            return False
+        if kind == "date" and any(o[2] == "control" for o in others):
             return False
         rest = [o for o in others if o is not event and o[2] not in ("rise", "probe")]
         if kind == "finish" and any(o[2] == "rise" and o[3] == self.window["ref_source"] for o in others):
@@ -580,6 +592,10 @@ class Variant:
             self.handover(lo, hi)
         elif kind == "count":
             self.count_done(lo, hi)
+        elif kind == "control":
+            self.counts_left.remove(i)
+            self.count_on = bool(i[2])
+            self.log.append(("count-on", self.count_on))
         elif kind == "probe":
             self.probes_left.remove(i)
             self.snapshot(i)
@@ -971,13 +987,14 @@ class Variant:
         if rc is not None:
             s = self.src[rc["source"]]
             r = self.src[rc["ref"]]
-            if not (s.count_due and s.episode is rc["episode"]) or not (r.lock and r.episode is rc["ref_episode"]):
+            if not (s.count_due and s.episode is rc["episode"]) or not (r.lock and r.episode is rc["ref_episode"]) \
+                    or not self.count_on:
                 self.rc = None
                 self.log.append(("count-abandoned", rc["source"], rc["try"]))
         if self.rc is not None:
             return
         ref = self.ref
-        if ref is None or not (self.src[ref].lock and self.src[ref].state == TRACKED):
+        if not self.count_on or ref is None or not (self.src[ref].lock and self.src[ref].state == TRACKED):
             return
         due = [i for i in range(4) if self.src[i].count_due]
         if not due:

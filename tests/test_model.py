@@ -473,6 +473,20 @@ def test_window_started_before_a_count_join_changes_nothing():
                 assert False, "a searching lane of source 1 took effect: %r" % (lane,)
 
 
+def test_rejoin_count_off():
+    # With CONTROL.COUNT cleared before the restart the count takes no
+    # source, and the windows join it; set again, the next restart's count
+    # runs.
+    sc = restart_scenario(100)
+    sc["count_writes"] = [(3000 * BIT, 3000 * BIT + 4 * CORE, 0)]
+    v = bm.Variant(sc, []).run()
+    assert not any(x[0].startswith("count-") and x[0] != "count-on" for x in v.log), v.log
+    assert any(x[0] == "join" and x[2] == 1 and x[4] > 3276 for x in v.log)
+    sc["count_writes"] = [(3000 * BIT, 3000 * BIT + 4 * CORE, 0), (4100 * BIT, 4100 * BIT + 4 * CORE, 2)]
+    v = bm.Variant(sc, []).run()
+    assert any(x[0] == "count-join" for x in v.log), v.log
+
+
 if __name__ == "__main__":
     failed = 0
     for name, test in sorted(globals().items()):
