@@ -137,7 +137,9 @@ address  name         acc  reset        fields
 =======  ===========  ===  ===========  =====================================
 0x00     ID           R    0xB550       block identifier
 0x01     PARAM        R    36 (LAGS)    lags per correlator pair
-0x02     CONTROL      RW   0x0001       bit 0 MODE: 1 combine, 0 select
+0x02     CONTROL      RW   0x0003       bit 0 MODE: 1 combine, 0 select;
+                                        bit 1 COUNT: 1 the rejoin count
+                                        runs, 0 it takes no source
 0x03     HYST         RW   16           bits 7:0 quality hysteresis
 0x04     THRESHOLD    RW   640          bits 10:0 peak threshold
 0x05     STATUS       R    0            bits 1:0 reference source, bit 2

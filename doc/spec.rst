@@ -388,8 +388,10 @@ at a time.
 A source is due for the count from its dating into SEARCH (a restart of a
 source that was tracked when it stopped) until it leaves SEARCH or stops,
 or its count ends. Of the due sources the count takes the lowest index, in
-a core cycle in which it is idle and the reference ``r`` is TRACKED with
-lock. It keeps ``r``, and ``o(r)`` as the correlator sees it then, for all
+a core cycle in which it is idle, CONTROL.COUNT is 1 (its reset value) and
+the reference ``r`` is TRACKED with lock. With CONTROL.COUNT at 0 the count
+takes no source and gives up the one it has, and a restarted source is
+found by the windows alone, as in release 1.4. It keeps ``r``, and ``o(r)`` as the correlator sees it then, for all
 its tries of that source, whatever reference later windows choose.
 
 The count makes up to three tries, in the order of the windows' tries:
@@ -418,8 +420,11 @@ count ends for the source, which goes on with the windows' tries. A source
 that has written 8,192 bits or more when a try would start ends its count.
 
 The count is given up when its source stops or leaves SEARCH (a window
-joined it first, or a hand-over made it the reference), and when its
-reference stops. A source given up that way stays due while it is in
+joined it first, or a hand-over made it the reference), when its reference
+stops and when CONTROL.COUNT is cleared; a lock of either that falls in the cycle of the join keeps
+the join out. A source whose join of the count is undone by its confirming
+window searches with the windows alone, since only a dating makes a source
+due. A source given up that way stays due while it is in
 SEARCH, and its count starts again from the first try once a reference is
 TRACKED with lock.
 
@@ -528,6 +533,8 @@ wins over everything else that the cycle does for that source:
   is in SEARCH or ACQUIRE, and otherwise makes the source the reference of a
   new frame. Where the reference is that last tracked source, this rule
   comes before the one above.
+- A lock of the rejoin count's source or reference that falls in the cycle
+  of its join keeps the join out, and the count is given up.
 - A lock that falls in the cycle in which a window takes effect leaves the
   window's slip decision as the window made it: a slip of the reference
   found with the stopped source's lane still moves the other sources.
@@ -774,6 +781,16 @@ search unit and the tracker by about 2,860 cells. Fewer lags would not reach
 31,000 either: 34 lags give 32,985 logic cells and 32 lags 32,129 (run
 record Sizing by LAGS, section Release 1.2). ``LAGS`` stays 36 because the
 bench cases follow from it.
+
+The planned size is now 36,834 logic cells, the count at 36 lags of release
+1.5 (its sign-off run of the timing, logic and layout checks, run record
+Release 1.5). The rejoin count, added in release 1.5, grew it by 4,039 cells
+over release 1.4's 32,795. A synthesis that keeps the units apart, which
+counts 4,271 more in all, puts 3,311 of them in the new unit (556
+registers: ``LAGS`` 9-bit counters, the shift register, two read streams),
+677 in the search unit, 149 in the tracker and 68 in the read arbiters. Its cell area, 761,580 um2 against release 1.4's
+688,851, lies over the goal of release 1.2 (704,709 um2, release 1.1's),
+which the project keeps open rather than cut the count.
 
 Units
 -----
