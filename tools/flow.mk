@@ -165,3 +165,11 @@ $(HOLD)/%.tsv: $(HOLD)/ends.tsv flow/hold_slack.tcl $(CONSTRAINTS)
 	HOLD_LAYOUT=$(LAYOUT)/$(hold_layout.$(call hold_part,1)).odb HOLD_STAGE=$(call hold_part,1) \
 	  HOLD_PARASITICS=$(hold_wires.$(call hold_part,1)) HOLD_MODE=$(call hold_part,2) HOLD_CORNER=$(call hold_part,3) \
 	  HOLD_ENDS=$< HOLD_OUT=$@ $(LAYPNR) flow/hold_slack.tcl > $(HOLD)/$*.log 2>&1 || { tail -20 $(HOLD)/$*.log; exit 1; }
+
+# Synthesis with the units kept apart, of the current RTL and of the release
+# before, for the cells that a change adds by unit (make cells-by-unit)
+UNITS_DIR := build/synth_units
+$(UNITS_DIR)/current/cells.rpt: $(SYNTH)/inputs.stamp tools/synth_units.sh
+	tools/synth_units.sh . $(UNITS_DIR)/current
+$(UNITS_DIR)/previous/cells.rpt: $(PREVIOUS)/src/Makefile tools/synth_units.sh
+	tools/synth_units.sh $(PREVIOUS)/src $(UNITS_DIR)/previous
