@@ -306,6 +306,13 @@ check-frozen-bad: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	  echo "check-frozen passed without a final DEF"; exit 1; fi
 	@echo "check-frozen fails on a configuration with a foreign exception and on a missing DEF, as it must"
 
+# Logic cells by unit, the release before against the current RTL, from a
+# synthesis of each that keeps the units apart (its totals differ a little
+# from the flat synthesis of record)
+.PHONY: cells-by-unit
+cells-by-unit: $(UNITS_DIR)/previous/cells.rpt $(UNITS_DIR)/current/cells.rpt
+	python3 scripts/cells_by_unit.py $^
+
 # Floorplan and scan check
 CHECK_FLOORPLAN := python3 flow/check_floorplan.py --entry-def $(FLOW)/2_pdn.def --floorplan $(FLOW)/floorplan.json --lef $(LEFS) \
   $(if $(FLOORPLAN_FROM),--frozen-outline)
