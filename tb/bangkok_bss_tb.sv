@@ -641,10 +641,14 @@ module bangkok_bss_tb;
         count_w1 = out_since_reset;
         if (int'(ring_ops[3 * this_op][31:24] & 8'h3F) == RING_WRITE && ring_ops[3 * this_op + 2][47:40] == 8'h08 &&
             ring_ops[3 * this_op][23:20] == 0) begin
+          // The core takes the clear within 4 core cycles of word 1, and a
+          // bit counted at its send reaches out_valid 6 cycles later, so the
+          // outputs of the sends that the clear takes away are seen up to 10
+          // cycles after word 1.
           clear_lo = count_w1;
           fork
             begin
-              #(4 * core_period_ps);
+              #(10 * core_period_ps);
               clear_hi = out_since_reset;
             end
           join_none
