@@ -1131,7 +1131,12 @@ def scenario_lead(seed):
     # 1,400 and 1,100 bits (source 3) with its delay moved 25 bits; then at
     # the design's limits, 1,340 bits unchanged and 960 bits moved. Each lead
     # is first set by a move that the full search finds, unheld.
-    run.end = leader_band(run, t + 48500 * bit)
+    end = leader_band(run, t + 48500 * bit)
+    final_reads(run, end - 250 * RING_PS)
+
+    # Near the bound for any design: 1,800 bits ahead, with the delay moved
+    # 25 bits and then unchanged
+    run.end = bound_band(run, end)
     final_reads(run, run.end - 250 * RING_PS)
     return run
 
@@ -1154,6 +1159,29 @@ def leader_band(run, t):
         if listed:
             run.listed_rejoins.add((i, len(run.stations[i].locks) - 1))
         t += 3000 * bit
+    return t
+
+
+def bound_band(run, t):
+    """Held restarts of a source about 1,800 bits ahead, near the bound for any design.
+
+    Source 2 is first moved from 1,650 to 1,775 bits ahead, which the full
+    search finds, unheld. It then restarts with its delay moved 25 bits, to
+    1,800 bits ahead, and again there with its delay unchanged. Returns the
+    end of the part.
+    """
+    bit = RATE_19M
+    # Both lie beyond the design's limits and inside the bound (1,838 bits at
+    # quality 48), so they are held to 2,048 bits and their misses are listed
+    # (signoff/pending). The moved delay may need two windows more, so the
+    # next restart waits longer for its join.
+    source = run.stations[2]
+    restart(run, source, t, 40, RATE_19M, delay=-1775, checked=False)
+    t += 8000 * bit
+    for stretch in (3500, 3000):
+        restart(run, source, t, 40, RATE_19M, delay=-1800)
+        run.listed_rejoins.add((2, len(source.locks) - 1))
+        t += stretch * bit
     return t
 
 
