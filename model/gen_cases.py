@@ -1199,7 +1199,12 @@ def scenario_late(seed):
 
     # A reset, then a source 300 bits behind the others stops while the
     # window that tries it on the late side waits for its data
-    run.end = stop_while_waiting(run, t + 41000 * bit)
+    end = stop_while_waiting(run, t + 41000 * bit)
+    final_reads(run, end - 250 * RING_PS)
+
+    # A reset and a source 3,000 bits behind again, then an outage of every
+    # source soon after a restart moved the schedule on
+    run.end = outage_after_move(run, end + 100 * bit)
     final_reads(run, run.end - 250 * RING_PS)
     return run
 
@@ -1261,6 +1266,93 @@ def stop_while_waiting(run, t):
     run.check(fall + 200 * bit, "STATUS")
     run.ring_op(fall + 200 * bit + 12 * RING_PS, RING_WINDOWS, REGISTER["WINDOWS"])
     return fall + 1500 * bit
+
+
+def outage_after_move(run, t):
+    """An outage of every source soon after a dating moved the window schedule on (design review, X1).
+
+    After rst_n, source 0 locks 3,000 bits behind the others and is acquired.
+    The windows and the output then wait for its data. Source 2 restarts,
+    and its dating, early in a window, finds the next window far behind its
+    first bit and moves the schedule on. Sources 2, 3, 1 and 0 stop before
+    that window ends, so the new frame's first index follows source 0's
+    data, while its first window with a lane is the one that the dating
+    moved the schedule to. Source 2 restarts first as the reference of that
+    frame, source 1 60 bits after it with its delay unchanged and source 3
+    250 bits after it with its delay moved 25 bits. Both are held to 2,048
+    bits, and their misses are listed (signoff/pending). Returns the end of
+    the part.
+    """
+    bit = RATE_19M
+    what = "outage after a move"
+    release = reset_with(run, t, ((3000, 0.6), (0, 0.45), (-4, 0.55), (3, 0.65)), (1, 0, 2, 3))
+    st = run.stations
+    variant = preview_phase(run, release + 40000 * bit)
+    joined = [e for e in variant.log if e[0] == "join" and e[2] == 0]
+    if not joined:
+        raise bm.Ambiguous("%s: source 0 is not acquired" % what)
+    acquired = [w for w in variant.all_windows if w["k"] == joined[0][1]][0]
+
+    # Source 2's lock comes back just after a window starts, 16 bits after its
+    # clock. The moved-on windows would start once that window ends, and the
+    # model's bounds for them grow by a window's length each, so every stop
+    # comes before.
+    window = [w for w in variant.all_windows if w["start"][0] > acquired["finish"][1] + 1500 * bit][0]
+    quiet_stop(run, st[2], window["start"][1] - 100 * bit, (0, 1, 3))
+    stop = st[2].clock_runs[-1][0] + st[2].clock_runs[-1][2] * bit
+    quiet_return(run, st[2], (window["start"][1] - stop) // bit - 14, RATE_19M, (0, 1, 3), checked=False)
+    episode = trial_episodes(run, window["finish"][1] + 40 * bit)[2][-1]
+    dated = episode.view_time(8, CORE_PS)
+    variant = preview_phase(run, window["finish"][1] + 400 * bit)
+    window = [w for w in variant.all_windows if w["k"] == window["k"]][0]
+    if not window["start"][1] < dated[0] < dated[1] + 80 * bit < window["finish"][0]:
+        raise bm.Ambiguous("%s: source 2 dates at %d to %d ns, not early in window %d (%d to %d ns)"
+                           % (what, dated[0] // 1000, dated[1] // 1000, window["k"], window["start"][1] // 1000,
+                              window["finish"][0] // 1000))
+
+    # Source 0 stops last, where the output has sent all that its last word
+    # allows, so that the old frame ends at one index.
+    def ends(variant):
+        member = [m for m in variant.seg.members if m.source == 0][-1]
+        return member.leave_lo is not None and member.leave_lo == member.leave_hi
+
+    quiet_stop_between(run, st[2], dated[1] + 10 * bit, dated[1] + 20 * bit, (0, 1, 3))
+    quiet_stop_between(run, st[3], dated[1] + 25 * bit, dated[1] + 40 * bit, (0, 1))
+    quiet_stop_between(run, st[1], dated[1] + 45 * bit, dated[1] + 60 * bit, (0,))
+    last, _ = settled_stop(run, st[0], dated[1] + 65 * bit, window["finish"][0] - 20 * CORE_PS, (),
+                           lambda f: (f - 2 * CORE_PS, f + bm.LOCK_HI_CORE * CORE_PS), ends)
+
+    # The part tests X1 only while the outage follows a move of the schedule.
+    log = preview_phase(run, last + 400 * bit).log
+    stops = [k for k, e in enumerate(log) if e[0] == "stop"]
+    datings = [k for k, e in enumerate(log) if e[:2] == ("date", 2)]
+    if len(stops) < 4 or not datings or log[datings[-1] - 1][0] != "moved" or datings[-1] > stops[-4]:
+        raise bm.Ambiguous("%s: source 2's dating does not move the schedule on before the outage: %s"
+                           % (what, [e for e in log if e[0] in ("stop", "moved", "date")][-8:]))
+    _, k_from, k_to = log[datings[-1] - 1]
+
+    first = return_at(run, 2, last + 200 * bit, (), checked=False)
+    rises = [first, return_at(run, 1, first + 60 * bit, (2,)), return_at(run, 3, first + 250 * bit, (2, 1), 3 + 25)]
+    for i in (1, 3):
+        run.listed_rejoins.add((i, len(st[i].locks) - 1))
+    variant = preview_phase(run, rises[-1] + 6000 * bit)
+    log = variant.log
+    origin = [e for e in log if e[:2] == ("date-ref", 2)]
+    if not origin:
+        raise bm.Ambiguous("%s: source 2 does not date as the reference of a new frame" % what)
+    joins = {e[2]: e[4] for e in log[log.index(origin[-1]):] if e[0] == "join"}
+    if 1 not in joins or 3 not in joins:
+        raise bm.Ambiguous("%s: sources 1 and 3 do not both join: %s" % (what, joins))
+    n0 = origin[-1][2]
+    k0 = min(w["k"] for w in variant.all_windows if w["start"][0] > first and w["lanes"])
+    phi = k0 * bm.SPACING + bm.EFFECT - n0
+    run.notes.append("%s: source 2's dating in window %d moves the schedule on to window %d; after the outage "
+                     "the new frame starts at index %d and its first window with a lane, %d, has its effect at "
+                     "%d (phi %d bits); sources 1 and 3 join at %d and %d"
+                     % (what, k_from - 1, k_to, n0, k0, n0 + phi, phi, joins[1], joins[3]))
+    names = ["STATUS"] + ["SRC_STATE%d" % i for i in range(4)] + ["SRC_OFFSET%d" % i for i in (1, 3)]
+    status_reads(run, first + 100 * bit, rises[-1] + 4500 * bit, 300 * bit, names)
+    return rises[-1] + 5000 * bit
 
 
 def scenario_spread(seed):
