@@ -631,8 +631,8 @@ the findings are figures that the specification promised.
        rejoin grows by it; placing the first window from the new reference
        instead of the old grid needs the output to skip to it
        (``signoff/pending``)
-     - none: the probe, which needs the acquisition of a source 3,000 bits
-       behind (about 37,000 bits), is not committed
+     - run ``late``, last part: restarts after such an outage (``phi``
+       3,007 bits), held to 2,048 bits as listed misses
    * - X2
      - With the origin at bit 392 at power-up too, a station that locks
        more than about 374 bits after the first meets an unwritten lane at
