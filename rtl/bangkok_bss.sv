@@ -526,7 +526,6 @@ module bangkok_bss #(
   logic [1:0]       join_source;
   logic [13:0]      join_offset;
   logic             join_take;
-  logic             join_skip;
   logic [3:0]       count_end;
 
   logic             bit_valid;
@@ -574,7 +573,6 @@ module bangkok_bss #(
     .join_offset     (join_offset),
     .count_end       (count_end),
     .join_take       (join_take),
-    .join_skip       (join_skip),
     .rejoin_valid    (rejoin_valid),
     .rejoin_source   (rejoin_source),
     .rejoin_offset   (rejoin_offset),
@@ -628,7 +626,6 @@ module bangkok_bss #(
     .join_source       (join_source),
     .join_offset       (join_offset),
     .join_take         (join_take),
-    .join_skip         (join_skip),
     .count_end         (count_end)
   );
 

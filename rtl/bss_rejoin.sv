@@ -1,5 +1,5 @@
 // The rejoin count tries a restarted source outside the window schedule. We
-// take the lowest-index due source while the reference is tracked, and for
+// take the due sources in turn while the reference is tracked, and for
 // each of its three tries count 256 reference bits against the source at
 // LAGS lags as soon as both sides have written them, reading at the lowest
 // priority at each buffer. A peak of 176 or more is offered to the search
@@ -36,7 +36,6 @@ module bss_rejoin #(
   output logic [1:0]       join_source,
   output logic [13:0]      join_offset,
   input  logic             join_take,
-  input  logic             join_skip,
   output logic [3:0]       count_end
 );
 
@@ -90,7 +89,7 @@ module bss_rejoin #(
 
   logic                 abort;
   logic [3:0]           waiting;
-  logic [1:0]           lowest;
+  logic [1:0]           next;
   logic                 start;
   logic                 step_now;
   logic                 compare_now;
@@ -176,14 +175,23 @@ module bss_rejoin #(
 
   // A try counts from output index a, the later of the source's bit 0 at lag 0
   // (LAGS/2 - c) and the reference's bit 0 (-o(r)), the second only while the
-  // reference has written fewer than 8192 bits. With behind = LAGS/2 - c + o(r)
-  // the first bits read are reference bit behind and source bit 0, or
-  // reference bit 0 and source bit -behind.
+  // reference has written fewer than 8192 bits. With behind = LAGS/2 - c + o(r),
+  // the reference's bit at the source's bit 0, the first bits read are
+  // reference bit behind and source bit 0, or reference bit 0 and source bit
+  // -behind. That bit may lie up to the spread beyond the reference's write
+  // count, so its sign is taken from its distance to the write count, which
+  // is under 8192 either way, and not from its own bit 13.
   logic [13:0] behind;
+  logic [13:0] reference_count;
+  logic [13:0] beyond;
+  logic [14:0] behind_sum;
   logic        source_later;
 
-  assign behind       = HALF_LAGS - centre + reference_offset;
-  assign source_later = long_run[reference] || !behind[13];
+  assign behind          = HALF_LAGS - centre + reference_offset;
+  assign reference_count = {words[reference], 3'b000};
+  assign beyond          = behind - reference_count;
+  assign behind_sum      = {beyond[13], beyond} + {1'b0, reference_count};
+  assign source_later    = long_run[reference] || !behind_sum[14];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -323,12 +331,18 @@ module bss_rejoin #(
   // ---------------------------------------------------------------------
 
   // A source whose count ended in the cycle before is still due for a cycle.
+  // Due sources are taken in turn, from the one after the last taken, and a
+  // first try that waits for its data gives way to the next due source, so
+  // that a source whose data are written never waits behind one whose are not.
+  logic [3:0] others;
+
   always_comb begin
     waiting = due & ~count_end;
-    lowest  = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (waiting[i]) begin
-        lowest = 2'(i);
+    others  = waiting & ~(4'd1 << source);
+    next    = source;
+    for (int k = 4; k >= 1; k--) begin
+      if (waiting[2'(source + 2'(k))]) begin
+        next = 2'(source + 2'(k));
       end
     end
     abort = (phase != IDLE) && (!due[source] || !lock_sync[reference] || !enable);
@@ -359,7 +373,7 @@ module bss_rejoin #(
       case (phase)
         IDLE: begin
           if (enable && ref_ok && waiting != 4'd0) begin
-            source           <= lowest;
+            source           <= next;
             reference        <= ref_source;
             reference_offset <= offset[ref_source];
             try_count        <= 2'd0;
@@ -390,6 +404,8 @@ module bss_rejoin #(
           step_count <= '0;
           if (start) begin
             phase <= RUN;
+          end else if (try_count == 2'd0 && others != 4'd0) begin
+            phase <= IDLE;
           end
         end
 
@@ -426,12 +442,10 @@ module bss_rejoin #(
           end
         end
 
-        // held until the search unit takes or skips it
+        // held until the search unit takes it
         OFFER: begin
           if (join_take) begin
             phase <= IDLE;
-          end else if (join_skip) begin
-            next_try = 1'b1;
           end
         end
 

@@ -48,7 +48,6 @@ module bss_search #(
   input  logic [13:0]      join_offset,
   input  logic [3:0]       count_end,
   output logic             join_take,
-  output logic             join_skip,
   output logic             rejoin_valid,
   output logic [1:0]       rejoin_source,
   output logic [13:0]      rejoin_offset,
@@ -545,20 +544,17 @@ module bss_search #(
   // ---------------------------------------------------------------------
 
   // A join waits for a cycle in which no window starts or takes effect and
-  // no dating, hand-over or settling is under way. It is taken if the
-  // source's bit at the next output index is written since its restart, and
-  // skipped otherwise.
+  // no dating, hand-over or settling is under way, and for the output to
+  // reach the source's first bit: its bit at the next output index must be
+  // written since its restart.
   logic join_slot;
   logic join_written;
-  logic join_ready;
 
   always_comb begin
     join_slot    = (phase != RESULT) && (phase != APPLY) && !window_go && !origin_now && !handover_now
                 && (dating == 4'd0) && (settle == 2'd0);
     join_written = !negative(out_index + join_offset, long_run[join_source]);
-    join_ready   = join_req && due[join_source] && lock_sync[join_source] && join_slot;
-    join_take    = join_ready && join_written;
-    join_skip    = join_ready && !join_written;
+    join_take    = join_req && due[join_source] && lock_sync[join_source] && join_slot && join_written;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -674,6 +670,20 @@ module bss_search #(
       window_partial <= 1'b0;
     end else if (window_go && !window_empty) begin
       window_partial <= ref_partial;
+    end
+  end
+
+  // A window whose reference's lock rises again while it runs may read words
+  // that the restarted reference has written over, so it changes nothing.
+  logic reference_returned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_returned <= 1'b0;
+    end else if (window_go) begin
+      reference_returned <= 1'b0;
+    end else if (phase != PREPARE && lock_sync[chosen] && !lock_prev[chosen]) begin
+      reference_returned <= 1'b1;
     end
   end
 
@@ -869,7 +879,8 @@ module bss_search #(
     for (int i = 0; i < 4; i++) begin
       found_offset_next[i] = lane_centre[i] + {7'd0, lane_lag[i]};
       found_index[i]       = lane_first[i] + {7'd0, lane_lag[i]};
-      lane_part[i]         = stream_active[i] && !stream_is_ref[i] && !stream_aborted[i] && lock_sync[i];
+      lane_part[i]         = stream_active[i] && !stream_is_ref[i] && !stream_aborted[i] && lock_sync[i]
+                          && !reference_returned;
       found[i]             = lane_part[i] && (lane_count[i] >= (lane_short[i] ? SHORT_LEVEL : threshold_window));
       // a provisional source is held until its lane is written, then checked
       held[i]              = provisional[i] && (state[i] == TRACKED) && !lane_written[i];
@@ -1204,8 +1215,11 @@ module bss_search #(
         end
 
         if (!lock_sync[i]) begin
-          if (state[i] != STOPPED) begin
-            was_tracked[i] <= state[i] == TRACKED;
+          // A source that stops while it searches is searched again at its
+          // next restart, and one that stops before its dating keeps what it
+          // had.
+          if (state[i] != STOPPED && state[i] != FILLING) begin
+            was_tracked[i] <= (state[i] == TRACKED) || (state[i] == SEARCH);
           end
           state[i]       <= STOPPED;
           provisional[i] <= 1'b0;
