@@ -417,6 +417,7 @@ class Variant:
         self.last_stop = (-INF, -INF)
         self.rebased = False
         self.rc = None
+        self.count_last = 0
         # CONTROL.COUNT, 1 from reset
         self.count_on = True
         t_core = t_release + 2 * core
@@ -647,6 +648,9 @@ class Variant:
             states = set()
             for c in combined_options:
                 states.add(s.state | (8 if c & bit else 0) | (16 if s.lock else 0))
+            # in the core cycle after its lock is seen, a source is still STOPPED
+            if s.state == FILLING and s.episode.rise_pin + (LOCK_HI_CORE + 2) * self.core >= t_lo:
+                states.add(STOPPED | 16)
             regs["SRC_STATE%d" % i] = sorted(states)
             regs["SRC_OFFSET%d" % i] = self.offset_register(i, lo, hi)
             regs["SRC_EVENTS%d" % i] = self.events_register(i, lo, hi)
@@ -858,7 +862,9 @@ class Variant:
             # a stopped source's lead is used only by its own next dating
             if s.state in (TRACKED, SEARCH, ACQUIRE):
                 self.take_lead(self.base_view(), i, t_lo, t_hi, [i])
-            s.tracked_at_stop = s.state == TRACKED
+                # a source that stops while it searches is searched again at
+                # its next restart; one that stops before its dating keeps it
+                s.tracked_at_stop = s.state in (TRACKED, SEARCH)
         left = s.member is not None and s.member.leave_lo is None
         if left:
             self.leave(s.member, s.episode.fall_pin)
@@ -979,7 +985,13 @@ class Variant:
 
     # the rejoin count
     def count_poll(self, t_lo, t_hi):
-        """Give up a count whose source or reference no longer serves, and take the next due source."""
+        """Give up a count whose source or reference no longer serves, and take the next due source.
+
+        Due sources are taken in turn from the one after the last taken, and a
+        first try that waits for its data gives way to another due source, so
+        the count takes the due source whose first try's data are written
+        first (in turn where that is already so for several).
+        """
         for s in self.src:
             if s.count_due and not (s.lock and s.state == SEARCH):
                 s.count_due = False
@@ -991,6 +1003,10 @@ class Variant:
                     or not self.count_on:
                 self.rc = None
                 self.log.append(("count-abandoned", rc["source"], rc["try"]))
+            elif rc["try"] == 0 and "offer" not in rc and rc["ready"][0] > t_hi \
+                    and any(x.count_due for k, x in enumerate(self.src) if k != rc["source"]):
+                # its first try still waits for its data: it gives way
+                self.rc = None
         if self.rc is not None:
             return
         ref = self.ref
@@ -999,39 +1015,75 @@ class Variant:
         due = [i for i in range(4) if self.src[i].count_due]
         if not due:
             return
-        i = due[0]
+        core = self.core
         rs = self.src[ref]
+        start = (t_lo + COUNT_TAKE_LO_CORE * core, t_hi + COUNT_TAKE_HI_CORE * core)
+        order = [(self.count_last + k) % 4 for k in range(1, 5)]
+        options = []
+        for i in sorted(due, key=order.index):
+            ready = self.count_ready(i, ref, rs.offset, 0, start)
+            if ready is not None:
+                options.append((i, ready))
+        if not options:
+            # a source that has written 8,192 bits ends its count
+            for i in due:
+                self.src[i].count_due = False
+                self.log.append(("count-end", i, "long"))
+            return
+        now = [o for o in options if o[1][1] <= start[0]]
+        if now:
+            pick = now[0]
+        else:
+            first = min(options, key=lambda o: o[1][0])
+            near = [o for o in options if o[1][0] <= first[1][1]]
+            pick = self.choose(near, "count-take") if len(near) > 1 else first
+        i = pick[0]
+        self.count_last = i
         self.rc = {"source": i, "episode": self.src[i].episode, "ref": ref, "ref_episode": rs.episode,
                    "ref_offset": rs.offset, "try": 0}
-        self.count_try(t_lo + COUNT_TAKE_LO_CORE * self.core, t_hi + COUNT_TAKE_HI_CORE * self.core)
+        self.count_try(*start)
+
+    def count_span(self, i, ref, o_r, attempt, t):
+        """Centre and first output index of a try, or None for a source that has written 8,192 bits."""
+        s = self.src[i]
+        rs = self.src[ref]
+        core = self.core
+        c = s.expected + (0, -LAGS, LAGS)[attempt]
+        # the reference's bit 0 counts only while it has written fewer than 8,192 bits
+        ref_view = rs.episode.view_range(t[0], t[0], core)
+        a = LAGS // 2 - c
+        if not ref_view or ref_view[-1] < 8192:
+            a = max(a, -o_r)
+        src_view = s.episode.view_range(t[0], t[1], core)
+        if src_view and src_view[-1] >= 8192:
+            if src_view[0] >= 8192:
+                return None
+            raise Ambiguous("source %d reaches 8,192 bits as its count's try starts" % i)
+        return c, a
+
+    def count_ready(self, i, ref, o_r, attempt, t):
+        """When a try's data are written, from t on, or None for a source that has written 8,192 bits."""
+        span = self.count_span(i, ref, o_r, attempt, t)
+        if span is None:
+            return None
+        c, a = span
+        core = self.core
+        r_lo, r_hi = self.src[ref].episode.view_time(a + SHORT + o_r, core)
+        s_lo, s_hi = self.src[i].episode.view_time(a + SHORT + c + LAGS // 2 - 1, core)
+        return (max(t[0], r_lo, s_lo), max(t[1], r_hi, s_hi))
 
     def count_try(self, t_lo, t_hi):
         """Set up the count's current try, which starts at [t_lo, t_hi] at the earliest."""
         rc = self.rc
         core = self.core
-        i = rc["source"]
-        s = self.src[i]
-        rs = self.src[rc["ref"]]
-        c = s.expected + (0, -LAGS, LAGS)[rc["try"]]
-        o_r = rc["ref_offset"]
-        # the reference's bit 0 counts only while it has written fewer than 8,192 bits
-        ref_view = rs.episode.view_range(t_lo, t_lo, core)
-        a = LAGS // 2 - c
-        if not ref_view or ref_view[-1] < 8192:
-            a = max(a, -o_r)
-        src_view = s.episode.view_range(t_lo, t_hi, core)
-        if src_view and src_view[-1] >= 8192:
-            if src_view[0] >= 8192:
-                self.count_end("long")
-                return
-            raise Ambiguous("source %d reaches 8,192 bits as its count's try starts" % i)
-        r_lo, r_hi = rs.episode.view_time(a + SHORT + o_r, core)
-        s_lo, s_hi = s.episode.view_time(a + SHORT + c + LAGS // 2 - 1, core)
-        ready_lo = max(t_lo, r_lo, s_lo)
-        ready_hi = max(t_hi, r_hi, s_hi)
-        rc["centre"] = c
-        rc["first"] = a
-        rc["finish"] = (ready_lo + COUNT_LO_CORE * core, ready_hi + COUNT_HI_CORE * core)
+        span = self.count_span(rc["source"], rc["ref"], rc["ref_offset"], rc["try"], (t_lo, t_hi))
+        if span is None:
+            self.count_end("long")
+            return
+        rc["centre"], rc["first"] = span
+        ready = self.count_ready(rc["source"], rc["ref"], rc["ref_offset"], rc["try"], (t_lo, t_hi))
+        rc["ready"] = ready
+        rc["finish"] = (ready[0] + COUNT_LO_CORE * core, ready[1] + COUNT_HI_CORE * core)
 
     def count_end(self, why):
         rc = self.rc
@@ -1052,26 +1104,37 @@ class Variant:
         rc = self.rc
         i = rc["source"]
         s = self.src[i]
-        rs = self.src[rc["ref"]]
-        c = rc["centre"]
-        a = rc["first"]
-        ref_bits = rs.episode.hard_bits(a + rc["ref_offset"], SHORT)
-        src_bits = s.episode.hard_bits(a + c - LAGS // 2, SHORT + LAGS - 1)
-        mask = (1 << SHORT) - 1
-        counts = [SHORT - bin((ref_bits ^ (src_bits >> j)) & mask).count("1") for j in range(LAGS)]
-        peak = max(counts)
-        j = counts.index(peak)
-        if peak < SHORT_THRESHOLD:
-            self.count_next(t_lo, t_hi, "no peak")
-            return
-        f = c - LAGS // 2 + j
         seg = self.seg
+        if "offer" in rc:
+            # the output has reached the source's first bit
+            f, peak = rc["offer"]
+        else:
+            rs = self.src[rc["ref"]]
+            c = rc["centre"]
+            a = rc["first"]
+            ref_bits = rs.episode.hard_bits(a + rc["ref_offset"], SHORT)
+            src_bits = s.episode.hard_bits(a + c - LAGS // 2, SHORT + LAGS - 1)
+            mask = (1 << SHORT) - 1
+            counts = [SHORT - bin((ref_bits ^ (src_bits >> j)) & mask).count("1") for j in range(LAGS)]
+            peak = max(counts)
+            j = counts.index(peak)
+            if peak < SHORT_THRESHOLD:
+                self.count_next(t_lo, t_hi, "no peak")
+                return
+            f = c - LAGS // 2 + j
         n_lo, n_hi = self.output_next(t_lo, t_hi)
         first = -f
-        if first > n_hi or (first > n_lo and self.choose(["skip", "join"], "count-first") == "skip"):
-            self.count_next(t_lo, t_hi, "first bit after n")
+        if first > n_hi:
+            # The join waits until the output reaches the source's first bit.
+            self.ensure_send(seg, first)
+            k = first - 1 - seg.base
+            if k < 0 or k >= len(seg.send_lo):
+                raise Ambiguous("source %d's count waits for index %d, outside the segment" % (i, first))
+            rc["offer"] = (f, peak)
+            rc["finish"] = (max(t_lo, seg.send_lo[k]), max(t_hi, seg.send_hi[k] + 8 * self.core))
+            self.log.append(("count-offer", i, rc["try"], f, first))
             return
-        join_lo, join_hi = max(n_lo, first), n_hi
+        join_lo, join_hi = max(n_lo, first), max(n_hi, first)
         s.state = TRACKED
         s.ever_tracked = True
         s.provisional = True
