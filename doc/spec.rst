@@ -101,7 +101,10 @@ dates the restart, computing an expected offset ``e(i)``:
 - Otherwise ``e(i) = w(i) - B - L(i)``, with ``w(i) = 8 * words(i)`` as the
   core sees it in the cycle of the dating, ``B`` the base of the leads and
   ``L(i)`` the lead of source ``i`` (see Leads). The source goes to SEARCH if
-  it was TRACKED when it last stopped, else to ACQUIRE.
+  it was TRACKED or SEARCH when it last stopped, else to ACQUIRE; a stop
+  in FILLING, before the dating, keeps what the stop before decided, so a
+  second lock pulse during a restart's search leaves it searched around its
+  lead (design review, seventh round, Y9).
 
 Leads
 ~~~~~
@@ -160,7 +163,12 @@ operation the next window lies 1,040 to 1,240 bits behind the newest data, so
 the test never fires there; it fires after a late source has held the
 schedule back by more than about 170 bits. A leading source's first bit lies
 ahead of the reference's data by its lead, which says nothing about the
-schedule, so its lead is left out of the test.
+schedule, so its lead is left out of the test. The test takes the
+reference's data as the schedule's, but the schedule follows the latest
+combined source, so while the reference leads the latest combined source by
+more than about 170 bits the test fires at restarts in normal operation too,
+moving a few windows on with no lane; a slip in their stretch is then found
+a few windows later (design review, seventh round, Y7).
 
 Correlation windows
 -------------------
@@ -387,9 +395,12 @@ at a time.
 
 A source is due for the count from its dating into SEARCH (a restart of a
 source that was tracked when it stopped) until it leaves SEARCH or stops,
-or its count ends. Of the due sources the count takes the lowest index, in
-a core cycle in which it is idle, CONTROL.COUNT is 1 (its reset value) and
-the reference ``r`` is TRACKED with lock. With CONTROL.COUNT at 0 the count
+or its count ends. The count takes due sources in turn, from the one after
+the last that it took, in a core cycle in which it is idle, CONTROL.COUNT is
+1 (its reset value) and the reference ``r`` is TRACKED with lock. A first
+try that waits for its data gives way to the next due source, so a source
+whose data are written never waits behind one whose are not; the count
+takes the due source whose first try's data are written first. With CONTROL.COUNT at 0 the count
 takes no source and gives up the one it has, and a restarted source is
 found by the windows alone, as in release 1.4. It keeps ``r``, and ``o(r)`` as the correlator sees it then, for all
 its tries of that source, whatever reference later windows choose.
@@ -399,7 +410,11 @@ The count makes up to three tries, in the order of the windows' tries:
 index ``a`` at which both sides are written since their restarts: ``a`` is
 the later of ``LAGS/2 - c`` (the lane's first bit is the source's bit 0)
 and ``-o(r)`` (the reference's bit 0); the second is left out while the
-reference has written 8,192 bits or more. Counter ``j`` (0 to
+reference has written 8,192 bits or more. The reference's bit at the
+source's bit 0 can lie up to the spread beyond the reference's write count,
+so whether it is before the reference's bit 0 is judged from its distance
+to that write count, which stays under 8,192 bits either way, and not from
+its own bit 13 (design review, seventh round, Y2). Counter ``j`` (0 to
 ``LAGS - 1``) counts, over ``t = 0 .. S - 1``, the places where the hard bit
 of reference bit ``a + t + o(r)`` equals the hard bit of source bit
 ``a + t + c - LAGS/2 + j``. A try starts once the reference has written bit
@@ -409,14 +424,18 @@ buffer. The peak is the largest count, the smallest ``j`` of equal counts,
 and it is found when its count is at least ``U``: the short count's test, so
 a try has the short count's false and missed peak rates.
 
-A found peak at ``f = c - LAGS/2 + j`` joins the source, if its bit
-``n + f`` is written since its restart, ``n`` being the next output index not
-yet sent. It becomes TRACKED and provisional with ``o(s) = f``, its join
+A found peak at ``f = c - LAGS/2 + j`` joins the source at the next output
+index not yet sent, ``n``, once its bit ``n + f`` is written since its
+restart: where the output still lies before the source's first bit (it
+trails a reference that leads the latest combined source, or waits at the
+window barrier), the join waits until the output reaches that bit, and the
+count serves no other source meanwhile (design review, seventh round, Y1).
+The source becomes TRACKED and provisional with ``o(s) = f``, its join
 index is ``n``, and the join counts in SRC_EVENTS there. As after a short
 count, the first wholly written window confirms it or undoes the join at
-its effect index. A try without a peak, or with a peak but the source's
-bit ``n + f`` not yet written, takes the next try; after the third, the
-count ends for the source, which goes on with the windows' tries. A source
+its effect index. A try without a peak takes the next try; after the
+third, the count ends for the source, which goes on with the windows'
+tries. A source
 that has written 8,192 bits or more when a try would start ends its count.
 
 The count is given up when its source stops or leaves SEARCH (a window
@@ -441,10 +460,15 @@ The count and the windows:
   as a dating does. That wait, the reads' priority and the peak search put
   the join up to about 120 core cycles after the try's data are written
   plus ``S + LAGS - 1`` cycles of counting.
-- The count takes ``o(r)`` as the correlator sees it, which may include a
-  slip of the reference that the output applies only at a later effect
-  index; the join offset is then one bit off until that index, and the
-  confirming window's peak at ``d = +-1`` corrects it as a slip.
+- The count takes ``o(r)`` as the correlator sees it when it takes the
+  source. A slip of the reference that a window finds after that, while the
+  count waits for its bits, leaves the join one bit off: the source is
+  combined one bit off until its confirming window, whose peak at
+  ``d = +-1`` corrects it as a slip, as for a short count (design review,
+  third round, T5, and seventh round, Y6). A slip already in ``o(r)`` but
+  not yet applied by the output gives the source the right offset; it is
+  the reference that the output reads one bit off up to the slip's effect
+  index, as it does without the count.
 
 Reads. At 19.2 Mb/s a bit takes 6 core cycles. Each buffer's read port
 serves, per bit of its source, one read for the output (at most one every
@@ -454,8 +478,9 @@ stream (reference or lane), and one read per 8 bits for the count's stream
 buffers. That is at most 1/2 + 1/8 + 1/8 of the port's cycles, so the count
 never holds the output or a window: it reads only in cycles that they leave
 free, and a word that it waits for delays its step by a cycle. With three
-sources restarting at once the count serves them one after another, lowest
-index first; each still has the windows' short counts and tries as before.
+sources restarting at once the count serves them one after another, in the
+order in which their data are written; each still has the windows' short
+counts and tries as before.
 
 Output
 ------
