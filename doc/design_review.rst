@@ -713,3 +713,218 @@ below -768 after a resume), a dating that moves the schedule right after an
 origin (it does not fire), the short count's error rates (unchanged, at
 most four short counts a restart), and the window barrier at a new frame's
 start.
+
+Seventh round: the rejoin count (release 1.5)
+---------------------------------------------
+
+The round took the change of release 1.5 alone, the rejoin count, in the
+specification (sections Rejoin count and Restart and rejoin), in the RTL
+(the count unit, its joins in the search unit and the tracker, the third
+reader at each buffer) and in the model with its three tests of the count.
+We worked cases through all three: stops of the source and of the reference
+during a count, a second restart, reference slips, a hand-over, a chip
+reset, minimum lock pulses, two and three restarts at once, false peaks,
+read contention, the join slot, a join whose index lies before the source's
+first bit, the full search, the gap bound, the 14-bit comparisons and the
+count's clock gate. Eight probe cases were made from scratch scenarios with
+the model and run on the RTL in Verilator, none of them committed:
+
+- P1: the cleanest source leads the latest ones by 1,300 bits and stays
+  the reference, and a source restarts 800, 1,500 and 1,600 bits ahead with
+  its delay unchanged.
+- P2: a source level with the latest ones restarts after the acquisition
+  of a leader 1,300 bits ahead, which then restarts when the reference has
+  written about 7,400 bits.
+- P3: a source 300 bits ahead restarts when the reference of the power-up
+  has written about 7,950 bits.
+- P4: two leaders, 1,690 and 1,600 bits ahead, restart 13 bits apart.
+- P5: the reference loses a bit 150 bits after the lock of a source 600
+  bits ahead, while the count waits for its bits.
+- P6: a minimum lock pulse of a source during its count, then one of the
+  reference inside a window that has an acquiring lane.
+- P7: three sources restart at once with their delays unchanged.
+- P8: a minimum lock pulse of the reference during a count, then the stop
+  of the last tracked source during a count.
+
+Each took 6 to 270 seconds to generate and a few seconds to run. We also
+ran the twelve runs on the committed cases and on cases made again with the
+model of release 1.5, and the reset simulation of the RTL, which passes. The
+scan shift through the count's registers was not run, since it needs the
+layout's netlist. By reading, its gate opens with ``scan_en`` and every try
+clears its counters before the first step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - A try whose peak is found is given up when the next output index
+       lies before the source's first bit, and the next tries miss, so the
+       source waits for the windows. The output lies that far back when the
+       count's reference leads the latest combined source by more than about
+       230 bits, or when it is held at the window barrier behind a schedule
+       that lags after a full search. In P1 a source 800 bits ahead found
+       its peak (249 of 256) with ``n`` 555 indices before its first bit
+       and rejoined by a window in 1,489 bits, and one 1,600 bits ahead
+       rejoined in 2,251 bits, over the 2,048 allowed. The specification
+       gives about ``L + 335 .. 361`` (1,135 to 1,161 and 1,935 to 1,961
+       bits). In P2 a source level with the latest ones lost its peak (248)
+       548 indices short and rejoined in 722 bits. Design and model agree.
+     - serious
+     - open: hold the join until the output reaches the source's first bit,
+       or hand it to the output path as a join at that index, rather than
+       take the next try
+     - open: a part of run ``lead`` in which the cleanest source leads the
+       latest ones by 1,300 bits and stays the reference while a source
+       restarts 1,600 bits ahead, held to 2,048 bits (fails now)
+   * - Y2
+     - The count takes ``a`` from the signed 14-bit difference of
+       ``LAGS/2 - c`` and ``-o(r)``, and its start test compares each
+       stream's last bit with the write count the same way. While the
+       reference has written fewer than 8,192 bits, its bit at the source's
+       first bit lies up to the spread beyond its write count, and from bit
+       8,192 on the difference reads as negative. The count then takes the
+       reference's bit 0 as the later one and reads the source from bit
+       16,384 less that index. In P3 the start test wrapped as well, and the
+       three tries ran at once on unwritten words of the source's buffer
+       (peaks of 126), where the model joins the source by the count at
+       index 7,305 to 7,467. The output differed at index 7,645. In P2's
+       second restart the count waited 101 us for source bits beyond 7,900,
+       holding every other due source, until a window joined the source.
+       The specification states the 14-bit rule, and the model compares
+       whole integers.
+     - serious
+     - open: take both tests from the reference's write count, so that its
+       bit lies before its bit 0 only when it is more than the write count
+       below it, and say so in section Rejoin count
+     - open: a part of run ``lockstep`` in which a source 300 bits ahead
+       restarts when the reference has written about 7,950 bits, with
+       SRC_STATE2 read after the model's join (TRACKED, where the design
+       now reads SEARCH)
+   * - Y3
+     - The count serves the lowest-index due source and waits for its data,
+       so a source whose data are written waits behind one that still waits
+       for the reference. In P4 source 1 locked 13 bits after source 0 and
+       needs 90 fewer reference bits, yet its try started only when source 0
+       joined, at 1,410.6 us. Source 1 rejoined in 2,090 bits (source 0 in
+       2,035), where the specification gives about 1,935 to 1,961 bits. Two
+       leaders beyond about 1,400 bits that restart within about 40 bits of
+       each other can miss the limit.
+     - serious
+     - open: take a due source whose try's data are written ahead of one
+       that waits, and state the rejoin of restarts that meet
+     - open: a part of run ``lead`` with P4's two restarts, both held to
+       2,048 bits (fails now)
+   * - Y4
+     - A window whose reference's lock falls and rises again while it runs
+       is not discarded by the design, as the specification and the model
+       discard it. In P6 the reference's minimum pulse (383.48 to 383.59
+       us) fell inside window 26 (380.10 to 389.42 us). The design moved an
+       acquiring source on to its next candidate where the model kept it, so
+       every later window waited for other data (window 37 started at
+       491.84 us against the model's 488.93 to 489.59), and the output
+       differed at indices 8,836 to 8,839, where another source leaves. The
+       rule is older than the count. The twelve runs do not show it, since
+       no reference restarts inside a window whose result matters there.
+     - serious
+     - open: a flag set by the reference's rise during the window that
+       makes its result change nothing
+     - open: a part of run ``lockstep`` with the reference's minimum pulse
+       inside a window that has an acquiring lane
+   * - Y5
+     - The committed cases come from the model of release 1.4. On the RTL
+       of release 1.5, ten of the twelve runs fail on them (``fade`` and
+       ``late`` pass). With the model of release 1.5 the generator makes
+       ``workload``, ``fade``, ``lead``, ``spread``, ``lockstep``,
+       ``slips``, ``resets`` and ``search`` again, and all eight pass, but
+       it stops in ``rate1m``, ``ring`` and ``select``. Their parts for
+       review cases T1 (a stop inside the source's own short count), U1 (the
+       last combined source stopping while a join is pending) and T5 (a
+       short count one bit off) look for a window's short count or join,
+       which the count now takes first, so those parts and every part after
+       them are lost. ``late`` was not made again within 20 minutes, and we
+       stopped it.
+     - serious
+     - open: make the cases again, and place those parts where the count
+       misses, for example with the source's first 300 bits inverted, so
+       that only the windows find it
+     - open: ``make check-cases`` and the bench on the new cases
+   * - Y6
+     - The count keeps ``o(r)`` from the cycle in which it takes the
+       source while it waits for the reference's bits. A reference slip
+       found after that joins the source one bit off until its confirming
+       window. In P5 the source was combined one bit off for 1,115 indices,
+       328 of them from its bit 1024 at full weight, as for a short count
+       (T5). The specification describes the other case, a slip already in
+       ``o(r)`` but pending in the output path, and says the confirming
+       window corrects the join. By reading, the join offset is then right,
+       and it is the reference that the output reads one bit off up to the
+       effect index, as it does without the count.
+     - minor
+     - open: as T5. The specification should say which case leaves which
+       source one bit off
+     - none: P5, in which design and model agree
+   * - Y7
+     - The move-on test at a dating takes the reference's data as the
+       schedule's. The schedule follows the latest combined source, so with
+       the reference leading it by more than about 170 bits (more for a
+       restart behind the reference) the test fires at restarts in normal
+       operation. In P1 it moved 3 to 6 windows on, with no lane, at each
+       of the four restarts, so a slip in their stretch is found a few
+       windows later. The rule is older than the count.
+     - minor
+     - open: test against the latest combined source's data, or state it
+     - none: P1
+   * - Y8
+     - In the core cycle after a source's synchronized lock rises,
+       SRC_STATE reads 0x0010 (lock, STOPPED), which the model does not
+       allow (0x0000 or 0x0011). A read in P7 met it at 211.704 us. It is
+       older than the count.
+     - minor
+     - open: the model allows that cycle
+     - none: P7
+   * - Y9
+     - A source whose lock pulses again before it has rejoined was in
+       SEARCH when it stopped, so it dates into ACQUIRE, although its lead
+       is as good as before. Its first candidate, its own delay, meets a
+       lane that is not yet written and is used up (sixth round, X2), so it
+       is found only when the candidates come round again, up to about 221
+       windows later. In P6 the source's minimum pulse 300 bits after its
+       restart, while its count waited, left it unjoined 2,634 bits later,
+       when the next part restarted it. The count shortens the stretch in
+       which a second pulse does this from about ``L + 600`` bits to about
+       ``L + 350``, but the rule is older than the count.
+     - serious
+     - open: a source that stops in SEARCH dates into SEARCH again, or an
+       acquiring lane that is not yet written keeps its candidate
+     - open: a part of run ``lockstep`` with a second minimum pulse 300 bits
+       after a restart, held to 2,048 bits
+
+Besides these, the probes and the reading found the following harmless.
+A stop of the source or of the reference gives the count up in that cycle
+(P6 and P8), and once a window has chosen a new reference the count starts
+again from the first try, the restarted reference first when it is the
+lower index (P8, where a window then joined the other source at 564 bits).
+The stop of the last tracked source during a count hands over as before
+(P8: joined 151 bits after its lock, gap 6 bits against 217). A chip reset
+clears the count, and the join slot waits at most
+a few cycles, since no window starts, ends or settles and no dating runs in
+it. The count reads only in cycles that the output path and the windows
+leave free, so it holds neither, and the join holds the output for two
+cycles and sets a waiting window up again. A join and a window's result never
+meet in one cycle, and a window that started before the join changes
+nothing for the source. Three restarts at once rejoined in 374, 436 and 506
+bits (P7). A stream that repeats within the lag range misleads the count as
+it does a short count: in run ``lead`` the count joined source 0 16 bits
+off at index 23,837, and window 123 made it leave at 24,776. A false peak
+stays combined until the confirming window, about 1,100 indices, and a
+provisional source made the reference stays unchecked (T14). The count
+leaves the full search and its bound alone, since it ends when its source
+goes to ACQUIRE. After an outage, while the new reference is the only
+combined source, the join index never lies before the source's first bit,
+for sources ahead of the reference or behind it.
