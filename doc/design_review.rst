@@ -776,9 +776,8 @@ clears its counters before the first step.
        bits). In P2 a source level with the latest ones lost its peak (248)
        548 indices short and rejoined in 722 bits. Design and model agree.
      - serious
-     - open: hold the join until the output reaches the source's first bit,
-       or hand it to the output path as a join at that index, rather than
-       take the next try
+     - fixed in release 1.5: a found join waits until the output reaches
+       the source's first bit (specification, section Rejoin count)
      - open: a part of run ``lead`` in which the cleanest source leads the
        latest ones by 1,300 bits and stays the reference while a source
        restarts 1,600 bits ahead, held to 2,048 bits (fails now)
@@ -799,9 +798,9 @@ clears its counters before the first step.
        The specification states the 14-bit rule, and the model compares
        whole integers.
      - serious
-     - open: take both tests from the reference's write count, so that its
-       bit lies before its bit 0 only when it is more than the write count
-       below it, and say so in section Rejoin count
+     - fixed in release 1.5: the reference's bit at the source's first is
+       judged by its distance to the reference's write count (section
+       Rejoin count); the start test follows, since ``a`` is then right
      - open: a part of run ``lockstep`` in which a source 300 bits ahead
        restarts when the reference has written about 7,950 bits, with
        SRC_STATE2 read after the model's join (TRACKED, where the design
@@ -816,8 +815,9 @@ clears its counters before the first step.
        leaders beyond about 1,400 bits that restart within about 40 bits of
        each other can miss the limit.
      - serious
-     - open: take a due source whose try's data are written ahead of one
-       that waits, and state the rejoin of restarts that meet
+     - fixed in release 1.5: due sources are taken in turn, and a first
+       try that waits for its data gives way to the next due source
+       (section Rejoin count)
      - open: a part of run ``lead`` with P4's two restarts, both held to
        2,048 bits (fails now)
    * - Y4
@@ -832,8 +832,8 @@ clears its counters before the first step.
        rule is older than the count. The twelve runs do not show it, since
        no reference restarts inside a window whose result matters there.
      - serious
-     - open: a flag set by the reference's rise during the window that
-       makes its result change nothing
+     - fixed in release 1.5: a flag set by the reference's rise while the
+       window runs makes its result change nothing
      - open: a part of run ``lockstep`` with the reference's minimum pulse
        inside a window that has an acquiring lane
    * - Y5
@@ -850,10 +850,13 @@ clears its counters before the first step.
        them are lost. ``late`` was not made again within 20 minutes, and we
        stopped it.
      - serious
-     - open: make the cases again, and place those parts where the count
-       misses, for example with the source's first 300 bits inverted, so
-       that only the windows find it
-     - open: ``make check-cases`` and the bench on the new cases
+     - fixed in release 1.5: every case made again; the parts that test
+       the windows after a restart run with CONTROL.COUNT at 0 (``ring``'s
+       last five parts, ``select``'s part for T5) or with the restart's
+       first 340 bits inverted, so that the count's tries miss
+       (``rate1m``'s parts for T1 and the lock pulse before a join)
+     - ``make check-cases`` and the bench on the new cases (run record
+       Release 1.5)
    * - Y6
      - The count keeps ``o(r)`` from the cycle in which it takes the
        source while it waits for the reference's bits. A reference slip
@@ -866,8 +869,8 @@ clears its counters before the first step.
        and it is the reference that the output reads one bit off up to the
        effect index, as it does without the count.
      - minor
-     - open: as T5. The specification should say which case leaves which
-       source one bit off
+     - as T5, no fix: the specification now says which case leaves which
+       source one bit off (section Rejoin count)
      - none: P5, in which design and model agree
    * - Y7
      - The move-on test at a dating takes the reference's data as the
@@ -878,7 +881,7 @@ clears its counters before the first step.
        of the four restarts, so a slip in their stretch is found a few
        windows later. The rule is older than the count.
      - minor
-     - open: test against the latest combined source's data, or state it
+     - no fix: the specification states it (section Dating a restart)
      - none: P1
    * - Y8
      - In the core cycle after a source's synchronized lock rises,
@@ -886,7 +889,7 @@ clears its counters before the first step.
        allow (0x0000 or 0x0011). A read in P7 met it at 211.704 us. It is
        older than the count.
      - minor
-     - open: the model allows that cycle
+     - fixed in release 1.5: the model allows that cycle
      - none: P7
    * - Y9
      - A source whose lock pulses again before it has rejoined was in
@@ -900,8 +903,9 @@ clears its counters before the first step.
        which a second pulse does this from about ``L + 600`` bits to about
        ``L + 350``, but the rule is older than the count.
      - serious
-     - open: a source that stops in SEARCH dates into SEARCH again, or an
-       acquiring lane that is not yet written keeps its candidate
+     - fixed in release 1.5: a source that stops in SEARCH dates into
+       SEARCH again, and one that stops in FILLING keeps what its stop
+       before decided (section Dating a restart)
      - open: a part of run ``lockstep`` with a second minimum pulse 300 bits
        after a restart, held to 2,048 bits
 
