@@ -639,14 +639,15 @@ error of up to 16 bits stays inside the centre try's half width of
 unless its peak is missed (see the threshold below). A delay moved within
 the lag window beyond the centre try is found by the second try
 (``e(s) - LAGS``, whose data come 36 bits later and which runs after the
-centre try, about ``L + 420``) or the third (``e(s) + LAGS``, run after the
-second, about ``L + 475``). A delay moved by less than the lag window (at
-most 35 bits) stays within the three tries whatever the dating error, since
-``35 + 16 = 51`` lies inside the 53 lags that the neighbouring tries reach
-on either side. The design therefore rejoins within 2,048 bits while ``L``
-is at most about 1,690 bits for an unchanged delay and about 1,570 bits for
-a delay moved by less than the lag window (release 1.4, with the windows
-alone: 1,340 and 960 bits).
+centre try, about ``L + 390``: 384 to 389 bits more than the lead in run
+``lead``, 960 to 1,800 bits ahead with the delay moved 25 bits) or the
+third (``e(s) + LAGS``, run after the second, about ``L + 445``). A delay
+moved by less than the lag window (at most 35 bits) stays within the three
+tries whatever the dating error, since ``35 + 16 = 51`` lies inside the 53
+lags that the neighbouring tries reach on either side. The design therefore
+rejoins within 2,048 bits while ``L`` is at most about 1,690 bits for an
+unchanged delay and about 1,600 bits for a delay moved by less than the lag
+window (release 1.4, with the windows alone: 1,340 and 960 bits).
 
 Where the count misses the peak, the windows find the source as in release
 1.4. The first window that can give it a short count has ``N(k) >= n1 +
@@ -671,13 +672,21 @@ The count's centre try starts at the later of its own bit 18 and R's bit 0,
 and it needs R's bits and its own as above. The output sends ``n0`` once R
 has written ``X + M`` bits and every combined source its bit at ``n0`` plus
 ``M``, so a source joined before the frame's first output joins at ``n0``.
-For a source with ``t - D >= -LAGS/2`` the rejoin is therefore about
+For a source with ``t - D >= -LAGS/2`` and an unchanged delay the rejoin
+is therefore about
 
   ``max(X + M + 3 - t, 286 + max(0, -D) + 49 .. 75) + max(0, D)`` bits,
 
 and for a source whose first bit comes more than 18 bits before R's (that
-is, ``D > t + 18``), about ``max(X + M + 3 - t, 275 + D - t + 59 .. 85)``. It
-does not depend on the window schedule: the count needs no window, so the
+is, ``D > t + 18``), about ``max(X + M + 3 - t, 275 + D - t + 59 .. 85)``; a
+delay moved beyond the centre try adds a try or two, about 55 bits each,
+where the output does not wait for ``n0`` anyway. In run ``search``, part
+*outage, close*, sources trailing R by 197, 420 and 168 bits (the last two
+moved 25 bits either way) restarted 257, 470 and 578 bits after it and
+rejoined in 566, 732 and 627 bits (release 1.4: 953, 1,180 and 1,075); in
+part *outage, spread*, restarting 764, 1,241 and 1,364 bits after R, in
+476, 612 and 519 bits (668, 996 and 1,063). The rejoin does not depend on
+the window schedule: the count needs no window, so the
 new frame's first window, ``k0``, the first whose effect index ``n0 + phi``
 is ``n0`` or later, does not set it. With the windows alone (release 1.4),
 the rejoin was at most ``511 + phi + 192 m + max(0, D) - t`` bits, ``m``
@@ -685,8 +694,10 @@ counting the windows before the first whose last ``S`` bits hold the
 source's first bits; ``phi`` is 0 to 191 when the old schedule lies behind,
 about 430 when its next window already lies past ``n0 - E``, and far more
 after a dating had moved the schedule on shortly before the outage (design
-review, X1: ``phi`` = 3,004 bits and a rejoin of 3,430 in a probe). That
-figure still holds where the count misses the peak.
+review, X1: ``phi`` = 3,007 bits in run ``late``'s last part, where
+restarts 60 and 250 bits after R, the second with its delay moved 25 bits,
+rejoined in 3,436 and 3,660 bits on release 1.4 and in 428 and 534 bits
+with the count). That figure still holds where the count misses the peak.
 
 Bound for any design
   No design can rejoin a source that leads by much more. The reference's
@@ -707,7 +718,7 @@ Bound for any design
   the output's margin ``M`` behind the latest source as given, since every
   output bit needs every combined source's bit.
 
-  Between the design's limits (about 1,690 bits, or 1,570 for a moved delay)
+  Between the design's limits (about 1,690 bits, or 1,600 for a moved delay)
   and the bound the requirement is missed. The count sets these figures: it
   counts ``S`` bits from ``LAGS/2`` past ``n1``, where the bound needs
   ``max(M, V)`` bits, and takes about 60 bit times to run and join, and a
