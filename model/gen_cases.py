@@ -1175,11 +1175,11 @@ def leader_band(run, t):
     Returns the end of the part.
     """
     bit = RATE_19M
-    # The first four lie beyond the design's limits, and their misses are
-    # listed (signoff/pending): each is held to 2,048 bits and enters the
-    # rejoin figure, which the sign-off's goal judges, but fails no run.
-    steps = ((3, -1450, -1450, True), (3, -1375, -1400, True), (3, -1075, -1100, True),
-             (2, -1650, -1650, True), (3, -1340, -1340, False), (3, -935, -960, False))
+    # The first four lay beyond release 1.4's limits and were listed misses
+    # there; the rejoin count of release 1.5 brings them inside, so every one
+    # is held to 2,048 bits.
+    steps = ((3, -1450, -1450, False), (3, -1375, -1400, False), (3, -1075, -1100, False),
+             (2, -1650, -1650, False), (3, -1340, -1340, False), (3, -935, -960, False))
     for i, lead_to, held, listed in steps:
         restart(run, run.stations[i], t, 40, RATE_19M, delay=lead_to, checked=False)
         t += 8000 * bit
@@ -1216,6 +1216,10 @@ def bound_band(run, t):
 def scenario_late(seed):
     """A source 3,000 bits behind joins and stops for good; then another restarts."""
     run = base_run("late", seed, delays=(3000, 0, -4, 3))
+    # As in lead, the choices come to far more than 64 combinations, so the
+    # model varies them one at a time in the end; giving up the full
+    # enumeration after 8 gives the same variants in less time.
+    run.variant_limit = 8
     t = power_up(run)
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
     bit = RATE_19M
@@ -1308,8 +1312,8 @@ def outage_after_move(run, t):
     moved the schedule to. Source 2 restarts first as the reference of that
     frame, source 1 60 bits after it with its delay unchanged and source 3
     250 bits after it with its delay moved 25 bits. Both are held to 2,048
-    bits, and their misses are listed (signoff/pending). Returns the end of
-    the part.
+    bits (on release 1.4 they were listed misses). Returns the end of the
+    part.
     """
     bit = RATE_19M
     what = "outage after a move"
@@ -1360,15 +1364,21 @@ def outage_after_move(run, t):
     _, k_from, k_to = log[datings[-1] - 1]
 
     first = return_at(run, 2, last + 200 * bit, (), checked=False)
+    # Both were listed misses on release 1.4; the rejoin count of release
+    # 1.5 needs no window, so both are held to 2,048 bits.
     rises = [first, return_at(run, 1, first + 60 * bit, (2,)), return_at(run, 3, first + 250 * bit, (2, 1), 3 + 25)]
-    for i in (1, 3):
-        run.listed_rejoins.add((i, len(st[i].locks) - 1))
     variant = preview_phase(run, rises[-1] + 6000 * bit)
     log = variant.log
     origin = [e for e in log if e[:2] == ("date-ref", 2)]
     if not origin:
         raise bm.Ambiguous("%s: source 2 does not date as the reference of a new frame" % what)
-    joins = {e[2]: e[4] for e in log[log.index(origin[-1]):] if e[0] == "join"}
+    # joins by a window (source, effect index) or by the rejoin count (source, join index)
+    joins = {}
+    for e in log[log.index(origin[-1]):]:
+        if e[0] == "join":
+            joins.setdefault(e[2], e[4])
+        elif e[0] == "count-join":
+            joins.setdefault(e[1], e[5])
     if 1 not in joins or 3 not in joins:
         raise bm.Ambiguous("%s: sources 1 and 3 do not both join: %s" % (what, joins))
     n0 = origin[-1][2]
