@@ -1183,7 +1183,10 @@ def leader_band(run, t):
     for i, lead_to, held, listed in steps:
         restart(run, run.stations[i], t, 40, RATE_19M, delay=lead_to, checked=False)
         t += 8000 * bit
-        restart(run, run.stations[i], t, 40, RATE_19M, delay=held)
+        _, rise = restart(run, run.stations[i], t, 40, RATE_19M, delay=held)
+        # the join and its offset as the output path shows them, from before
+        # the rejoin count's join to past its confirming window
+        status_reads(run, rise + 300 * bit, rise + 2900 * bit, 100 * bit, ["SRC_OFFSET%d" % i, "SRC_EVENTS%d" % i])
         if listed:
             run.listed_rejoins.add((i, len(run.stations[i].locks) - 1))
         t += 3000 * bit
