@@ -565,7 +565,7 @@ own-checks:
 	@failed=""; \
 	for check in check-floorplan $(if $(filter $(ECO),$(LAYOUT)),check-frozen check-eco-base) \
 	  $(if $(filter $(FROZEN),$(LAYOUT)),check-floorplan-frozen) check-clocks check-layout check-feed-points check-views check-ring-reads check-hold-cells power-groups $(SIM_HOOKS); do \
-	  if ! $(MAKE) -n $$check > /dev/null 2>&1; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
+	  if ! grep -qE "^$$check:" Makefile tools/*.mk; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
 	  elif ! $(MAKE) $$check; then failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed or missing:$$failed"; exit 1; fi; echo "own checks passed"
