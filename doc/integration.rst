@@ -5,9 +5,9 @@ bangkok-bss is delivered as one hardened block for the range processor's top
 level. This note gives what the chip needs to place, supply, clock, test and
 time it. Every figure names the run that made it (see the records in
 ``runs/``), and the figures of the views' own checks come from ``make
-check-views`` on the release 1.4 layout at 36 lags, the ECO on release 1.3's
-routed layout (commit 40b9f54, record "Release 1.4: rejoin closure"), in
-the fresh-clone sign-off of that commit.
+check-views`` on the release 1.5 layout at 36 lags, placed and routed again
+from synthesis in release 1.4's floorplan (record "Release 1.5: the rejoin
+count").
 
 Outline and pins
 ----------------
@@ -122,17 +122,13 @@ after global placement and, from release 1.2, ordered again within each
 chain after the clock trees so that neighbours share a clock leaf. Chain
 ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain ends on a
 synchronizer's first stage. The lengths are those of
-``build/eco/scan_chains.txt`` of the release 1.4 layout, whose ECO keeps
-release 1.3's chains and puts its two new flops into chains 2 and 5, 5,804
-flops in all:
+``build/flow_frozen/scan_chains.txt`` of the release 1.5 layout, 6,396 flops
+in all, stitched again for the new placement:
 
 =========  ============  ======
 chains     clock         length
 =========  ============  ======
-0, 1, 3,   ``core_clk``  676
-4, 6
-2, 5       ``core_clk``  677
-7          ``core_clk``  674
+0 to 7     ``core_clk``  750
 8          ``src_clk0``  87
 9          ``src_clk1``  87
 10         ``src_clk2``  87
@@ -215,19 +211,19 @@ pending entries), whose branches start in groups of eight. The source and ring c
 tree clocks its two SRAMs' ``A_CLK`` from a leaf of its own at the root,
 about 0.5 ns ahead of the registers (record "SRAM write-port hold"). Insertion
 delay and skew from ``make check-clocks`` on the final layout of the run
-record "Release 1.4: rejoin closure", at the slow corner in
+record "Release 1.5: the rejoin count", at the slow corner in
 function mode, from the clock pin to the register and SRAM clock pins, with
 the 5% derates:
 
 =========  =====  ==============  ====  =====  =====
 clock      sinks  insertion (ns)  skew  limit  fast
 =========  =====  ==============  ====  =====  =====
-core_clk   5,416  2.30            0.47  0.6    1.00
-src_clk0   89     0.86            0.59  0.8    0.38
-src_clk1   89     0.99            0.59  0.8    0.49
+core_clk   6,008  2.27            0.40  0.6    0.99
+src_clk0   89     0.74            0.45  0.8    0.35
+src_clk1   89     1.12            0.70  0.8    0.55
 src_clk2   89     0.86            0.62  0.8    0.38
-src_clk3   89     0.98            0.58  0.8    0.48
-ring_clk   48     0.41            0.05  0.8    0.18
+src_clk3   89     0.97            0.57  0.8    0.48
+ring_clk   48     0.52            0.08  0.8    0.23
 =========  =====  ==============  ====  =====  =====
 
 The last column is the insertion delay at the fast corner. Port budgets in
@@ -304,25 +300,25 @@ each port against its clock at the pin (input delays and output delays of
 ==================  ===============  ===============  ===============
 figure              slow             typical          fast
 ==================  ===============  ===============  ===============
-src_soft0 setup     -0.044 / -0.096  -0.042 / -0.075  -0.046 / -0.070
-src_soft0 hold      0.310 / 0.260    0.215 / 0.182    0.152 / 0.129
-out_valid, latest   2.890 / 2.890    1.831 / 1.831    1.235 / 1.235
-out_valid, first    2.800 / 2.800    1.765 / 1.765    1.192 / 1.192
-ring_in setup       2.047 / 1.935    1.281 / 1.208    0.847 / 0.797
-ring_in hold        -0.090 / -0.115  -0.050 / -0.066  -0.019 / -0.031
-ring_out, latest    1.276 / 1.276    0.804 / 0.803    0.533 / 0.533
-ring_out, first     0.898 / 0.898    0.566 / 0.566    0.383 / 0.383
+src_soft0 setup     0.367 / 0.308    0.199 / 0.160    0.103 / 0.076
+src_soft0 hold      0.152 / 0.107    0.130 / 0.100    0.109 / 0.088
+out_valid, latest   2.928 / 2.927    1.855 / 1.855    1.256 / 1.256
+out_valid, first    2.823 / 2.823    1.777 / 1.777    1.204 / 1.204
+ring_in setup       1.835 / 1.724    1.157 / 1.085    0.766 / 0.717
+ring_in hold        0.063 / 0.034    0.044 / 0.025    0.043 / 0.030
+ring_out, latest    1.055 / 1.054    0.669 / 0.668    0.451 / 0.451
+ring_out, first     0.963 / 0.963    0.608 / 0.608    0.412 / 0.412
 ==================  ===============  ===============  ===============
 
 The outputs agree to within a picosecond. The input constraints are
-pessimistic by 0.011 to 0.112 ns, the most on the ring inputs at the slow
+pessimistic by 0.013 to 0.111 ns, the most on the ring inputs at the slow
 corner, which costs the chip that much of the budget and hides no violation.
 The check fails when a model is optimistic by more than 5 ps or pessimistic
 by more than 0.2 ns.
 
 The hand-off SDC read clean in both modes. With the slow corner's cells, the
-worst setup slack was +0.909 ns in ``func`` and +1.917 ns in ``shift``, and
-the worst hold slack +0.189 ns in both, on the flow's own SPEF rather than the
+worst setup slack was +0.894 ns in ``func`` and +1.971 ns in ``shift``, and
+the worst hold slack +0.091 ns in both, on the flow's own SPEF rather than the
 sign-off's extraction.
 
 Rebuilding

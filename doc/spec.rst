@@ -818,15 +818,17 @@ search unit and the tracker by about 2,860 cells. Fewer lags would not reach
 record Sizing by LAGS, section Release 1.2). ``LAGS`` stays 36 because the
 bench cases follow from it.
 
-The planned size is now 36,834 logic cells, the count at 36 lags of release
-1.5 (its sign-off run of the timing, logic and layout checks, run record
-Release 1.5). The rejoin count, added in release 1.5, grew it by 4,039 cells
-over release 1.4's 32,795. A synthesis that keeps the units apart, which
-counts 4,271 more in all, puts 3,311 of them in the new unit (556
-registers: ``LAGS`` 9-bit counters, the shift register, two read streams),
-677 in the search unit, 149 in the tracker and 68 in the read arbiters. Its cell area, 761,580 um2 against release 1.4's
-688,851, lies over the goal of release 1.2 (704,709 um2, release 1.1's),
-which the project keeps open rather than cut the count.
+The planned size is now 36,772 logic cells, the count at 36 lags of release
+1.5 in its whole sign-off on the working tree (run record Release 1.5). The
+rejoin count, added in release 1.5, grew it by 3,977 cells over release
+1.4's 32,795. A synthesis that keeps the units apart (``make
+cells-by-unit``), which counts 4,348 more in all, puts 3,381 of them in the
+new unit (556 registers: ``LAGS`` 9-bit counters, the shift register, two
+read streams), 673 in the search unit, 201 in the tracker, 76 in the read
+arbiters and 13 in the ring stage (CONTROL.COUNT). Its cell area, 763,271
+um2 against release 1.4's 688,851, lies over the goal of release 1.2
+(704,709 um2, release 1.1's), which stays open rather than the count being
+cut (``signoff/pending``).
 
 Units
 -----
