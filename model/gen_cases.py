@@ -1185,8 +1185,8 @@ def leader_band(run, t):
         t += 8000 * bit
         _, rise = restart(run, run.stations[i], t, 40, RATE_19M, delay=held)
         # the join and its offset as the output path shows them, from before
-        # the rejoin count's join to past its confirming window
-        status_reads(run, rise + 300 * bit, rise + 2900 * bit, 100 * bit, ["SRC_OFFSET%d" % i, "SRC_EVENTS%d" % i])
+        # the rejoin count's join on, ending before the part's next reads
+        status_reads(run, rise + 300 * bit, rise + 2600 * bit, 100 * bit, ["SRC_OFFSET%d" % i, "SRC_EVENTS%d" % i])
         if listed:
             run.listed_rejoins.add((i, len(run.stations[i].locks) - 1))
         t += 3000 * bit
