@@ -453,7 +453,7 @@ class Variant:
                 if t_release <= probe["t_lo"] < t_end:
                     events.append((probe["t_lo"], probe["t_hi"], "probe", probe))
             if self.rc is not None:
-                lo, hi = self.rc["finish"]
+                lo, hi = self.count_finish()
                 if lo != INF:
                     events.append((lo, hi, "count", None))
             if self.window is not None:
@@ -1085,6 +1085,25 @@ class Variant:
         rc["ready"] = ready
         rc["finish"] = (ready[0] + COUNT_LO_CORE * core, ready[1] + COUNT_HI_CORE * core)
 
+    def count_finish(self):
+        """When the count's current step ends.
+
+        A held join ends when the output sends the index before the source's
+        first bit. That time is taken again at every step, since it is not
+        known while the windows that the output waits for have not started.
+        """
+        rc = self.rc
+        if "offer" not in rc:
+            return rc["finish"]
+        seg = self.seg
+        first = -rc["offer"][0]
+        self.ensure_send(seg, first)
+        k = first - 1 - seg.base
+        if k < 0 or k >= len(seg.send_lo):
+            raise Ambiguous("source %d's count waits for index %d, outside the segment" % (rc["source"], first))
+        t_lo, t_hi = rc["offered"]
+        return (max(t_lo, seg.send_lo[k]), max(t_hi, seg.send_hi[k] + 8 * self.core))
+
     def count_end(self, why):
         rc = self.rc
         self.src[rc["source"]].count_due = False
@@ -1126,12 +1145,9 @@ class Variant:
         first = -f
         if first > n_hi:
             # The join waits until the output reaches the source's first bit.
-            self.ensure_send(seg, first)
-            k = first - 1 - seg.base
-            if k < 0 or k >= len(seg.send_lo):
-                raise Ambiguous("source %d's count waits for index %d, outside the segment" % (i, first))
             rc["offer"] = (f, peak)
-            rc["finish"] = (max(t_lo, seg.send_lo[k]), max(t_hi, seg.send_hi[k] + 8 * self.core))
+            rc["offered"] = (t_lo, t_hi)
+            self.count_finish()
             self.log.append(("count-offer", i, rc["try"], f, first))
             return
         join_lo, join_hi = max(n_lo, first), max(n_hi, first)

@@ -487,6 +487,29 @@ def test_rejoin_count_off():
     assert any(x[0] == "count-join" for x in v.log), v.log
 
 
+
+def test_held_join_taken_when_the_output_reaches_the_first_bit():
+    # Source 0, the reference, leads source 2 by 1,300 bits, and source 1
+    # restarts 1,600 bits ahead of source 2. The count finds source 1 long
+    # before the output, paced by source 2, reaches its first bit, and before
+    # the window that the output then waits for has started. The join is held
+    # until the output gets there, and no window's short count takes it first.
+    bits = stream(29, 28000)
+    eps = [[episode(0, bits, 1300, seed=1, errors=0.02)],
+           [episode(1, bits, 1600, fall=19000 * BIT, seed=2, errors=0.02),
+            episode(1, bits, 19200 + 1600, rise=19200 * BIT, index=1, seed=3, errors=0.02)],
+           [episode(2, bits, 0, seed=4, errors=0.05)], []]
+    sc = bm.Scenario(core_period=CORE, resets=[(0, 23000 * BIT)], episodes=eps, mode=1, hyst=bm.HYST,
+                     threshold=bm.THRESHOLD, probes=[], clears=[])
+    v = bm.Variant(sc, []).run()
+    restart = v.log.index(("stop", 1))
+    offers = [x for x in v.log[restart:] if x[0] == "count-offer"]
+    joins = [x for x in v.log[restart:] if x[0] in ("count-join", "join") and x[1 if x[0] == "count-join" else 2] == 1]
+    assert offers and joins, v.log[restart:]
+    first = offers[0][4]
+    assert joins[0][0] == "count-join" and joins[0][5] == first, joins
+
+
 if __name__ == "__main__":
     failed = 0
     for name, test in sorted(globals().items()):
