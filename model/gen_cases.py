@@ -1620,6 +1620,23 @@ def long_run_early_join(run, t):
     return rise + 1500 * bit
 
 
+def send_time(variant, index, what):
+    """Bounds of the time at which the output sends an index of the last segment."""
+    seg = variant.seg
+    variant.ensure_send(seg, index)
+    lo, hi = seg.send_lo[index - seg.base], seg.send_hi[index - seg.base]
+    if hi == bm.INF:
+        raise bm.Ambiguous("%s: the output may never send index %d" % (what, index))
+    return lo, hi
+
+
+def count_steps(log, source):
+    """The count's steps and the joins of a source since its last restart, in order."""
+    stop = max(k for k, e in enumerate(log) if e[:2] == ("stop", source))
+    return [e for e in log[stop:] if (e[0].startswith("count") and e[0] != "count-abandoned" and e[1] == source)
+            or (e[0] == "join" and e[2] == source)]
+
+
 def core_edge_clear_of(run, st, t, offset, margin=3000):
     """A time offset ps after a core edge at or after t, at least margin from st's rising edges."""
     base = run.core_phase + math.ceil((t - run.core_phase) / CORE_PS) * CORE_PS
@@ -1633,7 +1650,8 @@ def core_edge_clear_of(run, st, t, offset, margin=3000):
 
 
 def scenario_lockstep(seed):
-    """Lock falls stepped by 0.2 ns across one core period, each on a combined source."""
+    """Lock falls stepped by 0.2 ns across one core period, each on a combined source; then a restart as the
+    reference nears 8,192 bits, and lock pulses of the reference while a source acquires and of a searching source."""
     run = base_run("lockstep", seed)
     t = power_up(run)
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
@@ -1651,9 +1669,151 @@ def scenario_lockstep(seed):
     final_reads(run, at + 2400 * bit - 250 * RING_PS)
 
     # After rst_n two stations lock 300 and 700 bits after the first
-    run.end = late_locks(run, at + 2500 * bit)
+    end = late_locks(run, at + 2500 * bit)
+    final_reads(run, end - 250 * RING_PS)
+
+    # Cases of the seventh design review: a restart whose first bit meets
+    # the reference's bit 8,192, the reference's lock pulse inside a window
+    # with an acquiring lane, and a second lock pulse while a source searches
+    end = restart_short_of_long_run(run, end + 100 * bit)
+    final_reads(run, end - 250 * RING_PS)
+    end = reference_pulse_in_acquisition(run, end + 100 * bit)
+    final_reads(run, end - 250 * RING_PS)
+    run.end = second_pulse_while_searching(run, end + 100 * bit)
     final_reads(run, run.end - 250 * RING_PS)
     return run
+
+
+def restart_short_of_long_run(run, t):
+    """A restart whose first bit meets the reference's bit 8,192 or later (design review, seventh round, Y2).
+
+    After rst_n, source 1 is the reference with its bit 1,024 at index 0, and
+    source 2, 300 bits ahead, is found by the full search. Source 2 restarts
+    with its delay unchanged when the reference has written about 7,950 bits,
+    so that the reference's bit at its first bit lies past bit 8,191 while
+    the reference has not yet written 8,192 bits. The count must still see
+    that bit as written later, not before bit 0. Held to 2,048 bits, with
+    STATUS and SRC_STATE2 read from its join on. Returns the end of the part.
+    """
+    bit = RATE_19M
+    what = "restart short of a long run"
+    reset_with(run, t, ((0, 0.6), (0, 0.3), (-300, 0.55), (0, 0.65)), (1, 0, 2, 3))
+    reference = run.stations[1]
+
+    def dating(trial, at):
+        _, rise = restart(trial, trial.stations[2], at, 40, RATE_19M)
+        episode = [e for e in trial_episodes(trial, rise + 100 * bit)[2] if e.rise_pin == rise][0]
+        dated = episode.view_time(8, CORE_PS)
+        return rise, dated, (written_by(trial, 1, dated[0]), written_by(trial, 1, dated[1]))
+
+    # A trial restart aims the dating at 7,950 bits written
+    at = reference.locks[-1][0] + 7880 * bit
+    _, _, written = dating(copy.deepcopy(run), at)
+    at += (7950 - written[0]) * bit
+    rise, dated, written = dating(run, at)
+    if not 7800 <= written[0] <= written[1] <= 8150:
+        raise bm.Ambiguous("%s: the reference has written %d to %d bits at source 2's dating"
+                           % (what, written[0], written[1]))
+
+    variant = preview_phase(run, rise + 2000 * bit)
+    date = [e for e in variant.log if e[:3] == ("date", 2, "SEARCH")][-1]
+    steps = count_steps(variant.log, 2)
+    if not steps or steps[0][0] != "count-join":
+        raise bm.Ambiguous("%s: the count does not join source 2: %s" % (what, steps))
+    meets = -date[3] + variant.src[1].offset
+    if meets < 8192:
+        raise bm.Ambiguous("%s: the reference's bit at source 2's first bit is %d" % (what, meets))
+    join = steps[0][5]
+    sent = send_time(variant, join, what)
+    run.notes.append("%s: source 2 dates at %d to %d ns with %d to %d reference bits written; the reference's "
+                     "bit at its first bit is %d; the count joins it at index %d, sent %d to %d bits after its lock"
+                     % (what, dated[0] // 1000, dated[1] // 1000, written[0], written[1], meets, join,
+                        (sent[0] - rise) // bit, (sent[1] - rise) // bit))
+    status_reads(run, sent[1] + 10 * bit, sent[1] + 700 * bit, 50 * bit, ["STATUS", "SRC_STATE2"])
+    return sent[1] + 900 * bit
+
+
+def reference_pulse_in_acquisition(run, t):
+    """The reference's lock pulses inside a window with an acquiring lane (design review, seventh round, Y4).
+
+    After rst_n, source 1 is the reference and source 3, 75 bits behind the
+    others, is found by its full search a few windows on. The reference's lock
+    falls and rises again, at its minimum length, while the window before the
+    one that would find source 3 runs. That window changes nothing, so
+    source 3 keeps its candidate and is found one window later than it would
+    have been. STATUS and SRC_STATE3 are read from the pulse on. Returns the
+    end of the part.
+    """
+    bit = RATE_19M
+    what = "reference pulse in acquisition"
+    release = reset_with(run, t, ((0, 0.6), (0, 0.3), (3, 0.55), (75, 0.65)), (1, 0, 2, 3))
+    variant = preview_phase(run, release + 5000 * bit)
+    joined = [e for e in variant.log if e[0] == "join" and e[2] == 3]
+    if not joined:
+        raise bm.Ambiguous("%s: source 3 is not found" % what)
+    windows = [w for w in variant.all_windows if w["start"][0] > release]
+    finding = [k for k, w in enumerate(windows) if w["k"] == joined[0][1]][0]
+    window = windows[finding - 1]
+    lane = lane_of(window, 3)
+    if finding < 1 or lane is None or lane["state"] != bm.ACQUIRE:
+        raise bm.Ambiguous("%s: no window with source 3 acquiring before the one that finds it" % what)
+    fall, rise = pulse(run, run.stations[1], (window["start"][1] + window["finish"][0]) // 2)
+
+    # The pulse must lie inside that window, which the model then discards
+    variant = preview_phase(run, rise + 3000 * bit)
+    window = [w for w in variant.all_windows if w["k"] == window["k"]][0]
+    seen = rise + (bm.LOCK_HI_CORE + 2) * CORE_PS
+    joined = [e for e in variant.log if e[0] == "join" and e[2] == 3]
+    if not window["start"][1] < fall < seen < window["finish"][0] or not window.get("discarded") \
+            or not lane_of(window, 3) or lane_of(window, 3)["state"] != bm.ACQUIRE or not joined:
+        raise bm.Ambiguous("%s: the pulse from %d to %d ns is not inside window %d (%d to %d ns) with source 3 "
+                           "acquiring" % (what, fall // 1000, rise // 1000, window["k"], window["start"][1] // 1000,
+                                          window["finish"][0] // 1000))
+    sent = send_time(variant, joined[0][4], what)
+    run.notes.append("%s: source 1's lock falls at %d ns and rises at %d ns, inside window %d (%d to %d ns), "
+                     "whose lane holds source 3 in ACQUIRE; window %d finds source 3, joined at index %d"
+                     % (what, fall // 1000, rise // 1000, window["k"], window["start"][1] // 1000,
+                        window["finish"][0] // 1000, joined[0][1], joined[0][4]))
+    status_reads(run, fall + 20 * bit, sent[1] + 400 * bit, 60 * bit, ["STATUS", "SRC_STATE3"])
+    return sent[1] + 600 * bit
+
+
+def second_pulse_while_searching(run, t):
+    """A restarted source's lock pulses again before it has rejoined (design review, seventh round, Y9).
+
+    After rst_n every source is found at its delay. Source 2 restarts with
+    its delay unchanged, and 300 bits after its lock, while it is in SEARCH
+    and its count waits for its data, its lock falls and rises again at its
+    minimum length. It must date into SEARCH again and rejoin, held to 2,048
+    bits from the second rise. SRC_STATE2 is read after it. Returns the end
+    of the part.
+    """
+    bit = RATE_19M
+    what = "second pulse while searching"
+    release = reset_with(run, t, ((5, 0.6), (0, 0.45), (-4, 0.55), (3, 0.65)), (1, 0, 2, 3))
+    st = run.stations[2]
+    _, rise = restart(run, st, release + 3000 * bit, 40, RATE_19M, checked=False)
+    fall, back = pulse(run, st, rise + 300 * bit)
+
+    # Source 2 is still searching, with its count under way, when its lock falls
+    variant = preview_phase(run, back + 2000 * bit)
+    log = variant.log
+    stops = [k for k, e in enumerate(log) if e[:2] == ("stop", 2)][-2:]
+    if len(stops) < 2 or log[stops[0] + 1][:3] != ("date", 2, "SEARCH") \
+            or [e for e in log[stops[0]:stops[1]] if (e[0] == "join" and e[2] == 2)
+                or (e[0] in ("count-join", "count-offer") and e[1] == 2)] \
+            or ("count-abandoned", 2, 0) not in log[stops[1]:stops[1] + 3]:
+        raise bm.Ambiguous("%s: source 2 is not searching with its count under way at %d ns" % (what, fall // 1000))
+    steps = count_steps(log, 2)
+    if not steps or steps[0][0] != "count-join":
+        raise bm.Ambiguous("%s: the count does not join source 2 after its second rise: %s" % (what, steps))
+    sent = send_time(variant, steps[0][5], what)
+    run.notes.append("%s: source 2 locks at %d ns; its lock falls at %d ns and rises at %d ns, and the count "
+                     "joins it at index %d, sent %d to %d bits after the second rise"
+                     % (what, rise // 1000, fall // 1000, back // 1000, steps[0][5], (sent[0] - back) // bit,
+                        (sent[1] - back) // bit))
+    status_reads(run, back + 60 * bit, sent[1] + 300 * bit, 100 * bit, ["SRC_STATE2"])
+    return sent[1] + 500 * bit
 
 
 def scenario_slips(seed):
