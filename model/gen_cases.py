@@ -1384,7 +1384,8 @@ def outage_after_move(run, t):
 
 
 def scenario_spread(seed):
-    """Delays -1,900, 0, +1,900 and +2,000: full searches, a 3,900-bit spread, the reference lost; hand-overs, long runs."""
+    """Delays -1,900, 0, +1,900 and +2,000: full searches, a 3,900-bit spread, the reference lost; hand-overs, long runs;
+    restarts far ahead of the output, and leaders restarting together."""
     run = base_run("spread", seed, delays=(1900, 0, -1900, 2000))
     t = power_up(run)
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
@@ -1425,7 +1426,15 @@ def scenario_spread(seed):
     # it at the next output index.
     end = long_run_handover(run, end + 100 * bit)
     final_reads(run, end - 250 * RING_PS)
-    run.end = long_run_early_join(run, end + 100 * bit)
+    end = long_run_early_join(run, end + 100 * bit)
+    final_reads(run, end - 250 * RING_PS)
+
+    # Cases of the seventh design review: restarts far ahead of the output
+    # while the reference leads the latest source, and two leaders that
+    # restart together
+    end = reference_ahead_restarts(run, end + 100 * bit)
+    final_reads(run, end - 250 * RING_PS)
+    run.end = leaders_restart_together(run, end + 100 * bit)
     final_reads(run, run.end - 250 * RING_PS)
     return run
 
@@ -1630,11 +1639,104 @@ def send_time(variant, index, what):
     return lo, hi
 
 
+def all_found(run, release, sources, t_end, what):
+    """A time after the joins of every listed source since the reset have been sent."""
+    variant = preview_phase(run, t_end)
+    joined = {e[2]: e[4] for e in variant.log if e[0] == "join"}
+    if not set(sources) <= set(joined):
+        raise bm.Ambiguous("%s: sources %s are not all found by %d ns: %s" % (what, sources, t_end // 1000, joined))
+    return send_time(variant, max(joined[i] for i in sources), what)[1]
+
+
 def count_steps(log, source):
     """The count's steps and the joins of a source since its last restart, in order."""
     stop = max(k for k, e in enumerate(log) if e[:2] == ("stop", source))
     return [e for e in log[stop:] if (e[0].startswith("count") and e[0] != "count-abandoned" and e[1] == source)
             or (e[0] == "join" and e[2] == source)]
+
+
+def reference_ahead_restarts(run, t):
+    """Restarts far ahead of the output while the reference leads the latest source (design review, seventh round, Y1).
+
+    After rst_n, source 3, the cleanest, is the reference and stays so,
+    1,300 bits ahead of source 0, the latest. Sources 2 and 1 lie 1,600
+    and 800 bits ahead of source 0 and are found by full searches. Then
+    source 2 and later source 1 restart with their delays unchanged, each
+    held to 2,048 bits. The count finds each long before the output reaches
+    its first bit, and must hold the join until it does. Returns the end of
+    the part.
+    """
+    bit = RATE_19M
+    what = "reference ahead"
+    release = reset_with(run, t, ((0, 0.6), (-800, 0.55), (-1600, 0.65), (-1300, 0.3)), (3, 0, 1, 2))
+    found = all_found(run, release, (0, 1, 2), release + 20000 * bit, what)
+    _, first = restart(run, run.stations[2], found + 500 * bit, 40, RATE_19M)
+    _, second = restart(run, run.stations[1], first + 2600 * bit, 40, RATE_19M)
+
+    # Each restart is found by the count, whose join waits for the output
+    variant = preview_phase(run, second + 2500 * bit)
+    if any(e[0] == "reference" and e[2] != 3 for e in variant.log):
+        raise bm.Ambiguous("%s: source 3 does not stay the reference" % what)
+    for i, rise in ((2, first), (1, second)):
+        steps = count_steps(variant.log, i)
+        if len(steps) < 2 or steps[0][0] != "count-offer" or steps[1][0] != "count-join" \
+                or steps[1][5] != steps[0][4]:
+            raise bm.Ambiguous("%s: the count's join of source %d is not held for the output: %s" % (what, i, steps))
+        sent = send_time(variant, steps[0][4], what)
+        run.notes.append("%s: source %d restarts at %d ns, and the count's join waits for the output to reach its "
+                         "first bit, index %d, sent %d to %d bits after its lock"
+                         % (what, i, rise // 1000, steps[0][4], (sent[0] - rise) // bit, (sent[1] - rise) // bit))
+        status_reads(run, sent[0] - 100 * bit, sent[1] + 600 * bit, 40 * bit, ["STATUS", "SRC_STATE%d" % i])
+    return second + 2600 * bit
+
+
+def leaders_restart_together(run, t):
+    """Two leading sources restart about 13 bits apart (design review, seventh round, Y3).
+
+    After rst_n, source 0 is the reference, and sources 2 and 3, 1,690 bits
+    behind it, are found by full searches, so that the window schedule ends
+    up paced by them, as without the searches. Source 2, the cleanest, then
+    becomes the reference by quality, with sources 0 and 1 1,690 and 1,600
+    bits ahead of it. Source 0 restarts and source 1 locks 12 to 20 bits
+    after it, both with their delays unchanged and held to 2,048 bits.
+    Source 1's first try needs 90 fewer reference bits, so the count must
+    take it while source 0 still waits for its data. STATUS is read every 20
+    bits around both joins. Returns the end of the part.
+    """
+    bit = RATE_19M
+    what = "leaders together"
+    release = reset_with(run, t, ((-1690, 0.6), (-1600, 0.6), (0, 0.3), (0, 0.55)), (0, 1, 2, 3))
+    found = all_found(run, release, (1, 2, 3), release + 25000 * bit, what)
+
+    st = run.stations
+    _, first = restart(run, st[0], found + 500 * bit, 40, RATE_19M)
+    for shift in range(40):
+        trial = copy.deepcopy(run)
+        _, second = restart(trial, trial.stations[1], found + (500 + shift) * bit, 40, RATE_19M)
+        if second - first >= 12 * bit:
+            break
+    _, second = restart(run, st[1], found + (500 + shift) * bit, 40, RATE_19M)
+    if not 0 < second - first <= 20 * bit:
+        raise bm.Ambiguous("%s: source 1 locks %.1f bits after source 0" % (what, (second - first) / bit))
+
+    # The count must take source 1 first, whose data come first
+    variant = preview_phase(run, second + 2600 * bit)
+    references = [e[2] for e in variant.log if e[0] == "reference"]
+    if not references or references[-1] != 2:
+        raise bm.Ambiguous("%s: source 2 is not the reference at the restarts: %s" % (what, references))
+    joins = [e for e in variant.log if e[0] == "count-join" and e[1] in (0, 1)][-2:]
+    if [e[1] for e in joins] != [1, 0]:
+        raise bm.Ambiguous("%s: the count does not join source 1 before source 0: %s"
+                           % (what, [e for e in variant.log if e[0].startswith("count")][-8:]))
+    early = send_time(variant, joins[0][6], what)
+    late = send_time(variant, joins[1][6], what)
+    run.notes.append("%s: source 0 locks at %d ns and source 1 %.1f bits later; the count joins source 1 at "
+                     "index %d and source 0 at index %d, sent by %d and %d bits after their locks"
+                     % (what, first // 1000, (second - first) / bit, joins[0][5], joins[1][5],
+                        (early[1] - second) // bit, (late[1] - first) // bit))
+    status_reads(run, send_time(variant, joins[0][5], what)[0] - 100 * bit, late[1] + 300 * bit, 20 * bit,
+                 ["STATUS"])
+    return second + 2600 * bit
 
 
 def core_edge_clear_of(run, st, t, offset, margin=3000):
