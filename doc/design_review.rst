@@ -778,9 +778,9 @@ clears its counters before the first step.
      - serious
      - fixed in release 1.5: a found join waits until the output reaches
        the source's first bit (specification, section Rejoin count)
-     - open: a part of run ``lead`` in which the cleanest source leads the
-       latest ones by 1,300 bits and stays the reference while a source
-       restarts 1,600 bits ahead, held to 2,048 bits (fails now)
+     - run ``spread``, part Y1: the reference 1,300 bits ahead of the
+       latest source, restarts 1,600 and 800 bits ahead held (1,714 and 915
+       bits); on the RTL before the fix, 44 reads differ
    * - Y2
      - The count takes ``a`` from the signed 14-bit difference of
        ``LAGS/2 - c`` and ``-o(r)``, and its start test compares each
@@ -801,10 +801,10 @@ clears its counters before the first step.
      - fixed in release 1.5: the reference's bit at the source's first is
        judged by its distance to the reference's write count (section
        Rejoin count); the start test follows, since ``a`` is then right
-     - open: a part of run ``lockstep`` in which a source 300 bits ahead
-       restarts when the reference has written about 7,950 bits, with
-       SRC_STATE2 read after the model's join (TRACKED, where the design
-       now reads SEARCH)
+     - run ``lockstep``, part Y2: a restart 300 bits ahead with 7,952
+       reference bits written, held (636 bits), SRC_STATE2 and STATUS read
+       after the join; on the RTL before the fix, 9 reads and an output
+       differ
    * - Y3
      - The count serves the lowest-index due source and waits for its data,
        so a source whose data are written waits behind one that still waits
@@ -818,8 +818,9 @@ clears its counters before the first step.
      - fixed in release 1.5: due sources are taken in turn, and a first
        try that waits for its data gives way to the next due source
        (section Rejoin count)
-     - open: a part of run ``lead`` with P4's two restarts, both held to
-       2,048 bits (fails now)
+     - run ``spread``, part Y3: leaders 1,690 and 1,600 bits ahead restart
+       12.8 bits apart, both held (1,939 and 2,040 bits); on the RTL before
+       the fix, 9 reads differ
    * - Y4
      - A window whose reference's lock falls and rises again while it runs
        is not discarded by the design, as the specification and the model
@@ -834,8 +835,9 @@ clears its counters before the first step.
      - serious
      - fixed in release 1.5: a flag set by the reference's rise while the
        window runs makes its result change nothing
-     - open: a part of run ``lockstep`` with the reference's minimum pulse
-       inside a window that has an acquiring lane
+     - run ``lockstep``, part Y4: the reference's minimum pulse inside a
+       window with an acquiring lane; on the RTL before the fix the source
+       joined a window early and 36 outputs differ
    * - Y5
      - The committed cases come from the model of release 1.4. On the RTL
        of release 1.5, ten of the twelve runs fail on them (``fade`` and
@@ -906,8 +908,9 @@ clears its counters before the first step.
      - fixed in release 1.5: a source that stops in SEARCH dates into
        SEARCH again, and one that stops in FILLING keeps what its stop
        before decided (section Dating a restart)
-     - open: a part of run ``lockstep`` with a second minimum pulse 300 bits
-       after a restart, held to 2,048 bits
+     - run ``lockstep``, part Y9: a second minimum pulse 300 bits after a
+       restart, held from the second rise (369 bits); on the RTL before the
+       fix SRC_STATE2 reads ACQUIRE and 11 outputs differ
 
 Besides these, the probes and the reading found the following harmless.
 A stop of the source or of the reference gives the count up in that cycle
