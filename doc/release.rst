@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of bangkok-bss adds the rejoin count, a count outside the
+window schedule that tries a restarted source against the reference as soon
+as both have written their bits and joins it at the next output index not
+yet sent (specification, section Rejoin count). It is built again from
+synthesis in the floorplan of release 1.4 (``make frozen``), since the change
+is 3,977 logic cells, over the ECO's limit; the ports, their pins and order
+and the outline are release 1.4's, and the sign-off's frozen check holds
+them against 1.4's routed layout, rebuilt from its commit (``make
+release-1.4``). It is **not signed off**: the sign-off ends on the mutant
+score (22 of 30 over all modules against a bar of 26), the rejoin goal (2,189
+bits, a source 1,800 bits ahead) and the cell-area goal of release 1.2,
+all in ``signoff/pending`` with their causes (run record "Release 1.5: the
+rejoin count").
+
+What is closed:
+
+- Review case X1: after an outage of every source soon after a dating
+  moved the schedule on, restarts 60 and 250 bits after the new reference
+  rejoin in 428 and 534 bits (``late``; release 1.4: 3,436 and 3,660).
+- The leader band: a source leading the latest combined source by ``L``
+  bits rejoins in about ``L + 335 .. 361`` bits with its delay unchanged and
+  about ``L + 390 .. 445`` moved, so the design meets 2,048 bits up to about
+  1,690 and 1,600 bits of lead (1,340 and 960 in release 1.4). ``lead``'s
+  leader band is held to the limit and passes: 1,344 to 2,001 bits (release
+  1.4: 1,689 to 2,182, four listed misses).
+- Outages: restarts 257 to 1,364 bits after the new reference rejoin in 476
+  to 732 bits (``search``; release 1.4: 668 to 1,180).
+- The seventh review round's faults: a found join given up behind the output
+  (Y1), a 14-bit test near a reference's bit 8,192 (Y2), a count that waited
+  for one source's data while another's were written (Y3), a window not
+  discarded when its reference's lock rose again inside it (Y4), and a
+  second lock pulse during a search that sent the source to the full search
+  (Y9), each with a run.
+
+What is open:
+
+- Restarts between the design's limits and the bound for any design (1,828
+  to 1,945 bits): ``lead`` holds two, 1,800 bits ahead, as listed misses
+  (2,151 bits unchanged, 2,189 moved), which fail the rejoin goal.
+- The cell area, 763,271 um2, over release 1.2's goal of 704,709 um2: the
+  count's 556 registers and their logic (specification, section Size).
+- The mutant score, whose proof the sign-off ends undecided within its CPU
+  limit (row "tool:"); the stand-in check's results are in the run record.
+- T5 (minor), metal fill and the TopMetal2 grid, as in release 1.4.
+
+What changed since 1.4:
+
+- The rejoin count (a new unit, ``bss_rejoin``: two read streams at the
+  lowest priority of each buffer's port, 36 9-bit counters behind a clock
+  gate, a sequential peak search). CONTROL bit 1, COUNT, 1 from reset, turns
+  it off; a restart is then found by the windows alone, as in release 1.4.
+- A source that stops while it searches is searched again at its next
+  restart (it went to the full search), and one that stops before its
+  dating keeps what its stop before decided.
+- A window whose reference's lock rises again while it runs changes nothing
+  (the specification said so; the RTL of release 1.4 did not).
+- The layout is placed and routed again: setup +0.900 ns (1.4: +0.543 ns,
+  whose worst path is gone with the new synthesis), hold +0.041 ns (+0.071),
+  power 27.72 mW (25.53), cell area 763,271 um2 (688,851), hold cells 3,725
+  um2 and 385 cells (3,222, 307), 36,772 logic cells (32,795), core_clk
+  insertion 2.27 ns and skew 0.40 ns (2.30, 0.47), utilization 56.1% as the
+  sign-off counts it (the plan's 52% sized release 1.0's outline).
+- The testbench holds X1 and the leader band to the limit, adds two
+  restarts 1,800 bits ahead as listed misses and parts for the seventh review
+  round, and all twelve cases are made again; the run record lists every
+  change against release 1.4.
+
 Release 1.4
 -----------
 
