@@ -7,8 +7,9 @@ Release 1.5
 Release 1.5 of bangkok-bss adds the rejoin count, a count outside the
 window schedule that tries a restarted source against the reference as soon
 as both have written their bits and joins it at the next output index not
-yet sent (specification, section Rejoin count). It is built again from
-synthesis in the floorplan of release 1.4 (``make frozen``), since the change
+yet sent (specification, section Rejoin count). It is commit a19cfc3,
+built again from synthesis in the floorplan of release 1.4 (``make
+frozen``), since the change
 is 3,977 logic cells, over the ECO's limit; the ports, their pins and order
 and the outline are release 1.4's, and the sign-off's frozen check holds
 them against 1.4's routed layout, rebuilt from its commit (``make
@@ -16,7 +17,10 @@ release-1.4``). It is **not signed off**: the sign-off ends on the mutant
 score (22 of 30 over all modules against a bar of 26), the rejoin goal (2,189
 bits, a source 1,800 bits ahead) and the cell-area goal of release 1.2,
 all in ``signoff/pending`` with their causes (run record "Release 1.5: the
-rejoin count").
+rejoin count"). Its figures come from the whole sign-off of a fresh clone of
+that commit (49 min 19 s, SIGNOFF OPEN, 29 checks passed, the project's own
+checks passed), whose layout, rebuilt release 1.4 and hand-off views equal
+the working tree's byte for byte.
 
 What is closed:
 

@@ -137,9 +137,9 @@ Re-implementation
 -----------------
 
 Release 1.4's layout is rebuilt from its own commit inside the build (``make
-release-1.4``, which builds 1.3, 1.2, 1.1 and 1.0 inside it, 22 minutes on
-this machine); its routed DEF equals release 1.4's layout of record byte
-for byte. The change is 3,977 logic cells, over the ECO's limit of 3,000,
+release-1.4``, which builds 1.3, 1.2, 1.1 and 1.0 inside it; 7 min 45 s in
+the fresh-clone run below); its routed DEF equals release 1.4's layout of
+record byte for byte. The change is 3,977 logic cells, over the ECO's limit of 3,000,
 so release 1.5 is placed and routed again from synthesis in release 1.4's
 floorplan (``make frozen``, the floorplan of release 1.2 that the two ECOs
 kept). The sign-off's frozen check against release 1.4's routed layout keeps
@@ -234,3 +234,46 @@ fault the runs did not show: a join at a wrong offset with weight 1 changes
 few outputs and nothing read the offset then. ``lead``'s leader band now
 reads SRC_OFFSET and SRC_EVENTS after each held restart; whether the next
 draw catches 5 is left to the release run.
+
+Release sign-off
+----------------
+
+Release 1.5 is commit a19cfc3. ``make signoff SIGNOFF_FLAGS=--record`` ran
+once in a fresh clone of it with an empty ``build/`` and an empty ``HOME``:
+49 min 19 s, exit status 0, SIGNOFF OPEN with 29 checks passed, open only on
+the mutant score and the goals (the rejoin goal, 2,189 bits, and the cell
+area, 763,271 um2), all in ``signoff/pending``, and the project's own checks
+passed, the scan shift through all 13 chains among them. ``--record`` wrote
+the same 16 figures as the committed ``runs/signoff.csv``; the routed DEF of
+release 1.5, the rebuilt release 1.4 DEF and the six hand-off views equal
+the working tree's byte for byte, and the sign-off's rebuilt check passed.
+
+The chain of rebuilt releases in that run, each link from the end of the
+one before (the run started at 20:53:04):
+
+=====================================  ==========  ==========
+link                                   ends at     takes
+=====================================  ==========  ==========
+release 1.0, layout from synthesis     20:54:45    1 min 41 s
+release 1.1, layout in 1.0's plan      20:56:33    1 min 48 s
+release 1.2, layout in 1.1's plan      20:58:16    1 min 43 s
+release 1.3, ECO on 1.2                20:59:16    1 min 0 s
+release 1.4, ECO on 1.3                21:00:49    1 min 33 s
+release 1.5, synthesis and layout in   21:02:45    1 min 56 s
+1.4's plan
+GDS and hand-off views                 21:03:25    40 s
+sign-off run and own checks            21:42:23    38 min 58 s
+=====================================  ==========  ==========
+
+The sign-off drew the same 30 and 20 mutants as run ``so15a`` and caught 22
+and 16: survivors 0, 3, 5, 18, 19, 21, 22 and 29 over all modules, 94, 98,
+99 and 106 in control logic. The leader band's new offset reads did not
+catch 5. The bench took 44 s in that run (the sign-off notes more than 40 s
+as slow for its gate-level and mutant runs), with a CI dry run beside it.
+
+A CI dry run of a19cfc3 (``.ci/run`` in a fresh clone with an empty
+``HOME``, beside the fresh-clone sign-off) took 42 min 45 s and exited 0:
+``make check-cases`` made all twelve cases again, equal to the committed
+ones, in about 35 minutes, ``late`` and ``lead`` the longest, and the
+function checks ended OPEN on the mutant score alone.
+

@@ -30,6 +30,7 @@ release_1_3, clean clone 0d06f93  sign-off            +0.919       0            
 release_1_4, ECO, working tree    sign-off            +0.543       0            +0.071       0         0            1,894,052
 release_1_4, clean clone 40b9f54  sign-off            +0.543       0            +0.071       0         0            1,894,052
 release_1_5, working tree         sign-off            +0.900       0            +0.041       0         0            1,968,472
+release_1_5, clean clone a19cfc3  sign-off            +0.900       0            +0.041       0         0            1,968,472
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -64,6 +65,7 @@ The two rows "release_1_4" are in the record "Release 1.4: rejoin closure":
 the whole run ``so14a`` on the working tree's ECO layout before the release
 commit, and the run from a fresh clone of the release commit 40b9f54 (area
 is cell and macro area).
-The row "release_1_5" is in the record "Release 1.5: the rejoin count": the
-whole run ``so15a`` on the working tree's layout from synthesis in release
-1.4's floorplan, before the release commit (area is cell and macro area).
+The two rows "release_1_5" are in the record "Release 1.5: the rejoin
+count": the whole run ``so15a`` on the working tree's layout from synthesis
+in release 1.4's floorplan, before the release commit, and the run from a
+fresh clone of the release commit a19cfc3 (area is cell and macro area).
