@@ -164,6 +164,10 @@ others             16,113    16,117    +4
 total              32,722    37,070    +4,348
 =================  ========  ========  ========  ===============
 
+Both scripts were seen to fail once on a bad input: ``cells_by_unit.py``
+on a missing report and ``unit_placement.py`` on a missing DEF (``FAIL``,
+exit status 1).
+
 Placement and congestion (``scripts/unit_placement.py`` on the routed DEF,
 registers by unit, and the global router's report of the final run): the
 count's 557 registers sit in the north half of the centre column (middle
