@@ -20,7 +20,9 @@ all in ``signoff/pending`` with their causes (run record "Release 1.5: the
 rejoin count"). Its figures come from the whole sign-off of a fresh clone of
 that commit (49 min 19 s, SIGNOFF OPEN, 29 checks passed, the project's own
 checks passed), whose layout, rebuilt release 1.4 and hand-off views equal
-the working tree's byte for byte.
+the working tree's byte for byte, and the one ``signoff run --release`` that
+followed, which fails on the mutant score and the goals alone (30 checks
+passed).
 
 What is closed:
 

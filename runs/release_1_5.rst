@@ -275,6 +275,11 @@ and 16: survivors 0, 3, 5, 18, 19, 21, 22 and 29 over all modules, 94, 98,
 catch 5. The bench took 44 s in that run (the sign-off notes more than 40 s
 as slow for its gate-level and mutant runs), with a CI dry run beside it.
 
+``signoff run --release`` ran once in the same clone: 13 min 0 s, SIGNOFF
+FAIL on the mutant score and the goals alone (nothing may stay open at a
+release), 30 checks passed, among them the record (the figures equal the
+renewed ``runs/signoff.csv``) and the kit's DRC deck.
+
 A CI dry run of a19cfc3 (``.ci/run`` in a fresh clone with an empty
 ``HOME``, beside the fresh-clone sign-off) took 42 min 45 s and exited 0:
 ``make check-cases`` made all twelve cases again, equal to the committed
