@@ -32,6 +32,8 @@ ECO := build/eco
 ECO_MAX_CELLS := 3000
 FROZEN := build/flow_frozen
 HOLD := build/hold_stages
+# Sign-off settings shared by both speed grades
+SIGNOFF_COMMON := signoff/$(TOP).common.toml
 
 # Layout of record
 # Releases 1.1 and 1.2 were built again from synthesis inside the outline,
@@ -289,16 +291,16 @@ check-floorplan-frozen: $(addprefix $(FROZEN_FLOORPLAN)/,$(FLOORPLAN_FILES))
 .PHONY: eco-frozen check-frozen check-frozen-bad
 ECO_COUNTS = python3 scripts/eco_counts.py --start $(ECO_BASE)/6_final.def --final $(ECO)/6_final.def
 eco-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
-	$(ECO_COUNTS) --json $(ECO)/counts.json --config signoff/$(TOP).toml --write
+	$(ECO_COUNTS) --json $(ECO)/counts.json --config $(SIGNOFF_COMMON) --write
 
 check-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
-	$(ECO_COUNTS) --json $(ECO)/counts.json --config signoff/$(TOP).toml
+	$(ECO_COUNTS) --json $(ECO)/counts.json --config $(SIGNOFF_COMMON)
 
 # A configuration with one exception that the ECO did not make, since an ECO
 # that moved no cell has none of its own to drop
 check-frozen-bad: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	@mkdir -p build/check_bad
-	awk '{ print } /^except = \[/ { print "  \"u_spare_cell\"," }' signoff/$(TOP).toml > build/check_bad/frozen.toml
+	awk '{ print } /^except = \[/ { print "  \"u_spare_cell\"," }' $(SIGNOFF_COMMON) > build/check_bad/frozen.toml
 	@if $(ECO_COUNTS) --config build/check_bad/frozen.toml > build/check_bad/frozen.log; then \
 	  echo "check-frozen passed a configuration with an exception the ECO did not make"; exit 1; fi
 	@grep -q 'FAIL eco counts: the frozen exceptions' build/check_bad/frozen.log
@@ -414,17 +416,17 @@ check-layout-bad: $(LAYOUT)/6_final.gds
 	  && echo "check-layout fails on a keep-out wire and a TopMetal2 shape, as it must"
 
 check-feed-points: $(LAYOUT)/6_final.def
-	$(CHECK_FEED_POINTS) --config signoff/$(TOP).toml
+	$(CHECK_FEED_POINTS) --config $(SIGNOFF_COMMON)
 
 # The feed points follow the grid: write them again after the outline moves
 .PHONY: feed-points
 feed-points: $(LAYOUT)/6_final.def
-	$(CHECK_FEED_POINTS) --config signoff/$(TOP).toml --write
+	$(CHECK_FEED_POINTS) --config $(SIGNOFF_COMMON) --write
 
 # A configuration with one feed point dropped
 check-feed-points-bad: $(LAYOUT)/6_final.def
 	@mkdir -p build/check_bad
-	awk '/^sources.VDD/ { print; getline; next } { print }' signoff/$(TOP).toml > build/check_bad/feed_points.toml
+	awk '/^sources.VDD/ { print; getline; next } { print }' $(SIGNOFF_COMMON) > build/check_bad/feed_points.toml
 	@if $(CHECK_FEED_POINTS) --config build/check_bad/feed_points.toml > build/check_bad/feed_points.log; then \
 	  echo "check-feed-points passed a configuration without one crossing"; exit 1; fi
 	@grep -q 'FAIL feed points' build/check_bad/feed_points.log && echo "check-feed-points fails on a dropped feed point, as it must"
