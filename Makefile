@@ -20,6 +20,13 @@ RELEASE_1_4_FOLDER := build/release_1.4
 RELEASE_1_4_LAYOUT := $(RELEASE_1_4_FOLDER)/src/build/eco
 RELEASE_1_4_SYNTH := $(RELEASE_1_4_FOLDER)/src/build/synth
 RELEASE_1_4_FLOORPLAN_FOLDER := $(RELEASE_1_4_FOLDER)/src/build/release_1.3/src/build/release_1.2/src/build/flow_frozen
+RELEASE_1_5 := a19cfc3
+RELEASE_1_5_FOLDER := build/release_1.5
+RELEASE_1_5_LAYOUT := $(RELEASE_1_5_FOLDER)/src/build/flow_frozen
+RELEASE_1_5_SYNTH := $(RELEASE_1_5_FOLDER)/src/build/synth
+# The start of the frozen check: release 1.5's routed layout
+FROZEN_START := $(RELEASE_1_5_LAYOUT)
+# The ECO's base: the last release that was an ECO's start
 PREVIOUS := $(RELEASE_1_4_FOLDER)
 PREVIOUS_LAYOUT := $(RELEASE_1_4_LAYOUT)
 PREVIOUS_SYNTH := $(RELEASE_1_4_SYNTH)
@@ -200,6 +207,28 @@ $(RELEASE_1_4_LAYOUT)/6_final.odb $(RELEASE_1_4_LAYOUT)/6_final.def $(RELEASE_1_
 
 .PHONY: release-1.4
 release-1.4: $(RELEASE_1_4_LAYOUT)/6_final.def
+
+# Release 1.5, rebuilt from its own commit
+# Its layout is its own synthesis in release 1.4's floorplan (make frozen),
+# which its Makefile rebuilds inside its own build folder, down to release
+# 1.0. That routed layout is the start of the current release's frozen check.
+$(RELEASE_1_5_FOLDER)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse $(RELEASE_1_5)^{tree} > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(RELEASE_1_5_FOLDER)/src/Makefile: $(RELEASE_1_5_FOLDER)/tree.stamp
+	rm -rf $(RELEASE_1_5_FOLDER)/src
+	mkdir -p $(RELEASE_1_5_FOLDER)/src/build
+	git archive $(RELEASE_1_5) | tar -x -C $(RELEASE_1_5_FOLDER)/src
+	touch $@
+
+$(RELEASE_1_5_LAYOUT)/6_final.odb $(RELEASE_1_5_LAYOUT)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.v \
+  $(RELEASE_1_5_SYNTH)/$(TOP).v &: $(RELEASE_1_5_FOLDER)/src/Makefile
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_5_FOLDER)/src frozen
+
+.PHONY: release-1.5
+release-1.5: $(RELEASE_1_5_LAYOUT)/6_final.def
 
 # ECO to the current RTL on the routed layout of the release before
 # Only the register cones that changed are rebuilt from the new synthesis, in
@@ -580,7 +609,7 @@ own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS :=
-signoff: $(LAYOUT)/6_final.gds views $(PREVIOUS_LAYOUT)/6_final.def
+signoff: $(LAYOUT)/6_final.gds views $(FROZEN_START)/6_final.def
 	@status=0; \
 	timeout 7200 signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -1,0 +1,143 @@
+# Paths of one corner by class, for the measure of a speed grade
+# Reads a routed layout (DEF), the SPEF of one corner and one functional SDC,
+# and writes, for each class, the number of endpoints with negative slack, the
+# worst slack and the five worst paths with their stages:
+#   sram_read  from an SRAM's clock pin (its read data) to the read register
+#   logic      register to register, by the unit of the endpoint
+#   ports      from an input port or to an output port
+#   recovery   reset removal and recovery (the asynchronous group)
+#   hold       the hold checks of every class
+set layout $env(GRADE_DEF)
+set spef $env(GRADE_SPEF)
+set sdc $env(GRADE_SDC)
+set corner $env(GRADE_CORNER)
+set out_file $env(GRADE_OUT)
+foreach name {GRADE_DEF GRADE_SPEF GRADE_SDC} {
+  if {![file exists $env($name)]} { error "grade paths: $name $env($name) is missing" }
+}
+
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set libraries {
+  slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib}
+  fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}
+}
+if {![dict exists $libraries $corner]} { error "grade paths: corner $corner, expected slow or fast" }
+foreach library [dict get $libraries $corner] { read_liberty $kit/$library }
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_def $layout
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set out [open $out_file w]
+puts $out "# paths by class, written by flow/grade_paths.tcl"
+puts $out "# layout $layout, corner $corner, SDC $sdc"
+
+proc stages {path_end} {
+  set points [get_property $path_end points]
+  set previous [get_property [lindex $points 0] arrival]
+  set stages [list [format "clock %.3f" $previous]]
+  foreach point [lrange $points 1 end] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] eq "output" || [string first / $name] < 0} {
+      if {[string first / $name] < 0} {
+        set cell port
+      } else {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+      }
+      lappend stages [format "%s %.3f" $cell [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  return $stages
+}
+
+proc unit_of {name} {
+  set first [lindex [split $name ./] 0]
+  regsub {\[.*} $first {} first
+  regsub {[0-9]+$} $first {} first
+  return $first
+}
+
+# A path end lives only until the next search, so each search is read at once
+# into plain records: slack, startpoint, endpoint, whether either is a port.
+proc records {args} {
+  set found {}
+  foreach path [find_timing_paths {*}$args] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    lappend found [list [get_property $path slack] [get_full_name $start] [get_full_name $end] \
+      [get_property $start is_port] [get_property $end is_port]]
+  }
+  return $found
+}
+
+proc pin_or_port {name} {
+  if {[string first / $name] < 0} { return [get_ports $name] }
+  return [get_pins $name]
+}
+
+proc report_class {out class paths delay} {
+  set count 0
+  foreach path $paths { if {[lindex $path 0] < 0} { incr count } }
+  if {![llength $paths]} {
+    puts $out [format "%-22s      0 endpoints" $class]
+    return
+  }
+  set sorted [lsort -real -index 0 $paths]
+  puts $out [format "%-22s %6d endpoints  %4d below zero  worst %7.3f ns" $class [llength $paths] $count [lindex $sorted 0 0]]
+  foreach path [lrange $sorted 0 4] {
+    lassign $path slack start end
+    puts $out [format "    %7.3f  %s -> %s" $slack $start $end]
+    set again [find_timing_paths -path_delay $delay -from [pin_or_port $start] -to [pin_or_port $end]]
+    if {[llength $again]} { puts $out "             [join [stages [lindex $again 0]] {, }]" }
+  }
+}
+
+set macros [get_cells -quiet {u_buffer*.u_bank*.u_macro}]
+if {[llength $macros] != 8} { error "grade paths: [llength $macros] SRAMs found, expected 8" }
+set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set count 200000
+
+set sram [records -path_delay $delay -from $macros -group_path_count $count -endpoint_path_count 1]
+set inputs [records -path_delay $delay -from [all_inputs -no_clocks] -group_path_count $count -endpoint_path_count 1]
+set outputs [records -path_delay $delay -to [all_outputs] -group_path_count $count -endpoint_path_count 1]
+set every [records -path_delay $delay -group_path_count $count -endpoint_path_count 1]
+
+set seen [dict create]
+foreach path [concat $sram $inputs $outputs] { dict set seen [lindex $path 2],[lindex $path 1] 1 }
+set recovery {}
+set logic [dict create]
+foreach path $every {
+  lassign $path slack start end start_port end_port
+  if {[dict exists $seen $end,$start]} continue
+  if {[lindex [split $end /] end] in {RESET_B SET_B}} { lappend recovery $path; continue }
+  if {$start_port || $end_port} continue
+  dict lappend logic [unit_of $end] $path
+}
+
+if {$corner eq "slow"} {
+  report_class $out sram_read $sram $delay
+  report_class $out input_ports $inputs $delay
+  report_class $out output_ports $outputs $delay
+  report_class $out recovery $recovery $delay
+  foreach unit [lsort [dict keys $logic]] {
+    report_class $out "logic $unit" [dict get $logic $unit] $delay
+  }
+} else {
+  report_class $out "hold sram_read" $sram $delay
+  report_class $out "hold input_ports" $inputs $delay
+  report_class $out "hold output_ports" $outputs $delay
+  report_class $out "hold removal" $recovery $delay
+  set all_logic {}
+  foreach unit [dict keys $logic] { lappend all_logic {*}[dict get $logic $unit] }
+  report_class $out "hold logic" $all_logic $delay
+}
+close $out
+puts "grade paths: $out_file"
