@@ -230,6 +230,23 @@ $(RELEASE_1_5_LAYOUT)/6_final.odb $(RELEASE_1_5_LAYOUT)/6_final.def $(RELEASE_1_
 .PHONY: release-1.5
 release-1.5: $(RELEASE_1_5_LAYOUT)/6_final.def
 
+# Measure of the 126.72 MHz grade on release 1.5's routed layout
+# The grade's timing check on the layout rebuilt from release 1.5's commit,
+# then its paths by class at the slow corner (setup, recovery) and the fast
+# one (hold, removal), on the sign-off's own extraction of each corner.
+GRADE_MEASURE := build/grade_measure
+.PHONY: grade-measure
+grade-measure: $(RELEASE_1_5_LAYOUT)/6_final.def flow/grade_paths.tcl flow/constraints/func_127mhz.sdc
+	timeout 3600 signoff run signoff/$(TOP)_127mhz.toml --only timing -D flow=$(RELEASE_1_5_LAYOUT) \
+	  --out $(GRADE_MEASURE)/signoff > $(GRADE_MEASURE).log 2>&1 || { tail -20 $(GRADE_MEASURE).log; exit 1; }
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  GRADE_DEF=$(RELEASE_1_5_LAYOUT)/6_final.def GRADE_SPEF=$(GRADE_MEASURE)/signoff/parasitics/$$corner.spef \
+	  GRADE_SDC=flow/constraints/func_127mhz.sdc GRADE_CORNER=$${corner%%_*} GRADE_OUT=$(GRADE_MEASURE)/$${corner%%_*}.txt \
+	  timeout 1800 openroad -no_splash -no_init -threads 4 -exit flow/grade_paths.tcl > $(GRADE_MEASURE)/$${corner%%_*}.log 2>&1 \
+	  || { tail -20 $(GRADE_MEASURE)/$${corner%%_*}.log; exit 1; }; \
+	done
+	@grep -v '^ ' $(GRADE_MEASURE)/slow.txt $(GRADE_MEASURE)/fast.txt
+
 # ECO to the current RTL on the routed layout of the release before
 # Only the register cones that changed are rebuilt from the new synthesis, in
 # free rows beside their logic, and only touched nets are routed again. The

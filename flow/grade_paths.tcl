@@ -1,7 +1,9 @@
 # Paths of one corner by class, for the measure of a speed grade
 # Reads a routed layout (DEF), the SPEF of one corner and one functional SDC,
 # and writes, for each class, the number of endpoints with negative slack, the
-# worst slack and the five worst paths with their stages:
+# worst slack and the five worst paths with their stages (each cell's delay;
+# "start" is the arrival at the startpoint: the clock's latency at a
+# register's clock pin, or latency and access time at an SRAM's data pin):
 #   sram_read  from an SRAM's clock pin (its read data) to the read register
 #   logic      register to register, by the unit of the endpoint
 #   ports      from an input port or to an output port
@@ -40,7 +42,7 @@ puts $out "# layout $layout, corner $corner, SDC $sdc"
 proc stages {path_end} {
   set points [get_property $path_end points]
   set previous [get_property [lindex $points 0] arrival]
-  set stages [list [format "clock %.3f" $previous]]
+  set stages [list [format "start %.3f" $previous]]
   foreach point [lrange $points 1 end] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
@@ -140,4 +142,26 @@ if {$corner eq "slow"} {
   report_class $out "hold logic" $all_logic $delay
 }
 close $out
+
+# Clock arrivals (late) at each SRAM's read clock and at its buffer's read
+# registers, and the SRAM's worst read slack
+if {$corner eq "slow"} {
+  set out [open $out_file a]
+  puts $out "read clocks (late arrival, ns): SRAM B_CLK, read registers min to max, worst read slack"
+  foreach macro [lsort [get_full_name $macros]] {
+    set buffer [lindex [split $macro .] 0]
+    set arrivals [lmap pin [get_pins $buffer.read_data*/CLK] { get_property $pin arrival_max_rise }]
+    set arrivals [lsort -real $arrivals]
+    set worst [lindex [lsort -real -index 0 [records -path_delay max -from [get_cells $macro] -group_path_count 1]] 0 0]
+    puts $out [format "    %-28s %6.3f  %6.3f to %6.3f  %7.3f" $macro [get_property [get_pins $macro/B_CLK] arrival_max_rise] \
+      [lindex $arrivals 0] [lindex $arrivals end] $worst]
+  }
+  close $out
+}
+
+# The worst SRAM read in full, clock paths expanded, for the read budget
+if {$corner eq "slow"} {
+  report_checks -path_delay max -from $macros -format full_clock_expanded -fields {slew cap} -digits 3 \
+    > [file rootname $out_file]_sram.rpt
+}
 puts "grade paths: $out_file"
