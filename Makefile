@@ -431,7 +431,7 @@ handoff: $(HANDOFF_FORMS)
 # Own checks of the routed layout
 # Each is a miss when it can't run, and each has a negative test on a spoilt
 # copy of its input (the targets ending in -bad).
-.PHONY: check-clocks check-clocks-bad check-layout check-layout-bad check-feed-points check-feed-points-bad \
+.PHONY: check-same-layout check-same-layout-bad check-clocks check-clocks-bad check-layout check-layout-bad check-feed-points check-feed-points-bad \
   own-checks own-checks-bad signoff
 CHECK_CLOCKS = python3 scripts/check_clocks.py --def $(LAYOUT)/6_final.def
 CHECK_LAYOUT = python3 scripts/check_layout.py --floorplan $(LAYOUT_FLOORPLAN)
@@ -448,6 +448,21 @@ check-clocks-bad: $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef
 	  echo "check-clocks passed a tree with a slowed branch"; exit 1; fi
 	@grep -q 'FAIL clocks: func/slow_1p08V_125C: core_clk skew' build/check_bad/clocks.log \
 	  && echo "check-clocks fails on a slowed core_clk branch, as it must"
+
+# The layout of record is release 1.5's, byte for byte
+SAME_LAYOUT = cmp $(RELEASE_1_5_LAYOUT)/6_final.def
+check-same-layout: $(LAYOUT)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
+	@$(SAME_LAYOUT) $< && echo "check-same-layout: $< equals release 1.5's"
+
+# out_valid moved to the north edge, and no layout at all
+check-same-layout-bad: $(LAYOUT)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
+	@mkdir -p build/check_bad
+	python3 tests/cases/move_pin.py $< out_valid north build/check_bad/moved_pin.def
+	@if $(SAME_LAYOUT) build/check_bad/moved_pin.def > /dev/null; then \
+	  echo "check-same-layout passed a layout with out_valid moved"; exit 1; fi
+	@if $(SAME_LAYOUT) build/check_bad/none.def 2> /dev/null; then \
+	  echo "check-same-layout passed without a layout"; exit 1; fi
+	@echo "check-same-layout fails on a layout with out_valid moved and on a missing layout, as it must"
 
 check-layout: $(LAYOUT)/6_final.gds
 	$(CHECK_LAYOUT) --gds $<
@@ -612,13 +627,14 @@ SIM_HOOKS := scan-sim reset-sim
 own-checks:
 	@failed=""; \
 	for check in check-floorplan $(if $(filter $(ECO),$(LAYOUT)),check-frozen check-eco-base) \
-	  $(if $(filter $(FROZEN),$(LAYOUT)),check-floorplan-frozen) check-clocks check-layout check-feed-points check-views check-ring-reads check-hold-cells power-groups $(SIM_HOOKS); do \
+	  $(if $(filter $(FROZEN),$(LAYOUT)),check-floorplan-frozen check-same-layout) check-clocks check-layout check-feed-points check-views check-ring-reads check-hold-cells power-groups $(SIM_HOOKS); do \
 	  if ! grep -qE "^$$check:" Makefile tools/*.mk; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
 	  elif ! $(MAKE) $$check; then failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed or missing:$$failed"; exit 1; fi; echo "own checks passed"
 
-own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen-bad check-eco-base-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
+own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen-bad check-eco-base-bad) \
+  $(if $(filter $(FROZEN),$(LAYOUT)),check-same-layout-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
   check-ring-reads-bad check-hold-cells-bad power-groups-bad
 
 # Sign-off: every level to GDS, the views, the whole sign-off run and the own

@@ -6,7 +6,9 @@
 # register's clock pin, or latency and access time at an SRAM's data pin):
 #   sram_read  from an SRAM's clock pin (its read data) to the read register
 #   logic      register to register, by the unit of the endpoint
-#   ports      from an input port or to an output port
+#   ports      from a source or ring input, to a combined or ring output,
+#              from a scan input, to a scan output, from an asynchronous
+#              input (reset, lock flag: a bound of one core period)
 #   recovery   reset removal and recovery (the asynchronous group)
 #   hold       the hold checks of every class
 set layout $env(GRADE_DEF)
@@ -108,12 +110,15 @@ set delay [expr {$corner eq "slow" ? "max" : "min"}]
 set count 200000
 
 set sram [records -path_delay $delay -from $macros -group_path_count $count -endpoint_path_count 1]
-set inputs [records -path_delay $delay -from [all_inputs -no_clocks] -group_path_count $count -endpoint_path_count 1]
-set outputs [records -path_delay $delay -to [all_outputs] -group_path_count $count -endpoint_path_count 1]
+set inputs [records -path_delay $delay -from [get_ports {src_soft* src_valid* ring_in_*}] -group_path_count $count -endpoint_path_count 1]
+set outputs [records -path_delay $delay -to [get_ports {out_* ring_out_*}] -group_path_count $count -endpoint_path_count 1]
+set scan_inputs [records -path_delay $delay -from [get_ports scan_in*] -group_path_count $count -endpoint_path_count 1]
+set scan_outputs [records -path_delay $delay -to [get_ports scan_out*] -group_path_count $count -endpoint_path_count 1]
+set asynchronous [records -path_delay $delay -from [get_ports {rst_n test_rst_n src_lock*}] -group_path_count $count -endpoint_path_count 1]
 set every [records -path_delay $delay -group_path_count $count -endpoint_path_count 1]
 
 set seen [dict create]
-foreach path [concat $sram $inputs $outputs] { dict set seen [lindex $path 2],[lindex $path 1] 1 }
+foreach path [concat $sram $inputs $outputs $scan_inputs $scan_outputs $asynchronous] { dict set seen [lindex $path 2],[lindex $path 1] 1 }
 set recovery {}
 set logic [dict create]
 foreach path $every {
@@ -128,6 +133,9 @@ if {$corner eq "slow"} {
   report_class $out sram_read $sram $delay
   report_class $out input_ports $inputs $delay
   report_class $out output_ports $outputs $delay
+  report_class $out scan_in $scan_inputs $delay
+  report_class $out scan_out $scan_outputs $delay
+  report_class $out asynchronous_inputs $asynchronous $delay
   report_class $out recovery $recovery $delay
   foreach unit [lsort [dict keys $logic]] {
     report_class $out "logic $unit" [dict get $logic $unit] $delay
@@ -136,6 +144,8 @@ if {$corner eq "slow"} {
   report_class $out "hold sram_read" $sram $delay
   report_class $out "hold input_ports" $inputs $delay
   report_class $out "hold output_ports" $outputs $delay
+  report_class $out "hold scan_in" $scan_inputs $delay
+  report_class $out "hold scan_out" $scan_outputs $delay
   report_class $out "hold removal" $recovery $delay
   set all_logic {}
   foreach unit [dict keys $logic] { lappend all_logic {*}[dict get $logic $unit] }
@@ -148,7 +158,7 @@ close $out
 if {$corner eq "slow"} {
   set out [open $out_file a]
   puts $out "read clocks (late arrival, ns): SRAM B_CLK, read registers min to max, worst read slack"
-  foreach macro [lsort [get_full_name $macros]] {
+  foreach macro [lsort [lmap cell $macros { get_full_name $cell }]] {
     set buffer [lindex [split $macro .] 0]
     set arrivals [lmap pin [get_pins $buffer.read_data*/CLK] { get_property $pin arrival_max_rise }]
     set arrivals [lsort -real $arrivals]

@@ -6,7 +6,7 @@
 design = "design.json"
 
 # Layout that the checks read: the current RTL built again from synthesis
-# in the floorplan of release 1.4. -D flow=build/eco reads an ECO of the
+# in the floorplan of release 1.4 (release 1.5's layout). -D flow=build/eco reads an ECO of the
 # current RTL on the routed layout of release 1.4, and -D flow=build/flow
 # the layout from scratch; -D layout=NAME picks an earlier stage.
 [vars]
@@ -18,19 +18,21 @@ synth = "build/synth/bangkok_bss.v"
 def = "$flow/$layout.def"
 gds = "$flow/$layout.gds"
 
-# Release 1.5 against the routed layout of release 1.4
-# Release 1.5 adds the rejoin count, about 4,000 cells, over the ECO's limit,
-# so the block is placed and routed again from synthesis in the floorplan of
-# release 1.4 (make frozen). Its registers hang on a new clock tree and every
-# cell is placed again, which leaves clock_tree and placement out, and its
-# logic is not 1.4's apart from sizes and buffers, which leaves logic out.
+# Release 1.6 against the routed layout of release 1.5
+# Release 1.6 adds the 126.72 MHz grade, which release 1.5's routed layout
+# meets as it is (run record Release 1.6), and changes no RTL, so the layout
+# of record is release 1.5's, built again from synthesis in release 1.4's
+# floorplan by the same scripts. The check takes release 1.5's routed netlist
+# as its start, since it refuses a start DEF that equals the final one
+# ("frozen.start is the final layout itself"); make check-same-layout holds
+# the DEF of record byte for byte to release 1.5's, pins and outline too.
 [frozen]
-start = "build/release_1.4/src/build/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/release_1.5/src/build/flow_frozen/6_final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 # Frozen exceptions, written by scripts/eco_counts.py (make eco-frozen)
 except = []
 # End of frozen exceptions
-reason = "release 1.5 adds the rejoin count inside the block, too large for an ECO, so the ports, their pins and order on each edge and the outline of release 1.4 stay for the chip"
+reason = "release 1.6 adds a speed grade and no function, so the routed layout of release 1.5 stays whole for both grades"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
