@@ -6,7 +6,8 @@ processor. Four ground stations receive the same telemetry stream over
 different paths. Each station's bit synchronizer delivers soft bits on its own
 clock. We write each station's bits into a delay buffer, find the relative
 delays by correlating hard bits, read the buffers at matching positions and
-send one combined stream to the frame synchronizer, at up to 19.2 Mb/s.
+send one combined stream to the frame synchronizer, at up to 19.2 Mb/s, or
+21.12 Mb/s in the 126.72 MHz grade (section Speed grades).
 
 The block is implemented flat as the module ``bangkok_bss`` in IHP SG13G2. The
 ports, the register ring and the reset behaviour seen from outside are given
@@ -979,13 +980,15 @@ ring_clk, shift clocks   40 ns, setup uncertainty 1.2 ns
 source inputs            input delay 23.44 ns (45% of 52.08 ns)
 combined outputs         output delay 3.47 ns (40% of 8.68 ns)
 ring inputs and outputs  20 ns each way
-SRAM read register       6.97 ns SRAM clock to output (derated), 0.22 ns mux,
-                         0.31 ns scan flop setup, 0.26 ns uncertainty: 0.92 ns
-                         left for skew and wire, so each SRAM's B_CLK and its
-                         read register row hang under one read-side clock
-                         gate, the SRAM clocked 0.2 to 0.4 ns early (run
-                         record Clock trees: one shared leaf left +0.66 ns,
-                         separate leaves +1.08 ns)
+SRAM read register       6.97 ns SRAM clock to output (derated, at a load of
+                         34 fF), 0.22 ns mux, 0.31 ns scan flop setup,
+                         0.26 ns uncertainty: 0.92 ns left for skew and
+                         wire, so each SRAM's B_CLK and its read register row
+                         hang under one read-side clock gate (run record
+                         Clock trees: one shared leaf left +0.66 ns, separate
+                         leaves +1.08 ns). In release 1.5's layout the read
+                         takes 6.91 ns, 0.28 ns and 0.32 ns and leaves
+                         +0.90 ns (section Speed grades)
 SRAM input hold          about 0.85 to 1.0 ns slow and 0.43 ns fast on
                          address and data pins. Each source clock drives
                          both banks' A_CLK from a leaf of its own on the
@@ -998,6 +1001,104 @@ clock trees              insertion at most 2.7 ns, skew at most 0.6 ns on
                          core_clk and 0.8 ns on the others, SRAM clock pins
                          included
 =======================  ====================================================
+
+Speed grades
+------------
+
+The block comes in two grades from one routed layout, as a binned part: the
+chip selects the grade by the clocks it gives the block.
+
+==========  ========  ==========  ==================  ==============================
+grade       core_clk  rate        src_clkN            constraints in ``func``
+==========  ========  ==========  ==================  ==============================
+115.2 MHz   8.68 ns   19.2 Mb/s   1 to 19.2 MHz       flow/constraints/func.sdc
+                                  (52.08 ns fastest)
+126.72 MHz  7.89 ns   21.12 Mb/s  1 to 21.12 MHz      flow/constraints/func_127mhz.sdc
+                                  (47.35 ns fastest)
+==========  ========  ==========  ==================  ==============================
+
+The faster grade runs the core 1.1 times faster. It changes only what is
+given in time: the core and source periods, the setup uncertainty at 3% of
+each (0.24 ns and 1.42 ns), the input delay at 45% of the fastest source
+period (21.31 ns), the output delay at 40% of the core period (3.16 ns), the
+core reset's recovery within one core period (7.89 ns), and the bound of
+one core period on the asynchronous inputs, the block sums and the ring's
+held values (section Clocks and crossings). It does not change the function,
+which is given in bits and core cycles: one combined bit per 6 core cycles,
+rejoin within 2,048 bits, a search of 221 to 227 windows, the buffer's
+``B`` = 8,192 bits and the ``spread`` of 3,968 bits. Nor does it change
+``ring_clk`` and scan shift (40 ns), the hold uncertainty (0.05 ns), the
+clock trees' limits, the Gray bus skew (4 ns, kept by the same 3.2 ns
+bound), the outline, the IR drop limit or the 5% OCV at the slow corner.
+Scan shift has one SDC at both grades (flow/constraints/shift.sdc).
+
+What is fixed in bits is shorter in time at the faster grade. The buffer
+spans 8,192 bits, 427 us at 19.2 Mb/s and 388 us at 21.12 Mb/s; the largest
+delay between two sources, 3,968 bits, is 207 us and 188 us. A chip that
+sells the faster grade must hold its stations' path differences to the
+shorter figure. Rejoin (2,048 bits) takes 107 us and 97 us.
+
+The bench stands for both grades. The RTL has no delays and its clocks are
+asynchronous to each other, so what it does depends only on the order of
+clock edges and events. A run with every period and event time scaled by
+the same factor keeps that order and is the same run, cycle for cycle: the
+twelve runs, made for 8.68 ns and sources up to 19.2 MHz, are the runs of
+the 126.72 MHz grade with every time scaled by 1.1. A run at 7.89 ns with
+the cases' source periods would instead be a core waiting for 19.2 Mb/s
+sources, which is neither grade. The grade's power is taken at its own rate,
+from run ``workload_127mhz``: the workload's case with every time scaled by
+789/868 (core 7,890 ps, sources at 47,350 ps per bit).
+
+Budgets at 7.89 ns
+~~~~~~~~~~~~~~~~~~
+
+The classes of path, from the measure of release 1.5's routed layout at
+7.89 ns (run record Release 1.6, section Measure; slow corner for setup and
+recovery, fast corner for hold and removal; no class has a path below
+zero):
+
+=========================  ==========================================  ==========
+class                      budget at 7.89 ns                           slack
+=========================  ==========================================  ==========
+SRAM read register         see below                                   +0.130 ns
+logic, core_clk            7.89 ns less 0.24 ns uncertainty; the       +0.599 ns
+                           deepest: search, tracker, combiner,         (search)
+                           correlator, rejoin count
+logic, src_clkN            47.35 ns less 1.42 ns                       +40.2 ns
+source and ring inputs     21.31 ns input delay in 47.35 ns (ring      +16.48 ns
+                           20 ns in 40 ns)
+combined and ring outputs  3.16 ns output delay (ring 20 ns)           +2.906 ns
+core reset recovery        one core period, 7.89 ns                    +1.877 ns
+asynchronous inputs        set_max_delay 7.89 ns                       +6.674 ns
+hold, removal              0.05 ns uncertainty, fast corner            +0.041 ns
+=========================  ==========================================  ==========
+
+The SRAM read sets the grade. From the SRAM's Liberty at the slow corner,
+clock to output on port B runs from 6.555 ns (fastest clock edge, no load)
+to 6.864 ns (slowest edge, 64 fF). At the layout's B_CLK edge (41 ps) and
+load (4 fF) it is 6.576 ns, 6.905 ns with the 5% late derate. The bank mux
+(``nor2b`` and ``a21o``) adds 0.282 ns and the scan flop's setup is
+0.324 ns, so with 0.24 ns of uncertainty the read takes 7.751 ns and leaves
+0.139 ns for skew and wire at 7.89 ns, against 0.909 ns at 8.68 ns (with
+0.26 ns of uncertainty). The clock structure keeps the skew out of it:
+each buffer's two SRAMs and its read register row hang under one read-side
+clock gate (``u_bufferN.u_read_gate``) and a small tree of their own, so
+the launch and capture clocks share every stage down to the last two, and
+the read registers and bank mux sit in the channel between the two banks at
+the SRAMs' B_DOUT pins, so the mux's wires add only picoseconds. In release
+1.5's layout B_CLK arrives 2.228 to 2.265 ns after ``core_clk`` and the read
+registers 2.221 to 2.312 ns (late arrivals); after the reconvergence credit
+the worst read loses 0.010 ns to the clocks and has +0.130 ns of slack.
+
+The fastest core clock that this read allows, with the setup uncertainty at
+3% of the period, is ``(6.905 + 0.282 + 0.324 + 0.010) / 0.97`` = 7.754 ns,
+129.0 MHz. The 126.72 MHz grade lies 1.7% under it. Clocking each SRAM
+earlier than its read registers, within the 0.6 ns skew limit, would raise
+it further, since port B's address and read enable have 5.69 ns or more of
+setup to spare at 7.89 ns in release 1.5's layout (the read enable the
+least) and their hold at the fast corner, the block's closest at +0.041 ns,
+gains as much; the layout does not need it at 126.72 MHz and does not do
+it.
 
 Test
 ----

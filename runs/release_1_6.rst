@@ -1,0 +1,107 @@
+Release 1.6: the 126.72 MHz grade
+=================================
+
+Release 1.6 adds a second speed grade on the same layout: the core clock at
+126.72 MHz (7.89 ns), 1.1 times 115.2 MHz, so one combined bit per 6 core
+cycles gives 21.12 Mb/s, with the source clocks from 1 to 21.12 MHz. Every
+other limit holds at the grade (specification, section Speed grades). The
+grade has its own limits and configuration (signoff/bangkok_bss_127mhz.toml,
+functional SDC flow/constraints/func_127mhz.sdc); signoff/bangkok_bss.toml
+stays the 115.2 MHz grade, and both include signoff/bangkok_bss.common.toml.
+
+Measure
+-------
+
+Before any change, release 1.5's routed layout was built again from its
+commit (``make release-1.5``: the chain of releases 1.0 to 1.5 in their own
+folders; its DEF equals the working tree's ``build/flow_frozen/6_final.def``
+byte for byte) and timed with the grade's SDC::
+
+    make grade-measure
+      signoff run signoff/bangkok_bss_127mhz.toml --only timing \
+        -D flow=build/release_1.5/src/build/flow_frozen --out build/grade_measure/signoff
+      flow/grade_paths.tcl at the slow corner (setup, recovery) and the fast
+        one (hold, removal), on that run's extraction of each corner
+
+The timing group passed whole (SIGNOFF PARTIAL, 8 passed: electrical,
+parasitics, corners, slack 39 of 39, constrained, exceptions, clocks 40 of
+40, sdc), with setup +0.130 ns, hold +0.041 ns, 39,366 endpoints timed.
+Slack by mode and corner (scripts/slack_table.py on its report):
+
+======  ================  ========  ========  ========  ========  ============  ===========
+mode    corner            setup     hold      recovery  removal   output_setup  output_hold
+======  ================  ========  ========  ========  ========  ============  ===========
+func    slow_1p08V_125C   +0.130    +0.139    +1.877    +0.801    +2.549        +0.461
+func    typ_1p20V_25C     +2.438    +0.105    +4.113    +0.449    +3.016        +0.266
+func    fast_1p32V_m40C   +2.721    +0.041    +5.391    +0.261    +3.276        +0.157
+shift   slow_1p08V_125C   +1.899    +0.139    +31.964   none      +16.727       +0.461
+shift   typ_1p20V_25C     +2.438    +0.105    +35.071   none      +17.572       +0.266
+shift   fast_1p32V_m40C   +2.721    +0.041    +36.852   none      +18.038       +0.157
+======  ================  ========  ========  ========  ========  ============  ===========
+
+(Shift has no removal check: its only asynchronous paths start at
+``test_rst_n``, which has no hold check.) The classes, from
+flow/grade_paths.tcl, one path an endpoint; no class has an endpoint below
+zero, so there are no violations to count:
+
+===========================  =========  ==========  =====================================================
+class (slow corner)          endpoints  worst (ns)  worst path
+===========================  =========  ==========  =====================================================
+SRAM read to read register   128        +0.130      u_buffer2.u_bank0 B_DOUT[7] to u_buffer2.read_data[7]
+logic u_search               2,950      +0.599      u_src_sync2 lock synchronizer to u_search.lead[13]
+logic u_tracker              1,695      +0.715
+logic u_combiner             299        +1.007      u_combiner.nibble1[9] to term2[32]
+logic u_correlator           3,768      +1.166
+logic u_buffer               659        +1.226      u_search.phase[0] to u_buffer2's read-gate enable
+logic u_rejoin               1,113      +1.294
+logic u_src_sync             492        +1.899
+logic u_ring                 596        +2.019
+logic u_quality              887        +2.165
+logic u_read_arb             64         +2.751
+logic u_src_port             656        +40.195     source clocks
+source and ring inputs       64         +16.484
+combined and ring outputs    26         +2.906
+scan inputs, outputs         13, 13     +2.418, +2.549
+asynchronous inputs          27         +6.674      set_max_delay of one core period
+core reset recovery          6,384      +1.877      u_core_reset.held to u_search.lead[55]
+===========================  =========  ==========  =====================================================
+
+=========================  =========  ==========
+class (fast corner, hold)  endpoints  worst (ns)
+=========================  =========  ==========
+SRAM read                  128        +2.303
+source and ring inputs     64         +0.107
+combined and ring outputs  26         +0.157
+scan inputs, outputs       13, 13     +0.111, +0.184
+removal                    6,384      +0.261
+logic                      13,111     +0.041 (u_buffer0.address_q[2] to an SRAM's B_ADDR[2])
+=========================  =========  ==========
+
+The five worst paths of each class with their stages (each cell's delay)
+stand in release_1_6/paths_slow.txt and paths_fast.txt, and the worst SRAM
+read in full in release_1_6/sram_read.rpt, all three written by
+flow/grade_paths.tcl in this run. The worst SRAM read at 7.89 ns: B_CLK at
+2.246 ns, clock to output 6.905 ns (derated), bank mux 0.153 + 0.129 ns,
+setup 0.324 ns, uncertainty 0.240 ns, capture clock 2.036 ns early plus
+0.200 ns of reconvergence credit: +0.130 ns. Its class has no room for a
+second stage and no logic to restructure; the read's budget is derived in
+the specification, section Speed grades, with the fastest core clock the
+read allows (7.754 ns, 129.0 MHz). The read clocks of each SRAM, late
+arrivals in ns:
+
+===========================  =====  ==================  ===============
+SRAM                         B_CLK  read registers      worst read
+===========================  =====  ==================  ===============
+u_buffer0 bank 0 / 1         2.264  2.254 to 2.282      +0.206 / +0.205
+u_buffer1 bank 0 / 1         2.228  2.308 to 2.312      +0.279 / +0.187
+u_buffer2 bank 0 / 1         2.246  2.221 to 2.254      +0.130 / +0.166
+u_buffer3 bank 0 / 1         2.265  2.262 to 2.273      +0.190 / +0.200
+===========================  =====  ==================  ===============
+
+Decision: release 1.5's layout meets the grade in every class with no
+change, so release 1.6 changes no RTL and no layout. Nothing was
+re-implemented and no attempt at closure was needed; the layout of record
+stays release 1.5's, byte for byte (``make check-same-layout``), and the
+115.2 MHz grade keeps every figure of release 1.5 by construction. The
+margin at the grade is thin on the SRAM read (+0.130 ns, 1.6% of the
+period); the specification says how an earlier SRAM clock would widen it.
