@@ -61,21 +61,23 @@ logic u_read_arb             64         +2.751
 logic u_src_port             656        +40.195     source clocks
 source and ring inputs       64         +16.484
 combined and ring outputs    26         +2.906
-scan inputs, outputs         13, 13     +2.418, +2.549
+scan inputs                  13         +2.418
+scan outputs                 13         +2.549
 asynchronous inputs          27         +6.674      set_max_delay of one core period
 core reset recovery          6,384      +1.877      u_core_reset.held to u_search.lead[55]
 ===========================  =========  ==========  =====================================================
 
-=========================  =========  ==========
-class (fast corner, hold)  endpoints  worst (ns)
-=========================  =========  ==========
+=========================  =========  ==========  =============================================
+class (fast corner, hold)  endpoints  worst (ns)  worst path
+=========================  =========  ==========  =============================================
 SRAM read                  128        +2.303
 source and ring inputs     64         +0.107
 combined and ring outputs  26         +0.157
-scan inputs, outputs       13, 13     +0.111, +0.184
+scan inputs                13         +0.111
+scan outputs               13         +0.184
 removal                    6,384      +0.261
-logic                      13,111     +0.041 (u_buffer0.address_q[2] to an SRAM's B_ADDR[2])
-=========================  =========  ==========
+logic                      13,111     +0.041      u_buffer0.address_q[2] to an SRAM's B_ADDR[2]
+=========================  =========  ==========  =============================================
 
 The five worst paths of each class with their stages (each cell's delay)
 stand in release_1_6/paths_slow.txt and paths_fast.txt, and the worst SRAM
