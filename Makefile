@@ -61,7 +61,9 @@ LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDES := $(foreach folder,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))'),$(wildcard $(folder)/*.svh))
-CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
+# The flow's constraints; the 126.72 MHz grade's functional SDC is the
+# sign-off's and the views' alone, and changes no stage of the layout
+CONSTRAINTS := flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/shift.sdc
 VIEWS := flow/views_lef.tcl flow/views_liberty.tcl
 
 .PHONY: synth floorplan place congestion cts global_route detail_route final gds views ci-flow check-floorplan check-floorplan-bad picture FORCE
@@ -640,11 +642,26 @@ own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen
 # Sign-off: every level to GDS, the views, the whole sign-off run and the own
 # checks. The own checks run even when the sign-off fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Both speed grades are signed off on the one layout: the 115.2 MHz grade
+# into SIGNOFF_OUT and the 126.72 MHz grade into SIGNOFF_OUT_127, side by
+# side, each printing its log when it ends. With --record they run one after
+# the other, since each rewrites runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT_127 := build/signoff_127mhz
 SIGNOFF_FLAGS :=
+SIGNOFF_RUN = timeout 7200 signoff run signoff/$(1).toml --out $(2) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
+  code=$$$$?; cat $(2).log; exit $$$$code
 signoff: $(LAYOUT)/6_final.gds views $(FROZEN_START)/6_final.def
+	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
-	timeout 7200 signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
+	  ( $(call SIGNOFF_RUN,$(TOP),$(SIGNOFF_OUT)) ) || status=1; \
+	  ( $(call SIGNOFF_RUN,$(TOP)_127mhz,$(SIGNOFF_OUT_127)) ) || status=1; \
+	else \
+	  ( $(call SIGNOFF_RUN,$(TOP),$(SIGNOFF_OUT)) ) & first=$$!; \
+	  ( $(call SIGNOFF_RUN,$(TOP)_127mhz,$(SIGNOFF_OUT_127)) ) & second=$$!; \
+	  wait $$first || status=1; wait $$second || status=1; \
+	fi; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
