@@ -100,8 +100,12 @@ $(HANDOFF)/bangkok_bss.lef: $(HANDOFF)/views.stamp $(LAYOUT)/6_final.odb $(LAYOU
 	  || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
 
 $(HANDOFF)/bangkok_bss_%.lib: $(HANDOFF)/views.stamp $(HANDOFF)/model.sdc $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.spef
-	FLOW_OUT=$(LAYOUT) VIEW_OUT=$(HANDOFF) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF)/model.sdc $(LAYPNR) flow/handoff_liberty.tcl \
-	  > $(HANDOFF)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF)/liberty_$*.log; exit 1; }
+	FLOW_OUT=$(LAYOUT) VIEW_OUT=$(HANDOFF) VIEW_CORNER=$* VIEW_NAME=bangkok_bss_$* VIEW_SDC=$(HANDOFF)/model.sdc \
+	  $(LAYPNR) flow/handoff_liberty.tcl > $(HANDOFF)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF)/liberty_$*.log; exit 1; }
+
+$(HANDOFF)/bangkok_bss_127mhz_%.lib: $(HANDOFF)/views.stamp $(HANDOFF)/model_127mhz.sdc $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.spef
+	FLOW_OUT=$(LAYOUT) VIEW_OUT=$(HANDOFF) VIEW_CORNER=$* VIEW_NAME=bangkok_bss_127mhz_$* VIEW_SDC=$(HANDOFF)/model_127mhz.sdc \
+	  $(LAYPNR) flow/handoff_liberty.tcl > $(HANDOFF)/liberty_127mhz_$*.log 2>&1 || { tail -20 $(HANDOFF)/liberty_127mhz_$*.log; exit 1; }
 
 # ECO from the release before to the current RTL
 # The cut netlists of the release's logic (ECO_BASE_NETLIST, written from its
