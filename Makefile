@@ -385,29 +385,31 @@ $(FLOW)/6_final.gds $(ECO)/6_final.gds: %/6_final.gds: %/gds.stamp %/6_final.def
 	timeout 900 python3 flow/gds.py --def $*/6_final.def --gds $@ > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
 
 # Hand-off views
-# GDS, abstract, netlist, parasitics, constraints and a timing model for each
-# corner. The models' SDC is the functional one without its driving cells.
+# GDS, abstract, netlist, parasitics, the constraints of each speed grade and
+# mode, and a timing model for each corner and grade. A model's SDC is its
+# grade's functional one without the driving cells.
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 views: $(HANDOFF)/bangkok_bss.gds $(HANDOFF)/bangkok_bss.spef $(HANDOFF)/bangkok_bss.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bangkok_bss_$(corner).lib)
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bangkok_bss_$(corner).lib $(HANDOFF)/bangkok_bss_127mhz_$(corner).lib)
 $(HANDOFF)/bangkok_bss.gds: $(LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/bangkok_bss.spef: $(LAYOUT)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/model.sdc: $(CONSTRAINTS)
+$(HANDOFF)/model_common.sdc: flow/constraints/common.sdc
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' flow/constraints/common.sdc > $(HANDOFF)/model_common.sdc
-	sed 's|flow/constraints/common.sdc|$(HANDOFF)/model_common.sdc|' flow/constraints/func.sdc > $@
+	sed '/set_driving_cell/d' $< > $@
+$(HANDOFF)/model.sdc $(HANDOFF)/model_127mhz.sdc: $(HANDOFF)/model%.sdc: flow/constraints/func%.sdc $(HANDOFF)/model_common.sdc
+	sed 's|flow/constraints/common.sdc|$(HANDOFF)/model_common.sdc|' $< > $@
 
 # Hand-off copies
 # make views also writes each committed view in the form that handoff/ holds,
 # with our own first line and, in the SDC, each exception's reason from the
 # integration notes. make handoff copies them into handoff/, and the sign-off
 # compares the two.
-HANDOFF_FILES := bangkok_bss.lef $(foreach corner,$(VIEW_CORNERS),bangkok_bss_$(corner).lib) \
-  bangkok_bss_func.sdc bangkok_bss_shift.sdc
+HANDOFF_FILES := bangkok_bss.lef $(foreach corner,$(VIEW_CORNERS),bangkok_bss_$(corner).lib bangkok_bss_127mhz_$(corner).lib) \
+  bangkok_bss_func.sdc bangkok_bss_shift.sdc bangkok_bss_127mhz_func.sdc bangkok_bss_127mhz_shift.sdc
 HANDOFF_FORMS := $(addprefix $(HANDOFF)/handoff/,$(HANDOFF_FILES))
 views: $(HANDOFF_FORMS)
 
@@ -421,7 +423,7 @@ $(HANDOFF)/handoff/%.lib: $(HANDOFF)/%.lib scripts/handoff_views.py
 
 $(HANDOFF)/handoff/bangkok_bss_%.sdc: $(HANDOFF)/bangkok_bss.lef scripts/handoff_views.py scripts/sdc_exceptions.py doc/integration.rst
 	@mkdir -p $(@D)
-	python3 scripts/handoff_views.py --mode $* $(HANDOFF)/bangkok_bss_$*.sdc $@
+	python3 scripts/handoff_views.py --mode $(lastword $(subst _, ,$*)) $(HANDOFF)/bangkok_bss_$*.sdc $@
 
 .PHONY: handoff
 handoff: $(HANDOFF_FORMS)

@@ -60,10 +60,12 @@ if {$cut == 0} {
 
 write_verilog $out/bangkok_bss.v
 
-# Constraints of each mode as they stand on the built tree
+# Constraints of each speed grade and mode as they stand on the built tree
+# Scan shift runs at 25 MHz at both grades, so both shift views come from one
+# SDC.
 set ::clock_tree_built 1
 read_spef $env(FLOW_OUT)/6_final.spef
-foreach mode {func shift} {
-  read_sdc flow/constraints/$mode.sdc
-  write_sdc -map_hpins $out/bangkok_bss_$mode.sdc
+foreach {view constraints} {func func shift shift 127mhz_func func_127mhz 127mhz_shift shift} {
+  read_sdc flow/constraints/$constraints.sdc
+  write_sdc -map_hpins $out/bangkok_bss_$view.sdc
 }

@@ -1,6 +1,6 @@
-# Timing model of the routed block at one corner
+# Timing model of the routed block at one corner and speed grade
 # Each corner is written in a session of its own, since with several corners
-# loaded the fast model takes the slow clock to output. The SDC is the
+# loaded the fast model takes the slow clock to output. The SDC is the grade's
 # functional one without the driving cells, which would count into every arc.
 read_db $env(FLOW_OUT)/6_final.odb
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -11,4 +11,5 @@ set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
 read_spef $env(FLOW_OUT)/6_final.spef
 
-write_timing_model -library_name bangkok_bss_$corner -cell_name bangkok_bss $env(VIEW_OUT)/bangkok_bss_$corner.lib
+set name $env(VIEW_NAME)
+write_timing_model -library_name $name -cell_name bangkok_bss $env(VIEW_OUT)/$name.lib

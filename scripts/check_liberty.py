@@ -2,6 +2,7 @@
 """Hand-off timing models read in OpenSTA and compared with the flat block at their corners."""
 
 import argparse
+import concurrent.futures
 import glob
 import os
 import re
@@ -43,7 +44,7 @@ def figures(log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--models", nargs="+", required=True, help="bangkok_bss_CORNER.lib")
+    parser.add_argument("--models", nargs="+", required=True, help="bangkok_bss_CORNER.lib or bangkok_bss_GRADE_CORNER.lib")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--kit", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref"))
@@ -51,6 +52,7 @@ def main():
     parser.add_argument("--pessimism", type=float, default=0.2, help="ns the model may be pessimistic by")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--jobs", type=int, default=3, help="OpenSTA sessions at a time")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -61,54 +63,65 @@ def main():
         print(f"FAIL liberty: {error}")
         return 1
 
-    runs = {}
+    # One flat run per corner serves the models of every grade at that corner
+    runs, flats, jobs = {}, {}, []
     for model in args.models:
-        corner = re.search(r"bangkok_bss_(\w+)\.lib$", model)
-        if not corner:
+        name = re.search(r"bangkok_bss_((?:\d+mhz_)?((?:slow|typ|fast)_\w+))\.lib$", model)
+        if not name:
             print(f"FAIL liberty: {model} names no corner")
             return 1
-        corner = corner.group(1)
+        label, corner = name.groups()
         cells = [os.path.join(args.kit, f"sg13g2_stdcell/lib/sg13g2_stdcell_{corner}.lib")]
         cells += glob.glob(os.path.join(args.kit, f"sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_{corner.split('_')[0]}_*.lib"))
         missing = [path for path in [model] + cells if not os.path.exists(path)]
         if missing or len(cells) != 2:
-            print(f"FAIL liberty {corner}: missing {missing or 'the SRAM view'}")
-            failures.append(corner)
+            print(f"FAIL liberty {label}: missing {missing or 'the SRAM view'}")
+            failures.append(label)
             continue
-        logs = {kind: os.path.join(args.out, f"{kind}_{corner}.log") for kind in ("model", "flat")}
-        runs[corner] = (logs, [
-            start([model], os.path.join(args.out, "arc_top.v"), "arc_top", None, logs["model"]),
-            start(cells, args.netlist, "bangkok_bss", args.spef, logs["flat"])])
+        if corner not in flats:
+            flats[corner] = os.path.join(args.out, f"flat_{corner}.log")
+            jobs.append(([cells, args.netlist, "bangkok_bss", args.spef], flats[corner]))
+        runs[label] = {"model": os.path.join(args.out, f"model_{label}.log"), "flat": flats[corner]}
+        jobs.append(([[model], os.path.join(args.out, "arc_top.v"), "arc_top", None], runs[label]["model"]))
 
-    print(f"{'corner':<18} {'figure':<16} {'model':>8} {'flat':>8} {'pessimism':>10}")
-    for corner, (logs, processes) in runs.items():
+    def finish(job):
+        inputs, log = job
+        process = start(*inputs, log)
         try:
-            codes = [process.wait(timeout=args.timeout) for process in processes]
+            return process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            for process in processes:
-                process.kill()
-            print(f"FAIL liberty {corner}: sta ran past {args.timeout} s")
-            failures.append(corner)
+            process.kill()
+            return None
+
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        codes = dict(zip([log for _, log in jobs], pool.map(finish, jobs)))
+
+    print(f"{'model':<24} {'figure':<16} {'model':>8} {'flat':>8} {'pessimism':>10}")
+    for label, logs in runs.items():
+        if any(codes[log] is None for log in logs.values()):
+            print(f"FAIL liberty {label}: sta ran past {args.timeout} s")
+            failures.append(label)
             continue
+        codes_of_label = [codes[logs["model"]], codes[logs["flat"]]]
         model, model_problems = figures(logs["model"])
         flat, flat_problems = figures(logs["flat"])
-        if any(codes) or model_problems or flat_problems:
-            print(f"FAIL liberty {corner}: sta exit {codes}, model log {model_problems[:3]}, flat log {flat_problems[:3]}")
-            failures.append(corner)
+        if any(codes_of_label) or model_problems or flat_problems:
+            print(f"FAIL liberty {label}: sta exit {codes_of_label}, model log {model_problems[:3]}, flat log {flat_problems[:3]}")
+            failures.append(label)
             continue
         for name in FIGURES:
             if name not in model or name not in flat:
-                print(f"FAIL liberty {corner}: no figure {name}")
-                failures.append(corner)
+                print(f"FAIL liberty {label}: no figure {name}")
+                failures.append(label)
                 continue
             # Pessimism: a larger setup, hold or latest output, or an earlier first output change
             difference = model[name] - flat[name]
             pessimism = -difference if name.endswith("_min") else difference
             passed = -args.optimism <= pessimism <= args.pessimism
-            print(f"{corner:<18} {name:<16} {model[name]:8.3f} {flat[name]:8.3f} {pessimism:+10.3f}"
+            print(f"{label:<24} {name:<16} {model[name]:8.3f} {flat[name]:8.3f} {pessimism:+10.3f}"
                   f"{'' if passed else '  FAIL'}")
             if not passed:
-                failures.append(f"{corner} {name}")
+                failures.append(f"{label} {name}")
 
     print(f"liberty: {'FAIL ' + ', '.join(failures) if failures else 'PASS'} "
           f"({len(args.models)} models, optimism at most {args.optimism} ns, pessimism at most {args.pessimism} ns)")
