@@ -506,8 +506,9 @@ check-ring-reads:
 
 # Each must fail on a spoilt copy and on a missing input: out_valid moved to
 # the north edge, the slow model's setup on src_clk0 made 0.5 ns shorter, a
-# register renamed and the sign-off's sdc.tcl sourced in the SDC, every read
-# of PARAM sent one stage further round the ring
+# register renamed and the sign-off's sdc.tcl sourced in the SDC, the 115.2
+# MHz grade's functional SDC given as the 126.72 MHz grade's, every read of
+# PARAM sent one stage further round the ring
 check-views-bad: check-lef-bad check-liberty-bad check-handoff-sdc-bad
 
 check-lef-bad: views
@@ -537,9 +538,16 @@ check-handoff-sdc-bad: views
 	@if $(CHECK_SDC) --sdc build/check_bad/bangkok_bss_func.sdc --out build/check_bad/sdc > build/check_bad/sdc.log; then \
 	  echo "check-handoff-sdc passed an SDC with a missing register that sources the sign-off's sdc.tcl"; exit 1; fi
 	@grep -q 'FAIL sdc bangkok_bss_func.sdc stands alone' build/check_bad/sdc.log && grep -q 'FAIL sdc bangkok_bss_func.sdc read' build/check_bad/sdc.log
+	@mkdir -p build/check_bad/grade
+	cp $(HANDOFF)/handoff/bangkok_bss_func.sdc build/check_bad/grade/bangkok_bss_127mhz_func.sdc
+	@if $(CHECK_SDC) --sdc build/check_bad/grade/bangkok_bss_127mhz_func.sdc --out build/check_bad/sdc_grade > build/check_bad/sdc_grade.log; then \
+	  echo "check-handoff-sdc passed the 115.2 MHz grade's SDC as the 126.72 MHz grade's"; exit 1; fi
+	@grep -q 'FAIL sdc bangkok_bss_127mhz_func.sdc grade: core_clk period 8.68 ns' build/check_bad/sdc_grade.log \
+	  && grep -q 'FAIL sdc grades: .*bangkok_bss_shift.sdc' build/check_bad/sdc_grade.log
 	@if $(CHECK_SDC) --sdc build/check_bad/none.sdc --out build/check_bad/sdc > build/check_bad/sdc_missing.log; then \
 	  echo "check-handoff-sdc passed without an SDC"; exit 1; fi
-	@echo "check-handoff-sdc fails on a renamed register, on a sourced sdc.tcl and on a missing SDC, as it must"
+	@echo "check-handoff-sdc fails on a renamed register, on a sourced sdc.tcl, on the 115.2 MHz SDC in the 126.72 MHz one's place," \
+	  "on SDCs of the grade table left out and on a missing SDC, as it must"
 
 check-ring-reads-bad:
 	@mkdir -p build/check_bad

@@ -34,30 +34,33 @@ arrival that the block accepts after the clock edge, output budgets the time
 that the block leaves to the chip before the next edge, both counted from
 the mean clock arrival at the block's registers in ``func``. The budgets
 assume a ``sg13g2_buf_4`` driving each input and 20 fF on each output.
+Where a budget depends on the speed grade, the 115.2 MHz grade's figure is
+given first and the 126.72 MHz grade's second.
 
-======================================  ===  =====  ======  ===========  ======================================
+======================================  ===  =====  ======  ===========  ============================================
 port                                    dir  side   layer   clock        budget in ``func``
-======================================  ===  =====  ======  ===========  ======================================
-``src_clk0..3``                         in   west   Metal3               1 to 19.2 MHz, stops low
-``src_soft0..3``, ``src_valid0..3``     in   west   Metal3  src_clkN     arrive by 23.44 ns (45% of 52.08 ns),
-                                                                         hold 0
-``src_lock0..3``                        in   west   Metal3  async        none; bounded at 8.68 ns inside
-``out_valid``, ``out_soft``             out  east   Metal3  core_clk     3.47 ns left to the chip (40% of 8.68
-                                                                         ns), hold 0
+======================================  ===  =====  ======  ===========  ============================================
+``src_clk0..3``                         in   west   Metal3               1 to 19.2 MHz or 1 to 21.12 MHz, stops low
+``src_soft0..3``, ``src_valid0..3``     in   west   Metal3  src_clkN     arrive by 45% of the fastest source period,
+                                                                         23.44 or 21.31 ns, hold 0
+``src_lock0..3``                        in   west   Metal3  async        none; bounded at one core period inside,
+                                                                         8.68 or 7.89 ns
+``out_valid``, ``out_soft``             out  east   Metal3  core_clk     40% of the core period left to the chip,
+                                                                         3.47 or 3.16 ns, hold 0
 ``out_hard``, ``out_src``               out  east   Metal3  core_clk     as ``out_valid``
-``core_clk``                            in   south  Metal2               115.2 MHz
-``rst_n``                               in   south  Metal2  async        none; bounded at 8.68 ns inside
+``core_clk``                            in   south  Metal2               115.2 or 126.72 MHz
+``rst_n``                               in   south  Metal2  async        none; bounded at one core period inside,
+                                                                         8.68 or 7.89 ns
 ``ring_clk``                            in   south  Metal2               25 MHz during accesses
 ``ring_in_data``, ``ring_in_valid``     in   south  Metal2  ring_clk     arrive by 20 ns (50% of 40 ns), hold 0
 ``ring_out_data``, ``ring_out_valid``   out  south  Metal2  ring_clk     20 ns left to the chip (50%), hold 0
 ``test_mode``, ``scan_en``              in   south  Metal2  static       held by case analysis
-``test_rst_n``                          in   south  Metal2  async        none; bounded at one core period
-                                                                         inside
-``scan_in[12:0]``                       in   south  Metal2  chain clock  arrive by half the chain clock's
-                                                                         period, hold 0
-``scan_out[12:0]``                      out  south  Metal2  chain clock  half the chain clock's period left to
-                                                                         the chip, hold 0
-======================================  ===  =====  ======  ===========  ======================================
+``test_rst_n``                          in   south  Metal2  async        none; bounded at one core period inside
+``scan_in[12:0]``                       in   south  Metal2  chain clock  arrive by half the chain clock's period,
+                                                                         hold 0
+``scan_out[12:0]``                      out  south  Metal2  chain clock  half the chain clock's period left to the
+                                                                         chip, hold 0
+======================================  ===  =====  ======  ===========  ============================================
 
 The sides and layers are those of the interface specification, section
 Ports, and ``make check-lef`` holds the abstract to them. The source pins
@@ -72,19 +75,19 @@ Clocks, resets and test pins
 The chip must supply these clocks. Each stops low, and none is related to
 another.
 
-==============  =============  ==================================================
-clock           frequency      when it may stop
-==============  =============  ==================================================
-``core_clk``    115.2 MHz      never while ``rst_n`` is high
-``src_clkN``    1 to 19.2 MHz  at loss of lock, after ``src_lockN`` has fallen
-``ring_clk``    25 MHz         between accesses, each access led and followed by
-                               at least two idle ring cycles
-==============  =============  ==================================================
+==============  ===============  ================  ==================================================
+clock           115.2 MHz grade  126.72 MHz grade  when it may stop
+==============  ===============  ================  ==================================================
+``core_clk``    115.2 MHz        126.72 MHz        never while ``rst_n`` is high
+``src_clkN``    1 to 19.2 MHz    1 to 21.12 MHz    at loss of lock, after ``src_lockN`` has fallen
+``ring_clk``    25 MHz           25 MHz            between accesses, each access led and followed by
+                                                   at least two idle ring cycles
+==============  ===============  ================  ==================================================
 
 A station's lock flag frames each stop of its clock. ``src_lockN`` must
 fall at least two source cycles before ``src_clkN`` stops, and may rise no
-sooner than 16 clean cycles after the clock restarts, at any rate from 1 to
-19.2 MHz. A source domain is held in reset while its lock is low, so the
+sooner than 16 clean cycles after the clock restarts, at any rate in the
+grade's range. A source domain is held in reset while its lock is low, so the
 block sees a stop and a restart as the source leaving and joining.
 
 ==============  ============  ==============================================
@@ -96,6 +99,9 @@ reset           active        minimum length
 ``test_rst_n``  low, in test  released at least 40 ns (one shift period)
                               before the first shift edge
 ==============  ============  ==============================================
+
+The lengths in ns are the 115.2 MHz grade's and hold at 126.72 MHz as well,
+where 4 and 12 core cycles take 31.6 and 94.7 ns.
 
 Every reset asserts asynchronously and, in function, releases through two
 flops of its domain's clock. The ring domain releases on the first two ring
@@ -113,6 +119,52 @@ pin              ``func``        ``shift``
 ``scan_in``      any             the chain's data, on its clock's edge
 clocks           as above        every clock at 25 MHz
 ===============  ==============  ========================================
+
+Speed grades
+------------
+
+The block comes in two speed grades, 115.2 MHz and 126.72 MHz, from one
+layout. The part is binned rather than built twice: the GDS, LEF, netlist
+and SPEF are the same at both grades, nothing in the block selects one, and
+the grade is set by the clocks that the chip gives the block. At 126.72 MHz
+the core clock runs 1.1 times faster and the sources from 1 to 21.12 MHz
+instead of 1 to 19.2 MHz. The ring runs at 25 MHz at both grades, and so
+does scan shift.
+
+The chip takes the SDC of its grade in each mode. The source inputs must
+arrive by 45% of the fastest source period after their clock's edge, the
+combined outputs leave 40% of the core period to the chip, and the ring
+ports get half of the 40 ns ring period each way. In ``shift`` every clock
+runs at 25 MHz with the same shares. Periods and budgets in ns:
+
+==========  =====  ============================  ========  ========  ========  =============  =======  =======  ========
+grade       mode   SDC                           core_clk  src_clkN  ring_clk  source inputs  outputs  ring in  ring out
+==========  =====  ============================  ========  ========  ========  =============  =======  =======  ========
+115.2 MHz   func   bangkok_bss_func.sdc          8.68      52.08     40        23.44          3.47     20       20
+115.2 MHz   shift  bangkok_bss_shift.sdc         40        40        40        18             16       20       20
+126.72 MHz  func   bangkok_bss_127mhz_func.sdc   7.89      47.35     40        21.31          3.16     20       20
+126.72 MHz  shift  bangkok_bss_127mhz_shift.sdc  40        40        40        18             16       20       20
+==========  =====  ============================  ========  ========  ========  =============  =======  =======  ========
+
+The two shift SDCs hold the same constraints, and ``make check-handoff-sdc``
+holds every hand-off SDC to its row. The timing models come per grade too:
+``bangkok_bss_CORNER.lib`` at 115.2 MHz and ``bangkok_bss_127mhz_CORNER.lib``
+at 126.72 MHz, each written from its grade's function mode SDC. A diff of
+the two sets from ``make views`` on the release 1.5 layout, with the library
+name set aside, finds them equal except for the ``minimum_period`` arcs of
+``core_clk`` and ``src_clk0`` to ``src_clk3``. Those are shorter at 126.72
+MHz by exactly the difference in setup uncertainty, 0.02 ns on ``core_clk``
+and 0.15 ns on the sources, because the model counts the block's own
+uncertainty (3% of each period) into the period. Every setup, hold, pulse
+width and clock-to-output arc is the same. At the slow corner the
+``core_clk`` minimum period is 7.787 ns in the 115.2 MHz model and 7.767 ns
+in the 126.72 MHz one, on the flow's own SPEF.
+
+The release 1.5 layout meets the 126.72 MHz grade in the sign-off's timing
+check (``make grade-measure``, the 126.72 MHz configuration on the layout
+rebuilt from release 1.5's commit), with a worst setup slack of +0.130 ns at
+the slow corner, on an SRAM read into its read register, and a worst hold
+slack of +0.041 ns.
 
 Scan chains
 -----------
@@ -238,28 +290,42 @@ Views
 ``make views`` writes the hand-off views of the routed block into
 ``build/views``, and ``make handoff`` copies the committed ones into
 ``handoff/``, each with a first line that names the two targets. The
+constraints and timing models come for each speed grade, the rest once. The
 sign-off's ``rebuilt`` check compares each committed view with the one just
 built, so a changed layout fails it until ``make handoff`` has run again.
 
-===============================  ==========  ======================================
-file                             committed   content
-===============================  ==========  ======================================
-bangkok_bss.gds                  no          layout, cells merged, pins on
-                                             datatype 2
-bangkok_bss.lef                  yes         abstract
-bangkok_bss.v                    no          routed netlist
-bangkok_bss.spef                 no          extracted parasitics
-bangkok_bss_func.sdc             yes         function mode constraints on the
-                                             built tree
-bangkok_bss_shift.sdc            yes         scan shift constraints on the built
-                                             tree
-bangkok_bss_slow_1p08V_125C.lib  yes         timing model at the slow corner
-bangkok_bss_typ_1p20V_25C.lib    yes         timing model at the typical corner
-bangkok_bss_fast_1p32V_m40C.lib  yes         timing model at the fast corner
-===============================  ==========  ======================================
+======================================  ==========  ======================================
+file                                    committed   content
+======================================  ==========  ======================================
+bangkok_bss.gds                         no          layout, cells merged, pins on
+                                                    datatype 2
+bangkok_bss.lef                         yes         abstract
+bangkok_bss.v                           no          routed netlist
+bangkok_bss.spef                        no          extracted parasitics
+bangkok_bss_func.sdc                    yes         function mode constraints on the
+                                                    built tree, 115.2 MHz
+bangkok_bss_shift.sdc                   yes         scan shift constraints on the built
+                                                    tree, 115.2 MHz
+bangkok_bss_127mhz_func.sdc             yes         function mode constraints on the
+                                                    built tree, 126.72 MHz
+bangkok_bss_127mhz_shift.sdc            yes         scan shift constraints on the built
+                                                    tree, 126.72 MHz
+bangkok_bss_slow_1p08V_125C.lib         yes         timing model at the slow corner,
+                                                    115.2 MHz
+bangkok_bss_typ_1p20V_25C.lib           yes         timing model at the typical corner,
+                                                    115.2 MHz
+bangkok_bss_fast_1p32V_m40C.lib         yes         timing model at the fast corner,
+                                                    115.2 MHz
+bangkok_bss_127mhz_slow_1p08V_125C.lib  yes         timing model at the slow corner,
+                                                    126.72 MHz
+bangkok_bss_127mhz_typ_1p20V_25C.lib    yes         timing model at the typical corner,
+                                                    126.72 MHz
+bangkok_bss_127mhz_fast_1p32V_m40C.lib  yes         timing model at the fast corner,
+                                                    126.72 MHz
+======================================  ==========  ======================================
 
 Each timing model is written in a session with only its own corner loaded,
-from the function mode SDC without its ``set_driving_cell`` lines. The models
+from its grade's function mode SDC without its ``set_driving_cell`` lines. The models
 therefore hold no driving cell at the clock or data inputs, and the chip adds
 its own. They hold no derate either: the chip applies its own on-chip
 variation to them, 5% in the block's own sign-off.
@@ -280,13 +346,16 @@ check                       what it holds the view to                           
                             TopMetal1 straps of each net in the routed DEF;
                             nothing on TopVia2 or TopMetal2; Metal1 to
                             TopMetal1 obstructed, the keep-out not
-``make check-liberty``      each model read and linked in OpenSTA, and eight    pass
-                            figures timed through it against the flat
-                            netlist with SPEF at its corner
-``make check-handoff-sdc``  each mode's SDC read in OpenSTA with the routed     pass
-                            netlist and SPEF alone, no warning, a clean
-                            ``check_setup``, no file sourced, a reason above
-                            every exception
+``make check-liberty``      each model of both grades read and linked in        pass
+                            OpenSTA, and eight figures timed through it
+                            against the flat netlist with SPEF at its corner
+``make check-handoff-sdc``  each grade's and mode's SDC read in OpenSTA with    pass
+                            the routed netlist and SPEF alone, no warning, a
+                            clean ``check_setup``, no file sourced, a reason
+                            above every exception; its clock periods, port
+                            budgets and ``set_max_delay`` bounds those of its
+                            row in the speed grades table, and the SDC of
+                            every row there checked
 ==========================  ==================================================  ======
 
 The Liberty comparison times both sides with propagated clocks, no derate,
@@ -310,16 +379,18 @@ ring_out, latest    1.055 / 1.054    0.669 / 0.668    0.451 / 0.451
 ring_out, first     0.963 / 0.963    0.608 / 0.608    0.412 / 0.412
 ==================  ===============  ===============  ===============
 
-The outputs agree to within a picosecond. The input constraints are
+The models of the two grades give the same figures at every corner, since
+only their minimum periods differ. The outputs agree to within a picosecond. The input constraints are
 pessimistic by 0.013 to 0.111 ns, the most on the ring inputs at the slow
 corner, which costs the chip that much of the budget and hides no violation.
 The check fails when a model is optimistic by more than 5 ps or pessimistic
 by more than 0.2 ns.
 
-The hand-off SDC read clean in both modes. With the slow corner's cells, the
-worst setup slack was +0.894 ns in ``func`` and +1.971 ns in ``shift``, and
-the worst hold slack +0.091 ns in both, on the flow's own SPEF rather than the
-sign-off's extraction.
+The hand-off SDCs read clean at both grades in both modes. With the slow
+corner's cells, the worst setup slack was +0.894 ns in ``func`` at 115.2 MHz,
++0.124 ns at 126.72 MHz and +1.971 ns in ``shift``, and the worst hold slack
++0.091 ns in all four, on the flow's own SPEF rather than the sign-off's
+extraction.
 
 Rebuilding
 ----------
@@ -357,13 +428,13 @@ trees").
 Timing exceptions
 -----------------
 
-The hand-off SDC of each mode is the flow's constraints as written out on the
-built tree, so it names the routed netlist's cells and reads with the netlist
+The hand-off SDC of each grade and mode is the flow's constraints as written
+out on the built tree, so it names the routed netlist's cells and reads with the netlist
 and SPEF alone. Every exception in it carries its reason in a comment right
 above it, taken from the tables below by ``make views``, which stops when an
-exception has no row here. In the tables, P is the core period of the mode
-(8.68 ns in ``func``, 40 ns in ``shift``), and a pattern ending in ``*``
-stands for every bit.
+exception has no row here. In the tables, P is the core period of the grade and
+mode (8.68 ns in ``func`` at 115.2 MHz, 7.89 ns at 126.72 MHz, 40 ns in
+``shift``), and a pattern ending in ``*`` stands for every bit.
 
 =========================  ===============================  ========  ==========================================  ==============================
 command                    from                             to        reason                                      proof

@@ -80,7 +80,8 @@ def reasons(notes, section="Timing exceptions"):
             if "command" in row:
                 words = unquote(row["command"]).split()
                 kind = words[0] + (" -hold" if "-hold" in words else " -setup" if "-setup" in words else "")
-                rows.append({"kind": kind, "patterns": [unquote(p) for p in row["from"].split(",")],
+                rows.append({"kind": kind, "value": words[1] if len(words) > 1 else None,
+                             "patterns": [unquote(p) for p in row["from"].split(",")],
                              "to": unquote(row["to"]), "reason": row["reason"]})
             elif "port" in row:
                 for mode in ("func", "shift"):
