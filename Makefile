@@ -387,29 +387,31 @@ $(FLOW)/6_final.gds $(ECO)/6_final.gds: %/6_final.gds: %/gds.stamp %/6_final.def
 	timeout 900 python3 flow/gds.py --def $*/6_final.def --gds $@ > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
 
 # Hand-off views
-# GDS, abstract, netlist, parasitics, constraints and a timing model for each
-# corner. The models' SDC is the functional one without its driving cells.
+# GDS, abstract, netlist, parasitics, the constraints of each speed grade and
+# mode, and a timing model for each corner and grade. A model's SDC is its
+# grade's functional one without the driving cells.
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 views: $(HANDOFF)/bangkok_bss.gds $(HANDOFF)/bangkok_bss.spef $(HANDOFF)/bangkok_bss.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bangkok_bss_$(corner).lib)
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bangkok_bss_$(corner).lib $(HANDOFF)/bangkok_bss_127mhz_$(corner).lib)
 $(HANDOFF)/bangkok_bss.gds: $(LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/bangkok_bss.spef: $(LAYOUT)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/model.sdc: $(CONSTRAINTS)
+$(HANDOFF)/model_common.sdc: flow/constraints/common.sdc
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' flow/constraints/common.sdc > $(HANDOFF)/model_common.sdc
-	sed 's|flow/constraints/common.sdc|$(HANDOFF)/model_common.sdc|' flow/constraints/func.sdc > $@
+	sed '/set_driving_cell/d' $< > $@
+$(HANDOFF)/model.sdc $(HANDOFF)/model_127mhz.sdc: $(HANDOFF)/model%.sdc: flow/constraints/func%.sdc $(HANDOFF)/model_common.sdc
+	sed 's|flow/constraints/common.sdc|$(HANDOFF)/model_common.sdc|' $< > $@
 
 # Hand-off copies
 # make views also writes each committed view in the form that handoff/ holds,
 # with our own first line and, in the SDC, each exception's reason from the
 # integration notes. make handoff copies them into handoff/, and the sign-off
 # compares the two.
-HANDOFF_FILES := bangkok_bss.lef $(foreach corner,$(VIEW_CORNERS),bangkok_bss_$(corner).lib) \
-  bangkok_bss_func.sdc bangkok_bss_shift.sdc
+HANDOFF_FILES := bangkok_bss.lef $(foreach corner,$(VIEW_CORNERS),bangkok_bss_$(corner).lib bangkok_bss_127mhz_$(corner).lib) \
+  bangkok_bss_func.sdc bangkok_bss_shift.sdc bangkok_bss_127mhz_func.sdc bangkok_bss_127mhz_shift.sdc
 HANDOFF_FORMS := $(addprefix $(HANDOFF)/handoff/,$(HANDOFF_FILES))
 views: $(HANDOFF_FORMS)
 
@@ -423,7 +425,7 @@ $(HANDOFF)/handoff/%.lib: $(HANDOFF)/%.lib scripts/handoff_views.py
 
 $(HANDOFF)/handoff/bangkok_bss_%.sdc: $(HANDOFF)/bangkok_bss.lef scripts/handoff_views.py scripts/sdc_exceptions.py doc/integration.rst
 	@mkdir -p $(@D)
-	python3 scripts/handoff_views.py --mode $* $(HANDOFF)/bangkok_bss_$*.sdc $@
+	python3 scripts/handoff_views.py --mode $(lastword $(subst _, ,$*)) $(HANDOFF)/bangkok_bss_$*.sdc $@
 
 .PHONY: handoff
 handoff: $(HANDOFF_FORMS)
@@ -521,8 +523,9 @@ check-ring-reads:
 
 # Each must fail on a spoilt copy and on a missing input: out_valid moved to
 # the north edge, the slow model's setup on src_clk0 made 0.5 ns shorter, a
-# register renamed and the sign-off's sdc.tcl sourced in the SDC, every read
-# of PARAM sent one stage further round the ring
+# register renamed and the sign-off's sdc.tcl sourced in the SDC, the 115.2
+# MHz grade's functional SDC given as the 126.72 MHz grade's, every read of
+# PARAM sent one stage further round the ring
 check-views-bad: check-lef-bad check-liberty-bad check-handoff-sdc-bad
 
 check-lef-bad: views
@@ -552,9 +555,16 @@ check-handoff-sdc-bad: views
 	@if $(CHECK_SDC) --sdc build/check_bad/bangkok_bss_func.sdc --out build/check_bad/sdc > build/check_bad/sdc.log; then \
 	  echo "check-handoff-sdc passed an SDC with a missing register that sources the sign-off's sdc.tcl"; exit 1; fi
 	@grep -q 'FAIL sdc bangkok_bss_func.sdc stands alone' build/check_bad/sdc.log && grep -q 'FAIL sdc bangkok_bss_func.sdc read' build/check_bad/sdc.log
+	@mkdir -p build/check_bad/grade
+	cp $(HANDOFF)/handoff/bangkok_bss_func.sdc build/check_bad/grade/bangkok_bss_127mhz_func.sdc
+	@if $(CHECK_SDC) --sdc build/check_bad/grade/bangkok_bss_127mhz_func.sdc --out build/check_bad/sdc_grade > build/check_bad/sdc_grade.log; then \
+	  echo "check-handoff-sdc passed the 115.2 MHz grade's SDC as the 126.72 MHz grade's"; exit 1; fi
+	@grep -q 'FAIL sdc bangkok_bss_127mhz_func.sdc grade: core_clk period 8.68 ns' build/check_bad/sdc_grade.log \
+	  && grep -q 'FAIL sdc grades: .*bangkok_bss_shift.sdc' build/check_bad/sdc_grade.log
 	@if $(CHECK_SDC) --sdc build/check_bad/none.sdc --out build/check_bad/sdc > build/check_bad/sdc_missing.log; then \
 	  echo "check-handoff-sdc passed without an SDC"; exit 1; fi
-	@echo "check-handoff-sdc fails on a renamed register, on a sourced sdc.tcl and on a missing SDC, as it must"
+	@echo "check-handoff-sdc fails on a renamed register, on a sourced sdc.tcl, on the 115.2 MHz SDC in the 126.72 MHz one's place," \
+	  "on SDCs of the grade table left out and on a missing SDC, as it must"
 
 check-ring-reads-bad:
 	@mkdir -p build/check_bad
