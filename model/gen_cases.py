@@ -2734,6 +2734,61 @@ def provisional_selected(run, t):
     return end + 300 * bit
 
 
+def move_in_lane_zero(run, t, source=0, lag=bm.LAGS // 2 - 7):
+    """A tracked source's delay moves while it runs, so that a window finds it at one lag.
+
+    Source 1 is the reference, so source 0 has lane 0. Its delay moves by the
+    amount that puts its peak in the next window at `lag`, seven bits below
+    the centre: it leaves at the window's effect index, searches from the
+    offset found, and its next window joins it there. Returns a time after
+    that join.
+    """
+    bit = run.bit_period
+    st = run.stations[source]
+    delay = sorted(st.delay_changes)[-1][1] if st.delay_changes else st.delay
+    for move in (7, -7):
+        moved = st.clear_of_edges(t, 3000)
+        st.delay_changes.append((moved, delay + move))
+        variant = preview(run, moved + 3000 * bit)[0]
+        # windows that began before the move still peak at the centre
+        windows = [w for w in variant.all_windows if w["start"][0] > moved and lane_of(w, source) is not None
+                   and lane_of(w, source)["j"] != bm.LAGS // 2]
+        lane = lane_of(windows[0], source) if windows else None
+        if lane is not None and lane["state"] == bm.TRACKED and lane["found"] and lane["j"] == lag \
+                and windows[0]["ref"] == 1:
+            break
+        st.delay_changes.pop()
+    else:
+        raise bm.Ambiguous("no move of source %d's delay puts its peak at lag %d" % (source, lag))
+    window = windows[0]
+    joins = [entry for entry in variant.log if entry[0] == "join" and entry[1] > window["k"] and entry[2] == source]
+    if ("lost", window["k"], source, lag - bm.LAGS // 2) not in variant.log or not joins:
+        raise bm.Ambiguous("source %d does not leave and join again after its move" % source)
+    run.notes.append("source %d's delay moves %d bits at %d ns; window %d (finishing from %d to %d ns) finds it "
+                     "at lag %d, %d bits off, and window %d joins it again with effect index %d"
+                     % (source, move, moved // 1000, window["k"], window["finish"][0] // 1000,
+                        window["finish"][1] // 1000, lag, lag - bm.LAGS // 2, joins[0][1], joins[0][4]))
+    names = ["STATUS", "SRC_STATE%d" % source, "SRC_OFFSET%d" % source, "SRC_EVENTS%d" % source]
+    status_reads(run, window["finish"][0], window["finish"][1] + 1400 * bit, 100 * bit, names)
+    return window["finish"][1] + 1700 * bit
+
+
+def scenario_moves(seed):
+    """Delay moves of a tracked source that its lane finds seven bits below the centre."""
+    run = base_run("moves", seed, sigmas=(0.45, 0.35, 0.55, 0.6), delays=(2, 0, -3, 4))
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+
+    # Lag 11 of lane 0 is where mutant 29 of release 1.5's draw inverts the
+    # reference bit, so each move leaves that lag the peak.
+    end = move_in_lane_zero(run, t + 3000 * bit)
+    final_reads(run, end - 250 * RING_PS)
+    run.end = move_in_lane_zero(run, end + 200 * bit)
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
 SCENARIOS = {
     "workload": (scenario_workload, 11),
     "rate1m": (scenario_rate1m, 12),
@@ -2747,6 +2802,7 @@ SCENARIOS = {
     "resets": (scenario_resets, 19),
     "search": (scenario_search, 21),
     "select": (scenario_select, 22),
+    "moves": (scenario_moves, 23),
 }
 
 
