@@ -5,6 +5,13 @@
 # grade. Both judge the one layout named here.
 design = "design.json"
 
+# Run moves of the bench, beyond the twelve runs that design.json may list.
+# An extra bench counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top = "bangkok_bss_tb"
+files = ["tb/bangkok_bss_tb.sv"]
+plusargs = ["+test=moves"]
+
 # Layout that the checks read: the current RTL built again from synthesis
 # in the floorplan of release 1.4. -D flow=build/eco reads an ECO of the
 # current RTL on the routed layout of release 1.4, and -D flow=build/flow
