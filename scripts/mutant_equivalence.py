@@ -9,6 +9,7 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 BUILD_SECONDS = 900
@@ -139,10 +140,20 @@ def main():
     parser.add_argument("--out", default="build/mutants", help="scratch folder")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--run-args", default="", help="plusargs added to every run, ahead of the trace's")
+    parser.add_argument("--config", default="signoff/bangkok_bss.common.toml",
+                        help="sign-off configuration whose [[extra_bench]] runs are added")
     args = parser.parse_args()
 
     config = json.loads(Path("design.json").read_text())
     runs = [(run_name(plusargs), plusargs) for plusargs in config["bench"]["plusargs"]]
+    # extra benches of the sign-off's configuration, on the same top and files
+    extra = tomllib.loads(Path(args.config).read_text()).get("extra_bench", [])
+    for bench in extra:
+        if bench.get("top") != config["bench"]["top"] or bench.get("files") != config["bench"]["files"]:
+            print(f"FAIL {args.config}: an extra bench with top {bench.get('top')} and files {bench.get('files')}, "
+                  f"which this check cannot build")
+            return 2
+        runs += [(run_name(plusargs), plusargs) for plusargs in bench.get("plusargs", [])]
     period = config["clocks"][0]["period_ns"]
     out = Path(args.out)
     mutants = {}

@@ -866,10 +866,24 @@ def main():
             print(f"FAIL {args.csv}: no survivor")
             return 1
 
+    # A patch written by hand for a row stands while the row names the same change.
+    out = Path(args.out)
+    by_hand = {}
+    for path in out.glob("*.patch"):
+        first = path.read_text().split("\n", 1)[0]
+        if first.startswith("Written by hand"):
+            by_hand[path.stem] = first
+
     design = Design(Path(args.root))
     patches = {}
+    kept = []
     failed = 0
     for row in chosen:
+        first = by_hand.get(row["number"], "")
+        if first.endswith(f"row {row['number']} (draw {row['draw']}, {row['verdict']}): {row['change']}"):
+            kept.append(row["number"])
+            print(f"kept {out / (row['number'] + '.patch')}, written by hand")
+            continue
         try:
             mutation = Mutation(design, row)
             mutation.translate()
@@ -885,11 +899,10 @@ def main():
         print(f"{failed} of {len(chosen)} rows not translated, no patch written")
         return 1
 
-    out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     if not args.number:
         for stale in out.glob("*.patch"):
-            if stale.stem not in patches:
+            if stale.stem not in patches and stale.stem not in kept:
                 stale.unlink()
     for number, text in patches.items():
         (out / f"{number}.patch").write_text(text)
