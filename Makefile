@@ -505,7 +505,7 @@ check-ring-reads-bad:
 
 # Survivors of the sign-off's mutant draw, each as a patch of the RTL
 # (tests/mutants), against the RTL itself: every output port in every core
-# cycle and every ring read, in all twelve runs of the bench
+# cycle and every ring read, in every run of the bench and its extra bench
 .PHONY: mutant-patches mutant-equivalence mutant-equivalence-bad
 MUTANT_CSV := tests/mutants/mutants.csv
 
