@@ -10,6 +10,7 @@ the per-edge soft bits and the allowed outputs as hex files for $readmemh.
 import argparse
 import concurrent.futures
 import copy
+import fractions
 import math
 import os
 import random
@@ -38,6 +39,11 @@ for _i in range(4):
     REGISTER["SRC_QUALITY%d" % _i] = 0x14 + _i
     REGISTER["SRC_OFFSET%d" % _i] = 0x18 + _i
     REGISTER["SRC_EVENTS%d" % _i] = 0x1C + _i
+
+
+def low_middle(period):
+    """Time from a rising edge to the middle of the low phase, on the 10 ps grid."""
+    return 3 * period // 4 // UNIT * UNIT
 
 
 class Station:
@@ -80,7 +86,7 @@ class Station:
         for t0, p, n in self.clock_runs:
             if t >= t0 and (n is None or t < t0 + n * p):
                 k = math.floor((t - t0) / p)
-                m = t0 + k * p + 3 * p // 4
+                m = t0 + k * p + low_middle(p)
                 return m if m >= t else m + p
         raise ValueError("station %d has no clock at %d" % (self.index, t))
 
@@ -137,11 +143,17 @@ class Station:
 
 
 class Run:
-    def __init__(self, name, seed, plusargs=None):
+    def __init__(self, name, seed, plusargs=None, speed=1):
         self.name = name
         self.seed = seed
         self.rng = random.Random(seed)
-        self.core_phase = 1000 + self.rng.randrange(0, CORE_PS // UNIT) * UNIT
+        # A run at a faster grade divides the times of its 115.2 MHz form by
+        # speed. start_all, restart and quiet_return draw each phase on the
+        # 115.2 MHz period before scaling, so that the workload takes the same
+        # draws at both grades. The ring clock is 40 ns at every grade.
+        self.speed = fractions.Fraction(speed)
+        self.core_ps = self.scaled(CORE_PS)
+        self.core_phase = self.scaled(1000 + self.rng.randrange(0, CORE_PS // UNIT) * UNIT)
         self.stream = {}
         self.stations = []
         self.resets = []
@@ -164,6 +176,14 @@ class Run:
 
     def snap(self, t):
         return int(round(t / UNIT)) * UNIT
+
+    def scaled(self, t):
+        """A time or period of the 115.2 MHz grade at this run's speed."""
+        return self.snap(fractions.Fraction(t) / self.speed)
+
+    def phase(self, period):
+        """A random phase for a clock whose period is given at the 115.2 MHz grade."""
+        return self.scaled(self.rng.randrange(0, period // UNIT) * UNIT)
 
     def station(self, index, sigma, delay):
         st = Station(self, index, sigma, delay)
@@ -269,7 +289,7 @@ def domain_episodes(run, st, edges, soft_stream, phases):
             fall_pin = fall if fall is not None and fall < rst_fall else None
             if period is None:
                 period = edges[0][1] if edges else RATE_19M
-            ep = bm.Episode(st.index, phase, index, start, fall_pin, period, times, softs, CORE_PS)
+            ep = bm.Episode(st.index, phase, index, start, fall_pin, period, times, softs, run.core_ps)
             ep.stream_index = stream_index
             ep.restart = (st.index, lock_index) in run.restarts and start == rise
             ep.lock_index = lock_index
@@ -294,7 +314,7 @@ def count_writes(run):
 
     A frame cut after its command writes nothing.
     """
-    return [(op["t"] + 4 * RING_PS, op["t"] + 4 * RING_PS + 4 * CORE_PS, op["data"] & CONTROL_COUNT)
+    return [(op["t"] + 4 * RING_PS, op["t"] + 4 * RING_PS + 4 * run.core_ps, op["data"] & CONTROL_COUNT)
             for op in run.ring if op["kind"] & 0x3F in (RING_WRITE, RING_CUT)
             and op["addr"] == REGISTER["CONTROL"] and op["hop"] == 0]
 
@@ -326,10 +346,10 @@ def build(run):
     for idx, op in enumerate(run.ring):
         if op["kind"] & 0x3F == RING_READ and op.get("model"):
             t0 = op["t"] + 3 * RING_PS
-            probes.append({"t_lo": t0 - CORE_PS, "t_hi": t0 + 2 * RING_PS + 2 * CORE_PS, "id": idx})
-    clears = [(op["t"] + 4 * RING_PS, op["t"] + 4 * RING_PS + 4 * CORE_PS) for op in run.ring
+            probes.append({"t_lo": t0 - run.core_ps, "t_hi": t0 + 2 * RING_PS + 2 * run.core_ps, "id": idx})
+    clears = [(op["t"] + 4 * RING_PS, op["t"] + 4 * RING_PS + 4 * run.core_ps) for op in run.ring
               if op["kind"] & 0x3F == RING_WRITE and op["addr"] == REGISTER["CLEAR"]]
-    scenario = bm.Scenario(core_period=CORE_PS, resets=phases, episodes=all_episodes, mode=run.mode,
+    scenario = bm.Scenario(core_period=run.core_ps, resets=phases, episodes=all_episodes, mode=run.mode,
                            hyst=run.hyst, threshold=run.threshold, probes=probes, clears=clears,
                            count_writes=count_writes(run))
     segments, variants, complete = bm.expected(scenario, limit=run.variant_limit)
@@ -362,8 +382,8 @@ def build(run):
     windows_by_variant = [v.all_windows for v in variants]
     for idx, op in enumerate(run.ring):
         if op["kind"] & 0x3F == RING_WINDOWS:
-            t_lo = op["t"] + 3 * RING_PS - CORE_PS
-            t_hi = op["t"] + 5 * RING_PS + 2 * CORE_PS
+            t_lo = op["t"] + 3 * RING_PS - run.core_ps
+            t_hi = op["t"] + 5 * RING_PS + 2 * run.core_ps
             since = max([rise for fall, rise in run.resets if rise <= t_lo] +
                         [c[0] for c in clears if c[1] <= t_lo])
             since_hi = max([rise for fall, rise in run.resets if rise <= t_lo] +
@@ -387,7 +407,7 @@ def write(run, out_dir, segments, variants, station_data, all_episodes):
         for t0, p, n in st.clock_runs:
             events.append((t0, OP_CLK_START, st.index, p // UNIT))
             if n is not None:
-                stop = t0 + (n - 1) * p + 3 * p // 4
+                stop = t0 + (n - 1) * p + low_middle(p)
                 events.append((stop, OP_CLK_STOP, st.index, 0))
         for rise, fall in st.locks:
             events.append((rise, OP_LOCK, st.index, 1))
@@ -509,6 +529,10 @@ def write(run, out_dir, segments, variants, station_data, all_episodes):
 
     with open(os.path.join(out_dir, "README.txt"), "w") as f:
         f.write("Run %s, generated by model/gen_cases.py (%s), seed %d.\n" % (run.name, COMMAND, run.seed))
+        if run.speed != 1:
+            f.write("Every clock and event is %s times as fast as at 115.2 MHz: core clock %d ps, source bits "
+                    "%d ps, ring clock unchanged at 40 ns. Run the bench with +period_ns=%g.\n"
+                    % (float(run.speed), run.core_ps, run.bit_period, run.core_ps / 1000))
         f.write("Variants of the model: %d.\n" % len(variants))
         for idx, seg in enumerate(segments):
             f.write("Segment %d %s: %d to %d outputs.\n" % (idx, seg["label"], seg["count_min"], seg["count_max"]))
@@ -528,9 +552,9 @@ def write(run, out_dir, segments, variants, station_data, all_episodes):
 
 
 # scenarios
-def base_run(name, seed, bit_period=RATE_19M, sigmas=(0.6, 0.45, 0.55, 0.65), delays=(5, 0, -4, 3)):
-    run = Run(name, seed)
-    run.bit_period = bit_period
+def base_run(name, seed, bit_period=RATE_19M, sigmas=(0.6, 0.45, 0.55, 0.65), delays=(5, 0, -4, 3), speed=1):
+    run = Run(name, seed, speed=speed)
+    run.bit_period = run.scaled(bit_period)
     run.variant_limit = 64
     for i in range(4):
         run.station(i, sigmas[i], delays[i])
@@ -538,6 +562,7 @@ def base_run(name, seed, bit_period=RATE_19M, sigmas=(0.6, 0.45, 0.55, 0.65), de
 
 
 def power_up(run, t_rst=60000, rst_len=40000):
+    t_rst = run.scaled(t_rst)
     run.resets.append((0, t_rst))
     return t_rst
 
@@ -550,38 +575,41 @@ def start_all(run, t, period, order=(0, 1, 2, 3), stagger=24, twins=(), follower
     Each (first, second, edges) entry in followers gives the second station the
     first's clock phase and a lock rise that many edges later, so that its block b
     arrives in the same core cycle as block b + edges / 1024 of the first.
+    The period is the 115.2 MHz grade's.
     """
     rises = []
     starts = {}
+    clock = run.scaled(period)
     for st in run.stations:
-        phase = run.rng.randrange(0, period // UNIT) * UNIT
+        phase = run.phase(period)
         twin = dict((b, a) for a, b in twins).get(st.index)
         lead = dict((b, (a, e)) for a, b, e in followers).get(st.index)
         if twin is None and lead is not None:
             twin = lead[0]
         if twin is not None:
-            t0 = st.start(starts[twin], period)
+            t0 = st.start(starts[twin], clock)
             rise = run.stations[twin].locks[-1][0]
             if lead is not None:
-                rise += lead[1] * period
+                rise += lead[1] * clock
             st.locks.append([rise, None])
             starts[st.index] = t0
             rises.append(st.locks[-1][0])
             continue
-        t0 = st.start(t + phase, period)
+        t0 = st.start(t + phase, clock)
         starts[st.index] = t0
         rank = order.index(st.index)
-        rises.append(st.lock_rise(t0 + (20 + stagger * rank) * period))
+        rises.append(st.lock_rise(t0 + (20 + stagger * rank) * clock))
     return rises
 
 
 def restart(run, st, t_fall, gap_bits, period, delay=None, checked=True):
-    """Lock falls, the clock stops, and both come back after a gap."""
+    """Lock falls, the clock stops, and both come back after a gap (period at the 115.2 MHz grade)."""
     fall = st.lock_fall(t_fall)
     stop = st.stop_after(fall, 3)
-    phase = run.rng.randrange(0, period // UNIT) * UNIT
-    t0 = st.start(stop + gap_bits * period + phase, period, delay)
-    rise = st.lock_rise(t0 + (16 + run.rng.randrange(0, 4)) * period)
+    clock = run.scaled(period)
+    phase = run.phase(period)
+    t0 = st.start(stop + gap_bits * clock + phase, clock, delay)
+    rise = st.lock_rise(t0 + (16 + run.rng.randrange(0, 4)) * clock)
     run.restarts.add((st.index, len(st.locks) - 1))
     if checked:
         run.checked_rejoins.add((st.index, len(st.locks) - 1))
@@ -601,7 +629,7 @@ def pulse(run, st, t, low=None, exact=False):
 
 def outage(run, source, stop, trail=0, what=""):
     """The output must resume within the gap that the specification allows after this stop."""
-    cycles_per_bit = run.bit_period / CORE_PS
+    cycles_per_bit = run.bit_period / run.core_ps
     limit = int((bm.LAGS + 1124) / cycles_per_bit + 24 + trail)
     run.outages.append({"source": source, "stop": stop, "watch": stop + limit * run.bit_period,
                         "limit": limit, "period": run.bit_period, "what": what})
@@ -618,12 +646,12 @@ def trial_episodes(run, t_end):
     return [domain_episodes(trial, st, *station_edges(trial, st), phases) for st in trial.stations]
 
 
-def views_steady(episodes, sources, t_lo, t_hi):
+def views_steady(episodes, sources, t_lo, t_hi, core):
     """True when no listed source's core view changes between t_lo and t_hi."""
     for i in sources:
         for ep in episodes[i]:
             if ep.rise_pin <= t_lo and (ep.fall_pin is None or t_lo < ep.fall_pin):
-                if len(ep.view_range(t_lo, t_hi, CORE_PS)) > 1:
+                if len(ep.view_range(t_lo, t_hi, core)) > 1:
                     return False
     return True
 
@@ -638,7 +666,8 @@ def quiet_stop(run, st, t, others):
     episodes = trial_episodes(run, t + 40 * bit)
     for k in range(32):
         fall = st.mid_low(t + k * bit)
-        if views_steady(episodes, [st.index] + list(others), fall - 3 * CORE_PS, fall + 6 * CORE_PS):
+        if views_steady(episodes, [st.index] + list(others), fall - 3 * run.core_ps, fall + 6 * run.core_ps,
+                        run.core_ps):
             st.lock_fall_at(fall)
             st.stop_after(fall, 3)
             return fall
@@ -652,11 +681,15 @@ def quiet_restart(run, st, t_fall, gap_bits, period, others, delay=None, checked
 
 
 def quiet_return(run, st, gap_bits, period, others, delay=None, checked=True):
-    """The clock of a stopped source starts again after a gap, and its lock rises where the dating is quiet."""
+    """The clock of a stopped source starts again after a gap, and its lock rises where the dating is quiet.
+
+    The period is the 115.2 MHz grade's.
+    """
     stop = st.clock_runs[-1][0] + st.clock_runs[-1][2] * st.clock_runs[-1][1]
-    phase = run.rng.randrange(0, period // UNIT) * UNIT
-    t0 = st.start(stop + gap_bits * period + phase, period, delay)
-    rise = quiet_rise(run, st, t0 + 16 * period, others)
+    clock = run.scaled(period)
+    phase = run.phase(period)
+    t0 = st.start(stop + gap_bits * clock + phase, clock, delay)
+    rise = quiet_rise(run, st, t0 + 16 * clock, others)
     run.restarts.add((st.index, len(st.locks) - 1))
     if checked:
         run.checked_rejoins.add((st.index, len(st.locks) - 1))
@@ -672,7 +705,7 @@ def quiet_rise(run, st, t, others):
         st.locks[-1][0] = rise
         episodes = trial_episodes(run, rise + 40 * period)
         first = [ep for ep in episodes[st.index] if ep.rise_pin >= rise][0]
-        if views_steady(episodes, others, first.word_lo[1], first.word_lo[1] + 10 * CORE_PS):
+        if views_steady(episodes, others, first.word_lo[1], first.word_lo[1] + 10 * run.core_ps, run.core_ps):
             return rise
     raise bm.Ambiguous("no quiet dating for source %d near %d ns" % (st.index, t // 1000))
 
@@ -686,9 +719,10 @@ def quiet_stop_between(run, st, t_lo, t_hi, others):
         fall = st.clear_of_edges(t, 3000)
         if fall < t_hi:
             first = fall if first is None else first
-            if views_steady(episodes, [st.index] + list(others), fall - 3 * CORE_PS, fall + 6 * CORE_PS):
+            if views_steady(episodes, [st.index] + list(others), fall - 3 * run.core_ps, fall + 6 * run.core_ps,
+                            run.core_ps):
                 break
-        t += CORE_PS
+        t += run.core_ps
     else:
         fall = first
     if fall is None:
@@ -736,12 +770,13 @@ def stop_between(run, st, t_lo, t_hi, others, odd):
         fall = st.clear_of_edges(t, 3000)
         words = sum(1 for w in episode.word_lo[1:] if w < fall)
         if fall < t_hi and words % 2 == (1 if odd else 0) and \
-                views_steady(episodes, [st.index] + list(others), fall - 3 * CORE_PS, fall + 6 * CORE_PS):
+                views_steady(episodes, [st.index] + list(others), fall - 3 * run.core_ps, fall + 6 * run.core_ps,
+                             run.core_ps):
             st.lock_fall_at(fall)
             st.stop_after(fall, 3)
             run.notes.append("source %d stops at %d ns with %d words" % (st.index, fall // 1000, words))
             return fall
-        t += CORE_PS
+        t += run.core_ps
     raise bm.Ambiguous("no stop for source %d from %d to %d ns" % (st.index, t_lo // 1000, t_hi // 1000))
 
 
@@ -771,7 +806,7 @@ def handover_in_window(run, t, returns):
     _, rise = quiet_restart(run, run.stations[2], release + 3200 * bit, 40, RATE_19M, (1,))
     window = window_after(run, rise + 120 * bit, rise + 800 * bit)
     st = run.stations[1]
-    fall = stop_between(run, st, window["start"][1] + 20 * CORE_PS, window["start"][1] + 300 * CORE_PS, (2,),
+    fall = stop_between(run, st, window["start"][1] + 20 * run.core_ps, window["start"][1] + 300 * run.core_ps, (2,),
                         not returns)
     run.notes.append("window %d starts %d to %d ns and finishes %d to %d ns"
                      % (window["k"], window["start"][0] // 1000, window["start"][1] // 1000,
@@ -811,7 +846,7 @@ def model_run(trial, phases):
     for st in trial.stations:
         edges, soft_stream = station_edges(trial, st)
         episodes.append(domain_episodes(trial, st, edges, soft_stream, phases))
-    scenario = bm.Scenario(core_period=CORE_PS, resets=phases, episodes=episodes, mode=trial.mode,
+    scenario = bm.Scenario(core_period=trial.core_ps, resets=phases, episodes=episodes, mode=trial.mode,
                            hyst=trial.hyst, threshold=trial.threshold, probes=[], clears=[],
                            count_writes=count_writes(trial))
     return bm.Variant(scenario, []).run()
@@ -857,13 +892,13 @@ def final_reads(run, t):
     return t + (len(names) + 2) * 12 * RING_PS
 
 
-def scenario_workload(seed):
-    run = base_run("workload", seed, delays=(-3, 4, -6, 1))
+def scenario_workload(seed, name="workload", speed=1):
+    run = base_run(name, seed, delays=(-3, 4, -6, 1), speed=speed)
     run.variant_limit = 8
     run.flags = 3
     t = power_up(run)
-    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
-    bit = RATE_19M
+    start_all(run, t + run.scaled(100000), RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = run.bit_period
     plan = [(2600, 0, 40), (2610, 2, 40), (2620, 3, 40), (4300, 1, 180), (4520, 2, 40), (4530, 3, 40),
             (6150, 1, 180), (6160, 0, 180)]
     delays = list(run.stations[i].delay for i in range(4))
@@ -872,9 +907,14 @@ def scenario_workload(seed):
         jitter = run.rng.randrange(0, 20)
         delays[i] += run.rng.choice([0, 1] if i == 1 else [0, -1])
         restart(run, st, t + (at + jitter) * bit, gap + run.rng.randrange(0, 20), RATE_19M, delays[i])
-    run.end = 50000 * CORE_PS - 2000
+    run.end = 50000 * run.core_ps - 2000
     final_reads(run, run.end - 250 * RING_PS)
     return run
+
+
+def scenario_workload_127mhz(seed):
+    """The workload at the 126.72 MHz grade, for its power: every clock and event 1.1 times faster."""
+    return scenario_workload(seed, "workload_127mhz", fractions.Fraction(11, 10))
 
 
 def scenario_rate1m(seed):
@@ -900,7 +940,7 @@ def scenario_rate1m(seed):
     if not windows:
         raise bm.Ambiguous("source 2 gets no short count after its restart")
     first = windows[0]
-    fall = quiet_stop_between(run, st, (first["start"][1] + first["finish"][0]) // 2, first["finish"][0] - 8 * CORE_PS,
+    fall = quiet_stop_between(run, st, (first["start"][1] + first["finish"][0]) // 2, first["finish"][0] - 8 * run.core_ps,
                               (0, 1, 3))
     run.notes.append("source 2 stops at %d ns inside its short count, which runs from %d to %d ns"
                      % (fall // 1000, first["start"][1] // 1000, first["finish"][0] // 1000))
@@ -988,7 +1028,7 @@ def handover_with_leave(run, release, t, move=5):
     seg = variant.seg
     variant.ensure_send(seg, effect)
     latest = min(following["start"][0], seg.send_lo[effect - 60 - seg.base])
-    fall = quiet_stop_between(run, run.stations[3], window["finish"][1] + 8 * CORE_PS, latest - 8 * CORE_PS, (1,))
+    fall = quiet_stop_between(run, run.stations[3], window["finish"][1] + 8 * run.core_ps, latest - 8 * run.core_ps, (1,))
 
     # The hand-over must come before the effect index, or nothing is dropped.
     handovers = [e for e in preview(run, fall + 400 * bit)[0].log if e[0] == "handover"]
@@ -1051,8 +1091,8 @@ def pulse_before_join(run, release, t):
     latest = seg.send_lo[effect - 40 - seg.base]
     episodes = trial_episodes(run, latest + 40 * bit)
     for k in range(32):
-        fall = st.mid_low(window["finish"][1] + 8 * CORE_PS + k * bit)
-        if views_steady(episodes, (0, 1, 2, 3), fall - 3 * CORE_PS, fall + 6 * CORE_PS):
+        fall = st.mid_low(window["finish"][1] + 8 * run.core_ps + k * bit)
+        if views_steady(episodes, (0, 1, 2, 3), fall - 3 * run.core_ps, fall + 6 * run.core_ps, run.core_ps):
             break
     else:
         raise bm.Ambiguous("no quiet lock fall for source 2 after %d ns" % (window["finish"][1] // 1000))
@@ -1277,12 +1317,12 @@ def stop_while_waiting(run, t):
         # From the later of the previous finish and the others' data, the
         # set-up waits for source 0 alone, until its data are written.
         ready = max(before["finish"][1], window["ref_episode"].view_time(
-            window["N"] + bm.WINDOW + window["ref_offset"], CORE_PS)[1])
+            window["N"] + bm.WINDOW + window["ref_offset"], run.core_ps)[1])
         for other in window["lanes"]:
             if other["source"] != 0:
                 ready = max(ready, other["episode"].view_time(
-                    window["N"] + bm.WINDOW + other["centre"] + bm.LAGS // 2, CORE_PS)[1])
-        wait_from = ready + bm.SETUP_CORE * CORE_PS + bit
+                    window["N"] + bm.WINDOW + other["centre"] + bm.LAGS // 2, run.core_ps)[1])
+        wait_from = ready + bm.SETUP_CORE * run.core_ps + bit
         wait_to = window["start"][0] - 3 * bit
         if wait_to - wait_from >= 30 * bit:
             break
@@ -1337,7 +1377,7 @@ def outage_after_move(run, t):
     stop = st[2].clock_runs[-1][0] + st[2].clock_runs[-1][2] * bit
     quiet_return(run, st[2], (window["start"][1] - stop) // bit - 14, RATE_19M, (0, 1, 3), checked=False)
     episode = trial_episodes(run, window["finish"][1] + 40 * bit)[2][-1]
-    dated = episode.view_time(8, CORE_PS)
+    dated = episode.view_time(8, run.core_ps)
     variant = preview_phase(run, window["finish"][1] + 400 * bit)
     window = [w for w in variant.all_windows if w["k"] == window["k"]][0]
     if not window["start"][1] < dated[0] < dated[1] + 80 * bit < window["finish"][0]:
@@ -1354,8 +1394,8 @@ def outage_after_move(run, t):
     quiet_stop_between(run, st[2], dated[1] + 10 * bit, dated[1] + 20 * bit, (0, 1, 3))
     quiet_stop_between(run, st[3], dated[1] + 25 * bit, dated[1] + 40 * bit, (0, 1))
     quiet_stop_between(run, st[1], dated[1] + 45 * bit, dated[1] + 60 * bit, (0,))
-    last, _ = settled_stop(run, st[0], dated[1] + 65 * bit, window["finish"][0] - 20 * CORE_PS, (),
-                           lambda f: (f - 2 * CORE_PS, f + bm.LOCK_HI_CORE * CORE_PS), ends)
+    last, _ = settled_stop(run, st[0], dated[1] + 65 * bit, window["finish"][0] - 20 * run.core_ps, (),
+                           lambda f: (f - 2 * run.core_ps, f + bm.LOCK_HI_CORE * run.core_ps), ends)
 
     # The part tests X1 only while the outage follows a move of the schedule.
     log = preview_phase(run, last + 400 * bit).log
@@ -1475,7 +1515,7 @@ def written_by(run, source, t):
     """Bits that the core sees written by a source's running episode at t."""
     episodes = trial_episodes(run, t + 40 * run.bit_period)
     episode = [e for e in episodes[source] if e.rise_pin <= t and (e.fall_pin is None or t < e.fall_pin)][-1]
-    return episode.view_range(t, t, CORE_PS)[0]
+    return episode.view_range(t, t, run.core_ps)[0]
 
 
 def long_run_move(run, t, what):
@@ -1533,10 +1573,11 @@ def settled_stop(run, st, t_lo, t_hi, others, idle, fits, tries=8):
     t = t_lo
     while t < t_hi and tries > 0:
         fall = st.clear_of_edges(t, 3000)
-        t = fall + CORE_PS
+        t = fall + run.core_ps
         a, b = idle(fall)
         if fall >= t_hi or not output_idle(sends, a, b) or \
-                not views_steady(episodes, [st.index] + list(others), fall - 3 * CORE_PS, fall + 6 * CORE_PS):
+                not views_steady(episodes, [st.index] + list(others), fall - 3 * run.core_ps,
+                                 fall + 6 * run.core_ps, run.core_ps):
             continue
         tries -= 1
         trial = copy.deepcopy(run)
@@ -1562,7 +1603,7 @@ def stop_in_window(run, st, t, others):
     if not windows:
         raise bm.Ambiguous("no window after %d ns" % (t // 1000))
     window = windows[0]
-    fall = quiet_stop_between(run, st, window["start"][1] + 20 * CORE_PS, window["start"][1] + 200 * CORE_PS, others)
+    fall = quiet_stop_between(run, st, window["start"][1] + 20 * run.core_ps, window["start"][1] + 200 * run.core_ps, others)
     return window, fall
 
 
@@ -1585,10 +1626,10 @@ def long_run_handover(run, t):
         handovers = [e for e in variant.log if e[0] == "handover"]
         return handovers and handovers[-1][1] == 0 and handovers[-1][3] == handovers[-1][4]
 
-    fall, log = settled_stop(run, run.stations[1], window["finish"][1] + 8 * CORE_PS,
-                             following["start"][0] - (bm.LOCK_HI_CORE + bm.HANDOVER_CORE + 4) * CORE_PS, (0,),
-                             lambda f: (f + bm.LOCK_LO_CORE * CORE_PS - CORE_PS,
-                                        f + (bm.LOCK_HI_CORE + bm.HANDOVER_CORE + 1) * CORE_PS), single)
+    fall, log = settled_stop(run, run.stations[1], window["finish"][1] + 8 * run.core_ps,
+                             following["start"][0] - (bm.LOCK_HI_CORE + bm.HANDOVER_CORE + 4) * run.core_ps, (0,),
+                             lambda f: (f + bm.LOCK_LO_CORE * run.core_ps - run.core_ps,
+                                        f + (bm.LOCK_HI_CORE + bm.HANDOVER_CORE + 1) * run.core_ps), single)
     outage(run, 1, fall, what="source 0 searching after its leave, made the reference")
     _, _, offset, join, _ = [e for e in log if e[0] == "handover"][-1]
     long_run_position(run, what, 0, join, offset, fall)
@@ -1620,14 +1661,14 @@ def long_run_early_join(run, t):
     effect = window["N"] + bm.EFFECT
     seg = variant.seg
     variant.ensure_send(seg, effect + 8)
-    t_lo = max(following["start"][1], seg.send_hi[effect + 8 - seg.base]) + 20 * CORE_PS
+    t_lo = max(following["start"][1], seg.send_hi[effect + 8 - seg.base]) + 20 * run.core_ps
 
     def single(variant):
         early = [e for e in variant.log if e[0] == "early-join"]
         return early and early[-1][1] == 0 and early[-1][2] == following["N"] + bm.EFFECT and early[-1][3] == early[-1][4]
 
-    fall, log = settled_stop(run, run.stations[1], t_lo, following["finish"][0] - 20 * CORE_PS, (0,),
-                             lambda f: (f - 2 * CORE_PS, f + bm.LOCK_HI_CORE * CORE_PS), single)
+    fall, log = settled_stop(run, run.stations[1], t_lo, following["finish"][0] - 20 * run.core_ps, (0,),
+                             lambda f: (f - 2 * run.core_ps, f + bm.LOCK_HI_CORE * run.core_ps), single)
     outage(run, 1, fall, what="source 0 searching, its join found by the window under way")
     early = [e for e in log if e[0] == "early-join"][-1]
     joined = [l for l in following["lanes"] if l["source"] == 0][0]
@@ -1754,10 +1795,10 @@ def leaders_restart_together(run, t):
 
 def core_edge_clear_of(run, st, t, offset, margin=3000):
     """A time offset ps after a core edge at or after t, at least margin from st's rising edges."""
-    base = run.core_phase + math.ceil((t - run.core_phase) / CORE_PS) * CORE_PS
+    base = run.core_phase + math.ceil((t - run.core_phase) / run.core_ps) * run.core_ps
     t0, p, _ = st.clock_runs[-1]
     for k in range(12):
-        at = base + k * CORE_PS + offset
+        at = base + k * run.core_ps + offset
         phase = (at - t0) % p
         if margin <= phase <= p - margin:
             return at
@@ -1772,7 +1813,7 @@ def scenario_lockstep(seed):
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
     bit = RATE_19M
     at = t + 2600 * bit
-    steps = CORE_PS // 200 + 1
+    steps = run.core_ps // 200 + 1
     for step in range(steps):
         st = run.stations[(0, 2, 3)[step % 3]]
         fall = core_edge_clear_of(run, st, at, 200 * step)
@@ -1818,7 +1859,7 @@ def restart_short_of_long_run(run, t):
     def dating(trial, at):
         _, rise = restart(trial, trial.stations[2], at, 40, RATE_19M)
         episode = [e for e in trial_episodes(trial, rise + 100 * bit)[2] if e.rise_pin == rise][0]
-        dated = episode.view_time(8, CORE_PS)
+        dated = episode.view_time(8, trial.core_ps)
         return rise, dated, (written_by(trial, 1, dated[0]), written_by(trial, 1, dated[1]))
 
     # A trial restart aims the dating at 7,950 bits written
@@ -1877,7 +1918,7 @@ def reference_pulse_in_acquisition(run, t):
     # The pulse must lie inside that window, which the model then discards
     variant = preview_phase(run, rise + 3000 * bit)
     window = [w for w in variant.all_windows if w["k"] == window["k"]][0]
-    seen = rise + (bm.LOCK_HI_CORE + 2) * CORE_PS
+    seen = rise + (bm.LOCK_HI_CORE + 2) * run.core_ps
     joined = [e for e in variant.log if e[0] == "join" and e[2] == 3]
     if not window["start"][1] < fall < seen < window["finish"][0] or not window.get("discarded") \
             or not lane_of(window, 3) or lane_of(window, 3)["state"] != bm.ACQUIRE or not joined:
@@ -2058,7 +2099,7 @@ def scenario_ring(seed):
     # The model's bounds for the window's end are wider than the room before
     # the join index, so the stop goes early in them: the design may see it
     # just before the window ends or just after.
-    fall = quiet_stop_between(run, run.stations[1], window["finish"][0] + 8 * CORE_PS, latest - 8 * CORE_PS, (2,))
+    fall = quiet_stop_between(run, run.stations[1], window["finish"][0] + 8 * run.core_ps, latest - 8 * run.core_ps, (2,))
     outage(run, 1, fall, what="join of source 2 pending")
     run.notes.append("source 1 stops at %d ns, as window %d (finishing from %d to %d ns) finds source 2, "
                      "whose join index %d the output may reach from %d ns"
@@ -2116,7 +2157,7 @@ def stop_in_finding_window(run, t):
     window, effect, _, _, _ = first_join(preview(run, rise + 2500 * bit), (1,), rise)
     lane = lane_of(window, 1)
     middle = (window["start"][1] + window["finish"][0]) // 2
-    fall = quiet_stop_between(run, run.stations[2], middle, window["finish"][0] - 200 * CORE_PS, (1,))
+    fall = quiet_stop_between(run, run.stations[2], middle, window["finish"][0] - 200 * run.core_ps, (1,))
     outage(run, 2, fall, what="source 1 found by the window under way")
     run.notes.append("source 2 stops at %d ns, while window %d (from %d to %d ns) finds source 1 %d bits from "
                      "its centre on a %s count, with join index %d"
@@ -2308,7 +2349,7 @@ def scenario_resets(seed):
     for d in range(48):
         rise = st.locks[-1][0]
         update = st.edge_after(rise, 3 + 8)
-        fall = st.clear_of_edges(max(update, at) + d * CORE_PS + 4000, 3000)
+        fall = st.clear_of_edges(max(update, at) + d * run.core_ps + 4000, 3000)
         pulse(run, st, fall, exact=True)
         at = st.locks[-1][0] + 2 * bit
 
@@ -2318,7 +2359,7 @@ def scenario_resets(seed):
         run.write(a, "CONTROL", 0)
         run.ring[-1]["kind"] |= 0x40
         edge_word1 = a + 3 * RING_PS + RING_PS // 2
-        fall = run.snap(edge_word1 + d * CORE_PS + 1000)
+        fall = run.snap(edge_word1 + d * run.core_ps + 1000)
         run.resets.append((fall, fall + 35000))
         a += 12 * RING_PS
         run.read(a, "CONTROL", [3])
@@ -2452,8 +2493,8 @@ def all_stop(run, t, what, ahead=200):
         member = [m for m in variant.seg.members if m.source == 3][-1]
         return member.leave_lo is not None and member.leave_lo == member.leave_hi
 
-    last, _ = settled_stop(run, st[3], fall + 40 * bit, window["finish"][0] - 20 * CORE_PS, (),
-                           lambda f: (f - 2 * CORE_PS, f + bm.LOCK_HI_CORE * CORE_PS), ends)
+    last, _ = settled_stop(run, st[3], fall + 40 * bit, window["finish"][0] - 20 * run.core_ps, (),
+                           lambda f: (f - 2 * run.core_ps, f + bm.LOCK_HI_CORE * run.core_ps), ends)
     return last
 
 
@@ -2747,6 +2788,7 @@ SCENARIOS = {
     "resets": (scenario_resets, 19),
     "search": (scenario_search, 21),
     "select": (scenario_select, 22),
+    "workload_127mhz": (scenario_workload_127mhz, 11),
 }
 
 
