@@ -14,6 +14,14 @@ include = ["signoff/bangkok_bss_127mhz.limits.toml", "signoff/bangkok_bss.common
 figure = "power_mw"
 max = 31.1
 
+# The power check runs the workload at this grade's clocks, core at 7.89 ns
+# and sources at 47.35 ns. Its own case times every clock and event 1.1 times
+# faster. The 115.2 MHz case run at 7.89 ns would keep the sources at
+# 19.2 Mb/s, with the core waiting for them, and its expected outputs are
+# dated for 8.68 ns.
+[power]
+workload = "+test=workload_127mhz +period_ns=7.89"
+
 # Scan shift runs at 25 MHz at both grades, so the shift mode's SDC is the
 # 115.2 MHz grade's.
 [[mode]]
