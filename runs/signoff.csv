@@ -26,6 +26,7 @@ bangkok_bss_127mhz,exceptions,14
 bangkok_bss_127mhz,hold_slack_ns,0.040653
 bangkok_bss_127mhz,max_delays_ns,51.09
 bangkok_bss_127mhz,period_ns,7.89
+bangkok_bss_127mhz,power_mw,30.4855
 bangkok_bss_127mhz,setup_slack_ns,0.129963
 bangkok_bss_127mhz,synth_cells,38004
 bangkok_bss_127mhz,timed_endpoints,39366
