@@ -107,3 +107,56 @@ stays release 1.5's, byte for byte (``make check-same-layout``), and the
 115.2 MHz grade keeps every figure of release 1.5 by construction. The
 margin at the grade is thin on the SRAM read (+0.130 ns, 1.6% of the
 period); the specification says how an earlier SRAM clock would widen it.
+
+Power at the grade
+------------------
+
+The power check runs the workload on the final netlist with the clock of
+most registers at the SDC's period. The locked ``workload`` runs the core at
+8.68 ns, so the grade's first whole sign-off of the working tree
+(``so16_127a``) failed power on "the workload test=workload runs core_clk at
+8.68 ns, and the mode func signs it off at 7.89 ns". Run at 7.89 ns, that
+case fails its own checks (8 mismatches, 6.60 cycles per bit: the core waits
+for sources at 19.2 Mb/s). A new case, ``workload_127mhz``, is the workload
+with every clock and event 1.1 times faster (core 7,890 ps, source bits
+47,350 ps, the ring at 40 ns as at both grades), made by the case generator
+with the same seed, plan and random draws; it passes at 7.89 ns with 6.00
+cycles per bit and a longest rejoin of 501 bits, as ``workload`` does at
+8.68 ns, and fails at 8.68 ns (60 mismatches). The grade's configuration
+names it as its power workload. ``signoff run signoff/bangkok_bss_127mhz.toml
+--only power,ir --record`` (``so16_127_power``): power 30.49 mW (internal
+24.40, switching 6.08, leakage 0.012; clock 10.39, sequential 18.27,
+combinational 1.16, SRAMs 0.66), 1.10 times the 115.2 MHz grade's 27.72 mW;
+static drop 0.040% on VDD and 0.030% on VSS.
+
+Mutants
+-------
+
+Mutant 29 of release 1.5's draw inverts ``group_ref[0]`` at one compare of
+the sign-off's gate-level netlist, lane 0 at lag 11; the generated patch had
+inverted the whole group of 16 lags, which is why the stand-in saw outputs
+differ where the sign-off's mutant passed. The patch is now that one
+compare, written by hand. Run ``moves`` (a tracked source whose delay moves
+7 bits twice, so that lane 0's window finds it at lag 11, with STATUS and
+its SRC_STATE, SRC_OFFSET and SRC_EVENTS read every 100 bits) passes on the
+RTL and fails on the patch (outputs differ from index 2,696) and on the
+sign-off's own gate-level mutant (30 mismatches). The sign-off takes twelve
+runs at most from design.json (a thirteenth fails the design check: "bench/
+runs: 13 runs (at most 12)"), so ``moves`` is an extra bench of the same top,
+which counts for mutants and coverage but not at a release.
+
+Mutant 5 is bit 8 of the rejoin count's counter 20 (the flop read at
+``scan_lag`` 20; release 1.5's text named counter 15), inverted at its
+output. A try clocks the counters 291 times (256 + 36 - 1), an odd number,
+so the inversion has cancelled when the peak search reads the count; only
+``test_mode`` high, which opens the clock gates in every cycle, would show
+it, and the locked testbench ties ``test_mode`` low (reading of the netlist,
+not simulated). Its hand-written patch leaves every output and ring read
+unchanged over the thirteen runs. It is listed as the project's own gap
+(``block:mutants:gap``), apart from the sign-off's undecided proofs.
+
+Mutant check with ``moves`` (runs ``h1_mut`` and ``h1_mut127``, the same
+draw as ``so15a``): 23 of 30 over all modules (76.7%; 22 of 30 by the
+twelve runs), 16 of 20 in control logic, at both grades; survivors 0, 3, 5,
+18, 19, 21, 22 and 94, 98, 99, 106. Coverage is unchanged (99.1% of lines,
+98.0% of branches).
