@@ -330,9 +330,23 @@ class Variant:
 
     def last_sent(self, seg, t):
         """Range of the last index sent by time t (base - 1 if none)."""
-        n = seg.base
-        lo = seg.base - 1
-        hi = seg.base - 1
+        # Both send bounds grow with the index (a skipped index repeats the
+        # one before), so the times already worked out are bisected. Further
+        # indices are worked out one at a time and no further than the first
+        # one sent after t, since a send time taken early would miss windows
+        # that start later.
+        known = len(seg.send_lo)
+        stop = bisect_right(seg.send_lo, t)
+        if stop > 150000:
+            return self.scan_sent(seg, t, seg.base, seg.base - 1, seg.base - 1)
+        hi = self.last_unskipped(seg, stop)
+        lo = self.last_unskipped(seg, min(stop, bisect_right(seg.send_hi, t)))
+        if stop < known:
+            return lo, hi
+        return self.scan_sent(seg, t, seg.base + known, lo, hi)
+
+    def scan_sent(self, seg, t, n, lo, hi):
+        """last_sent from index n on, with the range found before it."""
         while True:
             self.ensure_send(seg, n)
             if n in seg.skipped:
@@ -349,6 +363,14 @@ class Variant:
             if n - seg.base > 150000:
                 raise Ambiguous("runaway output")
         return lo, hi
+
+    @staticmethod
+    def last_unskipped(seg, count):
+        """The last index not skipped among the segment's first count (base - 1 if none)."""
+        n = seg.base + count - 1
+        while n >= seg.base and n in seg.skipped:
+            n -= 1
+        return n
 
     # small utilities
     def tracked(self):
