@@ -159,6 +159,13 @@ class Episode:
         return QUALITY_TABLE[self.blocks[b]]
 
 
+def steps(first, last, starts):
+    """The indices from first to last at which a value that changes only at the starts may change."""
+    if last < first:
+        return []
+    return [first] + sorted({n for n in starts if first < n <= last})
+
+
 class Membership:
     """One stretch of a source in the combined set."""
 
@@ -493,7 +500,8 @@ class Variant:
                 break
             events.sort(key=lambda e: (e[0], e[1]))
             first = events[0]
-            overlapping = [e for e in events if e[0] <= min(x[1] for x in events)]
+            earliest_end = min(e[1] for e in events)
+            overlapping = [e for e in events if e[0] <= earliest_end]
             if first[2] == "probe" and len(overlapping) > 1:
                 first[3]["unstable"] = True
             for probe in list(self.probes_active):
@@ -651,7 +659,9 @@ class Variant:
         ref = self.ref
         ref_valid = ref is not None and self.src[ref].state == TRACKED and self.src[ref].lock
         combined = [set(), set()]
-        for n in range(lo + 1, hi + 2):
+        bounds = [b for mem in seg.members for b in (mem.join, mem.join_hi, mem.leave_lo, mem.leave_hi)
+                  if b is not None]
+        for n in steps(lo + 1, hi + 1, bounds):
             sets = [0, 0]
             for mem in seg.members:
                 st = mem.status(n)
@@ -685,7 +695,7 @@ class Variant:
     def offset_register(self, i, lo, hi):
         """o(i) as the output path holds it while the last index sent lies in lo .. hi."""
         values = set()
-        for n in range(lo + 1, hi + 2):
+        for n in steps(lo + 1, hi + 1, [start for seg, start, _ in self.src[i].shown if seg is self.seg]):
             o = 0
             for seg, start, value in self.src[i].shown:
                 if seg is not self.seg or start <= n:
@@ -697,7 +707,7 @@ class Variant:
         """Slips and joins as the output path has counted them while the last index sent lies in lo .. hi."""
         s = self.src[i]
         values = set()
-        for n in range(lo + 1, hi + 2):
+        for n in steps(lo + 1, hi + 1, [start for seg, start, _ in s.events if seg is self.seg]):
             applied = [kind for seg, start, kind in s.events if seg is not self.seg or start <= n]
             slips = s.slips + applied.count("slip")
             for joins in (s.joins, s.joins - s.ref_joins):
