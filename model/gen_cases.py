@@ -10,6 +10,7 @@ the per-edge soft bits and the allowed outputs as hex files for $readmemh.
 import argparse
 import concurrent.futures
 import copy
+import functools
 import math
 import os
 import random
@@ -136,13 +137,19 @@ class Station:
         return out
 
 
+# The trial copies of a run draw the same bits again, so the draws are kept
+# for the whole process.
+@functools.lru_cache(maxsize=None)
+def stream_bit(seed, s):
+    return random.Random((seed << 24) ^ (s & 0xFFFFFF) ^ (s >> 24 << 48)).getrandbits(1)
+
+
 class Run:
     def __init__(self, name, seed, plusargs=None):
         self.name = name
         self.seed = seed
         self.rng = random.Random(seed)
         self.core_phase = 1000 + self.rng.randrange(0, CORE_PS // UNIT) * UNIT
-        self.stream = {}
         self.stations = []
         self.resets = []
         self.ring = []
@@ -175,10 +182,7 @@ class Run:
             if first <= s < last:
                 s = first + (s - first) % period
                 break
-        if s not in self.stream:
-            r = random.Random((self.seed << 24) ^ (s & 0xFFFFFF) ^ (s >> 24 << 48))
-            self.stream[s] = r.getrandbits(1)
-        return self.stream[s]
+        return stream_bit(self.seed, s)
 
     # ring accesses
     def ring_op(self, t, kind, addr=0, data=0, alts=None, mask=0xFFFF, hop=0, chain=False):
