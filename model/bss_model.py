@@ -321,13 +321,11 @@ class Variant:
         needed = (n - EFFECT) // SPACING
         if self.k_next <= needed:
             return (INF, INF)
-        best = None
-        for w in self.windows:
-            if w["k"] <= needed:
-                best = w
-        if best is None:
+        # the windows of a phase are started in order of k
+        before = bisect_right(self.windows, needed, key=lambda w: w["k"])
+        if before == 0:
             return (-INF, -INF)
-        return best["finish"]
+        return self.windows[before - 1]["finish"]
 
     def trim(self, seg, n):
         keep = max(0, n - seg.base)
