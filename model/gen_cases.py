@@ -2753,6 +2753,9 @@ SCENARIOS = {
     "select": (scenario_select, 22),
 }
 
+# the runs that take longest, longest first
+LONGEST = ("spread", "search", "lead", "late", "lockstep")
+
 
 def make_run(name, out):
     make, seed = SCENARIOS[name]
@@ -2770,9 +2773,11 @@ def main():
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
     names = args.runs or list(SCENARIOS)
+    # The longest runs go to the pool first, so that none of them starts last.
+    names.sort(key=lambda name: LONGEST.index(name) if name in LONGEST else len(LONGEST))
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
         for line in pool.map(make_run, names, [args.out] * len(names)):
-            print(line)
+            print(line, flush=True)
 
 
 if __name__ == "__main__":
