@@ -1522,6 +1522,9 @@ def enumerate_variants(scenario, limit=64):
     """Every combination of choices when there are few; else one choice at a time."""
     done = []
     stack = [[]]
+    # runs of the full enumeration that the choices varied alone would repeat
+    ran = {}
+    wanted = None
     while stack and len(done) <= limit:
         prefix = stack.pop()
         v = Variant(scenario, prefix)
@@ -1530,6 +1533,10 @@ def enumerate_variants(scenario, limit=64):
         except Ambiguous as error:
             raise Ambiguous("%s, after %s" % (error, [x for x in v.log if x[0] != "date-view"][-12:]))
         done.append(v)
+        if wanted is None:
+            wanted = {choice_key(choices) for choices in varied_alone(v)}
+        if choice_key(prefix) in wanted:
+            ran[choice_key(prefix)] = v
         for d in range(len(prefix), len(v.used)):
             base = [u[0] for u in v.used[:d]]
             for alt in range(1, v.used[d][1]):
@@ -1537,16 +1544,28 @@ def enumerate_variants(scenario, limit=64):
     if not stack:
         return done, True
 
-    # too many: the base run, and every choice varied alone, except that
-    # choices made at one event (the lanes of one window) are varied together
+    # too many: the base run, and every choice varied alone
     base = done[0]
     done = [base]
+    for choices in varied_alone(base):
+        v = ran.get(choice_key(choices))
+        if v is None:
+            v = Variant(scenario, choices)
+            v.run()
+        done.append(v)
+    return done, False
+
+
+def varied_alone(base):
+    """The base run's choices with each varied alone, except that choices made
+    at one event (the lanes of one window) are varied together."""
     groups = []
     for d, (pick, count, group) in enumerate(base.used):
         if groups and groups[-1][0] == group:
             groups[-1][1].append(d)
         else:
             groups.append((group, [d]))
+    out = []
     for group, members in groups:
         prefix = [u[0] for u in base.used[:members[0]]]
         combos = [[]]
@@ -1555,10 +1574,16 @@ def enumerate_variants(scenario, limit=64):
         for combo in combos:
             if all(x == 0 for x in combo):
                 continue
-            v = Variant(scenario, prefix + combo)
-            v.run()
-            done.append(v)
-    return done, False
+            out.append(prefix + combo)
+    return out
+
+
+def choice_key(choices):
+    """Choices without the zeros that end them, which pick the first option as missing ones do."""
+    key = list(choices)
+    while key and key[-1] == 0:
+        key.pop()
+    return tuple(key)
 
 
 def pieces(variant, seg):
