@@ -159,6 +159,13 @@ class Episode:
         return QUALITY_TABLE[self.blocks[b]]
 
 
+def steps(first, last, starts):
+    """The indices from first to last at which a value that changes only at the starts may change."""
+    if last < first:
+        return []
+    return [first] + sorted({n for n in starts if first < n <= last})
+
+
 class Membership:
     """One stretch of a source in the combined set."""
 
@@ -314,13 +321,11 @@ class Variant:
         needed = (n - EFFECT) // SPACING
         if self.k_next <= needed:
             return (INF, INF)
-        best = None
-        for w in self.windows:
-            if w["k"] <= needed:
-                best = w
-        if best is None:
+        # the windows of a phase are started in order of k
+        before = bisect_right(self.windows, needed, key=lambda w: w["k"])
+        if before == 0:
             return (-INF, -INF)
-        return best["finish"]
+        return self.windows[before - 1]["finish"]
 
     def trim(self, seg, n):
         keep = max(0, n - seg.base)
@@ -330,9 +335,23 @@ class Variant:
 
     def last_sent(self, seg, t):
         """Range of the last index sent by time t (base - 1 if none)."""
-        n = seg.base
-        lo = seg.base - 1
-        hi = seg.base - 1
+        # Both send bounds grow with the index (a skipped index repeats the
+        # one before), so the times already worked out are bisected. Further
+        # indices are worked out one at a time and no further than the first
+        # one sent after t, since a send time taken early would miss windows
+        # that start later.
+        known = len(seg.send_lo)
+        stop = bisect_right(seg.send_lo, t)
+        if stop > 150000:
+            return self.scan_sent(seg, t, seg.base, seg.base - 1, seg.base - 1)
+        hi = self.last_unskipped(seg, stop)
+        lo = self.last_unskipped(seg, min(stop, bisect_right(seg.send_hi, t)))
+        if stop < known:
+            return lo, hi
+        return self.scan_sent(seg, t, seg.base + known, lo, hi)
+
+    def scan_sent(self, seg, t, n, lo, hi):
+        """last_sent from index n on, with the range found before it."""
         while True:
             self.ensure_send(seg, n)
             if n in seg.skipped:
@@ -349,6 +368,14 @@ class Variant:
             if n - seg.base > 150000:
                 raise Ambiguous("runaway output")
         return lo, hi
+
+    @staticmethod
+    def last_unskipped(seg, count):
+        """The last index not skipped among the segment's first count (base - 1 if none)."""
+        n = seg.base + count - 1
+        while n >= seg.base and n in seg.skipped:
+            n -= 1
+        return n
 
     # small utilities
     def tracked(self):
@@ -471,7 +498,8 @@ class Variant:
                 break
             events.sort(key=lambda e: (e[0], e[1]))
             first = events[0]
-            overlapping = [e for e in events if e[0] <= min(x[1] for x in events)]
+            earliest_end = min(e[1] for e in events)
+            overlapping = [e for e in events if e[0] <= earliest_end]
             if first[2] == "probe" and len(overlapping) > 1:
                 first[3]["unstable"] = True
             for probe in list(self.probes_active):
@@ -629,7 +657,9 @@ class Variant:
         ref = self.ref
         ref_valid = ref is not None and self.src[ref].state == TRACKED and self.src[ref].lock
         combined = [set(), set()]
-        for n in range(lo + 1, hi + 2):
+        bounds = [b for mem in seg.members for b in (mem.join, mem.join_hi, mem.leave_lo, mem.leave_hi)
+                  if b is not None]
+        for n in steps(lo + 1, hi + 1, bounds):
             sets = [0, 0]
             for mem in seg.members:
                 st = mem.status(n)
@@ -663,7 +693,7 @@ class Variant:
     def offset_register(self, i, lo, hi):
         """o(i) as the output path holds it while the last index sent lies in lo .. hi."""
         values = set()
-        for n in range(lo + 1, hi + 2):
+        for n in steps(lo + 1, hi + 1, [start for seg, start, _ in self.src[i].shown if seg is self.seg]):
             o = 0
             for seg, start, value in self.src[i].shown:
                 if seg is not self.seg or start <= n:
@@ -675,7 +705,7 @@ class Variant:
         """Slips and joins as the output path has counted them while the last index sent lies in lo .. hi."""
         s = self.src[i]
         values = set()
-        for n in range(lo + 1, hi + 2):
+        for n in steps(lo + 1, hi + 1, [start for seg, start, _ in s.events if seg is self.seg]):
             applied = [kind for seg, start, kind in s.events if seg is not self.seg or start <= n]
             slips = s.slips + applied.count("slip")
             for joins in (s.joins, s.joins - s.ref_joins):
@@ -1492,6 +1522,9 @@ def enumerate_variants(scenario, limit=64):
     """Every combination of choices when there are few; else one choice at a time."""
     done = []
     stack = [[]]
+    # runs of the full enumeration that the choices varied alone would repeat
+    ran = {}
+    wanted = None
     while stack and len(done) <= limit:
         prefix = stack.pop()
         v = Variant(scenario, prefix)
@@ -1500,6 +1533,10 @@ def enumerate_variants(scenario, limit=64):
         except Ambiguous as error:
             raise Ambiguous("%s, after %s" % (error, [x for x in v.log if x[0] != "date-view"][-12:]))
         done.append(v)
+        if wanted is None:
+            wanted = {choice_key(choices) for choices in varied_alone(v)}
+        if choice_key(prefix) in wanted:
+            ran[choice_key(prefix)] = v
         for d in range(len(prefix), len(v.used)):
             base = [u[0] for u in v.used[:d]]
             for alt in range(1, v.used[d][1]):
@@ -1507,16 +1544,28 @@ def enumerate_variants(scenario, limit=64):
     if not stack:
         return done, True
 
-    # too many: the base run, and every choice varied alone, except that
-    # choices made at one event (the lanes of one window) are varied together
+    # too many: the base run, and every choice varied alone
     base = done[0]
     done = [base]
+    for choices in varied_alone(base):
+        v = ran.get(choice_key(choices))
+        if v is None:
+            v = Variant(scenario, choices)
+            v.run()
+        done.append(v)
+    return done, False
+
+
+def varied_alone(base):
+    """The base run's choices with each varied alone, except that choices made
+    at one event (the lanes of one window) are varied together."""
     groups = []
     for d, (pick, count, group) in enumerate(base.used):
         if groups and groups[-1][0] == group:
             groups[-1][1].append(d)
         else:
             groups.append((group, [d]))
+    out = []
     for group, members in groups:
         prefix = [u[0] for u in base.used[:members[0]]]
         combos = [[]]
@@ -1525,10 +1574,16 @@ def enumerate_variants(scenario, limit=64):
         for combo in combos:
             if all(x == 0 for x in combo):
                 continue
-            v = Variant(scenario, prefix + combo)
-            v.run()
-            done.append(v)
-    return done, False
+            out.append(prefix + combo)
+    return out
+
+
+def choice_key(choices):
+    """Choices without the zeros that end them, which pick the first option as missing ones do."""
+    key = list(choices)
+    while key and key[-1] == 0:
+        key.pop()
+    return tuple(key)
 
 
 def pieces(variant, seg):

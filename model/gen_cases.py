@@ -11,6 +11,7 @@ import argparse
 import concurrent.futures
 import copy
 import fractions
+import functools
 import math
 import os
 import random
@@ -142,6 +143,13 @@ class Station:
         return out
 
 
+# The trial copies of a run draw the same bits again, so the draws are kept
+# for the whole process.
+@functools.lru_cache(maxsize=None)
+def stream_bit(seed, s):
+    return random.Random((seed << 24) ^ (s & 0xFFFFFF) ^ (s >> 24 << 48)).getrandbits(1)
+
+
 class Run:
     def __init__(self, name, seed, plusargs=None, speed=1):
         self.name = name
@@ -154,7 +162,6 @@ class Run:
         self.speed = fractions.Fraction(speed)
         self.core_ps = self.scaled(CORE_PS)
         self.core_phase = self.scaled(1000 + self.rng.randrange(0, CORE_PS // UNIT) * UNIT)
-        self.stream = {}
         self.stations = []
         self.resets = []
         self.ring = []
@@ -195,10 +202,7 @@ class Run:
             if first <= s < last:
                 s = first + (s - first) % period
                 break
-        if s not in self.stream:
-            r = random.Random((self.seed << 24) ^ (s & 0xFFFFFF) ^ (s >> 24 << 48))
-            self.stream[s] = r.getrandbits(1)
-        return self.stream[s]
+        return stream_bit(self.seed, s)
 
     # ring accesses
     def ring_op(self, t, kind, addr=0, data=0, alts=None, mask=0xFFFF, hop=0, chain=False):
@@ -2847,6 +2851,9 @@ SCENARIOS = {
     "workload_127mhz": (scenario_workload_127mhz, 11),
 }
 
+# the runs that take longest, longest first
+LONGEST = ("spread", "search", "lead", "late", "lockstep")
+
 
 def make_run(name, out):
     make, seed = SCENARIOS[name]
@@ -2864,9 +2871,11 @@ def main():
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
     names = args.runs or list(SCENARIOS)
+    # The longest runs go to the pool first, so that none of them starts last.
+    names.sort(key=lambda name: LONGEST.index(name) if name in LONGEST else len(LONGEST))
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
         for line in pool.map(make_run, names, [args.out] * len(names)):
-            print(line)
+            print(line, flush=True)
 
 
 if __name__ == "__main__":
