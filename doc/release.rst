@@ -1,6 +1,84 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 of bangkok-bss adds a second speed grade: the core clock at
+126.72 MHz (7.89 ns, 1.1 times 115.2 MHz), so one combined bit per 6 core
+cycles gives 21.12 Mb/s, with the source clocks from 1 to 21.12 MHz
+(specification, section Speed grades). It is one routed layout for both
+grades, as a binned part: release 1.5's layout, built again from synthesis
+in release 1.4's floorplan, byte for byte (``make check-same-layout``
+against release 1.5 rebuilt from its commit, ``make release-1.5``). Timed at
+7.89 ns before any change (``make grade-measure``), release 1.5's layout met
+every class of path, the SRAM read into its read register the closest at
++0.130 ns, so release 1.6 changes no RTL and no layout, and the 115.2 MHz
+grade keeps every figure of release 1.5. It is **not signed off**: at both
+grades the sign-off ends on the mutant score (row "tool:": its proofs end
+undecided) and the rejoin goal (2,189 bits at 1,800 bits ahead), and at
+115.2 MHz also on release 1.2's cell-area goal, all in ``signoff/pending``
+with their causes (run record "Release 1.6: the 126.72 MHz grade").
+
+What is closed:
+
+- The 126.72 MHz grade: its own limits, configuration
+  (signoff/bangkok_bss_127mhz.toml) and functional SDC
+  (flow/constraints/func_127mhz.sdc; scan shift is the same at both
+  grades), signed off by ``make signoff`` beside the 115.2 MHz grade. At
+  7.89 ns: setup +0.130 ns, hold +0.041 ns, recovery +1.877 ns, removal
+  +0.261 ns; power 30.49 mW at the grade's own workload (goal 31.1 mW, the
+  115.2 MHz goal scaled by the clock); static drop 0.040%. The timing
+  limits, uncertainties, OCV and budgets of the limits all hold; no path is
+  excepted to meet the grade.
+- The SRAM read's budget at 7.89 ns is derived from the SRAM's Liberty in
+  the specification (6.905 ns clock to output derated, 0.282 ns bank mux,
+  0.324 ns setup, 0.24 ns uncertainty, 0.010 ns lost to the clocks), with
+  the fastest core clock it allows: 7.754 ns, 129.0 MHz.
+- Mutant 29 of release 1.5's draw: its patch was the wrong fault (all 16
+  lags of a group, where the sign-off's mutant inverts one compare, lane 0
+  at lag 11); the patch is now that fault, and a new run, ``moves``, catches
+  it (23 of 30 with ``moves``).
+- Hand-off views per grade: an SDC for each grade and mode, and a timing
+  model per corner and grade (the grades' models differ only in their
+  minimum-period arcs); integration notes, section Speed grades.
+- CI back near its aim of 20 minutes with nothing dropped: the case
+  generator is about seven times faster with the same cases (``make
+  check-cases`` 4 min 29 s, about 35 min before), and a fresh-clone CI run
+  took 20 min 37 s on four cores (42 min 45 s for release 1.5), 14 min 26 s
+  of it the sign-off's mutant check (run record "CI time: the case
+  generator").
+
+What is open:
+
+- The mutant score. At a release only design.json's twelve runs count:
+  22 of 30 (the bench takes twelve runs at most, so ``moves`` stands as an
+  extra bench, which counts for the mutant and coverage checks but not at a
+  release). The sign-off's proofs of the survivors end undecided within its
+  CPU limit (row "tool:"). Mutant 5, bit 8 of one rejoin counter inverted,
+  can be caught by no run of the testbench: a try clocks its counter 291
+  times, an odd number, so the inversion cancels before the count is read,
+  and only ``test_mode`` high, which the locked testbench ties low, would
+  show it (row ``block:mutants:gap``; test plan, section Mutants).
+- The rejoin goal, 2,189 bits at 1,800 bits ahead, and the cell area over
+  release 1.2's goal, as in release 1.5.
+- T5 (minor), metal fill and the TopMetal2 grid, as in release 1.5.
+- The margin at the faster grade is thin on the SRAM read (+0.130 ns, 1.6%
+  of the period); the specification says how an earlier SRAM clock would
+  widen it, which this release does not do.
+
+What changed since 1.5:
+
+- Sign-off: signoff/bangkok_bss.common.toml holds what both grades share
+  (layout, frozen check, crossings, feed points, extra bench); each grade's
+  file adds its limits, goals and SDCs. The frozen check now starts from
+  release 1.5's routed netlist (ports, netlist, clock tree and logic): it
+  refuses release 1.5's DEF as a start, since that equals the final layout.
+- Bench: run ``moves`` (an extra bench) and run ``workload_127mhz`` (the
+  workload at the faster grade's times, for its power); the twelve locked
+  runs are unchanged.
+- RTL, layout: none.
+
 Release 1.5
 -----------
 
@@ -593,6 +671,15 @@ release     commit      command
                         commit, the ECO of the 1.4 RTL on it, the views, the
                         whole sign-off with the frozen check against 1.3,
                         and the project's own checks
+1.5         a19cfc3     ``git checkout a19cfc3``, then ``make signoff``; or,
+                        from any later commit, ``make release-1.5``, which
+                        builds its layout under build/release_1.5/ (and
+                        1.4's to 1.0's inside it)
+1.6         this        ``make signoff``: releases 1.4 and 1.5 from their
+                        commits, the layout from synthesis in release 1.4's
+                        floorplan (equal to release 1.5's), the views of both
+                        grades, the whole sign-off of each grade and the
+                        project's own checks
 ==========  ==========  =======================================================
 
 RTL changes after freeze

@@ -160,3 +160,46 @@ draw as ``so15a``): 23 of 30 over all modules (76.7%; 22 of 30 by the
 twelve runs), 16 of 20 in control logic, at both grades; survivors 0, 3, 5,
 18, 19, 21, 22 and 94, 98, 99, 106. Coverage is unchanged (99.1% of lines,
 98.0% of branches).
+
+Whole sign-off of the working tree
+----------------------------------
+
+Before the release commit, each grade's whole sign-off on the working tree,
+on release 1.5's layout (``build/flow_frozen``, equal to release 1.5's
+rebuilt DEF):
+
+- ``so16a``, 115.2 MHz, ``--record``: 28 passed, mutants and goals open
+  (rows of signoff/pending), and rebuilt failed since the working tree's
+  ``build/views`` had not been made again with the new grade's views; ``make
+  views`` then gave both grades' ``--only rebuilt`` 11 of 11. The 16 recorded
+  figures were written unchanged. Setup +0.900 ns, hold +0.041 ns, power
+  27.72 mW, drop 0.036%, cell area 763,271 um2: release 1.5's figures.
+- ``so16_127a``, 126.72 MHz, ``--record``: 27 passed; it failed mutants and
+  the rejoin goal (no row for the grade yet), power (the workload's period,
+  above), drop (which waits for power) and the power goal. With the rows
+  added and ``workload_127mhz`` named, ``so16_127_power`` passed power and
+  drop. Every other check passed, DRC and LVS on the one GDS included.
+
+Slack by mode and corner, 115.2 MHz (``so16a``; 126.72 MHz in section
+Measure, equal in ``so16_127a``):
+
+======  ================  ========  ========  ========  ========  ============  ===========
+mode    corner            setup     hold      recovery  removal   output_setup  output_hold
+======  ================  ========  ========  ========  ========  ============  ===========
+func    slow_1p08V_125C   +0.900    +0.139    +2.647    +0.801    +2.924        +0.461
+func    typ_1p20V_25C     +2.438    +0.105    +4.883    +0.449    +3.391        +0.266
+func    fast_1p32V_m40C   +2.721    +0.041    +6.161    +0.261    +3.651        +0.157
+shift   slow_1p08V_125C   +1.899    +0.139    +31.964   none      +16.727       +0.461
+shift   typ_1p20V_25C     +2.438    +0.105    +35.071   none      +17.572       +0.266
+shift   fast_1p32V_m40C   +2.721    +0.041    +36.852   none      +18.038       +0.157
+======  ================  ========  ========  ========  ========  ============  ===========
+
+The grades differ only where the period enters: functional setup at the
+slow corner (+0.900 and +0.130 ns, the SRAM read: 0.79 ns of period less
+0.02 ns of uncertainty), recovery (+2.647 and +1.877 ns) and the output
+budgets (40% of the core period). Hold, removal and shift are the same
+paths with the same slack at both. What the layout alone sets is one figure
+for both grades: cell area 763,271 um2, logic cells 36,772 by unit as in
+release 1.5 (the RTL is release 1.5's, so no unit changed), 385 hold cells
+of 3,725 um2, the clock trees and the Gray buses. Power and drop follow the
+clock: 27.72 and 30.49 mW, 0.036% and 0.040%.

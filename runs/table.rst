@@ -31,6 +31,9 @@ release_1_4, ECO, working tree    sign-off            +0.543       0            
 release_1_4, clean clone 40b9f54  sign-off            +0.543       0            +0.071       0         0            1,894,052
 release_1_5, working tree         sign-off            +0.900       0            +0.041       0         0            1,968,472
 release_1_5, clean clone a19cfc3  sign-off            +0.900       0            +0.041       0         0            1,968,472
+grade_measure, 126.72 MHz         timing              +0.130       0            +0.041       not run   not run      1,968,472
+release_1_6, working tree         sign-off            +0.900       0            +0.041       0         0            1,968,472
+release_1_6, 126.72 MHz, tree     sign-off            +0.130       0            +0.041       0         0            1,968,472
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -69,3 +72,8 @@ The two rows "release_1_5" are in the record "Release 1.5: the rejoin
 count": the whole run ``so15a`` on the working tree's layout from synthesis
 in release 1.4's floorplan, before the release commit, and the run from a
 fresh clone of the release commit a19cfc3 (area is cell and macro area).
+The row "grade_measure" and the two rows "release_1_6" are in the record
+"Release 1.6: the 126.72 MHz grade": the grade's timing on release 1.5's
+layout rebuilt from its commit, and the whole runs ``so16a`` (115.2 MHz) and
+``so16_127a`` (126.72 MHz) on the working tree before the release commit,
+on release 1.5's layout (area is cell and macro area).
