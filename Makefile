@@ -660,7 +660,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_OUT_127 := build/signoff_127mhz
 SIGNOFF_FLAGS :=
 SIGNOFF_RUN = timeout 7200 signoff run signoff/$(1).toml --out $(2) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
-  code=$$$$?; cat $(2).log; exit $$$$code
+  code=$$?; cat $(2).log; exit $$code
 signoff: $(LAYOUT)/6_final.gds views $(FROZEN_START)/6_final.def
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
