@@ -14,11 +14,22 @@ against release 1.5 rebuilt from its commit, ``make release-1.5``). Timed at
 7.89 ns before any change (``make grade-measure``), release 1.5's layout met
 every class of path, the SRAM read into its read register the closest at
 +0.130 ns, so release 1.6 changes no RTL and no layout, and the 115.2 MHz
-grade keeps every figure of release 1.5. It is **not signed off**: at both
-grades the sign-off ends on the mutant score (row "tool:": its proofs end
-undecided) and the rejoin goal (2,189 bits at 1,800 bits ahead), and at
-115.2 MHz also on release 1.2's cell-area goal, all in ``signoff/pending``
-with their causes (run record "Release 1.6: the 126.72 MHz grade").
+grade keeps every figure of release 1.5. It is commit 1e29c90. It is **not
+signed off**: at both grades the sign-off ends on the mutant score (row
+"tool:": its proofs end undecided) and the rejoin goal (2,189 bits at 1,800
+bits ahead), and at 115.2 MHz also on release 1.2's cell-area goal, all in
+``signoff/pending`` with their causes (run record "Release 1.6: the
+126.72 MHz grade"). Its figures come from ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of that commit, both grades one
+after the other: SIGNOFF OPEN at each, 29 checks passed each, the project's
+own checks passed, the recorded figures unchanged, the routed DEF and the
+hand-off views equal to the working tree's byte for byte (the GDS differs
+only in its date records). The one ``signoff run --release`` of each grade
+in that clone fails on the mutant score (22 of 30, the twelve runs alone)
+and the goals alone, 30 checks passed each. ``make signoff`` there ended
+with status 1 although both runs ended SIGNOFF OPEN: the target's line that
+keeps each run's status gave the shell "exit: Illegal number"; commit
+c526d62 mends it.
 
 What is closed:
 
@@ -44,10 +55,10 @@ What is closed:
   minimum-period arcs); integration notes, section Speed grades.
 - CI back near its aim of 20 minutes with nothing dropped: the case
   generator is about seven times faster with the same cases (``make
-  check-cases`` 4 min 29 s, about 35 min before), and a fresh-clone CI run
-  took 20 min 37 s on four cores (42 min 45 s for release 1.5), 14 min 26 s
-  of it the sign-off's mutant check (run record "CI time: the case
-  generator").
+  check-cases`` 4 min 29 s, about 35 min before); a fresh-clone CI run of
+  the release commit took 11 min 8 s (42 min 45 s for release 1.5), and
+  20 min 37 s held to four cores, 14 min 26 s of that the sign-off's mutant
+  check (run records "CI time: the case generator" and "Release 1.6").
 
 What is open:
 
@@ -675,7 +686,7 @@ release     commit      command
                         from any later commit, ``make release-1.5``, which
                         builds its layout under build/release_1.5/ (and
                         1.4's to 1.0's inside it)
-1.6         this        ``make signoff``: releases 1.4 and 1.5 from their
+1.6         1e29c90     ``make signoff``: releases 1.4 and 1.5 from their
                         commits, the layout from synthesis in release 1.4's
                         floorplan (equal to release 1.5's), the views of both
                         grades, the whole sign-off of each grade and the

@@ -203,3 +203,72 @@ for both grades: cell area 763,271 um2, logic cells 36,772 by unit as in
 release 1.5 (the RTL is release 1.5's, so no unit changed), 385 hold cells
 of 3,725 um2, the clock trees and the Gray buses. Power and drop follow the
 clock: 27.72 and 30.49 mW, 0.036% and 0.040%.
+
+Own checks
+----------
+
+``make own-checks`` on the working tree's layout before the release commit
+(6 min 13 s, all passed; ``POWER_RUN=build/so16a``). The layout is one, so
+these serve both grades: the clock trees' insertion and skew and the Gray
+buses do not depend on the period. At the slow corner in ``func``:
+
+==========  =====  ==============  ==========
+clock       sinks  insertion (ns)  skew (ns)
+==========  =====  ==============  ==========
+core_clk    6,008  2.271           0.395
+src_clk0    89     0.738           0.454
+src_clk1    89     1.121           0.701
+src_clk2    89     0.863           0.622
+src_clk3    89     0.966           0.569
+ring_clk    48     0.523           0.077
+==========  =====  ==============  ==========
+
+Gray buses, 11 bits each: 0.094, 0.108, 0.058 and 0.402 ns of skew (limit
+4 ns). Hold cells: 385 cells, 3,725 um2 (goal 7,900 um2). Scan shift
+through all 13 chains of the routed netlist, the reset from X, the ring
+reads (25 registers over 14 runs), feed points, views (both grades' SDC and
+models), the floorplan and check-same-layout passed.
+
+CI
+--
+
+A fresh clone of the release commit 1e29c90, ``.ci/run`` with an empty home
+(``make ci NPROC=8``, not pinned): 11 min 8 s, exit 0; the sign-off's
+function checks with the mutant check took 344 s of it, ``make
+check-cases`` regenerated all fourteen cases equal to the committed ones.
+
+Release
+-------
+
+Release 1.6 is commit 1e29c90. In a fresh clone of it with an empty
+``build/`` and an empty home, ``make signoff SIGNOFF_FLAGS=--record`` took
+113 min 42 s, beside the CI run above and the two release runs below: the
+chain of releases 1.0 to 1.5, the layout and the views about 21 minutes, the
+115.2 MHz sign-off about 47 minutes, the 126.72 MHz one about 39 (one after
+the other, since each rewrites runs/signoff.csv) and the own checks 7.
+
+- 115.2 MHz: SIGNOFF OPEN, 29 checks passed; open mutants (23 of 30 with
+  ``moves``, 16 of 20 in control logic) and goals (rejoin 2,189 bits, cell
+  area 763,271 um2). Setup +0.900 ns, hold +0.041 ns, power 27.72 mW, drop
+  0.036%.
+- 126.72 MHz: SIGNOFF OPEN, 29 checks passed; open mutants (the same) and
+  the rejoin goal. Setup +0.130 ns, hold +0.041 ns, recovery +1.877 ns,
+  removal +0.261 ns, power 30.49 mW, drop 0.040%; slack by mode and corner
+  as in section Measure, to the picosecond.
+- Both: coverage 99.1% of lines and 98.0% of branches, logic cells 36,772,
+  frozen 4 of 4 against release 1.5's netlist, DRC and LVS clean; own
+  checks passed; runs/signoff.csv unchanged; the routed DEF, the hand-off
+  views and the layout picture equal to the working tree's byte for byte,
+  and the GDS too apart from its date records (all 1,040 differing bytes lie
+  in its 260 BGNLIB and BGNSTR records).
+- ``make signoff`` ended with status 2 although both runs ended SIGNOFF
+  OPEN: the target's line that keeps each run's status reached the shell as
+  ``exit 10517code`` ("exit: Illegal number"), from a doubled ``$$`` inside
+  the ``$(call)`` macro. Commit c526d62 mends it; the macro's expansion and
+  a small make file with a failing and a passing run show the status kept.
+
+Then ``signoff run --release`` once for each configuration in the same
+clone, side by side: each took 27 minutes and ended SIGNOFF FAIL on the
+mutant score (22 of 30: at a release only design.json's twelve runs count,
+not the extra bench) and the goals alone, 30 checks passed each, record
+among them.

@@ -34,6 +34,8 @@ release_1_5, clean clone a19cfc3  sign-off            +0.900       0            
 grade_measure, 126.72 MHz         timing              +0.130       0            +0.041       not run   not run      1,968,472
 release_1_6, working tree         sign-off            +0.900       0            +0.041       0         0            1,968,472
 release_1_6, 126.72 MHz, tree     sign-off            +0.130       0            +0.041       0         0            1,968,472
+release_1_6, clean clone 1e29c90  sign-off            +0.900       0            +0.041       0         0            1,968,472
+release_1_6, 126.72 MHz, 1e29c90  sign-off            +0.130       0            +0.041       0         0            1,968,472
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -72,8 +74,9 @@ The two rows "release_1_5" are in the record "Release 1.5: the rejoin
 count": the whole run ``so15a`` on the working tree's layout from synthesis
 in release 1.4's floorplan, before the release commit, and the run from a
 fresh clone of the release commit a19cfc3 (area is cell and macro area).
-The row "grade_measure" and the two rows "release_1_6" are in the record
+The row "grade_measure" and the four rows "release_1_6" are in the record
 "Release 1.6: the 126.72 MHz grade": the grade's timing on release 1.5's
-layout rebuilt from its commit, and the whole runs ``so16a`` (115.2 MHz) and
+layout rebuilt from its commit, the whole runs ``so16a`` (115.2 MHz) and
 ``so16_127a`` (126.72 MHz) on the working tree before the release commit,
+and both grades' runs from a fresh clone of the release commit 1e29c90, all
 on release 1.5's layout (area is cell and macro area).
