@@ -279,5 +279,5 @@ passes all twelve runs in the four-state simulator from a random start;
 ``make own-checks-bad`` sees every project check fail on its bad input (12
 of 12, 2 min 51 s, ``check-eco-base-bad`` among them); and a CI dry run of
 6e1a454, whose commits after the release change documents and the two
-generators' helpers (the cases and patches they write are byte for byte the
+generators' shared functions (the cases and patches they write are byte for byte the
 same), took 10 min 51 s and exited 0.
