@@ -363,6 +363,59 @@ check-frozen-bad: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 cells-by-unit: $(UNITS_DIR)/previous/cells.rpt $(UNITS_DIR)/current/cells.rpt
 	python3 scripts/cells_by_unit.py $^
 
+# Cells of the scratch change for review case T5 (tests/t5), for sizing the
+# spare cells of its ECO: the committed tree as it is and with the change,
+# each synthesized with the units kept apart. The RTL itself is not changed.
+T5 := build/t5
+T5_PATCH := tests/t5/t5_select.diff
+T5_GATES := python3 scripts/t5_gates.py
+
+$(T5)/base.stamp: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse HEAD^{tree} > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(T5)/patched.stamp: $(T5_PATCH) FORCE
+	@mkdir -p $(@D)
+	@{ git rev-parse HEAD^{tree}; sha256sum < $(T5_PATCH); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(T5)/base/cells.rpt: $(T5)/base.stamp tools/synth_units.sh
+	rm -rf $(T5)/base
+	mkdir -p $(T5)/base/src
+	git archive HEAD | tar -x -C $(T5)/base/src
+	tools/synth_units.sh $(T5)/base/src $(T5)/base
+
+# A patch that needs fuzz or was already applied counts as not applying
+$(T5)/patched/cells.rpt: $(T5)/patched.stamp tools/synth_units.sh
+	rm -rf $(T5)/patched
+	mkdir -p $(T5)/patched/src
+	git archive HEAD | tar -x -C $(T5)/patched/src
+	patch -d $(T5)/patched/src -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(T5_PATCH) \
+	  || { echo "FAIL t5-gates: $(T5_PATCH) does not apply to HEAD"; exit 1; }
+	tools/synth_units.sh $(T5)/patched/src $(T5)/patched
+
+.PHONY: t5-gates t5-gates-bad
+t5-gates: $(T5)/base/cells.rpt $(T5)/patched/cells.rpt
+	$(T5_GATES) $^ --out $(T5)/gates.txt --commit $$(git rev-parse --short HEAD)
+
+# Reports without the combiner's section, with a line that is not a report
+# line, and missing
+t5-gates-bad: $(T5)/base/cells.rpt
+	@mkdir -p $(T5)/bad
+	awk '/^=== / { skip = ($$0 == "=== bss_combiner ===") } !skip' $< > $(T5)/bad/no_combiner.rpt
+	sed '0,/ cells$$/s//&\nunexpected line/' $< > $(T5)/bad/garbled.rpt
+	@if $(T5_GATES) $< $(T5)/bad/no_combiner.rpt --out $(T5)/bad/gates.txt > $(T5)/bad/no_combiner.log; then \
+	  echo "t5-gates passed a report without bss_combiner"; exit 1; fi
+	@grep -q '^FAIL t5 gates: .*no module bss_combiner' $(T5)/bad/no_combiner.log
+	@if $(T5_GATES) $(T5)/bad/garbled.rpt $< --out $(T5)/bad/gates.txt > $(T5)/bad/garbled.log; then \
+	  echo "t5-gates passed a report with an unparsed line"; exit 1; fi
+	@grep -q '^FAIL t5 gates: .*unparsed line: unexpected line' $(T5)/bad/garbled.log
+	@if $(T5_GATES) $< $(T5)/bad/none.rpt --out $(T5)/bad/gates.txt > $(T5)/bad/missing.log; then \
+	  echo "t5-gates passed without a report"; exit 1; fi
+	@grep -q '^FAIL t5 gates: cannot read' $(T5)/bad/missing.log
+	@echo "t5-gates fails on a report without bss_combiner, on an unparsed line and on a missing report, as it must"
+
 # Floorplan and scan check
 CHECK_FLOORPLAN := python3 flow/check_floorplan.py --entry-def $(FLOW)/2_pdn.def --floorplan $(FLOW)/floorplan.json --lef $(LEFS) \
   $(if $(FLOORPLAN_FROM),--frozen-outline)
