@@ -83,7 +83,7 @@ def module_table(name, before, after):
     new = after.get(name, empty)
     lines = ["%s%s" % (name, "" if name in before and name in after else
                        " (before only)" if name in before else " (after only)"),
-             "  %-34s %8s %8s %8s" % ("cell", "before", "after", "change")]
+             "  %-34s %10s %10s %10s" % ("cell", "before", "after", "change")]
     added = removed = 0
     for kind in sorted(set(old["cells"]) | set(new["cells"])):
         count_old = old["cells"].get(kind, 0)
@@ -92,15 +92,15 @@ def module_table(name, before, after):
         added += max(change, 0)
         removed += max(-change, 0)
         mark = "" if change == 0 else "  *"
-        lines.append("  %-34s %8d %8d %+8d%s" % (kind, count_old, count_new, change, mark))
+        lines.append("  %-34s %10d %10d %+10d%s" % (kind, count_old, count_new, change, mark))
     registers_old = sum(n for kind, n in old["cells"].items() if is_register(kind))
     registers_new = sum(n for kind, n in new["cells"].items() if is_register(kind))
-    lines.append("  %-34s %8d %8d %+8d" % ("total cells", old["total"], new["total"],
-                                            new["total"] - old["total"]))
-    lines.append("  %-34s %8d %8d %+8d" % ("registers", registers_old, registers_new,
-                                            registers_new - registers_old))
-    lines.append("  %-34s %8.1f %8.1f %+8.1f" % ("area, um2", old["area"], new["area"],
-                                                 new["area"] - old["area"]))
+    rows = [("total cells", old["total"], new["total"]),
+            ("registers", registers_old, registers_new)]
+    for label, value_old, value_new in rows:
+        lines.append("  %-34s %10d %10d %+10d" % (label, value_old, value_new, value_new - value_old))
+    lines.append("  %-34s %10.1f %10.1f %+10.1f" % ("area, um2", old["area"], new["area"],
+                                                   new["area"] - old["area"]))
     lines.append("  cells added %d, removed %d, by kind" % (added, removed))
     return lines, added, removed
 
