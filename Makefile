@@ -762,6 +762,13 @@ hold-stages: $(HOLD_TABLES)
 	@status=0; $(HOLD_BY_STAGE) $(addprefix --slack ,$^) --json $(HOLD)/hold_stages.json \
 	  > $(HOLD)/hold_stages.txt || status=$$?; cat $(HOLD)/hold_stages.txt; exit $$status
 
+# Spare cells of release 1.7
+# spare-measure takes the free area of the base layout, release 1.6's, by
+# unit and channel, with a density map.
+.PHONY: spare-measure
+spare-measure: $(FROZEN)/6_final.def
+	python3 scripts/spare_measure.py --def $< --lef $(LEFS) --out build/spare_measure
+
 # Pictures of the placed and routed layouts
 # doc/layout.png, at 3 um a pixel, is the README's picture of the routed block.
 picture: $(FLOW)/placed.png $(FLOW)/final.png doc/layout.png

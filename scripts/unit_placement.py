@@ -9,6 +9,22 @@ import re
 import sys
 
 
+def unit_of(name, master):
+    """A cell's unit is its name's first hierarchy level, an SRAM bank's its full hierarchical name."""
+    name = name.replace("\\", "")
+    if "RM_IHPSG13" in master:
+        return name.rsplit(".", 1)[0] if "." in name else name
+    return name.split(".")[0] if "." in name else "(flat)"
+
+
+def middle_box(points):
+    """The box of the middle 90% of the points in x and in y."""
+    xs = sorted(p[0] for p in points)
+    ys = sorted(p[1] for p in points)
+    lo, hi = int(0.05 * (len(points) - 1)), int(0.95 * (len(points) - 1))
+    return xs[lo], ys[lo], xs[hi], ys[hi]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
@@ -40,11 +56,7 @@ def main():
             continue
         name, master, x, y = m.groups()
         placed += 1
-        name = name.replace("\\", "")
-        unit = name.split(".")[0] if "." in name else "(flat)"
-        if "RM_IHPSG13" in master:
-            unit = name.rsplit(".", 1)[0] if "." in name else name
-        units.setdefault(unit, []).append((int(x) / scale, int(y) / scale))
+        units.setdefault(unit_of(name, master), []).append((int(x) / scale, int(y) / scale))
     if not placed or scale is None:
         print("FAIL unit placement: no placed components in %s" % args.def_file)
         return 1
@@ -55,12 +67,10 @@ def main():
         if not points:
             print("FAIL unit placement: no cells of %s" % unit)
             return 1
-        xs = sorted(p[0] for p in points)
-        ys = sorted(p[1] for p in points)
         n = len(points)
-        lo, hi = int(0.05 * (n - 1)), int(0.95 * (n - 1))
-        print("%-26s %6d %7.0f,%7.0f   (%5.0f,%5.0f)-(%5.0f,%5.0f)"
-              % (unit, n, sum(xs) / n, sum(ys) / n, xs[lo], ys[lo], xs[hi], ys[hi]))
+        x = sum(p[0] for p in points) / n
+        y = sum(p[1] for p in points) / n
+        print("%-26s %6d %7.0f,%7.0f   (%5.0f,%5.0f)-(%5.0f,%5.0f)" % ((unit, n, x, y) + middle_box(points)))
     return 0
 
 
