@@ -764,10 +764,34 @@ hold-stages: $(HOLD_TABLES)
 
 # Spare cells of release 1.7
 # spare-measure takes the free area of the base layout, release 1.6's, by
-# unit and channel, with a density map.
-.PHONY: spare-measure
+# unit and channel. check-spares lists the spares of the layout that holds
+# them and fails on an output that is not open, on a tie cell over the
+# library's fanout limit and on a missing kind.
+SPARES_LAYOUT := build/flow_spares
+# Every kind that each group holds
+SPARE_KINDS := nand2 nor2 and2 or2 xnor2 mux2 a21oi o21ai inv buf sdfrbpq
+SPARE_REPORT = python3 scripts/spare_report.py --lef $(LEFS) --kinds $(SPARE_KINDS)
+.PHONY: spare-measure check-spares check-spares-bad
 spare-measure: $(FROZEN)/6_final.def
 	python3 scripts/spare_measure.py --def $< --lef $(LEFS) --out build/spare_measure
+
+check-spares: $(SPARES_LAYOUT)/6_final.def
+	@mkdir -p build/check_spares
+	$(SPARE_REPORT) --def $< --csv build/check_spares/spares.csv --report build/check_spares/spares.txt
+
+# The base layout, which has no spares, and one spare's output wired to a loaded net
+check-spares-bad: $(SPARES_LAYOUT)/6_final.def $(FROZEN)/6_final.def
+	@mkdir -p build/check_bad
+	@if $(SPARE_REPORT) --def $(FROZEN)/6_final.def --csv build/check_bad/spares_base.csv \
+	  --report build/check_bad/spares_base.txt > build/check_bad/spares_base.log; then \
+	  echo "check-spares passed a layout without spares"; exit 1; fi
+	@grep -q 'FAIL spare report: no spare cells' build/check_bad/spares_base.log
+	python3 scripts/bad_inputs.py spare-output $< build/check_bad/spare_wired.def --lef $(LEFS)
+	@if $(SPARE_REPORT) --def build/check_bad/spare_wired.def --csv build/check_bad/spare_wired.csv \
+	  --report build/check_bad/spare_wired.txt > build/check_bad/spare_wired.log; then \
+	  echo "check-spares passed a spare whose output drives a loaded net"; exit 1; fi
+	@grep -q 'FAIL spare report: spare_.* drives net .* loads' build/check_bad/spare_wired.log
+	@echo "check-spares fails on a layout without spares and on a spare output wired to a loaded net, as it must"
 
 # Pictures of the placed and routed layouts
 # doc/layout.png, at 3 um a pixel, is the README's picture of the routed block.

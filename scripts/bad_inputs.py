@@ -161,6 +161,32 @@ def spoil_cases(args):
         sys.exit(f"bad inputs: no access to address {args.address:#x} under {args.input}")
 
 
+def spoil_spare_output(args):
+    from def_lef import TIES, read_lefs
+
+    masters, sites = read_lefs(args.lef)
+    section = None
+    spare = None
+    wired = None
+    with open(args.input) as source, open(args.output, "w") as target:
+        for line in source:
+            words = line.split()
+            if words[:1] in (["COMPONENTS"], ["NETS"]):
+                section = words[0]
+            elif section == "COMPONENTS" and spare is None and words[:2] and words[1].startswith("spare_") \
+                    and words[2] not in TIES:
+                spare = "( %s %s )" % (words[1], masters[words[2]].outputs[0])
+            elif section == "NETS" and spare:
+                line = line.replace(spare + " ", "")
+                if wired is None and words[:1] == ["-"] and line.count(" ( ") >= 2 and "spare_" not in line:
+                    wired = words[1]
+                    line = line.replace(" ( ", " %s ( " % spare, 1)
+            target.write(line)
+    if wired is None:
+        sys.exit(f"bad inputs: no spare or no loaded net in {args.input}")
+    print(f"bad inputs: {spare} added to net {wired}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     kinds = parser.add_subparsers(dest="kind", required=True)
@@ -183,12 +209,14 @@ def main():
     sdc.add_argument("--cell", required=True)
     cases = kinds.add_parser("cases")
     cases.add_argument("--address", type=lambda value: int(value, 0), required=True)
-    for kind in (gds, antenna, spef, lef, liberty, sdc, cases):
+    spare_output = kinds.add_parser("spare-output")
+    spare_output.add_argument("--lef", nargs="+", required=True)
+    for kind in (gds, antenna, spef, lef, liberty, sdc, cases, spare_output):
         kind.add_argument("input")
         kind.add_argument("output")
     args = parser.parse_args()
     {"gds": spoil_gds, "antenna": spoil_antenna, "spef": spoil_spef, "lef": spoil_lef, "liberty": spoil_liberty,
-     "sdc": spoil_sdc, "cases": spoil_cases}[args.kind](args)
+     "sdc": spoil_sdc, "cases": spoil_cases, "spare-output": spoil_spare_output}[args.kind](args)
 
 
 if __name__ == "__main__":
