@@ -177,3 +177,26 @@ $(UNITS_DIR)/current/cells.rpt: $(SYNTH)/inputs.stamp tools/synth_units.sh
 	tools/synth_units.sh . $(UNITS_DIR)/current
 $(UNITS_DIR)/previous/cells.rpt: $(PREVIOUS)/src/Makefile tools/synth_units.sh
 	tools/synth_units.sh $(PREVIOUS)/src $(UNITS_DIR)/previous
+
+# Spare cells on the routed base
+$(SPARES_LAYOUT)/6_final.odb $(SPARES_LAYOUT)/6_final.def $(SPARES_LAYOUT)/6_final.v $(SPARES_LAYOUT)/6_final.spef &: \
+  $(SPARES_LAYOUT)/final.stamp $(FROZEN)/6_final.odb
+	@mkdir -p $(SPARES_LAYOUT)/reports
+	SPARES_BASE=$(FROZEN) SPARE_PLAN=$(SPARES_LAYOUT)/spare_plan.tcl FLOW_OUT=$(SPARES_LAYOUT) $(LAYPNR) flow/spares.tcl \
+	  > $(SPARES_LAYOUT)/spares.log 2>&1 || { tail -20 $(SPARES_LAYOUT)/spares.log; exit 1; }
+	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(SPARES_LAYOUT)/spares.log
+
+# The metal-only ECO stage: a patch (ECO_STAGE_PATCH) on the spares layout,
+# written to ECO_STAGE_OUT; ECO_REACH_UM bounds the distance to a spare
+ECO_STAGE_OUT ?= $(ECO_TRIAL)
+ECO_STAGE_PATCH ?= $(ECO_TRIAL_PATCH)
+.PHONY: eco-stage
+eco-stage: $(SPARES_LAYOUT)/6_final.odb
+	@mkdir -p $(ECO_STAGE_OUT)/reports
+	ECO_START=$(SPARES_LAYOUT) ECO_PATCH=$(ECO_STAGE_PATCH) FLOW_OUT=$(ECO_STAGE_OUT) $(if $(ECO_REACH_UM),ECO_REACH_UM=$(ECO_REACH_UM)) \
+	  $(LAYPNR) flow/spare_eco.tcl > $(ECO_STAGE_OUT)/eco.log 2>&1 || { tail -20 $(ECO_STAGE_OUT)/eco.log; exit 1; }
+	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(ECO_STAGE_OUT)/eco.log
+
+$(ECO_TRIAL)/6_final.odb $(ECO_TRIAL)/6_final.def $(ECO_TRIAL)/6_final.v $(ECO_TRIAL)/6_final.spef &: \
+  $(ECO_TRIAL)/final.stamp $(SPARES_LAYOUT)/6_final.odb
+	$(MAKE) eco-stage ECO_STAGE_OUT=$(ECO_TRIAL) ECO_STAGE_PATCH=$(ECO_TRIAL_PATCH)
