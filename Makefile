@@ -24,7 +24,8 @@ RELEASE_1_5 := a19cfc3
 RELEASE_1_5_FOLDER := build/release_1.5
 RELEASE_1_5_LAYOUT := $(RELEASE_1_5_FOLDER)/src/build/flow_frozen
 RELEASE_1_5_SYNTH := $(RELEASE_1_5_FOLDER)/src/build/synth
-# The start of the frozen check: release 1.5's routed layout
+# Release 1.5's routed layout, which release 1.6 signed off as it was:
+# make check-same-layout holds the base of the spares to it
 FROZEN_START := $(RELEASE_1_5_LAYOUT)
 # The ECO's base: the last release that was an ECO's start
 PREVIOUS := $(RELEASE_1_4_FOLDER)
@@ -38,9 +39,16 @@ BASE_SYNTH := $(RELEASE)/src/build/synth
 ECO := build/eco
 ECO_MAX_CELLS := 3000
 FROZEN := build/flow_frozen
+# Release 1.6's routed layout with the spare cells, and the trial of the
+# metal-only ECO stage on it
+SPARES_LAYOUT := build/flow_spares
+ECO_TRIAL := build/flow_trial
+ECO_TRIAL_PATCH := flow/patches/trial.txt
 HOLD := build/hold_stages
 # Sign-off settings shared by both speed grades
 SIGNOFF_COMMON := signoff/$(TOP).common.toml
+# The layout of record and its frozen check
+SIGNOFF_LAYOUT := signoff/$(TOP).spares.toml
 
 # Layout of record
 # Releases 1.1 and 1.2 were built again from synthesis inside the outline,
@@ -50,8 +58,10 @@ SIGNOFF_COMMON := signoff/$(TOP).common.toml
 # Releases 1.3 and 1.4 were ECOs on the routed layout of the release before
 # them. Release 1.5 adds the rejoin count, about 4,000 cells, over the ECO's
 # limit, so it is built again from synthesis in the floorplan of release 1.4
-# (that of release 1.2, which the two ECOs kept).
-LAYOUT := $(FROZEN)
+# (that of release 1.2, which the two ECOs kept). Release 1.6 signed that
+# layout off at two speed grades, and release 1.7 adds spare cells to it on
+# the routed database (SPARES_LAYOUT).
+LAYOUT := $(SPARES_LAYOUT)
 LAYOUT_FLOORPLAN := $(RELEASE_1_4_FLOORPLAN_FOLDER)/floorplan.json
 FROZEN_FLOORPLAN := $(RELEASE_1_4_FLOORPLAN_FOLDER)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -116,6 +126,16 @@ $(FLOW)/final.stamp: $(FLOW)/detail_route.stamp flow/eco.tcl FORCE
 $(FLOW)/gds.stamp: $(FLOW)/final.stamp flow/gds.py FORCE
 	$(stamp)
 $(ECO)/gds.stamp: $(ECO)/final.stamp flow/gds.py FORCE
+	$(stamp)
+$(SPARES_LAYOUT)/final.stamp: $(FROZEN)/final.stamp $(SPARES_LAYOUT)/spare_plan.tcl flow/spares.tcl flow/corners.tcl flow/layers.tcl \
+  flow/supply_check.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(SPARES_LAYOUT)/gds.stamp: $(SPARES_LAYOUT)/final.stamp flow/gds.py FORCE
+	$(stamp)
+$(ECO_TRIAL)/final.stamp: $(SPARES_LAYOUT)/final.stamp $(ECO_TRIAL_PATCH) flow/spare_eco.tcl flow/corners.tcl flow/layers.tcl \
+  flow/supply_check.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(ECO_TRIAL)/gds.stamp: $(ECO_TRIAL)/final.stamp flow/gds.py FORCE
 	$(stamp)
 $(HANDOFF)/views.stamp: $(LAYOUT)/final.stamp flow/handoff_abstract.tcl flow/handoff_liberty.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -339,16 +359,16 @@ check-floorplan-frozen: $(addprefix $(FROZEN_FLOORPLAN)/,$(FLOORPLAN_FILES))
 .PHONY: eco-frozen check-frozen check-frozen-bad
 ECO_COUNTS = python3 scripts/eco_counts.py --start $(ECO_BASE)/6_final.def --final $(ECO)/6_final.def
 eco-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
-	$(ECO_COUNTS) --json $(ECO)/counts.json --config $(SIGNOFF_COMMON) --write
+	$(ECO_COUNTS) --json $(ECO)/counts.json --config $(SIGNOFF_LAYOUT) --write
 
 check-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
-	$(ECO_COUNTS) --json $(ECO)/counts.json --config $(SIGNOFF_COMMON)
+	$(ECO_COUNTS) --json $(ECO)/counts.json --config $(SIGNOFF_LAYOUT)
 
 # A configuration with one exception that the ECO did not make, since an ECO
 # that moved no cell has none of its own to drop
 check-frozen-bad: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
 	@mkdir -p build/check_bad
-	awk '{ print } /^except = \[/ { print "  \"u_spare_cell\"," }' $(SIGNOFF_COMMON) > build/check_bad/frozen.toml
+	awk '{ print } /^except = \[/ { print "  \"u_spare_cell\"," }' $(SIGNOFF_LAYOUT) > build/check_bad/frozen.toml
 	@if $(ECO_COUNTS) --config build/check_bad/frozen.toml > build/check_bad/frozen.log; then \
 	  echo "check-frozen passed a configuration with an exception the ECO did not make"; exit 1; fi
 	@grep -q 'FAIL eco counts: the frozen exceptions' build/check_bad/frozen.log
@@ -435,8 +455,8 @@ ci-flow: $(FLOW)/3_scan_stitch.def equivalence check-floorplan check-floorplan-b
 	timeout 1800 signoff run signoff/$(TOP).toml --early $(FLOW)/3_scan_stitch.def --out build/signoff_early
 
 # GDS merged from the routed database by KLayout, for the layout from
-# scratch and for the ECO's
-$(FLOW)/6_final.gds $(ECO)/6_final.gds: %/6_final.gds: %/gds.stamp %/6_final.def
+# scratch, the ECO's, the spares layout and the ECO stage's trial
+$(FLOW)/6_final.gds $(ECO)/6_final.gds $(SPARES_LAYOUT)/6_final.gds $(ECO_TRIAL)/6_final.gds: %/6_final.gds: %/gds.stamp %/6_final.def
 	timeout 900 python3 flow/gds.py --def $*/6_final.def --gds $@ > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
 
 # Hand-off views
@@ -506,13 +526,16 @@ check-clocks-bad: $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef
 	@grep -q 'FAIL clocks: func/slow_1p08V_125C: core_clk skew' build/check_bad/clocks.log \
 	  && echo "check-clocks fails on a slowed core_clk branch, as it must"
 
-# The layout of record is release 1.5's, byte for byte
+# The spares' base, release 1.6's layout, is release 1.5's byte for byte.
+# The sign-off's frozen check holds the spares layout to that base (cells,
+# places, clock tree, pins and outline), so this check and that one together
+# hold the unchanged part of the layout of record to release 1.5's.
 SAME_LAYOUT = cmp $(RELEASE_1_5_LAYOUT)/6_final.def
-check-same-layout: $(LAYOUT)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
+check-same-layout: $(FROZEN)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
 	@$(SAME_LAYOUT) $< && echo "check-same-layout: $< equals release 1.5's"
 
 # out_valid moved to the north edge, and no layout at all
-check-same-layout-bad: $(LAYOUT)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
+check-same-layout-bad: $(FROZEN)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
 	@mkdir -p build/check_bad
 	python3 tests/cases/move_pin.py $< out_valid north build/check_bad/moved_pin.def
 	@if $(SAME_LAYOUT) build/check_bad/moved_pin.def > /dev/null; then \
@@ -692,14 +715,16 @@ SIM_HOOKS := scan-sim reset-sim
 own-checks:
 	@failed=""; \
 	for check in check-floorplan $(if $(filter $(ECO),$(LAYOUT)),check-frozen check-eco-base) \
-	  $(if $(filter $(FROZEN),$(LAYOUT)),check-floorplan-frozen check-same-layout) check-clocks check-layout check-feed-points check-views check-ring-reads check-hold-cells power-groups $(SIM_HOOKS); do \
+	  $(if $(filter $(FROZEN) $(SPARES_LAYOUT),$(LAYOUT)),check-floorplan-frozen check-same-layout) \
+	  $(if $(filter $(SPARES_LAYOUT),$(LAYOUT)),check-spares check-trial) check-clocks check-layout check-feed-points check-views check-ring-reads check-hold-cells power-groups $(SIM_HOOKS); do \
 	  if ! grep -qE "^$$check:" Makefile tools/*.mk; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
 	  elif ! $(MAKE) $$check; then failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed or missing:$$failed"; exit 1; fi; echo "own checks passed"
 
 own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen-bad check-eco-base-bad) \
-  $(if $(filter $(FROZEN),$(LAYOUT)),check-same-layout-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
+  $(if $(filter $(FROZEN) $(SPARES_LAYOUT),$(LAYOUT)),check-same-layout-bad) \
+  $(if $(filter $(SPARES_LAYOUT),$(LAYOUT)),check-spares-bad check-trial-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
   check-ring-reads-bad check-hold-cells-bad power-groups-bad
 
 # Sign-off: every level to GDS, the views, the whole sign-off run and the own
@@ -714,7 +739,7 @@ SIGNOFF_OUT_127 := build/signoff_127mhz
 SIGNOFF_FLAGS :=
 SIGNOFF_RUN = timeout 7200 signoff run signoff/$(1).toml --out $(2) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
   code=$$?; cat $(2).log; exit $$code
-signoff: $(LAYOUT)/6_final.gds views $(FROZEN_START)/6_final.def
+signoff: $(LAYOUT)/6_final.gds views $(FROZEN)/6_final.def
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
@@ -816,11 +841,51 @@ hold-stages: $(HOLD_TABLES)
 	  > $(HOLD)/hold_stages.txt || status=$$?; cat $(HOLD)/hold_stages.txt; exit $$status
 
 # Spare cells of release 1.7
+# The plan places the groups by the base layout's cells; the stage puts them
+# into the routed base (tools/flow.mk).
+$(SPARES_LAYOUT)/spare_plan.tcl: $(FROZEN)/6_final.def scripts/spare_plan.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_plan.py --def $< --tcl $@.next --report $(SPARES_LAYOUT)/spare_plan.txt
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+.PHONY: spares trial check-trial check-trial-bad signoff-trial
+spares: $(SPARES_LAYOUT)/6_final.gds
+trial: $(ECO_TRIAL)/6_final.gds
+
+# The trial of the metal-only ECO stage: the spares layout's cells in their
+# places and the grid layers unchanged, read from the two GDS files
+check-trial: $(SPARES_LAYOUT)/6_final.gds $(ECO_TRIAL)/6_final.gds
+	$(MAKE) check-held-layers GDS_BEFORE=$(SPARES_LAYOUT)/6_final.gds GDS_AFTER=$(ECO_TRIAL)/6_final.gds
+
+# The stage on a patch gate with no free spare of its cell in reach: a cell
+# that no group holds, and the trial with a reach of 10 um
+check-trial-bad: $(SPARES_LAYOUT)/6_final.def
+	@mkdir -p build/check_bad/trial_cell build/check_bad/trial_reach
+	sed 's/gate eco_trial_i2 sg13g2_inv_1/gate eco_trial_i2 sg13g2_nand3_1/; s/ A eco_trial_n1 Y / A eco_trial_n1 B eco_trial_n1 C eco_trial_n1 Y /' \
+	  $(ECO_TRIAL_PATCH) > build/check_bad/trial_cell.txt
+	@if $(MAKE) eco-stage ECO_STAGE_OUT=build/check_bad/trial_cell ECO_STAGE_PATCH=build/check_bad/trial_cell.txt \
+	  > build/check_bad/trial_cell.log 2>&1; then echo "the ECO stage took a nand3 that no group holds"; exit 1; fi
+	@grep -q 'eco: gate eco_trial_i2 (sg13g2_nand3_1): no free spare of its cell within 200 um' build/check_bad/trial_cell.log
+	@if $(MAKE) eco-stage ECO_STAGE_OUT=build/check_bad/trial_reach ECO_STAGE_PATCH=$(ECO_TRIAL_PATCH) ECO_REACH_UM=10 \
+	  > build/check_bad/trial_reach.log 2>&1; then echo "the ECO stage took a spare beyond a reach of 10 um"; exit 1; fi
+	@grep -q 'eco: gate eco_trial_i1 (sg13g2_inv_1): no free spare of its cell within 10 um' build/check_bad/trial_reach.log
+	@echo "the ECO stage fails on a cell that no group holds and on a spare out of reach, as it must"
+
+# Sign-off of the trial at both grades: frozen, equivalence, timing,
+# routing, antennas, DRC and LVS, each grade in a folder of its own
+TRIAL_CHECKS := frozen,equiv,slack,corners,parasitics,clocks,electrical,placement,routing,antenna,drc,lvs
+signoff-trial: $(ECO_TRIAL)/6_final.gds $(SPARES_LAYOUT)/6_final.def
+	@status=0; \
+	for grade in $(TOP)_trial $(TOP)_127mhz_trial; do \
+	  ( timeout 10800 signoff run signoff/$$grade.toml --only $(TRIAL_CHECKS) --out build/signoff_$$grade > build/signoff_$$grade.log 2>&1; \
+	    code=$$?; tail -20 build/signoff_$$grade.log; exit $$code ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
 # spare-measure takes the free area of the base layout, release 1.6's, by
 # unit and channel. check-spares lists the spares of the layout that holds
 # them and fails on an output that is not open, on a tie cell over the
 # library's fanout limit and on a missing kind.
-SPARES_LAYOUT := build/flow_spares
 # Every kind that each group holds
 SPARE_KINDS := nand2 nor2 and2 or2 xnor2 mux2 a21oi o21ai inv buf sdfrbpq
 SPARE_REPORT = python3 scripts/spare_report.py --lef $(LEFS) --kinds $(SPARE_KINDS)

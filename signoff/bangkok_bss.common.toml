@@ -1,8 +1,11 @@
-# bangkok_bss sign-off configuration shared by both speed grades
-# Each grade's configuration includes its own limits and this file, and adds
-# its goals and the SDC of each mode: signoff/bangkok_bss.toml for the
-# 115.2 MHz grade and signoff/bangkok_bss_127mhz.toml for the 126.72 MHz
-# grade. Both judge the one layout named here.
+# bangkok_bss sign-off configuration shared by both speed grades and layouts
+# Each grade's configuration includes its own limits, this file and the
+# layout that it judges, and adds its goals and the SDC of each mode:
+# signoff/bangkok_bss.toml for the 115.2 MHz grade and
+# signoff/bangkok_bss_127mhz.toml for the 126.72 MHz grade judge the layout
+# of record (signoff/bangkok_bss.spares.toml); signoff/bangkok_bss_trial.toml
+# and signoff/bangkok_bss_127mhz_trial.toml judge the trial of the metal-only
+# ECO stage (signoff/bangkok_bss.trial.toml).
 design = "design.json"
 
 # Run moves of the bench, beyond the twelve runs that design.json may list.
@@ -11,35 +14,6 @@ design = "design.json"
 top = "bangkok_bss_tb"
 files = ["tb/bangkok_bss_tb.sv"]
 plusargs = ["+test=moves"]
-
-# Layout that the checks read: the current RTL built again from synthesis
-# in the floorplan of release 1.4 (release 1.5's layout). -D flow=build/eco reads an ECO of the
-# current RTL on the routed layout of release 1.4, and -D flow=build/flow
-# the layout from scratch; -D layout=NAME picks an earlier stage.
-[vars]
-flow = "build/flow_frozen"
-layout = "6_final"
-
-[files]
-synth = "build/synth/bangkok_bss.v"
-def = "$flow/$layout.def"
-gds = "$flow/$layout.gds"
-
-# Release 1.6 against the routed layout of release 1.5
-# Release 1.6 adds the 126.72 MHz grade, which release 1.5's routed layout
-# meets as it is (run record Release 1.6), and changes no RTL, so the layout
-# of record is release 1.5's, built again from synthesis in release 1.4's
-# floorplan by the same scripts. The check takes release 1.5's routed netlist
-# as its start, since it refuses a start DEF that equals the final one
-# ("frozen.start is the final layout itself"); make check-same-layout holds
-# the DEF of record byte for byte to release 1.5's, pins and outline too.
-[frozen]
-start = "build/release_1.5/src/build/flow_frozen/6_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-# Frozen exceptions, written by scripts/eco_counts.py (make eco-frozen)
-except = []
-# End of frozen exceptions
-reason = "release 1.6 adds a speed grade and no function, so the routed layout of release 1.5 stays whole for both grades"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
