@@ -549,6 +549,33 @@ check-feed-points-bad: $(LAYOUT)/6_final.def
 	  echo "check-feed-points passed a configuration without one crossing"; exit 1; fi
 	@grep -q 'FAIL feed points' build/check_bad/feed_points.log && echo "check-feed-points fails on a dropped feed point, as it must"
 
+# Layers of a metal-only ECO
+# The ECO on the spare cells may change Metal1 to Metal4 and Via1 to Via3. The
+# layers above carry the power grid and are held, so every datatype of them
+# must keep its shapes between the two GDS files.
+SPARES_LAYOUT ?= build/flow_spares
+ECO_TRIAL ?= build/flow_trial
+GDS_BEFORE ?= $(SPARES_LAYOUT)/6_final.gds
+GDS_AFTER ?= $(ECO_TRIAL)/6_final.gds
+HELD_LAYERS ?= Via4 Metal5 TopVia1 TopMetal1
+PYTHON_EXE ?= python3
+GDS_LAYERS_REPORT ?= build/gds_layers/layers.txt
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py --top $(TOP) --held $(HELD_LAYERS)
+
+.PHONY: check-held-layers check-held-layers-bad
+check-held-layers: $(GDS_BEFORE) $(GDS_AFTER)
+	@mkdir -p $(dir $(GDS_LAYERS_REPORT))
+	$(GDS_LAYERS) --before $(GDS_BEFORE) --after $(GDS_AFTER) --report $(GDS_LAYERS_REPORT)
+
+# One Metal5 square added to the layout before the ECO
+check-held-layers-bad: $(GDS_BEFORE)
+	@mkdir -p build/check_bad
+	$(PYTHON_EXE) scripts/bad_inputs.py metal5 $< build/check_bad/metal5.gds
+	@if $(GDS_LAYERS) --before $< --after build/check_bad/metal5.gds > build/check_bad/gds_layers.log; then \
+	  echo "check-held-layers passed a GDS with a Metal5 square added"; exit 1; fi
+	@grep -q 'FAIL gds layers: held layers changed: Metal5 67/0' build/check_bad/gds_layers.log \
+	  && echo "check-held-layers fails on a Metal5 square added, as it must"
+
 # Own checks of the hand-off views
 # Each reads the form that handoff/ holds. The Liberty and SDC checks time the
 # routed netlist and SPEF in OpenSTA.

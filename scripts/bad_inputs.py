@@ -24,6 +24,28 @@ def spoil_gds(args):
     layout.write(args.output)
 
 
+def spoil_metal5(args):
+    # A 2 um square of Metal5 (67/0) where the layer is empty, so that it shows in the XOR
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(args.input)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"bad inputs: no cell {args.top} in {args.input}")
+    metal5 = layout.layer(67, 0)
+    outline = top.bbox()
+    size = round(2 / layout.dbu)
+    for step in range(1, 100):
+        corner = db.Point(outline.left + outline.width() * step // 100, outline.bottom + outline.height() * step // 100)
+        box = db.Box(corner, corner + db.Vector(size, size))
+        if top.begin_shapes_rec_touching(metal5, box.enlarged(size, size)).at_end():
+            top.shapes(metal5).insert(box)
+            layout.write(args.output)
+            return
+    sys.exit(f"bad inputs: no free place for a Metal5 square in {args.input}")
+
+
 def spoil_antenna(args):
     # An inverter placed in the keep-out, its input A carried by a long Metal2
     # wire and joined to no diffusion, so the gate has no diode on any metal
@@ -167,6 +189,8 @@ def main():
     gds = kinds.add_parser("gds")
     gds.add_argument("--floorplan", required=True)
     gds.add_argument("--top", default="bangkok_bss")
+    metal5 = kinds.add_parser("metal5")
+    metal5.add_argument("--top", default="bangkok_bss")
     antenna = kinds.add_parser("antenna")
     antenna.add_argument("--floorplan", required=True)
     antenna.add_argument("--top", default="bangkok_bss")
@@ -183,11 +207,11 @@ def main():
     sdc.add_argument("--cell", required=True)
     cases = kinds.add_parser("cases")
     cases.add_argument("--address", type=lambda value: int(value, 0), required=True)
-    for kind in (gds, antenna, spef, lef, liberty, sdc, cases):
+    for kind in (gds, metal5, antenna, spef, lef, liberty, sdc, cases):
         kind.add_argument("input")
         kind.add_argument("output")
     args = parser.parse_args()
-    {"gds": spoil_gds, "antenna": spoil_antenna, "spef": spoil_spef, "lef": spoil_lef, "liberty": spoil_liberty,
+    {"gds": spoil_gds, "metal5": spoil_metal5, "antenna": spoil_antenna, "spef": spoil_spef, "lef": spoil_lef, "liberty": spoil_liberty,
      "sdc": spoil_sdc, "cases": spoil_cases}[args.kind](args)
 
 
