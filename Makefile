@@ -484,9 +484,16 @@ $(HANDOFF)/model.sdc $(HANDOFF)/model_127mhz.sdc: $(HANDOFF)/model%.sdc: flow/co
 # integration notes. make handoff copies them into handoff/, and the sign-off
 # compares the two.
 HANDOFF_FILES := bangkok_bss.lef $(foreach corner,$(VIEW_CORNERS),bangkok_bss_$(corner).lib bangkok_bss_127mhz_$(corner).lib) \
-  bangkok_bss_func.sdc bangkok_bss_shift.sdc bangkok_bss_127mhz_func.sdc bangkok_bss_127mhz_shift.sdc
+  bangkok_bss_func.sdc bangkok_bss_shift.sdc bangkok_bss_127mhz_func.sdc bangkok_bss_127mhz_shift.sdc \
+  bangkok_bss_spares.csv
 HANDOFF_FORMS := $(addprefix $(HANDOFF)/handoff/,$(HANDOFF_FILES))
 views: $(HANDOFF_FORMS)
+
+# The spare-cell list of the layout of record, with each cell's kind, group
+# and place
+$(HANDOFF)/handoff/bangkok_bss_spares.csv: $(LAYOUT)/6_final.def scripts/spare_report.py
+	@mkdir -p $(@D)
+	$(SPARE_REPORT) --def $< --csv $@ --report $(HANDOFF)/spares.txt
 
 $(HANDOFF)/handoff/%.lef: $(HANDOFF)/%.lef scripts/handoff_views.py
 	@mkdir -p $(@D)
@@ -666,8 +673,14 @@ check-handoff-sdc-bad: views
 	  && grep -q 'FAIL sdc grades: .*bangkok_bss_shift.sdc' build/check_bad/sdc_grade.log
 	@if $(CHECK_SDC) --sdc build/check_bad/none.sdc --out build/check_bad/sdc > build/check_bad/sdc_missing.log; then \
 	  echo "check-handoff-sdc passed without an SDC"; exit 1; fi
+	@mkdir -p build/check_bad/unclocked
+	sed 's/^\(create_clock -name ring_clk -period [0-9.]*\) .*/\1/' $(HANDOFF)/handoff/bangkok_bss_func.sdc \
+	  > build/check_bad/unclocked/bangkok_bss_func.sdc
+	@if $(CHECK_SDC) --sdc build/check_bad/unclocked/bangkok_bss_func.sdc --out build/check_bad/sdc_unclocked \
+	  > build/check_bad/sdc_unclocked.log; then echo "check-handoff-sdc passed ring_clk as a virtual clock"; exit 1; fi
+	@grep -q 'FAIL sdc bangkok_bss_func.sdc read: .*There are 156 unclocked' build/check_bad/sdc_unclocked.log
 	@echo "check-handoff-sdc fails on a renamed register, on a sourced sdc.tcl, on the 115.2 MHz SDC in the 126.72 MHz one's place," \
-	  "on SDCs of the grade table left out and on a missing SDC, as it must"
+	  "on SDCs of the grade table left out, on a missing SDC and on the ring's flops unclocked beside the spares, as it must"
 
 check-ring-reads-bad:
 	@mkdir -p build/check_bad
@@ -897,6 +910,7 @@ check-trial-bad: $(SPARES_LAYOUT)/6_final.def
 	  > build/check_bad/trial_reach.log 2>&1; then echo "the ECO stage took a spare beyond a reach of 10 um"; exit 1; fi
 	@grep -q 'eco: gate eco_trial_i1 (sg13g2_inv_1): no free spare of its cell within 10 um' build/check_bad/trial_reach.log
 	@echo "the ECO stage fails on a cell that no group holds and on a spare out of reach, as it must"
+	$(MAKE) check-held-layers-bad GDS_BEFORE=$(SPARES_LAYOUT)/6_final.gds
 
 # Sign-off of the trial at both grades: frozen, equivalence, timing,
 # routing, antennas, DRC and LVS, each grade in a folder of its own

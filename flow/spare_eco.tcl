@@ -162,6 +162,9 @@ global_connect
 source flow/supply_check.tcl
 check_supplies
 
+# A patch keeps the chains' order (spare flops join none); the scan
+# simulation flushes them through this netlist
+file copy -force $env(ECO_START)/scan_chains.txt $out/scan_chains.txt
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v

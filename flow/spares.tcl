@@ -190,6 +190,9 @@ global_connect
 source flow/supply_check.tcl
 check_supplies
 
+# The spares join no chain, so the chains are the base's; the scan
+# simulation flushes them through this netlist
+file copy -force $env(SPARES_BASE)/scan_chains.txt $out/scan_chains.txt
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v

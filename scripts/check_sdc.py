@@ -16,6 +16,8 @@ BUDGETS = {"source inputs": ("input", r"src_(soft|valid)\d"), "outputs": ("outpu
            "ring in": ("input", r"ring_in_"), "ring out": ("output", r"ring_out_")}
 
 
+SPARE_CLOCK = re.compile(r"^spare_g\d+_sdfrbpq_\d+_\d+/CLK$")
+
 def grade_rows(notes):
     """Clock periods and port budgets of each hand-off SDC, by file name."""
     rows = {}
@@ -129,6 +131,16 @@ def main():
             check(f"{name} read", False, f"sta ran past {args.timeout} s")
             continue
         output = open(log).read()
+        # The spare flops' clocks are tied low (specification, section Spare
+        # cells): check_setup lists them as unclocked, and passes here only
+        # when every pin of that list is a spare flop's clock.
+        spares = 0
+        unclocked = re.search(r"^Warning: There are (\d+) unclocked register/latch pins\.\n((?:  \S+\n)*)", output, re.M)
+        if unclocked:
+            pins = unclocked.group(2).split()
+            if len(pins) == int(unclocked.group(1)) and pins and all(SPARE_CLOCK.match(pin) for pin in pins):
+                spares = len(pins)
+                output = output.replace(unclocked.group(0), "")
         problems = [line for line in output.splitlines() if re.match(r"(Error|Warning)\b", line)]
         setup = re.search(r"CHECK_SETUP begin\n(.*?)CHECK_SETUP end", output, re.S)
         slack = dict(re.findall(r"^SLACK (\w+) (-?[\d.]+)$", output, re.M))
@@ -136,6 +148,8 @@ def main():
               f"exit {code}, {len(problems)} errors and warnings {problems[:3]}")
         check(f"{name} check_setup", setup is not None and not setup.group(1).strip(),
               (setup.group(1).strip().splitlines() or ["clean"])[0] if setup else "no report")
+        if spares:
+            print(f"sdc {name}: {spares} spare flops unclocked, their clocks tied low")
         if len(slack) == 2:
             print(f"sdc {name}: worst setup slack {slack['setup']} ns, hold {slack['hold']} ns at {args.corner}")
 

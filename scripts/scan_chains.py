@@ -50,6 +50,9 @@ def read_report(path):
     return [chains[chain] for chain in range(len(CLOCKS))]
 
 
+SPARE = re.compile(r"spare_g\d+_")
+SPARES = []
+
 def count_flops(path):
     flops = {}
     with open(path) as netlist:
@@ -136,6 +139,11 @@ def read_netlist(path):
         cell, name, body = match[1], net_name(match[2]), match[3]
         if SCAN_FLOP.fullmatch(cell):
             pins = {pin_name: net_name(net) for pin_name, net in pin.findall(body)}
+            # A spare flop (specification, section Spare cells) has its Q
+            # open and sits on no chain until an ECO takes it
+            if SPARE.match(name or "") and pins.get("Q") is None:
+                SPARES.append(name)
+                continue
             if pins.get("SCD") is None or pins.get("Q") is None:
                 fail(f"{path}: scan flop {name} without a net on SCD or Q")
             if pins["SCD"].startswith("?") or pins["Q"].startswith("?"):
@@ -263,7 +271,11 @@ def main():
     chains = check_pairing(arguments.report, arguments.report_netlist or arguments.netlist)
     lengths = [length for length, _, _ in chains]
     cells = count_flops(arguments.netlist)
-    flops = sum(cells.values())
+    SPARES.clear()
+    read_netlist(arguments.netlist)
+    flops = sum(cells.values()) - len(SPARES)
+    if SPARES:
+        print(f"scan chains: {len(SPARES)} spare flops with Q open, on no chain")
 
     # Every scan flop of the netlist sits on exactly one chain
     if flops != sum(lengths):

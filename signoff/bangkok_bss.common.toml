@@ -92,6 +92,10 @@ built = "build/views/handoff/*.lib"
 committed = "handoff/*.sdc"
 built = "build/views/handoff/*.sdc"
 
+[[rebuilt]]
+committed = "handoff/*.csv"
+built = "build/views/handoff/*.csv"
+
 # Port budgets in shift, and of the scan ports
 [[timing.port]]
 name = ["src_soft*", "src_valid*"]
