@@ -322,6 +322,8 @@ bangkok_bss_127mhz_typ_1p20V_25C.lib    yes         timing model at the typical 
                                                     126.72 MHz
 bangkok_bss_127mhz_fast_1p32V_m40C.lib  yes         timing model at the fast corner,
                                                     126.72 MHz
+bangkok_bss_spares.csv                  yes         spare cells and their tie cells:
+                                                    name, cell, kind, group, place
 ======================================  ==========  ======================================
 
 Each timing model is written in a session with only its own corner loaded,
@@ -329,6 +331,41 @@ from its grade's function mode SDC without its ``set_driving_cell`` lines. The m
 therefore hold no driving cell at the clock or data inputs, and the chip adds
 its own. They hold no derate either: the chip applies its own on-chip
 variation to them, 5% in the block's own sign-off.
+
+Spare cells for chip-level ECOs
+-------------------------------
+
+From release 1.7 the block carries 36 groups of spare cells, 612 in all,
+for a fix by metal masks alone (specification, section Spare cells). Each
+group holds two ``nand2_1``, two ``nor2_1``, one each of ``and2_1``,
+``or2_1``, ``xnor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``inv_1``,
+``inv_2``, ``buf_1`` and ``buf_4``, and three ``sdfrbpq_1`` flops, with five
+``tielo`` and one ``tiehi`` cells that tie their inputs. Three groups lie at
+the combiner, three each at the tracker, search unit and rejoin count, five
+over the correlator, one at the quality lookup, two at the ring stage, two
+along each buffer's read side, one on each source's write side (its clock
+domain) and four at the logic farthest from the rest. No logic cell is more
+than 341 um (Manhattan) from a spare of each kind.
+
+Finding them: every spare is an instance named ``spare_gNN_CELL_K`` in the
+routed netlist, the DEF and the GDS; ``handoff/bangkok_bss_spares.csv`` lists
+each with its cell, kind, group and the centre of its place in um, in the
+block's own coordinates (its lower-left corner at the origin, unflipped).
+Their tie cells (``spare_gNN_tielo_K``, ``spare_gNN_tiehi_K``) and tie nets
+(``spare_gNN_lo_K``, ``spare_gNN_hi_K``) carry the same group.
+
+A spare has every input tied and its output open, and a spare flop is held
+out of reset with its clock tied low, on no scan chain. The gates and tie
+cells are dont_touch; a chip flow that resizes or removes unconnected cells
+must keep ``spare_*``. The spares add no pin and no timing arc to the
+block's models.
+
+A chip-level fix in the block is made with the block's ECO stage on its
+routed layout, as a new variant (``make eco-stage``): it changes Metal1 to
+Metal4 and Via1 to Via3 at most, holds Via4, Metal5, TopVia1 and TopMetal1,
+and leaves every cell where it was, so the block's base layers and its
+abstract's pins stay as handed off. The block's views are then written
+again (``make views handoff``) for the chip's timing.
 
 Checks of the views
 -------------------
@@ -421,9 +458,11 @@ release 1.3 ``test_mode`` opened them as well, and a capture loaded every
 gated register (design review, fifth round, V2).
 
 Each SRAM pair's ``B_CLK`` pins hang on a leaf of their own below the read
-gate rather than on the read register row's leaf, which clocks them 0.2 to
-0.4 ns earlier and gives the read path that much more margin (record "Clock
-trees").
+gate rather than on the read register row's leaf (record "Clock trees").
+That does not clock them earlier than the read registers: in release 1.5's
+layout, which releases 1.6 and 1.7 keep, ``B_CLK`` arrives 2.228 to
+2.265 ns after ``core_clk`` and the read registers 2.221 to 2.312 ns
+(specification, section Speed grades).
 
 Timing exceptions
 -----------------

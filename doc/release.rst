@@ -1,6 +1,66 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 of bangkok-bss carries spare cells, so that a late fix costs
+the chip metal masks and not a new base, and a metal-only ECO stage that
+uses them (specification, section Spare cells). Its layout is release 1.6's
+routed layout, unchanged in every cell and place (``[frozen]``: ports,
+pins, pin order, outline, netlist, logic, clock tree and placement, with
+``spare_*`` excepted), with 36 spare groups put into its filler sites and
+their tie nets routed. The function, RTL, bench and both grades are
+release 1.6's. It is **not signed off**: at both grades the sign-off ends on
+the mutant score (row "tool:": its proofs again end undecided) and the
+rejoin goal, and at 115.2 MHz also on release 1.2's cell-area goal, all in
+``signoff/pending``. Its figures come from each grade's whole sign-off of
+the working tree before the release commit (run record "Release 1.7: spare
+cells and a metal-only ECO stage").
+
+What is closed:
+
+- Spare cells: 36 groups of 17 (two ``nand2``, two ``nor2``, one each of
+  ``and2``, ``or2``, ``xnor2``, ``mux2``, ``a21oi``, ``o21ai``, ``inv_1``,
+  ``inv_2``, ``buf_1``, ``buf_4``, three scan flops with asynchronous
+  reset), 612 in all, 1.7% of the 36,772 logic cells, with 216 tie cells,
+  13,194 um2. They are shared out by the units' likelihood of change (three
+  at the combiner for T5, three each at the tracker, search unit and rejoin
+  count, two along each buffer's read side, one on each source's write
+  side) and spread by density; no logic cell is more than 341 um from a
+  spare of each kind. Their list is ``handoff/bangkok_bss_spares.csv``
+  (integration notes, section Spare cells for chip-level ECOs), and the
+  layout picture shows the groups.
+- Both grades keep release 1.6's slacks: setup +0.900 ns and +0.130 ns,
+  hold +0.041 ns; power 27.72 mW at 115.2 MHz; static drop 0.034%. Cell area
+  776,465 um2, 763,271 um2 without the spares.
+- The metal-only ECO stage (``make eco-stage``): each gate of a patch takes
+  the nearest free spare of its cell by query on the routed database, and
+  only the touched nets are routed again, on Metal2 to Metal4. Its trial,
+  two spare inverters in series on the combiner's ``selected_valid``, took
+  11 s, passed its own sign-off at both grades (frozen base layers and grid
+  layers, equivalence, timing, routing, antennas, DRC, LVS), and changed
+  shapes on Metal1 to Metal4 and Via1 to Via3 alone, read from the two GDS
+  files. The stage fails on a gate with no free spare of its cell in
+  reach.
+- The integration notes no longer say that each SRAM's ``B_CLK`` is clocked
+  0.2 to 0.4 ns before its read registers, which release 1.6's measure
+  showed is not so.
+
+What is open:
+
+- The mutant score, the rejoin goal and the cell area over release 1.2's
+  goal (now also by the spares' 13,194 um2), as in release 1.6.
+- T5 (minor): a scratch synthesis of the fix adds 22 cells and one register
+  to the combiner. The 51 spares within 200 um of the change cover that in
+  count but not in the kinds synthesis chose; mapped onto the spares'
+  kinds it needs the groups within about 300 um (run record, section T5 and
+  the spares near it). The fix and its ECO are the next release's.
+- The spares stage moved wires of 183 other nets and added one Metal5 wire
+  on its way to the new pins; only the ECO stage holds the grid layers.
+- Metal fill and the TopMetal2 grid, as before; the thin margin at
+  126.72 MHz (+0.130 ns).
+
 Release 1.6
 -----------
 

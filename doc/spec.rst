@@ -831,6 +831,10 @@ um2 against release 1.4's 688,851, lies over the goal of release 1.2
 (704,709 um2, release 1.1's), which stays open rather than the count being
 cut (``signoff/pending``).
 
+The spare cells of release 1.7 (section Spare cells) are in none of these
+figures: the logic-cell count and the planned size leave them out, and the
+cell area is given with and without their 13,194 um2.
+
 Units
 -----
 
@@ -1099,6 +1103,146 @@ setup to spare at 7.89 ns in release 1.5's layout (the read enable the
 least) and their hold at the fast corner, the block's closest at +0.041 ns,
 gains as much; the layout does not need it at 126.72 MHz and does not do
 it.
+
+Spare cells
+-----------
+
+From release 1.7 the routed layout carries spare cells, so that a late fix
+costs the chip metal masks and not a new base. The spares change no
+function: their inputs are tied, their outputs are open, and the logic-cell
+count, the planned size (section Size) and the cell-area figures give them
+apart.
+
+Sizing
+~~~~~~
+
+The block's changes so far give the scale. Release 1.1's change came to
+5,789 gates and 78 registers and was built again from synthesis, as was
+release 1.5's rejoin count (about 4,000 cells): no spare plan serves a
+change of that size. Release 1.3's ECO, the reset term of eleven clock
+gates' enables, came to 15 gates, and with the routed repair's buffers,
+hold buffers and tie cells to 61 cells. The fix expected next is review case
+T5 (design review, third round): in select mode, a provisional source is not
+chosen while a confirmed source is in the combined set. A scratch synthesis
+of that change (``make t5-gates``; the patch, tests/t5/t5_select.diff, is
+not the design's RTL) adds 22 cells and one register to the combiner, 9 to
+24 cells by other syntheses of it, mostly ``o21ai``, ``nor2``, ``a21oi``,
+``nor2b``, ``and4`` and ``xnor2``. It does not close the case whole: the
+provisional flag clears when the confirming window's result arrives, before
+its effect index, and carrying the flag through the tracker's pending
+changes would take about 16 registers more.
+
+One spare group holds 17 cells, chosen for small logic changes near the
+registers:
+
+==================  ======  ================================================
+cell                count   reason
+==================  ======  ================================================
+``nand2_1``         2       any function, two levels deep; the commonest gate
+``nor2_1``          2       the same, and the T5 change's second commonest
+``and2_1``          1       enables and qualifiers without an inverter
+``or2_1``           1       the same for ORs
+``xnor2_1``         1       compares and parity (counters, slips)
+``mux2_1``          1       a choice between two values
+``a21oi_1``         1       three-input AND-OR, the T5 change's third kind
+``o21ai_1``         1       three-input OR-AND, its first kind
+``inv_1``           1       polarity
+``inv_2``           1       polarity at more load
+``buf_1``           1       a hold delay or a split of a load
+``buf_4``           1       a long wire of a metal fix, or a clock leaf
+``sdfrbpq_1``       3       registers with asynchronous reset, the design's
+                            own flop; three a group give 9 near the combiner
+                            and 18 with the tracker's groups, room for the
+                            T5 flag through the tracker
+==================  ======  ================================================
+
+All are the smallest drive but one inverter and one buffer: an ECO swaps no
+footprint, so a stronger drive comes from ``inv_2`` and ``buf_4``. Each
+group takes 42 tied inputs: 39 low on five ``tielo`` cells and the three
+flops' ``RESET_B`` high on one ``tiehi``, at most 8 loads a tie cell, the
+library's default fanout limit.
+
+There are 36 groups, 612 spare cells (1.7% of the 36,772 logic cells) and
+216 tie cells; with the tie cells they take 13,194 um2 (11,627 um2 of spares),
+1.7% of the cell area of release 1.6. Three groups lie at the combiner, where
+T5 lands: 51 spares, more than twice the scratch change.
+
+Placement
+~~~~~~~~~
+
+The groups are shared out by the units' likelihood of change and placed by
+the density of each unit's cells (``scripts/spare_plan.py``: k-means over
+the places of the unit's named cells):
+
+============================  ======  ==================================
+unit                          groups  reason
+============================  ======  ==================================
+combiner                      3       T5; source choice and weights
+tracker                       3       pending changes, slips, offsets
+search                        3       windows, references
+rejoin count                  3       the newest unit
+quality                       1       the quality lookup
+correlator                    5       the largest unit, by its density
+ring                          2       register map and handshake
+each buffer's read side       2 x 4   read register, bank mux, read gate,
+                                      along the channel between the banks
+each source's write side      1 x 4   a fix in a source domain needs its
+                                      spares on that domain's side
+spread                        4       the logic farthest from every
+                                      group above
+============================  ======  ==================================
+
+A group is legalized into the free sites (filler sites: the rows are 35%
+full) nearest its centre, so its cells lie within about 40 to 100 um of
+each other. In the layout of record the largest Manhattan distance from a
+logic cell to the nearest spare of each kind is 320 to 341 um (``mux2``
+341 um, ``o21ai`` 320 um), and to the nearest group 309 um (``make
+check-spares``; run record Release 1.7). The spare list, with each cell's
+place, is ``handoff/bangkok_bss_spares.csv``.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every input of a spare is on a tie net and every output is open. A spare
+flop's ``CLK``, ``D``, ``SCD`` and ``SCE`` are tied low and its ``RESET_B``
+high, so it is clocked by nothing, held out of reset and on no scan chain.
+Spares are named ``spare_gNN_CELL_K`` and their tie cells
+``spare_gNN_tielo_K`` and ``spare_gNN_tiehi_K``, with tie nets
+``spare_gNN_lo_K`` and ``spare_gNN_hi_K``; ``gNN`` is the group. The spare
+gates and tie cells are dont_touch, so that no later repair or resizing of
+the flow takes them. The spare flops are not: the tree builder stops on a
+dont_touch flop, and a flop with its clock tied stays out of every tree
+that it builds.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A fix with spares changes Metal1 to Metal4 and Via1 to Via3 at most. Via4,
+Metal5, TopVia1 and TopMetal1 carry the grid and keep their shapes, signal
+wires on Metal5 included, so the ECO's own nets stay on Metal2 to Metal4.
+The base layers, the cells and their places, fill included, do not change.
+
+The ECO stage (``flow/spare_eco.tcl``, ``make eco-stage``) takes a patch: new
+nets, gates with the nets of their pins, and loads moved from one net to
+another. Each gate takes the nearest free spare of its cell (a spare whose
+output is open), found by query on the routed database, within a reach
+(200 um unless set); no free spare in reach stops the stage. The spare's
+inputs leave their tie nets, and an input that the patch does not name
+stays tied. Only the nets whose pins changed lose their wires, and the
+router takes them again on Metal2 to Metal4. The result is a new variant of
+the layout with its own sign-off (run record Release 1.7, section ECO
+trial).
+
+A spare flop joins a clock at a leaf net of that domain's tree with room
+under the fanout limit of 8, or through the group's ``buf_4`` from a net
+one level up, so that it is clocked near the tree's insertion delay (the
+sign-off's skew and hold checks judge it there); it takes its reset from the same domain's synchronized reset net
+(``u_core_reset``, ``u_src_resetN`` or ``u_ring_reset``) and its
+scan input stays tied, so the flop is not on a chain. Timing is closed
+without a base-layer change: by the choice of spare (nearer, or
+``inv_2``/``buf_4`` for load), by a spare buffer for hold, and by routing
+the touched nets again; no cell is resized or moved.
+
 
 Test
 ----
