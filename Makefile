@@ -127,12 +127,12 @@ $(FLOW)/gds.stamp: $(FLOW)/final.stamp flow/gds.py FORCE
 	$(stamp)
 $(ECO)/gds.stamp: $(ECO)/final.stamp flow/gds.py FORCE
 	$(stamp)
-$(SPARES_LAYOUT)/final.stamp: $(FROZEN)/final.stamp $(SPARES_LAYOUT)/spare_plan.tcl flow/spares.tcl flow/corners.tcl flow/layers.tcl \
+$(SPARES_LAYOUT)/final.stamp: $(FROZEN)/final.stamp $(SPARES_LAYOUT)/spare_plan.tcl flow/spares.tcl flow/routed_final.tcl flow/corners.tcl flow/layers.tcl \
   flow/supply_check.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(SPARES_LAYOUT)/gds.stamp: $(SPARES_LAYOUT)/final.stamp flow/gds.py FORCE
 	$(stamp)
-$(ECO_TRIAL)/final.stamp: $(SPARES_LAYOUT)/final.stamp $(ECO_TRIAL_PATCH) flow/spare_eco.tcl flow/corners.tcl flow/layers.tcl \
+$(ECO_TRIAL)/final.stamp: $(SPARES_LAYOUT)/final.stamp $(ECO_TRIAL_PATCH) flow/spare_eco.tcl flow/routed_final.tcl flow/corners.tcl flow/layers.tcl \
   flow/supply_check.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(ECO_TRIAL)/gds.stamp: $(ECO_TRIAL)/final.stamp flow/gds.py FORCE
@@ -885,7 +885,7 @@ hold-stages: $(HOLD_TABLES)
 # into the routed base (tools/flow.mk).
 $(SPARES_LAYOUT)/spare_plan.tcl: $(FROZEN)/6_final.def scripts/spare_plan.py
 	@mkdir -p $(@D)
-	python3 scripts/spare_plan.py --def $< --tcl $@.next --report $(SPARES_LAYOUT)/spare_plan.txt
+	python3 scripts/spare_plan.py --def $< --lef $(LEFS) --tcl $@.next --report $(SPARES_LAYOUT)/spare_plan.txt
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 .PHONY: spares trial check-trial check-trial-bad signoff-trial

@@ -156,26 +156,8 @@ puts "eco: [llength $gates] spares used, [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_time_limit 1800 -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
-check_placement -verbose -report_file_name $reports/6_final_placement.rpt
-
-global_connect
-source flow/supply_check.tcl
-check_supplies
 
 # A patch keeps the chains' order (spare flops join none); the scan
 # simulation flushes them through this netlist
-file copy -force $env(ECO_START)/scan_chains.txt $out/scan_chains.txt
-write_db $out/6_final.odb
-write_def $out/6_final.def
-write_verilog $out/6_final.v
-
-set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
-extract_parasitics -ext_model_file $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $out/6_final.spef
-read_spef $out/6_final.spef
-report_worst_slack -max > $reports/6_final_wns.rpt
-report_tns >> $reports/6_final_wns.rpt
-report_worst_slack -min >> $reports/6_final_wns.rpt
-report_tns -min >> $reports/6_final_wns.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+set routed_base $env(ECO_START)
+source flow/routed_final.tcl

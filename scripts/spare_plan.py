@@ -1,6 +1,6 @@
 """Spare-cell plan: where each spare group goes in a routed layout.
 
-python3 scripts/spare_plan.py --def BASE.def --tcl OUT.tcl [--report OUT.txt]
+python3 scripts/spare_plan.py --def BASE.def --lef LEF... --tcl OUT.tcl [--report OUT.txt]
 
 The groups are shared out over the units by their likelihood of change
 (specification, section Spare cells): each unit's share is placed by
@@ -10,9 +10,10 @@ group's centre; the layout stage puts the group's cells on the nearest free
 sites there. Coordinates are in um.
 """
 import argparse
-import math
 import re
 import sys
+
+from def_lef import LayoutError, read_def, read_lefs
 
 # Unit, pattern of its cells' names, groups
 SHARES = [
@@ -59,36 +60,15 @@ def fail(message):
     sys.exit(1)
 
 
-def read_def(path):
-    scale = None
-    cells = []
-    inside = False
+def read_cells(path, lefs):
+    """Name, master and lower-left corner in um of each placed cell"""
     try:
-        handle = open(path)
-    except OSError as error:
-        fail(f"{path}: {error.strerror}")
-    with handle:
-        for line in handle:
-            if scale is None:
-                m = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-                if m:
-                    scale = float(m.group(1))
-                continue
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if not inside:
-                continue
-            m = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;", line)
-            if not m:
-                fail(f"unparsed component line: {line.strip()}")
-            name, master = m.group(1).replace("\\", ""), m.group(2)
-            cells.append((name, master, int(m.group(3)) / scale, int(m.group(4)) / scale))
-    if scale is None or not cells:
+        layout = read_def(path, read_lefs(lefs)[0])
+    except LayoutError as error:
+        fail(str(error))
+    if not layout.components:
         fail(f"{path}: no placed components")
-    return cells
+    return [(cell.name.replace("\\", ""), cell.master, cell.x, cell.y) for cell in layout.components]
 
 
 def kmeans(points, k):
@@ -112,10 +92,11 @@ def kmeans(points, k):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report")
     args = parser.parse_args()
-    cells = read_def(args.def_file)
+    cells = read_cells(args.def_file, args.lef)
     logic = [(x, y) for name, master, x, y in cells if not NOT_LOGIC.match(master)]
     if any(name.startswith("spare_") for name, _, _, _ in cells):
         fail(f"{args.def_file} already holds spare cells")
