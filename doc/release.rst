@@ -14,9 +14,15 @@ their tie nets routed. The function, RTL, bench and both grades are
 release 1.6's. It is **not signed off**: at both grades the sign-off ends on
 the mutant score (row "tool:": its proofs again end undecided) and the
 rejoin goal, and at 115.2 MHz also on release 1.2's cell-area goal, all in
-``signoff/pending``. Its figures come from each grade's whole sign-off of
-the working tree before the release commit (run record "Release 1.7: spare
-cells and a metal-only ECO stage").
+``signoff/pending``. It is commit fcdeb61. Its figures come from ``make
+signoff SIGNOFF_FLAGS=--record`` in a fresh clone of that commit, both
+grades one after the other: SIGNOFF OPEN at each, 29 checks passed each, the
+project's own checks passed, and the same figures as the working tree's
+runs before it (run record "Release 1.7: spare cells and a metal-only ECO
+stage"). The one ``signoff run --release`` of each grade in that clone
+fails on the mutant score (22 of 30, the twelve runs alone) and the goals
+alone, 30 checks passed each. ``make signoff`` ran whole for the first time
+since its exit-status fix of release 1.6 and ended with status 0.
 
 What is closed:
 

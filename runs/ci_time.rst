@@ -99,6 +99,14 @@ With four generator jobs, check-cases ends with ``late`` and ``lockstep``
 run one after the other on one worker (2 min 19 s and 2 min 10 s in that
 CI run).
 
+Release 1.7
+-----------
+
+A fresh clone of release 1.7's commit fcdeb61 ran ``.ci/run`` with ``env -i``
+and an empty ``HOME``, unpinned, beside that commit's fresh-clone ``make
+signoff`` and the project's negative checks, in 13 min 45 s and exited 0.
+Its mutant check took 443 s.
+
 Not checked
 -----------
 

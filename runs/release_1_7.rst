@@ -238,6 +238,39 @@ for the rest), it needs the groups within about 300 um. The fuller fix's
 17 registers need the 19 flops within 300 um. This is a count, not a
 mapped patch.
 
+Release
+-------
+
+Release 1.7 is commit fcdeb61. In a fresh clone of it with an empty home,
+``make signoff SIGNOFF_FLAGS=--record`` built releases 1.4 and 1.5 from
+their commits, release 1.6's layout from synthesis in release 1.4's
+floorplan (equal to release 1.5's, ``check-same-layout``), the spares
+layout, the ECO trial and the views, ran both grades' whole sign-offs one
+after the other and the project's own checks, in 118 min 1 s, and exited
+with status 0 (the first whole run since the target's exit-status fix of
+release 1.6). Both grades ended SIGNOFF OPEN, 29 checks passed each (the
+record check is not applicable while it records), open on the mutants and
+the goals; the own checks passed. The spares layout's DEF, the base's DEF,
+the hand-off views and the layout picture equal the working tree's byte for
+byte. The recorded
+figures of runs/signoff.csv changed with the spares (cell area 776,465 um2,
+wire length, and setup and power in their last digits), and the clone's
+file is committed.
+
+One ``signoff run --release`` of each configuration in that clone, beside
+its ``make signoff``: ``bangkok_bss`` SIGNOFF FAIL on the mutant score
+(22 of 30, the twelve runs alone) and the goals alone, 30 passed
+(17 min 53 s); ``bangkok_bss_127mhz`` the same, 30 passed (22 min 37 s).
+
+After the release commit, commit 91e50cb gave the spares and ECO stages one
+shared end (flow/routed_final.tcl) and the plan the shared DEF reader: the
+plan and both DEFs came out byte for byte as before. ``make own-checks-bad``
+on the working tree then passed whole: every own check, the new ones with
+them (check-spares, the ECO stage, the held layers, the SDC check's spare
+case), fails on its bad input (13 min 58 s). A fresh-clone CI run of
+fcdeb61 (``.ci/run``, empty home, unpinned, beside the release runs) took
+13 min 45 s and exited 0, its mutant check 443 s.
+
 Not run
 -------
 

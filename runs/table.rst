@@ -40,6 +40,8 @@ release_1_7, spares, tree         sign-off            +0.900       0            
 release_1_7, 126.72 MHz, tree     sign-off            +0.130       0            +0.041       0         0            1,981,666
 release_1_7, ECO trial            12 checks           +0.900       0            +0.041       0         0            1,981,666
 release_1_7, trial, 126.72 MHz    12 checks           +0.130       0            +0.041       0         0            1,981,666
+release_1_7, clean clone fcdeb61  sign-off            +0.900       0            +0.041       0         0            1,981,666
+release_1_7, 126.72 MHz, fcdeb61  sign-off            +0.130       0            +0.041       0         0            1,981,666
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -84,9 +86,10 @@ layout rebuilt from its commit, the whole runs ``so16a`` (115.2 MHz) and
 ``so16_127a`` (126.72 MHz) on the working tree before the release commit,
 and both grades' runs from a fresh clone of the release commit 1e29c90, all
 on release 1.5's layout (area is cell and macro area).
-The four rows "release_1_7" are in the record "Release 1.7: spare cells and
+The six rows "release_1_7" are in the record "Release 1.7: spare cells and
 a metal-only ECO stage": the whole runs ``so17a`` (115.2 MHz) and
 ``so17_127b`` (126.72 MHz) on the working tree's spares layout before the
-release commit, and the ECO stage's trial at both grades with the frozen,
+release commit, both grades' runs from a fresh clone of the release commit
+fcdeb61, and the ECO stage's trial at both grades with the frozen,
 equivalence, timing, placement, routing, antenna, DRC and LVS checks
 (``make signoff-trial``); area is cell and macro area.
