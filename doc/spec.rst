@@ -489,6 +489,20 @@ Output
 The combined set ``C(n)`` holds each TRACKED source whose join index is at or
 before ``n`` and that has not left before ``n``.
 
+A source in ``C(n)`` is provisional at ``n`` when it joined on a short count
+or on the rejoin count and ``n`` lies before the effect index of the window
+that confirms it. That window is its confirming window, when it finds the
+peak within one bit (see Effect of a window), or a window that chooses the
+source as its reference (see Choice of reference). Every other join gives a
+confirmed source: a wholly written window's join, a hand-over and a new
+frame's reference. The search side ends the provisional state when the
+window's result comes, or at the window's start for a reference, as in
+release 1.7. The output takes the confirmation at the window's effect index,
+as every other change of that window, so a confirmed source's offset and its
+confirmation always take effect together. A confirmation still pending when
+every combined source has left is applied at once with the other pending
+changes (see Pacing).
+
 Pacing
 ~~~~~~
 
@@ -603,14 +617,43 @@ Combine mode (CONTROL.MODE = 1, the reset value)
   ``out_soft = {S >= 0, min(7, |S| >> 4)}`` and ``out_src = 4``.
 
 Select mode (CONTROL.MODE = 0)
-  The selected source ``sel(n)`` is kept from ``sel(n-1)`` while that
-  source is in ``C(n)`` and no source in ``C(n)`` has a quality of at least
-  ``q(sel(n-1), n) + HYST``. Otherwise it is the source of ``C(n)`` with the
-  highest quality, lowest index first. Its soft bit is sent unchanged and
-  ``out_src`` is its index.
+  The candidates ``E(n)`` are the confirmed sources of ``C(n)``, or every
+  source of ``C(n)`` when none of them is confirmed. The selected source
+  ``sel(n)`` is kept from ``sel(n-1)`` while that source is in ``E(n)`` and
+  no source in ``E(n)`` has a quality of at least ``q(sel(n-1), n) + HYST``.
+  Otherwise it is the source of ``E(n)`` with the highest quality, lowest
+  index first. Its soft bit is sent unchanged and ``out_src`` is its index.
 
+The selection runs at every output bit in combine mode too, so a change to
+select mode starts from the source that the hysteresis would have kept.
 ``out_hard`` is always ``out_soft[3]``. A write to CONTROL or HYST applies
 from the next output bit that has not been sent.
+
+A provisional source is therefore sent in select mode only while no
+confirmed source is combined (design review, third round, T5):
+
+- While a confirmed source is combined, a provisional one is never selected,
+  whatever its quality, from its join index up to its confirming window's
+  effect index. A join one bit off (a reference slip before its count) or a
+  false peak is then never sent alone.
+- When the last confirmed source stops or leaves, the provisional sources
+  become the candidates from the first index at which it is no longer in
+  ``C(n)``: for a stop, an index in its leave window (see Leaving), for a
+  window's leave, that window's effect index.
+- A source confirmed while another is selected becomes a candidate at the
+  confirming window's effect index and takes over only by the hysteresis,
+  as for any other change of choice.
+- A provisional source selected while no confirmed source is combined
+  loses the choice at the first index at which one is (a confirmation or a
+  wholly written window's join of another source), whatever the hysteresis,
+  since it is no longer a candidate. Its own confirmation keeps it a
+  candidate, and the hysteresis goes on as before.
+- A provisional source that stops, by its lock or its domain's reset, leaves
+  ``C(n)`` as any source does. A core reset clears every flag with the rest
+  of the block.
+
+Combine mode is unchanged: a provisional source keeps its weight in the sum
+(design review, T4).
 
 Restart and rejoin
 ~~~~~~~~~~~~~~~~~~
@@ -761,7 +804,8 @@ Short count threshold
   count can stay combined for ``phi`` bits more (design review, X1: up to
   about 3,000). The one exception is a provisional source chosen as the reference,
   which no window checks; that needs every confirmed source to stop while it
-  is provisional. A stream that repeats within the lag range (an idle pattern) can
+  is provisional. In select mode, a false peak is sent only where no
+  confirmed source is combined (see Combining). A stream that repeats within the lag range (an idle pattern) can
   give a short count its peak at the wrong lag, as it can a full window; the
   confirming window, over 1,024 bits, finds the true peak and the source
   leaves and searches again from there.
@@ -772,6 +816,8 @@ Quality after a rejoin
   weighted sum it then has the least weight, 1, and it is not selected over
   a source with a quality. From its bit 1024 it has its full weight, which
   can come up to about 370 bits before its confirming window takes effect.
+  In select mode it is not sent while a confirmed source is combined (see
+  Combining), so its full weight matters only in a sum.
   A new frame's reference likewise has no quality until its own bit 1024,
   632 output bits after ``n0``: it weighs 1 in a sum there, and the first
   confirmed source with a complete block is chosen as the reference over it
