@@ -491,17 +491,18 @@ before ``n`` and that has not left before ``n``.
 
 A source in ``C(n)`` is provisional at ``n`` when it joined on a short count
 or on the rejoin count and ``n`` lies before the effect index of the window
-that confirms it. That window is its confirming window, when it finds the
-peak within one bit (see Effect of a window), or a window that chooses the
-source as its reference (see Choice of reference). Every other join gives a
-confirmed source: a wholly written window's join, a hand-over and a new
-frame's reference. The search side ends the provisional state when the
-window's result comes, or at the window's start for a reference, as in
-release 1.7. The output takes the confirmation at the window's effect index,
-as every other change of that window, so a confirmed source's offset and its
-confirmation always take effect together. A confirmation still pending when
-every combined source has left is applied at once with the other pending
-changes (see Pacing).
+that confirms it: its confirming window (the first wholly written one, see
+Effect of a window) when that window finds the peak within one bit, or a
+window that chooses the source as its reference (see Choice of reference).
+Every other join gives a confirmed source: a wholly written window's join, a
+hand-over and a new frame's reference. The search side ends the provisional
+state when the window's result comes, or at the window's start for a
+reference, as in release 1.7. The output takes the confirmation at the
+window's effect index, as every other change of that window, so a corrected
+offset and the confirmation take effect together. A confirmation always
+comes after its source's join, so it takes effect at its own effect index
+also when that join was applied at once with no combined source left (see
+Pacing).
 
 Pacing
 ~~~~~~
@@ -520,10 +521,11 @@ leaves. No output bit is dropped or repeated by pacing.
 
 When every combined source has left while a join is pending in the output
 path (its window finished, its effect index not reached), the output does
-not wait for the join index. The pending changes are applied at once, in
-order, at the next index ``n``, each with the offset that its window found,
-so the joining source is read from ``n`` on and no bit that it holds is
-lost. Its join counts in SRC_EVENTS at ``n``.
+not wait for the join index. The pending changes up to the first such join
+are applied at once, in order, at the next index ``n``, each with the offset
+that its window found, so the joining source is read from ``n`` on and no
+bit that it holds is lost. Its join counts in SRC_EVENTS at ``n``. The
+changes after it take effect at their own effect indices.
 
 An output index whose combined set is empty is skipped: no bit is sent for
 it. This happens when such a joining source's first bit lies after ``n``
@@ -575,6 +577,11 @@ wins over everything else that the cycle does for that source:
   comes before the one above.
 - A lock of the rejoin count's source or reference that falls in the cycle
   of its join keeps the join out, and the count is given up.
+- A reference whose lock falls during its window and rises again in the
+  cycle in which the window's changes enter the output path keeps that
+  window's changes for it, its confirmation included. It is not combined
+  then, and its next join sets its provisional state again, so the output
+  does not change.
 - A lock that falls in the cycle in which a window takes effect leaves the
   window's slip decision as the window made it: a slip of the reference
   found with the stopped source's lane still moves the other sources.
@@ -805,7 +812,11 @@ Short count threshold
   about 3,000). The one exception is a provisional source chosen as the reference,
   which no window checks; that needs every confirmed source to stop while it
   is provisional. In select mode, a false peak is sent only where no
-  confirmed source is combined (see Combining). A stream that repeats within the lag range (an idle pattern) can
+  confirmed source is combined (see Combining). A false provisional source
+  made the reference counts as confirmed from that window's effect index,
+  so a true source that rejoins after it is provisional beside it, is not
+  selected while it is combined, and leaves at its own confirming window,
+  checked against the false reference (design review, T14). A stream that repeats within the lag range (an idle pattern) can
   give a short count its peak at the wrong lag, as it can a full window; the
   confirming window, over 1,024 bits, finds the true peak and the source
   leaves and searches again from there.
@@ -817,7 +828,8 @@ Quality after a rejoin
   a source with a quality. From its bit 1024 it has its full weight, which
   can come up to about 370 bits before its confirming window takes effect.
   In select mode it is not sent while a confirmed source is combined (see
-  Combining), so its full weight matters only in a sum.
+  Combining), so its quality decides a choice only among provisional
+  sources.
   A new frame's reference likewise has no quality until its own bit 1024,
   632 output bits after ``n0``: it weighs 1 in a sum there, and the first
   confirmed source with a complete block is chosen as the reference over it
