@@ -56,6 +56,10 @@ COUNT_HI_CORE = SHORT + LAGS - 1 + LAGS + 80
 COUNT_TAKE_LO_CORE = 1
 COUNT_TAKE_HI_CORE = 4
 LEAVE_AFTER = 16
+# The combiner takes MODE and HYST a few cycles before a bit's strobe, so an
+# index whose strobe may come up to this many cycles after the write's
+# arrival (or 2 before it) may take either setting.
+SETTING_CORE = 8
 # a Gray edge this close to a lock fall (ps) may or may not count its word
 GRAY_RACE = 2000
 
@@ -169,11 +173,14 @@ def steps(first, last, starts):
 class Membership:
     """One stretch of a source in the combined set."""
 
-    def __init__(self, source, episode, join, offset, join_hi=None, follows=()):
+    def __init__(self, source, episode, join, offset, join_hi=None, follows=(), provisional=False):
         self.source = source
         self.episode = episode
         self.join = join
         self.join_hi = join if join_hi is None else join_hi
+        # first index at which the output takes the source as confirmed
+        self.confirmed_lo = INF if provisional else join
+        self.confirmed_hi = INF if provisional else self.join_hi
         self.offsets = [(join, offset)]
         self.leave_lo = None
         self.leave_hi = None
@@ -186,6 +193,18 @@ class Membership:
             if n >= start:
                 o = value
         return o
+
+    def confirm(self, n_lo, n_hi=None):
+        self.confirmed_lo = min(self.confirmed_lo, n_lo)
+        self.confirmed_hi = min(self.confirmed_hi, n_lo if n_hi is None else n_hi)
+
+    def provisional(self, n):
+        """The provisional flags that the output may see at index n."""
+        if n < self.confirmed_lo:
+            return (True,)
+        if n < self.confirmed_hi:
+            return (True, False)
+        return (False,)
 
     def status(self, n):
         """2 certain member, 1 possible, 0 not."""
@@ -254,6 +273,8 @@ class Variant:
         self.used = []
         self.log = []
         self.last_stop = (-INF, -INF)
+        # writes of MODE or HYST while bits flow: (t_lo, t_hi, mode, hyst), None for a field not written
+        self.settings = sorted(tuple(w) for w in scenario.get("setting_writes", []))
 
     # decisions
     def choose(self, options, what, group=None):
@@ -408,6 +429,7 @@ class Variant:
         sc = self.sc
         self.mode = sc.get("mode", 1)
         self.hyst = sc.get("hyst", HYST)
+        self.settings_left = list(self.settings)
         self.threshold = sc.get("threshold", THRESHOLD)
         self.segments = []
         self.probes_left = [dict(p) for p in sc.get("probes", [])]
@@ -426,11 +448,13 @@ class Variant:
         self.phase = phase
         self.src = [SourceState() for _ in range(4)]
         self.ref = None
+        self.hyst = self.sc.get("hyst", HYST)
         self.k_next = 0
         self.moved_until = 0
         self.windows = []
         self.window = None
         seg = Segment(("reset", phase), 0, t_release)
+        seg.phase = phase
         self.segments.append(seg)
         self.seg = seg
         self.origin_pending = True
@@ -476,6 +500,9 @@ class Variant:
             for write in self.counts_left:
                 if t_release <= write[0] < t_end:
                     events.append((write[0], write[1], "control", write))
+            for write in self.settings_left:
+                if t_release <= write[0] < t_end:
+                    events.append((write[0], write[1], "setting", write))
             for probe in self.probes_left:
                 if t_release <= probe["t_lo"] < t_end:
                     events.append((probe["t_lo"], probe["t_hi"], "probe", probe))
@@ -537,6 +564,11 @@ class Variant:
     def commutes(self, event, others):
         """True when the event's order against the others cannot matter."""
         kind = event[2]
+        # a window takes HYST as it chooses its reference
+        if kind == "setting":
+            return event[3][3] is None or not any(o[2] == "start" for o in others if o is not event)
+        if kind == "start" and any(o[2] == "setting" and o[3][3] is not None for o in others):
+            return False
         if kind == "handover":
             return not [o for o in others if o is not event and o[2] not in ("rise", "probe")]
         if kind == "clear":
@@ -625,6 +657,11 @@ class Variant:
             self.counts_left.remove(i)
             self.count_on = bool(i[2])
             self.log.append(("count-on", self.count_on))
+        elif kind == "setting":
+            # the output side takes MODE and HYST by index (setting_options)
+            self.settings_left.remove(i)
+            if i[3] is not None:
+                self.hyst = i[3]
         elif kind == "probe":
             self.probes_left.remove(i)
             self.snapshot(i)
@@ -833,6 +870,7 @@ class Variant:
                 self.ensure_send(seg, hi2)
                 seg.last_out_hi = seg.send_hi[hi2 - seg.base] if hi2 >= seg.base else -INF
                 seg = Segment(("origin", i, s.episode.index), n0, t_lo)
+                seg.phase = getattr(self, "phase", None)
                 self.segments.append(seg)
                 self.seg = seg
             # The first reference after a reset keeps bit 1024 at n0, so that
@@ -991,6 +1029,8 @@ class Variant:
         m.join_hi = end_hi
         m.follows = [x for x in covering if x.leave_hi > end_lo]
         m.offsets = [(end_lo, m.offsets[0][1])] + m.offsets[1:]
+        if m.confirmed_hi != INF:
+            m.confirmed_lo, m.confirmed_hi = end_lo, end_hi
         seg.joins = [(j, ep, end_lo if (j, ep, n) == (m.source, m.episode, old) else n) for j, ep, n in seg.joins]
         s.events = [(e[0], end_lo, e[2]) if e[0] is seg and e[1] == old and e[2] == "join" else e
                     for e in s.events]
@@ -1188,7 +1228,7 @@ class Variant:
         s.count_due = False
         s.count_joins += 1
         follows = [m for m in seg.members if m.leave_lo is not None and m.leave_hi > join_lo and m.join < join_hi]
-        mem = Membership(i, s.episode, join_lo, f, join_hi=join_hi, follows=follows)
+        mem = Membership(i, s.episode, join_lo, f, join_hi=join_hi, follows=follows, provisional=True)
         s.member = mem
         seg.members.append(mem)
         seg.joins.append((i, s.episode, join_lo))
@@ -1254,6 +1294,8 @@ class Variant:
             self.rebase(ref, lead)
         self.ref = ref
         rs = self.src[ref]
+        if rs.provisional and rs.member is not None and rs.member.episode is rs.episode:
+            rs.member.confirm(N + EFFECT)
         rs.provisional = False
         # A reference not wholly written since its restart (the first windows
         # of a new frame) gives short counts to searching lanes and changes
@@ -1389,6 +1431,9 @@ class Variant:
                         self.lose_track(s, s.offset, effect)
                         self.log.append(("unconfirmed", w["k"], i))
                         continue
+                    if abs(lane["j"] - LAGS // 2) <= 1 and s.member is not None:
+                        s.member.confirm(effect)
+                        self.log.append(("confirmed", w["k"], i, effect))
                 if not lane["found"]:
                     continue
                 d = lane["j"] - LAGS // 2
@@ -1415,7 +1460,7 @@ class Variant:
                     s.offset = f
                     s.events.append((seg, effect, "join"))
                     self.show_offset(s, effect)
-                    mem = Membership(i, s.episode, effect, f)
+                    mem = Membership(i, s.episode, effect, f, provisional=lane["short"])
                     s.member = mem
                     seg.members.append(mem)
                     seg.joins.append((i, s.episode, effect))
@@ -1446,38 +1491,71 @@ class Scenario(dict):
 
 
 def combine_value(members, mode, sel_prev, hyst):
-    """Allowed outputs for one combined set; returns (code, sel)."""
+    """Allowed outputs for one combined set of (source, soft, quality, provisional); returns (soft, src, sel).
+
+    The selection runs in both modes, among the confirmed members where there
+    are any, so that a change to select mode starts from the source that the
+    hysteresis kept.
+    """
+    candidates = [m for m in members if not m[3]] or members
+    quality_of = {src: q for src, _, q, _ in candidates}
+    soft_of = {src: soft for src, soft, _, _ in members}
+    best = max(candidates, key=lambda m: (m[2], -m[0]))
     if mode == 1:
         if len(members) == 1:
-            src, soft, q = members[0]
-            return [(soft, src, src)]
-        total = 0
-        for src, soft, q in members:
-            m = soft & 7
-            v = 2 * m + 1 if soft & 8 else -(2 * m + 1)
-            total += max(1, q >> 4) * v
-        soft = (8 if total >= 0 else 0) | min(7, abs(total) >> 4)
-        return [(soft, 4, None)]
+            code = (members[0][1], members[0][0])
+        else:
+            total = 0
+            for src, soft, q, _ in members:
+                m = soft & 7
+                v = 2 * m + 1 if soft & 8 else -(2 * m + 1)
+                total += max(1, q >> 4) * v
+            code = ((8 if total >= 0 else 0) | min(7, abs(total) >> 4), 4)
     results = []
     for prev in sel_prev:
-        present = {src: (soft, q) for src, soft, q in members}
-        keep = prev in present
-        if keep:
-            q_prev = present[prev][1]
-            if any(q >= q_prev + hyst for _, _, q in members):
-                keep = False
-        if keep:
-            sel = prev
+        keep = prev in quality_of and best[2] < quality_of[prev] + hyst
+        sel = prev if keep else best[0]
+        if mode == 1:
+            results.append(code + (sel,))
         else:
-            sel = max(members, key=lambda m: (m[2], -m[0]))[0]
-        results.append((present[sel][0], sel, sel))
+            results.append((soft_of[sel], sel, sel))
     return results
+
+
+def setting_options(variant, seg, count):
+    """Per index of a segment: the (mode, hyst) pairs that may apply.
+
+    A write applies from the next index not yet sent. Where an index's strobe
+    lies near the write's arrival, either setting may apply.
+    """
+    sc = variant.sc
+    phase = getattr(seg, "phase", None)
+    resets = sc["resets"]
+    start = resets[phase][0] if phase is not None else -INF
+    end = resets[phase][1] if phase is not None else INF
+    writes = [w for w in variant.settings if start <= w[0] < end]
+    initial = (sc.get("mode", 1), sc.get("hyst", HYST))
+    if not writes:
+        return [{initial}] * count
+    margin = SETTING_CORE * variant.core
+    variant.ensure_send(seg, seg.base + count - 1)
+    out = []
+    for u in range(count):
+        s_lo, s_hi = seg.send_lo[u], seg.send_hi[u]
+        options = {initial}
+        for t_lo, t_hi, mode, hyst in writes:
+            new = {(m if mode is None else mode, h if hyst is None else hyst) for m, h in options}
+            if s_lo > t_hi + margin:
+                options = new
+            elif s_hi >= t_lo - 2 * variant.core:
+                options = options | new
+        out.append(options)
+    return out
 
 
 def segment_values(variant, seg, count):
     """Per index of a segment: the set of allowed (soft, src) codes."""
-    mode = variant.mode
-    hyst = variant.hyst
+    settings = setting_options(variant, seg, count)
     values = []
     sel_states = {None}
     for n in range(seg.base, seg.base + count):
@@ -1497,22 +1575,26 @@ def segment_values(variant, seg, count):
                     raise Ambiguous("index %d reads bit %d of source %d outside its episode" % (n, x, mem.source))
                 continue
             q = ep.block_quality(x // WINDOW - 1)
-            entry = (mem.source, ep.soft(x), q)
+            entry = (mem.source, ep.soft(x), q, mem.provisional(n))
             (certain if st == 2 else maybe).append(entry)
             (certain_mems if st == 2 else maybe_mems).append(mem)
         allowed = set()
         next_sel = set()
         for mask in range(1 << len(maybe)):
-            members = certain + [maybe[b] for b in range(len(maybe)) if mask >> b & 1]
-            if not members:
+            entries = certain + [maybe[b] for b in range(len(maybe)) if mask >> b & 1]
+            if not entries:
                 continue
             chosen = certain_mems + [maybe_mems[b] for b in range(len(maybe)) if mask >> b & 1]
             if any(f in chosen for mem in chosen for f in mem.follows):
                 continue
-            members.sort()
-            for soft, src, sel in combine_value(members, mode, sel_states, hyst):
-                allowed.add((soft, src))
-                next_sel.add(sel)
+            flag_sets = [[]]
+            for src, soft, q, flags in sorted(entries):
+                flag_sets = [f + [(src, soft, q, p)] for f in flag_sets for p in flags]
+            for members in flag_sets:
+                for mode, hyst in settings[n - seg.base]:
+                    for soft, src, sel in combine_value(members, mode, sel_states, hyst):
+                        allowed.add((soft, src))
+                        next_sel.add(sel)
         values.append(allowed)
         sel_states = next_sel if next_sel else sel_states
     return values

@@ -510,6 +510,80 @@ def test_held_join_taken_when_the_output_reaches_the_first_bit():
     assert joins[0][0] == "count-join" and joins[0][5] == first, joins
 
 
+def test_select_skips_a_provisional_source_while_a_confirmed_one_is_combined():
+    # (source, soft, quality, provisional)
+    members = [(0, 0x9, 100, False), (2, 0x5, 140, True)]
+    assert bm.combine_value(members, 0, {None}, 4) == [(0x9, 0, 0)]
+    assert bm.combine_value(members, 0, {2}, 4) == [(0x9, 0, 0)]
+    # with no confirmed source the provisional ones are chosen among
+    alone = [(1, 0x3, 90, True), (2, 0x5, 140, True)]
+    assert bm.combine_value(alone, 0, {None}, 4) == [(0x5, 2, 2)]
+    # once confirmed, it takes over only by hysteresis
+    confirmed = [(0, 0x9, 100, False), (2, 0x5, 103, False)]
+    assert bm.combine_value(confirmed, 0, {0}, 4) == [(0x9, 0, 0)]
+    assert bm.combine_value(confirmed, 0, {0}, 3) == [(0x5, 2, 2)]
+    # combine mode keeps the provisional source's weight and still selects
+    [(soft, src, sel)] = bm.combine_value(members, 1, {None}, 4)
+    assert src == 4 and sel == 0
+
+
+def test_confirming_window_confirms_at_its_effect_index():
+    # Source 3 joined on a short count and is held; the first wholly written
+    # window confirms it, and the output sees it confirmed from that window's
+    # effect index, not from the window's result.
+    bits = stream(5, 6000)
+    eps = [episode(i, bits, 10 * i, seed=i + 1, errors=0.02) for i in range(4)]
+    offsets = [1024 - 10 * i for i in range(4)]
+    v = tracked_variant(offsets, eps)
+    v.src[3].provisional = True
+    v.seg.members.remove(v.src[3].member)
+    v.src[3].member = bm.Membership(3, eps[3], 0, offsets[3], provisional=True)
+    v.seg.members.append(v.src[3].member)
+    run_window(v)
+    effect = 2 * bm.SPACING + bm.EFFECT
+    assert not v.src[3].provisional
+    assert v.src[3].member.provisional(effect - 1) == (True,)
+    assert v.src[3].member.provisional(effect) == (False,)
+    values = bm.segment_values(v, v.seg, effect + 5)
+    # sources 0 to 2 have no quality yet before bit 1024 + 1024 of source 0
+    assert all(src != 3 for codes in values[:effect] for _, src in codes if src < 4)
+
+
+def test_window_that_chooses_a_provisional_reference_confirms_it():
+    bits = stream(5, 6000)
+    eps = [episode(i, bits, 10 * i, seed=i + 1, errors=0.02) for i in range(2)]
+    v = tracked_variant([1024, 1014], eps)
+    v.src[0].lock = False
+    v.src[1].provisional = True
+    v.seg.members.remove(v.src[1].member)
+    v.src[1].member = bm.Membership(1, eps[1], 0, 1014, provisional=True)
+    v.seg.members.append(v.src[1].member)
+    v.start_window(0, 0)
+    effect = 2 * bm.SPACING + bm.EFFECT
+    assert v.ref == 1 and not v.src[1].provisional
+    assert (v.src[1].member.confirmed_lo, v.src[1].member.confirmed_hi) == (effect, effect)
+
+
+def test_mode_write_applies_from_the_next_index_sent():
+    bits = stream(3, 4000)
+    eps = [[episode(0, bits, 0)], [episode(1, bits, 0, seed=2)], [], []]
+    write = 2600 * BIT
+    sc = bm.Scenario(core_period=CORE, resets=[(0, 3800 * BIT)], episodes=eps, mode=1, hyst=bm.HYST,
+                     threshold=bm.THRESHOLD, probes=[], clears=[],
+                     setting_writes=[(write, write + 4 * CORE, 0, None)])
+    v = bm.Variant(sc, []).run()
+    seg = v.segments[0]
+    options = bm.setting_options(v, seg, 1800)
+    before = [u for u in range(1800) if options[u] == {(1, bm.HYST)}]
+    both = [u for u in range(1800) if len(options[u]) == 2]
+    after = [u for u in range(1800) if options[u] == {(0, bm.HYST)}]
+    assert before and after and 1 <= len(both) <= 8
+    assert max(before) < min(both) <= max(both) < min(after)
+    values = bm.segment_values(v, seg, 1800)
+    assert all(src == 0 for codes in values[min(after):] for _, src in codes)
+    assert any(src == 4 for _, src in values[max(before)])
+
+
 if __name__ == "__main__":
     failed = 0
     for name, test in sorted(globals().items()):
