@@ -220,6 +220,11 @@ class Run:
     def write(self, t, name, value, hop=0):
         self.ring_op(t, RING_WRITE, REGISTER[name], data=value, hop=hop)
 
+    def setting(self, t, name, value):
+        """A write of CONTROL or HYST while bits flow, which the model applies from the next index sent."""
+        self.write(t, name, value)
+        self.ring[-1]["setting"] = True
+
 
 # per-edge stimulus and accepted bits
 def station_edges(run, st):
@@ -323,6 +328,19 @@ def count_writes(run):
             and op["addr"] == REGISTER["CONTROL"] and op["hop"] == 0]
 
 
+def setting_writes(run):
+    """Writes of MODE (CONTROL bit 0) and HYST that the model applies by index, as count_writes times them."""
+    out = []
+    for op in run.ring:
+        if op.get("setting"):
+            t_lo = op["t"] + 4 * RING_PS
+            if op["addr"] == REGISTER["CONTROL"]:
+                out.append((t_lo, t_lo + 4 * run.core_ps, op["data"] & 1, None))
+            else:
+                out.append((t_lo, t_lo + 4 * run.core_ps, None, op["data"] & 0xFF))
+    return out
+
+
 def build(run):
     """Run the model on the run's stimulus and write its case files."""
     phases = []
@@ -355,7 +373,7 @@ def build(run):
               if op["kind"] & 0x3F == RING_WRITE and op["addr"] == REGISTER["CLEAR"]]
     scenario = bm.Scenario(core_period=run.core_ps, resets=phases, episodes=all_episodes, mode=run.mode,
                            hyst=run.hyst, threshold=run.threshold, probes=probes, clears=clears,
-                           count_writes=count_writes(run))
+                           count_writes=count_writes(run), setting_writes=setting_writes(run))
     segments, variants, complete = bm.expected(scenario, limit=run.variant_limit)
     if not complete:
         run.notes.append("the model varied one phase-dependent choice at a time (%d runs)" % len(variants))
@@ -852,7 +870,7 @@ def model_run(trial, phases):
         episodes.append(domain_episodes(trial, st, edges, soft_stream, phases))
     scenario = bm.Scenario(core_period=trial.core_ps, resets=phases, episodes=episodes, mode=trial.mode,
                            hyst=trial.hyst, threshold=trial.threshold, probes=[], clears=[],
-                           count_writes=count_writes(trial))
+                           count_writes=count_writes(trial), setting_writes=setting_writes(trial))
     return bm.Variant(scenario, []).run()
 
 
@@ -2683,9 +2701,16 @@ def scenario_select(seed):
         st.sigma_changes.append((t + 7200 * bit, 0.6))
     final_reads(run, t + 16500 * bit - 250 * RING_PS)
 
-    # A provisional source one bit off, selected for its quality before its
-    # confirming window
-    run.end = provisional_selected(run, t + 16500 * bit)
+    # A provisional source one bit off, kept out of the choice up to its
+    # confirming window's effect index
+    end = provisional_selected(run, t + 16500 * bit)
+    final_reads(run, end - 250 * RING_PS)
+
+    # the select rule's other cases, in the same phase up to the core reset
+    t = false_short_peak(run, end + 100 * bit)
+    t = hysteresis_after_confirm(run, t)
+    reset = mode_and_stop(run, t)
+    run.end = confirmed_source_leaves(run, reset)
     final_reads(run, run.end - 250 * RING_PS)
     return run
 
@@ -2694,6 +2719,57 @@ def log_after(variant, kind, source, k_from):
     """Entries of one kind for one source in the model's log since its last new frame, from window k_from on."""
     start = max(i for i, e in enumerate(variant.log) if e[0] == "date-ref")
     return [e for e in variant.log[start:] if e[0] == kind and e[1] >= k_from and e[2] == source]
+
+
+def selection_figures(variant, seg, source, first, last):
+    """Indices from first to last - 1 at which a source has the highest quality of the combined set, and those
+    at which the model lets select mode send it."""
+    values = bm.segment_values(variant, seg, last - seg.base)
+    best = []
+    sent = []
+    for n in range(first, last):
+        qualities = {}
+        for m in seg.members:
+            if m.status(n) == 2:
+                qualities[m.source] = m.episode.block_quality((n + m.offset_at(n)) // bm.WINDOW - 1)
+        if source in qualities and all(q < qualities[source] for i, q in qualities.items() if i != source):
+            best.append(n)
+        if any(src == source for _, src in values[n - seg.base]):
+            sent.append(n)
+    return best, sent
+
+
+def result_indices(variant, seg, k):
+    """The range of the next index not yet sent while window k's result comes."""
+    w = [w for w in variant.all_windows if w["k"] == k][-1]
+    lo, _ = variant.last_sent(seg, w["finish"][0])
+    _, hi = variant.last_sent(seg, w["finish"][1])
+    return lo + 1, hi + 1
+
+
+def since_stop(variant, source):
+    """The model's log from the last stop of a source on."""
+    start = max(i for i, e in enumerate(variant.log) if e[:2] == ("stop", source))
+    return variant.log[start:]
+
+
+JOIN_KIND = {"short": "a short count", "full": "a whole window", "rejoin": "the rejoin count"}
+
+
+def rejoin_of(log, source):
+    """A restarted source's first join in a log, (short, full or rejoin, window or None, join index), and the
+    entry that confirms, undoes or ends it."""
+    join = None
+    for e in log:
+        if join is None and e[0] == "join" and e[2] == source:
+            join = (e[5], e[1], e[4])
+        elif join is None and e[0] == "count-join" and e[1] == source:
+            join = ("rejoin", None, e[5])
+        elif join is not None and e[0] in ("confirmed", "unconfirmed", "lost") and e[2] == source:
+            return join, e
+        elif join is not None and e[0] == "reference" and e[2] == source:
+            return join, e
+    return join, None
 
 
 def provisional_selected(run, t):
@@ -2763,20 +2839,280 @@ def provisional_selected(run, t):
     full = 1024 - mem.offset_at(join[4])
     effect = confirm[1] * bm.SPACING + bm.EFFECT
     variant.ensure_send(seg, effect + 300)
-    values = bm.segment_values(variant, seg, effect - seg.base)
-    picked = [n for n in range(full, effect) if {src for _, src in values[n - seg.base]} == {2}]
-    if len(picked) < (effect - full) // 2:
-        raise bm.Ambiguous("select mode picks source 2 at only %d of indices %d to %d" % (len(picked), full, effect))
+    best, sent = selection_figures(variant, seg, 2, join[4], effect)
+    if sent:
+        raise bm.Ambiguous("select mode may send provisional source 2 at %d indices" % len(sent))
+    best_after, sent_after = selection_figures(variant, seg, 2, effect, effect + 300)
+    result = result_indices(variant, seg, confirm[1])
+    late = [n for n in best if n >= result[0]]
+    if not late or not sent_after:
+        raise bm.Ambiguous("source 2 is not the best between window %d's result and its effect index" % confirm[1])
     run.notes.append("source 0, the reference, loses a bit at %d ns (its bit %d, output index %d); window %d "
                      "gives source 2 its short count at offset %d and joins it at index %d; window %d finds the "
-                     "reference's slip; source 2's bit 1024 is index %d; window %d finds source 2 off by %d and "
-                     "moves it at index %d; select mode picks source 2 alone at %d of indices %d to %d"
+                     "reference's slip; source 2's bit 1024 is index %d; window %d finds source 2 off by %d, "
+                     "its result comes as the output sends index %d to %d, and it moves and confirms source 2 "
+                     "at index %d; source 2 has the highest quality at %d of indices %d to %d (%d of them from "
+                     "the result on) and select mode sends it from index %d"
                      % (episode.times[x] // 1000, x, window["N"] + into, join[1], join[3], join[4], ref_slip[1],
-                        full, confirm[1], confirm[3], effect, len(picked), full, effect - 1))
+                        full, confirm[1], confirm[3], result[0], result[1], effect, len(best), join[4], effect - 1,
+                        len(late), sent_after[0]))
     names = ["STATUS", "SRC_STATE2", "SRC_OFFSET2", "SRC_QUALITY2", "SRC_EVENTS2", "SRC_OFFSET0", "SRC_EVENTS0"]
     end = seg.send_hi[effect + 300 - seg.base]
     status_reads(run, rise, end, 100 * bit, names)
     return end + 300 * bit
+
+def reference_at(run, t):
+    """The sources whose views a stop or dating near t must keep still: the reference of the model's base variant."""
+    return (preview(run, t)[0].ref,)
+
+
+def restart_joined(run, y, t_fall, t_end, sigma):
+    """Source y restarts at t_fall with a new noise; the model's base variant, its segment and y's join and
+    confirmation."""
+    quiet_restart(run, y, t_fall, 40, RATE_19M, reference_at(run, t_fall))
+    y.sigma_changes.append((y.clock_runs[-1][0], sigma))
+    variant = preview(run, t_end)[0]
+    join, confirm = rejoin_of(since_stop(variant, y.index), y.index)
+    if join is None or join[0] == "full" or confirm is None:
+        raise bm.Ambiguous("source %d does not join provisional and meet its confirming window" % y.index)
+    return variant, variant.segments[-1], join, confirm
+
+
+def index_time(run, variant, seg, n):
+    """The middle of the model's send interval of index n."""
+    variant.ensure_send(seg, n)
+    return run.snap((seg.send_lo[n - seg.base] + seg.send_hi[n - seg.base]) / 2)
+
+
+def false_short_peak(run, t):
+    """A short count that its confirming window does not confirm.
+
+    Source 3 restarts, the cleanest source, and its short count finds it at
+    its old delay; right after the last bit that count reads, its delay
+    jumps by 50 bits, more than LAGS, so that the first wholly written window
+    meets the old delay on only part of its bits and finds no peak. Source 3
+    leaves at that window's effect index, searches again and joins on a whole
+    window. While it is provisional, select mode stays on the confirmed
+    sources though source 3's quality is the highest. Returns the end of the part.
+    """
+    bit = run.bit_period
+    run.stations[2].sigma_changes.append((t, 0.6))
+    y = run.stations[3]
+    # its delay moves beyond the lag window, so the rejoin limit does not hold it
+    quiet_restart(run, y, t + 300 * bit, 40, RATE_19M, (0, 1, 2), checked=False)
+    y.sigma_changes.append((y.clock_runs[-1][0], 0.3))
+    variant = preview(run, t + 3000 * bit)[0]
+    log = since_stop(variant, 3)
+    join = [e for e in log if e[0] == "join" and e[2] == 3]
+    if not join or join[0][5] != "short":
+        raise bm.Ambiguous("source 3 does not join on a short count")
+    window = [w for w in variant.all_windows if w["k"] == join[0][1]][-1]
+    lane = lane_of(window, 3)
+    last = window["N"] + bm.WINDOW - 1 + lane["centre"] + bm.LAGS // 2 - 1
+    episode = lane["episode"]
+    jump = y.clear_of_edges(episode.times[last] + 4 * bit, 3000)
+    y.delay_changes.append((jump, y.delay + 50))
+    variant = preview(run, t + 5200 * bit)[0]
+    log = since_stop(variant, 3)
+    join, undone = rejoin_of(log, 3)
+    if join is None or join[0] != "short" or undone is None or undone[0] != "unconfirmed":
+        raise bm.Ambiguous("source 3's short count is not undone: %s %s" % (join, undone))
+    seg = variant.segments[-1]
+    leave = undone[1] * bm.SPACING + bm.EFFECT
+    rejoins = [e for e in log if e[0] == "join" and e[2] == 3 and e[1] > undone[1]]
+    if not rejoins or rejoins[0][5] != "full":
+        raise bm.Ambiguous("source 3 does not join again on a whole window")
+    again = rejoins[0][4]
+    variant.ensure_send(seg, again + 400)
+    best, sent = selection_figures(variant, seg, 3, join[2], leave)
+    if sent or not best:
+        raise bm.Ambiguous("select mode may send source 3 while its short count stands (%d)" % len(sent))
+    _, sent_after = selection_figures(variant, seg, 3, again, again + 400)
+    run.notes.append("false short peak: source 3 restarts at noise 0.3; window %d joins it on a short count at "
+                     "index %d; its delay jumps 50 bits at %d ns, after the count's last bit (its bit %d); window "
+                     "%d finds no peak and it leaves at index %d; it has the highest quality at %d of indices %d "
+                     "to %d and is never sent there; window %d joins it again at index %d and select mode sends "
+                     "it from index %s"
+                     % (join[1], join[2], jump // 1000, last, undone[1], leave, len(best), join[2], leave - 1,
+                        rejoins[0][1], again, sent_after[0] if sent_after else "none"))
+    return seg.send_hi[again + 400 - seg.base]
+
+
+def hysteresis_after_confirm(run, t):
+    """A provisional source is confirmed while another is selected, and takes over only by hysteresis.
+
+    HYST is written to 24 while bits flow. Source 1 restarts at noise 0.42
+    while source 0, at 0.5, is selected: its quality is above source 0's by
+    less than 24, so from its confirming window's effect index it is a
+    candidate but source 0 is kept. Source 0's noise then rises so that its
+    quality drops at a block boundary some hundreds of bits later, and source
+    1 takes over there. HYST goes back to 4 at the end. Returns the end of the part.
+    """
+    bit = run.bit_period
+    for i, sigma in ((0, 0.5), (3, 0.7)):
+        run.stations[i].sigma_changes.append((t, sigma))
+    run.setting(t + 200 * bit, "HYST", 24)
+    y = run.stations[1]
+    variant, seg, join, confirm = restart_joined(run, y, t + 1500 * bit, t + 4500 * bit, 0.42)
+    if confirm[0] != "confirmed":
+        raise bm.Ambiguous("source 1 is not confirmed: %s" % (confirm,))
+    effect = confirm[3]
+    x = run.stations[0]
+    member = [m for m in seg.members if m.source == 0][-1]
+    o = member.offset_at(effect)
+    boundary = -(-(effect + 150 + o - bm.WINDOW) // bm.WINDOW) * bm.WINDOW
+    drop = boundary + bm.WINDOW - o
+    x.sigma_changes.append((x.clear_of_edges(member.episode.times[boundary] - bit // 2, 3000), 0.65))
+    variant = preview(run, t + 6000 * bit)[0]
+    seg = variant.segments[-1]
+    join, confirm = rejoin_of(since_stop(variant, 1), 1)
+    if confirm is None or confirm[3] != effect:
+        raise bm.Ambiguous("source 1's confirmation moved with source 0's noise")
+    variant.ensure_send(seg, drop + 300)
+    best, sent = selection_figures(variant, seg, 1, join[2], effect)
+    kept_best, kept_sent = selection_figures(variant, seg, 1, effect, drop)
+    _, taken = selection_figures(variant, seg, 1, drop, drop + 300)
+    if sent or kept_sent or not kept_best or not taken:
+        raise bm.Ambiguous("source 1 is not kept out by hysteresis: %d %d %d %d"
+                           % (len(sent), len(kept_sent), len(kept_best), len(taken)))
+    qualities = sorted({m.episode.block_quality((n + m.offset_at(n)) // bm.WINDOW - 1)
+                        for n in (effect, drop) for m in seg.members if m.source in (0, 1) and m.status(n) == 2})
+    run.notes.append("hysteresis after a confirmation: HYST 24; source 1 restarts at noise 0.42 and joins on %s "
+                     "at index %d; window %d confirms it at index %d; it has the highest quality at %d of "
+                     "indices %d to %d and is not sent; source 0 is kept from %d to %d, source 0's quality drops "
+                     "at index %d and source 1 is sent from index %d (qualities of sources 0 and 1 there: %s)"
+                     % (JOIN_KIND[join[0]], join[2], confirm[1], effect, len(kept_best), effect, drop - 1, effect, drop - 1,
+                        drop, taken[0], qualities))
+    end = seg.send_hi[drop + 300 - seg.base]
+    run.setting(end, "HYST", 4)
+    return end + 20 * bit
+
+
+def mode_and_stop(run, t):
+    """Mode writes while a provisional source is the best, its domain reset alone, and a core reset as it is confirmed again.
+
+    Source 2 restarts at noise 0.3, the cleanest, while source 1 is selected.
+    From its bit 1024 it has the highest quality while still provisional: a
+    ring write sets combine mode and another select mode again, and the
+    selection, tracked in combine mode too, stays on source 1. Source 2's
+    lock then falls after its confirming window's result and before that
+    window's effect index (or, where there is no room, just before the
+    result), so the pending confirmation is dropped with it. It comes back,
+    joins on a short count again, and rst_n falls in the core cycle after the
+    model's send time of the index before its confirming window's effect
+    index. Returns the time of that reset.
+    """
+    bit = run.bit_period
+    y = run.stations[2]
+    run.stations[0].sigma_changes.append((t, 0.65))
+    variant, seg, join, confirm = restart_joined(run, y, t + 300 * bit, t + 3200 * bit, 0.3)
+    if confirm is None or confirm[0] != "confirmed":
+        raise bm.Ambiguous("source 2 is not confirmed after its restart: %s" % (confirm,))
+    mem = [m for m in seg.members if m.source == 2][-1]
+    full = bm.WINDOW - mem.offset_at(join[2])
+    effect = confirm[3]
+    result = result_indices(variant, seg, confirm[1])
+    if full + 60 > result[0]:
+        raise bm.Ambiguous("source 2's bit 1024 (index %d) comes too close to its window's result (%d)"
+                           % (full, result[0]))
+    combine_at = index_time(run, variant, seg, full + 10) - 4 * RING_PS
+    select_at = max(index_time(run, variant, seg, full + 40) - 4 * RING_PS, combine_at + 12 * RING_PS)
+    run.setting(combine_at, "CONTROL", 1)
+    run.setting(select_at, "CONTROL", 0)
+
+    # the stop: after the window's latest result and before the effect index's earliest send, with margins
+    w = [w for w in variant.all_windows if w["k"] == confirm[1]][-1]
+    variant.ensure_send(seg, effect)
+    room = (w["finish"][1] + 4 * run.core_ps, seg.send_lo[effect - bm.LEAVE_AFTER - 8 - seg.base])
+    where = "after the result"
+    if room[1] - room[0] < 4 * bit:
+        room = (select_at + 20 * RING_PS, w["finish"][0] - 20 * run.core_ps)
+        where = "before the result"
+    fall = quiet_stop_between(run, y, room[0], room[1], reference_at(run, room[0]))
+    variant = preview(run, fall + 400 * bit)[0]
+    seg = variant.segments[-1]
+    stops = [m for m in seg.members if m.source == 2 and m.leave_lo is not None and m.join == join[2]]
+    if not stops:
+        raise bm.Ambiguous("source 2 does not leave at its stop")
+    leave = stops[-1]
+    best, sent = selection_figures(variant, seg, 2, join[2], leave.leave_lo)
+    if sent or not best:
+        raise bm.Ambiguous("select mode may send provisional source 2 (%d)" % len(sent))
+    values = bm.segment_values(variant, seg, full + 80 - seg.base)
+    combined = [n for n in range(full, full + 80) if any(src == 4 for _, src in values[n - seg.base])]
+    run.notes.append("mode writes and a stop: source 2 restarts at noise 0.3 and joins on %s at index %d; "
+                     "its bit 1024 is index %d; CONTROL.MODE is written 1 at %d ns and 0 at %d ns, and the model "
+                     "allows combined outputs at indices %d to %d; window %d would confirm it at index %d (result "
+                     "as index %d to %d is sent); its lock falls at %d ns, %s, and it leaves at index %d to %d; "
+                     "it has the highest quality at %d of indices %d to %d and is never sent"
+                     % (JOIN_KIND[join[0]], join[2], full, combine_at // 1000, select_at // 1000,
+                        combined[0] if combined else -1, combined[-1] if combined else -1, confirm[1], effect,
+                        result[0], result[1], fall // 1000, where, leave.leave_lo, leave.leave_hi, len(best),
+                        join[2], leave.leave_lo - 1))
+
+    # back again, and the core reset at its confirming window's effect
+    quiet_return(run, y, 200, RATE_19M, reference_at(run, fall))
+    variant = preview(run, fall + 3500 * bit)[0]
+    seg = variant.segments[-1]
+    join, confirm = rejoin_of(since_stop(variant, 2), 2)
+    if join is None or join[0] == "full" or confirm is None or confirm[0] != "confirmed":
+        raise bm.Ambiguous("source 2 is not confirmed after its return: %s %s" % (join, confirm))
+    effect = confirm[3]
+    variant.ensure_send(seg, effect)
+    before = effect - 1 - seg.base
+    reset = run.snap((seg.send_lo[before] + seg.send_hi[before]) / 2 + run.core_ps)
+    run.notes.append("core reset: source 2 comes back and joins on %s at index %d; window %d confirms it "
+                     "at index %d; the model sends index %d from %d to %d ns, and rst_n falls at %d ns"
+                     % (JOIN_KIND[join[0]], join[2], confirm[1], effect, effect - 1, seg.send_lo[before] // 1000,
+                        seg.send_hi[before] // 1000, reset // 1000))
+    return reset
+
+
+def confirmed_source_leaves(run, t):
+    """After the core reset, the cleanest source is selected, then left alone with a provisional source.
+
+    The reset clears every flag: source 2, at noise 0.3 and found by a whole
+    window, is selected once its quality exists. Then sources 0 and 3 stop
+    for good, source 1 restarts and the rejoin count joins it provisional,
+    and source 2, the only confirmed source, stops: source 1 is sent from
+    source 2's leave index, and the next window makes it the reference.
+    Returns the end of the run.
+    """
+    bit = run.bit_period
+    release = reset_with(run, t, ((2, 0.5), (4, 0.6), (9, 0.3), (6, 0.6)), (0, 1, 2, 3))
+    run.write(release + 100000, "CONTROL", CONTROL_COUNT)
+    run.write(release + 100000 + 12 * RING_PS, "HYST", 4)
+    run.write(release + 100000 + 24 * RING_PS, "THRESHOLD", 760)
+    variant = preview(run, release + 3000 * bit)[0]
+    seg = variant.segments[-1]
+    _, sent = selection_figures(variant, seg, 2, 1160, 1160 + 400)
+    if not sent:
+        raise bm.Ambiguous("source 2 is not selected after the reset")
+    quiet_stop(run, run.stations[0], release + 2600 * bit, (1, 2, 3))
+    quiet_stop(run, run.stations[3], release + 2700 * bit, (1, 2))
+    y = run.stations[1]
+    variant, seg, join, confirm = restart_joined(run, y, release + 2800 * bit, release + 4400 * bit, 0.6)
+    variant.ensure_send(seg, join[2] + 150)
+    fall = quiet_stop(run, run.stations[2], seg.send_hi[join[2] + 150 - seg.base] + 10 * bit, (1,))
+    variant = preview(run, fall + 1500 * bit)[0]
+    seg = variant.segments[-1]
+    join, confirm = rejoin_of(since_stop(variant, 1), 1)
+    leave = [m for m in seg.members if m.source == 2][-1]
+    if confirm is None or confirm[0] != "reference" or leave.leave_lo is None:
+        raise bm.Ambiguous("source 1 is not made the reference after source 2's stop: %s" % (confirm,))
+    k = confirm[1]
+    ref_effect = k * bm.SPACING + bm.EFFECT
+    variant.ensure_send(seg, ref_effect + 200)
+    _, sent_before = selection_figures(variant, seg, 1, join[2], leave.leave_lo)
+    _, sent_after = selection_figures(variant, seg, 1, leave.leave_hi, ref_effect + 200)
+    if sent_before or len(sent_after) != ref_effect + 200 - leave.leave_hi:
+        raise bm.Ambiguous("source 1 is not sent from source 2's leave on")
+    run.notes.append("only confirmed source stops: source 2 is sent from index %d after the reset; sources 0 and 3 "
+                     "stop, source 1 restarts and joins on %s at index %d; source 2 stops at %d ns and "
+                     "leaves at index %d to %d; source 1 is sent from there, and window %d makes it the "
+                     "reference and confirms it at index %d"
+                     % (sent[0], JOIN_KIND[join[0]], join[2], fall // 1000, leave.leave_lo, leave.leave_hi, k, ref_effect))
+    return seg.send_hi[ref_effect + 200 - seg.base] + 300 * bit
 
 
 def move_in_lane_zero(run, t, source=0, lag=bm.LAGS // 2 - 7):
