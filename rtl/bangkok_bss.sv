@@ -508,6 +508,7 @@ module bangkok_bss #(
   logic             result_valid;
   logic [13:0]      result_effect;
   logic [3:0][1:0]  result_action;
+  logic [3:0]       result_mark;
   logic [3:0][13:0] result_offset;
   logic [13:0]      window_index;
   logic [3:0]       search_lookup_valid;
@@ -530,6 +531,7 @@ module bangkok_bss #(
 
   logic             bit_valid;
   logic [3:0]       bit_sources;
+  logic [3:0]       bit_provisional;
   logic [3:0][2:0]  bit_nibble;
   logic [3:0][7:0]  bit_quality;
   logic [3:0]       combined;
@@ -562,6 +564,7 @@ module bangkok_bss #(
     .result_valid    (result_valid),
     .result_effect   (result_effect),
     .result_action   (result_action),
+    .result_mark     (result_mark),
     .result_offset   (result_offset),
     .window_index    (window_index),
     .due             (due),
@@ -652,6 +655,7 @@ module bangkok_bss #(
     .result_valid        (result_valid),
     .result_effect       (result_effect),
     .result_action       (result_action),
+    .result_mark         (result_mark),
     .result_offset       (result_offset),
     .window_index        (window_index),
     .out_index           (out_index),
@@ -669,6 +673,7 @@ module bangkok_bss #(
     .bit_sources         (bit_sources),
     .bit_nibble          (bit_nibble),
     .bit_quality         (bit_quality),
+    .bit_provisional     (bit_provisional),
     .combined            (combined),
     .offsets             (offsets),
     .out_count           (out_count),
@@ -685,6 +690,7 @@ module bangkok_bss #(
     .bit_sources    (bit_sources),
     .bit_nibble     (bit_nibble),
     .bit_quality    (bit_quality),
+    .bit_provisional (bit_provisional),
     .out_data_valid (out_data_valid),
     .data           (word_data),
     .out_valid      (out_valid),

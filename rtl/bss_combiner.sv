@@ -2,6 +2,8 @@
 // best source is found while the words are read, the selection with
 // hysteresis and the weighting run as the words arrive, and the sum is
 // saturated into the output register four cycles after the SRAM read edge.
+// The selection takes provisional sources only while no confirmed source is
+// combined.
 module bss_combiner (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,6 +17,7 @@ module bss_combiner (
   input  logic [3:0]       bit_sources,
   input  logic [3:0][2:0]  bit_nibble,
   input  logic [3:0][7:0]  bit_quality,
+  input  logic [3:0]       bit_provisional,
 
   // words from the buffers
   input  logic [3:0]       out_data_valid,
@@ -31,6 +34,10 @@ module bss_combiner (
   // Stage 1: best source and source count
   // ---------------------------------------------------------------------
 
+  logic            selected_valid;
+  logic [1:0]      selected;
+  logic [3:0]      confirmed;
+  logic [3:0]      candidates;
   logic [3:0][8:0] key;
   logic [1:0]      best_low;
   logic [1:0]      best_high;
@@ -41,8 +48,10 @@ module bss_combiner (
   always_comb begin
     members    = '0;
     single_now = '0;
+    confirmed  = bit_sources & ~bit_provisional;
+    candidates = (confirmed != 4'd0) ? confirmed : bit_sources;
     for (int i = 0; i < 4; i++) begin
-      key[i]  = {bit_sources[i], bit_quality[i]};
+      key[i]  = {candidates[i], bit_quality[i]};
       members = members + {2'd0, bit_sources[i]};
     end
     for (int i = 3; i >= 0; i--) begin
@@ -64,6 +73,7 @@ module bss_combiner (
   logic            several1;
   logic            mode1;
   logic [7:0]      hyst1;
+  logic            keepable1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,6 +86,7 @@ module bss_combiner (
       several1 <= 1'b0;
       mode1    <= 1'b0;
       hyst1    <= '0;
+      keepable1 <= 1'b0;
     end else begin
       valid1 <= bit_valid;
       if (bit_valid) begin
@@ -87,6 +98,7 @@ module bss_combiner (
         several1 <= members >= 3'd2;
         mode1    <= mode;
         hyst1    <= hyst;
+        keepable1 <= candidates[selected];
       end
     end
   end
@@ -95,8 +107,6 @@ module bss_combiner (
   // Stage 2: selection with hysteresis, and the words arrive
   // ---------------------------------------------------------------------
 
-  logic            selected_valid;
-  logic [1:0]      selected;
   logic [8:0]      keep_bar;
   logic            keep;
   logic [1:0]      select_now;
@@ -104,10 +114,11 @@ module bss_combiner (
   logic [3:0][8:0] term;
 
   // We run the selection on every bit, in both modes, so a change to select
-  // mode starts from the source the hysteresis would have kept.
+  // mode starts from the source the hysteresis would have kept. Bits come at
+  // least two cycles apart, so stage 1 sees the choice of the bit before.
   always_comb begin
     keep_bar   = {1'b0, quality1[selected]} + {1'b0, hyst1};
-    keep       = selected_valid && sources1[selected] && ({1'b0, quality1[best1]} < keep_bar);
+    keep       = selected_valid && keepable1 && ({1'b0, quality1[best1]} < keep_bar);
     select_now = keep ? selected : best1;
   end
 

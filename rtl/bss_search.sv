@@ -35,6 +35,7 @@ module bss_search #(
   output logic             result_valid,
   output logic [13:0]      result_effect,
   output logic [3:0][1:0]  result_action,
+  output logic [3:0]       result_mark,
   output logic [3:0][13:0] result_offset,
   output logic [13:0]      window_index,
 
@@ -930,6 +931,32 @@ module bss_search #(
         end else begin
           changed_offset[i] <= lag_plus[i] ? offset[i] + 14'd1 : offset[i] - 14'd1;
         end
+      end
+    end
+  end
+
+  // Marks for the output path, which takes a source's confirmation at the
+  // window's effect index: on a join, a short count's join; on any other
+  // action, the end of the provisional state, by the confirming window or by
+  // a window that chose the source as its reference. The lane registers and
+  // the choice hold from the window's result until its entry is written.
+  logic chosen_provisional;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen_provisional <= 1'b0;
+    end else if (window_go) begin
+      chosen_provisional <= provisional[chosen];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (lane_joins[i]) begin
+        result_mark[i] = lane_short[i];
+      end else begin
+        result_mark[i] = (lane_checked[i] && !lane_leaves[i])
+                      || (chosen_one[i] && chosen_provisional && !reference_returned);
       end
     end
   end

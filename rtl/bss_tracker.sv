@@ -31,6 +31,7 @@ module bss_tracker #(
   input  logic             result_valid,
   input  logic [13:0]      result_effect,
   input  logic [3:0][1:0]  result_action,
+  input  logic [3:0]       result_mark,
   input  logic [3:0][13:0] result_offset,
   input  logic [13:0]      window_index,
   output logic [13:0]      out_index,
@@ -54,6 +55,7 @@ module bss_tracker #(
   output logic [3:0]       bit_sources,
   output logic [3:0][2:0]  bit_nibble,
   output logic [3:0][7:0]  bit_quality,
+  output logic [3:0]       bit_provisional,
 
   // status
   output logic [3:0]       combined,
@@ -105,6 +107,7 @@ module bss_tracker #(
   // changed position n + o(i) as effect + o(i) when the entry comes in.
   logic [13:0]      entry_effect [DEPTH];
   logic [3:0][1:0]  entry_action [DEPTH];
+  logic [3:0]       entry_mark [DEPTH];
   logic [3:0][13:0] entry_position [DEPTH];
   logic [2:0]       head;
   logic [2:0]       tail;
@@ -113,6 +116,7 @@ module bss_tracker #(
   logic [3:0][1:0]  head_stored;
   logic [3:0][13:0] head_position;
   logic [3:0][1:0]  head_action;
+  logic [3:0]       head_mark;
 
   function automatic logic [2:0] after(input logic [2:0] index);
     return (index == 3'(DEPTH - 1)) ? 3'd0 : index + 3'd1;
@@ -124,15 +128,18 @@ module bss_tracker #(
     head_effect   = entry_effect[0];
     head_stored   = entry_action[0];
     head_position = entry_position[0];
+    head_mark     = entry_mark[0];
     for (int e = 1; e < DEPTH; e++) begin
       if (head == 3'(e)) begin
         head_effect   = entry_effect[e];
         head_stored   = entry_action[e];
         head_position = entry_position[e];
+        head_mark     = entry_mark[e];
       end
     end
     for (int i = 0; i < 4; i++) begin
       head_action[i] = lock_sync[i] ? head_stored[i] : ACT_NONE;
+      head_mark[i]   = head_mark[i] && lock_sync[i];
     end
   end
 
@@ -200,6 +207,7 @@ module bss_tracker #(
       count <= '0;
       for (int e = 0; e < DEPTH; e++) begin
         entry_action[e] <= '0;
+        entry_mark[e]   <= '0;
       end
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
@@ -207,10 +215,12 @@ module bss_tracker #(
           if (!lock_sync[i] || (handover_valid && handover_source == 2'(i))
               || (rejoin_valid && rejoin_source == 2'(i))) begin
             entry_action[e][i] <= ACT_NONE;
+            entry_mark[e][i]   <= 1'b0;
           end
         end
         if (entry_write[e]) begin
           entry_action[e] <= result_action;
+          entry_mark[e]   <= result_mark;
         end
       end
       if (result_valid) begin
@@ -298,11 +308,17 @@ module bss_tracker #(
   end
 
   // output index, positions n + o(i), offsets and the combined set
+  // A source joined on a short count or by the rejoin count is provisional
+  // until the effect index of the window that confirms it. The flag is not
+  // cleared by a stop, since every later join sets it again.
+  logic [3:0] provisional;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      n        <= '0;
-      position <= '0;
-      member   <= '0;
+      n           <= '0;
+      position    <= '0;
+      member      <= '0;
+      provisional <= '0;
     end else begin
       if (send) begin
         n <= n + 14'd1;
@@ -322,24 +338,30 @@ module bss_tracker #(
             position[i] <= early ? early_position[i] : head_position[i];
           end
           if (head_action[i] == ACT_JOIN) begin
-            member[i] <= 1'b1;
+            member[i]      <= 1'b1;
+            provisional[i] <= head_mark[i];
+          end else if (head_mark[i]) begin
+            provisional[i] <= 1'b0;
           end
           if (head_action[i] == ACT_LEAVE) begin
             member[i] <= 1'b0;
           end
         end
         if (origin_valid && origin_source == 2'(i)) begin
-          position[i] <= n + origin_offset;
-          member[i]    <= 1'b1;
+          position[i]    <= n + origin_offset;
+          member[i]      <= 1'b1;
+          provisional[i] <= 1'b0;
         end
         if (handover_valid && handover_source == 2'(i)) begin
-          position[i] <= handover_position + jump;
-          member[i]    <= 1'b1;
+          position[i]    <= handover_position + jump;
+          member[i]      <= 1'b1;
+          provisional[i] <= 1'b0;
         end
         // a join of the rejoin count, read from n on
         if (rejoin_valid && rejoin_source == 2'(i)) begin
-          position[i] <= n + rejoin_offset;
-          member[i]    <= 1'b1;
+          position[i]    <= n + rejoin_offset;
+          member[i]      <= 1'b1;
+          provisional[i] <= 1'b1;
         end
         if (!lock_sync[i]) begin
           member[i] <= 1'b0;
@@ -378,6 +400,21 @@ module bss_tracker #(
   end
 
   assign lookup_grant = !issued;
+
+  // A send shuts out every change of the flags in its own cycle, so the
+  // flags of the cycle after it are those of the bit; the combiner takes
+  // them one cycle later, with the bit.
+  logic [3:0] issued_provisional;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_provisional <= '0;
+    end else begin
+      issued_provisional <= provisional;
+    end
+  end
+
+  assign bit_provisional = issued_provisional;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
