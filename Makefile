@@ -27,10 +27,15 @@ RELEASE_1_5_SYNTH := $(RELEASE_1_5_FOLDER)/src/build/synth
 # Release 1.5's routed layout, which release 1.6 signed off as it was:
 # make check-same-layout holds the base of the spares to it
 FROZEN_START := $(RELEASE_1_5_LAYOUT)
+RELEASE_1_7 := fcdeb61
+RELEASE_1_7_FOLDER := build/release_1.7
+RELEASE_1_7_LAYOUT := $(RELEASE_1_7_FOLDER)/src/build/flow_spares
+RELEASE_1_7_BASE := $(RELEASE_1_7_FOLDER)/src/build/flow_frozen
+RELEASE_1_7_SYNTH := $(RELEASE_1_7_FOLDER)/src/build/synth
 # The ECO's base: the last release that was an ECO's start
-PREVIOUS := $(RELEASE_1_4_FOLDER)
-PREVIOUS_LAYOUT := $(RELEASE_1_4_LAYOUT)
-PREVIOUS_SYNTH := $(RELEASE_1_4_SYNTH)
+PREVIOUS := $(RELEASE_1_7_FOLDER)
+PREVIOUS_LAYOUT := $(RELEASE_1_7_LAYOUT)
+PREVIOUS_SYNTH := $(RELEASE_1_7_SYNTH)
 ECO_BASE := $(PREVIOUS_LAYOUT)
 ECO_BASE_FOLDER := build/eco_base
 ECO_BASE_NETLIST := $(ECO_BASE_FOLDER)/$(TOP).v
@@ -39,16 +44,16 @@ BASE_SYNTH := $(RELEASE)/src/build/synth
 ECO := build/eco
 ECO_MAX_CELLS := 3000
 FROZEN := build/flow_frozen
-# Release 1.6's routed layout with the spare cells, and the trial of the
-# metal-only ECO stage on it
-SPARES_LAYOUT := build/flow_spares
+# Release 1.7's layout: release 1.6's routed layout with the spare cells,
+# rebuilt from its commit, and the trial of the metal-only ECO stage on it
+SPARES_LAYOUT := $(RELEASE_1_7_LAYOUT)
 ECO_TRIAL := build/flow_trial
 ECO_TRIAL_PATCH := flow/patches/trial.txt
 HOLD := build/hold_stages
 # Sign-off settings shared by both speed grades
 SIGNOFF_COMMON := signoff/$(TOP).common.toml
 # The layout of record and its frozen check
-SIGNOFF_LAYOUT := signoff/$(TOP).spares.toml
+SIGNOFF_LAYOUT := signoff/$(TOP).eco.toml
 
 # Layout of record
 # Releases 1.1 and 1.2 were built again from synthesis inside the outline,
@@ -60,8 +65,9 @@ SIGNOFF_LAYOUT := signoff/$(TOP).spares.toml
 # limit, so it is built again from synthesis in the floorplan of release 1.4
 # (that of release 1.2, which the two ECOs kept). Release 1.6 signed that
 # layout off at two speed grades, and release 1.7 adds spare cells to it on
-# the routed database (SPARES_LAYOUT).
-LAYOUT := $(SPARES_LAYOUT)
+# the routed database (SPARES_LAYOUT). Release 1.8 is an ECO on that routed
+# layout (ECO), since its change does not fit the spares.
+LAYOUT := $(ECO)
 LAYOUT_FLOORPLAN := $(RELEASE_1_4_FLOORPLAN_FOLDER)/floorplan.json
 FROZEN_FLOORPLAN := $(RELEASE_1_4_FLOORPLAN_FOLDER)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -126,11 +132,6 @@ $(FLOW)/final.stamp: $(FLOW)/detail_route.stamp flow/eco.tcl FORCE
 $(FLOW)/gds.stamp: $(FLOW)/final.stamp flow/gds.py FORCE
 	$(stamp)
 $(ECO)/gds.stamp: $(ECO)/final.stamp flow/gds.py FORCE
-	$(stamp)
-$(SPARES_LAYOUT)/final.stamp: $(FROZEN)/final.stamp $(SPARES_LAYOUT)/spare_plan.tcl flow/spares.tcl flow/routed_final.tcl flow/corners.tcl flow/layers.tcl \
-  flow/supply_check.tcl $(CONSTRAINTS) FORCE
-	$(stamp)
-$(SPARES_LAYOUT)/gds.stamp: $(SPARES_LAYOUT)/final.stamp flow/gds.py FORCE
 	$(stamp)
 $(ECO_TRIAL)/final.stamp: $(SPARES_LAYOUT)/final.stamp $(ECO_TRIAL_PATCH) flow/spare_eco.tcl flow/routed_final.tcl flow/corners.tcl flow/layers.tcl \
   flow/supply_check.tcl $(CONSTRAINTS) FORCE
@@ -252,6 +253,29 @@ $(RELEASE_1_5_LAYOUT)/6_final.odb $(RELEASE_1_5_LAYOUT)/6_final.def $(RELEASE_1_
 .PHONY: release-1.5
 release-1.5: $(RELEASE_1_5_LAYOUT)/6_final.def
 
+# Release 1.7, rebuilt from its own commit
+# Its layout of record is release 1.6's routed layout with the spare cells
+# (make spares), which its Makefile rebuilds inside its own build folder from
+# release 1.5's commit up. Release 1.8's ECO starts from it.
+$(RELEASE_1_7_FOLDER)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse $(RELEASE_1_7)^{tree} > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(RELEASE_1_7_FOLDER)/src/Makefile: $(RELEASE_1_7_FOLDER)/tree.stamp
+	rm -rf $(RELEASE_1_7_FOLDER)/src
+	mkdir -p $(RELEASE_1_7_FOLDER)/src/build
+	git archive $(RELEASE_1_7) | tar -x -C $(RELEASE_1_7_FOLDER)/src
+	touch $@
+
+$(RELEASE_1_7_LAYOUT)/6_final.odb $(RELEASE_1_7_LAYOUT)/6_final.def $(RELEASE_1_7_LAYOUT)/6_final.v \
+  $(RELEASE_1_7_LAYOUT)/6_final.spef $(RELEASE_1_7_LAYOUT)/6_final.gds $(RELEASE_1_7_LAYOUT)/final.stamp \
+  $(RELEASE_1_7_BASE)/6_final.def $(RELEASE_1_7_SYNTH)/$(TOP).v &: $(RELEASE_1_7_FOLDER)/src/Makefile
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_7_FOLDER)/src spares
+
+.PHONY: release-1.7
+release-1.7: $(RELEASE_1_7_LAYOUT)/6_final.def
+
 # Measure of the 126.72 MHz grade on release 1.5's routed layout
 # The grade's timing check on the layout rebuilt from release 1.5's commit,
 # then its paths by class at the slow corner (setup, recovery) and the fast
@@ -286,7 +310,7 @@ eco: $(ECO)/6_final.def
 # so each ECO names its own under a prefix of its own (eco14_N, eco14_net_N
 # and eco14_tie_N for release 1.4), and only cells under that prefix are
 # taken as new and routed again. The next ECO takes the next prefix.
-ECO_PREFIX := eco14
+ECO_PREFIX := eco18
 $(ECO)/prefix.stamp: FORCE
 	@mkdir -p $(@D)
 	@echo $(ECO_PREFIX) > $@.next
@@ -456,7 +480,7 @@ ci-flow: $(FLOW)/3_scan_stitch.def equivalence check-floorplan check-floorplan-b
 
 # GDS merged from the routed database by KLayout, for the layout from
 # scratch, the ECO's, the spares layout and the ECO stage's trial
-$(FLOW)/6_final.gds $(ECO)/6_final.gds $(SPARES_LAYOUT)/6_final.gds $(ECO_TRIAL)/6_final.gds: %/6_final.gds: %/gds.stamp %/6_final.def
+$(FLOW)/6_final.gds $(ECO)/6_final.gds $(ECO_TRIAL)/6_final.gds: %/6_final.gds: %/gds.stamp %/6_final.def
 	timeout 900 python3 flow/gds.py --def $*/6_final.def --gds $@ > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
 
 # Hand-off views
@@ -538,11 +562,11 @@ check-clocks-bad: $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef
 # places, clock tree, pins and outline), so this check and that one together
 # hold the unchanged part of the layout of record to release 1.5's.
 SAME_LAYOUT = cmp $(RELEASE_1_5_LAYOUT)/6_final.def
-check-same-layout: $(FROZEN)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
+check-same-layout: $(RELEASE_1_7_BASE)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
 	@$(SAME_LAYOUT) $< && echo "check-same-layout: $< equals release 1.5's"
 
 # out_valid moved to the north edge, and no layout at all
-check-same-layout-bad: $(FROZEN)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
+check-same-layout-bad: $(RELEASE_1_7_BASE)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
 	@mkdir -p build/check_bad
 	python3 tests/cases/move_pin.py $< out_valid north build/check_bad/moved_pin.def
 	@if $(SAME_LAYOUT) build/check_bad/moved_pin.def > /dev/null; then \
@@ -779,7 +803,7 @@ SIGNOFF_OUT_127 := build/signoff_127mhz
 SIGNOFF_FLAGS :=
 SIGNOFF_RUN = timeout 7200 signoff run signoff/$(1).toml --out $(2) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
   code=$$?; cat $(2).log; exit $$code
-signoff: $(LAYOUT)/6_final.gds views $(FROZEN)/6_final.def
+signoff: $(LAYOUT)/6_final.gds views $(ECO_BASE)/6_final.def
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
@@ -881,13 +905,8 @@ hold-stages: $(HOLD_TABLES)
 	  > $(HOLD)/hold_stages.txt || status=$$?; cat $(HOLD)/hold_stages.txt; exit $$status
 
 # Spare cells of release 1.7
-# The plan places the groups by the base layout's cells; the stage puts them
-# into the routed base (tools/flow.mk).
-$(SPARES_LAYOUT)/spare_plan.tcl: $(FROZEN)/6_final.def scripts/spare_plan.py
-	@mkdir -p $(@D)
-	python3 scripts/spare_plan.py --def $< --lef $(LEFS) --tcl $@.next --report $(SPARES_LAYOUT)/spare_plan.txt
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-
+# Release 1.7's own Makefile plans the groups and puts them into its routed
+# base (make release-1.7).
 .PHONY: spares trial check-trial check-trial-bad signoff-trial
 spares: $(SPARES_LAYOUT)/6_final.gds
 trial: $(ECO_TRIAL)/6_final.gds
@@ -931,7 +950,7 @@ signoff-trial: $(ECO_TRIAL)/6_final.gds $(SPARES_LAYOUT)/6_final.def
 SPARE_KINDS := nand2 nor2 and2 or2 xnor2 mux2 a21oi o21ai inv buf sdfrbpq
 SPARE_REPORT = python3 scripts/spare_report.py --lef $(LEFS) --kinds $(SPARE_KINDS)
 .PHONY: spare-measure check-spares check-spares-bad
-spare-measure: $(FROZEN)/6_final.def
+spare-measure: $(RELEASE_1_7_BASE)/6_final.def
 	python3 scripts/spare_measure.py --def $< --lef $(LEFS) --out build/spare_measure
 
 check-spares: $(SPARES_LAYOUT)/6_final.def
@@ -939,9 +958,9 @@ check-spares: $(SPARES_LAYOUT)/6_final.def
 	$(SPARE_REPORT) --def $< --csv build/check_spares/spares.csv --report build/check_spares/spares.txt
 
 # The base layout, which has no spares, and one spare's output wired to a loaded net
-check-spares-bad: $(SPARES_LAYOUT)/6_final.def $(FROZEN)/6_final.def
+check-spares-bad: $(SPARES_LAYOUT)/6_final.def $(RELEASE_1_7_BASE)/6_final.def
 	@mkdir -p build/check_bad
-	@if $(SPARE_REPORT) --def $(FROZEN)/6_final.def --csv build/check_bad/spares_base.csv \
+	@if $(SPARE_REPORT) --def $(RELEASE_1_7_BASE)/6_final.def --csv build/check_bad/spares_base.csv \
 	  --report build/check_bad/spares_base.txt > build/check_bad/spares_base.log; then \
 	  echo "check-spares passed a layout without spares"; exit 1; fi
 	@grep -q 'FAIL spare report: no spare cells' build/check_bad/spares_base.log

@@ -151,6 +151,51 @@ proc leaf_loads {net} {
   return $count
 }
 
+# Where no near leaf has room, the register takes a leaf of its own: a copy
+# of the nearest register's leaf buffer, on that buffer's input net, placed
+# beside it. It sits at the same depth of the tree as its neighbours, and the
+# next registers fill it up to the limit.
+set new_leaves {}
+set leaf_count 0
+
+proc manhattan {inst x y} {
+  lassign [location $inst] ix iy
+  expr {abs($ix - $x) + abs($iy - $y)}
+}
+
+proc new_leaf {neighbours x y} {
+  set reach [expr {100 * [$::block getDbUnitsPerMicron]}]
+  set best ""
+  set nearest 1e12
+  foreach net $::new_leaves {
+    set buffer [[driver $net] getInst]
+    set d [manhattan $buffer $x $y]
+    if {[leaf_loads $net] < 8 && $d < $reach && $d < $nearest} {
+      set best $net
+      set nearest $d
+    }
+  }
+  if {$best ne ""} { return $best }
+  foreach other $neighbours {
+    set buffer [[driver [[[$::block findInst $other] findITerm CLK] getNet]] getInst]
+    set parent [[$buffer findITerm A] getNet]
+    if {[leaf_loads $parent] >= 8} continue
+    set name "${::prefix}_clkbuf_$::leaf_count"
+    set copy [odb::dbInst_create $::block [$buffer getMaster] $name]
+    place_new $copy $x $y
+    set net [odb::dbNet_create $::block "${::prefix}_clknet_$::leaf_count"]
+    $net setSigType CLOCK
+    incr ::leaf_count
+    [$copy findITerm A] connect $parent
+    [$copy findITerm X] connect $net
+    lappend ::new_leaves $net
+    lappend ::touched [$parent getName] [$net getName]
+    puts "eco: new clock leaf $name ([[$buffer getMaster] getName]) on [$parent getName], beside [$buffer getName]"
+    return $net
+  }
+  error "eco: no clock leaf or leaf parent with room near the new register at $x $y"
+}
+
 proc eco_add_register {name master x y neighbours} {
   set inst [odb::dbInst_create $::block [$::database findMaster $master] $name]
   place_new $inst $x $y
@@ -164,9 +209,10 @@ proc eco_add_register {name master x y neighbours} {
   }
   if {$chosen eq ""} {
     set chosen [$::block findInst [lindex $neighbours 0]]
-    puts "eco: no clock leaf with room near $name, so it takes the nearest one over its limit"
+    set leaf [new_leaf $neighbours $x $y]
+  } else {
+    set leaf [[$chosen findITerm CLK] getNet]
   }
-  set leaf [[$chosen findITerm CLK] getNet]
   [$inst findITerm CLK] connect $leaf
   [$inst findITerm SCE] connect [[$chosen findITerm SCE] getNet]
   set scan_in [$chosen findITerm SCD]

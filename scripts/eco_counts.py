@@ -8,6 +8,7 @@ import sys
 
 FILL = re.compile(r"^sg13g2_fill_")
 REGISTER = re.compile(r"^sg13g2_s?df")
+CLOCK_LEAF = re.compile(r"^eco\d*_clkbuf_\d+$")
 BEGIN = "# Frozen exceptions, written by scripts/eco_counts.py (make eco-frozen)"
 END = "# End of frozen exceptions"
 
@@ -84,6 +85,7 @@ def counts(start, final):
         "registers_added": [plain(n) for n in added if REGISTER.match(after[n][0])],
         "registers_removed": [plain(n) for n in removed if REGISTER.match(before[n][0])],
         "gates_removed": [plain(n) for n in removed if not REGISTER.match(before[n][0])],
+        "clock_leaves_added": [plain(n) for n in added if CLOCK_LEAF.search(n)],
         "moved": [plain(n) for n in moved],
         "added_by_master": tally(after[n][0] for n in added),
         "removed_by_master": tally(before[n][0] for n in removed),
@@ -101,6 +103,7 @@ def block(figures):
     lines = [BEGIN, "except = ["]
     groups = [
         ("registers_added", "added registers: new logic, hung on a leaf of their clock's tree"),
+        ("clock_leaves_added", "added clock leaves: copies of a near leaf buffer, where no near leaf had room"),
         ("registers_removed", "removed registers: gone from the RTL, their chains mended"),
         ("gates_removed", "removed gates: the old cones of changed registers, left without loads"),
         ("moved", "moved cells"),
