@@ -178,14 +178,6 @@ $(UNITS_DIR)/current/cells.rpt: $(SYNTH)/inputs.stamp tools/synth_units.sh
 $(UNITS_DIR)/previous/cells.rpt: $(PREVIOUS)/src/Makefile tools/synth_units.sh
 	tools/synth_units.sh $(PREVIOUS)/src $(UNITS_DIR)/previous
 
-# Spare cells on the routed base
-$(SPARES_LAYOUT)/6_final.odb $(SPARES_LAYOUT)/6_final.def $(SPARES_LAYOUT)/6_final.v $(SPARES_LAYOUT)/6_final.spef &: \
-  $(SPARES_LAYOUT)/final.stamp $(FROZEN)/6_final.odb
-	@mkdir -p $(SPARES_LAYOUT)/reports
-	SPARES_BASE=$(FROZEN) SPARE_PLAN=$(SPARES_LAYOUT)/spare_plan.tcl FLOW_OUT=$(SPARES_LAYOUT) $(LAYPNR) flow/spares.tcl \
-	  > $(SPARES_LAYOUT)/spares.log 2>&1 || { tail -20 $(SPARES_LAYOUT)/spares.log; exit 1; }
-	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(SPARES_LAYOUT)/spares.log
-
 # The metal-only ECO stage: a patch (ECO_STAGE_PATCH) on the spares layout,
 # written to ECO_STAGE_OUT; ECO_REACH_UM bounds the distance to a spare
 ECO_STAGE_OUT ?= $(ECO_TRIAL)
