@@ -1029,8 +1029,6 @@ class Variant:
         m.join_hi = end_hi
         m.follows = [x for x in covering if x.leave_hi > end_lo]
         m.offsets = [(end_lo, m.offsets[0][1])] + m.offsets[1:]
-        if m.confirmed_hi != INF:
-            m.confirmed_lo, m.confirmed_hi = end_lo, end_hi
         seg.joins = [(j, ep, end_lo if (j, ep, n) == (m.source, m.episode, old) else n) for j, ep, n in seg.joins]
         s.events = [(e[0], end_lo, e[2]) if e[0] is seg and e[1] == old and e[2] == "join" else e
                     for e in s.events]
