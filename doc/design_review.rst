@@ -238,18 +238,16 @@ figures in the rows are at 36 lags where they say so.
        bit off (a reference slip before its short count) or false, select
        mode can pick it for that stretch.
      - minor
-     - open: no fix. A false short peak has a chance of 3.6e-8 a try; the
-       one-bit case needs a reference slip within about 1,000 bits of the
-       restart and is the same as for a full-window join.
-     - open (the specification's behaviour); run ``select``, last part,
-       shows the one-bit case: the reference loses a bit inside the window
-       of source 2's short count, source 2 joins one bit off, and select
-       mode sends it, one transmitted bit ahead, from its bit 1024 to its
-       confirming window's effect index (234 outputs), as the
-       specification gives it (sections Combining and Restart and rejoin)
-       and as the design does. A scratch RTL that keeps provisional
-       sources out of the choice fails 197 of them (``make bench`` at the
-       commit that added the part)
+     - fixed in release 1.8: select mode takes a provisional source only
+       while no confirmed source is combined, and the output takes a
+       confirmation at the window's effect index (specification, sections
+       Output and Combining; eighth round)
+     - run ``select``, parts T5 and false short peak: source 2, one bit off,
+       is not sent at the 234 indices before its confirming window's effect
+       index, where it has the best quality, and a false short count of
+       source 3 is not sent at 290. On release 1.7's RTL the run has 820
+       mismatches, and on a scratch RTL that clears the flag at the
+       window's result, 128, all between a result and its effect index
    * - T6
      - The last tracked source stops while a restarted source is in
        SEARCH. With no tracked source the windows wait, and nothing moves
@@ -935,3 +933,106 @@ leaves the full search and its bound alone, since it ends when its source
 goes to ACQUIRE. After an outage, while the new reference is the only
 combined source, the join index never lies before the source's first bit,
 for sources ahead of the reference or behind it.
+
+Eighth round: select mode and the provisional flag (release 1.8)
+----------------------------------------------------------------
+
+The round took the change of release 1.8 alone, the fix of T5, in the
+specification (sections Output, Pacing, Combining and Restart and rejoin)
+and in the RTL diff (the search unit's marks, the tracker's pending marks
+and flags, the combiner's candidates), against the cases of the change: the
+only confirmed source stopping or leaving while a provisional one is
+combined, a confirmation while another source is selected, a ring write of
+MODE mid-stream, a provisional source's own stop while it is the best, the
+core reset in the cycle after the flag would clear, the one-bit case, a
+false short peak, the stretch from a window's result to its effect index,
+the early apply of pending changes, hand-over, new-frame and rejoin-count
+joins, a discarded window, a stop in the cycle of an entry's write or
+apply, the claim that no flag changes in a send's cycle, and the earlier
+rounds. It read the change at the commit before the model and the cases had
+been made again, and ran four bench runs on a scratch copy. It found two
+serious findings and five minor ones, below. By its reading the RTL
+does what the specification gives for every case of the list, the early
+apply apart (Z2), no flag changes in a send's cycle, and stage 1 of the
+combiner reads the choice of the bit before, since bits come at least two
+cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - The change leaves the model and the cases at release 1.7's select
+       rule, so run ``select`` expects source 2 at indices 3,038 to 3,271,
+       where the RTL keeps source 0, and fails with 234 mismatches; the
+       sign-off's coverage and mutant checks need the bench to pass. No run
+       shows the cases of the change.
+     - serious
+     - fixed in release 1.8: the model takes the candidates and the
+       confirmation at the effect index, and run ``select`` has parts for
+       the false short peak, a confirmation under hysteresis, MODE writes,
+       a stop, the core reset and the last confirmed source's stop
+     - run ``select`` (820 mismatches on release 1.7's RTL, 0 on release
+       1.8's)
+   * - Z2
+     - The specification said that a confirmation pending when every
+       combined source has left is applied at once with the other pending
+       changes. The tracker applies entries at once only while no source is
+       combined, so it stops at the first join, and a confirmation always
+       comes after its source's join. After an outage, with sources 1 and 2
+       joined on short counts in one window and 2 confirmed by the next, a
+       stop of the reference would join both at once; by that sentence
+       source 2 is confirmed from ``n``, in the RTL only from the next
+       window's effect index.
+     - serious
+     - fixed in release 1.8: the specification says that the changes up to
+       the first join apply at once and the later ones at their own effect
+       indices (sections Pacing and Output), and the model no longer moves
+       a known confirmation to the early join
+     - none: reading of the tracker; the cases made again with the
+       corrected model are unchanged
+   * - Z3
+     - The specification's section Spare cells still plans T5 as the next
+       fix, about 16 registers over the scratch change. The change adds 38
+       registers and the nine groups at the tracker, combiner and search
+       unit hold 27 spare flops.
+     - minor
+     - fixed in release 1.8: section Spare cells gives the fix's size, and
+       the fix is an ECO on the base layers (run record Release 1.8)
+     - run record Release 1.8, section Spare cells
+   * - Z4
+     - "Confirming window" named the first wholly written window in one
+       section and only a window that confirms in another.
+     - minor
+     - fixed in release 1.8: section Output names it once
+     - none: reading
+   * - Z5
+     - The specification said that a provisional source's full weight
+       matters only in a sum, but with no confirmed source combined its
+       quality still decides the choice in select mode.
+     - minor
+     - fixed in release 1.8 (section Quality after a rejoin)
+     - run ``select``, segment 2: the rejoin count's join of source 1 is
+       sent alone after source 2 stops
+   * - Z6
+     - A false provisional source made the reference (T14) counts as
+       confirmed from that window's effect index, so a true source that
+       rejoins after it is provisional beside it, is never selected, and is
+       checked against the false reference.
+     - minor
+     - no fix, as T14: the specification says so (section Short count
+       threshold)
+     - none
+   * - Z7
+     - A reference whose lock falls during its window and rises again in
+       the cycle in which the window's entry is written keeps that entry's
+       mark, a confirmation of a source that is not combined.
+     - minor
+     - no fix: its next join sets its flag again, so no output changes;
+       the specification says so (section Events in one core cycle)
+     - none: reading
