@@ -408,40 +408,41 @@ cells-by-unit: $(UNITS_DIR)/previous/cells.rpt $(UNITS_DIR)/current/cells.rpt
 	python3 scripts/cells_by_unit.py $^
 
 # Cells of the scratch change for review case T5 (tests/t5), for sizing the
-# spare cells of its ECO: the committed tree as it is and with the change,
-# each synthesized with the units kept apart. The RTL itself is not changed.
+# spare cells of release 1.7: release 1.7's tree as it is and with the
+# change, each synthesized with the units kept apart. Release 1.8's fix is
+# another change (make cells-by-unit gives its cells).
 T5 := build/t5
 T5_PATCH := tests/t5/t5_select.diff
 T5_GATES := python3 scripts/t5_gates.py
 
 $(T5)/base.stamp: FORCE
 	@mkdir -p $(@D)
-	@git rev-parse HEAD^{tree} > $@.next
+	@git rev-parse $(RELEASE_1_7)^{tree} > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 $(T5)/patched.stamp: $(T5_PATCH) FORCE
 	@mkdir -p $(@D)
-	@{ git rev-parse HEAD^{tree}; sha256sum < $(T5_PATCH); } > $@.next
+	@{ git rev-parse $(RELEASE_1_7)^{tree}; sha256sum < $(T5_PATCH); } > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 $(T5)/base/cells.rpt: $(T5)/base.stamp tools/synth_units.sh
 	rm -rf $(T5)/base
 	mkdir -p $(T5)/base/src
-	git archive HEAD | tar -x -C $(T5)/base/src
+	git archive $(RELEASE_1_7) | tar -x -C $(T5)/base/src
 	tools/synth_units.sh $(T5)/base/src $(T5)/base
 
 # A patch that needs fuzz or was already applied counts as not applying
 $(T5)/patched/cells.rpt: $(T5)/patched.stamp tools/synth_units.sh
 	rm -rf $(T5)/patched
 	mkdir -p $(T5)/patched/src
-	git archive HEAD | tar -x -C $(T5)/patched/src
+	git archive $(RELEASE_1_7) | tar -x -C $(T5)/patched/src
 	patch -d $(T5)/patched/src -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(T5_PATCH) \
-	  || { echo "FAIL t5-gates: $(T5_PATCH) does not apply to HEAD"; exit 1; }
+	  || { echo "FAIL t5-gates: $(T5_PATCH) does not apply to release 1.7"; exit 1; }
 	tools/synth_units.sh $(T5)/patched/src $(T5)/patched
 
 .PHONY: t5-gates t5-gates-bad
 t5-gates: $(T5)/base/cells.rpt $(T5)/patched/cells.rpt
-	$(T5_GATES) $^ --out $(T5)/gates.txt --commit $$(git rev-parse --short HEAD)
+	$(T5_GATES) $^ --out $(T5)/gates.txt --commit $(RELEASE_1_7)
 
 # Reports without the combiner's section, with a line that is not a report
 # line, and missing
