@@ -349,8 +349,9 @@ than 341 um (Manhattan) from a spare of each kind.
 
 Finding them: every spare is an instance named ``spare_gNN_CELL_K`` in the
 routed netlist, the DEF and the GDS; ``handoff/bangkok_bss_spares.csv`` lists
-each with its cell, kind, group and the centre of its place in um, in the
-block's own coordinates (its lower-left corner at the origin, unflipped).
+each with its cell, kind, group, the centre of its place in um, in the
+block's own coordinates (its lower-left corner at the origin, unflipped),
+and its state: ``free``, ``used`` by an ECO, or ``tie`` for a tie cell.
 Their tie cells (``spare_gNN_tielo_K``, ``spare_gNN_tiehi_K``) and tie nets
 (``spare_gNN_lo_K``, ``spare_gNN_hi_K``) carry the same group.
 
@@ -366,6 +367,15 @@ Metal4 and Via1 to Via3 at most, holds Via4, Metal5, TopVia1 and TopMetal1,
 and leaves every cell where it was, so the block's base layers and its
 abstract's pins stay as handed off. The block's views are then written
 again (``make views handoff``) for the chip's timing.
+
+Release 1.8's fix of review case T5 did not fit the spares (38 new
+registers against the 27 spare flops at the units that it changes), so it
+was made as an ECO on the base layers that keeps every placed cell of
+release 1.7 in place (run record Release 1.8). It changes every mask from
+the wells and Activ to Metal5 and Via4; only TopVia1 and TopMetal1, which
+carry the grid, are unchanged, read from the GDS files of both releases.
+No spare was used: all 612 stay free for a next fix, in the places of
+release 1.7, and ``handoff/bangkok_bss_spares.csv`` lists them as free.
 
 Checks of the views
 -------------------

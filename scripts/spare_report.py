@@ -129,11 +129,15 @@ def main():
     rows = []
     for name, component in sorted(list(spares.items()) + list(ties.items())):
         x, y = component.centre()
+        if name in ties:
+            state = "tie"
+        else:
+            state = "used" if any(loads for net, loads in drives.get(name, ())) else "free"
         rows.append((name, component.master, kind_of(component.master), groups.get(name, ""),
-                     "%.3f" % x, "%.3f" % y, component.orient))
+                     "%.3f" % x, "%.3f" % y, component.orient, state))
     with open(args.csv, "w") as handle:
         handle.write(HEADER + "\n")
-        handle.write("name,cell,kind,group,x_um,y_um,orientation\n")
+        handle.write("name,cell,kind,group,x_um,y_um,orientation,state\n")
         for row in rows:
             handle.write(",".join(row) + "\n")
 
