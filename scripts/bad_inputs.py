@@ -209,6 +209,17 @@ def spoil_spare_output(args):
     print(f"bad inputs: {spare} added to net {wired}")
 
 
+def spoil_spare_in_use(args):
+    text = open(args.input).read()
+    spare = re.search(r"sg13g2_inv_1\s+spare_\S+\s*\(\.A\([^()]*\)()\);", text)
+    loaded = re.search(r"sg13g2_nand2_1\s+(?!spare_)\S+\s*\([^;]*?\.A\(([^()\s]+)\s*\)", text)
+    if spare is None or loaded is None:
+        sys.exit(f"bad inputs: no open spare inverter or no loaded net in {args.input}")
+    with open(args.output, "w") as target:
+        target.write(text[:spare.start(1)] + f",\n    .Y({loaded[1]})" + text[spare.start(1):])
+    print(f"bad inputs: a spare inverter drives {loaded[1]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     kinds = parser.add_subparsers(dest="kind", required=True)
@@ -235,12 +246,14 @@ def main():
     cases.add_argument("--address", type=lambda value: int(value, 0), required=True)
     spare_output = kinds.add_parser("spare-output")
     spare_output.add_argument("--lef", nargs="+", required=True)
-    for kind in (gds, metal5, antenna, spef, lef, liberty, sdc, cases, spare_output):
+    spare_in_use = kinds.add_parser("spare-in-use")
+    for kind in (gds, metal5, antenna, spef, lef, liberty, sdc, cases, spare_output, spare_in_use):
         kind.add_argument("input")
         kind.add_argument("output")
     args = parser.parse_args()
     {"gds": spoil_gds, "metal5": spoil_metal5, "antenna": spoil_antenna, "spef": spoil_spef, "lef": spoil_lef,
-     "liberty": spoil_liberty, "sdc": spoil_sdc, "cases": spoil_cases, "spare-output": spoil_spare_output}[args.kind](args)
+     "liberty": spoil_liberty, "sdc": spoil_sdc, "cases": spoil_cases, "spare-output": spoil_spare_output,
+     "spare-in-use": spoil_spare_in_use}[args.kind](args)
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 """Logic of a routed layout as a synthesis-style netlist, under the layout's own names, for the ECO's compare and patch"""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -74,6 +75,7 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist written from the routed database")
     parser.add_argument("--scan-out", required=True, help="output port at the end of the scan chains, tied low in synthesis")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--leave-out", default=None, help="instances left out by name pattern, such as spare_*")
     arguments = parser.parse_args()
 
     try:
@@ -88,7 +90,22 @@ def main():
     if arguments.scan_out not in netlist.ports:
         fail(f"no port {arguments.scan_out} in {arguments.layout}")
     instances = {name: (master, dict(pins)) for name, (master, pins) in netlist.instances.items()}
-    dropped = {"physical": 0, "tie": 0, "buffer": 0, "delay": 0, "scan": 0, "unloaded": 0}
+    dropped = {"left out": 0, "physical": 0, "tie": 0, "buffer": 0, "delay": 0, "scan": 0, "unloaded": 0}
+
+    # Spare cells and their ties are no part of the logic. A loaded net of
+    # theirs would be a spare in use, which the base can't take.
+    if arguments.leave_out:
+        leaving = {name for name in instances if fnmatch.fnmatchcase(name, arguments.leave_out)}
+        for name in leaving:
+            master, pins = instances[name]
+            for pin, net in pins.items():
+                if net is None or not eco_patch.output_pin(master, pin.split("[")[0]):
+                    continue
+                readers = [load for load, _ in netlist.loads.get(net, []) if load not in leaving]
+                if readers or netlist.port_of(net) is not None:
+                    fail(f"{name} ({master}) drives {net}, which {readers[:1] or 'a port'} reads: a spare in use")
+            del instances[name]
+        dropped["left out"] = len(leaving)
 
     # Fillers, diodes and other cells without a driven output
     for name, (master, pins) in list(instances.items()):

@@ -394,7 +394,7 @@ class Design:
                 if (MACRO.match(master) or CLOCK_GATE.match(master)) and name not in other.instances:
                     fail(f"{name} ({master}) is only in the {label} netlist")
         missing = [name for name in self.old_registers & self.new_registers if name not in self.places]
-        if missing:
+        if missing and not getattr(arguments, "proof", False):
             fail(f"{len(missing)} registers of both netlists are not in the routed database, such as {missing[:3]}")
         for name in self.old_registers & self.new_registers:
             if self.old_hashes.of(self.old.instances[name][1]["CLK"]) != self.new_hashes.of(self.new.instances[name][1]["CLK"]):
@@ -444,7 +444,7 @@ def compare(arguments):
     for net in design.surviving:
         by_value.setdefault(old_values.of(net), net)
     pairs = 0
-    for net, (name, pin) in sorted(design.new.drivers.items()):
+    for net, (name, pin) in ([] if arguments.proof else sorted(design.new.drivers.items())):
         master = design.new.instances[name][0]
         if is_cut(master) or master in TIE or BUFFER.match(master):
             continue
@@ -528,8 +528,11 @@ def write_cut(netlist, leaves, points, label, path):
         out.write("\n".join(lines) + "\n")
 
 
-def patch(arguments):
-    design = Design(arguments)
+def cones(design, arguments, only=None, wanted=(), avoid=frozenset()):
+    """Gates, added registers and reconnected endpoints that rebuild the changed cones from the new netlist
+
+    With only, just those endpoints are reconnected, and the nets of the new
+    netlist in wanted are built as well. Drivers in avoid are not reused."""
     new = design.new
     points = json.load(open(arguments.points))
     unproved = {line.strip() for line in open(arguments.open) if line.strip()}
@@ -572,11 +575,11 @@ def patch(arguments):
             sources[net] = result
             return result
         value = design.new_hashes.of(net)
-        if value in design.reusable:
+        if value in design.reusable and design.reusable[value][0] not in avoid:
             name, pin, _ = design.reusable[value]
             sources[net] = ["pin", name, pin]
             return sources[net]
-        if net in proved_pairs:
+        if net in proved_pairs and proved_pairs[net][0] not in avoid:
             sources[net] = ["pin", *proved_pairs[net]]
             return sources[net]
         name, pin = new.drivers[net]
@@ -604,12 +607,24 @@ def patch(arguments):
         for pin, net in sorted(pins.items()):
             if not output_pin(master, pin) and pin not in CLOCK_PINS:
                 registers[name]["inputs"][pin] = source(net)
+    built = {net: source(net) for net in wanted}
     reconnects = []
-    for inst, pin in changed:
+    for inst, pin in (changed if only is None else only):
         if inst == "port":
             reconnects.append((["port", pin], source(pin)))
         else:
             reconnects.append((["pin", inst, pin], source(new.instances[inst][1][pin])))
+    return {"cells": cells, "registers": registers, "reconnects": reconnects, "sources": sources,
+            "changed": changed, "proved_pairs": proved_pairs, "built": built}
+
+
+def patch(arguments):
+    design = Design(arguments)
+    new = design.new
+    added = design.added
+    found = cones(design, arguments)
+    cells, registers, reconnects = found["cells"], found["registers"], found["reconnects"]
+    sources, changed, proved_pairs = found["sources"], found["changed"], found["proved_pairs"]
 
     if len(cells) + len(added) > arguments.max_cells:
         fail(f"{len(cells)} gates and {len(added)} registers to add, more than {arguments.max_cells}: "
@@ -712,6 +727,8 @@ def main():
     commands.choices["compare"].add_argument("--lib", required=True)
     commands.choices["compare"].add_argument("--out", required=True)
     commands.choices["compare"].add_argument("--exclude", help="compare points to leave out, one a line")
+    commands.choices["compare"].add_argument("--proof", action="store_true",
+                                             help="endpoints only, for a patched netlist that must equal the new one")
     commands.choices["patch"].add_argument("--points", required=True)
     commands.choices["patch"].add_argument("--open", required=True, help="compare points not proved equal, one a line")
     commands.choices["patch"].add_argument("--tcl", required=True)
