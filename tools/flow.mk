@@ -118,27 +118,32 @@ $(HANDOFF)/bangkok_bss_127mhz_%.lib: $(HANDOFF)/views.stamp $(HANDOFF)/model_127
 ECO_COMPARE := $(REAL_BUILD)/$(patsubst build/%,%,$(ECO))/compare
 ECO_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(ECO)/open.txt: $(ECO)/compare.stamp $(ECO_BASE)/6_final.def $(ECO_BASE_NETLIST) $(SYNTH)/$(TOP).v
-	@rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)/in
-	python3 scripts/eco_patch.py compare --old $(ECO_BASE_NETLIST) --new $(SYNTH)/$(TOP).v --def $(ECO_BASE)/6_final.def \
-	  --lib $(ECO_LIB) --out $(ECO_COMPARE)
+# Compare rounds: $(1) the compare folder, $(2) the base netlist, $(3) the
+# base's routed DEF, $(4) the new synthesis
+define eco_compare
+	@rm -rf $(1) && mkdir -p $(1)/in
+	python3 scripts/eco_patch.py compare --old $(2) --new $(4) --def $(3) --lib $(ECO_LIB) --out $(1)
 	printf '%s\n' "input_paths: [in/old.v, in/new.v]" "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
 	  "liberty_files: ['$(ECO_LIB)']" "registers: paired" "mode: strict" "control_rule: off" \
-	  "max_reported_differences: 100000" "threads: 8" "budget_wall_s: 1200" "report_json: report.json" > $(ECO_COMPARE)/job.yaml
-	@: > $(ECO_COMPARE)/open.txt; \
+	  "max_reported_differences: 100000" "threads: 8" "budget_wall_s: 1200" "report_json: report.json" > $(1)/job.yaml
+	@: > $(1)/open.txt; \
 	for round in 1 2 3 4 5 6; do \
-	  (cd $(ECO_COMPARE) && $(EQCHECK) --config job.yaml > eqcheck_$$round.log 2>&1); status=$$?; \
+	  (cd $(1) && $(EQCHECK) --config job.yaml > eqcheck_$$round.log 2>&1); status=$$?; \
 	  echo "eco compare round $$round: exit $$status"; \
-	  if [ $$status = 0 ]; then cp $(ECO_COMPARE)/open.txt $@; exit 0; fi; \
-	  if [ $$status != 1 ]; then tail -5 $(ECO_COMPARE)/eqcheck_$$round.log; exit 1; fi; \
-	  before=$$(wc -l < $(ECO_COMPARE)/open.txt); \
-	  grep -o 'Found difference for PO: [A-Za-z0-9_]*' $(ECO_COMPARE)/eqcheck_$$round.log | awk '{print $$5}' \
-	    | sort -u - $(ECO_COMPARE)/open.txt > $(ECO_COMPARE)/open.next; \
-	  mv $(ECO_COMPARE)/open.next $(ECO_COMPARE)/open.txt; \
-	  if [ $$(wc -l < $(ECO_COMPARE)/open.txt) = $$before ]; then echo "eco compare: no new difference named"; exit 1; fi; \
-	  python3 scripts/eco_patch.py compare --old $(ECO_BASE_NETLIST) --new $(SYNTH)/$(TOP).v --def $(ECO_BASE)/6_final.def \
-	    --lib $(ECO_LIB) --out $(ECO_COMPARE) --exclude $(ECO_COMPARE)/open.txt || exit 1; \
+	  if [ $$status = 0 ]; then cp $(1)/open.txt $@; exit 0; fi; \
+	  if [ $$status != 1 ]; then tail -5 $(1)/eqcheck_$$round.log; exit 1; fi; \
+	  before=$$(wc -l < $(1)/open.txt); \
+	  grep -o 'Found difference for PO: [A-Za-z0-9_]*' $(1)/eqcheck_$$round.log | awk '{print $$5}' \
+	    | sort -u - $(1)/open.txt > $(1)/open.next; \
+	  mv $(1)/open.next $(1)/open.txt; \
+	  if [ $$(wc -l < $(1)/open.txt) = $$before ]; then echo "eco compare: no new difference named"; exit 1; fi; \
+	  python3 scripts/eco_patch.py compare --old $(2) --new $(4) --def $(3) --lib $(ECO_LIB) --out $(1) \
+	    --exclude $(1)/open.txt || exit 1; \
 	done; echo "eco compare: differences left after 6 rounds"; exit 1
+endef
+
+$(ECO)/open.txt: $(ECO)/compare.stamp $(ECO_BASE)/6_final.def $(ECO_BASE_NETLIST) $(SYNTH)/$(TOP).v
+	$(call eco_compare,$(ECO_COMPARE),$(ECO_BASE_NETLIST),$(ECO_BASE)/6_final.def,$(SYNTH)/$(TOP).v)
 
 $(ECO)/edits.tcl: $(ECO)/open.txt
 	python3 scripts/eco_patch.py patch --old $(ECO_BASE_NETLIST) --new $(SYNTH)/$(TOP).v --def $(ECO_BASE)/6_final.def \
@@ -200,3 +205,58 @@ eco-stage: $(SPARES_LAYOUT)/6_final.odb
 $(ECO_TRIAL)/6_final.odb $(ECO_TRIAL)/6_final.def $(ECO_TRIAL)/6_final.v $(ECO_TRIAL)/6_final.spef &: \
   $(ECO_TRIAL)/final.stamp $(SPARES_LAYOUT)/6_final.odb
 	$(MAKE) eco-stage ECO_STAGE_OUT=$(ECO_TRIAL) ECO_STAGE_PATCH=$(ECO_TRIAL_PATCH)
+
+# Metal-only ECO on the spare cells: the compare rounds against the spares
+# layout's base, then the cones mapped onto the spare kinds and proved equal
+# to the cones as synthesized
+SPARE_ECO_COMPARE = $(REAL_BUILD)/$(patsubst build/%,%,$(SPARE_ECO))/compare
+SPARE_MAP = $(REAL_BUILD)/$(patsubst build/%,%,$(SPARE_ECO))/map
+
+$(SPARE_ECO)/open.txt: $(SPARE_ECO)/compare.stamp $(SPARE_ECO)/base.pass $(SPARE_ECO_BASE)/6_final.def $(SPARE_ECO_BASE_NETLIST) $(SPARE_ECO_SYNTH)
+	$(call eco_compare,$(SPARE_ECO_COMPARE),$(SPARE_ECO_BASE_NETLIST),$(SPARE_ECO_BASE)/6_final.def,$(SPARE_ECO_SYNTH))
+
+# One mapping for each set of kinds (SPARE_MAP_BARRED_<variant> names the
+# kinds left out). A barred cell left in the netlist (OUT-012) fails it.
+$(SPARE_ECO)/mapped_%.v: $(SPARE_ECO)/cones.v $(SPARE_ECO)/cones_logic.v tools/spare_map.tcl
+	@rm -rf $(SPARE_MAP)/$* && mkdir -p $(SPARE_MAP)/$*/in
+	cp $(SPARE_ECO)/cones.v $(SPARE_ECO)/cones_logic.v $(SPARE_MAP)/$*/in/
+	$(GATESYN) tools/spare_map.tcl $(ECO_LIB) $(SPARE_MAP)/$*/in/cones_logic.v $(SPARE_MAP)/$*/in/mapped.v $(SPARE_MAP)/$* \
+	  $(filter-out $(SPARE_MAP_BARRED_$*),$(SPARE_KIND_CELLS)) > $(SPARE_MAP)/$*/map.log 2>&1 || { tail -20 $(SPARE_MAP)/$*/map.log; exit 1; }
+	@! grep 'OUT-012' $(SPARE_MAP)/$*/map.log
+	printf '%s\n' "input_paths: [in/cones.v, in/mapped.v]" "verilog_design1_top: spare_cones" "verilog_design2_top: spare_cones" \
+	  "liberty_files: ['$(ECO_LIB)']" "mode: strict" "threads: 8" "budget_wall_s: 600" "report_json: report.json" > $(SPARE_MAP)/$*/job.yaml
+	cd $(SPARE_MAP)/$* && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	cp $(SPARE_MAP)/$*/in/mapped.v $@
+
+# The patched base against the new synthesis at every register input and
+# output port, in one round: a difference fails
+SPARE_PROOF = $(REAL_BUILD)/$(patsubst build/%,%,$(SPARE_ECO))/proof
+$(SPARE_ECO)/proof.pass: $(SPARE_ECO)/patched.v $(SPARE_ECO_SYNTH) $(SPARE_ECO_BASE)/6_final.def
+	@rm -rf $(SPARE_PROOF) && mkdir -p $(SPARE_PROOF)/in
+	python3 scripts/eco_patch.py compare --proof --old $< --new $(SPARE_ECO_SYNTH) --def $(SPARE_ECO_BASE)/6_final.def \
+	  --lib $(ECO_LIB) --out $(SPARE_PROOF)
+	printf '%s\n' "input_paths: [in/old.v, in/new.v]" "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
+	  "liberty_files: ['$(ECO_LIB)']" "registers: paired" "mode: strict" "control_rule: off" \
+	  "threads: 8" "budget_wall_s: 1200" "report_json: report.json" > $(SPARE_PROOF)/job.yaml
+	cd $(SPARE_PROOF) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { grep -m 10 'Found difference' eqcheck.log; tail -3 eqcheck.log; exit 1; }
+	@touch $@
+
+# Both proofs on bad inputs: the chosen mapping with one nand2 made a nor2,
+# and the base without the patch, must each show a difference (exit 1)
+SPARE_BAD = $(REAL_BUILD)/check_bad/spare_eco
+.PHONY: check-spare-eco-bad
+check-spare-eco-bad: $(SPARE_ECO)/chosen.txt $(SPARE_ECO)/cones.v $(SPARE_ECO_BASE_NETLIST) $(SPARE_ECO_SYNTH)
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)/map/in $(SPARE_BAD)/proof/in
+	cp $(SPARE_ECO)/cones.v $(SPARE_BAD)/map/in/cones.v
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $$(cat $(SPARE_ECO)/chosen.txt) > $(SPARE_BAD)/map/in/mapped.v
+	@! cmp -s $$(cat $(SPARE_ECO)/chosen.txt) $(SPARE_BAD)/map/in/mapped.v
+	printf '%s\n' "input_paths: [in/cones.v, in/mapped.v]" "verilog_design1_top: spare_cones" "verilog_design2_top: spare_cones" \
+	  "liberty_files: ['$(ECO_LIB)']" "mode: strict" "threads: 8" "budget_wall_s: 600" "report_json: report.json" > $(SPARE_BAD)/map/job.yaml
+	cd $(SPARE_BAD)/map && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; test $$? = 1
+	python3 scripts/eco_patch.py compare --proof --old $(SPARE_ECO_BASE_NETLIST) --new $(SPARE_ECO_SYNTH) \
+	  --def $(SPARE_ECO_BASE)/6_final.def --lib $(ECO_LIB) --out $(SPARE_BAD)/proof
+	printf '%s\n' "input_paths: [in/old.v, in/new.v]" "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
+	  "liberty_files: ['$(ECO_LIB)']" "registers: paired" "mode: strict" "control_rule: off" \
+	  "threads: 8" "budget_wall_s: 1200" "report_json: report.json" > $(SPARE_BAD)/proof/job.yaml
+	cd $(SPARE_BAD)/proof && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; test $$? = 1
+	@echo "the spare ECO's proofs fail on a mapping with one gate changed and on the base without the patch, as they must"
