@@ -45,6 +45,24 @@ SPARES_LAYOUT := build/flow_spares
 ECO_TRIAL := build/flow_trial
 ECO_TRIAL_PATCH := flow/patches/trial.txt
 HOLD := build/hold_stages
+# The metal-only ECO on the spare cells (make spare-fit, make spare-eco)
+SPARE_ECO_BASE := $(SPARES_LAYOUT)
+SPARE_ECO_BASE_FOLDER := build/spare_eco_base
+SPARE_ECO_BASE_NETLIST := $(SPARE_ECO_BASE_FOLDER)/$(TOP).v
+SPARE_ECO ?= build/spare_eco
+SPARE_ECO_SYNTH ?= $(SYNTH)/$(TOP).v
+SPARE_ECO_PREFIX := eco18
+SPARE_REACH_UM ?= 200
+SPARE_KIND_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xnor2_1 sg13g2_mux2_1 \
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_1 sg13g2_buf_4
+# Mappings of the cones: every spare kind, and sets without the kinds that
+# run short first, since a group holds one of each but two nand2 and nor2
+SPARE_MAP_VARIANTS := all no_a21oi no_aoi nand_nor
+SPARE_MAP_BARRED_all :=
+SPARE_MAP_BARRED_no_a21oi := sg13g2_a21oi_1
+SPARE_MAP_BARRED_no_aoi := sg13g2_a21oi_1 sg13g2_o21ai_1
+SPARE_MAP_BARRED_nand_nor := sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_mux2_1 sg13g2_xnor2_1
+SPARE_MAPPED := $(foreach variant,$(SPARE_MAP_VARIANTS),$(SPARE_ECO)/mapped_$(variant).v)
 # Sign-off settings shared by both speed grades
 SIGNOFF_COMMON := signoff/$(TOP).common.toml
 # The layout of record and its frozen check
@@ -970,3 +988,82 @@ ci: ci-function ci-flow
 
 ci-function: model-test check-cases
 	timeout 3600 signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Metal-only ECO on the spare cells of the layout of record
+# The base is the spares layout's logic, with the spare cells and their ties
+# left out (SPARE_ECO_BASE_NETLIST); the compare and the cones are those of
+# the ECO above, against SPARE_ECO_SYNTH (the tree's synthesis unless told
+# otherwise). The cones are mapped onto the kinds that the spare groups hold,
+# proved equal to the cones, and each gate and new register is assigned to
+# the free spare of its kind nearest its own connections. make spare-fit
+# writes the report (fit.txt) and, when everything fits within
+# SPARE_REACH_UM, the patch (patch.txt) that make spare-eco routes.
+$(SPARE_ECO_BASE_FOLDER)/inputs.stamp: $(SPARE_ECO_BASE)/6_final.v scripts/eco_base.py scripts/eco_patch.py FORCE
+	$(stamp)
+$(SPARE_ECO_BASE_NETLIST): $(SPARE_ECO_BASE_FOLDER)/inputs.stamp
+	python3 scripts/eco_base.py --layout $(SPARE_ECO_BASE)/6_final.v --scan-out scan_out --leave-out 'spare_*' --out $@
+
+.PHONY: spare-eco-base check-spare-eco-base check-spare-eco-base-bad spare-fit spare-eco t5-scratch spare-fit-t5 spare-eco-t5
+spare-eco-base: $(SPARE_ECO_BASE_NETLIST)
+CHECK_SPARE_ECO_BASE = python3 scripts/check_eco_base.py --layout $(SPARE_ECO_BASE)/6_final.v --lib $(ECO_LIB) --scan-out scan_out
+check-spare-eco-base: $(SPARE_ECO_BASE_NETLIST) $(SPARE_ECO_BASE)/6_final.v
+	$(CHECK_SPARE_ECO_BASE) --base $<
+
+# The base with one spare inverter wired into a loaded net must be refused
+check-spare-eco-base-bad: $(SPARE_ECO_BASE)/6_final.v
+	@mkdir -p build/check_bad
+	python3 scripts/bad_inputs.py spare-in-use $< build/check_bad/spare_in_use.v
+	@if python3 scripts/eco_base.py --layout build/check_bad/spare_in_use.v --scan-out scan_out --leave-out 'spare_*' \
+	  --out build/check_bad/spare_in_use_base.v > build/check_bad/spare_in_use.log; then \
+	  echo "the spare ECO's base took a spare whose output is read"; exit 1; fi
+	@grep -q 'FAIL eco base: spare_.* a spare in use' build/check_bad/spare_in_use.log
+	@echo "the spare ECO's base fails on a spare in use, as it must"
+
+$(SPARE_ECO)/base.pass: $(SPARE_ECO_BASE_NETLIST) $(SPARE_ECO_BASE)/6_final.v scripts/check_eco_base.py
+	@mkdir -p $(@D)
+	$(CHECK_SPARE_ECO_BASE) --base $< > $(SPARE_ECO)/base_check.log || { cat $(SPARE_ECO)/base_check.log; exit 1; }
+	@touch $@
+$(SPARE_ECO)/compare.stamp: $(SPARE_ECO_BASE_FOLDER)/inputs.stamp $(SPARE_ECO_SYNTH) scripts/eco_patch.py FORCE
+	$(stamp)
+
+$(SPARE_ECO)/cones.v $(SPARE_ECO)/cones_logic.v $(SPARE_ECO)/cones.json &: $(SPARE_ECO)/open.txt scripts/spare_patch.py
+	python3 scripts/spare_patch.py cones --old $(SPARE_ECO_BASE_NETLIST) --new $(SPARE_ECO_SYNTH) --def $(SPARE_ECO_BASE)/6_final.def \
+	  --points $(SPARE_ECO_COMPARE)/points.json --open $< --prefix $(SPARE_ECO_PREFIX) --lib $(ECO_LIB) \
+	  --verilog $(SPARE_ECO)/cones.v --logic $(SPARE_ECO)/cones_logic.v --json $(SPARE_ECO)/cones.json
+
+# The report and, when it fits, the patch; chosen.txt names the mapping
+$(SPARE_ECO)/fit.txt $(SPARE_ECO)/chosen.txt &: $(SPARE_MAPPED) $(SPARE_ECO)/cones.json $(SPARE_ECO_BASE)/6_final.def scripts/spare_patch.py
+	rm -f $(SPARE_ECO)/patch.txt
+	python3 scripts/spare_patch.py assign --cones $(SPARE_ECO)/cones.json --mapped $(SPARE_MAPPED) \
+	  --def $(SPARE_ECO_BASE)/6_final.def --lef $(LEFS) --prefix $(SPARE_ECO_PREFIX) --reach $(SPARE_REACH_UM) \
+	  --chosen $(SPARE_ECO)/chosen.txt --patch $(SPARE_ECO)/patch.txt --report $(SPARE_ECO)/fit.txt > $(SPARE_ECO)/fit.log \
+	  || grep -q '^Verdict: does not fit' $(SPARE_ECO)/fit.txt
+
+# The base with the chosen mapping in, which the proof holds to the new synthesis
+$(SPARE_ECO)/patched.v: $(SPARE_ECO)/chosen.txt $(SPARE_ECO)/cones.json $(SPARE_ECO_BASE_NETLIST) scripts/spare_patch.py
+	python3 scripts/spare_patch.py patched --old $(SPARE_ECO_BASE_NETLIST) --cones $(SPARE_ECO)/cones.json \
+	  --mapped $$(cat $(SPARE_ECO)/chosen.txt) --prefix $(SPARE_ECO_PREFIX) --out $@
+
+$(SPARE_ECO)/patch.txt: $(SPARE_ECO)/fit.txt
+	@test -f $@ || { grep '^Verdict' $(SPARE_ECO)/fit.txt; exit 1; }
+spare-fit: $(SPARE_ECO)/fit.txt $(SPARE_ECO)/proof.pass
+	@grep '^Verdict' $(SPARE_ECO)/fit.txt
+
+# The patch on the spares layout by the metal-only ECO stage
+spare-eco: $(SPARE_ECO)/patch.txt $(SPARE_ECO)/proof.pass $(SPARES_LAYOUT)/6_final.odb
+	$(MAKE) eco-stage ECO_STAGE_OUT=$(SPARE_ECO)/layout ECO_STAGE_PATCH=$(SPARE_ECO)/patch.txt ECO_REACH_UM=$(SPARE_REACH_UM)
+
+# Scratch change of review case T5 on a copy of the tree, for trying the
+# spare ECO until the change of function lands
+T5_SCRATCH := build/t5_scratch
+$(T5_SCRATCH)/src/build/synth/$(TOP).v: tests/t5/t5_select.diff
+	rm -rf $(T5_SCRATCH)/src
+	mkdir -p $(T5_SCRATCH)/src/build
+	git archive HEAD | tar -x -C $(T5_SCRATCH)/src
+	patch -d $(T5_SCRATCH)/src -p1 < tests/t5/t5_select.diff
+	$(MAKE) -C $(T5_SCRATCH)/src synth
+t5-scratch: $(T5_SCRATCH)/src/build/synth/$(TOP).v
+spare-fit-t5: $(T5_SCRATCH)/src/build/synth/$(TOP).v
+	$(MAKE) spare-fit SPARE_ECO=build/spare_eco_t5 SPARE_ECO_SYNTH=$<
+spare-eco-t5: $(T5_SCRATCH)/src/build/synth/$(TOP).v
+	$(MAKE) spare-eco SPARE_ECO=build/spare_eco_t5 SPARE_ECO_SYNTH=$<
