@@ -1,15 +1,23 @@
 # Metal-only ECO on the spare cells
-# Each gate of the patch takes the nearest free spare of its cell, found by
-# query on the routed spares layout; its inputs leave their tie nets and
-# join the patch's nets. No cell is added, moved or removed. Only the nets
-# whose pins changed lose their wires, and the router takes them again on
-# Metal2 to Metal4, so that Via4, Metal5 and the grid layers above stay as
-# they are (specification, section Spare cells).
+# Each gate of the patch takes a free spare of its cell: the one that the
+# patch names, or else the nearest to the change, found by query on the
+# routed spares layout. Its inputs leave their tie nets and join the patch's
+# nets. No cell is added, moved or removed. Only the nets whose pins changed
+# lose their wires, and the router takes them again on Metal1 to Metal4, so
+# that Via4, Metal5 and the grid layers above stay as they are
+# (specification, section Spare cells).
 #
 # A patch is a text file of lines:
 #   net NAME                    a new net
-#   gate NAME CELL PIN NET ...  a gate on a spare of CELL, with the nets of
-#                               its pins; inputs not named stay tied
+#   gate NAME CELL PIN NET ...  a gate on the nearest spare of CELL, with the
+#                               nets of its pins; inputs not named stay tied
+#   spare NAME CELL SPARE PIN NET ...
+#                               a gate on the spare instance SPARE
+#   register NAME CELL SPARE PIN NET ...
+#                               a register on the spare flop SPARE, which
+#                               takes the register's name (CLK on a leaf of
+#                               its clock tree, RESET_B on its reset)
+#   pin INST PIN NET            one input pin moves to NET
 #   loads FROM TO               every load of net FROM moves to net TO
 read_db $env(ECO_START)/6_final.odb
 source flow/corners.tcl
@@ -20,7 +28,7 @@ file mkdir $reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {[info exists env(ECO_REACH_UM)] ? $env(ECO_REACH_UM) : 200.0}]
-set eco_layers Metal2-Metal4
+set eco_layers Metal1-Metal4
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -44,8 +52,8 @@ foreach line [split [read $patch_file] \n] {
 close $patch_file
 if {![llength $lines]} { error "eco: $env(ECO_PATCH) holds no edit" }
 
-# The anchor: the centre of the cells on the nets that the patch names and
-# the release already has
+# The anchor of the gates without a named spare: the centre of the cells on
+# the nets that the patch names and the release already has
 set xs 0.0
 set ys 0.0
 set count 0
@@ -63,7 +71,7 @@ foreach line $lines {
 }
 if {!$count} { error "eco: the patch names no net of the layout" }
 set anchor [list [expr {$xs / $count}] [expr {$ys / $count}]]
-puts [format "eco: anchor at %.1f %.1f um" {*}$anchor]
+if {[llength [lsearch -all -index 0 $lines gate]]} { puts [format "eco: anchor at %.1f %.1f um" {*}$anchor] }
 
 global_route -start_incremental
 
@@ -87,6 +95,30 @@ proc free_spare {cell} {
   list $best $distance
 }
 
+proc connect_pins {name cell spare pins} {
+  foreach {pin net_name} $pins {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: gate $name: $cell has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      lappend ::touched [$old getName]
+      $iterm disconnect
+    }
+    $iterm connect [find_net $net_name]
+    lappend ::touched $net_name
+  }
+}
+
+proc named_spare {name cell spare_name} {
+  set spare [$::block findInst $spare_name]
+  if {$spare eq "NULL"} { error "eco: gate $name: no spare $spare_name" }
+  if {[[$spare getMaster] getName] ne $cell} { error "eco: gate $name: $spare_name is no $cell" }
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { error "eco: gate $name: $spare_name is in use" }
+  }
+  return $spare
+}
+
 set touched {}
 set gates {}
 set map [open $out/eco_map.txt w]
@@ -106,21 +138,45 @@ foreach line $lines {
       }
       # A spare gate is dont_touch until an ECO takes it, and again after
       $spare setDoNotTouch 0
-      foreach {pin net_name} $pins {
-        set iterm [$spare findITerm $pin]
-        if {$iterm eq "NULL"} { error "eco: gate $name: $cell has no pin $pin" }
-        set old [$iterm getNet]
-        if {$old ne "NULL"} {
-          lappend touched [$old getName]
-          $iterm disconnect
-        }
-        $iterm connect [find_net $net_name]
-        lappend touched $net_name
-      }
+      connect_pins $name $cell $spare $pins
       if {![string match sg13g2_sdf* $cell]} { $spare setDoNotTouch 1 }
       lappend gates [$spare getName]
       puts $map [format "%s %s %s %.1f" $name $cell [$spare getName] $distance]
       puts [format "eco: gate %s on %s, %.1f um from the change" $name [$spare getName] $distance]
+    }
+    spare {
+      set pins [lassign $line - name cell spare_name]
+      set spare [named_spare $name $cell $spare_name]
+      $spare setDoNotTouch 0
+      connect_pins $name $cell $spare $pins
+      $spare setDoNotTouch 1
+      lappend gates $spare_name
+      lassign [centre $spare] x y
+      puts $map [format "%s %s %s %.1f %.1f" $name $cell $spare_name $x $y]
+    }
+    register {
+      set pins [lassign $line - name cell spare_name]
+      set spare [named_spare $name $cell $spare_name]
+      connect_pins $name $cell $spare $pins
+      # The flop takes the register's name, as sign-off pairs registers by name
+      if {![$spare rename $name]} { error "eco: register $name: the name is taken" }
+      lappend gates $name
+      lassign [centre $spare] x y
+      puts $map [format "%s %s %s %.1f %.1f" $name $cell $spare_name $x $y]
+    }
+    pin {
+      lassign [lrange $line 1 3] inst_name pin net_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { error "eco: pin: no instance $inst_name" }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} { error "eco: pin: $inst_name has no input $pin" }
+      set old [$iterm getNet]
+      if {$old ne "NULL"} {
+        lappend touched [$old getName]
+        $iterm disconnect
+      }
+      $iterm connect [find_net $net_name]
+      lappend touched $net_name
     }
     loads {
       lassign [lrange $line 1 2] from to
