@@ -22,6 +22,8 @@
 read_db $env(ECO_START)/6_final.odb
 source flow/corners.tcl
 source flow/layers.tcl
+# The touched nets may take Metal1 as well; every other net keeps its wires
+set_routing_layers -signal Metal1-Metal5
 set out $env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports
@@ -47,7 +49,8 @@ set lines {}
 foreach line [split [read $patch_file] \n] {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} continue
-  lappend lines $line
+  # Words as written: a list would drop the backslashes of escaped names
+  lappend lines [regexp -all -inline {\S+} $line]
 }
 close $patch_file
 if {![llength $lines]} { error "eco: $env(ECO_PATCH) holds no edit" }
