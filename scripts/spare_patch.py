@@ -575,6 +575,7 @@ def endpoint_pin(place, inst, pin):
 
 
 def assign(arguments):
+    arguments.reaches = sorted(set(arguments.reaches) | {arguments.reach})
     summary = json.load(open(arguments.cones))
     place = Placement(arguments.def_path, arguments.lef)
     prefix = arguments.prefix
@@ -950,6 +951,10 @@ def plan(path, summary, place, arguments):
         report.append(f"Registers the RTL drops, left in place with their loads cut: {len(removed)}")
     short = [f"{row['kind']} ({row['needed']} needed, {row[arguments.reach]} in reach)" for row in counts
              if not row[f"fits{arguments.reach}"]]
+    far_gates = sorted((d, n) for n, d in assigned.items() if d > arguments.reach)
+    if far_gates:
+        short.append(f"{len(far_gates)} on spares beyond {arguments.reach:.0f} um of their connections ("
+                     + ", ".join(f"{n} {d:.0f} um" for d, n in reversed(far_gates)) + ")")
     if far_leaves:
         short.append(f"clock or reset leaf with room beyond {arguments.reach:.0f} um for {', '.join(far_leaves)}")
     if fits:
