@@ -216,12 +216,13 @@ $(SPARE_ECO)/open.txt: $(SPARE_ECO)/compare.stamp $(SPARE_ECO)/base.pass $(SPARE
 	$(call eco_compare,$(SPARE_ECO_COMPARE),$(SPARE_ECO_BASE_NETLIST),$(SPARE_ECO_BASE)/6_final.def,$(SPARE_ECO_SYNTH))
 
 # One mapping for each set of kinds (SPARE_MAP_BARRED_<variant> names the
-# kinds left out). A barred cell left in the netlist (OUT-012) fails it.
+# kinds left out, SPARE_MAP_GOAL_<variant> the goal, area by default). A
+# barred cell left in the netlist (OUT-012) fails it.
 $(SPARE_ECO)/mapped_%.v: $(SPARE_ECO)/cones.v $(SPARE_ECO)/cones_logic.v tools/spare_map.tcl
 	@rm -rf $(SPARE_MAP)/$* && mkdir -p $(SPARE_MAP)/$*/in
 	cp $(SPARE_ECO)/cones.v $(SPARE_ECO)/cones_logic.v $(SPARE_MAP)/$*/in/
 	$(GATESYN) tools/spare_map.tcl $(ECO_LIB) $(SPARE_MAP)/$*/in/cones_logic.v $(SPARE_MAP)/$*/in/mapped.v $(SPARE_MAP)/$* \
-	  $(filter-out $(SPARE_MAP_BARRED_$*),$(SPARE_KIND_CELLS)) > $(SPARE_MAP)/$*/map.log 2>&1 || { tail -20 $(SPARE_MAP)/$*/map.log; exit 1; }
+	  $(or $(SPARE_MAP_GOAL_$*),area) $(filter-out $(SPARE_MAP_BARRED_$*),$(SPARE_KIND_CELLS)) > $(SPARE_MAP)/$*/map.log 2>&1 || { tail -20 $(SPARE_MAP)/$*/map.log; exit 1; }
 	@! grep 'OUT-012' $(SPARE_MAP)/$*/map.log
 	printf '%s\n' "input_paths: [in/cones.v, in/mapped.v]" "verilog_design1_top: spare_cones" "verilog_design2_top: spare_cones" \
 	  "liberty_files: ['$(ECO_LIB)']" "mode: strict" "threads: 8" "budget_wall_s: 600" "report_json: report.json" > $(SPARE_MAP)/$*/job.yaml
