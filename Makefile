@@ -56,8 +56,14 @@ SPARE_REACH_UM ?= 200
 SPARE_KIND_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xnor2_1 sg13g2_mux2_1 \
   sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_1 sg13g2_buf_4
 # Mappings of the cones: every spare kind, and sets without the kinds that
-# run short first, since a group holds one of each but two nand2 and nor2
-SPARE_MAP_VARIANTS := all no_a21oi no_aoi nand_nor
+# run short first, since a group holds one of each but two nand2 and nor2;
+# for area, and for depth, since each link of a chain of spares is a long
+# wire on a weak gate
+SPARE_MAP_VARIANTS := all no_a21oi no_aoi nand_nor speed speed_no_a21oi
+SPARE_MAP_GOAL_speed := speed
+SPARE_MAP_GOAL_speed_no_a21oi := speed
+SPARE_MAP_BARRED_speed :=
+SPARE_MAP_BARRED_speed_no_a21oi := sg13g2_a21oi_1
 SPARE_MAP_BARRED_all :=
 SPARE_MAP_BARRED_no_a21oi := sg13g2_a21oi_1
 SPARE_MAP_BARRED_no_aoi := sg13g2_a21oi_1 sg13g2_o21ai_1
@@ -1067,3 +1073,15 @@ spare-fit-t5: $(T5_SCRATCH)/src/build/synth/$(TOP).v
 	$(MAKE) spare-fit SPARE_ECO=build/spare_eco_t5 SPARE_ECO_SYNTH=$<
 spare-eco-t5: $(T5_SCRATCH)/src/build/synth/$(TOP).v
 	$(MAKE) spare-eco SPARE_ECO=build/spare_eco_t5 SPARE_ECO_SYNTH=$<
+
+# The RTL of another commit (SPARE_COMMIT, such as main before it is
+# merged) synthesized in a copy of its tree, against the same spares layout
+.PHONY: spare-fit-commit
+SPARE_COMMIT ?= HEAD
+SPARE_COMMIT_TREE = build/rtl_$(shell git rev-parse --short $(SPARE_COMMIT))
+spare-fit-commit:
+	@if [ ! -f $(SPARE_COMMIT_TREE)/src/build/synth/$(TOP).v ]; then \
+	  rm -rf $(SPARE_COMMIT_TREE) && mkdir -p $(SPARE_COMMIT_TREE)/src/build && \
+	  git archive $(SPARE_COMMIT) | tar -x -C $(SPARE_COMMIT_TREE)/src && \
+	  $(MAKE) -C $(SPARE_COMMIT_TREE)/src synth; fi
+	$(MAKE) spare-fit SPARE_ECO=$(SPARE_COMMIT_TREE)/spare_eco SPARE_ECO_SYNTH=$(SPARE_COMMIT_TREE)/src/build/synth/$(TOP).v

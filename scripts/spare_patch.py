@@ -583,16 +583,16 @@ def assign(arguments):
     if taken:
         fail(f"{len(taken)} nets of the layout are named {prefix}_*, such as {taken[:3]}: give this ECO a prefix of its own")
 
-    # Each mapping is planned; the first that fits with the least wire wins,
-    # else the one with the fewest gates out of reach
+    # Each mapping is planned; of those that fit, the one with the shortest
+    # chain of spares wins, else the one with the fewest gates out of reach
     plans = [plan(path, summary, place, arguments) for path in arguments.mapped]
-    best = min(plans, key=lambda result: (not result["fits"], result["out_of_reach"], result["wire"]))
+    best = min(plans, key=lambda result: (not result["fits"], result["out_of_reach"], result["chain"][1], result["wire"]))
     report = [f"{HEADER} from {arguments.cones} on {arguments.def_path}", "",
               f"Mappings onto the spare kinds (the cones: {summary['method']})", "",
-              "Mapping                                   gates  out of reach  wire (um)  fits"]
+              "Mapping                                   gates  out of reach  wire (um)  longest chain (gates, um)  fits"]
     for result in plans:
         report.append(f"{result['path']:<40} {result['gates']:>6} {result['out_of_reach']:>13} {result['wire']:>10.0f}  "
-                      f"{'yes' if result['fits'] else 'no'}")
+                      f"{result['chain'][0]:>13} {result['chain'][1]:>10.0f}  {'yes' if result['fits'] else 'no'}")
     report += ["", f"Chosen: {best['path']}", ""] + best["report"]
     with open(arguments.report, "w") as out:
         out.write("\n".join(report) + "\n")
@@ -944,7 +944,36 @@ def plan(path, summary, place, arguments):
             clock, reset = leaf["clock"], leaf["reset"]
             report.append(f"{name:<29} {clock[0]} ({clock[2]}, {clock[1]:.0f})  {reset[0]} ({reset[2]}, {reset[1]:.0f}), "
                           f"{leaf['reset_root']}")
-    report += ["", f"Estimated wire added: {sum(added_wire.values()):.0f} um on {len(added_wire)} nets "
+    # Longest chain of spares in series, and the wire between its links
+    drivers = {}
+    for name, gate in gates.items():
+        if gate["kind"] == REGISTER:
+            continue
+        for pin, (kind, net) in gate["pins"].items():
+            if pin in ("X", "Y") and kind == "patch":
+                drivers[net] = name
+    chain = {}
+
+    def longest(name):
+        if name in chain:
+            return chain[name]
+        chain[name] = (1, 0.0, [name])
+        best = (1, 0.0, [name])
+        for pin, (kind, net) in gates[name]["pins"].items():
+            if pin in ("X", "Y") or net not in drivers or drivers[net] not in chosen:
+                continue
+            depth, length, names = longest(drivers[net])
+            step = manhattan(place.centre(chosen[drivers[net]]), place.centre(chosen[name]))
+            if (depth + 1, length + step) > best[:2]:
+                best = (depth + 1, length + step, names + [name])
+        chain[name] = best
+        return best
+
+    deepest = max((longest(name) for name in gates if gates[name]["kind"] != REGISTER and name in chosen),
+                  default=(0, 0.0, []))
+    report += ["", f"Longest chain of spares in series: {deepest[0]} gates with {deepest[1]:.0f} um between them "
+               f"({' > '.join(deepest[2])})"]
+    report += [f"Estimated wire added: {sum(added_wire.values()):.0f} um on {len(added_wire)} nets "
                f"(half-perimeter after less before)"]
     removed = summary["registers_removed"]
     if removed:
@@ -976,7 +1005,7 @@ def plan(path, summary, place, arguments):
     for (inst, pin), (kind, net) in moves:
         lines.append(f"pin {inst} {pin} {net}")
     return {"path": path, "fits": fits, "gates": len(gates) - len(registers), "wire": sum(added_wire.values()),
-            "out_of_reach": out_of_reach, "report": report[2:], "patch": lines}
+            "out_of_reach": out_of_reach, "chain": deepest, "report": report[2:], "patch": lines}
 
 
 # The base with the patch applied, for the proof against the new synthesis
