@@ -591,8 +591,12 @@ def assign(arguments):
               f"Mappings onto the spare kinds (the cones: {summary['method']})", "",
               "Mapping                                   gates  out of reach  wire (um)  longest chain (gates, um)  fits"]
     for result in plans:
-        report.append(f"{result['path']:<40} {result['gates']:>6} {result['out_of_reach']:>13} {result['wire']:>10.0f}  "
-                      f"{result['chain'][0]:>13} {result['chain'][1]:>10.0f}  {'yes' if result['fits'] else 'no'}")
+        if result["assigned"]:
+            figures = f"{result['wire']:>10.0f}  {result['chain'][0]:>13} {result['chain'][1]:>10.0f}"
+        else:
+            figures = f"{'-':>10}  {'-':>13} {'-':>10}"
+        report.append(f"{result['path']:<40} {result['gates']:>6} {result['out_of_reach']:>13} {figures}  "
+                      f"{'yes' if result['fits'] else 'no'}")
     report += ["", f"Chosen: {best['path']}", ""] + best["report"]
     with open(arguments.report, "w") as out:
         out.write("\n".join(report) + "\n")
@@ -971,6 +975,8 @@ def plan(path, summary, place, arguments):
 
     deepest = max((longest(name) for name in gates if gates[name]["kind"] != REGISTER and name in chosen),
                   default=(0, 0.0, []))
+    if not chosen:
+        report += ["", "No assignment: a kind needs more spares than the layout has free"]
     report += ["", f"Longest chain of spares in series: {deepest[0]} gates with {deepest[1]:.0f} um between them "
                f"({' > '.join(deepest[2])})"]
     report += [f"Estimated wire added: {sum(added_wire.values()):.0f} um on {len(added_wire)} nets "
@@ -1005,7 +1011,7 @@ def plan(path, summary, place, arguments):
     for (inst, pin), (kind, net) in moves:
         lines.append(f"pin {inst} {pin} {net}")
     return {"path": path, "fits": fits, "gates": len(gates) - len(registers), "wire": sum(added_wire.values()),
-            "out_of_reach": out_of_reach, "chain": deepest, "report": report[2:], "patch": lines}
+            "out_of_reach": out_of_reach, "chain": deepest, "assigned": bool(chosen), "report": report[2:], "patch": lines}
 
 
 # The base with the patch applied, for the proof against the new synthesis
