@@ -1003,7 +1003,10 @@ ci-function: model-test check-cases
 # proved equal to the cones, and each gate and new register is assigned to
 # the free spare of its kind nearest its own connections. make spare-fit
 # writes the report (fit.txt) and, when everything fits within
-# SPARE_REACH_UM, the patch (patch.txt) that make spare-eco routes.
+# SPARE_REACH_UM, the patch (patch.txt) that make spare-eco routes. A patch
+# that loads a net routed on Via4 or above does not fit, since the stage
+# routes touched nets below Metal5; SPARE_ALLOW_HELD=1 writes it anyway, for
+# a trial of the stage.
 $(SPARE_ECO_BASE_FOLDER)/inputs.stamp: $(SPARE_ECO_BASE)/6_final.v scripts/eco_base.py scripts/eco_patch.py FORCE
 	$(stamp)
 $(SPARE_ECO_BASE_NETLIST): $(SPARE_ECO_BASE_FOLDER)/inputs.stamp
@@ -1038,11 +1041,16 @@ $(SPARE_ECO)/cones.v $(SPARE_ECO)/cones_logic.v $(SPARE_ECO)/cones.json &: $(SPA
 	  --verilog $(SPARE_ECO)/cones.v --logic $(SPARE_ECO)/cones_logic.v --json $(SPARE_ECO)/cones.json
 
 # The report and, when it fits, the patch; chosen.txt names the mapping
-$(SPARE_ECO)/fit.txt $(SPARE_ECO)/chosen.txt &: $(SPARE_MAPPED) $(SPARE_ECO)/cones.json $(SPARE_ECO_BASE)/6_final.def scripts/spare_patch.py
+$(SPARE_ECO)/fit_settings.stamp: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SPARE_REACH_UM) $(SPARE_ALLOW_HELD)" > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+$(SPARE_ECO)/fit.txt $(SPARE_ECO)/chosen.txt &: $(SPARE_ECO)/fit_settings.stamp $(SPARE_MAPPED) $(SPARE_ECO)/cones.json $(SPARE_ECO_BASE)/6_final.def scripts/spare_patch.py
 	rm -f $(SPARE_ECO)/patch.txt
 	python3 scripts/spare_patch.py assign --cones $(SPARE_ECO)/cones.json --mapped $(SPARE_MAPPED) \
 	  --def $(SPARE_ECO_BASE)/6_final.def --lef $(LEFS) --prefix $(SPARE_ECO_PREFIX) --reach $(SPARE_REACH_UM) \
-	  --chosen $(SPARE_ECO)/chosen.txt --patch $(SPARE_ECO)/patch.txt --report $(SPARE_ECO)/fit.txt > $(SPARE_ECO)/fit.log \
+	  --chosen $(SPARE_ECO)/chosen.txt --patch $(SPARE_ECO)/patch.txt --report $(SPARE_ECO)/fit.txt $(if $(SPARE_ALLOW_HELD),--allow-held) \
+	  > $(SPARE_ECO)/fit.log \
 	  || grep -q '^Verdict: does not fit' $(SPARE_ECO)/fit.txt
 
 # The base with the chosen mapping in, which the proof holds to the new synthesis

@@ -496,6 +496,27 @@ class Placement:
         return [self.centre(inst) for inst, _ in self.nets.get(net, []) if inst != "PIN"]
 
 
+def held_wires(def_path, names, layers=("Via4", "Metal5", "TopVia1", "TopMetal1")):
+    """Of the named nets, those whose routed wire has shapes on the held layers"""
+    found = set()
+    current = None
+    inside = False
+    pattern = re.compile(r"\b(" + "|".join(layers) + r")\b")
+    with open(def_path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                current = match[1]
+            if current in names and pattern.search(line):
+                found.add(current)
+    return sorted(found)
+
+
 def manhattan(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -586,7 +607,8 @@ def assign(arguments):
     # Each mapping is planned; of those that fit, the one with the shortest
     # chain of spares wins, else the one with the fewest gates out of reach
     plans = [plan(path, summary, place, arguments) for path in arguments.mapped]
-    best = min(plans, key=lambda result: (not result["fits"], result["out_of_reach"], result["chain"][1], result["wire"]))
+    best = min(plans, key=lambda result: (not result["fits"], result["out_of_reach"], result["held"], result["chain"][1],
+                                          result["wire"]))
     report = [f"{HEADER} from {arguments.cones} on {arguments.def_path}", "",
               f"Mappings onto the spare kinds (the cones: {summary['method']})", "",
               "Mapping                                   gates  out of reach  wire (um)  longest chain (gates, um)  fits"]
@@ -906,10 +928,20 @@ def plan(path, summary, place, arguments):
             added_wire[old] = added_wire.get(old, 0.0) + hpwl(rest) - hpwl(place.points(old))
 
     # Verdict
+    # Nets of the layout that the patch touches and whose wire uses the held
+    # layers: the stage routes them again below Metal5, so those layers change
+    touched = {net for gate in gates.values() for kind, net in gate["pins"].values() if kind == "layout"}
+    touched |= {net for _, (kind, net) in moves if kind == "layout"}
+    touched |= {place.net_of[pin] for pin, _ in moves if pin in place.net_of}
+    touched |= {place.net_of[(chosen[name], pin)] for name, gate in gates.items() if name in chosen
+                for pin in gate["pins"] if (chosen[name], pin) in place.net_of}
+    held = held_wires(arguments.def_path, touched)
+
     assigned = {name: manhattan(place.centre(chosen[name]), centroid[name]) for name in chosen}
     far_leaves = [name for name, leaf in leaves.items() if max(leaf["clock"][1], leaf["reset"][1]) > arguments.reach]
     out_of_reach = len([d for d in assigned.values() if d > arguments.reach]) + len(gates) - len(chosen) + len(far_leaves)
-    fits = bool(chosen) and len(chosen) == len(gates) and not verdict_reason and not out_of_reach
+    fits = bool(chosen) and len(chosen) == len(gates) and not verdict_reason and not out_of_reach and \
+        (not held or arguments.allow_held)
 
     report = ["", "",
               f"Gates {len(gates) - len(registers)}, registers {len(registers)}, pin moves {len(moves)}, "
@@ -977,6 +1009,8 @@ def plan(path, summary, place, arguments):
                   default=(0, 0.0, []))
     if not chosen:
         report += ["", "No assignment: a kind needs more spares than the layout has free"]
+    report += ["", f"Touched nets of the layout: {len(touched)}, with wire on Via4 or above: {len(held)}"
+               + (f" ({', '.join(held)})" if held else "")]
     report += ["", f"Longest chain of spares in series: {deepest[0]} gates with {deepest[1]:.0f} um between them "
                f"({' > '.join(deepest[2])})"]
     report += [f"Estimated wire added: {sum(added_wire.values()):.0f} um on {len(added_wire)} nets "
@@ -990,12 +1024,16 @@ def plan(path, summary, place, arguments):
     if far_gates:
         short.append(f"{len(far_gates)} on spares beyond {arguments.reach:.0f} um of their connections ("
                      + ", ".join(f"{n} {d:.0f} um" for d, n in reversed(far_gates)) + ")")
+    if held and not arguments.allow_held:
+        short.append(f"{len(held)} touched nets have wire on Via4 or above ({', '.join(held)}), "
+                     "which the stage would route again below Metal5")
     if far_leaves:
         short.append(f"clock or reset leaf with room beyond {arguments.reach:.0f} um for {', '.join(far_leaves)}")
     if fits:
         worst = max(assigned.values(), default=0.0)
         report.append(f"Verdict: fits. Every gate and register has a free spare of its kind within "
-                      f"{arguments.reach:.0f} um of its connections (farthest {worst:.0f} um).")
+                      f"{arguments.reach:.0f} um of its connections (farthest {worst:.0f} um)."
+                      + (f" The held layers change on {len(held)} touched nets, as asked." if held else ""))
     else:
         report.append(f"Verdict: does not fit within {arguments.reach:.0f} um: " + ("; ".join(short) or verdict_reason))
     lines = [f"{HEADER} from {arguments.cones} and {path}; do not edit",
@@ -1011,7 +1049,7 @@ def plan(path, summary, place, arguments):
     for (inst, pin), (kind, net) in moves:
         lines.append(f"pin {inst} {pin} {net}")
     return {"path": path, "fits": fits, "gates": len(gates) - len(registers), "wire": sum(added_wire.values()),
-            "out_of_reach": out_of_reach, "chain": deepest, "assigned": bool(chosen), "report": report[2:], "patch": lines}
+            "out_of_reach": out_of_reach, "chain": deepest, "assigned": bool(chosen), "held": len(held), "report": report[2:], "patch": lines}
 
 
 # The base with the patch applied, for the proof against the new synthesis
@@ -1117,6 +1155,8 @@ def main():
     command.add_argument("--reaches", type=float, nargs="+", default=[200.0, 300.0])
     command.add_argument("--patch", required=True)
     command.add_argument("--report", required=True)
+    command.add_argument("--allow-held", action="store_true",
+                         help="write the patch even where touched nets have wire on the held layers, for a trial")
     arguments = parser.parse_args()
     {"cones": cones, "patched": patched, "assign": assign}[arguments.command](arguments)
 
