@@ -1003,8 +1003,12 @@ $(FLOW)/placed.png: $(FLOW)/4_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 openroad -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
 $(FLOW)/final.png: $(LAYOUT)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 openroad -no_splash -exit flow/picture.tcl > $(FLOW)/picture_final.log 2>&1
-doc/layout.png: $(LAYOUT)/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=3.0 timeout 600 openroad -no_splash -exit flow/picture.tcl \
+# The cells that release 1.8's ECO added are drawn in their own colour.
+$(ECO)/added_cells.txt: $(ECO)/6_final.def $(ECO_BASE)/6_final.def scripts/eco_counts.py
+	$(ECO_COUNTS) --json $(ECO)/counts.json --added $@ > /dev/null
+doc/layout.png: $(LAYOUT)/6_final.def flow/picture.tcl $(if $(filter $(ECO),$(LAYOUT)),$(ECO)/added_cells.txt)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=3.0 \
+	  $(if $(filter $(ECO),$(LAYOUT)),PICTURE_ECO=$(ECO)/added_cells.txt) timeout 600 openroad -no_splash -exit flow/picture.tcl \
 	  > $(FLOW)/picture_small.log 2>&1
 
 # Continuous integration: the model and cases, the function checks of the

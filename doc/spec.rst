@@ -1225,6 +1225,19 @@ There are 36 groups, 612 spare cells (1.7% of the 36,772 logic cells) and
 1.7% of the cell area of release 1.6. Three groups lie at the combiner, where
 T5 lands: 51 spares, more than twice the scratch change.
 
+Release 1.8 made the fix of T5 in full, with the provisional flag carried
+through the tracker's pending changes (sections Output and Combining). It
+came to 38 registers (28 marks in the pending entries, 8 flags, 2 in the
+combiner and search unit) and 227 gates in synthesis's own kinds, 263 to
+428 in the spares' kinds, by ``make spare-fit``. That needs 56 ``a21oi``,
+58 ``o21ai`` and 74 ``nand2``, more than the 36, 36 and 72 of the whole
+layout, and 38 flops where 30 lie within 200 um of their logic; 21 of the
+nets that it touches have wire on Via4 or Metal5. So the fix was made on
+the base layers, every placed cell kept in place (run record Release 1.8),
+and every spare stays free. The sizing above held for the scratch change
+but not for the whole fix, whose marks alone took more registers than the
+groups near the tracker.
+
 Placement
 ~~~~~~~~~
 

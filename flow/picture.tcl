@@ -39,8 +39,42 @@ if {$spares == 0} {
   # spares is taken inside it. The spares are drawn in yellow (highlight
   # group 1) and each group is named just above its cells.
   puts "picture: $spares spare cells in [dict size $groups] groups"
+  # An ECO's own cells (PICTURE_ECO: a file of instance names) are drawn in
+  # the second highlight colour.
+  set eco_cells {}
+  if {[info exists env(PICTURE_ECO)]} {
+    set handle [open $env(PICTURE_ECO)]
+    set eco_cells [split [string trim [read $handle]] "\n"]
+    close $handle
+    puts "picture: [llength $eco_cells] cells of the ECO"
+  }
+
+  # The ECO's label goes at the middle of its cells' places
+  set eco_x 0.0
+  set eco_y 0.0
+  set eco_count 0
+  if {[llength $eco_cells]} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      foreach pattern $eco_cells {
+        if {[string match $pattern $name]} {
+          set box [$inst getBBox]
+          set eco_x [expr {$eco_x + ([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+          set eco_y [expr {$eco_y + ([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+          incr eco_count
+          break
+        }
+      }
+    }
+  }
   gui::show {
     select -type Inst -name spare_* -highlight 1
+    foreach name $eco_cells {
+      select -type Inst -name $name -highlight 2
+    }
+    if {$eco_count} {
+      gui::add_label [expr {$eco_x / $eco_count}] [expr {$eco_y / $eco_count - 40}] "ECO: $eco_count cells" center white 16
+    }
     dict for {group box} $groups {
       lassign $box x0 y0 x1 y1
       gui::add_label [expr {($x0 + $x1) / 2}] [expr {$y1 + 25}] $group center yellow 12

@@ -64,6 +64,16 @@ def plain(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
+def pattern(name):
+    """A glob for an added cell: the ECO's prefix, the name itself, or a register's name up to its index"""
+    match = re.match(r"(eco\d*_)", name)
+    if match:
+        return match[1] + "*"
+    if not re.search(r"[][$*?\\]", name):
+        return name
+    return re.split(r"[\[$]", name)[0] + "*"
+
+
 def counts(start, final):
     start_cells, start_nets = read_def(start)
     final_cells, final_nets = read_def(final)
@@ -86,6 +96,7 @@ def counts(start, final):
         "registers_removed": [plain(n) for n in removed if REGISTER.match(before[n][0])],
         "gates_removed": [plain(n) for n in removed if not REGISTER.match(before[n][0])],
         "clock_leaves_added": [plain(n) for n in added if CLOCK_LEAF.search(n)],
+        "added_patterns": sorted({pattern(plain(n)) for n in added}),
         "moved": [plain(n) for n in moved],
         "added_by_master": tally(after[n][0] for n in added),
         "removed_by_master": tally(before[n][0] for n in removed),
@@ -124,6 +135,7 @@ def main():
     parser.add_argument("--json", help="figures")
     parser.add_argument("--config", help="sign-off configuration whose frozen exceptions are checked")
     parser.add_argument("--write", action="store_true", help="write the exceptions into the configuration")
+    parser.add_argument("--added", help="file for the globs of the added cells, one a line")
     arguments = parser.parse_args()
 
     figures = counts(arguments.start, arguments.final)
@@ -132,6 +144,9 @@ def main():
     if arguments.json:
         with open(arguments.json, "w") as out:
             json.dump(figures, out, indent=1)
+    if arguments.added:
+        with open(arguments.added, "w") as out:
+            out.write("".join(line + "\n" for line in figures["added_patterns"]))
     if arguments.config:
         text = open(arguments.config).read()
         if BEGIN not in text or END not in text:
