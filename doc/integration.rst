@@ -262,18 +262,18 @@ gates (from release 1.2 also on the quality history and the tracker's
 pending entries), whose branches start in groups of eight. The source and ring clocks each have a tree of their own. Each source
 tree clocks its two SRAMs' ``A_CLK`` from a leaf of its own at the root,
 about 0.5 ns ahead of the registers (record "SRAM write-port hold"). Insertion
-delay and skew from ``make check-clocks`` on the final layout of the run
-record "Release 1.5: the rejoin count", at the slow corner in
+delay and skew from ``make check-clocks`` on the layout of the run record
+"Release 1.8: the fix of review case T5", at the slow corner in
 function mode, from the clock pin to the register and SRAM clock pins, with
 the 5% derates:
 
 =========  =====  ==============  ====  =====  =====
 clock      sinks  insertion (ns)  skew  limit  fast
 =========  =====  ==============  ====  =====  =====
-core_clk   6,008  2.27            0.40  0.6    0.99
+core_clk   6,046  2.28            0.41  0.6    0.99
 src_clk0   89     0.74            0.45  0.8    0.35
 src_clk1   89     1.12            0.70  0.8    0.55
-src_clk2   89     0.86            0.62  0.8    0.38
+src_clk2   89     0.87            0.63  0.8    0.38
 src_clk3   89     0.97            0.57  0.8    0.48
 ring_clk   48     0.52            0.08  0.8    0.23
 =========  =====  ==============  ====  =====  =====
@@ -411,17 +411,18 @@ each port against its clock at the pin (input delays and output delays of
 ``src_soft0[3:0]`` against ``src_clk0`` and over ``ring_in_data`` and
 ``ring_in_valid`` against ``ring_clk``, and the outputs are timed from
 ``core_clk`` to ``out_valid`` and from ``ring_clk`` to ``ring_out_data`` and
-``ring_out_valid``. Figures in ns, model against flat:
+``ring_out_valid``. Figures in ns, model against flat, on release 1.8's
+views (``make check-views`` on the working tree):
 
 ==================  ===============  ===============  ===============
 figure              slow             typical          fast
 ==================  ===============  ===============  ===============
 src_soft0 setup     0.367 / 0.308    0.199 / 0.160    0.103 / 0.076
 src_soft0 hold      0.152 / 0.107    0.130 / 0.100    0.109 / 0.088
-out_valid, latest   2.928 / 2.927    1.855 / 1.855    1.256 / 1.256
-out_valid, first    2.823 / 2.823    1.777 / 1.777    1.204 / 1.204
-ring_in setup       1.835 / 1.724    1.157 / 1.085    0.766 / 0.717
-ring_in hold        0.063 / 0.034    0.044 / 0.025    0.043 / 0.030
+out_valid, latest   2.933 / 2.933    1.859 / 1.859    1.258 / 1.258
+out_valid, first    2.828 / 2.828    1.780 / 1.780    1.206 / 1.206
+ring_in setup       1.837 / 1.726    1.158 / 1.087    0.767 / 0.718
+ring_in hold        0.062 / 0.032    0.043 / 0.024    0.043 / 0.029
 ring_out, latest    1.055 / 1.054    0.669 / 0.668    0.451 / 0.451
 ring_out, first     0.963 / 0.963    0.608 / 0.608    0.412 / 0.412
 ==================  ===============  ===============  ===============

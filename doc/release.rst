@@ -1,6 +1,60 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 of bangkok-bss fixes review case T5: in select mode a
+provisional source is sent only while no confirmed source is combined, and
+the output takes a confirmation at the window's effect index, together with
+any slip that the confirming window found (specification, sections Output
+and Combining; design review, eighth round). Combine mode is unchanged. The
+fix adds 38 registers and 227 gates. It was meant for release 1.7's spare
+cells, but needs more ``a21oi``, ``o21ai`` and ``nand2`` spares than the
+layout holds and 38 spare flops where 30 lie in reach, so it is an ECO on
+the base layers of release 1.7's routed layout: every placed cell stays in
+place, and the new gates, registers, clock leaves and repair buffers go into
+free sites (``[frozen]``: ports, pins, pin order, outline, placement and the
+clock tree, with the ECO's cells excepted). It changes every mask up to
+Metal5 and Via4; TopVia1 and TopMetal1 are unchanged, and all 612 spares
+stay free. It is **not signed off**: at both grades the sign-off ends on
+the mutant score (row "tool:": its proofs again end undecided) and the
+rejoin goal, and at 115.2 MHz also on release 1.2's cell-area goal, all in
+``signoff/pending``, as in release 1.7. The working tree's whole sign-offs
+of both grades passed 29 checks each (run record "Release 1.8: the fix of
+review case T5"); the release's own figures come from a fresh clone of its
+commit.
+
+What is closed:
+
+- T5, with run ``select``'s new parts: the one-bit case (source 2 not sent
+  at the 234 indices before its confirming window's effect index), a false
+  short peak (290 indices), a confirmation under hysteresis, MODE written
+  mid-stream, a provisional source's stop, a core reset at the predicted
+  cycle of a confirmation, and the last confirmed source's stop. On release
+  1.7's RTL the run has 820 mismatches, on a scratch RTL that clears the
+  flag at the window's result 128, and on release 1.8's none.
+- The specification's early apply of pending changes now says what the
+  tracker does: the changes up to the first join apply at once, the rest at
+  their own effect indices (design review, Z2).
+- Mutant 5's reason in the test plan: the clock gates' test input is
+  ``scan_en``, not ``test_mode``, and no run can catch it.
+- Both grades keep their slacks within a picosecond: setup +0.899 ns and
+  +0.129 ns; hold rises to +0.064 ns, since the ECO's repair buffered
+  release 1.7's worst hold path. Power 28.04 mW at 115.2 MHz (+0.32 mW for
+  the new registers and clock leaves), static drop 0.034%, cell area
+  781,585 um2 (+5,120 um2), hold cells 4,407 um2.
+- The ECO gives a new register a copy of a near leaf buffer where no leaf
+  near it has room under the fanout limit; release 1.8 needed 8.
+
+What is open:
+
+- The mutant score (the sign-off's proofs again end undecided) and the
+  rejoin goal, as in release 1.7; the cell area over release 1.2's goal.
+- The exit run record's gate-level rows come from the whole sign-off.
+- Metal fill and the TopMetal2 grid, as before; the thin margin at
+  126.72 MHz.
+
 Release 1.7
 -----------
 

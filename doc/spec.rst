@@ -889,6 +889,12 @@ um2 against release 1.4's 688,851, lies over the goal of release 1.2
 (704,709 um2, release 1.1's), which stays open rather than the count being
 cut (``signoff/pending``).
 
+The planned size is now 37,010 logic cells, the count of release 1.8 in its
+whole sign-off on the working tree (run record Release 1.8). The fix of
+review case T5 grew it by 238 cells: by the synthesis that keeps the units
+apart, 149 cells and 36 registers in the tracker, 34 and one in the search
+unit and 23 and one in the combiner.
+
 The spare cells of release 1.7 (section Spare cells) are in none of these
 figures: the logic-cell count and the planned size leave them out, and the
 cell area is given with and without their 13,194 um2.

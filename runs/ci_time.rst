@@ -107,6 +107,15 @@ and an empty ``HOME``, unpinned, beside that commit's fresh-clone ``make
 signoff`` and the project's negative checks, in 13 min 45 s and exited 0.
 Its mutant check took 443 s.
 
+Release 1.8
+-----------
+
+A fresh clone of commit 3b95f5a, with release 1.8's RTL, cases and layout
+of record, ran ``.ci/run`` the same way, beside both grades' working-tree
+sign-offs, in 13 min 35 s and exited 0. Its mutant check took 444 s; run
+``select``'s case, made again in ``make check-cases``, takes 46 s to
+generate, against 10 s before its new parts.
+
 Not checked
 -----------
 
