@@ -234,12 +234,15 @@ def digest(value):
     return hashlib.sha1(repr(value).encode()).hexdigest()
 
 
-def read_functions(path):
-    """Output functions of the library's combinational cells, as Python expressions on bit masks"""
+def read_function_text(path):
+    """Output functions of the library's combinational cells as Liberty writes them"""
     functions = {}
-    cell = None
-    pin = None
-    for line in open(path):
+    cell = pin = None
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"can't read {path}: {error.strerror}")
+    for line in handle:
         match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
         if match:
             cell = match[1]
@@ -249,14 +252,19 @@ def read_functions(path):
             pin = match[1]
             continue
         match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
-        if match and cell and pin:
-            text = match[1].strip()
-            if "IQ" in text:
-                continue
-            text = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", text)
-            text = text.replace("!", "~").replace("*", "&").replace("+", "|")
-            text = re.sub(r"\b0\b", "0", re.sub(r"\b1\b", "-1", text))
-            functions[(cell, pin)] = eval(f"lambda v: {text}")
+        if match and cell and pin and "IQ" not in match[1]:
+            functions[(cell, pin)] = match[1].strip()
+    return functions
+
+
+def read_functions(path):
+    """Output functions of the library's combinational cells, as Python expressions on bit masks"""
+    functions = {}
+    for key, text in read_function_text(path).items():
+        text = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", text)
+        text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+        text = re.sub(r"\b0\b", "0", re.sub(r"\b1\b", "-1", text))
+        functions[key] = eval(f"lambda v: {text}")
     return functions
 
 

@@ -364,7 +364,7 @@ def cones(arguments):
 
     # The same cones as logic, for synthesis to build from scratch: kept
     # cells of the source stay as they are in synthesis
-    functions_text = read_function_text(arguments.lib)
+    functions_text = eco_patch.read_function_text(arguments.lib)
     logic = lines[:2 + len(inputs) + len(ports) + len(wires)]
     logic[0] = logic[0].replace("// Generated", "// Logic of the cones, generated")
     for name, cell in cells.items():
@@ -417,29 +417,6 @@ def cones(arguments):
     print(f"spare patch: {method}; {len(changed)} endpoints changed, {len(cells)} gates and {len(registers)} registers "
           f"in the cones, {len(inputs)} inputs, {len(ports)} outputs, {len(direct)} direct reconnections, "
           f"{len(design.removed)} registers removed")
-
-
-def read_function_text(path):
-    """Output functions of the library's cells as Liberty writes them"""
-    functions = {}
-    cell = pin = None
-    try:
-        handle = open(path)
-    except OSError as error:
-        fail(f"can't read {path}: {error.strerror}")
-    for line in handle:
-        match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
-        if match:
-            cell = match[1]
-            continue
-        match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
-        if match:
-            pin = match[1]
-            continue
-        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
-        if match and cell and pin and "IQ" not in match[1]:
-            functions[(cell, pin)] = match[1].strip()
-    return functions
 
 
 # Mapped netlist
