@@ -191,7 +191,7 @@ ECO_STAGE_PATCH ?= $(ECO_TRIAL_PATCH)
 eco-stage: $(SPARES_LAYOUT)/6_final.odb
 	@mkdir -p $(ECO_STAGE_OUT)/reports
 	ECO_START=$(SPARES_LAYOUT) ECO_PATCH=$(ECO_STAGE_PATCH) FLOW_OUT=$(ECO_STAGE_OUT) $(if $(ECO_REACH_UM),ECO_REACH_UM=$(ECO_REACH_UM)) \
-	  $(LAYPNR) flow/spare_eco.tcl > $(ECO_STAGE_OUT)/eco.log 2>&1 || { tail -20 $(ECO_STAGE_OUT)/eco.log; exit 1; }
+	  ROUTE_HOOKS=tools/net_layers.tcl $(LAYPNR) flow/spare_eco.tcl > $(ECO_STAGE_OUT)/eco.log 2>&1 || { tail -20 $(ECO_STAGE_OUT)/eco.log; exit 1; }
 	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(ECO_STAGE_OUT)/eco.log
 
 $(ECO_TRIAL)/6_final.odb $(ECO_TRIAL)/6_final.def $(ECO_TRIAL)/6_final.v $(ECO_TRIAL)/6_final.spef &: \
