@@ -157,7 +157,7 @@ $(FLOW)/gds.stamp: $(FLOW)/final.stamp flow/gds.py FORCE
 	$(stamp)
 $(ECO)/gds.stamp: $(ECO)/final.stamp flow/gds.py FORCE
 	$(stamp)
-$(ECO_TRIAL)/final.stamp: $(SPARES_LAYOUT)/final.stamp $(ECO_TRIAL_PATCH) flow/spare_eco.tcl flow/routed_final.tcl flow/corners.tcl flow/layers.tcl \
+$(ECO_TRIAL)/final.stamp: $(SPARES_LAYOUT)/final.stamp $(ECO_TRIAL_PATCH) flow/spare_eco.tcl tools/net_layers.tcl flow/routed_final.tcl flow/corners.tcl flow/layers.tcl \
   flow/supply_check.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(ECO_TRIAL)/gds.stamp: $(ECO_TRIAL)/final.stamp flow/gds.py FORCE

@@ -22,6 +22,8 @@
 read_db $env(ECO_START)/6_final.odb
 source flow/corners.tcl
 source flow/layers.tcl
+# The router's layer range for chosen nets comes from the tool's own hook
+source $env(ROUTE_HOOKS)
 # The touched nets may take Metal1 as well; every other net keeps its wires
 set_routing_layers -signal Metal1-Metal5
 set out $env(FLOW_OUT)
@@ -206,7 +208,7 @@ foreach name $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-set_net_routing -layers $eco_layers [lmap name $touched { find_net $name }]
+route_nets_on $eco_layers [lmap name $touched { find_net $name }]
 set list_file [open $out/eco_nets.txt w]
 puts $list_file [join $touched \n]
 close $list_file
