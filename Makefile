@@ -92,7 +92,9 @@ SIGNOFF_LAYOUT := signoff/$(TOP).eco.toml
 # the routed database (SPARES_LAYOUT). Release 1.8 is an ECO on that routed
 # layout (ECO), since its change does not fit the spares.
 LAYOUT := $(ECO)
-LAYOUT_FLOORPLAN := $(RELEASE_1_4_FLOORPLAN_FOLDER)/floorplan.json
+# The floorplan of the layout of record is release 1.4's (release 1.2's),
+# which release 1.7's own build holds
+LAYOUT_FLOORPLAN := $(RELEASE_1_7_FOLDER)/src/$(RELEASE_1_4_FLOORPLAN_FOLDER)/floorplan.json
 FROZEN_FLOORPLAN := $(RELEASE_1_4_FLOORPLAN_FOLDER)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -294,7 +296,7 @@ $(RELEASE_1_7_FOLDER)/src/Makefile: $(RELEASE_1_7_FOLDER)/tree.stamp
 
 $(RELEASE_1_7_LAYOUT)/6_final.odb $(RELEASE_1_7_LAYOUT)/6_final.def $(RELEASE_1_7_LAYOUT)/6_final.v \
   $(RELEASE_1_7_LAYOUT)/6_final.spef $(RELEASE_1_7_LAYOUT)/6_final.gds $(RELEASE_1_7_LAYOUT)/final.stamp \
-  $(RELEASE_1_7_BASE)/6_final.def $(RELEASE_1_7_SYNTH)/$(TOP).v &: $(RELEASE_1_7_FOLDER)/src/Makefile
+  $(RELEASE_1_7_BASE)/6_final.def $(RELEASE_1_7_SYNTH)/$(TOP).v $(LAYOUT_FLOORPLAN) &: $(RELEASE_1_7_FOLDER)/src/Makefile
 	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_7_FOLDER)/src spares
 
 .PHONY: release-1.7
@@ -600,11 +602,11 @@ check-same-layout-bad: $(RELEASE_1_7_BASE)/6_final.def $(RELEASE_1_5_LAYOUT)/6_f
 	  echo "check-same-layout passed without a layout"; exit 1; fi
 	@echo "check-same-layout fails on a layout with out_valid moved and on a missing layout, as it must"
 
-check-layout: $(LAYOUT)/6_final.gds
+check-layout: $(LAYOUT)/6_final.gds $(LAYOUT_FLOORPLAN)
 	$(CHECK_LAYOUT) --gds $<
 
 # A Metal2 square in the keep-out and one TopMetal2 square
-check-layout-bad: $(LAYOUT)/6_final.gds
+check-layout-bad: $(LAYOUT)/6_final.gds $(LAYOUT_FLOORPLAN)
 	@mkdir -p build/check_bad
 	python3 scripts/bad_inputs.py gds --floorplan $(LAYOUT_FLOORPLAN) $< build/check_bad/intruders.gds
 	@if $(CHECK_LAYOUT) --gds build/check_bad/intruders.gds > build/check_bad/layout.log; then \
@@ -667,7 +669,7 @@ MODELS := $(filter %.lib,$(HANDOFF_FORMS))
 
 check-views: check-lef check-liberty check-handoff-sdc
 
-check-lef: views
+check-lef: views $(LAYOUT_FLOORPLAN)
 	$(CHECK_LEF) --lef $(HANDOFF)/handoff/bangkok_bss.lef
 
 check-liberty: views
@@ -687,7 +689,7 @@ check-ring-reads:
 # PARAM sent one stage further round the ring
 check-views-bad: check-lef-bad check-liberty-bad check-handoff-sdc-bad
 
-check-lef-bad: views
+check-lef-bad: views $(LAYOUT_FLOORPLAN)
 	@mkdir -p build/check_bad
 	python3 scripts/bad_inputs.py lef --pin out_valid $(HANDOFF)/handoff/bangkok_bss.lef build/check_bad/moved_pin.lef
 	@if $(CHECK_LEF) --lef build/check_bad/moved_pin.lef > build/check_bad/lef.log; then \
