@@ -20,10 +20,17 @@ Metal5 and Via4; TopVia1 and TopMetal1 are unchanged, and all 612 spares
 stay free. It is **not signed off**: at both grades the sign-off ends on
 the mutant score (row "tool:": its proofs again end undecided) and the
 rejoin goal, and at 115.2 MHz also on release 1.2's cell-area goal, all in
-``signoff/pending``, as in release 1.7. The working tree's whole sign-offs
-of both grades passed 29 checks each (run record "Release 1.8: the fix of
-review case T5"); the release's own figures come from a fresh clone of its
-commit.
+``signoff/pending``, as in release 1.7. It is commit 91262e2. Its figures
+come from ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of that
+commit, both grades one after the other: SIGNOFF OPEN at each, 29 checks
+passed each, the same figures as the working tree's runs before it, and the
+ECO's DEF and every view byte for byte the working tree's (run record
+"Release 1.8: the fix of review case T5"). The target then exited with
+status 2 on two of the project's own checks, which looked for release
+1.4's floorplan where only the working tree held it; commit 6d0e4b7 fixes
+the path (run record, section Release). The one ``signoff run --release``
+of each grade in that clone fails on the mutant score (22 of 30, the twelve
+runs alone) and the goals alone.
 
 What is closed:
 
@@ -46,12 +53,14 @@ What is closed:
   781,585 um2 (+5,120 um2), hold cells 4,407 um2.
 - The ECO gives a new register a copy of a near leaf buffer where no leaf
   near it has room under the fanout limit; release 1.8 needed 8.
+- The exit run record has release 1.8's ``workload`` figures (longest
+  rejoin 501 bits, 6.00 cycles a bit) and its gate-level runs from the
+  release's fresh clone.
 
 What is open:
 
 - The mutant score (the sign-off's proofs again end undecided) and the
   rejoin goal, as in release 1.7; the cell area over release 1.2's goal.
-- The exit run record's gate-level rows come from the whole sign-off.
 - Metal fill and the TopMetal2 grid, as before; the thin margin at
   126.72 MHz.
 

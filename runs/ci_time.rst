@@ -114,7 +114,9 @@ A fresh clone of commit 3b95f5a, with release 1.8's RTL, cases and layout
 of record, ran ``.ci/run`` the same way, beside both grades' working-tree
 sign-offs, in 13 min 35 s and exited 0. Its mutant check took 444 s; run
 ``select``'s case, made again in ``make check-cases``, takes 46 s to
-generate, against 10 s before its new parts.
+generate, against 10 s before its new parts. A fresh clone of the release
+commit 91262e2 ran it again beside that commit's fresh-clone ``make
+signoff``: 12 min 22 s, exit 0, mutant check 361 s.
 
 Not checked
 -----------

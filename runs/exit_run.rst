@@ -18,7 +18,11 @@ The first runs Verilator (log ``build/bench/verilator/_test=workload.log``),
 the second the four-state simulator from a random start state, seed 1. Both
 pass and print the same lines. ``python3 model/gen_cases.py --out
 <scratch folder> workload`` at the same commit writes the case again byte for
-byte as committed (16 variants, 7,169 to 7,176 outputs).
+byte as committed (16 variants, 7,169 to 7,176 outputs). The release commit
+91262e2 has the same RTL, case and bench; in its fresh clone the sign-off's
+bench passed ``workload`` with the same figures (6.00 cycles a bit, longest
+rejoin 501 bits), and its gate-level runs passed on the synthesized and
+final netlists (24 of 24 items at each grade).
 
 Run
 ---
@@ -128,11 +132,12 @@ netlist                run                                     result
 =====================  ======================================  ==============================
 RTL                    ``make bench`` (Verilator)              pass, 0.50 s
 RTL, four states       ``make bench-4state``, seed 1           pass, 1.20 s
-synthesized netlist    sign-off gatesim, three random starts   see run record Release 1.8
+synthesized netlist    sign-off gatesim, three random starts   pass
                        and all ones
-final netlist          sign-off gatesim, three random starts   see run record Release 1.8
+final netlist          sign-off gatesim, three random starts   pass
                        and all ones
 =====================  ======================================  ==============================
 
-The gate-level rows belong to the release's whole sign-off, which was not
-run for this record. They are filled in from its report when it runs.
+The gate-level rows come from the whole sign-off of release 1.8's fresh
+clone (commit 91262e2, both grades): ``synth/test=workload`` and
+``final/test=workload`` pass from seeds 1, 2 and 3 and from all ones.

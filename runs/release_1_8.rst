@@ -232,6 +232,42 @@ the 38 new registers among them), the frozen exceptions, the ECO's base
 against release 1.7's layout, clocks, layout, feed points, views, ring
 reads, hold cells, power groups and the scan and reset simulations.
 
+Release
+-------
+
+Release 1.8 is commit 91262e2. In a fresh clone of it with an empty home,
+``make signoff SIGNOFF_FLAGS=--record`` built release 1.7's layout from its
+commit (with the releases that it rebuilds in turn), the ECO and the views,
+and ran both grades' whole sign-offs one after the other, in 99 min 46 s.
+Both grades ended SIGNOFF OPEN, 29 checks passed each (the record check is
+not applicable while it records), open on the mutants and the goals, with
+the figures and slack tables of the working tree's runs. The ECO's DEF and
+every hand-off view equal the working tree's byte for byte. The recorded
+figures of runs/signoff.csv changed with the fix (cell area 781,585 um2,
+hold +0.064 ns, power, wire length and the excepted endpoints), and the
+clone's file is committed.
+
+The target then exited with status 2: of the project's own checks,
+``check-layout`` and ``check-views`` could not read release 1.4's
+floorplan, which the Makefile looked for at a path that only the working
+tree held (its build of release 1.4 from earlier releases), not in release
+1.7's own build where a fresh clone has it. Commit 6d0e4b7 points them
+there. In the same clone at 6d0e4b7, ``make own-checks`` (empty home)
+passed whole in 8 min 46 s: it first ran the ECO again, since an aborted
+earlier try had touched its base check's marker, and the ECO's DEF came out
+byte for byte as before.
+
+One ``signoff run --release`` of each configuration in that clone:
+``bangkok_bss`` SIGNOFF FAIL on the mutant score (22 of 30, the twelve runs
+alone) and the goals alone, 30 passed (15 min 51 s);
+``bangkok_bss_127mhz`` the same, 30 passed (13 min 49 s). A first ``--release`` run of the 115.2 MHz
+configuration, started while the recording run was still under way, also
+failed the record check on the excepted endpoints (13,838 against the
+13,762 of release 1.7), and was run again once the figures were recorded.
+
+A fresh-clone CI run of the release commit (``.ci/run``, empty home, beside
+the release runs) took 12 min 22 s and exited 0, its mutant check 361 s.
+
 Not run
 -------
 

@@ -44,6 +44,8 @@ release_1_7, clean clone fcdeb61  sign-off            +0.900       0            
 release_1_7, 126.72 MHz, fcdeb61  sign-off            +0.130       0            +0.041       0         0            1,981,666
 release_1_8, ECO, tree            sign-off            +0.899       0            +0.064       0         0            1,986,786
 release_1_8, 126.72 MHz, tree     sign-off            +0.129       0            +0.064       0         0            1,986,786
+release_1_8, clean clone 91262e2  sign-off            +0.899       0            +0.064       0         0            1,986,786
+release_1_8, 126.72 MHz, 91262e2  sign-off            +0.129       0            +0.064       0         0            1,986,786
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -95,7 +97,8 @@ release commit, both grades' runs from a fresh clone of the release commit
 fcdeb61, and the ECO stage's trial at both grades with the frozen,
 equivalence, timing, placement, routing, antenna, DRC and LVS checks
 (``make signoff-trial``); area is cell and macro area.
-The two rows "release_1_8" are in the record "Release 1.8: the fix of review
+The four rows "release_1_8" are in the record "Release 1.8: the fix of review
 case T5": the whole runs ``so18b`` (115.2 MHz) and ``so18_127b`` (126.72
-MHz) on the working tree's ECO layout before the release commit; area is
+MHz) on the working tree's ECO layout before the release commit, and both
+grades' runs from a fresh clone of the release commit 91262e2; area is
 cell and macro area.
