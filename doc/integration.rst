@@ -519,22 +519,42 @@ command                    from                             to        reason    
                            ``u_src_port*.block_toggle*``              only after its synchronized toggle, so
                                                                       hold is not checked.
 ``set_max_delay`` P        ``u_ring.write_hold_*``,         core_clk  The ring holds a write's address and data   between clocks
-                           ``u_ring.write_toggle*``,                  from its toggle to the next frame, four
-                           ``u_ring.request_toggle*``                 ring cycles at least, and the core takes
+                           ``u_ring.write_toggle*``                   from its toggle to the next frame, four
+                                                                      ring cycles at least, and the core takes
                                                                       them after synchronizing the toggle. One
                                                                       core period lets the core act within three
                                                                       core cycles of the ring edge.
 ``set_false_path -hold``   ``u_ring.write_hold_*``,         core_clk  The write is held until the next frame and  between clocks
-                           ``u_ring.write_toggle*``,                  taken only after its synchronized toggle,
-                           ``u_ring.request_toggle*``                 so hold is not checked.
-``set_max_delay`` P        ``u_ring.snapshot*``,            ring_clk  The core's snapshot is held from its        between clocks
-                           ``u_ring.ack_toggle*``                     acknowledge toggle until the next request,
-                                                                      and the ring reads it after synchronizing
-                                                                      the toggle. One core period leaves the
-                                                                      handshake well inside the frame's four
-                                                                      ring cycles.
-``set_false_path -hold``   ``u_ring.snapshot*``,            ring_clk  The snapshot is held until the next         between clocks
-                           ``u_ring.ack_toggle*``                     request and read only after its
+                           ``u_ring.write_toggle*``                   taken only after its synchronized toggle,
+                                                                      so hold is not checked.
+``set_max_delay`` 5.0      ``u_ring.request_toggle*``       core_clk  The read request toggles on word 0's ring   between clocks
+                                                                      edge, and the acknowledge must reach the
+                                                                      ring's first synchronizer stage before
+                                                                      word 1's edge, 40 ns later. The core takes
+                                                                      up to three core edges after the request
+                                                                      arrives, so 5 ns each way gives a round
+                                                                      trip of 36.04 ns at 115.2 MHz and 33.67 ns
+                                                                      at 126.72 MHz, with 3.96 ns or more left
+                                                                      for the ring tree's skew, setup and
+                                                                      settling.
+``set_false_path -hold``   ``u_ring.request_toggle*``       core_clk  The synchronizer's first stage takes any    between clocks
+                                                                      arrival time, so hold is not checked into
+                                                                      it.
+``set_max_delay`` 5.0      ``u_ring.ack_toggle*``           ring_clk  This is the other half of the same round    between clocks
+                                                                      trip, since the acknowledge must reach the
+                                                                      ring's first synchronizer stage before
+                                                                      word 1's edge.
+``set_false_path -hold``   ``u_ring.ack_toggle*``           ring_clk  The synchronizer's first stage takes any    between clocks
+                                                                      arrival time, so hold is not checked into
+                                                                      it.
+``set_max_delay`` P        ``u_ring.snapshot*``             ring_clk  The core's snapshot is held from its        between clocks
+                                                                      acknowledge toggle until the next request,
+                                                                      and the ring reads it on word 3's edge,
+                                                                      two ring cycles after the acknowledge must
+                                                                      have reached the ring's synchronizer. One
+                                                                      core period is far inside that.
+``set_false_path -hold``   ``u_ring.snapshot*``             ring_clk  The snapshot is held until the next         between clocks
+                                                                      request and read only after its
                                                                       synchronized toggle, so hold is not
                                                                       checked.
 =========================  ===============================  ========  ==========================================  ==============================

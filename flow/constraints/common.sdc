@@ -81,19 +81,34 @@ foreach source {0 1 2 3} {
   set_false_path -hold -from $held -to [get_clocks core_clk]
 }
 
-# Ring writes and read requests
+# Ring writes
 # The ring holds a write's address and data from its toggle to the next frame,
 # four ring cycles at least, and the core reads them after synchronizing the
-# toggle. One core period on data and toggles lets the core act within three
+# toggle. One core period on data and toggle lets the core act within three
 # core cycles of the ring edge.
-set held [get_cells {u_ring.write_hold_* u_ring.write_toggle* u_ring.request_toggle*}]
+set held [get_cells {u_ring.write_hold_* u_ring.write_toggle*}]
 set_max_delay $core_period -ignore_clock_latency -from $held -to [get_clocks core_clk]
 set_false_path -hold -from $held -to [get_clocks core_clk]
 
+# Ring read handshake
+# The request toggles on word 0's ring edge, and the acknowledge must reach
+# the ring's first synchronizer stage before word 1's edge, 40 ns later, or
+# word 3 goes out unread. The core takes up to three core edges after the
+# request arrives, so with 5 ns each way the round trip is 36.04 ns at
+# 115.2 MHz and 33.67 ns at 126.72 MHz, which leaves 3.96 ns or more for the
+# ring tree's skew, setup and settling.
+set request [get_cells u_ring.request_toggle*]
+set_max_delay 5.0 -ignore_clock_latency -from $request -to [get_clocks core_clk]
+set_false_path -hold -from $request -to [get_clocks core_clk]
+set acknowledge [get_cells u_ring.ack_toggle*]
+set_max_delay 5.0 -ignore_clock_latency -from $acknowledge -to [get_clocks ring_clk]
+set_false_path -hold -from $acknowledge -to [get_clocks ring_clk]
+
 # Ring reads
-# The core's snapshot is held from its acknowledge toggle until the next request,
-# and the ring reads it after synchronizing the toggle. One core period leaves
-# the handshake well inside the frame's four ring cycles.
-set held [get_cells {u_ring.snapshot* u_ring.ack_toggle*}]
+# The core's snapshot is held from its acknowledge toggle until the next
+# request. It leaves the core with the acknowledge, and the ring reads it on
+# word 3's edge, two ring cycles after the acknowledge must have reached the
+# ring's synchronizer. One core period is far inside that.
+set held [get_cells u_ring.snapshot*]
 set_max_delay $core_period -ignore_clock_latency -from $held -to [get_clocks ring_clk]
 set_false_path -hold -from $held -to [get_clocks ring_clk]
