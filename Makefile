@@ -6,47 +6,19 @@ FLOW := build/flow
 HANDOFF := build/views
 RELEASE_1_1 := aa29255
 RELEASE_1_2 := b12f6a1
-RELEASE_1_3 := 0d06f93
 RELEASE := build/release_1.1
 RELEASE_1_2_FOLDER := build/release_1.2
 RELEASE_1_2_LAYOUT := $(RELEASE_1_2_FOLDER)/src/build/flow_frozen
 RELEASE_1_2_SYNTH := $(RELEASE_1_2_FOLDER)/src/build/synth
-RELEASE_1_3_FOLDER := build/release_1.3
-RELEASE_1_3_LAYOUT := $(RELEASE_1_3_FOLDER)/src/build/eco
-RELEASE_1_3_SYNTH := $(RELEASE_1_3_FOLDER)/src/build/synth
-RELEASE_1_3_FLOORPLAN := $(RELEASE_1_3_FOLDER)/src/build/release_1.2/src/build/flow_frozen/floorplan.json
-RELEASE_1_4 := 40b9f54
-RELEASE_1_4_FOLDER := build/release_1.4
-RELEASE_1_4_LAYOUT := $(RELEASE_1_4_FOLDER)/src/build/eco
-RELEASE_1_4_SYNTH := $(RELEASE_1_4_FOLDER)/src/build/synth
-RELEASE_1_4_FLOORPLAN_FOLDER := $(RELEASE_1_4_FOLDER)/src/build/release_1.3/src/build/release_1.2/src/build/flow_frozen
-RELEASE_1_5 := a19cfc3
-RELEASE_1_5_FOLDER := build/release_1.5
-RELEASE_1_5_LAYOUT := $(RELEASE_1_5_FOLDER)/src/build/flow_frozen
-RELEASE_1_5_SYNTH := $(RELEASE_1_5_FOLDER)/src/build/synth
-# Release 1.5's routed layout, which release 1.6 signed off as it was:
-# make check-same-layout holds the base of the spares to it
-FROZEN_START := $(RELEASE_1_5_LAYOUT)
-RELEASE_1_7 := fcdeb61
-RELEASE_1_7_FOLDER := build/release_1.7
-RELEASE_1_7_LAYOUT := $(RELEASE_1_7_FOLDER)/src/build/flow_spares
-RELEASE_1_7_BASE := $(RELEASE_1_7_FOLDER)/src/build/flow_frozen
-RELEASE_1_7_SYNTH := $(RELEASE_1_7_FOLDER)/src/build/synth
-# The ECO's base: the last release that was an ECO's start
-PREVIOUS := $(RELEASE_1_7_FOLDER)
-PREVIOUS_LAYOUT := $(RELEASE_1_7_LAYOUT)
-PREVIOUS_SYNTH := $(RELEASE_1_7_SYNTH)
-ECO_BASE := $(PREVIOUS_LAYOUT)
-ECO_BASE_FOLDER := build/eco_base
-ECO_BASE_NETLIST := $(ECO_BASE_FOLDER)/$(TOP).v
+RELEASE_1_8 := 91262e2
+RELEASE_1_8_FOLDER := build/release_1.8
 BASE := $(RELEASE)/src/build/flow_frozen
 BASE_SYNTH := $(RELEASE)/src/build/synth
-ECO := build/eco
-ECO_MAX_CELLS := 3000
+# The current RTL from synthesis in release 1.2's floorplan, and that routed
+# layout with the spare cells put in, which is the layout of record
 FROZEN := build/flow_frozen
-# Release 1.7's layout: release 1.6's routed layout with the spare cells,
-# rebuilt from its commit, and the trial of the metal-only ECO stage on it
-SPARES_LAYOUT := $(RELEASE_1_7_LAYOUT)
+SPARES_LAYOUT := build/flow_spares
+# The trial of the metal-only ECO stage on the spares layout
 ECO_TRIAL := build/flow_trial
 ECO_TRIAL_PATCH := flow/patches/trial.txt
 HOLD := build/hold_stages
@@ -56,7 +28,7 @@ SPARE_ECO_BASE_FOLDER := build/spare_eco_base
 SPARE_ECO_BASE_NETLIST := $(SPARE_ECO_BASE_FOLDER)/$(TOP).v
 SPARE_ECO ?= build/spare_eco
 SPARE_ECO_SYNTH ?= $(SYNTH)/$(TOP).v
-SPARE_ECO_PREFIX := eco18
+SPARE_ECO_PREFIX := eco19
 SPARE_REACH_UM ?= 200
 SPARE_KIND_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xnor2_1 sg13g2_mux2_1 \
   sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_1 sg13g2_buf_4
@@ -77,25 +49,25 @@ SPARE_MAPPED := $(foreach variant,$(SPARE_MAP_VARIANTS),$(SPARE_ECO)/mapped_$(va
 # Sign-off settings shared by both speed grades
 SIGNOFF_COMMON := signoff/$(TOP).common.toml
 # The layout of record and its frozen check
-SIGNOFF_LAYOUT := signoff/$(TOP).eco.toml
+SIGNOFF_LAYOUT := signoff/$(TOP).layout.toml
 
 # Layout of record
 # Releases 1.1 and 1.2 were built again from synthesis inside the outline,
-# macros and pins of the release before them (FROZEN): release 1.1's change
-# came to 5,789 gates and 78 registers in the ECO, over its limit of 3,000
-# cells, and release 1.2 added clock gates, which the ECO does not place.
-# Releases 1.3 and 1.4 were ECOs on the routed layout of the release before
-# them. Release 1.5 adds the rejoin count, about 4,000 cells, over the ECO's
-# limit, so it is built again from synthesis in the floorplan of release 1.4
-# (that of release 1.2, which the two ECOs kept). Release 1.6 signed that
-# layout off at two speed grades, and release 1.7 adds spare cells to it on
-# the routed database (SPARES_LAYOUT). Release 1.8 is an ECO on that routed
-# layout (ECO), since its change does not fit the spares.
-LAYOUT := $(ECO)
-# The floorplan of the layout of record is release 1.4's (release 1.2's),
-# which release 1.7's own build holds
-LAYOUT_FLOORPLAN := $(RELEASE_1_7_FOLDER)/src/$(RELEASE_1_4_FLOORPLAN_FOLDER)/floorplan.json
-FROZEN_FLOORPLAN := $(RELEASE_1_4_FLOORPLAN_FOLDER)
+# macros and pins of the release before them. Releases 1.3 and 1.4 were ECOs
+# on the routed layout of the release before them, release 1.5 was built
+# again from synthesis in release 1.2's floorplan, which the two ECOs kept,
+# release 1.7 put spare cells into that routed layout, and release 1.8 was
+# an ECO on it. Release 1.9 is built again from synthesis in the same
+# floorplan (FROZEN), with the spare cells put into the routed database
+# (SPARES_LAYOUT), so its layout holds no ECO. The floorplan and the frozen
+# check's start come from release 1.2 rebuilt from its commit. Releases 1.3,
+# 1.4, 1.7 and 1.8 no longer rebuild from their commits (README, section
+# Building).
+LAYOUT := $(SPARES_LAYOUT)
+LAYOUT_FLOORPLAN := $(RELEASE_1_2_LAYOUT)/floorplan.json
+FROZEN_FLOORPLAN := $(RELEASE_1_2_LAYOUT)
+# Cells by unit are counted against release 1.8
+PREVIOUS := $(RELEASE_1_8_FOLDER)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -157,7 +129,10 @@ $(FLOW)/final.stamp: $(FLOW)/detail_route.stamp flow/eco.tcl FORCE
 	$(stamp)
 $(FLOW)/gds.stamp: $(FLOW)/final.stamp flow/gds.py FORCE
 	$(stamp)
-$(ECO)/gds.stamp: $(ECO)/final.stamp flow/gds.py FORCE
+$(SPARES_LAYOUT)/final.stamp: $(FROZEN)/final.stamp $(SPARES_LAYOUT)/spare_plan.tcl flow/spares.tcl flow/routed_final.tcl flow/corners.tcl \
+  flow/layers.tcl flow/supply_check.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(SPARES_LAYOUT)/gds.stamp: $(SPARES_LAYOUT)/final.stamp flow/gds.py FORCE
 	$(stamp)
 $(ECO_TRIAL)/final.stamp: $(SPARES_LAYOUT)/final.stamp $(ECO_TRIAL_PATCH) flow/spare_eco.tcl tools/net_layers.tcl flow/routed_final.tcl flow/corners.tcl flow/layers.tcl \
   flow/supply_check.tcl $(CONSTRAINTS) FORCE
@@ -192,7 +167,7 @@ $(RELEASE)/src/Makefile: $(RELEASE)/tree.stamp
 $(BASE)/6_final.odb $(BASE)/6_final.def $(BASE_SYNTH)/$(TOP).v &: $(RELEASE)/src/Makefile
 	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE)/src frozen
 
-.PHONY: release-1.1 release-1.2 release-1.3 eco
+.PHONY: release-1.1 release-1.2
 release-1.1: $(BASE)/6_final.def
 
 # Release 1.2, rebuilt from its own commit in the same way
@@ -208,183 +183,25 @@ $(RELEASE_1_2_FOLDER)/src/Makefile: $(RELEASE_1_2_FOLDER)/tree.stamp
 	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_FOLDER)/src
 	touch $@
 
-$(RELEASE_1_2_LAYOUT)/6_final.odb $(RELEASE_1_2_LAYOUT)/6_final.def $(RELEASE_1_2_SYNTH)/$(TOP).v &: $(RELEASE_1_2_FOLDER)/src/Makefile
+$(RELEASE_1_2_LAYOUT)/6_final.odb $(RELEASE_1_2_LAYOUT)/6_final.def $(RELEASE_1_2_SYNTH)/$(TOP).v \
+  $(addprefix $(RELEASE_1_2_LAYOUT)/,$(FLOORPLAN_FILES)) &: $(RELEASE_1_2_FOLDER)/src/Makefile
 	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_2_FOLDER)/src frozen
 
 release-1.2: $(RELEASE_1_2_LAYOUT)/6_final.def
 
-# Release 1.3, rebuilt from its own commit
-# Its layout is its own ECO on release 1.2, which its Makefile rebuilds
-# inside its own build folder. That routed layout is the start of the
-# current release's ECO and of its frozen check.
-$(RELEASE_1_3_FOLDER)/tree.stamp: FORCE
+# Release 1.8's sources, unpacked from its commit for the cells by unit
+$(RELEASE_1_8_FOLDER)/tree.stamp: FORCE
 	@mkdir -p $(@D)
-	@git rev-parse $(RELEASE_1_3)^{tree} > $@.next
+	@git rev-parse $(RELEASE_1_8)^{tree} > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-$(RELEASE_1_3_FOLDER)/src/Makefile: $(RELEASE_1_3_FOLDER)/tree.stamp
-	rm -rf $(RELEASE_1_3_FOLDER)/src
-	mkdir -p $(RELEASE_1_3_FOLDER)/src/build
-	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_FOLDER)/src
+$(RELEASE_1_8_FOLDER)/src/Makefile: $(RELEASE_1_8_FOLDER)/tree.stamp
+	rm -rf $(RELEASE_1_8_FOLDER)/src
+	mkdir -p $(RELEASE_1_8_FOLDER)/src/build
+	git archive $(RELEASE_1_8) | tar -x -C $(RELEASE_1_8_FOLDER)/src
 	touch $@
 
-$(RELEASE_1_3_LAYOUT)/6_final.odb $(RELEASE_1_3_LAYOUT)/6_final.def $(RELEASE_1_3_LAYOUT)/6_final.v $(RELEASE_1_3_SYNTH)/$(TOP).v \
-  $(RELEASE_1_3_FLOORPLAN) &: $(RELEASE_1_3_FOLDER)/src/Makefile
-	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_3_FOLDER)/src eco
-
-release-1.3: $(RELEASE_1_3_LAYOUT)/6_final.def
-
-# Release 1.4, rebuilt from its own commit
-# Its layout is its own ECO on release 1.3, which its Makefile rebuilds inside
-# its own build folder, down to releases 1.2 and 1.1. That routed layout is
-# the start of the current release's frozen check, and the floorplan it keeps
-# is the current release's.
-$(RELEASE_1_4_FOLDER)/tree.stamp: FORCE
-	@mkdir -p $(@D)
-	@git rev-parse $(RELEASE_1_4)^{tree} > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-
-$(RELEASE_1_4_FOLDER)/src/Makefile: $(RELEASE_1_4_FOLDER)/tree.stamp
-	rm -rf $(RELEASE_1_4_FOLDER)/src
-	mkdir -p $(RELEASE_1_4_FOLDER)/src/build
-	git archive $(RELEASE_1_4) | tar -x -C $(RELEASE_1_4_FOLDER)/src
-	touch $@
-
-$(RELEASE_1_4_LAYOUT)/6_final.odb $(RELEASE_1_4_LAYOUT)/6_final.def $(RELEASE_1_4_LAYOUT)/6_final.v $(RELEASE_1_4_SYNTH)/$(TOP).v \
-  $(addprefix $(RELEASE_1_4_FLOORPLAN_FOLDER)/,$(FLOORPLAN_FILES)) &: $(RELEASE_1_4_FOLDER)/src/Makefile
-	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_4_FOLDER)/src eco
-
-.PHONY: release-1.4
-release-1.4: $(RELEASE_1_4_LAYOUT)/6_final.def
-
-# Release 1.5, rebuilt from its own commit
-# Its layout is its own synthesis in release 1.4's floorplan (make frozen),
-# which its Makefile rebuilds inside its own build folder, down to release
-# 1.0. That routed layout is the start of the current release's frozen check.
-$(RELEASE_1_5_FOLDER)/tree.stamp: FORCE
-	@mkdir -p $(@D)
-	@git rev-parse $(RELEASE_1_5)^{tree} > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-
-$(RELEASE_1_5_FOLDER)/src/Makefile: $(RELEASE_1_5_FOLDER)/tree.stamp
-	rm -rf $(RELEASE_1_5_FOLDER)/src
-	mkdir -p $(RELEASE_1_5_FOLDER)/src/build
-	git archive $(RELEASE_1_5) | tar -x -C $(RELEASE_1_5_FOLDER)/src
-	touch $@
-
-$(RELEASE_1_5_LAYOUT)/6_final.odb $(RELEASE_1_5_LAYOUT)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.v \
-  $(RELEASE_1_5_SYNTH)/$(TOP).v &: $(RELEASE_1_5_FOLDER)/src/Makefile
-	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_5_FOLDER)/src frozen
-
-.PHONY: release-1.5
-release-1.5: $(RELEASE_1_5_LAYOUT)/6_final.def
-
-# Release 1.7, rebuilt from its own commit
-# Its layout of record is release 1.6's routed layout with the spare cells
-# (make spares), which its Makefile rebuilds inside its own build folder from
-# release 1.5's commit up. Release 1.8's ECO starts from it.
-$(RELEASE_1_7_FOLDER)/tree.stamp: FORCE
-	@mkdir -p $(@D)
-	@git rev-parse $(RELEASE_1_7)^{tree} > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-
-$(RELEASE_1_7_FOLDER)/src/Makefile: $(RELEASE_1_7_FOLDER)/tree.stamp
-	rm -rf $(RELEASE_1_7_FOLDER)/src
-	mkdir -p $(RELEASE_1_7_FOLDER)/src/build
-	git archive $(RELEASE_1_7) | tar -x -C $(RELEASE_1_7_FOLDER)/src
-	touch $@
-
-$(RELEASE_1_7_LAYOUT)/6_final.odb $(RELEASE_1_7_LAYOUT)/6_final.def $(RELEASE_1_7_LAYOUT)/6_final.v \
-  $(RELEASE_1_7_LAYOUT)/6_final.spef $(RELEASE_1_7_LAYOUT)/6_final.gds $(RELEASE_1_7_LAYOUT)/final.stamp \
-  $(RELEASE_1_7_BASE)/6_final.def $(RELEASE_1_7_SYNTH)/$(TOP).v $(LAYOUT_FLOORPLAN) &: $(RELEASE_1_7_FOLDER)/src/Makefile
-	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(RELEASE_1_7_FOLDER)/src spares
-
-.PHONY: release-1.7
-release-1.7: $(RELEASE_1_7_LAYOUT)/6_final.def
-
-# Measure of the 126.72 MHz grade on release 1.5's routed layout
-# The grade's timing check on the layout rebuilt from release 1.5's commit,
-# then its paths by class at the slow corner (setup, recovery) and the fast
-# one (hold, removal), on the sign-off's own extraction of each corner.
-GRADE_MEASURE := build/grade_measure
-.PHONY: grade-measure
-grade-measure: $(RELEASE_1_5_LAYOUT)/6_final.def flow/grade_paths.tcl flow/constraints/func_127mhz.sdc
-	timeout 3600 signoff run signoff/$(TOP)_127mhz.toml --only timing -D flow=$(RELEASE_1_5_LAYOUT) \
-	  --out $(GRADE_MEASURE)/signoff > $(GRADE_MEASURE).log 2>&1 || { tail -20 $(GRADE_MEASURE).log; exit 1; }
-	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  GRADE_DEF=$(RELEASE_1_5_LAYOUT)/6_final.def GRADE_SPEF=$(GRADE_MEASURE)/signoff/parasitics/$$corner.spef \
-	  GRADE_SDC=flow/constraints/func_127mhz.sdc GRADE_CORNER=$${corner%%_*} GRADE_OUT=$(GRADE_MEASURE)/$${corner%%_*}.txt \
-	  timeout 1800 openroad -no_splash -no_init -threads 4 -exit flow/grade_paths.tcl > $(GRADE_MEASURE)/$${corner%%_*}.log 2>&1 \
-	  || { tail -20 $(GRADE_MEASURE)/$${corner%%_*}.log; exit 1; }; \
-	done
-	@grep -v '^ ' $(GRADE_MEASURE)/slow.txt $(GRADE_MEASURE)/fast.txt
-
-# ECO to the current RTL on the routed layout of the release before
-# Only the register cones that changed are rebuilt from the new synthesis, in
-# free rows beside their logic, and only touched nets are routed again. The
-# stages of build/flow stay for CI and for a layout from scratch.
-$(ECO)/compare.stamp: $(PREVIOUS)/tree.stamp $(ECO_BASE_FOLDER)/inputs.stamp $(SYNTH)/inputs.stamp scripts/eco_patch.py FORCE
-	$(stamp)
-$(ECO)/patch.stamp: $(ECO)/compare.stamp $(ECO)/prefix.stamp flow/eco_patch.tcl flow/corners.tcl flow/layers.tcl flow/supply_check.tcl FORCE
-	$(stamp)
-$(ECO)/final.stamp: $(ECO)/patch.stamp flow/eco.tcl FORCE
-	$(stamp)
-eco: $(ECO)/6_final.def
-
-# Names of this ECO's cells and nets
-# Release 1.3's ECO named its gates eco_0 to eco_14 and its nets eco_net_N,
-# so each ECO names its own under a prefix of its own (eco14_N, eco14_net_N
-# and eco14_tie_N for release 1.4), and only cells under that prefix are
-# taken as new and routed again. The next ECO takes the next prefix.
-ECO_PREFIX := eco18
-$(ECO)/prefix.stamp: FORCE
-	@mkdir -p $(@D)
-	@echo $(ECO_PREFIX) > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-$(ECO)/edits.tcl: $(ECO)/prefix.stamp
-
-# Base netlist of the ECO
-# The compare and the patch read release 1.3's layout as a netlist of its
-# logic under its own names, written from its routed netlist: fillers,
-# diodes, buffers and delay cells are taken out, tie cells become constants,
-# the scan flops go back to their plain twins and the scan outputs are tied
-# low, as synthesis writes them. Release 1.3's synthesis does not fit, since
-# the layout holds release 1.2's synthesis and 1.3's ECO gates: 3,806 of its
-# gates match the layout by name and type, and 3,763 of these compute
-# something else there. Nor does release 1.2's synthesis with 1.3's ECO
-# edits replayed on it, because the layout's repair put inverters ahead of
-# 151 of its inverters, which compute the complement in the layout. The
-# check simulates the base and the routed netlist under the same random
-# values and fails unless every gate that both hold by name, and every
-# register input and output port, computes the same function. The compare
-# waits for it.
-$(ECO_BASE_FOLDER)/inputs.stamp: $(ECO_BASE)/6_final.v scripts/eco_base.py scripts/eco_patch.py FORCE
-	$(stamp)
-$(ECO_BASE_NETLIST): $(ECO_BASE_FOLDER)/inputs.stamp
-	python3 scripts/eco_base.py --layout $(ECO_BASE)/6_final.v --scan-out scan_out --out $@
-
-.PHONY: check-eco-base check-eco-base-bad
-CHECK_ECO_BASE = python3 scripts/check_eco_base.py --layout $(ECO_BASE)/6_final.v --lib $(ECO_LIB) --scan-out scan_out
-check-eco-base: $(ECO_BASE_NETLIST) $(ECO_BASE)/6_final.v
-	$(CHECK_ECO_BASE) --base $<
-
-$(ECO)/base.pass: $(ECO_BASE_NETLIST) $(ECO_BASE)/6_final.v scripts/check_eco_base.py
-	@mkdir -p $(@D)
-	$(CHECK_ECO_BASE) --base $< > $(ECO)/base_check.log || { cat $(ECO)/base_check.log; exit 1; }
-	@touch $@
-$(ECO)/open.txt: $(ECO)/base.pass
-
-# The previous release's own synthesis as the base, and no base
-check-eco-base-bad: $(PREVIOUS_SYNTH)/$(TOP).v $(ECO_BASE)/6_final.v
-	@mkdir -p build/check_bad
-	@if $(CHECK_ECO_BASE) --base $< > build/check_bad/eco_base.log; then \
-	  echo "check-eco-base passed the previous release's synthesis as the base"; exit 1; fi
-	@grep -q 'FAIL eco base: .* gates compute another function' build/check_bad/eco_base.log
-	@if $(CHECK_ECO_BASE) --base build/check_bad/none.v > build/check_bad/eco_base_missing.log; then \
-	  echo "check-eco-base passed without a base"; exit 1; fi
-	@echo "check-eco-base fails on the previous release's synthesis as the base and on a missing base, as it must"
-
-# The current RTL built from synthesis in the floorplan of release 1.4, by
+# The current RTL built from synthesis in the floorplan of release 1.2, by
 # this Makefile's own stages in a folder of their own, for a change too large
 # for the ECO
 ifneq ($(FLOW),$(FROZEN))
@@ -403,89 +220,12 @@ frozen: $(FROZEN)/6_final.def
 check-floorplan-frozen: $(addprefix $(FROZEN_FLOORPLAN)/,$(FLOORPLAN_FILES))
 	$(MAKE) FLOW=$(FROZEN) FLOORPLAN_FROM=$(FROZEN_FLOORPLAN) check-floorplan
 
-# Figures of the ECO against the release, and the frozen check's exceptions
-# in the sign-off configuration: make eco-frozen writes them after a change
-# of the RTL, and check-frozen fails while they are not this ECO's.
-.PHONY: eco-frozen check-frozen check-frozen-bad
-ECO_COUNTS = python3 scripts/eco_counts.py --start $(ECO_BASE)/6_final.def --final $(ECO)/6_final.def
-eco-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
-	$(ECO_COUNTS) --json $(ECO)/counts.json --config $(SIGNOFF_LAYOUT) --write
-
-check-frozen: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
-	$(ECO_COUNTS) --json $(ECO)/counts.json --config $(SIGNOFF_LAYOUT)
-
-# A configuration with one exception that the ECO did not make, since an ECO
-# that moved no cell has none of its own to drop
-check-frozen-bad: $(ECO)/6_final.def $(ECO_BASE)/6_final.def
-	@mkdir -p build/check_bad
-	awk '{ print } /^except = \[/ { print "  \"u_spare_cell\"," }' $(SIGNOFF_LAYOUT) > build/check_bad/frozen.toml
-	@if $(ECO_COUNTS) --config build/check_bad/frozen.toml > build/check_bad/frozen.log; then \
-	  echo "check-frozen passed a configuration with an exception the ECO did not make"; exit 1; fi
-	@grep -q 'FAIL eco counts: the frozen exceptions' build/check_bad/frozen.log
-	@if python3 scripts/eco_counts.py --start $(ECO_BASE)/6_final.def --final build/check_bad/none.def > build/check_bad/frozen_missing.log; then \
-	  echo "check-frozen passed without a final DEF"; exit 1; fi
-	@echo "check-frozen fails on a configuration with a foreign exception and on a missing DEF, as it must"
-
 # Logic cells by unit, the release before against the current RTL, from a
 # synthesis of each that keeps the units apart (its totals differ a little
 # from the flat synthesis of record)
 .PHONY: cells-by-unit
 cells-by-unit: $(UNITS_DIR)/previous/cells.rpt $(UNITS_DIR)/current/cells.rpt
 	python3 scripts/cells_by_unit.py $^
-
-# Cells of the scratch change for review case T5 (tests/t5), for sizing the
-# spare cells of release 1.7: release 1.7's tree as it is and with the
-# change, each synthesized with the units kept apart. Release 1.8's fix is
-# another change (make cells-by-unit gives its cells).
-T5 := build/t5
-T5_PATCH := tests/t5/t5_select.diff
-T5_GATES := python3 scripts/t5_gates.py
-
-$(T5)/base.stamp: FORCE
-	@mkdir -p $(@D)
-	@git rev-parse $(RELEASE_1_7)^{tree} > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-
-$(T5)/patched.stamp: $(T5_PATCH) FORCE
-	@mkdir -p $(@D)
-	@{ git rev-parse $(RELEASE_1_7)^{tree}; sha256sum < $(T5_PATCH); } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-
-$(T5)/base/cells.rpt: $(T5)/base.stamp tools/synth_units.sh
-	rm -rf $(T5)/base
-	mkdir -p $(T5)/base/src
-	git archive $(RELEASE_1_7) | tar -x -C $(T5)/base/src
-	tools/synth_units.sh $(T5)/base/src $(T5)/base
-
-# A patch that needs fuzz or was already applied counts as not applying
-$(T5)/patched/cells.rpt: $(T5)/patched.stamp tools/synth_units.sh
-	rm -rf $(T5)/patched
-	mkdir -p $(T5)/patched/src
-	git archive $(RELEASE_1_7) | tar -x -C $(T5)/patched/src
-	patch -d $(T5)/patched/src -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(T5_PATCH) \
-	  || { echo "FAIL t5-gates: $(T5_PATCH) does not apply to release 1.7"; exit 1; }
-	tools/synth_units.sh $(T5)/patched/src $(T5)/patched
-
-.PHONY: t5-gates t5-gates-bad
-t5-gates: $(T5)/base/cells.rpt $(T5)/patched/cells.rpt
-	$(T5_GATES) $^ --out $(T5)/gates.txt --commit $(RELEASE_1_7)
-
-# Reports without the combiner's section, with a line that is not a report
-# line, and missing
-t5-gates-bad: $(T5)/base/cells.rpt
-	@mkdir -p $(T5)/bad
-	awk '/^=== / { skip = ($$0 == "=== bss_combiner ===") } !skip' $< > $(T5)/bad/no_combiner.rpt
-	sed '0,/ cells$$/s//&\nunexpected line/' $< > $(T5)/bad/garbled.rpt
-	@if $(T5_GATES) $< $(T5)/bad/no_combiner.rpt --out $(T5)/bad/gates.txt > $(T5)/bad/no_combiner.log; then \
-	  echo "t5-gates passed a report without bss_combiner"; exit 1; fi
-	@grep -q '^FAIL t5 gates: .*no module bss_combiner' $(T5)/bad/no_combiner.log
-	@if $(T5_GATES) $(T5)/bad/garbled.rpt $< --out $(T5)/bad/gates.txt > $(T5)/bad/garbled.log; then \
-	  echo "t5-gates passed a report with an unparsed line"; exit 1; fi
-	@grep -q '^FAIL t5 gates: .*unparsed line: unexpected line' $(T5)/bad/garbled.log
-	@if $(T5_GATES) $< $(T5)/bad/none.rpt --out $(T5)/bad/gates.txt > $(T5)/bad/missing.log; then \
-	  echo "t5-gates passed without a report"; exit 1; fi
-	@grep -q '^FAIL t5 gates: cannot read' $(T5)/bad/missing.log
-	@echo "t5-gates fails on a report without bss_combiner, on an unparsed line and on a missing report, as it must"
 
 # Floorplan and scan check
 CHECK_FLOORPLAN := python3 flow/check_floorplan.py --entry-def $(FLOW)/2_pdn.def --floorplan $(FLOW)/floorplan.json --lef $(LEFS) \
@@ -506,8 +246,8 @@ ci-flow: $(FLOW)/3_scan_stitch.def equivalence check-floorplan check-floorplan-b
 	timeout 1800 signoff run signoff/$(TOP).toml --early $(FLOW)/3_scan_stitch.def --out build/signoff_early
 
 # GDS merged from the routed database by KLayout, for the layout from
-# scratch, the ECO's, the spares layout and the ECO stage's trial
-$(FLOW)/6_final.gds $(ECO)/6_final.gds $(ECO_TRIAL)/6_final.gds: %/6_final.gds: %/gds.stamp %/6_final.def
+# scratch, the spares layout and the ECO stage's trial
+$(FLOW)/6_final.gds $(SPARES_LAYOUT)/6_final.gds $(ECO_TRIAL)/6_final.gds: %/6_final.gds: %/gds.stamp %/6_final.def
 	timeout 900 python3 flow/gds.py --def $*/6_final.def --gds $@ > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
 
 # Hand-off views
@@ -566,7 +306,7 @@ handoff: $(HANDOFF_FORMS)
 # Own checks of the routed layout
 # Each is a miss when it can't run, and each has a negative test on a spoilt
 # copy of its input (the targets ending in -bad).
-.PHONY: check-same-layout check-same-layout-bad check-clocks check-clocks-bad check-layout check-layout-bad check-feed-points check-feed-points-bad \
+.PHONY: check-clocks check-clocks-bad check-layout check-layout-bad check-feed-points check-feed-points-bad \
   own-checks own-checks-bad signoff
 CHECK_CLOCKS = python3 scripts/check_clocks.py --def $(LAYOUT)/6_final.def
 CHECK_LAYOUT = python3 scripts/check_layout.py --floorplan $(LAYOUT_FLOORPLAN)
@@ -583,24 +323,6 @@ check-clocks-bad: $(LAYOUT)/6_final.def $(LAYOUT)/6_final.spef
 	  echo "check-clocks passed a tree with a slowed branch"; exit 1; fi
 	@grep -q 'FAIL clocks: func/slow_1p08V_125C: core_clk skew' build/check_bad/clocks.log \
 	  && echo "check-clocks fails on a slowed core_clk branch, as it must"
-
-# The spares' base, release 1.6's layout, is release 1.5's byte for byte.
-# The sign-off's frozen check holds the spares layout to that base (cells,
-# places, clock tree, pins and outline), so this check and that one together
-# hold the unchanged part of the layout of record to release 1.5's.
-SAME_LAYOUT = cmp $(RELEASE_1_5_LAYOUT)/6_final.def
-check-same-layout: $(RELEASE_1_7_BASE)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
-	@$(SAME_LAYOUT) $< && echo "check-same-layout: $< equals release 1.5's"
-
-# out_valid moved to the north edge, and no layout at all
-check-same-layout-bad: $(RELEASE_1_7_BASE)/6_final.def $(RELEASE_1_5_LAYOUT)/6_final.def
-	@mkdir -p build/check_bad
-	python3 tests/cases/move_pin.py $< out_valid north build/check_bad/moved_pin.def
-	@if $(SAME_LAYOUT) build/check_bad/moved_pin.def > /dev/null; then \
-	  echo "check-same-layout passed a layout with out_valid moved"; exit 1; fi
-	@if $(SAME_LAYOUT) build/check_bad/none.def 2> /dev/null; then \
-	  echo "check-same-layout passed without a layout"; exit 1; fi
-	@echo "check-same-layout fails on a layout with out_valid moved and on a missing layout, as it must"
 
 check-layout: $(LAYOUT)/6_final.gds $(LAYOUT_FLOORPLAN)
 	$(CHECK_LAYOUT) --gds $<
@@ -805,18 +527,15 @@ SIM_HOOKS := scan-sim reset-sim
 
 own-checks:
 	@failed=""; \
-	for check in check-floorplan $(if $(filter $(ECO),$(LAYOUT)),check-frozen check-eco-base) \
-	  $(if $(filter $(FROZEN) $(SPARES_LAYOUT),$(LAYOUT)),check-floorplan-frozen check-same-layout) \
-	  $(if $(filter $(SPARES_LAYOUT),$(LAYOUT)),check-spares check-trial) check-clocks check-layout check-feed-points check-views check-ring-reads check-hold-cells power-groups $(SIM_HOOKS); do \
+	for check in check-floorplan check-floorplan-frozen check-spares check-trial check-clocks check-layout check-feed-points \
+	  check-views check-ring-reads check-hold-cells power-groups $(SIM_HOOKS); do \
 	  if ! grep -qE "^$$check:" Makefile tools/*.mk; then echo "MISS $$check: no such target yet"; failed="$$failed $$check"; \
 	  elif ! $(MAKE) $$check; then failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed or missing:$$failed"; exit 1; fi; echo "own checks passed"
 
-own-checks-bad: check-floorplan-bad $(if $(filter $(ECO),$(LAYOUT)),check-frozen-bad check-eco-base-bad) \
-  $(if $(filter $(FROZEN) $(SPARES_LAYOUT),$(LAYOUT)),check-same-layout-bad) \
-  $(if $(filter $(SPARES_LAYOUT),$(LAYOUT)),check-spares-bad check-trial-bad) check-clocks-bad check-layout-bad check-feed-points-bad check-views-bad \
-  check-ring-reads-bad check-hold-cells-bad power-groups-bad
+own-checks-bad: check-floorplan-bad check-spares-bad check-trial-bad check-clocks-bad check-layout-bad check-feed-points-bad \
+  check-views-bad check-ring-reads-bad check-hold-cells-bad power-groups-bad
 
 # Sign-off: every level to GDS, the views, the whole sign-off run and the own
 # checks. The own checks run even when the sign-off fails.
@@ -830,7 +549,7 @@ SIGNOFF_OUT_127 := build/signoff_127mhz
 SIGNOFF_FLAGS :=
 SIGNOFF_RUN = timeout 7200 signoff run signoff/$(1).toml --out $(2) $(SIGNOFF_FLAGS) > $(2).log 2>&1; \
   code=$$?; cat $(2).log; exit $$code
-signoff: $(LAYOUT)/6_final.gds views $(ECO_BASE)/6_final.def
+signoff: $(LAYOUT)/6_final.gds views $(RELEASE_1_2_LAYOUT)/6_final.def
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
@@ -907,12 +626,14 @@ check-hold-cells-bad: $(LAYOUT)/6_final.def $(BASE)/6_final.def
 # stage's cells are then timed, one corner a session, on the layout before
 # its repair: the clock trees' on 5_tree_built with placement estimates (the
 # trees before their padding and SRAM leaves), the global route's on 5_cts
-# with global routes, and the routed ECO's on 6_detail_route, extracted.
+# with global routes, and the routed ECO's on 6_detail_route, extracted. The
+# stages are those of the spares' base (HOLD_FLOW).
 .PHONY: hold-stages
+HOLD_FLOW := $(FROZEN)
 HOLD_TABLES := $(foreach stage,cts global_route eco,$(foreach mode,func shift,$(foreach corner,fast slow,\
   $(HOLD)/$(stage).$(mode).$(corner).tsv)))
 HOLD_BY_STAGE = python3 scripts/hold_buffers.py --def $(LAYOUT)/6_final.def \
-  --stage place=$(LAYOUT)/4_detail_place.def --stage cts=$(HOLD)/5_cts.def \
+  --stage place=$(HOLD_FLOW)/4_detail_place.def --stage cts=$(HOLD)/5_cts.def \
   --stage global_route=$(HOLD)/5_global_route.def --stage routed=$(HOLD)/6_detail_route.def --final-stage eco
 hold_layout.cts := 5_tree_built
 hold_layout.global_route := 5_cts
@@ -931,9 +652,14 @@ hold-stages: $(HOLD_TABLES)
 	@status=0; $(HOLD_BY_STAGE) $(addprefix --slack ,$^) --json $(HOLD)/hold_stages.json \
 	  > $(HOLD)/hold_stages.txt || status=$$?; cat $(HOLD)/hold_stages.txt; exit $$status
 
-# Spare cells of release 1.7
-# Release 1.7's own Makefile plans the groups and puts them into its routed
-# base (make release-1.7).
+# Spare cells
+# The plan places the groups by the base layout's cells, and the stage puts
+# them into the routed base (tools/flow.mk).
+$(SPARES_LAYOUT)/spare_plan.tcl: $(FROZEN)/6_final.def scripts/spare_plan.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_plan.py --def $< --tcl $@.next --report $(SPARES_LAYOUT)/spare_plan.txt
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
 .PHONY: spares trial check-trial check-trial-bad signoff-trial
 spares: $(SPARES_LAYOUT)/6_final.gds
 trial: $(ECO_TRIAL)/6_final.gds
@@ -969,15 +695,15 @@ signoff-trial: $(ECO_TRIAL)/6_final.gds $(SPARES_LAYOUT)/6_final.def
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
-# spare-measure takes the free area of the base layout, release 1.6's, by
-# unit and channel. check-spares lists the spares of the layout that holds
+# spare-measure takes the free area of the spares' base layout by unit and
+# channel. check-spares lists the spares of the layout that holds
 # them and fails on an output that is not open, on a tie cell over the
 # library's fanout limit and on a missing kind.
 # Every kind that each group holds
 SPARE_KINDS := nand2 nor2 and2 or2 xnor2 mux2 a21oi o21ai inv buf sdfrbpq
 SPARE_REPORT = python3 scripts/spare_report.py --lef $(LEFS) --kinds $(SPARE_KINDS)
 .PHONY: spare-measure check-spares check-spares-bad
-spare-measure: $(RELEASE_1_7_BASE)/6_final.def
+spare-measure: $(FROZEN)/6_final.def
 	python3 scripts/spare_measure.py --def $< --lef $(LEFS) --out build/spare_measure
 
 check-spares: $(SPARES_LAYOUT)/6_final.def
@@ -985,9 +711,9 @@ check-spares: $(SPARES_LAYOUT)/6_final.def
 	$(SPARE_REPORT) --def $< --csv build/check_spares/spares.csv --report build/check_spares/spares.txt
 
 # The base layout, which has no spares, and one spare's output wired to a loaded net
-check-spares-bad: $(SPARES_LAYOUT)/6_final.def $(RELEASE_1_7_BASE)/6_final.def
+check-spares-bad: $(SPARES_LAYOUT)/6_final.def $(FROZEN)/6_final.def
 	@mkdir -p build/check_bad
-	@if $(SPARE_REPORT) --def $(RELEASE_1_7_BASE)/6_final.def --csv build/check_bad/spares_base.csv \
+	@if $(SPARE_REPORT) --def $(FROZEN)/6_final.def --csv build/check_bad/spares_base.csv \
 	  --report build/check_bad/spares_base.txt > build/check_bad/spares_base.log; then \
 	  echo "check-spares passed a layout without spares"; exit 1; fi
 	@grep -q 'FAIL spare report: no spare cells' build/check_bad/spares_base.log
@@ -1005,12 +731,8 @@ $(FLOW)/placed.png: $(FLOW)/4_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 openroad -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
 $(FLOW)/final.png: $(LAYOUT)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 openroad -no_splash -exit flow/picture.tcl > $(FLOW)/picture_final.log 2>&1
-# The cells that release 1.8's ECO added are drawn in their own colour.
-$(ECO)/added_cells.txt: $(ECO)/6_final.def $(ECO_BASE)/6_final.def scripts/eco_counts.py
-	$(ECO_COUNTS) --json $(ECO)/counts.json --added $@ > /dev/null
-doc/layout.png: $(LAYOUT)/6_final.def flow/picture.tcl $(if $(filter $(ECO),$(LAYOUT)),$(ECO)/added_cells.txt)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=3.0 \
-	  $(if $(filter $(ECO),$(LAYOUT)),PICTURE_ECO=$(ECO)/added_cells.txt) timeout 600 openroad -no_splash -exit flow/picture.tcl \
+doc/layout.png: $(LAYOUT)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=3.0 timeout 600 openroad -no_splash -exit flow/picture.tcl \
 	  > $(FLOW)/picture_small.log 2>&1
 
 # Continuous integration: the model and cases, the function checks of the
@@ -1023,9 +745,8 @@ ci-function: model-test check-cases
 
 # Metal-only ECO on the spare cells of the layout of record
 # The base is the spares layout's logic, with the spare cells and their ties
-# left out (SPARE_ECO_BASE_NETLIST); the compare and the cones are those of
-# the ECO above, against SPARE_ECO_SYNTH (the tree's synthesis unless told
-# otherwise). The cones are mapped onto the kinds that the spare groups hold,
+# left out (SPARE_ECO_BASE_NETLIST), compared with SPARE_ECO_SYNTH (the
+# tree's synthesis unless told otherwise) in rounds (tools/flow.mk). The cones are mapped onto the kinds that the spare groups hold,
 # proved equal to the cones, and each gate and new register is assigned to
 # the free spare of its kind nearest its own connections. make spare-fit
 # writes the report (fit.txt) and, when everything fits within
@@ -1038,7 +759,7 @@ $(SPARE_ECO_BASE_FOLDER)/inputs.stamp: $(SPARE_ECO_BASE)/6_final.v scripts/eco_b
 $(SPARE_ECO_BASE_NETLIST): $(SPARE_ECO_BASE_FOLDER)/inputs.stamp
 	python3 scripts/eco_base.py --layout $(SPARE_ECO_BASE)/6_final.v --scan-out scan_out --leave-out 'spare_*' --out $@
 
-.PHONY: spare-eco-base check-spare-eco-base check-spare-eco-base-bad spare-fit spare-eco t5-scratch spare-fit-t5 spare-eco-t5
+.PHONY: spare-eco-base check-spare-eco-base check-spare-eco-base-bad spare-fit spare-eco
 spare-eco-base: $(SPARE_ECO_BASE_NETLIST)
 CHECK_SPARE_ECO_BASE = python3 scripts/check_eco_base.py --layout $(SPARE_ECO_BASE)/6_final.v --lib $(ECO_LIB) --scan-out scan_out
 check-spare-eco-base: $(SPARE_ECO_BASE_NETLIST) $(SPARE_ECO_BASE)/6_final.v
@@ -1092,21 +813,6 @@ spare-fit: $(SPARE_ECO)/fit.txt $(SPARE_ECO)/proof.pass
 # The patch on the spares layout by the metal-only ECO stage
 spare-eco: $(SPARE_ECO)/patch.txt $(SPARE_ECO)/proof.pass $(SPARES_LAYOUT)/6_final.odb
 	$(MAKE) eco-stage ECO_STAGE_OUT=$(SPARE_ECO)/layout ECO_STAGE_PATCH=$(SPARE_ECO)/patch.txt ECO_REACH_UM=$(SPARE_REACH_UM)
-
-# Scratch change of review case T5 on a copy of the tree, for trying the
-# spare ECO until the change of function lands
-T5_SCRATCH := build/t5_scratch
-$(T5_SCRATCH)/src/build/synth/$(TOP).v: tests/t5/t5_select.diff
-	rm -rf $(T5_SCRATCH)/src
-	mkdir -p $(T5_SCRATCH)/src/build
-	git archive HEAD | tar -x -C $(T5_SCRATCH)/src
-	patch -d $(T5_SCRATCH)/src -p1 < tests/t5/t5_select.diff
-	$(MAKE) -C $(T5_SCRATCH)/src synth
-t5-scratch: $(T5_SCRATCH)/src/build/synth/$(TOP).v
-spare-fit-t5: $(T5_SCRATCH)/src/build/synth/$(TOP).v
-	$(MAKE) spare-fit SPARE_ECO=build/spare_eco_t5 SPARE_ECO_SYNTH=$<
-spare-eco-t5: $(T5_SCRATCH)/src/build/synth/$(TOP).v
-	$(MAKE) spare-eco SPARE_ECO=build/spare_eco_t5 SPARE_ECO_SYNTH=$<
 
 # The RTL of another commit (SPARE_COMMIT, such as main before it is
 # merged) synthesized in a copy of its tree, against the same spares layout

@@ -3,7 +3,7 @@
 # layout that it judges, and adds its goals and the SDC of each mode:
 # signoff/bangkok_bss.toml for the 115.2 MHz grade and
 # signoff/bangkok_bss_127mhz.toml for the 126.72 MHz grade judge the layout
-# of record (signoff/bangkok_bss.spares.toml); signoff/bangkok_bss_trial.toml
+# of record (signoff/bangkok_bss.layout.toml); signoff/bangkok_bss_trial.toml
 # and signoff/bangkok_bss_127mhz_trial.toml judge the trial of the metal-only
 # ECO stage (signoff/bangkok_bss.trial.toml).
 design = "design.json"

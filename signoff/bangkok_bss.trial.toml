@@ -1,6 +1,6 @@
 # Trial of the metal-only ECO stage: two spare inverters in series on the
-# combiner's selected_valid, on the spares layout (run record Release 1.7,
-# section ECO trial). Not the layout of record.
+# combiner's selected_valid, on the layout of record with its spares (run
+# record Release 1.7, section ECO trial). Not the layout of record.
 [vars]
 flow = "build/flow_trial"
 layout = "6_final"
@@ -18,4 +18,4 @@ gds = "$flow/$layout.gds"
 start = "build/flow_spares/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "the ECO stage may change Metal1 to Metal4 and Via1 to Via3 alone, on the spares layout of release 1.7"
+reason = "the ECO stage may change Metal1 to Metal4 and Via1 to Via3 alone, on the spares layout of record"

@@ -4,7 +4,7 @@
 # runs as at the 115.2 MHz grade: the RTL has no delays, so a run with every
 # clock and event 1.1 times faster is the same run, cycle for cycle
 # (specification, section Speed grades).
-include = ["signoff/bangkok_bss_127mhz.limits.toml", "signoff/bangkok_bss.common.toml", "signoff/bangkok_bss.eco.toml"]
+include = ["signoff/bangkok_bss_127mhz.limits.toml", "signoff/bangkok_bss.common.toml", "signoff/bangkok_bss.layout.toml"]
 
 # Power: the 115.2 MHz grade's goal of 28.3 mW scaled by the clock, 1.1 times,
 # since nearly all of the power at the workload switches with the clocks
