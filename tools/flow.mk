@@ -107,15 +107,13 @@ $(HANDOFF)/bangkok_bss_127mhz_%.lib: $(HANDOFF)/views.stamp $(HANDOFF)/model_127
 	FLOW_OUT=$(LAYOUT) VIEW_OUT=$(HANDOFF) VIEW_CORNER=$* VIEW_NAME=bangkok_bss_127mhz_$* VIEW_SDC=$(HANDOFF)/model_127mhz.sdc \
 	  $(LAYPNR) flow/handoff_liberty.tcl > $(HANDOFF)/liberty_127mhz_$*.log 2>&1 || { tail -20 $(HANDOFF)/liberty_127mhz_$*.log; exit 1; }
 
-# ECO from the release before to the current RTL
-# The cut netlists of the release's logic (ECO_BASE_NETLIST, written from its
-# routed netlist) and of the new synthesis are compared with
-# every register, clock gate and macro cut out, so that each register input,
-# macro input and output port is one compare point, and so is each net of
-# the new netlist that may reuse a gate of the release. Points that differ
-# are listed and the comparison runs again without them, until what is left
-# passes: only proved points are kept.
-ECO_COMPARE := $(REAL_BUILD)/$(patsubst build/%,%,$(ECO))/compare
+# Compare of a layout's logic with a new synthesis
+# The cut netlists of the layout's logic (written from its routed netlist)
+# and of the new synthesis are compared with every register, clock gate and
+# macro cut out, so that each register input, macro input and output port is
+# one compare point, and so is each net of the new netlist that may reuse a
+# gate of the layout. Points that differ are listed and the comparison runs
+# again without them, until what is left passes: only proved points are kept.
 ECO_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Compare rounds: $(1) the compare folder, $(2) the base netlist, $(3) the
@@ -142,36 +140,16 @@ define eco_compare
 	done; echo "eco compare: differences left after 6 rounds"; exit 1
 endef
 
-$(ECO)/open.txt: $(ECO)/compare.stamp $(ECO_BASE)/6_final.def $(ECO_BASE_NETLIST) $(SYNTH)/$(TOP).v
-	$(call eco_compare,$(ECO_COMPARE),$(ECO_BASE_NETLIST),$(ECO_BASE)/6_final.def,$(SYNTH)/$(TOP).v)
-
-$(ECO)/edits.tcl: $(ECO)/open.txt
-	python3 scripts/eco_patch.py patch --old $(ECO_BASE_NETLIST) --new $(SYNTH)/$(TOP).v --def $(ECO_BASE)/6_final.def \
-	  --points $(ECO_COMPARE)/points.json --open $< --max-cells $(ECO_MAX_CELLS) --prefix $(ECO_PREFIX) --tcl $@ --json $(ECO)/patch.json
-
-# Edits, placement and routing of the touched nets, then the ECO stage of
-# the flow on the result: extraction, repair, final views
-$(ECO)/6_detail_route.odb: $(ECO)/patch.stamp $(ECO)/edits.tcl $(ECO_BASE)/6_final.odb
-	@mkdir -p $(ECO)/reports
-	ECO_START=$(ECO_BASE) ECO_EDITS=$(ECO)/edits.tcl ECO_PREFIX=$(ECO_PREFIX) FLOW_OUT=$(ECO) $(LAYPNR) flow/eco_patch.tcl > $(ECO)/eco_patch.log 2>&1 \
-	  || { tail -20 $(ECO)/eco_patch.log; exit 1; }
-	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(ECO)/eco_patch.log
-
-$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(ECO)/final.stamp $(ECO)/6_detail_route.odb
-	FLOW_OUT=$(ECO) SYNTH_NETLIST=$(SYNTH)/$(TOP).v KEEP_PLACEMENT=1 ECO_PREFIX=$(ECO_PREFIX) $(LAYPNR) flow/eco.tcl > $(ECO)/eco.log 2>&1 \
-	  || { tail -20 $(ECO)/eco.log; exit 1; }
-	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(ECO)/eco.log
-
 # Hold cells by stage (make hold-stages): each stage's layout as a DEF, and
 # the slack before repair of each stage's hold cells, one corner and mode a
 # session
-$(HOLD)/%.def: $(LAYOUT)/%.odb
+$(HOLD)/%.def: $(HOLD_FLOW)/%.odb
 	@mkdir -p $(@D)
 	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(HOLD)/$*.tcl
 	$(LAYPNR) $(HOLD)/$*.tcl > $(HOLD)/$*.log 2>&1 || { tail -20 $(HOLD)/$*.log; exit 1; }
 
 $(HOLD)/%.tsv: $(HOLD)/ends.tsv flow/hold_slack.tcl $(CONSTRAINTS)
-	HOLD_LAYOUT=$(LAYOUT)/$(hold_layout.$(call hold_part,1)).odb HOLD_STAGE=$(call hold_part,1) \
+	HOLD_LAYOUT=$(HOLD_FLOW)/$(hold_layout.$(call hold_part,1)).odb HOLD_STAGE=$(call hold_part,1) \
 	  HOLD_PARASITICS=$(hold_wires.$(call hold_part,1)) HOLD_MODE=$(call hold_part,2) HOLD_CORNER=$(call hold_part,3) \
 	  HOLD_ENDS=$< HOLD_OUT=$@ $(LAYPNR) flow/hold_slack.tcl > $(HOLD)/$*.log 2>&1 || { tail -20 $(HOLD)/$*.log; exit 1; }
 
@@ -182,6 +160,14 @@ $(UNITS_DIR)/current/cells.rpt: $(SYNTH)/inputs.stamp tools/synth_units.sh
 	tools/synth_units.sh . $(UNITS_DIR)/current
 $(UNITS_DIR)/previous/cells.rpt: $(PREVIOUS)/src/Makefile tools/synth_units.sh
 	tools/synth_units.sh $(PREVIOUS)/src $(UNITS_DIR)/previous
+
+# Spare cells put into the routed base
+$(SPARES_LAYOUT)/6_final.odb $(SPARES_LAYOUT)/6_final.def $(SPARES_LAYOUT)/6_final.v $(SPARES_LAYOUT)/6_final.spef &: \
+  $(SPARES_LAYOUT)/final.stamp $(FROZEN)/6_final.odb
+	@mkdir -p $(SPARES_LAYOUT)/reports
+	SPARES_BASE=$(FROZEN) SPARE_PLAN=$(SPARES_LAYOUT)/spare_plan.tcl FLOW_OUT=$(SPARES_LAYOUT) $(LAYPNR) flow/spares.tcl \
+	  > $(SPARES_LAYOUT)/spares.log 2>&1 || { tail -20 $(SPARES_LAYOUT)/spares.log; exit 1; }
+	@! grep -E 'STA-0349|STA-0350|STA-0351|STA-0352|STA-0471|is dropped' $(SPARES_LAYOUT)/spares.log
 
 # The metal-only ECO stage: a patch (ECO_STAGE_PATCH) on the spares layout,
 # written to ECO_STAGE_OUT; ECO_REACH_UM bounds the distance to a spare
