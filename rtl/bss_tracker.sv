@@ -1,7 +1,7 @@
 // We hold the output index n, the offsets and the combined set as the output
 // sees them. Each finished window leaves one entry of changes, which we apply
-// when n reaches its effect index, and a falling lock drops its source at
-// once. A bit is sent, at most every second cycle, when every combined source
+// when n reaches or passes its effect index, and a falling lock drops its
+// source at once. A bit is sent, at most every second cycle, when every combined source
 // has written far enough ahead and the window barrier allows it; we then issue
 // one buffer read per combined source and hand the bit to the combiner.
 module bss_tracker #(
@@ -103,8 +103,11 @@ module bss_tracker #(
   // Pending changes, one entry per finished window
   // ---------------------------------------------------------------------
 
-  // An entry is applied when n equals its effect index, so we store each
+  // An entry is applied when n reaches its effect index, so we store each
   // changed position n + o(i) as effect + o(i) when the entry comes in.
+  // A hand-over's jump can take n past an entry. That entry is then applied
+  // at the next quiet cycle with its positions moved on to n, one entry every
+  // other cycle, and no bit is sent until every passed entry has gone.
   logic [13:0]      entry_effect [DEPTH];
   logic [3:0][1:0]  entry_action [DEPTH];
   logic [3:0]       entry_mark [DEPTH];
@@ -117,12 +120,18 @@ module bss_tracker #(
   logic [3:0][13:0] head_position;
   logic [3:0][1:0]  head_action;
   logic [3:0]       head_mark;
+  logic [13:0]      head_behind;
+  logic             head_due;
 
   function automatic logic [2:0] after(input logic [2:0] index);
     return (index == 3'(DEPTH - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
   assign queue_full = count == 3'(DEPTH);
+
+  // head entry at or before n
+  assign head_behind = n - head_effect;
+  assign head_due    = (count != 3'd0) && !head_behind[13];
 
   always_comb begin
     head_effect   = entry_effect[0];
@@ -251,7 +260,8 @@ module bss_tracker #(
   // With no combined source left and a join pending, entries are applied at
   // n at once, each offset taken from its window, so the joining source is
   // read from n on. A join whose first bit lies after n skips to the entry's
-  // effect index instead.
+  // effect index instead. The same move of the positions to n serves an
+  // entry that n has passed.
   logic [13:0]      shift;
   logic [3:0][13:0] early_position;
   logic             early_fits;
@@ -279,9 +289,9 @@ module bss_tracker #(
       logic [13:0] room;
       room  = window_index + LAST_ALLOWED - n;
       ready <= quiet;
-      apply <= quiet && (count != 3'd0) && (head_effect == n);
-      skip  <= quiet && !origin_hold && (live == 4'd0) && join_pending && (head_effect != n) && !early_fits;
-      early <= quiet && !origin_hold && (live == 4'd0) && join_pending && (head_effect != n) && early_fits;
+      apply <= quiet && head_due;
+      skip  <= quiet && !origin_hold && (live == 4'd0) && join_pending && !head_due && !early_fits;
+      early <= quiet && !origin_hold && (live == 4'd0) && join_pending && !head_due && early_fits;
       for (int i = 0; i < 4; i++) begin
         logic [13:0] lead;
         lead     = {words[i], 3'b000} - position[i] - PACE_MARGIN;
@@ -335,7 +345,7 @@ module bss_tracker #(
         end
         if (apply || early) begin
           if (head_action[i] == ACT_JOIN || head_action[i] == ACT_SLIP) begin
-            position[i] <= early ? early_position[i] : head_position[i];
+            position[i] <= early_position[i];
           end
           if (head_action[i] == ACT_JOIN) begin
             member[i]      <= 1'b1;
