@@ -3170,6 +3170,116 @@ def scenario_moves(seed):
     return run
 
 
+def passed_entries(variant, source, stopped, t_from):
+    """Effect indices of finished windows that the hand-over to source jumps over, with n before and after.
+
+    The output stands at the leave of the last stopped source, somewhere in
+    its leave window, until the hand-over moves it to the new reference's
+    first bit. Only entries at or after the leave window's end are counted.
+    """
+    handovers = [e for e in variant.log if e[0] == "handover"]
+    if not handovers or handovers[-1][1] != source:
+        return None
+    _, _, _, join_lo, join_hi = handovers[-1]
+    left = [m for seg in variant.segments for m in seg.members
+            if m.source == stopped and m.leave_lo is not None and m.episode.rise_pin < t_from]
+    if not left:
+        return None
+    leave_hi = left[-1].leave_hi
+    effects = sorted({w["N"] + bm.EFFECT for w in variant.all_windows
+                      if w["finish"][1] > t_from and leave_hi <= w["N"] + bm.EFFECT < join_lo})
+    return leave_hi, join_lo, join_hi, effects
+
+
+def handover_jump(run, t, source, others, moves):
+    """A searching source is made the reference with its first bit after n, and the jump passes queued entries.
+
+    Source `source` drops its lock with its clock running, its delay moves by
+    up to 10 bits while the lock is low, and the lock comes back 20 to 300
+    bits later, so that it is dated into SEARCH. The other two tracked sources
+    then stop 20 to 100 bits after that rise, one soon after the other, and
+    the hand-over makes the source the reference with o = e. Its bit n + e is
+    still negative, so the output index jumps to -e. Timings are drawn until
+    the jump passes at least one effect index of a finished window. Returns
+    the stop of the last of the others and the number of entries passed.
+    """
+    bit = run.bit_period
+    st = run.stations[source]
+    first, last = [run.stations[i] for i in others]
+    delay = sorted(st.delay_changes)[-1][1] if st.delay_changes else st.delay
+    for attempt in range(40):
+        gap = run.rng.randrange(20, 301)
+        after = run.rng.randrange(20, 101)
+        apart = run.rng.randrange(2, 30)
+        move = run.rng.choice(moves)
+        trial = copy.deepcopy(run)
+        trial_st = trial.stations[source]
+        fall = trial_st.lock_fall(t)
+        trial_st.delay_changes.append((fall, delay + move))
+        rise = quiet_rise(trial, trial_st, fall + gap * bit, others)
+        quiet_stop(trial, trial.stations[others[0]], rise + after * bit, (source, others[1]))
+        stop = quiet_stop(trial, trial.stations[others[1]], rise + (after + apart) * bit, (source,))
+        try:
+            found = passed_entries(preview(trial, stop + 600 * bit)[0], source, others[1], t)
+        except bm.Ambiguous:
+            continue
+        if found and found[3]:
+            break
+    else:
+        raise bm.Ambiguous("no hand-over to source %d jumps over a queued entry" % source)
+
+    # the same steps on the run itself
+    fall = st.lock_fall(t)
+    st.delay_changes.append((fall, delay + move))
+    rise = quiet_rise(run, st, fall + gap * bit, others)
+    run.restarts.add((source, len(st.locks) - 1))
+    run.checked_rejoins.add((source, len(st.locks) - 1))
+    quiet_stop(run, first, rise + after * bit, (source, others[1]))
+    stop = quiet_stop(run, last, rise + (after + apart) * bit, (source,))
+    last_delay = sorted(last.delay_changes)[-1][1] if last.delay_changes else last.delay
+    outage(run, others[1], stop, trail=max(0, delay - last_delay) + max(0, move),
+           what="source %d in SEARCH, made the reference with its first bit ahead" % source)
+    n_old, join_lo, join_hi, effects = found
+    run.notes.append("hand-over to source %d (delay moved %+d bits, lock back after %d bits, others stop %d and "
+                     "%d bits later, draw %d): n jumps from %d to %d..%d past effect indices %s"
+                     % (source, move, gap, after, after + apart, attempt + 1, n_old, join_lo, join_hi,
+                        ", ".join(str(e) for e in effects)))
+    names = ["STATUS", "SRC_STATE%d" % source, "SRC_OFFSET%d" % source]
+    status_reads(run, stop + 300 * bit, stop + 3000 * bit, 300 * bit, names)
+    return stop, len(effects)
+
+
+def scenario_handover(seed):
+    """Hand-overs to a restarted source whose first bit lies ahead of n, past queued window results."""
+    delays = (0, 70, 150, 40)
+    sigmas = (0.5, 0.45, 0.55, 0.6)
+    run = base_run("handover", seed, sigmas=sigmas, delays=delays)
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+    quiet_stop(run, run.stations[3], t + 1500 * bit, (0, 1, 2))
+    at = t + 4000 * bit
+
+    # Each sequence after the first starts from rst_n with the delays dealt
+    # anew. Source 1 dates first and stays the reference, and the restarting
+    # source always leads the latest one.
+    plans = ((None, 0, (1, 2)), ((70, 0, 150, 40), 0, (2, 1)), ((150, 0, 70, 40), 2, (0, 1)))
+    passed = 0
+    for dealt, source, others in plans:
+        if dealt:
+            release = reset_with(run, at, list(zip(dealt, sigmas)), (1, 0, 2))
+            at = release + 4000 * bit
+        stop, entries = handover_jump(run, at, source, others, (-10, -4, 3, 8))
+        passed += entries
+
+        # WINDOWS stands still once the queue is full
+        at = stop + 3500 * bit
+        final_reads(run, at - 250 * RING_PS)
+    run.notes.append("%d hand-overs jump over %d queued entries" % (len(plans), passed))
+    run.end = at
+    return run
+
+
 SCENARIOS = {
     "workload": (scenario_workload, 11),
     "rate1m": (scenario_rate1m, 12),
@@ -3184,6 +3294,7 @@ SCENARIOS = {
     "search": (scenario_search, 21),
     "select": (scenario_select, 22),
     "moves": (scenario_moves, 23),
+    "handover": (scenario_handover, 24),
     "workload_127mhz": (scenario_workload_127mhz, 11),
 }
 
