@@ -256,7 +256,10 @@ in ACQUIRE:
 - Its join index is ``nj = n``, the next output index not yet sent, unless
   its bit ``n + e(i)`` is negative (written before its restart, as section
   Correlation windows defines it), in which case ``nj = -e(i)``, its first
-  bit, and the indices from ``n`` to ``nj - 1`` are skipped. A source that
+  bit, and the indices from ``n`` to ``nj - 1`` are skipped. A change
+  pending in the output path whose effect index lies among the skipped
+  indices takes effect at ``nj``, in window order and before bit ``nj`` is
+  sent. Those for a source that has no lock by then are dropped. A source that
   has written 8,192 bits or more has no negative index, so it always joins
   at ``n``. Any change still pending for the source in the
   output path (a leave found by an earlier window, for example) is dropped,
