@@ -62,6 +62,9 @@ LEAVE_AFTER = 16
 SETTING_CORE = 8
 # a Gray edge this close to a lock fall (ps) may or may not count its word
 GRAY_RACE = 2000
+# a block whose last bit comes less than this many source cycles before its
+# lock falls may be lost
+BLOCK_LOSS_CYCLES = 2
 
 INF = float("inf")
 
@@ -754,8 +757,8 @@ class Variant:
         s.shown.append((self.seg, n, s.offset))
 
     def quality_register(self, i, t_lo, t_hi):
-        """Last block quality received by the core, possibly two values."""
-        period_pairs = []
+        """Last block quality received by the core, possibly several values."""
+        blocks = []
         for ep in self.sc["episodes"][i]:
             if ep.phase != self.phase:
                 continue
@@ -764,11 +767,18 @@ class Variant:
                 hi = done + 2 * ep.period + 16 * self.core
                 if ep.fall_pin is not None and done + ep.period > ep.fall_pin:
                     continue
-                period_pairs.append((lo, hi, QUALITY_TABLE[ep.blocks[b]]))
-        certain = [q for lo, hi, q in period_pairs if hi <= t_lo]
-        values = {certain[-1] if certain else 0}
-        for lo, hi, q in period_pairs:
-            if hi > t_lo and lo <= t_hi:
+                kept = ep.fall_pin is None or done + BLOCK_LOSS_CYCLES * ep.period <= ep.fall_pin
+                blocks.append((lo, hi, kept, QUALITY_TABLE[ep.blocks[b]]))
+
+        # the last block that has surely arrived, then every later one that may have
+        first = 0
+        values = {0}
+        for k, (lo, hi, kept, q) in enumerate(blocks):
+            if kept and hi <= t_lo:
+                first = k
+                values = {q}
+        for lo, hi, kept, q in blocks[first:]:
+            if lo <= t_hi and not (kept and hi <= t_lo):
                 values.add(q)
         return sorted(values)
 

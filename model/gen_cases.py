@@ -63,6 +63,7 @@ class Station:
         self.sigma_changes = []
         self.inversions = []
         self.idle_edges = set()
+        self.magnitudes = {}
 
     def start(self, t, period, delay=None):
         t = self.run.snap(t)
@@ -261,7 +262,7 @@ def station_edges(run, st):
         y = (1.0 if value else -1.0) + st.rng.gauss(0.0, sigma)
         llr = 2.0 * y / (sigma * sigma)
         hard = 1 if llr >= 0 else 0
-        mag = min(7, int(abs(llr)))
+        mag = st.magnitudes.get(e, min(7, int(abs(llr))))
         soft_stream.append((1, hard << 3 | mag, s))
         if kind != "double":
             s += 1
@@ -3170,6 +3171,57 @@ def scenario_moves(seed):
     return run
 
 
+def block_magnitudes(run, st, rng):
+    """One magnitude over each block of every lock episode, never that of either block before."""
+    t0, p, _ = st.clock_runs[-1]
+    last = [None, None]
+    for rise, fall in st.locks:
+        x = 0
+        while True:
+            t = st.edge_after(rise, 3 + x)
+            if fall is not None and t >= fall or t >= run.end:
+                break
+            if x % bm.WINDOW == 0:
+                last = [rng.choice([m for m in range(1, 8) if m not in last]), last[0]]
+            st.magnitudes[(t - t0) // p] = last[0]
+            x += 1
+
+
+def scenario_lockfall(seed):
+    """Lock falls just after the edge that accepts a block's last bit, with the clock running."""
+    run = base_run("lockfall", seed, sigmas=(0.5, 0.45, 0.55, 0.65), delays=(3, 0, -4, 3))
+    t = power_up(run)
+    bit = RATE_19M
+    reference, source = run.stations[1], run.stations[0]
+    reference.lock_rise(reference.start(t + run.phase(bit), bit) + 20 * bit)
+    source.lock_rise(source.start(t + run.phase(bit), bit) + 28 * bit)
+
+    # Falls from 0.5 to 2.5 source cycles after the accepting edge of a
+    # block's last bit, and within 1.0 to 1.5 cycles in steps of about a
+    # third of a core cycle. The first comes while the source is tracked,
+    # the others at the end of the second block after each restart, so that
+    # the first is surely in before the stop.
+    after = [1.02 + 0.04 * k for k in range(13)] + [0.55, 0.93, 1.75, 2.5]
+    block = 5
+    for k, cycles in enumerate(after):
+        rise = source.locks[-1][0]
+        done = source.edge_after(rise, 3 + bm.WINDOW * block + bm.WINDOW - 1)
+        fall = run.snap(done + cycles * bit)
+        run.check(done - 20 * bit, "SRC_QUALITY0")
+        if k < len(after) - 1:
+            pulse(run, source, fall, exact=True)
+        else:
+            source.lock_fall_at(fall)
+        run.check(fall + 2 * bit, "SRC_QUALITY0")
+        run.check(fall + 600 * bit, "SRC_QUALITY0")
+        block = 1
+
+    run.end = fall + 1400 * bit
+    final_reads(run, run.end - 250 * RING_PS)
+    block_magnitudes(run, source, random.Random(seed))
+    return run
+
+
 SCENARIOS = {
     "workload": (scenario_workload, 11),
     "rate1m": (scenario_rate1m, 12),
@@ -3185,6 +3237,7 @@ SCENARIOS = {
     "select": (scenario_select, 22),
     "moves": (scenario_moves, 23),
     "workload_127mhz": (scenario_workload_127mhz, 11),
+    "lockfall": (scenario_lockfall, 24),
 }
 
 # the runs that take longest, longest first
