@@ -584,6 +584,21 @@ def test_mode_write_applies_from_the_next_index_sent():
     assert any(src == 4 for _, src in values[max(before)])
 
 
+def test_block_ended_just_before_a_lock_fall():
+    # Block 1 ends on the source edge after its last bit. A lock falling
+    # before that edge loses it, and one falling less than two source cycles
+    # after the bit may lose it; the register then keeps block 0's quality.
+    bits = stream(9, 2100)
+    done = episode(0, bits, 0).block_done[1]
+    t_lo = done + 40 * BIT
+    for cycles, values in ((0.5, [31]), (1.02, [31, 161]), (1.9, [31, 161]), (2.1, [161])):
+        ep = episode(0, bits, 0, fall=done + int(cycles * BIT))
+        ep.blocks = [1024, 7168]
+        v = tracked_variant([1024], [ep])
+        v.phase = 0
+        assert v.quality_register(0, t_lo, t_lo + CORE) == values, (cycles, values)
+
+
 if __name__ == "__main__":
     failed = 0
     for name, test in sorted(globals().items()):
