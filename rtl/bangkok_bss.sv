@@ -64,6 +64,7 @@ module bangkok_bss #(
   logic       core_rst_n;
   logic       ring_rst_n;
   logic [3:0] src_rst_n;
+  logic [3:0] src_chip_rst_n;
 
   bss_reset_sync u_core_reset (
     .clk        (core_clk),
@@ -113,6 +114,39 @@ module bangkok_bss #(
     .rst_n      (src_rst_n[3])
   );
 
+  // Block sums and their toggles are cleared by rst_n alone
+  bss_reset_sync u_src_reset_sum0 (
+    .clk        (src_clk0),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (test_rst_n),
+    .rst_n      (src_chip_rst_n[0])
+  );
+
+  bss_reset_sync u_src_reset_sum1 (
+    .clk        (src_clk1),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (test_rst_n),
+    .rst_n      (src_chip_rst_n[1])
+  );
+
+  bss_reset_sync u_src_reset_sum2 (
+    .clk        (src_clk2),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (test_rst_n),
+    .rst_n      (src_chip_rst_n[2])
+  );
+
+  bss_reset_sync u_src_reset_sum3 (
+    .clk        (src_clk3),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (test_rst_n),
+    .rst_n      (src_chip_rst_n[3])
+  );
+
   // ---------------------------------------------------------------------
   // Source ports, buffers, crossings and read arbiters
   // ---------------------------------------------------------------------
@@ -156,6 +190,7 @@ module bangkok_bss #(
   bss_src_port u_src_port0 (
     .clk          (src_clk0),
     .rst_n        (src_rst_n[0]),
+    .chip_rst_n   (src_chip_rst_n[0]),
     .soft_bit     (src_soft0),
     .valid        (src_valid0),
     .write_en     (write_en[0]),
@@ -220,6 +255,7 @@ module bangkok_bss #(
   bss_src_port u_src_port1 (
     .clk          (src_clk1),
     .rst_n        (src_rst_n[1]),
+    .chip_rst_n   (src_chip_rst_n[1]),
     .soft_bit     (src_soft1),
     .valid        (src_valid1),
     .write_en     (write_en[1]),
@@ -284,6 +320,7 @@ module bangkok_bss #(
   bss_src_port u_src_port2 (
     .clk          (src_clk2),
     .rst_n        (src_rst_n[2]),
+    .chip_rst_n   (src_chip_rst_n[2]),
     .soft_bit     (src_soft2),
     .valid        (src_valid2),
     .write_en     (write_en[2]),
@@ -348,6 +385,7 @@ module bangkok_bss #(
   bss_src_port u_src_port3 (
     .clk          (src_clk3),
     .rst_n        (src_rst_n[3]),
+    .chip_rst_n   (src_chip_rst_n[3]),
     .soft_bit     (src_soft3),
     .valid        (src_valid3),
     .write_en     (write_en[3]),

@@ -6,6 +6,7 @@
 module bss_src_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        chip_rst_n,
   input  logic [3:0]  soft_bit,
   input  logic        valid,
   output logic        write_en,
@@ -89,14 +90,23 @@ module bss_src_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_sum <= 13'd0;
-      block_sum     <= 13'd0;
-      block_toggle  <= 1'b0;
     end else if (block_done) begin
       magnitude_sum <= 13'd0;
-      block_sum     <= magnitude_next;
-      block_toggle  <= !block_toggle;
     end else if (valid_q) begin
       magnitude_sum <= magnitude_next;
+    end
+  end
+
+  // The held sum and its toggle are cleared by the chip reset alone. A lock
+  // fall must neither change the sum that the core may be taking nor toggle
+  // a block that never ended.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      block_sum    <= 13'd0;
+      block_toggle <= 1'b0;
+    end else if (block_done) begin
+      block_sum    <= magnitude_next;
+      block_toggle <= !block_toggle;
     end
   end
 

@@ -2,7 +2,8 @@
 // pointer goes through three stages against the lock's two, so when the source
 // domain resets and its pointer drops to zero, the lock is seen to fall first. The
 // word count is registered after the Gray conversion and follows a new pointer on
-// the fourth core edge, counting the one that first samples it.
+// the fourth core edge, counting the one that first samples it. A block sum is
+// taken on its toggle only while the lock is seen high.
 module bss_src_sync (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -43,9 +44,12 @@ module bss_src_sync (
     .sync_out (gray_sync)
   );
 
+  // The toggle's four stages against the lock's two make the core see the
+  // lock fall first whenever the source reset races the edge that ends a
+  // block, so a sum caught half loaded is never taken.
   bss_sync #(
     .WIDTH  (1),
-    .STAGES (2)
+    .STAGES (4)
   ) u_toggle_sync (
     .clk      (core_clk),
     .rst_n    (rst_n),
@@ -68,8 +72,6 @@ module bss_src_sync (
     end
   end
 
-  // A source reset clears its toggle just after its lock pin falls, so the
-  // lock term drops the false change that the reset would otherwise give.
   assign block_arrived = (toggle_sync != toggle_seen) && lock_sync;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
