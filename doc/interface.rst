@@ -165,6 +165,12 @@ address  name         acc  reset        fields
                                         join index
 =======  ===========  ===  ===========  =====================================
 
+SRC_QUALITY takes a block's quality a few core cycles after the source edge
+that follows the block's last bit, and keeps it while the source is stopped.
+A block whose last bit comes less than two source cycles before
+``src_lockN`` falls may be lost. It is never recorded with another sum, so
+a lost block leaves the quality of the block before it.
+
 A source that joined on a short count or on the rejoin count and is not yet
 confirmed (provisional, see the specification, sections Effect of a window
 and Rejoin count) reads as TRACKED in SRC_STATE, and SRC_OFFSET shows a join

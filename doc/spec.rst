@@ -955,8 +955,9 @@ Clocks and crossings
 clock           period        reset
 ==============  ============  ===========================================
 core_clk        8.68 ns       rst_n, synchronized to core_clk
-src_clkN        52.08 ns      rst_n and src_lockN, synchronized to src_clkN
-                (fastest)
+src_clkN        52.08 ns      rst_n and src_lockN, synchronized to src_clkN,
+                (fastest)     and rst_n alone, through a second synchronizer,
+                              for the block sum and its toggle
 ring_clk        40 ns         rst_n, synchronized to ring_clk
 ==============  ============  ===========================================
 
@@ -972,7 +973,8 @@ crossing                    from, to             scheme
 Gray word pointer, 11 bits  src_clkN, core_clk   3-flop synchronizer; bus skew
                                                  at most 4 ns
 block sum, 13 bits          src_clkN, core_clk   held for a block, qualified by
-                                                 a synchronized toggle
+                                                 a 4-flop synchronized toggle
+                                                 while the lock is seen high
 src_lockN                   pin, core_clk        2-flop synchronizer, as data
 rst_n, src_lockN            pin, each domain     reset synchronizers
 register writes             ring_clk, core_clk   held, qualified by a toggle
@@ -984,6 +986,29 @@ The Gray pointer has three stages against the lock's two. When a source's
 domain enters reset its pointer returns to zero, but the core sees the lock
 fall first, so the jump is never counted. The pointer is used only while the
 synchronized lock is high.
+
+A block sum is loaded and its toggle changed on the source edge after the
+block's last bit. The lock does not reset them, so the sum stays still until
+the next block ends, at least 1,024 accepted bits later, since a restart
+begins a new block at bit 0. The core takes the sum when the synchronized
+toggle changes, but only while the synchronized lock is high. A lock fall
+that races the edge ending a block can leave the sum half loaded and the
+toggle changed. Each path to a first synchronizer flop is bounded at one
+core period, and each first flop may take one more edge to settle, so the
+lock's first flop can capture such a fall up to two core edges after the
+toggle's first flop captures the change. With four toggle stages against
+the lock's two, the block is then always dropped.
+
+The same bounds give the loss window. Let ``T`` be the edge that ends the
+block, ``Tc`` the core period and ``P`` the source period. The toggle is
+captured at most ``3 Tc`` after ``T``, and its block is taken when the fall
+is captured at least three core edges after it. A lock fall ``5 Tc`` or more
+after ``T`` therefore keeps the block, so a block may be lost only when its
+last bit comes less than ``1 + 5 Tc / P`` source cycles before the fall.
+That is 1.83 cycles with the source six times slower than the core
+(19.2 MHz at 115.2 MHz, or 21.12 MHz at 126.72 MHz) and 1.04 cycles at
+1 MHz. The interface specification states two cycles. A lost block leaves
+SRC_QUALITY at the quality of the block before it.
 
 Clock gates (bss_clock_gate, open while ``scan_en`` is high)
 stop each correlator lane while it has no source, and the read side of a
