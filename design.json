@@ -107,7 +107,8 @@
       "+test=ring",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=search",
-      "+test=select"
+      "+test=select",
+      "+test=history"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3154,6 +3154,86 @@ def move_in_lane_zero(run, t, source=0, lag=bm.LAGS // 2 - 7):
     return window["finish"][1] + 1700 * bit
 
 
+def history_after_handover(run, t):
+    """A source rejoins far ahead of the output, so that its quality is looked up eight blocks behind its newest.
+
+    After rst_n source 1 is the reference and source 2, on a path 3,300 to
+    3,500 bits longer, locks later and dates into ACQUIRE. While it still
+    acquires, source 1's lock falls, and the hand-over makes source 2 the
+    reference at its expected offset. Source 1 comes back 50 to 300 bits
+    later with its delay unchanged, is dated in source 2's frame, misses its
+    tries and is found by the full search, whose late candidates hold the
+    output meanwhile. After the join, windows choose the reference from
+    source 1's block eight behind its newest (specification, section
+    Quality). The output stays within seven blocks here: with paths near
+    3,900 bits its lookups reach eight, but the choices then ask for a block
+    whose bits are no longer in the buffer. Returns the end of the part.
+    """
+    bit = RATE_19M
+    what = "quality history"
+    path = run.rng.randrange(3300, 3501)
+    release = reset_with(run, t, ((0, 0.6), (0, 0.45), (path, 0.55), (0, 0.65)), (1,))
+    rise = quiet_rise(run, run.stations[2], release + 2500 * bit, (1,))
+    dropped = run.rng.randrange(1500, 8801)
+    gap = run.rng.randrange(50, 301)
+    fall, back = quiet_restart(run, run.stations[1], rise + dropped * bit, gap, RATE_19M, (2,), checked=False)
+
+    # Source 1 joins by a whole window, and the choices after it look up its
+    # block eight behind the newest that it has written
+    variant = preview_phase(run, back + 54000 * bit)
+    log = variant.log
+    dated = [e for e in log if e[0] == "date"]
+    handover = [e for e in log if e[0] == "handover"]
+    joined = [e for e in log if e[0] == "join" and e[2] == 1]
+    if [e[1:3] for e in dated] != [(2, "ACQUIRE"), (1, "SEARCH")] or [e[1] for e in handover] != [2] or not joined:
+        raise bm.Ambiguous("%s: no hand-over to source 2 acquiring and full search of source 1: %s"
+                           % (what, dated + handover + joined))
+    lags = []
+    for w in variant.all_windows:
+        if w["k"] <= joined[0][1]:
+            continue
+        if w["ref"] == 1:
+            first = w["N"] + w["ref_offset"]
+            episode = w["ref_episode"]
+        else:
+            lane = lane_of(w, 1)
+            first = w["N"] + lane["centre"]
+            episode = lane["episode"]
+        newest = sum(1 for done in episode.block_done if done <= w["start"][0]) - 1
+        lags.append(newest - (first // bm.WINDOW - 1))
+    if 8 not in lags:
+        raise bm.Ambiguous("%s: no choice looks source 1's quality up eight blocks behind its newest: %s"
+                           % (what, lags))
+    sent = send_time(variant, joined[0][4], what)
+
+    # the output's own lookups, at the latest time each index may be sent
+    seg = variant.seg
+    member = [m for m in seg.members if m.source == 1][-1]
+    sends = []
+    for n in range(member.join, member.join + 3000):
+        t_send = send_time(variant, n, what)[1]
+        newest = sum(1 for done in member.episode.block_done if done <= t_send) - 1
+        sends.append(newest - ((n + member.offset_at(n)) // bm.WINDOW - 1))
+    run.notes.append("%s: source 2's path is %d bits longer; source 1's lock falls %d bits after source 2's rise and "
+                     "rises %d bits later; window %d joins source 1 at index %d; %d of the next %d choices and the "
+                     "output at %d of the 3,000 indices from the join look its quality up eight blocks behind its "
+                     "newest" % (what, path, dropped, (back - fall) // bit, joined[0][1], joined[0][4], lags.count(8),
+                                 len(lags), sends.count(8)))
+    names = ["STATUS", "SRC_STATE1", "SRC_OFFSET1", "SRC_QUALITY1"]
+    status_reads(run, sent[1] + 100 * bit, sent[1] + 3000 * bit, 300 * bit, names)
+    return sent[1] + 3200 * bit
+
+
+def scenario_history(seed):
+    """Combine mode; a source joined far ahead of the output, its quality looked up eight blocks behind its newest."""
+    run = base_run("history", seed, sigmas=(0.6, 0.45, 0.55, 0.65), delays=(5, 0, -4, 3))
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    run.end = history_after_handover(run, t + 1500 * RATE_19M)
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
 def scenario_moves(seed):
     """Delay moves of a tracked source that its lane finds seven bits below the centre."""
     run = base_run("moves", seed, sigmas=(0.45, 0.35, 0.55, 0.6), delays=(2, 0, -3, 4))
@@ -3184,6 +3264,7 @@ SCENARIOS = {
     "search": (scenario_search, 21),
     "select": (scenario_select, 22),
     "moves": (scenario_moves, 23),
+    "history": (scenario_history, 24),
     "workload_127mhz": (scenario_workload_127mhz, 11),
 }
 
