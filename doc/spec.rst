@@ -607,7 +607,27 @@ mean magnitude is ``x``. Q runs from 16 (magnitudes all 0) to 161.
 The quality that applies to source ``i`` at output index ``n`` is that of
 block ``floor((n + o(i)) / 1024) - 1``, the last block completed before the
 bit in use. It is 0 where that block does not exist. The core keeps the last
-eight block qualities of each source.
+nine block qualities of each source.
+
+Nine are needed because the block in use can lie eight behind the newest one
+in the history. The core counts a word only after it is written, so the
+oldest of the B bits behind its count may be overwritten by the next word at
+any time, and a bit in use lies at least one word inside them. Block ``b``'s
+quality enters the history within 10 core cycles of the source edge that
+ends its sum (two synchronizer flops, the edge detect, a round robin over up
+to four sums and the table stage). Its last word is written on the next
+source edge and counted two source edges and four core edges after that,
+about 130 ns at 19.2 Mb/s against the 87 ns of the quality. So block ``b + 1``
+is never needed before its quality is in, and while ``b`` is the newest
+block, the count that the core sees is at least ``1024 (b + 1) - 8``. The bit
+in use is then at ``1024 (b - 7)`` or later, and the block before it is
+``b - 8`` or later. For example, with blocks 0 to 9 received, a bit of block
+2 can still be in use and block 1 is looked up.
+
+The history keeps block ``b mod 8`` in slot ``b mod 8``, tagged with bit 3 of
+its 4-bit block number, and the entry that a write replaces moves to a ninth
+entry with its whole block number. A restart clears the valid bits of all
+nine.
 
 Combining
 ~~~~~~~~~
@@ -991,7 +1011,7 @@ stopped source once no read of it is pending. From release 1.2 two more
 groups of the core clock are gated, since the power report of release 1.1
 showed the registers' clock pins taking 18.9 of its 29.81 mW while 3,752 of
 5,802 registers changed in under 1% of clocks: each source's quality history
-and latest quality (80 bits) runs only in the cycle of that source's table
+and latest quality (92 bits) runs only in the cycle of that source's table
 write, and each of the tracker's seven pending entries (effect index and
 positions, 70 bits) only in the cycle its window result is written. The
 gates take the place of those registers' load enables.

@@ -1,8 +1,9 @@
 // Each completed block's |LLR| sum waits in its source's register until a round
 // robin over the waiting sources hands it the one quality table, and the
-// quality then goes into that source's history of the last eight blocks. A
-// history entry sits at block mod 8 with bit 3 of the block number as its
-// tag, and a restart clears the source's valid bits, so entries of the old
+// quality then goes into that source's history of the last nine blocks. Eight
+// entries sit at block mod 8 with bit 3 of the block number as their tag, and
+// the entry that a write displaces moves to a ninth with its whole block
+// number. A restart clears the source's valid bits, so entries of the old
 // run are kept but never match a lookup of the new one.
 module bss_quality (
   input  logic        clk,
@@ -133,6 +134,9 @@ module bss_quality (
   logic [7:0] history_quality [4][8];
   logic       history_tag [4][8];
   logic [7:0] history_valid [4];
+  logic [7:0] displaced_quality [4];
+  logic [3:0] displaced_block [4];
+  logic [3:0] displaced_valid;
   logic [7:0] latest [4];
   logic [3:0] table_write;
 
@@ -145,15 +149,18 @@ module bss_quality (
   // A restart in the write cycle wins over the write's valid bit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      displaced_valid <= '0;
       for (int source = 0; source < 4; source++) begin
         history_valid[source] <= '0;
       end
     end else begin
       for (int source = 0; source < 4; source++) begin
         if (restart[source]) begin
-          history_valid[source] <= '0;
+          history_valid[source]   <= '0;
+          displaced_valid[source] <= 1'b0;
         end else if (table_write[source]) begin
           history_valid[source][table_block[2:0]] <= table_live;
+          displaced_valid[source]                 <= history_valid[source][table_block[2:0]];
         end
       end
     end
@@ -178,20 +185,28 @@ module bss_quality (
     logic [7:0][7:0] slot_quality;
     logic [7:0]      slot_tag;
     logic [7:0]      last;
+    logic [7:0]      moved_quality;
+    logic [3:0]      moved_block;
 
     always_ff @(posedge history_clk or negedge rst_n) begin
       if (!rst_n) begin
-        last         <= '0;
-        slot_quality <= '0;
-        slot_tag     <= '0;
+        last          <= '0;
+        slot_quality  <= '0;
+        slot_tag      <= '0;
+        moved_quality <= '0;
+        moved_block   <= '0;
       end else begin
         last                           <= table_quality;
         slot_quality[table_block[2:0]] <= table_quality;
         slot_tag[table_block[2:0]]     <= table_block[3];
+        moved_quality                  <= slot_quality[table_block[2:0]];
+        moved_block                    <= {slot_tag[table_block[2:0]], table_block[2:0]};
       end
     end
 
-    assign latest[source] = last;
+    assign latest[source]            = last;
+    assign displaced_quality[source] = moved_quality;
+    assign displaced_block[source]   = moved_block;
 
     for (genvar slot = 0; slot < 8; slot++) begin : slots
       assign history_quality[source][slot] = slot_quality[slot];
@@ -202,14 +217,23 @@ module bss_quality (
 
   // Lookups
   logic [3:0] held;
+  logic [3:0] in_slot;
+  logic [3:0] in_displaced;
   logic [7:0] quality [4];
 
   always_comb begin
     for (int source = 0; source < 4; source++) begin
-      held[source] = lookup_valid[source]
-                  && history_valid[source][lookup_block[source][2:0]]
-                  && history_tag[source][lookup_block[source][2:0]] == lookup_block[source][3];
-      quality[source] = held[source] ? history_quality[source][lookup_block[source][2:0]] : 8'd0;
+      in_slot[source]      = history_valid[source][lookup_block[source][2:0]]
+                          && history_tag[source][lookup_block[source][2:0]] == lookup_block[source][3];
+      in_displaced[source] = displaced_valid[source] && displaced_block[source] == lookup_block[source];
+      held[source]         = lookup_valid[source] && (in_slot[source] || in_displaced[source]);
+      if (!held[source]) begin
+        quality[source] = 8'd0;
+      end else if (in_slot[source]) begin
+        quality[source] = history_quality[source][lookup_block[source][2:0]];
+      end else begin
+        quality[source] = displaced_quality[source];
+      end
     end
   end
 
