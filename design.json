@@ -107,8 +107,7 @@
       "+test=ring",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=search",
-      "+test=select",
-      "+test=handover"
+      "+test=select"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,12 +8,13 @@
 # ECO stage (signoff/bangkok_bss.trial.toml).
 design = "design.json"
 
-# Run moves of the bench, beyond the twelve runs that design.json may list.
-# An extra bench counts for coverage and mutants but not at a release.
+# Runs of the bench beyond the twelve that design.json may list: moves, and
+# one run for each function fault mended in release 1.9. An extra bench
+# counts for coverage and mutants but not at a release.
 [[extra_bench]]
 top = "bangkok_bss_tb"
 files = ["tb/bangkok_bss_tb.sv"]
-plusargs = ["+test=moves"]
+plusargs = ["+test=moves", "+test=handover", "+test=lockfall", "+test=history"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
