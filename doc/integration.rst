@@ -510,11 +510,13 @@ command                    from                             to        reason    
 ``set_false_path -hold``   ``u_src_port*.gray_word*``       core_clk  The synchronizer's first stage takes any    between clocks
                                                                       arrival time, so hold is not checked into
                                                                       it.
-``set_max_delay`` P        ``u_src_port*.block_sum*``,      core_clk  A block sum is held for 1,024 source bits   between clocks
-                           ``u_src_port*.block_toggle*``              and read only after its toggle has passed
-                                                                      a two-flop synchronizer. One core period
-                                                                      keeps the sum settled two core cycles
-                                                                      before it is read.
+``set_max_delay`` P        ``u_src_port*.block_sum*``,      core_clk  A block sum is held from its toggle until   between clocks
+                           ``u_src_port*.block_toggle*``              the next block ends, 1,024 accepted bits
+                                                                      later at least, since only ``rst_n``
+                                                                      clears it, and read only after its toggle
+                                                                      has passed a four-flop synchronizer. One
+                                                                      core period keeps the sum settled three
+                                                                      core cycles before it is read.
 ``set_false_path -hold``   ``u_src_port*.block_sum*``,      core_clk  The sum is held for a whole block and read  between clocks
                            ``u_src_port*.block_toggle*``              only after its synchronized toggle, so
                                                                       hold is not checked.

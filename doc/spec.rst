@@ -616,11 +616,11 @@ Nine are needed because the block in use can lie eight behind the newest one
 in the history. The core counts a word only after it is written, so the
 oldest of the B bits behind its count may be overwritten by the next word at
 any time, and a bit in use lies at least one word inside them. Block ``b``'s
-quality enters the history within 10 core cycles of the source edge that
-ends its sum (two synchronizer flops, the edge detect, a round robin over up
+quality enters the history within 12 core cycles of the source edge that
+ends its sum (four synchronizer flops, the edge detect, a round robin over up
 to four sums and the table stage). Its last word is written on the next
 source edge and counted two source edges and four core edges after that,
-about 130 ns at 19.2 Mb/s against the 87 ns of the quality. So block ``b + 1``
+over 130 ns at 19.2 Mb/s against the 104 ns of the quality. So block ``b + 1``
 is never needed before its quality is in, and while ``b`` is the newest
 block, the count that the core sees is at least ``1024 (b + 1) - 8``. The bit
 in use is then at ``1024 (b - 7)`` or later, and the block before it is
@@ -1010,6 +1010,18 @@ domain enters reset its pointer returns to zero, but the core sees the lock
 fall first, so the jump is never counted. The pointer is used only while the
 synchronized lock is high.
 
+A ring read toggles its request on word 0's ring edge, and word 3 of that
+frame carries the register's value only if the acknowledge has passed
+the ring's two-flop synchronizer by word 3's edge, so the acknowledge must
+reach the first stage before word 1's edge, 40 ns after word 0's. The core
+takes up to three core edges after the request arrives to synchronize it
+and take the snapshot with the acknowledge. The request and the acknowledge
+are each bounded at 5 ns, which makes the round trip 36.04 ns at 115.2 MHz
+and 33.67 ns at 126.72 MHz and leaves 3.96 ns or more for the ring tree's
+skew, setup and settling. The write toggle, the write's held address and
+data and the snapshot are bounded at one core period, since each is held
+far longer than the side that takes it needs.
+
 A block sum is loaded and its toggle changed on the source edge after the
 block's last bit. The lock does not reset them, so the sum stays still until
 the next block ends, at least 1,024 accepted bits later, since a restart
@@ -1145,7 +1157,8 @@ rejoin within 2,048 bits, a search of 221 to 227 windows, the buffer's
 ``B`` = 8,192 bits and the ``spread`` of 3,968 bits. Nor does it change
 ``ring_clk`` and scan shift (40 ns), the hold uncertainty (0.05 ns), the
 clock trees' limits, the Gray bus skew (4 ns, kept by the same 3.2 ns
-bound), the outline, the IR drop limit or the 5% OCV at the slow corner.
+bound), the 5 ns bound on each of the ring's read request and acknowledge
+toggles, the outline, the IR drop limit or the 5% OCV at the slow corner.
 Scan shift has one SDC at both grades (flow/constraints/shift.sdc).
 
 What is fixed in bits is shorter in time at the faster grade. The buffer

@@ -57,12 +57,13 @@ reason = "Gray word pointer, one bit changes per word; three stages so the core 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_src_port*.block_toggle"]
-reason = "toggle that announces a new block sum"
+stages = 4
+reason = "toggle that announces a new block sum; four stages against the lock's two, so that the core sees a lock fall that races a block's end first"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_src_port*.block_sum"]
-reason = "held for a whole block of 1,024 bits and taken only after its toggle has passed the synchronizer"
+reason = "held from its toggle until the next block ends, 1,024 accepted bits at least, cleared by rst_n alone, and taken only after its toggle has passed the four-flop synchronizer while the lock is seen high"
 
 # Register ring
 [[crossing]]

@@ -72,9 +72,11 @@ foreach source {0 1 2 3} {
 }
 
 # Block sums
-# A block sum is held for 1,024 source bits and read only after its toggle has
-# passed a two-flop synchronizer. Bounding sum and toggle at one core period
-# keeps the sum settled two core cycles before it is read.
+# A block sum is held from its toggle until the next block ends, 1,024
+# accepted bits later at least, since only rst_n clears it, and read only
+# after its toggle has passed a four-flop synchronizer. Bounding sum and
+# toggle at one core period keeps the sum settled three core cycles before
+# it is read.
 foreach source {0 1 2 3} {
   set held [get_cells [list u_src_port$source.block_sum* u_src_port$source.block_toggle*]]
   set_max_delay $core_period -ignore_clock_latency -from $held -to [get_clocks core_clk]
