@@ -657,7 +657,7 @@ hold-stages: $(HOLD_TABLES)
 # them into the routed base (tools/flow.mk).
 $(SPARES_LAYOUT)/spare_plan.tcl: $(FROZEN)/6_final.def scripts/spare_plan.py
 	@mkdir -p $(@D)
-	python3 scripts/spare_plan.py --def $< --tcl $@.next --report $(SPARES_LAYOUT)/spare_plan.txt
+	python3 scripts/spare_plan.py --def $< --lef $(LEFS) --tcl $@.next --report $(SPARES_LAYOUT)/spare_plan.txt
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 .PHONY: spares trial check-trial check-trial-bad signoff-trial

@@ -16,6 +16,24 @@ top = "bangkok_bss_tb"
 files = ["tb/bangkok_bss_tb.sv"]
 plusargs = ["+test=moves", "+test=handover", "+test=lockfall", "+test=history"]
 
+# Each of release 1.9's runs for a mended fault must fail on the RTL before
+# the mend: the patch puts release 1.8's RTL of that fault back, and the run
+# of the extra bench fails on it.
+[[fault]]
+patch = "tests/faults/handover_retire.patch"
+command = "make bench BENCH_RUNS=+test=handover"
+says = "FAIL"
+
+[[fault]]
+patch = "tests/faults/block_sum_reset.patch"
+command = "make bench BENCH_RUNS=+test=lockfall"
+says = "FAIL"
+
+[[fault]]
+patch = "tests/faults/history_depth.patch"
+command = "make bench BENCH_RUNS=+test=history"
+says = "FAIL"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
