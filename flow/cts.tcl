@@ -476,6 +476,7 @@ source flow/scan_reorder.tcl
 # about 1 ns at the slow corner leaves narrow margins after extraction.
 repair_design
 repair_timing -setup
+buffer_ports -inputs -outputs
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose -report_file_name $reports/5_placement.rpt

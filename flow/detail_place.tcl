@@ -22,6 +22,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Setup
 repair_timing -setup -skip_last_gasp
 
+# The setup repair may rebuild a port's cone with the port's buffer in it,
+# so each port that lost its buffer gets one again
+buffer_ports -inputs -outputs
+
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $reports/4_placement.rpt

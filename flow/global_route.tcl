@@ -21,6 +21,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
+buffer_ports -inputs -outputs
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_final.rpt
