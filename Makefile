@@ -563,6 +563,22 @@ signoff: $(LAYOUT)/6_final.gds views $(RELEASE_1_2_LAYOUT)/6_final.def
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Paths of the ring read handshake on the layout of record, at the slow
+# corner of each grade, on the parasitics of a sign-off run (RING_RUN, by
+# default that of make signoff)
+RING_PATHS := build/ring_paths
+RING_RUN := $(SIGNOFF_OUT)
+.PHONY: ring-paths
+ring-paths: $(LAYOUT)/6_final.def flow/ring_paths.tcl $(CONSTRAINTS) flow/constraints/func_127mhz.sdc
+	@mkdir -p $(RING_PATHS)
+	@for grade in func func_127mhz; do \
+	  RING_DEF=$(LAYOUT)/6_final.def RING_SPEF=$(RING_RUN)/parasitics/slow_1p08V_125C.spef \
+	  RING_SDC=flow/constraints/$$grade.sdc RING_CORNER=slow RING_OUT=$(RING_PATHS)/$$grade.txt \
+	  timeout 1800 openroad -no_splash -no_init -threads 4 -exit flow/ring_paths.tcl > $(RING_PATHS)/$$grade.log 2>&1 \
+	  || { tail -20 $(RING_PATHS)/$$grade.log; exit 1; }; \
+	done
+	@cat $(RING_PATHS)/func.txt $(RING_PATHS)/func_127mhz.txt
+
 # Hold buffers of the routed layout by the SRAM pin class they serve
 # Power by group and unit of the layout of record under the workload's
 # activity, with the typical parasitics and the activity of a sign-off run of

@@ -1,0 +1,45 @@
+# Paths of the ring read handshake at one corner and speed grade
+# Reads a routed layout (DEF), the SPEF of one corner and one functional SDC,
+# and writes the worst paths from the read request toggle into the core and
+# from the acknowledge toggle back to the ring, each against its 5 ns bound.
+set layout $env(RING_DEF)
+set spef $env(RING_SPEF)
+set sdc $env(RING_SDC)
+set corner $env(RING_CORNER)
+set out_file $env(RING_OUT)
+foreach name {RING_DEF RING_SPEF RING_SDC} {
+  if {![file exists $env($name)]} { error "ring paths: $name $env($name) is missing" }
+}
+
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set libraries [list \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+if {![dict exists $libraries $corner]} { error "ring paths: corner $corner, expected slow or fast" }
+foreach library [dict get $libraries $corner] { read_liberty $library }
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_def $layout
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set out [open $out_file w]
+puts $out "# ring read handshake paths, written by flow/ring_paths.tcl"
+puts $out "# layout $layout, corner $corner, SDC $sdc"
+foreach {name from to} {request u_ring.request_toggle* core_clk acknowledge u_ring.ack_toggle* ring_clk} {
+  set ends [find_timing_paths -from [get_cells $from] -to [get_clocks $to] -path_delay max -group_path_count 10]
+  if {[llength $ends] == 0} { error "ring paths: no path from $from to $to" }
+  foreach path_end $ends {
+    set points [get_property $path_end points]
+    set start [get_property [lindex $points 0] arrival]
+    set arrival [get_property [lindex $points end] arrival]
+    puts $out [format "%-12s %-40s %-40s delay %.3f ns slack %.3f ns" $name \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+      [expr {$arrival - $start}] [get_property $path_end slack]]
+  }
+}
+close $out
