@@ -749,7 +749,7 @@ $(FLOW)/final.png: $(LAYOUT)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 openroad -no_splash -exit flow/picture.tcl > $(FLOW)/picture_final.log 2>&1
 doc/layout.png: $(LAYOUT)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=3.0 timeout 600 openroad -no_splash -exit flow/picture.tcl \
-	  > $(FLOW)/picture_small.log 2>&1
+	  > $(LAYOUT)/picture_small.log 2>&1
 
 # Continuous integration: the model and cases, the function checks of the
 # sign-off on the RTL, and the flow through global placement
