@@ -54,9 +54,10 @@ Source ports
 ------------
 
 A soft bit is accepted on a rising edge of ``src_clkN`` where
-``src_validN`` is high and the source's domain is out of reset. The first
-accepted bit after a reset has index 0, and each accepted bit increments
-the index. ``src_lockN`` low holds the source's domain in reset.
+``src_validN`` is high and the source's domain is out of reset. Bits on the
+first two rising edges of ``src_clkN`` after ``src_lockN`` rises are
+ignored, and the bit on the third is the first accepted, index 0. Each
+accepted bit increments the index. ``src_lockN`` low holds the source's domain in reset.
 
 The station is expected to drop ``src_lockN`` at least two source cycles
 before it stops ``src_clkN`` (low), and to raise it no sooner than 16 clean
@@ -113,7 +114,7 @@ A stage handles a frame whose hop count is 0 when it arrives, and forwards
 every frame with its hop count decreased by one (0 becomes 7). The
 controller addresses the block by the number of stages ahead of it, and sees
 the read data come back round the ring. A frame cut short by an idle cycle is
-forwarded as it is. A read cut short has no effect, and neither has a write
+forwarded as far as it came, with its hop count decreased. A read cut short has no effect, and neither has a write
 cut short before word 1; a write whose word 1 arrived takes effect, because
 it is handed to the core on that word's edge.
 
@@ -164,6 +165,24 @@ address  name         acc  reset        fields
                                         join of the rejoin count from its
                                         join index
 =======  ===========  ===  ===========  =====================================
+
+STATUS bits 1:0 give the reference of the window under way or last started,
+set also by a hand-over or a new frame. Bit 2 falls with that source's
+synchronized lock, and bits 1:0 keep their value. WINDOWS counts every
+window that takes its turn, one moved on by a dating included. Windows passed
+over when the schedule resumes after a new frame or a hand-over are not
+counted.
+
+SRC_STATE bits 2:0 and STATUS bits 2:0 come from the search side, SRC_STATE
+bit 3 and STATUS bits 7:4 from the output path, and SRC_STATE bit 4 from the
+lock's synchronizer, and a read takes all of them from one core cycle. A
+stop clears the combined bit in the cycle in which the synchronized lock
+falls, one core cycle before the state reads STOPPED. A join of the rejoin
+count, a hand-over or a new frame sets the state to TRACKED 1 to 3 core
+cycles before the combined bit is set (in every run of the bench, run record
+Release 1.9). A change that a window finds shows in the state at the
+window's result and in the combined bits from its effect index, as it does
+in SRC_OFFSET.
 
 SRC_QUALITY takes a block's quality a few core cycles after the source edge
 that follows the block's last bit, and keeps it while the source is stopped.

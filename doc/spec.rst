@@ -117,7 +117,8 @@ the head of the reference: ``B = h(d) - L(d)`` with ``d`` the reference if it
 is TRACKED with lock, else the TRACKED source with lock of lowest index. The
 reference's own lead is 0, so while it has lock ``B`` is its head, and after
 it stops the base follows another tracked source through that source's lead,
-frozen since the stop, as if the reference were still writing.
+frozen since the stop. A join or slip that moves ``d``'s head moves every
+other lead with it, so datings keep the frame.
 
 The lead of each source with lock in TRACKED, SEARCH or ACQUIRE, other than
 ``d``, is ``L(i) = h(i) - B``, taken in each core cycle in which ``B`` shows
@@ -136,10 +137,10 @@ becomes -160 bits, its lead over source 1. Without this a restarted source
 would be dated 200 bits off, beyond its neighbouring tries, and fall to the
 full search.
 
-Heads change with slips and with new offsets, and the leads take up to four
-core cycles to follow a change of offset or reference. A lead is taken only
-when ``d`` shows a new word (every 8 bits), so a source that stops keeps a
-lead up to one word old, and one that stops within four cycles of a window's
+Heads change with slips and with new offsets. A window's change or a join
+moves the leads of the sources with lock at once, and a lead is taken afresh
+from the heads only when ``d`` shows a new word (every 8 bits), so a source
+that stops keeps a lead up to one word old, and one that stops within four cycles of a window's
 effect on the search side has its lead from before it. Neither moves the
 lead by more than the slips and joins of those few cycles.
 
@@ -265,7 +266,7 @@ in ACQUIRE:
   output path (a leave found by an earlier window, for example) is dropped,
   and from ``nj`` on the output reads it with offset ``e(i)``.
 - The window schedule resumes at the first window ``k`` with
-  ``N(k) >= nj``, as after a first dating.
+  ``N(k) >= nj``.
 - The join counts in SRC_EVENTS at index ``nj``, and SRC_STATE reads
   TRACKED from that cycle.
 
@@ -324,7 +325,8 @@ Every change that a window makes to the output takes effect at output index
 ``N(k) + E``. The output may not send index ``N(k) + E`` or later until window
 ``k`` has finished (the window barrier). With the correlator reading one bit
 a core cycle, a window takes ``LAGS + 1024`` cycles and a few more for the
-peak tree. At 19.2 Mb/s that is about 180 bit times, and the output trails
+peak tree. A window with no lane finishes a few cycles after it starts, and
+one with a lane takes the full time even when no lane counts. At 19.2 Mb/s that is about 180 bit times, and the output trails
 the data by ``M``, so the barrier holds no output in normal operation.
 
 Results of each lane, by the source's state at the start of the window. A
@@ -459,11 +461,17 @@ The count and the windows:
   from ``n``.
 - A window that had started with the source in a lane changes nothing for
   it. A window being set up, or waiting for data, is set up again.
-- A join waits for a core cycle in which no window starts or takes effect
-  on the search side, and no dating, hand-over or new frame is under way,
-  as a dating does. That wait, the reads' priority and the peak search put
-  the join up to about 120 core cycles after the try's data are written
-  plus ``S + LAGS - 1`` cycles of counting.
+- A try's ``S + LAGS - 1`` steps take a core cycle each, its peak search
+  one cycle per counter, and its join a few cycles more, so the join comes
+  ``LAGS + 7`` to ``LAGS + 10`` core cycles after the try's last step where
+  nothing waits (43 to 46 at LAGS 36 in every run of the bench, run record
+  Release 1.9). Waits add
+  to that: a step waits while its read waits at its buffer behind the output
+  path or a window, a join waits for a core cycle in which no window starts
+  or takes effect on the search side and no dating, hand-over or new frame
+  is under way, as a dating does, a source's try waits while the count
+  serves another due source, and a join waits for the output to reach the
+  source's first bit (see above).
 - The count takes ``o(r)`` as the correlator sees it when it takes the
   source. A slip of the reference that a window finds after that, while the
   count waits for its bits, leaves the join one bit off: the source is
@@ -521,6 +529,15 @@ Pacing is by every combined source, so the output trails the latest combined
 source by ``M`` bits, stalls in whole bits when a joining or drifting source
 lags, and catches up at one bit every two cycles when the latest source
 leaves. No output bit is dropped or repeated by pacing.
+
+The output path issues bit ``n`` when it advances ``n``, five core cycles
+before that bit's ``out_valid`` strobe. So ``n``, the next output index not
+yet sent, runs up to three bits ahead of the strobes while the output
+catches up, and one bit ahead at the normal rate. OUT_COUNT counts a bit in
+the cycle in which it is issued. A change with effect index ``x`` shows in
+SRC_OFFSET and SRC_EVENTS two core cycles or more after ``n`` reaches
+``x``, before bit ``x`` is issued, and a join of the rejoin count takes the
+index ``n`` of its cycle.
 
 When every combined source has left while a join is pending in the output
 path (its window finished, its effect index not reached), the output does
@@ -700,8 +717,9 @@ reference's bits up to ``n1 + 273``, which the reference writes ``L + 276``
 bit times after the lock, and the source's bits up to its own bit 290. The
 core sees them up to a word and the synchronizer later, about 10 bits, and
 the try then counts for ``S + LAGS - 1 = 291`` core cycles and finds its peak
-and its join slot in up to about 160 more: 49 to 75 bit times at 6 cycles a
-bit. The join index is the next output index not yet sent, and that index
+and its join slot ``LAGS + 7`` to ``LAGS + 10`` cycles later where nothing
+waits (see Rejoin count). Allowing up to about 160 cycles for that and its
+waits gives 49 to 75 bit times at 6 cycles a bit. The join index is the next output index not yet sent, and that index
 goes out at once, since the latest source has written it plus ``M`` and the
 restarted source has long written it. So the rejoin is
 
@@ -718,9 +736,9 @@ centre try, about ``L + 390``: 384 to 389 bits more than the lead in run
 third (``e(s) + LAGS``, run after the second, about ``L + 445``). A delay
 moved by less than the lag window (at most 35 bits) stays within the three
 tries whatever the dating error, since ``35 + 16 = 51`` lies inside the 53
-lags that the neighbouring tries reach on either side. The design therefore
-rejoins within 2,048 bits while ``L`` is at most about 1,690 bits for an
-unchanged delay and about 1,600 bits for a delay moved by less than the lag
+lags that the neighbouring tries reach on either side. At LAGS = 36 the design
+therefore rejoins within 2,048 bits while ``L`` is at most about 1,690 bits
+for an unchanged delay and about 1,600 bits for a delay moved by less than the lag
 window (release 1.4, with the windows alone: 1,340 and 960 bits).
 
 Where the count misses the peak, the windows find the source as in release
@@ -792,7 +810,8 @@ Bound for any design
   the output's margin ``M`` behind the latest source as given, since every
   output bit needs every combined source's bit.
 
-  Between the design's limits (about 1,690 bits, or 1,600 for a moved delay)
+  Between the design's limits at LAGS = 36 (about 1,690 bits, or 1,600 for a
+  moved delay)
   and the bound the requirement is missed. The count sets these figures: it
   counts ``S`` bits from ``LAGS/2`` past ``n1``, where the bound needs
   ``max(M, V)`` bits, and takes about 60 bit times to run and join, and a
