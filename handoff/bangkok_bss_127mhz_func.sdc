@@ -31,196 +31,210 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.2000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_in_valid}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 23.6750 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 23.6750 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 23.6750 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 23.6750 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 23.6750 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 23.6750 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 23.6750 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 23.6750 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {scan_in[9]}]
 set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -add_delay [get_ports {src_lock0}]
 set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -add_delay [get_ports {src_lock1}]
 set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -add_delay [get_ports {src_lock2}]
 set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -add_delay [get_ports {src_lock3}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[0]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[0]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[1]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[1]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[2]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[2]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[3]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[3]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {src_soft1[0]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {src_soft1[0]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {src_soft1[1]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {src_soft1[1]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {src_soft1[2]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {src_soft1[2]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {src_soft1[3]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {src_soft1[3]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {src_soft2[0]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {src_soft2[0]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {src_soft2[1]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {src_soft2[1]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {src_soft2[2]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {src_soft2[2]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {src_soft2[3]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {src_soft2[3]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {src_soft3[0]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {src_soft3[0]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {src_soft3[1]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {src_soft3[1]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {src_soft3[2]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {src_soft3[2]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {src_soft3[3]}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {src_soft3[3]}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {src_valid0}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {src_valid0}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {src_valid1}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {src_valid1}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {src_valid2}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {src_valid2}]
-set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {src_valid3}]
-set_input_delay 21.3075 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {src_valid3}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[0]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[0]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[1]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[1]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[2]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[2]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[3]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {src_soft0[3]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {src_soft1[0]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {src_soft1[0]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {src_soft1[1]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {src_soft1[1]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {src_soft1[2]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {src_soft1[2]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {src_soft1[3]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {src_soft1[3]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {src_soft2[0]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {src_soft2[0]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {src_soft2[1]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {src_soft2[1]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {src_soft2[2]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {src_soft2[2]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {src_soft2[3]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {src_soft2[3]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {src_soft3[0]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {src_soft3[0]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {src_soft3[1]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {src_soft3[1]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {src_soft3[2]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {src_soft3[2]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {src_soft3[3]}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {src_soft3[3]}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {src_valid0}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {src_valid0}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {src_valid1}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {src_valid1}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {src_valid2}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {src_valid2}]
+set_input_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {src_valid3}]
+set_input_delay 21.3075 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {src_valid3}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {test_rst_n}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_hard}]
-set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_hard}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_soft[0]}]
-set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_soft[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_soft[1]}]
-set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_soft[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_soft[2]}]
-set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_soft[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_soft[3]}]
-set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_soft[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_src[0]}]
-set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_src[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_src[1]}]
-set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_src[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_src[2]}]
-set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_src[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_valid}]
-set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 23.6750 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.gray_word[6]$_DFF_PP0_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 23.6750 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.pack[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[1]$_DFF_PP0_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_quality.histories[2].slot_quality[55]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 23.6750 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.pack[6]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 23.6750 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_port1.block_sum[11]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[9]}]
-# The core's snapshot is held from its acknowledge toggle until the next
-# request, and the ring reads it after synchronizing the toggle. One core
-# period leaves the handshake well inside the frame's four ring cycles.
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_hard}]
+set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_hard}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_soft[0]}]
+set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_soft[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_soft[1]}]
+set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_soft[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_soft[2]}]
+set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_soft[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_soft[3]}]
+set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_soft[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_src[0]}]
+set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_src[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_src[1]}]
+set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_src[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_src[2]}]
+set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_src[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_valid}]
+set_output_delay 3.1560 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {src_clk2}] -min -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 23.6750 -clock [get_clocks {src_clk2}] -max -add_delay -reference_pin [get_pins {u_src_port2.word_count[0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {src_clk3}] -min -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 23.6750 -clock [get_clocks {src_clk3}] -max -add_delay -reference_pin [get_pins {u_src_port3.gray_word[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.ring_out_data[13]$_DFF_PP0_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3.9450 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_correlator.lanes[0].count[27][0]$_DFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {src_clk0}] -min -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 23.6750 -clock [get_clocks {src_clk0}] -max -add_delay -reference_pin [get_pins {u_src_port0.block_sum[12]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {src_clk1}] -min -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 23.6750 -clock [get_clocks {src_clk1}] -max -add_delay -reference_pin [get_pins {u_src_reset1.meta$_DFF_PP0_/CLK}] [get_ports {scan_out[9]}]
+# This is the other half of the same round trip, since the acknowledge must
+# reach the ring's first synchronizer stage before word 1's edge.
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_ring.ack_toggle$_DFF_PP0_}]\
-           [get_cells {u_ring.snapshot[0]$_DFF_PP0_}]\
+    -from [get_cells {u_ring.ack_toggle$_DFF_PP0_}]\
+    -to [get_clocks {ring_clk}] 5.0000
+# The read request toggles on word 0's ring edge, and the acknowledge must
+# reach the ring's first synchronizer stage before word 1's edge, 40 ns
+# later. The core takes up to three core edges after the request arrives, so
+# 5 ns each way gives a round trip of 36.04 ns at 115.2 MHz and 33.67 ns at
+# 126.72 MHz, with 3.96 ns or more left for the ring tree's skew, setup and
+# settling.
+set_max_delay -ignore_clock_latency\
+    -from [get_cells {u_ring.request_toggle$_DFFE_PP0P_}]\
+    -to [get_clocks {core_clk}] 5.0000
+# The core's snapshot is held from its acknowledge toggle until the next
+# request, and the ring reads it on word 3's edge, two ring cycles after the
+# acknowledge must have reached the ring's synchronizer. One core period is
+# far inside that.
+set_max_delay -ignore_clock_latency\
+    -from [list [get_cells {u_ring.snapshot[0]$_DFF_PP0_}]\
            [get_cells {u_ring.snapshot[100]$_DFF_PP0_}]\
            [get_cells {u_ring.snapshot[101]$_DFF_PP0_}]\
            [get_cells {u_ring.snapshot[102]$_DFF_PP0_}]\
@@ -454,8 +468,7 @@ set_max_delay -ignore_clock_latency\
 # synchronizing the toggle. One core period lets the core act within three
 # core cycles of the ring edge.
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_ring.request_toggle$_DFFE_PP0P_}]\
-           [get_cells {u_ring.write_hold_addr[0]$_DFFE_PP0P_}]\
+    -from [list [get_cells {u_ring.write_hold_addr[0]$_DFFE_PP0P_}]\
            [get_cells {u_ring.write_hold_addr[1]$_DFFE_PP0P_}]\
            [get_cells {u_ring.write_hold_data[0]$_DFFE_PP0P_}]\
            [get_cells {u_ring.write_hold_data[10]$_DFFE_PP0P_}]\
@@ -470,9 +483,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring.write_hold_data[9]$_DFFE_PP0P_}]\
            [get_cells {u_ring.write_toggle$_DFFE_PP0P_}]]\
     -to [get_clocks {core_clk}] 7.8900
-# A block sum is held for 1,024 source bits and read only after its toggle
-# has passed a two-flop synchronizer. One core period keeps the sum settled
-# two core cycles before it is read.
+# A block sum is held from its toggle until the next block ends, 1,024
+# accepted bits later at least, since only ``rst_n`` clears it, and read
+# only after its toggle has passed a four-flop synchronizer. One core period
+# keeps the sum settled three core cycles before it is read.
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_src_port0.block_sum[10]$_DFFE_PP0P_}]\
            [get_cells {u_src_port0.block_sum[11]$_DFFE_PP0P_}]\
@@ -501,9 +515,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_src_port0.gray_word[8]$_DFF_PP0_}]\
            [get_cells {u_src_port0.gray_word[9]$_DFF_PP0_}]]\
     -to [get_clocks {core_clk}] 3.2000
-# A block sum is held for 1,024 source bits and read only after its toggle
-# has passed a two-flop synchronizer. One core period keeps the sum settled
-# two core cycles before it is read.
+# A block sum is held from its toggle until the next block ends, 1,024
+# accepted bits later at least, since only ``rst_n`` clears it, and read
+# only after its toggle has passed a four-flop synchronizer. One core period
+# keeps the sum settled three core cycles before it is read.
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_src_port1.block_sum[10]$_DFFE_PP0P_}]\
            [get_cells {u_src_port1.block_sum[11]$_DFFE_PP0P_}]\
@@ -532,9 +547,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_src_port1.gray_word[8]$_DFF_PP0_}]\
            [get_cells {u_src_port1.gray_word[9]$_DFF_PP0_}]]\
     -to [get_clocks {core_clk}] 3.2000
-# A block sum is held for 1,024 source bits and read only after its toggle
-# has passed a two-flop synchronizer. One core period keeps the sum settled
-# two core cycles before it is read.
+# A block sum is held from its toggle until the next block ends, 1,024
+# accepted bits later at least, since only ``rst_n`` clears it, and read
+# only after its toggle has passed a four-flop synchronizer. One core period
+# keeps the sum settled three core cycles before it is read.
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_src_port2.block_sum[10]$_DFFE_PP0P_}]\
            [get_cells {u_src_port2.block_sum[11]$_DFFE_PP0P_}]\
@@ -563,9 +579,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_src_port2.gray_word[8]$_DFF_PP0_}]\
            [get_cells {u_src_port2.gray_word[9]$_DFF_PP0_}]]\
     -to [get_clocks {core_clk}] 3.2000
-# A block sum is held for 1,024 source bits and read only after its toggle
-# has passed a two-flop synchronizer. One core period keeps the sum settled
-# two core cycles before it is read.
+# A block sum is held from its toggle until the next block ends, 1,024
+# accepted bits later at least, since only ``rst_n`` clears it, and read
+# only after its toggle has passed a four-flop synchronizer. One core period
+# keeps the sum settled three core cycles before it is read.
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_src_port3.block_sum[10]$_DFFE_PP0P_}]\
            [get_cells {u_src_port3.block_sum[11]$_DFFE_PP0P_}]\
@@ -604,6 +621,8 @@ set_max_delay -ignore_clock_latency\
            [get_ports {src_lock2}]\
            [get_ports {src_lock3}]\
            [get_ports {test_rst_n}]] 7.8900
+# The synchronizer's first stage takes any arrival time, so hold is not
+# checked into it.
 # The snapshot is held until the next request and read only after its
 # synchronized toggle, so hold is not checked.
 set_false_path -hold\
@@ -843,6 +862,8 @@ set_false_path -hold\
 # toggle, so hold is not checked.
 # The write is held until the next frame and taken only after its
 # synchronized toggle, so hold is not checked.
+# The synchronizer's first stage takes any arrival time, so hold is not
+# checked into it.
 set_false_path -hold\
     -from [list [get_cells {u_ring.request_toggle$_DFFE_PP0P_}]\
            [get_cells {u_ring.write_hold_addr[0]$_DFFE_PP0P_}]\
