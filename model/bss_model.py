@@ -187,6 +187,8 @@ class Membership:
         self.offsets = [(join, offset)]
         self.leave_lo = None
         self.leave_hi = None
+        # core's sight of the lock fall that ends the stretch
+        self.fall_seen = None
         # memberships that end where this one starts, never both at one index
         self.follows = list(follows)
 
@@ -328,6 +330,12 @@ class Variant:
                 seg.send_hi.append(INF)
                 continue
             b_lo, b_hi = self.barrier(n)
+            # An index at or past a stopped member's leave window waits for the
+            # core to see that lock fall, since the member paces the output until then.
+            for mem in seg.members:
+                if mem.fall_seen is not None and n >= mem.leave_hi:
+                    b_lo = max(b_lo, mem.fall_seen[0] - OUT_LO_CORE * core)
+                    b_hi = max(b_hi, mem.fall_seen[1])
             prev_lo = seg.send_lo[-1] if seg.send_lo else -INF
             prev_hi = seg.send_hi[-1] if seg.send_hi else -INF
             lo = max(r_lo + OUT_LO_CORE * core, prev_lo + 2 * core, b_lo + OUT_LO_CORE * core)
@@ -1059,6 +1067,7 @@ class Variant:
         leave_lo = min(leave_lo, leave_hi)
         mem.leave_lo = max(leave_lo, mem.join)
         mem.leave_hi = max(leave_hi, mem.join)
+        mem.fall_seen = (t_pin + LOCK_LO_CORE * self.core, t_pin + LOCK_HI_CORE * self.core)
         self.trim(seg, mem.leave_lo)
 
     # the rejoin count

@@ -187,6 +187,33 @@ def quiet_time(ep, words):
     return ep.times[8 * words - 1] + 4 * BIT
 
 
+def test_stopped_pacing_source_holds_the_output_until_its_fall_is_seen():
+    # Source 1 trails source 0 by 200 bits, so it paces the output. Its clock
+    # stops after 300 words and its lock falls 100 bits later. The output
+    # waits at the end of its data until the core sees the fall, and only then
+    # catches up on source 0.
+    bits = stream(19, 6000)
+    ahead = episode(0, bits, 0, seed=1)
+    late = episode(1, bits[:2400], 0, seed=2, rise=200 * BIT)
+    t_pin = late.times[-1] + 100 * BIT
+    late = episode(1, bits[:2400], 0, seed=2, rise=200 * BIT, fall=t_pin)
+    v = tracked_variant([1024, 1024], [ahead, late])
+    v.k_next = 10 ** 6
+    mem = v.src[1].member
+    seen_lo = t_pin + bm.LOCK_LO_CORE * CORE
+    seen_hi = t_pin + bm.LOCK_HI_CORE * CORE
+    v.fall(1, seen_lo, seen_hi)
+
+    seg = v.seg
+    last = 8 * 300 - 1024 - bm.MARGIN
+    assert (mem.leave_lo, mem.leave_hi) == (last + 1, last + 1)
+    assert v.last_sent(seg, t_pin) == (last, last)
+    v.ensure_send(seg, last + 40)
+    assert min(seg.send_lo[last + 1 - seg.base:]) >= seen_lo
+    assert seg.send_hi[last + 1 - seg.base] >= seen_hi
+
+
+
 def test_lagging_schedule_moves_on():
     bits = stream(9, 8000)
     eps = [episode(i, bits, 10 * i, seed=i + 1, errors=0.02) for i in range(4)]
