@@ -3378,7 +3378,7 @@ def block_magnitudes(run, st, rng):
 
 
 def scenario_lockfall(seed):
-    """Lock falls just after the edge that accepts a block's last bit, with the clock running."""
+    """Lock falls just after the edge that accepts a block's last bit, then rst_n with every block toggle at 1."""
     run = base_run("lockfall", seed, sigmas=(0.5, 0.45, 0.55, 0.65), delays=(3, 0, -4, 3))
     t = power_up(run)
     bit = RATE_19M
@@ -3406,10 +3406,87 @@ def scenario_lockfall(seed):
         run.check(fall + 600 * bit, "SRC_QUALITY0")
         block = 1
 
-    run.end = fall + 1400 * bit
-    final_reads(run, run.end - 250 * RING_PS)
+    end = fall + 1400 * bit
+    final_reads(run, end - 250 * RING_PS)
+    run.end = held_toggle_reset(run, end)
     block_magnitudes(run, source, random.Random(seed))
     return run
+
+
+def toggles(run, st, t):
+    """Blocks that a source's toggle has counted before t since the last rst_n, and the nearest toggle edge.
+
+    The toggle flips on the edge after the one that accepts a block's last
+    bit. A lock fall before that edge loses the block, and a later one keeps
+    it, since the lock's reset no longer clears the toggle.
+    """
+    episodes = trial_episodes(run, t + 80 * RATE_19M)
+    phase = len(run.resets) - 1
+    count = 0
+    nearest = bm.INF
+    for ep in episodes[st.index]:
+        if ep.phase != phase:
+            continue
+        for done in ep.block_done:
+            edge = done + ep.period
+            if ep.fall_pin is not None and edge >= ep.fall_pin:
+                continue
+            nearest = min(nearest, abs(edge - t))
+            if edge < t:
+                count += 1
+    return count, nearest
+
+
+def held_toggle_reset(run, t):
+    """rst_n while every source's block toggle is 1, with every lock held.
+
+    Source 1 has run since power-up. Sources 0, 2 and 3 lock again or for the
+    first time, each so that its toggle stands at 1 about 400 bits after a
+    block ends. SRC_QUALITY0 to 3 must then read 0 from the core's reset
+    until the first block after it.
+    """
+    bit = RATE_19M
+    reference = run.stations[1]
+
+    # reset midway through a block of the reference's, at an odd count
+    at = t + 2600 * bit
+    while True:
+        count, nearest = toggles(run, reference, at)
+        if count % 2 == 1 and nearest > 300 * bit:
+            break
+        at += 64 * bit
+    reset = run.snap(at)
+
+    # the others lock one or two blocks ahead of it
+    locked = [1]
+    for rank, i in enumerate((0, 2, 3)):
+        st = run.stations[i]
+        before, _ = toggles(run, st, t)
+        blocks = 1 if before % 2 == 0 else 2
+        target = reset - (blocks * bm.WINDOW + 400 + 30 * rank) * bit
+        if not st.locks:
+            st.start(target - 40 * bit + run.phase(bit), bit)
+        quiet_rise(run, st, target, locked)
+        if i == 0:
+            run.restarts.add((0, len(st.locks) - 1))
+            run.checked_rejoins.add((0, len(st.locks) - 1))
+        locked.append(i)
+
+    for st in run.stations:
+        count, nearest = toggles(run, st, reset)
+        if count % 2 == 0 or nearest < 200 * bit:
+            raise bm.Ambiguous("source %d has toggled %d times, %d ns from rst_n"
+                               % (st.index, count, nearest // 1000))
+        run.notes.append("source %d's block toggle is 1 when rst_n falls at %d ns (blocks since the last rst_n: %d)"
+                         % (st.index, reset // 1000, count))
+    release = reset + 35000
+    run.resets.append((reset, release))
+    for k in range(4):
+        run.check(release + 100000 + k * 12 * RING_PS, "SRC_QUALITY%d" % k)
+
+    end = release + 1500 * bit
+    final_reads(run, end - 250 * RING_PS)
+    return end
 
 
 SCENARIOS = {
