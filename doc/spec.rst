@@ -632,7 +632,7 @@ nine block qualities of each source.
 Nine are needed because the block in use can lie eight behind the newest one
 in the history. The core counts a word only after it is written, so the
 oldest of the B bits behind its count may be overwritten by the next word at
-any time, and a bit in use lies at least one word inside them. Block ``b``'s
+any time, and a bit that the output uses lies at least one word inside them. Block ``b``'s
 quality enters the history within 12 core cycles of the source edge that
 ends its sum (four synchronizer flops, the edge detect, a round robin over up
 to four sums and the table stage). Its last word is written on the next
@@ -647,7 +647,9 @@ in use is then at ``1024 (b - 7)`` or later, and the block before it is
 The history keeps block ``b mod 8`` in slot ``b mod 8``, tagged with bit 3 of
 its 4-bit block number, and the entry that a write replaces moves to a ninth
 entry with its whole block number. A restart clears the valid bits of all
-nine.
+nine. Windows held back by a late ACQUIRE candidate can trail a source
+further than the buffer holds, and their reads and quality lookups then fall
+outside this bound (test plan, section Known weaknesses).
 
 Combining
 ~~~~~~~~~
@@ -931,11 +933,13 @@ um2 against release 1.4's 688,851, lies over the goal of release 1.2
 (704,709 um2, release 1.1's), which stays open rather than the count being
 cut (``signoff/pending``).
 
-The planned size is now 37,010 logic cells, the count of release 1.8 in its
-whole sign-off on the working tree (run record Release 1.8). The fix of
-review case T5 grew it by 238 cells: by the synthesis that keeps the units
-apart, 149 cells and 36 registers in the tracker, 34 and one in the search
-unit and 23 and one in the combiner.
+The planned size is now 37,280 logic cells, the count of release 1.9 in its
+whole sign-off on the working tree (run record Release 1.9), 270 more than
+release 1.8's 37,010. By the synthesis that keeps the units apart, release
+1.9's mends add 429 cells and 52 registers to the quality history (its ninth
+entry a source) and 16 registers at the top level (the block sums' reset
+synchronizers and two more toggle stages a source), and take 63 cells from
+the tracker.
 
 The spare cells of release 1.7 (section Spare cells) are in none of these
 figures: the logic-cell count and the planned size leave them out, and the
@@ -1352,9 +1356,9 @@ spread                        4       the logic farthest from every
 A group is legalized into the free sites (filler sites: the rows are 35%
 full) nearest its centre, so its cells lie within about 40 to 100 um of
 each other. In the layout of record the largest Manhattan distance from a
-logic cell to the nearest spare of each kind is 320 to 341 um (``mux2``
-341 um, ``o21ai`` 320 um), and to the nearest group 309 um (``make
-check-spares``; run record Release 1.7). The spare list, with each cell's
+logic cell to the nearest spare of each kind is 384 to 405 um (``o21ai``
+405 um, ``mux2`` 402 um, the flops 384 um), and to the nearest spare of any
+kind 368 um (``make check-spares``; run record Release 1.9). The spare list, with each cell's
 place, is ``handoff/bangkok_bss_spares.csv``.
 
 Ties and names
