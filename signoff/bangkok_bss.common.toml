@@ -9,8 +9,10 @@
 design = "design.json"
 
 # Runs of the bench beyond the twelve that design.json may list: moves, and
-# one run for each function fault mended in release 1.9. An extra bench
-# counts for coverage and mutants but not at a release.
+# one run for each function fault mended in release 1.9. lockfall's last
+# part also checks that rst_n clears every source's held block sum and
+# toggle. An extra bench counts for coverage and mutants but not at a
+# release.
 [[extra_bench]]
 top = "bangkok_bss_tb"
 files = ["tb/bangkok_bss_tb.sv"]
