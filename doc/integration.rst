@@ -263,18 +263,17 @@ pending entries), whose branches start in groups of eight. The source and ring c
 tree clocks its two SRAMs' ``A_CLK`` from a leaf of its own at the root,
 about 0.5 ns ahead of the registers (record "SRAM write-port hold"). Insertion
 delay and skew from ``make check-clocks`` on the layout of the run record
-"Release 1.8: the fix of review case T5", at the slow corner in
-function mode, from the clock pin to the register and SRAM clock pins, with
-the 5% derates:
+"Release 1.9", at the slow corner in function mode, from the clock pin to
+the register and SRAM clock pins, with the 5% derates:
 
 =========  =====  ==============  ====  =====  =====
 clock      sinks  insertion (ns)  skew  limit  fast
 =========  =====  ==============  ====  =====  =====
-core_clk   6,046  2.28            0.41  0.6    0.99
-src_clk0   89     0.74            0.45  0.8    0.35
-src_clk1   89     1.12            0.70  0.8    0.55
-src_clk2   89     0.87            0.63  0.8    0.38
-src_clk3   89     0.97            0.57  0.8    0.48
+core_clk   6,106  2.37            0.52  0.6    1.03
+src_clk0   91     0.86            0.59  0.8    0.38
+src_clk1   91     0.97            0.57  0.8    0.49
+src_clk2   91     0.98            0.68  0.8    0.46
+src_clk3   91     1.11            0.71  0.8    0.54
 ring_clk   48     0.52            0.08  0.8    0.23
 =========  =====  ==============  ====  =====  =====
 
@@ -345,7 +344,7 @@ the combiner, three each at the tracker, search unit and rejoin count, five
 over the correlator, one at the quality lookup, two at the ring stage, two
 along each buffer's read side, one on each source's write side (its clock
 domain) and four at the logic farthest from the rest. No logic cell is more
-than 341 um (Manhattan) from a spare of each kind.
+than 405 um (Manhattan) from a spare of each kind.
 
 Finding them: every spare is an instance named ``spare_gNN_CELL_K`` in the
 routed netlist, the DEF and the GDS; ``handoff/bangkok_bss_spares.csv`` lists
@@ -368,14 +367,13 @@ and leaves every cell where it was, so the block's base layers and its
 abstract's pins stay as handed off. The block's views are then written
 again (``make views handoff``) for the chip's timing.
 
-Release 1.8's fix of review case T5 did not fit the spares (38 new
-registers against the 27 spare flops at the units that it changes), so it
-was made as an ECO on the base layers that keeps every placed cell of
-release 1.7 in place (run record Release 1.8). It changes every mask from
-the wells and Activ to Metal5 and Via4; only TopVia1 and TopMetal1, which
-carry the grid, are unchanged, read from the GDS files of both releases.
-No spare was used: all 612 stay free for a next fix, in the places of
-release 1.7, and ``handoff/bangkok_bss_spares.csv`` lists them as free.
+Release 1.9 is laid out again from synthesis in the same floorplan (run
+record Release 1.9), so every mask of its cells and signal wiring differs
+from release 1.8's, and the spares stand in new places, all 612 free, as
+``handoff/bangkok_bss_spares.csv`` lists them. Its ports, pins, pin order
+and outline are those of every release since 1.2. Whether TopVia1 and
+TopMetal1, which carry the grid, equal release 1.8's was not compared, since
+release 1.8's layout no longer rebuilds from its commit.
 
 Checks of the views
 -------------------
@@ -411,44 +409,46 @@ each port against its clock at the pin (input delays and output delays of
 ``src_soft0[3:0]`` against ``src_clk0`` and over ``ring_in_data`` and
 ``ring_in_valid`` against ``ring_clk``, and the outputs are timed from
 ``core_clk`` to ``out_valid`` and from ``ring_clk`` to ``ring_out_data`` and
-``ring_out_valid``. Figures in ns, model against flat, on release 1.8's
-views (``make check-views`` on the working tree):
+``ring_out_valid``. Figures in ns, model against flat, on release 1.9's
+views (``make check-views`` of the working tree's ``make signoff``):
 
 ==================  ===============  ===============  ===============
 figure              slow             typical          fast
 ==================  ===============  ===============  ===============
-src_soft0 setup     0.367 / 0.308    0.199 / 0.160    0.103 / 0.076
-src_soft0 hold      0.152 / 0.107    0.130 / 0.100    0.109 / 0.088
-out_valid, latest   2.933 / 2.933    1.859 / 1.859    1.258 / 1.258
-out_valid, first    2.828 / 2.828    1.780 / 1.780    1.206 / 1.206
-ring_in setup       1.837 / 1.726    1.158 / 1.087    0.767 / 0.718
-ring_in hold        0.062 / 0.032    0.043 / 0.024    0.043 / 0.029
-ring_out, latest    1.055 / 1.054    0.669 / 0.668    0.451 / 0.451
-ring_out, first     0.963 / 0.963    0.608 / 0.608    0.412 / 0.412
+src_soft0 setup     -0.045 / -0.097  -0.038 / -0.072  -0.043 / -0.066
+src_soft0 hold      0.348 / 0.299    0.229 / 0.197    0.168 / 0.146
+out_valid, latest   4.152 / 4.151    2.624 / 2.624    1.750 / 1.750
+out_valid, first    3.929 / 3.931    2.448 / 2.450    1.647 / 1.648
+ring_in setup       1.957 / 1.838    1.230 / 1.155    0.828 / 0.776
+ring_in hold        0.007 / -0.024   0.012 / -0.008   0.021 / 0.008
+ring_out, latest    1.411 / 1.410    0.889 / 0.889    0.597 / 0.597
+ring_out, first     1.198 / 1.198    0.754 / 0.754    0.508 / 0.508
 ==================  ===============  ===============  ===============
 
 The models of the two grades give the same figures at every corner, since
-only their minimum periods differ. The outputs agree to within a picosecond. The input constraints are
-pessimistic by 0.013 to 0.111 ns, the most on the ring inputs at the slow
-corner, which costs the chip that much of the budget and hides no violation.
+only their minimum periods differ. The outputs agree to within 2 ps. The
+input constraints are pessimistic by 0.014 to 0.119 ns, the most on the ring
+inputs at the slow corner, which costs the chip that much of the budget and
+hides no violation. A negative setup time means that the data may arrive
+after the clock edge at the pin, since the block's own clock tree delays
+the capturing flops.
 The check fails when a model is optimistic by more than 5 ps or pessimistic
 by more than 0.2 ns.
 
 The hand-off SDCs read clean at both grades in both modes. With the slow
-corner's cells, the worst setup slack was +0.894 ns in ``func`` at 115.2 MHz,
-+0.124 ns at 126.72 MHz and +1.971 ns in ``shift``, and the worst hold slack
-+0.091 ns in all four, on the flow's own SPEF rather than the sign-off's
-extraction.
+corner's cells, the worst setup slack was +0.865 ns in ``func`` at 115.2 MHz,
++0.095 ns at 126.72 MHz and +1.887 ns in ``shift``, and the worst hold slack
++0.060 ns, on the flow's own SPEF rather than the sign-off's extraction.
 
 Rebuilding
 ----------
 
-``make gds`` takes a clean checkout from synthesis to the merged GDS, with
-the ECO stage included, and ``make signoff`` adds the views, the whole
-sign-off run and the project's own checks (``make own-checks``, which
-include ``check-views``, ``check-ring-reads`` and, for an ECO,
-``check-frozen`` and ``check-eco-base``, the latter showing that the ECO's
-base netlist computes what the release's layout holds). Their negative tests
+``make gds`` takes a clean checkout from synthesis to the merged GDS of the
+layout of record, spare cells included, and ``make signoff`` adds the
+views, the whole sign-off run and the project's own checks (``make
+own-checks``, which include ``check-views``, ``check-ring-reads``,
+``check-spares`` and ``check-trial``, the metal-only ECO stage's trial on
+the layout). Their negative tests
 run with ``make own-checks-bad``. After a change of the layout, ``make views
 handoff`` writes the committed views again, and ``make check-views`` checks
 them.
@@ -470,10 +470,11 @@ gated register (design review, fifth round, V2).
 
 Each SRAM pair's ``B_CLK`` pins hang on a leaf of their own below the read
 gate rather than on the read register row's leaf (record "Clock trees").
-That does not clock them earlier than the read registers: in release 1.5's
-layout, which releases 1.6 and 1.7 keep, ``B_CLK`` arrives 2.228 to
+That did not clock them earlier than the read registers in release 1.5's
+layout, which releases 1.6 to 1.8 kept: ``B_CLK`` arrived 2.228 to
 2.265 ns after ``core_clk`` and the read registers 2.221 to 2.312 ns
-(specification, section Speed grades).
+(specification, section Speed grades). It was not measured again on
+release 1.9's layout, whose tree is built anew.
 
 Timing exceptions
 -----------------
