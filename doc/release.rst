@@ -1,6 +1,71 @@
 Releases
 ========
 
+Release 1.9
+-----------
+
+Release 1.9 of bangkok-bss mends three faults of release 1.8 that legal
+input reaches and tightens one crossing bound:
+
+- A hand-over whose jump of the output index passed a queued window result
+  left that entry in the queue for good; the queue filled and no window
+  started again. The output path now retires every entry whose effect index
+  the output index has reached or passed (specification, section No tracked
+  source left).
+- A lock that fell just after a block ended cleared the held block sum
+  before the core read it, so SRC_QUALITY read 0x10. The sum and its toggle
+  are now cleared by ``rst_n`` alone, through a second reset synchronizer
+  in each source domain, and the toggle passes four flops against the
+  lock's two; a block whose last bit comes less than two source cycles
+  before the fall may be lost, and no other sum is ever recorded
+  (interface specification, section Registers).
+- The quality history held eight blocks a source, one short of the
+  buffer's reach. It holds nine (specification, section Quality).
+- The ring's read request and acknowledge toggles have a bound of 5 ns each,
+  which meets word 1's ring edge at both grades, in place of one core
+  period each.
+
+Each fault has a run in the extra bench (``handover``, ``lockfall``,
+``history``) that fails on release 1.8's RTL and passes on release 1.9's,
+and the sign-off's faults check holds each run to that with a patch that
+puts release 1.8's RTL back (tests/faults). ``lockfall`` also checks that
+``rst_n`` clears every source's held block sum, which catches two mutants of
+the new reset synchronizers. The reference model's send times after a
+pacing source's stop were mended on the way (test plan), which narrows
+``handover``'s checks. The specification and the interface specification
+also say, in the places where a reader looks, what the design does where
+they were silent or said it two ways (run record, section Specification
+and interface).
+
+The layout is built again from synthesis in the floorplan of releases 1.2
+to 1.8, with the spare cells put into the routed database, so it holds no
+ECO and every mask of its cells and wiring changes; ports, pins, pin order
+and outline are unchanged (``[frozen]`` against release 1.2, which every
+release since kept). The scripts of release 1.8's ECO and spare fit stay in
+the tree, outside the build; their rules are those of commit 10a8732. It is
+**not signed off**: at both grades the sign-off ends on the mutant score
+(row "tool:": its proofs again end undecided) and the rejoin goal, and at
+115.2 MHz also on release 1.2's cell-area goal, all in ``signoff/pending``.
+
+Figures from the working tree's whole sign-off (runs ``so19a`` and
+``so19_127a``, run record "Release 1.9"): setup +0.871 ns and +0.101 ns,
+hold +0.060 ns, power 27.80 mW and 30.58 mW, static drop 0.037% and 0.041%,
+cell area 787,339 um2, hold cells 2,905 um2, core_clk insertion 2.37 ns and
+skew 0.52 ns, the ring handshake's paths 4.2 ns inside their bound.
+
+What is open:
+
+- The mutant score (the sign-off's proofs again end undecided) and the
+  rejoin goal; the cell area over release 1.2's goal.
+- Metal fill and the TopMetal2 grid, as before; the thin margin at
+  126.72 MHz (+0.101 ns).
+- Found while this release was made: windows that trail a source by more
+  than the buffer after a far ACQUIRE search, and a lock fall that races a
+  buffer write (test plan, section Known weaknesses).
+- Releases 1.4 to 1.8 no longer rebuild from their commits with the
+  installed equivalence checker, whose compare names one difference a run
+  (tool notes).
+
 Release 1.8
 -----------
 
@@ -820,7 +885,19 @@ release     commit      command
                         floorplan (equal to release 1.5's), the views of both
                         grades, the whole sign-off of each grade and the
                         project's own checks
+1.7         fcdeb61     ``make signoff``: release 1.6's layout rebuilt and
+                        the spares put into it, both grades
+1.8         91262e2     ``make signoff``: release 1.7 rebuilt from its commit
+                        and the ECO on its routed layout, both grades
+1.9         (this)      ``make signoff``: release 1.2 rebuilt from its
+                        commit, the layout from synthesis in its floorplan,
+                        the spares, the views, both grades
 ==========  ==========  =======================================================
+
+With the equivalence checker installed since (``checker=44eafcd0906e`` in
+its version line), releases 1.4 to 1.8 no longer rebuild from their
+commits: release 1.4's ECO compare, which each of them builds or takes its
+floorplan from, names one difference a round and stops after six rounds.
 
 RTL changes after freeze
 ------------------------
@@ -840,4 +917,9 @@ Release 1.4 changed it for the rejoin after an outage of every source
 (62f3572, 759869f), the reasons being the failing parts *outage, close* of
 ``search`` and the sixth review's case X2, and took ``test_mode`` out of the
 clock gates' test enable (32c50e6), the reason being the fifth review's case
-V2. Every review of a change is entered in the design review.
+V2. Release 1.9 changed it for three faults that legal input reaches: the
+tracker's queue past a hand-over's jump (cb2c7a5), the block sums under a
+source reset (717bace) and the quality history's depth (3765c9e), the
+reasons being the runs ``handover``, ``lockfall`` and ``history`` that fail
+on release 1.8's RTL; no review round read those changes. Every review of
+a change is entered in the design review.

@@ -46,6 +46,10 @@ release_1_8, ECO, tree            sign-off            +0.899       0            
 release_1_8, 126.72 MHz, tree     sign-off            +0.129       0            +0.064       0         0            1,986,786
 release_1_8, clean clone 91262e2  sign-off            +0.899       0            +0.064       0         0            1,986,786
 release_1_8, 126.72 MHz, 91262e2  sign-off            +0.129       0            +0.064       0         0            1,986,786
+release_1_9, first layout         9 checks            +0.901       0            +0.066       not read  not run      not read
+release_1_9, port buffers         5 checks            +0.871       0            +0.060       not read  not run      not read
+release_1_9, tree                 sign-off            +0.871       0            +0.060       0         0            1,992,540
+release_1_9, 126.72 MHz, tree     sign-off            +0.101       0            +0.060       0         0            1,992,540
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -102,3 +106,11 @@ case T5": the whole runs ``so18b`` (115.2 MHz) and ``so18_127b`` (126.72
 MHz) on the working tree's ECO layout before the release commit, and both
 grades' runs from a fresh clone of the release commit 91262e2; area is
 cell and macro area.
+The rows "release_1_9" are in the record "Release 1.9: three function
+faults, the ring handshake's bound, a new layout": the first layout's
+timing, electrical, constraint and frozen checks at 115.2 MHz (run
+``so19_t115``, which failed the electrical check on one port without a
+buffer), the layout after the flow buffers such ports again (timing and
+electrical, ``so19_t115b``), and the whole runs ``so19a`` (115.2 MHz) and
+``so19_127a`` (126.72 MHz) on the working tree before the release commit;
+area is cell and macro area.
