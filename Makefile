@@ -569,7 +569,7 @@ signoff: $(LAYOUT)/6_final.gds views $(RELEASE_1_2_LAYOUT)/6_final.def
 RING_PATHS := build/ring_paths
 RING_RUN := $(SIGNOFF_OUT)
 .PHONY: ring-paths
-ring-paths: $(LAYOUT)/6_final.def flow/ring_paths.tcl $(CONSTRAINTS) flow/constraints/func_127mhz.sdc
+ring-paths: $(LAYOUT)/6_final.def flow/ring_paths.tcl flow/read_routed.tcl $(CONSTRAINTS) flow/constraints/func_127mhz.sdc
 	@mkdir -p $(RING_PATHS)
 	@for grade in func func_127mhz; do \
 	  RING_DEF=$(LAYOUT)/6_final.def RING_SPEF=$(RING_RUN)/parasitics/slow_1p08V_125C.spef \
