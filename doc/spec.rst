@@ -535,9 +535,10 @@ before that bit's ``out_valid`` strobe. So ``n``, the next output index not
 yet sent, runs up to three bits ahead of the strobes while the output
 catches up, and one bit ahead at the normal rate. OUT_COUNT counts a bit in
 the cycle in which it is issued. A change with effect index ``x`` shows in
-SRC_OFFSET and SRC_EVENTS two core cycles or more after ``n`` reaches
-``x``, before bit ``x`` is issued, and a join of the rejoin count takes the
-index ``n`` of its cycle.
+SRC_OFFSET and SRC_EVENTS from the second core cycle after the first one in
+which ``n`` reads ``x``, or later, once the window's result is in and no
+other change is under way, and always before bit ``x`` is issued. A join of the rejoin count
+takes the index ``n`` of its cycle.
 
 When every combined source has left while a join is pending in the output
 path (its window finished, its effect index not reached), the output does

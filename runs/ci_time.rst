@@ -118,6 +118,18 @@ generate, against 10 s before its new parts. A fresh clone of the release
 commit 91262e2 ran it again beside that commit's fresh-clone ``make
 signoff``: 12 min 22 s, exit 0, mutant check 361 s.
 
+Release 1.9
+-----------
+
+A fresh clone of the release commit 1fe7f17 ran ``.ci/run`` with ``env -i``
+and an empty ``HOME``, unpinned, beside that commit's fresh-clone ``make
+signoff`` (then building its layout) and a bench run: 20 min 33 s, exit 0.
+Its mutant check took 666 s (23 of 30, 16 of 20 in control logic, with the
+extra bench), and the sign-off noted that the bench's runs took 72 s in
+all, over the 40 s that it asks for so that gatesim and the mutants stay
+quick. The three new runs of the extra bench added about 6 s of it, and
+``rate1m`` alone takes about 22 s on a busy machine.
+
 Not checked
 -----------
 

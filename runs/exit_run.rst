@@ -124,6 +124,16 @@ against this tree's. The bench and the case are the same in both releases.
 The two logs are identical, all 7,174 outputs and every join and summary
 line included. The scratch copy is not part of the project.
 
+Release 1.9
+-----------
+
+Release 1.9's mends touch no path that ``workload`` takes in a way that
+shows: ``make bench`` on its RTL gives the same join lines, the same
+summary (7,174 outputs, the last at 433,996,950 ps, 19 ring accesses, 0
+mismatches) and the same figures (6.00 cycles a bit, longest rejoin 501
+bits) as above. Only the summary and join lines were compared, not every
+strobe as for release 1.8.
+
 Model match
 -----------
 

@@ -258,6 +258,12 @@ its combined bit.
   first bit (3,359 and 6,511 cycles); 122 joins in all.
 - Each output bit's strobe came 6 cycles after the cycle of its issue, five
   after ``n`` moved, with at most three bits issued ahead of the strobes.
+- A queued change was applied in the cycle after the first one in which
+  ``n`` read its effect index in 519 of 829 applies in ``workload``,
+  ``spread``, ``slips`` and ``lockstep``, so it shows in the registers a
+  cycle later. The others were applied up to 1,079 cycles after ``n`` read
+  the index; that their window's result came late was not checked one by
+  one.
 - A join of the rejoin count, a hand-over or a new frame set the combined
   bit 1 core cycle (192 times) or 3 cycles (36 times) after the state read
   TRACKED; a stop cleared the combined bit a cycle before the state read
