@@ -46,6 +46,13 @@ the tree, outside the build; their rules are those of commit 10a8732. It is
 **not signed off**: at both grades the sign-off ends on the mutant score
 (row "tool:": its proofs again end undecided) and the rejoin goal, and at
 115.2 MHz also on release 1.2's cell-area goal, all in ``signoff/pending``.
+It is commit 1fe7f17. In a fresh clone of that commit, ``make signoff
+SIGNOFF_FLAGS=--record`` ran both grades one after the other: SIGNOFF OPEN
+at each, 29 checks passed each, the figures of the working tree's runs, the
+layout and every view byte for byte the working tree's, the recorded
+figures committed, and the project's own checks passed. One ``signoff run
+--release`` of each grade in that clone fails on the mutant score (21 of
+30, the twelve runs alone) and the goals alone.
 
 Figures from the working tree's whole sign-off (runs ``so19a`` and
 ``so19_127a``, run record "Release 1.9"): setup +0.871 ns and +0.101 ns,
@@ -889,7 +896,7 @@ release     commit      command
                         the spares put into it, both grades
 1.8         91262e2     ``make signoff``: release 1.7 rebuilt from its commit
                         and the ECO on its routed layout, both grades
-1.9         (this)      ``make signoff``: release 1.2 rebuilt from its
+1.9         1fe7f17     ``make signoff``: release 1.2 rebuilt from its
                         commit, the layout from synthesis in its floorplan,
                         the spares, the views, both grades
 ==========  ==========  =======================================================

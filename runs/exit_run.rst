@@ -148,6 +148,8 @@ final netlist          sign-off gatesim, three random starts   pass
                        and all ones
 =====================  ======================================  ==============================
 
-The gate-level rows come from the whole sign-off of release 1.8's fresh
-clone (commit 91262e2, both grades): ``synth/test=workload`` and
-``final/test=workload`` pass from seeds 1, 2 and 3 and from all ones.
+The gate-level rows come from the whole sign-off of release 1.9's fresh
+clone (commit 1fe7f17, both grades): the synthesized and the final netlist
+pass each of design.json's twelve runs, ``workload`` among them, from three
+random starts and from all ones (gatesim, 24 of 24 items at each grade). The four-state row is ``make bench-4state`` on release
+1.9's RTL, where all sixteen runs pass (``workload`` 2.02 s).

@@ -241,7 +241,37 @@ cell to a spare), the ECO stage's trial on the new layout with its grid
 layers held, clocks (core_clk 6,106 sinks, 2.37 ns, skew 0.52 ns), layout,
 feed points, views, ring reads, hold cells (289, 2,905 um2), power groups
 (27.92 mW against the sign-off's 27.80 mW, +0.42%) and the scan and reset
-simulations.
+simulations. ``make own-checks-bad`` then saw every one of them fail on its
+spoilt input (14 min 43 s), the spares check on the spares' base layout
+(the new ``FROZEN``) among them; its power-groups case needs a sign-off
+run's parasitics and activity, so it ran apart with
+``POWER_RUN=build/so19a`` and failed as it must too.
+
+Release
+-------
+
+Release 1.9 is commit 1fe7f17. In a fresh clone of it with an empty home,
+``make signoff SIGNOFF_FLAGS=--record`` built release 1.2 from its commit
+(with 1.1 and 1.0 inside it), the layout from synthesis in its floorplan,
+the spares and the views, ran both grades' whole sign-offs one after the
+other and the project's own checks, in 134 min 21 s, and exited with status 0.
+Both grades ended SIGNOFF OPEN, 29 checks passed each (the record check is
+not applicable while it records), open on the mutants and the goals, with
+the working tree's figures; the mutant check caught 23 of 30 and 16 of 20
+with the extra bench, 21 and 15 by the twelve runs alone. The layout's DEF
+and every hand-off view equal the working tree's byte for byte. The
+recorded figures of runs/signoff.csv changed with the new layout, and the
+clone's file is committed.
+
+One ``signoff run --release`` of each configuration in that clone, after
+its grade had recorded: ``bangkok_bss`` SIGNOFF FAIL on the mutant score
+(21 of 30, the twelve runs alone) and the goals alone, 30 passed (25 min
+50 s); ``bangkok_bss_127mhz`` the same, 30 passed (19 min 46 s).
+
+A fresh-clone CI run of the release commit (``.ci/run``, empty home,
+beside the clone's sign-off) took 20 min 33 s and exited 0; one of commit
+1b18016, whose changes after the release are documents, took 29 min 52 s
+beside two sign-off runs and exited 0.
 
 Specification and interface
 ---------------------------

@@ -50,6 +50,8 @@ release_1_9, first layout         9 checks            +0.901       0            
 release_1_9, port buffers         5 checks            +0.871       0            +0.060       not read  not run      not read
 release_1_9, tree                 sign-off            +0.871       0            +0.060       0         0            1,992,540
 release_1_9, 126.72 MHz, tree     sign-off            +0.101       0            +0.060       0         0            1,992,540
+release_1_9, clean clone 1fe7f17  sign-off            +0.871       0            +0.060       0         0            1,992,540
+release_1_9, 126.72 MHz, 1fe7f17  sign-off            +0.101       0            +0.060       0         0            1,992,540
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -112,5 +114,6 @@ timing, electrical, constraint and frozen checks at 115.2 MHz (run
 ``so19_t115``, which failed the electrical check on one port without a
 buffer), the layout after the flow buffers such ports again (timing and
 electrical, ``so19_t115b``), and the whole runs ``so19a`` (115.2 MHz) and
-``so19_127a`` (126.72 MHz) on the working tree before the release commit;
+``so19_127a`` (126.72 MHz) on the working tree before the release commit,
+and both grades' runs from a fresh clone of the release commit 1fe7f17;
 area is cell and macro area.
