@@ -353,11 +353,12 @@ module bss_search #(
   end
 
   // The heads and both forms of e(i) take three cycles to follow a new
-  // offset or reference, so a dating waits until they have settled.
+  // offset, expected offset or reference, so a dating waits until they have
+  // settled, and so does every lead taken from a head.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= '0;
-    end else if (origin_now || handover_now || join_take || window_go || phase == APPLY) begin
+    end else if (origin_now || handover_now || join_take || window_go || phase == APPLY || dating != 4'd0) begin
       settle <= 2'd3;
     end else if (settle != 2'd0) begin
       settle <= settle - 2'd1;
