@@ -10,6 +10,7 @@ intervals overlap and the order matters, the model is run once per order
 
 import math
 from bisect import bisect_left, bisect_right
+from itertools import product
 
 LAGS = 36
 WINDOW = 1024
@@ -42,6 +43,12 @@ WINDOW_MIN = LAGS + WINDOW
 WINDOW_MAX = LAGS + WINDOW + 64
 MOVE_TEST = 1408
 MOVE_TO = WINDOW + SPACING
+# a candidate further than this from a tracked source's head cannot be its delay
+REACH = SPREAD + LAGS // 2 + 16
+# the deepest first bit that a window may still read, behind its source's count
+BUFFER_REACH = 8192 - 64
+# how far the next window may trail the latest tracked source before it is moved on
+CATCH_UP = BUFFER_REACH - REACH - LAGS // 2 - SPACING
 START_SLACK = 4
 # a lock that falls sets a waiting window up again, which takes up to this
 # many core cycles before the window can start
@@ -462,6 +469,9 @@ class Variant:
         self.hyst = self.sc.get("hyst", HYST)
         self.k_next = 0
         self.moved_until = 0
+        self.setup_time = (t_release, t_release)
+        self.caught = None
+        self.setup_cache = None
         self.windows = []
         self.window = None
         seg = Segment(("reset", phase), 0, t_release)
@@ -528,6 +538,7 @@ class Variant:
                 lo, hi = self.last_change
                 events.append((lo, hi + HANDOVER_CORE * core, "handover", None))
             else:
+                self.catch_up()
                 ready = self.window_ready()
                 if ready is not None:
                     events.append((ready[0], ready[1], "start", None))
@@ -554,9 +565,14 @@ class Variant:
                     if probe["t_lo"] <= first[1] and first[0] <= probe["t_hi"]:
                         self.snapshot(probe)
             before = self.base_view()
+            joins_before = sum(s.count_joins for s in self.src)
             self.dispatch(first, cursor, episodes)
             if first[2] in ("rise", "fall", "date", "start", "finish", "handover", "count", "control"):
                 self.last_change = (first[0], first[1])
+            # the events after which the core sets the next window up again
+            if first[2] in ("rise", "fall", "date", "finish", "handover") or \
+                    sum(s.count_joins for s in self.src) != joins_before:
+                self.setup_time = (first[0], first[1])
             self.follow_base(before, first[0], first[1])
             if first[2] != "probe":
                 self.count_poll(first[0], first[1])
@@ -1261,6 +1277,66 @@ class Variant:
         self.log.append(("count-join", i, rc["try"], f, peak, join_lo, join_hi))
 
     # windows
+    def tracked_heads(self, t):
+        """Heads w - o that the core may see at time t, for each tracked source with lock."""
+        return {i: [w - s.offset for w in s.episode.view_range(t, t, self.core)]
+                for i, s in enumerate(self.src) if s.state == TRACKED and s.lock}
+
+    def catch_up(self):
+        """Windows that lie far behind every tracked source's data are moved on at a set-up."""
+        if self.caught == (self.setup_time, self.k_next):
+            return
+        core = self.core
+        lo, hi = self.setup_time
+        least = set()
+        for t in (lo + core, hi + 12 * core):
+            heads = self.tracked_heads(t)
+            if heads:
+                least |= {min(combo) for combo in product(*heads.values())}
+        targets = set()
+        for h in least:
+            if self.k_next * SPACING < h - CATCH_UP:
+                targets.add(-(-(h - CATCH_UP) // SPACING))
+            else:
+                targets.add(self.k_next)
+        if targets:
+            target = self.choose(sorted(targets), "catch-up")
+            if target > self.k_next:
+                self.log.append(("caught-up", self.k_next, target))
+            for k in range(self.k_next, target):
+                w = {"k": k, "N": k * SPACING, "ref": self.ref, "lanes": [], "start": (lo, hi + 12 * core),
+                     "finish": (lo, hi + 12 * core), "moved_on": True, "ref_episode": None,
+                     "ref_source": self.ref, "ref_offset": None, "lane_sources": [], "moved": set(),
+                     "ref_moved": False, "caught_up": True}
+                self.windows.append(w)
+                self.all_windows.append(w)
+            self.k_next = max(self.k_next, target)
+        self.caught = (self.setup_time, self.k_next)
+
+    def setup_lanes(self, k, ref):
+        """The searching lanes of window k whose candidate lies beyond the spread of a tracked source."""
+        key = (k, self.setup_time, ref)
+        if self.setup_cache is not None and self.setup_cache["key"] == key:
+            return self.setup_cache
+        core = self.core
+        lo, hi = self.setup_time
+        beyond = set()
+        for i in range(4):
+            s = self.src[i]
+            if i == ref or s.state not in (SEARCH, ACQUIRE) or k < self.moved_until:
+                continue
+            c = self.lane_centre(i)
+            outcomes = set()
+            for t in (lo + core, hi + 16 * core):
+                heads = self.tracked_heads(t)
+                for w in s.episode.view_range(t, t, core):
+                    for combo in product(*heads.values()):
+                        outcomes.add(any(abs(w - c - h) > REACH for h in combo))
+            if self.choose(sorted(outcomes), "reach"):
+                beyond.add(i)
+        self.setup_cache = {"key": key, "beyond": beyond}
+        return self.setup_cache
+
     def window_ready(self):
         if self.ref is None or not self.tracked():
             return None
@@ -1270,29 +1346,58 @@ class Variant:
         if ref is None:
             return None
         core = self.core
+        setup = self.setup_lanes(k, ref)
         rs = self.src[ref]
         lo, hi = rs.episode.view_time(N + WINDOW + rs.offset, core)
-        for i in range(4):
-            s = self.src[i]
-            if i == ref or s.state not in (TRACKED, SEARCH, ACQUIRE) or k < self.moved_until:
-                continue
-            c = self.lane_centre(i)
-            # the lane's last bit is N + 1023 + c + LAGS/2 - 1
-            a, b = s.episode.view_time(N + WINDOW + c + LAGS // 2 - 1, core)
-            lo = max(lo, a)
-            hi = max(hi, b)
         if self.windows and self.windows[-1].get("finish"):
             f_lo, f_hi = self.windows[-1]["finish"]
             lo = max(lo, f_lo)
             hi = max(hi, f_hi)
-        if lo == INF:
-            return None
         # A window that waits for its data is set up again when a lock falls
         # (specification, section Choice of reference). A stop of a source
         # whose data it waited for can make it ready at once, but it starts
         # only after the stop is seen and the set-up has run again.
         lo = max(lo, self.last_stop[0])
-        return (lo, max(hi + START_SLACK * core, self.last_stop[1] + SETUP_CORE * core))
+        hi = max(hi, self.last_stop[1] + SETUP_CORE * core - START_SLACK * core)
+        parts = {}
+        for i in range(4):
+            s = self.src[i]
+            if i == ref or s.state not in (TRACKED, SEARCH, ACQUIRE) or k < self.moved_until or i in setup["beyond"]:
+                continue
+            c = self.lane_centre(i)
+            # the lane's last bit is N + 1023 + c + LAGS/2 - 1
+            parts[i] = s.episode.view_time(N + WINDOW + c + LAGS // 2 - 1, core)
+
+        # While the window waits for a late lane, a searching lane whose first
+        # bit would leave its buffer is left out and keeps its candidate.
+        dropped = set()
+        searching = [i for i in parts if self.src[i].state != TRACKED]
+        while len(searching) >= 2:
+            t_lo = max([lo] + [parts[i][0] for i in parts if i not in dropped])
+            t_hi = max([hi] + [parts[i][1] for i in parts if i not in dropped]) + START_SLACK * core
+            left = set()
+            for i in searching:
+                if i in dropped:
+                    continue
+                first = N + self.lane_centre(i) - LAGS // 2
+                o_lo, o_hi = self.src[i].episode.view_time(first + BUFFER_REACH, core)
+                if o_lo == INF:
+                    continue
+                if o_hi < t_lo:
+                    left.add(i)
+                elif o_lo <= t_hi:
+                    raise Ambiguous("window %d: source %d's first bit leaves its buffer as the window starts (%s %s %s %s first %d N %d states %s)" % (k, i, t_lo, t_hi, o_lo, o_hi, first, N, [self.src[j].state for j in range(4)]))
+            if not left:
+                break
+            dropped |= left
+        setup["dropped"] = dropped
+        for i, (a, b) in parts.items():
+            if i not in dropped:
+                lo = max(lo, a)
+                hi = max(hi, b)
+        if lo == INF:
+            return None
+        return (lo, hi + START_SLACK * core)
 
     def start_window(self, t_lo, t_hi):
         core = self.core
@@ -1319,10 +1424,13 @@ class Variant:
         # nothing for the others.
         ref_written = N + rs.offset >= 0
         ref_tail = N + WINDOW - SHORT + rs.offset >= 0
+        setup = self.setup_lanes(k, ref)
+        left_out = setup["beyond"] | setup.get("dropped", set())
+        beyond = [(i, self.src[i].state, self.src[i].episode, self.src[i].count_joins) for i in sorted(setup["beyond"])]
         lanes = []
         for i in range(4):
             s = self.src[i]
-            if i == ref or s.state not in (SEARCH, ACQUIRE, TRACKED) or k < self.moved_until:
+            if i == ref or s.state not in (SEARCH, ACQUIRE, TRACKED) or k < self.moved_until or i in left_out:
                 continue
             c = self.lane_centre(i)
             first = N + c - LAGS // 2
@@ -1355,6 +1463,7 @@ class Variant:
         # a window with no lane may end at once
         shortest = WINDOW_MIN if lanes else 1
         w = {"k": k, "N": N, "ref": ref, "lanes": lanes, "start": (t_lo, t_hi), "moved_on": k < self.moved_until,
+             "beyond": beyond,
              "finish": (t_lo + shortest * core, t_hi + WINDOW_MAX * core),
              "ref_episode": rs.episode, "ref_source": ref, "ref_offset": rs.offset}
         w["lane_sources"] = [l["source"] for l in lanes]
@@ -1498,6 +1607,22 @@ class Variant:
                         s.try_index = (s.try_index + 1) % 3
                 else:
                     s.acquire_index = (s.acquire_index + 1) % len(ACQUIRE_STEPS)
+
+        # a candidate beyond the spread of a tracked source counts as missed
+        for i, state, episode, count_joins in w["beyond"]:
+            s = self.src[i]
+            if not s.lock or s.episode is not episode or s.state != state or s.count_joins != count_joins:
+                continue
+            if state == SEARCH:
+                s.tried.add(s.try_index)
+                if len(s.tried) == 3:
+                    s.state = ACQUIRE
+                    s.acquire_index = 0
+                else:
+                    s.try_index = (s.try_index + 1) % 3
+            else:
+                s.acquire_index = (s.acquire_index + 1) % len(ACQUIRE_STEPS)
+            self.log.append(("beyond", w["k"], i))
         w["finish"] = (t_lo, t_hi)
         self.trim(seg, effect)
         self.early_joins()

@@ -1290,14 +1290,14 @@ def scenario_late(seed):
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
     bit = RATE_19M
     late = run.stations[0]
-    late.lock_fall(t + 37500 * bit)
+    late.lock_fall(t + 39500 * bit)
     late.stop_after(late.locks[-1][1], 3)
-    restart(run, run.stations[2], t + 38200 * bit, 40, RATE_19M)
-    final_reads(run, t + 41000 * bit - 250 * RING_PS)
+    restart(run, run.stations[2], t + 40200 * bit, 40, RATE_19M)
+    final_reads(run, t + 43000 * bit - 250 * RING_PS)
 
     # A reset, then a source 300 bits behind the others stops while the
     # window that tries it on the late side waits for its data
-    end = stop_while_waiting(run, t + 41000 * bit)
+    end = stop_while_waiting(run, t + 43000 * bit)
     final_reads(run, end - 250 * RING_PS)
 
     # A reset and a source 3,000 bits behind again, then an outage of every
@@ -3172,7 +3172,7 @@ def history_after_handover(run, t):
     """
     bit = RATE_19M
     what = "quality history"
-    path = run.rng.randrange(3300, 3501)
+    path = run.rng.randrange(3700, 3961)
     release = reset_with(run, t, ((0, 0.6), (0, 0.45), (path, 0.55), (0, 0.65)), (1,))
     rise = quiet_rise(run, run.stations[2], release + 2500 * bit, (1,))
     dropped = run.rng.randrange(1500, 8801)
@@ -3181,7 +3181,7 @@ def history_after_handover(run, t):
 
     # Source 1 joins by a whole window, and the choices after it look up its
     # block eight behind the newest that it has written
-    variant = preview_phase(run, back + 54000 * bit)
+    variant = preview_phase(run, back + 90000 * bit)
     log = variant.log
     dated = [e for e in log if e[0] == "date"]
     handover = [e for e in log if e[0] == "handover"]

@@ -113,6 +113,9 @@ module bss_search #(
   localparam logic [13:0] SPREAD_LIMIT  = 14'(SPREAD);
   localparam logic [13:0] MOVE_TEST     = 14'(1024 + 2 * SPACING);
   localparam logic [13:0] MOVE_TO       = 14'(1024 + SPACING);
+  localparam logic [13:0] REACH         = 14'(SPREAD + HALF + 16);
+  localparam logic [13:0] BUFFER_REACH  = 14'(8192 - 64);
+  localparam logic [13:0] CATCH_UP      = 14'(8192 - 64 - (SPREAD + HALF + 16) - HALF - SPACING);
   localparam logic [10:0] LAST_STEP     = 11'(STEPS);
   localparam logic [10:0] PRELOAD       = 11'(LAGS - 1);
   localparam logic [10:0] SHORT_FROM    = 11'(LAGS - 1 + 1024 - SHORT);
@@ -198,6 +201,7 @@ module bss_search #(
   logic        window_empty;
   logic        move_pending;
   logic        moving;
+  logic        schedule_behind;
   logic [13:0] move_expected;
   logic        move_behind;
 
@@ -459,6 +463,7 @@ module bss_search #(
   logic [3:0][13:0] lane_need;
   logic [3:0][9:0]  key;
   logic [3:0]       lane_waited;
+  logic [3:0]       lane_beyond;
   logic [3:0]       reached;
   logic [1:0]       chosen;
   logic [3:0]       chosen_one;
@@ -521,6 +526,54 @@ module bss_search #(
     choice    = keep_ref ? ref_source : best;
   end
 
+  // Windows held back by late candidates, or by a tracked source that has
+  // since stopped or left, are moved on while the next one lies more than
+  // CATCH_UP bits behind the head of every tracked source with lock. A
+  // candidate within reach of them on the early side then still reads words
+  // that its buffer holds.
+  always_comb begin
+    logic [3:0] trailing;
+    for (int i = 0; i < 4; i++) begin
+      logic [13:0] gap;
+      gap         = window_start - head[i] + CATCH_UP;
+      trailing[i] = !tracked_live[i] || gap[13];
+    end
+    schedule_behind = (tracked_live != 4'd0) && (&trailing);
+  end
+
+  // A candidate or try more than the spread (plus half the lags and the
+  // dating error) from the head of a tracked source with lock cannot be the
+  // source's delay. Its lane takes no part and counts it as missed, so that
+  // no window waits for it or reads it beyond the buffer.
+  logic [3:0] in_reach;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [13:0] candidate_head;
+      candidate_head = head[i] - delta[i];
+      in_reach[i]      = 1'b1;
+      for (int t = 0; t < 4; t++) begin
+        logic [13:0] apart;
+        apart = candidate_head - head[t] + REACH;
+        if (t != i && tracked_live[t] && apart > {REACH[12:0], 1'b0}) begin
+          in_reach[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // While a window waits for a late lane, a searching lane whose first bit
+  // would drop out of its buffer is left out and keeps its candidate.
+  logic [3:0] overrun;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [13:0] depth;
+      depth      = write_count[i] - lane_first[i];
+      overrun[i] = lane_waited[i] && (state[i] != TRACKED) && (depth >= BUFFER_REACH) && !depth[13];
+    end
+  end
+
   // The first step needs the window below n1 - 1408, the ones after it
   // below n1 - 1216.
   always_comb begin
@@ -537,7 +590,7 @@ module bss_search #(
       waited_reached[i] = !lane_waited[i] || reached[i];
     end
     window_go    = (phase == WAIT) && primed && !stale && !queue_full
-                && reached[chosen] && (&waited_reached);
+                && reached[chosen] && (&waited_reached) && (overrun == 4'd0);
     window_empty = (lane_waited == 4'd0);
   end
 
@@ -688,6 +741,10 @@ module bss_search #(
       reference_returned <= 1'b1;
     end
   end
+
+  // A window discarded for its reference's return changes nothing here either
+  logic [3:0] beyond_missed;
+  assign beyond_missed = lane_beyond & {4{!reference_returned}};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -984,6 +1041,7 @@ module bss_search #(
       lane_need        <= '0;
       key              <= '0;
       lane_waited      <= '0;
+      lane_beyond      <= '0;
       reached          <= '0;
       chosen           <= '0;
       chosen_one       <= '0;
@@ -1000,6 +1058,7 @@ module bss_search #(
     end else begin
       result_valid <= 1'b0;
       stale        <= stale || change;
+      lane_beyond  <= lane_beyond & lock_sync;
 
       // A new origin moves the schedule to the first window whose effect
       // index is n0 or later, a hand-over to the first window at or after
@@ -1023,6 +1082,13 @@ module bss_search #(
             // A window moved on has no lane and pushes no entry.
             window_start <= window_start + WINDOW_STEP;
             moving       <= 1'b1;
+            if (!clear) begin
+              windows <= windows + 16'd1;
+            end
+          end else if (settle != 2'd0) begin
+            // the heads follow the last window's changes first
+          end else if (schedule_behind) begin
+            window_start <= window_start + WINDOW_STEP;
             if (!clear) begin
               windows <= windows + 16'd1;
             end
@@ -1079,7 +1145,8 @@ module bss_search #(
             chosen <= choice;
             for (int i = 0; i < 4; i++) begin
               chosen_one[i]    <= choice == 2'(i);
-              lane_waited[i]   <= choice != 2'(i) && (state[i] == TRACKED || state[i] == SEARCH || state[i] == ACQUIRE);
+              lane_waited[i]   <= choice != 2'(i) && (state[i] == TRACKED || ((state[i] == SEARCH || state[i] == ACQUIRE) && in_reach[i]));
+              lane_beyond[i]   <= choice != 2'(i) && (state[i] == SEARCH || state[i] == ACQUIRE) && !in_reach[i];
             end
             phase <= WAIT;
           end
@@ -1088,6 +1155,7 @@ module bss_search #(
         WAIT: begin
           primed  <= 1'b1;
           reached <= role_reached;
+          lane_waited <= lane_waited & ~overrun;
           if (stale || change) begin
             phase <= PREPARE;
           end else if (window_go) begin
@@ -1297,10 +1365,10 @@ module bss_search #(
             offset[i]      <= changed_offset[i];
             provisional[i] <= lane_short[i];
             due[i]         <= 1'b0;
-          end else if (lane_advances[i] && state[i] == SEARCH) begin
+          end else if ((lane_advances[i] || beyond_missed[i]) && state[i] == SEARCH) begin
             // A miss on a whole window marks its try; with all three marked
             // the full search starts. A short count's miss only moves on.
-            if (!read_early[i]) begin
+            if (!read_early[i] || beyond_missed[i]) begin
               if ((tried[i] | try_bit(delta[i])) == 3'b111) begin
                 state[i] <= ACQUIRE;
                 delta[i] <= '0;
@@ -1313,7 +1381,7 @@ module bss_search #(
             end else if (lane_short[i]) begin
               delta[i] <= next_try(delta[i]);
             end
-          end else if (lane_advances[i] && state[i] == ACQUIRE) begin
+          end else if ((lane_advances[i] || beyond_missed[i]) && state[i] == ACQUIRE) begin
             delta[i] <= next_delta(delta[i]);
           end
         end
@@ -1321,10 +1389,16 @@ module bss_search #(
     end
   end
 
-  // every block that a choice looks up is still held
+  // every block that a choice looks up is still held, and every stream that
+  // a window starts begins at a word still in its buffer
   for (genvar i = 0; i < 4; i++) begin : checks
+    logic [13:0] depth;
+    assign depth = write_count[i] - start_first[i];
+
     assert property (@(posedge clk)
                      (lookup_valid[i] && lookup_grant) |-> q_present[i]);
+    assert property (@(posedge clk)
+                     (window_go && !window_empty && start_part[i]) |-> (depth < BUFFER_REACH));
   end
 
 endmodule
