@@ -764,9 +764,15 @@ module bangkok_bss_tb;
     endcase
   endtask
 
+  // Probes that make bench binds into the design report at run_end, a
+  // picosecond before the verdict
+  event run_end;
+
   task automatic finish_run();
     real cycles_per_bit;
     if (finished) return;
+    -> run_end;
+    #1;
     close_segment();
     if (segment != segment_count - 1)
       fail($sformatf("the run ended in segment %0d of %0d", segment, segment_count));
