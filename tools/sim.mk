@@ -17,6 +17,10 @@ BENCH_RUNS    ?= $(shell python3 -c "import json, tomllib; \
   print(' '.join(a.replace(' ', ',') for a in runs))")
 KIT_FILES      = $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/kit_cells.sv
+# Probes bound into the design, in make bench alone. The sign-off builds the
+# bench without them, and Poppy passes over a bind without a warning, so
+# bench-4state leaves them out rather than run them unseen.
+PROBE_FILES   := tb/dating_probe.sv
 BENCH_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
 .PHONY: cases check-cases model-test bench bench-4state
@@ -34,11 +38,11 @@ check-cases:
 model-test:
 	python3 tests/test_model.py
 
-# every run in Verilator, as the sign-off builds and runs it
-$(BENCH_DIR)/verilator/tb: $(RTL_FILES) $(BENCH_FILES) $(KIT_FILES) design.json
+# every run in Verilator, as the sign-off builds and runs it, with the probes bound in
+$(BENCH_DIR)/verilator/tb: $(RTL_FILES) $(BENCH_FILES) $(PROBE_FILES) $(KIT_FILES) design.json
 	mkdir -p $(BENCH_DIR)/verilator
 	verilator $(BENCH_FLAGS) -j $(BENCH_JOBS) -Irtl \
-	  --top-module $(BENCH_TOP) $(BENCH_FILES) $(RTL_FILES) $(KIT_FILES) \
+	  --top-module $(BENCH_TOP) $(BENCH_FILES) $(PROBE_FILES) $(RTL_FILES) $(KIT_FILES) \
 	  --Mdir $(BENCH_DIR)/verilator -o tb > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/verilator/build.log; exit 1; }
 
