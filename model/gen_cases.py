@@ -3489,6 +3489,179 @@ def held_toggle_reset(run, t):
     return end
 
 
+def core_edge(run, m):
+    return run.core_phase + m * run.core_ps
+
+
+def word_shown(run, t):
+    """The core edge from which the search unit's word count shows a Gray edge at t.
+
+    The first synchronizer stage takes the pointer on the first core edge
+    after t, and the count follows on the third edge after that. A Gray edge
+    within a nanosecond of a core edge would race it in the bench.
+    """
+    phase = (t - run.core_phase) % run.core_ps
+    if phase < 1000 or run.core_ps - phase < 1000:
+        raise bm.Ambiguous("a Gray edge at %d ps races the core clock" % t)
+    return (t - run.core_phase) // run.core_ps + 4
+
+
+def first_word(run, st, base, t0, delay):
+    """A trial restart of st with its clock started at t0: Gray edges of its first word and of the base's words,
+    and the start and finish bounds of the windows around it in the model's base variant."""
+    trial = copy.deepcopy(run)
+    trial_st = trial.stations[st.index]
+    trial_st.start(t0, trial_st.clock_runs[-1][1], delay)
+    rise = trial_st.lock_rise(t0 + 16 * trial_st.clock_runs[-1][1])
+    t_end = rise + 80 * run.bit_period
+    episodes = trial_episodes(trial, t_end)
+    episode = [e for e in episodes[st.index] if e.rise_pin == rise][0]
+    held = [e for e in episodes[base] if e.rise_pin < rise and e.fall_pin is None]
+    if len(episode.word_lo) < 2 or not held:
+        raise bm.Ambiguous("source %d has no first word near %d ns with source %d locked"
+                           % (st.index, t0 // 1000, base))
+    windows = [w[key] for w in preview_phase(trial, t_end).all_windows for key in ("start", "finish")]
+    return episode.word_lo[1], held[-1].word_lo[1:], windows
+
+
+def restart_on_base_word(run, st, base, t, delay=None, checked=True):
+    """Source st restarts so that the core shows its first word one cycle after a new word of the base.
+
+    The lock falls and the clock stops as in restart, and the clock starts
+    again about 25 bits later. Its phase and start are shifted by up to a
+    few words of the base so that the dating falls in the core cycle before
+    the base's new word shows at the lead registers (two cycles after the
+    word count). A window that starts or takes effect in that cycle or
+    shortly before would hold the dating back or settle the heads anyway, so
+    the words that the model's windows may meet are passed over. Returns the
+    lock's rise and the core edge of the dating.
+    """
+    bit = st.clock_runs[-1][1]
+    core = run.core_ps
+    fall = st.lock_fall(t)
+    stop = st.stop_after(fall, 3)
+    t0 = stop + 25 * bit
+    first, words, windows = first_word(run, st, base, t0, delay)
+
+    # the base's word shown at edge m, the source's at m + 1
+    for w in words:
+        target = core_edge(run, word_shown(run, w) - 3) + core // 2
+        dated = core_edge(run, word_shown(run, w) + 1)
+        if target >= first and not any(lo <= dated + core and dated - 6 * core <= hi for lo, hi in windows):
+            break
+    else:
+        raise bm.Ambiguous("no word of source %d clear of the windows for source %d's dating" % (base, st.index))
+    t0 += target - first
+    st.start(t0, bit, delay)
+    rise = st.lock_rise(t0 + 16 * bit)
+    run.restarts.add((st.index, len(st.locks) - 1))
+    if checked:
+        run.checked_rejoins.add((st.index, len(st.locks) - 1))
+
+    episodes = trial_episodes(run, rise + 80 * bit)
+    first = [e for e in episodes[st.index] if e.rise_pin == rise][0].word_lo[1]
+    words = [e for e in episodes[base] if e.rise_pin < rise and e.fall_pin is None][-1].word_lo[1:]
+    shown = word_shown(run, first)
+    if shown - 1 not in [word_shown(run, w) for w in words]:
+        raise bm.Ambiguous("source %d's first word does not follow a word of source %d" % (st.index, base))
+    return rise, shown
+
+
+def quiet_fall_between(run, st, t_lo, t_hi, others):
+    """A lock fall with the clock running, between t_lo and t_hi, off the source's edges and where no view changes."""
+    episodes = trial_episodes(run, t_hi + 40 * st.clock_runs[-1][1])
+    t = t_lo
+    while t < t_hi:
+        fall = st.clear_of_edges(t, 3000)
+        if fall < t_hi and views_steady(episodes, [st.index] + list(others), fall - 3 * run.core_ps,
+                                        fall + 6 * run.core_ps, run.core_ps):
+            return st.lock_fall_at(fall)
+        t += run.core_ps
+    raise bm.Ambiguous("no quiet fall of source %d from %d to %d ns" % (st.index, t_lo // 1000, t_hi // 1000))
+
+
+def dating_then_pulse(run, st, base, t):
+    """A restart dated in the cycle before the base's new word, whose lock pulses before the base's next word.
+
+    The lead taken at that word must not carry the source's head at its old
+    expected offset into its next dating. The lock falls about 20 core
+    cycles after the dating, for three source cycles with the clock
+    running, and the restart after it is held to 2,048 bits. Returns the
+    second rise.
+    """
+    rise, shown = restart_on_base_word(run, st, base, t, checked=False)
+    dated = core_edge(run, shown)
+    fall = st.clear_of_edges(dated + 20 * run.core_ps, 3000)
+    _, back = pulse(run, st, fall, low=3 * run.bit_period, exact=True)
+    if fall + bm.LOCK_HI_CORE * run.core_ps >= core_edge(run, shown + 47):
+        raise bm.Ambiguous("source %d's pulse comes after the base's next word" % st.index)
+    run.notes.append("source %d dated at the core edge at %d ps, one cycle before the lead registers see a new "
+                     "word of source %d; its lock falls %d ps later and rises at %d ns"
+                     % (st.index, dated, base, fall - dated, back // 1000))
+    return back
+
+
+def dating_then_handover(run, t, plan, move):
+    """After rst_n, source 1 restarts dated in the cycle before a new word of source 0, the reference, and then
+    sources 3 and 0 lose lock before source 0's next word, so that the hand-over makes source 1 the reference.
+
+    Source 1's delay moves by `move` bits while its clock is stopped. The
+    hand-over takes every lead over source 1's, which must not be the one
+    taken from its head at its old expected offset. Sources 0 and 3 lock
+    again 200 to 400 bits later with their clocks running all along, and
+    both are held to 2,048 bits. Returns the end of the part.
+    """
+    bit = run.bit_period
+    release = reset_with(run, t, plan, (0, 1, 3))
+    reference, st, other = run.stations[0], run.stations[1], run.stations[3]
+    rise, shown = restart_on_base_word(run, st, 0, release + 3000 * bit, delay=plan[1][0] + move)
+    dated = core_edge(run, shown)
+
+    # Source 3 first, so that the base stays on source 0 until it stops
+    stop_other = quiet_fall_between(run, other, dated + 16 * run.core_ps, dated + 30 * run.core_ps, (0, 1))
+    stop = quiet_fall_between(run, reference, stop_other + 3 * run.core_ps, dated + 42 * run.core_ps, (1, 3))
+    outage(run, 0, stop, trail=max(0, plan[1][0] - plan[0][0]) + max(0, move),
+           what="source 1 in SEARCH, made the reference")
+
+    rises = []
+    for source, fell in ((0, stop), (3, stop_other)):
+        returning = run.stations[source]
+        rises.append(quiet_rise(run, returning, fell + run.rng.randrange(200, 401) * bit, (1,)))
+        run.restarts.add((source, len(returning.locks) - 1))
+        run.checked_rejoins.add((source, len(returning.locks) - 1))
+    run.notes.append("after rst_n source 1 (delay moved %+d bits) dated at the core edge at %d ps, one cycle "
+                     "before the lead registers see a new word of source 0; sources 3 and 0 lose lock %d and %d ps "
+                     "after it and lock again at %d and %d ns"
+                     % (move, dated, stop_other - dated, stop - dated, rises[1] // 1000, rises[0] // 1000))
+    end = max(rises) + 2300 * bit
+    names = ["STATUS"] + ["SRC_STATE%d" % i for i in (0, 1, 3)]
+    status_reads(run, stop + 100 * bit, end - 400 * bit, 300 * bit, names)
+    final_reads(run, end - 250 * RING_PS)
+    return end
+
+
+def scenario_dating(seed):
+    """Datings in the core cycle before the base's new word, then a lock pulse or a hand-over before the next."""
+    run = base_run("dating", seed, sigmas=(0.6, 0.35, 0.55, 0.65), delays=(5, 0, -4, 3))
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    bit = RATE_19M
+
+    # Source 1, the cleanest, stays the reference while the others restart
+    at = t + 3000 * bit
+    for source in (2, 3, 0, 2):
+        back = dating_then_pulse(run, run.stations[source], 1, at)
+        at = back + 1300 * bit
+    final_reads(run, at - 250 * RING_PS)
+
+    # Hand-overs after rst_n, with the delays dealt anew
+    sigmas = (0.35, 0.5, 0.55, 0.6)
+    for delays, move in (((0, 20, 0, -30), 7), ((10, -15, 0, 25), -6), ((-20, 0, 0, 15), 9)):
+        at = dating_then_handover(run, at + 100 * bit, list(zip(delays, sigmas)), move)
+    run.end = at
+    return run
+
+
 SCENARIOS = {
     "workload": (scenario_workload, 11),
     "rate1m": (scenario_rate1m, 12),
@@ -3507,6 +3680,7 @@ SCENARIOS = {
     "history": (scenario_history, 24),
     "workload_127mhz": (scenario_workload_127mhz, 11),
     "lockfall": (scenario_lockfall, 24),
+    "dating": (scenario_dating, 37),
 }
 
 # the runs that take longest, longest first
