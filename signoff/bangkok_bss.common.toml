@@ -8,19 +8,20 @@
 # ECO stage (signoff/bangkok_bss.trial.toml).
 design = "design.json"
 
-# Runs of the bench beyond the twelve that design.json may list: moves, and
-# one run for each function fault mended in release 1.9. lockfall's last
+# Runs of the bench beyond the twelve that design.json may list: moves, one
+# run for each function fault mended in release 1.9, and dating for the
+# search unit's settling after a dating, mended after it. lockfall's last
 # part also checks that rst_n clears every source's held block sum and
 # toggle. An extra bench counts for coverage and mutants but not at a
 # release.
 [[extra_bench]]
 top = "bangkok_bss_tb"
 files = ["tb/bangkok_bss_tb.sv"]
-plusargs = ["+test=moves", "+test=handover", "+test=lockfall", "+test=history"]
+plusargs = ["+test=moves", "+test=handover", "+test=lockfall", "+test=history", "+test=dating"]
 
-# Each of release 1.9's runs for a mended fault must fail on the RTL before
-# the mend: the patch puts release 1.8's RTL of that fault back, and the run
-# of the extra bench fails on it.
+# Each run for a mended fault must fail on the RTL before the mend: the
+# patch puts that RTL back (release 1.8's for the first three, release
+# 1.9's for dating), and the run of the extra bench fails on it.
 [[fault]]
 patch = "tests/faults/handover_retire.patch"
 command = "make bench BENCH_RUNS=+test=handover"
@@ -34,6 +35,11 @@ says = "FAIL"
 [[fault]]
 patch = "tests/faults/history_depth.patch"
 command = "make bench BENCH_RUNS=+test=history"
+says = "FAIL"
+
+[[fault]]
+patch = "tests/faults/dating_settle.patch"
+command = "make bench BENCH_RUNS=+test=dating"
 says = "FAIL"
 
 [[macro]]
