@@ -3498,7 +3498,8 @@ def word_shown(run, t):
 
     The first synchronizer stage takes the pointer on the first core edge
     after t, and the count follows on the third edge after that. A Gray edge
-    within a nanosecond of a core edge would race it in the bench.
+    within a nanosecond of a core edge is refused, so that the cycle never
+    hangs on the order in which the bench takes two events of one instant.
     """
     phase = (t - run.core_phase) % run.core_ps
     if phase < 1000 or run.core_ps - phase < 1000:
