@@ -1187,6 +1187,14 @@ class Variant:
         ready = self.count_ready(rc["source"], rc["ref"], rc["ref_offset"], rc["try"], (t_lo, t_hi))
         rc["ready"] = ready
         rc["finish"] = (ready[0] + COUNT_LO_CORE * core, ready[1] + COUNT_HI_CORE * core)
+        # a try whose first reference bit leaves its buffer before its data are written misses
+        gone = self.src[rc["ref"]].episode.view_time(rc["first"] + rc["ref_offset"] + BUFFER_REACH, core)
+        if gone[0] != INF and gone[0] <= ready[1]:
+            if gone[1] >= ready[0]:
+                raise Ambiguous("source %d's try %d: its first reference bit leaves the buffer as it starts"
+                                % (rc["source"], rc["try"]))
+            rc["gone"] = True
+            rc["finish"] = (max(t_lo, gone[0]), max(t_hi, gone[1]) + 2 * core)
 
     def count_finish(self):
         """When the count's current step ends.
@@ -1227,6 +1235,9 @@ class Variant:
         i = rc["source"]
         s = self.src[i]
         seg = self.seg
+        if rc.get("gone"):
+            self.count_next(t_lo, t_hi, "reference gone")
+            return
         if "offer" in rc:
             # the output has reached the source's first bit
             f, peak = rc["offer"]

@@ -52,6 +52,7 @@ module bss_rejoin #(
   localparam logic [8:0]  PRELOAD     = 9'(LAGS - 1);
   localparam logic [8:0]  LAST_STEP   = 9'(STEPS);
   localparam logic [8:0]  LEVEL       = 9'd176;
+  localparam logic [13:0] BUFFER_REACH = 14'(8192 - 64);
 
   function automatic logic negative(input logic [13:0] index, input logic long);
     return !long && (index >= 14'h2000);
@@ -162,8 +163,14 @@ module bss_rejoin #(
   end
 
   // A try starts once both sides have written what it reads and no read of
-  // an aborted try is still on its way back.
-  assign start = (phase == WAIT) && !abort && (&stream_written) && (flight == 3'd0);
+  // an aborted try is still on its way back. One whose first reference bit
+  // would already have left its buffer misses without a read.
+  logic [13:0] reference_depth;
+  logic        reference_gone;
+
+  assign reference_depth = {words[reference], 3'b000} - stream_index[0];
+  assign reference_gone  = (phase == WAIT) && !reference_depth[13] && (reference_depth >= BUFFER_REACH);
+  assign start           = (phase == WAIT) && !abort && (&stream_written) && (flight == 3'd0) && !reference_gone;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -404,6 +411,8 @@ module bss_rejoin #(
           step_count <= '0;
           if (start) begin
             phase <= RUN;
+          end else if (reference_gone) begin
+            next_try = 1'b1;
           end else if (try_count == 2'd0 && others != 4'd0) begin
             phase <= IDLE;
           end
