@@ -10,7 +10,8 @@ design = "design.json"
 
 # Runs of the bench beyond the twelve that design.json may list: moves, one
 # run for each function fault mended in release 1.9, and dating for the
-# search unit's settling after a dating, mended after it. lockfall's last
+# search unit's settling after a dating, mended after it. history also holds
+# the windows behind a far full search, mended with dating. lockfall's last
 # part also checks that rst_n clears every source's held block sum and
 # toggle. An extra bench counts for coverage and mutants but not at a
 # release.
@@ -21,7 +22,7 @@ plusargs = ["+test=moves", "+test=handover", "+test=lockfall", "+test=history", 
 
 # Each run for a mended fault must fail on the RTL before the mend: the
 # patch puts that RTL back (release 1.8's for the first three, release
-# 1.9's for dating), and the run of the extra bench fails on it.
+# 1.9's for the last two), and the run of the extra bench fails on it.
 [[fault]]
 patch = "tests/faults/handover_retire.patch"
 command = "make bench BENCH_RUNS=+test=handover"
@@ -40,6 +41,11 @@ says = "FAIL"
 [[fault]]
 patch = "tests/faults/dating_settle.patch"
 command = "make bench BENCH_RUNS=+test=dating"
+says = "FAIL"
+
+[[fault]]
+patch = "tests/faults/window_reach.patch"
+command = "make bench BENCH_RUNS=+test=history"
 says = "FAIL"
 
 [[macro]]
