@@ -137,12 +137,19 @@ becomes -160 bits, its lead over source 1. Without this a restarted source
 would be dated 200 bits off, beyond its neighbouring tries, and fall to the
 full search.
 
-Heads change with slips and with new offsets. A window's change or a join
-moves the leads of the sources with lock at once, and a lead is taken afresh
-from the heads only when ``d`` shows a new word (every 8 bits), so a source
-that stops keeps a lead up to one word old, and one that stops within four cycles of a window's
-effect on the search side has its lead from before it. Neither moves the
-lead by more than the slips and joins of those few cycles.
+Heads change with slips, new offsets and datings. A window's change or a
+join moves the leads of the sources with lock at once. A lead is taken
+afresh from the heads only when ``d`` shows a new word (every 8 bits) and
+the heads have settled, which takes four core cycles after any new offset,
+expected offset or reference: a dating, a join of either kind, a hand-over,
+a new frame, or a window's start or effect. A new word of ``d`` within those
+cycles takes no lead, so the source keeps the one taken at the word before.
+A source that stops therefore keeps a lead up to two words old, and one
+that stops within four cycles of a window's effect on the search side has
+its lead from before it. Neither moves the lead by more than the slips and
+joins of those few cycles. In particular a dating never gives its own
+source a lead taken from its head before the dating, at its offset of the
+last episode.
 
 Every head that the core sees trails the true one by a part of a word. A
 lead taken when the base shows a new word carries the part-word of the
@@ -318,6 +325,60 @@ by as much. That is the stall the output takes anyway when a lagging source
 joins, and acquisition is rare (first lock, or a delay that moved beyond the
 neighbouring tries).
 
+Reads within the buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer holds its source's last 8,192 bits. Every stream that a window
+starts begins at most ``R = 8,128`` bits behind its source's write count as
+the core sees it. The 64 bits left cover the words written but not yet
+counted and the wait of the stream's first read at the port. Three rules
+keep it so for any delays within the spread and any order of lock falls and
+restarts. Without them a full search that holds the schedule back with its
+late candidates and then finds its source far on the early side reads that
+source, or one leading it, up to ``W + LAGS/2`` plus twice the spread behind
+its writes.
+
+Reach. At a window's set-up, a lane in SEARCH or ACQUIRE whose candidate
+head ``w(s) - c`` lies more than ``A = spread + LAGS/2 + 16`` bits (4,002 at
+LAGS 36) from the head of any TRACKED source with lock cannot hold the
+source's delay, since the spread is the largest delay between two sources,
+``LAGS/2`` the half width of a lane and 16 bits the part-words of two heads.
+The lane takes no part in the window and its candidate counts as tried: a
+try in SEARCH is marked as missed (the third sends the source to ACQUIRE)
+and a lane in ACQUIRE moves on to its next candidate. A window discarded
+for its reference's return (see Leaving) leaves the candidate as it was. So
+no window waits for a candidate more than ``A`` behind a tracked source's
+data, and one that does starts with its reference and tracked lanes at
+most ``A + 1,041`` bits behind their writes.
+
+Catch-up. While the next window lies more than ``C = R - A - LAGS/2 - P``
+bits (3,916 at LAGS 36, 3,856 at LAGS 96) before the head of every TRACKED
+source with lock, the windows take their turn with no lane and push no
+entry, as windows moved on by a dating do, up to the first within ``C``.
+Each such window counts in WINDOWS. The test is made at every set-up, once
+the heads have settled from the last window's changes. It fires after late
+candidates have held the schedule back, or after the latest tracked source
+stopped or left while the schedule trailed the others by its delay. It does
+not fire in normal operation, where the next window lies 1,040 to 1,240
+bits behind the newest data, nor while a tracked source that trails the
+others by up to the spread holds the windows. After it, a candidate in
+reach on the early side is read at most ``C + A + LAGS/2 = R - P`` bits
+behind its source's count when its window is set up, and a tracked source
+at most ``spread + C`` bits (7,884 at LAGS 36).
+
+Left out. While a window waits for a late lane, a lane in SEARCH or ACQUIRE
+whose first bit comes to lie ``R`` bits behind its source's count is left
+out of that window and keeps its candidate or try, unmarked. This happens
+only to the lane of a second searching source whose candidate lies more
+than the spread from the late one, and the next window, set up after the
+schedule has caught up, reads it.
+
+The search unit asserts that every stream a window starts begins within
+``R`` bits of its source's count. The output path reads each combined
+source ``M`` bits behind the latest one and the window barrier holds it at
+the next window's effect index, so its reads lie closer than the windows'.
+The rejoin count reads within ``R`` too (see Rejoin count).
+
 Effect of a window
 ~~~~~~~~~~~~~~~~~~
 
@@ -443,6 +504,11 @@ its effect index. A try without a peak takes the next try; after the
 third, the count ends for the source, which goes on with the windows'
 tries. A source
 that has written 8,192 bits or more when a try would start ends its count.
+A try whose first reference bit, ``a + o(r)``, comes to lie ``R = 8,128``
+bits behind the reference's count before the try's data are written misses
+without a read, as a try without a peak. Its reference bits have left the
+buffer, which needs a source dated more than about 7,800 bits from the
+reference through a lead taken before the delays changed.
 
 The count is given up when its source stops or leaves SEARCH (a window
 joined it first, or a hand-over made it the reference), when its reference
@@ -462,10 +528,10 @@ The count and the windows:
 - A window that had started with the source in a lane changes nothing for
   it. A window being set up, or waiting for data, is set up again.
 - A try's ``S + LAGS - 1`` steps take a core cycle each, its peak search
-  one cycle per counter, and its join a few cycles more, so the join comes
-  ``LAGS + 7`` to ``LAGS + 10`` core cycles after the try's last step where
-  nothing waits (43 to 46 at LAGS 36 in every run of the bench, run record
-  Release 1.9). Waits add
+  one cycle per counter, and its offer three cycles more, so the join comes
+  ``LAGS + 3`` core cycles after the try's last step where nothing waits
+  (39 at LAGS 36 in 120 of the bench's 123 joins, run record Release
+  1.10). Waits add
   to that: a step waits while its read waits at its buffer behind the output
   path or a window, a join waits for a core cycle in which no window starts
   or takes effect on the search side and no dating, hand-over or new frame
@@ -648,9 +714,9 @@ in use is then at ``1024 (b - 7)`` or later, and the block before it is
 The history keeps block ``b mod 8`` in slot ``b mod 8``, tagged with bit 3 of
 its 4-bit block number, and the entry that a write replaces moves to a ninth
 entry with its whole block number. A restart clears the valid bits of all
-nine. Windows held back by a late ACQUIRE candidate can trail a source
-further than the buffer holds, and their reads and quality lookups then fall
-outside this bound (test plan, section Known weaknesses).
+nine. A window's set-up looks a tracked source's quality up at most
+``spread + C`` bits (7,884 at LAGS 36) behind its count (see Reads within
+the buffer), so never more than eight blocks behind its newest.
 
 Combining
 ~~~~~~~~~
@@ -719,9 +785,9 @@ The count's centre try counts from ``a = n1 + LAGS/2``, so it needs the
 reference's bits up to ``n1 + 273``, which the reference writes ``L + 276``
 bit times after the lock, and the source's bits up to its own bit 290. The
 core sees them up to a word and the synchronizer later, about 10 bits, and
-the try then counts for ``S + LAGS - 1 = 291`` core cycles and finds its peak
-and its join slot ``LAGS + 7`` to ``LAGS + 10`` cycles later where nothing
-waits (see Rejoin count). Allowing up to about 160 cycles for that and its
+the try then counts for ``S + LAGS - 1 = 291`` core cycles, and its join
+comes ``LAGS + 3`` cycles after its last step where nothing waits (see
+Rejoin count). Allowing up to about 160 cycles for that and its
 waits gives 49 to 75 bit times at 6 cycles a bit. The join index is the next output index not yet sent, and that index
 goes out at once, since the latest source has written it plus ``M`` and the
 restarted source has long written it. So the rejoin is
@@ -900,6 +966,17 @@ of 1,024 bits at its planned 64 lags and lets search time grow as
 The 221 to 227 windows are inside that, the last with no margin. Windows
 start every 192 output bits, so the search spans about 42,400 bit times,
 against the 227 x 1,024 = 232,448 bit times allowed.
+
+Late candidates hold the windows for their data. While the schedule trails
+the tracked sources by less than ``C`` (see Reads within the buffer) the
+holds overlap, and a whole search waits about the spread in all. Past that
+the schedule is caught up after each late candidate, which then waits again,
+``m * LAGS + 1,041 - C`` bit times for its ``m``-th step: about 16,900 bit
+times more at LAGS 36 (steps 80 to 110) and 7,100 at LAGS 96, for a source
+whose dated position lies at the reference's head. A full search then spans
+at most about 62,000 bit times at LAGS 36, still inside the 232,448. A lane
+left out while another waits (two searching sources more than the spread
+apart) takes its candidate at the next window, one window more each time.
 
 Size
 ~~~~
