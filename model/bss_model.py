@@ -1437,6 +1437,8 @@ class Variant:
         ref_tail = N + WINDOW - SHORT + rs.offset >= 0
         setup = self.setup_lanes(k, ref)
         left_out = setup["beyond"] | setup.get("dropped", set())
+        for i in sorted(setup.get("dropped", set())):
+            self.log.append(("left-out", k, i))
         beyond = [(i, self.src[i].state, self.src[i].episode, self.src[i].count_joins) for i in sorted(setup["beyond"])]
         lanes = []
         for i in range(4):
