@@ -5,7 +5,7 @@ module bangkok_bss_tb;
 
   localparam int MAX_EVENTS  = 8192;
   localparam int MAX_LINES   = 32768;
-  localparam int MAX_EXPECT  = 131072;
+  localparam int MAX_EXPECT  = 262144;
   localparam int MAX_RING    = 4 * 1024;
   localparam int MAX_JOINS   = 256;
   localparam int MAX_SEGS    = 64;
@@ -856,6 +856,9 @@ module bangkok_bss_tb;
     if (held_any) $display("FIGURE rejoin_bits %0d", held_max);
     if (rejoin_any) $display("REJOIN longest %0d bits", rejoin_max);
     if (listed_misses > 0) $display("LISTED MISS %0d restarts over the rejoin limit, listed as known misses", listed_misses);
+`ifdef READ_CHECK
+    read_check_report();
+`endif
     finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -891,6 +894,276 @@ module bangkok_bss_tb;
     if (int'(events[event_count - 1][31:28]) != OP_END) fail("the event list ran out");
     finish_run();
   end
+
+`ifdef READ_CHECK
+  // Buffer reads against the writes
+  // Every read that reaches a bank must find the word its reader means: one
+  // written since the source's lock last rose and still among the newest
+  // HELD_WORDS. The word meant comes from the output path's positions, or
+  // from each stream's first word counted on by its grants, so this part
+  // reaches into the RTL's hierarchy and is built only with READ_CHECK, never
+  // on a netlist. The bank samples a read one core edge after the arbiter
+  // presents it, and the word is judged against the writes up to that edge.
+  // Reads whose result the specification throws away are set apart: a window
+  // read of a negative index, and the faulty reads of a window whose
+  // reference's lock rises again before its result or of a lane whose
+  // source's lock falls before it.
+  localparam int HELD_WORDS   = 1024;
+  localparam int SHOWN_FAULTS = 20;
+  localparam int BY_OUTPUT    = 0;
+  localparam int BY_WINDOW    = 1;
+  localparam int BY_REJOIN    = 2;
+
+  bit     episode_over [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  longint written [4] = '{0, 0, 0, 0};
+  int     reads_checked [3] = '{0, 0, 0};
+  int     read_faults [3] = '{0, 0, 0};
+  int     reads_negative = 0;
+  int     reads_discarded = 0;
+  int     reads_stopped = 0;
+  int     faults_shown = 0;
+  longint deepest_read = 0;
+
+  function automatic string reader_name(input int kind);
+    case (kind)
+      BY_OUTPUT: return "output path";
+      BY_WINDOW: return "window stream";
+      default:   return "rejoin count";
+    endcase
+  endfunction
+
+  task automatic lost_track(input string text);
+    fail({"read check: ", text});
+  endtask
+
+  // writes, and the start of each lock episode
+  always @(src_lock or rst_n)
+    for (int i = 0; i < 4; i++)
+      if (!(src_lock[i] && rst_n)) episode_over[i] = 1'b1;
+
+  for (genvar i = 0; i < 4; i++) begin : buffer_writes
+    always @(posedge src_clk[i]) begin
+      if (dut.write_en[i]) begin
+        if (episode_over[i]) begin
+          written[i] = 0;
+          episode_over[i] = 1'b0;
+        end
+        if (int'(dut.write_addr[i]) != int'(written[i] % 1024))
+          lost_track($sformatf("source %0d wrote address %0d as its word %0d", i, dut.write_addr[i], written[i]));
+        written[i]++;
+      end
+    end
+  end
+
+  // A read in flight: presented at one core edge, sampled by the bank at the next
+  typedef struct {
+    bit          valid;
+    int          kind;
+    logic [10:0] word;
+    bit          negative_ok;
+    longint      count;
+    int          window;
+  } pending_read_t;
+
+  pending_read_t presented [4];
+  pending_read_t sampled [4];
+
+  // streams of the window under way, and its watch on the locks
+  bit          window_on = 1'b0;
+  int          window_number = 0;
+  int          window_serial = 0;
+  int          window_index = 0;
+  logic [10:0] window_word [4];
+  bit          window_stream_ref [4];
+  bit          window_stream_long [4];
+  bit          window_discarded = 1'b0;
+  bit          window_lane_stopped [4];
+  int          window_faults [4];
+  string       window_fault_text [4];
+  logic [3:0]  lock_before = '0;
+
+  // streams of the rejoin count: 0 the reference, 1 the source
+  logic [10:0] rejoin_word [2];
+  logic [1:0]  rejoin_buffer [2] = '{2'd0, 2'd0};
+
+  // The fault, or "" where the read found the word it means
+  task automatic judge(input int i, input pending_read_t r, input longint count_now, output string fault,
+                       output bit exempt);
+    longint behind;
+    longint depth;
+    fault = "";
+    exempt = 1'b0;
+    behind = (r.count - 1 - longint'(r.word)) & 2047;
+    if (behind < r.count && behind < HELD_WORDS) begin
+      depth = behind + 1 + count_now - r.count;
+      if (depth > HELD_WORDS)
+        fault = $sformatf("word %0d of source %0d was %0d words behind its newest when read, %0d are held",
+                          r.word, i, depth, HELD_WORDS);
+      else if (depth > deepest_read) deepest_read = depth;
+    end else if (r.negative_ok) begin
+      exempt = 1'b1;
+    end else if (behind >= r.count) begin
+      fault = $sformatf("word %0d of source %0d is not written since its lock rose (%0d words written)",
+                        r.word, i, r.count);
+    end else begin
+      fault = $sformatf("word %0d of source %0d lay %0d words behind its newest (modulo 2,048) when presented",
+                        r.word, i, behind + 1);
+    end
+  endtask
+
+  task automatic show_fault(input int kind, input string text, input int more);
+    if (faults_shown < SHOWN_FAULTS)
+      $display("READ FAULT at %0t ps: %s %s%s", $time, reader_name(kind), text,
+               more > 0 ? $sformatf(" (and %0d more reads of its stream)", more) : "");
+    faults_shown++;
+  endtask
+
+  // A window's faults count once its result is known, unless the result is
+  // thrown away
+  task automatic close_window();
+    for (int i = 0; i < 4; i++) begin
+      if (window_faults[i] == 0) continue;
+      if (window_discarded) reads_discarded += window_faults[i];
+      else if (!window_stream_ref[i] && window_lane_stopped[i]) reads_stopped += window_faults[i];
+      else begin
+        read_faults[BY_WINDOW] += window_faults[i];
+        show_fault(BY_WINDOW, $sformatf("of the window at N(k) %0d (WINDOWS %0d): %s", window_index, window_number,
+                                        window_fault_text[i]), window_faults[i] - 1);
+      end
+      window_faults[i] = 0;
+    end
+    window_on = 1'b0;
+  endtask
+
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      presented[i].valid = 1'b0;
+      sampled[i].valid = 1'b0;
+      window_faults[i] = 0;
+      window_lane_stopped[i] = 1'b0;
+    end
+    wait (loaded);
+    forever begin
+      @(posedge core_clk);
+
+      // values of the cycle that this edge ends
+      // The core reset clears the banks' read registers, so a read in flight is lost
+      if (!dut.core_rst_n) begin
+        if (window_on) close_window();
+        for (int i = 0; i < 4; i++) begin
+          presented[i].valid = 1'b0;
+          sampled[i].valid = 1'b0;
+        end
+      end else begin
+        // window end, start and lock watch
+        if (window_on) begin
+          for (int i = 0; i < 4; i++) begin
+            if (!window_stream_ref[i] && !dut.lock_sync[i]) window_lane_stopped[i] = 1'b1;
+            if (window_stream_ref[i] && dut.lock_sync[i] && !lock_before[i]) window_discarded = 1'b1;
+          end
+          if (dut.u_search.phase.name() == "RESULT") close_window();
+        end
+        if (dut.u_search.window_go && !dut.u_search.window_empty) begin
+          window_on = 1'b1;
+          window_serial++;
+          window_number = int'(dut.u_search.windows);
+          window_index = int'(dut.u_search.window_start);
+          window_discarded = 1'b0;
+          for (int i = 0; i < 4; i++) begin
+            window_word[i] = dut.u_search.start_first[i][13:3];
+            window_stream_ref[i] = dut.u_search.chosen_one[i];
+            window_stream_long[i] = dut.long_run[i];
+            window_lane_stopped[i] = 1'b0;
+            window_faults[i] = 0;
+          end
+        end
+        if (dut.u_rejoin.start) begin
+          rejoin_word[0] = dut.u_rejoin.stream_index[0][13:3];
+          rejoin_word[1] = dut.u_rejoin.stream_index[1][13:3];
+          rejoin_buffer[0] = dut.u_rejoin.reference;
+          rejoin_buffer[1] = dut.u_rejoin.source;
+        end
+        lock_before = dut.lock_sync;
+
+        // the reader of each buffer
+        for (int i = 0; i < 4; i++) begin
+          presented[i].valid = dut.read_en[i];
+          if (!dut.read_en[i]) continue;
+          presented[i].negative_ok = 1'b0;
+          if (dut.out_req[i]) begin
+            presented[i].kind = BY_OUTPUT;
+            presented[i].word = dut.u_tracker.position[i][13:3];
+          end else if (dut.corr_grant[i]) begin
+            presented[i].kind = BY_WINDOW;
+            presented[i].word = window_word[i];
+            presented[i].negative_ok = !window_stream_long[i] && window_word[i][10];
+            presented[i].window = window_serial;
+            if (!window_on) lost_track($sformatf("a window read of source %0d with no window under way", i));
+            window_word[i]++;
+          end else if (dut.rejoin_grant[i]) begin
+            int k;
+            k = (rejoin_buffer[1] == 2'(i)) ? 1 : 0;
+            if (rejoin_buffer[k] != 2'(i))
+              lost_track($sformatf("a rejoin read of source %0d, whose streams read %0d and %0d", i,
+                                   rejoin_buffer[0], rejoin_buffer[1]));
+            presented[i].kind = BY_REJOIN;
+            presented[i].word = rejoin_word[k];
+            rejoin_word[k]++;
+          end else begin
+            lost_track($sformatf("a read of source %0d by no reader", i));
+            presented[i].valid = 1'b0;
+            continue;
+          end
+          if (dut.read_addr[i] != presented[i].word[9:0])
+            lost_track($sformatf("the %s read address %0d of source %0d, where word %0d was expected",
+                                 reader_name(presented[i].kind), dut.read_addr[i], i, presented[i].word));
+        end
+      end
+
+      // writes of this edge are in
+      #1;
+      for (int i = 0; i < 4; i++) begin
+        if (sampled[i].valid) begin
+          string fault;
+          bit exempt;
+          judge(i, sampled[i], written[i], fault, exempt);
+          reads_checked[sampled[i].kind]++;
+          if (exempt) reads_negative++;
+          else if (fault != "") begin
+            if (sampled[i].kind == BY_WINDOW && window_on && sampled[i].window == window_serial) begin
+              if (window_faults[i] == 0) window_fault_text[i] = fault;
+              window_faults[i]++;
+            end else begin
+              read_faults[sampled[i].kind]++;
+              show_fault(sampled[i].kind, fault, 0);
+            end
+          end
+        end
+        sampled[i] = presented[i];
+        if (presented[i].valid) sampled[i].count = written[i];
+        presented[i].valid = 1'b0;
+      end
+    end
+  end
+
+  task automatic read_check_report();
+    int checked;
+    int faults;
+    if (window_on) close_window();
+    checked = reads_checked[BY_OUTPUT] + reads_checked[BY_WINDOW] + reads_checked[BY_REJOIN];
+    faults = read_faults[BY_OUTPUT] + read_faults[BY_WINDOW] + read_faults[BY_REJOIN];
+    if (faults_shown > SHOWN_FAULTS) $display("READ FAULT %0d more not shown", faults_shown - SHOWN_FAULTS);
+    $display("READS output path %0d (%0d faults), windows %0d (%0d), rejoin count %0d (%0d); deepest %0d words",
+             reads_checked[BY_OUTPUT], read_faults[BY_OUTPUT], reads_checked[BY_WINDOW], read_faults[BY_WINDOW],
+             reads_checked[BY_REJOIN], read_faults[BY_REJOIN], deepest_read);
+    $display("READS set apart: %0d of negative indices, %0d faulty of discarded windows, %0d faulty of stopped lanes",
+             reads_negative, reads_discarded, reads_stopped);
+    $display("FIGURE buffer_reads %0d", checked);
+    $display("FIGURE buffer_read_faults %0d", faults);
+    if (checked == 0) fail("read check: no buffer read was checked");
+    if (faults > 0) fail($sformatf("%0d buffer reads reached a word other than the one their reader means", faults));
+  endtask
+`endif
 
   // design assertions from the first reset
   // A run from a random start state (+verilator+rand+reset+2) holds the
