@@ -21,7 +21,8 @@ KIT_FILES      = $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 # bench without them, and Poppy passes over a bind without a warning, so
 # bench-4state leaves them out rather than run them unseen.
 PROBE_FILES   := tb/dating_probe.sv
-BENCH_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
+# READ_CHECK builds the bench's check of buffer reads, which reaches into the RTL's hierarchy
+BENCH_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DREAD_CHECK
 
 .PHONY: cases check-cases model-test bench bench-4state
 
@@ -54,7 +55,8 @@ bench: $(BENCH_DIR)/verilator/tb
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/verilator/tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	    && grep -q '^FIGURE buffer_reads ' $$log; then verdict=pass; \
 	  else verdict=FAIL; status=1; fi; \
 	  printf '%-24s %s %6.2f s  %s\n' "$$run" $$verdict $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; exit $$status
@@ -78,7 +80,7 @@ mutant-bench:
 # every run in Poppy, four-state, from a random start state
 bench-4state:
 	mkdir -p $(BENCH_DIR)/poppy
-	@echo "-DFUNCTIONAL -Irtl $(BENCH_FILES) $(RTL_FILES) $(KIT_FILES)" | tr ' ' '\n' > $(BENCH_DIR)/poppy/files.f
+	@echo "-DFUNCTIONAL -DREAD_CHECK -Irtl $(BENCH_FILES) $(RTL_FILES) $(KIT_FILES)" | tr ' ' '\n' > $(BENCH_DIR)/poppy/files.f
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
@@ -87,7 +89,8 @@ bench-4state:
 	  poppy sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) -initreg random:$(POPPY_SEED) \
 	    $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
+	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+	    && grep -q '^FIGURE buffer_reads ' $$log; then verdict=pass; \
 	  else verdict=FAIL; status=1; fi; \
 	  printf '%-24s %s %6.2f s\n' "$$run" $$verdict $$seconds; \
 	done; exit $$status
