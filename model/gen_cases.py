@@ -679,8 +679,8 @@ def views_steady(episodes, sources, t_lo, t_hi, core):
     return True
 
 
-def quiet_stop(run, st, t, others):
-    """Lock falls and the clock stops, at the first low phase from t where no view changes.
+def quiet_stop(run, st, t, others, keep_clock=False):
+    """Lock falls and the clock stops (or runs on), at the first low phase from t where no view changes.
 
     A view of the stopping source or of the reference that changes as the lock
     falls gives the model two leads, and every such choice doubles its variants.
@@ -692,7 +692,8 @@ def quiet_stop(run, st, t, others):
         if views_steady(episodes, [st.index] + list(others), fall - 3 * run.core_ps, fall + 6 * run.core_ps,
                         run.core_ps):
             st.lock_fall_at(fall)
-            st.stop_after(fall, 3)
+            if not keep_clock:
+                st.stop_after(fall, 3)
             return fall
     raise bm.Ambiguous("no quiet stop for source %d near %d ns" % (st.index, t // 1000))
 
@@ -3235,6 +3236,67 @@ def scenario_history(seed):
     return run
 
 
+def overrun_part(run, t, path, r=1, s=2):
+    """Windows that trail a source's writes by more than its buffer holds, after a far full search.
+
+    After rst_n at t, source r locks alone on a path of 0 to 30 bits and is
+    the reference. Source s, on a path the given number of bits longer, locks
+    200 to 600 bits later and dates into ACQUIRE. While s still acquires, 1,500
+    to 2,500 bits after its lock, r's lock drops with its clock running, and
+    the hand-over makes s the reference at its expected offset. r's lock
+    returns 50 to 300 bits later with its path unchanged. Dated in s's frame,
+    r lies that many bits early of its expected offset, so it misses its tries
+    and its full search finds it on the early side, after the late candidates
+    of the same search have held the windows back. The part ends once the
+    output has combined r for a while. Returns the end of the part.
+    """
+    bit = RATE_19M
+    what = "overrun, path %d" % path
+    delay = run.rng.randrange(0, 31)
+    plan = [(0, 0.25), (0, 0.22), (0, 0.26), (0, 0.24)]
+    plan[r] = (delay, plan[r][1])
+    plan[s] = (delay + path, plan[s][1])
+    reset_with(run, t, plan, (r,))
+    first = run.stations[r].locks[-1][0]
+    rise = quiet_rise(run, run.stations[s], first + run.rng.randrange(200, 601) * bit, (r,))
+    fall = quiet_stop(run, run.stations[r], rise + run.rng.randrange(1500, 2501) * bit, (s,), keep_clock=True)
+    back = quiet_rise(run, run.stations[r], fall + run.rng.randrange(50, 301) * bit, (s,))
+    run.restarts.add((r, len(run.stations[r].locks) - 1))
+
+    # The hand-over to s, r's dating into SEARCH and its join by the full
+    # search, whenever the windows reach it
+    variant = preview_phase(run, back + 60000 * bit)
+    log = variant.log
+    dated = [e[1:3] for e in log if e[0] == "date"]
+    handover = [e[1] for e in log if e[0] == "handover"]
+    joined = [e for e in log if e[0] == "join" and e[2] == r]
+    if dated != [(s, "ACQUIRE"), (r, "SEARCH")] or handover != [s] or not joined or joined[0][5] != "full":
+        raise bm.Ambiguous("%s: no hand-over to source %d acquiring and full search of source %d: %s"
+                           % (what, s, r, dated + handover + joined))
+    sent = send_time(variant, joined[0][4], what)
+    run.notes.append("%s: source %d's path is %d bits and source %d's %d bits longer; source %d locks %d bits "
+                     "after source %d; source %d's lock falls %d bits after that and rises %d bits later; its full "
+                     "search joins it at index %d, sent by %d ns"
+                     % (what, r, delay, s, path, s, (rise - first) // bit, r, r, (fall - rise) // bit,
+                        (back - fall) // bit, joined[0][4], sent[1] // 1000))
+    names = ["STATUS", "SRC_STATE%d" % r, "SRC_OFFSET%d" % r]
+    status_reads(run, sent[1] + 100 * bit, sent[1] + 1000 * bit, 300 * bit, names)
+    return sent[1] + 1200 * bit
+
+
+def scenario_overrun(seed):
+    """Clean sources; a source found by its full search far on the early side, read by windows that trail it."""
+    run = base_run("overrun", seed, sigmas=(0.25, 0.22, 0.26, 0.24), delays=(0, 0, 0, 0))
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    at = t + 1500 * RATE_19M
+    for low, high in ((3725, 3736), (3800, 3881), (3938, 3947), (3952, 3959)):
+        at = overrun_part(run, at, run.rng.randrange(low, high))
+        final_reads(run, at - 250 * RING_PS)
+    run.end = at
+    return run
+
+
 def scenario_moves(seed):
     """Delay moves of a tracked source that its lane finds seven bits below the centre."""
     run = base_run("moves", seed, sigmas=(0.45, 0.35, 0.55, 0.6), delays=(2, 0, -3, 4))
@@ -3682,10 +3744,11 @@ SCENARIOS = {
     "workload_127mhz": (scenario_workload_127mhz, 11),
     "lockfall": (scenario_lockfall, 24),
     "dating": (scenario_dating, 37),
+    "overrun": (scenario_overrun, 25),
 }
 
 # the runs that take longest, longest first
-LONGEST = ("spread", "search", "lead", "late", "lockstep")
+LONGEST = ("spread", "search", "lead", "late", "lockstep", "overrun")
 
 
 def make_run(name, out):
