@@ -1120,8 +1120,10 @@ module bangkok_bss_tb;
         end
       end
 
-      // writes of this edge are in
-      #1;
+      // Reads are judged once the writes of this edge are in. Cycles without
+      // a read in flight skip the wait, which would slow the slow-rate runs.
+      if (presented[0].valid || presented[1].valid || presented[2].valid || presented[3].valid
+          || sampled[0].valid || sampled[1].valid || sampled[2].valid || sampled[3].valid) #1;
       for (int i = 0; i < 4; i++) begin
         if (sampled[i].valid) begin
           string fault;
