@@ -3265,7 +3265,7 @@ def overrun_part(run, t, path, r=1, s=2):
 
     # The hand-over to s, r's dating into SEARCH and its join by the full
     # search, whenever the windows reach it
-    variant = preview_phase(run, back + 60000 * bit)
+    variant = preview_phase(run, back + 90000 * bit)
     log = variant.log
     dated = [e[1:3] for e in log if e[0] == "date"]
     handover = [e[1] for e in log if e[0] == "handover"]
