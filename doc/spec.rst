@@ -1019,6 +1019,14 @@ entry a source) and 16 registers at the top level (the block sums' reset
 synchronizers and two more toggle stages a source), and take 63 cells from
 the tracker.
 
+The planned size is now 39,234 logic cells, the count of release 1.10 in
+its whole sign-off on the working tree (run record Release 1.10), 1,954
+more than release 1.9's. By the synthesis that keeps the units apart,
+against release 1.8, the search unit has grown by 1,787 cells and 4
+registers, nearly all for the buffer-reach rules (the reach test's twelve
+comparisons of a candidate's head with a tracked head, the catch-up's four
+and the four depth tests), and the rejoin count by 34 cells.
+
 The spare cells of release 1.7 (section Spare cells) are in none of these
 figures: the logic-cell count and the planned size leave them out, and the
 cell area is given with and without their 13,194 um2.
