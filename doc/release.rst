@@ -1,6 +1,63 @@
 Releases
 ========
 
+Release 1.10
+------------
+
+Release 1.10 of bangkok-bss mends two faults of release 1.9's search unit
+that legal input reaches:
+
+- Windows of a full search that its late candidates had held back could
+  read buffer words that their source had already overwritten, once the
+  source was found far on the early side (paths 3,700 to 3,960 bits
+  apart): counts fell short, a join was lost and a reference choice looked
+  up a block that the history no longer held. A candidate more than the
+  spread from a tracked source now counts as tried without a wait, the
+  schedule is moved on when it trails the tracked sources too far, a
+  searching lane that would read beyond its buffer while another waits is
+  left out, and a rejoin try whose reference bits have left the buffer
+  misses (specification, section Reads within the buffer).
+- A lead taken in the core cycle after its source's dating kept the
+  source's offset from before its restart, so a second restart or a
+  hand-over dated sources thousands of bits off and they did not rejoin
+  within 2,048 bits. A dating now holds the leads until the heads have
+  settled (specification, section Leads).
+
+Runs ``history`` (now at paths of 3,700 to 3,960 bits) and ``dating`` fail
+on release 1.9's RTL and pass on release 1.10's, and the sign-off's faults
+check holds each to a patch that puts the old RTL back (tests/faults). The
+bench checks every buffer read of the output path, the windows and the
+rejoin count, and finds none overwritten in any run. Run ``overrun``, the
+fault's own case, is a listed miss: its reads pass, but the model cannot
+follow the design through its many catch-ups (test plan). The full search
+takes up to about 62,000 bit times at LAGS 36 with the catch-up's waits,
+inside the requirement's 232,448. The specification also gives the rejoin
+count's join from one point, ``LAGS + 3`` core cycles after the try's last
+step.
+
+The layout is built again from synthesis in the floorplan of releases 1.2
+to 1.9, with the spare cells put in, so it holds no ECO; ports, pins, pin
+order and outline are unchanged (``[frozen]`` against release 1.2). It is
+**not signed off**: at both grades the sign-off ends on the mutant score
+(row "tool:": its proofs again end undecided) and the rejoin goal, and at
+115.2 MHz also on release 1.2's cell-area goal, all in ``signoff/pending``.
+
+Figures from the release's recorded sign-off (runs ``so110a`` and
+``so110_127a``, run record "Release 1.10"): setup +0.912 ns and +0.142 ns,
+hold +0.077 ns, power 28.07 mW and 30.87 mW, static drop 0.047% and 0.052%,
+cell area 807,030 um2, hold cells 3,442 um2, core_clk insertion 2.38 ns and
+skew 0.47 ns, the ring handshake's paths 4.2 ns inside their bound.
+
+What is open:
+
+- The mutant score (the sign-off's proofs again end undecided) and the
+  rejoin goal; the cell area over release 1.2's goal.
+- Metal fill and the TopMetal2 grid, as before.
+- Run ``overrun``'s outputs (a listed miss of the model, above), and a lock
+  fall that races a buffer write (test plan, section Known weaknesses).
+- Releases 1.4 to 1.8 no longer rebuild from their commits with the
+  installed equivalence checker (tool notes).
+
 Release 1.9
 -----------
 

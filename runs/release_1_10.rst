@@ -1,0 +1,171 @@
+Release 1.10: the windows' reach within the buffer, the leads after a dating
+=============================================================================
+
+Release 1.10 mends two faults of release 1.9's search unit that legal input
+reaches. Both change the RTL of the laid-out block, so they go into one
+layout, built again from synthesis in the floorplan of releases 1.2 to 1.9
+with the spare cells put in, and signed off at both grades.
+
+The runs that fail first
+------------------------
+
+==============  ============================================  ============================================
+run             release 1.9's search unit                     release 1.10's RTL
+==============  ============================================  ============================================
+``dating``      fails, 7,561 mismatches: after a dating        passes: the same 7 meetings, restarts after
+                that meets the base's new word, the source's   the pulses rejoin in 437 bits, the
+                lead is its offset before the restart; the     hand-overs' sources 0 and 3 in 393 to 505
+                pulsed restarts and the hand-overs' sources    bits, gaps 162, 179 and 94 bits (limits
+                stay in SEARCH past 2,048 bits                 244, 217 and 246)
+``history``     fails: the search unit's assertion that a     passes, 0 mismatches, 0 faulty reads of
+(paths 3,700    reference choice finds its block held          132,236; source 1 found by its full search
+to 3,960 bits)  (tests/faults/window_reach.patch)              58,243 bits after its lock
+``overrun``     fails: 2,210 window reads of overwritten       read check passes (481,143 reads, none
+                words, the lookup assertion in parts 1 and     overwritten); fails on 384 output
+                2, source 1's join lost in parts 3 and 4       mismatches, a listed miss (below)
+==============  ============================================  ============================================
+
+The first column of ``dating`` is from ``make bench BENCH_RUNS=+test=dating``
+with tests/faults/dating_settle.patch applied, that of ``history`` with
+tests/faults/window_reach.patch, which puts back release 1.9's window
+schedule and rejoin count with the dating's mend kept, and that of
+``overrun`` from the case of commit 635699b on release 1.9's search unit
+with the dating's mend (test plan, section Run for windows that trail a
+source). The sign-off's faults check holds ``dating`` and ``history`` to
+their patches, five of five with release 1.9's three.
+
+The mends
+---------
+
+A lead taken in the cycle after a dating. The search unit registers each
+head a cycle behind its offset or expected offset, and takes the leads when
+the base shows a new word. A join, hand-over, new frame, window start or
+window effect armed the settle count, which holds the leads for three
+cycles, but a dating did not, so a base word in the next cycle took the
+dated source's lead from its head at its offset of the last episode,
+thousands of bits off. A second restart, or a hand-over that took every
+lead over that source, then dated sources far from their offsets, and the
+rejoin count missed them. A dating now arms the settle count too (commit
+1d00a21). All 16 runs of the bench passed unchanged.
+
+Windows beyond the buffer. A window waits for every lane's data, so a full
+search's late candidates held the schedule back, and a source found far on
+the early side was then read up to ``W + LAGS/2`` plus twice the spread
+behind its writes. Three rules now keep every stream a window starts within
+8,128 bits of its source's count (specification, section Reads within the
+buffer): a candidate more than the spread (plus ``LAGS/2`` and 16 bits)
+from a tracked head counts as tried without a wait, the schedule is moved on
+while it trails every tracked head by more than 3,916 bits, and a searching
+lane that would leave its buffer while another waits is left out. The
+rejoin count's try misses without a read once its first reference bit has
+left the buffer. Moving the schedule on after each far late candidate
+only as far as 3,916 bits, rather than to the normal 1,216, keeps a search's
+waits from adding up with every step: in a first form that caught up to
+1,216 bits each late candidate waited again from the normal lag, and the
+generator's check that ``spread``'s sources are all found within 20,000
+bits of a reset failed, with a source 1,300 bits behind still searching. The model follows the same rules and was run on every case:
+only ``history`` and ``late`` changed, ``history`` now drawing paths of
+3,700 to 3,960 bits (3,785 in its case) where release 1.9 kept it at 3,300
+to 3,500, and ``late``'s first source stopping 2,000 bits later so that its
+slower search still joins it first.
+
+The bench's new read check (test plan, section Buffer read check) holds
+every read of the output path, a window stream and the rejoin count to the
+buffer. On the mended RTL it finds no faulty read in any of the seventeen
+runs.
+
+``overrun`` is the fault's own case, at paths 3,725, 3,839, 3,939 and 3,953
+bits apart. On the mended RTL source 1 is found in every part and no read
+is faulty, but the run fails on its outputs. Its full searches meet about
+22 catch-ups each whose target window the model gives as a choice, and the
+design took three of them together in part 1, which no variant does since
+the model varies more than 64 combinations one at a time. The run is a
+listed miss outside the default runs.
+
+The rejoin count's join
+-----------------------
+
+A probe (a scratch copy of the tree at commit 64ecc95, not part of the
+project, whose rejoin count prints the cycle of each try's last step and of
+the search unit's take of its join) ran the sixteen runs of the bench then: 120 of the
+123 joins came 39 core cycles after the try's last step, ``LAGS + 3``; one
+in ``lockstep`` came at 42, waiting for a join slot, and two in ``spread``
+waited 3,355 and 6,507 cycles for the output to reach the source's first
+bit. Release 1.9's record counts its 43 to 46 cycles from the try's start,
+after its 291 steps. The specification (section Rejoin count) now gives
+``LAGS + 3`` from the last step.
+
+The layout
+----------
+
+``make gds`` builds synthesis, release 1.2's floorplan, every stage, the
+spare plan and the spares in 2 min 45 s on 8 threads, with no ECO. The flow's
+own report gives setup +0.89 ns and hold +0.06 ns at 115.2 MHz. Synthesis
+counts 40,472 cells (38,592 in release 1.9) and the sign-off 39,234 logic
+cells; ``make cells-by-unit`` puts 1,787 more cells in the search unit and
+34 in the rejoin count than release 1.8, against release 1.9's own growth
+in the quality history and at the top level.
+
+Sign-off
+--------
+
+The first whole sign-off of both grades (``make signoff``, runs
+``build/signoff`` and ``build/signoff_127mhz``, side by side, 80 min with
+the helpers' runs on the same machine) passed 30 checks at each grade and
+was open on the mutant score and the goals, as in release 1.9. ``record``
+failed on the figures that the mends move (cell area 807,030 against
+787,339 um2, synthesis cells, wire length, excepted endpoints), which the
+release's recorded run renews. ``faults`` passed 5 of 5, ``frozen`` 4 of 4,
+the bench 20 of 20 items; DRC, LVS, antennas and routing are clean.
+
+Slack by mode and corner, 115.2 MHz (first run):
+
+======  ================  ========  ========  ========  ========  ============  ===========
+mode    corner            setup     hold      recovery  removal   output_setup  output_hold
+======  ================  ========  ========  ========  ========  ============  ===========
+func    slow_1p08V_125C   +0.912    +0.189    +2.424    +0.729    +2.682        +0.631
+func    typ_1p20V_25C     +2.351    +0.125    +4.761    +0.419    +3.231        +0.373
+func    fast_1p32V_m40C   +2.685    +0.077    +6.085    +0.256    +3.541        +0.230
+shift   slow_1p08V_125C   +1.761    +0.189    +33.045   none      +16.509       +0.631
+shift   typ_1p20V_25C     +2.351    +0.125    +35.722   none      +17.447       +0.373
+shift   fast_1p32V_m40C   +2.685    +0.077    +37.248   none      +17.959       +0.230
+======  ================  ========  ========  ========  ========  ============  ===========
+
+At 126.72 MHz only the functional slow corner's setup (+0.142 ns), recovery
+(+1.654 ns) and output setup (+2.307 ns), and the typical and fast recovery
+(+3.991 and +5.315 ns) and output setup (+2.856 and +3.166 ns), differ.
+
+===============================  ==================  ==================
+figure                           release 1.9         release 1.10
+===============================  ==================  ==================
+setup, 115.2 / 126.72 MHz        +0.871 / +0.101 ns  +0.912 / +0.142 ns
+hold, worst (fast)               +0.060 ns           +0.077 ns
+recovery, 115.2 / 126.72 MHz     +2.803 / +2.033 ns  +2.424 / +1.654 ns
+core_clk insertion / skew, slow  2.367 / 0.519 ns    2.377 / 0.468 ns
+source clock skew, worst         0.71 ns             0.61 ns
+Gray bus skew, worst             0.477 ns            0.518 ns
+power, 115.2 / 126.72 MHz        27.80 / 30.58 mW    28.07 / 30.87 mW
+IR drop, 115.2 / 126.72 MHz      0.037 / 0.041%      0.047 / 0.052%
+hold cells (own check)           289, 2,905 um2      347, 3,442 um2
+cell area                        787,339 um2         807,030 um2
+ring handshake slack             +4.212 / +4.228 ns  +4.219 / +4.197 ns
+===============================  ==================  ==================
+
+Power rises by 0.27 mW at 115.2 MHz, within the goal of 28.3 mW by 0.23
+mW. Coverage is 99.1% of lines and 97.9% of branches; the lines not covered
+include the rejoin count's miss of a try whose reference bit left the
+buffer, which no run reaches.
+
+The mutant check drew a new set, whose survivors are release 1.9's under
+new numbers: 23 of 30 over all modules with the extra bench (21 by the
+twelve runs), 17 of 20 in control logic (16), at both grades. Its proofs
+again end undecided, so the rows of ``signoff/pending`` whose reason starts
+with "tool:" stay. ``make mutant-equivalence`` (449 s, seventeen runs)
+finds every survivor's outputs and ring reads equal to the RTL's, 17
+failing the tracker's lookup assertion in nine runs (test plan, section
+Mutants, Release 1.10).
+
+The project's own checks of the same run passed whole: the spare list
+(612 spares, all free, 335 um at most from a logic cell to any spare, 357
+to 376 um to one of each kind), clocks (core_clk 6,110 sinks), hold cells,
+views, ring reads and the scan and reset simulations.
