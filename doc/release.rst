@@ -42,8 +42,9 @@ order and outline are unchanged (``[frozen]`` against release 1.2). It is
 (row "tool:": its proofs again end undecided) and the rejoin goal, and at
 115.2 MHz also on release 1.2's cell-area goal, all in ``signoff/pending``.
 
-Figures from the release's recorded sign-off (runs ``so110a`` and
-``so110_127a``, run record "Release 1.10"): setup +0.912 ns and +0.142 ns,
+Figures from the whole sign-off of both grades on this RTL and layout (run
+record "Release 1.10"), whose ``record`` check failed on the figures that
+the mends move; runs/signoff.csv is not yet renewed by a ``--record`` run: setup +0.912 ns and +0.142 ns,
 hold +0.077 ns, power 28.07 mW and 30.87 mW, static drop 0.047% and 0.052%,
 cell area 807,030 um2, hold cells 3,442 um2, core_clk insertion 2.38 ns and
 skew 0.47 ns, the ring handshake's paths 4.2 ns inside their bound.
@@ -53,6 +54,8 @@ What is open:
 - The mutant score (the sign-off's proofs again end undecided) and the
   rejoin goal; the cell area over release 1.2's goal.
 - Metal fill and the TopMetal2 grid, as before.
+- The recorded figures: no ``make signoff SIGNOFF_FLAGS=--record`` and no
+  fresh-clone rebuild were run for this release.
 - Run ``overrun``'s outputs (a listed miss of the model, above), and a lock
   fall that races a buffer write (test plan, section Known weaknesses).
 - Releases 1.4 to 1.8 no longer rebuild from their commits with the

@@ -114,8 +114,9 @@ The first whole sign-off of both grades (``make signoff``, runs
 the helpers' runs on the same machine) passed 30 checks at each grade and
 was open on the mutant score and the goals, as in release 1.9. ``record``
 failed on the figures that the mends move (cell area 807,030 against
-787,339 um2, synthesis cells, wire length, excepted endpoints), which the
-release's recorded run renews. ``faults`` passed 5 of 5, ``frozen`` 4 of 4,
+787,339 um2, synthesis cells, wire length, excepted endpoints). No
+``--record`` run and no fresh-clone rebuild followed: the session's time ran
+out first, so runs/signoff.csv still holds release 1.9's figures. ``faults`` passed 5 of 5, ``frozen`` 4 of 4,
 the bench 20 of 20 items; DRC, LVS, antennas and routing are clean.
 
 Slack by mode and corner, 115.2 MHz (first run):
