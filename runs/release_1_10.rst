@@ -111,7 +111,7 @@ Sign-off
 
 The first whole sign-off of both grades (``make signoff``, runs
 ``build/signoff`` and ``build/signoff_127mhz``, side by side, 80 min with
-the helpers' runs on the same machine) passed 30 checks at each grade and
+other simulations on the same machine) passed 30 checks at each grade and
 was open on the mutant score and the goals, as in release 1.9. ``record``
 failed on the figures that the mends move (cell area 807,030 against
 787,339 um2, synthesis cells, wire length, excepted endpoints). No
