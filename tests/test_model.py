@@ -73,6 +73,7 @@ def tracked_variant(offsets, episodes):
     v.segments = [v.seg]
     v.windows, v.all_windows, v.window_log = [], [], []
     v.k_next, v.ref, v.window, v.moved_until = 2, 0, None, 0
+    v.setup_time, v.caught, v.setup_cache = (0, 0), None, None
     v.episodes, v.cursor = [[ep] for ep in episodes] + [[]] * (4 - len(episodes)), [1, 1, 1, 1]
     v.date_after, v.rebased, v.origin_pending = (-bm.INF, -bm.INF), False, False
     for i, (o, ep) in enumerate(zip(offsets, episodes)):
