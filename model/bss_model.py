@@ -278,10 +278,12 @@ class Segment:
 class Variant:
     """One run of the algorithm with every phase-dependent choice fixed."""
 
-    def __init__(self, scenario, choices):
+    def __init__(self, scenario, choices, only=None):
         self.sc = scenario
         self.core = scenario["core_period"]
         self.choices = list(choices)
+        # the one reset phase to run, or None for all of them
+        self.only = only
         self.used = []
         self.log = []
         self.last_stop = (-INF, -INF)
@@ -451,6 +453,9 @@ class Variant:
         self.threshold = sc.get("threshold", THRESHOLD)
         self.segments = []
         self.probes_left = [dict(p) for p in sc.get("probes", [])]
+        if self.only is not None:
+            start, end = sc["resets"][self.only]
+            self.probes_left = [p for p in self.probes_left if start <= p["t_lo"] < end]
         self.clears_left = [tuple(c) for c in sc.get("clears", [])]
         # writes of CONTROL.COUNT: (t_lo, t_hi, value)
         self.counts_left = [tuple(c) for c in sc.get("count_writes", [])]
@@ -458,7 +463,8 @@ class Variant:
         self.probes = self.probes_left[:]
         self.all_windows = []
         for phase, (rst_release, rst_end) in enumerate(sc["resets"]):
-            self.run_phase(phase, rst_release, rst_end)
+            if self.only is None or phase == self.only:
+                self.run_phase(phase, rst_release, rst_end)
         return self
 
     def run_phase(self, phase, t_release, t_end):
@@ -1793,6 +1799,35 @@ def enumerate_variants(scenario, limit=64):
     return done, False
 
 
+def enumerate_phases(scenario, limit=256):
+    """Every combination of choices within each reset phase, one phase a run.
+
+    A reset clears the core, so what one phase sends, reads and counts
+    depends on its own choices alone, and these runs give the same union
+    as every combination over the whole scenario would.
+    """
+    done = []
+    for phase in range(len(scenario["resets"])):
+        stack = [[]]
+        count = 0
+        while stack:
+            prefix = stack.pop()
+            v = Variant(scenario, prefix, only=phase)
+            try:
+                v.run()
+            except Ambiguous as error:
+                raise Ambiguous("%s, after %s" % (error, [x for x in v.log if x[0] != "date-view"][-12:]))
+            done.append(v)
+            count += 1
+            if count > limit:
+                raise Ambiguous("phase %d has more than %d combinations of choices" % (phase, limit))
+            for d in range(len(prefix), len(v.used)):
+                base = [u[0] for u in v.used[:d]]
+                for alt in range(1, v.used[d][1]):
+                    stack.append(base + [alt])
+    return done
+
+
 def varied_alone(base):
     """The base run's choices with each varied alone, except that choices made
     at one event (the lanes of one window) are varied together."""
@@ -1855,9 +1890,28 @@ def pieces(variant, seg):
     return result
 
 
-def expected(scenario, limit=64):
-    """Union of the variants: per piece of output, the allowed codes and counts."""
-    variants, complete = enumerate_variants(scenario, limit)
+def expected(scenario, limit=64, by_phase=False):
+    """Union of the variants: per piece of output, the allowed codes and counts.
+
+    With by_phase, every combination of choices is run within each reset
+    phase (enumerate_phases, limit a phase) and each phase's segments are
+    the union of its own runs.
+    """
+    if by_phase:
+        variants = enumerate_phases(scenario, limit)
+        complete = True
+        groups = [[v for v in variants if v.only == phase] for phase in range(len(scenario["resets"]))]
+    else:
+        variants, complete = enumerate_variants(scenario, limit)
+        groups = [variants]
+    result = []
+    for group in groups:
+        result += union(group)
+    return result, variants, complete
+
+
+def union(variants):
+    """Per piece of output of the variants' segments, the allowed codes and counts."""
     cut = [[(s, pieces(v, s)) for s in v.segments] for v in variants]
     labels = [tuple((s.label, k) for s, ps in c for k in range(len(ps))) for c in cut]
     if len(set(labels)) != 1:
@@ -1889,4 +1943,4 @@ def expected(scenario, limit=64):
                        "first_out_lo": min(p[3] for _, _, p in entries),
                        "last_out_hi": max(p[4] for _, _, p in entries),
                        "start": min(p[0] for _, _, p in entries)})
-    return result, variants, complete
+    return result

@@ -464,6 +464,27 @@ def restart_scenario(lead_bits, moved=0, seed=23):
                        threshold=bm.THRESHOLD, probes=[], clears=[])
 
 
+def test_phases_alone_give_the_union_of_every_combination():
+    # The restart of restart_scenario twice, with rst_n between: six choices,
+    # 64 combinations over both phases, 16 runs of one phase each.
+    bits = stream(23, 12000)
+    eps = [[], [], [], []]
+    for phase, t0 in ((0, 0), (1, 9000 * BIT)):
+        eps[0].append(episode(0, bits, 0, phase=phase, rise=t0, seed=1 + phase, errors=0.02))
+        eps[1].append(episode(1, bits, -300, phase=phase, index=2 * phase, rise=t0, fall=t0 + 4000 * BIT,
+                              seed=2, errors=0.02))
+        eps[1].append(episode(1, bits, 3940, phase=phase, index=2 * phase + 1, rise=t0 + 4200 * BIT, seed=3,
+                              errors=0.02))
+    scenario = bm.Scenario(core_period=CORE, resets=[(0, 8000 * BIT), (9000 * BIT, 17000 * BIT)], episodes=eps,
+                           mode=1, hyst=bm.HYST, threshold=bm.THRESHOLD, probes=[], clears=[])
+    every, variants, complete = bm.expected(scenario)
+    assert complete and len(variants) == 64
+    alone, variants, _ = bm.expected(scenario, by_phase=True)
+    assert len(variants) == 16
+    fields = ("label", "count_min", "count_max", "allowed", "joins")
+    assert [[seg[f] for f in fields] for seg in alone] == [[seg[f] for f in fields] for seg in every]
+
+
 def test_rejoin_count_joins_before_the_windows():
     # A restart of a source 100 bits ahead: the count's first try finds it at
     # its old offset and joins it provisional at the next output index, before
