@@ -375,8 +375,11 @@ def build(run):
     scenario = bm.Scenario(core_period=run.core_ps, resets=phases, episodes=all_episodes, mode=run.mode,
                            hyst=run.hyst, threshold=run.threshold, probes=probes, clears=clears,
                            count_writes=count_writes(run), setting_writes=setting_writes(run))
-    segments, variants, complete = bm.expected(scenario, limit=run.variant_limit)
-    if not complete:
+    segments, variants, complete = bm.expected(scenario, limit=run.variant_limit, by_phase=run.by_phase)
+    if run.by_phase:
+        run.notes.append("the model ran every combination of its choices within each reset phase, one phase "
+                         "a run (%d runs)" % len(variants))
+    elif not complete:
         run.notes.append("the model varied one phase-dependent choice at a time (%d runs)" % len(variants))
 
     # register reads that the model answers
@@ -385,6 +388,7 @@ def build(run):
             continue
         values = set()
         unstable = False
+        ran = False
         for v in variants:
             for p in v.probes:
                 if p["id"] == idx:
@@ -392,6 +396,9 @@ def build(run):
                         raise bm.Ambiguous("probe %d of %s never ran" % (idx, run.name))
                     values |= set(p["registers"][op["model"]])
                     unstable |= p.get("unstable", False)
+                    ran = True
+        if not ran:
+            raise bm.Ambiguous("probe %d of %s is in no phase" % (idx, run.name))
         values = sorted(values)
         if len(values) > 4 or unstable:
             run.notes.append("read of %s at %d ns: %s%s" % (op["model"], op["t"] // 1000, values,
@@ -402,11 +409,13 @@ def build(run):
         op["alts"] = values
 
     # windows finished since the last reset or CLEAR before the read
-    windows_by_variant = [v.all_windows for v in variants]
     for idx, op in enumerate(run.ring):
         if op["kind"] & 0x3F == RING_WINDOWS:
             t_lo = op["t"] + 3 * RING_PS - run.core_ps
             t_hi = op["t"] + 5 * RING_PS + 2 * run.core_ps
+            # a run of one phase counts only the reads of that phase
+            phase = max(p for p, (rise, _) in enumerate(phases) if rise <= t_lo)
+            windows_by_variant = [v.all_windows for v in variants if v.only in (None, phase)]
             since = max([rise for fall, rise in run.resets if rise <= t_lo] +
                         [c[0] for c in clears if c[1] <= t_lo])
             since_hi = max([rise for fall, rise in run.resets if rise <= t_lo] +
@@ -579,6 +588,7 @@ def base_run(name, seed, bit_period=RATE_19M, sigmas=(0.6, 0.45, 0.55, 0.65), de
     run = Run(name, seed, speed=speed)
     run.bit_period = run.scaled(bit_period)
     run.variant_limit = 64
+    run.by_phase = False
     for i in range(4):
         run.station(i, sigmas[i], delays[i])
     return run
@@ -3287,6 +3297,12 @@ def overrun_part(run, t, path, r=1, s=2):
 def scenario_overrun(seed):
     """Clean sources; a source found by its full search far on the early side, read by windows that trail it."""
     run = base_run("overrun", seed, sigmas=(0.25, 0.22, 0.26, 0.24), delays=(0, 0, 0, 0))
+    # Each full search meets a few catch-ups whose target window is a choice
+    # of two, and each later target moves the join on by a window. Varied one
+    # at a time, they miss a design that takes two later targets in one part,
+    # so every combination is run within each part (at most 256 a part).
+    run.by_phase = True
+    run.variant_limit = 256
     t = power_up(run)
     start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
     at = t + 1500 * RATE_19M
