@@ -28,12 +28,12 @@ on release 1.9's RTL and pass on release 1.10's, and the sign-off's faults
 check holds each to a patch that puts the old RTL back (tests/faults). The
 bench checks every buffer read of the output path, the windows and the
 rejoin count, and finds none overwritten in any run. Run ``overrun``, the
-fault's own case, is a listed miss: its reads pass, but the model cannot
-follow the design through its many catch-ups (test plan). The full search
-takes up to about 62,000 bit times at LAGS 36 with the catch-up's waits,
-inside the requirement's 232,448. The specification also gives the rejoin
-count's join from one point, ``LAGS + 3`` core cycles after the try's last
-step.
+fault's own case, passes too. It stands outside the default runs, and its
+model runs every combination of its catch-up choices within each part (test
+plan). The full search takes up to about 62,000 bit times at LAGS 36 with
+the catch-up's waits, inside the requirement's 232,448. The specification
+also gives the rejoin count's join from one point, ``LAGS + 3`` core cycles
+after the try's last step.
 
 The layout is built again from synthesis in the floorplan of releases 1.2
 to 1.9, with the spare cells put in, so it holds no ECO; ports, pins, pin
@@ -56,8 +56,8 @@ What is open:
 - Metal fill and the TopMetal2 grid, as before.
 - The recorded figures: no ``make signoff SIGNOFF_FLAGS=--record`` and no
   fresh-clone rebuild were run for this release.
-- Run ``overrun``'s outputs (a listed miss of the model, above), and a lock
-  fall that races a buffer write (test plan, section Known weaknesses).
+- A lock fall that races a buffer write (test plan, section Known
+  weaknesses).
 - Releases 1.4 to 1.8 no longer rebuild from their commits with the
   installed equivalence checker (tool notes).
 
