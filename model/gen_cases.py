@@ -3725,6 +3725,299 @@ def scenario_dating(seed):
     return run
 
 
+def joined_by_window(variant, source, what, since=0):
+    """The last window that joins a source after log entry since, and the log entry of the join."""
+    joins = [e for e in variant.log[since:] if e[0] == "join" and e[2] == source]
+    if not joins:
+        raise bm.Ambiguous("%s: source %d is not found" % (what, source))
+    return [w for w in variant.all_windows if w["k"] == joins[-1][1]][0], joins[-1]
+
+
+def search_steps(variant, sources):
+    """How many steps the first source's full search is ahead of the second's in the first window with both."""
+    dated = {}
+    for e in variant.log:
+        if e[0] == "date":
+            dated[e[1]] = e[3]
+    for w in variant.all_windows:
+        lanes = {lane["source"]: lane for lane in w["lanes"]
+                 if lane["state"] == bm.ACQUIRE and lane["episode"] is variant.src[lane["source"]].episode}
+        if all(i in lanes for i in sources):
+            steps = [bm.ACQUIRE_STEPS.index((lanes[i]["centre"] - dated[i]) // bm.LAGS) for i in sources]
+            return steps[0] - steps[1]
+    return None
+
+
+def quiet_stretches(run, t, what):
+    """The first few stretches after t in which no window starts or finishes in the base variant."""
+    windows = [w for w in preview_phase(run, t + 2000 * RATE_19M).all_windows if w["finish"][1] > t]
+    stretches = []
+    for before, after in zip(windows, windows[1:]):
+        if before["lanes"]:
+            stretches.append((before["start"][1], before["finish"][0]))
+        stretches.append((before["finish"][1], after["start"][0]))
+    stretches = [(max(lo, t), hi) for lo, hi in stretches if hi - max(lo, t) > 30 * RATE_19M][:6]
+    if not stretches:
+        raise bm.Ambiguous("%s: no stretch free of window starts and finishes after %d ns" % (what, t // 1000))
+    return stretches
+
+
+def stop_while_quiet(run, st, t, others, what):
+    """A quiet stop of st in the first stretch after t where no window starts or finishes."""
+    lo, hi = quiet_stretches(run, t, what)[0]
+    return quiet_stop_between(run, st, lo + 20 * run.core_ps, hi - 20 * run.core_ps, others)
+
+
+def dated_while_quiet(run, st, t, place, what):
+    """A lock of st, placed by place(run, at), such that st dates where no window starts or finishes.
+
+    A dating whose view the model cannot place before or after a window's
+    start or finish doubles its variants, and a design that takes the other
+    order may then follow neither. Returns the lock.
+    """
+    bit = RATE_19M
+    core = run.core_ps
+    for lo, hi in quiet_stretches(run, t, what):
+        # the dating comes about 13 bits after the lock
+        at = (lo + hi) // 2 - 13 * bit
+        trial = copy.deepcopy(run)
+        rise = place(trial, at)
+        episode = [ep for ep in trial_episodes(trial, rise + 60 * bit)[st.index] if ep.rise_pin >= rise][0]
+        dated = episode.view_time(8, core)
+        if lo + 8 * core < dated[0] and dated[1] + 8 * core < hi:
+            return place(run, at)
+    raise bm.Ambiguous("%s: source %d dates in no stretch free of windows after %d ns" % (what, st.index, t // 1000))
+
+
+def reach_left_out(run, t):
+    """Two full searches at once, one step apart, both far ahead of the reference.
+
+    After rst_n source 1 is the reference alone. Sources 0 and 2 lead it by
+    3,948 and 3,940 bits and date into ACQUIRE at its head, source 2 between
+    the starts of the first two windows that try source 0. From then on each
+    window holds one of them on the late side and the other on the early
+    side, 72 bits further apart at every step, and the late candidates hold
+    the schedule back until it is caught up. Near step 98 the early lane's
+    first bit comes to lie 8,128 bits behind its source's count while the
+    window waits for the late one, and that lane is left out with its
+    candidate kept. Both are found at the end of the pass. Returns the time
+    of the later join.
+    """
+    bit = RATE_19M
+    what = "left out"
+    release = reset_with(run, t, ((-3948, 0.45), (0, 0.35), (-3940, 0.5), (-504, 0.6)), (1,))
+    st = run.stations
+    rise = quiet_rise(run, st[0], release + 300 * bit, (1,))
+    windows = [w for w in preview_phase(run, rise + 2500 * bit).all_windows if lane_of(w, 0) is not None]
+    if len(windows) < 2:
+        raise bm.Ambiguous("%s: no two windows try source 0" % what)
+    # the dating comes about 13 bits after the lock
+    quiet_rise(run, st[2], (windows[0]["start"][1] + windows[1]["start"][0]) // 2 - 13 * bit, (1, 0))
+
+    variant = preview_phase(run, rise + 74000 * bit)
+    log = variant.log
+    left = [e for e in log if e[0] == "left-out"]
+    caught = [e for e in log if e[0] == "caught-up"]
+    if not left or not caught or search_steps(variant, (0, 2)) != 1:
+        raise bm.Ambiguous("%s: no lane is left out (%d catch-ups)" % (what, len(caught)))
+    found, _ = joined_by_window(variant, 0, what)
+    joined_window, joined = joined_by_window(variant, 2, what)
+    window = [w for w in variant.all_windows if w["k"] == left[0][1]][0]
+    late = [lane for lane in window["lanes"] if lane["source"] != left[0][2]][0]
+    dated = [e for e in log if e[:2] == ("date", late["source"])][0][3]
+    run.notes.append("%s: window %d waits for source %d's candidate %d bits late and leaves source %d out; the "
+                     "schedule is caught up %d times before sources 0 and 2 join at index %d"
+                     % (what, window["k"], late["source"], late["centre"] - dated, left[0][2], len(caught),
+                        joined[4]))
+    names = ["STATUS", "SRC_STATE0", "SRC_STATE2"]
+    after = status_reads(run, window["start"][0] - 1500 * bit, window["finish"][1] + 1500 * bit, 300 * bit, names)
+    run.ring_op(after, RING_WINDOWS, REGISTER["WINDOWS"])
+    status_reads(run, joined_window["finish"][1] - 1200 * bit, joined_window["finish"][1] + 600 * bit, 150 * bit,
+                 names)
+    return max(found["finish"][1], joined_window["finish"][1]) + 700 * bit
+
+
+def reach_ahead(run, t):
+    """After rst_n, source 1 is the reference and sources 0, 2 and 3 are found 3,948, 3,940 and 3,948 bits ahead of it.
+
+    The three date into ACQUIRE before the same window, so that their full
+    searches take the same steps and only every other window holds. Returns
+    the time of their joins.
+    """
+    bit = RATE_19M
+    what = "far ahead"
+    release = reset_with(run, t, ((-3948, 0.45), (0, 0.35), (-3940, 0.5), (-3948, 0.6)), (1,))
+    rise = quiet_rise(run, run.stations[0], release + 300 * bit, (1,))
+    rise = quiet_rise(run, run.stations[2], rise + 150 * bit, (1, 0))
+    quiet_rise(run, run.stations[3], rise + 150 * bit, (1, 0, 2))
+    variant = preview_phase(run, rise + 66000 * bit)
+    found = [joined_by_window(variant, i, what) for i in (0, 2, 3)]
+    if search_steps(variant, (0, 2)) != 0 or search_steps(variant, (0, 3)) != 0:
+        raise bm.Ambiguous("%s: sources 0, 2 and 3 do not search in step" % what)
+    run.notes.append("%s: sources 0, 2 and 3 join at index %d" % (what, found[0][1][4]))
+    return max(window["finish"][1] for window, _ in found) + 700 * bit
+
+
+def reach_beyond(run, t):
+    """A source dated at the reference's head whose late candidates lie beyond the reach of a tracked source ahead.
+
+    Source 3, never tracked since rst_n, locks and dates into ACQUIRE at
+    source 1's head, 504 bits behind its true delay. From step 2 on, each of
+    its late candidates lies more than 4,002 bits behind source 0's head: it
+    takes no part in its window and counts as tried, so no window waits for
+    it. The search finds source 3 at step -14. Returns a time after the
+    join.
+    """
+    bit = RATE_19M
+    what = "beyond reach"
+    rise = dated_while_quiet(run, run.stations[3], t, lambda r, at: quiet_rise(r, r.stations[3], at, (1, 0, 2)),
+                             what)
+    variant = preview_phase(run, rise + 9000 * bit)
+    since = max(k for k, e in enumerate(variant.log) if e[:2] == ("date", 3))
+    beyond = [e for e in variant.log[since:] if e[0] == "beyond" and e[2] == 3]
+    if not beyond:
+        raise bm.Ambiguous("%s: no candidate of source 3 lies beyond reach" % what)
+
+    # A lane on the first candidate beyond reach whose bits are written since
+    # source 3's lock would find a peak, so that a design without the rule
+    # joins source 3 there. Source 3's first candidates read bits from before
+    # its lock, since the schedule trails source 1 by thousands of bits.
+    episode = variant.src[3].episode
+    steps = 0
+    for w in variant.all_windows:
+        if any(lane["source"] == 3 and lane["episode"] is episode for lane in w["lanes"]):
+            steps += 1
+        elif any(b[0] == 3 and b[2] is episode for b in w.get("beyond", [])):
+            centre = variant.log[since][3] + bm.ACQUIRE_STEPS[steps] * bm.LAGS
+            if w["N"] + centre - bm.LAGS // 2 >= 0:
+                break
+            steps += 1
+    else:
+        raise bm.Ambiguous("%s: no candidate of source 3 beyond reach would read its written bits" % what)
+    repeat_stream(run, w["ref_episode"], w["N"] + w["ref_offset"], episode, w["N"] + centre, bm.WINDOW + bm.LAGS,
+                  what)
+    after = preview_phase(run, rise + 9000 * bit)
+    if [e for e in after.log[since:] if e[0] in ("join", "beyond")] != \
+            [e for e in variant.log[since:] if e[0] in ("join", "beyond")]:
+        raise bm.Ambiguous("%s: the repeating stream changes the search of source 3" % what)
+    window, joined = joined_by_window(variant, 3, what, since)
+    run.notes.append("%s: %d of source 3's candidates lie beyond reach, from window %d; window %d joins it at "
+                     "index %d" % (what, len(beyond), beyond[0][1], window["k"], joined[4]))
+    names = ["STATUS", "SRC_STATE3"]
+    near = status_reads(run, rise + 100 * bit, window["finish"][1] - 1000 * bit, 250 * bit, names)
+    after = status_reads(run, near, window["finish"][1] + 500 * bit, 50 * bit, names)
+    run.ring_op(after, RING_WINDOWS, REGISTER["WINDOWS"])
+    return after + 300 * bit
+
+
+def reach_far_lead(run, t):
+    """Source 2 returns 3,956 bits ahead of its old delay, so that it leads sources 0 and 3 by 3,948 bits.
+
+    Source 1 stops, and the next window makes source 0 the reference: source
+    1 keeps a lead of about -3,948 bits over it. Source 2 stops and returns
+    with its delay moved; it misses its three tries and its full search finds
+    it at step -110, the last of the pass, while its late candidates hold the
+    schedule back. Returns the time of the join.
+    """
+    bit = RATE_19M
+    what = "far lead"
+    st = run.stations
+    fall = stop_while_quiet(run, st[1], t, (0, 2, 3), what)
+    fall = stop_while_quiet(run, st[2], fall + 300 * bit, (0, 3), what)
+    rise = dated_while_quiet(run, st[2], fall + 200 * bit,
+                             lambda r, at: return_at(r, 2, at - 17 * bit, (0, 3), delay=-7896, checked=False), what)
+    variant = preview_phase(run, rise + 72000 * bit)
+    log = variant.log
+    chosen = [k for k, e in enumerate(log) if e[0] == "reference" and e[2] == 0]
+    datings = [e[1:3] for e in log[chosen[-1]:] if e[0] == "date"] if chosen else []
+    if datings != [(2, "SEARCH")]:
+        raise bm.Ambiguous("%s: source 2 does not date in SEARCH against source 0: %s" % (what, datings))
+    window, joined = joined_by_window(variant, 2, what, chosen[-1])
+    caught = [e for e in log[chosen[-1]:] if e[0] == "caught-up"]
+    run.notes.append("%s: window %d finds source 2 at index %d, after %d catch-ups of the schedule"
+                     % (what, window["k"], joined[4], len(caught)))
+    return window["finish"][1] + 300 * bit
+
+
+def repeat_stream(run, reference, first, source, bit, span, what):
+    """The stream repeats where bit first of the reference's episode and bit bit of the source's lie, for span bits.
+
+    So a count of the source at that offset against those reference bits
+    finds a peak. Returns the period.
+    """
+    if first < 0 or bit < 0:
+        raise bm.Ambiguous("%s: a bit from before its source's lock cannot repeat the stream" % what)
+    start = reference.stream_index[first]
+    shift = source.stream_index[bit] - start
+    lo = min(start, start + shift) - 64
+    hi = max(start, start + shift) + span + 64
+    run.patterns.append((lo, hi, abs(shift)))
+    run.notes.append("%s: the stream repeats every %d bits from position %d to %d" % (what, abs(shift), lo, hi))
+    return abs(shift)
+
+
+def reach_reference_gone(run, t):
+    """A source restarts in SEARCH with a lead of about -7,900 bits over the reference.
+
+    Source 0 stops, and the next window makes source 2 the reference, so
+    that source 1's lead over it is about -7,896 bits. Source 1 returns
+    3,936 bits behind source 2. The first reference bit of each of its tries
+    in the rejoin count lies 8,128 bits behind source 2's count before the
+    try's data are written, so each misses without a read. Its tries in the
+    windows lie beyond reach. Returns the end of the part.
+    """
+    bit = RATE_19M
+    what = "reference gone"
+    st = run.stations
+    fall = stop_while_quiet(run, st[0], t, (2, 3), what)
+    rise = dated_while_quiet(run, st[1], fall + 300 * bit,
+                             lambda r, at: return_at(r, 1, at - 17 * bit, (2, 3), delay=-3960, checked=False), what)
+
+    def gone(variant):
+        log = variant.log[max(k for k, e in enumerate(variant.log) if e[:2] == ("date", 1)):]
+        return [e for e in log if e[0] == "count-miss" and e[3] == "reference gone"], \
+            [e for e in log if e[0] == "beyond" and e[2] == 1], [e for e in log if e[0] in ("join", "count-join")]
+
+    variant = preview_phase(run, rise + 2500 * bit)
+    before = gone(variant)
+
+    # A try that read its reference bits, still in the buffer here, would
+    # find a peak at an offset about 3,960 bits from source 1's true one, so
+    # that a design without the rule joins it there.
+    if not before[0]:
+        raise bm.Ambiguous("%s: no try of source 1 misses for its reference bits" % what)
+    centre = [e for e in variant.log if e[:2] == ("date", 1)][-1][3] + (0, -bm.LAGS, bm.LAGS)[before[0][0][2]]
+    ref = variant.src[2]
+    repeat_stream(run, ref.episode, bm.LAGS // 2 - centre + ref.offset, variant.src[1].episode, bm.LAGS // 2,
+                  bm.SHORT + bm.LAGS, what)
+    variant = preview_phase(run, rise + 2500 * bit)
+    after = gone(variant)
+    if not after[0] or not after[1] or after[2] or after != before:
+        raise bm.Ambiguous("%s: source 1's tries do not all miss for their reference bits: %s"
+                           % (what, [e for e in variant.log if e[0].startswith("count")][-6:]))
+    run.notes.append("%s: source 1 dates in SEARCH with a lead of %d bits over source 2; %d of its tries in the "
+                     "rejoin count miss with the reference gone and %d of its window tries lie beyond reach"
+                     % (what, variant.src[1].lead, len(after[0]), len(after[1])))
+    status_reads(run, rise + 100 * bit, rise + 1500 * bit, 50 * bit, ["STATUS", "SRC_STATE1"])
+    return rise + 2500 * bit
+
+
+def scenario_reach(seed):
+    """Reads within the buffer: a lane left out, candidates beyond reach, the rejoin count's reference gone."""
+    run = base_run("reach", seed, sigmas=(0.45, 0.35, 0.5, 0.6), delays=(5, 0, -4, 3))
+    run.variant_limit = 8
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(1, 0, 2, 3), stagger=4)
+    end = reach_left_out(run, t + 1500 * RATE_19M)
+    end = reach_beyond(run, end)
+    final_reads(run, end - 250 * RING_PS)
+    end = reach_ahead(run, end + 100 * RATE_19M)
+    end = reach_far_lead(run, end)
+    run.end = reach_reference_gone(run, end)
+    final_reads(run, run.end - 250 * RING_PS)
+    return run
+
+
 SCENARIOS = {
     "workload": (scenario_workload, 11),
     "rate1m": (scenario_rate1m, 12),
@@ -3745,10 +4038,11 @@ SCENARIOS = {
     "lockfall": (scenario_lockfall, 24),
     "dating": (scenario_dating, 37),
     "overrun": (scenario_overrun, 25),
+    "reach": (scenario_reach, 41),
 }
 
 # the runs that take longest, longest first
-LONGEST = ("spread", "search", "lead", "late", "lockstep", "overrun")
+LONGEST = ("reach", "spread", "search", "lead", "late", "lockstep", "overrun")
 
 
 def make_run(name, out):
