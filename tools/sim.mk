@@ -10,13 +10,11 @@ POPPY_SEED     ?= 1
 RTL_FILES      = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_CONFIG  ?= signoff/bangkok_bss.common.toml
-# design.json's runs, the runs of the sign-off's extra benches, then the
-# runs that only the make targets play
-BENCH_OWN     := +test=reach
+# design.json's runs, then the runs of the sign-off's extra benches
 BENCH_RUNS    ?= $(shell python3 -c "import json, tomllib; \
   runs = json.load(open('design.json'))['bench']['plusargs']; \
   runs += [a for b in tomllib.load(open('$(BENCH_CONFIG)', 'rb')).get('extra_bench', []) for a in b['plusargs']]; \
-  print(' '.join(a.replace(' ', ',') for a in runs))") $(BENCH_OWN)
+  print(' '.join(a.replace(' ', ',') for a in runs))")
 KIT_FILES      = $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/kit_cells.sv
 # Probes bound into the design, in make bench alone. The sign-off builds the
