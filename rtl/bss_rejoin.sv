@@ -53,6 +53,7 @@ module bss_rejoin #(
   localparam logic [8:0]  LAST_STEP   = 9'(STEPS);
   localparam logic [8:0]  LEVEL       = 9'd176;
   localparam logic [13:0] BUFFER_REACH = 14'(8192 - 64);
+  localparam logic [13:0] AHEAD_LIMIT  = 14'(10240);
 
   function automatic logic negative(input logic [13:0] index, input logic long);
     return !long && (index >= 14'h2000);
@@ -165,11 +166,14 @@ module bss_rejoin #(
   // A try starts once both sides have written what it reads and no read of
   // an aborted try is still on its way back. One whose first reference bit
   // would already have left its buffer misses without a read.
+  // The depth is read unsigned below 10,240 and as a bit ahead of the count
+  // above it, not by its sign: a stale lead puts a try's first bit up to
+  // about 8,400 bits behind, past 8,192, and never more than about 4,100 ahead.
   logic [13:0] reference_depth;
   logic        reference_gone;
 
   assign reference_depth = {words[reference], 3'b000} - stream_index[0];
-  assign reference_gone  = (phase == WAIT) && !reference_depth[13] && (reference_depth >= BUFFER_REACH);
+  assign reference_gone  = (phase == WAIT) && (reference_depth >= BUFFER_REACH) && (reference_depth < AHEAD_LIMIT);
   assign start           = (phase == WAIT) && !abort && (&stream_written) && (flight == 3'd0) && !reference_gone;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -484,5 +488,8 @@ module bss_rejoin #(
 
   // the two streams never share a buffer
   assert property (@(posedge clk) (phase != IDLE) |-> (source != reference));
+
+  // a waiting try's first reference bit stays clear of the depth read's split
+  assert property (@(posedge clk) (phase == WAIT) |-> (reference_depth < 14'(9216) || reference_depth >= 14'(11264)));
 
 endmodule

@@ -18,11 +18,12 @@ design = "design.json"
 [[extra_bench]]
 top = "bangkok_bss_tb"
 files = ["tb/bangkok_bss_tb.sv"]
-plusargs = ["+test=moves", "+test=handover", "+test=lockfall", "+test=history", "+test=dating"]
+plusargs = ["+test=moves", "+test=handover", "+test=lockfall", "+test=history", "+test=dating", "+test=overrun", "+test=reach"]
 
 # Each run for a mended fault must fail on the RTL before the mend: the
 # patch puts that RTL back (release 1.8's for the first three, release
-# 1.9's for the last two), and the run of the extra bench fails on it.
+# 1.9's for the next two, release 1.10's first rejoin count for the last),
+# and the run of the extra bench fails on it.
 [[fault]]
 patch = "tests/faults/handover_retire.patch"
 command = "make bench BENCH_RUNS=+test=handover"
@@ -46,6 +47,11 @@ says = "FAIL"
 [[fault]]
 patch = "tests/faults/window_reach.patch"
 command = "make bench BENCH_RUNS=+test=history"
+says = "FAIL"
+
+[[fault]]
+patch = "tests/faults/reference_depth.patch"
+command = "make bench BENCH_RUNS=+test=reach"
 says = "FAIL"
 
 [[macro]]
