@@ -43,7 +43,7 @@ magnitude of the LLR. We give each source ``i`` a write count ``w(i)``: the
 number of soft bits it has accepted since its domain last left reset. Its
 first accepted bit has index 0. Counts, offsets and output indices are kept
 modulo 2^14 (16,384), and every comparison below is made on the signed 14-bit
-difference.
+difference, except the rejoin count's depth test (section Rejoin count).
 
 The combined stream has its own output index ``n``. Each source has an offset
 ``o(i)``: output bit ``n`` uses bit ``n + o(i)`` of source ``i``. The offsets
@@ -508,7 +508,12 @@ A try whose first reference bit, ``a + o(r)``, comes to lie ``R = 8,128``
 bits behind the reference's count before the try's data are written misses
 without a read, as a try without a peak. Its reference bits have left the
 buffer, which needs a source dated more than about 7,800 bits from the
-reference through a lead taken before the delays changed.
+reference through a lead taken before the delays changed. Such a try can
+be set up more than 8,192 bits behind, so its depth, the count less its
+first reference bit, is the one difference not read by its sign: from
+8,128 to 10,239 the try misses, and from 10,240 on the bit lies ahead of
+the count, which a try's first bit never does by more than about 4,100
+bits (the spread and a try's step).
 
 The count is given up when its source stops or leaves SEARCH (a window
 joined it first, or a hand-over made it the reference), when its reference
@@ -1019,13 +1024,14 @@ entry a source) and 16 registers at the top level (the block sums' reset
 synchronizers and two more toggle stages a source), and take 63 cells from
 the tracker.
 
-The planned size is now 39,234 logic cells, the count of release 1.10 in
-its whole sign-off on the working tree (run record Release 1.10), 1,954
-more than release 1.9's. By the synthesis that keeps the units apart,
-against release 1.8, the search unit has grown by 1,787 cells and 4
-registers, nearly all for the buffer-reach rules (the reach test's twelve
-comparisons of a candidate's head with a tracked head, the catch-up's four
-and the four depth tests), and the rejoin count by 34 cells.
+The planned size is now 39,298 logic cells, the count of release 1.10 in
+its recorded sign-off (run record Release 1.10), 2,018 more than release
+1.9's. By the synthesis that keeps the units apart (``make cells-by-unit``
+at commit d5e42a0), against release 1.8, the search unit has grown by 1,739
+cells and 4 registers, nearly all for the buffer-reach rules (the reach
+test's twelve comparisons of a candidate's head with a tracked head, the
+catch-up's four and the four depth tests), and the rejoin count by 35
+cells.
 
 The spare cells of release 1.7 (section Spare cells) are in none of these
 figures: the logic-cell count and the planned size leave them out, and the

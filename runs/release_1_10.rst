@@ -2,9 +2,11 @@ Release 1.10: the windows' reach within the buffer, the leads after a dating
 =============================================================================
 
 Release 1.10 mends two faults of release 1.9's search unit that legal input
-reaches. Both change the RTL of the laid-out block, so they go into one
-layout, built again from synthesis in the floorplan of releases 1.2 to 1.9
-with the spare cells put in, and signed off at both grades.
+reaches, and one in the rejoin count's buffer rule of its own first layout,
+which the new run ``reach`` found. All change the RTL of the laid-out block,
+so the final layout is built again from synthesis in the floorplan of
+releases 1.2 to 1.9 with the spare cells put in, and signed off at both
+grades.
 
 The runs that fail first
 ------------------------
@@ -20,9 +22,14 @@ run             release 1.9's search unit                     release 1.10's RTL
 ``history``     fails: the search unit's assertion that a     passes, 0 mismatches, 0 faulty reads of
 (paths 3,700    reference choice finds its block held          132,236; source 1 found by its full search
 to 3,960 bits)  (tests/faults/window_reach.patch)              58,243 bits after its lock
-``overrun``     fails: 2,210 window reads of overwritten       read check passes (481,143 reads, none
-                words, the lookup assertion in parts 1 and     overwritten); fails on 384 output
-                2, source 1's join lost in parts 3 and 4       mismatches, a listed miss (below)
+``overrun``     fails: 2,210 window reads of overwritten       passes: 481,143 reads, none overwritten,
+                words, the lookup assertion in parts 1 and     0 mismatches with the case of 56e0871
+                2, source 1's join lost in parts 3 and 4       (run record "Run overrun and the catch-up
+                                                               choices")
+``reach``       on the first layout's rejoin count (commit     passes: 651,195 reads, none overwritten,
+                d32f8ee): fails, three reads of overwritten    0 mismatches; all three of source 1's
+                words by source 1's third count try in part    tries in part 5 miss with their reference
+                5, set up 8,202 bits behind                    bits gone
 ==============  ============================================  ============================================
 
 The first column of ``dating`` is from ``make bench BENCH_RUNS=+test=dating``
@@ -31,8 +38,11 @@ tests/faults/window_reach.patch, which puts back release 1.9's window
 schedule and rejoin count with the dating's mend kept, and that of
 ``overrun`` from the case of commit 635699b on release 1.9's search unit
 with the dating's mend (test plan, section Run for windows that trail a
-source). The sign-off's faults check holds ``dating`` and ``history`` to
-their patches, five of five with release 1.9's three.
+source). That of ``reach`` is from ``make bench BENCH_RUNS=+test=reach``
+with tests/faults/reference_depth.patch, which puts the first layout's
+rejoin count back. The sign-off's faults check holds ``dating``,
+``history`` and ``reach`` to their patches, six of six with release 1.9's
+three.
 
 The mends
 ---------
@@ -68,6 +78,22 @@ only ``history`` and ``late`` changed, ``history`` now drawing paths of
 3,700 to 3,960 bits (3,785 in its case) where release 1.9 kept it at 3,300
 to 3,500, and ``late``'s first source stopping 2,000 bits later so that its
 slower search still joins it first.
+
+The rejoin count's depth. The run ``reach`` (test plan, section Run for the
+buffer-reach rules) takes each of the three rules and the rejoin count's
+miss in a part of its own. Its part 5 dates source 1 7,888 bits behind the
+reference through a lead taken before a restart moved the delays. The first
+two tries missed with their first reference bit 8,134 and 8,130 bits
+behind, but the third, one try step deeper, was set up 8,202 bits behind:
+the depth was read as a signed 14-bit difference, so 8,192 bits or more
+read as a bit ahead of the count, and the try read three words its buffer
+no longer held (the bench's read check; every output and register read
+still matched the model). The count now reads the depth unsigned below
+10,240 bits and as a bit ahead above it, since a try's first bit never
+lies more than about 4,100 bits ahead, and asserts that every waiting
+try's depth lies outside 9,216 to 11,264 (commit d5e42a0, specification,
+section Rejoin count). The fault patch window_reach.patch, which also puts back release
+1.9's rejoin count, was made again against the mended file.
 
 The bench's new read check (test plan, section Buffer read check) holds
 every read of the output path, a window stream and the rejoin count to the
