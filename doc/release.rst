@@ -16,24 +16,29 @@ that legal input reaches:
   schedule is moved on when it trails the tracked sources too far, a
   searching lane that would read beyond its buffer while another waits is
   left out, and a rejoin try whose reference bits have left the buffer
-  misses (specification, section Reads within the buffer).
+  misses (specification, section Reads within the buffer). The rejoin
+  count reads that depth unsigned up to 10,240 bits, since a try can be set
+  up more than 8,192 bits behind (specification, section Rejoin count).
 - A lead taken in the core cycle after its source's dating kept the
   source's offset from before its restart, so a second restart or a
   hand-over dated sources thousands of bits off and they did not rejoin
   within 2,048 bits. A dating now holds the leads until the heads have
   settled (specification, section Leads).
 
-Runs ``history`` (now at paths of 3,700 to 3,960 bits) and ``dating`` fail
-on release 1.9's RTL and pass on release 1.10's, and the sign-off's faults
-check holds each to a patch that puts the old RTL back (tests/faults). The
-bench checks every buffer read of the output path, the windows and the
-rejoin count, and finds none overwritten in any run. Run ``overrun``, the
-fault's own case, passes too. It stands outside the default runs, and its
-model runs every combination of its catch-up choices within each part (test
-plan). The full search takes up to about 62,000 bit times at LAGS 36 with
-the catch-up's waits, inside the requirement's 232,448. The specification
-also gives the rejoin count's join from one point, ``LAGS + 3`` core cycles
-after the try's last step.
+Runs ``history`` (now at paths of 3,700 to 3,960 bits), ``dating`` and
+``reach`` fail on the RTL before their mends and pass now, and the
+sign-off's faults check holds each to a patch that puts the old RTL back
+(tests/faults). ``reach`` takes each buffer rule in a part of its own, and
+found the rejoin count's depth read by its sign in the first layout of this
+release. The bench checks every buffer read of the output path, the windows
+and the rejoin count, and finds none overwritten in any run. Run
+``overrun``, the fault's own case, passes too; its model runs every
+combination of its catch-up choices within each part (test plan).
+``overrun`` and ``reach`` join the sign-off's extra bench. The full search
+takes up to about 62,000 bit times at LAGS 36 with the catch-up's waits,
+inside the requirement's 232,448. The specification also gives the rejoin
+count's join from one point, ``LAGS + 3`` core cycles after the try's last
+step.
 
 The layout is built again from synthesis in the floorplan of releases 1.2
 to 1.9, with the spare cells put in, so it holds no ECO; ports, pins, pin
@@ -42,22 +47,20 @@ order and outline are unchanged (``[frozen]`` against release 1.2). It is
 (row "tool:": its proofs again end undecided) and the rejoin goal, and at
 115.2 MHz also on release 1.2's cell-area goal, all in ``signoff/pending``.
 
-Figures from the whole sign-off of both grades on this RTL and layout (run
-record "Release 1.10"), whose ``record`` check failed on the figures that
-the mends move; runs/signoff.csv is not yet renewed by a ``--record`` run: setup +0.912 ns and +0.142 ns,
-hold +0.077 ns, power 28.07 mW and 30.87 mW, static drop 0.047% and 0.052%,
-cell area 807,030 um2, hold cells 3,442 um2, core_clk insertion 2.38 ns and
-skew 0.47 ns, the ring handshake's paths 4.2 ns inside their bound.
+Figures from ``make signoff SIGNOFF_FLAGS=--record`` of both grades (runs
+``so110b`` and ``so110_127b``, run record "Release 1.10"), which renewed
+runs/signoff.csv: setup +0.887 ns and +0.117 ns, hold +0.078 ns, power
+27.73 mW and 30.50 mW, static drop 0.054% and 0.060%, cell area 806,494
+um2, hold cells 2,395 um2, core_clk insertion 2.19 ns and skew 0.43 ns, the
+ring handshake's paths 4.2 ns inside their bound.
 
 What is open:
 
 - The mutant score (the sign-off's proofs again end undecided) and the
   rejoin goal; the cell area over release 1.2's goal.
 - Metal fill and the TopMetal2 grid, as before.
-- The recorded figures: no ``make signoff SIGNOFF_FLAGS=--record`` and no
-  fresh-clone rebuild were run for this release.
-- A lock fall that races a buffer write (test plan, section Known
-  weaknesses).
+- A lock fall that races a buffer write, and the cases of the reach and
+  left-out rules that no run takes (test plan, section Known weaknesses).
 - Releases 1.4 to 1.8 no longer rebuild from their commits with the
   installed equivalence checker (tool notes).
 

@@ -97,16 +97,16 @@ section Rejoin count). The fault patch window_reach.patch, which also puts back 
 
 The bench's new read check (test plan, section Buffer read check) holds
 every read of the output path, a window stream and the rejoin count to the
-buffer. On the mended RTL it finds no faulty read in any of the seventeen
-runs.
+buffer. On the final RTL it finds no faulty read in any of the nineteen
+runs (``make bench`` at commit d5e42a0).
 
 ``overrun`` is the fault's own case, at paths 3,725, 3,839, 3,939 and 3,953
-bits apart. On the mended RTL source 1 is found in every part and no read
-is faulty, but the run fails on its outputs. Its full searches meet about
-22 catch-ups each whose target window the model gives as a choice, and the
-design took three of them together in part 1, which no variant does since
-the model varies more than 64 combinations one at a time. The run is a
-listed miss outside the default runs.
+bits apart. On the first layout's RTL it failed on 384 output mismatches
+with no faulty read, because the design took two later catch-up targets in
+one part, which the model's variants, varied one at a time, did not. Its
+model now runs every combination within each part, and the run passes (run
+record "Run overrun and the catch-up choices"). It joins the extra bench
+with ``reach``.
 
 The rejoin count's join
 -----------------------
@@ -124,75 +124,91 @@ after its 291 steps. The specification (section Rejoin count) now gives
 The layout
 ----------
 
-``make gds`` builds synthesis, release 1.2's floorplan, every stage, the
-spare plan and the spares in 2 min 45 s on 8 threads, with no ECO. The flow's
-own report gives setup +0.89 ns and hold +0.06 ns at 115.2 MHz. Synthesis
-counts 40,472 cells (38,592 in release 1.9) and the sign-off 39,234 logic
-cells; ``make cells-by-unit`` puts 1,787 more cells in the search unit and
-34 in the rejoin count than release 1.8, against release 1.9's own growth
-in the quality history and at the top level.
+The first layout (commit d32f8ee) and the final one (commit d5e42a0, with
+the rejoin count's depth mend) were each built by ``make gds``: synthesis,
+release 1.2's floorplan, every stage, the spare plan and the spares, with
+no ECO, in 2 min 45 s and 2 min 9 s on 8 threads. The flow's own report of
+the final layout gives setup +0.88 ns and hold +0.07 ns at 115.2 MHz.
+Synthesis counts 40,620 cells (38,592 in release 1.9) and the sign-off
+39,298 logic cells. ``make cells-by-unit`` at commit d5e42a0 puts 1,739
+more cells in the search unit and 35 in the rejoin count than release 1.8,
+against release 1.9's own growth in the quality history and at the top
+level.
 
 Sign-off
 --------
 
-The first whole sign-off of both grades (``make signoff``, runs
-``build/signoff`` and ``build/signoff_127mhz``, side by side, 80 min with
-other simulations on the same machine) passed 30 checks at each grade and
-was open on the mutant score and the goals, as in release 1.9. ``record``
-failed on the figures that the mends move (cell area 807,030 against
-787,339 um2, synthesis cells, wire length, excepted endpoints). No
-``--record`` run and no fresh-clone rebuild followed: the session's time ran
-out first, so runs/signoff.csv still holds release 1.9's figures. ``faults`` passed 5 of 5, ``frozen`` 4 of 4,
-the bench 20 of 20 items; DRC, LVS, antennas and routing are clean.
+The first layout's whole sign-off of both grades (``make signoff``, side by
+side, 80 min) passed 30 checks at each grade and was open on the mutant
+score and the goals. Its ``record`` check failed on the figures that the
+mends moved. A ``--record`` run of that layout was stopped when ``reach``
+found the rejoin count's fault, and the layout was built again.
 
-Slack by mode and corner, 115.2 MHz (first run):
+On the final layout, ``make signoff SIGNOFF_FLAGS=--record`` ran both
+grades one after the other (runs ``so110b`` and ``so110_127b``, 116 min
+with the own checks) and renewed runs/signoff.csv. The 126.72 MHz grade
+ended SIGNOFF OPEN, 30 passed, open on the mutant score and the goals. The
+115.2 MHz grade ended SIGNOFF FAIL on two checks whose inputs the change
+had left stale: ``rebuilt``, because the committed hand-off views were the
+first layout's, and ``faults``, because window_reach.patch no longer
+applied to the mended rejoin count. Both were put right (commits db0763e
+and 2382304) before the 126.72 MHz run reached those checks, and that run
+passed them. @FINALRUN@
+
+Slack by mode and corner, 115.2 MHz (run ``so110b``):
 
 ======  ================  ========  ========  ========  ========  ============  ===========
 mode    corner            setup     hold      recovery  removal   output_setup  output_hold
 ======  ================  ========  ========  ========  ========  ============  ===========
-func    slow_1p08V_125C   +0.912    +0.189    +2.424    +0.729    +2.682        +0.631
-func    typ_1p20V_25C     +2.351    +0.125    +4.761    +0.419    +3.231        +0.373
-func    fast_1p32V_m40C   +2.685    +0.077    +6.085    +0.256    +3.541        +0.230
-shift   slow_1p08V_125C   +1.761    +0.189    +33.045   none      +16.509       +0.631
-shift   typ_1p20V_25C     +2.351    +0.125    +35.722   none      +17.447       +0.373
-shift   fast_1p32V_m40C   +2.685    +0.077    +37.248   none      +17.959       +0.230
+func    slow_1p08V_125C   +0.887    +0.188    +2.004    +0.671    +2.157        +0.670
+func    typ_1p20V_25C     +2.267    +0.128    +4.496    +0.388    +2.929        +0.395
+func    fast_1p32V_m40C   +2.638    +0.078    +5.923    +0.237    +3.367        +0.242
+shift   slow_1p08V_125C   +1.620    +0.188    +33.726   none      +16.782       +0.671
+shift   typ_1p20V_25C     +2.267    +0.128    +36.161   none      +17.608       +0.395
+shift   fast_1p32V_m40C   +2.638    +0.078    +37.545   none      +18.071       +0.242
 ======  ================  ========  ========  ========  ========  ============  ===========
 
-At 126.72 MHz only the functional slow corner's setup (+0.142 ns), recovery
-(+1.654 ns) and output setup (+2.307 ns), and the typical and fast recovery
-(+3.991 and +5.315 ns) and output setup (+2.856 and +3.166 ns), differ.
+At 126.72 MHz (run ``so110_127b``) only the functional slow corner's setup
+(+0.117 ns), recovery (+1.234 ns) and output setup (+1.782 ns), and the
+typical and fast recovery (+3.726 and +5.153 ns) and output setup (+2.554
+and +2.992 ns), differ.
 
-===============================  ==================  ==================
-figure                           release 1.9         release 1.10
-===============================  ==================  ==================
-setup, 115.2 / 126.72 MHz        +0.871 / +0.101 ns  +0.912 / +0.142 ns
-hold, worst (fast)               +0.060 ns           +0.077 ns
-recovery, 115.2 / 126.72 MHz     +2.803 / +2.033 ns  +2.424 / +1.654 ns
-core_clk insertion / skew, slow  2.367 / 0.519 ns    2.377 / 0.468 ns
-source clock skew, worst         0.71 ns             0.61 ns
-Gray bus skew, worst             0.477 ns            0.518 ns
-power, 115.2 / 126.72 MHz        27.80 / 30.58 mW    28.07 / 30.87 mW
-IR drop, 115.2 / 126.72 MHz      0.037 / 0.041%      0.047 / 0.052%
-hold cells (own check)           289, 2,905 um2      347, 3,442 um2
-cell area                        787,339 um2         807,030 um2
-ring handshake slack             +4.212 / +4.228 ns  +4.219 / +4.197 ns
-===============================  ==================  ==================
+===============================  ==================  ==================  ==================
+figure                           release 1.9         first layout        release 1.10
+===============================  ==================  ==================  ==================
+setup, 115.2 / 126.72 MHz        +0.871 / +0.101 ns  +0.912 / +0.142 ns  +0.887 / +0.117 ns
+hold, worst (fast)               +0.060 ns           +0.077 ns           +0.078 ns
+recovery, 115.2 / 126.72 MHz     +2.803 / +2.033 ns  +2.424 / +1.654 ns  +2.004 / +1.234 ns
+core_clk insertion / skew, slow  2.367 / 0.519 ns    2.377 / 0.468 ns    2.188 / 0.429 ns
+source clock skew, worst         0.71 ns             0.61 ns             0.77 ns
+Gray bus skew, worst             0.477 ns            0.518 ns            0.579 ns
+power, 115.2 / 126.72 MHz        27.80 / 30.58 mW    28.07 / 30.87 mW    27.73 / 30.50 mW
+IR drop, 115.2 / 126.72 MHz      0.037 / 0.041%      0.047 / 0.052%      0.054 / 0.060%
+hold cells (own check)           289, 2,905 um2      347, 3,442 um2      237, 2,395 um2
+cell area                        787,339 um2         807,030 um2         806,494 um2
+logic cells                      37,280              39,234              39,298
+ring handshake slack             +4.212 / +4.228 ns  +4.219 / +4.197 ns  +4.211 / +4.237 ns
+===============================  ==================  ==================  ==================
 
-Power rises by 0.27 mW at 115.2 MHz, within the goal of 28.3 mW by 0.23
-mW. Coverage is 99.1% of lines and 97.9% of branches; the lines not covered
-include the rejoin count's miss of a try whose reference bit left the
-buffer, which no run reaches.
+The source clock skew (limit 0.8 ns) and the Gray bus skew (limit 4 ns)
+are the own check's figures at the slow corner. Coverage is 99.3% of lines
+and 98.0% of branches; the rejoin count's miss of a try whose reference bit
+left the buffer is now covered by ``reach``.
 
-The mutant check drew a new set, whose survivors are release 1.9's under
-new numbers: 23 of 30 over all modules with the extra bench (21 by the
-twelve runs), 17 of 20 in control logic (16), at both grades. Its proofs
-again end undecided, so the rows of ``signoff/pending`` whose reason starts
-with "tool:" stay. ``make mutant-equivalence`` (449 s, seventeen runs)
-finds every survivor's outputs and ring reads equal to the RTL's, 17
-failing the tracker's lookup assertion in nine runs (test plan, section
-Mutants, Release 1.10).
+The mutant check drew the same set as on the first layout, whose survivors
+are release 1.9's under new numbers: 23 of 30 over all modules with the
+extra bench (21 by the twelve runs), 17 of 20 in control logic (16), at
+both grades. ``overrun`` and ``reach`` in the extra bench catch no further
+mutant. Its proofs again end undecided, so the rows of ``signoff/pending``
+whose reason starts with "tool:" stay. ``make mutant-equivalence`` (615 s,
+nineteen runs, commit 438d33f) finds every survivor's outputs and ring
+reads equal to the RTL's, 17 failing the tracker's lookup assertion in nine
+runs (test plan, section Mutants, Release 1.10).
 
-The project's own checks of the same run passed whole: the spare list
-(612 spares, all free, 335 um at most from a logic cell to any spare, 357
-to 376 um to one of each kind), clocks (core_clk 6,110 sinks), hold cells,
-views, ring reads and the scan and reset simulations.
+The project's own checks of the record run passed whole: the spare list
+(612 spares, all free, 394 um at most from a logic cell to any spare, 394
+to 426 um to one of each kind, the farthest cell an output buffer on the
+south edge), clocks (core_clk 6,110 sinks), hold cells, views, ring reads
+and the scan and reset simulations. ``make ring-paths
+RING_RUN=build/so110b`` gives the two ring handshake paths slack of +4.211
+and +4.237 ns at both grades (excerpt in runs/release_1_10/ring_paths.txt).

@@ -52,6 +52,10 @@ release_1_9, tree                 sign-off            +0.871       0            
 release_1_9, 126.72 MHz, tree     sign-off            +0.101       0            +0.060       0         0            1,992,540
 release_1_9, clean clone 1fe7f17  sign-off            +0.871       0            +0.060       0         0            1,992,540
 release_1_9, 126.72 MHz, 1fe7f17  sign-off            +0.101       0            +0.060       0         0            1,992,540
+release_1_10, first layout        sign-off            +0.912       0            +0.077       0         0            2,012,231
+release_1_10, 126.72 MHz, first   sign-off            +0.142       0            +0.077       0         0            2,012,231
+release_1_10, record              sign-off            +0.887       0            +0.078       0         0            2,011,695
+release_1_10, 126.72 MHz, record  sign-off            +0.117       0            +0.078       0         0            2,011,695
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -116,4 +120,9 @@ buffer), the layout after the flow buffers such ports again (timing and
 electrical, ``so19_t115b``), and the whole runs ``so19a`` (115.2 MHz) and
 ``so19_127a`` (126.72 MHz) on the working tree before the release commit,
 and both grades' runs from a fresh clone of the release commit 1fe7f17;
+area is cell and macro area.
+The rows "release_1_10" are in the record "Release 1.10: the windows' reach
+within the buffer, the leads after a dating": the first layout's whole runs
+``build/signoff`` and ``build/signoff_127mhz``, and the final layout's
+``--record`` runs ``so110b`` (115.2 MHz) and ``so110_127b`` (126.72 MHz);
 area is cell and macro area.
