@@ -52,7 +52,9 @@ Figures from ``make signoff SIGNOFF_FLAGS=--record`` of both grades (runs
 runs/signoff.csv: setup +0.887 ns and +0.117 ns, hold +0.078 ns, power
 27.73 mW and 30.50 mW, static drop 0.054% and 0.060%, cell area 806,494
 um2, hold cells 2,395 um2, core_clk insertion 2.19 ns and skew 0.43 ns, the
-ring handshake's paths 4.2 ns inside their bound.
+ring handshake's paths 4.2 ns inside their bound. The whole sign-off of the
+committed tree that followed (runs ``so110c`` and ``so110_127c``) passed 31
+checks at each grade, ``record`` among them.
 
 What is open:
 

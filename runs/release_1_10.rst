@@ -153,7 +153,12 @@ had left stale: ``rebuilt``, because the committed hand-off views were the
 first layout's, and ``faults``, because window_reach.patch no longer
 applied to the mended rejoin count. Both were put right (commits db0763e
 and 2382304) before the 126.72 MHz run reached those checks, and that run
-passed them. @FINALRUN@
+passed them. The whole ``make signoff`` of the
+committed tree that followed (runs ``so110c`` and ``so110_127c``, side by
+side, 80 min beside a CI run) ended SIGNOFF OPEN at both grades, 31 passed
+each, ``record`` among them (18 of 18 figures within their bounds of
+runs/signoff.csv), ``rebuilt`` 12 of 12 and ``faults`` 6 of 6, open on the
+mutant score and the goals alone, with the same figures.
 
 Slack by mode and corner, 115.2 MHz (run ``so110b``):
 

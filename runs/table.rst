@@ -56,6 +56,8 @@ release_1_10, first layout        sign-off            +0.912       0            
 release_1_10, 126.72 MHz, first   sign-off            +0.142       0            +0.077       0         0            2,012,231
 release_1_10, record              sign-off            +0.887       0            +0.078       0         0            2,011,695
 release_1_10, 126.72 MHz, record  sign-off            +0.117       0            +0.078       0         0            2,011,695
+release_1_10, whole run so110c    sign-off            +0.887       0            +0.078       0         0            2,011,695
+release_1_10, 126.72 MHz, so110c  sign-off            +0.117       0            +0.078       0         0            2,011,695
 ================================  ==================  ===========  ===========  ===========  ========  ===========  ===========
 
 Up to detailed placement, WNS and TNS are setup on core_clk at the slow corner
@@ -124,5 +126,6 @@ area is cell and macro area.
 The rows "release_1_10" are in the record "Release 1.10: the windows' reach
 within the buffer, the leads after a dating": the first layout's whole runs
 ``build/signoff`` and ``build/signoff_127mhz``, and the final layout's
-``--record`` runs ``so110b`` (115.2 MHz) and ``so110_127b`` (126.72 MHz);
-area is cell and macro area.
+``--record`` runs ``so110b`` (115.2 MHz) and ``so110_127b`` (126.72 MHz),
+and the whole runs ``so110c`` and ``so110_127c`` that followed; area is
+cell and macro area.
