@@ -105,7 +105,10 @@ dates the restart, computing an expected offset ``e(i)``:
   it was TRACKED or SEARCH when it last stopped, else to ACQUIRE; a stop
   in FILLING, before the dating, keeps what the stop before decided, so a
   second lock pulse during a restart's search leaves it searched around its
-  lead (design review, seventh round, Y9).
+  lead (design review, seventh round, Y9). A source bound for ACQUIRE is
+  dated with ``L(d)`` in place of its own lead, so its head lies at the
+  head of ``d``, the tracked source that the base is taken from (see
+  ACQUIRE).
 
 Leads
 ~~~~~
@@ -430,11 +433,27 @@ SEARCH
   its try.
 
 ACQUIRE
-  Candidates in order, from ``e(s)`` outward: ``c = e(s) + m * LAGS`` for
-  ``m = 0, -1, +1, -2, +2, ...`` while ``|m * LAGS| <= spread``; then from
-  ``m = 0`` again. A found peak with ``N(k) + f >= 0`` in a wholly written
-  window joins as in SEARCH. Each window moves the lane to the next
-  candidate, bar one whose reference is not wholly written.
+  The full search is centred on the head of ``d``, the tracked source with
+  lock that the base is taken from (see Leads), and not on the lead that
+  the source kept while it was stopped. A source's path delay can move
+  while its lock is down, and a lead kept then, or taken over a new
+  reference since, can place it up to twice the spread from its delay.
+  The delay itself always lies within the spread of ``d``. So a source
+  dated into ACQUIRE has its head at ``d``'s head (see Dating a restart),
+  and one that enters ACQUIRE from SEARCH, or whose candidates start again
+  from ``m = 0``, has ``e(s)`` taken afresh at that window's effect on the
+  search side: ``e(s) := e(s) + L(s) - L(d)``, with the leads as last
+  taken, plus any change that the window makes to ``o(d)``. Candidates in
+  order, from ``e(s)`` outward: ``c = e(s) + m * LAGS`` for ``m = 0, -1,
+  +1, -2, +2, ...`` while ``|m * LAGS| <= spread``; then ``e(s)`` is taken
+  afresh and the candidates start from ``m = 0`` again. A found peak with
+  ``N(k) + f >= 0`` in a wholly written window joins as in SEARCH. Each
+  window moves the lane to the next candidate, bar one whose reference is
+  not wholly written. A source that leaves SEARCH for ACQUIRE therefore
+  loses the head start of its old delay. Its search takes up to the full
+  221 windows at LAGS 36 where its delay lies near the spread from ``d``,
+  and a moved delay that lies near its old one is found after about
+  ``2 |L(s)| / LAGS`` windows.
 
 Slips
 ~~~~~
@@ -504,16 +523,22 @@ its effect index. A try without a peak takes the next try; after the
 third, the count ends for the source, which goes on with the windows'
 tries. A source
 that has written 8,192 bits or more when a try would start ends its count.
-A try whose first reference bit, ``a + o(r)``, comes to lie ``R = 8,128``
-bits behind the reference's count before the try's data are written misses
-without a read, as a try without a peak. Its reference bits have left the
-buffer, which needs a source dated more than about 7,800 bits from the
-reference through a lead taken before the delays changed. Such a try can
-be set up more than 8,192 bits behind, so its depth, the count less its
-first reference bit, is the one difference not read by its sign: from
-8,128 to 10,239 the try misses, and from 10,240 on the bit lies ahead of
-the count, which a try's first bit never does by more than about 4,100
-bits (the spread and a try's step).
+A try whose candidate head ``w(s) - c`` lies more than ``A = spread +
+LAGS/2 + 16`` bits from the head of ``r`` misses without a read, as a try
+without a peak, since the source's delay lies within the spread of ``r``
+(see Reads within the buffer, Reach). A lead kept over a stopped source,
+and taken over new references since, can date a source any distance from
+the reference, so this test is made at every try before any depth is
+read. A try whose first reference bit, ``a + o(r)``, comes to lie ``R =
+8,128`` bits behind the reference's count before the try's data are
+written misses without a read too. Its reference bits have left the
+buffer. A try within reach lies at most ``A + LAGS/2`` bits (4,080 at
+LAGS 96) ahead of the reference's count, but its first reference bit can
+lie up to ``A - LAGS/2`` bits plus the source's write count behind it,
+that is up to 12,184 bits. So its depth, the count less its first
+reference bit, is the one difference not read by its sign: from 8,128 to
+12,287 the try misses, and from 12,288 on the bit lies ahead of the
+count.
 
 The count is given up when its source stops or leaves SEARCH (a window
 joined it first, or a hand-over made it the reference), when its reference
@@ -970,15 +995,22 @@ of 1,024 bits at its planned 64 lags and lets search time grow as
 ``1 / LAGS``, so at 36 lags it allows ``128 * 64 / 36``, about 227 windows.
 The 221 to 227 windows are inside that, the last with no margin. Windows
 start every 192 output bits, so the search spans about 42,400 bit times,
-against the 227 x 1,024 = 232,448 bit times allowed.
+against the 227 x 1,024 = 232,448 bit times allowed. These counts hold
+wherever the source was dated, since its candidates are centred on the head
+of ``d``. Where ``d`` stops during a search and the new ``d`` lies more
+than ``LAGS/2`` from it, a delay near the new one's far side of the spread
+is met only on the next pass, centred on the new ``d``: up to twice the
+windows above.
 
 Late candidates hold the windows for their data. While the schedule trails
 the tracked sources by less than ``C`` (see Reads within the buffer) the
 holds overlap, and a whole search waits about the spread in all. Past that
 the schedule is caught up after each late candidate, which then waits again,
 ``m * LAGS + 1,041 - C`` bit times for its ``m``-th step: about 16,900 bit
-times more at LAGS 36 (steps 80 to 110) and 7,100 at LAGS 96, for a source
-whose dated position lies at the reference's head. A full search then spans
+times more at LAGS 36 (steps 80 to 110) and 7,100 at LAGS 96, since every
+full search is centred on the head of a tracked source (see ACQUIRE). A
+search that enters ACQUIRE from SEARCH starts after the tries, about three
+windows and at most about 3,000 bits from the dating. A full search then spans
 at most about 62,000 bit times at LAGS 36, still inside the 232,448. A lane
 left out while another waits (two searching sources more than the spread
 apart) takes its candidate at the next window, one window more each time.

@@ -942,12 +942,14 @@ class Variant:
         ds = self.src[d]
         base = [w - ds.offset - ds.lead for w in ds.episode.view_range(t_lo, t_hi, self.core)]
         counts = [w for w in s.episode.view_range(t_lo, t_hi, self.core) if w >= 8]
-        options = sorted({w - b - s.lead for w in counts for b in base})
+        # a source bound for the full search dates at the head of the base's source
+        lead = s.lead if s.tracked_at_stop else ds.lead
+        options = sorted({w - b - lead for w in counts for b in base})
         s.expected = self.choose(options, "date-view")
 
         # A lagging schedule is moved on. A leading source's lead is left out,
         # since the schedule follows the reference's data.
-        n1 = -s.expected - max(s.lead, 0)
+        n1 = -s.expected - max(lead, 0)
         if self.k_next * SPACING < n1 - MOVE_TEST:
             target = -(-(n1 - MOVE_TO) // SPACING)
             self.moved_until = max(self.moved_until, target)
@@ -1190,6 +1192,18 @@ class Variant:
             self.count_end("long")
             return
         rc["centre"], rc["first"] = span
+        # a try beyond the reach of the reference's head misses without a read
+        src_view = self.src[rc["source"]].episode.view_range(t_lo, t_hi + 2 * core, core)
+        ref_view = self.src[rc["ref"]].episode.view_range(t_lo, t_hi + 2 * core, core)
+        beyond = {(w_s - rc["centre"] - (w_r - rc["ref_offset"]) + REACH) % 16384 > 2 * REACH
+                  for w_s in src_view for w_r in ref_view}
+        if beyond == {True}:
+            rc["gone"] = True
+            rc["finish"] = (t_lo, t_hi + 2 * core)
+            self.log.append(("count-beyond", rc["source"], rc["try"]))
+            return
+        if len(beyond) > 1:
+            raise Ambiguous("source %d's try %d lies at the edge of the reference's reach" % (rc["source"], rc["try"]))
         ready = self.count_ready(rc["source"], rc["ref"], rc["ref_offset"], rc["try"], (t_lo, t_hi))
         rc["ready"] = ready
         rc["finish"] = (ready[0] + COUNT_LO_CORE * core, ready[1] + COUNT_HI_CORE * core)
@@ -1536,6 +1550,10 @@ class Variant:
             self.trim(seg, effect)
             self.log.append(("discarded", w["k"]))
             return
+        # heads before the window's changes, for the full searches it centres afresh
+        before = self.base_view()
+        before_offset = self.src[before["d"]].offset if before["d"] is not None else 0
+        recentre = []
         alive = []
         for lane in w["lanes"]:
             s = self.src[lane["source"]]
@@ -1620,12 +1638,15 @@ class Variant:
                         if len(s.tried) == 3:
                             s.state = ACQUIRE
                             s.acquire_index = 0
+                            recentre.append(i)
                         else:
                             s.try_index = (s.try_index + 1) % 3
                     elif lane["short"]:
                         s.try_index = (s.try_index + 1) % 3
                 else:
                     s.acquire_index = (s.acquire_index + 1) % len(ACQUIRE_STEPS)
+                    if s.acquire_index == 0:
+                        recentre.append(i)
 
         # a candidate beyond the spread of a tracked source counts as missed
         for i, state, episode, count_joins in w["beyond"]:
@@ -1637,11 +1658,28 @@ class Variant:
                 if len(s.tried) == 3:
                     s.state = ACQUIRE
                     s.acquire_index = 0
+                    recentre.append(i)
                 else:
                     s.try_index = (s.try_index + 1) % 3
             else:
                 s.acquire_index = (s.acquire_index + 1) % len(ACQUIRE_STEPS)
+                if s.acquire_index == 0:
+                    recentre.append(i)
             self.log.append(("beyond", w["k"], i))
+
+        # A full search starts, and goes round, at the head of the base's
+        # source: e(s) moves by the source's lead less the base source's and
+        # by any offset change of the base source in this window.
+        for i in recentre:
+            s = self.src[i]
+            if before["d"] is None or i not in before["heads"]:
+                raise Ambiguous("source %d's full search is centred with no base" % i)
+            options = self.lead_options(before, i, t_lo, t_hi)
+            if not options:
+                raise Ambiguous("source %d's full search is centred before the base's first word" % i)
+            lead = self.choose(options, "centre")
+            s.expected += lead - before["lead"] + self.src[before["d"]].offset - before_offset
+            self.log.append(("centred", w["k"], i, s.expected))
         w["finish"] = (t_lo, t_hi)
         self.trim(seg, effect)
         self.early_joins()

@@ -40,6 +40,7 @@ module bss_rejoin #(
 );
 
   localparam int HALF      = LAGS / 2;
+  localparam int SPREAD    = 3968;
   localparam int SHORT     = 256;
   localparam int STEPS     = LAGS - 1 + SHORT;
   localparam int LAG_BITS  = $clog2(LAGS);
@@ -52,8 +53,11 @@ module bss_rejoin #(
   localparam logic [8:0]  PRELOAD     = 9'(LAGS - 1);
   localparam logic [8:0]  LAST_STEP   = 9'(STEPS);
   localparam logic [8:0]  LEVEL       = 9'd176;
+  localparam logic [13:0] REACH        = 14'(SPREAD + HALF + 16);
   localparam logic [13:0] BUFFER_REACH = 14'(8192 - 64);
-  localparam logic [13:0] AHEAD_LIMIT  = 14'(10240);
+  localparam logic [13:0] AHEAD_LIMIT  = 14'(12288);
+  localparam logic [13:0] BEHIND_MOST  = 14'(8192 + 8 + SPREAD + 16);
+  localparam logic [13:0] AHEAD_MOST   = 14'(16384 - (SPREAD + LAGS + 16));
 
   function automatic logic negative(input logic [13:0] index, input logic long);
     return !long && (index >= 14'h2000);
@@ -165,14 +169,20 @@ module bss_rejoin #(
 
   // A try starts once both sides have written what it reads and no read of
   // an aborted try is still on its way back. One whose first reference bit
-  // would already have left its buffer misses without a read.
-  // The depth is read unsigned below 10,240 and as a bit ahead of the count
-  // above it, not by its sign: a stale lead puts a try's first bit up to
-  // about 8,400 bits behind, past 8,192, and never more than about 4,100 ahead.
+  // would already have left its buffer misses without a read, and so does
+  // one whose candidate lies beyond the reach of the reference's head.
+  // The depth is read unsigned below 12,288 and as a bit ahead of the count
+  // above it, not by its sign. A try within reach lies at most the reach and
+  // a step ahead of the count (4,080 bits at 96 lags), but up to the reach
+  // plus the source's 8,192 bits behind it.
   logic [13:0] reference_depth;
   logic        reference_gone;
+  logic [13:0] candidate_apart;
+  logic        candidate_beyond;
 
-  assign reference_depth = {words[reference], 3'b000} - stream_index[0];
+  assign candidate_apart  = ({words[source], 3'b000} - centre) - ({words[reference], 3'b000} - reference_offset) + REACH;
+  assign candidate_beyond = candidate_apart > {REACH[12:0], 1'b0};
+  assign reference_depth  = {words[reference], 3'b000} - stream_index[0];
   assign reference_gone  = (phase == WAIT) && (reference_depth >= BUFFER_REACH) && (reference_depth < AHEAD_LIMIT);
   assign start           = (phase == WAIT) && !abort && (&stream_written) && (flight == 3'd0) && !reference_gone;
 
@@ -408,7 +418,11 @@ module bss_rejoin #(
         end
 
         FIRST: begin
-          phase <= WAIT;
+          if (candidate_beyond) begin
+            next_try = 1'b1;
+          end else begin
+            phase <= WAIT;
+          end
         end
 
         WAIT: begin
@@ -490,6 +504,6 @@ module bss_rejoin #(
   assert property (@(posedge clk) (phase != IDLE) |-> (source != reference));
 
   // a waiting try's first reference bit stays clear of the depth read's split
-  assert property (@(posedge clk) (phase == WAIT) |-> (reference_depth < 14'(9216) || reference_depth >= 14'(11264)));
+  assert property (@(posedge clk) (phase == WAIT) |-> (reference_depth <= BEHIND_MOST || reference_depth >= AHEAD_MOST));
 
 endmodule

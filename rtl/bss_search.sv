@@ -297,7 +297,10 @@ module bss_search #(
   logic [3:0][13:0] expected_now;
   logic [3:0][13:0] lead_base;
 
-  // e(i) = w(i) - B - L(i), with B + L(i) kept ready in a register
+  // e(i) = w(i) - B - L(i), with B + L(i) kept ready in a register. A source
+  // dated into the full search takes the lead of the base's source instead,
+  // since a lead kept from before its stop need not lie within the spread of
+  // the sources tracked now.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_base <= '0;
@@ -389,7 +392,7 @@ module bss_search #(
     // Others that could date with a new reference date once it has settled
     dated = origin_now ? dating_origin : dating;
     for (int i = 0; i < 4; i++) begin
-      expected_now[i] = write_count[i] - lead_base[i];
+      expected_now[i] = write_count[i] - lead_base[was_tracked[i] ? 2'(i) : date_ref];
     end
   end
 
@@ -427,6 +430,7 @@ module bss_search #(
   // head instead, since the schedule follows the reference's data.
   logic        move_now;
   logic [13:0] dating_count;
+  logic [1:0]  dating_lead;
   logic [13:0] dating_base;
   logic [13:0] dating_expected;
   logic        move_later;
@@ -434,13 +438,14 @@ module bss_search #(
   always_comb begin
     move_now     = (dating != 4'd0) && !origin_now;
     dating_count = write_count[0];
-    dating_base  = lead[0][13] ? lead_base[0] : date_head;
+    dating_lead  = was_tracked[0] ? 2'd0 : date_ref;
     for (int i = 1; i < 4; i++) begin
       if (dating[i]) begin
         dating_count = write_count[i];
-        dating_base  = lead[i][13] ? lead_base[i] : date_head;
+        dating_lead  = was_tracked[i] ? 2'(i) : date_ref;
       end
     end
+    dating_base = lead[dating_lead][13] ? lead_base[dating_lead] : date_head;
     dating_expected = dating_count - dating_base;
     move_later      = !move_pending || at_least(move_expected, dating_expected);
   end
@@ -1233,8 +1238,24 @@ module bss_search #(
   logic [3:0][13:0] head_move;
   logic [13:0]      base_move;
   logic [13:0]      join_move;
+  logic [3:0]       acquire_entry;
+  logic [3:0]       acquire_wrap;
+  logic [3:0]       recentre;
 
   assign join_move = join_offset - expected[join_source];
+
+  // A full search is centred on the head of the base's source when it starts
+  // and each time its candidates go round, so it covers every delay within
+  // the spread of that source however far the source was dated from it.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      acquire_entry[i] = (lane_advances[i] || beyond_missed[i]) && state[i] == SEARCH
+                      && (!read_early[i] || beyond_missed[i]) && ((tried[i] | try_bit(delta[i])) == 3'b111);
+      acquire_wrap[i]  = (lane_advances[i] || beyond_missed[i]) && state[i] == ACQUIRE
+                      && next_delta(delta[i]) == 14'd0;
+      recentre[i]      = !lane_joins[i] && (acquire_entry[i] || acquire_wrap[i]);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -1253,6 +1274,11 @@ module bss_search #(
       end
     end
     base_move = head_move[date_ref];
+    for (int i = 0; i < 4; i++) begin
+      if (phase == APPLY && lock_sync[i] && recentre[i]) begin
+        head_move[i] = lead[i] - lead[date_ref] + base_move;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -1370,10 +1396,11 @@ module bss_search #(
             // the full search starts. A short count's miss only moves on.
             if (!read_early[i] || beyond_missed[i]) begin
               if ((tried[i] | try_bit(delta[i])) == 3'b111) begin
-                state[i] <= ACQUIRE;
-                delta[i] <= '0;
-                tried[i] <= '0;
-                due[i]   <= 1'b0;
+                state[i]    <= ACQUIRE;
+                expected[i] <= expected[i] + head_move[i];
+                delta[i]    <= '0;
+                tried[i]    <= '0;
+                due[i]      <= 1'b0;
               end else begin
                 tried[i] <= tried[i] | try_bit(delta[i]);
                 delta[i] <= next_try(delta[i]);
@@ -1383,6 +1410,9 @@ module bss_search #(
             end
           end else if ((lane_advances[i] || beyond_missed[i]) && state[i] == ACQUIRE) begin
             delta[i] <= next_delta(delta[i]);
+            if (recentre[i]) begin
+              expected[i] <= expected[i] + head_move[i];
+            end
           end
         end
       end

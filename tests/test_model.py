@@ -465,8 +465,8 @@ def restart_scenario(lead_bits, moved=0, seed=23):
 
 
 def test_phases_alone_give_the_union_of_every_combination():
-    # The restart of restart_scenario twice, with rst_n between: six choices,
-    # 64 combinations over both phases, 16 runs of one phase each.
+    # The restart of restart_scenario twice, with rst_n between: six to eight
+    # choices, 144 combinations over both phases, 24 runs of one phase each.
     bits = stream(23, 12000)
     eps = [[], [], [], []]
     for phase, t0 in ((0, 0), (1, 9000 * BIT)):
@@ -477,10 +477,10 @@ def test_phases_alone_give_the_union_of_every_combination():
                               errors=0.02))
     scenario = bm.Scenario(core_period=CORE, resets=[(0, 8000 * BIT), (9000 * BIT, 17000 * BIT)], episodes=eps,
                            mode=1, hyst=bm.HYST, threshold=bm.THRESHOLD, probes=[], clears=[])
-    every, variants, complete = bm.expected(scenario)
-    assert complete and len(variants) == 64
+    every, variants, complete = bm.expected(scenario, limit=256)
+    assert complete and len(variants) == 144
     alone, variants, _ = bm.expected(scenario, by_phase=True)
-    assert len(variants) == 16
+    assert len(variants) == 24
     fields = ("label", "count_min", "count_max", "allowed", "joins")
     assert [[seg[f] for f in fields] for seg in alone] == [[seg[f] for f in fields] for seg in every]
 
@@ -509,6 +509,50 @@ def test_rejoin_count_finds_a_moved_delay_at_its_second_try():
     steps = [x for x in v.log if x[0].startswith("count") and x[1] == 1]
     assert steps[0][:4] == ("count-miss", 1, 0, "no peak"), steps
     assert steps[1][:4] == ("count-join", 1, 1, 1024 - 4325), steps
+
+
+def test_full_search_is_centred_on_the_reference():
+    # Source 1 leads by 3,200 bits, stops and restarts 3,045 bits behind: its
+    # kept lead dates it 6,245 bits from its delay, beyond the spread around
+    # its dated position. Its tries miss, and the full search, centred on
+    # source 0, finds it.
+    bits = stream(29, 110000)
+    eps = [[episode(0, bits, 0, seed=1, errors=0.02)],
+           [episode(1, bits, 3200, fall=45000 * BIT, seed=2, errors=0.02),
+            episode(1, bits, 45200 - 3045, rise=45200 * BIT, index=1, seed=3, errors=0.02)],
+           [], []]
+    scenario = bm.Scenario(core_period=CORE, resets=[(0, 100000 * BIT)], episodes=eps, mode=1, hyst=bm.HYST,
+                           threshold=bm.THRESHOLD, probes=[], clears=[])
+    v = bm.Variant(scenario, []).run()
+    dates = [x for x in v.log if x[0] == "date" and x[1] == 1]
+    assert dates[-1][2] == "SEARCH" and abs(dates[-1][3] - (1024 - 45200 - 3200)) <= 16, dates
+    assert any(x[0] == "centred" and x[2] == 1 for x in v.log), v.log
+    joins = [x for x in v.log if x[0] == "join" and x[2] == 1]
+    assert joins[-1][3] == 1024 - 45200 + 3045, joins
+
+
+def test_count_try_beyond_reach_misses_without_a_read():
+    # Source 1 leads source 0 by 1,000 bits and stops; source 2 locks 3,655
+    # bits behind source 0 and is found; source 0 stops and source 2 becomes
+    # the reference, so source 1's lead over it is 4,655. Source 1 restarts
+    # 43 bits ahead of source 2: each of the count's tries lies beyond the
+    # reach of source 2 and misses without a read. The full search, centred on
+    # source 2, meets the true candidate before the source's bits are written
+    # and finds it on its second pass.
+    bits = stream(31, 160000)
+    eps = [[episode(0, bits, 0, fall=72000 * BIT, seed=1, errors=0.02)],
+           [episode(1, bits, 1000, fall=14000 * BIT, seed=2, errors=0.02),
+            episode(1, bits, 72600 - 3655 + 43, rise=72600 * BIT, index=1, seed=3, errors=0.02)],
+           [episode(2, bits, 14200 - 3655, rise=14200 * BIT, seed=4, errors=0.02)],
+           []]
+    scenario = bm.Scenario(core_period=CORE, resets=[(0, 150000 * BIT)], episodes=eps, mode=1, hyst=bm.HYST,
+                           threshold=bm.THRESHOLD, probes=[], clears=[])
+    v = bm.Variant(scenario, []).run()
+    beyond = [x for x in v.log if x[0] == "count-beyond" and x[1] == 1]
+    assert [x[2] for x in beyond] == [0, 1, 2], v.log
+    assert not any(x[0] == "count-join" and x[1] == 1 for x in v.log)
+    joins = [x for x in v.log if x[0] == "join" and x[2] == 1]
+    assert joins and joins[-1][3] == 1024 - 72600 + 3655 - 43, joins
 
 
 def test_window_started_before_a_count_join_changes_nothing():
