@@ -383,7 +383,7 @@ class Variant:
         # that start later.
         known = len(seg.send_lo)
         stop = bisect_right(seg.send_lo, t)
-        if stop > 150000:
+        if stop > 400000:
             return self.scan_sent(seg, t, seg.base, seg.base - 1, seg.base - 1)
         hi = self.last_unskipped(seg, stop)
         lo = self.last_unskipped(seg, min(stop, bisect_right(seg.send_hi, t)))
@@ -406,7 +406,7 @@ class Variant:
             if s_hi <= t:
                 lo = n
             n += 1
-            if n - seg.base > 150000:
+            if n - seg.base > 400000:
                 raise Ambiguous("runaway output")
         return lo, hi
 

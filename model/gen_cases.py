@@ -1254,9 +1254,11 @@ def leader_band(run, t):
     # is held to 2,048 bits.
     steps = ((3, -1450, -1450, False), (3, -1375, -1400, False), (3, -1075, -1100, False),
              (2, -1650, -1650, False), (3, -1340, -1340, False), (3, -935, -960, False))
+    # The full search that finds each move starts at the head of source 0 or
+    # 1, the lead itself away, and takes up to about 20,000 bits.
     for i, lead_to, held, listed in steps:
         restart(run, run.stations[i], t, 40, RATE_19M, delay=lead_to, checked=False)
-        t += 8000 * bit
+        t += 24000 * bit
         _, rise = restart(run, run.stations[i], t, 40, RATE_19M, delay=held)
         # the join and its offset as the output path shows them, from before
         # the rejoin count's join on, ending before the part's next reads
@@ -1282,7 +1284,7 @@ def bound_band(run, t):
     # next restart waits longer for its join.
     source = run.stations[2]
     restart(run, source, t, 40, RATE_19M, delay=-1775, checked=False)
-    t += 8000 * bit
+    t += 24000 * bit
     for stretch in (3500, 3000):
         restart(run, source, t, 40, RATE_19M, delay=-1800)
         run.listed_rejoins.add((2, len(source.locks) - 1))
@@ -2662,20 +2664,22 @@ def partial_window_tries(run, t):
     last = all_stop(run, t, what, ahead=400)
     first = return_at(run, 2, last + 200 * bit, (), checked=False)
     return_at(run, 3, first + 60 * bit, (2,), 400 + 150, checked=False)
-    variant = preview_phase(run, first + 9000 * bit)
+    # The full search starts at the reference's head, about 950 bits from the
+    # source's delay, so its join can take some 60 windows.
+    variant = preview_phase(run, first + 16000 * bit)
     lanes = [(w["k"], lane_of(w, 3)) for w in variant.all_windows if w["start"][0] > first and lane_of(w, 3)]
     partial = [(k, lane) for k, lane in lanes if lane["short"] and lane["lane_written"]]
     if len(partial) < 3 or any(lane["found"] for _, lane in partial[:3]):
         raise bm.Ambiguous("%s: source 3 misses no three short counts on written lanes: %s"
                            % (what, [(k, lane["state"], lane["short"], lane.get("found")) for k, lane in lanes[:8]]))
-    joined = [e for e in variant.log if e[0] == "join" and e[2] == 3]
+    joined = [e for e in variant.log if e[0] == "join" and e[2] == 3 and e[1] > partial[0][0]]
     if not joined:
         raise bm.Ambiguous("%s: source 3 is not found" % what)
     run.notes.append("%s: source 3 misses short counts on written lanes at windows %s, and joins at window %d"
                      % (what, ", ".join("%d" % k for k, _ in partial), joined[-1][1]))
     names = ["STATUS", "SRC_STATE3", "SRC_OFFSET3"]
     status_reads(run, first + 100 * bit, first + 8500 * bit, 100 * bit, names)
-    return first + 9000 * bit
+    return first + 16000 * bit
 
 
 def scenario_select(seed):
