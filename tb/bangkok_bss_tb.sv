@@ -120,6 +120,8 @@ module bangkok_bss_tb;
   int edge_count [4];
   int rejoin_limit;
   int outage_count;
+  int search_lags;
+  int search_limit;
 
   // reporting
   task automatic fail(input string text);
@@ -249,6 +251,7 @@ module bangkok_bss_tb;
     for (int i = 0; i < 4; i++) edge_count[i] = int'(params[12 + i]);
     rejoin_limit = int'(params[16]);
     outage_count = int'(params[17]);
+    search_lags = int'(params[18]);
     if (segment_count < 1 || segment_count > MAX_SEGS) begin
       fail($sformatf("params.hex gives %0d segments", segment_count));
       return;
@@ -271,6 +274,16 @@ module bangkok_bss_tb;
       if (count_loaded(4 + i, MAX_LINES) != (edge_count[i] + 7) / 8)
         fail($sformatf("src%0d.hex holds %0d lines, params.hex says %0d edges", i, count_loaded(4 + i, MAX_LINES), edge_count[i]));
     if (events[event_count - 1][31:28] != OP_END) fail("events.hex does not end with the end event");
+
+    // The requirement allows 128 windows of 1,024 bits for a full search at
+    // 64 lags, and search time grows as 1 / LAGS, in whole windows.
+    search_limit = 0;
+    for (int j = 0; j < join_count; j++)
+      if (joins[j][59]) begin
+        if (search_lags < 32 || search_lags > 96 || search_lags % 2 != 0)
+          fail($sformatf("joins.hex holds a restart held to the search time, params.hex gives LAGS %0d", search_lags));
+        else search_limit = 128 * 64 / search_lags * 1024;
+      end
     loaded = (errors == 0);
   endtask
 
@@ -387,6 +400,9 @@ module bangkok_bss_tb;
   bit     rejoin_any = 1'b0;
   int     held_max = 0;
   bit     held_any = 1'b0;
+  int     search_max = 0;
+  bit     search_any = 1'b0;
+  bit     search_open = 1'b0;
   longint outage_gap_ps [MAX_OUTAGES];
   logic [2:0] note_src;
   bit     note_src_valid = 1'b0;
@@ -451,6 +467,14 @@ module bangkok_bss_tb;
         if (joins[j][57] && rejoin_seen[j] > rejoin_limit)
           over_limit(j, $sformatf("source %0d rejoined %0d bits after its lock, over the %0d allowed",
                                   joins[j][63:60], rejoin_seen[j], rejoin_limit));
+        if (joins[j][59]) begin
+          $display("SEARCH %0d %0d", joins[j][63:60], rejoin_seen[j]);
+          search_any = 1'b1;
+          if (rejoin_seen[j] > search_max) search_max = rejoin_seen[j];
+          if (rejoin_seen[j] > search_limit)
+            fail($sformatf("source %0d was found %0d bits after its lock, over the search time of %0d bits",
+                           joins[j][63:60], rejoin_seen[j], search_limit));
+        end
       end
     end
 
@@ -780,6 +804,12 @@ module bangkok_bss_tb;
 
     // joins that never came
     for (int j = 0; j < join_count; j++) begin
+      if (rejoin_seen[j] < 0 && joins[j][59]) begin
+        $display("SEARCH %0d none", joins[j][63:60]);
+        search_open = 1'b1;
+        fail($sformatf("source %0d restarted and was not found by the end of the run, %0d bits after its lock",
+                       joins[j][63:60], accepted[joins[j][63:60]]));
+      end
       if (rejoin_seen[j] < 0 && joins[j][47:24] == 24'hFFFFFE) begin
         $display("JOIN source %0d stopped again before joining, after %0d bits", joins[j][63:60], joins[j][23:0]);
         if (joins[j][57] && int'(joins[j][23:0]) > rejoin_limit)
@@ -856,6 +886,8 @@ module bangkok_bss_tb;
     if (held_any) $display("FIGURE rejoin_bits %0d", held_max);
     if (rejoin_any) $display("REJOIN longest %0d bits", rejoin_max);
     if (listed_misses > 0) $display("LISTED MISS %0d restarts over the rejoin limit, listed as known misses", listed_misses);
+    if (search_open) $display("FIGURE search_bits none (a restart was not found by the end of the run)");
+    else if (search_any) $display("FIGURE search_bits %0d", search_max);
 `ifdef READ_CHECK
     read_check_report();
 `endif
