@@ -4,8 +4,8 @@
 module bangkok_bss_tb;
 
   localparam int MAX_EVENTS  = 8192;
-  localparam int MAX_LINES   = 32768;
-  localparam int MAX_EXPECT  = 262144;
+  localparam int MAX_LINES   = 65536;
+  localparam int MAX_EXPECT  = 524288;
   localparam int MAX_RING    = 4 * 1024;
   localparam int MAX_JOINS   = 256;
   localparam int MAX_SEGS    = 64;
