@@ -178,6 +178,8 @@ class Run:
         # rejoin figure but do not fail the run
         self.listed_rejoins = set()
         self.rejoin_limit = 2048
+        # restarts held to the search time of a full search
+        self.search_restarts = set()
         self.outages = []
         self.notes = []
         self.patterns = []
@@ -309,7 +311,10 @@ def domain_episodes(run, st, edges, soft_stream, phases):
 
 
 def rejoin_flag(run, src, ep):
-    """Restart flags of a join: 1 reported, 3 held to the limit, 7 held with its miss listed."""
+    """Restart flags of a join: 1 reported, 3 held to the limit, 7 held with its miss listed, 9 held to the
+    search time."""
+    if (src, ep.lock_index) in run.search_restarts:
+        return 9
     if (src, ep.lock_index) not in run.checked_rejoins:
         return 1
     return 7 if (src, ep.lock_index) in run.listed_rejoins else 3
@@ -432,7 +437,44 @@ def build(run):
     return scenario, segments, variants, station_data, all_episodes
 
 
+def search_times(run, variants, all_episodes):
+    """Bits that each restart held to the search time has accepted when the model sends its join index at the latest.
+
+    A case whose model does not find such a restart in every variant, or
+    finds it later than the requirement allows, is not written.
+    """
+    limit = search_limit()
+    found = []
+    for src, lock_index in sorted(run.search_restarts):
+        for ep in all_episodes[src]:
+            if not ep.restart or ep.lock_index != lock_index:
+                continue
+            longest = 0
+            for v in variants:
+                if v.only not in (None, ep.phase):
+                    continue
+                joins = [(seg, n) for seg in v.segments for i, e, n in seg.joins if i == src and e.index == ep.index]
+                if not joins:
+                    raise bm.Ambiguous("search time: the model does not find source %d after its lock at %d ns"
+                                       % (src, ep.rise_pin // 1000))
+                seg, n = max(joins, key=lambda j: j[1])
+                v.ensure_send(seg, n)
+                sent = seg.send_hi[n - seg.base]
+                if sent == bm.INF:
+                    raise bm.Ambiguous("search time: the model may never send index %d, where source %d joins"
+                                       % (n, src))
+                longest = max(longest, sum(1 for t in ep.times if t < sent))
+            if longest > limit:
+                raise bm.Ambiguous("search time: the model finds source %d %d bits after its lock at %d ns, over "
+                                   "the %d allowed" % (src, longest, ep.rise_pin // 1000, limit))
+            found.append((src, ep.rise_pin, longest))
+    return found
+
+
 def write(run, out_dir, segments, variants, station_data, all_episodes):
+    for src, rise, bits in search_times(run, variants, all_episodes):
+        run.notes.append("search time: source %d, locked at %d ns, is found within %d bits in every variant, "
+                         "against %d" % (src, rise // 1000, bits, search_limit()))
     os.makedirs(out_dir, exist_ok=True)
     events = []
     for st in run.stations:
@@ -543,11 +585,12 @@ def write(run, out_dir, segments, variants, station_data, all_episodes):
     params = [0xB5500001, run.end // UNIT, run.core_phase // UNIT, len(events), len(segments), len(run.ring),
               run.flags, len(joins), gap[0] // UNIT, gap[1] // UNIT, gap[2],
               sum(len(s["allowed"]) for s in segments)] + [len(d[1]) for d in station_data] + \
-             [run.rejoin_limit, len(run.outages), 0, 0]
+             [run.rejoin_limit, len(run.outages), bm.LAGS if run.search_restarts else 0, 0]
     with open(os.path.join(out_dir, "params.hex"), "w") as f:
         f.write(header(run, "parameters: magic, end, core phase, events, segments, ring ops, flags, joins, "
                             "gap from, gap to, gap limit, expected words, edges per source, rejoin limit, "
-                            "outages; then per segment base, min, max"))
+                            "outages%s; then per segment base, min, max"
+                            % (", LAGS of the search time" if run.search_restarts else "")))
         for value in params:
             f.write("%016x\n" % value)
         for base, lo, hi in seg_rows:
@@ -4038,6 +4081,164 @@ def scenario_reach(seed):
     return run
 
 
+
+def search_limit():
+    """Bit times that the requirement allows a full search: 128 windows of 1,024 bits at 64 lags, as 1 / LAGS."""
+    return 128 * 64 // bm.LAGS * bm.WINDOW
+
+
+def far_search(run, source, rise, what):
+    """A restart of source dated far from its new delay, in the model's base variant up to the search's horizon.
+
+    The restart must date into SEARCH, and the count and the windows must
+    miss it there, so that a window finds it in ACQUIRE. Returns the window
+    and log entry of that join, or None where the model finds the source by
+    no window before the horizon.
+    """
+    bit = RATE_19M
+    variant = preview_phase(run, rise + 70000 * bit)
+    log = variant.log
+    since = max(k for k, e in enumerate(log) if e[:2] == ("date", source))
+    if log[since][2] != "SEARCH":
+        raise bm.Ambiguous("%s: source %d dates in %s" % (what, source, log[since][2]))
+    episode = variant.src[source].episode
+    joins = [e for e in log[since:] if (e[0] == "join" and e[2] == source) or (e[0] == "count-join" and e[1] == source)]
+    count = [e for e in log[since:] if e[0].startswith("count-") and e[1] == source]
+    if not count or (joins and joins[0][0] == "count-join"):
+        raise bm.Ambiguous("%s: the rejoin count does not take and miss source %d: %s" % (what, source, count))
+    run.notes.append("%s: the rejoin count on source %d: %s" % (what, source, count))
+    acquired = [w for w in variant.all_windows
+                if any(lane["source"] == source and lane["episode"] is episode and lane["state"] == bm.ACQUIRE
+                       for lane in w["lanes"])
+                or any(b[0] == source and b[1] == bm.ACQUIRE and b[2] is episode for b in w.get("beyond", []))]
+    if not acquired:
+        raise bm.Ambiguous("%s: source %d does not go to its full search" % (what, source))
+    if not joins:
+        return None
+    if joins[0][5] != "full" or joins[0][1] < acquired[0]["k"]:
+        raise bm.Ambiguous("%s: source %d is not found by its full search: %s" % (what, source, joins[0]))
+    return [w for w in variant.all_windows if w["k"] == joins[0][1]][0], joins[0], variant
+
+
+def far_end(run, source, rise, found, what):
+    """Reads of the searching source and the end of the part, soon after its join or at the search's horizon."""
+    bit = RATE_19M
+    names = ["STATUS", "SRC_STATE%d" % source]
+    if found is None:
+        run.notes.append("%s: the model does not find source %d within 70,000 bits of its lock" % (what, source))
+        status_reads(run, rise + 100 * bit, rise + 70000 * bit, 2000 * bit, names)
+        return rise + 70000 * bit
+    window, joined, variant = found
+    sent = send_time(variant, joined[4], what)
+    run.notes.append("%s: window %d finds source %d at index %d, sent by %d ns, %d bits after its lock"
+                     % (what, window["k"], source, joined[4], sent[1] // 1000, (sent[1] - rise) // bit))
+    near = status_reads(run, rise + 100 * bit, window["start"][0] - 600 * bit, 2000 * bit, names)
+    status_reads(run, max(near, window["start"][0] - 500 * bit), sent[1] + 500 * bit, 100 * bit, names)
+    return sent[1] + 800 * bit
+
+
+def far_restart(run, t, lead, trail):
+    """A source dated from a lead kept over the reference, far from where it returns.
+
+    After rst_n source 3 locks alone and is the reference. Source 2, on a
+    path `lead` bits shorter, locks a few bits later and its full search finds
+    it. A few hundred bits after that join source 2 stops and returns on a
+    path `trail` bits longer than source 3's. Dated at its kept lead, lead +
+    trail bits from its delay, it misses its tries and those of the rejoin
+    count, and its full search must find it. Returns the end of the part.
+    """
+    bit = RATE_19M
+    what = "far restart, lead %d, trail %d" % (lead, trail)
+    delay = run.rng.randrange(0, 31)
+    plan = [(0, 0.25), (0, 0.22), (delay - lead, 0.26), (delay, 0.24)]
+    reset_with(run, t, plan, (3,))
+    st = run.stations
+    first = st[3].locks[-1][0]
+    rise = quiet_rise(run, st[2], first + run.rng.randrange(2, 7) * bit, (3,))
+    if rise - first > 10 * bit:
+        raise bm.Ambiguous("%s: source 2 locks %d bits after source 3" % (what, (rise - first) // bit))
+    variant = preview_phase(run, rise + 70000 * bit)
+    window, joined = joined_by_window(variant, 2, what)
+    sent = send_time(variant, joined[4], what)
+
+    fall = stop_while_quiet(run, st[2], sent[1] + run.rng.randrange(200, 500) * bit, (3,), what)
+    back = quiet_return(run, st[2], run.rng.randrange(100, 301), RATE_19M, (3,), delay=delay + trail, checked=False)
+    run.search_restarts.add((2, len(st[2].locks) - 1))
+    run.notes.append("%s: window %d finds source 2 at index %d; it stops %d bits after that join is sent and "
+                     "returns %d bits later" % (what, window["k"], joined[4], (fall - sent[1]) // bit,
+                                                (back - fall) // bit))
+    return far_end(run, 2, back, far_search(run, 2, back, what), what)
+
+
+def far_reference_change(run, t, lead, trail, ahead):
+    """A source whose kept lead is taken over a new reference far from it, and which returns near that one.
+
+    After rst_n source 2 locks alone and is the reference, and source 3, on
+    a path `lead` bits shorter, is found by its full search. Source 3 stops,
+    and source 1, never tracked, locks on a path `trail` bits longer than
+    source 2's and is found by its full search too. Source 2 stops, and the
+    next window makes source 1 the reference, so that source 3's lead becomes
+    about lead + trail bits. Source 3 returns `ahead` bits ahead of source 1
+    (behind it where negative): dated in SEARCH at its lead, it is due for
+    the rejoin count, misses its tries and must be found by its full search.
+    Returns the end of the part.
+    """
+    bit = RATE_19M
+    what = "reference change, lead %d, trail %d" % (lead, trail)
+    delay = run.rng.randrange(0, 31)
+    plan = [(0, 0.25), (delay + trail, 0.22), (delay, 0.26), (delay - lead, 0.24)]
+    reset_with(run, t, plan, (2,))
+    st = run.stations
+    first = st[2].locks[-1][0]
+    quiet_rise(run, st[3], first + run.rng.randrange(2, 7) * bit, (2,))
+    variant = preview_phase(run, first + 60000 * bit)
+    _, joined = joined_by_window(variant, 3, what)
+    sent = send_time(variant, joined[4], what)
+
+    fall = stop_while_quiet(run, st[3], sent[1] + run.rng.randrange(200, 500) * bit, (2,), what)
+    rise = quiet_rise(run, st[1], fall + run.rng.randrange(100, 301) * bit, (2,))
+    variant = preview_phase(run, rise + 70000 * bit)
+    window, joined = joined_by_window(variant, 1, what)
+    sent = send_time(variant, joined[4], what)
+
+    stop = stop_while_quiet(run, st[2], sent[1] + run.rng.randrange(200, 500) * bit, (1,), what)
+    back = return_at(run, 3, stop + run.rng.randrange(400, 801) * bit, (1,), delay=delay + trail - ahead,
+                     checked=False)
+    run.search_restarts.add((3, len(st[3].locks) - 1))
+    variant = preview_phase(run, back + 60 * bit)
+    log = variant.log
+    chosen = [k for k, e in enumerate(log) if e[0] == "reference" and e[2] == 1]
+    dated = [k for k, e in enumerate(log) if e[:2] == ("date", 3)]
+    if not chosen or chosen[-1] > dated[-1]:
+        raise bm.Ambiguous("%s: source 1 is not the reference when source 3 dates" % what)
+    run.notes.append("%s: window %d finds source 1 at index %d; source 2 stops %d bits after that join is sent, "
+                     "and source 3 returns %d bits later with a lead of %d bits over source 1"
+                     % (what, window["k"], joined[4], (stop - sent[1]) // bit, (back - stop) // bit,
+                        variant.src[3].lead))
+    return far_end(run, 3, back, far_search(run, 3, back, what), what)
+
+
+def scenario_far(seed):
+    """Restarts dated by a kept lead far from their new delay, each held to the search time."""
+    run = base_run("far", seed, sigmas=(0.25, 0.22, 0.26, 0.24), delays=(0, 0, 0, 0))
+    run.variant_limit = 8
+    t = power_up(run)
+    start_all(run, t + 100000, RATE_19M, order=(3, 2, 1, 0), stagger=4)
+    end = t + 1500 * RATE_19M
+    for lead, trail in ((3202, 3045), (run.rng.randrange(3030, 3337), run.rng.randrange(3045, 3487))):
+        end = far_restart(run, end, lead, trail)
+        final_reads(run, end - 250 * RING_PS)
+        end += 100 * RATE_19M
+    lead = run.rng.randrange(1800, 2301)
+    trail = run.rng.randrange(max(3400, 5754 - lead), min(3901, 6060 - lead))
+    for lead, trail, ahead in ((2181, 3655, 43), (lead, trail, -run.rng.randrange(20, 71))):
+        end = far_reference_change(run, end, lead, trail, ahead)
+        final_reads(run, end - 250 * RING_PS)
+        end += 100 * RATE_19M
+    run.end = end - 100 * RATE_19M
+    return run
+
+
 SCENARIOS = {
     "workload": (scenario_workload, 11),
     "rate1m": (scenario_rate1m, 12),
@@ -4059,10 +4260,11 @@ SCENARIOS = {
     "dating": (scenario_dating, 37),
     "overrun": (scenario_overrun, 25),
     "reach": (scenario_reach, 41),
+    "far": (scenario_far, 43),
 }
 
 # the runs that take longest, longest first
-LONGEST = ("reach", "spread", "search", "lead", "late", "lockstep", "overrun")
+LONGEST = ("far", "reach", "spread", "search", "lead", "late", "lockstep", "overrun")
 
 
 def make_run(name, out):
