@@ -1,6 +1,53 @@
 Releases
 ========
 
+Release 1.11
+------------
+
+Release 1.11 of bangkok-bss mends two faults of release 1.10's RTL that
+one legal input reaches, a source that stops and restarts with its path
+delay moved so that the offset dated from its kept lead lies thousands of
+bits from its delay:
+
+- The full search stepped over the spread around that dated position and
+  never met the delay. Every full search is now centred on the head of the
+  tracked source that the base is taken from, when it starts and each time
+  its candidates go round (specification, section ACQUIRE).
+- A rejoin try dated more than about 5,120 bits ahead of the reference
+  tripped the assertion on a waiting try's depth. A try whose candidate
+  lies beyond the reach of the reference's head now misses without a read,
+  and the depth is read unsigned below 12,288 bits (specification, section
+  Rejoin count).
+
+A source that leaves SEARCH for ACQUIRE is now found after about
+``2 |L| / LAGS`` windows, ``L`` its lead over that tracked source, where
+it took a few windows from its old delay, inside the same worst case of 221
+to 227 windows. Runs ``lead``, ``search``, ``overrun`` and ``reach`` were
+made again with the model, and ``lead`` and ``search`` wait longer for
+their full searches. The new run ``far`` takes both inputs and holds each
+restart to the requirement's search time. Its first case fails one part on
+30 outputs, so it is a listed miss, out of the sign-off's extra bench and
+with no fault patch yet (test plan, section Run for restarts dated far from
+their delay).
+
+The layout is built again from synthesis in the floorplan of releases 1.2
+to 1.10, with the spare cells put in; ports, pins, pin order and outline are
+unchanged. Sign-off: make signoff of both grades with --record, side by side (runs so111 and so111_127, commit aa7c0ce): SIGNOFF OPEN at both grades, 30 passed each, open only the mutant score and the goals; setup +0.862 / +0.092 ns, hold +0.060 ns, power 27.87 / 30.66 mW, cell area 824,242 um2; DRC, LVS, antenna, routing and faults (6 of 6) pass. The record check does not compare with --record. The own checks (int build) passed but power-groups, which needs a sign-off report in build/signoff, was not run. The target table below and signoff/pending still give release 1.10's figures and were not renewed.
+
+What is open:
+
+- ``far`` is not part of the sign-off's extra bench of runs so111 and
+  so111_127 (test plan, section Run for restarts dated far from their
+  delay).
+- ``lead``'s bound band restarts before its full search has found the move
+  to 1,775 bits ahead, so the rejoin goal no longer measures a held rejoin
+  at 1,800 bits ahead.
+- The mutant score, the rejoin goal and the cell area, metal fill and the
+  TopMetal2 grid, as in release 1.10.
+- The full search is run at LAGS 36 only; a change of the base's source in
+  the middle of a search can take a second pass (specification, section
+  Throughput and search time).
+
 Release 1.10
 ------------
 
